@@ -1,0 +1,583 @@
+..
+   --------------------------------------------------------------------------
+   spec.rst : odu_cae specification, floorplan and clocking
+   --------------------------------------------------------------------------
+
+==============================================
+odu_cae ODU Consequential-Action Engine
+==============================================
+
+1. Design
+=========
+
+odu_cae holds the connection state of every ODU of a 1.2 Tb/s OTN
+switch-framer and decides, once per OTU4 frame, which replacement signal
+each ODU must carry. It serves 12 OTU4 lines with 16 high-order (HO),
+128 mid-order (MO) and 1,024 low-order (LO) ODUs of the G.709
+multiplexing hierarchy.
+
+Receive monitors report defect changes and per-frame BIP-8 error counts on
+four intake ports. A sweep walks the ODU tree once per frame in level
+order, derives server and trail signal fail (SSF, TSF) and chooses AIS, OCI
+or LCK replacement. Every change of action leaves on one of two command
+ports to the ODU multiplexers. The transmit overhead processor reads each
+ODU's backward defect indication (BDI) and backward error indication (BEI)
+on the backward port, and software provisions the engine over APB.
+
+The block is flat, in ASAP7, with 11 SRAM macros and about 48,000 cells.
+The core clock ``clk`` runs at 876.9 MHz (1.140 ns), so one OTU4 frame
+lasts 1,024 core cycles.
+
+2. Ports
+========
+
+All ports of the ``clk`` domain are sampled and driven on the rising edge
+of ``clk``, and all APB ports on the rising edge of ``apb_pclk``. Every
+output is driven from a register, and the handshake outputs named in
+section 4.2 are also gated by the synchronized reset. The ports are listed
+in the following table.
+
+=================== ===== ====== ========== ==================================
+Port                Dir   Width  Clock      Function
+=================== ===== ====== ========== ==================================
+``clk``             in    1                 core clock
+``rst_n``           in    1                 core reset, active low
+``intakeN_valid``   in    1      clk        event valid, N = 0 to 3
+``intakeN_ready``   out   1      clk        event accepted when both high
+``intakeN_data``    in    64     clk        event (section 3.2)
+``cmdN_valid``      out   1      clk        command valid, N = 0, 1
+``cmdN_ready``      in    1      clk        command taken when both high
+``cmdN_data``       out   32     clk        command (section 3.3)
+``bwd_req_valid``   in    1      clk        backward request
+``bwd_req_odu``     in    12     clk        ODU reference of the request
+``bwd_rsp_valid``   out   1      clk        response, 5 cycles after request
+``bwd_rsp_odu``     out   12     clk        reference of the request answered
+``bwd_rsp_bdi``     out   4      clk        BDI per level (section 3.5)
+``bwd_rsp_bei``     out   16     clk        BEI per level (section 3.5)
+``bwd_rsp_err``     out   1      clk        response carries no data
+``apb_pclk``        in    1                 APB clock
+``apb_presetn``     in    1                 APB reset, active low
+``apb_psel``        in    1      apb_pclk   APB3 select
+``apb_penable``     in    1      apb_pclk   APB3 enable
+``apb_pwrite``      in    1      apb_pclk   APB3 write
+``apb_paddr``       in    12     apb_pclk   byte address
+``apb_pwdata``      in    32     apb_pclk   write data
+``apb_prdata``      out   32     apb_pclk   read data
+``apb_pready``      out   1      apb_pclk   transfer completes
+``apb_pslverr``     out   1      apb_pclk   transfer error
+``scan_en``         in    1                 scan shift enable
+``scan_mode``       in    1                 scan test mode
+``scan_in``         in    9                 scan chain inputs
+``scan_out``        out   9                 scan chain outputs
+=================== ===== ====== ========== ==================================
+
+Each intake port serves three fixed OTU4 lines, so every event of one ODU
+arrives on one intake port. Intake port N feeds no particular bank. The
+lane that owns an ODU (section 5.3) decides its command port. Each input
+is driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 5 fF.
+
+3. Data formats
+===============
+
+3.1 ODU reference
+-----------------
+
+An ODU reference is 12 bits. Bits 11:10 hold the level (0 HO, 1 MO, 2 LO)
+and bits 9:0 the index. A reference is valid when it is level 0 with an
+index below 16, level 1 with an index below 128, or level 2. Level 3 is
+never valid.
+
+3.2 Event
+---------
+
+An intake word carries one event. Its kind is in bits 63:60 and its ODU
+reference in bits 59:48. The fields are listed in the following table.
+
+========= ======= =================================================
+Bits      Kind    Content
+========= ======= =================================================
+63:60     all     kind: 0 defect update, 1 BIP-8 count, others invalid
+59:48     all     ODU reference
+20:0      0       new defect values, aligned with state bits 20:0
+41:21     0       update mask, bit 21 + k enables state bit k
+15:0      1       BIP-8 violation counts, 4 bits per level
+19:16     1       level mask, bit 16 + L enables level L
+others    all     ignored
+========= ======= =================================================
+
+A defect update sets each masked state bit to its new value and leaves the
+others alone. A BIP-8 count replaces the stored BEI count of each masked
+level with the given count (0 to 15, stored as given). An event of an
+invalid kind or with an invalid reference is dropped and counted
+(``EVENTS_INVALID``). Events apply to an ODU whether it is in service or
+not.
+
+3.3 Command
+-----------
+
+A command reports a new action for one ODU. Its fields are listed in the
+following table. Bits 31:22 are zero.
+
+========= =================================================
+Bits      Content
+========= =================================================
+11:0      ODU reference
+14:12     action: 0 none, 1 AIS, 2 OCI, 3 LCK
+15        zero
+19:16     BDI per level, as stored
+20        SSF
+21        TSF
+========= =================================================
+
+3.4 Provisioning word
+---------------------
+
+Each ODU has a provisioning word of 26 bits. For an LO ODU it is held in a
+provisioning bank, for an MO ODU in bits 25:0 of its map word (bits 56:26
+zero), and for an HO ODU in flops. Its fields are listed in the following
+table. Level L is 0 for the path (PM) and 1 to 3 for TCM1 to TCM3.
+
+========= =================================================
+Bits      Content
+========= =================================================
+0         in service
+12:1      parent reference (ignored for HO)
+16:13     terminate per level (1 terminate, 0 monitor)
+20:17     TIM consequent action enabled per level
+21        force LCK
+22        force OCI
+25:23     reserved, stored as written
+========= =================================================
+
+3.5 State word
+--------------
+
+Each ODU has a state word of 57 bits. An LO ODU's word is held in a state
+bank, an MO ODU's in its mid SRAM, and an HO ODU's in flops. Events write
+bits 36:0, and the sweep writes bits 45:37. The fields are listed in the
+following table.
+
+========= =================================================
+Bits      Content
+========= =================================================
+4:0       PM defects: dAIS, dOCI, dLCK, dLTC, dTIM (bit 0 first)
+9:5       TCM1 defects, in the same order
+14:10     TCM2 defects
+19:15     TCM3 defects
+20        server fail (adaptation defect or, for HO, OTU4 line fail)
+36:21     BEI count per level, 4 bits each, PM in 24:21
+40:37     BDI per level, PM in bit 37
+43:41     last action: 0 none, 1 AIS, 2 OCI, 3 LCK, 7 unknown
+44        SSF of the last sweep
+45        TSF of the last sweep
+56:46     zero
+========= =================================================
+
+``bwd_rsp_bdi`` returns bits 40:37 and ``bwd_rsp_bei`` bits 36:21 of the
+word. dLTC of the PM level is stored but never used.
+
+3.6 Error-correcting codes
+--------------------------
+
+SRAM words carry an extended Hamming code. A 57-bit word is stored as a
+(64,57) code word and a 26-bit word as a (32,26) code word. Code bit p of
+the stored word is code position p. Positions that are powers of two (1,
+2, 4, 8, 16 and 32) hold check bits, position 0 holds the overall parity,
+and the data bits fill the other positions in ascending order (data bit 0
+at position 3, bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9). The check
+bit at position 2^j is the XOR of every other position whose index has bit
+j set. The overall parity makes the XOR of all stored bits zero.
+
+On a read the syndrome is the XOR of the indices of all positions 1 and up
+that hold a one, and the parity is the XOR of all stored bits. A zero
+syndrome with zero parity is clean. A parity of one is a single error at
+the syndrome's position (position 0 for a zero syndrome), which is
+corrected. A non-zero syndrome with zero parity is uncorrectable.
+
+The event queue and the HO flops carry no code.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+The block has two asynchronous clocks and two modes. The modes are listed
+in the following table.
+
+====== ================================ ================================ ========= ===========
+Mode   ``clk``                          ``apb_pclk``                     scan_en   scan_mode
+====== ================================ ================================ ========= ===========
+func   1.140 ns, 34 ps setup, 8 ps hold 5.0 ns, 150 ps setup, 8 ps hold  0         0
+shift  10.0 ns, 34 ps setup, 8 ps hold  10.0 ns, 150 ps setup, 8 ps hold 1         1
+====== ================================ ================================ ========= ===========
+
+Every signal that crosses between the clocks passes a two-flop
+synchronizer (``sync_2ff``), or is a word held stable while a synchronized
+request or acknowledge qualifies it (section 5.7).
+
+4.2 Resets
+----------
+
+Each reset is synchronized in its own domain by a two-flop synchronizer
+(``reset_sync``) that synchronizes both the assertion and the release.
+Every register of the domain takes the synchronized reset synchronously,
+so no register resets between clock edges. In ``scan_mode`` the
+synchronizer output is replaced by the reset port.
+
+The synchronized core reset gates ``intakeN_ready``, ``cmdN_valid`` and
+``bwd_rsp_valid`` after their registers, and the synchronized APB reset
+holds ``apb_pready`` low. No port therefore accepts or offers a transfer
+in a cycle in which the logic behind it is in reset. An APB transfer
+started while the APB domain is in reset waits for it to end and then
+completes normally.
+
+A core reset alone stops the sweep, empties the intake FIFOs, the event
+queue and the command FIFOs, drops backward requests in flight and
+cancels the core side of an indirect access. Backward requests sampled in
+reset get no response. When the reset ends, the init engine writes every
+SRAM word in 256 cycles: every provisioning and map word becomes zero
+(out of service) and every state word zero with the last action set to
+unknown (7). HO provisioning and state flops take the same values at
+reset. Backward requests sampled during init get ``bwd_rsp_err`` at the
+usual time. Events are accepted during init and wait in the queue. The
+APB registers keep their values, and ``STATUS.core_ready`` reads 0 until
+init is done.
+
+An APB reset alone resets the APB registers and the APB side of the
+indirect access. The core goes on sweeping. An indirect access that the
+core had already captured is completed exactly once, and its result is
+not reported (section 5.7).
+
+After a core reset, software restores service in this order. The monitors
+resend the current defects of every ODU, which are stored for ODUs out of
+service too. Software then rewrites the provisioning, HO first, then MO,
+then LO, so that no ODU is put in service before its parent. An ODU
+then reports its first action only from a state that holds its defects.
+
+5. Operation
+============
+
+5.1 Intake and event queue
+--------------------------
+
+Each intake port has a skid FIFO of ``INTAKE_FIFO_DEPTH`` entries (8,
+allowed 4 to 16) with a registered ``ready``. A round-robin merge moves at
+most one event a cycle from the four FIFO heads into a 64-entry event
+queue in the 64x64 register file. The merge does not order events across
+ports, and events of one port leave the queue in arrival order.
+
+Each port may present an event every cycle and is held back by
+``intakeN_ready``. The engine absorbs a sustained rate of one event every
+8 cycles over the four ports together, with bursts of up to
+``INTAKE_FIFO_DEPTH`` events on one port, without deasserting
+``intakeN_ready``, in the worst case of section 5.6.
+
+5.2 Event application
+---------------------
+
+The bank scheduler takes events from the queue in order. An event with an
+invalid kind or reference is dropped and counted. An HO event is applied to
+the HO state flops field by field. An MO or LO event is applied by a
+read-modify-write of the ODU's state word: the word is read, corrected,
+updated and written back with a fresh code. A word with an uncorrectable
+error is never written back. The event is then dropped and counted as an
+uncorrectable error (section 5.8).
+
+Every accepted event is applied within 2,048 cycles at the rates of
+section 5.6. Events of one ODU are applied in arrival order, because they
+share one port and the scheduler is in order.
+
+5.3 Sweep
+---------
+
+A frame timer starts a sweep every 1,024 cycles. Two lanes walk the tree.
+Lane 0 owns HO ODUs with an even index, MO ODUs with an even index, and LO
+ODUs whose index modulo 4 is 0 or 1. Lane 1 owns the others. Each lane
+walks its HO ODUs, then its MO ODUs, then its LO ODUs, in ascending index.
+A level ends when both lanes have finished it, so every parent is visited
+before its children. Lane 0 sends its commands on ``cmd0`` and lane 1 on
+``cmd1``.
+
+For each ODU the lane reads its provisioning and state words, corrects
+them and skips the ODU if it is out of service. An ODU that is skipped
+pushes no command, is not written back and passes no fail to its
+children. Otherwise the lane computes, for each level L:
+
+* fail(L) = dAIS(L) or dOCI(L) or dLCK(L) or (L > 0 and dLTC(L)) or
+  (TIM action(L) and dTIM(L))
+* SSF = server fail, or (for MO and LO) the TSF result of its parent
+* TSF = SSF, or fail(L) of any level L that is terminated
+* BDI(L) = terminate(L) and (SSF or fail(L))
+* action = LCK if forced LCK, else OCI if forced OCI, else AIS if TSF,
+  else none
+
+The result passed to the children is TSF. A parent reference that is
+invalid, or not of a lower level, passes no fail (only a raw write can
+store one). A parent that is out of
+service, or whose word was uncorrectable, passes the result of its last
+good visit (zero after reset). The lane writes bits 45:37 of the state
+word back when BDI, action, SSF or TSF changed, or when it corrected an
+error in the word. It pushes a command when the action differs from the
+last action. It writes back a provisioning or map word in which it
+corrected an error. A word with an uncorrectable error keeps its last
+action and result, pushes no command and is not written back.
+
+Because the last action after init is unknown, the first sweep after an
+ODU is put in service pushes a command for it.
+
+5.4 Backward port
+-----------------
+
+A request on the pins in cycle c is answered on the pins in cycle c + 5,
+whatever else the engine does. The port takes one request a cycle and has
+no backpressure. The response carries the request's reference and the
+stored BDI and BEI of the ODU, read as stored when the read wins the SRAM.
+The pipeline stages are listed in the following table, with edge n the end
+of cycle c.
+
+====== ==========================================================
+Edge   Stage
+====== ==========================================================
+n      request register at the north edge
+n + 1  request register at the bank port
+n + 2  SRAM captures the address, at top priority
+n + 3  read data register at the bank port
+n + 4  decode, select and carry north into the response register
+====== ==========================================================
+
+HO requests read the HO flops through a delay line of the same length.
+``bwd_rsp_err`` is set, with zero BDI and BEI, when the reference is
+invalid (no SRAM is read), when the word is uncorrectable (counted), or
+during init. A single error is corrected for the response and is not
+written back by the port.
+
+5.5 Bank ports and ordering
+---------------------------
+
+Each state bank, provisioning bank and mid SRAM has a bank port. It grants
+one access a cycle, in this order: init, backward read, sweep read,
+write-back, event read, indirect access. Write-backs from the lane and
+from event read-modify-writes wait in a 4-entry buffer per bank port and
+drain into free cycles. The lane stalls only when that buffer is full. An
+event read is issued only when the buffer has two free entries.
+
+At most one read-modify-write is in flight per word. A word is held from
+the read that starts its read-modify-write until its write-back leaves the
+buffer, or until the lane finds no change. The lane holds every word it
+reads. An event or indirect write waits while its word is held, and the
+lane stalls while the word it is about to read is held by an event.
+
+An event or indirect write also waits while its word is one of the next 8
+words that the owning lane will read in the current level, so that the
+lane never waits for an event that arrived just ahead of it.
+
+A backward read is never blocked. It returns the word as stored when it
+wins the SRAM. An indirect read is treated like an event read.
+
+5.6 Sweep time
+--------------
+
+A full sweep of all 1,168 ODUs completes within 1,024 cycles. The bound is
+derived for one lane in the worst case inside the stated rates: every word
+written back, 128 backward requests in any 1,024 cycles in any burst, and
+each command port holding ``ready`` low at most 64 cycles a frame. The
+budget is listed in the following table.
+
+===================================================== ======
+Phase                                                 Cycles
+===================================================== ======
+HO, 8 ODUs a lane                                     8
+MO, 64 ODUs a lane at 3 accesses each on one SRAM     192
+LO, 512 ODUs a lane                                   512
+Drain at three level barriers                         24
+Backward reads, one cycle each                        128
+Command backpressure, two ports in different levels   128
+Total, against 1,024                                  992
+===================================================== ======
+
+The remaining 32 cycles cover the lane's wait at the start of a level for
+an event that already held a word. Above the stated backward rate the
+responses keep their 5 cycles and a sweep may overrun. A frame tick that
+finds the sweep still running is counted (``SWEEP_OVERRUNS``), and the
+next sweep starts at the next tick after the sweep ends.
+
+``SWEEP_LAST`` and ``SWEEP_MAX`` hold the cycles from a sweep's frame tick
+to the cycle after its last write-back enters a buffer and its last
+command enters a command FIFO.
+
+5.7 APB registers and indirect access
+-------------------------------------
+
+The APB slave is APB3 with no wait states. ``apb_pready`` is high except
+while the APB domain is in reset. An access to an unmapped address, or a
+write to a read-only register, sets ``apb_pslverr`` and changes nothing;
+an unmapped read returns zero. The registers are listed in the following
+table. Addresses are byte offsets.
+
+======= =============== ==== ============================================
+Offset  Name            Type Content
+======= =============== ==== ============================================
+0x000   ID              RO   0x0CAE0100
+0x004   STATUS          RO   bit 0 core_ready, bit 1 indirect busy
+0x010   IND_CMD         RW   bits 1:0 operation, 6:4 space, 27:16 target
+0x014   IND_WDATA0      RW   write data bits 31:0
+0x018   IND_WDATA1      RW   write data bits 63:32
+0x01C   IND_RDATA0      RO   read data bits 31:0
+0x020   IND_RDATA1      RO   read data bits 63:32
+0x024   IND_STATUS      RO   bit 0 busy, bit 1 done, bits 6:4 result
+======= =============== ==== ============================================
+
+A write of ``IND_CMD`` starts an indirect access, unless one is busy, in
+which case it sets ``apb_pslverr`` and changes nothing. The operations are
+0 read, 1 write, 2 raw read and 3 raw write. A write encodes the data with
+a fresh code. A raw write stores the code word as given (bits 63:0 or
+31:0), and a raw read returns the stored code word. The spaces and targets
+are listed in the following table.
+
+====== =============== =========================================
+Space  Content         Target
+====== =============== =========================================
+0      LO provisioning LO reference
+1      LO state        LO reference
+2      MO map          MO reference
+3      MO state        MO reference
+4      HO provisioning HO reference
+5      HO state        HO reference
+6      counters        counter index
+====== =============== =========================================
+
+The result codes are listed in the following table.
+
+====== ================ ===================================================
+Result Name             Meaning
+====== ================ ===================================================
+0      OK               done
+1      CORRECTED        a read corrected a single error (data corrected)
+2      UNCORRECTABLE    a read found a double error (raw code word returned)
+3      REFUSED          bad space, target, operation or parent
+4      NOT_READY        the core was in reset or init, or reset during it
+====== ================ ===================================================
+
+A read returns the corrected data bits in ``IND_RDATA``. A write to the
+provisioning or map word of an ODU in service whose parent is invalid, or
+not of a lower level, is refused. A target whose level does not match the
+space is refused. Raw operations on the HO spaces and the counters are
+refused. A write of a counter clears it, whatever the data.
+
+An indirect access crosses into the core by a four-phase handshake on
+levels. The APB side raises its request only when the synchronized
+acknowledge, the synchronized core-busy status and not-ready status all
+allow it, and otherwise ends the access at once with NOT_READY. The core
+captures operation, address and data at the synchronized rise of the
+request, completes every captured access exactly once, and raises its
+acknowledge only if the request is still high. It lowers the acknowledge
+once the request has fallen. After its own reset the core ignores the
+request until it has seen it low. The APB side ends an access with
+NOT_READY if the synchronized core-ready falls while it waits. Neither
+side resets the other's holding registers. Core-ready is low through reset
+and init.
+
+An indirect write to a word is ordered against events and the sweep as
+an event is (section 5.5).
+
+5.8 Counters
+------------
+
+The counters are 32-bit, saturating, read and cleared through space 6.
+They are listed in the following table.
+
+====== ======================= ===============================================
+Index  Name                    Counts
+====== ======================= ===============================================
+0      SWEEP_LAST              cycles of the last complete sweep
+1      SWEEP_MAX               largest SWEEP_LAST since cleared
+2      SWEEP_OVERRUNS          frame ticks that found a sweep running
+3      EVENTS_INVALID          events dropped for kind or reference
+4      EVENTS_APPLIED          events applied
+5      ECC_CORRECTED           single errors corrected, by any reader
+6      ECC_UNCORRECTABLE       double errors found, by any reader
+7      ECC_FIRST               sticky: bit 31 valid, 19:16 bank, 7:0 word
+8      BACKWARD_ERRORS         responses with ``bwd_rsp_err``
+====== ======================= ===============================================
+
+Banks in ``ECC_FIRST`` are numbered 0 to 3 for the state banks, 4 to 7
+for the provisioning banks and 8 and 9 for the mid SRAMs. It holds the
+first uncorrectable word found since it was cleared.
+
+6. Memories
+===========
+
+The memories are listed in the following table. All are single-port
+except the event queue. LO ODU i is held in bank i mod 4 at word i div 4.
+MO ODU j is held in mid SRAM j mod 2, with its map word at address
+2 (j div 2) and its state word at 2 (j div 2) + 1.
+
+================= =================== ============ ================ ========
+Instances         Macro               Size (um)    Content          Code
+================= =================== ============ ================ ========
+u_state_bank 0-3  fakeram_256x64      16.72 x 42.0 LO state         (64,57)
+u_prov_bank 0-3   fakeram7_256x32     8.36 x 42.0  LO provisioning  (32,26)
+u_mid_sram 0-1    fakeram7_128x64     16.72 x 21.6 MO map and state (64,57)
+u_event_queue     fakeregfile_64x64   8.36 x 28.0  event queue      none
+================= =================== ============ ================ ========
+
+The macro area is 5,170 um2. The kit's simulation models of these macros
+do not serve (one is a stub, one has other ports, and two OR each write
+into the old word), so the project's own plain-write models stand in the
+testbench, in the four-state simulation and in sign-off.
+
+7. Floorplan and timing
+=======================
+
+7.1 Floorplan
+-------------
+
+The die is a tall 2:1 rectangle sized for 53% utilization at the start of
+placement, counted on the scan-mapped cells, the taps and the macros.
+Intake sits on the west edge, commands on the east, the backward port on
+the north and APB and scan on the south. ``clk`` enters on the east edge
+at mid-height. Lane 0 sits in the north half and lane 1 in the south
+half. The bands are listed in the following table, from north to south.
+
+============ =========== ====================================================
+Band         Height (um) Content
+============ =========== ====================================================
+North edge   12          backward port pins and registers
+Mid row      28          u_mid_sram 0, lane 0 pipeline
+Tile row     50          tiles 0 and 1
+Middle       40 to 50    intake FIFOs and event queue (west), scheduler and
+                         sequencer (centre), command FIFOs (east)
+Tile row     50          tiles 2 and 3
+Mid row      28          u_mid_sram 1, lane 1 pipeline
+South edge   12          APB, crossings and scan ports
+============ =========== ====================================================
+
+A tile is a provisioning bank (MY, pins east), a 12 um channel for its
+bank port, and a state bank (R0, pins west), so that both pin edges face
+the channel. Signals route on M1 to M7, and M8 and M9 carry power.
+
+7.2 Port budgets
+----------------
+
+Every port is registered at its pins. The time left inside the block for
+each interface is listed in the following table, as the period less the
+external delay and the setup uncertainty.
+
+================== ========= ============== ===========
+Interface          Period    External delay Inside
+================== ========= ============== ===========
+Backward           1,140 ps  741 ps         365 ps
+Intake             1,140 ps  515 ps         591 ps
+Commands           1,140 ps  570 ps         536 ps
+APB                5,000 ps  2,000 ps       2,850 ps
+================== ========= ============== ===========
+
+8. Test
+=======
+
+Full scan uses eight chains in the ``clk`` domain and one in the
+``apb_pclk`` domain, so no chain crosses a clock. The RTL ties
+``scan_out`` low and the chains are inserted after placement. The reset
+synchronizers and the first stage of every ``sync_2ff`` stay out of the
+chains. Clock gates are ICG cells with their test enable on ``scan_en``.
