@@ -1,0 +1,181 @@
+..
+   --------------------------------------------------------------------------
+   design_review.rst : design review findings, fixes and coverage
+   --------------------------------------------------------------------------
+
+==============================================
+odu_cae Design Review
+==============================================
+
+1. Method
+=========
+
+The architecture plan of odu_cae was reviewed before design work began, by
+reviewers who had no part in it. The requirements and the plan were their
+only input. Concrete cases were worked through the plan step by step, in
+three kinds: ordinary operation (O), limits, errors and mode changes (L),
+and budgets (B). The budgets were recomputed, and a finding was kept only
+where its failing case could be shown. A second review of the same plan,
+made in the same way, added six cases (R1 to R6).
+
+The plan was fixed for each finding, and no requirement was eased. The
+fixes are now rules of the specification. Each finding is covered by a
+testbench run, selected by ``+test=NAME``, or by a flow or sign-off run.
+
+2. Findings
+===========
+
+The findings are listed in the following table. The sections named in it
+are those of the specification.
+
+====== ========================================== ======== ========================================== ====================
+ID     Failing case                               Severity Fix or reason for none                     Covered by
+====== ========================================== ======== ========================================== ====================
+O1     The lane reads a state word and an event   high     Each word that the lane reads is held      races; bank pipeline
+       read-modify-write takes the same word in a          until its write-back leaves the buffer or  model
+       free bank cycle before the lane writes              no change is found, and events and
+       back. The lane then stores its old copy             indirect writes wait for a held word. HO
+       over the event, so a defect change is               flops are written field by field (section
+       lost, or in the other order an action is            5.5).
+       lost and sent again.
+O2/B4  With every word written back each bank is  high     Sweep reads outrank write-backs, which     worst
+       fully used. A backward read that displaces          wait in a 4-entry buffer per bank port and
+       a lane read was followed by a write-back            drain into free cycles. The lane stalls
+       that outranked the next lane read, so each          only on a full buffer, so a backward read
+       backward read cost two cycles and a legal           costs it at most one cycle (sections 5.5
+       burst of 128 stretched the sweep to about           and 5.6).
+       1,150 to 1,250 cycles.
+O3     The barrier after each level makes the     medium   The bound is derived per sweep, and each   backpressure
+       sweep the sum of the slower lane per                command port may hold ready low at most 64
+       level, so the spare cycles are shared.              cycles a frame, which the budget carries
+       Command backpressure on cmd0 in the MO              as 128 cycles (section 5.6).
+       level and on cmd1 with backward reads in
+       the LO level gave 1,064 cycles.
+O4/L1b Init clears every word, so a zero parent   medium   An in-service bit in each provisioning     hierarchy
+       reference made each unused ODU a child of           word, map word and HO provisioning is
+       HO 0. A failure of line 0 then caused AIS           clear after init. An ODU out of service is
+       commands and write-backs for 760 unused             skipped, pushes no command and passes no
+       ODUs.                                               fail (section 5.3).
+O5     Events of one ODU on two ports can leave   medium   Each intake port serves three fixed lines, races
+       the merge out of order, for example a set           so all events of one ODU use one port. The
+       queued behind older entries on one port             order across ports is free and is stated
+       and the clear taken at once from an idle            in the interface document.
+       port, so the defect stays set.
+L1a    After a core reset alone the multiplexers  high     Init sets the last action to unknown (7),  reset_core
+       still insert AIS while the engine records           so the first sweep after an ODU is put in
+       no action. When the defect clears no                service pushes a command. The recovery
+       command is sent, and AIS stays on good              order is in section 4.2 and in the
+       traffic.                                            integration notes.
+L1c    The kit models of two macro types OR each  high     The project writes plain-write models of   reset_core in
+       write into the old word and drive X while           all four macro types and uses them in the  four-state
+       not enabled. Cleared words keep X in                testbench, the four-state simulation and   simulation
+       four-state simulation, and X reaches                sign-off (section 6).
+       ``cmdN_valid``.
+L2     A double error in a state word was given a high     An uncorrectable word is not written back. ecc
+       fresh code by the next event or                     The event is dropped, the sweep keeps the
+       write-back, which turned a detected error           last action and pushes nothing, the
+       into a silent false AIS. In a provisioning          backward port answers with an error and an
+       word it could force LCK in every frame.             indirect read returns UNCORRECTABLE.
+                                                           Counters and ``ECC_FIRST`` record it, and
+                                                           only init or a full-word indirect write
+                                                           replaces it.
+L3     An APB reset alone during a slow indirect  high     The access crosses by a four-phase         reset_core,
+       write let the old acknowledge answer the            handshake on levels. The core captures the reset_apb; handshake
+       next read with stale data, and the write            access at the synchronized request rise,   model
+       could land at the new address. A core               completes it once, acknowledges only while
+       reset alone after a read missed the short           the request is high and after its own
+       acknowledge and replayed the access after           reset waits to see the request low. The
+       init, so a write was applied twice.                 APB side never waits on the core (section
+                                                           5.7).
+L4     References were not range-checked. A       medium   References follow the validity rule of     invalid
+       backward request for MO 200 read the map            section 3.1. Invalid events are dropped
+       word of MO 72, an HO index of 20 read X,            and counted, invalid backward requests get
+       and an LO ODU with parent MO 200 carried X          an error without an SRAM read, invalid
+       into SSF and ``cmd0_valid``.                        parents are refused on indirect writes and
+                                                           lookups are range-checked.
+L5     ``rst_n`` falling just after an edge       medium   Ready and valid outputs are gated after    reset_core
+       during an intake transfer let the source            their registers by the synchronized reset
+       retire an event that the FIFO then                  (made fully synchronous by R2). Requests
+       cleared, so the port took a transfer in             in reset get no response and those in init
+       reset. Backward requests in init lost the           get an error at the usual time (section
+       SRAM to init.                                       4.2).
+B1     The planned backward pipeline had six      high     Five stages, with decode and select at the every bench run,
+       register stages, so the response came 6             bank port feeding the response register at overrun; frozen
+       cycles after the request instead of 5.              the north edge directly (section 5.4).     sign-off setup slack
+B2     The ECO costs a path about 18 ps when an   high     The frozen design is repaired to 25 ps of  frozen sign-off
+       SLVT flop becomes LVT and about 7 ps of             setup slack at SS, and flops are LVT       setup slack; ECO run
+       added wire capacitance on a long route. A           unless repair needs SLVT. Banning the
+       frozen design closed with 0 to 20 ps of             cells of the update from the start was not
+       slack then fails, and a lower SLVT count            taken, because the frozen design closes on
+       does not help.                                      the installed kit and the ECO takes the
+                                                           update.
+B3     The grid had straps on M5, M6, M8 and M9   medium   M7 straps join M6 to M8, taking about 6%   sign-off grid and ir
+       but none on M7, so the M8 and M9 mesh and           of the M7 tracks, at the via pitches of
+       the supply pins on M9 did not reach the             the kit.
+       lower grid.
+B5     Counting 53% on the first netlist, before  medium   53% is counted on the scan-mapped cells,   floorplan target
+       the scan flop swap and the taps, started            the taps and the macros. The FIFO depth is script
+       placement near 56% (near 59.5% at a FIFO            set at the first synthesis and the middle
+       depth of 16), and the middle band was               band sized for it, and both are frozen
+       about 61% full before the clock tree and            with the outline (section 7.1).
+       repair.
+R1     Monitors resending defects keep events     high     An event or indirect write waits while its races
+       just ahead of a lane, so the lane finds             word is one of the next 8 words that the
+       each word held by an event and waits. Each          owning lane reads, so the lane does not
+       bank then serves four accesses in four              wait for it (section 5.5).
+       cycles, the lane runs at half speed and
+       the sweep takes about 1,184 cycles.
+R2     Resets were asserted asynchronously into   high     Each reset synchronizer synchronizes the   reset_core,
+       registers with synchronous resets. An APB           assertion as well as the release, and the  reset_apb
+       reset near an edge could leave the request          port handshakes are gated by the
+       set and part of the address and data                synchronized reset (section 4.2).
+       cleared, so the core wrote a wrong word
+       with a valid code, and a core reset near
+       an edge could change ``intakeN_ready`` and
+       ``cmdN_valid`` inside the setup window of
+       the neighbours.
+R3     An indirect access started during a core   high     The APB side raises a request only when    reset_core;
+       reset raised the request, since                     the synchronized core-ready is high and    handshake model
+       acknowledge and busy were low. The core             otherwise ends the access at once with
+       left reset with the request high and                NOT_READY. Core-ready is low through reset
+       ignored it, the APB side waited for an              and init (section 5.7).
+       acknowledge or a fall of core-ready, which
+       was already low, and all later accesses
+       hung until an APB reset.
+R4     After a core reset, an ODU put in service  high     Recovery follows the order of section 4.2. reset_core
+       before the monitors resend its defects is           The monitors resend all defects first,
+       found healthy by its first sweep, and the           which are stored for ODUs out of service
+       command for no action removes AIS from a            too, and software then puts parents in
+       failed signal. A child put in service               service before their children.
+       before its failed parent does the same,
+       because a parent out of service passes no
+       fail.
+R5     No rule said when a BEI count is consumed. medium   The case is still open. The specification  hierarchy (replace
+       An event delayed in the queue past the              now states that a BIP-8 event replaces the rule only)
+       read of its frame loses its count, and              stored count of each masked level, but a
+       with monitors that report only errored              count is still lost or repeated when
+       frames a count stays stored and is sent in          queueing delay moves its event across the
+       every later frame.                                  read. The planned fix adds counts with
+                                                           saturation until read, and a backward read
+                                                           removes what it returned by an ordered
+                                                           read-modify-write whose writes are added
+                                                           to the sweep budget.
+R6     An APB reset released just before a write  medium   ``apb_pready`` is held low while the APB   reset_apb
+       starts lets the write complete at the               domain is in reset, so an early transfer
+       second edge while the registers still see           waits and then completes normally
+       the reset. The write is dropped while the           (sections 4.2 and 5.7).
+       master sees ``apb_pready`` high and no
+       error.
+====== ========================================== ======== ========================================== ====================
+
+3. Open case
+============
+
+R5 is not closed. Under the replace rule a BEI count can still be lost, or
+returned by more than one read, when the queueing delay of its event moves
+it across the read of the transmit overhead processor. The planned rule adds
+each count to the stored count, saturating at 15, until a backward read
+returns it, and the read then subtracts what it returned by a
+read-modify-write ordered like an event. Those writes enter the sweep budget
+of section 5.6. Until the rule is in the specification, the reference model
+and the RTL, the hierarchy run checks the replace rule only.
