@@ -124,7 +124,7 @@ Bits      Content
 11:0      ODU reference
 14:12     action: 0 none, 1 AIS, 2 OCI, 3 LCK
 15        zero
-19:16     BDI per level, as stored
+19:16     BDI per level, as computed in this visit
 20        SSF
 21        TSF
 ========= =================================================
@@ -219,7 +219,8 @@ request or acknowledge qualifies it (section 5.7).
 4.2 Resets
 ----------
 
-Each reset is synchronized in its own domain by a two-flop synchronizer
+Each reset is held low for at least two cycles of its clock, with the
+clock running. It is synchronized in its own domain by a two-flop synchronizer
 (``reset_sync``) that synchronizes both the assertion and the release.
 Every register of the domain takes the synchronized reset synchronously,
 so no register resets between clock edges. In ``scan_mode`` the
@@ -268,10 +269,11 @@ queue in the 64x64 register file. The merge does not order events across
 ports, and events of one port leave the queue in arrival order.
 
 Each port may present an event every cycle and is held back by
-``intakeN_ready``. The engine absorbs a sustained rate of one event every
-8 cycles over the four ports together, with bursts of up to
-``INTAKE_FIFO_DEPTH`` events on one port, without deasserting
-``intakeN_ready``, in the worst case of section 5.6.
+``intakeN_ready``. The engine absorbs at most W / 8 +
+``INTAKE_FIFO_DEPTH`` events in any W consecutive cycles over the four
+ports together, with no port above ``INTAKE_FIFO_DEPTH`` events ahead of
+one every 32 cycles, without deasserting ``intakeN_ready``, in the worst
+case of section 5.6.
 
 5.2 Event application
 ---------------------
@@ -291,7 +293,8 @@ share one port and the scheduler is in order.
 5.3 Sweep
 ---------
 
-A frame timer starts a sweep every 1,024 cycles. Two lanes walk the tree.
+A frame timer starts a sweep every 1,024 cycles. The first sweep
+starts in the cycle after init ends. Two lanes walk the tree.
 Lane 0 owns HO ODUs with an even index, MO ODUs with an even index, and LO
 ODUs whose index modulo 4 is 0 or 1. Lane 1 owns the others. Each lane
 walks its HO ODUs, then its MO ODUs, then its LO ODUs, in ascending index.
@@ -314,9 +317,9 @@ children. Otherwise the lane computes, for each level L:
 
 The result passed to the children is TSF. A parent reference that is
 invalid, or not of a lower level, passes no fail (only a raw write can
-store one). A parent that is out of
-service, or whose word was uncorrectable, passes the result of its last
-good visit (zero after reset). The lane writes bits 45:37 of the state
+store one). A parent that is out of service passes no fail. A parent
+whose word was uncorrectable passes the result of its last good visit
+(zero after reset). The lane writes bits 45:37 of the state
 word back when BDI, action, SSF or TSF changed, or when it corrected an
 error in the word. It pushes a command when the action differs from the
 last action. It writes back a provisioning or map word in which it
@@ -381,7 +384,8 @@ wins the SRAM. An indirect read is treated like an event read.
 A full sweep of all 1,168 ODUs completes within 1,024 cycles. The bound is
 derived for one lane in the worst case inside the stated rates: every word
 written back, 128 backward requests in any 1,024 cycles in any burst, and
-each command port holding ``ready`` low at most 64 cycles a frame. The
+each command port holding ``ready`` low while ``valid`` is high for at most
+64 cycles in any 1,024 consecutive cycles. The
 budget is listed in the following table.
 
 ===================================================== ======
@@ -411,8 +415,9 @@ command enters a command FIFO.
 
 The APB slave is APB3 with no wait states. ``apb_pready`` is high except
 while the APB domain is in reset. An access to an unmapped address, or a
-write to a read-only register, sets ``apb_pslverr`` and changes nothing;
-an unmapped read returns zero. The registers are listed in the following
+write to a read-only register, sets ``apb_pslverr`` and changes nothing.
+An unmapped read returns zero. An address whose bits 1:0 are not zero is
+unmapped. Every register resets to zero, except ID. The registers are listed in the following
 table. Addresses are byte offsets.
 
 ======= =============== ==== ============================================
@@ -429,7 +434,11 @@ Offset  Name            Type Content
 ======= =============== ==== ============================================
 
 A write of ``IND_CMD`` starts an indirect access, unless one is busy, in
-which case it sets ``apb_pslverr`` and changes nothing. The operations are
+which case it sets ``apb_pslverr`` and changes nothing. A write of
+``IND_WDATA0`` or ``IND_WDATA1`` while busy does the same. Busy is set from
+the write of ``IND_CMD`` until the APB side has seen the acknowledge fall
+(or the access ends with NOT_READY). Done and the result are set when busy
+falls, and done is cleared by the next write of ``IND_CMD``. The operations are
 0 read, 1 write, 2 raw read and 3 raw write. A write encodes the data with
 a fresh code. A raw write stores the code word as given (bits 63:0 or
 31:0), and a raw read returns the stored code word. The spaces and targets
@@ -459,9 +468,10 @@ Result Name             Meaning
 4      NOT_READY        the core was in reset or init, or reset during it
 ====== ================ ===================================================
 
-A read returns the corrected data bits in ``IND_RDATA``. A write to the
-provisioning or map word of an ODU in service whose parent is invalid, or
-not of a lower level, is refused. A target whose level does not match the
+A read returns the corrected data bits in ``IND_RDATA`` and writes
+nothing back. A write of a provisioning or map word whose in-service bit
+is set and whose parent is invalid, or not of a lower level, is refused.
+A write of a map word stores zero in bits 56:26. A target whose level does not match the
 space is refused. Raw operations on the HO spaces and the counters are
 refused. A write of a counter clears it, whatever the data.
 
@@ -479,12 +489,15 @@ side resets the other's holding registers. Core-ready is low through reset
 and init.
 
 An indirect write to a word is ordered against events and the sweep as
-an event is (section 5.5).
+an event is (section 5.5). Every indirect access completes in the core
+within 2,048 cycles at the rates of section 5.6.
 
 5.8 Counters
 ------------
 
 The counters are 32-bit, saturating, read and cleared through space 6.
+A core reset clears them. A read in the cycle of an increment returns the
+value before it, and a clear in that cycle leaves the increment counted.
 They are listed in the following table.
 
 ====== ======================= ===============================================
@@ -536,7 +549,7 @@ testbench, in the four-state simulation and in sign-off.
 The die is a tall 2:1 rectangle sized for 53% utilization at the start of
 placement, counted on the scan-mapped cells, the taps and the macros.
 Intake sits on the west edge, commands on the east, the backward port on
-the north and APB and scan on the south. ``clk`` enters on the east edge
+the north and APB and scan on the south. ``clk`` and ``rst_n`` enter on the east edge
 at mid-height. Lane 0 sits in the north half and lane 1 in the south
 half. The bands are listed in the following table, from north to south.
 
@@ -576,8 +589,9 @@ APB                5,000 ps  2,000 ps       2,850 ps
 8. Test
 =======
 
-Full scan uses eight chains in the ``clk`` domain and one in the
-``apb_pclk`` domain, so no chain crosses a clock. The RTL ties
+Full scan uses eight chains in the ``clk`` domain (``scan_in`` and
+``scan_out`` bits 7:0) and one in the ``apb_pclk`` domain (bit 8), so no
+chain crosses a clock. The RTL ties
 ``scan_out`` low and the chains are inserted after placement. The reset
 synchronizers and the first stage of every ``sync_2ff`` stay out of the
 chains. Clock gates are ICG cells with their test enable on ``scan_en``.
