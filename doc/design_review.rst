@@ -10,9 +10,8 @@ odu_cae Design Review
 1. Method
 =========
 
-The architecture plan of odu_cae was reviewed before design work began, by
-reviewers who had no part in it. The requirements and the plan were their
-only input. Concrete cases were worked through the plan step by step, in
+The architecture plan of odu_cae was reviewed before design work began,
+with the requirements and the plan as the only input. Concrete cases were worked through the plan step by step, in
 three kinds: ordinary operation (O), limits, errors and mode changes (L),
 and budgets (B). The budgets were recomputed, and a finding was kept only
 where its failing case could be shown. A second review of the same plan,
