@@ -3,21 +3,21 @@
 // ---------------------------------------------------------------------------
 
 module sync_2ff #(
-    parameter int WIDTH = 1
+  parameter int WIDTH = 1
 ) (
-    input  logic             clk,
-    input  logic [WIDTH-1:0] data_in,
-    output logic [WIDTH-1:0] data_out
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
 );
 
-    logic [WIDTH-1:0] stage_first;
-    logic [WIDTH-1:0] stage_second;
+  logic [WIDTH-1:0] stage_first;
+  logic [WIDTH-1:0] stage_second;
 
-    always_ff @(posedge clk) begin
-        stage_first  <= data_in;
-        stage_second <= stage_first;
-    end
+  always_ff @(posedge clk) begin
+    stage_first  <= data_in;
+    stage_second <= stage_first;
+  end
 
-    assign data_out = stage_second;
+  assign data_out = stage_second;
 
 endmodule

@@ -3,20 +3,20 @@
 // ---------------------------------------------------------------------------
 
 module ICGx1_ASAP7_75t_R (
-    output logic GCLK,
-    input  logic ENA,
-    input  logic SE,
-    input  logic CLK
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
 );
 
-    logic enable_latched;
+  logic enable_latched;
 
-    // Transparent while the clock is low
-    always_latch begin
-        if (!CLK)
-            enable_latched = ENA | SE;
-    end
+  // Transparent while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
 
-    assign GCLK = CLK & enable_latched;
+  assign GCLK = CLK & enable_latched;
 
 endmodule
