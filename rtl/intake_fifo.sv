@@ -1,0 +1,85 @@
+// ---------------------------------------------------------------------------
+// intake_fifo.sv : skid FIFO of one intake port
+// ---------------------------------------------------------------------------
+
+module intake_fifo #(
+  parameter int DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [63:0] in_data,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [63:0] out_data
+);
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DEPTH - 1);
+  localparam logic [COUNT_WIDTH-1:0]   FULL_COUNT = COUNT_WIDTH'(DEPTH);
+
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   count;
+  logic [COUNT_WIDTH-1:0]   count_next;
+  logic                     push;
+  logic                     pop;
+  logic [DEPTH-1:0]         entry_clk;
+  logic [63:0]              entry [DEPTH];
+
+  assign push = in_valid && in_ready;
+  assign pop  = out_valid && out_ready;
+
+  // Occupancy after this cycle
+  always_comb begin
+    count_next = count;
+    if (push && !pop)
+      count_next = count + 1'b1;
+    if (pop && !push)
+      count_next = count - 1'b1;
+  end
+
+  // Pointers and registered flags
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      in_ready      <= 1'b1;
+      out_valid     <= 1'b0;
+    end else begin
+      if (push)
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+      count     <= count_next;
+      in_ready  <= count_next != FULL_COUNT;
+      out_valid <= count_next != '0;
+    end
+  end
+
+  // Storage, one clock gate per entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [63:0] word;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_WIDTH'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      word <= in_data;
+    end
+
+    assign entry[index] = word;
+  end
+
+  assign out_data = entry[read_pointer];
+
+endmodule
