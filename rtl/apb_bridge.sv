@@ -58,9 +58,9 @@ module apb_bridge (
   // Handshake
   // -------------------------------------------------------------------------
 
-  // Busy covers the request and then the wait for the acknowledge to fall,
-  // so a new request never meets the tail of the previous one. A fall of
-  // core-ready while the request is high ends the access with NOT_READY.
+  // Busy stays high from the request until the acknowledge has fallen, and
+  // a new request is raised only after that. A fall of core-ready while the
+  // request is high ends the access with NOT_READY.
   always_ff @(posedge apb_pclk) begin
     if (apb_reset) begin
       ind_request <= 1'b0;
@@ -93,7 +93,7 @@ module apb_bridge (
   // Words held for the core
   // -------------------------------------------------------------------------
 
-  // Loaded only when the request rises and never reset, so an APB reset
+  // Loaded only when the request rises, and never reset. An APB reset then
   // cannot change a word that the core may still be capturing.
   always_ff @(posedge apb_pclk) begin
     if (start && can_request) begin

@@ -101,9 +101,9 @@ module apb_slave (
   // Access cycle outputs
   // -------------------------------------------------------------------------
 
-  // Read data and error are taken from the address in every cycle, without
-  // reset, so a transfer held while the APB domain is in reset completes
-  // with the register values after reset.
+  // Read data and error follow the address in every cycle and have no reset.
+  // A transfer held while the APB domain is in reset then completes with the
+  // register values after reset.
   always_ff @(posedge apb_pclk) begin
     apb_prdata  <= read_value;
     apb_pslverr <= !mapped || (apb_pwrite && !writable);

@@ -21,7 +21,8 @@ module event_merge (
   // Output register free this cycle
   assign accept = !out_valid || out_ready;
 
-  // Highest priority goes to the port after the last grant
+  // Highest priority goes to the port after the last grant. The loop runs
+  // from the lowest priority up, and the last match wins.
   always_comb begin
     grant_port = last_port;
     for (int offset = 4; offset >= 1; offset--) begin

@@ -23,9 +23,9 @@ module event_queue (
   logic        load;
   logic [63:0] read_data;
 
-  // The read data of the macro holds until the next read, so it serves as
-  // a skid stage. A word is read only when that stage will be free, which
-  // keeps one event a cycle flowing with no extra buffer.
+  // The read data of the macro holds until the next read and serves as a
+  // skid stage. A word is read only when that stage will be free, and the
+  // queue then passes one event a cycle without an extra buffer.
   assign write = in_valid && in_ready;
   assign load  = fetched && (!out_valid || out_ready);
   assign read  = (stored != 7'd0) && (!fetched || load);
