@@ -1,0 +1,442 @@
+// ---------------------------------------------------------------------------
+// bank_port.sv : SRAM arbitration, write-back buffer and read pipeline
+// ---------------------------------------------------------------------------
+
+module bank_port #(
+  parameter int                    CODE_WIDTH     = 64,
+  parameter int                    DATA_WIDTH     = 57,
+  parameter int                    ADDRESS_WIDTH  = 8,
+  parameter int                    WINDOW_SIZE    = 4,
+  parameter logic [CODE_WIDTH-1:0] INIT_CODE_EVEN = '0,
+  parameter logic [CODE_WIDTH-1:0] INIT_CODE_ODD  = '0
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+
+  input  logic                     init_active,
+  input  logic [7:0]               init_address,
+
+  input  logic                     backward_read,
+  input  logic [ADDRESS_WIDTH-1:0] backward_address,
+
+  input  logic [ADDRESS_WIDTH-1:0] sweep_address,
+  input  logic                     sweep_correction_only,
+  output logic                     sweep_allowed,
+  input  logic                     sweep_read,
+  input  logic                     sweep_result_valid,
+  input  logic                     sweep_result_write,
+  input  logic [1:0]               sweep_result_slot,
+  input  logic [CODE_WIDTH-1:0]    sweep_result_code,
+
+  input  logic                     window_active,
+  input  logic [ADDRESS_WIDTH-1:0] window_start,
+
+  input  logic                     event_request,
+  input  logic [ADDRESS_WIDTH-1:0] event_address,
+  output logic                     event_grant,
+  input  logic                     event_result_valid,
+  input  logic                     event_result_write,
+  input  logic [1:0]               event_result_slot,
+  input  logic [CODE_WIDTH-1:0]    event_result_code,
+
+  input  logic                     indirect_request,
+  input  logic                     indirect_write,
+  input  logic                     indirect_decoded,
+  input  logic [ADDRESS_WIDTH-1:0] indirect_address,
+  input  logic [CODE_WIDTH-1:0]    indirect_code,
+  output logic                     indirect_grant,
+
+  output logic [CODE_WIDTH-1:0]    read_code,
+  output logic [DATA_WIDTH-1:0]    read_data,
+  output logic                     read_corrected,
+  output logic                     read_uncorrectable,
+  output logic [1:0]               read_slot,
+
+  output logic                     ecc_corrected,
+  output logic                     ecc_uncorrectable,
+  output logic [7:0]               ecc_address,
+
+  output logic                     sram_chip_enable,
+  output logic                     sram_write_enable,
+  output logic [ADDRESS_WIDTH-1:0] sram_address,
+  output logic [CODE_WIDTH-1:0]    sram_write_data,
+  input  logic [CODE_WIDTH-1:0]    sram_read_data
+);
+
+  localparam int SLOTS = 4;
+
+  // -------------------------------------------------------------------------
+  // Write-back slots
+  // -------------------------------------------------------------------------
+
+  // Every read of a read-modify-write takes a slot, which holds its word
+  // until the write-back leaves the slot or the reader releases it.
+  logic [SLOTS-1:0]         slot_held;
+  logic [SLOTS-1:0]         slot_ready;
+  logic [ADDRESS_WIDTH-1:0] slot_address [SLOTS];
+  logic [CODE_WIDTH-1:0]    slot_code    [SLOTS];
+
+  logic [SLOTS-1:0] free;
+  logic             free_one;
+  logic             free_two;
+  logic [1:0]       free_index;
+  logic [1:0]       ready_index;
+  logic             ready_any;
+
+  assign free      = ~slot_held;
+  assign free_one  = |free;
+  assign free_two  = (free[0] & (free[1] | free[2] | free[3]))
+                   | (free[1] & (free[2] | free[3]))
+                   | (free[2] & free[3]);
+  assign ready_any = |slot_ready;
+
+  always_comb begin
+    free_index = 2'd0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (free[i]) begin
+        free_index = 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    ready_index = 2'd0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_ready[i]) begin
+        ready_index = 2'(i);
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Held words and lookahead window
+  // -------------------------------------------------------------------------
+
+  function automatic logic held(input logic [ADDRESS_WIDTH-1:0] address,
+                                input logic [SLOTS-1:0]         valid,
+                                input logic [ADDRESS_WIDTH-1:0] addresses [SLOTS]);
+    held = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (valid[i] && addresses[i] == address) begin
+        held = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic in_window(input logic [ADDRESS_WIDTH-1:0] address,
+                                     input logic                     active,
+                                     input logic [ADDRESS_WIDTH-1:0] start);
+    logic [ADDRESS_WIDTH:0] distance;
+    distance  = {1'b0, address} - {1'b0, start};
+    in_window = active && !distance[ADDRESS_WIDTH] && distance < (ADDRESS_WIDTH+1)'(WINDOW_SIZE);
+  endfunction
+
+  logic sweep_held;
+  logic event_blocked;
+  logic indirect_blocked;
+
+  assign sweep_held       = held(sweep_address, slot_held, slot_address);
+  assign event_blocked    = held(event_address, slot_held, slot_address)
+                          | in_window(event_address, window_active, window_start);
+  assign indirect_blocked = held(indirect_address, slot_held, slot_address)
+                          | in_window(indirect_address, window_active, window_start);
+
+  // -------------------------------------------------------------------------
+  // Results
+  // -------------------------------------------------------------------------
+
+  logic                  fix_result_valid;
+  logic [1:0]            fix_result_slot;
+  logic [CODE_WIDTH-1:0] fix_result_code;
+  logic                  result_valid;
+  logic                  result_write;
+  logic                  result_pending;
+  logic [1:0]            result_slot;
+  logic [CODE_WIDTH-1:0] result_code;
+
+  // Results never arrive together, because each comes five cycles after its
+  // read and a port makes one read a cycle.
+  assign result_valid   = sweep_result_valid | event_result_valid | fix_result_valid;
+  assign result_write   = sweep_result_valid ? sweep_result_write
+                        : event_result_valid ? event_result_write
+                        : 1'b1;
+  assign result_slot    = sweep_result_valid ? sweep_result_slot
+                        : event_result_valid ? event_result_slot
+                        : fix_result_slot;
+  assign result_code    = sweep_result_valid ? sweep_result_code
+                        : event_result_valid ? event_result_code
+                        : fix_result_code;
+  assign result_pending = result_valid && result_write;
+
+  // A slot released in this cycle counts as free for an event, so that events
+  // find the free half of a bank while the lane walks it without changes.
+  logic event_room;
+
+  assign event_room = free_two || (free_one && result_valid && !result_write);
+
+  // -------------------------------------------------------------------------
+  // Arbitration
+  // -------------------------------------------------------------------------
+
+  logic       upper_busy;
+  logic       drain;
+  logic       drain_bypass;
+  logic       slot_read;
+  logic [1:0] drain_slot;
+
+  assign sweep_allowed  = !init_active && !backward_read && free_one && !sweep_held;
+  assign upper_busy     = init_active || backward_read || sweep_read;
+  assign drain          = !upper_busy && (ready_any || result_pending);
+  assign drain_bypass   = drain && !ready_any;
+  assign drain_slot     = ready_any ? ready_index : result_slot;
+  assign event_grant    = event_request && !upper_busy && !ready_any && !result_pending
+                       && event_room && !event_blocked;
+  assign indirect_grant = indirect_request && !upper_busy && !ready_any && !result_pending
+                       && !event_grant && !indirect_blocked;
+  assign slot_read      = sweep_read || event_grant;
+
+  // -------------------------------------------------------------------------
+  // SRAM input registers
+  // -------------------------------------------------------------------------
+
+  logic                     next_enable;
+  logic                     next_write;
+  logic [ADDRESS_WIDTH-1:0] next_address;
+  logic [CODE_WIDTH-1:0]    next_data;
+
+  always_comb begin
+    next_enable = 1'b1;
+    next_write  = 1'b0;
+    if (init_active) begin
+      next_write = 1'b1;
+    end else if (backward_read || sweep_read) begin
+      next_write = 1'b0;
+    end else if (drain) begin
+      next_write = 1'b1;
+    end else if (event_grant) begin
+      next_write = 1'b0;
+    end else if (indirect_grant) begin
+      next_write = indirect_write;
+    end else begin
+      next_enable = 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (init_active) begin
+      next_address = init_address[ADDRESS_WIDTH-1:0];
+    end else if (backward_read) begin
+      next_address = backward_address;
+    end else if (sweep_read) begin
+      next_address = sweep_address;
+    end else if (drain) begin
+      next_address = slot_address[drain_slot];
+    end else if (event_grant) begin
+      next_address = event_address;
+    end else begin
+      next_address = indirect_address;
+    end
+  end
+
+  always_comb begin
+    if (init_active) begin
+      next_data = init_address[0] ? INIT_CODE_ODD : INIT_CODE_EVEN;
+    end else if (drain_bypass) begin
+      next_data = result_code;
+    end else if (drain) begin
+      next_data = slot_code[ready_index];
+    end else begin
+      next_data = indirect_code;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sram_chip_enable  <= 1'b0;
+      sram_write_enable <= 1'b0;
+    end else begin
+      sram_chip_enable  <= next_enable;
+      sram_write_enable <= next_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_enable) begin
+      sram_address <= next_address;
+    end
+    if (next_enable && next_write) begin
+      sram_write_data <= next_data;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Read pipeline
+  // -------------------------------------------------------------------------
+
+  // Stage 0 rides with the SRAM input registers, stage 1 with the macro's
+  // capture and stage 2 with the read data register.
+  logic [2:0]               tag_valid;
+  logic [2:0]               tag_decoded;
+  logic [2:0]               tag_release;
+  logic [1:0]               tag_slot    [3];
+  logic [ADDRESS_WIDTH-1:0] tag_address [3];
+  logic                     read_issue;
+
+  assign read_issue = next_enable && !next_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[1:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_decoded[0]   <= !indirect_grant || indirect_decoded;
+    tag_release[0]   <= sweep_read && sweep_correction_only;
+    tag_slot[0]      <= free_index;
+    tag_address[0]   <= next_address;
+    tag_decoded[2:1] <= tag_decoded[1:0];
+    tag_release[2:1] <= tag_release[1:0];
+    tag_slot[1]      <= tag_slot[0];
+    tag_slot[2]      <= tag_slot[1];
+    tag_address[1]   <= tag_address[0];
+    tag_address[2]   <= tag_address[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[1]) begin
+      read_code <= sram_read_data;
+    end
+  end
+
+  generate
+    if (CODE_WIDTH == 64) begin : g_decode_64
+      secded_64_57_decode u_decode (
+        .code          (read_code),
+        .data          (read_data),
+        .corrected     (read_corrected),
+        .uncorrectable (read_uncorrectable)
+      );
+    end else begin : g_decode_32
+      secded_32_26_decode u_decode (
+        .code          (read_code),
+        .data          (read_data),
+        .corrected     (read_corrected),
+        .uncorrectable (read_uncorrectable)
+      );
+    end
+  endgenerate
+
+  assign read_slot = tag_slot[2];
+
+  // -------------------------------------------------------------------------
+  // Provisioning and map words
+  // -------------------------------------------------------------------------
+
+  // The lane leaves these words to the port: a word with a corrected single
+  // error is written back when its ODU is in service, and released otherwise.
+  logic                  fix_valid;
+  logic                  fix_needed;
+  logic                  release_early;
+  logic [1:0]            fix_slot;
+  logic [DATA_WIDTH-1:0] fix_data;
+  logic [CODE_WIDTH-1:0] fix_code;
+
+  assign fix_needed    = read_corrected && read_data[0];
+  assign release_early = tag_valid[2] && tag_release[2] && !fix_needed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fix_valid        <= 1'b0;
+      fix_result_valid <= 1'b0;
+    end else begin
+      fix_valid        <= tag_valid[2] && tag_release[2] && fix_needed;
+      fix_result_valid <= fix_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fix_slot        <= tag_slot[2];
+    fix_data        <= read_data;
+    fix_result_slot <= fix_slot;
+    fix_result_code <= fix_code;
+  end
+
+  generate
+    if (CODE_WIDTH == 64) begin : g_encode_64
+      secded_64_57_encode u_encode (
+        .data (fix_data),
+        .code (fix_code)
+      );
+    end else begin : g_encode_32
+      secded_32_26_encode u_encode (
+        .data (fix_data),
+        .code (fix_code)
+      );
+    end
+  endgenerate
+
+  // -------------------------------------------------------------------------
+  // Slot updates
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_held  <= '0;
+      slot_ready <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_read && free_index == 2'(i)) begin
+          slot_held[i]  <= 1'b1;
+          slot_ready[i] <= 1'b0;
+        end
+        if (release_early && tag_slot[2] == 2'(i)) begin
+          slot_held[i] <= 1'b0;
+        end
+        if (result_valid && result_slot == 2'(i)) begin
+          if (!result_write || drain_bypass) begin
+            slot_held[i] <= 1'b0;
+          end else begin
+            slot_ready[i] <= 1'b1;
+          end
+        end
+        if (drain && ready_any && ready_index == 2'(i)) begin
+          slot_held[i]  <= 1'b0;
+          slot_ready[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_read && free_index == 2'(i)) begin
+        slot_address[i] <= sweep_read ? sweep_address : event_address;
+      end
+      if (result_pending && result_slot == 2'(i)) begin
+        slot_code[i] <= result_code;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // ECC report
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ecc_corrected     <= 1'b0;
+      ecc_uncorrectable <= 1'b0;
+    end else begin
+      ecc_corrected     <= tag_valid[2] && tag_decoded[2] && read_corrected;
+      ecc_uncorrectable <= tag_valid[2] && tag_decoded[2] && read_uncorrectable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ecc_address <= 8'(tag_address[2]);
+  end
+
+endmodule
