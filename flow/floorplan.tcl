@@ -1,0 +1,248 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl : die, bands, macros, pins and taps of odu_cae
+# ---------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/settings.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# ===========================================================================
+# Die size
+# ===========================================================================
+
+# Each flop counts as its SDFH or SDFL twin, since the swap comes later.
+set cell_area  0.0
+set macro_area 0.0
+set macro_rows 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+        set master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        set spanned [expr {([$master getHeight] / double($dbu) + 2 * $macro_halo) / $row_height}]
+        if {[$master getName] in {fakeram_256x64 fakeram7_256x32}} {
+            set spanned [expr {$spanned / 2}]
+        }
+        set macro_rows [expr {$macro_rows + $spanned}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Taps stand two tap distances apart in every other row. Each row piece
+# has an endcap at both ends, and each macro splits the rows that it spans,
+# but for one macro of each tile, which stands flush with the core edge.
+set tap_master [$db findMaster $tap_cell]
+set tap_area   [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set width [expr {(6 * $core_space + sqrt(4 * $core_space ** 2 + 8 * $core_target)) / 4}]
+    set rows  [expr {(2 * $width - 2 * $core_space) / $row_height}]
+    set taps  [expr {$rows * ($width - 2 * $core_space) / (4 * $tap_distance) + 2 * $rows + 2 * $macro_rows}]
+    set core_target [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+}
+
+# The die is exactly twice as tall as wide, on whole rows and sites.
+set width  [expr {round($width / $row_height) * $row_height}]
+set height [expr {2 * $width}]
+set core_x0 $core_space
+set core_y0 $core_space
+set core_x1 [expr {$width - $core_space}]
+set core_y1 [expr {$height - $core_space}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $width $height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# ===========================================================================
+# Bands
+# ===========================================================================
+
+set north_mid_top    [expr {$height - $edge_band}]
+set north_tile_top   [expr {$north_mid_top - $mid_band}]
+set middle_top       [expr {$north_tile_top - $tile_band}]
+set south_mid_bottom $edge_band
+set south_tile_bottom [expr {$south_mid_bottom + $mid_band}]
+set middle_bottom    [expr {$south_tile_bottom + $tile_band}]
+set middle_height    [expr {$middle_top - $middle_bottom}]
+if {$middle_height < $middle_band_min || $middle_height > $middle_band_max} {
+    puts "Warning: middle band is [format %.1f $middle_height] um, outside $middle_band_min to $middle_band_max um"
+}
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+
+# Instances of one master, keyed by the bank index in their names. A lone
+# instance without an index is index 0.
+proc macros_of {block master_name} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        if {![regexp {(\d+)} [$inst getName] -> index]} {
+            set index 0
+        }
+        if {[dict exists $found $index]} {
+            error "two $master_name instances with index $index"
+        }
+        dict set found $index $inst
+    }
+    return $found
+}
+
+proc place_on_grid {inst x y orientation} {
+    global core_x0 core_y0 site_width row_height macro_halo dbu
+    set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set halo [expr {round($macro_halo * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+proc size_of {inst} {
+    global dbu
+    set master [$inst getMaster]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+set state_banks [macros_of $block fakeram_256x64]
+set prov_banks  [macros_of $block fakeram7_256x32]
+set mid_srams   [macros_of $block fakeram7_128x64]
+set event_queue [macros_of $block fakeregfile_64x64]
+if {[dict size $state_banks] != 4 || [dict size $prov_banks] != 4 ||
+    [dict size $mid_srams] != 2 || [dict size $event_queue] != 1} {
+    error "expected 4 state banks, 4 provisioning banks, 2 mid SRAMs and 1 event queue"
+}
+
+# ---------------------------------------------------------------------------
+# Tiles: provisioning bank, channel, state bank
+# ---------------------------------------------------------------------------
+
+# Tiles 0 and 1 serve lane 0 in the north half, tiles 2 and 3 lane 1 in
+# the south half. Even tiles stand on the west edge, odd ones on the east.
+set channels {}
+foreach tile {0 1 2 3} {
+    set prov  [dict get $prov_banks $tile]
+    set state [dict get $state_banks $tile]
+    lassign [size_of $prov]  prov_width  prov_height
+    lassign [size_of $state] state_width state_height
+    set tile_width [expr {$prov_width + $tile_channel + $state_width}]
+    set x [expr {$tile % 2 == 0 ? $core_x0 : $core_x1 - $tile_width}]
+    set band_bottom [expr {$tile < 2 ? $middle_top : $south_tile_bottom}]
+    set y [expr {$band_bottom + ($tile_band - $state_height) / 2}]
+    place_on_grid $prov  $x $y MY
+    place_on_grid $state [expr {$x + $prov_width + $tile_channel}] $y R0
+    lappend channels [list [expr {$x + $prov_width}] $y [expr {$x + $prov_width + $tile_channel}] \
+                           [expr {$y + $state_height}]]
+}
+
+# ---------------------------------------------------------------------------
+# Mid rows and event queue
+# ---------------------------------------------------------------------------
+
+foreach lane {0 1} {
+    set sram [dict get $mid_srams $lane]
+    lassign [size_of $sram] sram_width sram_height
+    set band_bottom [expr {$lane == 0 ? $north_tile_top : $south_mid_bottom}]
+    place_on_grid $sram [expr {($width - $sram_width) / 2}] \
+        [expr {$band_bottom + ($mid_band - $sram_height) / 2}] R0
+}
+
+set queue [dict get $event_queue 0]
+lassign [size_of $queue] queue_width queue_height
+place_on_grid $queue [expr {$core_x0 + $event_queue_gap}] \
+    [expr {$middle_bottom + ($middle_height - $queue_height) / 2}] R0
+
+# ---------------------------------------------------------------------------
+# Channel blockages
+# ---------------------------------------------------------------------------
+
+# Both pin edges of a tile face its channel. A partial blockage keeps the
+# lane's logic from filling it, so that the bank port and the hold buffers
+# at the pins find room. It stops short of the endcaps at the channel's
+# row ends, since the legality check counts a fixed cell under any blockage.
+set endcap_width [expr {double([$tap_master getWidth]) / $dbu}]
+set inset [expr {$macro_halo + 2 * $endcap_width}]
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    create_blockage -region [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1] -max_density $channel_density
+}
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+
+proc ports_matching {block patterns} {
+    set names {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+set middle_span "[expr {$middle_bottom + $macro_halo}]-[expr {$middle_top - $macro_halo}]"
+set_io_pin_constraint -region left:$middle_span  -pin_names [ports_matching $block {intake*}]
+set_io_pin_constraint -region right:$middle_span -pin_names [ports_matching $block {cmd*}]
+set_io_pin_constraint -region top:*              -pin_names [ports_matching $block {bwd_*}]
+set_io_pin_constraint -region bottom:*           -pin_names [ports_matching $block {apb_* scan_*}]
+
+# The clock enters at mid-height on the east edge, with the core reset
+# beside it.
+place_pin -pin_name clk   -layer $side_pin_layer -location [list $width [expr {$height / 2}]] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $side_pin_layer -location [list $width [expr {$height / 2 - 1}]] -force_to_die_boundary
+
+place_pins -hor_layers $side_pin_layer -ver_layers $edge_pin_layer
+
+# ===========================================================================
+# Taps
+# ===========================================================================
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ===========================================================================
+# Results
+# ===========================================================================
+
+set tap_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        incr tap_count
+    }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set start_utilization [expr {100 * ($cell_area + $macro_area + $tap_count * $tap_area) / $core_area}]
+
+file mkdir $flow_dir/reports
+set report [open $flow_dir/reports/floorplan.rpt w]
+puts $report [format "die_width_um        %.3f" $width]
+puts $report [format "die_height_um       %.3f" $height]
+puts $report [format "core_area_um2       %.1f" $core_area]
+puts $report [format "scan_cell_area_um2  %.1f" $cell_area]
+puts $report [format "macro_area_um2      %.1f" $macro_area]
+puts $report [format "taps                %d (estimated %.0f)" $tap_count $taps]
+puts $report [format "utilization_pct     %.2f" $start_utilization]
+puts $report [format "middle_band_um      %.1f" $middle_height]
+close $report
+
+write_db  $flow_dir/1_floorplan.odb
+write_def $flow_dir/1_floorplan.def

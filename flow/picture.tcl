@@ -1,0 +1,16 @@
+# ---------------------------------------------------------------------------
+# picture.tcl : PNG of a placed layout from its DEF
+# ---------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -width 900 $::env(PICTURE_PNG)

@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : floorplan, grid and scan settings of the layout
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+set utilization      0.53
+set core_space       1.08
+set site_name        asap7sc7p5t
+
+# Band heights in um, from the north edge down. The middle band takes what
+# the die leaves after the others.
+set edge_band        12.0
+set mid_band         28.0
+set tile_band        50.0
+set middle_band_min  40.0
+set middle_band_max  50.0
+
+set tile_channel     12.0
+set event_queue_gap  22.0
+set macro_halo       2.0
+set channel_density  50
+
+set tap_cell         TAPCELL_ASAP7_75t_L
+set tap_distance     25
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+set place_density    0.60
+
+# ===========================================================================
+# Routing layers
+# ===========================================================================
+
+set signal_layers    {M2 M7}
+set clock_layers     {M4 M7}
+set side_pin_layer   M4
+set edge_pin_layer   M5
+set supply_layers    {M8 M9}
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+set scan_chains      {clk 8 apb_pclk 1}

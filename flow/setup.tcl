@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : libraries, design, constraints and parasitics of a stage
+# ---------------------------------------------------------------------------
+
+set platform  $::env(PLATFORM_DIR)
+set libs_dir  $platform/lib/NLDM
+set flow_dir  $::env(FLOW_DIR)
+set top       $::env(DESIGN_TOP)
+set macros    {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64}
+
+set_thread_count $::env(THREADS)
+
+# ===========================================================================
+# Libraries
+# ===========================================================================
+
+# The SRAM views are typical only and serve both corners.
+set cell_libs {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+    foreach vt {L R SL} {
+        foreach {kind date} $cell_libs {
+            read_liberty -corner $corner [glob $libs_dir/asap7sc7p5t_${kind}_${vt}VT_${tag}_nldm_${date}.lib*]
+        }
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $libs_dir/$macro.lib
+    }
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Repair may size and buffer but never brings back a cell without a scan
+# twin or a fractional drive, which synthesis barred.
+set_dont_use {
+    *DFFHQx4_ASAP7_75t_* *DFFLQx4_ASAP7_75t_* *DFFASRHQNx1_ASAP7_75t_*
+    *DHLx*_ASAP7_75t_* *DLLx*_ASAP7_75t_*
+    *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+}
+
+# ===========================================================================
+# Design and constraints
+# ===========================================================================
+
+if {[info exists ::env(FLOW_DB_IN)]} {
+    read_db $::env(FLOW_DB_IN)
+} else {
+    read_verilog $::env(FLOW_NETLIST)
+    link_design $top
+}
+
+set ::SIGNOFF_MODE flow
+read_sdc $::env(FLOW_SDC)
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+
+source $platform/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Clock nets are routed on M5, whose resistance is well under the
+# platform's clock estimate.
+set_wire_rc -clock -layer M5
