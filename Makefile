@@ -1,0 +1,138 @@
+# ---------------------------------------------------------------------------
+# Makefile : synthesis, layout through placement, checks and equivalence
+# ---------------------------------------------------------------------------
+
+TOP          := odu_cae
+THREADS      := 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACROS       := fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64
+SDC          := constraints/odu_cae.sdc
+SDC_HELPER   := /opt/signoff/sdc.tcl
+
+SYNTH_DIR    := build/synth
+FLOW_DIR     := build/flow
+RTL_LIST     := $(SYNTH_DIR)/files.f
+RTL_SOURCE   ?= $(firstword $(wildcard rtl/files.f design.json))
+
+EQ_STAGE     ?= 6_place
+EQ_DIR       := build/eqcheck/$(EQ_STAGE)
+EQ_INPUTS    := $(EQ_DIR)/in
+EQ_BUDGET_S  ?= 1800
+
+CHECK_STAGE  ?= 6_place
+
+include tools/tools.mk
+
+export TOP THREADS PLATFORM_DIR FLOW_DIR
+export DESIGN_TOP      := $(TOP)
+export SYNTH_FILE_LIST := $(RTL_LIST)
+export SYNTH_OUT_DIR   := $(SYNTH_DIR)
+export SYNTH_SDC       := $(SDC)
+export FLOW_SDC        := $(SDC)
+export FLOW_NETLIST    := $(SYNTH_DIR)/$(TOP).v
+export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
+
+STAGE       := tclsh scripts/stage.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
+
+.PHONY: all synth floorplan pdn scan-swap global-place scan-stitch place ci-flow picture \
+        check-floorplan check-floorplan-fails eqcheck rtl-list clean FORCE
+
+all: place
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+
+rtl-list:
+	@test -n "$(RTL_SOURCE)" || { echo "no rtl/files.f or design.json; give RTL_SOURCE=LIST"; exit 1; }
+	@tclsh scripts/rtl_files.tcl $(RTL_SOURCE) $(RTL_LIST)
+
+synth: rtl-list
+	@mkdir -p $(SYNTH_DIR)
+	@$(STAGE) synth -s $(SYNTH_DIR)/synth.sha -l $(SYNTH_DIR)/synth.log \
+	    -o $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP)_hier.v \
+	    -i tools/synth.tcl tools/tools.mk $(SDC) $(SDC_HELPER) @$(RTL_LIST) \
+	    -c '$(SYNTH_CMD)'
+
+# ===========================================================================
+# Layout
+# ===========================================================================
+
+# run_stage NAME, SCRIPT, INPUT DATABASE, OUTPUT DATABASE, MORE INPUTS
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@$(STAGE) $(1) -s $(FLOW_DIR)/$(4).sha -l $(FLOW_DIR)/logs/$(4).log \
+	    -o $(FLOW_DIR)/$(4).odb $(FLOW_DIR)/$(4).def \
+	    -i $(FLOW_COMMON) flow/$(2).tcl $(if $(3),$(FLOW_DIR)/$(3).odb) $(5) \
+	    -c '$(if $(3),FLOW_DB_IN=$(FLOW_DIR)/$(3).odb) $(PNR_CMD) flow/$(2).tcl'
+endef
+
+floorplan: synth
+	$(call run_stage,floorplan,floorplan,,1_floorplan,$(FLOW_NETLIST))
+
+pdn: floorplan
+	$(call run_stage,pdn,pdn,1_floorplan,2_pdn)
+
+scan-swap: pdn
+	$(call run_stage,scan-swap,scan_swap,2_pdn,3_scan_swap,$(FLOW_HIERARCHY))
+
+global-place: scan-swap
+	$(call run_stage,global-place,global_place,3_scan_swap,4_global_place)
+
+scan-stitch: global-place
+	$(call run_stage,scan-stitch,scan_stitch,4_global_place,5_scan_stitch)
+
+place: scan-stitch
+	$(call run_stage,place,place,5_scan_stitch,6_place,flow/report.tcl)
+	@cat $(FLOW_DIR)/reports/place_summary.rpt
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+
+ci-flow: scan-stitch
+	@FLOW_DB_IN=$(FLOW_DIR)/5_scan_stitch.odb $(PNR_CMD) -log $(FLOW_DIR)/logs/ci_checks.log flow/ci_checks.tcl > /dev/null 2>&1; \
+	    status=$$?; grep -E '^(FAIL|ci_checks)' $(FLOW_DIR)/logs/ci_checks.log; exit $$status
+
+check-floorplan: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,place)
+	@FLOW_DB_IN=$(FLOW_DIR)/3_scan_swap.odb CHECK_PHASE=start \
+	    $(PNR_CMD) -log $(FLOW_DIR)/logs/check_start.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	    start=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_start.log; \
+	FLOW_DB_IN=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_PHASE=placed \
+	    $(PNR_CMD) -log $(FLOW_DIR)/logs/check_placed.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	    placed=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_placed.log; \
+	test $$start -eq 0 -a $$placed -eq 0
+
+# The case moves a macro and a port and breaks a chain. The target passes
+# only if the check fails on exactly those three.
+check-floorplan-fails: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,place)
+	@FLOW_DB_IN=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_PHASE=placed CHECK_CASE=tests/cases/floorplan_faults.tcl \
+	    $(PNR_CMD) -log $(FLOW_DIR)/logs/check_fails.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	    status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_fails.log; \
+	test $$status -eq 1 && \
+	grep -q '^FAIL orientation' $(FLOW_DIR)/logs/check_fails.log && \
+	grep -q '^FAIL pin side' $(FLOW_DIR)/logs/check_fails.log && \
+	grep -q '^FAIL chain' $(FLOW_DIR)/logs/check_fails.log && \
+	echo "check_floorplan failed on the faulty case, as expected"
+
+# ===========================================================================
+# Picture and equivalence
+# ===========================================================================
+
+picture: place
+	@PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE_PNG=$(FLOW_DIR)/$(TOP).png \
+	    $(PICTURE_CMD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	@echo "picture in $(FLOW_DIR)/$(TOP).png"
+
+eqcheck: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)
+	@$(EQ_REF_CMD) > $(EQ_DIR)/ref.log 2>&1
+	@tclsh scripts/drop_port.tcl scan_out $(FLOW_DIR)/$(EQ_STAGE).v $(EQ_INPUTS)/net.v
+	@cp -r $(SYNTH_DIR)/stages $(EQ_INPUTS)/stages
+	@echo "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+	@( $(EQ_CMD) ) > $(EQ_DIR)/run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; exit $$status
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.sha \
+	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports build/eqcheck
