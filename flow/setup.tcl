@@ -37,11 +37,12 @@ foreach macro $macros {
 }
 
 # Repair may size and buffer but never brings back a cell without a scan
-# twin or a fractional drive, which synthesis barred.
+# twin or a fractional drive, which synthesis barred. Flops stay LVT, and
+# scan flops may go to SLVT only where repair needs it.
 set_dont_use {
     *DFFHQx4_ASAP7_75t_* *DFFLQx4_ASAP7_75t_* *DFFASRHQNx1_ASAP7_75t_*
     *DHLx*_ASAP7_75t_* *DLLx*_ASAP7_75t_*
-    *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+    *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_R
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
 
