@@ -15,7 +15,7 @@ RTL_LIST     := $(SYNTH_DIR)/files.f
 RTL_SOURCE   ?= $(firstword $(wildcard rtl/files.f design.json))
 
 EQ_STAGE     ?= 6_place
-EQ_DIR       := build/eqcheck/$(EQ_STAGE)
+EQ_DIR       := build/equivalence/$(EQ_STAGE)
 EQ_INPUTS    := $(EQ_DIR)/in
 EQ_BUDGET_S  ?= 1800
 
@@ -135,4 +135,4 @@ eqcheck: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.sha \
-	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports build/eqcheck
+	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports build/equivalence

@@ -1,0 +1,257 @@
+.. ---------------------------------------------------------------------------
+.. flow.rst : floorplan, grid, scan and placement flow of odu_cae
+.. ---------------------------------------------------------------------------
+
+======================================
+odu_cae Layout Flow up to Placement
+======================================
+
+1. Design
+=========
+
+odu_cae is laid out flat in ASAP7 as one block with 11 SRAM macros. The
+flow takes the RTL through synthesis at the SS corner, a banded 2:1
+floorplan, the power grid, the scan swap, a first global placement, scan
+stitching and timing-driven placement with repair and legalization. Each
+stage is a Tcl script in ``flow/`` that reads the database of the stage
+before it and writes its own database and DEF under ``build/flow/``. The
+commands of the tools stand in ``tools/``, and ``tools/README.rst`` says
+which tool runs each step.
+
+The figures in this document come from the RTL at its first landing, with
+8-entry intake FIFOs. They rest on the typical-only SRAM views, derated by
+10%, and are estimates where they depend on SRAM timing.
+
+2. Die Size
+===========
+
+The die is sized for 53% utilization at the start of placement. The count
+takes every flop as its SDFH or SDFL scan twin, since the swap follows the
+floorplan, and adds the tap and endcap cells and the macros. The core then
+has the area of that sum over 0.53. The die is exactly twice as tall as
+wide, on whole rows (0.27 um) and sites (0.054 um), with a 1.08 um margin
+from core to die on every side.
+
+Tap cells are placed with a tap distance of 25 um, and each row piece has
+an endcap at both ends. Each macro splits the rows that it spans, except
+that one macro of each tile stands flush with the core edge. The floorplan
+script estimates the tap and endcap count from the rows and the macros
+before it sizes the die, and the estimate came within 0.5% of the count
+that the tap step placed.
+
+The sizing of the current RTL is given in the following table.
+
+================================= ============
+Quantity                          Value
+================================= ============
+Synthesized cells                 39,537
+Registers                         11,139
+Scan-mapped cell area             7,041.6 um2
+Macro area                        5,169.8 um2
+Tap and endcap cells              4,468
+Core area                         23,327.4 um2
+Die                               109.62 x 219.24 um
+Utilization at the start          52.91%
+================================= ============
+
+3. Bands
+========
+
+The bands run across the full width, from north to south. All but the
+middle band have fixed heights, and the middle band takes what the die
+leaves. The bands of the current die are listed in the following table.
+
+============ =========== =================== ===================================================
+Band         Height (um) y range (um)        Content
+============ =========== =================== ===================================================
+North edge   12          207.24 to 219.24    backward port pins and registers
+Mid row 0    28          179.24 to 207.24    ``u_mid_sram[0]``, lane 0 pipeline
+Tile row 0   50          129.24 to 179.24    tiles 0 and 1
+Middle       39.2        90.00 to 129.24     intake FIFOs and event queue (west), scheduler and
+                                             sequencer (centre), command FIFOs (east)
+Tile row 1   50          40.00 to 90.00      tiles 2 and 3
+Mid row 1    28          12.00 to 40.00      ``u_mid_sram[1]``, lane 1 pipeline
+South edge   12          0 to 12.00          APB, crossings and scan ports
+============ =========== =================== ===================================================
+
+The middle band comes out 0.8 um under the 40 um that the plan allows for
+it, because the first synthesis gave 39,537 cells where the plan assumed
+48,000. The floorplan script warns when the band leaves the range of 40 to
+50 um.
+
+4. Macros
+=========
+
+Macros are found by their master and by the index in their instance name,
+and placed on the site and row grid with a halo of 2 um. The rows are cut
+2 um from every macro, so no cell stands in the halo. A tile is a
+provisioning bank, a 12 um channel and a state bank, with both pin edges
+facing the channel. Even tiles stand on the west core edge and odd tiles on
+the east one. The placements are listed in the following table.
+
+====================== =================== =========== ============= =================================
+Instances              Master              Orientation Pins face     Place
+====================== =================== =========== ============= =================================
+Provisioning bank 0-3  fakeram7_256x32     MY          east          west end of its tile
+State bank 0-3         fakeram_256x64      R0          west          east end of its tile
+Mid SRAM 0, 1          fakeram7_128x64     R0          west          centre of its mid row
+Event queue            fakeregfile_64x64   R0          west          22 um from the west core edge,
+                                                                     centre of the middle band
+====================== =================== =========== ============= =================================
+
+Each tile channel carries a partial placement blockage of 50% density, so
+that the lane's logic does not fill it and the bank port and the hold
+buffers at the pins find room. The blockage stops 2.2 um short of each
+macro, clear of the endcaps at the row ends.
+
+5. Pins
+=======
+
+Pins are placed on M4 on the west and east edges and on M5 on the north
+and south edges. The sides are listed in the following table.
+
+============================================ ======== ==========================================
+Ports                                        Edge     Span
+============================================ ======== ==========================================
+``intake*``                                  west     middle band, less the macro halo
+``cmd*``                                     east     middle band, less the macro halo
+``clk``, ``rst_n``                           east     mid-height, ``rst_n`` 1 um below ``clk``
+``bwd_*``                                    north    full width
+``apb_*``, ``scan_*``                        south    full width
+============================================ ======== ==========================================
+
+6. Power Grid
+=============
+
+The grid carries VDD and VSS from rails on M1 and M2 to a mesh on M8 and
+M9, whose M9 straps are the block's supply pins. M7 straps join the M6
+straps to the M8 mesh. Over each SRAM a macro grid of M5 straps picks up
+the macro's M4 supply bars and joins the M6 straps above. Its halo is 1 um,
+half that of the rows, so that the core straps still reach the first rail
+beside each macro. The layers are listed in the following table.
+
+====== =========== ============ ========== ===================================
+Layer  Width (um)  Pitch (um)   Direction  Role
+====== =========== ============ ========== ===================================
+M1, M2 0.018       0.54         rails      follow the rows
+M5     0.12        5.4          vertical   core straps
+M5     0.12        2.7          vertical   macro grid over each SRAM
+M6     0.288       5.4          horizontal core straps
+M7     0.544       20.16        vertical   joins M6 to M8
+M8     1.6         20.16        horizontal mesh
+M9     1.6         20.16        vertical   mesh and supply pins
+====== =========== ============ ========== ===================================
+
+A pair of M7 straps every 20.16 um blocks about 6% of the M7 tracks. The
+vias from M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9 of
+0.114 um, since the default arrays break the cut spacing there. The
+platform gives M8 and M9 no resistance, so every stage sets it (8.4 and 8.9
+mohm per square) for grid analysis.
+
+7. Scan
+=======
+
+After the floorplan every flop becomes its SDFH twin of the same drive and
+threshold, with SE on ``scan_en``. The reset synchronizers and the first
+stage of every ``sync_2ff`` stay plain flops. Their instances are found by
+module in the RTL, elaborated with its hierarchy kept, and the first stage
+is the flop whose data input comes from outside its synchronizer. The
+current RTL keeps 8 plain flops and swaps 11,131.
+
+After the first global placement the scan flops are stitched by location.
+Those on ``clk`` are cut into 8 strips by x, and those on ``apb_pclk`` form
+one strip. A chain climbs the west half of its strip and comes down the
+east half, so that both of its ends lie near the south edge. SDFHx1 has
+only QN, so the shifted bit inverts at each stage. The chains are listed in
+``build/flow/scan_chains.txt``, each flop with the polarity of the bit that
+it holds against ``scan_in``. The chains of the current RTL are given in
+the following table.
+
+========= ========== ============= ================== ===================
+Chain     Clock      Flops         Scan input         Scan output
+========= ========== ============= ================== ===================
+0 to 7    clk        1,357 or 1,358 ``scan_in[0..7]``  ``scan_out[0..7]``
+8         apb_pclk   271           ``scan_in[8]``     ``scan_out[8]``
+========= ========== ============= ================== ===================
+
+8. Stages
+=========
+
+Every stage runs with 8 threads. A stage runs again only when the SHA-256
+digest of its inputs and its command changes, so editing a script reruns
+that stage and those after it, and touching a file reruns nothing. The
+stages are listed in the following table, with their run times on the
+current RTL.
+
+============== ============================ ============================ ==========
+Stage          Script                       Result                       Time (s)
+============== ============================ ============================ ==========
+synth          ``tools/synth.tcl``          ``build/synth/odu_cae.v``    27
+floorplan      ``flow/floorplan.tcl``       ``1_floorplan``              5
+pdn            ``flow/pdn.tcl``             ``2_pdn``                    3
+scan-swap      ``flow/scan_swap.tcl``       ``3_scan_swap``              3
+global-place   ``flow/global_place.tcl``    ``4_global_place``           7
+scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            4
+place          ``flow/place.tcl``           ``6_place``                  43
+============== ============================ ============================ ==========
+
+The make targets are listed in the following table.
+
+============================= =============================================================
+Target                        Action
+============================= =============================================================
+``make synth``                synthesis, with the file list from ``rtl/files.f``
+``make floorplan``            through the floorplan
+``make place``                through detailed placement, with the summary at SS
+``make ci-flow``              through scan stitching, then the CI checks of section 9
+``make check-floorplan``      the floorplan and scan check on the start and placed databases
+``make check-floorplan-fails`` the same check on a damaged database, which must fail
+``make picture``              ``build/flow/odu_cae.png`` of the placed layout
+``make eqcheck``              the placed netlist against the RTL; ``EQ_STAGE=5_scan_stitch``
+                              takes the netlist of the CI flow
+============================= =============================================================
+
+9. Checks
+=========
+
+The CI flow fails on a constraint that matches nothing, an unconstrained
+endpoint or another fault that the timer's setup check finds, a macro that
+is unplaced, outside the core, off the placement grid or overlapping
+another, and a supply net or supply pin that is not connected. Before
+legalization cells do not sit on the rails, so the grid alone is checked
+for connection and the cells' supply pins by their nets.
+
+``scripts/check_floorplan.tcl`` holds the database to the floorplan and
+scan targets. At the start of placement the utilization must lie within
+0.5 points of 53%. Rounding the die to whole rows and sites moves it by
+0.15 points and the tap estimate by less. After placement, repair adds
+buffers and larger cells, so up to 2.5 points above 53% are allowed. The
+check also covers the 2:1 aspect, macro keep-outs and orientations, pin
+sides and layers, the settings' signal layers against the M7 limit, the
+supply mesh on M8 and M9 with its pins on M9, and the 9 chains, traced from
+``scan_in`` to ``scan_out`` with every flop on its chain's clock.
+``tests/cases/floorplan_faults.tcl`` turns a state bank, moves a port and
+cuts a chain, and the check must fail on all three.
+
+10. Results
+===========
+
+The placed design is timed at SS with ideal clocks, 5% derates on cells
+and nets, 10% on the SRAMs, the clock uncertainty, the scan flops and the
+RTL's clock gates. Shift paths are timed too, at the functional clocks. The
+results of the current RTL are given in the following table.
+
+================================ ==================
+Figure                           Value
+================================ ==================
+Setup WNS at SS                  -22.4 ps
+Setup TNS at SS                  -42.8 ps
+Cells after placement            43,875
+Utilization after placement      54.25%
+SLVT share of cells              6.9%
+Equivalence with the RTL         proved, ``5_scan_stitch``
+================================ ==================
+
+The worst path runs from a state bank port's read register into the sweep
+lane's fetch register, and it lies within the 57 ps by which placed slack
+may miss before the clock tree and timing repair.
