@@ -99,10 +99,12 @@ Event queue            fakeregfile_64x64   R0          west          22 um from 
                                                                      centre of the middle band
 ====================== =================== =========== ============= =================================
 
-Each tile channel carries a partial placement blockage of 50% density, so
-that the lane's logic does not fill it and the bank port and the hold
-buffers at the pins find room. The blockage stops 2.2 um short of each
-macro, clear of the endcaps at the row ends.
+The tile channels carry no blockage, because the placer does not crowd
+them. Without one they are filled to about 40%, below the mean of the
+core, mostly with the cells of their bank ports. A partial blockage of 50%
+density emptied them instead, since the placer treated it as a full one,
+and it cost 43 ps of setup slack on the path from a bank port to its sweep
+lane.
 
 5. Pins
 =======
@@ -167,12 +169,12 @@ only QN, so the shifted bit inverts at each stage. The chains are listed in
 it holds against ``scan_in``. The chains of the current RTL are given in
 the following table.
 
-========= ========== ============= ================== ===================
-Chain     Clock      Flops         Scan input         Scan output
-========= ========== ============= ================== ===================
-0 to 7    clk        1,357 or 1,358 ``scan_in[0..7]``  ``scan_out[0..7]``
-8         apb_pclk   271           ``scan_in[8]``     ``scan_out[8]``
-========= ========== ============= ================== ===================
+========= ========== =============== ================== ===================
+Chain     Clock      Flops           Scan input         Scan output
+========= ========== =============== ================== ===================
+0 to 7    clk        1,357 or 1,358  ``scan_in[0..7]``  ``scan_out[0..7]``
+8         apb_pclk   271             ``scan_in[8]``     ``scan_out[8]``
+========= ========== =============== ================== ===================
 
 8. Stages
 =========
@@ -187,29 +189,29 @@ current RTL.
 Stage          Script                       Result                       Time (s)
 ============== ============================ ============================ ==========
 synth          ``tools/synth.tcl``          ``build/synth/odu_cae.v``    27
-floorplan      ``flow/floorplan.tcl``       ``1_floorplan``              5
-pdn            ``flow/pdn.tcl``             ``2_pdn``                    3
-scan-swap      ``flow/scan_swap.tcl``       ``3_scan_swap``              3
-global-place   ``flow/global_place.tcl``    ``4_global_place``           7
-scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            4
-place          ``flow/place.tcl``           ``6_place``                  43
+floorplan      ``flow/floorplan.tcl``       ``1_floorplan``              3
+pdn            ``flow/pdn.tcl``             ``2_pdn``                    2
+scan-swap      ``flow/scan_swap.tcl``       ``3_scan_swap``              2
+global-place   ``flow/global_place.tcl``    ``4_global_place``           5
+scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            3
+place          ``flow/place.tcl``           ``6_place``                  25
 ============== ============================ ============================ ==========
 
 The make targets are listed in the following table.
 
-============================= =============================================================
-Target                        Action
-============================= =============================================================
-``make synth``                synthesis, with the file list from ``rtl/files.f``
-``make floorplan``            through the floorplan
-``make place``                through detailed placement, with the summary at SS
-``make ci-flow``              through scan stitching, then the CI checks of section 9
-``make check-floorplan``      the floorplan and scan check on the start and placed databases
-``make check-floorplan-fails`` the same check on a damaged database, which must fail
-``make picture``              ``build/flow/odu_cae.png`` of the placed layout
-``make eqcheck``              the placed netlist against the RTL; ``EQ_STAGE=5_scan_stitch``
-                              takes the netlist of the CI flow
-============================= =============================================================
+=============================== ==============================================================
+Target                          Action
+=============================== ==============================================================
+``make synth``                  synthesis, with the file list from ``rtl/files.f``
+``make floorplan``              through the floorplan
+``make place``                  through detailed placement, with the summary at SS
+``make ci-flow``                through scan stitching, then the CI checks of section 9
+``make check-floorplan``        the floorplan and scan check on the start and placed databases
+``make check-floorplan-fails``  the same check on a damaged database, which must fail
+``make picture``                ``build/flow/odu_cae.png`` of the placed layout
+``make eqcheck``                the placed netlist against the RTL; ``EQ_STAGE=5_scan_stitch``
+                                takes the netlist of the CI flow
+=============================== ==============================================================
 
 9. Checks
 =========
@@ -244,14 +246,14 @@ results of the current RTL are given in the following table.
 ================================ ==================
 Figure                           Value
 ================================ ==================
-Setup WNS at SS                  -22.4 ps
-Setup TNS at SS                  -42.8 ps
-Cells after placement            43,875
-Utilization after placement      54.25%
-SLVT share of cells              6.9%
-Equivalence with the RTL         proved, ``5_scan_stitch``
+Setup WNS at SS                  +20.8 ps
+Setup TNS at SS                  0 ps
+Cells after placement            43,701
+Utilization after placement      54.20%
+SLVT share of cells              6.6%
+Equivalence with the RTL         proved on ``5_scan_stitch`` and ``6_place``
 ================================ ==================
 
-The worst path runs from a state bank port's read register into the sweep
-lane's fetch register, and it lies within the 57 ps by which placed slack
-may miss before the clock tree and timing repair.
+The equivalence check of either netlist took about two minutes with 8
+threads. Hold is not yet repaired at this stage, and the clock tree is not
+built, so these figures hold with ideal clocks only.

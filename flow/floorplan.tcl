@@ -135,7 +135,6 @@ if {[dict size $state_banks] != 4 || [dict size $prov_banks] != 4 ||
 
 # Tiles 0 and 1 serve lane 0 in the north half, tiles 2 and 3 lane 1 in
 # the south half. Even tiles stand on the west edge, odd ones on the east.
-set channels {}
 foreach tile {0 1 2 3} {
     set prov  [dict get $prov_banks $tile]
     set state [dict get $state_banks $tile]
@@ -147,8 +146,6 @@ foreach tile {0 1 2 3} {
     set y [expr {$band_bottom + ($tile_band - $state_height) / 2}]
     place_on_grid $prov  $x $y MY
     place_on_grid $state [expr {$x + $prov_width + $tile_channel}] $y R0
-    lappend channels [list [expr {$x + $prov_width}] $y [expr {$x + $prov_width + $tile_channel}] \
-                           [expr {$y + $state_height}]]
 }
 
 # ---------------------------------------------------------------------------
@@ -167,21 +164,6 @@ set queue [dict get $event_queue 0]
 lassign [size_of $queue] queue_width queue_height
 place_on_grid $queue [expr {$core_x0 + $event_queue_gap}] \
     [expr {$middle_bottom + ($middle_height - $queue_height) / 2}] R0
-
-# ---------------------------------------------------------------------------
-# Channel blockages
-# ---------------------------------------------------------------------------
-
-# Both pin edges of a tile face its channel. A partial blockage keeps the
-# lane's logic from filling it, so that the bank port and the hold buffers
-# at the pins find room. It stops short of the endcaps at the channel's
-# row ends, since the legality check counts a fixed cell under any blockage.
-set endcap_width [expr {double([$tap_master getWidth]) / $dbu}]
-set inset [expr {$macro_halo + 2 * $endcap_width}]
-foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    create_blockage -region [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1] -max_density $channel_density
-}
 
 # ===========================================================================
 # Pins

@@ -13,4 +13,6 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64}
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 900 $::env(PICTURE_PNG)
+# The supply mesh would hide the cells and macros, so it is left out.
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)

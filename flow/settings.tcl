@@ -21,7 +21,6 @@ set middle_band_max  50.0
 set tile_channel     12.0
 set event_queue_gap  22.0
 set macro_halo       2.0
-set channel_density  50
 
 set tap_cell         TAPCELL_ASAP7_75t_L
 set tap_distance     25
