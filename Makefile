@@ -4,6 +4,7 @@
 
 TOP          := odu_cae
 THREADS      := 8
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS       := fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64
 SDC          := constraints/odu_cae.sdc
@@ -35,8 +36,8 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: all synth floorplan pdn scan-swap global-place scan-stitch place ci-flow picture \
-        check-floorplan check-floorplan-fails eqcheck rtl-list clean FORCE
+.PHONY: all synth floorplan pdn scan-swap global-place scan-stitch place ci-flow ci-layout picture \
+        check-floorplan check-floorplan-fails eqcheck rtl-list clean
 
 all: place
 
@@ -115,6 +116,13 @@ check-floorplan-fails: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,p
 	grep -q '^FAIL pin side' $(FLOW_DIR)/logs/check_fails.log && \
 	grep -q '^FAIL chain' $(FLOW_DIR)/logs/check_fails.log && \
 	echo "check_floorplan failed on the faulty case, as expected"
+
+# The layout part of CI, on the stitched database of the CI flow.
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan CHECK_STAGE=5_scan_stitch
+	$(MAKE) check-floorplan-fails CHECK_STAGE=5_scan_stitch
+	$(MAKE) eqcheck EQ_STAGE=5_scan_stitch
 
 # ===========================================================================
 # Picture and equivalence
