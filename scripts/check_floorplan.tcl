@@ -113,7 +113,8 @@ foreach inst [$block getInsts] {
     }
 }
 verdict macros [expr {$macro_count == 11}] "$macro_count of 11"
-verdict orientation [expr {![llength $wrong_orientation]}] [join $wrong_orientation ", "]
+verdict orientation [expr {![llength $wrong_orientation]}] \
+    [expr {[llength $wrong_orientation] ? [join $wrong_orientation ", "] : "provisioning banks MY, other macros R0"}]
 verdict keep-out [expr {![llength $no_keep_out]}] \
     "halo of $macro_halo um and no row inside it[expr {[llength $no_keep_out] ? ", not at [join $no_keep_out {, }]" : ""}]"
 
@@ -155,7 +156,8 @@ foreach bterm [$block getBTerms] {
         verdict "clock pin" [expr {abs($middle - 0.5) < 0.02}] [format "clk at %.3f of the height" $middle]
     }
 }
-verdict "pin side" [expr {![llength $wrong_side]}] [join [lrange $wrong_side 0 4] ", "]
+verdict "pin side" [expr {![llength $wrong_side]}] \
+    [expr {[llength $wrong_side] ? [join [lrange $wrong_side 0 4] ", "] : "intake west, commands and clk east, backward north, APB and scan south"}]
 verdict "pin layer" [expr {![llength $wrong_layer]}] "signal pins at or below $top_layer"
 
 # ===========================================================================
