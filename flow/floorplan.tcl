@@ -48,15 +48,19 @@ foreach inst [$block getInsts] {
 set tap_master [$db findMaster $tap_cell]
 set tap_area   [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
+proc die_width {core_area} {
+    global core_space
+    expr {(6 * $core_space + sqrt(4 * $core_space ** 2 + 8 * $core_area)) / 4}
+}
 for {set pass 0} {$pass < 3} {incr pass} {
-    set width [expr {(6 * $core_space + sqrt(4 * $core_space ** 2 + 8 * $core_target)) / 4}]
+    set width [die_width $core_target]
     set rows  [expr {(2 * $width - 2 * $core_space) / $row_height}]
     set taps  [expr {$rows * ($width - 2 * $core_space) / (4 * $tap_distance) + 2 * $rows + 2 * $macro_rows}]
     set core_target [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
 
 # The die is exactly twice as tall as wide, on whole rows and sites.
-set width  [expr {round($width / $row_height) * $row_height}]
+set width  [expr {round([die_width $core_target] / $row_height) * $row_height}]
 set height [expr {2 * $width}]
 set core_x0 $core_space
 set core_y0 $core_space
@@ -72,13 +76,13 @@ source $platform/openRoad/make_tracks.tcl
 # Bands
 # ===========================================================================
 
-set north_mid_top    [expr {$height - $edge_band}]
-set north_tile_top   [expr {$north_mid_top - $mid_band}]
-set middle_top       [expr {$north_tile_top - $tile_band}]
-set south_mid_bottom $edge_band
+set north_mid_top     [expr {$height - $edge_band}]
+set north_tile_top    [expr {$north_mid_top - $mid_band}]
+set middle_top        [expr {$north_tile_top - $tile_band}]
+set south_mid_bottom  $edge_band
 set south_tile_bottom [expr {$south_mid_bottom + $mid_band}]
-set middle_bottom    [expr {$south_tile_bottom + $tile_band}]
-set middle_height    [expr {$middle_top - $middle_bottom}]
+set middle_bottom     [expr {$south_tile_bottom + $tile_band}]
+set middle_height     [expr {$middle_top - $middle_bottom}]
 if {$middle_height < $middle_band_min || $middle_height > $middle_band_max} {
     puts "Warning: middle band is [format %.1f $middle_height] um, outside $middle_band_min to $middle_band_max um"
 }
