@@ -86,9 +86,13 @@ set channel [open $out_dir/blackboxes.txt w]
 puts $channel [join [lmap {option macro} $blackboxes {list --blackbox $macro}] \n]
 close $channel
 
+# Registers keep their names and the value of the source, never its
+# complement, so that the equivalence check pairs them. Equal arms are
+# built where a four-state run of the gates would otherwise show x that the
+# RTL does not, as at the enables of the intake FIFOs' clock gates.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -needed_arms
 set_clock_gating -off
 
 read_rtl -top $top {*}$blackboxes {*}$files
