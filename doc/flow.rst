@@ -44,14 +44,14 @@ The sizing of the current RTL is given in the following table.
 ================================= ============
 Quantity                          Value
 ================================= ============
-Synthesized cells                 39,537
+Synthesized cells                 39,260
 Registers                         11,139
-Scan-mapped cell area             7,041.6 um2
+Scan-mapped cell area             7,039.4 um2
 Macro area                        5,169.8 um2
 Tap and endcap cells              4,468
 Core area                         23,327.4 um2
 Die                               109.62 x 219.24 um
-Utilization at the start          52.91%
+Utilization at the start          52.90%
 ================================= ============
 
 3. Bands
@@ -75,7 +75,7 @@ South edge   12          0 to 12.00          APB, crossings and scan ports
 ============ =========== =================== ===================================================
 
 The middle band comes out 0.8 um under the 40 um that the plan allows for
-it, because the first synthesis gave 39,537 cells where the plan assumed
+it, because the first synthesis gave 39,260 cells where the plan assumed
 48,000. The floorplan script warns when the band leaves the range of 40 to
 50 um.
 
@@ -188,13 +188,13 @@ current RTL.
 ============== ============================ ============================ ==========
 Stage          Script                       Result                       Time (s)
 ============== ============================ ============================ ==========
-synth          ``tools/synth.tcl``          ``build/synth/odu_cae.v``    27
-floorplan      ``flow/floorplan.tcl``       ``1_floorplan``              3
+synth          ``tools/synth.tcl``          ``build/synth/odu_cae.v``    58
+floorplan      ``flow/floorplan.tcl``       ``1_floorplan``              2
 pdn            ``flow/pdn.tcl``             ``2_pdn``                    2
 scan-swap      ``flow/scan_swap.tcl``       ``3_scan_swap``              2
-global-place   ``flow/global_place.tcl``    ``4_global_place``           5
-scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            3
-place          ``flow/place.tcl``           ``6_place``                  25
+global-place   ``flow/global_place.tcl``    ``4_global_place``           3
+scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            2
+place          ``flow/place.tcl``           ``6_place``                  22
 ============== ============================ ============================ ==========
 
 The make targets are listed in the following table.
@@ -246,11 +246,11 @@ results of the current RTL are given in the following table.
 ================================ ==================
 Figure                           Value
 ================================ ==================
-Setup WNS at SS                  +20.8 ps
+Setup WNS at SS                  +14.3 ps
 Setup TNS at SS                  0 ps
-Cells after placement            43,701
-Utilization after placement      54.20%
-SLVT share of cells              6.6%
+Cells after placement            43,331
+Utilization after placement      54.18%
+SLVT share of cells              6.4%
 Equivalence with the RTL         proved on ``5_scan_stitch`` and ``6_place``
 ================================ ==================
 
