@@ -12,6 +12,7 @@ module bank_port #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   input  logic                     init_active,
   input  logic [7:0]               init_address,
@@ -415,9 +416,23 @@ module bank_port #(
       if (slot_read && free_index == 2'(i)) begin
         slot_address[i] <= sweep_read ? sweep_address : event_address;
       end
-      if (result_pending && result_slot == 2'(i)) begin
-        slot_code[i] <= result_code;
-      end
+    end
+  end
+
+  // Most sweeps write few words back, so each slot's code word loads through
+  // its own clock gate.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic code_clock;
+
+    clock_gate u_code_gate (
+      .clk         (clk),
+      .enable      (result_pending && result_slot == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (code_clock)
+    );
+
+    always_ff @(posedge code_clock) begin
+      slot_code[i] <= result_code;
     end
   end
 

@@ -470,6 +470,7 @@ module odu_cae
     ) u_state_port (
       .clk                   (clk),
       .reset                 (core_reset),
+      .scan_en               (scan_en),
       .init_active           (init_active),
       .init_address          (init_address),
       .backward_read         (backward_read[b]),
@@ -531,6 +532,7 @@ module odu_cae
     ) u_prov_port (
       .clk                   (clk),
       .reset                 (core_reset),
+      .scan_en               (scan_en),
       .init_active           (init_active),
       .init_address          (init_address),
       .backward_read         (1'b0),
@@ -607,6 +609,7 @@ module odu_cae
     ) u_mid_port (
       .clk                   (clk),
       .reset                 (core_reset),
+      .scan_en               (scan_en),
       .init_active           (init_active),
       .init_address          (init_address),
       .backward_read         (backward_read[4+m]),
