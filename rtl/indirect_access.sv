@@ -283,6 +283,15 @@ module indirect_access
     ind_result <= next_result;
   end
 
+  // The read data leaves the bank port three cycles after the grant
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      read_delay <= 2'd2;
+    end else begin
+      read_delay <= read_delay - 2'd1;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Handshake
   // -------------------------------------------------------------------------
@@ -293,7 +302,6 @@ module indirect_access
     if (reset) begin
       state           <= IDLE;
       armed           <= 1'b0;
-      read_delay      <= '0;
       ind_acknowledge <= 1'b0;
       ind_busy        <= 1'b0;
       core_ready      <= 1'b0;
@@ -312,12 +320,8 @@ module indirect_access
         end
         EXECUTE: begin
           if (port_granted && !write && !init_active && !refused && sram_access) begin
-            state      <= READ_WAIT;
-            read_delay <= 2'd2;
+            state <= READ_WAIT;
           end
-        end
-        READ_WAIT: begin
-          read_delay <= read_delay - 2'd1;
         end
         RESPOND: begin
           if (!request_sync) begin
@@ -325,6 +329,8 @@ module indirect_access
             ind_acknowledge <= 1'b0;
             ind_busy        <= 1'b0;
           end
+        end
+        default: begin
         end
       endcase
       if (complete) begin

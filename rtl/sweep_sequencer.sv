@@ -84,17 +84,19 @@ module sweep_sequencer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sweep_cycles <= '0;
-      sweep_end    <= 1'b0;
-      overrun      <= 1'b0;
+      sweep_end <= 1'b0;
+      overrun   <= 1'b0;
     end else begin
       sweep_end <= sweep_last;
       overrun   <= tick && running;
-      if (tick && !running) begin
-        sweep_cycles <= 32'd1;
-      end else if (running && !sweep_last && sweep_cycles != '1) begin
-        sweep_cycles <= sweep_cycles + 32'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tick && !running) begin
+      sweep_cycles <= 32'd1;
+    end else if (running && !sweep_last && sweep_cycles != '1) begin
+      sweep_cycles <= sweep_cycles + 32'd1;
     end
   end
 
