@@ -18,9 +18,10 @@ before it and writes its own database and DEF under ``build/flow/``. The
 commands of the tools stand in ``tools/``, and ``tools/README.rst`` says
 which tool runs each step.
 
-The figures in this document come from the RTL at its first landing, with
-8-entry intake FIFOs. They rest on the typical-only SRAM views, derated by
-10%, and are estimates where they depend on SRAM timing.
+The figures in this document come from one build of the RTL before its
+freeze, with 8-entry intake FIFOs, and move with the RTL. They rest on the
+typical-only SRAM views, derated by 10%, and are estimates where they
+depend on SRAM timing.
 
 2. Die Size
 ===========
@@ -44,14 +45,14 @@ The sizing of the current RTL is given in the following table.
 ================================= ============
 Quantity                          Value
 ================================= ============
-Synthesized cells                 39,260
+Synthesized cells                 36,872
 Registers                         11,139
-Scan-mapped cell area             7,039.4 um2
+Scan-mapped cell area             6,730.7 um2
 Macro area                        5,169.8 um2
-Tap and endcap cells              4,468
-Core area                         23,327.4 um2
-Die                               109.62 x 219.24 um
-Utilization at the start          52.90%
+Tap and endcap cells              4,368
+Core area                         22,747.9 um2
+Die                               108.27 x 216.54 um
+Utilization at the start          52.87%
 ================================= ============
 
 3. Bands
@@ -64,19 +65,18 @@ leaves. The bands of the current die are listed in the following table.
 ============ =========== =================== ===================================================
 Band         Height (um) y range (um)        Content
 ============ =========== =================== ===================================================
-North edge   12          207.24 to 219.24    backward port pins and registers
-Mid row 0    28          179.24 to 207.24    ``u_mid_sram[0]``, lane 0 pipeline
-Tile row 0   50          129.24 to 179.24    tiles 0 and 1
-Middle       39.2        90.00 to 129.24     intake FIFOs and event queue (west), scheduler and
+North edge   12          204.54 to 216.54    backward port pins and registers
+Mid row 0    28          176.54 to 204.54    ``u_mid_sram[0]``, lane 0 pipeline
+Tile row 0   50          126.54 to 176.54    tiles 0 and 1
+Middle       36.5        90.00 to 126.54     intake FIFOs and event queue (west), scheduler and
                                              sequencer (centre), command FIFOs (east)
 Tile row 1   50          40.00 to 90.00      tiles 2 and 3
 Mid row 1    28          12.00 to 40.00      ``u_mid_sram[1]``, lane 1 pipeline
 South edge   12          0 to 12.00          APB, crossings and scan ports
 ============ =========== =================== ===================================================
 
-The middle band comes out 0.8 um under the 40 um that the plan allows for
-it, because the first synthesis gave 39,260 cells where the plan assumed
-48,000. The floorplan script warns when the band leaves the range of 40 to
+The middle band comes out 3.5 um under the 40 um that the plan allows for
+it, because synthesis gave 36,872 cells where the plan assumed 48,000. The floorplan script warns when the band leaves the range of 40 to
 50 um.
 
 4. Macros
@@ -188,13 +188,13 @@ current RTL.
 ============== ============================ ============================ ==========
 Stage          Script                       Result                       Time (s)
 ============== ============================ ============================ ==========
-synth          ``tools/synth.tcl``          ``build/synth/odu_cae.v``    58
-floorplan      ``flow/floorplan.tcl``       ``1_floorplan``              2
+synth          ``tools/synth.tcl``          ``build/synth/odu_cae.v``    61
+floorplan      ``flow/floorplan.tcl``       ``1_floorplan``              4
 pdn            ``flow/pdn.tcl``             ``2_pdn``                    2
 scan-swap      ``flow/scan_swap.tcl``       ``3_scan_swap``              2
-global-place   ``flow/global_place.tcl``    ``4_global_place``           3
-scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            2
-place          ``flow/place.tcl``           ``6_place``                  22
+global-place   ``flow/global_place.tcl``    ``4_global_place``           5
+scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            3
+place          ``flow/place.tcl``           ``6_place``                  21
 ============== ============================ ============================ ==========
 
 The make targets are listed in the following table.
@@ -246,11 +246,11 @@ results of the current RTL are given in the following table.
 ================================ ==================
 Figure                           Value
 ================================ ==================
-Setup WNS at SS                  +14.3 ps
+Setup WNS at SS                  +41.5 ps
 Setup TNS at SS                  0 ps
-Cells after placement            43,331
-Utilization after placement      54.18%
-SLVT share of cells              6.4%
+Cells after placement            40,802
+Utilization after placement      54.12%
+SLVT share of cells              6.7%
 Equivalence with the RTL         proved on ``5_scan_stitch`` and ``6_place``
 ================================ ==================
 
