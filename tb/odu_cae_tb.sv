@@ -1,0 +1,1952 @@
+// ---------------------------------------------------------------------------
+// odu_cae_tb.sv : self-checking top-level testbench of odu_cae
+// ---------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module odu_cae_tb;
+
+  import odu_cae_model_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map and limits
+  // ---------------------------------------------------------------------------
+
+  localparam bit [11:0] ADDRESS_ID         = 12'h000;
+  localparam bit [11:0] ADDRESS_STATUS     = 12'h004;
+  localparam bit [11:0] ADDRESS_IND_CMD    = 12'h010;
+  localparam bit [11:0] ADDRESS_IND_WDATA0 = 12'h014;
+  localparam bit [11:0] ADDRESS_IND_WDATA1 = 12'h018;
+  localparam bit [11:0] ADDRESS_IND_RDATA0 = 12'h01C;
+  localparam bit [11:0] ADDRESS_IND_RDATA1 = 12'h020;
+  localparam bit [11:0] ADDRESS_IND_STATUS = 12'h024;
+  localparam bit [31:0] ID_VALUE           = 32'h0CAE_0100;
+
+  localparam int BACKWARD_RATE    = 128;
+  localparam int HOLD_PER_FRAME   = 64;
+  localparam int INTAKE_BURST     = 4;
+  localparam int INTAKE_SPACING   = 8;
+  localparam int INIT_CYCLES      = 256;
+  localparam int INIT_SURE        = 250;
+  localparam int INIT_DONE        = 270;
+  localparam int MAX_FAILURES     = 40;
+  localparam int TOGGLE_OFFSET    = 600;
+
+  // ---------------------------------------------------------------------------
+  // Clocks, resets and ports
+  // ---------------------------------------------------------------------------
+
+  real clock_period;
+  real apb_period;
+
+  logic        clk;
+  logic        rst_n;
+  logic        apb_pclk;
+  logic        apb_presetn;
+
+  logic        intake_valid [4];
+  logic [63:0] intake_data  [4];
+  wire         intake_ready [4];
+  wire         cmd_valid    [2];
+  logic        cmd_ready    [2];
+  wire  [31:0] cmd_data     [2];
+
+  logic        bwd_req_valid;
+  logic [11:0] bwd_req_odu;
+  wire         bwd_rsp_valid;
+  wire  [11:0] bwd_rsp_odu;
+  wire  [3:0]  bwd_rsp_bdi;
+  wire  [15:0] bwd_rsp_bei;
+  wire         bwd_rsp_err;
+
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+
+  logic        scan_en;
+  logic        scan_mode;
+  logic [8:0]  scan_in;
+  wire  [8:0]  scan_out;
+
+  odu_cae dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .intake0_valid (intake_valid[0]),
+    .intake0_ready (intake_ready[0]),
+    .intake0_data  (intake_data[0]),
+    .intake1_valid (intake_valid[1]),
+    .intake1_ready (intake_ready[1]),
+    .intake1_data  (intake_data[1]),
+    .intake2_valid (intake_valid[2]),
+    .intake2_ready (intake_ready[2]),
+    .intake2_data  (intake_data[2]),
+    .intake3_valid (intake_valid[3]),
+    .intake3_ready (intake_ready[3]),
+    .intake3_data  (intake_data[3]),
+    .cmd0_valid    (cmd_valid[0]),
+    .cmd0_ready    (cmd_ready[0]),
+    .cmd0_data     (cmd_data[0]),
+    .cmd1_valid    (cmd_valid[1]),
+    .cmd1_ready    (cmd_ready[1]),
+    .cmd1_data     (cmd_data[1]),
+    .bwd_req_valid (bwd_req_valid),
+    .bwd_req_odu   (bwd_req_odu),
+    .bwd_rsp_valid (bwd_rsp_valid),
+    .bwd_rsp_odu   (bwd_rsp_odu),
+    .bwd_rsp_bdi   (bwd_rsp_bdi),
+    .bwd_rsp_bei   (bwd_rsp_bei),
+    .bwd_rsp_err   (bwd_rsp_err),
+    .apb_pclk      (apb_pclk),
+    .apb_presetn   (apb_presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  initial begin : core_clock
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clock_period)) clock_period = 1.14;
+    forever #(clock_period / 2.0) clk = ~clk;
+  end
+
+  initial begin : apb_clock
+    apb_pclk = 1'b0;
+    if (!$value$plusargs("apb_period_ns=%f", apb_period)) apb_period = 5.0;
+    #0.7;
+    forever #(apb_period / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    longint    due;
+    bit [63:0] word;
+  } timed_event_t;
+
+  typedef struct {
+    bit        valid;
+    bit [11:0] odu;
+    int        kind;
+    longint    sampled;
+  } request_record_t;
+
+  typedef struct {
+    int        result;
+    bit [63:0] data;
+    longint    started;
+    longint    finished;
+  } access_t;
+
+  typedef struct {
+    int        operation;
+    int        space;
+    bit [11:0] target;
+    bit [25:0] data;
+  } probe_t;
+
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] value;
+    bit        error;
+    bit [31:0] expected;
+  } rule_t;
+
+  localparam int REQUEST_ABSENT = 0;
+  localparam int REQUEST_INIT   = 1;
+  localparam int REQUEST_EITHER = 2;
+  localparam int REQUEST_NORMAL = 3;
+
+  odu_cae_model model;
+  random_source random;
+  string        test_name;
+  longint       seed;
+
+  int           failures;
+  int           model_reported;
+  bit           finished_run;
+
+  // Core domain, counted on clk edges
+  longint       cycle;
+  int           reset_low;
+  int           reset_high;
+  int           reset_last_low;
+  bit           gated;
+  bit           alive;
+  longint       reset_fall_edge;
+  longint       reset_rise_edge;
+
+  // APB domain
+  int           apb_low;
+  int           apb_high;
+  int           apb_last_low;
+  bit           apb_gated;
+  bit           apb_alive;
+  bit [31:0]    wdata_shadow [2];
+  bit           wdata_known;
+
+  // Intake
+  bit [63:0]    intake_queue [4][$];
+  timed_event_t scheduled [$];
+  int           intake_credit;
+  bit           intake_limited;
+  bit           intake_ready_checked;
+  int           intake_ready_drops;
+  longint       events_offered;
+
+  // Commands
+  bit           cmd_hold [2];
+  bit           cmd_waiting [2];
+  bit [31:0]    cmd_held [2];
+  longint       cmd_count [2];
+  longint       arrival_offset [ODU_COUNT];
+
+  // Backward port
+  bit [11:0]       bwd_queue [$];
+  request_record_t request_ring [8];
+  longint          bwd_window [$];
+  longint          bwd_outstanding_edge [$];
+  bit [11:0]       bwd_outstanding_odu [$];
+  int              backward_latency_max;
+  longint          backward_responses;
+  longint          backward_errors_seen;
+  bit              backward_rate_checked;
+
+  // Background stimulus
+  bit           workload_on;
+  bit           backward_on;
+  int           backward_numerator;
+  int           backward_denominator;
+  bit           backward_valid_only;
+  bit           backpressure_on;
+  int           hold_used [2];
+  int           hold_until [2];
+  bit           toggle_on;
+  bit           toggle_value;
+  bit           apb_background_on;
+  bit           apb_background_busy;
+
+  // Figures
+  longint       sweep_max_seen;
+  bit           in_rate;
+  bit           not_ready_tolerated;
+  bit           verbose;
+  longint       workload_start_ns;
+  longint       workload_end_ns;
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------------
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= MAX_FAILURES)
+      $display("BENCH FAIL %0.3f ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void report_model();
+    while (model_reported < model.failure_text.size()) begin
+      failures++;
+      if (failures <= MAX_FAILURES)
+        $display("BENCH FAIL %0.3f ns cycle %0d: %s", $realtime, cycle, model.failure_text[model_reported]);
+      model_reported++;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+  // ---------------------------------------------------------------------------
+
+  // Each intake port serves fixed lines, so every ODU has one port
+  function automatic int port_of(int id);
+    return (id ^ (id >> 2) ^ (id >> 5)) & 3;
+  endfunction
+
+  function automatic bit [63:0] defect_event(int id, bit [20:0] mask, bit [20:0] values);
+    bit [5:0] ignored = 6'(random.next());
+    return {4'd0, id_reference(id), ignored, mask, values};
+  endfunction
+
+  function automatic bit [63:0] bip_event(int id, bit [3:0] levels, bit [15:0] counts);
+    bit [27:0] ignored = 28'(random.next());
+    return {4'd1, id_reference(id), ignored, levels, counts};
+  endfunction
+
+  function automatic bit [63:0] random_event(int id);
+    if (random.chance(1, 4)) return bip_event(id, 4'(random.next() | 1), 16'(random.next()));
+    begin
+      bit [20:0] mask = '0;
+      bit [20:0] values = '0;
+      int        count = 1 + random.below(2);
+      for (int pick = 0; pick < count; pick++) begin
+        int position = random.chance(1, 16) ? 20 : random.below(20);
+        mask[position] = 1'b1;
+        values[position] = random.chance(1, 3);
+      end
+      return defect_event(id, mask, values);
+    end
+  endfunction
+
+  function automatic int random_id();
+    int pick = random.below(100);
+    if (pick < 2)  return random.below(HO_COUNT);
+    if (pick < 12) return MO_BASE + random.below(MO_COUNT);
+    return LO_BASE + random.below(LO_COUNT);
+  endfunction
+
+  function automatic int random_id_on_port(int port);
+    int id;
+    do id = random_id(); while (port_of(id) != port);
+    return id;
+  endfunction
+
+  function automatic void send_now(bit [63:0] word, int port = -1);
+    int id = reference_id(word[59:48]);
+    if (port < 0) port = (id >= 0) ? port_of(id) : int'(word[49:48]);
+    intake_queue[port].push_back(word);
+  endfunction
+
+  function automatic void schedule(longint due, bit [63:0] word);
+    timed_event_t entry;
+    int position = scheduled.size();
+    entry.due  = due;
+    entry.word = word;
+    while (position > 0 && scheduled[position - 1].due > due) position--;
+    scheduled.insert(position, entry);
+  endfunction
+
+  function automatic longint frame_mark(int number);
+    return model.sweep_mark(number);
+  endfunction
+
+  function automatic int frame_now();
+    if (cycle < model.phase) return -1;
+    return int'((cycle - model.phase) / FRAME_CYCLES);
+  endfunction
+
+  function automatic int frame_offset();
+    longint offset = (cycle - model.phase) % FRAME_CYCLES;
+    if (offset < 0) offset += FRAME_CYCLES;
+    return int'(offset);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint moment);
+    while (cycle < moment) @(posedge clk);
+  endtask
+
+  task automatic wait_offset(int offset);
+    @(posedge clk);
+    while (frame_offset() != offset) @(posedge clk);
+  endtask
+
+  task automatic wait_frames(int count);
+    wait_cycles(count * FRAME_CYCLES);
+  endtask
+
+  function automatic int backward_room();
+    return BACKWARD_RATE - bwd_window.size() - bwd_queue.size();
+  endfunction
+
+  function automatic bit [11:0] random_backward_odu();
+    if (!backward_valid_only && random.chance(1, 32)) begin
+      bit [11:0] odu = 12'(random.next());
+      return odu;
+    end
+    return id_reference(random_id());
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core domain: monitors, drivers and background stimulus
+  // ---------------------------------------------------------------------------
+
+  function automatic void track_core_reset();
+    cycle++;
+    if (!rst_n) begin
+      reset_low++;
+      reset_high = 0;
+      if (reset_low == 1) reset_fall_edge = cycle;
+    end else begin
+      if (reset_high == 0) begin
+        reset_last_low = reset_low;
+        reset_rise_edge = cycle;
+      end
+      reset_high++;
+      reset_low = 0;
+    end
+
+    // Two-flop reset synchronizer: outputs are gated from the third edge on
+    gated = (!rst_n && reset_low >= 3) || (rst_n && reset_high <= 2 && reset_last_low >= 3);
+    alive = rst_n && reset_high >= 3 && reset_last_low >= 3;
+
+    if (!rst_n && reset_low == 3) begin
+      model.core_reset_begin(cycle);
+      bwd_outstanding_edge.delete();
+      bwd_outstanding_odu.delete();
+      for (int port = 0; port < 2; port++) cmd_waiting[port] = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_gating();
+    if (!gated) return;
+    for (int port = 0; port < 4; port++)
+      if (intake_ready[port] !== 1'b0) fail($sformatf("intake%0d_ready is %b while the core is in reset", port, intake_ready[port]));
+    for (int port = 0; port < 2; port++)
+      if (cmd_valid[port] !== 1'b0) fail($sformatf("cmd%0d_valid is %b while the core is in reset", port, cmd_valid[port]));
+    if (bwd_rsp_valid !== 1'b0) fail($sformatf("bwd_rsp_valid is %b while the core is in reset", bwd_rsp_valid));
+  endfunction
+
+  function automatic void check_unknown();
+    if (!alive) return;
+    for (int port = 0; port < 4; port++)
+      if ($isunknown(intake_ready[port])) fail($sformatf("intake%0d_ready is unknown", port));
+    for (int port = 0; port < 2; port++) begin
+      if ($isunknown(cmd_valid[port])) fail($sformatf("cmd%0d_valid is unknown", port));
+      if (cmd_valid[port] === 1'b1 && $isunknown(cmd_data[port])) fail($sformatf("cmd%0d_data is unknown", port));
+    end
+    if ($isunknown(bwd_rsp_valid)) fail("bwd_rsp_valid is unknown");
+    if (bwd_rsp_valid === 1'b1 && $isunknown({bwd_rsp_odu, bwd_rsp_bdi, bwd_rsp_bei, bwd_rsp_err}))
+      fail("backward response data is unknown");
+    if (scan_out !== 9'b0) fail($sformatf("scan_out is %b, expected tied low", scan_out));
+  endfunction
+
+  function automatic void monitor_intake();
+    for (int port = 0; port < 4; port++) begin
+      if (intake_valid[port] && intake_ready[port] === 1'b1) begin
+        void'(model.event_accepted(intake_data[port], cycle));
+        void'(intake_queue[port].pop_front());
+        events_offered++;
+      end
+      if (intake_ready_checked && alive && reset_high > INIT_DONE && intake_ready[port] !== 1'b1) begin
+        intake_ready_drops++;
+        if (intake_ready_drops <= 4)
+          fail($sformatf("intake%0d_ready low at a load inside the stated intake rate", port));
+      end
+    end
+  endfunction
+
+  function automatic void drive_intake();
+    if (intake_limited) begin
+      if (intake_credit < INTAKE_SPACING * INTAKE_BURST) intake_credit++;
+    end
+    while (scheduled.size() > 0 && scheduled[0].due <= cycle &&
+           (!intake_limited || intake_credit >= INTAKE_SPACING)) begin
+      send_now(scheduled.pop_front().word);
+      if (intake_limited) intake_credit -= INTAKE_SPACING;
+    end
+    for (int port = 0; port < 4; port++) begin
+      intake_valid[port] <= intake_queue[port].size() > 0;
+      intake_data[port]  <= (intake_queue[port].size() > 0) ? intake_queue[port][0] : 64'h0;
+    end
+  endfunction
+
+  function automatic void monitor_commands();
+    for (int port = 0; port < 2; port++) begin
+      if (cmd_waiting[port] && !gated && rst_n) begin
+        if (cmd_valid[port] !== 1'b1)
+          fail($sformatf("cmd%0d_valid fell before the command was taken", port));
+        else if (cmd_data[port] !== cmd_held[port])
+          fail($sformatf("cmd%0d_data changed from %08h to %08h before it was taken", port, cmd_held[port], cmd_data[port]));
+      end
+
+      if (cmd_valid[port] === 1'b1 && cmd_ready[port] && !gated) begin
+        int id = reference_id(cmd_data[port][11:0]);
+        model.command_arrived(port, cycle, cmd_data[port]);
+        cmd_count[port]++;
+        if (id >= 0 && model.phase_known) arrival_offset[id] = cycle - model.phase;
+      end
+
+      cmd_waiting[port] = cmd_valid[port] === 1'b1 && !cmd_ready[port] && !gated;
+      cmd_held[port]    = cmd_data[port];
+    end
+  endfunction
+
+  function automatic void drive_commands();
+    for (int port = 0; port < 2; port++) cmd_ready[port] <= !cmd_hold[port];
+  endfunction
+
+  function automatic int request_kind();
+    if (!rst_n || reset_high <= 2) return REQUEST_ABSENT;
+    if (reset_high < INIT_SURE) return REQUEST_INIT;
+    if (reset_high <= INIT_DONE) return REQUEST_EITHER;
+    return REQUEST_NORMAL;
+  endfunction
+
+  function automatic void monitor_backward();
+    request_record_t request;
+    bit optional;
+    bit expected;
+
+    // Request sampled at this edge
+    request.valid = bwd_req_valid;
+    request.odu   = bwd_req_odu;
+    request.kind  = request_kind();
+    request.sampled  = cycle;
+
+    if (bwd_req_valid) begin
+      bwd_window.push_back(cycle);
+      if (request.kind != REQUEST_ABSENT) begin
+        bwd_outstanding_edge.push_back(cycle);
+        bwd_outstanding_odu.push_back(bwd_req_odu);
+      end
+    end
+    while (bwd_window.size() > 0 && bwd_window[0] <= cycle - FRAME_CYCLES) void'(bwd_window.pop_front());
+    if (backward_rate_checked && bwd_window.size() > BACKWARD_RATE)
+      fail($sformatf("bench issued %0d backward requests in 1,024 cycles", bwd_window.size()));
+    while (bwd_outstanding_edge.size() > 0 && bwd_outstanding_edge[0] < cycle - 16) begin
+      void'(bwd_outstanding_edge.pop_front());
+      void'(bwd_outstanding_odu.pop_front());
+    end
+
+    // Response owed for the request sampled five edges earlier
+    begin
+      request_record_t owed = request_ring[(cycle + 3) % 8];
+      optional = owed.sampled != cycle - 5 || reset_fall_edge > owed.sampled;
+      expected = owed.sampled == cycle - 5 && owed.valid && owed.kind != REQUEST_ABSENT &&
+                 reset_fall_edge <= owed.sampled;
+
+      if (bwd_rsp_valid === 1'b1 && !gated) begin
+        for (int position = 0; position < bwd_outstanding_edge.size(); position++) begin
+          if (bwd_outstanding_odu[position] == bwd_rsp_odu) begin
+            int latency = int'(cycle - bwd_outstanding_edge[position]);
+            if (latency > backward_latency_max) backward_latency_max = latency;
+            bwd_outstanding_edge.delete(position);
+            bwd_outstanding_odu.delete(position);
+            break;
+          end
+        end
+        backward_responses++;
+        if (bwd_rsp_err) backward_errors_seen++;
+
+        if (!expected && !optional) begin
+          fail($sformatf("backward response for %03h with no request five cycles earlier", bwd_rsp_odu));
+        end else if (!expected) begin
+          if (bwd_rsp_err) model.contribute(COUNTER_BACKWARD_ERRORS, 1, 1'b1, cycle - 1, cycle + 1);
+        end else if (bwd_rsp_odu != owed.odu) begin
+          fail($sformatf("backward response carries %03h, the request five cycles earlier was %03h",
+                         bwd_rsp_odu, owed.odu));
+        end else if (owed.kind == REQUEST_INIT) begin
+          if (!bwd_rsp_err || bwd_rsp_bdi != 0 || bwd_rsp_bei != 0)
+            fail($sformatf("backward request %03h during init answered without bwd_rsp_err and zero data", owed.odu));
+          model.contribute(COUNTER_BACKWARD_ERRORS, 1, 1'b1, cycle - 1, cycle + 1);
+        end else if (owed.kind == REQUEST_EITHER && bwd_rsp_err) begin
+          if (bwd_rsp_bdi != 0 || bwd_rsp_bei != 0)
+            fail($sformatf("backward error response for %03h carries data", owed.odu));
+          model.contribute(COUNTER_BACKWARD_ERRORS, 1, 1'b1, cycle - 1, cycle + 1);
+        end else begin
+          model.backward_response(owed.sampled, bwd_rsp_odu, bwd_rsp_err, bwd_rsp_bdi, bwd_rsp_bei);
+        end
+      end else if (bwd_rsp_valid !== 1'b1 && expected) begin
+        fail($sformatf("no backward response five cycles after the request for %03h", owed.odu));
+      end
+    end
+
+    request_ring[cycle % 8] = request;
+  endfunction
+
+  function automatic void drive_backward();
+    if (bwd_queue.size() > 0) begin
+      bwd_req_valid <= 1'b1;
+      bwd_req_odu   <= bwd_queue.pop_front();
+    end else begin
+      bwd_req_valid <= 1'b0;
+      bwd_req_odu   <= 12'(random.next());
+    end
+  endfunction
+
+  // Sustained intake at one event every 8 cycles, in bursts of up to four on one port
+  function automatic void workload_cycle();
+    if (!workload_on) return;
+    if (intake_credit >= INTAKE_SPACING * INTAKE_BURST && scheduled.size() == 0) begin
+      int port  = random.below(4);
+      int burst = 1 + random.below(INTAKE_BURST);
+      if (intake_queue[port].size() == 0)
+        for (int count = 0; count < burst; count++) schedule(cycle, random_event(random_id_on_port(port)));
+    end else if (intake_credit >= INTAKE_SPACING && scheduled.size() == 0 && random.chance(1, 4)) begin
+      schedule(cycle, random_event(random_id()));
+    end
+  endfunction
+
+  function automatic void backward_cycle();
+    if (!backward_on) return;
+    if (backward_room() > 0 && random.chance(backward_numerator, backward_denominator))
+      bwd_queue.push_back(random_backward_odu());
+  endfunction
+
+  // Each command port holds ready low at most 64 cycles a frame, never near a frame mark
+  function automatic void backpressure_cycle();
+    int offset;
+    if (!backpressure_on || !model.phase_known) return;
+    offset = frame_offset();
+    for (int port = 0; port < 2; port++) begin
+      if (offset == 0) hold_used[port] = 0;
+      if (cmd_hold[port]) begin
+        hold_used[port]++;
+        if (hold_used[port] >= HOLD_PER_FRAME || offset >= hold_until[port] || offset > 900)
+          cmd_hold[port] = 1'b0;
+      end else if (offset > 60 && offset < 880 && hold_used[port] < HOLD_PER_FRAME - 8 && random.chance(1, 64)) begin
+        cmd_hold[port]  = 1'b1;
+        hold_until[port] = offset + 4 + random.below(28);
+      end
+    end
+  endfunction
+
+  // Server fail of every HO toggled once a frame, between HO visits
+  function automatic void toggle_cycle();
+    if (!toggle_on || !model.phase_known || frame_offset() != TOGGLE_OFFSET) return;
+    toggle_value = !toggle_value;
+    for (int id = 0; id < HO_COUNT; id++)
+      schedule(cycle, defect_event(id, 21'h100000, {toggle_value, 20'b0}));
+  endfunction
+
+  always @(posedge clk) begin : core_cycle
+    track_core_reset();
+    check_gating();
+    check_unknown();
+    monitor_intake();
+    monitor_commands();
+    monitor_backward();
+
+    workload_cycle();
+    toggle_cycle();
+    backward_cycle();
+    backpressure_cycle();
+
+    drive_intake();
+    drive_commands();
+    drive_backward();
+
+    model.clock(cycle);
+    report_model();
+    if (failures > MAX_FAILURES && !finished_run) begin
+      $display("BENCH FAIL %0d failures, run %s stopped", failures, test_name);
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB domain
+  // ---------------------------------------------------------------------------
+
+  always @(posedge apb_pclk) begin : apb_cycle
+    if (!apb_presetn) begin
+      apb_low++;
+      apb_high = 0;
+    end else begin
+      if (apb_high == 0) apb_last_low = apb_low;
+      apb_high++;
+      apb_low = 0;
+    end
+    apb_gated = (!apb_presetn && apb_low >= 3) || (apb_presetn && apb_high <= 2 && apb_last_low >= 3);
+    apb_alive = apb_presetn && apb_high >= 3 && apb_last_low >= 3;
+
+    if (apb_gated && apb_pready !== 1'b0) fail("apb_pready is high while the APB domain is in reset");
+    if (apb_alive && apb_pready !== 1'b1) fail($sformatf("apb_pready is %b outside the APB reset", apb_pready));
+    if (apb_alive && $isunknown(apb_pslverr)) fail("apb_pslverr is unknown");
+  end
+
+  // Every APB transfer is made by one process, so the transfer and indirect
+  // sequences exist once in the compiled bench
+  localparam int JOB_TRANSFER = 0;
+  localparam int JOB_PREPARE  = 1;
+  localparam int JOB_ISSUE    = 2;
+  localparam int JOB_INDIRECT = 3;
+
+  typedef struct {
+    int        kind;
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    int        operation;
+    int        space;
+    bit [11:0] target;
+    bit [63:0] data;
+    bit        idle_needed;
+  } apb_job_t;
+
+  apb_job_t  job;
+  bit        job_locked;
+  bit        job_pending;
+  bit        job_done;
+  access_t   job_access;
+  bit [31:0] job_rdata;
+  bit        job_error;
+
+  task automatic apb_call(apb_job_t request, output access_t access, output bit [31:0] rdata,
+                          output bit error);
+    while (job_locked) @(posedge apb_pclk);
+    job_locked  = 1'b1;
+    if (verbose)
+      $display("cycle %0d: APB job %0d op %0d space %0d target %03h address %03h", cycle, request.kind,
+               request.operation, request.space, request.target, request.address);
+    job         = request;
+    job_done    = 1'b0;
+    job_pending = 1'b1;
+    while (!job_done) @(posedge apb_pclk);
+    access = job_access;
+    rdata  = job_rdata;
+    error  = job_error;
+    job_locked = 1'b0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, output bit error);
+    apb_job_t  request;
+    access_t   access;
+    bit [31:0] unused;
+    request = '{kind: JOB_TRANSFER, write: 1'b1, address: address, wdata: data, default: 0};
+    apb_call(request, access, unused, error);
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, output bit error);
+    apb_job_t request;
+    access_t  access;
+    request = '{kind: JOB_TRANSFER, write: 1'b0, address: address, default: 0};
+    apb_call(request, access, data, error);
+  endtask
+
+  task automatic apb_expect(bit write, bit [11:0] address, bit [31:0] value, bit error_expected,
+                            bit [31:0] read_expected);
+    bit [31:0] data;
+    bit        error;
+    if (write) apb_write(address, value, error);
+    else apb_read(address, data, error);
+    if (error !== error_expected)
+      fail($sformatf("APB %s of %03h: pslverr %b, expected %b", write ? "write" : "read", address, error, error_expected));
+    if (!write && data !== read_expected)
+      fail($sformatf("APB read of %03h: %08h, expected %08h", address, data, read_expected));
+  endtask
+
+  task automatic wait_core_ready(int limit = 20000);
+    bit [31:0] status;
+    bit        error;
+    int        polls = 0;
+    do begin
+      apb_read(ADDRESS_STATUS, status, error);
+      polls++;
+      if (!status[0]) repeat (8) @(posedge apb_pclk);
+    end while (!status[0] && polls < limit);
+    if (!status[0]) fail("STATUS.core_ready never rose");
+  endtask
+
+  // Indirect access checked against the model
+  task automatic indirect(int operation, int space, bit [11:0] target, bit [63:0] data,
+                          output access_t access, input bit idle_needed = 1'b0);
+    apb_job_t  request;
+    bit [31:0] unused;
+    bit        error;
+    request = '{kind: JOB_INDIRECT, operation: operation, space: space, target: target, data: data,
+                idle_needed: idle_needed, default: 0};
+    apb_call(request, access, unused, error);
+  endtask
+
+  // Parts of an indirect access, unchecked, for the APB reset run
+  task automatic indirect_prepare_only(bit [63:0] data);
+    apb_job_t  request;
+    access_t   access;
+    bit [31:0] unused;
+    bit        error;
+    request = '{kind: JOB_PREPARE, data: data, default: 0};
+    apb_call(request, access, unused, error);
+  endtask
+
+  task automatic indirect_unchecked(int operation, int space, bit [11:0] target, output access_t access);
+    apb_job_t  request;
+    bit [31:0] unused;
+    bit        error;
+    request = '{kind: JOB_ISSUE, operation: operation, space: space, target: target, default: 0};
+    apb_call(request, access, unused, error);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB process
+  // ---------------------------------------------------------------------------
+
+  task automatic bus_transfer(bit write, bit [11:0] address, bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit error);
+    int waits = 0;
+    @(posedge apb_pclk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= wdata;
+    @(posedge apb_pclk);
+    apb_penable <= 1'b1;
+    @(posedge apb_pclk);
+    while (apb_pready !== 1'b1 && waits < 1000) begin
+      waits++;
+      @(posedge apb_pclk);
+    end
+    if (waits >= 1000) fail($sformatf("APB transfer to %03h never completes", address));
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (!write && $isunknown(rdata)) fail($sformatf("apb_prdata of %03h is unknown", address));
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  function automatic bit [31:0] indirect_command(int operation, int space, bit [11:0] target);
+    return {4'b0, target, 9'b0, 3'(space), 2'b0, 2'(operation)};
+  endfunction
+
+  task automatic bus_prepare(bit [63:0] data);
+    bit        error;
+    bit [31:0] unused;
+    for (int half = 0; half < 2; half++) begin
+      if (!wdata_known || wdata_shadow[half] != data[32 * half +: 32]) begin
+        bus_transfer(1'b1, half ? ADDRESS_IND_WDATA1 : ADDRESS_IND_WDATA0, data[32 * half +: 32], unused, error);
+        wdata_shadow[half] = data[32 * half +: 32];
+      end
+    end
+    wdata_known = 1'b1;
+  endtask
+
+  task automatic bus_issue(int operation, int space, bit [11:0] target, output access_t access);
+    bit [31:0] status;
+    bit [31:0] word;
+    bit        error;
+    int        polls = 0;
+
+    access.started = cycle;
+    bus_transfer(1'b1, ADDRESS_IND_CMD, indirect_command(operation, space, target), word, error);
+    if (error) fail($sformatf("IND_CMD write refused with pslverr while no access was busy"));
+
+    do begin
+      bus_transfer(1'b0, ADDRESS_IND_STATUS, 32'h0, status, error);
+      polls++;
+    end while (status[0] && polls < 4000);
+    access.finished = cycle;
+    if (status[0]) fail($sformatf("indirect access op %0d space %0d target %03h never finishes", operation, space, target));
+    if (!status[1]) fail($sformatf("IND_STATUS done is clear after an access (status %08h)", status));
+    access.result = int'(status[6:4]);
+    access.data = '0;
+
+    if (operation == OP_READ || operation == OP_RAW_READ) begin
+      for (int half = 0; half < 2; half++) begin
+        bus_transfer(1'b0, half ? ADDRESS_IND_RDATA1 : ADDRESS_IND_RDATA0, 32'h0, word, error);
+        access.data[32 * half +: 32] = word;
+      end
+    end
+  endtask
+
+  function automatic int space_of(int id, bit provisioning);
+    case (id_level(id))
+      LEVEL_HO: return provisioning ? SPACE_HO_PROV : SPACE_HO_STATE;
+      LEVEL_MO: return provisioning ? SPACE_MO_MAP : SPACE_MO_STATE;
+      default:  return provisioning ? SPACE_LO_PROV : SPACE_LO_STATE;
+    endcase
+  endfunction
+
+  function automatic bit core_not_ready_sure();
+    return (!rst_n && cycle - reset_fall_edge > 40) || (rst_n && reset_high > 20 && reset_high < INIT_SURE - 20);
+  endfunction
+
+  task automatic bus_indirect(int operation, int space, bit [11:0] target, bit [63:0] data,
+                              bit idle_needed, output access_t access);
+    int     id;
+    int     expected;
+    bit     prov_write;
+    int     snapshot_events;
+    int     snapshot_prov;
+    bit     not_ready_sure;
+    bit     not_ready_possible;
+    bit     reset_during;
+    longint fall_previous;
+
+    id = (space >= SPACE_COUNTERS) ? -1 : reference_id(target);
+    expected = model.indirect_expected(operation, space, target, data);
+    prov_write = operation == OP_WRITE && space <= SPACE_HO_STATE && model.space_is_prov(space) &&
+                 expected == RESULT_OK && id >= 0;
+    snapshot_events = (id >= 0) ? model.event_known[id] : 0;
+    snapshot_prov   = (id >= 0) ? model.prov_known[id] : 0;
+    fall_previous = reset_fall_edge;
+
+    if (operation == OP_WRITE || operation == OP_RAW_WRITE) bus_prepare(data);
+    if (idle_needed && model.sweep_bound >= FRAME_CYCLES) begin
+      fail("bench: an idle window was asked for before the sweep length was measured");
+      idle_needed = 1'b0;
+    end
+    if (idle_needed) begin
+      while (!model.quiet(cycle) || (frame_offset() > FRAME_CYCLES - SWEEP_LEAD - 60)) @(posedge clk);
+    end
+    not_ready_sure = core_not_ready_sure();
+    not_ready_possible = !rst_n || reset_high < INIT_DONE + 20;
+    if (prov_write) model.prov_write_started(id, data[25:0], cycle);
+    bus_issue(operation, space, target, access);
+    reset_during = reset_fall_edge != fall_previous || !rst_n;
+
+    if (idle_needed && !model.quiet(cycle) && access.result == RESULT_OK)
+      fail($sformatf("bench timing: access to %03h space %0d ran into a sweep", target, space));
+
+    if (access.result == RESULT_NOT_READY) begin
+      if (!reset_during && !not_ready_possible && !not_ready_tolerated)
+        fail($sformatf("indirect op %0d space %0d target %03h ended NOT_READY with the core ready", operation, space, target));
+      if (prov_write) model.prov_write_finished(id, access.finished, 1'b0);
+      return;
+    end
+    if (not_ready_sure)
+      fail($sformatf("indirect op %0d space %0d target %03h gave result %0d, expected NOT_READY", operation, space,
+                     target, access.result));
+
+    if (expected == RESULT_REFUSED) begin
+      if (access.result != RESULT_REFUSED)
+        fail($sformatf("indirect op %0d space %0d target %03h gave result %0d, expected REFUSED", operation, space,
+                       target, access.result));
+      return;
+    end
+
+    if (reset_during) begin
+      // A core reset after the access may have wiped what it wrote
+      if (prov_write) model.prov_write_finished(id, access.finished, 1'b0);
+      return;
+    end
+
+    case (operation)
+      OP_WRITE: begin
+        if (access.result != RESULT_OK)
+          fail($sformatf("indirect write space %0d target %03h gave result %0d", space, target, access.result));
+        if (space == SPACE_COUNTERS) model.counter_cleared(int'(target), access.started, access.finished);
+        else if (prov_write) model.prov_write_finished(id, access.finished, access.result == RESULT_OK);
+        else model.state_written(id, data[56:0]);
+      end
+      OP_RAW_WRITE: begin
+        if (access.result != RESULT_OK)
+          fail($sformatf("indirect raw write space %0d target %03h gave result %0d", space, target, access.result));
+        model.raw_written(space, id, data, access.started, access.finished);
+      end
+      default: begin
+        if (space == SPACE_COUNTERS) begin
+          if (access.result != RESULT_OK)
+            fail($sformatf("counter %0d read gave result %0d", target, access.result));
+          if (access.data[63:32] != 0)
+            fail($sformatf("counter %0d read returns %08h in IND_RDATA1", target, access.data[63:32]));
+          if (target >= COUNTER_EVENTS_INVALID)
+            model.counter_read(int'(target), access.started, access.finished, access.data[31:0]);
+        end else begin
+          model.indirect_read_check(operation, space, id, access.started, access.finished, access.result,
+                                    access.data, snapshot_events, snapshot_prov);
+        end
+      end
+    endcase
+  endtask
+
+  task automatic apb_server();
+    forever begin
+      while (!job_pending) @(posedge apb_pclk);
+      job_pending = 1'b0;
+      job_error   = 1'b0;
+      job_rdata   = '0;
+      case (job.kind)
+        JOB_TRANSFER: bus_transfer(job.write, job.address, job.wdata, job_rdata, job_error);
+        JOB_PREPARE:  bus_prepare(job.data);
+        JOB_ISSUE:    bus_issue(job.operation, job.space, job.target, job_access);
+        default:      bus_indirect(job.operation, job.space, job.target, job.data, job.idle_needed, job_access);
+      endcase
+      job_done = 1'b1;
+    end
+  endtask
+
+  task automatic provision(int id, bit [25:0] value);
+    access_t access;
+    indirect(OP_WRITE, space_of(id, 1'b1), id_reference(id), {38'b0, value}, access);
+  endtask
+
+  task automatic read_counter(int index, output bit [31:0] value);
+    access_t access;
+    indirect(OP_READ, SPACE_COUNTERS, 12'(index), 64'h0, access);
+    value = access.data[31:0];
+  endtask
+
+  task automatic clear_counters();
+    access_t access;
+    read_sweep_counters();
+    for (int index = 0; index < COUNTER_COUNT; index++)
+      indirect(OP_WRITE, SPACE_COUNTERS, 12'(index), 64'(random.next()), access);
+  endtask
+
+  task automatic read_sweep_counters(bit final_read = 1'b0);
+    bit [31:0] values [3];
+    bit [31:0] last;
+    bit [31:0] maximum;
+    bit [31:0] overruns;
+    for (int index = 0; index < 3; index++) read_counter(COUNTER_SWEEP_LAST + index, values[index]);
+    last     = values[0];
+    maximum  = values[1];
+    overruns = values[2];
+    if (final_read && maximum == 0) fail("SWEEP_MAX reads 0 at the end of the run");
+    if (last > maximum) fail($sformatf("SWEEP_LAST %0d exceeds SWEEP_MAX %0d", last, maximum));
+    if (in_rate && maximum > FRAME_CYCLES) fail($sformatf("SWEEP_MAX is %0d cycles, above 1,024", maximum));
+    if (in_rate && overruns != 0) fail($sformatf("SWEEP_OVERRUNS is %0d inside the stated rates", overruns));
+    if (maximum > sweep_max_seen) sweep_max_seen = maximum;
+  endtask
+
+  task automatic read_event_counters();
+    bit [31:0] value;
+    for (int index = COUNTER_EVENTS_INVALID; index < COUNTER_COUNT; index++) read_counter(index, value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Provisioning
+  // ---------------------------------------------------------------------------
+
+  function automatic bit [25:0] tree_prov(int id);
+    bit [25:0] value = '0;
+    int        index = id_index(id);
+    value[0] = 1'b1;
+    case (id_level(id))
+      LEVEL_MO: value[12:1] = {2'd0, 10'(index % HO_COUNT)};
+      LEVEL_LO: value[12:1] = (index % 8 == 7) ? {2'd0, 10'(index % HO_COUNT)} : {2'd1, 10'(index % MO_COUNT)};
+      default:  value[12:1] = 12'(random.next());
+    endcase
+    value[16:13] = 4'(random.next()) | (random.chance(3, 4) ? 4'b0001 : 4'b0000);
+    value[20:17] = 4'(random.next());
+    if (id_level(id) != LEVEL_HO) begin
+      value[21] = random.chance(1, 64);
+      value[22] = random.chance(1, 64);
+    end
+    value[25:23] = 3'(random.next());
+    return value;
+  endfunction
+
+  task automatic establish_phase(bit [25:0] prov);
+    longint limit = cycle + 6 * FRAME_CYCLES;
+    provision(0, prov);
+    while (!model.phase_known && cycle < limit) @(posedge clk);
+    if (!model.phase_known) fail("HO 0 was put in service but no command followed");
+  endtask
+
+  task automatic provision_tree(int ho_count, int mo_count, int lo_count);
+    for (int index = 1; index < ho_count; index++) provision(index, tree_prov(index));
+    for (int index = 0; index < mo_count; index++) provision(MO_BASE + index, tree_prov(MO_BASE + index));
+    for (int index = 0; index < lo_count; index++) provision(LO_BASE + index, tree_prov(LO_BASE + index));
+  endtask
+
+  // Defects on a share of the ODUs, sent at the stated rate
+  task automatic seed_defects(int share, int first, int last);
+    intake_limited = 1'b1;
+    for (int id = first; id < last; id++)
+      if (random.below(100) < share) schedule(cycle, random_event(id));
+    while (scheduled.size() > 0) @(posedge clk);
+  endtask
+
+  task automatic drain_intake();
+    int limit = 0;
+    while ((scheduled.size() > 0 || intake_queue[0].size() > 0 || intake_queue[1].size() > 0 ||
+            intake_queue[2].size() > 0 || intake_queue[3].size() > 0) && limit < 100000) begin
+      @(posedge clk);
+      limit++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start and end of a run
+  // ---------------------------------------------------------------------------
+
+  task automatic power_on();
+    rst_n       = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (6) @(posedge apb_pclk);
+    repeat (4) @(posedge clk);
+    #0.3 rst_n = 1'b1;
+    @(posedge apb_pclk);
+    #0.4 apb_presetn = 1'b1;
+    wdata_known = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    apb_expect(1'b0, ADDRESS_ID, 32'h0, 1'b0, ID_VALUE);
+    wait_core_ready();
+  endtask
+
+  task automatic stop_stimulus();
+    workload_on       = 1'b0;
+    backward_on       = 1'b0;
+    backpressure_on   = 1'b0;
+    toggle_on         = 1'b0;
+    apb_background_on = 1'b0;
+    intake_ready_checked = 1'b0;
+    cmd_hold[0] = 1'b0;
+    cmd_hold[1] = 1'b0;
+    while (apb_background_busy) @(posedge clk);
+    drain_intake();
+    while (bwd_queue.size() > 0) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    stop_stimulus();
+    wait_frames(3);
+    read_sweep_counters(1'b1);
+    read_event_counters();
+    wait_frames(2);
+    wait_cycles(200);
+    report_model();
+    if (model.fields_checks.size() != 0 || model.counter_checks.size() != 0)
+      fail($sformatf("%0d checks were never resolved", model.fields_checks.size() + model.counter_checks.size()));
+    finished_run = 1'b1;
+
+    $display("run %s: %0d cycles, %0d commands, %0d backward responses, %0d events, %0d sweeps checked",
+             test_name, cycle, cmd_count[0] + cmd_count[1], backward_responses, events_offered,
+             model.sweeps_closed);
+    $display("FIGURE cycles %0d", cycle);
+    if (test_name == "workload") begin
+      $display("FIGURE workload_start_ns %0d", workload_start_ns);
+      $display("FIGURE workload_end_ns %0d", workload_end_ns);
+    end
+    if (in_rate) $display("FIGURE sweep_cycles %0d", sweep_max_seen);
+    $display("FIGURE backward_latency_cycles %0d", backward_latency_max);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Background APB reader
+  // ---------------------------------------------------------------------------
+
+  task automatic apb_background();
+    access_t access;
+    forever begin
+      @(posedge apb_pclk);
+      if (!apb_background_on) continue;
+      apb_background_busy = 1'b1;
+      case (random.below(4))
+        0: indirect(OP_READ, SPACE_COUNTERS, 12'(COUNTER_EVENTS_APPLIED), 64'h0, access);
+        1: begin
+          int id = random_id();
+          indirect(OP_READ, space_of(id, 1'b1), id_reference(id), 64'h0, access);
+        end
+        default: begin
+          int id = random_id();
+          indirect(OP_READ, space_of(id, 1'b0), id_reference(id), 64'h0, access);
+        end
+      endcase
+      apb_background_busy = 1'b0;
+      repeat (4 + random.below(16)) @(posedge apb_pclk);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    establish_phase(tree_prov(0));
+    backward_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 64;
+    provision_tree(HO_COUNT, MO_COUNT, LO_COUNT);
+    seed_defects(10, 0, ODU_COUNT);
+    wait_frames(2);
+
+    workload_start_ns = longint'($time);
+    intake_limited = 1'b1;
+    workload_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 6;
+    backpressure_on = 1'b1;
+    apb_background_on = 1'b1;
+    intake_ready_checked = 1'b1;
+    wait_frames(8);
+    workload_end_ns = longint'($time);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset_core
+  // ---------------------------------------------------------------------------
+
+  task automatic indirect_during_reset(longint delay_cycles, input int target_index);
+    access_t access;
+    wait_cycles(int'(delay_cycles));
+    indirect(OP_READ, SPACE_LO_STATE, id_reference(LO_BASE + target_index), 64'h0, access);
+  endtask
+
+  task automatic run_reset_core();
+    bit [36:0] remembered [ODU_COUNT];
+    bit [25:0] served     [ODU_COUNT];
+    bit [31:0] value;
+    longint    release_edge;
+    int        resent;
+    access_t   access;
+
+    establish_phase(tree_prov(0));
+    backward_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 16;
+    provision_tree(HO_COUNT, 64, 384);
+    seed_defects(25, 0, LO_BASE + 384);
+    toggle_on = 1'b1;
+    wait_frames(3);
+    read_sweep_counters();
+
+    // Every port busy when rst_n falls 0.3 ns after an edge, in the LO phase
+    wait_offset(330);
+    backward_on = 1'b0;
+    fork
+      indirect_during_reset(40, 3);
+    join_none
+    wait_offset(380);
+    for (int port = 0; port < 4; port++)
+      for (int count = 0; count < 12; count++) send_now(random_event(random_id_on_port(port)), port);
+    repeat (40) begin
+      bwd_queue.push_back(id_reference(random_id()));
+      @(posedge clk);
+    end
+    toggle_on = 1'b0;
+    for (int id = 0; id < ODU_COUNT; id++) begin
+      remembered[id] = model.event_latest(id);
+      served[id]     = model.prov_latest(id);
+    end
+    #0.3 rst_n = 1'b0;
+
+    // Requests every cycle through reset and init
+    fork
+      begin
+        repeat (16 + INIT_CYCLES + 40) begin
+          bwd_queue.push_back(id_reference(random_id()));
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_cycles(8);
+    fork
+      begin
+        access_t during_reset;
+        indirect(OP_READ, SPACE_LO_PROV, id_reference(LO_BASE + 7), 64'h0, during_reset);
+        if (during_reset.result != RESULT_NOT_READY)
+          fail($sformatf("indirect access in core reset gave result %0d", during_reset.result));
+      end
+    join
+    wait_cycles(4);
+    for (int port = 0; port < 4; port++) intake_queue[port].delete();
+
+    // First cycle after the reset: every port active
+    @(posedge clk);
+    #0.3 rst_n = 1'b1;
+    release_edge = cycle + 1;
+    for (int port = 0; port < 4; port++) send_now(random_event(random_id_on_port(port)), port);
+    fork
+      apb_expect(1'b0, ADDRESS_ID, 32'h0, 1'b0, ID_VALUE);
+    join_none
+    wait_cycles(100);
+    begin
+      access_t during_init;
+      indirect(OP_READ, SPACE_COUNTERS, 12'(COUNTER_EVENTS_APPLIED), 64'h0, during_init);
+      if (during_init.result != RESULT_NOT_READY)
+        fail($sformatf("indirect access during init gave result %0d", during_init.result));
+    end
+
+    // Init end: intake and backward already run every cycle, then APB
+    wait_until(release_edge + INIT_CYCLES + 2);
+    for (int port = 0; port < 4; port++) send_now(random_event(random_id_on_port(port)), port);
+    wait_core_ready();
+    indirect(OP_READ, SPACE_COUNTERS, 12'(COUNTER_BACKWARD_ERRORS), 64'h0, access);
+    if (access.result != RESULT_OK) fail($sformatf("first indirect access after init gave result %0d", access.result));
+    wait_cycles(400);
+
+    // Monitors resend, software waits for them, then provisions HO, MO, LO
+    clear_counters();
+    resent = 0;
+    intake_limited = 1'b1;
+    for (int id = 0; id < ODU_COUNT; id++) begin
+      if (remembered[id] != 0) begin
+        schedule(cycle, defect_event(id, 21'h1fffff, remembered[id][20:0]));
+        schedule(cycle, bip_event(id, 4'hf, remembered[id][36:21]));
+        resent += 2;
+      end
+    end
+    drain_intake();
+    begin
+      int polls = 0;
+      longint moment;
+      do begin
+        moment = cycle;
+        read_counter(COUNTER_EVENTS_APPLIED, value);
+        polls++;
+      end while (value < resent && polls < 200);
+      if (value != resent) fail($sformatf("EVENTS_APPLIED reads %0d after %0d resent events", value, resent));
+      model.events_applied_by(moment);
+    end
+
+    establish_phase(served[0]);
+    for (int id = 1; id < ODU_COUNT; id++) if (served[id][0]) provision(id, served[id]);
+    backward_on = 1'b1;
+    wait_frames(3);
+
+    // The first command of every ODU in service carries its settled action
+    for (int id = 0; id < ODU_COUNT; id++) begin
+      if (!model.prov_latest(id)[0]) continue;
+      if (model.first_action[id] < 0)
+        fail($sformatf("ref %03h is in service after the reset but never got a command", id_reference(id)));
+      else if (model.fields[id].size() == 1 && model.first_action[id] != int'(model.fields[id][0][6:4]))
+        fail($sformatf("ref %03h: first command after the reset is action %0d, settled action %0d",
+                       id_reference(id), model.first_action[id], model.fields[id][0][6:4]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: reset_apb
+  // ---------------------------------------------------------------------------
+
+  task automatic apb_reset_pulse(int length);
+    @(posedge apb_pclk);
+    #0.4 apb_presetn = 1'b0;
+    repeat (length) @(posedge apb_pclk);
+    #0.4 apb_presetn = 1'b1;
+    wdata_known = 1'b0;
+  endtask
+
+  task automatic fresh_access(int operation, int space, bit [11:0] target, bit [63:0] data,
+                              output access_t access);
+    int tries = 0;
+    not_ready_tolerated = 1'b1;
+    do begin
+      indirect(operation, space, target, data, access);
+      tries++;
+      if (access.result == RESULT_NOT_READY) repeat (8) @(posedge apb_pclk);
+    end while (access.result == RESULT_NOT_READY && tries < 50);
+    not_ready_tolerated = 1'b0;
+    if (access.result == RESULT_NOT_READY) fail("indirect access after an APB reset never gets through");
+  endtask
+
+  task automatic run_reset_apb();
+    access_t access;
+    bit [31:0] data;
+    bit        error;
+
+    establish_phase(tree_prov(0));
+    backward_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 16;
+    provision_tree(HO_COUNT, 16, 96);
+    toggle_on = 1'b1;
+    wait_frames(2);
+
+    for (int trial = 0; trial < 12; trial++) begin
+      int        id     = LO_BASE + 600 + trial;
+      int        other  = LO_BASE + random.below(96);
+      bit [56:0] previous = model.state_word(id);
+      bit [56:0] value  = {11'b0, 9'h0, 16'(random.next() | 1), 21'(random.next())};
+      bit        write  = trial % 2 == 0;
+      bit [56:0] seen;
+
+      // Start an access by hand and reset the APB side while it is in flight
+      if (write) indirect_prepare_only({7'b0, value});
+      apb_write(ADDRESS_IND_CMD, indirect_command(write ? OP_WRITE : OP_READ, SPACE_LO_STATE, id_reference(id)), error);
+      repeat (trial / 2) @(posedge apb_pclk);
+      model.state_unknown[id] = write;
+      apb_reset_pulse(3 + trial % 3);
+
+      // First cycle after the reset: the transfer waits, then completes
+      if (trial % 3 == 0) begin
+        apb_write(ADDRESS_IND_WDATA0, 32'h5a5a_0000 | trial, error);
+        if (error) fail("APB write in the first cycle after the APB reset gave pslverr");
+        apb_read(ADDRESS_IND_WDATA0, data, error);
+        if (data != (32'h5a5a_0000 | trial)) fail($sformatf("IND_WDATA0 reads %08h after the first-cycle write", data));
+        wdata_known = 1'b0;
+      end else begin
+        apb_read(ADDRESS_IND_STATUS, data, error);
+        if (data[1:0] != 2'b00) fail($sformatf("IND_STATUS is %08h after the APB reset", data));
+      end
+
+      // A new access gets its own result
+      fresh_access(OP_READ, SPACE_LO_STATE, id_reference(other), 64'h0, access);
+      fresh_access(OP_READ, SPACE_LO_PROV, id_reference(other), 64'h0, access);
+
+      // The interrupted write happened at most once
+      if (write) begin
+        indirect_unchecked(OP_READ, SPACE_LO_STATE, id_reference(id), access);
+        seen = access.data[56:0];
+        if (access.result != RESULT_OK || (seen != previous && seen != value))
+          fail($sformatf("word of ref %03h reads %015h (result %0d) after an APB reset during its write; old %015h, new %015h",
+                         id_reference(id), seen, access.result, previous, value));
+        value = {11'b0, 9'h0, 16'(random.next()), 21'(random.next())};
+        indirect(OP_WRITE, SPACE_LO_STATE, id_reference(id), {7'b0, value}, access);
+        wait_frames(1);
+        indirect(OP_READ, SPACE_LO_STATE, id_reference(id), 64'h0, access);
+      end
+    end
+    wait_frames(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: ecc
+  // ---------------------------------------------------------------------------
+
+  task automatic ecc_inject(int id, bit provisioning, int flips);
+    access_t   access;
+    int        space = space_of(id, provisioning);
+    int        bits  = model.code_bits(space);
+    bit [63:0] code;
+    int        first;
+    int        second;
+
+    indirect(OP_RAW_READ, space, id_reference(id), 64'h0, access);
+    code  = access.data;
+    first = random.below(bits);
+    do second = random.below(bits); while (second == first);
+    code[first] = ~code[first];
+    if (flips > 1) code[second] = ~code[second];
+    indirect(OP_RAW_WRITE, space, id_reference(id), code, access, 1'b1);
+  endtask
+
+  task automatic ecc_restore(int id, bit provisioning);
+    access_t access;
+    bit [63:0] value = provisioning ? {7'b0, model.prov_word(id)} : {7'b0, model.state_word(id)};
+    indirect(OP_WRITE, space_of(id, provisioning), id_reference(id), value, access, 1'b1);
+  endtask
+
+  task automatic backward_once(int id);
+    bwd_queue.push_back(id_reference(id));
+    wait_cycles(8);
+  endtask
+
+  task automatic ecc_case(int id, bit provisioning, int flips);
+    access_t   access;
+    bit [31:0] value;
+    int        space = space_of(id, provisioning);
+    int        parent = parent_id(id, model.prov_latest(id));
+
+    clear_counters();
+    ecc_inject(id, provisioning, flips);
+
+    // Readers that never write back
+    if (!provisioning) backward_once(id);
+    indirect(OP_READ, space, id_reference(id), 64'h0, access);
+    indirect(OP_RAW_READ, space, id_reference(id), 64'h0, access);
+
+    // Event read-modify-write
+    if (!provisioning) schedule(cycle, bip_event(id, 4'b0010, 16'(random.next())));
+
+    // Sweep, with the parent failing so that the action would change
+    if (parent >= 0) schedule(cycle, defect_event(parent, 21'h100000, 21'h100000));
+    wait_frames(3);
+    if (!provisioning) backward_once(id);
+    indirect(OP_RAW_READ, space, id_reference(id), 64'h0, access);
+    for (int index = COUNTER_EVENTS_APPLIED; index <= COUNTER_ECC_FIRST; index++) read_counter(index, value);
+    if (flips > 1) ecc_restore(id, provisioning);
+    if (parent >= 0) schedule(cycle, defect_event(parent, 21'h100000, 21'h0));
+    wait_frames(3);
+  endtask
+
+  task automatic run_ecc();
+    bit [31:0] maximum;
+    establish_phase(26'h0000_2001);
+    backward_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 32;
+    backward_valid_only = 1'b1;
+    for (int index = 1; index < 4; index++) provision(index, {3'b0, 2'b00, 4'b0, 4'b0001, 12'h0, 1'b1});
+    for (int index = 0; index < 8; index++)
+      provision(MO_BASE + index, {3'b0, 2'b00, 4'b0, 4'b0001, 2'd0, 10'(index % 4), 1'b1});
+    for (int index = 0; index < 32; index++)
+      provision(LO_BASE + index, {3'b0, 2'b00, 4'b0, 4'b0011, 2'd1, 10'(index % 8), 1'b1});
+    wait_frames(2);
+
+    // The sweep length bounds the idle part of each frame
+    read_sweep_counters();
+    read_counter(COUNTER_SWEEP_MAX, maximum);
+    model.sweep_bound = int'(maximum) + 64;
+    wait_frames(2);
+
+    for (int flips = 1; flips <= 2; flips++)
+      for (int kind = 0; kind < 4; kind++)
+        ecc_case(kind < 2 ? LO_BASE + 4 + 5 * kind : MO_BASE + kind, kind % 2 == 1, flips);
+
+    read_counter(COUNTER_SWEEP_MAX, maximum);
+    if (maximum + 32 > model.sweep_bound)
+      fail($sformatf("SWEEP_MAX rose to %0d during the run, past the idle windows used", maximum));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: invalid
+  // ---------------------------------------------------------------------------
+
+  task automatic run_invalid();
+    access_t   access;
+    bit [11:0] bad_odus [$] = '{12'h010, 12'h014, 12'h3ff, 12'h480, 12'h4c8, 12'h7ff, 12'hc00, 12'hfff, 12'hc05};
+    bit [31:0] data;
+
+    establish_phase(26'h0000_2001);
+    backward_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 16;
+    backward_valid_only = 1'b0;
+    provision(1, 26'h0000_2001);
+    for (int index = 0; index < 16; index++)
+      provision(MO_BASE + index, {3'b0, 2'b00, 4'b0, 4'b0001, 2'd0, 10'(index % 2), 1'b1});
+    for (int index = 0; index < 64; index++)
+      provision(LO_BASE + index, {3'b0, 2'b00, 4'b0, 4'b0001, 2'd1, 10'(index % 16), 1'b1});
+    provision(MO_BASE + 72, {3'b0, 2'b00, 4'b0, 4'b0001, 2'd0, 10'd0, 1'b1});
+    wait_frames(1);
+    clear_counters();
+
+    // Invalid references and kinds on every intake port
+    foreach (bad_odus[index])
+      for (int port = 0; port < 4; port++) begin
+        send_now({4'd0, bad_odus[index], 48'h0000_0020_0001}, port);
+        send_now({4'd1, bad_odus[index], 48'h0000_000f_ffff}, port);
+      end
+    for (int kind = 2; kind < 16; kind++)
+      send_now({4'(kind), id_reference(LO_BASE + kind), 48'h0000_0020_0001}, kind % 4);
+    drain_intake();
+
+    // MO 72 fails, so a wrapped lookup of index 200 would show
+    schedule(cycle, defect_event(MO_BASE + 72, 21'h100000, 21'h100000));
+
+    // Invalid backward references
+    foreach (bad_odus[index]) begin
+      bwd_queue.push_back(bad_odus[index]);
+      @(posedge clk);
+    end
+
+    // Indirect targets, spaces and parents, then reads of the words they left alone
+    begin
+      probe_t probes [$] = '{
+        '{OP_WRITE,     SPACE_LO_PROV,  12'h401, 26'h1},
+        '{OP_WRITE,     SPACE_MO_MAP,   12'h4c8, 26'h1},
+        '{OP_WRITE,     SPACE_HO_PROV,  12'h014, 26'h1},
+        '{OP_WRITE,     SPACE_LO_STATE, 12'hc00, 26'h0},
+        '{OP_WRITE,     7,              12'h800, 26'h0},
+        '{OP_READ,      7,              12'h800, 26'h0},
+        '{OP_READ,      SPACE_COUNTERS, 12'd9,   26'h0},
+        '{OP_READ,      SPACE_COUNTERS, 12'hfff, 26'h0},
+        '{OP_RAW_READ,  SPACE_HO_STATE, 12'h001, 26'h0},
+        '{OP_RAW_WRITE, SPACE_HO_PROV,  12'h001, 26'h1},
+        '{OP_RAW_READ,  SPACE_COUNTERS, 12'h004, 26'h0},
+        '{OP_RAW_WRITE, SPACE_COUNTERS, 12'h004, 26'h0},
+        '{OP_WRITE,     SPACE_LO_PROV,  12'h805, {13'h0001, 12'h4c8, 1'b1}},
+        '{OP_WRITE,     SPACE_LO_PROV,  12'h805, {13'h0001, 12'h806, 1'b1}},
+        '{OP_WRITE,     SPACE_LO_PROV,  12'h805, {13'h0001, 12'hc01, 1'b1}},
+        '{OP_WRITE,     SPACE_LO_PROV,  12'h805, {13'h0001, 12'h020, 1'b1}},
+        '{OP_WRITE,     SPACE_MO_MAP,   12'h403, {13'h0001, 12'h404, 1'b1}},
+        '{OP_WRITE,     SPACE_MO_MAP,   12'h403, {13'h0001, 12'h800, 1'b1}},
+        '{OP_WRITE,     SPACE_MO_MAP,   12'h403, {13'h0001, 12'h010, 1'b1}},
+        '{OP_WRITE,     SPACE_LO_PROV,  12'h9f0, {13'h0001, 12'h4c8, 1'b0}},
+        '{OP_READ,      SPACE_LO_PROV,  12'h805, 26'h0},
+        '{OP_READ,      SPACE_MO_MAP,   12'h403, 26'h0},
+        '{OP_READ,      SPACE_LO_PROV,  12'h9f0, 26'h0}
+      };
+      foreach (probes[index])
+        indirect(probes[index].operation, probes[index].space, probes[index].target,
+                 {38'b0, probes[index].data}, access);
+    end
+
+    // Only a raw write stores an invalid parent in service: it passes no fail
+    for (int index = 0; index < 2; index++) begin
+      bit [25:0] prov = {13'h0001, index ? 12'h9f2 : 12'h4c8, 1'b1};
+      indirect(OP_RAW_WRITE, SPACE_LO_PROV, index ? 12'h9f3 : 12'h9f1,
+               {32'b0, 32'(ecc_encode({31'b0, prov}, 32))}, access);
+    end
+
+    // APB register rules
+    begin
+      rule_t rules [$] = '{
+        '{1'b0, 12'h008,             32'h0,         1'b1, 32'h0},
+        '{1'b0, 12'h100,             32'h0,         1'b1, 32'h0},
+        '{1'b1, ADDRESS_ID,          32'h1234_5678, 1'b1, 32'h0},
+        '{1'b0, ADDRESS_ID,          32'h0,         1'b0, ID_VALUE},
+        '{1'b1, ADDRESS_IND_STATUS,  32'hffff_ffff, 1'b1, 32'h0},
+        '{1'b1, ADDRESS_IND_WDATA0,  32'hcafe_f00d, 1'b0, 32'h0},
+        '{1'b0, ADDRESS_IND_WDATA0,  32'h0,         1'b0, 32'hcafe_f00d}
+      };
+      foreach (rules[index])
+        apb_expect(rules[index].write, rules[index].address, rules[index].value, rules[index].error,
+                   rules[index].expected);
+    end
+    wdata_known = 1'b0;
+
+    // IND_CMD while busy is refused
+    begin
+      bit error;
+      bit [31:0] status;
+      apb_write(ADDRESS_IND_CMD, indirect_command(OP_READ, SPACE_LO_STATE, 12'h805), error);
+      apb_write(ADDRESS_IND_CMD, indirect_command(OP_WRITE, SPACE_LO_STATE, 12'h806), error);
+      if (!error) fail("IND_CMD write during a busy access was not refused");
+      do apb_read(ADDRESS_IND_STATUS, status, error); while (status[0]);
+      if (status[6:4] != RESULT_OK) fail($sformatf("indirect read behind a refused IND_CMD gave result %0d", status[6:4]));
+      apb_read(ADDRESS_IND_RDATA0, data, error);
+    end
+
+    wait_frames(3);
+    read_event_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: hierarchy
+  // ---------------------------------------------------------------------------
+
+  function automatic bit [25:0] prov_field(bit [11:0] parent, bit [3:0] terminate, bit [3:0] tim,
+                                           bit lck, bit oci, bit in_service = 1'b1);
+    return {3'b101, oci, lck, tim, terminate, parent, in_service};
+  endfunction
+
+  task automatic run_hierarchy();
+    bit [31:0] value;
+    longint    previous;
+
+    establish_phase(prov_field(12'h0, 4'b0001, 4'b0000, 1'b0, 1'b0));
+    backward_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 12;
+    backward_valid_only = 1'b1;
+
+    // Partial tree under HO 0 and HO 1
+    provision(1, prov_field(12'h0, 4'b1111, 4'b0000, 1'b0, 1'b0));
+    for (int index = 0; index < 8; index++)
+      provision(MO_BASE + index, prov_field({2'd0, 10'(index % 2)}, 4'(index), 4'(index * 3), 1'b0, 1'b0,
+                                            index != 5));
+    for (int index = 0; index < 64; index++) begin
+      bit [11:0] parent = (index % 4 == 3) ? {2'd0, 10'(index % 2)} : {2'd1, 10'(index % 8)};
+      provision(LO_BASE + index, prov_field(parent, 4'(random.next()) | 4'b0001, 4'(random.next()),
+                                            index % 13 == 0, index % 11 == 0, index % 9 != 4));
+    end
+    wait_frames(2);
+
+    // HO 0 fails: commands only for provisioned children
+    previous = cmd_count[0] + cmd_count[1];
+    schedule(cycle, defect_event(0, 21'h100000, 21'h100000));
+    wait_frames(3);
+    if (cmd_count[0] + cmd_count[1] == previous) fail("HO 0 failure gave no commands");
+
+    // Defects per level, TIM enable, PM dLTC, forced actions and BEI replace
+    for (int round = 0; round < 6; round++) begin
+      for (int index = 0; index < 64; index++) begin
+        int id = LO_BASE + index;
+        case (round)
+          0: schedule(cycle, defect_event(id, 21'h0f_ffff, 21'(random.next()) & 21'h0_8421));
+          1: schedule(cycle, defect_event(id, 21'h0f_ffff, 21'(random.next()) & 21'h0_8c63));
+          2: schedule(cycle, defect_event(id, 21'h0f_ffff, 21'(1 << random.below(20))));
+          3: schedule(cycle, bip_event(id, 4'(random.next()), 16'(random.next())));
+          4: schedule(cycle, defect_event(id, 21'h0f_ffff, 21'h0_0008));
+          default: schedule(cycle, bip_event(id, 4'(1 << (index % 4)), 16'(random.next())));
+        endcase
+      end
+      drain_intake();
+      wait_frames(2);
+      for (int index = 0; index < 64; index += 3) backward_once(LO_BASE + index);
+    end
+
+    // HO 0 recovers, MO 1 goes out of service while its last result is a fail
+    schedule(cycle, defect_event(1, 21'h100000, 21'h100000));
+    wait_frames(2);
+    provision(MO_BASE + 1, prov_field(12'h001, 4'b0001, 4'b0000, 1'b0, 1'b0, 1'b0));
+    schedule(cycle, defect_event(1, 21'h100000, 21'h000000));
+    schedule(cycle, defect_event(0, 21'h100000, 21'h000000));
+    wait_frames(3);
+
+    // Forced LCK outranks OCI and AIS on an MO with children
+    provision(MO_BASE + 2, prov_field(12'h000, 4'b0001, 4'b0000, 1'b1, 1'b1));
+    wait_frames(2);
+    provision(MO_BASE + 2, prov_field(12'h000, 4'b0001, 4'b0000, 1'b0, 1'b1));
+    schedule(cycle, defect_event(MO_BASE + 2, 21'h000001, 21'h000001));
+    wait_frames(2);
+    provision(MO_BASE + 2, prov_field(12'h000, 4'b0001, 4'b0000, 1'b0, 1'b0));
+    wait_frames(2);
+    read_counter(COUNTER_EVENTS_APPLIED, value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs: worst, backpressure and races
+  // ---------------------------------------------------------------------------
+
+  task automatic full_tree_toggling();
+    establish_phase(tree_prov(0));
+    backward_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 64;
+    backward_valid_only = 1'b1;
+    provision_tree(HO_COUNT, MO_COUNT, LO_COUNT);
+    intake_limited = 1'b1;
+    toggle_on = 1'b1;
+    wait_frames(3);
+  endtask
+
+  // 128 backward requests in a row on the banks of one lane
+  task automatic backward_burst(int lane, bit mid, int offset);
+    backward_on = 1'b0;
+    wait_cycles(2);
+    while (bwd_window.size() > 0) @(posedge clk);
+    wait_offset(offset);
+    for (int count = 0; count < BACKWARD_RATE; count++) begin
+      int id = mid ? MO_BASE + 2 * random.below(64) + lane
+                   : LO_BASE + 4 * random.below(256) + 2 * lane + random.below(2);
+      bwd_queue.push_back(id_reference(id));
+    end
+    wait_frames(1);
+  endtask
+
+  task automatic run_worst();
+    full_tree_toggling();
+    intake_ready_checked = 1'b1;
+    backward_burst(0, 1'b0, 260);
+    backward_burst(0, 1'b1, 30);
+    backward_burst(1, 1'b0, 500);
+    backward_burst(1, 1'b1, 60);
+    backward_burst(0, 1'b0, 700);
+    read_sweep_counters();
+  endtask
+
+  task automatic hold_ready(int port, int offset);
+    wait_offset(offset);
+    cmd_hold[port] = 1'b1;
+    wait_cycles(HOLD_PER_FRAME);
+    cmd_hold[port] = 1'b0;
+  endtask
+
+  task automatic run_backpressure();
+    full_tree_toggling();
+    backward_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 9;
+    intake_ready_checked = 1'b1;
+    for (int frame = 0; frame < 6; frame++) begin
+      int mid_port = frame % 2;
+      fork
+        hold_ready(mid_port, 40 + 16 * frame);
+        hold_ready(1 - mid_port, 300 + 60 * frame);
+      join
+      wait_offset(1000);
+    end
+    read_sweep_counters();
+  endtask
+
+  // Visit offsets measured from the commands of a toggling frame
+  task automatic calibrate_offsets();
+    for (int id = 0; id < ODU_COUNT; id++) arrival_offset[id] = -1;
+    wait_frames(2);
+  endtask
+
+  function automatic longint visit_time(int id, int frame);
+    if (arrival_offset[id] < 0) return -1;
+    return frame_mark(frame) + (arrival_offset[id] % FRAME_CYCLES);
+  endfunction
+
+  task automatic run_races();
+    int frame;
+    full_tree_toggling();
+    calibrate_offsets();
+
+    // Events aimed at the word the lane is processing
+    for (int round = 0; round < 4; round++) begin
+      frame = frame_now() + 1;
+      for (int rank = round; rank < LANE_LENGTH; rank += 16) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          int position = (rank + 8 * lane < LANE_LENGTH) ? rank + 8 * lane : rank;
+          int id = lane_id(lane, position);
+          longint moment = visit_time(id, frame);
+          if (moment < 0) continue;
+          schedule(moment - 12 + random.below(16), random_event(id));
+        end
+      end
+      wait_frames(2);
+    end
+
+    // Events of one ODU in arrival order on one port, with the other ports busy
+    for (int round = 0; round < 24; round++) begin
+      int id = LO_BASE + random.below(LO_COUNT);
+      bit [20:0] mask = 21'(1 << (5 * random.below(4)));
+      int other = (port_of(id) + 1) % 4;
+      send_now(defect_event(id, mask, mask));
+      send_now(defect_event(id, mask, 21'h0));
+      send_now(random_event(random_id_on_port(other)), other);
+      wait_cycles(40);
+    end
+    wait_frames(2);
+
+    // Monitors resend every ODU's defects just ahead of the lane
+    intake_ready_checked = 1'b1;
+    for (int round = 0; round < 10; round++) begin
+      frame = frame_now() + 1;
+      for (int id = round; id < ODU_COUNT; id += 10) begin
+        longint moment = visit_time(id, frame);
+        bit [36:0] current = model.event_latest(id);
+        if (moment < 0) moment = frame_mark(frame) + 500;
+        schedule(moment - 6, defect_event(id, 21'h1f_ffff, current[20:0]));
+      end
+      wait_frames(1);
+    end
+    intake_ready_checked = 1'b0;
+    drain_intake();
+    read_sweep_counters();
+
+    // Provisioning writes while the lane passes their words
+    for (int round = 0; round < 8; round++) begin
+      int id = LO_BASE + 64 * round + random.below(64);
+      bit [25:0] prov = model.prov_latest(id);
+      prov[16:13] = ~prov[16:13];
+      wait_offset(int'((arrival_offset[id] < 0 ? 400 : arrival_offset[id] % FRAME_CYCLES) - 40 + FRAME_CYCLES) % FRAME_CYCLES);
+      provision(id, prov);
+    end
+    wait_frames(2);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: overrun
+  // ---------------------------------------------------------------------------
+
+  task automatic run_overrun();
+    bit [31:0] overruns;
+    establish_phase(tree_prov(0));
+    provision_tree(4, 8, 64);
+    seed_defects(30, 0, LO_BASE + 64);
+    wait_frames(3);
+
+    // A request every cycle on the banks of lane 0 for three frames
+    in_rate = 1'b0;
+    for (int count = 0; count < 3 * FRAME_CYCLES; count++) begin
+      bwd_queue.push_back(id_reference(LO_BASE + 4 * random.below(256) + random.below(2)));
+      @(posedge clk);
+    end
+    wait_frames(2);
+    read_counter(COUNTER_SWEEP_OVERRUNS, overruns);
+    if (overruns == 0) fail("SWEEP_OVERRUNS stayed 0 with backward requests above the stated rate");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Watchdog and run selection
+  // ---------------------------------------------------------------------------
+
+  initial begin : watchdog
+    longint limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 600000;
+    wait (cycle >= limit);
+    $display("BENCH FAIL watchdog: run %s still going at cycle %0d", test_name, cycle);
+    $finish;
+  end
+
+  // Concurrent checks of the command handshake
+  for (genvar port = 0; port < 2; port++) begin : command_rules
+    assert property (@(posedge clk) disable iff (!rst_n || !alive)
+                     cmd_valid[port] && !cmd_ready[port] |=> cmd_valid[port] && $stable(cmd_data[port]))
+      else fail($sformatf("cmd%0d: valid or data changed while waiting for ready", port));
+    assert property (@(posedge clk) disable iff (!rst_n || !alive)
+                     cmd_valid[port] |-> cmd_data[port][31:22] == 10'b0 && !cmd_data[port][15])
+      else fail($sformatf("cmd%0d: zero bits of the command are set", port));
+  end
+
+  initial begin : main
+    intake_valid = '{4{1'b0}};
+    intake_data  = '{4{64'h0}};
+    cmd_ready    = '{2{1'b1}};
+    bwd_req_valid = 1'b0;
+    bwd_req_odu   = 12'h0;
+    apb_psel      = 1'b0;
+    apb_penable   = 1'b0;
+    apb_pwrite    = 1'b0;
+    apb_paddr     = 12'h0;
+    apb_pwdata    = 32'h0;
+    scan_en       = 1'b0;
+    scan_mode     = 1'b0;
+    scan_in       = 9'h0;
+    rst_n         = 1'b0;
+    apb_presetn   = 1'b0;
+
+    failures = 0;
+    model_reported = 0;
+    finished_run = 1'b0;
+    cycle = 0;
+    reset_low = 0;
+    reset_high = 0;
+    reset_last_low = 0;
+    gated = 1'b0;
+    alive = 1'b0;
+    reset_fall_edge = 0;
+    reset_rise_edge = 0;
+    apb_low = 0;
+    apb_high = 0;
+    apb_last_low = 0;
+    apb_gated = 1'b0;
+    apb_alive = 1'b0;
+    job_locked = 1'b0;
+    job_pending = 1'b0;
+    job_done = 1'b0;
+    wdata_known = 1'b0;
+    intake_credit = 0;
+    intake_limited = 1'b0;
+    intake_ready_checked = 1'b0;
+    intake_ready_drops = 0;
+    events_offered = 0;
+    backward_latency_max = 0;
+    backward_responses = 0;
+    backward_errors_seen = 0;
+    backward_rate_checked = 1'b0;
+    workload_on = 1'b0;
+    backward_on = 1'b0;
+    backward_numerator = 1;
+    backward_denominator = 16;
+    backward_valid_only = 1'b1;
+    backpressure_on = 1'b0;
+    toggle_on = 1'b0;
+    toggle_value = 1'b0;
+    apb_background_on = 1'b0;
+    apb_background_busy = 1'b0;
+    sweep_max_seen = 0;
+    in_rate = 1'b1;
+    not_ready_tolerated = 1'b0;
+    workload_start_ns = 0;
+    workload_end_ns = 0;
+    for (int port = 0; port < 2; port++) begin
+      cmd_hold[port] = 1'b0;
+      cmd_waiting[port] = 1'b0;
+      cmd_held[port] = 32'h0;
+      cmd_count[port] = 0;
+      hold_used[port] = 0;
+      hold_until[port] = 0;
+      wdata_shadow[port] = 32'h0;
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      request_ring[slot] = '{valid: 1'b0, odu: 12'h0, kind: REQUEST_ABSENT, sampled: -100};
+    end
+    for (int id = 0; id < ODU_COUNT; id++) begin
+      arrival_offset[id] = -1;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    model  = new();
+    random = new(seed);
+    backward_rate_checked = test_name != "overrun" && test_name != "reset_core";
+
+    fork
+      apb_server();
+      apb_background();
+    join_none
+
+    power_on();
+    case (test_name)
+      "workload":     run_workload();
+      "reset_core":   run_reset_core();
+      "reset_apb":    run_reset_apb();
+      "ecc":          run_ecc();
+      "invalid":      run_invalid();
+      "races":        run_races();
+      "worst":        run_worst();
+      "backpressure": run_backpressure();
+      "hierarchy":    run_hierarchy();
+      "overrun":      run_overrun();
+      default: begin
+        fail($sformatf("unknown run '%s'", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
