@@ -36,7 +36,7 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: all synth floorplan pdn scan-swap global-place scan-stitch place ci-flow ci-layout picture \
+.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place ci-flow ci-layout picture \
         check-floorplan check-floorplan-fails eqcheck rtl-list clean
 
 all: place
@@ -116,6 +116,10 @@ check-floorplan-fails: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,p
 	grep -q '^FAIL pin side' $(FLOW_DIR)/logs/check_fails.log && \
 	grep -q '^FAIL chain' $(FLOW_DIR)/logs/check_fails.log && \
 	echo "check_floorplan failed on the faulty case, as expected"
+
+# Every landing check, with a closing count of passed and failed steps
+ci:
+	bash scripts/ci_steps.sh
 
 # The layout part of CI, on the stitched database of the CI flow.
 ci-layout:
