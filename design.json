@@ -71,7 +71,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=ecc",
+      "+test=invalid",
+      "+test=races",
+      "+test=worst",
+      "+test=backpressure",
+      "+test=hierarchy",
+      "+test=overrun"
     ]
   },
   "spec": "doc/spec.rst",
