@@ -179,22 +179,48 @@ module bank_port #(
   // Arbitration
   // -------------------------------------------------------------------------
 
-  logic       upper_busy;
-  logic       drain;
-  logic       drain_bypass;
-  logic       slot_read;
-  logic [1:0] drain_slot;
+  // The lower requesters (write-back, event, indirect) are ranked among
+  // themselves first, so that the late sweep grant only picks between the
+  // upper and the lower winner.
+  logic                     upper_busy;
+  logic                     drain_waiting;
+  logic                     event_ok;
+  logic                     indirect_ok;
+  logic                     lower_enable;
+  logic                     lower_write;
+  logic [ADDRESS_WIDTH-1:0] lower_address;
+  logic                     drain;
+  logic                     drain_bypass;
+  logic                     slot_read;
+  logic [1:0]               drain_slot;
 
   assign sweep_allowed  = !init_active && !backward_read && free_one && !sweep_held;
   assign upper_busy     = init_active || backward_read || sweep_read;
-  assign drain          = !upper_busy && (ready_any || result_pending);
+  assign drain_waiting  = ready_any || result_pending;
+  assign event_ok       = event_request && !drain_waiting && event_room && !event_blocked;
+  assign indirect_ok    = indirect_request && !drain_waiting && !event_ok && !indirect_blocked;
+  assign drain          = !upper_busy && drain_waiting;
   assign drain_bypass   = drain && !ready_any;
   assign drain_slot     = ready_any ? ready_index : result_slot;
-  assign event_grant    = event_request && !upper_busy && !ready_any && !result_pending
-                       && event_room && !event_blocked;
-  assign indirect_grant = indirect_request && !upper_busy && !ready_any && !result_pending
-                       && !event_grant && !indirect_blocked;
+  assign event_grant    = !upper_busy && event_ok;
+  assign indirect_grant = !upper_busy && indirect_ok;
   assign slot_read      = sweep_read || event_grant;
+
+  always_comb begin
+    lower_enable  = 1'b1;
+    lower_write   = 1'b0;
+    lower_address = indirect_address;
+    if (drain_waiting) begin
+      lower_write   = 1'b1;
+      lower_address = slot_address[drain_slot];
+    end else if (event_ok) begin
+      lower_address = event_address;
+    end else if (indirect_ok) begin
+      lower_write = indirect_write;
+    end else begin
+      lower_enable = 1'b0;
+    end
+  end
 
   // -------------------------------------------------------------------------
   // SRAM input registers
@@ -205,23 +231,8 @@ module bank_port #(
   logic [ADDRESS_WIDTH-1:0] next_address;
   logic [CODE_WIDTH-1:0]    next_data;
 
-  always_comb begin
-    next_enable = 1'b1;
-    next_write  = 1'b0;
-    if (init_active) begin
-      next_write = 1'b1;
-    end else if (backward_read || sweep_read) begin
-      next_write = 1'b0;
-    end else if (drain) begin
-      next_write = 1'b1;
-    end else if (event_grant) begin
-      next_write = 1'b0;
-    end else if (indirect_grant) begin
-      next_write = indirect_write;
-    end else begin
-      next_enable = 1'b0;
-    end
-  end
+  assign next_enable = upper_busy || lower_enable;
+  assign next_write  = init_active || (!upper_busy && lower_write);
 
   always_comb begin
     if (init_active) begin
@@ -230,22 +241,25 @@ module bank_port #(
       next_address = backward_address;
     end else if (sweep_read) begin
       next_address = sweep_address;
-    end else if (drain) begin
-      next_address = slot_address[drain_slot];
-    end else if (event_grant) begin
-      next_address = event_address;
     end else begin
-      next_address = indirect_address;
+      next_address = lower_address;
     end
   end
+
+  // The write data follows the waiting writes, not the grants, so that the
+  // late sweep grant does not reach the 64 data registers. The macro ignores
+  // the data of a read.
+  logic data_load;
+
+  assign data_load = init_active || ready_any || result_pending || indirect_request;
 
   always_comb begin
     if (init_active) begin
       next_data = init_address[0] ? INIT_CODE_ODD : INIT_CODE_EVEN;
-    end else if (drain_bypass) begin
-      next_data = result_code;
-    end else if (drain) begin
+    end else if (ready_any) begin
       next_data = slot_code[ready_index];
+    end else if (result_pending) begin
+      next_data = result_code;
     end else begin
       next_data = indirect_code;
     end
@@ -265,7 +279,7 @@ module bank_port #(
     if (next_enable) begin
       sram_address <= next_address;
     end
-    if (next_enable && next_write) begin
+    if (data_load) begin
       sram_write_data <= next_data;
     end
   end
