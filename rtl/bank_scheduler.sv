@@ -75,44 +75,47 @@ module bank_scheduler
   // Head event and the one behind it
   // -------------------------------------------------------------------------
 
-  // The queue sees ready from a register, because a grant reaches the head
-  // late in the cycle. The entry behind the head keeps one event a cycle
-  // flowing while the head leaves every cycle.
-  logic     head_valid;
-  logic     next_valid;
-  decoded_t head;
-  decoded_t next;
-  logic     head_ho;
-  logic     head_leave;
-  logic     accept;
-  logic     head_load;
+  // Two entries hold the head and the event behind it, and a pointer names
+  // the head. A grant then moves only the pointer and the valid bits, and
+  // the queue sees ready from registers, so one event a cycle can flow.
+  decoded_t   entry [2];
+  logic [1:0] entry_valid;
+  logic       pointer;
+  logic       fill;
+  decoded_t   head;
+  logic       head_valid;
+  logic       head_ho;
+  logic       head_leave;
+  logic       accept;
 
+  assign head         = entry[pointer];
+  assign head_valid   = entry_valid[pointer];
   assign head_ho      = head.ok && head.port == '0;
   assign head_leave   = head_valid && !init_active && (!head.ok || head_ho || (port_grant & head.port) != '0);
-  assign event_ready  = !next_valid;
-  assign accept       = event_valid && !next_valid;
-  assign head_load    = !head_valid || head_leave;
+  assign event_ready  = entry_valid != 2'b11;
+  assign accept       = event_valid && event_ready;
+  assign fill         = head_valid ? !pointer : pointer;
   assign port_request = (head_valid && head.ok && !init_active) ? head.port : '0;
   assign port_address = head.address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_valid <= 1'b0;
-      next_valid <= 1'b0;
-    end else if (head_load) begin
-      head_valid <= next_valid || accept;
-      next_valid <= next_valid && accept;
+      entry_valid <= '0;
+      pointer     <= 1'b0;
     end else begin
-      next_valid <= next_valid || accept;
+      if (accept) begin
+        entry_valid[fill] <= 1'b1;
+      end
+      if (head_leave) begin
+        entry_valid[pointer] <= 1'b0;
+        pointer              <= !pointer;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head <= next_valid ? next : decoded;
-    end
-    if (accept && !head_load) begin
-      next <= decoded;
+    if (accept) begin
+      entry[fill] <= decoded;
     end
   end
 

@@ -439,17 +439,20 @@ module sweep_lane
 
   // Each ODU takes a command credit when it starts and returns it when it
   // pushes nothing, so the command FIFO never refuses a push.
-  logic credit_take;
-  logic credit_return;
+  // The late go only picks between two sums formed from registers.
+  logic       credit_take;
+  logic [3:0] credits_kept;
 
-  assign credit_take   = go && odu_start;
-  assign credit_return = fetch_valid && !push;
+  assign credit_take  = go && odu_start;
+  assign credits_kept = credits + 4'(fetch_valid && !push) + 4'(command_taken);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 4'd8;
+    end else if (credit_take) begin
+      credits <= credits_kept - 4'd1;
     end else begin
-      credits <= credits - 4'(credit_take) + 4'(credit_return) + 4'(command_taken);
+      credits <= credits_kept;
     end
   end
 
