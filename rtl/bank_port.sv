@@ -70,8 +70,8 @@ module bank_port #(
   // Write-back slots
   // -------------------------------------------------------------------------
 
-  // Every read of a read-modify-write takes a slot, which holds its word
-  // until the write-back leaves the slot or the reader releases it.
+  // A read of a read-modify-write takes a slot, which holds its word until
+  // the write-back leaves the slot or the reader releases it.
   logic [SLOTS-1:0]         slot_held;
   logic [SLOTS-1:0]         slot_ready;
   logic [ADDRESS_WIDTH-1:0] slot_address [SLOTS];
@@ -91,6 +91,7 @@ module bank_port #(
                    | (free[2] & free[3]);
   assign ready_any = |slot_ready;
 
+  // Lowest free and lowest ready slot
   always_comb begin
     free_index = 2'd0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
@@ -155,8 +156,8 @@ module bank_port #(
   logic [1:0]            result_slot;
   logic [CODE_WIDTH-1:0] result_code;
 
-  // Results never arrive together, because each comes five cycles after its
-  // read and a port makes one read a cycle.
+  // Two results cannot meet in one cycle, because each comes five cycles
+  // after its read and a port makes one read a cycle.
   assign result_valid   = sweep_result_valid | event_result_valid | fix_result_valid;
   assign result_write   = sweep_result_valid ? sweep_result_write
                         : event_result_valid ? event_result_write
@@ -206,6 +207,7 @@ module bank_port #(
   assign indirect_grant = !upper_busy && indirect_ok;
   assign slot_read      = sweep_read || event_grant;
 
+  // Lower winner
   always_comb begin
     lower_enable  = 1'b1;
     lower_write   = 1'b0;
@@ -320,6 +322,7 @@ module bank_port #(
     tag_address[2]   <= tag_address[1];
   end
 
+  // Read data register and decoder
   always_ff @(posedge clk) begin
     if (tag_valid[1]) begin
       read_code <= sram_read_data;
@@ -425,6 +428,7 @@ module bank_port #(
     end
   end
 
+  // Slot addresses
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (slot_read && free_index == 2'(i)) begin
@@ -434,7 +438,7 @@ module bank_port #(
   end
 
   // Most sweeps write few words back, so each slot's code word loads through
-  // its own clock gate.
+  // a clock gate.
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic code_clock;
 

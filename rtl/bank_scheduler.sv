@@ -182,6 +182,7 @@ module bank_scheduler
   logic                         select_uncorrectable;
   logic [1:0]                   select_slot;
 
+  // Word of the port that was read
   always_comb begin
     select_word          = '0;
     select_uncorrectable = 1'b0;

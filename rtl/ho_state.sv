@@ -29,8 +29,8 @@ module ho_state
 
   localparam logic [HO_STATE_WIDTH-1:0] STATE_INIT = HO_STATE_WIDTH'({ACTION_UNKNOWN, 41'd0});
 
-  // Each ODU's words sit behind their own clock gates, because they load only
-  // on events, sweep changes and indirect writes.
+  // Each ODU's words sit behind clock gates, because they load only on
+  // events, sweep changes and indirect writes.
   for (genvar k = 0; k < HO_COUNT; k++) begin : g_odu
     logic                      event_hit;
     logic [1:0]                lane_hit;
@@ -44,6 +44,7 @@ module ho_state
     logic [HO_STATE_WIDTH-1:0] state_next;
     logic [PROV_WIDTH-1:0]     prov_word;
 
+    // Writers of this ODU
     assign event_hit          = event_write && event_index == 4'(k);
     assign lane_hit[0]        = lane_write[0] && lane_index[0] == 4'(k);
     assign lane_hit[1]        = lane_write[1] && lane_index[1] == 4'(k);
@@ -67,7 +68,7 @@ module ho_state
     );
 
     // Events write bits 36:0 and the lanes bits 45:37, so both may land in
-    // one cycle; indirect writes wait for a cycle with neither.
+    // one cycle. Indirect writes wait for a cycle with neither.
     always_comb begin
       state_next = state_word;
       if (event_hit) begin

@@ -149,6 +149,7 @@ module indirect_access
   logic        sram_access;
   logic        port_granted;
 
+  // Port and word of the target
   always_comb begin
     case (space)
       SPACE_LO_PROV:  port_index = {2'b01, target[1:0]};
@@ -231,6 +232,7 @@ module indirect_access
   assign read_code = port_read_code[port_index];
   assign read_data = port_read_data[port_index];
 
+  // Result and read data
   always_comb begin
     complete    = 1'b0;
     next_rdata  = '0;

@@ -110,7 +110,7 @@ package odu_cae_pkg;
   // Event application
   // -------------------------------------------------------------------------
 
-  // field holds event bits 41:0: values and mask of a defect update, or
+  // Event bits 41:0 hold the values and mask of a defect update, or the
   // counts and level mask of a BIP-8 count
   localparam int EVENT_FIELD_WIDTH = 42;
 

@@ -438,8 +438,7 @@ module sweep_lane
   end
 
   // Each ODU takes a command credit when it starts and returns it when it
-  // pushes nothing, so the command FIFO never refuses a push.
-  // The late go only picks between two sums formed from registers.
+  // pushes nothing, so the command FIFO cannot refuse a push.
   logic       credit_take;
   logic [3:0] credits_kept;
 
