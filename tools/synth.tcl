@@ -95,7 +95,15 @@ set_keep_registers
 set_design_rules -same_polarity -needed_arms
 set_clock_gating -off
 
-read_rtl -top $top {*}$blackboxes {*}$files
+# Parameter overrides, for sizing runs only
+set overrides {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend overrides -parameter $setting
+    }
+}
+
+read_rtl -top $top {*}$overrides {*}$blackboxes {*}$files
 link_design $top
 
 # The RTL's own clock gates stay, including any that are always enabled.
