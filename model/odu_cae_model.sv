@@ -4,6 +4,9 @@
 
 package odu_cae_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // ---------------------------------------------------------------------------
   // Sizes and codes
   // ---------------------------------------------------------------------------
@@ -380,7 +383,6 @@ package odu_cae_model_pkg;
     int     event_known[ODU_COUNT];
     int     prov_known[ODU_COUNT];
     bit [31:0] commands[2][$];
-    longint    times[2][$];
   endclass
 
   class odu_cae_model;
@@ -430,6 +432,11 @@ package odu_cae_model_pkg;
     sweep_record   open_sweeps[$];
     int            commands_checked;
     int            sweeps_closed;
+    int            fields_checked;
+    int            counters_checked;
+    int            reads_checked;
+    int            responses_checked;
+    bit            verbose;
     int            frame_slip_limit;
 
     // Pending checks
@@ -597,7 +604,7 @@ package odu_cae_model_pkg;
                                 output longint minimum, output longint maximum);
       minimum = 0;
       maximum = 0;
-      foreach (contributions[counter][position]) begin
+      for (int position = 0; position < contributions[counter].size(); position++) begin
         contribution_t entry = contributions[counter][position];
         if (entry.certain && entry.early > clear_finished[counter] && entry.late < started)
           minimum += entry.amount;
@@ -614,13 +621,13 @@ package odu_cae_model_pkg;
       bit     possible = 1'b0;
       bit     matched  = 1'b0;
 
-      foreach (contributions[COUNTER_ECC_UNCORRECTABLE][position]) begin
+      for (int position = 0; position < contributions[COUNTER_ECC_UNCORRECTABLE].size(); position++) begin
         contribution_t entry = contributions[COUNTER_ECC_UNCORRECTABLE][position];
         if (entry.certain && entry.early > clear_finished[COUNTER_ECC_FIRST] && entry.late < started)
           if (entry.late < earliest_certain) earliest_certain = entry.late;
       end
 
-      foreach (contributions[COUNTER_ECC_UNCORRECTABLE][position]) begin
+      for (int position = 0; position < contributions[COUNTER_ECC_UNCORRECTABLE].size(); position++) begin
         contribution_t entry = contributions[COUNTER_ECC_UNCORRECTABLE][position];
         if (entry.late >= clear_started[COUNTER_ECC_FIRST] && entry.early <= finished &&
             entry.early <= earliest_certain) begin
@@ -655,11 +662,15 @@ package odu_cae_model_pkg;
           position++;
           continue;
         end
+        counters_checked++;
         if (check.counter == COUNTER_ECC_FIRST) begin
           first_check(check.started, check.finished, check.observed);
         end else begin
           longint minimum, maximum;
           counter_range(check.counter, check.started, check.finished, minimum, maximum);
+          if (verbose)
+            $display("counter %0d at cycles %0d to %0d reads %0d, expected %0d to %0d", check.counter,
+                     check.started, check.finished, check.observed, minimum, maximum);
           if (check.observed < minimum || check.observed > maximum)
             fail($sformatf("counter %0d reads %0d, expected %0d to %0d", check.counter,
                            check.observed, minimum, maximum));
@@ -784,7 +795,6 @@ package odu_cae_model_pkg;
       foreach (open_sweeps[position]) begin
         if (open_sweeps[position].number == number) begin
           open_sweeps[position].commands[port].push_back(word);
-          open_sweeps[position].times[port].push_back(now);
           placed = 1'b1;
         end
       end
@@ -814,7 +824,7 @@ package odu_cae_model_pkg;
         results[0] = 1'b1;
         return 1'b1;
       end
-      foreach (fields[parent][position]) results[fields[parent][position][9]] = 1'b1;
+      for (int position = 0; position < fields[parent].size(); position++) results[fields[parent][position][9]] = 1'b1;
       return 1'b1;
     endfunction
 
@@ -839,11 +849,11 @@ package odu_cae_model_pkg;
     endfunction
 
     // Whole elements are rewritten: member writes into queue elements are not kept by every simulator
-    function void reshape(int position, longint early, longint late, bit keep_certain);
+    function void reshape(int position, longint early, longint late, bit keep_certain, bit make_certain = 1'b0);
       contribution_t entry = contributions[COUNTER_ECC_CORRECTED][position];
       entry.early   = early;
       entry.late    = late;
-      entry.certain = entry.certain && keep_certain;
+      entry.certain = make_certain || (entry.certain && keep_certain);
       contributions[COUNTER_ECC_CORRECTED][position] = entry;
     endfunction
 
@@ -866,6 +876,17 @@ package odu_cae_model_pkg;
       if (early < prov_clear_early[id]) prov_clear_early[id] = early;
       if (late < prov_clear_late[id]) prov_clear_late[id] = late;
       reshape(prov_fix[id], prov_clear_early[id], prov_clear_late[id], 1'b1);
+    endfunction
+
+    // A raw read still finds the single error, so no writer has corrected it yet
+    function void uncorrected_at(int id, bit provisioning, longint moment);
+      if (provisioning) begin
+        prov_clear_early[id] = moment;
+        if (prov_fix[id] >= 0) reshape(prov_fix[id], moment, prov_clear_late[id], 1'b1, 1'b1);
+      end else begin
+        state_clear_early[id] = moment;
+        if (state_fix[id] >= 0) reshape(state_fix[id], moment, state_clear_late[id], 1'b1, 1'b1);
+      end
     endfunction
 
     function void state_ecc_reset(int id, int kind, bit [63:0] code);
@@ -925,7 +946,7 @@ package odu_cae_model_pkg;
         prov_candidate = prov_value(id, prov_count);
         for (int event_count = event_low; event_count <= event_high; event_count++) begin
           bit [36:0] events = event_value(id, event_count);
-          foreach (fields[id][position]) begin
+          for (int position = 0; position < fields[id].size(); position++) begin
             bit [9:0] old_fields = fields[id][position];
             bit       results[2];
             int       parent = parent_id(id, prov_candidate);
@@ -1033,14 +1054,12 @@ package odu_cae_model_pkg;
               fail($sformatf("sweep %0d cmd%0d: command %s is out of order, on the wrong port or invalid",
                              record.number, lane, command_text(record.commands[lane][0])));
               void'(record.commands[lane].pop_front());
-              void'(record.times[lane].pop_front());
             end
 
             if (record.commands[lane].size() > 0 &&
                 reference_id(record.commands[lane][0][11:0]) == id) begin
               observation = 1;
               word = record.commands[lane].pop_front();
-              void'(record.times[lane].pop_front());
               commands_checked++;
             end
             visit(record, id, observation, word);
@@ -1107,6 +1126,7 @@ package odu_cae_model_pkg;
           if (flush) check.candidates.push_back(FIELDS_AFTER_INIT);
           foreach (check.candidates[index])
             if ((check.candidates[index] & check.mask) == (check.observed & check.mask)) matched = 1'b1;
+          fields_checked++;
           if (!matched)
             fail($sformatf("%s of ref %03h at cycles %0d to %0d reads %s, expected %s", check.what,
                            id_reference(check.id), check.started, check.finished,
@@ -1128,6 +1148,7 @@ package odu_cae_model_pkg;
       longint read_early = request + 1;
       longint read_late  = request + 4;
 
+      responses_checked++;
       if (id < 0) begin
         if (!error || bdi != 0 || bei != 0)
           fail($sformatf("backward: invalid ref %03h answered without bwd_rsp_err and zero data", odu));
@@ -1250,7 +1271,7 @@ package odu_cae_model_pkg;
         sweep_record record = open_sweeps[position];
         record.event_known[id] = 0;
       end
-      foreach (fields[id][position]) begin
+      for (int position = 0; position < fields[id].size(); position++) begin
         bit [9:0] entry = {fields[id][position][9], value[45:37]};
         bit seen_before = 1'b0;
         foreach (kept[index]) if (kept[index] == entry) seen_before = 1'b1;
@@ -1301,6 +1322,7 @@ package odu_cae_model_pkg;
       bit        raw = operation == OP_RAW_READ;
 
       if ((provisioning && prov_unknown[id]) || (!provisioning && state_unknown[id])) return;
+      reads_checked++;
 
       if (level == LEVEL_HO) kind = ECC_CLEAN;
       else if (provisioning) kind = prov_ecc_seen(id, started, finished);
@@ -1331,9 +1353,13 @@ package odu_cae_model_pkg;
         if (kind == ECC_CLEAN && status != ECC_CLEAN)
           fail($sformatf("indirect raw read of ref %03h space %0d: %016h is not a clean code word",
                          id_reference(id), space, data));
+        if (status == ECC_CLEAN && data != ecc_encode(value, bits))
+          fail($sformatf("indirect raw read of ref %03h space %0d: %016h, the code of its data is %016h",
+                         id_reference(id), space, data, ecc_encode(value, bits)));
         if (kind == -1 && status == ECC_SINGLE && data != (provisioning ? prov_raw[id] : state_raw[id]))
           fail($sformatf("indirect raw read of ref %03h space %0d: %016h is neither stored word",
                          id_reference(id), space, data));
+        if (kind == -1 && status == ECC_SINGLE) uncorrected_at(id, provisioning, finished);
         if (bits == 32 && data[63:32] != 0)
           fail($sformatf("indirect raw read of ref %03h: upper word %08h not zero", id_reference(id), data[63:32]));
       end else begin
