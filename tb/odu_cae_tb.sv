@@ -190,7 +190,6 @@ module odu_cae_tb;
   bit           gated;
   bit           alive;
   longint       reset_fall_edge;
-  longint       reset_rise_edge;
 
   // APB domain
   int           apb_low;
@@ -386,10 +385,7 @@ module odu_cae_tb;
       reset_high = 0;
       if (reset_low == 1) reset_fall_edge = cycle;
     end else begin
-      if (reset_high == 0) begin
-        reset_last_low = reset_low;
-        reset_rise_edge = cycle;
-      end
+      if (reset_high == 0) reset_last_low = reset_low;
       reset_high++;
       reset_low = 0;
     end
@@ -639,6 +635,7 @@ module odu_cae_tb;
     report_model();
     if (failures > MAX_FAILURES && !finished_run) begin
       $display("BENCH FAIL %0d failures, run %s stopped", failures, test_name);
+      $error("run %s failed", test_name);
       $finish;
     end
   end
@@ -1101,9 +1098,11 @@ module odu_cae_tb;
       fail($sformatf("%0d checks were never resolved", model.fields_checks.size() + model.counter_checks.size()));
     finished_run = 1'b1;
 
-    $display("run %s: %0d cycles, %0d commands, %0d backward responses, %0d events, %0d sweeps checked",
-             test_name, cycle, cmd_count[0] + cmd_count[1], backward_responses, events_offered,
-             model.sweeps_closed);
+    $display("run %s: %0d cycles, %0d sweeps, %0d commands, %0d events, %0d backward responses",
+             test_name, cycle, model.sweeps_closed, model.commands_checked, events_offered, backward_responses);
+    $display("run %s: checked %0d responses (%0d with bwd_rsp_err), %0d sweep-field reads, %0d indirect reads, %0d counter reads",
+             test_name, model.responses_checked, backward_errors_seen, model.fields_checked, model.reads_checked,
+             model.counters_checked);
     $display("FIGURE cycles %0d", cycle);
     if (test_name == "workload") begin
       $display("FIGURE workload_start_ns %0d", workload_start_ns);
@@ -1111,8 +1110,12 @@ module odu_cae_tb;
     end
     if (in_rate) $display("FIGURE sweep_cycles %0d", sweep_max_seen);
     $display("FIGURE backward_latency_cycles %0d", backward_latency_max);
-    if (failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d failures", failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+      $error("run %s failed", test_name);
+    end
     $finish;
   endtask
 
@@ -1643,14 +1646,6 @@ module odu_cae_tb;
       for (int index = 0; index < 64; index += 3) backward_once(LO_BASE + index);
     end
 
-    // HO 0 recovers, MO 1 goes out of service while its last result is a fail
-    schedule(cycle, defect_event(1, 21'h100000, 21'h100000));
-    wait_frames(2);
-    provision(MO_BASE + 1, prov_field(12'h001, 4'b0001, 4'b0000, 1'b0, 1'b0, 1'b0));
-    schedule(cycle, defect_event(1, 21'h100000, 21'h000000));
-    schedule(cycle, defect_event(0, 21'h100000, 21'h000000));
-    wait_frames(3);
-
     // Forced LCK outranks OCI and AIS on an MO with children
     provision(MO_BASE + 2, prov_field(12'h000, 4'b0001, 4'b0000, 1'b1, 1'b1));
     wait_frames(2);
@@ -1660,6 +1655,18 @@ module odu_cae_tb;
     provision(MO_BASE + 2, prov_field(12'h000, 4'b0001, 4'b0000, 1'b0, 1'b0));
     wait_frames(2);
     read_counter(COUNTER_EVENTS_APPLIED, value);
+
+    // HO 0 recovers, MO 1 goes out of service while its last result is a fail;
+    // its children keep that result, and MO 1 returns to service after two frames
+    schedule(cycle, defect_event(1, 21'h100000, 21'h100000));
+    wait_frames(2);
+    provision(MO_BASE + 1, prov_field(12'h001, 4'b0001, 4'b0000, 1'b0, 1'b0, 1'b0));
+    schedule(cycle, defect_event(1, 21'h100000, 21'h000000));
+    schedule(cycle, defect_event(0, 21'h100000, 21'h000000));
+    wait_frames(2);
+    provision(MO_BASE + 1, prov_field(12'h001, 4'b0001, 4'b0000, 1'b0, 1'b0));
+    wait_frames(2);
+
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1828,6 +1835,7 @@ module odu_cae_tb;
     if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 600000;
     wait (cycle >= limit);
     $display("BENCH FAIL watchdog: run %s still going at cycle %0d", test_name, cycle);
+    $error("run %s hangs", test_name);
     $finish;
   end
 
@@ -1868,7 +1876,6 @@ module odu_cae_tb;
     gated = 1'b0;
     alive = 1'b0;
     reset_fall_edge = 0;
-    reset_rise_edge = 0;
     apb_low = 0;
     apb_high = 0;
     apb_last_low = 0;
@@ -1923,6 +1930,7 @@ module odu_cae_tb;
     verbose = $test$plusargs("verbose");
     model  = new();
     random = new(seed);
+    model.verbose = verbose;
     backward_rate_checked = test_name != "overrun" && test_name != "reset_core";
 
     fork
