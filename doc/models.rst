@@ -1,0 +1,377 @@
+..
+   --------------------------------------------------------------------------
+   models.rst : protocol models of the bank pipeline and the handshake
+   --------------------------------------------------------------------------
+
+==============================================
+odu_cae Protocol Models
+==============================================
+
+1. Design
+=========
+
+Two Murphi models check the ordering protocols of odu_cae before their RTL
+is relied on. The first is the read-modify-write pipeline of a bank port
+(sections 5.2 and 5.5 of the specification), stepped cycle by cycle. The
+second is the four-phase handshake of the indirect access (sections 4.2 and
+5.7), at message level. Both follow the specification, not the RTL. Rumur
+2025.02.02 generates each checker, which is compiled with ``cc -O2 -mcx16``.
+
+The models and their runs are listed in the following table. The runs used
+four pinned threads on a machine shared with other builds, and the bank
+model has taken between 37 s and 44 s.
+
+============= ====================== ============= ========= =========== ======
+Model         File                   Kind          States    Rules fired Time
+============= ====================== ============= ========= =========== ======
+bank_rmw      formal/bank_rmw.m      cycle level   1,280,060 5,920,256   44 s
+apb_handshake formal/apb_handshake.m message level 15,391    48,265      < 1 s
+============= ====================== ============= ========= =========== ======
+
+Each model has five fault versions, each of which removes one fix and must
+fail. Section 5 lists them with their counterexamples.
+
+2. Bank read-modify-write model
+===============================
+
+2.1 Contents
+------------
+
+The model is one bank port, with one lane, one event source, one backward
+reader and one indirect writer. One rule is one clock cycle. In each cycle
+the checker chooses a backward request, an event and its word, an indirect
+write and its word, a lane pause and the result of the lane's compare stage.
+The port then grants one access in the order init, backward read, sweep
+read, write-back, event read, indirect write.
+
+The sizes of the model are listed in the following table, against those of
+the specification.
+
+================================ ============================ ==================
+Item                             Model                        Specification
+================================ ============================ ==================
+Bank words, all in one level     5                            256
+Write-back buffer                4 entries, oldest first      4 entries
+Free entries for an event read   2                            2
+Lookahead window                 8 words                      8 words
+Event queue                      2 entries                    64 entries
+Read grant to buffer entry       2 cycles                     not stated
+Init                             one word a cycle             256 cycles
+First sweep                      cycle after init ends        cycle after init
+Gap after a sweep                8 cycles                     32 cycles or more
+Traffic in one frame             1 event, 1 backward read,    section 5.6
+                                 1 indirect write, 1 pause
+================================ ============================ ==================
+
+A frame runs from one sweep start to the next. A pause stands for a lane
+cycle lost to the other bank of the lane or to a command port. Five words
+is the smallest bank at which the full-buffer stall decides anything. At
+most one read-modify-write is in flight per word, so four write-backs in
+the buffer or in flight need four busy words and a fifth for the lane.
+
+Data are not modelled. Each word has a ghost count of the updates counted
+for it and not yet stored (an event at its read, a lane change at its
+compare). Each read in flight counts the writes that reached its word after
+the read, and each event counts the older events of its word still
+outstanding. In correct operation these counts are fixed, so they add no
+states.
+
+2.2 Checks
+----------
+
+The properties are listed in the following table.
+
+=================================================== ==========================
+Property                                            Checked
+=================================================== ==========================
+At most one read-modify-write in flight per word    invariant over the lane
+                                                    and event stages and the
+                                                    buffer
+No update lost or applied twice                     invariant on the ghost
+                                                    counts, and each
+                                                    write-back is computed
+                                                    from the stored word
+Events of one word stored in arrival order          at each event write-back
+Backward read never blocked                         at each backward request
+Lane waits only for events that held the word       at each lane stall
+when the level began
+No overflow of the write-back buffer                at each buffer entry
+Lane loses at most 4 cycles a sweep, besides        at each lane stall
+backward reads
+Event at the head of the queue waits at most 16     each cycle
+cycles
+Indirect write served before the second sweep       at each sweep start
+start after it arrives
+=================================================== ==========================
+
+Each bound was tightened until the model failed one below it. The event
+bound covers an event accepted during init, which waits through init and
+the first sweep. The indirect bound agrees with the 2,048 cycles (two
+frames) of section 5.7.
+
+Thirteen cover statements show that each stall rule of section 5.5 decides
+a grant in the run. The lane waits on a word held by an event and on a full
+buffer. Events and indirect writes wait on held words and in the lane's
+window, and events also for two free entries. Write-backs wait behind sweep
+reads. A cover that is not hit fails the run. With one backward read a
+frame, at most three write-backs wait in the buffer, and the fourth entry is
+only ever reserved for a read in flight.
+
+2.3 Omissions
+-------------
+
+The model leaves out the second lane, the other banks, the HO flops, the
+command ports (beyond the pause), ECC and uncorrectable words, word
+contents, event kinds, backward response data, the level barrier and a
+core reset after the first init. An indirect read is an event read without
+a write-back and is not modelled. The window covers the whole level of five
+words, so the model does not show that 8 words are enough at full size.
+Backward traffic is one request a frame, below a burst of 128.
+
+3. Handshake model
+==================
+
+3.1 Contents
+------------
+
+The model holds the APB side (idle, waiting for the acknowledge, released),
+the core side (ignoring after reset, idle, busy, acknowledging), a reset of
+each domain and the four crossings. A synchronized signal is a copy that
+the receiving side refreshes at a time the checker chooses, so its delay is
+free and a short pulse can be missed. The bank grant of a captured access
+may take any number of steps. Up to three resets of each domain fall at any
+point. Three access identities stand for the operation, address and data in
+the holding registers, and a message that a state does not expect is an
+error.
+
+The crossings are listed in the following table.
+
+=============== ======== ===================== ==============================
+Signal          Driven   Synchronized view     APB reset value of the view
+=============== ======== ===================== ==============================
+request         APB side ``core_req_sync``     (core domain)
+acknowledge     core     ``apb_ack_sync``      0
+core-busy       core     ``apb_busy_sync``     1
+``core_ready``  core     ``apb_ready_sync``    0
+=============== ======== ===================== ==============================
+
+Free delays alone allow orders that the clocks exclude. The model therefore
+keeps the three timing facts listed in the following table.
+
+=============================================== ==============================
+Assumption                                      Basis
+=============================================== ==============================
+The core sees each level of the request, and    four core cycles (4.56 ns)
+captures at a rise, before the APB side         against one APB cycle (5.0
+changes the request or its holding registers    ns), and a reset lasts two
+again                                           cycles of its clock
+The APB side sees each low of ``core_ready``    reset and init hold it low for
+                                                256 core cycles or more
+Init ends only after the core has sampled the   256 core cycles against about
+request and the APB side has seen               three APB cycles of
+``core_ready`` low                              synchronizer delay
+=============================================== ==============================
+
+3.2 Checks
+----------
+
+The properties are listed in the following table.
+
+=================================================== ==========================
+Property                                            Checked
+=================================================== ==========================
+Each captured access applied once                   at completion, and in the
+                                                    busy and acknowledge
+                                                    states
+An acknowledge answers only its own request, which  when the APB side takes
+was applied once                                    the acknowledge
+A request raised in core reset or init ends with    when the APB side takes
+NOT_READY                                           the acknowledge
+Unexpected messages (request rising at a busy or    at each sampled change
+acknowledging core, acknowledge falling while the
+APB side waits, a capture with no access held)
+No hang                                             deadlock detection and two
+                                                    liveness properties
+=================================================== ==========================
+
+Seven cover statements show an APB reset while the core works on an
+access, a core reset while the APB side waits, an acknowledge left over from
+before an APB reset, an access completed after its request was withdrawn,
+NOT_READY for an access the core had applied, a request raised in reset or
+init, and an acknowledged access.
+
+3.3 Omissions
+-------------
+
+The model leaves out data, operations, spaces and results other than OK and
+NOT_READY (REFUSED and the ECC results cross as OK does). A start that ends
+at once with NOT_READY changes no state and is not modelled, nor is a write
+of ``IND_CMD`` while busy. The APB transfer, ``apb_pready`` and scan mode
+are outside the model.
+
+4. Decisions
+============
+
+The rules that the specification left open, and the choices the models
+made, are listed in the following table. The rules marked "state" should be
+added to the specification.
+
+==== ====================== ============================================ =======
+ID   Rule                   Choice                                       Action
+==== ====================== ============================================ =======
+D1   Free buffer entries    4 less the entries less the reads in flight  state
+                            that may still write back (fault 4 counts
+                            entries only and overflows)
+D2   Lane stall             The lane waits while its next word is held   change
+                            by any read-modify-write, its own included.
+                            Waiting only on events lets it read a word
+                            whose last write-back is still in the buffer
+                            (fault 5). At full size the lane returns to
+                            a word a level later, so this is not seen.
+D3   Buffer order           Oldest first
+D4   Read pipeline          A write-back enters the buffer two cycles
+                            after its read grant. A read that finds no
+                            change frees its word in the same stage.
+D5   Indirect write         Written at its own grant, with no buffer
+                            entry and no hold
+D6   Request timing         The core reacts to each level of the request state
+                            within one APB cycle (fault 5 hangs). This
+                            holds with 0.44 ns to spare and fails if the
+                            APB period drops below four core cycles.
+D7   APB reset values       The synchronized core-busy resets to 1, so   state
+                            a new access waits for a fresh sample
+                            (fault 3)
+D8   Core-busy              From the capture until the acknowledge
+                            falls
+D9   Core after its reset   Ignores the request until a sample shows it  state
+                            low. Samples in init count, a rise seen
+                            before init ends returns it to ignoring, and
+                            it captures only while ``core_ready`` is
+                            high (fault 1).
+D10  Result registers       Not reset by a core reset, because the APB   state
+                            side may take an acknowledge sampled just
+                            before it
+D11  NOT_READY              An access started in the first APB cycles    state
+                            after an APB reset ends with NOT_READY
+                            until core-busy has been sampled. Section
+                            5.7 names only core reset and init.
+==== ====================== ============================================ =======
+
+5. Fault versions
+=================
+
+Each fault version is its model with ``FAULT`` set, and ``make -C formal
+faults`` passes only if each breaks its expected property. The
+counterexamples are kept in ``tests/cases`` under the version's name, one
+line per step with the rule, the inputs chosen and the variables changed.
+The versions are listed in the following table.
+
+==================== ============================================= ============================= ===== =======
+Version              Fix removed                                   Fails on                      Steps States
+==================== ============================================= ============================= ===== =======
+bank_rmw_fault1      lane reads entered in the in-flight table     one read-modify-write a word  7     2,326
+bank_rmw_fault2      sweep reads outrank write-backs               lane loss within 4 cycles     16    768,609
+bank_rmw_fault3      lookahead window                              lane waits for a new event    7     2,099
+bank_rmw_fault4      reads in flight counted as used entries       buffer overflow               12    463,128
+bank_rmw_fault5      lane waits on any held word                   one read-modify-write a word  17    407
+apb_handshake_fault1 core ignores the request after its reset      busy core not yet applied     6     177
+apb_handshake_fault2 NOT_READY when ``core_ready`` falls           deadlock                      7     83
+apb_handshake_fault3 synchronized core-busy resets to 1            request raised at busy core   8     405
+apb_handshake_fault4 ``core_ready`` checked before raising         raised in init, ended OK      9     1,034
+apb_handshake_fault5 core sees each request level in one APB cycle deadlock                      10    338
+==================== ============================================= ============================= ===== =======
+
+Fault versions 2 and 5 of the handshake run with fewer resets, because a
+reset ends any wait. Fault version 5 of the bank runs with a gap of one
+cycle and without events or indirect writes. Each case is described below
+with the testbench run that it calls for.
+
+**bank_rmw_fault1.** The lane reads word 0 in the first cycle of the level
+and pauses in the next. The event queued for word 0 during init takes the
+free cycle and reads the word while the lane's copy is in its compare
+stage. This is the lost update of finding O1 of the design review. In the
+testbench, an event for the ODU that the lane reads next is timed to reach
+the bank in the free cycle after the lane's read, with all words written
+back. After the sweep the state word holds both the event's defects and the
+sweep's action.
+
+**bank_rmw_fault2.** Write-backs take the lane's slots from cycle 9 on, and
+the lane loses a fifth cycle in one sweep (finding O2). The testbench run
+writes all words back under a burst of 128 backward requests on one lane's
+banks, and ``SWEEP_MAX`` stays within 1,024 cycles.
+
+**bank_rmw_fault3.** In the first cycle of the level the lane pauses, and
+the event queued for word 0 takes the word. The lane then waits for an
+event that arrived just ahead of it (finding R1). The testbench run aims
+events at the first words of each level just before the level starts, and
+``SWEEP_MAX`` stays within the budget of section 5.6.
+
+**bank_rmw_fault4.** The lane reads five words in a row, all written back.
+Its sweep reads keep the write-backs from draining, and a backward read
+takes the cycle after the last read, so the fifth write-back finds four
+entries. The testbench run uses the MO level, where the lane takes each
+cycle of a mid SRAM, with all words written back and a backward request
+for that SRAM right after five lane reads in a row. Each state word then
+holds its new action, and the bank port asserts that no write-back enters
+a full buffer.
+
+**bank_rmw_fault5.** Two sweeps one cycle apart let the lane read word 3
+while its write-back of word 3 from the first sweep still waits. Sweeps are
+a frame apart, so no testbench run reaches this. The bank port asserts that
+no lane read is granted for a held word.
+
+**apb_handshake_fault1.** The core applies access 1 and raises the
+acknowledge, and a core reset falls before the APB side samples it. The
+core leaves reset armed, sees the request still high during init and
+captures access 1 again (finding L3). In the testbench, ``rst_n`` falls in
+the core cycles after an indirect write of a provisioning word lands. After
+init the word reads zero, and the access ended with NOT_READY or its own
+result.
+
+**apb_handshake_fault2.** A core reset falls while the APB side waits. The
+APB side sees ``core_ready`` fall but keeps waiting, and the core ignores
+the request, which stays high. The testbench run resets the core during a
+long indirect access. The access ends with NOT_READY a few APB cycles after
+``core_ready`` falls, and an access after init completes.
+
+**apb_handshake_fault3.** The core captures access 1 and waits for its
+grant. An APB reset clears the APB side, whose synchronized core-busy
+resets to idle, and the next ``IND_CMD`` raises the request while the core
+is still busy. The acknowledge of access 1 would answer it (finding L3). In
+the testbench an event burst on the same word holds an indirect write back,
+``apb_presetn`` falls, and an indirect read starts in the first cycle after
+the reset. The read ends with NOT_READY or its own data, and the write is
+applied once.
+
+**apb_handshake_fault4.** With no check of ``core_ready`` when raising, a
+request raised during init is sampled after init and served, so it ends OK.
+This is the check added for finding R3. In the testbench an ``IND_CMD`` written during init ends at
+once with NOT_READY.
+
+**apb_handshake_fault5.** A core reset leaves the core ignoring a request
+that is still high. An APB reset drops the request, and the next request
+rises before the core has sampled the low, so the core sees one long high
+and ignores it. At the specified clocks this is excluded by timing, so no
+testbench run reaches it. The timing requirement of D6 goes into the
+specification and the constraints of the request crossing.
+
+6. Running
+==========
+
+The targets of ``formal/Makefile`` are listed in the following table.
+
+================================ ==============================================
+Command                          Action
+================================ ==============================================
+``make -C formal``               checks both models, which must pass
+``make -C formal faults``        checks the ten fault versions, which must fail
+``make -C formal cases``         rewrites the traces in ``tests/cases``
+``make -C formal install``       installs Rumur from the Debian archive
+================================ ==============================================
+
+``THREADS`` (4) sets the threads of the models, pinned to ``CPUS`` (0 to
+``THREADS`` - 1). Fault versions run on one thread, so that the search is
+breadth first and each trace is the shortest. A run longer than ``LIMIT``
+(300 s) fails. Generated C, checkers, logs and traces go to
+``build/formal``. The models and their fault versions together took 4 min
+31 s.
