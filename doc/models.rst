@@ -18,7 +18,7 @@ second is the four-phase handshake of the indirect access (sections 4.2 and
 2025.02.02 generates each checker, which is compiled with ``cc -O2 -mcx16``.
 
 The models and their runs are listed in the following table. The runs used
-four pinned threads on a machine shared with other builds, and the bank
+four pinned threads on a machine busy with other builds, and the bank
 model has taken between 37 s and 44 s.
 
 ============= ====================== ============= ========= =========== ======
