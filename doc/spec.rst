@@ -362,14 +362,17 @@ Each state bank, provisioning bank and mid SRAM has a bank port. It grants
 one access a cycle, in this order: init, backward read, sweep read,
 write-back, event read, indirect access. Write-backs from the lane and
 from event read-modify-writes wait in a 4-entry buffer per bank port and
-drain into free cycles. The lane stalls only when that buffer is full. An
-event read is issued only when the buffer has two free entries.
+drain into free cycles. The lane stalls only when that buffer has no
+entry left for its reads in flight. An event read is issued only when the
+buffer has two free entries, counting every read in flight whose
+write-back will need one.
 
 At most one read-modify-write is in flight per word. A word is held from
 the read that starts its read-modify-write until its write-back leaves the
 buffer, or until the lane finds no change. The lane holds every word it
 reads. An event or indirect write waits while its word is held, and the
-lane stalls while the word it is about to read is held by an event.
+lane stalls while the word it is about to read is held, by an event or by
+its own write-back of an earlier sweep.
 
 An event or indirect write also waits while its word is one of the next 8
 words that the owning lane will read in the current level, so that the
@@ -478,15 +481,22 @@ refused. A write of a counter clears it, whatever the data.
 An indirect access crosses into the core by a four-phase handshake on
 levels. The APB side raises its request only when the synchronized
 acknowledge, the synchronized core-busy status and not-ready status all
-allow it, and otherwise ends the access at once with NOT_READY. The core
-captures operation, address and data at the synchronized rise of the
-request, completes every captured access exactly once, and raises its
+allow it, and otherwise ends the access at once with NOT_READY. The APB
+side's synchronized copies of the acknowledge and core-busy reset to one,
+so that the first access after an APB reset waits until the core is seen
+idle (or ends with NOT_READY). The core captures operation, address and
+data at the synchronized rise of the request, only while core-ready is
+high, completes every captured access exactly once, and raises its
 acknowledge only if the request is still high. It lowers the acknowledge
 once the request has fallen. After its own reset the core ignores the
-request until it has seen it low. The APB side ends an access with
-NOT_READY if the synchronized core-ready falls while it waits. Neither
-side resets the other's holding registers. Core-ready is low through reset
-and init.
+request until it has seen it low. Samples taken during init count, and a
+rise seen before init ends keeps the core ignoring until the next low.
+The APB side ends an access with NOT_READY if the synchronized core-ready
+falls while it waits. Neither side resets the other's holding registers,
+and a core reset does not clear the core's result registers. Core-ready is
+low through reset and init. The core must see every level of the request
+within one APB cycle, so the request synchronizer and capture take at most
+four core cycles.
 
 An indirect write to a word is ordered against events and the sweep as
 an event is (section 5.5). Every indirect access completes in the core
