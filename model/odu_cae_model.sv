@@ -287,8 +287,10 @@ package odu_cae_model_pkg;
   endfunction
 
   function automatic string command_text(bit [31:0] word);
-    return $sformatf("ref %03h action %0d bdi %b ssf %b tsf %b%s", word[11:0], word[14:12],
-                     word[19:16], word[20], word[21], (word[31:22] != 0 || word[15]) ? " (bad zero bits)" : "");
+    string text = $sformatf("ref %03h action %0d bdi %b ssf %b tsf %b", word[11:0], word[14:12],
+                            word[19:16], word[20], word[21]);
+    if (word[31:22] != 0 || word[15]) text = {text, " with zero bits set"};
+    return text;
   endfunction
 
   function automatic string fields_text(bit [9:0] fields);
@@ -640,8 +642,8 @@ package odu_cae_model_pkg;
         if (earliest_certain != TIME_NEVER)
           fail($sformatf("ECC_FIRST reads 0 although an uncorrectable word was certainly found"));
       end else if (!matched) begin
-        fail($sformatf("ECC_FIRST reads %08h, which is not the first uncorrectable word found%s",
-                       observed, possible ? "" : " (none expected)"));
+        if (possible) fail($sformatf("ECC_FIRST reads %08h, which is not the first uncorrectable word found", observed));
+        else fail($sformatf("ECC_FIRST reads %08h although no uncorrectable word was found", observed));
       end
     endfunction
 

@@ -240,6 +240,8 @@ module odu_cae_tb;
   bit           toggle_value;
   bit           apb_background_on;
   bit           apb_background_busy;
+  bit           apb_background_writes;
+  int           lo_provisioned;
 
   // Figures
   longint       sweep_max_seen;
@@ -727,7 +729,7 @@ module odu_cae_tb;
     if (write) apb_write(address, value, error);
     else apb_read(address, data, error);
     if (error !== error_expected)
-      fail($sformatf("APB %s of %03h: pslverr %b, expected %b", write ? "write" : "read", address, error, error_expected));
+      fail($sformatf("APB %0s of %03h: pslverr %b, expected %b", write ? "write" : "read", address, error, error_expected));
     if (!write && data !== read_expected)
       fail($sformatf("APB read of %03h: %08h, expected %08h", address, data, read_expected));
   endtask
@@ -1129,8 +1131,16 @@ module odu_cae_tb;
       @(posedge apb_pclk);
       if (!apb_background_on) continue;
       apb_background_busy = 1'b1;
-      case (random.below(4))
+      case (random.below(apb_background_writes ? 6 : 4))
         0: indirect(OP_READ, SPACE_COUNTERS, 12'(COUNTER_EVENTS_APPLIED), 64'h0, access);
+        4: indirect(OP_READ, SPACE_COUNTERS, 12'(COUNTER_EVENTS_INVALID + random.below(6)), 64'h0, access);
+        5: begin
+          int        id   = LO_BASE + random.below(lo_provisioned);
+          bit [25:0] prov = model.prov_latest(id);
+          prov[25:13] = prov[25:13] ^ 13'(random.next());
+          if (random.chance(1, 8)) prov[0] = !prov[0];
+          indirect(OP_WRITE, SPACE_LO_PROV, id_reference(id), {38'b0, prov}, access);
+        end
         1: begin
           int id = random_id();
           indirect(OP_READ, space_of(id, 1'b1), id_reference(id), 64'h0, access);
@@ -1805,6 +1815,40 @@ module odu_cae_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: random
+  // ---------------------------------------------------------------------------
+
+  // Every kind of traffic at once, with invalid events and references mixed in
+  task automatic run_random();
+    establish_phase(tree_prov(0));
+    backward_on = 1'b1;
+    backward_numerator = 1;
+    backward_denominator = 32;
+    backward_valid_only = 1'b0;
+    provision_tree(HO_COUNT, 64, 256);
+    lo_provisioned = 256;
+    seed_defects(20, 0, LO_BASE + 256);
+    wait_frames(1);
+
+    workload_on = 1'b1;
+    backward_denominator = 10;
+    backpressure_on = 1'b1;
+    apb_background_writes = 1'b1;
+    apb_background_on = 1'b1;
+    for (int frame = 0; frame < 10; frame++) begin
+      toggle_on = random.chance(1, 2);
+      for (int count = random.below(4); count > 0; count--) begin
+        bit [63:0] word = random_event(random_id());
+        if (random.chance(1, 2)) word[63:60] = 4'(2 + random.below(14));
+        else word[59:48] = {2'd3, 10'(random.next())};
+        send_now(word, random.below(4));
+      end
+      wait_frames(1);
+    end
+    toggle_on = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: overrun
   // ---------------------------------------------------------------------------
 
@@ -1904,6 +1948,8 @@ module odu_cae_tb;
     toggle_value = 1'b0;
     apb_background_on = 1'b0;
     apb_background_busy = 1'b0;
+    apb_background_writes = 1'b0;
+    lo_provisioned = 1;
     sweep_max_seen = 0;
     in_rate = 1'b1;
     not_ready_tolerated = 1'b0;
@@ -1950,6 +1996,7 @@ module odu_cae_tb;
       "backpressure": run_backpressure();
       "hierarchy":    run_hierarchy();
       "overrun":      run_overrun();
+      "random":       run_random();
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
       end
