@@ -385,6 +385,7 @@ package odu_cae_model_pkg;
     int     event_known[ODU_COUNT];
     int     prov_known[ODU_COUNT];
     bit [31:0] commands[2][$];
+    longint    arrivals[2][$];
   endclass
 
   class odu_cae_model;
@@ -796,7 +797,9 @@ package odu_cae_model_pkg;
 
       foreach (open_sweeps[position]) begin
         if (open_sweeps[position].number == number) begin
-          open_sweeps[position].commands[port].push_back(word);
+          sweep_record record = open_sweeps[position];
+          record.commands[port].push_back(word);
+          record.arrivals[port].push_back(now);
           placed = 1'b1;
         end
       end
@@ -914,7 +917,7 @@ package odu_cae_model_pkg;
     endfunction
 
     // Observation: 0 none, 1 command, 2 not known (sweep cut by a reset)
-    function void visit(sweep_record record, int id, int observation, bit [31:0] word);
+    function void visit(sweep_record record, int id, int observation, bit [31:0] word, longint arrival);
       int        level = id_level(id);
       int        event_low, event_high, prov_low, prov_high;
       bit [9:0]  next_fields[$];
@@ -990,6 +993,7 @@ package odu_cae_model_pkg;
       end
 
       if (next_fields.size() == 0) begin
+        string seen;
         string expected = "";
         bit [36:0] events = event_value(id, event_high);
         bit [25:0] prov_now = prov_value(id, prov_high);
@@ -997,10 +1001,12 @@ package odu_cae_model_pkg;
         void'(parent_results(parent_id(id, prov_now), results));
         if (prov_now[0] && state_kind != ECC_DOUBLE && prov_kind != ECC_DOUBLE)
           expected = command_text(command_word(id, visit_fields(level, prov_now, events, results[1])));
-        fail($sformatf("sweep %0d lane %0d: %s for ref %03h; latest state expects %s (last %s)",
-                       record.number, id_lane(id),
-                       observation == 1 ? {"unexpected command ", command_text(word)} : "no command",
-                       id_reference(id), expected == "" ? "no command" : expected,
+        if (observation == 1)
+          seen = $sformatf("command %s on cmd%0d at cycle %0d", command_text(word), id_lane(id), arrival);
+        else
+          seen = $sformatf("no command on cmd%0d in cycles %0d to %0d", id_lane(id), record.start, record.finish);
+        fail($sformatf("sweep %0d: %s for ref %03h; the latest state expects %s (stored %s)",
+                       record.number, seen, id_reference(id), expected == "" ? "no command" : expected,
                        fields_text(fields[id][0])));
         if (observation == 1) begin
           fields[id].delete();
@@ -1046,6 +1052,7 @@ package odu_cae_model_pkg;
             int id = lane_id(lane, position);
             int observation = cut ? 2 : 0;
             bit [31:0] word = '0;
+            longint    arrival = 0;
 
             // Commands that sort before this ODU are out of order or not expected
             while (record.commands[lane].size() > 0) begin
@@ -1053,26 +1060,28 @@ package odu_cae_model_pkg;
               if (head >= 0 && id_lane(head) == lane &&
                   (id_level(head) > level || (id_level(head) == level && id_order(head) >= position)))
                 break;
-              fail($sformatf("sweep %0d cmd%0d: command %s is out of order, on the wrong port or invalid",
-                             record.number, lane, command_text(record.commands[lane][0])));
+              fail($sformatf("sweep %0d cmd%0d: command %s at cycle %0d is out of order, on the wrong port or invalid",
+                             record.number, lane, command_text(record.commands[lane][0]), record.arrivals[lane][0]));
               void'(record.commands[lane].pop_front());
+              void'(record.arrivals[lane].pop_front());
             end
 
             if (record.commands[lane].size() > 0 &&
                 reference_id(record.commands[lane][0][11:0]) == id) begin
               observation = 1;
               word = record.commands[lane].pop_front();
+              arrival = record.arrivals[lane].pop_front();
               commands_checked++;
             end
-            visit(record, id, observation, word);
+            visit(record, id, observation, word, arrival);
           end
         end
       end
 
       for (int lane = 0; lane < 2; lane++)
         while (record.commands[lane].size() > 0) begin
-          fail($sformatf("sweep %0d cmd%0d: command %s was not expected", record.number, lane,
-                         command_text(record.commands[lane].pop_front())));
+          fail($sformatf("sweep %0d cmd%0d: command %s at cycle %0d was not expected", record.number, lane,
+                         command_text(record.commands[lane].pop_front()), record.arrivals[lane].pop_front()));
         end
 
       for (int id = 0; id < ODU_COUNT; id++) begin
