@@ -198,7 +198,7 @@ module indirect_access
 
   always_comb begin
     port_request = '0;
-    if (state == EXECUTE && !init_active && !refused && sram_access) begin
+    if (state == EXECUTE && !refused && sram_access) begin
       port_request[port_index] = 1'b1;
     end
   end
@@ -211,13 +211,13 @@ module indirect_access
   // writes the flops, so that no field is lost.
   logic ho_access;
 
-  assign ho_access      = state == EXECUTE && !init_active && !refused && space_ho;
+  assign ho_access      = state == EXECUTE && !refused && space_ho;
   assign ho_write       = ho_access && write && !ho_busy && !ho_event_write;
   assign ho_write_prov  = space == SPACE_HO_PROV;
   assign ho_write_index = target[3:0];
   assign ho_write_data  = wdata[STATE_WIDTH-1:0];
   assign counter_index  = target[3:0];
-  assign counter_clear  = state == EXECUTE && !init_active && !refused && space_counters && write;
+  assign counter_clear  = state == EXECUTE && !refused && space_counters && write;
 
   // -------------------------------------------------------------------------
   // Completion
@@ -238,10 +238,7 @@ module indirect_access
     next_rdata  = '0;
     next_result = RESULT_OK;
     if (state == EXECUTE) begin
-      if (init_active) begin
-        complete    = 1'b1;
-        next_result = RESULT_NOT_READY;
-      end else if (refused) begin
+      if (refused) begin
         complete    = 1'b1;
         next_result = RESULT_REFUSED;
       end else if (space_counters) begin
@@ -321,7 +318,7 @@ module indirect_access
           end
         end
         EXECUTE: begin
-          if (port_granted && !write && !init_active && !refused && sram_access) begin
+          if (port_granted && !write && !refused && sram_access) begin
             state <= READ_WAIT;
           end
         end

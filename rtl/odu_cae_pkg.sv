@@ -86,7 +86,6 @@ package odu_cae_pkg;
   localparam logic [2:0] RESULT_CORRECTED     = 3'd1;
   localparam logic [2:0] RESULT_UNCORRECTABLE = 3'd2;
   localparam logic [2:0] RESULT_REFUSED       = 3'd3;
-  localparam logic [2:0] RESULT_NOT_READY     = 3'd4;
 
   // -------------------------------------------------------------------------
   // Counters
