@@ -18,8 +18,8 @@ package odu_cae_model_pkg;
   localparam int MO_BASE     = 16;
   localparam int LO_BASE     = 144;
 
-  // Arrays of queues are sized to a power of two: with other sizes one
-  // simulator applies push_back and member writes to a temporary copy
+  // Arrays of queues are sized to a power of two. With other sizes Verilator
+  // applies push_back and member writes to a temporary copy and loses them.
   localparam int ODU_SLOTS     = 2048;
   localparam int COUNTER_SLOTS = 16;
 
@@ -67,7 +67,7 @@ package odu_cae_model_pkg;
   localparam int COUNTER_BACKWARD_ERRORS   = 8;
   localparam int COUNTER_COUNT             = 9;
 
-  // Timing assumptions of the checker, in core cycles
+  // Checker timing, in core cycles
   localparam int  EVENT_BOUND     = 2048;
   localparam int  FRAME_CYCLES    = 1024;
   localparam int  SWEEP_LEAD      = 24;
@@ -76,8 +76,7 @@ package odu_cae_model_pkg;
   localparam int  WRITE_DRAIN     = 40;
   localparam longint TIME_NEVER   = 64'h3fff_ffff_ffff_ffff;
 
-  // Sweep fields of a hypothesis: state bits 45:37 and the result passed on
-  //   [3:0] BDI, [6:4] last action, [7] SSF, [8] TSF, [9] result
+  // Sweep fields: state bits 45:37 in 8:0, result passed on in 9
   localparam bit [9:0] FIELDS_AFTER_INIT = {1'b0, 1'b0, 1'b0, ACTION_UNKNOWN, 4'b0000};
 
   // ---------------------------------------------------------------------------
@@ -126,7 +125,7 @@ package odu_cae_model_pkg;
     return index & 1;
   endfunction
 
-  // Position of an ODU in its lane's walk, levels kept apart
+  // Position in the lane's walk
   function automatic int id_order(int id);
     int index = id_index(id);
     case (id_level(id))
@@ -136,7 +135,7 @@ package odu_cae_model_pkg;
     endcase
   endfunction
 
-  // Id of the ODU at a position of a lane's walk
+  // ODU at a walk position
   function automatic int lane_id(int lane, int position);
     if (position < 8)  return 2 * position + lane;
     if (position < 72) return MO_BASE + 2 * (position - 8) + lane;
@@ -146,7 +145,7 @@ package odu_cae_model_pkg;
 
   localparam int LANE_LENGTH = 584;
 
-  // Parent that can pass a fail, or -1
+  // Parent passing a fail
   function automatic int parent_id(int id, bit [25:0] prov);
     bit [11:0] parent = prov[12:1];
     int level = id_level(id);
@@ -156,7 +155,7 @@ package odu_cae_model_pkg;
     return reference_id(parent);
   endfunction
 
-  // Bank and word of an SRAM word, as ECC_FIRST records them
+  // ECC_FIRST bank and word
   function automatic bit [11:0] ecc_location(int id, bit provisioning);
     int index = id_index(id);
     bit [3:0] bank;
@@ -210,7 +209,7 @@ package odu_cae_model_pkg;
     return data;
   endfunction
 
-  // Returns ECC_CLEAN, ECC_SINGLE or ECC_DOUBLE and the corrected data
+  // Decode and correct
   function automatic int ecc_decode(bit [63:0] code, int code_bits, output bit [56:0] data);
     int syndrome = 0;
     bit parity   = 1'b0;
@@ -255,7 +254,7 @@ package odu_cae_model_pkg;
     return fields;
   endfunction
 
-  // One lane visit of an in-service ODU with clean or corrected words
+  // Lane visit in service
   function automatic bit [9:0] visit_fields(int level, bit [25:0] prov, bit [36:0] events,
                                             bit parent_fail);
     bit [3:0] fail;
@@ -299,7 +298,7 @@ package odu_cae_model_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Pseudo-random source, independent of the simulator's seeding
+  // Random source
   // ---------------------------------------------------------------------------
 
   class random_source;
@@ -359,7 +358,8 @@ package odu_cae_model_pkg;
     bit [31:0] observed;
   } counter_check_t;
 
-  // A reader's view of the sweep fields, with every value they held while it read
+  // A read of the sweep fields passes when it matches any value the fields
+  // held while the read was in flight.
   class fields_check;
     int        id;
     longint    started;
@@ -390,7 +390,7 @@ package odu_cae_model_pkg;
 
   class odu_cae_model;
 
-    // Failures are printed by the bench through this hook
+    // Failures for the bench
     int        failures;
     string     failure_text[$];
 
@@ -407,7 +407,7 @@ package odu_cae_model_pkg;
     bit            state_unknown[ODU_COUNT];
     bit            prov_unknown[ODU_COUNT];
 
-    // Stored code words with an error, and when a writer may have cleared them
+    // Stored errors and their correction
     int            state_ecc[ODU_COUNT];
     bit [63:0]     state_raw[ODU_COUNT];
     longint        state_clear_early[ODU_COUNT];
@@ -506,7 +506,7 @@ package odu_cae_model_pkg;
       checks_due = 1'b0;
     endfunction
 
-    // Sweeps cut by a core reset are checked as far as they got
+    // Sweeps cut by a reset
     function void core_reset_begin(longint now);
       while (open_sweeps.size() > 0) close_sweep(1'b1);
       resolve_fields_checks(now, 1'b1);
@@ -564,7 +564,7 @@ package odu_cae_model_pkg;
       return (left > right) ? left : right;
     endfunction
 
-    // Latest settled value, for stimulus that needs the current state
+    // Latest values
     function bit [36:0] event_latest(int id);
       return event_value(id, event_updates[id].size());
     endfunction
@@ -618,7 +618,7 @@ package odu_cae_model_pkg;
       if (maximum > 32'hffff_ffff) maximum = 32'hffff_ffff;
     endfunction
 
-    // ECC_FIRST keeps its own clear window over the uncorrectable finds
+    // ECC_FIRST check
     function void first_check(longint started, longint finished, bit [31:0] observed);
       longint earliest_certain = TIME_NEVER;
       bit     possible = 1'b0;
@@ -686,7 +686,7 @@ package odu_cae_model_pkg;
     // Events
     // ---------------------------------------------------------------------------
 
-    // Returns 1 when the event is valid and will be applied or dropped by ECC
+    // Accepted event
     function bit event_accepted(bit [63:0] word, longint now);
       int id;
       event_update_t update;
@@ -716,7 +716,7 @@ package odu_cae_model_pkg;
       return 1'b1;
     endfunction
 
-    // Software knows every event accepted before this moment is applied
+    // All events applied
     function void events_applied_by(longint moment);
       for (int id = 0; id < ODU_COUNT; id++) begin
         int count = events_accepted_by(id, moment - 1);
@@ -734,7 +734,8 @@ package odu_cae_model_pkg;
     // Sweep evaluation
     // ---------------------------------------------------------------------------
 
-    // Frame phase from the arrival of HO 0's command, the first of a sweep
+    // The command of HO 0 is the first of every sweep, so its arrival marks
+    // the frame phase.
     function void set_phase(longint arrival);
       phase_known = 1'b1;
       phase       = arrival;
@@ -760,14 +761,14 @@ package odu_cae_model_pkg;
       next_sweep++;
     endfunction
 
-    // A sweep is closed once all its commands are out of the command FIFOs
+    // Sweep close time
     function longint close_time(sweep_record record);
       longint span = sweep_bound + 64;
       if (span > FRAME_CYCLES + SWEEP_LEAD + SWEEP_LO_LATE) span = FRAME_CYCLES + SWEEP_LEAD + SWEEP_LO_LATE;
       return record.start + span;
     endfunction
 
-    // No sweep is open that has started, so words may be changed behind the lanes
+    // Lanes idle
     function bit quiet(longint now);
       return phase_known && (open_sweeps.size() == 0 || open_sweeps[0].start > now);
     endfunction
@@ -833,12 +834,13 @@ package odu_cae_model_pkg;
       return 1'b1;
     endfunction
 
-    // Returns the state word's ECC kind seen in a window: -1 when a writer may have cleared it
-    // A started sweep that is not closed yet may already have written the word back
+    // A sweep that has started but is not closed may already have written
+    // the word back, so a single error may be gone.
     function bit open_sweep_writer(int id, longint late);
       return open_sweeps.size() > 0 && open_sweeps[0].start <= late && prov_latest(id)[0];
     endfunction
 
+    // ECC kind in a window, -1 when possibly corrected
     function int state_ecc_seen(int id, longint early, longint late);
       if (state_ecc[id] != ECC_SINGLE) return state_ecc[id];
       if (state_clear_late[id] < early) return ECC_CLEAN;
@@ -853,7 +855,8 @@ package odu_cae_model_pkg;
       return -1;
     endfunction
 
-    // Whole elements are rewritten: member writes into queue elements are not kept by every simulator
+    // Whole elements are rewritten, because Verilator drops member writes
+    // into queue elements.
     function void reshape(int position, longint early, longint late, bit keep_certain, bit make_certain = 1'b0);
       contribution_t entry = contributions[COUNTER_ECC_CORRECTED][position];
       entry.early   = early;
@@ -862,7 +865,8 @@ package odu_cae_model_pkg;
       contributions[COUNTER_ECC_CORRECTED][position] = entry;
     endfunction
 
-    // A single error is corrected and counted once, by whichever writer reads it first
+    // A single error is corrected and counted once, by the first writer that
+    // reads it, so every writer only narrows one shared contribution.
     function void state_writer(int id, longint early, longint late);
       if (state_fix[id] < 0) begin
         contribute(COUNTER_ECC_CORRECTED, 1, 1'b1, early, late);
@@ -883,7 +887,7 @@ package odu_cae_model_pkg;
       reshape(prov_fix[id], prov_clear_early[id], prov_clear_late[id], 1'b1);
     endfunction
 
-    // A raw read still finds the single error, so no writer has corrected it yet
+    // Error still stored
     function void uncorrected_at(int id, bit provisioning, longint moment);
       if (provisioning) begin
         prov_clear_early[id] = moment;
@@ -916,7 +920,7 @@ package odu_cae_model_pkg;
       if (prov_ecc[id] == ECC_SINGLE && prov_clear_late[id] < now) prov_ecc_reset(id, ECC_CLEAN, '0);
     endfunction
 
-    // Observation: 0 none, 1 command, 2 not known (sweep cut by a reset)
+    // Observation 0 none, 1 command, 2 unknown
     function void visit(sweep_record record, int id, int observation, bit [31:0] word, longint arrival);
       int        level = id_level(id);
       int        event_low, event_high, prov_low, prov_high;
@@ -1023,7 +1027,7 @@ package odu_cae_model_pkg;
         if (observation == 1 && first_action[id] < 0) first_action[id] = int'(word[14:12]);
       end
 
-      // ECC found by the lane
+      // Lane ECC findings
       if (level != LEVEL_HO) begin
         bit certain_service = in_service_any && in_service_all && !uncorrectable_any;
         if (state_kind == ECC_DOUBLE)
@@ -1054,7 +1058,7 @@ package odu_cae_model_pkg;
             bit [31:0] word = '0;
             longint    arrival = 0;
 
-            // Commands that sort before this ODU are out of order or not expected
+            // Stray commands
             while (record.commands[lane].size() > 0) begin
               int head = reference_id(record.commands[lane][0][11:0]);
               if (head >= 0 && id_lane(head) == lane &&
@@ -1151,7 +1155,7 @@ package odu_cae_model_pkg;
     // Backward port
     // ---------------------------------------------------------------------------
 
-    // Checks a response outside reset and init; request sampled at edge 'request'
+    // Response outside reset and init
     function void backward_response(longint request, bit [11:0] odu, bit error,
                                     bit [3:0] bdi, bit [15:0] bei);
       int id = reference_id(odu);
@@ -1233,7 +1237,7 @@ package odu_cae_model_pkg;
       return (space == SPACE_LO_PROV) ? 32 : 64;
     endfunction
 
-    // Result the engine must give, before the access reaches any word
+    // Expected indirect result
     function int indirect_expected(int operation, int space, bit [11:0] target, bit [63:0] data);
       int level = space_level(space);
       if (space == SPACE_COUNTERS) begin
@@ -1250,7 +1254,7 @@ package odu_cae_model_pkg;
       return RESULT_OK;
     endfunction
 
-    // Provisioning write entering the engine; finished later or withdrawn
+    // Provisioning writes
     function void prov_write_started(int id, bit [25:0] value, longint now);
       prov_update_t update;
       update.value    = value;
@@ -1272,7 +1276,8 @@ package odu_cae_model_pkg;
       end
     endfunction
 
-    // Full state write, made only while the ODU is settled and the sweep idle
+    // The bench writes a whole state word only while the ODU is settled and
+    // the lanes are idle, so the write replaces every candidate at once.
     function void state_written(int id, bit [56:0] value);
       bit [9:0] kept[$];
       event_base[id] = value[36:0];
@@ -1294,7 +1299,7 @@ package odu_cae_model_pkg;
       state_unknown[id] = 1'b0;
     endfunction
 
-    // Settled value of a state word (single hypothesis assumed)
+    // Settled words
     function bit [56:0] state_word(int id);
       return {11'b0, fields[id][0][8:0], event_latest(id)};
     endfunction
@@ -1303,7 +1308,7 @@ package odu_cae_model_pkg;
       return {31'b0, prov_latest(id)};
     endfunction
 
-    // Raw write of a code word; the engine stores it as given
+    // Raw writes
     function void raw_written(int space, int id, bit [63:0] code, longint started, longint finished);
       bit [56:0] data;
       int bits = code_bits(space);
@@ -1321,7 +1326,7 @@ package odu_cae_model_pkg;
       end
     endfunction
 
-    // Checks the data of a read (op 0 or 2) of an ODU word
+    // Indirect read data
     function void indirect_read_check(int operation, int space, int id, longint started,
                                       longint finished, int result, bit [63:0] data,
                                       int snapshot_events, int snapshot_prov);
@@ -1339,7 +1344,7 @@ package odu_cae_model_pkg;
       else if (provisioning) kind = prov_ecc_seen(id, started, finished);
       else kind = state_ecc_seen(id, started, finished);
 
-      // Stored code word, or decoded data
+      // Uncorrectable words
       if (kind == ECC_DOUBLE) begin
         bit [63:0] stored = provisioning ? prov_raw[id] : state_raw[id];
         if (!raw && result != RESULT_UNCORRECTABLE)
@@ -1388,7 +1393,8 @@ package odu_cae_model_pkg;
         if (kind == ECC_SINGLE) contribute(COUNTER_ECC_CORRECTED, 1, 1'b1, started, finished);
         if (kind == -1) contribute(COUNTER_ECC_CORRECTED, 1, 1'b0, started, finished);
 
-        // Whether an indirect read writes the corrected word back is not stated
+        // The specification does not say whether an indirect read writes a
+        // corrected word back, so the later correction is counted as possible.
         if (kind != ECC_CLEAN && level != LEVEL_HO) begin
           if (provisioning) begin
             prov_writer(id, started, TIME_NEVER - 1);

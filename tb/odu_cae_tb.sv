@@ -182,7 +182,7 @@ module odu_cae_tb;
   int           model_reported;
   bit           finished_run;
 
-  // Core domain, counted on clk edges
+  // Core domain
   longint       cycle;
   int           reset_low;
   int           reset_high;
@@ -274,7 +274,7 @@ module odu_cae_tb;
   // Stimulus helpers
   // ---------------------------------------------------------------------------
 
-  // Each intake port serves fixed lines, so every ODU has one port
+  // Intake port of each ODU
   function automatic int port_of(int id);
     return (id ^ (id >> 2) ^ (id >> 5)) & 3;
   endfunction
@@ -392,7 +392,8 @@ module odu_cae_tb;
       reset_low = 0;
     end
 
-    // Two-flop reset synchronizer: outputs are gated from the third edge on
+    // The two-flop reset synchronizer gates the outputs from the third edge
+    // of rst_n low to the second edge after its release.
     gated = (!rst_n && reset_low >= 3) || (rst_n && reset_high <= 2 && reset_last_low >= 3);
     alive = rst_n && reset_high >= 3 && reset_last_low >= 3;
 
@@ -494,7 +495,7 @@ module odu_cae_tb;
     bit optional;
     bit expected;
 
-    // Request sampled at this edge
+    // Request at this edge
     request.valid = bwd_req_valid;
     request.odu   = bwd_req_odu;
     request.kind  = request_kind();
@@ -515,7 +516,7 @@ module odu_cae_tb;
       void'(bwd_outstanding_odu.pop_front());
     end
 
-    // Response owed for the request sampled five edges earlier
+    // Response owed now
     begin
       request_record_t owed = request_ring[(cycle + 3) % 8];
       optional = owed.sampled != cycle - 5 || reset_fall_edge > owed.sampled;
@@ -571,7 +572,7 @@ module odu_cae_tb;
     end
   endfunction
 
-  // Sustained intake at one event every 8 cycles, in bursts of up to four on one port
+  // Workload intake
   function automatic void workload_cycle();
     if (!workload_on) return;
     if (intake_credit >= INTAKE_SPACING * INTAKE_BURST && scheduled.size() == 0) begin
@@ -590,7 +591,8 @@ module odu_cae_tb;
       bwd_queue.push_back(random_backward_odu());
   endfunction
 
-  // Each command port holds ready low at most 64 cycles a frame, never near a frame mark
+  // Ready is held low at most 64 cycles a frame and never near a frame mark,
+  // so every sweep's commands leave before the next sweep starts.
   function automatic void backpressure_cycle();
     int offset;
     if (!backpressure_on || !model.phase_known) return;
@@ -608,7 +610,7 @@ module odu_cae_tb;
     end
   endfunction
 
-  // Server fail of every HO toggled once a frame, between HO visits
+  // HO server fail toggle
   function automatic void toggle_cycle();
     if (!toggle_on || !model.phase_known || frame_offset() != TOGGLE_OFFSET) return;
     toggle_value = !toggle_value;
@@ -663,8 +665,8 @@ module odu_cae_tb;
     if (apb_alive && $isunknown(apb_pslverr)) fail("apb_pslverr is unknown");
   end
 
-  // Every APB transfer is made by one process, so the transfer and indirect
-  // sequences exist once in the compiled bench
+  // One process makes every APB transfer. Verilator copies a task into each
+  // caller, and the bench would otherwise take many minutes to compile.
   localparam int JOB_TRANSFER = 0;
   localparam int JOB_PREPARE  = 1;
   localparam int JOB_ISSUE    = 2;
@@ -746,7 +748,7 @@ module odu_cae_tb;
     if (!status[0]) fail("STATUS.core_ready never rose");
   endtask
 
-  // Indirect access checked against the model
+  // Checked indirect access
   task automatic indirect(int operation, int space, bit [11:0] target, bit [63:0] data,
                           output access_t access, input bit idle_needed = 1'b0);
     apb_job_t  request;
@@ -757,7 +759,7 @@ module odu_cae_tb;
     apb_call(request, access, unused, error);
   endtask
 
-  // Parts of an indirect access, unchecked, for the APB reset run
+  // Unchecked parts
   task automatic indirect_prepare_only(bit [63:0] data);
     apb_job_t  request;
     access_t   access;
@@ -914,7 +916,7 @@ module odu_cae_tb;
     end
 
     if (reset_during) begin
-      // A core reset after the access may have wiped what it wrote
+      // Wiped by a core reset
       if (prov_write) model.prov_write_finished(id, access.finished, 1'b0);
       return;
     end
@@ -1039,7 +1041,7 @@ module odu_cae_tb;
     for (int index = 0; index < lo_count; index++) provision(LO_BASE + index, tree_prov(LO_BASE + index));
   endtask
 
-  // Defects on a share of the ODUs, sent at the stated rate
+  // Initial defects
   task automatic seed_defects(int share, int first, int last);
     intake_limited = 1'b1;
     for (int id = first; id < last; id++)
@@ -1208,7 +1210,7 @@ module odu_cae_tb;
     wait_frames(3);
     read_sweep_counters();
 
-    // Every port busy when rst_n falls 0.3 ns after an edge, in the LO phase
+    // All ports busy
     wait_offset(330);
     backward_on = 1'b0;
     fork
@@ -1228,7 +1230,7 @@ module odu_cae_tb;
     end
     #0.3 rst_n = 1'b0;
 
-    // Requests every cycle through reset and init
+    // Requests through init
     fork
       begin
         repeat (16 + INIT_CYCLES + 40) begin
@@ -1249,7 +1251,7 @@ module odu_cae_tb;
     wait_cycles(4);
     for (int port = 0; port < 4; port++) intake_queue[port].delete();
 
-    // First cycle after the reset: every port active
+    // First cycle after reset
     @(posedge clk);
     #0.3 rst_n = 1'b1;
     release_edge = cycle + 1;
@@ -1265,7 +1267,7 @@ module odu_cae_tb;
         fail($sformatf("indirect access during init gave result %0d", during_init.result));
     end
 
-    // Init end: intake and backward already run every cycle, then APB
+    // Init end
     wait_until(release_edge + INIT_CYCLES + 2);
     for (int port = 0; port < 4; port++) send_now(random_event(random_id_on_port(port)), port);
     wait_core_ready();
@@ -1273,7 +1275,7 @@ module odu_cae_tb;
     if (access.result != RESULT_OK) fail($sformatf("first indirect access after init gave result %0d", access.result));
     wait_cycles(400);
 
-    // Monitors resend, software waits for them, then provisions HO, MO, LO
+    // Resend, then reprovision
     clear_counters();
     resent = 0;
     intake_limited = 1'b1;
@@ -1302,7 +1304,7 @@ module odu_cae_tb;
     backward_on = 1'b1;
     wait_frames(3);
 
-    // The first command of every ODU in service carries its settled action
+    // First commands
     for (int id = 0; id < ODU_COUNT; id++) begin
       if (!model.prov_latest(id)[0]) continue;
       if (model.first_action[id] < 0)
@@ -1359,14 +1361,14 @@ module odu_cae_tb;
       bit        write  = trial % 2 == 0;
       bit [56:0] seen;
 
-      // Start an access by hand and reset the APB side while it is in flight
+      // APB reset mid-access
       if (write) indirect_prepare_only({7'b0, value});
       apb_write(ADDRESS_IND_CMD, indirect_command(write ? OP_WRITE : OP_READ, SPACE_LO_STATE, id_reference(id)), error);
       repeat (trial / 2) @(posedge apb_pclk);
       model.state_unknown[id] = write;
       apb_reset_pulse(3 + trial % 3);
 
-      // First cycle after the reset: the transfer waits, then completes
+      // First cycle after reset
       if (trial % 3 == 0) begin
         apb_write(ADDRESS_IND_WDATA0, 32'h5a5a_0000 | trial, error);
         if (error) fail("APB write in the first cycle after the APB reset gave pslverr");
@@ -1378,11 +1380,11 @@ module odu_cae_tb;
         if (data[1:0] != 2'b00) fail($sformatf("IND_STATUS is %08h after the APB reset", data));
       end
 
-      // A new access gets its own result
+      // Fresh accesses
       fresh_access(OP_READ, SPACE_LO_STATE, id_reference(other), 64'h0, access);
       fresh_access(OP_READ, SPACE_LO_PROV, id_reference(other), 64'h0, access);
 
-      // The interrupted write happened at most once
+      // Interrupted write
       if (write) begin
         indirect_unchecked(OP_READ, SPACE_LO_STATE, id_reference(id), access);
         seen = access.data[56:0];
@@ -1439,7 +1441,7 @@ module odu_cae_tb;
     clear_counters();
     ecc_inject(id, provisioning, flips);
 
-    // Readers that never write back
+    // Non-writing readers
     if (!provisioning) backward_once(id);
     indirect(OP_READ, space, id_reference(id), 64'h0, access);
     indirect(OP_RAW_READ, space, id_reference(id), 64'h0, access);
@@ -1447,7 +1449,7 @@ module odu_cae_tb;
     // Event read-modify-write
     if (!provisioning) schedule(cycle, bip_event(id, 4'b0010, 16'(random.next())));
 
-    // Sweep, with the parent failing so that the action would change
+    // Sweep with parent failing
     if (parent >= 0) schedule(cycle, defect_event(parent, 21'h100000, 21'h100000));
     wait_frames(3);
     if (!provisioning) backward_once(id);
@@ -1472,7 +1474,7 @@ module odu_cae_tb;
       provision(LO_BASE + index, {3'b0, 2'b00, 4'b0, 4'b0011, 2'd1, 10'(index % 8), 1'b1});
     wait_frames(2);
 
-    // The sweep length bounds the idle part of each frame
+    // Idle part of frames
     read_sweep_counters();
     read_counter(COUNTER_SWEEP_MAX, maximum);
     model.sweep_bound = int'(maximum) + 64;
@@ -1510,7 +1512,7 @@ module odu_cae_tb;
     wait_frames(1);
     clear_counters();
 
-    // Invalid references and kinds on every intake port
+    // Invalid events
     foreach (bad_odus[index])
       for (int port = 0; port < 4; port++) begin
         send_now({4'd0, bad_odus[index], 48'h0000_0020_0001}, port);
@@ -1520,16 +1522,16 @@ module odu_cae_tb;
       send_now({4'(kind), id_reference(LO_BASE + kind), 48'h0000_0020_0001}, kind % 4);
     drain_intake();
 
-    // MO 72 fails, so a wrapped lookup of index 200 would show
+    // MO 72 fails
     schedule(cycle, defect_event(MO_BASE + 72, 21'h100000, 21'h100000));
 
-    // Invalid backward references
+    // Invalid backward requests
     foreach (bad_odus[index]) begin
       bwd_queue.push_back(bad_odus[index]);
       @(posedge clk);
     end
 
-    // Indirect targets, spaces and parents, then reads of the words they left alone
+    // Indirect targets and parents
     begin
       probe_t probes [$] = '{
         '{OP_WRITE,     SPACE_LO_PROV,  12'h401, 26'h1},
@@ -1561,7 +1563,8 @@ module odu_cae_tb;
                  {38'b0, probes[index].data}, access);
     end
 
-    // Only a raw write stores an invalid parent in service: it passes no fail
+    // Only a raw write stores an in-service word with an invalid parent, and
+    // such a parent passes no fail even though MO 72 fails.
     for (int index = 0; index < 2; index++) begin
       bit [25:0] prov = {13'h0001, index ? 12'h9f2 : 12'h4c8, 1'b1};
       indirect(OP_RAW_WRITE, SPACE_LO_PROV, index ? 12'h9f3 : 12'h9f1,
@@ -1585,7 +1588,7 @@ module odu_cae_tb;
     end
     wdata_known = 1'b0;
 
-    // IND_CMD while busy is refused
+    // IND_CMD while busy
     begin
       bit error;
       bit [31:0] status;
@@ -1620,7 +1623,7 @@ module odu_cae_tb;
     backward_denominator = 12;
     backward_valid_only = 1'b1;
 
-    // Partial tree under HO 0 and HO 1
+    // Partial tree
     provision(1, prov_field(12'h0, 4'b1111, 4'b0000, 1'b0, 1'b0));
     for (int index = 0; index < 8; index++)
       provision(MO_BASE + index, prov_field({2'd0, 10'(index % 2)}, 4'(index), 4'(index * 3), 1'b0, 1'b0,
@@ -1632,13 +1635,13 @@ module odu_cae_tb;
     end
     wait_frames(2);
 
-    // HO 0 fails: commands only for provisioned children
+    // HO 0 failure
     previous = cmd_count[0] + cmd_count[1];
     schedule(cycle, defect_event(0, 21'h100000, 21'h100000));
     wait_frames(3);
     if (cmd_count[0] + cmd_count[1] == previous) fail("HO 0 failure gave no commands");
 
-    // Defects per level, TIM enable, PM dLTC, forced actions and BEI replace
+    // Per-level rules
     for (int round = 0; round < 6; round++) begin
       for (int index = 0; index < 64; index++) begin
         int id = LO_BASE + index;
@@ -1656,7 +1659,7 @@ module odu_cae_tb;
       for (int index = 0; index < 64; index += 3) backward_once(LO_BASE + index);
     end
 
-    // Forced LCK outranks OCI and AIS on an MO with children
+    // Forced actions
     provision(MO_BASE + 2, prov_field(12'h000, 4'b0001, 4'b0000, 1'b1, 1'b1));
     wait_frames(2);
     provision(MO_BASE + 2, prov_field(12'h000, 4'b0001, 4'b0000, 1'b0, 1'b1));
@@ -1666,8 +1669,8 @@ module odu_cae_tb;
     wait_frames(2);
     read_counter(COUNTER_EVENTS_APPLIED, value);
 
-    // HO 0 recovers, MO 1 goes out of service while its last result is a fail;
-    // its children keep that result, and MO 1 returns to service after two frames
+    // MO 1 goes out of service while its result is a fail. Its children keep
+    // that result until it returns to service two frames later.
     schedule(cycle, defect_event(1, 21'h100000, 21'h100000));
     wait_frames(2);
     provision(MO_BASE + 1, prov_field(12'h001, 4'b0001, 4'b0000, 1'b0, 1'b0, 1'b0));
@@ -1695,7 +1698,7 @@ module odu_cae_tb;
     wait_frames(3);
   endtask
 
-  // 128 backward requests in a row on the banks of one lane
+  // Backward burst on one lane
   task automatic backward_burst(int lane, bit mid, int offset);
     backward_on = 1'b0;
     wait_cycles(2);
@@ -1744,7 +1747,7 @@ module odu_cae_tb;
     read_sweep_counters();
   endtask
 
-  // Visit offsets measured from the commands of a toggling frame
+  // Visit offsets
   task automatic calibrate_offsets();
     for (int id = 0; id < ODU_COUNT; id++) arrival_offset[id] = -1;
     wait_frames(2);
@@ -1760,7 +1763,7 @@ module odu_cae_tb;
     full_tree_toggling();
     calibrate_offsets();
 
-    // Events aimed at the word the lane is processing
+    // Events at the lane's word
     for (int round = 0; round < 4; round++) begin
       frame = frame_now() + 1;
       for (int rank = round; rank < LANE_LENGTH; rank += 16) begin
@@ -1775,7 +1778,7 @@ module odu_cae_tb;
       wait_frames(2);
     end
 
-    // Events of one ODU in arrival order on one port, with the other ports busy
+    // One ODU's events in order
     for (int round = 0; round < 24; round++) begin
       int id = LO_BASE + random.below(LO_COUNT);
       bit [20:0] mask = 21'(1 << (5 * random.below(4)));
@@ -1787,7 +1790,7 @@ module odu_cae_tb;
     end
     wait_frames(2);
 
-    // Monitors resend every ODU's defects just ahead of the lane
+    // Resend ahead of the lane
     intake_ready_checked = 1'b1;
     for (int round = 0; round < 10; round++) begin
       frame = frame_now() + 1;
@@ -1803,7 +1806,7 @@ module odu_cae_tb;
     drain_intake();
     read_sweep_counters();
 
-    // Provisioning writes while the lane passes their words
+    // Writes at the lane's word
     for (int round = 0; round < 8; round++) begin
       int id = LO_BASE + 64 * round + random.below(64);
       bit [25:0] prov = model.prov_latest(id);
@@ -1818,7 +1821,7 @@ module odu_cae_tb;
   // Run: random
   // ---------------------------------------------------------------------------
 
-  // Every kind of traffic at once, with invalid events and references mixed in
+  // Mixed traffic
   task automatic run_random();
     establish_phase(tree_prov(0));
     backward_on = 1'b1;
@@ -1859,7 +1862,7 @@ module odu_cae_tb;
     seed_defects(30, 0, LO_BASE + 64);
     wait_frames(3);
 
-    // A request every cycle on the banks of lane 0 for three frames
+    // Requests every cycle
     in_rate = 1'b0;
     for (int count = 0; count < 3 * FRAME_CYCLES; count++) begin
       bwd_queue.push_back(id_reference(LO_BASE + 4 * random.below(256) + random.below(2)));
@@ -1883,7 +1886,7 @@ module odu_cae_tb;
     $finish;
   end
 
-  // Concurrent checks of the command handshake
+  // Command handshake
   for (genvar port = 0; port < 2; port++) begin : command_rules
     assert property (@(posedge clk) disable iff (!rst_n || !alive)
                      cmd_valid[port] && !cmd_ready[port] |=> cmd_valid[port] && $stable(cmd_data[port]))
