@@ -74,7 +74,7 @@ module indirect_access
     .data_out (request_sync)
   );
 
-  assign capture = state == IDLE && armed && request_sync;
+  assign capture = state == IDLE && armed && request_sync && core_ready;
 
   // -------------------------------------------------------------------------
   // Captured access
@@ -296,7 +296,8 @@ module indirect_access
   // -------------------------------------------------------------------------
 
   // After its reset the core waits to see the request low, so that a request
-  // raised before the reset is not taken twice.
+  // raised before the reset is not taken twice. A request seen high during
+  // init is likewise ignored until it falls.
   always_ff @(posedge clk) begin
     if (reset) begin
       state           <= IDLE;
@@ -310,6 +311,8 @@ module indirect_access
         IDLE: begin
           if (!request_sync) begin
             armed <= 1'b1;
+          end else if (!core_ready) begin
+            armed <= 1'b0;
           end
           if (capture) begin
             state    <= EXECUTE;
