@@ -75,35 +75,52 @@ module counter_bank
     saturate = sum[32] ? '1 : sum[31:0];
   endfunction
 
-  // A clear takes effect before the increment of the same cycle, so the
-  // increment is kept.
-  logic [31:0] counter [COUNTER_COUNT];
-  logic [31:0] base    [COUNTER_COUNT];
-  logic [31:0] next    [COUNTER_COUNT];
+  // A clear keeps the increment of its own cycle, so a cleared counter takes
+  // the increment alone. The clear then only selects after the adder.
+  logic [31:0]              counter   [COUNTER_COUNT];
+  logic [31:0]              next      [COUNTER_COUNT];
+  logic [3:0]               increment [COUNTER_COUNT];
+  logic [COUNTER_COUNT-1:0] cleared;
 
   always_comb begin
     for (int i = 0; i < COUNTER_COUNT; i++) begin
-      base[i] = (clear && clear_index == 4'(i)) ? '0 : counter[i];
-      next[i] = base[i];
+      cleared[i]   = clear && clear_index == 4'(i);
+      increment[i] = '0;
+    end
+    increment[COUNTER_SWEEP_OVERRUNS]    = 4'(overrun);
+    increment[COUNTER_EVENTS_INVALID]    = 4'(events_invalid);
+    increment[COUNTER_EVENTS_APPLIED]    = 4'(events_applied[0]) + 4'(events_applied[1]);
+    increment[COUNTER_ECC_CORRECTED]     = report_corrected;
+    increment[COUNTER_ECC_UNCORRECTABLE] = report_uncorrectable;
+    increment[COUNTER_BACKWARD_ERRORS]   = 4'(backward_error);
+
+    for (int i = 0; i < COUNTER_COUNT; i++) begin
+      next[i] = cleared[i] ? 32'(increment[i]) : saturate(counter[i], increment[i]);
     end
 
+    // Sweep lengths
     if (sweep_end) begin
       next[COUNTER_SWEEP_LAST] = sweep_cycles;
+    end else if (cleared[COUNTER_SWEEP_LAST]) begin
+      next[COUNTER_SWEEP_LAST] = '0;
+    end else begin
+      next[COUNTER_SWEEP_LAST] = counter[COUNTER_SWEEP_LAST];
     end
-    if (sweep_end && sweep_cycles > base[COUNTER_SWEEP_MAX]) begin
+    if (sweep_end && (cleared[COUNTER_SWEEP_MAX] || sweep_cycles > counter[COUNTER_SWEEP_MAX])) begin
       next[COUNTER_SWEEP_MAX] = sweep_cycles;
+    end else if (cleared[COUNTER_SWEEP_MAX]) begin
+      next[COUNTER_SWEEP_MAX] = '0;
+    end else begin
+      next[COUNTER_SWEEP_MAX] = counter[COUNTER_SWEEP_MAX];
     end
 
-    next[COUNTER_SWEEP_OVERRUNS]    = saturate(base[COUNTER_SWEEP_OVERRUNS], 4'(overrun));
-    next[COUNTER_EVENTS_INVALID]    = saturate(base[COUNTER_EVENTS_INVALID], 4'(events_invalid));
-    next[COUNTER_EVENTS_APPLIED]    = saturate(base[COUNTER_EVENTS_APPLIED],
-                                               4'(events_applied[0]) + 4'(events_applied[1]));
-    next[COUNTER_ECC_CORRECTED]     = saturate(base[COUNTER_ECC_CORRECTED], report_corrected);
-    next[COUNTER_ECC_UNCORRECTABLE] = saturate(base[COUNTER_ECC_UNCORRECTABLE], report_uncorrectable);
-    next[COUNTER_BACKWARD_ERRORS]   = saturate(base[COUNTER_BACKWARD_ERRORS], 4'(backward_error));
-
-    if (!base[COUNTER_ECC_FIRST][31] && report_uncorrectable != '0) begin
+    // First uncorrectable word
+    if ((cleared[COUNTER_ECC_FIRST] || !counter[COUNTER_ECC_FIRST][31]) && report_uncorrectable != '0) begin
       next[COUNTER_ECC_FIRST] = {1'b1, 11'd0, report_first[11:8], 8'd0, report_first[7:0]};
+    end else if (cleared[COUNTER_ECC_FIRST]) begin
+      next[COUNTER_ECC_FIRST] = '0;
+    end else begin
+      next[COUNTER_ECC_FIRST] = counter[COUNTER_ECC_FIRST];
     end
   end
 
