@@ -7,6 +7,7 @@ module bank_scheduler
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
   input  logic                         init_active,
 
   input  logic                         event_valid,
@@ -113,9 +114,19 @@ module bank_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry[fill] <= decoded;
+  // The entries load once per event, so each sits behind a clock gate
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (accept && fill == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry[i] <= decoded;
     end
   end
 

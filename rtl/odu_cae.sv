@@ -392,6 +392,7 @@ module odu_cae
   bank_scheduler u_bank_scheduler (
     .clk                (clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .init_active        (init_active),
     .event_valid        (queue_valid),
     .event_ready        (queue_ready),
