@@ -175,6 +175,8 @@ module odu_cae_tb;
 
   odu_cae_model model;
   random_source random;
+  random_source cycle_random;
+  random_source apb_random;
   string        test_name;
   longint       seed;
 
@@ -189,6 +191,7 @@ module odu_cae_tb;
   int           reset_last_low;
   bit           gated;
   bit           alive;
+  bit           reset_acted;
   longint       reset_fall_edge;
 
   // APB domain
@@ -279,41 +282,51 @@ module odu_cae_tb;
     return (id ^ (id >> 2) ^ (id >> 5)) & 3;
   endfunction
 
-  function automatic bit [63:0] defect_event(int id, bit [20:0] mask, bit [20:0] values);
-    bit [5:0] ignored = 6'(random.next());
+  // Each process draws from its own source, so that a run repeats in any
+  // simulator whatever order it gives processes woken by one edge.
+  function automatic random_source source_of(random_source source);
+    return (source == null) ? random : source;
+  endfunction
+
+  function automatic bit [63:0] defect_event(int id, bit [20:0] mask, bit [20:0] values,
+                                             random_source source = null);
+    bit [5:0] ignored = 6'(source_of(source).next());
     return {4'd0, id_reference(id), ignored, mask, values};
   endfunction
 
-  function automatic bit [63:0] bip_event(int id, bit [3:0] levels, bit [15:0] counts);
-    bit [27:0] ignored = 28'(random.next());
+  function automatic bit [63:0] bip_event(int id, bit [3:0] levels, bit [15:0] counts,
+                                          random_source source = null);
+    bit [27:0] ignored = 28'(source_of(source).next());
     return {4'd1, id_reference(id), ignored, levels, counts};
   endfunction
 
-  function automatic bit [63:0] random_event(int id);
-    if (random.chance(1, 4)) return bip_event(id, 4'(random.next() | 1), 16'(random.next()));
+  function automatic bit [63:0] random_event(int id, random_source source = null);
+    random_source draw = source_of(source);
+    if (draw.chance(1, 4)) return bip_event(id, 4'(draw.next() | 1), 16'(draw.next()), draw);
     begin
       bit [20:0] mask = '0;
       bit [20:0] values = '0;
-      int        count = 1 + random.below(2);
+      int        count = 1 + draw.below(2);
       for (int pick = 0; pick < count; pick++) begin
-        int position = random.chance(1, 16) ? 20 : random.below(20);
+        int position = draw.chance(1, 16) ? 20 : draw.below(20);
         mask[position] = 1'b1;
-        values[position] = random.chance(1, 3);
+        values[position] = draw.chance(1, 3);
       end
-      return defect_event(id, mask, values);
+      return defect_event(id, mask, values, draw);
     end
   endfunction
 
-  function automatic int random_id();
-    int pick = random.below(100);
-    if (pick < 2)  return random.below(HO_COUNT);
-    if (pick < 12) return MO_BASE + random.below(MO_COUNT);
-    return LO_BASE + random.below(LO_COUNT);
+  function automatic int random_id(random_source source = null);
+    random_source draw = source_of(source);
+    int pick = draw.below(100);
+    if (pick < 2)  return draw.below(HO_COUNT);
+    if (pick < 12) return MO_BASE + draw.below(MO_COUNT);
+    return LO_BASE + draw.below(LO_COUNT);
   endfunction
 
-  function automatic int random_id_on_port(int port);
+  function automatic int random_id_on_port(int port, random_source source = null);
     int id;
-    do id = random_id(); while (port_of(id) != port);
+    do id = random_id(source); while (port_of(id) != port);
     return id;
   endfunction
 
@@ -369,11 +382,11 @@ module odu_cae_tb;
   endfunction
 
   function automatic bit [11:0] random_backward_odu();
-    if (!backward_valid_only && random.chance(1, 32)) begin
-      bit [11:0] odu = 12'(random.next());
+    if (!backward_valid_only && cycle_random.chance(1, 32)) begin
+      bit [11:0] odu = 12'(cycle_random.next());
       return odu;
     end
-    return id_reference(random_id());
+    return id_reference(random_id(cycle_random));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -398,6 +411,7 @@ module odu_cae_tb;
     alive = rst_n && reset_high >= 3 && reset_last_low >= 3;
 
     if (!rst_n && reset_low == 3) begin
+      reset_acted = 1'b1;
       model.core_reset_begin(cycle);
       bwd_outstanding_edge.delete();
       bwd_outstanding_odu.delete();
@@ -568,7 +582,7 @@ module odu_cae_tb;
       bwd_req_odu   <= bwd_queue.pop_front();
     end else begin
       bwd_req_valid <= 1'b0;
-      bwd_req_odu   <= 12'(random.next());
+      bwd_req_odu   <= 12'(cycle_random.next());
     end
   endfunction
 
@@ -576,18 +590,19 @@ module odu_cae_tb;
   function automatic void workload_cycle();
     if (!workload_on) return;
     if (intake_credit >= INTAKE_SPACING * INTAKE_BURST && scheduled.size() == 0) begin
-      int port  = random.below(4);
-      int burst = 1 + random.below(INTAKE_BURST);
+      int port  = cycle_random.below(4);
+      int burst = 1 + cycle_random.below(INTAKE_BURST);
       if (intake_queue[port].size() == 0)
-        for (int count = 0; count < burst; count++) schedule(cycle, random_event(random_id_on_port(port)));
-    end else if (intake_credit >= INTAKE_SPACING && scheduled.size() == 0 && random.chance(1, 4)) begin
-      schedule(cycle, random_event(random_id()));
+        for (int count = 0; count < burst; count++)
+          schedule(cycle, random_event(random_id_on_port(port, cycle_random), cycle_random));
+    end else if (intake_credit >= INTAKE_SPACING && scheduled.size() == 0 && cycle_random.chance(1, 4)) begin
+      schedule(cycle, random_event(random_id(cycle_random), cycle_random));
     end
   endfunction
 
   function automatic void backward_cycle();
     if (!backward_on) return;
-    if (backward_room() > 0 && random.chance(backward_numerator, backward_denominator))
+    if (backward_room() > 0 && cycle_random.chance(backward_numerator, backward_denominator))
       bwd_queue.push_back(random_backward_odu());
   endfunction
 
@@ -603,9 +618,9 @@ module odu_cae_tb;
         hold_used[port]++;
         if (hold_used[port] >= HOLD_PER_FRAME || offset >= hold_until[port] || offset > 900)
           cmd_hold[port] = 1'b0;
-      end else if (offset > 60 && offset < 880 && hold_used[port] < HOLD_PER_FRAME - 8 && random.chance(1, 64)) begin
+      end else if (offset > 60 && offset < 880 && hold_used[port] < HOLD_PER_FRAME - 8 && cycle_random.chance(1, 64)) begin
         cmd_hold[port]  = 1'b1;
-        hold_until[port] = offset + 4 + random.below(28);
+        hold_until[port] = offset + 4 + cycle_random.below(28);
       end
     end
   endfunction
@@ -615,16 +630,20 @@ module odu_cae_tb;
     if (!toggle_on || !model.phase_known || frame_offset() != TOGGLE_OFFSET) return;
     toggle_value = !toggle_value;
     for (int id = 0; id < HO_COUNT; id++)
-      schedule(cycle, defect_event(id, 21'h100000, {toggle_value, 20'b0}));
+      schedule(cycle, defect_event(id, 21'h100000, {toggle_value, 20'b0}, cycle_random));
   endfunction
 
   always @(posedge clk) begin : core_cycle
     track_core_reset();
-    check_gating();
-    check_unknown();
-    monitor_intake();
-    monitor_commands();
-    monitor_backward();
+
+    // Outputs are judged only once the reset has acted
+    if (reset_acted) begin
+      check_gating();
+      check_unknown();
+      monitor_intake();
+      monitor_commands();
+      monitor_backward();
+    end
 
     workload_cycle();
     toggle_cycle();
@@ -1133,27 +1152,27 @@ module odu_cae_tb;
       @(posedge apb_pclk);
       if (!apb_background_on) continue;
       apb_background_busy = 1'b1;
-      case (random.below(apb_background_writes ? 6 : 4))
+      case (apb_random.below(apb_background_writes ? 6 : 4))
         0: indirect(OP_READ, SPACE_COUNTERS, 12'(COUNTER_EVENTS_APPLIED), 64'h0, access);
-        4: indirect(OP_READ, SPACE_COUNTERS, 12'(COUNTER_EVENTS_INVALID + random.below(6)), 64'h0, access);
+        4: indirect(OP_READ, SPACE_COUNTERS, 12'(COUNTER_EVENTS_INVALID + apb_random.below(6)), 64'h0, access);
         5: begin
-          int        id   = LO_BASE + random.below(lo_provisioned);
+          int        id   = LO_BASE + apb_random.below(lo_provisioned);
           bit [25:0] prov = model.prov_latest(id);
-          prov[25:13] = prov[25:13] ^ 13'(random.next());
-          if (random.chance(1, 8)) prov[0] = !prov[0];
+          prov[25:13] = prov[25:13] ^ 13'(apb_random.next());
+          if (apb_random.chance(1, 8)) prov[0] = !prov[0];
           indirect(OP_WRITE, SPACE_LO_PROV, id_reference(id), {38'b0, prov}, access);
         end
         1: begin
-          int id = random_id();
+          int id = random_id(apb_random);
           indirect(OP_READ, space_of(id, 1'b1), id_reference(id), 64'h0, access);
         end
         default: begin
-          int id = random_id();
+          int id = random_id(apb_random);
           indirect(OP_READ, space_of(id, 1'b0), id_reference(id), 64'h0, access);
         end
       endcase
       apb_background_busy = 1'b0;
-      repeat (4 + random.below(16)) @(posedge apb_pclk);
+      repeat (4 + apb_random.below(16)) @(posedge apb_pclk);
     end
   endtask
 
@@ -1922,6 +1941,7 @@ module odu_cae_tb;
     reset_last_low = 0;
     gated = 1'b0;
     alive = 1'b0;
+    reset_acted = 1'b0;
     reset_fall_edge = 0;
     apb_low = 0;
     apb_high = 0;
@@ -1979,6 +1999,8 @@ module odu_cae_tb;
     verbose = $test$plusargs("verbose");
     model  = new();
     random = new(seed);
+    cycle_random = new(seed + 1000);
+    apb_random = new(seed + 2000);
     model.verbose = verbose;
     backward_rate_checked = test_name != "overrun" && test_name != "reset_core";
 
