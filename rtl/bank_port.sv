@@ -7,6 +7,7 @@ module bank_port #(
   parameter int                    DATA_WIDTH     = 57,
   parameter int                    ADDRESS_WIDTH  = 8,
   parameter int                    WINDOW_SIZE    = 4,
+  parameter logic                  WORD_REPAIR    = 1'b0,
   parameter logic [CODE_WIDTH-1:0] INIT_CODE_EVEN = '0,
   parameter logic [CODE_WIDTH-1:0] INIT_CODE_ODD  = '0
 ) (
@@ -294,7 +295,6 @@ module bank_port #(
   // capture and stage 2 with the read data register.
   logic [2:0]               tag_valid;
   logic [2:0]               tag_decoded;
-  logic [2:0]               tag_release;
   logic [1:0]               tag_slot    [3];
   logic [ADDRESS_WIDTH-1:0] tag_address [3];
   logic                     read_issue;
@@ -311,11 +311,9 @@ module bank_port #(
 
   always_ff @(posedge clk) begin
     tag_decoded[0]   <= !indirect_grant || indirect_decoded;
-    tag_release[0]   <= sweep_read && sweep_correction_only;
     tag_slot[0]      <= free_index;
     tag_address[0]   <= next_address;
     tag_decoded[2:1] <= tag_decoded[1:0];
-    tag_release[2:1] <= tag_release[1:0];
     tag_slot[1]      <= tag_slot[0];
     tag_slot[2]      <= tag_slot[1];
     tag_address[1]   <= tag_address[0];
@@ -355,44 +353,58 @@ module bank_port #(
 
   // The lane leaves these words to the port: a word with a corrected single
   // error is written back when its ODU is in service, and released otherwise.
-  logic                  fix_valid;
-  logic                  fix_needed;
-  logic                  release_early;
-  logic [1:0]            fix_slot;
-  logic [DATA_WIDTH-1:0] fix_data;
-  logic [CODE_WIDTH-1:0] fix_code;
-
-  assign fix_needed    = read_corrected && read_data[0];
-  assign release_early = tag_valid[2] && tag_release[2] && !fix_needed;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fix_valid        <= 1'b0;
-      fix_result_valid <= 1'b0;
-    end else begin
-      fix_valid        <= tag_valid[2] && tag_release[2] && fix_needed;
-      fix_result_valid <= fix_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fix_slot        <= tag_slot[2];
-    fix_data        <= read_data;
-    fix_result_slot <= fix_slot;
-    fix_result_code <= fix_code;
-  end
+  // State banks hold no such words and build none of this.
+  logic release_early;
 
   generate
-    if (CODE_WIDTH == 64) begin : g_encode_64
-      secded_64_57_encode u_encode (
-        .data (fix_data),
-        .code (fix_code)
-      );
-    end else begin : g_encode_32
-      secded_32_26_encode u_encode (
-        .data (fix_data),
-        .code (fix_code)
-      );
+    if (WORD_REPAIR) begin : g_repair
+      logic [2:0]            tag_release;
+      logic                  fix_valid;
+      logic                  fix_needed;
+      logic [1:0]            fix_slot;
+      logic [DATA_WIDTH-1:0] fix_data;
+      logic [CODE_WIDTH-1:0] fix_code;
+
+      always_ff @(posedge clk) begin
+        tag_release <= {tag_release[1:0], sweep_read && sweep_correction_only};
+      end
+
+      assign fix_needed    = read_corrected && read_data[0];
+      assign release_early = tag_valid[2] && tag_release[2] && !fix_needed;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          fix_valid        <= 1'b0;
+          fix_result_valid <= 1'b0;
+        end else begin
+          fix_valid        <= tag_valid[2] && tag_release[2] && fix_needed;
+          fix_result_valid <= fix_valid;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        fix_slot        <= tag_slot[2];
+        fix_data        <= read_data;
+        fix_result_slot <= fix_slot;
+        fix_result_code <= fix_code;
+      end
+
+      if (CODE_WIDTH == 64) begin : g_encode_64
+        secded_64_57_encode u_encode (
+          .data (fix_data),
+          .code (fix_code)
+        );
+      end else begin : g_encode_32
+        secded_32_26_encode u_encode (
+          .data (fix_data),
+          .code (fix_code)
+        );
+      end
+    end else begin : g_no_repair
+      assign release_early    = 1'b0;
+      assign fix_result_valid = 1'b0;
+      assign fix_result_slot  = '0;
+      assign fix_result_code  = '0;
     end
   endgenerate
 
@@ -449,9 +461,13 @@ module bank_port #(
       .gated_clk   (code_clock)
     );
 
+    logic [CODE_WIDTH-1:0] code;
+
     always_ff @(posedge code_clock) begin
-      slot_code[i] <= result_code;
+      code <= result_code;
     end
+
+    assign slot_code[i] = code;
   end
 
   // -------------------------------------------------------------------------
@@ -468,8 +484,12 @@ module bank_port #(
     end
   end
 
+  logic [ADDRESS_WIDTH-1:0] ecc_word;
+
   always_ff @(posedge clk) begin
-    ecc_address <= 8'(tag_address[2]);
+    ecc_word <= tag_address[2];
   end
+
+  assign ecc_address = 8'(ecc_word);
 
 endmodule

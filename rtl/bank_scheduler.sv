@@ -125,9 +125,13 @@ module bank_scheduler
       .gated_clk   (entry_clock)
     );
 
+    decoded_t word;
+
     always_ff @(posedge entry_clock) begin
-      entry[i] <= decoded;
+      word <= decoded;
     end
+
+    assign entry[i] = word;
   end
 
   // -------------------------------------------------------------------------

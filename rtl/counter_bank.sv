@@ -114,27 +114,50 @@ module counter_bank
       next[COUNTER_SWEEP_MAX] = counter[COUNTER_SWEEP_MAX];
     end
 
-    // First uncorrectable word
-    if ((cleared[COUNTER_ECC_FIRST] || !counter[COUNTER_ECC_FIRST][31]) && report_uncorrectable != '0) begin
-      next[COUNTER_ECC_FIRST] = {1'b1, 11'd0, report_first[11:8], 8'd0, report_first[7:0]};
-    end else if (cleared[COUNTER_ECC_FIRST]) begin
-      next[COUNTER_ECC_FIRST] = '0;
+  end
+
+  // ECC_FIRST keeps only its valid bit, bank and word, and is not one of
+  // the adding registers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < COUNTER_COUNT; i++) begin
+        if (i != COUNTER_ECC_FIRST) begin
+          counter[i] <= '0;
+        end
+      end
     end else begin
-      next[COUNTER_ECC_FIRST] = counter[COUNTER_ECC_FIRST];
+      for (int i = 0; i < COUNTER_COUNT; i++) begin
+        if (i != COUNTER_ECC_FIRST) begin
+          counter[i] <= next[i];
+        end
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // First uncorrectable word
+  // -------------------------------------------------------------------------
+
+  logic        first_valid;
+  logic [11:0] first_record;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_valid <= 1'b0;
+    end else if (cleared[COUNTER_ECC_FIRST] || !first_valid) begin
+      first_valid <= report_uncorrectable != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int i = 0; i < COUNTER_COUNT; i++) begin
-        counter[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < COUNTER_COUNT; i++) begin
-        counter[i] <= next[i];
-      end
+    if ((cleared[COUNTER_ECC_FIRST] || !first_valid) && report_uncorrectable != '0) begin
+      first_record <= report_first;
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Read
+  // -------------------------------------------------------------------------
 
   always_comb begin
     read_value = '0;
@@ -142,6 +165,9 @@ module counter_bank
       if (read_index == 4'(i)) begin
         read_value = counter[i];
       end
+    end
+    if (read_index == 4'(COUNTER_ECC_FIRST)) begin
+      read_value = {first_valid, 11'd0, first_record[11:8], 8'd0, first_record[7:0]};
     end
   end
 

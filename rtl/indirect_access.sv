@@ -225,7 +225,7 @@ module indirect_access
 
   logic [1:0]  read_delay;
   logic [63:0] next_rdata;
-  logic [2:0]  next_result;
+  logic [1:0]  next_result;
   logic [63:0] read_code;
   logic [56:0] read_data;
 
@@ -236,11 +236,11 @@ module indirect_access
   always_comb begin
     complete    = 1'b0;
     next_rdata  = '0;
-    next_result = RESULT_OK;
+    next_result = 2'(RESULT_OK);
     if (state == EXECUTE) begin
       if (refused) begin
         complete    = 1'b1;
-        next_result = RESULT_REFUSED;
+        next_result = 2'(RESULT_REFUSED);
       end else if (space_counters) begin
         complete   = 1'b1;
         next_rdata = write ? '0 : {32'd0, counter_value};
@@ -260,10 +260,10 @@ module indirect_access
         next_rdata = read_code;
       end else if (port_uncorrectable[port_index]) begin
         next_rdata  = read_code;
-        next_result = RESULT_UNCORRECTABLE;
+        next_result = 2'(RESULT_UNCORRECTABLE);
       end else begin
         next_rdata  = 64'(read_data);
-        next_result = port_corrected[port_index] ? RESULT_CORRECTED : RESULT_OK;
+        next_result = port_corrected[port_index] ? 2'(RESULT_CORRECTED) : 2'(RESULT_OK);
       end
     end
   end
@@ -277,10 +277,13 @@ module indirect_access
     .gated_clk   (result_clock)
   );
 
+  // The core side ends no access with NOT_READY, so result bit 2 is zero
   always_ff @(posedge result_clock) begin
-    ind_rdata  <= next_rdata;
-    ind_result <= next_result;
+    ind_rdata       <= next_rdata;
+    ind_result[1:0] <= next_result;
   end
+
+  assign ind_result[2] = 1'b0;
 
   // The read data leaves the bank port three cycles after the grant
   always_ff @(posedge clk) begin

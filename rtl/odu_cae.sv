@@ -466,6 +466,7 @@ module odu_cae
       .DATA_WIDTH     (STATE_WIDTH),
       .ADDRESS_WIDTH  (8),
       .WINDOW_SIZE    (4),
+      .WORD_REPAIR    (1'b0),
       .INIT_CODE_EVEN (STATE_INIT_CODE),
       .INIT_CODE_ODD  (STATE_INIT_CODE)
     ) u_state_port (
@@ -528,6 +529,7 @@ module odu_cae
       .DATA_WIDTH     (PROV_WIDTH),
       .ADDRESS_WIDTH  (8),
       .WINDOW_SIZE    (4),
+      .WORD_REPAIR    (1'b1),
       .INIT_CODE_EVEN (PROV_INIT_CODE),
       .INIT_CODE_ODD  (PROV_INIT_CODE)
     ) u_prov_port (
@@ -605,6 +607,7 @@ module odu_cae
       .DATA_WIDTH     (STATE_WIDTH),
       .ADDRESS_WIDTH  (7),
       .WINDOW_SIZE    (8),
+      .WORD_REPAIR    (1'b1),
       .INIT_CODE_EVEN (MAP_INIT_CODE),
       .INIT_CODE_ODD  (STATE_INIT_CODE)
     ) u_mid_port (

@@ -433,9 +433,14 @@ module sweep_lane
     end
   end
 
+  // Bits 31:22 and 15 of a command are zero
   always_ff @(posedge clk) begin
-    push_data <= {10'd0, tsf, ssf, bdi, 1'b0, action, fetch_reference};
+    push_data[21:16] <= {tsf, ssf, bdi};
+    push_data[14:0]  <= {action, fetch_reference};
   end
+
+  assign push_data[31:22] = '0;
+  assign push_data[15]    = 1'b0;
 
   // Each ODU takes a command credit when it starts and returns it when it
   // pushes nothing, so the command FIFO cannot refuse a push.
