@@ -80,7 +80,8 @@
       "+test=worst",
       "+test=backpressure",
       "+test=hierarchy",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -972,6 +972,7 @@ package odu_cae_model_pkg;
                 uncorrectable_any = 1'b1;
               end else if (!prov_candidate[0]) begin
                 new_fields = old_fields;
+                new_fields[9] = 1'b0;
                 push = 1'b0;
                 in_service_all = 1'b0;
               end else begin

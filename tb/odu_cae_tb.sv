@@ -1688,8 +1688,8 @@ module odu_cae_tb;
     wait_frames(2);
     read_counter(COUNTER_EVENTS_APPLIED, value);
 
-    // MO 1 goes out of service while its result is a fail. Its children keep
-    // that result until it returns to service two frames later.
+    // MO 1 goes out of service while its result is a fail. Its children see
+    // no fail from it until it returns to service two frames later.
     schedule(cycle, defect_event(1, 21'h100000, 21'h100000));
     wait_frames(2);
     provision(MO_BASE + 1, prov_field(12'h001, 4'b0001, 4'b0000, 1'b0, 1'b0, 1'b0));
