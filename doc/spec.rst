@@ -324,7 +324,10 @@ word back when BDI, action, SSF or TSF changed, or when it corrected an
 error in the word. It pushes a command when the action differs from the
 last action. It writes back a provisioning or map word in which it
 corrected an error. A word with an uncorrectable error keeps its last
-action and result, pushes no command and is not written back.
+action and result, pushes no command and is not written back. An
+uncorrectable provisioning or map word leaves the state word unread for
+that visit. Single errors in the words of an out-of-service ODU are
+counted but not written back.
 
 Because the last action after init is unknown, the first sweep after an
 ODU is put in service pushes a command for it.
@@ -352,7 +355,7 @@ n + 4  decode, select and carry north into the response register
 HO requests read the HO flops through a delay line of the same length.
 ``bwd_rsp_err`` is set, with zero BDI and BEI, when the reference is
 invalid (no SRAM is read), when the word is uncorrectable (counted), or
-during init. A single error is corrected for the response and is not
+when init was running in the cycle in which the request was sampled. A single error is corrected for the response and is not
 written back by the port.
 
 5.5 Bank ports and ordering
@@ -374,12 +377,20 @@ reads. An event or indirect write waits while its word is held, and the
 lane stalls while the word it is about to read is held, by an event or by
 its own write-back of an earlier sweep.
 
-An event or indirect write also waits while its word is one of the next 8
-words that the owning lane will read in the current level, so that the
-lane never waits for an event that arrived just ahead of it.
+An event or indirect write also waits while its word is among the next
+8 ODUs that the owning lane will read in the current level (4 words on
+each of its two LO banks, or the next 8 mid SRAM words in the MO level),
+so that the lane never waits for an event that arrived just ahead of it.
+The window applies only while the lane is still reading in that level.
+The write-back buffer entries serve as the in-flight table, because every
+read that starts a read-modify-write takes an entry.
 
 A backward read is never blocked. It returns the word as stored when it
-wins the SRAM. An indirect read is treated like an event read.
+wins the SRAM. An indirect read is treated like an event read. An
+indirect write goes to the SRAM at the lowest priority once its word is
+neither held nor in the window. An HO indirect write waits while the
+sweep is in the HO level and in any cycle in which an event writes the HO
+flops.
 
 5.6 Sweep time
 --------------
@@ -476,7 +487,10 @@ nothing back. A write of a provisioning or map word whose in-service bit
 is set and whose parent is invalid, or not of a lower level, is refused.
 A write of a map word stores zero in bits 56:26. A target whose level does not match the
 space is refused. Raw operations on the HO spaces and the counters are
-refused. A write of a counter clears it, whatever the data.
+refused. A raw read returns result OK and is not counted as an error.
+``IND_RDATA`` reads zero after an access that is not a read. A write of
+a counter clears it, whatever the data. HO state words hold bits 45:0,
+and bits 56:46 read as zero.
 
 An indirect access crosses into the core by a four-phase handshake on
 levels. The APB side raises its request only when the synchronized
@@ -583,7 +597,9 @@ the channel. Signals route on M1 to M7, and M8 and M9 carry power.
 7.2 Port budgets
 ----------------
 
-Every port is registered at its pins. The time left inside the block for
+Every ``clk`` port is registered at its pins. The APB inputs are decoded
+before their registers, which the 2,850 ps inside the block allows. The
+time left inside the block for
 each interface is listed in the following table, as the period less the
 external delay and the setup uncertainty.
 
