@@ -10,6 +10,7 @@ SYNTH    := gatesyn
 PNR      := laypnr
 EQCHECK  := eqcheck
 OPENROAD := openroad
+KLAYOUT  := klayout
 
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
@@ -36,6 +37,7 @@ SYNTH_CMD   = $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 
 
 PNR_CMD     = $(PNR) -exit -no_splash -threads $(THREADS)
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
+GDS_CMD     = $(KLAYOUT) -zz -r flow/gds.py
 
 # ===========================================================================
 # Equivalence
