@@ -108,10 +108,32 @@ proc macros_of {block master_name} {
     return $found
 }
 
+# The router reaches a macro pin only along a track of the pin's layer, so
+# a macro goes to the nearest row that puts its pins on those tracks. The
+# pins of every SRAM here share one offset to the track pitch, and R0 and
+# MY keep it.
+proc track_row {inst y} {
+    global block row_height dbu
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} break
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tracks [[$block findTrackGrid [$box getTechLayer]] getGridY]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set candidate [expr {$y + $step * $row_height}]
+        if {[lsearch -exact -integer $tracks [expr {round($candidate * $dbu) + $centre}]] >= 0} {
+            return $candidate
+        }
+    }
+    error "no row near $y um puts the pins of [$inst getName] on tracks"
+}
+
 proc place_on_grid {inst x y orientation} {
     global core_x0 core_y0 site_width row_height macro_halo dbu
     set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
     set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+    set y [track_row $inst $y]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     set halo [expr {round($macro_halo * $dbu)}]
