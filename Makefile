@@ -36,7 +36,7 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place ci-flow ci-layout picture \
+.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place cts ci-flow ci-layout picture \
         check-floorplan check-floorplan-fails eqcheck rtl-list clean
 
 all: place
@@ -87,6 +87,10 @@ scan-stitch: global-place
 place: scan-stitch
 	$(call run_stage,place,place,5_scan_stitch,6_place,flow/report.tcl)
 	@cat $(FLOW_DIR)/reports/place_summary.rpt
+
+cts: place
+	$(call run_stage,cts,cts,6_place,7_cts,flow/report.tcl)
+	@cat $(FLOW_DIR)/reports/cts_summary.rpt
 
 # ===========================================================================
 # Checks

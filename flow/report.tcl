@@ -1,21 +1,32 @@
 # ---------------------------------------------------------------------------
-# report.tcl : timing, area and threshold mix of a placed stage
+# report.tcl : timing, area and threshold mix of a stage
 # ---------------------------------------------------------------------------
 
+if {![info exists report_stage]} {
+    set report_stage place
+}
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # ===========================================================================
-# Timing at SS
+# Timing at SS and FF
 # ===========================================================================
 
 report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
-    > $report_dir/place_setup.rpt
-report_checks -corner ss -path_delay min -group_path_count 5 > $report_dir/place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+    > $report_dir/${report_stage}_setup.rpt
+report_checks -corner ss -path_delay min -group_path_count 5 > $report_dir/${report_stage}_hold.rpt
+report_checks -corner ff -path_delay min -group_path_count 5 > $report_dir/${report_stage}_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${report_stage}_electrical.rpt
 
-set wns [sta::worst_slack -max -corner ss]
-set tns [sta::total_negative_slack -max -corner ss]
+set slacks {}
+foreach corner {ss ff} {
+    dict set slacks setup_wns_${corner}_ps [sta::worst_slack -max -corner $corner]
+    dict set slacks setup_tns_${corner}_ps [sta::total_negative_slack -max -corner $corner]
+}
+foreach corner {ss ff} {
+    dict set slacks hold_wns_${corner}_ps [sta::worst_slack -min -corner $corner]
+    dict set slacks hold_tns_${corner}_ps [sta::total_negative_slack -min -corner $corner]
+}
 
 # ===========================================================================
 # Cells
@@ -29,6 +40,7 @@ set macro_area 0.0
 set flavours {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -44,9 +56,10 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
-set summary [open $report_dir/place_summary.rpt w]
-puts $summary [format "setup_wns_ss_ps     %.1f" $wns]
-puts $summary [format "setup_tns_ss_ps     %.1f" $tns]
+set summary [open $report_dir/${report_stage}_summary.rpt w]
+dict for {figure value} $slacks {
+    puts $summary [format "%-19s %.1f" $figure $value]
+}
 puts $summary [format "cells               %d" $cells]
 puts $summary [format "cell_area_um2       %.1f" $cell_area]
 puts $summary [format "macro_area_um2      %.1f" $macro_area]

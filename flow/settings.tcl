@@ -46,3 +46,23 @@ set supply_layers    {M8 M9}
 # ===========================================================================
 
 set scan_chains      {clk 8 apb_pclk 1}
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+set clock_root_cell        BUFx16f_ASAP7_75t_L
+set clock_tree_cells       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+
+set setup_margin           0
+set hold_margin            10
+
+# Hold uncertainty at the SRAM clock pins during repair: the clock's 8 ps
+# and 50 ps that routing took from the estimates there at FF.
+set sram_hold_uncertainty  58

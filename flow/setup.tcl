@@ -73,3 +73,33 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Clock nets are routed on M5, whose resistance is well under the
 # platform's clock estimate.
 set_wire_rc -clock -layer M5
+
+# ===========================================================================
+# SRAM clock pins
+# ===========================================================================
+
+proc sram_clock_pins {} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# ===========================================================================
+# Constraints on known wires
+# ===========================================================================
+
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Once wires are known they
+# are read again, and the parasitics after them, since a load set after
+# the parasitics is timed wrongly.
+proc read_constraints_again {parasitics} {
+    {*}$parasitics
+    read_sdc $::env(FLOW_SDC)
+    {*}$parasitics
+}

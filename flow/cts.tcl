@@ -1,0 +1,157 @@
+# ---------------------------------------------------------------------------
+# cts.tcl : clock trees, post-tree repair and legalization
+# ---------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/settings.tcl
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ===========================================================================
+# SRAM clock pins
+# ===========================================================================
+
+# The tree builder would put the SRAMs on a macro tree of their own, which
+# clocks them well ahead of the registers. Their clock pins are taken off
+# the clock nets here and hung on the register tree once it stands.
+set macro_clocks {}
+foreach pin [sram_clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set iterm [$inst findITerm [get_name $pin]]
+    dict lappend macro_clocks [$inst getName] [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+
+# ===========================================================================
+# Clock trees
+# ===========================================================================
+
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# ---------------------------------------------------------------------------
+# SRAMs on the register tree
+# ---------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own on the net above the leaf buffer
+# nearest its clock pin, so it is clocked like the registers of that leaf.
+proc tree_buffers {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found $inst
+                    lappend pending [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc drives_registers {inst} {
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set hung {}
+dict for {macro pins} $macro_clocks {
+    lassign [lindex $pins 0] iterm net_name
+    set root [$block findNet $net_name]
+    set leaves {}
+    foreach buffer [tree_buffers $root] {
+        if {[drives_registers $buffer]} {
+            lappend leaves $buffer
+        }
+    }
+    if {![llength $leaves]} {
+        error "no register tree on $net_name for $macro"
+    }
+    lassign [$iterm getAvgXY] placed pin_x pin_y
+    set nearest ""
+    set best 1e30
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    set parent [input_net $nearest]
+    set load_pins {}
+    foreach entry $pins {
+        [lindex $entry 0] connect $parent
+        lappend load_pins "[string map {\\ {}} $macro]/[[[lindex $entry 0] getMTerm] getName]"
+    }
+    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $load_pins \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name clkmacro -net_name clkmacro
+    lappend hung [list $macro [$nearest getName] [$parent getName]]
+}
+
+# ===========================================================================
+# Repair behind the tree
+# ===========================================================================
+
+# The port delays follow the mean arrival of the tree, so the constraints
+# are read again with the tree built.
+set ::clock_tree_built 1
+read_constraints_again {estimate_parasitics -placement}
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# The SRAM inputs ask 50 ps of hold, and routing takes a good part of what
+# the estimates leave there, so their clock pins get a wider hold
+# uncertainty for the repair alone.
+set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold [sram_clock_pins]
+
+detailed_placement
+check_placement
+global_connect
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+
+estimate_parasitics -placement
+set report_stage cts
+source flow/report.tcl
+
+set report [open $flow_dir/reports/cts_macros.rpt w]
+foreach entry $hung {
+    puts $report [format "%-40s leaf %-30s net %s" {*}$entry]
+}
+close $report
+
+write_db      $flow_dir/7_cts.odb
+write_def     $flow_dir/7_cts.def
+write_verilog -remove_cells $tap_cell $flow_dir/7_cts.v
