@@ -36,7 +36,7 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place cts ci-flow ci-layout picture \
+.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route ci-flow ci-layout picture \
         check-floorplan check-floorplan-fails eqcheck rtl-list clean
 
 all: place
@@ -91,6 +91,14 @@ place: scan-stitch
 cts: place
 	$(call run_stage,cts,cts,6_place,7_cts,flow/report.tcl)
 	@cat $(FLOW_DIR)/reports/cts_summary.rpt
+
+global-route: cts
+	$(call run_stage,global-route,global_route,7_cts,8_global_route,flow/report.tcl)
+	@cat $(FLOW_DIR)/reports/global_route_summary.rpt
+
+route: global-route
+	$(call run_stage,route,route,8_global_route,9_route,flow/report.tcl)
+	@cat $(FLOW_DIR)/reports/route_summary.rpt
 
 # ===========================================================================
 # Checks

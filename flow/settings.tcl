@@ -66,3 +66,10 @@ set hold_margin            10
 # Hold uncertainty at the SRAM clock pins during repair: the clock's 8 ps
 # and 50 ps that routing took from the estimates there at FF.
 set sram_hold_uncertainty  58
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+set route_adjustment       0.25
+set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
