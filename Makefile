@@ -36,7 +36,7 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route ci-flow ci-layout picture \
+.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds ci-flow ci-layout picture \
         check-floorplan check-floorplan-fails eqcheck rtl-list clean
 
 all: place
@@ -99,6 +99,22 @@ global-route: cts
 route: global-route
 	$(call run_stage,route,route,8_global_route,9_route,flow/report.tcl)
 	@cat $(FLOW_DIR)/reports/route_summary.rpt
+
+# The SRAMs have no GDS and keep their LEF abstracts.
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: route
+	@$(STAGE) gds -s $(FLOW_DIR)/gds.sha -l $(FLOW_DIR)/logs/gds.log -o $(FLOW_DIR)/$(TOP).gds \
+	    -i flow/gds.py $(FLOW_DIR)/9_route.def \
+	    -c '$(GDS_CMD) -rd def_file=$(FLOW_DIR)/9_route.def -rd gds_file=$(FLOW_DIR)/$(TOP).gds \
+	        -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        -rd lef_files=$(subst $(space),$(comma),$(strip $(GDS_LEFS))) \
+	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
+	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
+	@tail -1 $(FLOW_DIR)/logs/gds.log
 
 # ===========================================================================
 # Checks
