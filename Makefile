@@ -160,10 +160,12 @@ ci-layout:
 # Picture and equivalence
 # ===========================================================================
 
-picture: place
-	@PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE_PNG=$(FLOW_DIR)/$(TOP).png \
+PICTURE_STAGE ?= 6_place
+
+picture: $(if $(filter 9_route,$(PICTURE_STAGE)),route,place)
+	@PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png \
 	    $(PICTURE_CMD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
-	@echo "picture in $(FLOW_DIR)/$(TOP).png"
+	@echo "picture in $(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png"
 
 eqcheck: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)

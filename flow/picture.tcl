@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# picture.tcl : PNG of a placed layout from its DEF
+# picture.tcl : PNG of a placed or routed layout from its DEF
 # ---------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -13,6 +13,10 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64}
 }
 read_def $::env(PICTURE_DEF)
 
+# The picture is 900 pixels tall, whatever the aspect of the die.
+set die   [[ord::get_db_block] getDieArea]
+set width [expr {round(900.0 * [$die dx] / [$die dy])}]
+
 # The supply mesh would hide the cells and macros, so it is left out.
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
