@@ -239,13 +239,12 @@ module odu_cae
   logic [1:0]             cmd_valid;
   logic [1:0]             cmd_ready;
   logic [31:0]            cmd_data                 [2];
-  logic [1:0]             command_taken;
+  logic [1:0]             credit_return;
 
   logic [HO_COUNT*PROV_WIDTH-1:0]     ho_prov;
   logic [HO_COUNT*HO_STATE_WIDTH-1:0] ho_state_words;
 
-  assign cmd_ready     = {cmd1_ready, cmd0_ready};
-  assign command_taken = cmd_valid & cmd_ready;
+  assign cmd_ready = {cmd1_ready, cmd0_ready};
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     sweep_lane #(
@@ -308,18 +307,19 @@ module odu_cae
       .writeback_code        (lane_writeback_code[lane]),
       .push_valid            (push_valid[lane]),
       .push_data             (push_data[lane]),
-      .command_taken         (command_taken[lane])
+      .credit_return         (credit_return[lane])
     );
 
     cmd_port u_cmd_port (
-      .clk        (clk),
-      .reset      (core_reset),
-      .push_valid (push_valid[lane]),
-      .push_ready (),
-      .push_data  (push_data[lane]),
-      .cmd_valid  (cmd_valid[lane]),
-      .cmd_ready  (cmd_ready[lane]),
-      .cmd_data   (cmd_data[lane])
+      .clk           (clk),
+      .reset         (core_reset),
+      .push_valid    (push_valid[lane]),
+      .push_ready    (),
+      .push_data     (push_data[lane]),
+      .credit_return (credit_return[lane]),
+      .cmd_valid     (cmd_valid[lane]),
+      .cmd_ready     (cmd_ready[lane]),
+      .cmd_data      (cmd_data[lane])
     );
   end
 

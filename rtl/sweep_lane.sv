@@ -72,7 +72,7 @@ module sweep_lane
 
   output logic                                 push_valid,
   output logic [31:0]                          push_data,
-  input  logic                                 command_taken
+  input  logic                                 credit_return
 );
 
   // -------------------------------------------------------------------------
@@ -443,12 +443,13 @@ module sweep_lane
   assign push_data[15]    = 1'b0;
 
   // Each ODU takes a command credit when it starts and returns it when it
-  // pushes nothing, so the command FIFO cannot refuse a push.
+  // pushes nothing or when its command leaves the FIFO, so the command FIFO
+  // cannot refuse a push.
   logic       credit_take;
   logic [3:0] credits_kept;
 
   assign credit_take  = go && odu_start;
-  assign credits_kept = credits + 4'(fetch_valid && !push) + 4'(command_taken);
+  assign credits_kept = credits + 4'(fetch_valid && !push) + 4'(credit_return);
 
   always_ff @(posedge clk) begin
     if (reset) begin
