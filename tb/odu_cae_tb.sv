@@ -1359,6 +1359,16 @@ module odu_cae_tb;
     if (access.result == RESULT_NOT_READY) fail("indirect access after an APB reset never gets through");
   endtask
 
+  // Backward burst on the state bank of one word, which holds an indirect
+  // access to that bank off for about 128 cycles
+  task automatic hold_bank(int id);
+    backward_on = 1'b0;
+    wait_cycles(2);
+    while (bwd_window.size() > 0) @(posedge clk);
+    for (int count = 0; count < BACKWARD_RATE; count++)
+      bwd_queue.push_back(id_reference(LO_BASE + 4 * random.below(LO_COUNT / 4) + (id - LO_BASE) % 4));
+  endtask
+
   task automatic run_reset_apb();
     access_t access;
     bit [31:0] data;
@@ -1378,9 +1388,11 @@ module odu_cae_tb;
       bit [56:0] previous = model.state_word(id);
       bit [56:0] value  = {11'b0, 9'h0, 16'(random.next() | 1), 21'(random.next())};
       bit        write  = trial % 2 == 0;
+      bit        held   = trial % 4 == 3;
       bit [56:0] seen;
 
       // APB reset mid-access
+      if (held) hold_bank(id);
       if (write) indirect_prepare_only({7'b0, value});
       apb_write(ADDRESS_IND_CMD, indirect_command(write ? OP_WRITE : OP_READ, SPACE_LO_STATE, id_reference(id)), error);
       repeat (trial / 2) @(posedge apb_pclk);
@@ -1397,6 +1409,17 @@ module odu_cae_tb;
       end else begin
         apb_read(ADDRESS_IND_STATUS, data, error);
         if (data[1:0] != 2'b00) fail($sformatf("IND_STATUS is %08h after the APB reset", data));
+      end
+
+      // Held read completed unreported
+      if (held) begin
+        wait_cycles(2 * BACKWARD_RATE + 40);
+        for (int address = ADDRESS_IND_RDATA0; address <= ADDRESS_IND_STATUS; address += 4) begin
+          apb_read(12'(address), data, error);
+          if (data != 0)
+            fail($sformatf("APB register %03h reads %08h after an APB reset, before any new access", address, data));
+        end
+        backward_on = 1'b1;
       end
 
       // Fresh accesses
