@@ -1502,6 +1502,54 @@ module odu_cae_tb;
     wait_frames(3);
   endtask
 
+  // Single errors at every code position of every bank port, in words of
+  // ODUs out of service, which the sweep reads but never writes back.
+  task automatic ecc_positions();
+    access_t access;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int bank = 0; bank < (kind == 2 ? 2 : 4); bank++) begin
+        int        id           = (kind == 2) ? MO_BASE + 8 + bank : LO_BASE + 64 + bank;
+        bit        provisioning = kind == 1;
+        int        space        = space_of(id, provisioning);
+        int        bits         = model.code_bits(space);
+        bit [56:0] data         = {11'b0, 14'(random.next()), random.next()};
+        bit [63:0] code;
+
+        if (provisioning) data = {31'b0, data[25:1], 1'b0};
+        code = ecc_encode(data, bits);
+        for (int position = 0; position < bits; position++) begin
+          indirect(OP_RAW_WRITE, space, id_reference(id), code ^ (64'b1 << position), access);
+          if (!provisioning) bwd_queue.push_back(id_reference(id));
+          indirect(OP_READ, space, id_reference(id), 64'h0, access);
+        end
+        indirect(OP_RAW_WRITE, space, id_reference(id), code, access);
+      end
+    end
+  endtask
+
+  // Sweep repair on every provisioning bank. A pattern and its complement
+  // give the repair encoder every data bit at both values, and they are
+  // raw-written because a plain write refuses the invalid parents among them.
+  task automatic ecc_repairs();
+    access_t   access;
+    bit [25:0] served [4];
+    bit [25:0] pattern = 26'(random.next());
+
+    for (int bank = 0; bank < 4; bank++) served[bank] = model.prov_latest(LO_BASE + 16 + bank);
+    for (int round = 0; round < 2; round++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bit [25:0] prov = (round == 0 ? pattern : ~pattern) | 26'b1;
+        indirect(OP_RAW_WRITE, SPACE_LO_PROV, id_reference(LO_BASE + 16 + bank),
+                 ecc_encode({31'b0, prov}, 32) ^ (64'b1 << random.below(32)), access, 1'b1);
+      end
+      wait_frames(2);
+      for (int bank = 0; bank < 4; bank++)
+        indirect(OP_RAW_READ, SPACE_LO_PROV, id_reference(LO_BASE + 16 + bank), 64'h0, access);
+    end
+    for (int bank = 0; bank < 4; bank++) provision(LO_BASE + 16 + bank, served[bank]);
+    wait_frames(1);
+  endtask
+
   task automatic run_ecc();
     bit [31:0] maximum;
     establish_phase(26'h0000_2001);
@@ -1525,6 +1573,8 @@ module odu_cae_tb;
     for (int flips = 1; flips <= 2; flips++)
       for (int kind = 0; kind < 4; kind++)
         ecc_case(kind < 2 ? LO_BASE + 4 + 5 * kind : MO_BASE + kind, kind % 2 == 1, flips);
+    ecc_positions();
+    ecc_repairs();
 
     read_counter(COUNTER_SWEEP_MAX, maximum);
     if (maximum + 32 > model.sweep_bound)
