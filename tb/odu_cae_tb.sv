@@ -1705,6 +1705,34 @@ module odu_cae_tb;
     return {3'b101, oci, lck, tim, terminate, parent, in_service};
   endfunction
 
+  // HO state words, written and read back, then every defect and BEI bit
+  // set and cleared by events. A write of a word in service waits for the
+  // lanes to be idle.
+  task automatic ho_words();
+    access_t   access;
+    bit [31:0] maximum;
+    bit [36:0] pattern [HO_COUNT];
+
+    read_counter(COUNTER_SWEEP_MAX, maximum);
+    model.sweep_bound = int'(maximum) + 64;
+    for (int id = 0; id < HO_COUNT; id++)
+      indirect(OP_WRITE, SPACE_HO_STATE, id_reference(id), {18'b0, 14'(random.next()), random.next()}, access,
+               model.prov_latest(id)[0]);
+    for (int id = 0; id < HO_COUNT; id++) indirect(OP_READ, SPACE_HO_STATE, id_reference(id), 64'h0, access);
+
+    for (int id = 0; id < HO_COUNT; id++) pattern[id] = {5'(random.next()), random.next()};
+    for (int round = 0; round < 2; round++) begin
+      for (int id = 0; id < HO_COUNT; id++) begin
+        schedule(cycle, defect_event(id, 21'h1f_ffff, pattern[id][20:0]));
+        schedule(cycle, bip_event(id, 4'hf, pattern[id][36:21]));
+        pattern[id] = ~pattern[id];
+      end
+      drain_intake();
+      wait_cycles(EVENT_BOUND + 16);
+      for (int id = 0; id < HO_COUNT; id++) indirect(OP_READ, SPACE_HO_STATE, id_reference(id), 64'h0, access);
+    end
+  endtask
+
   task automatic run_hierarchy();
     bit [31:0] value;
     longint    previous;
@@ -1772,6 +1800,7 @@ module odu_cae_tb;
     provision(MO_BASE + 1, prov_field(12'h001, 4'b0001, 4'b0000, 1'b0, 1'b0));
     wait_frames(2);
 
+    ho_words();
   endtask
 
   // ---------------------------------------------------------------------------
