@@ -26,6 +26,7 @@ module odu_cae_tb;
   localparam int HOLD_PER_FRAME   = 64;
   localparam int INTAKE_BURST     = 4;
   localparam int INTAKE_SPACING   = 8;
+  localparam int QUEUE_DEPTH      = 64;
   localparam int INIT_CYCLES      = 256;
   localparam int INIT_SURE        = 250;
   localparam int INIT_DONE        = 270;
@@ -1992,6 +1993,11 @@ module odu_cae_tb;
     wait_frames(2);
     read_counter(COUNTER_SWEEP_OVERRUNS, overruns);
     if (overruns == 0) fail("SWEEP_OVERRUNS stayed 0 with backward requests above the stated rate");
+
+    // Events to one state bank, which fill the event queue
+    for (int count = 0; count < 4 * QUEUE_DEPTH; count++)
+      send_now(random_event(LO_BASE + 4 * random.below(LO_COUNT / 4)));
+    drain_intake();
   endtask
 
   // ---------------------------------------------------------------------------
