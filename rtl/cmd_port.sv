@@ -38,7 +38,7 @@ module cmd_port (
   assign push       = push_valid && push_ready;
 
   // cmd_ready reaches only the load enables of the output register and of
-  // the spare flag. The FIFO pops whenever these two registers are not both
+  // spare_valid. The FIFO pops whenever these two registers are not both
   // full, so its pointers follow registered state alone, and the spare
   // register keeps a popped word that the output register cannot take.
   assign pop           = (count != 4'd0) && !(cmd_valid && spare_valid);
@@ -88,16 +88,18 @@ module cmd_port (
       entry[write_pointer] <= push_word;
   end
 
-  // Spare and output registers. The spare word copies every popped word,
-  // which keeps cmd_ready off its 21 load enables, and counts only while the
-  // spare flag is set.
+  // Spare and output registers. The spare word copies every popped word and
+  // counts only while spare_valid is set, which keeps cmd_ready off its load
+  // enables. The output word loads whenever the register is free or taken,
+  // with or without a new word, so that cmd_ready passes a single gate to
+  // its enables.
   always_ff @(posedge clk) begin
     if (pop)
       spare_word <= head_word;
   end
 
   always_ff @(posedge clk) begin
-    if (output_load && next_valid)
+    if (output_load)
       output_word <= next_word;
   end
 
