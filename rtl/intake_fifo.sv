@@ -19,9 +19,12 @@ module intake_fifo #(
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
 
-  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DEPTH - 1);
-  localparam logic [COUNT_WIDTH-1:0]   FULL_COUNT = COUNT_WIDTH'(DEPTH);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY  = POINTER_WIDTH'(DEPTH - 1);
+  localparam logic [COUNT_WIDTH-1:0]   READY_LIMIT = COUNT_WIDTH'(DEPTH - 1);
 
+  logic                     pin_valid;
+  logic                     pin_clk;
+  logic [63:0]              pin_data;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
@@ -31,7 +34,27 @@ module intake_fifo #(
   logic [DEPTH-1:0]         entry_clk;
   logic [63:0]              entry [DEPTH];
 
-  assign push = in_valid && in_ready;
+  // Pin register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= in_valid && in_ready;
+    end
+  end
+
+  clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= in_data;
+  end
+
+  assign push = pin_valid;
   assign pop  = out_valid && out_ready;
 
   // Occupancy after this cycle
@@ -43,7 +66,9 @@ module intake_fifo #(
       count_next = count - 1'b1;
   end
 
-  // Pointers and registered flags
+  // Pointers and registered flags. The word in the pin register enters the
+  // FIFO in the next cycle whatever ready says, so ready keeps one entry free
+  // for it.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
@@ -57,7 +82,7 @@ module intake_fifo #(
       if (pop)
         read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
       count     <= count_next;
-      in_ready  <= count_next != FULL_COUNT;
+      in_ready  <= count_next < READY_LIMIT;
       out_valid <= count_next != '0;
     end
   end
@@ -74,7 +99,7 @@ module intake_fifo #(
     );
 
     always_ff @(posedge entry_clk[index]) begin
-      word <= in_data;
+      word <= pin_data;
     end
 
     assign entry[index] = word;
