@@ -166,8 +166,11 @@ module counter_bank
         read_value = counter[i];
       end
     end
-    if (read_index == 4'(COUNTER_ECC_FIRST)) begin
-      read_value = {first_valid, 11'd0, first_record[11:8], 8'd0, first_record[7:0]};
+    // The record has no reset, so it reads as zero until it is valid
+    if (read_index == 4'(COUNTER_ECC_FIRST) && first_valid) begin
+      read_value = {1'b1, 11'd0, first_record[11:8], 8'd0, first_record[7:0]};
+    end else if (read_index == 4'(COUNTER_ECC_FIRST)) begin
+      read_value = '0;
     end
   end
 
