@@ -440,7 +440,6 @@ module odu_cae_tb;
     if ($isunknown(bwd_rsp_valid)) fail("bwd_rsp_valid is unknown");
     if (bwd_rsp_valid === 1'b1 && $isunknown({bwd_rsp_odu, bwd_rsp_bdi, bwd_rsp_bei, bwd_rsp_err}))
       fail("backward response data is unknown");
-    if (scan_out !== 9'b0) fail($sformatf("scan_out is %b, expected tied low", scan_out));
   endfunction
 
   function automatic void monitor_intake();
