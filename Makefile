@@ -36,7 +36,7 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds ci-flow ci-layout picture \
+.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture \
         check-floorplan check-floorplan-fails eqcheck rtl-list clean
 
 all: place
@@ -155,6 +155,21 @@ ci-layout:
 	$(MAKE) check-floorplan CHECK_STAGE=5_scan_stitch
 	$(MAKE) check-floorplan-fails CHECK_STAGE=5_scan_stitch
 	$(MAKE) eqcheck EQ_STAGE=5_scan_stitch
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+
+SIGNOFF_OUT  ?= build/signoff/full
+SIGNOFF_ARGS ?=
+
+# The whole sign-off of the routed layout, every mode and corner, and the
+# floorplan check. It takes 10 to 30 minutes and up to 20 GB, so it runs
+# alone. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: gds
+	@signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	    $(MAKE) --no-print-directory check-floorplan || status=1; \
+	    exit $$status
 
 # ===========================================================================
 # Picture and equivalence

@@ -8,7 +8,8 @@ patience = 3
 
 [files]
 synth = "build/synth/odu_cae.v"
-def   = "build/flow/6_place.def"
+def   = "build/flow/9_route.def"
+gds   = "build/flow/odu_cae.gds"
 
 # ===========================================================================
 # Modes
@@ -61,3 +62,72 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
+
+# ===========================================================================
+# Power
+# ===========================================================================
+
+# The block is fed from a bump array with each rail's bumps 50 um apart in
+# a column, in two columns 40.32 um apart, on 16 um pads. Each pad is
+# centred on a VDD and VSS strap pair of M9, and its rail is fed at three
+# points along its strap under the pad.
+[power]
+sources.VDD = [
+    ["M9",  29.84,   24.0], ["M9",  29.84,   30.0], ["M9",  29.84,   36.0],
+    ["M9",  29.84,   74.0], ["M9",  29.84,   80.0], ["M9",  29.84,   86.0],
+    ["M9",  29.84,  124.0], ["M9",  29.84,  130.0], ["M9",  29.84,  136.0],
+    ["M9",  29.84,  174.0], ["M9",  29.84,  180.0], ["M9",  29.84,  186.0],
+    ["M9",  70.16,   49.0], ["M9",  70.16,   55.0], ["M9",  70.16,   61.0],
+    ["M9",  70.16,   99.0], ["M9",  70.16,  105.0], ["M9",  70.16,  111.0],
+    ["M9",  70.16,  149.0], ["M9",  70.16,  155.0], ["M9",  70.16,  161.0],
+    ["M9",  70.16,  199.0], ["M9",  70.16,  205.0], ["M9",  70.16,  211.0],
+]
+sources.VSS = [
+    ["M9",  27.24,   49.0], ["M9",  27.24,   55.0], ["M9",  27.24,   61.0],
+    ["M9",  27.24,   99.0], ["M9",  27.24,  105.0], ["M9",  27.24,  111.0],
+    ["M9",  27.24,  149.0], ["M9",  27.24,  155.0], ["M9",  27.24,  161.0],
+    ["M9",  27.24,  199.0], ["M9",  27.24,  205.0], ["M9",  27.24,  211.0],
+    ["M9",  67.56,   24.0], ["M9",  67.56,   30.0], ["M9",  67.56,   36.0],
+    ["M9",  67.56,   74.0], ["M9",  67.56,   80.0], ["M9",  67.56,   86.0],
+    ["M9",  67.56,  124.0], ["M9",  67.56,  130.0], ["M9",  67.56,  136.0],
+    ["M9",  67.56,  174.0], ["M9",  67.56,  180.0], ["M9",  67.56,  186.0],
+]
+
+# ===========================================================================
+# Crossings
+# ===========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage_first"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_reset_sync.stage_first"]
+reason = "apb_presetn is asserted asynchronously and released through the APB reset synchronizer on apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.u_bridge.ind_request"]
+reason = "the indirect-access request is a level held until acknowledged, taken into clk by u_indirect_access.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_indirect_access.ind_acknowledge", "u_indirect_access.ind_busy", "u_indirect_access.core_ready"]
+reason = "acknowledge, busy and core-ready are levels of the core, each taken into apb_pclk by u_apb_slave.u_bridge.u_core_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.u_bridge.ind_operation", "u_apb_slave.u_bridge.ind_space",
+          "u_apb_slave.u_bridge.ind_target", "u_apb_slave.u_bridge.ind_wdata"]
+to     = ["u_indirect_access.operation", "u_indirect_access.space", "u_indirect_access.target", "u_indirect_access.wdata"]
+reason = "the APB side loads these words only as it raises the request and holds them until the acknowledge, and the core captures them through u_capture_gate, enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_indirect_access.ind_rdata", "u_indirect_access.ind_result"]
+to     = ["u_apb_slave.u_bridge.read_data", "u_apb_slave.u_bridge.answer_result"]
+reason = "the core writes these words before it raises the acknowledge and holds them until the request falls, and the APB side loads them only when the synchronized acknowledge meets its request"
