@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. flow.rst : floorplan, grid, scan and placement flow of odu_cae
+.. flow.rst : layout flow of odu_cae from synthesis to GDS
 .. ---------------------------------------------------------------------------
 
-======================================
-odu_cae Layout Flow up to Placement
-======================================
+=====================
+odu_cae Layout Flow
+=====================
 
 1. Design
 =========
@@ -12,7 +12,8 @@ odu_cae Layout Flow up to Placement
 odu_cae is laid out flat in ASAP7 as one block with 11 SRAM macros. The
 flow takes the RTL through synthesis at the SS corner, a banded 2:1
 floorplan, the power grid, the scan swap, a first global placement, scan
-stitching and timing-driven placement with repair and legalization. Each
+stitching, timing-driven placement with repair and legalization, the clock
+trees, global and detailed routing, fill and the GDS merge. Each
 stage is a Tcl script in ``flow/`` that reads the database of the stage
 before it and writes its own database and DEF under ``build/flow/``. The
 commands of the tools stand in ``tools/``, and ``tools/README.rst`` says
@@ -83,7 +84,9 @@ it, because synthesis gave 36,872 cells where the plan assumed 48,000. The floor
 =========
 
 Macros are found by their master and by the index in their instance name,
-and placed on the site and row grid with a halo of 2 um. The rows are cut
+and placed on the site and row grid with a halo of 2 um. The router reaches
+an SRAM pin only along an M4 track, so each macro goes to the nearest row,
+at most 8 rows away, that puts its pins on the M4 tracks. The rows are cut
 2 um from every macro, so no cell stands in the halo. A tile is a
 provisioning bank, a 12 um channel and a state bank, with both pin edges
 facing the channel. Even tiles stand on the west core edge and odd tiles on
@@ -176,8 +179,67 @@ Chain     Clock      Flops           Scan input         Scan output
 8         apb_pclk   271             ``scan_in[8]``     ``scan_out[8]``
 ========= ========== =============== ================== ===================
 
-8. Stages
-=========
+8. Clock Trees
+==============
+
+The trees of ``clk`` and ``apb_pclk`` are built from LVT buffers, BUFx16f
+at the root and BUFx4 to BUFx12 below it, with up to 24 registers in a
+cluster of at most 40 um. Clock wires are estimated on M5. The SRAM clock
+pins are taken off ``clk`` before the tree is built, since the tree builder
+would give them a macro tree of their own that clocks them well ahead of
+the registers. Each SRAM then gets a buffer of the same size as the leaf
+buffer nearest its clock pin, driven from the net above that leaf, so that
+it is clocked like the registers beside it.
+
+With the trees built the constraints are read again, so that the clocks
+are propagated and the port delays count from the register nearest the
+mean arrival. They are read once more whenever the wires are estimated or
+extracted anew. Setup is then repaired at SS, and hold at SS and FF with a
+margin of 10 ps. The SRAM inputs ask 50 ps of hold, and routing took up to
+47 ps of what the estimates left at them at FF, so during hold repair their
+clock pins carry a hold uncertainty of 58 ps in place of 8 ps. The trees of the
+current RTL are given in the following table, as estimated at SS after
+placement.
+
+========== ======== ============ ============== ========== =============
+Clock      Sinks    Buffers      Latency (ps)   Skew (ps)  Slew (ps)
+========== ======== ============ ============== ========== =============
+clk        10,301   796          197 to 249     51         38
+apb_pclk   276      14           96 to 97       1          24
+========== ======== ============ ============== ========== =============
+
+Hold repair added 7,852 buffers after the tree and 1,223 on the global
+routes, mostly on scan paths and at the SRAM inputs. ``scan_en`` has a
+buffer tree from the placement repair.
+
+9. Routing
+==========
+
+Signals route on M2 to M7, and clock nets that reach no register or macro
+pin on M4 to M7. Global routing cuts the capacity of M2 to M7 by 25% and
+stops on overflow. On its parasitics the constraints are read again, setup
+and hold are repaired as after the tree, the cells are legalized and their
+routes updated, and antennas are repaired. The ASAP7 technology LEF has no
+antenna rules, so the antenna check finds nothing.
+
+The detailed router ends with no violation. Every row is then filled with
+FILLER and FILLERxp5 cells of all three thresholds around the taps, which
+stay where the floorplan put them. The database and DEF are written before
+the parasitics are extracted with the platform's rules, since extraction
+drops the router's patches. The extraction reaches the timer through a
+SPEF file, read for each corner.
+
+10. GDS
+=======
+
+``flow/gds.py`` streams ``9_route.def`` in KLayout with the platform's
+layer map and LEF files named in full, and puts the kit's layout into
+every standard cell. The SRAMs have no GDS, so they keep their LEF
+abstracts, outline and pins on the pin datatype. A master with neither a
+layout nor an abstract stops the merge.
+
+11. Stages
+==========
 
 Every stage runs with 8 threads. A stage runs again only when the SHA-256
 digest of its inputs and its command changes, so editing a script reruns
@@ -195,6 +257,10 @@ scan-swap      ``flow/scan_swap.tcl``       ``3_scan_swap``              2
 global-place   ``flow/global_place.tcl``    ``4_global_place``           5
 scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            3
 place          ``flow/place.tcl``           ``6_place``                  21
+cts            ``flow/cts.tcl``             ``7_cts``                    77
+global-route   ``flow/global_route.tcl``    ``8_global_route``           43
+route          ``flow/route.tcl``           ``9_route``                  33
+gds            ``flow/gds.py``              ``build/flow/odu_cae.gds``   117
 ============== ============================ ============================ ==========
 
 The make targets are listed in the following table.
@@ -204,17 +270,24 @@ Target                          Action
 =============================== ==============================================================
 ``make synth``                  synthesis, with the file list from ``rtl/files.f``
 ``make floorplan``              through the floorplan
-``make place``                  through detailed placement, with the summary at SS
-``make ci-flow``                through scan stitching, then the CI checks of section 9
+``make place``                  through detailed placement, with the summary at SS and FF
+``make cts``                    through the clock trees and their repair
+``make route``                  through global and detailed routing and fill
+``make gds``                    through the GDS merge
+``make signoff``                through the GDS, then the whole sign-off into
+                                ``build/signoff/full`` and the floorplan check;
+                                ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv``
+``make ci-flow``                through scan stitching, then the CI checks of section 12
 ``make check-floorplan``        the floorplan and scan check on the start and placed databases
 ``make check-floorplan-fails``  the same check on a damaged database, which must fail
-``make picture``                ``build/flow/odu_cae.png`` of the placed layout
+``make picture``                ``build/flow/odu_cae_6_place.png`` of the placed layout, 900
+                                pixels tall; ``PICTURE_STAGE=9_route`` draws the routed one
 ``make eqcheck``                the placed netlist against the RTL; ``EQ_STAGE=5_scan_stitch``
                                 takes the netlist of the CI flow
 =============================== ==============================================================
 
-9. Checks
-=========
+12. Checks
+==========
 
 The CI flow fails on a constraint that matches nothing, an unconstrained
 endpoint or another fault that the timer's setup check finds, a macro that
@@ -235,7 +308,7 @@ supply mesh on M8 and M9 with its pins on M9, and the 9 chains, traced from
 ``tests/cases/floorplan_faults.tcl`` turns a state bank, moves a port and
 cuts a chain, and the check must fail on all three.
 
-10. Results
+13. Results
 ===========
 
 The placed design is timed at SS with ideal clocks, 5% derates on cells
@@ -257,3 +330,19 @@ Equivalence with the RTL         proved on ``5_scan_stitch`` and ``6_place``
 The equivalence check of either netlist took about two minutes with 8
 threads. Hold is not yet repaired at this stage, and the clock tree is not
 built, so these figures hold with ideal clocks only.
+
+After the tree, routing and fill, the flow times the design with its own
+estimates and, after routing, with its own extraction. The results of the
+current RTL are given in the following table. Sign-off extracts the
+parasitics afresh, and its figures are recorded in ``runs/``.
+
+=============================== =========== =========== =========== ===========
+Stage                           Setup SS    Setup FF    Hold SS     Hold FF
+=============================== =========== =========== =========== ===========
+Clock trees, placement wires    +47.2 ps    +203.7 ps   +21.9 ps    +9.8 ps
+Global routes                   +54.0 ps    +216.2 ps   +24.9 ps    +10.0 ps
+Detailed routes, extracted      +98.0 ps    +226.3 ps   +24.4 ps    +6.5 ps
+=============================== =========== =========== =========== ===========
+
+The routed design holds 49,002 cells without fillers and taps at 58.3%
+utilization, with 447 mm of signal wire.
