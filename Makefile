@@ -163,12 +163,14 @@ ci-layout:
 SIGNOFF_OUT  ?= build/signoff/full
 SIGNOFF_ARGS ?=
 
-# The whole sign-off of the routed layout, every mode and corner, and the
-# floorplan check. It takes 10 to 30 minutes and up to 20 GB, so it runs
-# alone. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The floorplan check and the whole sign-off of the routed layout, every
+# mode and corner. The check comes first, so that an RTL edited during the
+# sign-off does not rebuild the layout under it. The sign-off takes 10 to
+# 30 minutes and up to 20 GB, so it runs alone. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 signoff: gds
-	@signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	    $(MAKE) --no-print-directory check-floorplan || status=1; \
+	@$(MAKE) --no-print-directory check-floorplan; status=$$?; \
+	    signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
 # ===========================================================================
