@@ -15,6 +15,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # pass adds the chains' wires and the weights of the timing paths.
 global_placement -timing_driven -incremental -density $place_density
 
+# Sign-off wants a buffer between every port that switches and the logic
+# behind it.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 
