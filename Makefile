@@ -36,7 +36,7 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: ci all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture \
+.PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture \
         check-floorplan check-floorplan-fails eqcheck rtl-list clean
 
 all: place
@@ -144,6 +144,10 @@ check-floorplan-fails: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,p
 	grep -q '^FAIL pin side' $(FLOW_DIR)/logs/check_fails.log && \
 	grep -q '^FAIL chain' $(FLOW_DIR)/logs/check_fails.log && \
 	echo "check_floorplan failed on the faulty case, as expected"
+
+# Protocol models and their fault versions, outside CI
+model:
+	$(MAKE) -C formal all faults
 
 # Every landing check, with a closing count of passed and failed steps
 ci:
