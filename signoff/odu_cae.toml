@@ -64,6 +64,16 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
 
 # ===========================================================================
+# Structure
+# ===========================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["cmd*_data[15]", "cmd*_data[22]", "cmd*_data[23]", "cmd*_data[24]", "cmd*_data[25]", "cmd*_data[26]",
+          "cmd*_data[27]", "cmd*_data[28]", "cmd*_data[29]", "cmd*_data[30]", "cmd*_data[31]"]
+reason = "bit 15 and bits 31:22 of a command are zero by the specification, section 3.3 Command, so no register drives them"
+
+# ===========================================================================
 # Power
 # ===========================================================================
 
