@@ -1,0 +1,47 @@
+..
+   --------------------------------------------------------------------------
+   sizing.rst : synthesized size against the intake FIFO depth
+   --------------------------------------------------------------------------
+
+=====================================
+odu_cae Sizing of the Intake FIFOs
+=====================================
+
+1. Run
+======
+
+The statement of work puts the block at about 48,000 cells and names the
+intake FIFO depth as the parameter that moves size most, with 8 entries
+planned and 4 to 16 accepted. The RTL of commit ``c6b771a`` was
+synthesized at SS with the project's synthesis script at each depth, by
+setting ``SYNTH_PARAMETERS=INTAKE_FIFO_DEPTH=N`` for ``make synth``'s
+script, with 3 threads per run. The counts are those of the synthesis
+report, before scan, taps and layout repair.
+
+2. Results
+==========
+
+The synthesized size at each depth is listed in the following table.
+
+====== ======== ========== ============ =================
+Depth  Cells    Registers  Area (um2)   Short of 48,000
+====== ======== ========== ============ =================
+4      33,694   9,646      10,315.1     14,306
+8      35,907   10,682     10,721.5     12,093
+12     37,573   11,714     11,100.2     10,427
+16     39,389   12,742     11,530.5     8,611
+====== ======== ========== ============ =================
+
+Each step of four entries adds about 1,000 registers and 1,800 cells over
+the four ports. The first synthesis of the complete RTL at the planned
+depth of 8 gave 36,872 cells (commit ``cc3f159``).
+
+3. Decision
+===========
+
+The depth is set to 16, which comes nearest 48,000 inside the accepted
+range. The gap of 8,611 cells (18%) stays. It is not closed by padding or
+by adding function, since every cell must serve the function of the
+specification. The deeper FIFOs also hold the events that queue up while
+every bank is busy in the worst case of the specification's sweep bound.
+The outline is sized from this netlist at 53% starting utilization.
