@@ -492,4 +492,22 @@ module bank_port #(
 
   assign ecc_address = 8'(ecc_word);
 
+  // -------------------------------------------------------------------------
+  // Assertions
+  // -------------------------------------------------------------------------
+
+  // Lane reads only words that no slot holds
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_check
+    lane_read_not_held : assert property (
+      @(posedge clk) disable iff (reset)
+      sweep_read && (slot_held[i] || slot_ready[i]) |-> slot_address[i] != sweep_address
+    );
+  end
+
+  // Every slot read finds a free slot
+  slot_read_has_room : assert property (
+    @(posedge clk) disable iff (reset)
+    slot_read |-> !(&slot_held)
+  );
+
 endmodule
