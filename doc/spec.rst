@@ -262,8 +262,13 @@ then reports its first action only from a state that holds its defects.
 5.1 Intake and event queue
 --------------------------
 
-Each intake port has a skid FIFO of ``INTAKE_FIFO_DEPTH`` entries (8,
-allowed 4 to 16) with a registered ``ready``. A round-robin merge moves at
+Each intake port has a pin register and a skid FIFO of
+``INTAKE_FIFO_DEPTH`` entries (16, allowed 4 to 16) with a registered
+``ready``. The depth comes nearest the planned size inside its range and
+holds the events that queue up while every bank is busy (the sizing run
+record gives the figures). The balance of buffer depth against burst
+size follows Network Interface to Synchronize Multiple Packets on
+NoC-based Systems-on-Chip, section V. A round-robin merge moves at
 most one event a cycle from the four FIFO heads into a 64-entry event
 queue in the 64x64 register file. The merge does not order events across
 ports, and events of one port leave the queue in arrival order.
