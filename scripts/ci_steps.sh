@@ -36,7 +36,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step function  signoff_step build/ci/function.log signoff/odu_cae.toml \
-    --only lock,design,bench,mutants --out build/ci/function
+    --only lock,design,bench,coverage,mutants --out build/ci/function
 step flow      make ci-flow
 step targets   make check-floorplan CHECK_STAGE=5_scan_stitch
 step bad-input make check-floorplan-fails CHECK_STAGE=5_scan_stitch
