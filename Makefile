@@ -168,12 +168,12 @@ SIGNOFF_OUT  ?= build/signoff/full
 SIGNOFF_ARGS ?=
 
 # The floorplan check and the whole sign-off of the routed layout, every
-# mode and corner. The check comes first, so that an RTL edited during the
-# sign-off does not rebuild the layout under it. The sign-off takes 10 to
-# 30 minutes and up to 20 GB, so it runs alone. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# mode and corner. The check remakes nothing, so that an RTL edited after
+# the build does not rebuild the layout under the sign-off. The sign-off
+# takes 10 to 40 minutes and up to 20 GB, so it runs alone.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: gds
-	@$(MAKE) --no-print-directory check-floorplan; status=$$?; \
+	@$(MAKE) --no-print-directory check-floorplan -o place -o scan-stitch; status=$$?; \
 	    signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
