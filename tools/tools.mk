@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# tools.mk : tool commands for synthesis, layout, pictures and equivalence
+# tools.mk : tool commands for synthesis, layout, simulation and equivalence
 # ---------------------------------------------------------------------------
 
 empty :=
@@ -9,6 +9,7 @@ comma := ,
 SYNTH    := gatesyn
 PNR      := laypnr
 EQCHECK  := eqcheck
+SIM      := poppy
 OPENROAD := openroad
 KLAYOUT  := klayout
 
@@ -38,6 +39,16 @@ SYNTH_CMD   = $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 
 PNR_CMD     = $(PNR) -exit -no_splash -threads $(THREADS)
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 GDS_CMD     = $(KLAYOUT) -zz -r flow/gds.py
+
+# ===========================================================================
+# Simulation
+# ===========================================================================
+
+# SIM_RUN LIST, TOP, THREADS: a four-state run of the files in LIST. A
+# netlist runs from unknown on the kit's cell models, with its timing
+# paths and checks off.
+SIM_RUN      = $(SIM) sim --threads $(3) -f $(1) --top $(2)
+SIM_GATE_RUN = $(SIM) sim --threads $(3) -nospecify -f $(1) --top $(2)
 
 # ===========================================================================
 # Equivalence
