@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk : scan shift check of the routed netlist
+# checks.mk : scan shift and four-state checks
 # ---------------------------------------------------------------------------
 
 CHECKS_DIR     ?= build/checks
@@ -9,9 +9,10 @@ CHECK_PIN      := taskset -c $(CHECK_CPUS)
 
 FINAL_NETLIST  := $(FLOW_DIR)/9_route.v
 CHAIN_LIST     := $(FLOW_DIR)/scan_chains.txt
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
-.PHONY: scan-shift scan-shift-fails
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -49,3 +50,31 @@ scan-shift-fails: $(FINAL_NETLIST) $(CHAIN_LIST) $(CELL_MODELS)
 	grep -q '^scan_shift: FAIL chain 0 ' $(CHECKS_DIR)/scan_shift_fault/check.log && \
 	grep -q '^scan_shift: FAIL chain 1 ' $(CHECKS_DIR)/scan_shift_fault/check.log && \
 	echo "scan_shift failed on chains 0 and 1, as expected"
+
+# ===========================================================================
+# Four states
+# ===========================================================================
+
+# four_state LABEL, SIMULATION COMMAND, MORE OPTIONS
+define four_state
+python3 scripts/four_state.py --design design.json --runs reset_core --timeout $(CHECK_TIMEOUT) \
+    --label $(1) --out $(CHECKS_DIR)/four_state/$(1) $(3) \
+    -- $(CHECK_PIN) $(call $(2),$(CHECKS_DIR)/four_state/$(1)/files.f,odu_cae_tb,$(THREADS))
+endef
+
+four-state: $(SYNTH_NETLIST) $(CELL_MODELS)
+	@$(call four_state,rtl,SIM_RUN); rtl=$$?; \
+	$(call four_state,netlist,SIM_GATE_RUN,--netlist $(SYNTH_NETLIST) $(CELL_MODELS)); netlist=$$?; \
+	test $$rtl -eq 0 -a $$netlist -eq 0
+
+# The copy of the RTL leaves the FIFO count of cmd_port without a reset.
+# The target passes only if the run fails on an unknown command valid.
+four-state-fails:
+	@python3 tests/cases/lost_reset_fault.py rtl $(CHECKS_DIR)/four_state/lost_reset_rtl
+	@$(call four_state,lost_reset,SIM_RUN,--rtl-dir $(CHECKS_DIR)/four_state/lost_reset_rtl) \
+	    > $(CHECKS_DIR)/four_state/lost_reset.log; status=$$?; \
+	    cat $(CHECKS_DIR)/four_state/lost_reset.log; \
+	test $$status -eq 1 && \
+	grep -q '^four_state: FAIL lost_reset reset_core: .* first: .*cmd[01]_valid is unknown' \
+	    $(CHECKS_DIR)/four_state/lost_reset.log && \
+	echo "four_state failed on an unknown command valid, as expected"
