@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk : scan shift and four-state checks
+# checks.mk : scan shift, four-state and layout target checks
 # ---------------------------------------------------------------------------
 
 CHECKS_DIR     ?= build/checks
@@ -8,11 +8,12 @@ CHECK_TIMEOUT  ?= 900
 CHECK_PIN      := taskset -c $(CHECK_CPUS)
 
 FINAL_NETLIST  := $(FLOW_DIR)/9_route.v
+FINAL_DEF      := $(FLOW_DIR)/9_route.def
 CHAIN_LIST     := $(FLOW_DIR)/scan_chains.txt
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
-.PHONY: scan-shift scan-shift-fails four-state four-state-fails
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -78,3 +79,29 @@ four-state-fails:
 	grep -q '^four_state: FAIL lost_reset reset_core: .* first: .*cmd[01]_valid is unknown' \
 	    $(CHECKS_DIR)/four_state/lost_reset.log && \
 	echo "four_state failed on an unknown command valid, as expected"
+
+# ===========================================================================
+# Layout targets
+# ===========================================================================
+
+# check_targets DEF: every testbench run, then the targets on DEF
+define check_targets
+python3 scripts/four_state.py --design design.json --jobs $(THREADS) --timeout $(CHECK_TIMEOUT) \
+    --label bench --out $(CHECKS_DIR)/bench -- $(CHECK_PIN) $(call SIM_RUN,$(CHECKS_DIR)/bench/files.f,odu_cae_tb,1); \
+python3 scripts/check_targets.py --def $(1) --design design.json --runs $(CHECKS_DIR)/bench/runs.txt
+endef
+
+check-targets: $(FINAL_DEF)
+	@$(call check_targets,$(FINAL_DEF))
+
+# The copy renames RVT cells to SLVT until they make up 29% of the cells.
+# The target passes only if the SLVT share alone fails.
+check-targets-fails: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/targets_fault
+	@python3 tests/cases/slvt_fault.py $(FINAL_DEF) $(CHECKS_DIR)/targets_fault/9_route.def
+	@( $(call check_targets,$(CHECKS_DIR)/targets_fault/9_route.def) ) > $(CHECKS_DIR)/targets_fault/check.log; \
+	    status=$$?; cat $(CHECKS_DIR)/targets_fault/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^check_targets: 2 passed, 1 failed' $(CHECKS_DIR)/targets_fault/check.log && \
+	grep -q '^check_targets: FAIL SLVT share' $(CHECKS_DIR)/targets_fault/check.log && \
+	echo "check_targets failed on the SLVT share alone, as expected"
