@@ -1,0 +1,160 @@
+.. ---------------------------------------------------------------------------
+.. checks.rst : scan shift, four-state and layout target checks
+.. ---------------------------------------------------------------------------
+
+==========================================
+odu_cae Scan, Four-State and Target Checks
+==========================================
+
+1. Design
+=========
+
+odu_cae is laid out flat in ASAP7 with nine scan chains, eight on ``clk``
+and one on ``apb_pclk``, stitched by location after the first global
+placement. Three checks hold the built design to what the sign-off does
+not measure: the chains of the routed netlist by a shift simulation, the
+control outputs in four states after reset, and the threshold mix of the
+routed layout with the figures that the testbench prints. Each reads the
+netlists and layout that the build left and remakes none of them. Each
+fails when an input is missing, a line cannot be parsed, the simulator
+stops without a verdict or a run passes its time limit.
+
+The make targets are listed in the following table. Each check has a
+second target that runs it on a faulty copy of its input and passes only
+if the check fails in the expected way.
+
+======================== ========================= ==========================================
+Target                   Reads                     Script
+======================== ========================= ==========================================
+``scan-shift``           ``9_route.v``, chain list ``scripts/scan_shift.py``
+``four-state``           RTL, ``odu_cae.v``        ``scripts/four_state.py``
+``check-targets``        ``9_route.def``, RTL      ``scripts/four_state.py``,
+                                                   ``scripts/check_targets.py``
+``scan-shift-fails``     as ``scan-shift``         ``tests/cases/scan_swap_fault.py``
+``four-state-fails``     RTL                       ``tests/cases/lost_reset_fault.py``
+``check-targets-fails``  as ``check-targets``      ``tests/cases/slvt_fault.py``
+======================== ========================= ==========================================
+
+The targets are defined in ``scripts/checks.mk`` and take the simulator
+command from the tool settings. The simulator is pinned to the CPUs in
+``CHECK_CPUS`` (0 to 7 by default, one for each of the 8 threads of the
+build) and each run is ended after ``CHECK_TIMEOUT`` seconds (900). The
+results go to ``CHECKS_DIR`` (``build/checks``).
+
+The netlists are simulated on the kit's cell models with timing paths and
+checks off, starting from unknown values. The kit models RVT cells only,
+so LVT and SLVT cells are read from copies of those models with the names
+changed. The SRAMs and ``ICGx1`` use the project's models. Repair
+resized the clock gates of the routed netlist to ``ICGx2`` up to
+``ICGx8DC``, and these come from the kit.
+
+The results in this document come from one build, whose synthesized
+netlist holds 39,389 cells and whose routed layout holds 55,680 cells
+without fill and taps.
+
+2. Scan Shift
+=============
+
+The testbench ``scripts/scan_shift_tb.sv`` holds ``scan_mode`` and
+``scan_en`` high, both resets inactive and every other input low, and
+runs ``clk`` and ``apb_pclk`` in phase at the shift period of 10.0 ns
+(odu_cae ODU Consequential-Action Engine, section 4.1). On each falling
+edge it samples ``scan_out`` and sets the next bit of every ``scan_in``.
+
+The bits form alternating ones and zeros, inverted from bit 32 over a
+window of 4 bits plus the chain number, which gives each chain a
+different marker. The run lasts twice the longest chain plus 256 cycles,
+3,372 cycles on the current netlist. A chain passes when every sample
+from its length on equals the bit sent that many cycles earlier, inverted
+where the last flop of the chain holds the inverted bit. A chain that
+fails is matched against every scan input, delay and polarity, and the
+report names the input and delay that its output shows.
+
+The results on the routed netlist are given in the following table.
+
+========= ========== ======== ========== ========
+Chain     Clock      Flops    Polarity   Result
+========= ========== ======== ========== ========
+0         clk        1,557    inverted   pass
+1 to 7    clk        1,558    true       pass
+8         apb_pclk   271      inverted   pass
+========= ========== ======== ========== ========
+
+3. Four States
+==============
+
+The ``reset_core`` run of the testbench resets the core in mid-traffic
+and, in four states, fails on an unknown ``intakeN_ready``,
+``cmdN_valid``, ``bwd_rsp_valid``, ``apb_pready`` or ``apb_pslverr`` once
+reset has acted. The check runs it on the RTL and on the synthesized
+netlist and takes the verdict that the bench prints. A run passes only on
+``BENCH PASS`` with exit status 0 and no failure line. The results are
+given in the following table.
+
+================ ========= ======== ============
+Design           Cycles    Result   Time (s)
+================ ========= ======== ============
+RTL              84,737    pass     2
+Netlist          84,737    pass     20
+================ ========= ======== ============
+
+4. Layout Targets
+=================
+
+The routed DEF is counted by master name. Standard cells of all three
+thresholds are counted, and FILLER, FILLERxp5, TAPCELL and DECAP cells
+and the SRAMs are left out. A master that is neither an ASAP7 standard
+cell nor a listed SRAM stops the check. The figures are read from the
+``FIGURE`` lines of all eleven testbench runs on the RTL, which run in
+four states and must each pass. The overrun run prints no sweep figure.
+The targets and the results on the current layout are given in the
+following table.
+
+================================ ============= ===================== ==========
+Target                           Limit         Result                Verdict
+================================ ============= ===================== ==========
+SLVT share of counted cells      28%           2.4% (1,342/55,680)   pass
+Backward response, largest       5 cycles      5 cycles, every run   pass
+Sweep, largest                   1,024 cycles  856 cycles (worst,    pass
+                                               backpressure)
+================================ ============= ===================== ==========
+
+Of the 55,680 counted cells 15,386 are LVT and 38,952 RVT. The count
+left out 273,902 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
+
+5. Faulty Inputs
+================
+
+Each faulty input is written under ``CHECKS_DIR`` by a script that is
+kept in ``tests/cases``. The cases and the failures that they gave are
+listed in the following table.
+
+======================= ======================================== ==========================================
+Target                  Fault                                    Failure
+======================= ======================================== ==========================================
+``scan-shift-fails``    scan inputs of flop 500 of chain 0 and   chains 0 and 1 fail, and 2 to 8 pass.
+                        flop 900 of chain 1 swapped in a copy    ``scan_out[1]`` shows ``scan_in[0]``
+                        of ``9_route.v``                         after 1,158 cycles and ``scan_out[0]``
+                                                                 shows ``scan_in[1]`` after 1,957
+``four-state-fails``    reset of the FIFO count of ``cmd_port``  40 failure lines, all unknown values,
+                        removed in a copy of the RTL             the first ``cmd0_valid`` at cycle 33
+``check-targets-fails`` 14,806 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
+                        copy of ``9_route.def``                  figures pass
+======================= ======================================== ==========================================
+
+6. Run Times
+============
+
+The run times of the targets, with the machine shared with other jobs,
+are given in the following table.
+
+======================== ==========
+Target                   Time (s)
+======================== ==========
+``scan-shift``           4
+``scan-shift-fails``     5
+``four-state``           22
+``four-state-fails``     1
+``check-targets``        11
+``check-targets-fails``  15
+======================== ==========
