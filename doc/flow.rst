@@ -125,6 +125,10 @@ Ports                                        Edge     Span
 ``apb_*``, ``scan_*``                        south    full width
 ============================================ ======== ==========================================
 
+Every port but the clocks and the constant ones gets a buffer of its own
+at the start of the placement repair, since sign-off wants a buffer
+between each port that switches and its logic.
+
 6. Power Grid
 =============
 
@@ -197,19 +201,19 @@ mean arrival. They are read once more whenever the wires are estimated or
 extracted anew. Setup is then repaired at SS, and hold at SS and FF with a
 margin of 10 ps. The SRAM inputs ask 50 ps of hold, and routing took up to
 47 ps of what the estimates left at them at FF, so during hold repair their
-clock pins carry a hold uncertainty of 58 ps in place of 8 ps. The trees of the
-current RTL are given in the following table, as estimated at SS after
-placement.
+clock pins carry a hold uncertainty of 58 ps in place of 8 ps. The trees
+of the RTL with 16-entry intake FIFOs are given in the following table, as
+estimated at SS after placement.
 
 ========== ======== ============ ============== ========== =============
 Clock      Sinks    Buffers      Latency (ps)   Skew (ps)  Slew (ps)
 ========== ======== ============ ============== ========== =============
-clk        10,301   796          197 to 249     51         38
-apb_pclk   276      14           96 to 97       1          24
+clk        12,467   1,096        245 to 273     28         45
+apb_pclk   276      14           98             1          25
 ========== ======== ============ ============== ========== =============
 
-Hold repair added 7,852 buffers after the tree and 1,223 on the global
-routes, mostly on scan paths and at the SRAM inputs. ``scan_en`` has a
+Hold repair added 9,853 buffers after the tree and 1,247 on the global
+routes, mostly at the SRAM inputs and on scan paths. ``scan_en`` has a
 buffer tree from the placement repair.
 
 9. Routing
@@ -257,10 +261,10 @@ scan-swap      ``flow/scan_swap.tcl``       ``3_scan_swap``              2
 global-place   ``flow/global_place.tcl``    ``4_global_place``           5
 scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            3
 place          ``flow/place.tcl``           ``6_place``                  21
-cts            ``flow/cts.tcl``             ``7_cts``                    77
-global-route   ``flow/global_route.tcl``    ``8_global_route``           43
-route          ``flow/route.tcl``           ``9_route``                  33
-gds            ``flow/gds.py``              ``build/flow/odu_cae.gds``   117
+cts            ``flow/cts.tcl``             ``7_cts``                    66
+global-route   ``flow/global_route.tcl``    ``8_global_route``           52
+route          ``flow/route.tcl``           ``9_route``                  32
+gds            ``flow/gds.py``              ``build/flow/odu_cae.gds``   134
 ============== ============================ ============================ ==========
 
 The make targets are listed in the following table.
@@ -339,10 +343,11 @@ parasitics afresh, and its figures are recorded in ``runs/``.
 =============================== =========== =========== =========== ===========
 Stage                           Setup SS    Setup FF    Hold SS     Hold FF
 =============================== =========== =========== =========== ===========
-Clock trees, placement wires    +47.2 ps    +203.7 ps   +21.9 ps    +9.8 ps
-Global routes                   +54.0 ps    +216.2 ps   +24.9 ps    +10.0 ps
-Detailed routes, extracted      +98.0 ps    +226.3 ps   +24.4 ps    +6.5 ps
+Clock trees, placement wires    +35.2 ps    +204.0 ps   +15.3 ps    +7.8 ps
+Global routes                   +12.5 ps    +210.2 ps   +19.7 ps    +10.1 ps
+Detailed routes, extracted      +33.0 ps    +215.2 ps   +16.0 ps    +6.7 ps
 =============================== =========== =========== =========== ===========
 
-The routed design holds 49,002 cells without fillers and taps at 58.3%
-utilization, with 447 mm of signal wire.
+The routed design of the RTL with 16-entry intake FIFOs holds 55,609
+cells without fillers and taps at 59.1% utilization, with 513 mm of
+signal wire.
