@@ -213,8 +213,9 @@ apb_pclk   276      14           98             1          25
 ========== ======== ============ ============== ========== =============
 
 Hold repair added 9,853 buffers after the tree and 1,247 on the global
-routes, mostly at the SRAM inputs and on scan paths. ``scan_en`` has a
-buffer tree from the placement repair.
+routes. 6,637 of these 11,100 buffers lead to a scan input, 198 straight to
+an SRAM pin and the rest to gates and data pins. ``scan_en`` has a buffer
+tree from the placement repair.
 
 9. Routing
 ==========
