@@ -23,6 +23,7 @@ EQ_BUDGET_S  ?= 1800
 CHECK_STAGE  ?= 6_place
 
 include tools/tools.mk
+include scripts/checks.mk
 
 export TOP THREADS PLATFORM_DIR FLOW_DIR
 export DESIGN_TOP      := $(TOP)
@@ -174,6 +175,7 @@ SIGNOFF_ARGS ?=
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: gds
 	@$(MAKE) --no-print-directory check-floorplan -o place -o scan-stitch; status=$$?; \
+	    $(MAKE) --no-print-directory scan-shift four-state check-targets || status=1; \
 	    signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
