@@ -38,7 +38,7 @@ STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
 .PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture \
-        check-floorplan check-floorplan-fails eqcheck rtl-list clean
+        check-floorplan check-floorplan-fails equivalence rtl-list clean
 
 all: place
 
@@ -159,7 +159,7 @@ ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_STAGE=5_scan_stitch
 	$(MAKE) check-floorplan-fails CHECK_STAGE=5_scan_stitch
-	$(MAKE) eqcheck EQ_STAGE=5_scan_stitch
+	$(MAKE) equivalence EQ_STAGE=5_scan_stitch
 
 # ===========================================================================
 # Sign-off
@@ -190,7 +190,7 @@ picture: $(if $(filter 9_route,$(PICTURE_STAGE)),route,place)
 	    $(PICTURE_CMD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	@echo "picture in $(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png"
 
-eqcheck: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
+equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)
 	@$(EQ_REF_CMD) > $(EQ_DIR)/ref.log 2>&1
 	@tclsh scripts/drop_port.tcl scan_out $(FLOW_DIR)/$(EQ_STAGE).v $(EQ_INPUTS)/net.v

@@ -287,7 +287,7 @@ Target                          Action
 ``make check-floorplan-fails``  the same check on a damaged database, which must fail
 ``make picture``                ``build/flow/odu_cae_6_place.png`` of the placed layout, 900
                                 pixels tall; ``PICTURE_STAGE=9_route`` draws the routed one
-``make eqcheck``                the placed netlist against the RTL; ``EQ_STAGE=5_scan_stitch``
+``make equivalence``            the placed netlist against the RTL; ``EQ_STAGE=5_scan_stitch``
                                 takes the netlist of the CI flow
 =============================== ==============================================================
 

@@ -40,7 +40,7 @@ step function  signoff_step build/ci/function.log signoff/odu_cae.toml \
 step flow      make ci-flow
 step targets   make check-floorplan CHECK_STAGE=5_scan_stitch
 step bad-input make check-floorplan-fails CHECK_STAGE=5_scan_stitch
-step eqcheck   make eqcheck EQ_STAGE=5_scan_stitch
+step equivalence make equivalence EQ_STAGE=5_scan_stitch
 step early     signoff_step build/ci/early.log signoff/odu_cae.toml \
     --early build/flow/5_scan_stitch.def --out build/ci/early
 
