@@ -123,10 +123,10 @@ Neighbour                    Rule                                           Beyo
 Receive monitors             Events of one ODU on one intake port only,     The order across ports is free, so a
                              which holds because each port serves three     defect can end in the wrong state.
                              fixed OTU4 lines.
-Receive monitors             At most one event every 8 cycles over the four ``intakeN_ready`` falls, and the
-                             ports together, with bursts of up to           monitors hold their events until it
-                             ``INTAKE_FIFO_DEPTH`` (8) events on one port,  rises.
-                             for no backpressure.
+Receive monitors             At most W / 8 + 16 events in any W cycles over ``intakeN_ready`` falls, and the
+                             the four ports, and W / 32 + 16 on one port,   monitors hold their events until it
+                             for no backpressure (16 is the intake FIFO     rises.
+                             depth).
 Transmit overhead processor  At most 128 backward requests in any 1,024     Responses keep their 5 cycles, but a
                              cycles, in any burst.                          sweep may overrun (counted in
                                                                             ``SWEEP_OVERRUNS``).

@@ -274,11 +274,10 @@ queue in the 64x64 register file. The merge does not order events across
 ports, and events of one port leave the queue in arrival order.
 
 Each port may present an event every cycle and is held back by
-``intakeN_ready``. The engine absorbs at most W / 8 +
-``INTAKE_FIFO_DEPTH`` events in any W consecutive cycles over the four
-ports together, with no port above ``INTAKE_FIFO_DEPTH`` events ahead of
-one every 32 cycles, without deasserting ``intakeN_ready``, in the worst
-case of section 5.6.
+``intakeN_ready``. The engine keeps ``intakeN_ready`` high, in the worst
+case of section 5.6, while the four ports together carry at most W / 8 +
+``INTAKE_FIFO_DEPTH`` events in any W consecutive cycles, and no port
+carries more than W / 32 + ``INTAKE_FIFO_DEPTH``.
 
 5.2 Event application
 ---------------------
