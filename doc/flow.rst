@@ -147,15 +147,19 @@ M5     0.12        5.4          vertical   core straps
 M5     0.12        2.7          vertical   macro grid over each SRAM
 M6     0.288       5.4          horizontal core straps
 M7     0.544       20.16        vertical   joins M6 to M8
-M8     1.6         20.16        horizontal mesh
-M9     1.6         20.16        vertical   mesh and supply pins
+M8     2.0         10.08        horizontal mesh
+M9     2.0         10.08        vertical   mesh and supply pins
 ====== =========== ============ ========== ===================================
 
-A pair of M7 straps every 20.16 um blocks about 6% of the M7 tracks. The
-vias from M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9 of
-0.114 um, since the default arrays break the cut spacing there. The
-platform gives M8 and M9 no resistance, so every stage sets it (8.4 and 8.9
-mohm per square) for grid analysis.
+A pair of M7 straps every 20.16 um blocks about 6% of the M7 tracks. M8
+and M9 carry no signals, so they take the widest straps that the grid
+generator allows, at half the pitch of M7. The SRAMs draw 42 of the 52 mW
+of the workload, and with 1.6 um straps every 20.16 um the drop from the
+bumps to them was 3.0%, against 1.8% with the present mesh. The vias from
+M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9 of 0.114 um,
+since the default arrays break the cut spacing there. The platform gives
+M8 and M9 no resistance, so every stage sets it (8.4 and 8.9 mohm per
+square) for grid analysis.
 
 7. Scan
 =======

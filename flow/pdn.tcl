@@ -37,8 +37,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # A pair of 0.544 um straps every 20.16 um blocks about 6% of the M7
 # tracks. It joins the M6 straps to the M8 mesh, which the supply pins use.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 20.16 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 20.16 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 20.16 -offset 6.0
+
+# The SRAMs draw four fifths of the power, and straps of 1.6 um every
+# 20.16 um dropped 3% from the bumps to them. M8 and M9 carry no signals,
+# so they take the widest straps allowed at half that pitch, which dropped
+# 1.8%.
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 10.08 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 10.08 -offset 6.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -78,19 +78,19 @@ reason = "bit 15 and bits 31:22 of a command are zero by the specification, sect
 # ===========================================================================
 
 # The block is fed from a bump array with each rail's bumps 50 um apart in
-# a column, in two columns 40.32 um apart, on 16 um pads. Each pad is
-# centred on a VDD and VSS strap pair of M9, and its rail is fed at three
-# points along its strap under the pad.
+# a column, in two columns 40.32 um apart, on 16 um pads. Each pad lies
+# over a VSS and VDD strap pair of M9, and its rail is fed at three points
+# along its strap under the pad.
 [power]
 sources.VDD = [
-    ["M9",  29.84,   24.0], ["M9",  29.84,   30.0], ["M9",  29.84,   36.0],
-    ["M9",  29.84,   74.0], ["M9",  29.84,   80.0], ["M9",  29.84,   86.0],
-    ["M9",  29.84,  124.0], ["M9",  29.84,  130.0], ["M9",  29.84,  136.0],
-    ["M9",  29.84,  174.0], ["M9",  29.84,  180.0], ["M9",  29.84,  186.0],
-    ["M9",  70.16,   49.0], ["M9",  70.16,   55.0], ["M9",  70.16,   61.0],
-    ["M9",  70.16,   99.0], ["M9",  70.16,  105.0], ["M9",  70.16,  111.0],
-    ["M9",  70.16,  149.0], ["M9",  70.16,  155.0], ["M9",  70.16,  161.0],
-    ["M9",  70.16,  199.0], ["M9",  70.16,  205.0], ["M9",  70.16,  211.0],
+    ["M9",  30.24,   24.0], ["M9",  30.24,   30.0], ["M9",  30.24,   36.0],
+    ["M9",  30.24,   74.0], ["M9",  30.24,   80.0], ["M9",  30.24,   86.0],
+    ["M9",  30.24,  124.0], ["M9",  30.24,  130.0], ["M9",  30.24,  136.0],
+    ["M9",  30.24,  174.0], ["M9",  30.24,  180.0], ["M9",  30.24,  186.0],
+    ["M9",  70.56,   49.0], ["M9",  70.56,   55.0], ["M9",  70.56,   61.0],
+    ["M9",  70.56,   99.0], ["M9",  70.56,  105.0], ["M9",  70.56,  111.0],
+    ["M9",  70.56,  149.0], ["M9",  70.56,  155.0], ["M9",  70.56,  161.0],
+    ["M9",  70.56,  199.0], ["M9",  70.56,  205.0], ["M9",  70.56,  211.0],
 ]
 sources.VSS = [
     ["M9",  27.24,   49.0], ["M9",  27.24,   55.0], ["M9",  27.24,   61.0],
