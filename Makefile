@@ -100,6 +100,7 @@ global-route: cts
 route: global-route
 	$(call run_stage,route,route,8_global_route,9_route,flow/report.tcl)
 	@cat $(FLOW_DIR)/reports/route_summary.rpt
+	@grep -E '^(Net|Percentage drop) ' $(FLOW_DIR)/logs/9_route.log
 
 # The SRAMs have no GDS and keep their LEF abstracts.
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -159,7 +159,8 @@ bumps to them was 3.0%, against 1.8% with the present mesh. The vias from
 M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9 of 0.114 um,
 since the default arrays break the cut spacing there. The platform gives
 M8 and M9 no resistance, so every stage sets it (8.4 and 8.9 mohm per
-square) for grid analysis.
+square), and the routed stage estimates the drop at SS from bumps like
+those of sign-off, 16 um pads 40 um apart across and 25 um along.
 
 7. Scan
 =======

@@ -73,3 +73,11 @@ set sram_hold_uncertainty  58
 
 set route_adjustment       0.25
 set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ===========================================================================
+# Supply drop
+# ===========================================================================
+
+set bump_pitch_x           40
+set bump_pitch_y           25
+set bump_size              16
