@@ -217,9 +217,10 @@ clk        12,467   1,096        245 to 273     28         45
 apb_pclk   276      14           98             1          25
 ========== ======== ============ ============== ========== =============
 
-Hold repair added 9,853 buffers after the tree and 1,247 on the global
-routes. 6,637 of these 11,100 buffers lead to a scan input, 198 straight to
-an SRAM pin and the rest to gates and data pins. ``scan_en`` has a buffer
+Hold repair added 9,854 buffers after the tree and 1,263 on the global
+routes. In an earlier build of the same RTL, 6,637 of 11,100 such buffers
+led to a scan input, 198 straight to an SRAM pin and the rest to gates and
+data pins. ``scan_en`` has a buffer
 tree from the placement repair.
 
 9. Routing
@@ -349,11 +350,13 @@ parasitics afresh, and its figures are recorded in ``runs/``.
 =============================== =========== =========== =========== ===========
 Stage                           Setup SS    Setup FF    Hold SS     Hold FF
 =============================== =========== =========== =========== ===========
-Clock trees, placement wires    +35.2 ps    +204.0 ps   +15.3 ps    +7.8 ps
-Global routes                   +12.5 ps    +210.2 ps   +19.7 ps    +10.1 ps
-Detailed routes, extracted      +33.0 ps    +215.2 ps   +16.0 ps    +6.7 ps
+Clock trees, placement wires    +39.4 ps    +201.7 ps   +15.1 ps    +7.8 ps
+Global routes                   +24.8 ps    +215.4 ps   +24.2 ps    +10.0 ps
+Detailed routes, extracted      +52.3 ps    +206.1 ps   +20.1 ps    +7.5 ps
 =============================== =========== =========== =========== ===========
 
-The routed design of the RTL with 16-entry intake FIFOs holds 55,609
-cells without fillers and taps at 59.1% utilization, with 513 mm of
-signal wire.
+The routed design of the RTL with 16-entry intake FIFOs holds 55,689
+cells without fillers and taps at 59.2% utilization, with 513 mm of
+signal wire. The flow's drop estimate at SS, with the timer's default
+activity, reads 3.2% on VDD and 3.0% on VSS, where sign-off reads 1.8% and
+1.7% at TT with the workload.
