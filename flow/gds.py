@@ -2,10 +2,6 @@
 # gds.py : GDS of the routed DEF with the kit's cells and SRAM abstracts
 # ---------------------------------------------------------------------------
 
-# Run in KLayout with -rd def_file, gds_file, technology_file, lef_files,
-# cell_gds (lists comma-separated) and abstract_cells, the masters that
-# have no GDS and keep their LEF abstract.
-
 import re
 import sys
 
@@ -21,8 +17,9 @@ def fail(message):
 # Routed DEF
 # ===========================================================================
 
-# The LEF files are named with full paths. The technology's own list counts
-# from the DEF's folder, and a DEF read from elsewhere then loses its vias.
+# The file names come in as -rd variables, the LEF files with full paths.
+# The technology's own list counts from the DEF's folder, and a DEF read
+# from elsewhere then loses its vias.
 lefs = lef_files.split(",")
 technology = pya.Technology()
 technology.load(technology_file)
