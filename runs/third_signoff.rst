@@ -18,6 +18,12 @@ verdict was SIGNOFF FAIL only because the two IR rows of
 ``signoff/pending`` had nothing left under them, and they are removed with
 this record.
 
+The project's own checks that ``make signoff`` runs ahead of the sign-off
+all passed: the floorplan and scan check (22 items), the shift through all
+9 chains of the routed netlist, the four-state runs on the RTL and the
+netlist, and the targets, with an SLVT share of 2.7%, a backward response
+of 5 cycles and a sweep of 856 cycles.
+
 The run times are given in the following table.
 
 ================================ ============
