@@ -113,12 +113,24 @@ counted in ``ECC_UNCORRECTABLE`` and recorded in ``ECC_FIRST``. A corrected
 single error is counted in ``ECC_CORRECTED``, and the stored word is left as
 it is.
 
-A BIP-8 event replaces the stored BEI count of each level in its mask
-(section 3.2 of the specification). An event delayed in the queue past the
-read of its frame can be replaced by the count of the next frame before any
-read returns it, and a count that no later event replaces is returned by
-every later read. This case is open (case R5 of the design review), so the
-testbench checks the replace rule and not the delivery of each count.
+A BIP-8 event adds its counts to the stored BEI counts, saturating at 15,
+and each response without an error removes the counts that it returned
+(section 5.4 of the specification). Seen from the pins, for each ODU and
+level, the counts returned so far plus the stored count equal the counts of
+the events applied so far, less what saturation dropped. A response returns
+every count of an event applied before the edge at which the SRAM captured
+the read's address (for an HO ODU, before the flops were sampled), and no
+count of an event applied after it. The count of an event whose
+read-modify-write was in flight at that edge is returned by a later
+response. When no event is in flight, a response therefore returns exactly
+the counts applied since the previous response for the ODU.
+
+The rules on the request pattern in section 5.4 of the specification keep
+each count to one response. Requests for one ODU are at least 8 cycles
+apart, and requests for two MO or LO ODUs of one SRAM are not made in
+consecutive cycles. A request that breaks a rule is answered in 5 cycles
+with the ODU's BDI, may return a count twice or not at all, and is counted
+in ``BACKWARD_CONFLICTS``.
 
 Above 128 requests in any 1,024 cycles the responses keep their 5 cycles
 and a sweep may overrun (section 5.6 of the specification).
@@ -340,11 +352,11 @@ Case Requests                     Outcome                                       
      busy                         running access goes on.
 17   An APB transfer during an    ``apb_pready`` stays low until the reset is        4.2
      APB reset                    released, then the transfer completes normally.
-18   Two backward requests for    Answered in consecutive cycles. The two reads take 5.4, 5.5
-     one MO or LO ODU in          consecutive edges of one bank port, so no write
-     consecutive cycles           falls between them and both responses carry the
-                                  same BDI, BEI and error. An error in the word is
-                                  counted once for each read.
+18   Two backward requests for    Breaks a rule of section 5.4 of the specification. 5.4
+     one MO or LO ODU in          Both are answered in consecutive cycles with the
+     consecutive cycles           same BDI and error. The BEI of the second may
+                                  repeat counts of the first, and the request is
+                                  counted in ``BACKWARD_CONFLICTS``.
 19   Two backward requests for    Answered in consecutive cycles. An HO event        5.4
      one HO ODU in consecutive    applied between the two samples of the flops can
      cycles                       make the responses differ.
@@ -356,6 +368,31 @@ Case Requests                     Outcome                                       
 22   A frame tick and a sweep     The tick is counted in ``SWEEP_OVERRUNS``, and the 5.6
      still running                next sweep starts at the first tick after the
                                   running sweep ends.
+23   A backward read and a BIP-8  The response holds the counts of the event only if 5.4, 5.5
+     event on one MO or LO word   the event's write-back reached the SRAM before the
+                                  read. An event whose read-modify-write is in flight
+                                  then ends with its count stored, the returned
+                                  counts removed, and the count returned by a later
+                                  read. Two accesses never meet in one cycle of a
+                                  bank, so the same cycle adds no case.
+24   A backward read and a BIP-8  An event that writes the flops in the cycle in     5.2, 5.4
+     event on one HO ODU in the   which the read samples them is not in the
+     same cycle                   response. The flops end with the event's count
+                                  added and the returned count removed.
+25   A backward read and the      The sweep writes bits 45:37 and never changes a    5.3, 5.4
+     sweep on one word            count, so a consume is kept whatever the order of
+                                  the visit and the read.
+26   A backward read and an       The indirect write waits while the consume holds   5.5, 5.7
+     indirect write of one state  the word, so the written counts stand after it. A
+     word                         write applied before the read is returned by it.
+                                  An indirect read returns the word before or after
+                                  the consume.
+27   A backward read and a core   A read sampled in reset gets no response and makes 4.2, 5.4
+     reset                        no consume. A read sampled in init gets
+                                  ``bwd_rsp_err`` and makes no consume. A consume
+                                  in flight at the reset is dropped, and init clears
+                                  every count. The first read after init returns
+                                  the counts applied since.
 ==== ============================ ================================================== ========
 
 8. Test ports

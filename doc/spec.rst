@@ -106,8 +106,9 @@ others    all     ignored
 ========= ======= =================================================
 
 A defect update sets each masked state bit to its new value and leaves the
-others alone. A BIP-8 count replaces the stored BEI count of each masked
-level with the given count (0 to 15, stored as given). An event of an
+others alone. A BIP-8 count adds the given count (0 to 15) to the stored
+BEI count of each masked level, and the sum saturates at 15. The backward
+read that returns a count removes it again (section 5.4). An event of an
 invalid kind or with an invalid reference is dropped and counted
 (``EVENTS_INVALID``). Events apply to an ODU whether it is in service or
 not.
@@ -359,8 +360,23 @@ n + 4  decode, select and carry north into the response register
 HO requests read the HO flops through a delay line of the same length.
 ``bwd_rsp_err`` is set, with zero BDI and BEI, when the reference is
 invalid (no SRAM is read), when the word is uncorrectable (counted), or
-when init was running in the cycle in which the request was sampled. A single error is corrected for the response and is not
-written back by the port.
+when init was running in the cycle in which the request was sampled. A single error is corrected for the response.
+
+A response without an error returns the stored BEI counts, and the engine
+then removes exactly the returned counts from the stored ones, never going
+below zero. This consume is a read-modify-write of the state word (for an
+HO ODU, of its flops) that is ordered with every event on the word, so each
+count that an event adds is returned by exactly one response. A count that
+saturation dropped is never returned. A response whose counts are all zero,
+or that carries ``bwd_rsp_err``, makes no consume. A core reset discards the
+consumes in flight, and init then clears every count.
+
+The consume holds for any request pattern inside two rules. Requests for
+one ODU are at least 8 cycles apart, and requests for two MO or LO ODUs of
+one SRAM (LO indices equal modulo 4, or MO indices equal modulo 2) are not
+made in consecutive cycles. A request that breaks a rule is still answered
+in 5 cycles with the ODU's BDI, but a count may then be returned twice or
+not at all, and the request is counted (``BACKWARD_CONFLICTS``).
 
 5.5 Bank ports and ordering
 ---------------------------
@@ -402,9 +418,9 @@ flops.
 A full sweep of all 1,168 ODUs completes within 1,024 cycles. The bound is
 derived for one lane in the worst case inside the stated rates: every word
 written back, 128 backward requests in any 1,024 cycles in any burst, and
-each command port holding ``ready`` low while ``valid`` is high for at most
-64 cycles in any 1,024 consecutive cycles. The
-budget is listed in the following table.
+a consume write for each of them, and each command port holding ``ready``
+low while ``valid`` is high for at most 8 cycles in any 1,024 consecutive
+cycles. The budget is listed in the following table.
 
 ===================================================== ======
 Phase                                                 Cycles
@@ -414,12 +430,16 @@ MO, 64 ODUs a lane at 3 accesses each on one SRAM     192
 LO, 512 ODUs a lane                                   512
 Drain at three level barriers                         24
 Backward reads, one cycle each                        128
-Command backpressure, two ports in different levels   128
-Total, against 1,024                                  992
+Consume writes, one cycle each                        128
+Command backpressure, two ports in different levels   16
+Waits at the start of a level for a held word         16
+Total, against 1,024                                  1,024
 ===================================================== ======
 
-The remaining 32 cycles cover the lane's wait at the start of a level for
-an event that already held a word. Above the stated backward rate the
+With the consume writes in the budget, a command port may hold back its
+lane for 8 cycles in a frame. The last row covers
+the lane's wait at the start of each level for an event or a consume that
+already held a word. Above the stated backward rate the
 responses keep their 5 cycles and a sweep may overrun. A frame tick that
 finds the sweep still running is counted (``SWEEP_OVERRUNS``), and the
 next sweep starts at the next tick after the sweep ends.
@@ -540,6 +560,7 @@ Index  Name                    Counts
 6      ECC_UNCORRECTABLE       double errors found, by any reader
 7      ECC_FIRST               sticky: bit 31 valid, 19:16 bank, 7:0 word
 8      BACKWARD_ERRORS         responses with ``bwd_rsp_err``
+9      BACKWARD_CONFLICTS      requests that broke a rule of section 5.4
 ====== ======================= ===============================================
 
 Banks in ``ECC_FIRST`` are numbered 0 to 3 for the state banks, 4 to 7
