@@ -27,34 +27,34 @@ depend on SRAM timing.
 2. Die Size
 ===========
 
-The die is sized for 53% utilization at the start of placement. The count
-takes every flop as its SDFH or SDFL scan twin, since the swap follows the
-floorplan, and adds the tap and endcap cells and the macros. The core then
-has the area of that sum over 0.53. The die is exactly twice as tall as
-wide, on whole rows (0.27 um) and sites (0.054 um), with a 1.08 um margin
-from core to die on every side.
-
-Tap cells are placed with a tap distance of 25 um, and each row piece has
-an endcap at both ends. Each macro splits the rows that it spans, except
-that one macro of each tile stands flush with the core edge. The floorplan
-script estimates the tap and endcap count from the rows and the macros
-before it sizes the die, and the estimate came within 0.5% of the count
-that the tap step placed.
-
-The sizing of the current RTL is given in the following table.
+The outline was frozen with the RTL, and the floorplan takes it as given
+figures. It was sized once, from the freeze netlist, for 53% utilization at
+the start of placement. That count takes every flop as its SDFH or SDFL scan
+twin, since the swap follows the floorplan, and adds the tap and endcap
+cells and the macros. The die is exactly twice as tall as wide, on whole
+rows (0.27 um) and sites (0.054 um), with a 1.08 um margin from core to die
+on every side. The sizing is given in the following table.
 
 ================================= ============
 Quantity                          Value
 ================================= ============
-Synthesized cells                 36,872
-Registers                         11,139
-Scan-mapped cell area             6,730.7 um2
+Synthesized cells                 39,378
+Scan-mapped cell area             7,414.2 um2
 Macro area                        5,169.8 um2
-Tap and endcap cells              4,368
-Core area                         22,747.9 um2
-Die                               108.27 x 216.54 um
-Utilization at the start          52.87%
+Tap and endcap cells              4,516
+Core area                         24,032.5 um2
+Die                               111.24 x 222.48 um
+Utilization at the start          52.91%
 ================================= ============
+
+Tap cells are placed with a tap distance of 25 um, and each row piece has
+an endcap at both ends. Each macro splits the rows that it spans, except
+that one macro of each tile stands flush with the core edge.
+
+The floorplan report gives the starting utilization of the current netlist
+in this outline, and the floorplan check holds it to 53% within half a
+point. An RTL change after the freeze that moves it further needs a new
+outline, which the specification's limits would have to follow.
 
 3. Bands
 ========
@@ -66,19 +66,18 @@ leaves. The bands of the current die are listed in the following table.
 ============ =========== =================== ===================================================
 Band         Height (um) y range (um)        Content
 ============ =========== =================== ===================================================
-North edge   12          204.54 to 216.54    backward port pins and registers
-Mid row 0    28          176.54 to 204.54    ``u_mid_sram[0]``, lane 0 pipeline
-Tile row 0   50          126.54 to 176.54    tiles 0 and 1
-Middle       36.5        90.00 to 126.54     intake FIFOs and event queue (west), scheduler and
+North edge   12          210.48 to 222.48    backward port pins and registers
+Mid row 0    28          182.48 to 210.48    ``u_mid_sram[0]``, lane 0 pipeline
+Tile row 0   50          132.48 to 182.48    tiles 0 and 1
+Middle       42.5        90.00 to 132.48     intake FIFOs and event queue (west), scheduler and
                                              sequencer (centre), command FIFOs (east)
 Tile row 1   50          40.00 to 90.00      tiles 2 and 3
 Mid row 1    28          12.00 to 40.00      ``u_mid_sram[1]``, lane 1 pipeline
 South edge   12          0 to 12.00          APB, crossings and scan ports
 ============ =========== =================== ===================================================
 
-The middle band comes out 3.5 um under the 40 um that the plan allows for
-it, because synthesis gave 36,872 cells where the plan assumed 48,000. The floorplan script warns when the band leaves the range of 40 to
-50 um.
+The middle band comes out at 42.5 um, inside the 40 to 50 um that the plan
+allows for it. The floorplan script warns when the band leaves that range.
 
 4. Macros
 =========

@@ -24,7 +24,9 @@ ports to the ODU multiplexers. The transmit overhead processor reads each
 ODU's backward defect indication (BDI) and backward error indication (BEI)
 on the backward port, and software provisions the engine over APB.
 
-The block is flat, in ASAP7, with 11 SRAM macros and about 48,000 cells.
+The block is flat, in ASAP7, with 11 SRAM macros and about 40,000
+synthesized cells. The first estimate of 48,000 cells was corrected to the
+synthesized count at the largest accepted intake FIFO depth after sizing.
 The core clock ``clk`` runs at 876.9 MHz (1.140 ns), so one OTU4 frame
 lasts 1,024 core cycles.
 

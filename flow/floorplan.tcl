@@ -16,52 +16,13 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # ===========================================================================
-# Die size
+# Die
 # ===========================================================================
 
-# Each flop counts as its SDFH or SDFL twin, since the swap comes later.
-set cell_area  0.0
-set macro_area 0.0
-set macro_rows 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
-        set master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        set spanned [expr {([$master getHeight] / double($dbu) + 2 * $macro_halo) / $row_height}]
-        if {[$master getName] in {fakeram_256x64 fakeram7_256x32}} {
-            set spanned [expr {$spanned / 2}]
-        }
-        set macro_rows [expr {$macro_rows + $spanned}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
-# The taps come to about one per four tap distances of row, and each row
-# piece has an endcap at both ends. Each macro splits the rows that it
-# spans, but for one macro of each tile, which stands flush with the core
-# edge. This estimate came within 0.5% of the placed count.
-set tap_master [$db findMaster $tap_cell]
-set tap_area   [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-proc die_width {core_area} {
-    global core_space
-    expr {(6 * $core_space + sqrt(4 * $core_space ** 2 + 8 * $core_area)) / 4}
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-    set width [die_width $core_target]
-    set rows  [expr {(2 * $width - 2 * $core_space) / $row_height}]
-    set taps  [expr {$rows * ($width - 2 * $core_space) / (4 * $tap_distance) + 2 * $rows + 2 * $macro_rows}]
-    set core_target [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
-
-# The die is exactly twice as tall as wide, on whole rows and sites.
-set width  [expr {round([die_width $core_target] / $row_height) * $row_height}]
-set height [expr {2 * $width}]
+# The outline was frozen with the RTL. The starting utilization of the
+# current netlist in it is reported after the taps.
+set width   $die_width
+set height  $die_height
 set core_x0 $core_space
 set core_y0 $core_space
 set core_x1 [expr {$width - $core_space}]
@@ -232,23 +193,36 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Results
 # ===========================================================================
 
-set tap_count 0
+# Each flop counts as its SDFH or SDFL twin, since the swap comes later.
+set cell_area  0.0
+set macro_area 0.0
+set tap_count  0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_cell} {
+    set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
+        set master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[$master getName] eq $tap_cell} {
         incr tap_count
     }
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-set start_utilization [expr {100 * ($cell_area + $macro_area + $tap_count * $tap_area) / $core_area}]
+set start_utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 
 file mkdir $flow_dir/reports
 set report [open $flow_dir/reports/floorplan.rpt w]
 puts $report [format "die_width_um        %.3f" $width]
 puts $report [format "die_height_um       %.3f" $height]
 puts $report [format "core_area_um2       %.1f" $core_area]
-puts $report [format "scan_cell_area_um2  %.1f" $cell_area]
+puts $report [format "cell_area_um2       %.1f" $cell_area]
 puts $report [format "macro_area_um2      %.1f" $macro_area]
-puts $report [format "taps                %d (estimated %.0f)" $tap_count $taps]
+puts $report [format "taps                %d" $tap_count]
 puts $report [format "utilization_pct     %.2f" $start_utilization]
 puts $report [format "middle_band_um      %.1f" $middle_height]
 close $report

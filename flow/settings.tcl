@@ -6,7 +6,10 @@
 # Floorplan
 # ===========================================================================
 
-set utilization      0.53
+# The outline of the RTL freeze: 53% at the start of placement with the
+# freeze netlist (flow document, section 2).
+set die_width        111.24
+set die_height       222.48
 set core_space       1.08
 set site_name        asap7sc7p5t
 

@@ -66,6 +66,11 @@ if {$phase eq "start"} {
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.2f%% against %.1f to %.1f" $utilization $low $high]
 
+set die_dx [expr {double([$die dx]) / $dbu}]
+set die_dy [expr {double([$die dy]) / $dbu}]
+verdict "frozen outline" [expr {abs($die_dx - $die_width) < 0.001 && abs($die_dy - $die_height) < 0.001}] \
+    [format "%.3f x %.3f um against %.2f x %.2f" $die_dx $die_dy $die_width $die_height]
+
 set aspect [expr {double([$die dy]) / [$die dx]}]
 verdict "die aspect" [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
     [format "%.3f" $aspect]

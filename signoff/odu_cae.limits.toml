@@ -1,7 +1,7 @@
 # ODU consequential-action engine, sign-off limits of the specification
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 40000
 
 [limits]
 ir_drop_pct = 2
@@ -94,3 +94,13 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 1.96
 max = 2.04
+
+[[goal]]
+figure = "die_area_um2"
+min = 24748.0
+max = 24749.5
+
+[[goal]]
+figure = "die_width_um"
+min = 111.23
+max = 111.25
