@@ -61,11 +61,11 @@ synth: rtl-list
 # Layout
 # ===========================================================================
 
-# run_stage NAME, SCRIPT, INPUT DATABASE, OUTPUT DATABASE, MORE INPUTS
+# run_stage NAME, SCRIPT, INPUT DATABASE, OUTPUT DATABASE, MORE INPUTS, MORE OUTPUTS
 define run_stage
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@$(STAGE) $(1) -s $(FLOW_DIR)/$(4).sha -l $(FLOW_DIR)/logs/$(4).log \
-	    -o $(FLOW_DIR)/$(4).odb $(FLOW_DIR)/$(4).def \
+	    -o $(FLOW_DIR)/$(4).odb $(FLOW_DIR)/$(4).def $(6) \
 	    -i $(FLOW_COMMON) flow/$(2).tcl $(if $(3),$(FLOW_DIR)/$(3).odb) $(5) \
 	    -c '$(if $(3),FLOW_DB_IN=$(FLOW_DIR)/$(3).odb) $(PNR_CMD) flow/$(2).tcl'
 endef
@@ -83,14 +83,14 @@ global-place: scan-swap
 	$(call run_stage,global-place,global_place,3_scan_swap,4_global_place)
 
 scan-stitch: global-place
-	$(call run_stage,scan-stitch,scan_stitch,4_global_place,5_scan_stitch)
+	$(call run_stage,scan-stitch,scan_stitch,4_global_place,5_scan_stitch,,$(FLOW_DIR)/scan_chains_stitch.txt)
 
 place: scan-stitch
 	$(call run_stage,place,place,5_scan_stitch,6_place,flow/report.tcl)
 	@cat $(FLOW_DIR)/reports/place_summary.rpt
 
 cts: place
-	$(call run_stage,cts,cts,6_place,7_cts,flow/report.tcl)
+	$(call run_stage,cts,cts,6_place,7_cts,flow/report.tcl flow/scan_reorder.tcl,$(FLOW_DIR)/scan_chains.txt)
 	@cat $(FLOW_DIR)/reports/cts_summary.rpt
 
 global-route: cts

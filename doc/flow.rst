@@ -171,19 +171,27 @@ module in the RTL, elaborated with its hierarchy kept, and the first stage
 is the flop whose data input comes from outside its synchronizer. The
 current RTL keeps 8 plain flops and swaps 11,131.
 
-After the first global placement the scan flops are stitched by location.
-Those on ``clk`` are cut into 8 strips by x, and those on ``apb_pclk`` form
-one strip. A chain climbs the west half of its strip and comes down the
-east half, so that both of its ends lie near the south edge. SDFHx1 has
-only QN, so the shifted bit inverts at each stage. The chains are listed in
-``build/flow/scan_chains.txt``, each flop with the polarity of the bit that
-it holds against ``scan_in``. The chains of the current RTL are given in
-the following table.
+After the first global placement the scan flops are stitched by location,
+so that the layout has its chains before the clock tree. Those on ``clk``
+are cut into 8 strips by x, and those on ``apb_pclk`` form one strip. A
+chain climbs the west half of its strip and comes down the east half, so
+that both of its ends lie near the south edge.
+
+Once the clock trees stand, the chains are cut again from whole leaf
+groups, the flops that hang on one leaf buffer. The groups of a clock are
+sorted by the x of their mean place and cut into strips of about equal
+flop count, and each chain climbs and comes down its strip as before, a
+group at a time. A link between two flops of one leaf sees almost no skew
+and needs no hold buffer, so only the links between groups still do.
+SDFHx1 has only QN, so the shifted bit inverts at each stage. The final
+chains are listed in ``build/flow/scan_chains.txt``, each flop with the
+polarity of the bit that it holds against ``scan_in``. The chains of the
+current RTL are given in the following table.
 
 ========= ========== =============== ================== ===================
 Chain     Clock      Flops           Scan input         Scan output
 ========= ========== =============== ================== ===================
-0 to 7    clk        1,357 or 1,358  ``scan_in[0..7]``  ``scan_out[0..7]``
+0 to 7    clk        1,544 to 1,567  ``scan_in[0..7]``  ``scan_out[0..7]``
 8         apb_pclk   271             ``scan_in[8]``     ``scan_out[8]``
 ========= ========== =============== ================== ===================
 
@@ -195,32 +203,28 @@ at the root and BUFx4 to BUFx12 below it, with up to 24 registers in a
 cluster of at most 40 um. Clock wires are estimated on M5. The SRAM clock
 pins are taken off ``clk`` before the tree is built, since the tree builder
 would give them a macro tree of their own that clocks them well ahead of
-the registers. Each SRAM then gets a buffer of the same size as the leaf
-buffer nearest its clock pin, driven from the net above that leaf, so that
-it is clocked like the registers beside it.
+the registers. Each SRAM then hangs on the net above the leaf buffer
+nearest its clock pin, so that it is clocked one buffer ahead of the
+registers beside it. Its inputs ask 50 ps of hold, and its read data gains
+the same time towards the read data registers.
 
 With the trees built the constraints are read again, so that the clocks
 are propagated and the port delays count from the register nearest the
 mean arrival. They are read once more whenever the wires are estimated or
 extracted anew. Setup is then repaired at SS, and hold at SS and FF with a
-margin of 10 ps. The SRAM inputs ask 50 ps of hold, and routing took up to
-47 ps of what the estimates left at them at FF, so during hold repair their
-clock pins carry a hold uncertainty of 58 ps in place of 8 ps. The trees
-of the RTL with 16-entry intake FIFOs are given in the following table, as
-estimated at SS after placement.
+margin of 10 ps. During hold repair the SRAM inputs carry a hold
+uncertainty of 26 ps in place of 8 ps. The extra 18 ps is the largest
+loss of hold slack from the placement estimate to the extracted parasitics
+over the 688 SRAM inputs of the routed design before this change (mean
+2.5 ps, 99th percentile 13.8 ps), measured by ``scripts/sram_hold_margin.tcl``.
+After the change the same script reads a worst loss of 37.5 ps at one
+input (99th percentile 13.2 ps), and the worst SRAM input still ends with
+16 ps of extracted hold slack at FF.
 
-========== ======== ============ ============== ========== =============
-Clock      Sinks    Buffers      Latency (ps)   Skew (ps)  Slew (ps)
-========== ======== ============ ============== ========== =============
-clk        12,467   1,096        245 to 273     28         45
-apb_pclk   276      14           98             1          25
-========== ======== ============ ============== ========== =============
-
-Hold repair added 9,854 buffers after the tree and 1,263 on the global
-routes. In an earlier build of the same RTL, 6,637 of 11,100 such buffers
-led to a scan input, 198 straight to an SRAM pin and the rest to gates and
-data pins. ``scan_en`` has a buffer
-tree from the placement repair.
+Hold buffers are counted by where they start and end by
+``scripts/hold_classes.tcl``, whose report lies in
+``build/flow/reports/hold_classes.rpt``. The record of the hold work in
+``runs/`` gives the classes before and after these changes.
 
 9. Routing
 ==========

@@ -35,8 +35,10 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
 # SRAMs on the register tree
 # ---------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own on the net above the leaf buffer
-# nearest its clock pin, so it is clocked like the registers of that leaf.
+# Each SRAM hangs on the net above the leaf buffer nearest its clock pin,
+# so it is clocked one buffer ahead of the registers of that leaf. Its
+# inputs ask 50 ps of hold, which the earlier clock gives back in part, and
+# its read data gains the same time towards the read data registers.
 proc tree_buffers {net} {
     set found {}
     set pending [list $net]
@@ -104,16 +106,17 @@ dict for {macro pins} $macro_clocks {
         }
     }
     set parent [input_net $nearest]
-    set load_pins {}
     foreach entry $pins {
         [lindex $entry 0] connect $parent
-        lappend load_pins "[string map {\\ {}} $macro]/[[[lindex $entry 0] getMTerm] getName]"
     }
-    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $load_pins \
-        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name clkmacro -net_name clkmacro
     lappend hung [list $macro [$nearest getName] [$parent getName]]
 }
+
+# ===========================================================================
+# Scan chains by leaf
+# ===========================================================================
+
+source flow/scan_reorder.tcl
 
 # ===========================================================================
 # Repair behind the tree

@@ -106,7 +106,7 @@ proc remove_unread {net} {
     }
 }
 
-set chain_file [open $flow_dir/scan_chains.txt w]
+set chain_file [open $flow_dir/scan_chains_stitch.txt w]
 set index 0
 foreach chain $chains {
     lassign $chain clock members

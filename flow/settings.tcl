@@ -66,9 +66,10 @@ set clock_cluster_diameter 40
 set setup_margin           0
 set hold_margin            10
 
-# Hold uncertainty at the SRAM clock pins during repair: the clock's 8 ps
-# and 50 ps that routing took from the estimates there at FF.
-set sram_hold_uncertainty  58
+# Hold uncertainty at the SRAM inputs during repair: the clock's 8 ps and
+# the 18 ps by which extraction fell short of the placement estimate at
+# worst over the 688 SRAM inputs (flow document, section on hold).
+set sram_hold_uncertainty  26
 
 # ===========================================================================
 # Routing
