@@ -184,12 +184,15 @@ signoff: gds
 # Picture and equivalence
 # ===========================================================================
 
-PICTURE_STAGE ?= 6_place
+PICTURE_STAGE ?= 9_route
+PYTHON_EXE    ?= python3
 
+# The picture shows the cells as a density and leaves the routing out.
 picture: $(if $(filter 9_route,$(PICTURE_STAGE)),route,place)
-	@PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png \
-	    $(PICTURE_CMD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
-	@echo "picture in $(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png"
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(PYTHON_EXE) scripts/picture.py $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --macro ,$(MACROS)) \
+	    $(FLOW_DIR)/$(PICTURE_STAGE).def $(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png > $(FLOW_DIR)/logs/picture.log 2>&1; \
+	    status=$$?; tail -1 $(FLOW_DIR)/logs/picture.log; exit $$status
 
 equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)
