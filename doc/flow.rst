@@ -294,8 +294,9 @@ Target                          Action
 ``make ci-flow``                through scan stitching, then the CI checks of section 12
 ``make check-floorplan``        the floorplan and scan check on the start and placed databases
 ``make check-floorplan-fails``  the same check on a damaged database, which must fail
-``make picture``                ``build/flow/odu_cae_6_place.png`` of the placed layout, 900
-                                pixels tall; ``PICTURE_STAGE=9_route`` draws the routed one
+``make picture``                ``build/flow/odu_cae_9_route.png`` of the routed layout, cells as
+                                a density and macros and port groups named, drawn by
+                                ``scripts/picture.py`` in KLayout; ``PICTURE_STAGE`` picks the stage
 ``make equivalence``            the placed netlist against the RTL; ``EQ_STAGE=5_scan_stitch``
                                 takes the netlist of the CI flow
 =============================== ==============================================================
