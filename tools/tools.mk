@@ -37,7 +37,6 @@ SYNTH_CMD   = $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 
 # ===========================================================================
 
 PNR_CMD     = $(PNR) -exit -no_splash -threads $(THREADS)
-PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 GDS_CMD     = $(KLAYOUT) -zz -r flow/gds.py
 
 # ===========================================================================
