@@ -546,6 +546,65 @@ Banks in ``ECC_FIRST`` are numbered 0 to 3 for the state banks, 4 to 7
 for the provisioning banks and 8 and 9 for the mid SRAMs. It holds the
 first uncorrectable word found since it was cleared.
 
+5.9 Command FIFO
+----------------
+
+Each lane pushes its commands into its own command FIFO (``cmd_port``).
+The FIFO has 8 entries and, behind them, an output stage of two commands
+that drives ``cmdN_valid`` and ``cmdN_data`` from registers. A command
+enters an entry at the edge that pushes it, moves into the output stage at
+a later edge, and leaves at the edge at which it is taken on the command
+port. The FIFO therefore holds up to 10 commands. The ports of the unit
+are listed in the following table.
+
+================= ===== ====== ================================================
+Port              Dir   Width  Function
+================= ===== ====== ================================================
+``clk``           in    1      core clock
+``reset``         in    1      synchronized core reset, active high
+``push_valid``    in    1      command from the lane
+``push_ready``    out   1      low while all 8 entries are in use
+``push_data``     in    32     command (section 3.3)
+``credit_return`` out   1      the cycle ends in a move out of the entries
+``cmd_valid``     out   1      command on offer, drives ``cmdN_valid``
+``cmd_ready``     in    1      from ``cmdN_ready``
+``cmd_data``      out   32     command on offer, drives ``cmdN_data``
+================= ===== ====== ================================================
+
+A push takes place at each edge at which ``push_valid`` and ``push_ready``
+are high and ``reset`` is low, and a take at each edge at which
+``cmd_valid`` and ``cmd_ready`` are high and ``reset`` is low. Commands
+are taken in the order in which they were pushed, and each pushed command
+is taken exactly once. Bits 31:22 and 15 of ``push_data`` are not stored,
+and the same bits of ``cmd_data`` are zero.
+
+``push_ready`` is low in every cycle in which all 8 entries are in use and
+high in every other cycle outside reset. It does not depend on
+``push_valid`` or ``cmd_ready``, so a push offered while the entries are
+full is refused even at an edge that takes a command, and a refused
+command is not stored. The oldest command in the entries moves into the
+output stage at each edge at which the output stage holds fewer than two
+commands before the edge, and ``credit_return`` is high in exactly the
+cycles that end in such a move. ``cmd_valid`` is high exactly in the
+cycles in which the output stage holds a command, and ``cmd_data`` is then
+the oldest command held. A command pushed into an empty FIFO at edge k is
+offered from cycle k + 2, and with ``cmd_ready`` high the FIFO passes one
+command a cycle.
+
+The lane holds 8 credits after reset, uses one for each ODU that it
+starts, and gets it back when the ODU pushes nothing or when
+``credit_return`` is high. In the engine the FIFO is therefore never
+offered a push while its entries are full, and ``push_ready`` is left
+unconnected.
+
+At each edge at which ``reset`` is high the FIFO drops every command that
+it holds, and nothing is pushed, moved or taken. From the cycle after that
+edge ``cmd_valid`` is low until a command pushed after the reset reaches
+the output stage. In the first cycle of a reset ``cmd_valid`` may still be
+high, and the engine gates it before the pin (section 4.2). While
+``reset`` is high, ``push_ready`` and ``credit_return`` carry no meaning. A
+push offered in the first cycle after the reset ends is taken.
+
 6. Memories
 ===========
 
