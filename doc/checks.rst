@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. checks.rst : scan shift, four-state and layout target checks
+.. checks.rst : scan shift, four-state, unit bench and target checks
 .. ---------------------------------------------------------------------------
 
-==========================================
-odu_cae Scan, Four-State and Target Checks
-==========================================
+======================================================
+odu_cae Scan, Four-State, Unit Bench and Target Checks
+======================================================
 
 1. Design
 =========
@@ -15,9 +15,11 @@ placement. Three checks hold the built design to what the sign-off does
 not measure: the chains of the routed netlist by a shift simulation, the
 control outputs in four states after reset, and the threshold mix of the
 routed layout with the figures that the testbench prints. Each reads the
-netlists and layout that the build left and remakes none of them. Each
-fails when an input is missing, a line cannot be parsed, the simulator
-stops without a verdict or a run passes its time limit.
+netlists and layout that the build left and remakes none of them. A
+fourth check runs the unit testbench of the command FIFO on its RTL,
+because no input of the top reaches a full FIFO. Each fails when an input
+is missing, a line cannot be parsed, the simulator stops without a verdict
+or a run passes its time limit.
 
 The make targets are listed in the following table. Each check has a
 second target that runs it on a faulty copy of its input and passes only
@@ -30,9 +32,11 @@ Target                   Reads                     Script
 ``four-state``           RTL, ``odu_cae.v``        ``scripts/four_state.py``
 ``check-targets``        ``9_route.def``, RTL      ``scripts/four_state.py``,
                                                    ``scripts/check_targets.py``
+``cmd-port-bench``       ``rtl/cmd_port.sv``       ``tb/cmd_port_tb.sv``
 ``scan-shift-fails``     as ``scan-shift``         ``tests/cases/scan_swap_fault.py``
 ``four-state-fails``     RTL                       ``tests/cases/lost_reset_fault.py``
 ``check-targets-fails``  as ``check-targets``      ``tests/cases/slvt_fault.py``
+``cmd-port-bench-fails`` as ``cmd-port-bench``     ``tests/cases/push_ready_fault.py``
 ======================== ========================= ==========================================
 
 The targets are defined in ``scripts/checks.mk`` and take the simulator
@@ -122,27 +126,60 @@ Sweep, largest                   1,024 cycles  856 cycles (worst,    pass
 Of the 55,680 counted cells 15,386 are LVT and 38,952 RVT. The count
 left out 273,902 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
 
-5. Faulty Inputs
+5. Command FIFO
+===============
+
+The command FIFO is specified as a unit in section 5.9 of the
+specification. In the engine the lane holds 8 credits, one for each entry
+of the FIFO, so the lane never offers a push while the entries are full
+and ``push_ready`` never reaches a port of the top. The testbench
+``tb/cmd_port_tb.sv`` therefore drives ``cmd_port`` alone, with random
+pushes, long stalls of ``cmd_ready`` and resets in mid-traffic, and checks
+``push_ready``, ``cmd_valid``, ``cmd_data`` and ``credit_return`` in
+every cycle (``tb/README.rst``, section 7). The target runs seeds 1 to 3
+(``CMD_PORT_SEEDS``) in four states, and a run passes only on exit status
+0 with a ``BENCH PASS`` line and no failure line. The results are given
+in the following table.
+
+====== ======== ======== ========= ============ ======== ========
+Seed   Cycles   Pushes   Refused   Cycles full  Resets   Result
+====== ======== ======== ========= ============ ======== ========
+1      19,247   6,169    4,894     6,887        16       pass
+2      18,201   6,288    3,848     5,272        9        pass
+3      18,442   6,026    4,528     6,550        17       pass
+====== ======== ======== ========= ============ ======== ========
+
+The sign-off configuration also lists the bench as an extra bench of its
+mutant check, which builds and runs it on the RTL. The check draws its
+mutants in the flattened top only, so the bench catches none of them, and
+the mutant of ``cmd_port`` that ties ``push_ready`` high stays a survivor
+(29 of 30 caught over all modules and 20 of 20 in control logic, in a
+run of the bench and mutant checks alone on the current RTL).
+
+6. Faulty Inputs
 ================
 
 Each faulty input is written under ``CHECKS_DIR`` by a script that is
 kept in ``tests/cases``. The cases and the failures that they gave are
 listed in the following table.
 
-======================= ======================================== ==========================================
-Target                  Fault                                    Failure
-======================= ======================================== ==========================================
-``scan-shift-fails``    scan inputs of flop 500 of chain 0 and   chains 0 and 1 fail, and 2 to 8 pass.
-                        flop 900 of chain 1 swapped in a copy    ``scan_out[1]`` shows ``scan_in[0]``
-                        of ``9_route.v``                         after 1,158 cycles and ``scan_out[0]``
-                                                                 shows ``scan_in[1]`` after 1,957
-``four-state-fails``    reset of the FIFO count of ``cmd_port``  40 failure lines, all unknown values,
-                        removed in a copy of the RTL             the first ``cmd0_valid`` at cycle 33
-``check-targets-fails`` 14,806 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
-                        copy of ``9_route.def``                  figures pass
-======================= ======================================== ==========================================
+======================== ======================================== ==========================================
+Target                   Fault                                    Failure
+======================== ======================================== ==========================================
+``scan-shift-fails``     scan inputs of flop 500 of chain 0 and   chains 0 and 1 fail, and 2 to 8 pass.
+                         flop 900 of chain 1 swapped in a copy    ``scan_out[1]`` shows ``scan_in[0]``
+                         of ``9_route.v``                         after 1,158 cycles and ``scan_out[0]``
+                                                                  shows ``scan_in[1]`` after 1,957
+``four-state-fails``     reset of the FIFO count of ``cmd_port``  40 failure lines, all unknown values,
+                         removed in a copy of the RTL             the first ``cmd0_valid`` at cycle 33
+``check-targets-fails``  14,806 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
+                         copy of ``9_route.def``                  figures pass
+``cmd-port-bench-fails`` ``push_ready`` tied high in a copy of    all three seeds fail, each first on
+                         ``cmd_port.sv``                          ``push_ready`` high with 8 of 8
+                                                                  entries in use, at cycle 13
+======================== ======================================== ==========================================
 
-6. Run Times
+7. Run Times
 ============
 
 The run times of the targets, with the machine shared with other jobs,
@@ -157,4 +194,6 @@ Target                   Time (s)
 ``four-state-fails``     1
 ``check-targets``        11
 ``check-targets-fails``  15
+``cmd-port-bench``       1
+``cmd-port-bench-fails`` 1
 ======================== ==========

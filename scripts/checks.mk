@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk : scan shift, four-state and layout target checks
+# checks.mk : scan shift, four-state, unit bench and layout checks
 # ---------------------------------------------------------------------------
 
 CHECKS_DIR     ?= build/checks
@@ -13,7 +13,8 @@ CHAIN_LIST     := $(FLOW_DIR)/scan_chains.txt
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
-.PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
+        cmd-port-bench cmd-port-bench-fails
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -79,6 +80,50 @@ four-state-fails:
 	grep -q '^four_state: FAIL lost_reset reset_core: .* first: .*cmd[01]_valid is unknown' \
 	    $(CHECKS_DIR)/four_state/lost_reset.log && \
 	echo "four_state failed on an unknown command valid, as expected"
+
+# ===========================================================================
+# Command FIFO unit bench
+# ===========================================================================
+
+CMD_PORT_DIR   := $(CHECKS_DIR)/cmd_port
+CMD_PORT_SEEDS ?= 1 2 3
+
+# cmd_port_bench RTL FILE, FOLDER: one four-state run a seed, which passes
+# only on exit status 0, a BENCH PASS line and no failure line
+define cmd_port_bench
+mkdir -p $(2) && printf '%s\n' $(1) tb/cmd_port_tb.sv > $(2)/files.f || exit 1; \
+passed=0; failed=0; \
+for seed in $(CMD_PORT_SEEDS); do \
+    log=$(2)/seed$$seed.log; \
+    timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call SIM_RUN,$(2)/files.f,cmd_port_tb,1) +seed=$$seed > $$log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+        passed=$$((passed + 1)); \
+        echo "cmd_port_bench: PASS seed $$seed, $$(grep -m1 '^cmd_port_tb: seed' $$log | sed 's/^cmd_port_tb: seed [0-9]*, //')"; \
+    else \
+        failed=$$((failed + 1)); \
+        echo "cmd_port_bench: FAIL seed $$seed, exit $$status: $$(grep -m1 '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
+    fi; \
+done; \
+echo "cmd_port_bench: $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+cmd-port-bench:
+	@$(call cmd_port_bench,rtl/cmd_port.sv,$(CMD_PORT_DIR))
+
+# The copy ties push_ready of cmd_port high. The target passes only if
+# every seed fails, each first on push_ready with all 8 entries in use.
+cmd-port-bench-fails:
+	@python3 tests/cases/push_ready_fault.py rtl/cmd_port.sv $(CMD_PORT_DIR)_fault/cmd_port.sv
+	@( $(call cmd_port_bench,$(CMD_PORT_DIR)_fault/cmd_port.sv,$(CMD_PORT_DIR)_fault) ) \
+	    > $(CMD_PORT_DIR)_fault/check.log; status=$$?; \
+	    cat $(CMD_PORT_DIR)_fault/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^cmd_port_bench: 0 passed, $(words $(CMD_PORT_SEEDS)) failed' $(CMD_PORT_DIR)_fault/check.log && \
+	test $$(grep -c '^cmd_port_bench: FAIL seed [0-9]*, exit 1: BENCH FAIL .*: push_ready is 1 with 8 of 8 entries in use' \
+	    $(CMD_PORT_DIR)_fault/check.log) -eq $(words $(CMD_PORT_SEEDS)) && \
+	echo "cmd_port_bench failed on push_ready with the entries full, as expected"
 
 # ===========================================================================
 # Layout targets

@@ -37,6 +37,8 @@ mkdir -p build/ci
 
 step function  signoff_step build/ci/function.log signoff/odu_cae.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/function
+step unit      make cmd-port-bench
+step unit-bad-input make cmd-port-bench-fails
 step flow      make ci-flow
 step targets   make check-floorplan CHECK_STAGE=5_scan_stitch
 step bad-input make check-floorplan-fails CHECK_STAGE=5_scan_stitch
