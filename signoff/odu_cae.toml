@@ -64,6 +64,20 @@ stage  = "layout"
 reason = "scan flops and chains are inserted after placement; the RTL ties scan_out low"
 
 # ===========================================================================
+# Benches
+# ===========================================================================
+
+# The unit bench of the command FIFO runs here on the unmutated RTL. The
+# mutants are drawn in the flattened top alone, so it catches none of them,
+# and the push_ready mutant of cmd_port, which no port of the top can
+# show, stays a survivor.
+[[extra_bench]]
+top       = "cmd_port_tb"
+files     = ["tb/cmd_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2"]
+
+# ===========================================================================
 # Structure
 # ===========================================================================
 
