@@ -12,6 +12,7 @@ EQCHECK  := eqcheck
 SIM      := poppy
 OPENROAD := openroad
 KLAYOUT  := klayout
+STA      := sta
 
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
@@ -38,6 +39,20 @@ SYNTH_CMD   = $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 
 
 PNR_CMD     = $(PNR) -exit -no_splash -threads $(THREADS)
 GDS_CMD     = $(KLAYOUT) -zz -r flow/gds.py
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+# The router writes the views with PNR_CMD and reads back the LEF,
+# netlists, SPEF and SDC, the timer reads each Liberty model, and KLayout
+# the GDS. The check script appends its own script to each command.
+VIEW_TIMER_CMD  = $(STA) -exit -no_splash -threads $(THREADS)
+VIEW_LAYOUT_CMD = $(KLAYOUT) -zz -r
+
+# STA-9716 names the model pins that have no timing group, which are the
+# command bits held at zero. It says nothing about how the model was read.
+VIEW_HARMLESS   = STA-9716
 
 # ===========================================================================
 # Simulation
