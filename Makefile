@@ -38,7 +38,7 @@ STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
 .PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture \
-        check-floorplan check-floorplan-fails equivalence rtl-list clean
+        check-floorplan check-floorplan-fails equivalence rtl-list clean views views-frozen views-eco view-level views-fails
 
 all: place
 
@@ -117,6 +117,100 @@ gds: route
 	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
 	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
 	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+# Level frozen takes the routed database on the installed kit, level eco
+# the ECO database on the updated kit in build/kit.
+VIEW_LEVEL         ?= frozen
+VIEW_CORNERS       := ss tt ff
+VIEW_MODES         := func shift
+VIEW_DIR           := build/views/$(VIEW_LEVEL)
+VIEW_KIT_DIR       ?= build/kit
+VIEW_TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_MACRO_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VIEW_MODEL_SDC     := $(VIEW_DIR)/work/$(TOP)_model.sdc
+
+ifeq ($(VIEW_LEVEL),eco)
+VIEW_DB      := build/eco/10_eco.odb
+VIEW_GDS     := build/eco/$(TOP)_eco.gds
+VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib/NLDM
+VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
+else ifeq ($(VIEW_LEVEL),frozen)
+VIEW_DB      := $(FLOW_DIR)/9_route.odb
+VIEW_GDS     := $(FLOW_DIR)/$(TOP).gds
+VIEW_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+VIEW_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
+endif
+
+# view_libs CORNER: the kit's cell Liberty of one corner
+view_libs = $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*VT_$(subst s,S,$(subst t,T,$(subst f,F,$(1))))_nldm_*.lib*)
+
+VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) VIEW_LIB_DIR=$(VIEW_LIB_DIR) \
+           VIEW_MACRO_LIB_DIR=$(VIEW_MACRO_LIB_DIR) VIEW_RULES=$(VIEW_RULES) \
+           VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_MODEL_SDC=$(VIEW_MODEL_SDC)
+
+# view_stage NAME, OUTPUTS, INPUTS, COMMAND
+define view_stage
+	@$(STAGE) views-$(VIEW_LEVEL)-$(1) -s $(VIEW_DIR)/work/$(1).sha -l $(VIEW_DIR)/logs/$(1).log \
+	    -o $(2) -i $(3) -c '$(4)'
+
+endef
+
+# check_views FOLDER: read back every view in FOLDER
+define check_views
+$(VIEW_ENV) python3 scripts/check_views.py --dir $(1) --top $(TOP) \
+    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --router '$(PNR_CMD)' \
+    --timer '$(VIEW_TIMER_CMD)' --layout '$(VIEW_LAYOUT_CMD)' --harmless $(VIEW_HARMLESS)
+endef
+
+views: views-frozen views-eco
+
+# The views are written from the database and GDS that the build left and
+# remake neither, so a missing input stops the level. The ECO database
+# and the updated kit come from their own steps.
+views-frozen:
+	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=frozen
+
+views-eco:
+	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=eco
+
+view-level:
+	@test "$(VIEW_LEVEL)" = frozen -o "$(VIEW_LEVEL)" = eco || { echo "views: VIEW_LEVEL is frozen or eco"; exit 1; }
+	@missing="$(strip $(foreach file,$(VIEW_DB) $(VIEW_GDS) $(VIEW_RULES) $(VIEW_LIB_DIR),$(if $(wildcard $(file)),,$(file))))"; \
+	    test -z "$$missing" || { echo "views $(VIEW_LEVEL): missing $$missing"; exit 1; }
+	@mkdir -p $(VIEW_DIR)/work $(VIEW_DIR)/logs
+	$(call view_stage,gds,$(VIEW_DIR)/$(TOP).gds,$(VIEW_GDS),cp $(VIEW_GDS) $(VIEW_DIR)/$(TOP).gds)
+	$(call view_stage,model_sdc,$(VIEW_MODEL_SDC),$(SDC),test $$(grep -c "^set_driving_cell" $(SDC)) -gt 0 && \
+	    grep -v "^set_driving_cell" $(SDC) > $(VIEW_MODEL_SDC))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,timing_$(corner),\
+	    $(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef,\
+	    flow/views_timing.tcl $(VIEW_DB) $(VIEW_MODEL_SDC) $(SDC_HELPER) $(VIEW_RULES) $(call view_libs,$(corner)),\
+	    VIEW_CORNER=$(corner) $(VIEW_ENV) $(PNR_CMD) flow/views_timing.tcl))
+	$(call view_stage,layout,$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v $(VIEW_DIR)/pins.rpt,\
+	    flow/views_layout.tcl $(VIEW_DB),$(VIEW_ENV) $(PNR_CMD) flow/views_layout.tcl)
+	$(foreach mode,$(VIEW_MODES),$(call view_stage,sdc_$(mode),$(VIEW_DIR)/$(TOP)_$(mode).sdc,\
+	    flow/views_sdc.tcl $(VIEW_DB) $(VIEW_DIR)/$(TOP)_ss.spef $(SDC) $(SDC_HELPER) $(call view_libs,ss),\
+	    VIEW_MODE=$(mode) $(VIEW_ENV) $(PNR_CMD) flow/views_sdc.tcl))
+	@$(call check_views,$(VIEW_DIR))
+	@python3 scripts/port_timing.py --dir $(VIEW_DIR) --top $(TOP) --corners $(VIEW_CORNERS) \
+	    --out $(VIEW_DIR)/port_timing.rpt
+
+# The copy of the frozen views loses a pin of the LEF, a net of the TT
+# SPEF and a port of the shift SDC. The target passes only if the
+# read-back fails on exactly those three views.
+views-fails:
+	@python3 tests/cases/view_faults.py build/views/frozen build/views/faults
+	@( $(call check_views,build/views/faults) ) > build/views/faults/check.log; status=$$?; \
+	    cat build/views/faults/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^check_views: 9 passed, 3 failed' build/views/faults/check.log && \
+	grep -q '^check_views: FAIL lef: ' build/views/faults/check.log && \
+	grep -q '^check_views: FAIL spef_tt: ' build/views/faults/check.log && \
+	grep -q '^check_views: FAIL sdc_shift: ' build/views/faults/check.log && \
+	echo "check_views failed on the LEF, the TT SPEF and the shift SDC, as expected"
 
 # ===========================================================================
 # Checks
