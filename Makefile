@@ -198,19 +198,20 @@ view-level:
 	@python3 scripts/port_timing.py --dir $(VIEW_DIR) --top $(TOP) --corners $(VIEW_CORNERS) \
 	    --out $(VIEW_DIR)/port_timing.rpt
 
-# The copy of the frozen views loses a pin of the LEF, a net of the TT
-# SPEF and a port of the shift SDC. The target passes only if the
-# read-back fails on exactly those three views.
+# The copy of the frozen views loses a pin of the LEF, half the FF model,
+# a supply connection of the netlist, a net of the TT SPEF, a port of the
+# shift SDC and the name of the GDS top cell. The target passes only if the
+# read-back fails on exactly those six views.
+VIEW_FAULTS := lef liberty_ff netlist_pg spef_tt sdc_shift gds
+
 views-fails:
 	@python3 tests/cases/view_faults.py build/views/frozen build/views/faults
 	@( $(call check_views,build/views/faults) ) > build/views/faults/check.log; status=$$?; \
 	    cat build/views/faults/check.log; \
 	test $$status -eq 1 && \
-	grep -q '^check_views: 9 passed, 3 failed' build/views/faults/check.log && \
-	grep -q '^check_views: FAIL lef: ' build/views/faults/check.log && \
-	grep -q '^check_views: FAIL spef_tt: ' build/views/faults/check.log && \
-	grep -q '^check_views: FAIL sdc_shift: ' build/views/faults/check.log && \
-	echo "check_views failed on the LEF, the TT SPEF and the shift SDC, as expected"
+	grep -q '^check_views: 6 passed, 6 failed' build/views/faults/check.log && \
+	$(foreach check,$(VIEW_FAULTS),grep -q '^check_views: FAIL $(check): ' build/views/faults/check.log &&) \
+	echo "check_views failed on the six planted faults, as expected"
 
 # ===========================================================================
 # Checks

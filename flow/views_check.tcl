@@ -135,18 +135,26 @@ switch -glob -- $check {
     netlist_pg {
         # Every cell and macro must reach both supplies.
         set failures {}
-        foreach {name type} {VDD POWER VSS GROUND} {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                lappend failures "no net $name"
-                continue
+        set cut 0
+        foreach instance [$block getInsts] {
+            set supplies {}
+            foreach iterm [$instance getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getName] in {VDD VSS}} {
+                    dict set supplies [$net getName] 1
+                }
             }
-            set reached [llength [$net getITerms]]
-            if {$reached < $instances} {
-                lappend failures "$name reaches $reached pins for $instances instances"
+            if {[dict size $supplies] != 2} {
+                incr cut
+                if {$cut <= 5} {
+                    lappend failures "[$instance getName] reaches [expr {[dict size $supplies] ? [dict keys $supplies] : "no supply"}]"
+                }
             }
         }
-        verdict $failures "$netlist, $instances instances with VDD and VSS"
+        if {$cut > 5} {
+            lappend failures "[expr {$cut - 5}] more instances without both supplies"
+        }
+        verdict $failures "$netlist, $instances instances, each on VDD and VSS"
     }
     spef_* {
         # A driver without parasitics passes only if nothing loads its net,

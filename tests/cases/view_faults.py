@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# view_faults.py : views with a lost pin, net and port
+# view_faults.py : hand-off views with one fault in six of them
 # ---------------------------------------------------------------------------
 import re
 import shutil
@@ -20,7 +20,7 @@ def fail(message):
 
 
 # The faulty views are written anew, the rest are links to the originals.
-faulty = {"odu_cae.lef", "odu_cae_tt.spef", "odu_cae_shift.sdc"}
+faulty = {"odu_cae.lef", "odu_cae_ff.lib", "odu_cae_pg.v", "odu_cae_tt.spef", "odu_cae_shift.sdc", "odu_cae.gds"}
 for path in source.iterdir():
     if path.name not in faulty and path.name != "logs":
         (target / path.name).symlink_to(path.resolve())
@@ -31,6 +31,17 @@ lef, count = re.subn(r"^  PIN intake0_valid\n.*?^  END intake0_valid\n", "", lef
 if count != 1:
     fail("no pin intake0_valid in the LEF")
 (target / "odu_cae.lef").write_text(lef)
+
+# The FF model ends halfway.
+model = (source / "odu_cae_ff.lib").read_text()
+(target / "odu_cae_ff.lib").write_text(model[:len(model) // 2])
+
+# The first instance of the netlist with supply pins loses its VDD.
+netlist = (source / "odu_cae_pg.v").read_text()
+netlist, count = re.subn(r"\.VDD\(VDD\),\s*", "", netlist, count=1)
+if count != 1:
+    fail("no VDD connection in the netlist with supply pins")
+(target / "odu_cae_pg.v").write_text(netlist)
 
 # The TT parasitics name the first net of the map after no net of the design.
 spef = (source / "odu_cae_tt.spef").read_text()
@@ -45,3 +56,19 @@ sdc, count = re.subn(r"\[get_ports \{intake0_valid\}\]", "[get_ports {intake0_va
 if count != 1:
     fail("no delay on intake0_valid in the shift SDC")
 (target / "odu_cae_shift.sdc").write_text(sdc)
+
+# The top cell of the GDS takes another name of the same length, in its
+# STRNAME record (type 6), so that the stream stays well formed.
+stream = bytearray((source / "odu_cae.gds").read_bytes())
+position = renamed = 0
+while position + 4 <= len(stream):
+    length = int.from_bytes(stream[position:position + 2], "big")
+    if length < 4:
+        fail(f"GDS record of length {length} at byte {position}")
+    if stream[position + 2] == 6 and stream[position + 4:position + length].rstrip(b"\0") == b"odu_cae":
+        stream[position + 4:position + 11] = b"odu_cax"
+        renamed += 1
+    position += length
+if renamed != 1:
+    fail(f"{renamed} cells named odu_cae in the GDS")
+(target / "odu_cae.gds").write_bytes(stream)
