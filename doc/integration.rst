@@ -80,6 +80,49 @@ Duration           The reset, then 256 cycles of init.    The reset only.
 A core reset requires the recovery of section 3. An APB reset requires none,
 but an indirect access that it interrupted has to be repeated or read back.
 
+2.3 Entry points
+----------------
+
+The clocks and resets enter the block at the pins listed in the following
+table, with the cells that each pin drives first. Positions are the centres
+of the pin shapes, from the lower left corner of the die.
+
+=============== ====== ===== ============== ===================================================
+Pin             Side   Layer Position (um)  Drives first
+=============== ====== ===== ============== ===================================================
+``clk``         east   M4    y = 111.23     ``clkbuf_0_clk`` (``BUFx16f_ASAP7_75t_L``), the
+                                            root of the core tree, which drives one more
+                                            ``BUFx16f`` and then four branch buffers
+``apb_pclk``    south  M5    x = 66.54      ``clkbuf_0_apb_pclk`` (``BUFx16f_ASAP7_75t_L``),
+                                            the root of the APB tree, which drives one more
+                                            ``BUFx16f`` and then 12 leaf buffers
+``rst_n``       east   M4    y = 110.22     an input buffer (``BUFx2_ASAP7_75t_R``) that
+                                            drives the first flop of ``u_core_reset_sync``
+                                            through an inverter and the gates of the
+                                            ``scan_mode`` bypass
+``apb_presetn`` south  M5    x = 77.48      an input buffer (``BUFx2_ASAP7_75t_R``) that
+                                            drives the first flop of ``u_apb_reset_sync``
+                                            through an inverter and the ``scan_mode`` bypass
+``scan_en``     south  M5    x = 41.77      an input buffer that starts the ``scan_en`` tree
+``scan_mode``   south  M5    x = 79.31      the reset bypass gates of both synchronizers
+=============== ====== ===== ============== ===================================================
+
+The clock pins carry one buffer load each, so the chip sees the input
+capacitance of a ``BUFx16f``. The Liberty models give the insertion delay
+of each tree as their clock tree paths, from an ideal edge at the pin to
+the earliest and the latest clock pin inside the block. They are listed in
+the following table.
+
+============== ============== ============== ==============
+Clock          SS (ps)        TT (ps)        FF (ps)
+============== ============== ============== ==============
+``clk``        203 to 301     149 to 226     119 to 184
+``apb_pclk``   75 to 82       57 to 63       46 to 51
+============== ============== ============== ==============
+
+The chip balances its clock to the block against these delays, as the port
+budgets of section 7.3 assume.
+
 3. Recovery after a core reset
 ==============================
 
@@ -163,13 +206,52 @@ Scan         ``scan_*``       south              ``clk``, ``apb_pclk``  40% of t
 Core clock   ``clk``          east, mid-height
 ============ ================ ================== ====================== ==============================
 
-Every port is registered at its pins. The external delay covers the path
+Every port is registered at its pins. ``intakeN_ready``, ``cmdN_valid``
+and ``bwd_rsp_valid`` are also gated low by the core reset after their
+registers, so their latest paths start at the core reset synchronizer. The
+external delay covers the path
 outside the block, from the launching edge of the neighbour to an input pin,
 and from an output pin to the capturing register of the neighbour,
 including its setup. The delay of the scan ports applies in shift mode. The
 block is timed with each input driven by a ``BUFx2_ASAP7_75t_R`` and each
 output driving 5 fF, so a larger load needs a buffer next to the pin. The
 time left inside the block is given in section 7.2 of the specification.
+
+4.4 Pin placement
+-----------------
+
+Signal pins sit on M4 on the west and east edges and on M5 on the north
+and south edges. Their numbers per side are listed in the following table,
+counted from the abstract of the frozen design.
+
+====== ===== ===== ===================================================
+Side   Layer Pins  Ports
+====== ===== ===== ===================================================
+West   M4    264   ``intake0_*`` to ``intake3_*``
+East   M4    70    ``cmd0_*``, ``cmd1_*``, ``clk``, ``rst_n``
+North  M5    47    ``bwd_req_*``, ``bwd_rsp_*``
+South  M5    103   ``apb_*`` (83 pins) and ``scan_*`` (20 pins)
+Total        484
+====== ===== ===== ===================================================
+
+The pins of an interface are gathered near the middle of their edge, as
+listed in the following table. Spans are the positions of the first and
+last pin along the edge.
+
+=============== ====== ======================
+Ports           Side   Span (um)
+=============== ====== ======================
+``intakeN_*``   west   y = 92.06 to 130.46
+``cmdN_*``      east   y = 95.14 to 129.79
+``bwd_*``       north  x = 53.66 to 80.54
+``apb_*``       south  x = 58.75 to 77.47
+``scan_in``     south  x = 0.77 to 110.40
+``scan_out``    south  x = 94.56 to 95.62
+=============== ====== ======================
+
+The die is 111.24 x 222.48 um. The pin report of each build
+(``build/views/LEVEL/pins.rpt``) lists every port with its side, layer and
+span.
 
 5. Scan
 =======
@@ -187,25 +269,211 @@ function mode the chip holds ``scan_en`` and ``scan_mode`` low.
 6. Power
 ========
 
-The supply is carried by a mesh on M8 and M9, and the supply pins are on
-M9. The limit for static IR drop inside the
-block is 2% per rail, measured from its M9 pins. The drop of the chip grid
-up to those pins adds to it, and the chip budget must leave room for both.
+6.1 Supply pins
+---------------
+
+The supply is carried by a mesh on M8 and M9, and the supply pins are the
+M9 straps of that mesh. They are listed in the following table.
+
+====== ====== ===== ====== ========== ========== ===================== =================
+Net    Use    Layer Straps Width (um) Pitch (um) Centres, x (um)       Extent, y (um)
+====== ====== ===== ====== ========== ========== ===================== =================
+VDD    power  M9    10     2          10.08      10.08 to 100.80       1.071 to 221.409
+VSS    ground M9    11     2          10.08      7.08 to 107.88        1.071 to 221.409
+====== ====== ===== ====== ========== ========== ===================== =================
+
+The straps run the full height of the die and alternate, VSS then VDD,
+with their centres 3 um apart within a pair. Every cell and SRAM of the
+netlist with supply pins reaches both nets.
+
+The limit for static IR drop inside the block is 2% per rail, measured from
+its M9 pins. The drop of the chip grid up to those pins adds to it, and the
+chip budget must leave room for both.
+
+6.2 Bump plan
+-------------
+
+The static IR figures of the sign-off runs (1.81% on VDD and 1.70% on VSS
+in the third sign-off run) assume a bump array that the chip must confirm. Each rail has its bumps 50 um apart in a column, and there are two
+columns 40.32 um apart, over the strap pairs at x = 27.24 and 30.24 um and
+at x = 67.56 and 70.56 um. The two rails alternate every 25 um along a
+column, and the columns are offset by 25 um, so that a VDD bump of one
+column faces a VSS bump of the other. Each bump sits on a 16 um pad over a
+VSS and VDD strap pair and feeds its rail at three points 6 um apart along
+its strap. The bump centres are listed in the following table.
+
+====== ========== ==============================================
+Net    x (um)     y (um) of the bump centres
+====== ========== ==============================================
+VDD    30.24      30, 80, 130, 180
+VDD    70.56      55, 105, 155, 205
+VSS    27.24      55, 105, 155, 205
+VSS    67.56      30, 80, 130, 180
+====== ========== ==============================================
+
+A chip that feeds the block differently must rerun the IR analysis with
+its own feed points.
 
 7. Hand-off views
 =================
 
-The Makefile builds the views that the chip needs, listed in the following
-table. The README describes their targets once they are built.
+7.1 Views
+---------
 
-========== ============================================================
-View       Content
-========== ============================================================
-GDS        layout of the block with the SRAM macros merged
-LEF        abstract with the signal pins, the M9 supply pins and the
-           blockages
-Liberty    timing model of the ports
-Netlist    routed Verilog netlist with the scan chains
-SPEF       parasitics of the routed block
-SDC        constraints of the function and shift modes
-========== ============================================================
+``make views`` builds the views of the frozen design in
+``build/views/frozen`` and those of the ECO database in
+``build/views/eco``, and ``make views-frozen`` or ``make views-eco``
+builds one level. The frozen level is taken from the routed database and
+its GDS with the installed kit. The ECO level is taken from the ECO
+database and its GDS with the updated kit (Liberty and extraction rules)
+in ``build/kit``, and stops with a list of the missing inputs while any of
+them is missing. Neither level rebuilds the layout. The views of a level
+are listed in the following table.
+
+======================== ===========================================================
+File                     Content
+======================== ===========================================================
+``odu_cae.gds``          copy of the streamed GDS, with the kit's cells merged. The
+                         SRAMs stay abstracts (pins and blockages), since the kit has
+                         no layout of them.
+``odu_cae.lef``          abstract of class BLOCK, 111.24 x 222.48 um, with the 484
+                         signal pins, the VDD and VSS pins on M9, and every layer
+                         that the block uses blocked over the whole outline
+``odu_cae_ss.lib``,      timing model of the functional mode at SS, TT and FF, each
+``odu_cae_tt.lib``,      written in a session with only that corner's Liberty and
+``odu_cae_ff.lib``       the routed parasitics
+``odu_cae.v``            routed netlist without supply pins, for timing, simulation
+                         and equivalence
+``odu_cae_pg.v``         routed netlist with VDD and VSS on every cell and SRAM, for
+                         LVS and power
+``odu_cae_ss.spef``,     parasitics of the routed block, one file per corner
+``odu_cae_tt.spef``,
+``odu_cae_ff.spef``
+``odu_cae_func.sdc``,    constraints of the func and shift modes
+``odu_cae_shift.sdc``
+``pins.rpt``             pins by side and layer, entry points, supply straps
+``port_timing.rpt``      port times of the models against the budgets (section 7.3)
+======================== ===========================================================
+
+Both netlists leave out taps and fillers, which carry no signal, as the
+routed netlist of the flow does.
+
+The models are written from the constraints without their
+``set_driving_cell`` line, because the writer would otherwise count the
+input driver into every arc. The timing constraints are otherwise those of
+the block. The models carry the setup and hold checks of every input with
+the 5% OCV derate included, but their clock-to-output arcs carry no
+derate, so the chip must apply its own 5% cell derate to the block, as it
+does to every cell. Without it the latest intake output reads 697.3 ps in
+the SS model against 732.1 ps in the block, 5% short, and the earliest
+outputs read 5% late, which hides hold misses. With the derate set on the
+model's cell, the timer gave 732.6 ps under the one-block top. Only the
+functional mode has models.
+
+The kit's extraction rules hold a single corner, so the three SPEF files
+carry the same parasitics (100.57 pF of net capacitance on 49,161 nets)
+and differ only in the order of their nodes. The file per corner lets a
+kit with more corners drop in.
+
+The SDC files are those that the router writes after reading the block's
+constraints with ``SIGNOFF_MODE`` set to func or shift. Their times are in
+ps and their loads in fF, the units of the kit's Liberty, and they carry no
+units line. Their port delays name a register clock pin inside the block
+as reference, so they apply to the block's netlist and not to a top.
+
+7.2 Read-back
+-------------
+
+Each view is read back by the tool that takes it, and the build fails if a
+read-back exits with an error, prints an error or warning line, or finds a
+view empty. The read-backs and their results on the frozen design are
+listed in the following table.
+
+============== =============================================== ==================================
+View           Read-back                                       Result
+============== =============================================== ==================================
+LEF            router, with the kit's technology LEF and the   484 signal pins equal to the
+               SS model, linked under a top that instantiates  model's and the top's, 15
+               the block                                       blockages, VDD 10 and VSS 11
+                                                               shapes
+Liberty        timer, each corner linked under that top        284 setup, 283 hold and 180
+                                                               output timing groups on ``clk``
+                                                               and 49, 48 and 70 on
+                                                               ``apb_pclk``, at each corner
+Netlist        router, linked with the kit's and SRAMs'        48,202 instances, 49,706 nets
+               Liberty and LEF
+Netlist (pg)   same                                            48,202 instances, each on VDD and
+                                                               VSS
+SPEF           router, each corner on the netlist              545 drivers without parasitics,
+                                                               none of them with a load
+SDC            router, each mode on the netlist                clocks of 1,140 and 5,000 ps
+                                                               (func), 10,000 ps (shift)
+GDS            KLayout                                         one top cell ``odu_cae``,
+                                                               111.24 x 222.48 um
+============== =============================================== ==================================
+
+The drivers without parasitics are unused outputs of adder cells and six
+unused read data bits of the event queue SRAM. ``make views-fails`` plants
+a fault in six views of a copy (a lost LEF pin, the FF model cut short, a
+lost VDD connection, a renamed SPEF net, a wrong SDC port and a renamed GDS
+top cell) and passes only if exactly those six read-backs fail.
+
+7.3 Port timing of the models
+-----------------------------
+
+The budgets of the specification (section 7.2, Port budgets) count from the
+mean clock arrival at the block's registers, while the models count from
+the clock pin. The constraints measure the budgets from the register
+nearest that mean, whose clock arrival is listed for each corner in the
+following table.
+
+====== =========================== ===========================
+Corner ``clk`` early, late (ps)    ``apb_pclk`` early, late (ps)
+====== =========================== ===========================
+SS     221.9, 256.5                72.3, 84.9
+TT     166.2, 190.1                55.1, 64.4
+FF     132.8, 154.2                45.1, 52.5
+====== =========================== ===========================
+
+The time that an interface uses inside the block is then the model's input
+setup plus the late arrival, and the output delay less the early arrival.
+For outputs the block's own derated arrivals are taken, which the models
+give under the chip's derate. The hold margins are the early arrival less
+the input hold and the hold uncertainty, and the earliest output less the
+late arrival and the hold uncertainty. The figures are listed in the
+following table, read at ideal transitions and a 5 fF output load.
+
+========= ====== ======= ======= ========= ======== ======== ======= ======= =======
+Interface Corner Setup   Hold    Output    Used in  Used out Inside  Hold    Hold
+                 (ps)    (ps)    late,                       budget  margin  margin
+                                 early                               in      out
+========= ====== ======= ======= ========= ======== ======== ======= ======= =======
+Intake    SS     -26.9   172.4   732, 349  229.6    510.1    591     41.5    84.2
+Commands  SS     63.2    148.7   668, 322  319.7    445.8    536     65.2    57.2
+Backward  SS     -31.7   144.6   550, 359  224.8    327.6    365     69.4    94.0
+APB       SS     535.6   25.1    380, 201  620.6    308.0    2,850   39.2    108.2
+Intake    TT     -30.4   136.3   521, 251  159.8    355.0    591     21.8    53.2
+Commands  TT     29.4    113.0   474, 233  219.6    308.2    536     45.1    34.8
+Backward  TT     -45.0   119.7   395, 259  145.2    229.3    365     38.4    61.1
+APB       TT     346.0   27.0    263, 143  410.5    208.1    2,850   20.0    70.5
+Intake    FF     -28.3   114.6   400, 194  126.0    267.1    591     10.2    31.6
+Commands  FF     15.3    92.2    366, 181  169.6    233.4    536     32.6    19.0
+Backward  FF     -48.0   102.7   307, 202  106.2    174.3    365     22.1    39.7
+APB       FF     249.6   26.7    196, 109  302.1    150.7    2,850   10.4    48.8
+========= ====== ======= ======= ========= ======== ======== ======= ======= =======
+
+Setup and hold are the worst over the interface's inputs, and the output
+times the latest and earliest over its outputs. Every interface stays
+within its budget at every corner. The tightest are the backward outputs at
+SS (327.6 of 365 ps), the intake input hold at FF (10.2 ps) and the
+command output hold at FF (19.0 ps). The latest APB output of the models
+is 560.5 ps at SS against 380.3 ps in the block. It is the arc of
+``apb_prdata[4]`` alone, which the model gives 240 ps more than the block's
+own path, so the model is pessimistic there, well inside the APB budget.
+
+The figures come from ``make views-frozen`` with the view scripts of commit
+``6ca4d1c``, on the routed database and GDS built from commit ``da9427a``,
+and stand in ``build/views/frozen/port_timing.rpt``. The ECO level has not
+been built, because its database and kit do not exist yet. The models
+have been read under a one-block top only, and neither the ``_pg``
+netlist nor the GDS has been through a chip LVS.
