@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# Makefile : model checks of the bank pipeline and the handshake
+# Makefile : model checks of the bank pipeline, handshake and credits
 # ---------------------------------------------------------------------------
 
 BUILD   ?= ../build/formal
@@ -15,10 +15,10 @@ RUN     := timeout $(LIMIT) taskset -c $(CPUS)
 MODELS  := bank_rmw apb_handshake
 FAULTS  := $(foreach m,$(MODELS),$(foreach n,1 2 3 4 5,$(m)_fault$(n)))
 
-.PHONY: all faults cases install clean check-tool $(MODELS) $(FAULTS)
+.PHONY: all faults cases install clean check-tool check-sby credits $(MODELS) $(FAULTS)
 .SECONDARY:
 
-all: $(MODELS)
+all: $(MODELS) credits
 faults: $(FAULTS)
 
 install:
@@ -99,6 +99,33 @@ $(FAULTS): %: $(BUILD)/%
 	else \
 	  echo "$@: did not fail on '$(expect_$@)' (status $$status)"; exit 1; \
 	fi
+
+# ---------------------------------------------------------------------------
+# Lane credits against the command FIFO, by k-induction
+# ---------------------------------------------------------------------------
+
+SBY         := sby
+SBY_RUN     := $(RUN) $(SBY) -f -j $(THREADS)
+CREDITS_SRC := credits.sby credit_check.sv \
+               $(addprefix ../rtl/,odu_cae_pkg.sv secded_64_57_encode.sv sweep_sequencer.sv sweep_lane.sv cmd_port.sv)
+
+check-sby:
+	@command -v $(SBY) >/dev/null || { echo "sby not found"; exit 1; }
+	@yosys -m slang -q -p "help read_slang" >/dev/null 2>&1 || { echo "yosys has no slang plugin"; exit 1; }
+
+# Both lanes by induction, and the covers that show the FIFO full. Every
+# task must end in PASS, so an undecided induction or an unreached cover
+# fails.
+credits: $(CREDITS_SRC) | check-sby
+	@mkdir -p $(BUILD)
+	@$(SBY_RUN) --prefix $(BUILD)/credits credits.sby lane0 lane1 reach > $(BUILD)/credits.log 2>&1; status=$$?; \
+	grep -h "successful proof\|reached cover\|DONE" $(BUILD)/credits.log | sed 's/^SBY [0-9:]* /  /'; \
+	if [ $$status -ne 0 ] || [ $$(grep -c "DONE (PASS, rc=0)" $(BUILD)/credits.log) -ne 3 ] || \
+	   [ $$(grep -c "successful proof by k-induction" $(BUILD)/credits.log) -ne 2 ] || \
+	   [ $$(grep -c "reached cover statement" $(BUILD)/credits.log) -ne 3 ]; then \
+	  echo "credits: FAIL (status $$status, log $(BUILD)/credits.log)"; exit 1; \
+	fi; \
+	echo "credits: PASS"
 
 # ---------------------------------------------------------------------------
 # Counterexamples kept as testbench cases
