@@ -15,11 +15,11 @@ RUN     := timeout $(LIMIT) taskset -c $(CPUS)
 MODELS  := bank_rmw apb_handshake
 FAULTS  := $(foreach m,$(MODELS),$(foreach n,1 2 3 4 5,$(m)_fault$(n)))
 
-.PHONY: all faults cases install clean check-tool check-sby credits $(MODELS) $(FAULTS)
+.PHONY: all faults cases install clean check-tool check-sby credits credits-fault $(MODELS) $(FAULTS)
 .SECONDARY:
 
 all: $(MODELS) credits
-faults: $(FAULTS)
+faults: $(FAULTS) credits-fault
 
 install:
 	apt-get install -y rumur
@@ -108,6 +108,7 @@ SBY         := sby
 SBY_RUN     := $(RUN) $(SBY) -f -j $(THREADS)
 CREDITS_SRC := credits.sby credit_check.sv \
                $(addprefix ../rtl/,odu_cae_pkg.sv secded_64_57_encode.sv sweep_sequencer.sv sweep_lane.sv cmd_port.sv)
+FAULT_LANE  := $(BUILD)/credits_rtl/sweep_lane.sv
 
 check-sby:
 	@command -v $(SBY) >/dev/null || { echo "sby not found"; exit 1; }
@@ -127,13 +128,37 @@ credits: $(CREDITS_SRC) | check-sby
 	fi; \
 	echo "credits: PASS"
 
+$(FAULT_LANE): ../rtl/sweep_lane.sv ../tests/cases/credit_fault.py
+	python3 ../tests/cases/credit_fault.py $< $@
+
+# Signals of the counterexample, inputs first
+CREDITS_TRACE := reset init_active other_lane_done allowed cmd_ready level_start level \
+                 u_sweep_lane.issuing u_sweep_lane.position u_sweep_lane.go u_sweep_lane.credits \
+                 u_sweep_lane.tag_valid u_sweep_lane.fetch_valid u_sweep_lane.push push_valid \
+                 credit_return u_cmd_port.count cmd_valid push_ready
+
+# The copy breaks the credit lemma at once, and the run goes on to the
+# push into the full FIFO, which must fail.
+credits-fault: $(CREDITS_SRC) $(FAULT_LANE) | check-sby
+	@mkdir -p $(BUILD)
+	@CREDITS_FAULT_LANE=$(abspath $(FAULT_LANE)) $(SBY_RUN) -d $(BUILD)/credits_fault credits.sby fault \
+	  > $(BUILD)/credits_fault.log 2>&1; status=$$?; \
+	found=$$(awk '/counterexample trace:/ { trace = $$NF } \
+	  /failed assertion credit_check.push_taken / { print trace, $$NF; exit }' $(BUILD)/credits_fault.log); \
+	if [ $$status -eq 2 ] && [ -n "$$found" ] && grep -q "DONE (FAIL, rc=2)" $(BUILD)/credits_fault.log && \
+	   python3 vcd_trace.py --last $${found#* } $${found% *} $(CREDITS_TRACE) > $(BUILD)/credits_fault.trace; then \
+	  echo "credits-fault: fails as expected (push_taken at step $${found#* }), trace in $(BUILD)/credits_fault.trace"; \
+	else \
+	  echo "credits-fault: did not fail on push_taken (status $$status, log $(BUILD)/credits_fault.log)"; exit 1; \
+	fi
+
 # ---------------------------------------------------------------------------
 # Counterexamples kept as testbench cases
 # ---------------------------------------------------------------------------
 
 CASES := ../tests/cases
 
-cases: $(FAULTS)
+cases: $(FAULTS) credits-fault
 	@for f in $(FAULTS); do \
 	  model=$${f%_fault*}; n=$${f##*_fault}; \
 	  { echo "# make -C formal $$f"; \
@@ -141,6 +166,11 @@ cases: $(FAULTS)
 	    cat $(BUILD)/$$f.trace; } > $(CASES)/$$f.trace; \
 	  echo "$(CASES)/$$f.trace"; \
 	done
+	@{ echo "# make -C formal credits-fault"; \
+	  echo "# changed: the lane holds 9 command credits after reset"; \
+	  echo "error: assertion push_taken failed, a push offered while all 8 entries are in use"; \
+	  cat $(BUILD)/credits_fault.trace; } > $(CASES)/credits_fault.trace
+	@echo "$(CASES)/credits_fault.trace"
 
 clean:
 	rm -rf $(BUILD)
