@@ -1,6 +1,6 @@
 ..
    --------------------------------------------------------------------------
-   models.rst : protocol models of the bank pipeline and the handshake
+   models.rst : protocol models and the command credit proof
    --------------------------------------------------------------------------
 
 ==============================================
@@ -30,6 +30,10 @@ apb_handshake formal/apb_handshake.m message level 15,391    48,265      < 1 s
 
 Each model has five fault versions, each of which removes one fix and must
 fail. Section 5 lists them with their counterexamples.
+
+A property proof on the RTL (section 6) shows that a lane never offers a
+command to its command FIFO while the FIFO's 8 entries are full, so that
+``push_ready`` has no effect in the engine.
 
 2. Bank read-modify-write model
 ===============================
@@ -355,7 +359,122 @@ and ignores it. At the specified clocks this is excluded by timing, so no
 testbench run reaches it. The timing requirement of D6 goes into the
 specification and the constraints of the request crossing.
 
-6. Running
+6. Command credit proof
+=======================
+
+6.1 Property
+------------
+
+A lane holds 8 command credits, one for each entry of its command FIFO
+(section 5.9 of the specification). The proof shows that ``push_valid`` of
+the lane implies ``push_ready`` of its ``cmd_port`` in every cycle from the
+first reset on, reset cycles included. The mutant of the sign-off's
+mutant check that ties ``push_ready`` of ``g_lane[1].u_cmd_port`` high
+therefore changes no push, and because ``push_ready`` is otherwise left
+unconnected, it changes nothing at the ports of odu_cae. The mutant check
+draws its mutants in its own flattened top, so it still lists this mutant
+as a survivor.
+
+6.2 Level
+---------
+
+The wrapper ``formal/credit_check.sv`` holds ``sweep_sequencer``,
+``sweep_lane`` and ``cmd_port``, read unchanged from ``rtl/`` and connected
+as in ``odu_cae`` on one clock and one reset. Every other input is free.
+The inputs are listed in the following table.
+
+================================== ===========================================
+Input                              In the proof
+================================== ===========================================
+``reset``                          high in the first cycle, free after it
+``init_active``                    free
+``level_done`` of the other lane   free
+Bank grants and read words         free in every cycle
+ECC flags and slots                free in every cycle
+HO words and parent results        free
+``cmd_ready``                      free
+Results into the sequencer         low, since the lane reads free parent
+                                   results
+================================== ===========================================
+
+The lane and the FIFO alone do not hold the property. A bounded check of
+the two with ``level`` and ``level_start`` free found a push into the full
+FIFO at step 15. The level turned to MO while the lane stood on an odd
+position, where an ODU reads its state word without taking a credit. That
+run is not kept as a target. The sequencer changes the level only while
+the lane is done, which is the least context that holds.
+
+6.3 Proof
+---------
+
+The property is proved by k-induction at a depth of 4 with SymbiYosys 0.68,
+Yosys 0.69 with its slang front end, and Yices 2.7.0. Plain induction on
+the property fails at a depth of 20, because it can start from a state
+that reset never reaches, such as a FIFO count of 15 with credits left,
+which runs into a refused push only after more than 20 cycles. The proof therefore asserts four lemmas,
+listed in the following table, which are proved together with the property.
+No assumption other than the first reset is made.
+
+======================= ======================================================
+Lemma                   Statement
+======================= ======================================================
+``credits_held``        ``credits`` plus the credits held equals 8. An ODU
+                        holds a credit as a state-word tag in the read
+                        pipeline, as an MO ODU whose map word has been read
+                        while the lane stands on its state word, in the
+                        fetch stage, as a waiting push, and as an entry of
+                        the FIFO.
+``idle_between_levels`` ``level_done`` of the lane is high while the
+                        sequencer is not running or ``level_start`` is high
+``even_when_idle``      ``position`` is even while the lane is not issuing
+``no_tags_in_ho``       no read tag is in flight in the HO level
+======================= ======================================================
+
+With the credit lemma alone, induction still fails at a depth of 20, on
+states in which the sequencer starts a level while the lane is busy. With
+all four lemmas a depth of 2 suffices. Three cover statements show that the
+proof is not vacuous, each reached from reset with ``cmd_ready`` low. The
+results are given in the following table, from ``make -C formal credits``
+with 2 pinned threads.
+
+============================= ============================== ========= ======
+Task                          Result                         Depth or  Time
+                                                             step
+============================= ============================== ========= ======
+lane0                         proved by k-induction          4         3 s
+lane1                         proved by k-induction          4         4 s
+reach, ``out_of_credits``     lane waits with no credit      19        37 s
+reach, ``last_entry_pushed``  push into the eighth entry     23
+reach, ``entries_full``       all 8 entries in use           24
+============================= ============================== ========= ======
+
+6.4 Omissions
+-------------
+
+The proof covers one lane and its FIFO. The other lane, the bank ports,
+the scheduler and the HO state are replaced by free inputs, so the proof
+holds for any behaviour of them but says nothing about them. The
+commands' contents and order are not checked, which is the work of the unit
+testbench of the command FIFO. The proof is on the RTL, and the netlists
+are left to the equivalence check. Cycles before the first reset are not
+covered.
+
+6.5 Fault version
+-----------------
+
+``tests/cases/credit_fault.py`` writes a copy of ``sweep_lane.sv`` whose
+lane holds 9 credits after reset, and ``make -C formal credits-fault``
+passes only if the property fails on it with a counterexample. The credit
+lemma fails at once, and the run goes on until the property fails at step
+25. The lane pushes a command for each of its 8 HO ODUs with ``cmd_ready``
+low. Two of them move into the output stage and return their credits, so
+three credits are left for the MO level. The first two MO commands fill
+the entries, and the third is offered while all 8 are in use. The trace is kept
+in ``tests/cases/credits_fault.trace``, one line per cycle with the inputs
+and registers that changed. No testbench run of the top can reach this
+with the design as it is.
+
+7. Running
 ==========
 
 The targets of ``formal/Makefile`` are listed in the following table.
@@ -363,8 +482,12 @@ The targets of ``formal/Makefile`` are listed in the following table.
 ================================ ==============================================
 Command                          Action
 ================================ ==============================================
-``make -C formal``               checks both models, which must pass
-``make -C formal faults``        checks the ten fault versions, which must fail
+``make -C formal``               checks both models and the credit proof,
+                                 which must pass
+``make -C formal faults``        checks the eleven fault versions, which must
+                                 fail
+``make -C formal credits``       proves the credit property for both lanes
+``make -C formal credits-fault`` checks the credit fault version
 ``make -C formal cases``         rewrites the traces in ``tests/cases``
 ``make -C formal install``       installs Rumur from the Debian archive
 ================================ ==============================================
@@ -374,4 +497,6 @@ Command                          Action
 breadth first and each trace is the shortest. A run longer than ``LIMIT``
 (300 s) fails. Generated C, checkers, logs and traces go to
 ``build/formal``. The models and their fault versions together took 4 min
-31 s.
+31 s. The credit proof runs its tasks as up to ``THREADS`` solver
+processes, and ``credits`` and ``credits-fault`` together took 65 s on 2
+threads.
