@@ -155,6 +155,9 @@ mutants in the flattened top only, so the bench catches none of them, and
 the mutant of ``cmd_port`` that ties ``push_ready`` high stays a survivor
 (29 of 30 caught over all modules and 20 of 20 in control logic, in a
 run of the bench and mutant checks alone on the current RTL).
+A proof by induction shows that this mutant cannot be seen at the ports
+of odu_cae, because the lane never offers a push while all 8 entries are
+in use (odu_cae Protocol Models, section 6).
 
 6. Faulty Inputs
 ================
