@@ -147,7 +147,7 @@ check-floorplan-fails: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,p
 	grep -q '^FAIL chain' $(FLOW_DIR)/logs/check_fails.log && \
 	echo "check_floorplan failed on the faulty case, as expected"
 
-# Protocol models and their fault versions, outside CI
+# Protocol models, the credit proof and their fault versions, outside CI
 model:
 	$(MAKE) -C formal all faults
 
