@@ -131,12 +131,45 @@ proc remove_unread_net {net} {
     }
 }
 
+# The scan ports keep the port buffers of placement. A chain starts on the
+# net behind the scan_in buffer and ends on the input of the scan_out one.
+proc port_buffer {net direction} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        if {$direction eq "in" && [$iterm isInputSignal]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    return $out
+                }
+            }
+        }
+        if {$direction eq "out" && [$iterm isOutputSignal]} {
+            foreach in [$inst getITerms] {
+                if {[$in isInputSignal]} {
+                    return $in
+                }
+            }
+        }
+    }
+    return ""
+}
+
 set touched {}
+set chain_ends {}
 set index 0
 foreach chain $chains {
     set bterm [$block findBTerm "scan_out\[$index\]"]
-    lappend touched [[$bterm getNet] getName]
-    $bterm disconnect
+    set buffer_input [port_buffer [$bterm getNet] out]
+    if {$buffer_input eq ""} {
+        lappend touched [[$bterm getNet] getName]
+        $bterm disconnect
+        lappend chain_ends $bterm
+    } else {
+        lappend touched [[$buffer_input getNet] getName]
+        $buffer_input disconnect
+        lappend chain_ends $buffer_input
+    }
     incr index
 }
 
@@ -150,6 +183,10 @@ foreach chain $chains {
     puts $chain_file "chain $index clock $clock length [llength $members] scan_in $scan_in scan_out $scan_out"
 
     set net [[$block findBTerm $scan_in] getNet]
+    set buffer_output [port_buffer $net in]
+    if {$buffer_output ne ""} {
+        set net [$buffer_output getNet]
+    }
     set previous_leaf ""
     set position 0
     foreach inst $members {
@@ -168,7 +205,7 @@ foreach chain $chains {
         # Each SDFH flop has only QN, so the shifted bit inverts at each stage.
         puts $chain_file "  $position [$inst getName] [expr {$position % 2 ? "inverted" : "true"}]"
     }
-    [$block findBTerm $scan_out] connect $net
+    [lindex $chain_ends $index] connect $net
     incr index
 }
 close $chain_file
