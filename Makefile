@@ -37,7 +37,7 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture \
+.PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails equivalence rtl-list clean views views-frozen views-eco view-level views-fails
 
 all: place
@@ -288,6 +288,16 @@ picture: $(if $(filter 9_route,$(PICTURE_STAGE)),route,place)
 	@$(PYTHON_EXE) scripts/picture.py $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --macro ,$(MACROS)) \
 	    $(FLOW_DIR)/$(PICTURE_STAGE).def $(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png > $(FLOW_DIR)/logs/picture.log 2>&1; \
 	    status=$$?; tail -1 $(FLOW_DIR)/logs/picture.log; exit $$status
+
+# Hold buffers by class, and the hold loss at the SRAM inputs from the
+# placement estimate to the extracted parasitics, on the routed design
+hold-report: route
+	@FLOW_DB_IN=$(FLOW_DIR)/9_route.odb HOLD_REPORT=$(FLOW_DIR)/reports/hold_classes.rpt \
+	    $(PNR_CMD) -log $(FLOW_DIR)/logs/hold_classes.log scripts/hold_classes.tcl > /dev/null 2>&1
+	@FLOW_DB_IN=$(FLOW_DIR)/9_route.odb HOLD_SPEF=$(FLOW_DIR)/9_route.spef \
+	    HOLD_REPORT=$(FLOW_DIR)/reports/sram_hold_margin.rpt \
+	    $(PNR_CMD) -log $(FLOW_DIR)/logs/sram_hold_margin.log scripts/sram_hold_margin.tcl > /dev/null 2>&1
+	@cat $(FLOW_DIR)/reports/hold_classes.rpt $(FLOW_DIR)/reports/sram_hold_margin.rpt
 
 equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)
