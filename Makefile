@@ -12,6 +12,7 @@ SDC_HELPER   := /opt/signoff/sdc.tcl
 
 SYNTH_DIR    := build/synth
 FLOW_DIR     := build/flow
+KIT_DIR      := build/kit
 RTL_LIST     := $(SYNTH_DIR)/files.f
 RTL_SOURCE   ?= $(firstword $(wildcard rtl/files.f design.json))
 
@@ -38,7 +39,7 @@ STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
 .PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture \
-        check-floorplan check-floorplan-fails equivalence rtl-list clean
+        check-floorplan check-floorplan-fails equivalence rtl-list clean kit
 
 all: place
 
@@ -117,6 +118,27 @@ gds: route
 	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
 	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
 	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+# ===========================================================================
+# Kit update
+# ===========================================================================
+
+export KIT_DIR
+
+KIT_SOURCES := $(foreach corner,SS TT FF,$(foreach vt,L R SL,$(foreach lib,AO_$(vt)VT_$(corner)_nldm_211120.lib.gz \
+                   INVBUF_$(vt)VT_$(corner)_nldm_220122.lib.gz OA_$(vt)VT_$(corner)_nldm_211120.lib.gz \
+                   SEQ_$(vt)VT_$(corner)_nldm_220123.lib SIMPLE_$(vt)VT_$(corner)_nldm_211120.lib.gz,\
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))))
+KIT_FILES   := $(KIT_DIR)/kit_update.txt $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/setRC.tcl \
+               $(KIT_DIR)/rcx_patterns.rules $(addprefix $(KIT_DIR)/lib/,$(notdir $(KIT_SOURCES)))
+
+kit:
+	@mkdir -p $(KIT_DIR)
+	@$(STAGE) kit -s $(KIT_DIR)/kit.sha -l $(KIT_DIR)/kit.log -o $(KIT_FILES) \
+	    -i scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(KIT_SOURCES) \
+	    -c 'python3 scripts/kit_update.py --out $(KIT_DIR) --layer-rc $(PLATFORM_DIR)/setRC.tcl \
+	        --rules $(PLATFORM_DIR)/rcx_patterns.rules $(KIT_SOURCES)'
+	@cat $(KIT_DIR)/kit_update.txt
 
 # ===========================================================================
 # Checks
@@ -201,4 +223,4 @@ equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.sha \
-	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports build/equivalence
+	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports build/equivalence $(KIT_DIR)
