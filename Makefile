@@ -13,6 +13,7 @@ SDC_HELPER   := /opt/signoff/sdc.tcl
 SYNTH_DIR    := build/synth
 FLOW_DIR     := build/flow
 KIT_DIR      := build/kit
+ECO_DIR      := build/eco
 RTL_LIST     := $(SYNTH_DIR)/files.f
 RTL_SOURCE   ?= $(firstword $(wildcard rtl/files.f design.json))
 
@@ -39,7 +40,7 @@ STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
 .PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture \
-        check-floorplan check-floorplan-fails equivalence rtl-list clean kit
+        check-floorplan check-floorplan-fails equivalence rtl-list clean kit eco-before eco eco-gds
 
 all: place
 
@@ -120,7 +121,7 @@ gds: route
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
 # ===========================================================================
-# Kit update
+# Kit update and ECO
 # ===========================================================================
 
 export KIT_DIR
@@ -131,6 +132,7 @@ KIT_SOURCES := $(foreach corner,SS TT FF,$(foreach vt,L R SL,$(foreach lib,AO_$(
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))))
 KIT_FILES   := $(KIT_DIR)/kit_update.txt $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/setRC.tcl \
                $(KIT_DIR)/rcx_patterns.rules $(addprefix $(KIT_DIR)/lib/,$(notdir $(KIT_SOURCES)))
+ECO_COMMON  := flow/eco_setup.tcl flow/settings.tcl flow/report.tcl $(SDC) $(SDC_HELPER) $(KIT_FILES)
 
 kit:
 	@mkdir -p $(KIT_DIR)
@@ -139,6 +141,40 @@ kit:
 	    -c 'python3 scripts/kit_update.py --out $(KIT_DIR) --layer-rc $(PLATFORM_DIR)/setRC.tcl \
 	        --rules $(PLATFORM_DIR)/rcx_patterns.rules $(KIT_SOURCES)'
 	@cat $(KIT_DIR)/kit_update.txt
+
+# The ECO starts from the frozen routed database as it stands. The flow
+# runs only where that database is missing.
+$(FLOW_DIR)/9_route.odb:
+	$(MAKE) --no-print-directory route
+
+eco-before: kit $(FLOW_DIR)/9_route.odb
+	@mkdir -p $(ECO_DIR)/before
+	@$(STAGE) eco-before -s $(ECO_DIR)/before/before.sha -l $(ECO_DIR)/before/before.log \
+	    -o $(ECO_DIR)/before/reports/before_modes.rpt $(ECO_DIR)/before/reports/before_banned.rpt \
+	    -i $(ECO_COMMON) flow/eco_before.tcl $(FLOW_DIR)/9_route.odb \
+	    -c 'ECO_DIR=$(ECO_DIR)/before FLOW_DB_IN=$(FLOW_DIR)/9_route.odb $(PNR_CMD) flow/eco_before.tcl'
+	@cat $(ECO_DIR)/before/reports/before_modes.rpt $(ECO_DIR)/before/reports/before_banned.rpt
+
+eco: kit $(FLOW_DIR)/9_route.odb
+	@mkdir -p $(ECO_DIR)
+	@$(STAGE) eco -s $(ECO_DIR)/10_eco.sha -l $(ECO_DIR)/logs/10_eco.log \
+	    -o $(ECO_DIR)/10_eco.odb $(ECO_DIR)/10_eco.def $(ECO_DIR)/10_eco.v $(ECO_DIR)/change_list.txt \
+	    -i $(ECO_COMMON) flow/eco.tcl scripts/change_list.py $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/9_route.def \
+	    -c 'ECO_DIR=$(ECO_DIR) FLOW_DB_IN=$(FLOW_DIR)/9_route.odb $(PNR_CMD) flow/eco.tcl && \
+	        python3 scripts/change_list.py --start $(FLOW_DIR)/9_route.def --final $(ECO_DIR)/10_eco.def \
+	            --out $(ECO_DIR)/change_list.txt'
+	@cat $(ECO_DIR)/reports/eco_modes.rpt
+	@sed -n '/^Totals/,/^$$/p' $(ECO_DIR)/change_list.txt
+
+eco-gds: eco
+	@$(STAGE) eco-gds -s $(ECO_DIR)/gds.sha -l $(ECO_DIR)/logs/gds.log -o $(ECO_DIR)/$(TOP)_eco.gds \
+	    -i flow/gds.py $(ECO_DIR)/10_eco.def \
+	    -c '$(GDS_CMD) -rd def_file=$(ECO_DIR)/10_eco.def -rd gds_file=$(ECO_DIR)/$(TOP)_eco.gds \
+	        -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        -rd lef_files=$(subst $(space),$(comma),$(strip $(GDS_LEFS))) \
+	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
+	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
+	@tail -1 $(ECO_DIR)/logs/gds.log
 
 # ===========================================================================
 # Checks
@@ -223,4 +259,4 @@ equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.sha \
-	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports build/equivalence $(KIT_DIR)
+	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports build/equivalence $(KIT_DIR) $(ECO_DIR)
