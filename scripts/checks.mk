@@ -13,7 +13,7 @@ CHAIN_LIST     := $(FLOW_DIR)/scan_chains.txt
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
-.PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails check-eco check-eco-fails
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -105,3 +105,32 @@ check-targets-fails: $(FINAL_DEF)
 	grep -q '^check_targets: 2 passed, 1 failed' $(CHECKS_DIR)/targets_fault/check.log && \
 	grep -q '^check_targets: FAIL SLVT share' $(CHECKS_DIR)/targets_fault/check.log && \
 	echo "check_targets failed on the SLVT share alone, as expected"
+
+# ===========================================================================
+# ECO targets
+# ===========================================================================
+
+ECO_DEF := $(ECO_DIR)/10_eco.def
+
+# check_eco DEF: banned cells, macros, ports, outline and SLVT share of DEF
+define check_eco
+python3 scripts/check_eco.py --start $(FINAL_DEF) --final $(1) --banned $(KIT_DIR)/banned_cells.txt \
+    --design design.json
+endef
+
+check-eco: $(ECO_DEF)
+	@$(call check_eco,$(ECO_DEF))
+
+# The copy puts a scan flop back to SLVT and moves an SRAM and a port. The
+# target passes only if the check fails on exactly those three.
+check-eco-fails: $(ECO_DEF)
+	@mkdir -p $(CHECKS_DIR)/eco_fault
+	@python3 tests/cases/eco_faults.py $(ECO_DEF) $(CHECKS_DIR)/eco_fault/10_eco.def
+	@$(call check_eco,$(CHECKS_DIR)/eco_fault/10_eco.def) > $(CHECKS_DIR)/eco_fault/check.log; \
+	    status=$$?; cat $(CHECKS_DIR)/eco_fault/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^check_eco: 2 passed, 3 failed' $(CHECKS_DIR)/eco_fault/check.log && \
+	grep -q '^check_eco: FAIL banned cells' $(CHECKS_DIR)/eco_fault/check.log && \
+	grep -q '^check_eco: FAIL macros' $(CHECKS_DIR)/eco_fault/check.log && \
+	grep -q '^check_eco: FAIL ports' $(CHECKS_DIR)/eco_fault/check.log && \
+	echo "check_eco failed on the banned cell, the SRAM and the port, as expected"
