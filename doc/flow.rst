@@ -295,6 +295,12 @@ Target                          Action
                                 pixels tall; ``PICTURE_STAGE=9_route`` draws the routed one
 ``make equivalence``            the placed netlist against the RTL; ``EQ_STAGE=5_scan_stitch``
                                 takes the netlist of the CI flow
+``make kit``                    the updated kit of section 14 in ``build/kit/``
+``make eco-before``             the frozen layout timed on the updated kit
+``make eco``                    the ECO of section 15 and its change list
+``make eco-gds``                ``build/eco/odu_cae_eco.gds`` of the ECO layout
+``make check-eco``              the ECO targets on ``build/eco/10_eco.def``
+``make check-eco-fails``        the same check on a damaged copy, which must fail
 =============================== ==============================================================
 
 12. Checks
@@ -360,3 +366,165 @@ cells without fillers and taps at 59.2% utilization, with 513 mm of
 signal wire. The flow's drop estimate at SS, with the timer's default
 activity, reads 3.2% on VDD and 3.0% on VSS, where sign-off reads 1.8% and
 1.7% at TT with the workload.
+
+14. Kit Update
+==============
+
+After the first sign-off the kit is updated, and the frozen layout is
+taken onto the new kit by ECO. The update bans every SLVT sequential cell
+and the smallest drive of every XOR, XNOR and majority gate at all three
+thresholds, and it raises the capacitance per unit length of M2 to M7 by
+10%. ``scripts/kit_update.py`` derives the updated kit from the installed
+one into ``build/kit/`` when ``make kit`` finds that the script or a kit
+file it reads has changed. Nothing of the updated kit is committed.
+
+The cells are found in the Liberty of SS, TT and FF rather than by a list
+of names. A cell is SLVT sequential if it stands in the SLVT sequential
+library, or in another SLVT library with a flop, latch, state table or
+clock gate group. A gate is an XOR, XNOR or majority gate if its one output
+is the parity of all its inputs, or the majority of three inputs, or the
+complement of either. The banned cells are listed in the following table.
+
+=================== ================================================= =======
+Group               Cells, at L, R and SL where not stated            Count
+=================== ================================================= =======
+SLVT sequential     DFF, SDFH, SDFL, DHL, DLL and ICG cells at SL      33
+XOR2, XNOR2         XOR2xp5, XNOR2xp5                                  6
+MAJ, MAJI           MAJx2, MAJIxp5                                     6
+=================== ================================================= =======
+
+FAx1 and HAxp5 have a majority or parity output beside a second output.
+They are adders, not gates of the families that the update names, so they
+stay allowed, and the 602 FAx1 of the frozen layout stay as they are.
+
+The banned cells stay in the Liberty and carry ``dont_use : true``. They
+are not removed, because the frozen layout holds 157 of them and must
+still be read and timed on the updated kit before the ECO. Synthesis,
+sizing and repair leave a dont_use cell out just as they would a removed
+one.
+
+The estimates of the flow take a copy of the platform's ``setRC.tcl`` in
+which the ``set_layer_rc`` capacitance of M2 to M7 is 1.1 times the
+original. The averaged ``set_wire_rc`` values for signal and clock nets
+are raised by the same factor, since they are means over the routing
+layers and M1 carries no capacitance in the file. The extraction takes a
+copy of ``rcx_patterns.rules``. Each row of its tables gives spacing,
+coupling capacitance, fringe capacitance and resistance, and in every
+OVER, UNDER, OVER-UNDER and DIAGUNDER table of a wire on M2 to M7 the two
+capacitance columns are scaled, 1,845 rows in 191 tables. The RESOVER
+tables, which hold resistance alone, the tables of wires on M1 and from M8 up,
+the via resistances, the LEF, the GDS and the SRAM views are unchanged.
+The coupling of an M1 wire to M2 above it belongs to the M1 tables and is
+unchanged too. The script writes what it banned and scaled to
+``build/kit/kit_update.txt`` and the banned masters to
+``build/kit/banned_cells.txt``.
+
+15. ECO
+=======
+
+``flow/eco.tcl`` reads the frozen routed database ``build/flow/9_route.odb``
+with the updated Liberty at SS, TT and FF, the SRAM views of the platform
+and the scaled layer RC, and writes ``build/eco/10_eco.odb``, its DEF and
+its netlist. ``make eco`` runs it through ``scripts/stage.tcl`` like the
+other stages, and builds the frozen database only if it is missing. The
+RTL, the constraints and the scripts of the frozen flow are unchanged, and
+the stage proceeds as follows.
+
+1. The frozen layout is extracted with the updated rules and timed in mode
+   flow.
+2. Each banned cell becomes the same cell at LVT where that is allowed,
+   which takes every SLVT flop and clock gate, and else the next larger
+   drive of its family at its own threshold (MAJx2 to MAJx3). A banned
+   cell without a larger drive, such as MAJIxp5, stops the stage, because
+   it needs a remap by hand.
+3. Design rules are repaired, then setup without pin swaps, so that logic
+   differs only in sizes and buffers. Hold is repaired only if an end at
+   SS, TT or FF falls under 5 ps, since the repair would also pad every
+   end that meets hold narrowly. The frozen layout read 7.5 ps at FF in
+   the flow against 5.5 ps at sign-off.
+4. Every cell that kept its place and width is locked during legalization,
+   so only new and wider cells move.
+5. The nets whose pins changed, or whose cells moved or took other pin
+   shapes, lose their wires. The global routes are updated incrementally,
+   and the detailed router rewires those nets and any neighbours it must.
+6. The rows are filled again, and the layout is extracted, timed in modes
+   func and shift at SS, TT and FF, and written.
+
+``scripts/change_list.py`` then compares ``10_eco.def`` with
+``9_route.def`` and writes ``build/eco/change_list.txt``. It lists every
+cell swapped to another threshold, resized, remapped, added, removed or
+moved, and every net rerouted, added or removed, with totals. ``make
+eco-before`` times the frozen layout on the updated kit in the same way
+and reports the banned instances by master, and ``make eco-gds`` streams
+``10_eco.def`` as in section 10.
+
+``scripts/check_eco.py`` holds the ECO layout to the targets of the update.
+No banned cell may remain, the macros, ports and outline must equal those
+of ``9_route.def``, and SLVT must stay at or under 28% of the cells.
+``tests/cases/eco_faults.py`` puts one scan flop back to SLVT and moves an
+SRAM and a port, and the check must fail on all three.
+
+The ECO of the routed database of the third sign-off run was made by
+``make kit eco-before eco eco-gds`` with 4 threads. Its results are given
+in the following table, with the flow's extracted timing in mode func and
+the cell counts of ``scripts/check_eco.py``.
+
+=============================== ================ ================
+Figure                          Before the ECO   After the ECO
+=============================== ================ ================
+Setup WNS at SS                 +38.6 ps         +27.1 ps
+Setup WNS at TT, FF             +142.2, +198.4   +144.1, +199.3
+Hold WNS at SS, TT, FF          +19.5, +15.0,    +21.1, +15.2,
+                                +7.4 ps          +7.1 ps
+TNS, setup and hold             0                0
+Banned instances                157              0
+Cells swapped, SLVT to LVT                       145
+Cells resized, MAJx2 to MAJx3                    12
+Cells added, removed                             0, 0
+Cells moved                                      4
+Nets rerouted                                    96
+Cells, no fill or taps          55,760           55,760
+SLVT share of cells             2.7%             2.4%
+=============================== ================ ================
+
+After the ECO the worst setup path at SS ends at the enable of the clock
+gate ``u_indirect_access.u_result_gate``, which asks 86 ps of setup time
+now that it is LVT. Before it, the worst path at SS was the backward port
+output ``bwd_rsp_bei[14]``. The total extracted capacitance of the frozen
+layout rose by 10.0% on the updated rules, from 93.16 pF to 102.47 pF, and
+its resistance did not change. The stage times are given in the following
+table.
+
+============== ============================ ============================ ==========
+Stage          Script                       Result                       Time (s)
+============== ============================ ============================ ==========
+kit            ``scripts/kit_update.py``    ``build/kit/``               25
+eco-before     ``flow/eco_before.tcl``      ``build/eco/before/``        53
+eco            ``flow/eco.tcl``             ``build/eco/10_eco``         133
+eco-gds        ``flow/gds.py``              ``odu_cae_eco.gds``          124
+============== ============================ ============================ ==========
+
+The timing and logic groups of sign-off were run on the ECO layout with
+``signoff/odu_cae_eco.toml`` and 4 jobs, and every check that they hold
+passed: slack, clocks, electrical, parasitics, corners, constraints and
+exceptions in 1,788 s, and size, structure, equivalence with the
+synthesized netlist, the RTL, crossings and the frozen check in 1,012 s.
+The frozen check found the logic, pins, pin order and outline of
+``9_route.def`` kept, with 157 cells resized, 4 moved, none added or
+removed, and 95 nets rerouted, one fewer than the change list counts from
+the DEF's wiring text. The sign-off figures of the ECO layout on the
+updated kit are compared with those of the third sign-off run of the
+frozen layout on the installed kit in the following table.
+
+=============================== ========================= =========================
+Figure                          Frozen, installed kit     ECO, updated kit
+=============================== ========================= =========================
+Setup slack at SS, TT, FF       +78.0, +178.0, +225.6 ps  +39.0, +171.4, +219.3 ps
+Hold slack at SS, TT, FF        +20.2, +13.5, +5.5 ps     +19.3, +12.8, +5.1 ps
+Clock skew, clock slew          35.9 ps, 30.2 ps          44.6 ps, 32.3 ps
+Port skew                       12.8 ps                   16.4 ps
+=============================== ========================= =========================
+
+The clock gates, now LVT, add latency to the gated branches of the tree,
+which raises the skew. The layout, deck, function and project groups of
+sign-off have not been run on the ECO layout.
