@@ -123,7 +123,8 @@ gds: route
 
 # ===========================================================================
 # Hand-off views
-# ====================================================================
+# ===========================================================================
+
 # Level frozen takes the routed database on the installed kit, level eco
 # the ECO database on the updated kit in build/kit.
 VIEW_LEVEL         ?= frozen
@@ -214,7 +215,8 @@ views-fails:
 	grep -q '^check_views: 6 passed, 6 failed' build/views/faults/check.log && \
 	$(foreach check,$(VIEW_FAULTS),grep -q '^check_views: FAIL $(check): ' build/views/faults/check.log &&) \
 	echo "check_views failed on the six planted faults, as expected"
-=======
+
+# ===========================================================================
 # Kit update and ECO
 # ===========================================================================
 
