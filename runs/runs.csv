@@ -3,3 +3,5 @@ place-first-rtl,cc3f159,6_place,0.0415,0.0,0.015,,,,54.12,first RTL with 8-entry
 first-signoff,b6253b1,gds,0.0978,0,0.0080,0,54,7575.5,58.34,sign-off FAIL: port buffers and M4.S.2 at SRAM pins; gate runs stop on ECC_FIRST and scan_out; no power or IR figure; mutants 80%
 second-signoff,5ac386d,gds,0.0499,0,0.0068,0,32,8907.9,59.13,16-entry intake FIFOs and port buffers; sign-off FAIL: IR drop 3.00% VDD and 2.83% VSS against 2%; M4.S.2 at SRAM pins open
 third-signoff,2aad8af,gds,0.0780,0,0.0055,0,22,8926.7,59.20,M8 and M9 straps 2 um every 10.08 um; IR 1.81% VDD and 1.70% VSS; only M4.S.2 at SRAM pins left open
+hold-scan-reorder,898289c,gds,0.0498,0,0.0070,0,,8309.1,56.63,scan chains ordered by clock leaf after the tree and SRAMs clocked a buffer ahead; hold buffers 11117 to 3613; sign-off slack and power only (runs/hold_buffers.rst)
+hold-sram-two-levels,trial,9_route,0.0507,0,0.0090,0,,8468.3,56.75,trial: SRAMs two levels above their leaf; flow figures; hold buffers 3890; not kept
