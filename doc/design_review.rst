@@ -167,7 +167,53 @@ R6     An APB reset released just before a write  medium   ``apb_pready`` is hel
        error.
 ====== ========================================== ======== ========================================== ====================
 
-3. Open case
+3. Findings of the Layout and the ECO
+=====================================
+
+Later work on the layout, the sign-off and the kit update found the
+cases in the following table. They change no architecture, and each was
+fixed at its cause or is listed with its reason.
+
+====== ========================================== ======== ========================================== ======================
+ID     Failing case                               Severity Fix or reason for none                     Covered by
+====== ========================================== ======== ========================================== ======================
+F1     Hold repair added 11,117 buffers, 28% of   medium   The chains are cut again from whole leaf   make hold-report;
+       the synthesized cells. 6,595 sat on scan            groups once the tree stands, each SRAM is  runs/hold_buffers.rst
+       links stitched before the tree across two           clocked one buffer ahead of its leaf, and
+       leaf buffers, and about 3,700 at SRAM               the SRAM hold uncertainty in repair is the
+       inputs, where repair assumed a 50 ps loss           measured loss (26 ps in place of 58).
+       from estimate to extraction that the                3,613 buffers remain, 802 of them in the
+       extracted figures did not show.                     intake FIFOs between two clock-gate
+                                                           subtrees.
+F2     The drc check reports rule M4.S.2 at       low      Every marker lies between two shapes of    check-sram-spacing;
+       fakeram pins, where the kit's abstract              one SRAM abstract, and no routed shape     runs/drc_m4s2.rst
+       puts an M4 pin 24 nm from its own M4                enters a gap. The row in the pending list
+       supply bar against 40 nm.                           starts with 'tool:', and an own check
+                                                           holds the routed M4 against every
+                                                           abstract's M4 at 40 nm over the die.
+F3     The locked limits planned 96,000 cells,    low      The limits now plan 40,000 cells, the      size check
+       twice the first estimate of 48,000, which           synthesized count at the largest accepted
+       sizing then put at about 39,400.                    FIFO depth.
+F4     A mutant of the command FIFO (push ready   low      None needed in the design. A proof by      make -C formal
+       stuck high) survives, because no port can           induction shows that the lane's 8 credits  credits; cmd_port unit
+       show it.                                            never let it push into a full FIFO, and a  bench
+                                                           unit bench catches the mutant at the FIFO.
+F5     The kit update moves the clock gates from  medium   The frozen design keeps setup slack for    ECO sign-off
+       SLVT to LVT, whose enable asks about 86 ps          the swap, and the ECO repairs setup at SS
+       of setup, and adds 10% of wire                      with the updated kit before routing.
+       capacitance, so setup at SS falls by some
+       30 ps in the ECO.
+F6     In the ECO the router's hold repair pads   low      The ECO repairs hold only where an end     ECO run record
+       every end that meets hold by less than its          misses its margin.
+       own coupling allowance, 925 buffers on a
+       layout with no hold miss.
+F7     The router's timing models leave the 5%    medium   The integration notes tell the chip to     make views;
+       derate off clock-to-output arcs, so an              derate the model's output arcs by 5%.      Integration Notes
+       earliest output comes out late and hides
+       hold at the chip.
+====== ========================================== ======== ========================================== ======================
+
+4. Open case
 ============
 
 R5 is not closed. Under the replace rule a BEI count can still be lost, or
