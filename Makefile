@@ -176,7 +176,7 @@ SIGNOFF_ARGS ?=
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: gds
 	@$(MAKE) --no-print-directory check-floorplan -o place -o scan-stitch; status=$$?; \
-	    $(MAKE) --no-print-directory scan-shift four-state check-targets || status=1; \
+	    $(MAKE) --no-print-directory scan-shift four-state check-targets check-sram-spacing || status=1; \
 	    signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk : scan shift, four-state and layout target checks
+# checks.mk : scan shift, four-state, target and SRAM spacing checks
 # ---------------------------------------------------------------------------
 
 CHECKS_DIR     ?= build/checks
@@ -9,11 +9,13 @@ CHECK_PIN      := taskset -c $(CHECK_CPUS)
 
 FINAL_NETLIST  := $(FLOW_DIR)/9_route.v
 FINAL_DEF      := $(FLOW_DIR)/9_route.def
+FINAL_GDS      := $(FLOW_DIR)/$(TOP).gds
 CHAIN_LIST     := $(FLOW_DIR)/scan_chains.txt
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
-.PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
+        check-sram-spacing check-sram-spacing-fails
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -105,3 +107,32 @@ check-targets-fails: $(FINAL_DEF)
 	grep -q '^check_targets: 2 passed, 1 failed' $(CHECKS_DIR)/targets_fault/check.log && \
 	grep -q '^check_targets: FAIL SLVT share' $(CHECKS_DIR)/targets_fault/check.log && \
 	echo "check_targets failed on the SLVT share alone, as expected"
+
+# ===========================================================================
+# SRAM spacing
+# ===========================================================================
+
+# sram_spacing GDS
+define sram_spacing
+$(CHECK_PIN) timeout $(CHECK_TIMEOUT) python3 scripts/check_sram_spacing.py --gds $(1) --design design.json
+endef
+
+SPACING_FAULT := $(CHECKS_DIR)/sram_spacing_fault
+
+check-sram-spacing: $(FINAL_GDS)
+	@$(call sram_spacing,$(FINAL_GDS))
+
+# The copy moves the wire on one SRAM pin 12 nm into the gap beside it.
+# The target passes only if the check fails on that wire alone, at the
+# place that the fault script gives.
+check-sram-spacing-fails: $(FINAL_GDS)
+	@mkdir -p $(SPACING_FAULT)
+	@python3 tests/cases/sram_gap_fault.py $(FINAL_GDS) $(SPACING_FAULT)/$(TOP).gds $(SPACING_FAULT)/place.txt
+	@$(call sram_spacing,$(SPACING_FAULT)/$(TOP).gds) > $(SPACING_FAULT)/check.log; status=$$?; \
+	    cat $(SPACING_FAULT)/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^check_sram_spacing: 1 violation of 40 nm, FAIL' $(SPACING_FAULT)/check.log && \
+	test $$(grep -c '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log) -eq 1 && \
+	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -qF "$$(sed -n 1p $(SPACING_FAULT)/place.txt)" && \
+	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -qF "at $$(sed -n 2p $(SPACING_FAULT)/place.txt)" && \
+	echo "check_sram_spacing failed on the moved wire alone, as expected"

@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# check_sram_spacing.py : routed M4 against the SRAM abstracts, whole die
+# ---------------------------------------------------------------------------
+import argparse
+import json
+import sys
+from collections import Counter
+from pathlib import Path
+
+import klayout.db as db
+
+# Layer numbers of the kit's layer map, and rule M4.S.2 of its manual
+M4_DRAWN  = (40, 0)
+M4_PIN    = (40, 251)
+M4_LABEL  = (40, 2)
+SPACE_UM  = 0.040
+NAME_PROP = 1
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--design", required=True)
+args = parser.parse_args()
+
+
+def stop(message):
+    print(f"check_sram_spacing: FAIL {message}")
+    sys.exit(1)
+
+
+# ===========================================================================
+# Layout
+# ===========================================================================
+
+try:
+    design = json.loads(Path(args.design).read_text())
+    top_name, macros = design["top"], set(design["macros"])
+except (OSError, KeyError, ValueError) as error:
+    stop(f"cannot read the design file: {error}")
+if not Path(args.gds).is_file():
+    stop(f"no GDS at {args.gds}")
+
+layout = db.Layout()
+try:
+    layout.read(args.gds)
+except RuntimeError as error:
+    stop(f"cannot read {args.gds}: {error}")
+top = layout.cell(top_name)
+if top is None:
+    stop(f"{args.gds} has no cell {top_name}")
+dbu = layout.dbu
+space = round(SPACE_UM / dbu)
+metal = [index for index in (layout.find_layer(*M4_DRAWN), layout.find_layer(*M4_PIN)) if index is not None]
+labels = layout.find_layer(*M4_LABEL)
+if not metal:
+    stop(f"{args.gds} has no M4 layer")
+
+
+def um(value):
+    return f"{value * dbu:.3f}"
+
+
+def where(box):
+    return f"({um(box.center().x)}, {um(box.center().y)})"
+
+
+# ===========================================================================
+# SRAM abstracts
+# ===========================================================================
+
+# Each SRAM is a cell that holds its LEF pins as shapes. A shape takes the
+# name of the label inside it, and supply bars other than the labelled one
+# stay unnamed.
+srams = []
+for instance in top.each_inst():
+    master = instance.cell.name
+    if master not in macros:
+        continue
+    name = instance.property(NAME_PROP) or f"{master} at {where(instance.bbox())}"
+    shapes, names = [], []
+    for index in metal:
+        found = instance.cell.begin_shapes_rec(index)
+        while not found.at_end():
+            shapes.append(found.shape().polygon.transformed(instance.cplx_trans * found.trans()))
+            found.next()
+    texts = []
+    if labels is not None:
+        found = instance.cell.begin_shapes_rec(labels)
+        while not found.at_end():
+            if found.shape().is_text():
+                text = found.shape().text.transformed(instance.cplx_trans * found.trans())
+                texts.append((text.string, db.Point(text.x, text.y)))
+            found.next()
+    for shape in shapes:
+        inside = [label for label, point in texts if shape.inside(point)]
+        names.append(inside[0] if inside else f"M4 shape ({um(shape.bbox().left)}, {um(shape.bbox().bottom)};"
+                                               f" {um(shape.bbox().right)}, {um(shape.bbox().top)})")
+    if not shapes:
+        stop(f"SRAM {name} ({master}) has no M4 shape")
+    srams.append((name, master, shapes, names))
+if not srams:
+    stop(f"no SRAM of {', '.join(sorted(macros))} in {top_name}")
+
+# ===========================================================================
+# Routed metal
+# ===========================================================================
+
+# Wires, vias and port pins of the database. The SRAM cells are skipped.
+routed = db.Region()
+for index in metal:
+    found = top.begin_shapes_rec(index)
+    for master in macros:
+        found.unselect_cells(master)
+    routed.insert(found)
+if routed.is_empty():
+    stop(f"{args.gds} has no routed M4 shape")
+
+# Wires carry their net name as a property and vias carry none. Shapes of
+# unequal properties do not merge, so the properties are dropped first.
+routed.remove_properties()
+routed.merge()
+
+# ===========================================================================
+# Spacing
+# ===========================================================================
+
+# A route that lands on a pin overlaps it. Only its metal outside the
+# shapes that it touches is held to the other shapes of the abstract, so
+# that gaps inside the abstract itself are not judged.
+violations = []
+own_gaps = 0
+touching = 0
+for name, master, shapes, names in srams:
+    abstract = db.Region()
+    for shape in shapes:
+        abstract.insert(shape)
+    own = abstract.space_check(space, False, db.Metrics.Projection)
+    own_gaps += own.with_angle_both(90, False).count()
+
+    zone = db.Region(abstract.bbox().enlarged(space, space))
+    for wire in routed.interacting(zone).each():
+        wire_region = db.Region(wire)
+        touched = abstract.interacting(wire_region)
+        others = abstract.not_interacting(wire_region)
+        outside = wire_region - touched
+        pins = [names[number] for number, shape in enumerate(shapes)
+                if shape.bbox().touches(wire.bbox()) and wire_region.interacting(db.Region(shape)).count()]
+        touching += bool(pins)
+        pairs = outside.separation_check(others, space, False, db.Metrics.Projection).with_angle_both(90, False)
+        for pair in pairs.each():
+            near = db.Region(pair.second.bbox().enlarged(1, 1))
+            other = [names[number] for number, shape in enumerate(shapes)
+                     if shape.bbox().touches(near.bbox()) and near.interacting(db.Region(shape)).count()]
+            violations.append(f"{name} {' '.join(pins) or 'no pin'}: routed M4 {round(pair.distance() * dbu * 1000)} nm "
+                              f"from {other[0] if other else 'the abstract'} at {where(pair.bbox())}")
+
+# ===========================================================================
+# Result
+# ===========================================================================
+
+for line in violations:
+    print(f"check_sram_spacing: FAIL {line}")
+masters = Counter(master for _, master, _, _ in srams)
+print(f"check_sram_spacing: {len(srams)} SRAMs ({', '.join(f'{count} {master}' for master, count in sorted(masters.items()))}), "
+      f"{sum(len(shapes) for _, _, shapes, _ in srams):,} abstract M4 shapes, {touching:,} routed M4 shapes touch them")
+print(f"check_sram_spacing: {own_gaps} gaps under {SPACE_UM * 1000:.0f} nm lie inside the abstracts and are not judged")
+if violations:
+    print(f"check_sram_spacing: {len(violations)} violation{'s' * (len(violations) > 1)} of {SPACE_UM * 1000:.0f} nm, FAIL")
+    sys.exit(1)
+print(f"check_sram_spacing: no routed M4 within {SPACE_UM * 1000:.0f} nm of an SRAM abstract, PASS")
