@@ -20,6 +20,7 @@ NAME_PROP = 1
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--design", required=True)
+parser.add_argument("--gaps", action="store_true", help="list the gaps inside the abstracts")
 args = parser.parse_args()
 
 
@@ -62,6 +63,13 @@ def um(value):
 
 def where(box):
     return f"({um(box.center().x)}, {um(box.center().y)})"
+
+
+def name_at(shapes, names, edge):
+    near = db.Region(edge.bbox().enlarged(1, 1))
+    found = [names[number] for number, shape in enumerate(shapes)
+             if shape.bbox().touches(near.bbox()) and near.interacting(db.Region(shape)).count()]
+    return found[0] if found else "the abstract"
 
 
 # ===========================================================================
@@ -134,8 +142,12 @@ for name, master, shapes, names in srams:
     abstract = db.Region()
     for shape in shapes:
         abstract.insert(shape)
-    own = abstract.space_check(space, False, db.Metrics.Projection)
-    own_gaps += own.with_angle_both(90, False).count()
+    own = abstract.space_check(space, False, db.Metrics.Projection).with_angle_both(90, False)
+    own_gaps += own.count()
+    for pair in own.each() if args.gaps else ():
+        sides = [name_at(shapes, names, edge) for edge in (pair.first, pair.second)]
+        print(f"check_sram_spacing: gap {name} {' to '.join(sorted(sides, key=len))}: "
+              f"{round(pair.distance() * dbu * 1000)} nm at {where(pair.bbox())}")
 
     zone = db.Region(abstract.bbox().enlarged(space, space))
     for wire in routed.interacting(zone).each():
@@ -148,11 +160,8 @@ for name, master, shapes, names in srams:
         touching += bool(pins)
         pairs = outside.separation_check(others, space, False, db.Metrics.Projection).with_angle_both(90, False)
         for pair in pairs.each():
-            near = db.Region(pair.second.bbox().enlarged(1, 1))
-            other = [names[number] for number, shape in enumerate(shapes)
-                     if shape.bbox().touches(near.bbox()) and near.interacting(db.Region(shape)).count()]
             violations.append(f"{name} {' '.join(pins) or 'no pin'}: routed M4 {round(pair.distance() * dbu * 1000)} nm "
-                              f"from {other[0] if other else 'the abstract'} at {where(pair.bbox())}")
+                              f"from {name_at(shapes, names, pair.second)} at {where(pair.bbox())}")
 
 # ===========================================================================
 # Result
