@@ -1,20 +1,21 @@
 .. ---------------------------------------------------------------------------
-.. checks.rst : scan shift, four-state and layout target checks
+.. checks.rst : scan shift, four-state, target and SRAM spacing checks
 .. ---------------------------------------------------------------------------
 
-==========================================
-odu_cae Scan, Four-State and Target Checks
-==========================================
+=========================================================
+odu_cae Scan, Four-State, Target and SRAM Spacing Checks
+=========================================================
 
 1. Design
 =========
 
 odu_cae is laid out flat in ASAP7 with nine scan chains, eight on ``clk``
 and one on ``apb_pclk``, stitched by location after the first global
-placement. Three checks hold the built design to what the sign-off does
+placement. Four checks hold the built design to what the sign-off does
 not measure: the chains of the routed netlist by a shift simulation, the
-control outputs in four states after reset, and the threshold mix of the
-routed layout with the figures that the testbench prints. Each reads the
+control outputs in four states after reset, the threshold mix of the
+routed layout with the figures that the testbench prints, and the spacing
+of the routed M4 to the SRAM abstracts over the whole die. Each reads the
 netlists and layout that the build left and remakes none of them. Each
 fails when an input is missing, a line cannot be parsed, the simulator
 stops without a verdict or a run passes its time limit.
@@ -23,20 +24,23 @@ The make targets are listed in the following table. Each check has a
 second target that runs it on a faulty copy of its input and passes only
 if the check fails in the expected way.
 
-======================== ========================= ==========================================
-Target                   Reads                     Script
-======================== ========================= ==========================================
-``scan-shift``           ``9_route.v``, chain list ``scripts/scan_shift.py``
-``four-state``           RTL, ``odu_cae.v``        ``scripts/four_state.py``
-``check-targets``        ``9_route.def``, RTL      ``scripts/four_state.py``,
-                                                   ``scripts/check_targets.py``
-``scan-shift-fails``     as ``scan-shift``         ``tests/cases/scan_swap_fault.py``
-``four-state-fails``     RTL                       ``tests/cases/lost_reset_fault.py``
-``check-targets-fails``  as ``check-targets``      ``tests/cases/slvt_fault.py``
-======================== ========================= ==========================================
+============================ ========================= ==========================================
+Target                       Reads                     Script
+============================ ========================= ==========================================
+``scan-shift``               ``9_route.v``, chain list ``scripts/scan_shift.py``
+``four-state``               RTL, ``odu_cae.v``        ``scripts/four_state.py``
+``check-targets``            ``9_route.def``, RTL      ``scripts/four_state.py``,
+                                                       ``scripts/check_targets.py``
+``check-sram-spacing``       ``odu_cae.gds``           ``scripts/check_sram_spacing.py``
+``scan-shift-fails``         as ``scan-shift``         ``tests/cases/scan_swap_fault.py``
+``four-state-fails``         RTL                       ``tests/cases/lost_reset_fault.py``
+``check-targets-fails``      as ``check-targets``      ``tests/cases/slvt_fault.py``
+``check-sram-spacing-fails`` as ``check-sram-spacing`` ``tests/cases/sram_gap_fault.py``
+============================ ========================= ==========================================
 
 The targets are defined in ``scripts/checks.mk`` and take the simulator
-command from the tool settings. The simulator is pinned to the CPUs in
+command from the tool settings. The SRAM spacing check runs in Python
+with the KLayout module. The simulator is pinned to the CPUs in
 ``CHECK_CPUS`` (0 to 7 by default, one for each of the 8 threads of the
 build) and each run is ended after ``CHECK_TIMEOUT`` seconds (900). The
 results go to ``CHECKS_DIR`` (``build/checks``).
@@ -122,39 +126,84 @@ Sweep, largest                   1,024 cycles  856 cycles (worst,    pass
 Of the 55,680 counted cells 15,386 are LVT and 38,952 RVT. The count
 left out 273,902 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
 
-5. Faulty Inputs
+5. SRAM Spacing
+===============
+
+The SRAMs are the kit's fakeram macros, which have no layout. The GDS
+holds each as a cell with the M4 shapes of its LEF pins. In the
+``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeram7_128x64``
+abstracts an M4 signal pin at the macro edge lies 24 nm from an M4 supply
+bar of the same macro, in line with it, where rule M4.S.2 asks 40 nm. The
+sign-off DRC draws the pins as metal, so it reports each of these gaps
+that falls in a window that it checks. The check stands in for the rule
+at the SRAMs, on the whole die.
+
+Every instance of a master listed in ``design.json`` is taken, and its M4
+shapes are held against the routed M4 within 40 nm of it: wires, vias
+and port pins, merged. A route that lands on a pin overlaps it. Each
+routed shape is therefore judged only outside the abstract shapes that it
+touches, against those that it does not touch. Spacing is measured as the
+rule measures it, between facing vertical edges whose projections
+overlap. Gaps between two shapes of one abstract are counted and not
+judged, and ``--gaps`` lists them. The check fails on any violation, on a
+GDS that cannot be read, and when no SRAM or no M4 shape is found.
+
+The results on the GDS of the third whole sign-off run are given in the
+following table.
+
+======================================== ======================
+Figure                                   Result
+======================================== ======================
+SRAMs                                    11
+Abstract M4 shapes                       2,369
+Routed M4 shapes touching an abstract    6,077
+Gaps under 40 nm inside the abstracts    284, each 24 nm
+Violations                               0
+======================================== ======================
+
+The 284 gaps lie in the ten fakeram macros and are the places of the
+sign-off's M4.S.2 markers. The ``fakeregfile_64x64`` abstract leaves
+72 nm and has none.
+
+6. Faulty Inputs
 ================
 
 Each faulty input is written under ``CHECKS_DIR`` by a script that is
 kept in ``tests/cases``. The cases and the failures that they gave are
 listed in the following table.
 
-======================= ======================================== ==========================================
-Target                  Fault                                    Failure
-======================= ======================================== ==========================================
-``scan-shift-fails``    scan inputs of flop 500 of chain 0 and   chains 0 and 1 fail, and 2 to 8 pass.
-                        flop 900 of chain 1 swapped in a copy    ``scan_out[1]`` shows ``scan_in[0]``
-                        of ``9_route.v``                         after 1,158 cycles and ``scan_out[0]``
-                                                                 shows ``scan_in[1]`` after 1,957
-``four-state-fails``    reset of the FIFO count of ``cmd_port``  40 failure lines, all unknown values,
-                        removed in a copy of the RTL             the first ``cmd0_valid`` at cycle 33
-``check-targets-fails`` 14,806 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
-                        copy of ``9_route.def``                  figures pass
-======================= ======================================== ==========================================
+============================ ======================================== ==========================================
+Target                       Fault                                    Failure
+============================ ======================================== ==========================================
+``scan-shift-fails``         scan inputs of flop 500 of chain 0 and   chains 0 and 1 fail, and 2 to 8 pass.
+                             flop 900 of chain 1 swapped in a copy    ``scan_out[1]`` shows ``scan_in[0]``
+                             of ``9_route.v``                         after 1,158 cycles and ``scan_out[0]``
+                                                                      shows ``scan_in[1]`` after 1,957
+``four-state-fails``         reset of the FIFO count of ``cmd_port``  40 failure lines, all unknown values,
+                             removed in a copy of the RTL             the first ``cmd0_valid`` at cycle 33
+``check-targets-fails``      14,806 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
+                             copy of ``9_route.def``                  figures pass
+``check-sram-spacing-fails`` wire on ``rd_out[4]`` of                 one violation, 12 nm at
+                             ``g_tile[3].u_state_bank`` moved 12 nm   (93.462, 44.412) um, and no other
+                             into the macro in a copy of
+                             ``odu_cae.gds``
+============================ ======================================== ==========================================
 
-6. Run Times
+7. Run Times
 ============
 
 The run times of the targets, with the machine shared with other jobs,
 are given in the following table.
 
-======================== ==========
-Target                   Time (s)
-======================== ==========
-``scan-shift``           4
-``scan-shift-fails``     5
-``four-state``           22
-``four-state-fails``     1
-``check-targets``        11
-``check-targets-fails``  15
-======================== ==========
+============================ ==========
+Target                       Time (s)
+============================ ==========
+``scan-shift``               4
+``scan-shift-fails``         5
+``four-state``               22
+``four-state-fails``         1
+``check-targets``            11
+``check-targets-fails``      15
+``check-sram-spacing``       34
+``check-sram-spacing-fails`` 49
+============================ ==========
