@@ -204,6 +204,6 @@ Target                       Time (s)
 ``four-state-fails``         1
 ``check-targets``            11
 ``check-targets-fails``      15
-``check-sram-spacing``       34
-``check-sram-spacing-fails`` 49
+``check-sram-spacing``       23
+``check-sram-spacing-fails`` 32
 ============================ ==========
