@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk : scan shift, four-state, unit bench and layout checks
+# checks.mk : scan shift, four-state, unit bench, layout and ECO checks
 # ---------------------------------------------------------------------------
 
 CHECKS_DIR     ?= build/checks
@@ -9,12 +9,14 @@ CHECK_PIN      := taskset -c $(CHECK_CPUS)
 
 FINAL_NETLIST  := $(FLOW_DIR)/9_route.v
 FINAL_DEF      := $(FLOW_DIR)/9_route.def
+FINAL_GDS      := $(FLOW_DIR)/$(TOP).gds
 CHAIN_LIST     := $(FLOW_DIR)/scan_chains.txt
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
-        cmd-port-bench cmd-port-bench-fails check-eco check-eco-fails
+        cmd-port-bench cmd-port-bench-fails check-eco check-eco-fails \
+        check-sram-spacing check-sram-spacing-fails check-sram-spacing-eco
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -179,3 +181,35 @@ check-eco-fails: $(ECO_DEF)
 	grep -q '^check_eco: FAIL macros' $(CHECKS_DIR)/eco_fault/check.log && \
 	grep -q '^check_eco: FAIL ports' $(CHECKS_DIR)/eco_fault/check.log && \
 	echo "check_eco failed on the banned cell, the SRAM and the port, as expected"
+
+# ===========================================================================
+# SRAM spacing
+# ===========================================================================
+
+# sram_spacing GDS
+define sram_spacing
+$(CHECK_PIN) timeout $(CHECK_TIMEOUT) python3 scripts/check_sram_spacing.py --gds $(1) --design design.json
+endef
+
+SPACING_FAULT := $(CHECKS_DIR)/sram_spacing_fault
+
+check-sram-spacing: $(FINAL_GDS)
+	@$(call sram_spacing,$(FINAL_GDS))
+
+check-sram-spacing-eco: $(ECO_DIR)/$(TOP)_eco.gds
+	@$(call sram_spacing,$(ECO_DIR)/$(TOP)_eco.gds)
+
+# The copy moves the wire on one SRAM pin 12 nm into the gap beside it.
+# The target passes only if the check fails on that wire alone, at the
+# place that the fault script gives.
+check-sram-spacing-fails: $(FINAL_GDS)
+	@mkdir -p $(SPACING_FAULT)
+	@python3 tests/cases/sram_gap_fault.py $(FINAL_GDS) $(SPACING_FAULT)/$(TOP).gds $(SPACING_FAULT)/place.txt
+	@$(call sram_spacing,$(SPACING_FAULT)/$(TOP).gds) > $(SPACING_FAULT)/check.log; status=$$?; \
+	    cat $(SPACING_FAULT)/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^check_sram_spacing: 1 violation of 40 nm, FAIL' $(SPACING_FAULT)/check.log && \
+	test $$(grep -c '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log) -eq 1 && \
+	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -qF "$$(sed -n 1p $(SPACING_FAULT)/place.txt)" && \
+	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -qF "at $$(sed -n 2p $(SPACING_FAULT)/place.txt)" && \
+	echo "check_sram_spacing failed on the moved wire alone, as expected"
