@@ -320,18 +320,25 @@ ci-layout:
 # Sign-off
 # ===========================================================================
 
-SIGNOFF_OUT  ?= build/signoff/full
-SIGNOFF_ARGS ?=
+SIGNOFF_OUT     ?= build/signoff/full
+SIGNOFF_ECO_OUT ?= build/signoff/eco
+SIGNOFF_ARGS    ?=
 
-# The floorplan check and the whole sign-off of the routed layout, every
-# mode and corner. The check remakes nothing, so that an RTL edited after
-# the build does not rebuild the layout under the sign-off. The sign-off
-# takes 10 to 40 minutes and up to 20 GB, so it runs alone.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Both levels, each with its own checks and then the whole sign-off in
+# every mode and corner: the frozen design on the installed kit, then the
+# ECO on the updated kit. The checks remake nothing, so that an RTL edited
+# after the build does not rebuild the layout under the sign-off. Each
+# sign-off takes 30 to 40 minutes and up to 20 GB, so they run one after
+# the other. SIGNOFF_ARGS=--record renews runs/signoff.csv for both.
 signoff: gds
-	@$(MAKE) --no-print-directory check-floorplan -o place -o scan-stitch; status=$$?; \
-	    $(MAKE) --no-print-directory scan-shift four-state check-targets check-sram-spacing || status=1; \
+	@status=0; \
+	    $(MAKE) --no-print-directory check-floorplan -o place -o scan-stitch || status=1; \
+	    $(MAKE) --no-print-directory -k scan-shift four-state check-targets check-sram-spacing \
+	        hold-report views-frozen -o route -o gds || status=1; \
 	    signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory eco-before eco-gds || status=1; \
+	    $(MAKE) --no-print-directory -k check-eco scan-shift-eco check-sram-spacing-eco views-eco || status=1; \
+	    signoff run signoff/$(TOP)_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
 # ===========================================================================

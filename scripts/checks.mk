@@ -15,8 +15,7 @@ SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
-        cmd-port-bench cmd-port-bench-fails check-eco check-eco-fails \
-        check-sram-spacing check-sram-spacing-fails check-sram-spacing-eco
+        cmd-port-bench cmd-port-bench-fails check-eco check-eco-fails scan-shift-eco
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -40,6 +39,10 @@ endef
 
 scan-shift: $(FINAL_NETLIST) $(CHAIN_LIST) $(CELL_MODELS)
 	@$(call scan_shift,$(FINAL_NETLIST),$(CHECKS_DIR)/scan_shift)
+
+# The ECO keeps the chains, so its netlist shifts through the same list.
+scan-shift-eco: $(ECO_DIR)/10_eco.v $(CHAIN_LIST) $(CELL_MODELS)
+	@$(call scan_shift,$(ECO_DIR)/10_eco.v,$(CHECKS_DIR)/scan_shift_eco)
 
 # The copy swaps the scan inputs of a flop of chain 0 and one of chain 1.
 # The target passes only if the shift fails on exactly those two chains.
