@@ -65,7 +65,8 @@ package odu_cae_model_pkg;
   localparam int COUNTER_ECC_UNCORRECTABLE = 6;
   localparam int COUNTER_ECC_FIRST         = 7;
   localparam int COUNTER_BACKWARD_ERRORS   = 8;
-  localparam int COUNTER_COUNT             = 9;
+  localparam int COUNTER_BACKWARD_CONFLICTS = 9;
+  localparam int COUNTER_COUNT             = 10;
 
   // Checker timing, in core cycles
   localparam int  EVENT_BOUND     = 2048;
@@ -75,6 +76,16 @@ package odu_cae_model_pkg;
   localparam int  SWEEP_LO_LATE   = 40;
   localparam int  WRITE_DRAIN     = 40;
   localparam longint TIME_NEVER   = 64'h3fff_ffff_ffff_ffff;
+
+  // Backward read, in cycles after the request. A consume lands before the
+  // read of a request 8 cycles later, and an event accepted after the
+  // response cannot reach the word before that consume.
+  localparam int  READ_EARLY      = 1;
+  localparam int  READ_LATE       = 4;
+  localparam int  CONSUME_SEEN    = 5;
+  localparam int  CONSUME_LATE    = 10;
+  localparam int  REQUEST_SPACING = 8;
+  localparam int  BEI_CANDIDATES  = 64;
 
   // Sweep fields: state bits 45:37 in 8:0, result passed on in 9
   localparam bit [9:0] FIELDS_AFTER_INIT = {1'b0, 1'b0, 1'b0, ACTION_UNKNOWN, 4'b0000};
@@ -243,15 +254,42 @@ package odu_cae_model_pkg;
     return word[63:60] <= 4'd1 && reference_valid(word[59:48]);
   endfunction
 
-  function automatic bit [36:0] event_apply(bit [36:0] fields, bit [63:0] word);
+  // Defect fields only. The BEI counts follow the candidates of the model.
+  function automatic bit [20:0] event_apply(bit [20:0] fields, bit [63:0] word);
     if (word[63:60] == 4'd0) begin
       bit [20:0] mask = word[41:21];
-      fields[20:0] = (fields[20:0] & ~mask) | (word[20:0] & mask);
-    end else begin
-      for (int level = 0; level < 4; level++)
-        if (word[16 + level]) fields[21 + 4 * level +: 4] = word[4 * level +: 4];
+      fields = (fields & ~mask) | (word[20:0] & mask);
     end
     return fields;
+  endfunction
+
+  // BIP-8 count added with saturation at 15
+  function automatic bit [15:0] bei_add(bit [15:0] stored, bit [63:0] word);
+    if (word[63:60] != 4'd1) return stored;
+    for (int level = 0; level < 4; level++) begin
+      if (word[16 + level]) begin
+        int sum = int'(stored[4 * level +: 4]) + int'(word[4 * level +: 4]);
+        stored[4 * level +: 4] = (sum > 15) ? 4'd15 : 4'(sum);
+      end
+    end
+    return stored;
+  endfunction
+
+  // Counts left after a consume of the returned counts
+  function automatic bit [15:0] bei_consume(bit [15:0] stored, bit [15:0] returned);
+    for (int level = 0; level < 4; level++) begin
+      int left = int'(stored[4 * level +: 4]) - int'(returned[4 * level +: 4]);
+      stored[4 * level +: 4] = (left < 0) ? 4'd0 : 4'(left);
+    end
+    return stored;
+  endfunction
+
+  // MO or LO ODUs whose state words share one SRAM
+  function automatic bit same_sram(int first, int second);
+    int level = id_level(first);
+    if (level == LEVEL_HO || id_level(second) != level) return 1'b0;
+    if (level == LEVEL_LO) return id_index(first) % 4 == id_index(second) % 4;
+    return id_index(first) % 2 == id_index(second) % 2;
   endfunction
 
   // Lane visit in service
@@ -342,6 +380,18 @@ package odu_cae_model_pkg;
     longint    finished;
   } prov_update_t;
 
+  // Stored BEI counts after the first applied events of an ODU
+  typedef struct {
+    int        applied;
+    bit [15:0] stored;
+  } bei_candidate_t;
+
+  typedef struct {
+    longint sampled;
+    int     id;
+    bit     normal;
+  } backward_request_t;
+
   typedef struct {
     int     amount;
     bit     certain;
@@ -420,6 +470,19 @@ package odu_cae_model_pkg;
     longint        state_event_hit[ODU_COUNT];
     int            prov_fix[ODU_COUNT];
 
+    // BEI counts and backward requests
+    bei_candidate_t    bei_candidates[ODU_SLOTS][$];
+    bit                bei_unknown[ODU_COUNT];
+    longint            bei_dirty_from[ODU_COUNT];
+    longint            bei_dirty_until[ODU_COUNT];
+    longint            bei_last_request[ODU_COUNT];
+    int                bei_known_at_request[ODU_COUNT];
+    backward_request_t recent_requests[$];
+    bei_candidate_t    bei_next[$];
+    int                bei_checked;
+    int                bei_skipped;
+    int                conflicts_seen;
+
     // Counters
     contribution_t contributions[COUNTER_SLOTS][$];
     longint        clear_started[COUNTER_COUNT];
@@ -485,7 +548,11 @@ package odu_cae_model_pkg;
         state_ecc_reset(id, ECC_CLEAN, '0);
         prov_ecc_reset(id, ECC_CLEAN, '0);
         first_action[id] = -1;
+        bei_reset(id, '0);
+        bei_last_request[id] = -TIME_NEVER;
+        bei_known_at_request[id] = 0;
       end
+      recent_requests.delete();
 
       for (int counter = 0; counter < COUNTER_COUNT; counter++) begin
         contributions[counter].delete();
@@ -517,12 +584,13 @@ package odu_cae_model_pkg;
     // Word values
     // ---------------------------------------------------------------------------
 
+    // Defect fields after the first count events, BEI bits zero
     function bit [36:0] event_value(int id, int count);
-      bit [36:0] value = event_base[id];
+      bit [20:0] value = event_base[id][20:0];
       for (int position = 0; position < count && position < event_updates[id].size(); position++)
         if (!event_updates[id][position].dropped)
           value = event_apply(value, event_updates[id][position].word);
-      return value;
+      return {16'b0, value};
     endfunction
 
     function bit [25:0] prov_value(int id, int count);
@@ -566,7 +634,7 @@ package odu_cae_model_pkg;
 
     // Latest values
     function bit [36:0] event_latest(int id);
-      return event_value(id, event_updates[id].size());
+      return {bei_latest(id), event_value(id, event_updates[id].size())[20:0]};
     endfunction
 
     function bit [25:0] prov_latest(int id);
@@ -1153,6 +1221,198 @@ package odu_cae_model_pkg;
     endfunction
 
     // ---------------------------------------------------------------------------
+    // BEI counts
+    // ---------------------------------------------------------------------------
+
+    // Each candidate holds the counts stored after a consume or a write, and
+    // the number of events of the ODU applied before it. Events from there on
+    // add their counts in order. A response picks the candidates, and the
+    // events applied before its read, that give exactly the returned counts,
+    // so every count comes out once, whichever response an event in flight
+    // falls to.
+    function void bei_reset(int id, bit [15:0] stored);
+      bei_candidate_t start;
+      start.applied = 0;
+      start.stored  = stored;
+      bei_candidates[id].delete();
+      bei_candidates[id].push_back(start);
+      bei_unknown[id]     = 1'b0;
+      bei_dirty_from[id]  = 0;
+      bei_dirty_until[id] = 0;
+    endfunction
+
+    function bit [15:0] bei_after(int id, bit [15:0] stored, int first, int last);
+      for (int position = first; position < last && position < event_updates[id].size(); position++)
+        if (!event_updates[id][position].dropped)
+          stored = bei_add(stored, event_updates[id][position].word);
+      return stored;
+    endfunction
+
+    // Latest counts, for words that the bench writes back whole
+    function bit [15:0] bei_latest(int id);
+      bei_candidate_t first;
+      if (bei_unknown[id] || bei_candidates[id].size() == 0) return '0;
+      first = bei_candidates[id][0];
+      return bei_after(id, first.stored, first.applied, event_updates[id].size());
+    endfunction
+
+    // Responses to requests sampled in a dirty span are not checked, and
+    // the first checked response after it takes the counts as it finds them.
+    function void bei_dirty(int id, longint first, longint last);
+      if (bei_dirty_until[id] > bei_dirty_from[id] && first <= bei_dirty_until[id] + REQUEST_SPACING) begin
+        if (first < bei_dirty_from[id]) bei_dirty_from[id] = first;
+        if (last > bei_dirty_until[id]) bei_dirty_until[id] = last;
+      end else begin
+        bei_dirty_from[id]  = first;
+        bei_dirty_until[id] = last;
+      end
+    endfunction
+
+    function bit bei_is_dirty(int id, longint request);
+      return request >= bei_dirty_from[id] && request < bei_dirty_until[id];
+    endfunction
+
+    function void bei_push(int applied, bit [15:0] stored);
+      bei_candidate_t entry;
+      foreach (bei_next[index]) if (bei_next[index].applied == applied && bei_next[index].stored == stored) return;
+      entry.applied = applied;
+      entry.stored  = stored;
+      bei_next.push_back(entry);
+    endfunction
+
+    // Request sampled outside reset. A request breaks a rule when the same
+    // ODU was requested in the last 7 cycles, or an MO or LO ODU of the same
+    // SRAM in the cycle before. It is counted for certain only when the
+    // requests involved were all sampled outside init.
+    function void backward_request(longint now, bit [11:0] odu, bit normal);
+      backward_request_t entry;
+      int id = reference_id(odu);
+      bit breaks  = 1'b0;
+      bit certain = 1'b0;
+
+      while (recent_requests.size() > 0 && recent_requests[0].sampled <= now - REQUEST_SPACING)
+        void'(recent_requests.pop_front());
+      if (id < 0) return;
+
+      foreach (recent_requests[position]) begin
+        backward_request_t earlier = recent_requests[position];
+        if (earlier.id == id || (earlier.sampled == now - 1 && same_sram(earlier.id, id))) begin
+          breaks = 1'b1;
+          if (normal && earlier.normal) certain = 1'b1;
+          if (earlier.id != id) bei_dirty(earlier.id, earlier.sampled, now + REQUEST_SPACING);
+        end
+      end
+
+      if (breaks) begin
+        contribute(COUNTER_BACKWARD_CONFLICTS, 1, certain, now, now + REQUEST_SPACING);
+        bei_dirty(id, now, now + REQUEST_SPACING);
+        conflicts_seen++;
+      end
+
+      entry.sampled = now;
+      entry.id      = id;
+      entry.normal  = normal;
+      recent_requests.push_back(entry);
+      bei_last_request[id] = now;
+      bei_known_at_request[id] = event_known[id];
+    endfunction
+
+    // Counts of a response without an error, with the consume that follows
+    function void backward_bei(longint request, int id, bit [15:0] bei);
+      int known        = (bei_known_at_request[id] < event_known[id]) ? bei_known_at_request[id] : event_known[id];
+      int low          = max_int(known, events_settled_before(id, request + READ_EARLY));
+      int high         = max_int(low, events_accepted_by(id, request + READ_LATE));
+      int consume_high = max_int(high, events_accepted_by(id, request + CONSUME_SEEN));
+      int seen_least   = -1;
+      bit resync;
+
+      if (bei_is_dirty(id, request)) begin
+        bei_unknown[id] = 1'b1;
+        bei_skipped++;
+        return;
+      end
+
+      bei_next.delete();
+      if (!bei_unknown[id]) begin
+        foreach (bei_candidates[id][index]) begin
+          bei_candidate_t candidate = bei_candidates[id][index];
+          int first = max_int(candidate.applied, low);
+          for (int seen = first; seen <= max_int(first, high); seen++) begin
+            bit [15:0] stored = bei_after(id, candidate.stored, candidate.applied, seen);
+            if (stored != bei) continue;
+            if (seen_least < 0 || seen < seen_least) seen_least = seen;
+            for (int consumed = seen; consumed <= max_int(seen, consume_high); consumed++)
+              bei_push(consumed, bei_consume(bei_after(id, stored, seen, consumed), bei));
+          end
+        end
+        bei_checked++;
+        if (bei_next.size() == 0) begin
+          bei_candidate_t first = bei_candidates[id][0];
+          fail($sformatf("backward: ref %03h BEI %04h, expected %04h (%0d events possibly in flight)",
+                         id_reference(id), bei,
+                         bei_after(id, first.stored, first.applied, max_int(first.applied, low)),
+                         high - low));
+        end
+      end
+
+      // Counts as found, after a dirty span or a mismatch
+      resync = bei_next.size() == 0;
+      if (resync) begin
+        for (int seen = low; seen <= high; seen++)
+          for (int consumed = seen; consumed <= consume_high; consumed++)
+            bei_push(consumed, bei_consume(bei_after(id, bei, seen, consumed), bei));
+      end else if (seen_least > event_known[id]) begin
+        event_known[id] = seen_least;
+      end
+
+      if (bei_next.size() > BEI_CANDIDATES) begin
+        bei_unknown[id] = 1'b1;
+        return;
+      end
+      bei_candidates[id] = bei_next;
+      bei_unknown[id] = 1'b0;
+    endfunction
+
+    // Counts that a read in a window may return
+    function bit bei_possible(int id, bit [15:0] value, int low, int high);
+      foreach (bei_candidates[id][index]) begin
+        bei_candidate_t candidate = bei_candidates[id][index];
+        int first = max_int(candidate.applied, low);
+        for (int seen = first; seen <= max_int(first, high); seen++)
+          if (bei_after(id, candidate.stored, candidate.applied, seen) == value) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function bit bei_quiet(int id, longint started);
+      return !bei_unknown[id] && bei_last_request[id] + CONSUME_LATE < started &&
+             !(bei_dirty_until[id] > started - CONSUME_LATE);
+    endfunction
+
+    // A consume writes its word back with a fresh code. Whether its own read
+    // counts a single error again is not stated, so that count is possible
+    // only, and it is the one correction shared with later writers.
+    function void state_consumer(int id, longint early, longint late);
+      if (state_fix[id] < 0) begin
+        contribute(COUNTER_ECC_CORRECTED, 1, 1'b0, early, late);
+        state_fix[id] = contributions[COUNTER_ECC_CORRECTED].size() - 1;
+      end
+      if (early < state_clear_early[id]) state_clear_early[id] = early;
+      if (late < state_clear_late[id]) state_clear_late[id] = late;
+      reshape(state_fix[id], state_clear_early[id], state_clear_late[id], 1'b0);
+    endfunction
+
+    // An indirect write of a state word lands somewhere in its access, so a
+    // response read around it is not checked.
+    function void state_write_started(int id, longint now);
+      bei_dirty(id, now - CONSUME_LATE, TIME_NEVER);
+    endfunction
+
+    function void state_write_finished(int id, longint now);
+      if (bei_dirty_until[id] == TIME_NEVER) bei_dirty_until[id] = now + 2;
+    endfunction
+
+    // ---------------------------------------------------------------------------
     // Backward port
     // ---------------------------------------------------------------------------
 
@@ -1161,8 +1421,8 @@ package odu_cae_model_pkg;
                                     bit [3:0] bdi, bit [15:0] bei);
       int id = reference_id(odu);
       int kind;
-      longint read_early = request + 1;
-      longint read_late  = request + 4;
+      longint read_early = request + READ_EARLY;
+      longint read_late  = request + READ_LATE;
 
       responses_checked++;
       if (id < 0) begin
@@ -1174,6 +1434,7 @@ package odu_cae_model_pkg;
 
       if (state_unknown[id]) begin
         if (error) contribute(COUNTER_BACKWARD_ERRORS, 1, 1'b1, request + 4, request + 6);
+        bei_unknown[id] = 1'b1;
         return;
       end
 
@@ -1193,27 +1454,12 @@ package odu_cae_model_pkg;
         return;
       end
 
-      if (kind != ECC_CLEAN)
+      if (kind != ECC_CLEAN) begin
         contribute(COUNTER_ECC_CORRECTED, 1, kind == ECC_SINGLE, read_early, read_late);
-
-      begin
-        int low  = max_int(event_known[id], events_settled_before(id, read_early));
-        int high = events_accepted_by(id, read_late);
-        int seen = -1;
-        for (int count = low; count <= high || count == low; count++) begin
-          bit [36:0] value = event_value(id, count);
-          if (value[36:21] == bei) begin
-            seen = count;
-            break;
-          end
-        end
-        if (seen < 0)
-          fail($sformatf("backward: ref %03h BEI %04h, expected %04h (of %0d possible)", odu,
-                         bei, event_value(id, high) >> 21, high - low + 1));
-        else if (seen > event_known[id])
-          event_known[id] = seen;
+        if (bei != 0) state_consumer(id, read_early, request + CONSUME_LATE);
       end
 
+      backward_bei(request, id, bei);
       fields_read(id, read_early, read_late, {6'b0, bdi}, 10'h00f, "backward BDI");
     endfunction
 
@@ -1279,11 +1525,14 @@ package odu_cae_model_pkg;
 
     // The bench writes a whole state word only while the ODU is settled and
     // the lanes are idle, so the write replaces every candidate at once.
-    function void state_written(int id, bit [56:0] value);
+    function void state_written(int id, bit [56:0] value, longint finished);
       bit [9:0] kept[$];
+      longint   dirty_from = bei_dirty_from[id];
       event_base[id] = value[36:0];
       event_updates[id].delete();
       event_known[id] = 0;
+      bei_reset(id, value[36:21]);
+      bei_dirty(id, dirty_from, finished + 2);
       foreach (open_sweeps[position]) begin
         sweep_record record = open_sweeps[position];
         record.event_known[id] = 0;
@@ -1302,7 +1551,7 @@ package odu_cae_model_pkg;
 
     // Settled words
     function bit [56:0] state_word(int id);
-      return {11'b0, fields[id][0][8:0], event_latest(id)};
+      return {11'b0, fields[id][0][8:0], bei_latest(id), event_latest(id)[20:0]};
     endfunction
 
     function bit [56:0] prov_word(int id);
@@ -1322,7 +1571,7 @@ package odu_cae_model_pkg;
         prov_ecc_reset(id, kind, code);
         prov_unknown[id] = 1'b0;
       end else begin
-        if (kind != ECC_DOUBLE) state_written(id, data);
+        if (kind != ECC_DOUBLE) state_written(id, data, finished);
         state_ecc_reset(id, kind, code);
       end
     endfunction
@@ -1425,10 +1674,13 @@ package odu_cae_model_pkg;
         if (value[56:46] != 0)
           fail($sformatf("indirect read of ref %03h: state bits 56:46 are %h", id_reference(id), value[56:46]));
         for (int count = low; count <= high || count == low; count++)
-          if (event_value(id, count) == value[36:0]) matched = 1'b1;
+          if (event_value(id, count) == {16'b0, value[20:0]}) matched = 1'b1;
         if (!matched)
-          fail($sformatf("indirect read of ref %03h: event fields %010h, expected %010h", id_reference(id),
-                         value[36:0], event_value(id, high)));
+          fail($sformatf("indirect read of ref %03h: defect fields %06h, expected %06h", id_reference(id),
+                         value[20:0], event_value(id, high)));
+        if (bei_quiet(id, started) && !bei_possible(id, value[36:21], low, high))
+          fail($sformatf("indirect read of ref %03h: BEI %04h, expected %04h", id_reference(id),
+                         value[36:21], bei_latest(id)));
         fields_read(id, started, finished, {1'b0, value[45:37]}, 10'h1ff, "indirect state read");
       end
     endfunction

@@ -222,6 +222,9 @@ module odu_cae_tb;
 
   // Backward port
   bit [11:0]       bwd_queue [$];
+  bit [11:0]       bwd_issued_odu [$];
+  longint          bwd_issued_edge [$];
+  bit              backward_rules_kept;
   request_record_t request_ring [8];
   longint          bwd_window [$];
   longint          bwd_outstanding_edge [$];
@@ -382,12 +385,36 @@ module odu_cae_tb;
     return BACKWARD_RATE - bwd_window.size() - bwd_queue.size();
   endfunction
 
-  function automatic bit [11:0] random_backward_odu();
+  // The request that would go out just before a new one, and whether a new
+  // request for ODU id would break a spacing rule against the queue or the
+  // requests of the last 8 cycles
+  function automatic bit request_breaks_rule(int id);
+    bit [11:0] neighbour;
+    bit        has_neighbour = 1'b0;
+    foreach (bwd_queue[index]) if (reference_id(bwd_queue[index]) == id) return 1'b1;
+    foreach (bwd_issued_odu[index]) if (reference_id(bwd_issued_odu[index]) == id) return 1'b1;
+    if (bwd_queue.size() > 0) begin
+      neighbour = bwd_queue[bwd_queue.size() - 1];
+      has_neighbour = 1'b1;
+    end else if (bwd_issued_odu.size() > 0 && bwd_issued_edge[bwd_issued_edge.size() - 1] >= cycle) begin
+      neighbour = bwd_issued_odu[bwd_issued_odu.size() - 1];
+      has_neighbour = 1'b1;
+    end
+    return has_neighbour && reference_id(neighbour) >= 0 && same_sram(reference_id(neighbour), id);
+  endfunction
+
+  function automatic bit [11:0] random_backward_odu(output bit found);
+    found = 1'b1;
     if (!backward_valid_only && cycle_random.chance(1, 32)) begin
       bit [11:0] odu = 12'(cycle_random.next());
       return odu;
     end
-    return id_reference(random_id(cycle_random));
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int id = random_id(cycle_random);
+      if (!backward_rules_kept || !request_breaks_rule(id)) return id_reference(id);
+    end
+    found = 1'b0;
+    return 12'h0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -520,6 +547,7 @@ module odu_cae_tb;
       if (request.kind != REQUEST_ABSENT) begin
         bwd_outstanding_edge.push_back(cycle);
         bwd_outstanding_odu.push_back(bwd_req_odu);
+        model.backward_request(cycle, bwd_req_odu, request.kind == REQUEST_NORMAL);
       end
     end
     while (bwd_window.size() > 0 && bwd_window[0] <= cycle - FRAME_CYCLES) void'(bwd_window.pop_front());
@@ -577,9 +605,16 @@ module odu_cae_tb;
   endfunction
 
   function automatic void drive_backward();
+    while (bwd_issued_edge.size() > 0 && bwd_issued_edge[0] <= cycle + 1 - REQUEST_SPACING) begin
+      void'(bwd_issued_edge.pop_front());
+      void'(bwd_issued_odu.pop_front());
+    end
     if (bwd_queue.size() > 0) begin
+      bit [11:0] odu = bwd_queue.pop_front();
       bwd_req_valid <= 1'b1;
-      bwd_req_odu   <= bwd_queue.pop_front();
+      bwd_req_odu   <= odu;
+      bwd_issued_odu.push_back(odu);
+      bwd_issued_edge.push_back(cycle + 1);
     end else begin
       bwd_req_valid <= 1'b0;
       bwd_req_odu   <= 12'(cycle_random.next());
@@ -601,9 +636,13 @@ module odu_cae_tb;
   endfunction
 
   function automatic void backward_cycle();
+    bit        found;
+    bit [11:0] odu;
     if (!backward_on) return;
-    if (backward_room() > 0 && cycle_random.chance(backward_numerator, backward_denominator))
-      bwd_queue.push_back(random_backward_odu());
+    if (backward_room() > 0 && cycle_random.chance(backward_numerator, backward_denominator)) begin
+      odu = random_backward_odu(found);
+      if (found) bwd_queue.push_back(odu);
+    end
   endfunction
 
   // Ready is held low at most 64 cycles a frame and never near a frame mark,
@@ -885,6 +924,7 @@ module odu_cae_tb;
     int     id;
     int     expected;
     bit     prov_write;
+    bit     state_write;
     int     snapshot_events;
     int     snapshot_prov;
     bit     not_ready_sure;
@@ -896,6 +936,8 @@ module odu_cae_tb;
     expected = model.indirect_expected(operation, space, target, data);
     prov_write = operation == OP_WRITE && space <= SPACE_HO_STATE && model.space_is_prov(space) &&
                  expected == RESULT_OK && id >= 0;
+    state_write = (operation == OP_WRITE || operation == OP_RAW_WRITE) && space <= SPACE_HO_STATE &&
+                  !model.space_is_prov(space) && expected == RESULT_OK && id >= 0;
     snapshot_events = (id >= 0) ? model.event_known[id] : 0;
     snapshot_prov   = (id >= 0) ? model.prov_known[id] : 0;
     fall_previous = reset_fall_edge;
@@ -911,7 +953,9 @@ module odu_cae_tb;
     not_ready_sure = core_not_ready_sure();
     not_ready_possible = !rst_n || reset_high < INIT_DONE + 20;
     if (prov_write) model.prov_write_started(id, data[25:0], cycle);
+    if (state_write) model.state_write_started(id, cycle);
     bus_issue(operation, space, target, access);
+    if (state_write) model.state_write_finished(id, access.finished);
     reset_during = reset_fall_edge != fall_previous || !rst_n;
 
     if (idle_needed && !model.quiet(cycle) && access.result == RESULT_OK)
@@ -946,7 +990,7 @@ module odu_cae_tb;
           fail($sformatf("indirect write space %0d target %03h gave result %0d", space, target, access.result));
         if (space == SPACE_COUNTERS) model.counter_cleared(int'(target), access.started, access.finished);
         else if (prov_write) model.prov_write_finished(id, access.finished, access.result == RESULT_OK);
-        else model.state_written(id, data[56:0]);
+        else model.state_written(id, data[56:0], access.finished);
       end
       OP_RAW_WRITE: begin
         if (access.result != RESULT_OK)
@@ -1126,6 +1170,8 @@ module odu_cae_tb;
     $display("run %s: checked %0d responses (%0d with bwd_rsp_err), %0d sweep-field reads, %0d indirect reads, %0d counter reads",
              test_name, model.responses_checked, backward_errors_seen, model.fields_checked, model.reads_checked,
              model.counters_checked);
+    $display("run %s: %0d BEI responses checked, %0d left unchecked around %0d spacing conflicts or writes",
+             test_name, model.bei_checked, model.bei_skipped, model.conflicts_seen);
     $display("FIGURE cycles %0d", cycle);
     if (test_name == "workload") begin
       $display("FIGURE workload_start_ns %0d", workload_start_ns);
@@ -1212,7 +1258,7 @@ module odu_cae_tb;
   endtask
 
   task automatic run_reset_core();
-    bit [36:0] remembered [ODU_COUNT];
+    bit [20:0] remembered [ODU_COUNT];
     bit [25:0] served     [ODU_COUNT];
     bit [31:0] value;
     longint    release_edge;
@@ -1244,7 +1290,7 @@ module odu_cae_tb;
     end
     toggle_on = 1'b0;
     for (int id = 0; id < ODU_COUNT; id++) begin
-      remembered[id] = model.event_latest(id);
+      remembered[id] = model.event_latest(id)[20:0];
       served[id]     = model.prov_latest(id);
     end
     #0.3 rst_n = 1'b0;
@@ -1294,15 +1340,15 @@ module odu_cae_tb;
     if (access.result != RESULT_OK) fail($sformatf("first indirect access after init gave result %0d", access.result));
     wait_cycles(400);
 
-    // Resend, then reprovision
+    // Resend, then reprovision. BIP-8 counts are per frame and are not
+    // resent.
     clear_counters();
     resent = 0;
     intake_limited = 1'b1;
     for (int id = 0; id < ODU_COUNT; id++) begin
       if (remembered[id] != 0) begin
-        schedule(cycle, defect_event(id, 21'h1fffff, remembered[id][20:0]));
-        schedule(cycle, bip_event(id, 4'hf, remembered[id][36:21]));
-        resent += 2;
+        schedule(cycle, defect_event(id, 21'h1fffff, remembered[id]));
+        resent++;
       end
     end
     drain_intake();
@@ -1360,7 +1406,8 @@ module odu_cae_tb;
   endtask
 
   // Backward burst on the state bank of one word, which holds an indirect
-  // access to that bank off for about 128 cycles
+  // access to that bank off for about 128 cycles. Consecutive requests to
+  // one SRAM break a spacing rule, and each is counted as a conflict.
   task automatic hold_bank(int id);
     backward_on = 1'b0;
     wait_cycles(2);
@@ -1386,7 +1433,7 @@ module odu_cae_tb;
       int        id     = LO_BASE + 600 + trial;
       int        other  = LO_BASE + random.below(96);
       bit [56:0] previous = model.state_word(id);
-      bit [56:0] value  = {11'b0, 9'h0, 16'(random.next() | 1), 21'(random.next())};
+      bit [56:0] value  = {11'b0, 9'h0, 16'h0, 21'(random.next() | 1)};
       bit        write  = trial % 2 == 0;
       bit        held   = trial % 4 == 3;
       bit [56:0] seen;
@@ -1632,7 +1679,7 @@ module odu_cae_tb;
         '{OP_WRITE,     SPACE_LO_STATE, 12'hc00, 26'h0},
         '{OP_WRITE,     7,              12'h800, 26'h0},
         '{OP_READ,      7,              12'h800, 26'h0},
-        '{OP_READ,      SPACE_COUNTERS, 12'd9,   26'h0},
+        '{OP_READ,      SPACE_COUNTERS, 12'd10,  26'h0},
         '{OP_READ,      SPACE_COUNTERS, 12'hfff, 26'h0},
         '{OP_RAW_READ,  SPACE_HO_STATE, 12'h001, 26'h0},
         '{OP_RAW_WRITE, SPACE_HO_PROV,  12'h001, 26'h1},
@@ -1949,6 +1996,7 @@ module odu_cae_tb;
     backward_numerator = 1;
     backward_denominator = 32;
     backward_valid_only = 1'b0;
+    backward_rules_kept = 1'b0;
     provision_tree(HO_COUNT, 64, 256);
     lo_provisioned = 256;
     seed_defects(20, 0, LO_BASE + 256);
@@ -2080,6 +2128,7 @@ module odu_cae_tb;
     apb_background_busy = 1'b0;
     apb_background_writes = 1'b0;
     lo_provisioned = 1;
+    backward_rules_kept = 1'b1;
     sweep_max_seen = 0;
     in_rate = 1'b1;
     not_ready_tolerated = 1'b0;
