@@ -23,7 +23,7 @@ module odu_cae_tb;
   localparam bit [31:0] ID_VALUE           = 32'h0CAE_0100;
 
   localparam int BACKWARD_RATE    = 128;
-  localparam int HOLD_PER_FRAME   = 64;
+  localparam int HOLD_ALLOWANCE   = 8;
   localparam int INTAKE_BURST     = 4;
   localparam int INTAKE_SPACING   = 8;
   localparam int QUEUE_DEPTH      = 64;
@@ -241,14 +241,21 @@ module odu_cae_tb;
   int           backward_denominator;
   bit           backward_valid_only;
   bit           backpressure_on;
-  int           hold_used [2];
-  int           hold_until [2];
+  int           hold_left [2];
+  longint       hold_window [2][$];
   bit           toggle_on;
   bit           toggle_value;
   bit           apb_background_on;
   bit           apb_background_busy;
   bit           apb_background_writes;
   int           lo_provisioned;
+
+  // Bursts of the worst run
+  int           burst_list [8][$];
+  bit           burst_taken [ODU_COUNT];
+  longint       burst_responses;
+  longint       burst_consumes;
+  bit           burst_counting;
 
   // Figures
   longint       sweep_max_seen;
@@ -595,6 +602,7 @@ module odu_cae_tb;
           model.contribute(COUNTER_BACKWARD_ERRORS, 1, 1'b1, cycle - 1, cycle + 1);
         end else begin
           model.backward_response(owed.sampled, bwd_rsp_odu, bwd_rsp_err, bwd_rsp_bdi, bwd_rsp_bei);
+          if (!bwd_rsp_err) bei_observed(bwd_rsp_odu, bwd_rsp_bei);
         end
       end else if (bwd_rsp_valid !== 1'b1 && expected) begin
         fail($sformatf("no backward response five cycles after the request for %03h", owed.odu));
@@ -602,6 +610,16 @@ module odu_cae_tb;
     end
 
     request_ring[cycle % 8] = request;
+  endfunction
+
+  // Counts of a response without an error, for the burst count
+  function automatic void bei_observed(bit [11:0] odu, bit [15:0] bei);
+    int id = reference_id(odu);
+    if (id < 0) return;
+    if (burst_counting) begin
+      burst_responses++;
+      if (bei != 0) burst_consumes++;
+    end
   endfunction
 
   function automatic void drive_backward();
@@ -645,21 +663,28 @@ module odu_cae_tb;
     end
   endfunction
 
-  // Ready is held low at most 64 cycles a frame and never near a frame mark,
-  // so every sweep's commands leave before the next sweep starts.
+  // Ready is held low at most 8 cycles in any 1,024, counted whether or not
+  // a command waits, and random holds start only away from a frame mark, so
+  // every sweep's commands leave before the next sweep starts.
+  function automatic int hold_room(int port);
+    while (hold_window[port].size() > 0 && hold_window[port][0] <= cycle - FRAME_CYCLES)
+      void'(hold_window[port].pop_front());
+    return HOLD_ALLOWANCE - hold_window[port].size();
+  endfunction
+
   function automatic void backpressure_cycle();
-    int offset;
-    if (!backpressure_on || !model.phase_known) return;
-    offset = frame_offset();
     for (int port = 0; port < 2; port++) begin
-      if (offset == 0) hold_used[port] = 0;
+      int room = hold_room(port);
+      if (hold_left[port] == 0 && backpressure_on && model.phase_known && room > 0) begin
+        int offset = frame_offset();
+        if (offset > 60 && offset < 880 && cycle_random.chance(1, 128))
+          hold_left[port] = 1 + cycle_random.below(room);
+      end
+      cmd_hold[port] = hold_left[port] > 0;
       if (cmd_hold[port]) begin
-        hold_used[port]++;
-        if (hold_used[port] >= HOLD_PER_FRAME || offset >= hold_until[port] || offset > 900)
-          cmd_hold[port] = 1'b0;
-      end else if (offset > 60 && offset < 880 && hold_used[port] < HOLD_PER_FRAME - 8 && cycle_random.chance(1, 64)) begin
-        cmd_hold[port]  = 1'b1;
-        hold_until[port] = offset + 4 + cycle_random.below(28);
+        hold_left[port]--;
+        hold_window[port].push_back(cycle);
+        if (room <= 0) fail($sformatf("bench: cmd%0d_ready held low more than %0d cycles in 1,024", port, HOLD_ALLOWANCE));
       end
     end
   endfunction
@@ -1146,8 +1171,8 @@ module odu_cae_tb;
     toggle_on         = 1'b0;
     apb_background_on = 1'b0;
     intake_ready_checked = 1'b0;
-    cmd_hold[0] = 1'b0;
-    cmd_hold[1] = 1'b0;
+    hold_left[0] = 0;
+    hold_left[1] = 0;
     while (apb_background_busy) @(posedge clk);
     drain_intake();
     while (bwd_queue.size() > 0) @(posedge clk);
@@ -1866,49 +1891,83 @@ module odu_cae_tb;
     wait_frames(3);
   endtask
 
-  // Backward burst on one lane
-  task automatic backward_burst(int lane, bit mid, int offset);
-    backward_on = 1'b0;
-    wait_cycles(2);
-    while (bwd_window.size() > 0) @(posedge clk);
-    wait_offset(offset);
+  // Words of one lane for a burst of 128 requests inside the spacing rules.
+  // An LO burst alternates the lane's two state banks every cycle. A mid
+  // burst reads each of the lane's 64 MO words every other cycle, with an LO
+  // word of the lane in between.
+  function automatic void burst_words(int burst, int lane, bit mid);
     for (int count = 0; count < BACKWARD_RATE; count++) begin
-      int id = mid ? MO_BASE + 2 * random.below(64) + lane
-                   : LO_BASE + 4 * random.below(256) + 2 * lane + random.below(2);
-      bwd_queue.push_back(id_reference(id));
+      int id;
+      if (mid && count % 2 == 0) begin
+        id = MO_BASE + count + lane;
+      end else begin
+        int bank = 2 * lane + (mid ? (count / 2) % 2 : count % 2);
+        do id = LO_BASE + 4 * random.below(LO_COUNT / 4) + bank; while (burst_taken[id]);
+      end
+      burst_taken[id] = 1'b1;
+      burst_list[burst].push_back(id);
+    end
+  endfunction
+
+  task automatic backward_burst(int offset, int words[$]);
+    wait_offset(offset);
+    foreach (words[index]) begin
+      bwd_queue.push_back(id_reference(words[index]));
+      @(posedge clk);
     end
     wait_frames(1);
   endtask
 
+  // Every burst word holds counts before its burst, so that every read makes
+  // a consume.
   task automatic run_worst();
+    int lanes [5]   = '{0, 0, 1, 1, 0};
+    bit mids [5]    = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    int offsets [5] = '{260, 30, 500, 60, 700};
+
     full_tree_toggling();
+    backward_on = 1'b0;
     intake_ready_checked = 1'b1;
-    backward_burst(0, 1'b0, 260);
-    backward_burst(0, 1'b1, 30);
-    backward_burst(1, 1'b0, 500);
-    backward_burst(1, 1'b1, 60);
-    backward_burst(0, 1'b0, 700);
+    for (int burst = 0; burst < 5; burst++) burst_words(burst, lanes[burst], mids[burst]);
+    for (int burst = 0; burst < 5; burst++)
+      foreach (burst_list[burst][index])
+        schedule(cycle, bip_event(burst_list[burst][index], 4'(random.next()) | 4'b0001,
+                                  16'(random.next()) | 16'h1111));
+    while (scheduled.size() > 0) @(posedge clk);
+    wait_cycles(EVENT_BOUND);
+    while (bwd_window.size() > 0) @(posedge clk);
+
+    burst_counting = 1'b1;
+    for (int burst = 0; burst < 5; burst++) backward_burst(offsets[burst], burst_list[burst]);
+    burst_counting = 1'b0;
+    $display("run worst: %0d of %0d burst responses returned counts", burst_consumes, burst_responses);
+    if (burst_responses != 5 * BACKWARD_RATE || burst_consumes != burst_responses)
+      fail($sformatf("%0d of %0d burst responses returned counts, expected all %0d", burst_consumes,
+                     burst_responses, 5 * BACKWARD_RATE));
     read_sweep_counters();
   endtask
 
   task automatic hold_ready(int port, int offset);
     wait_offset(offset);
-    cmd_hold[port] = 1'b1;
-    wait_cycles(HOLD_PER_FRAME);
-    cmd_hold[port] = 1'b0;
+    if (hold_room(port) < HOLD_ALLOWANCE)
+      fail($sformatf("bench: cmd%0d has no room for a hold of %0d cycles at offset %0d", port, HOLD_ALLOWANCE, offset));
+    hold_left[port] = HOLD_ALLOWANCE;
+    while (hold_left[port] > 0) @(posedge clk);
   endtask
 
+  // A port may hold back its lane for 8 cycles in any 1,024, so a port that
+  // moves from the LO level to the MO level skips a frame.
   task automatic run_backpressure();
     full_tree_toggling();
     backward_on = 1'b1;
     backward_numerator = 1;
     backward_denominator = 9;
     intake_ready_checked = 1'b1;
-    for (int frame = 0; frame < 6; frame++) begin
-      int mid_port = frame % 2;
+    for (int frame = 0; frame < 8; frame++) begin
+      int mid_port = (frame < 4) ? 0 : 1;
       fork
-        hold_ready(mid_port, 40 + 16 * frame);
-        hold_ready(1 - mid_port, 300 + 60 * frame);
+        if (frame != 4) hold_ready(mid_port, 40 + 16 * (frame % 4));
+        hold_ready(1 - mid_port, 300 + 60 * (frame % 4));
       join
       wait_offset(1000);
     end
@@ -2129,6 +2188,9 @@ module odu_cae_tb;
     apb_background_writes = 1'b0;
     lo_provisioned = 1;
     backward_rules_kept = 1'b1;
+    burst_responses = 0;
+    burst_consumes = 0;
+    burst_counting = 1'b0;
     sweep_max_seen = 0;
     in_rate = 1'b1;
     not_ready_tolerated = 1'b0;
@@ -2139,8 +2201,7 @@ module odu_cae_tb;
       cmd_waiting[port] = 1'b0;
       cmd_held[port] = 32'h0;
       cmd_count[port] = 0;
-      hold_used[port] = 0;
-      hold_until[port] = 0;
+      hold_left[port] = 0;
       wdata_shadow[port] = 32'h0;
     end
     for (int slot = 0; slot < 8; slot++) begin
@@ -2148,6 +2209,7 @@ module odu_cae_tb;
     end
     for (int id = 0; id < ODU_COUNT; id++) begin
       arrival_offset[id] = -1;
+      burst_taken[id] = 1'b0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
