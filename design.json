@@ -81,7 +81,8 @@
       "+test=backpressure",
       "+test=hierarchy",
       "+test=overrun",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=bei"
     ]
   },
   "spec": "doc/spec.rst",

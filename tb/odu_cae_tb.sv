@@ -27,6 +27,7 @@ module odu_cae_tb;
   localparam int INTAKE_BURST     = 4;
   localparam int INTAKE_SPACING   = 8;
   localparam int QUEUE_DEPTH      = 64;
+  localparam int INTAKE_DEPTH     = 16;
   localparam int INIT_CYCLES      = 256;
   localparam int INIT_SURE        = 250;
   localparam int INIT_DONE        = 270;
@@ -257,6 +258,16 @@ module odu_cae_tb;
   longint       burst_consumes;
   bit           burst_counting;
 
+  // BEI tally of the directed runs
+  bit           tally_on [ODU_COUNT];
+  int           tally_applied [ODU_COUNT][4];
+  int           tally_returned [ODU_COUNT][4];
+  int           bei_expected [ODU_COUNT];
+  bit           first_read_due [ODU_COUNT];
+  bit [15:0]    bei_seen [ODU_COUNT];
+  bit           bei_used [ODU_COUNT];
+  int           delayed_reads;
+
   // Figures
   longint       sweep_max_seen;
   bit           in_rate;
@@ -479,7 +490,10 @@ module odu_cae_tb;
   function automatic void monitor_intake();
     for (int port = 0; port < 4; port++) begin
       if (intake_valid[port] && intake_ready[port] === 1'b1) begin
-        void'(model.event_accepted(intake_data[port], cycle));
+        int id = reference_id(intake_data[port][59:48]);
+        if (model.event_accepted(intake_data[port], cycle) && tally_on[id] && intake_data[port][63:60] == 4'd1)
+          for (int level = 0; level < 4; level++)
+            if (intake_data[port][16 + level]) tally_applied[id][level] += int'(intake_data[port][4 * level +: 4]);
         void'(intake_queue[port].pop_front());
         events_offered++;
       end
@@ -612,13 +626,25 @@ module odu_cae_tb;
     request_ring[cycle % 8] = request;
   endfunction
 
-  // Counts of a response without an error, for the burst count
+  // Counts of a response without an error, for the directed checks
   function automatic void bei_observed(bit [11:0] odu, bit [15:0] bei);
     int id = reference_id(odu);
     if (id < 0) return;
     if (burst_counting) begin
       burst_responses++;
       if (bei != 0) burst_consumes++;
+    end
+    bei_seen[id] = bei;
+    if (tally_on[id])
+      for (int level = 0; level < 4; level++) tally_returned[id][level] += int'(bei[4 * level +: 4]);
+    if (first_read_due[id]) begin
+      if (bei == 0) delayed_reads++;
+      first_read_due[id] = 1'b0;
+    end
+    if (bei_expected[id] >= 0) begin
+      if (bei != 16'(bei_expected[id]))
+        fail($sformatf("backward: ref %03h returns BEI %04h, expected exactly %04h", odu, bei, 16'(bei_expected[id])));
+      bei_expected[id] = -1;
     end
   endfunction
 
@@ -2080,6 +2106,420 @@ module odu_cae_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: bei
+  // ---------------------------------------------------------------------------
+
+  // Unused ODU of a level on an intake port (-1 any) and in a bank (-1 any).
+  // HO 0 keeps the frame phase and is left out.
+  function automatic int fresh_id(int level, int port = -1, int bank = -1);
+    int count = (level == LEVEL_HO) ? HO_COUNT : (level == LEVEL_MO) ? MO_COUNT : LO_COUNT;
+    int base  = (level == LEVEL_HO) ? 0 : (level == LEVEL_MO) ? MO_BASE : LO_BASE;
+    int start = random.below(count);
+    for (int step = 0; step < count; step++) begin
+      int id    = base + (start + step) % count;
+      int index = id_index(id);
+      if (id == 0 || bei_used[id]) continue;
+      if (port >= 0 && port_of(id) != port) continue;
+      if (bank >= 0 && level == LEVEL_LO && index % 4 != bank) continue;
+      if (bank >= 0 && level == LEVEL_MO && index % 2 != bank) continue;
+      bei_used[id] = 1'b1;
+      return id;
+    end
+    fail($sformatf("bench: no unused ODU of level %0d on port %0d in bank %0d", level, port, bank));
+    return 0;
+  endfunction
+
+  // A phase starts from ODUs whose counts the last phase read out
+  function automatic void bei_phase_begin();
+    for (int id = 0; id < ODU_COUNT; id++) bei_used[id] = 1'b0;
+  endfunction
+
+  // Two LO, one MO and one HO on each of the four ports
+  function automatic void mixed_ids(ref int ids[$], input int lo_per_port = 2);
+    for (int port = 0; port < 4; port++) begin
+      for (int count = 0; count < lo_per_port; count++) ids.push_back(fresh_id(LEVEL_LO, port, (port + count) % 4));
+      ids.push_back(fresh_id(LEVEL_MO, port, port % 2));
+      ids.push_back(fresh_id(LEVEL_HO));
+    end
+  endfunction
+
+  // Nonzero counts of 1 to limit on a random set of levels
+  function automatic bit [63:0] small_bip(int id, int limit);
+    bit [3:0]  levels = 4'(random.next()) | 4'(1 << random.below(4));
+    bit [15:0] counts = '0;
+    for (int level = 0; level < 4; level++) counts[4 * level +: 4] = 4'(1 + random.below(limit));
+    return bip_event(id, levels, counts);
+  endfunction
+
+  function automatic bit [15:0] bip_counts(bit [63:0] word);
+    bit [15:0] counts = '0;
+    for (int level = 0; level < 4; level++) if (word[16 + level]) counts[4 * level +: 4] = word[4 * level +: 4];
+    return counts;
+  endfunction
+
+  // One request every spacing cycles, which keeps both spacing rules for
+  // distinct ODUs when spacing is 2 or more
+  task automatic read_all(int ids[$], int spacing = 2);
+    foreach (ids[index]) begin
+      bwd_queue.push_back(id_reference(ids[index]));
+      wait_cycles(spacing);
+    end
+  endtask
+
+  task automatic settle();
+    drain_intake();
+    wait_cycles(EVENT_BOUND + 16);
+  endtask
+
+  task automatic tally_start(int ids[$]);
+    foreach (ids[index]) begin
+      tally_on[ids[index]] = 1'b1;
+      for (int level = 0; level < 4; level++) begin
+        tally_applied[ids[index]][level]  = 0;
+        tally_returned[ids[index]][level] = 0;
+      end
+    end
+  endtask
+
+  // Every count applied since the start must have come out exactly once
+  // when a read after the last event has returned the rest.
+  task automatic tally_close(string phase, int ids[$]);
+    int total = 0;
+    settle();
+    read_all(ids);
+    wait_cycles(16);
+    foreach (ids[index]) begin
+      int id = ids[index];
+      for (int level = 0; level < 4; level++) begin
+        total += tally_applied[id][level];
+        if (tally_applied[id][level] != tally_returned[id][level])
+          fail($sformatf("bei %s: ref %03h level %0d: %0d counts applied, %0d returned", phase, id_reference(id),
+                         level, tally_applied[id][level], tally_returned[id][level]));
+      end
+      tally_on[id] = 1'b0;
+    end
+    $display("run bei: %s: %0d counts on %0d ODUs, each returned once", phase, total, ids.size());
+  endtask
+
+  // Fillers ahead of the event in its port's FIFO and on one state bank
+  // hold it in the queue, so that the reads right after it come first. The
+  // 16 events of a port stay inside the intake rate of section 5.1 because
+  // the next target on that port comes 4 targets later.
+  task automatic bei_delayed();
+    int targets[$];
+    int delayed_before = delayed_reads;
+    bei_phase_begin();
+    for (int port = 0; port < 4; port++) targets.push_back(fresh_id(LEVEL_LO, port, port));
+    for (int port = 0; port < 4; port++) targets.push_back(fresh_id(port < 2 ? LEVEL_MO : LEVEL_HO, port, port % 2));
+    tally_start(targets);
+    foreach (targets[index]) begin
+      int     id    = targets[index];
+      int     port  = port_of(id);
+      int     bank  = (id_level(id) == LEVEL_LO) ? id_index(id) % 4 : index % 4;
+      longint start = cycle;
+      for (int count = 0; count < INTAKE_DEPTH - 1; count++) begin
+        int filler;
+        do filler = LO_BASE + 4 * random.below(LO_COUNT / 4) + bank; while (port_of(filler) != port || bei_used[filler]);
+        send_now(defect_event(filler, 21'h0, 21'h0), port);
+      end
+      send_now(small_bip(id, 15), port);
+      while (intake_queue[port].size() > 0) @(posedge clk);
+      first_read_due[id] = 1'b1;
+      for (int count = 0; count < 6; count++) begin
+        bwd_queue.push_back(id_reference(id));
+        wait_cycles(REQUEST_SPACING);
+      end
+      wait_until(start + 160);
+    end
+    $display("run bei: delayed events: %0d of %0d first reads came before the event", delayed_reads - delayed_before,
+             targets.size());
+    if (delayed_reads == delayed_before) fail("bench: no event was delayed across a read");
+    tally_close("delayed events", targets);
+  endtask
+
+  // Monitors that report only errored frames, and one read per ODU a frame
+  task automatic bei_errored_frames();
+    int targets[$];
+    bei_phase_begin();
+    mixed_ids(targets);
+    tally_start(targets);
+    intake_limited = 1'b1;
+    for (int frame = 0; frame < 6; frame++) begin
+      wait_offset(0);
+      foreach (targets[index])
+        if (random.chance(1, 2)) schedule(frame_mark(frame_now()) + 20 + random.below(980), small_bip(targets[index], 5));
+      wait_offset(500);
+      read_all(targets, 4);
+    end
+    tally_close("errored frames", targets);
+  endtask
+
+  // Counts that pass 15 between reads
+  task automatic bei_saturation();
+    int targets[$];
+    bei_phase_begin();
+    for (int bank = 0; bank < 4; bank++) targets.push_back(fresh_id(LEVEL_LO, -1, bank));
+    for (int bank = 0; bank < 2; bank++) targets.push_back(fresh_id(LEVEL_MO, -1, bank));
+    for (int count = 0; count < 2; count++) targets.push_back(fresh_id(LEVEL_HO));
+    intake_limited = 1'b1;
+
+    // 9 + 9, 15 + 15, 8 + 7 and 5 alone, then 3 and 1 after the read
+    foreach (targets[index]) begin
+      schedule(cycle, bip_event(targets[index], 4'b1111, 16'h58f9));
+      schedule(cycle, bip_event(targets[index], 4'b0111, 16'h07f9));
+    end
+    settle();
+    foreach (targets[index]) bei_expected[targets[index]] = 16'h5fff;
+    read_all(targets);
+    foreach (targets[index]) schedule(cycle, bip_event(targets[index], 4'b1001, 16'h1003));
+    settle();
+    foreach (targets[index]) bei_expected[targets[index]] = 16'h1003;
+    read_all(targets);
+
+    // A read in between takes the first 9 out
+    for (int round = 0; round < 2; round++) begin
+      foreach (targets[index]) schedule(cycle, bip_event(targets[index], 4'b0010, 16'h0090));
+      settle();
+      foreach (targets[index]) bei_expected[targets[index]] = 16'h0090;
+      read_all(targets);
+    end
+
+    // 10 stored and 8 more sent at the read
+    foreach (targets[index]) schedule(cycle, bip_event(targets[index], 4'b0100, 16'h0a00));
+    settle();
+    intake_limited = 1'b0;
+    foreach (targets[index]) begin
+      send_now(bip_event(targets[index], 4'b0100, 16'h0800));
+      bwd_queue.push_back(id_reference(targets[index]));
+      wait_cycles(40);
+    end
+    settle();
+    read_all(targets);
+    wait_cycles(16);
+    $display("run bei: saturation: 15 returned for 18 to 30 applied on %0d ODUs", targets.size());
+  endtask
+
+  // A read in each cycle around an event on the same word, from 2 cycles
+  // before the event to 21 after it on the banks and 12 after it on the
+  // HO flops. Each word holds counts already, so the read makes a consume.
+  task automatic bei_same_cycle();
+    int        targets[$];
+    int        offsets[$];
+    bit [63:0] preload[$];
+    bit [63:0] timed[$];
+    int        earlier [2];
+    int        later [2];
+    bei_phase_begin();
+    for (int count = 0; count < 24; count++) begin
+      targets.push_back(fresh_id(LEVEL_LO, -1, count % 4));
+      offsets.push_back(count - 2);
+    end
+    for (int count = 0; count < 8; count++) begin
+      targets.push_back(fresh_id(LEVEL_MO, -1, count % 2));
+      offsets.push_back(3 * count);
+    end
+    for (int count = 0; count < HO_COUNT - 1; count++) begin
+      targets.push_back(fresh_id(LEVEL_HO));
+      offsets.push_back(count - 2);
+    end
+    tally_start(targets);
+    intake_limited = 1'b1;
+    foreach (targets[index]) begin
+      preload.push_back(small_bip(targets[index], 7));
+      timed.push_back(small_bip(targets[index], 7));
+      schedule(cycle, preload[index]);
+    end
+    settle();
+
+    intake_limited = 1'b0;
+    begin
+      longint start = cycle + 16;
+      foreach (targets[index]) begin
+        longint event_at = start + 40 * index;
+        longint read_at  = event_at + offsets[index];
+        wait_until(read_at < event_at ? read_at : event_at);
+        if (read_at < event_at) bwd_queue.push_back(id_reference(targets[index]));
+        else send_now(timed[index]);
+        wait_until(read_at < event_at ? event_at : read_at);
+        if (read_at < event_at) send_now(timed[index]);
+        else bwd_queue.push_back(id_reference(targets[index]));
+      end
+    end
+    wait_cycles(16);
+
+    earlier = '{0, 0};
+    later   = '{0, 0};
+    foreach (targets[index]) begin
+      int        id   = targets[index];
+      int        kind = id_level(id) == LEVEL_HO ? 1 : 0;
+      bit [15:0] first = bip_counts(preload[index]);
+      bit [15:0] both  = first + bip_counts(timed[index]);
+      if (bei_seen[id] == first) earlier[kind]++;
+      else if (bei_seen[id] == both) later[kind]++;
+    end
+    $display("run bei: same cycle: banks %0d reads before and %0d after the event, HO %0d before and %0d after",
+             earlier[0], later[0], earlier[1], later[1]);
+    tally_close("read at an event", targets);
+  endtask
+
+  // Reads and events while the APB side is reset, and a read of an HO ODU
+  // in the first cycle after the APB reset ends
+  task automatic bei_apb_reset();
+    int targets[$];
+    int readers[$];
+    int first;
+    bei_phase_begin();
+    mixed_ids(readers, 1);
+    first = fresh_id(LEVEL_HO);
+    targets = readers;
+    targets.push_back(first);
+    tally_start(targets);
+    intake_limited = 1'b1;
+    fork
+      begin
+        wait_cycles(200);
+        apb_reset_pulse(6);
+        bwd_queue.push_back(id_reference(first));
+      end
+      for (int round = 0; round < 8; round++) begin
+        foreach (targets[index]) if (random.chance(1, 2)) schedule(cycle, small_bip(targets[index], 3));
+        read_all(readers, 3);
+        wait_cycles(40);
+      end
+    join
+    tally_close("APB reset", targets);
+  endtask
+
+  // Requests that break the spacing rules, each counted once in
+  // BACKWARD_CONFLICTS, and exact counts again after a clean read
+  task automatic bei_conflicts();
+    int        targets[$];
+    int        sequence_ids[$];
+    int        sequence_at[$];
+    bit [63:0] refill[$];
+    bit [31:0] value;
+    access_t   access;
+    int        expected;
+    bei_phase_begin();
+
+    // Offsets of one pattern, its ODUs and the conflicts it must count
+    begin
+      int mo_a   = fresh_id(LEVEL_MO, -1, 0);
+      int mo_b   = fresh_id(LEVEL_MO, -1, 1);
+      int mo_b2  = fresh_id(LEVEL_MO, -1, 1);
+      int lo_x   = fresh_id(LEVEL_LO, -1, 0);
+      int lo_x2  = fresh_id(LEVEL_LO, -1, 0);
+      int lo_y   = fresh_id(LEVEL_LO, -1, 1);
+      int lo_z   = fresh_id(LEVEL_LO, -1, 2);
+      int ho_h   = fresh_id(LEVEL_HO);
+      int ho_g   = fresh_id(LEVEL_HO);
+      int mo_e   = fresh_id(LEVEL_MO, -1, 0);
+      int mo_o   = fresh_id(LEVEL_MO, -1, 1);
+      int lo_u   = fresh_id(LEVEL_LO, -1, 0);
+      int lo_v   = fresh_id(LEVEL_LO, -1, 1);
+      int lo_w   = fresh_id(LEVEL_LO, -1, 2);
+      int mo_w   = fresh_id(LEVEL_MO, -1, 0);
+      int lo_t1  = fresh_id(LEVEL_LO, -1, 3);
+      int lo_t2  = fresh_id(LEVEL_LO, -1, 3);
+      int lo_t3  = fresh_id(LEVEL_LO, -1, 3);
+      int ids[$]     = '{mo_a, mo_a,  mo_b, mo_b2,  lo_x, lo_x2,  lo_y, lo_y,  lo_z, lo_z,  ho_h, ho_h, ho_h,
+                         ho_g, ho_g,  mo_e, mo_o,  lo_u, lo_v,  lo_w, mo_w,  lo_t1, lo_t2, lo_t3};
+      int offsets[$] = '{0, 1,        0, 1,         0, 1,         0, 5,        0, 8,        0, 1, 7,
+                         0, 8,        0, 1,         0, 1,         0, 1,        0, 1, 2};
+      int starts[$]  = '{0, 0,        1, 1,         2, 2,         3, 3,        4, 4,        5, 5, 5,
+                         6, 6,        7, 7,         8, 8,         9, 9,        10, 10, 10};
+      expected = 8;
+      targets = '{mo_a, mo_b, mo_b2, lo_x, lo_x2, lo_y, lo_z, ho_h, ho_g, mo_e, mo_o, lo_u, lo_v, lo_w, mo_w,
+                  lo_t1, lo_t2, lo_t3};
+      foreach (ids[index]) begin
+        sequence_ids.push_back(ids[index]);
+        sequence_at.push_back(32 * starts[index] + offsets[index]);
+      end
+    end
+
+    intake_limited = 1'b1;
+    foreach (targets[index]) schedule(cycle, small_bip(targets[index], 15));
+    settle();
+    indirect(OP_WRITE, SPACE_COUNTERS, 12'(COUNTER_BACKWARD_CONFLICTS), 64'h0, access);
+
+    begin
+      longint start = cycle + 8;
+      foreach (sequence_ids[index]) begin
+        wait_until(start + sequence_at[index]);
+        bwd_queue.push_back(id_reference(sequence_ids[index]));
+      end
+    end
+    wait_cycles(32);
+    read_counter(COUNTER_BACKWARD_CONFLICTS, value);
+    if (value != expected)
+      fail($sformatf("BACKWARD_CONFLICTS reads %0d after %0d requests that broke a spacing rule", value, expected));
+    $display("run bei: conflicts: BACKWARD_CONFLICTS reads %0d, %0d expected", value, expected);
+
+    // A clean read takes the counts as found, and counts are exact again
+    read_all(targets);
+    foreach (targets[index]) begin
+      refill.push_back(small_bip(targets[index], 15));
+      schedule(cycle, refill[index]);
+    end
+    settle();
+    foreach (targets[index]) bei_expected[targets[index]] = bip_counts(refill[index]);
+    read_all(targets);
+    wait_cycles(16);
+  endtask
+
+  // Reads before, during and after a core reset. Counts stored before it
+  // are cleared by init, and the counts of events taken during init come
+  // out after it.
+  task automatic bei_core_reset();
+    int     targets[$];
+    longint release_edge;
+    bei_phase_begin();
+    mixed_ids(targets, 1);
+    intake_limited = 1'b1;
+    foreach (targets[index]) schedule(cycle, small_bip(targets[index], 15));
+    settle();
+
+    // Reads running into the reset, the last ones sampled in it
+    fork
+      read_all(targets, 2);
+    join_none
+    wait_cycles(9);
+    #0.3 rst_n = 1'b0;
+    wait_cycles(4);
+    tally_start(targets);
+    wait_cycles(20);
+    #0.3 rst_n = 1'b1;
+    release_edge = cycle + 1;
+
+    // Init: errors, and events that wait in the queue
+    for (int round = 0; round < 4; round++) begin
+      wait_until(release_edge + 20 + 60 * round);
+      read_all(targets, 2);
+    end
+    foreach (targets[index]) send_now(small_bip(targets[index], 15));
+
+    // First requests after init
+    wait_until(release_edge + INIT_CYCLES + 1);
+    read_all(targets, 2);
+    wait_core_ready();
+    establish_phase(26'h0000_2001);
+    tally_close("core reset", targets);
+  endtask
+
+  task automatic run_bei();
+    establish_phase(26'h0000_2001);
+    backward_on = 1'b0;
+    wait_frames(1);
+    bei_delayed();
+    bei_errored_frames();
+    bei_saturation();
+    bei_same_cycle();
+    bei_apb_reset();
+    bei_conflicts();
+    bei_core_reset();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: overrun
   // ---------------------------------------------------------------------------
 
@@ -2191,6 +2631,7 @@ module odu_cae_tb;
     burst_responses = 0;
     burst_consumes = 0;
     burst_counting = 1'b0;
+    delayed_reads = 0;
     sweep_max_seen = 0;
     in_rate = 1'b1;
     not_ready_tolerated = 1'b0;
@@ -2210,6 +2651,10 @@ module odu_cae_tb;
     for (int id = 0; id < ODU_COUNT; id++) begin
       arrival_offset[id] = -1;
       burst_taken[id] = 1'b0;
+      tally_on[id] = 1'b0;
+      bei_expected[id] = -1;
+      first_read_due[id] = 1'b0;
+      bei_seen[id] = '0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2240,6 +2685,7 @@ module odu_cae_tb;
       "hierarchy":    run_hierarchy();
       "overrun":      run_overrun();
       "random":       run_random();
+      "bei":          run_bei();
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
       end
