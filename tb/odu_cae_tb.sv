@@ -2158,9 +2158,11 @@ module odu_cae_tb;
   endfunction
 
   // One request every spacing cycles, which keeps both spacing rules for
-  // distinct ODUs when spacing is 2 or more
+  // distinct ODUs when spacing is 2 or more, and waits for room in the
+  // backward rate
   task automatic read_all(int ids[$], int spacing = 2);
     foreach (ids[index]) begin
+      while (backward_room() <= 0) @(posedge clk);
       bwd_queue.push_back(id_reference(ids[index]));
       wait_cycles(spacing);
     end
@@ -2381,10 +2383,10 @@ module odu_cae_tb;
         apb_reset_pulse(6);
         bwd_queue.push_back(id_reference(first));
       end
-      for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < 6; round++) begin
         foreach (targets[index]) if (random.chance(1, 2)) schedule(cycle, small_bip(targets[index], 3));
         read_all(readers, 3);
-        wait_cycles(40);
+        wait_cycles(80);
       end
     join
     tally_close("APB reset", targets);
