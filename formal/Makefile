@@ -12,8 +12,13 @@ CC      := cc
 CFLAGS  := -O2 -mcx16
 RUN     := timeout $(LIMIT) taskset -c $(CPUS)
 
-MODELS  := bank_rmw apb_handshake
-FAULTS  := $(foreach m,$(MODELS),$(foreach n,1 2 3 4 5,$(m)_fault$(n)))
+MODELS  := bank_rmw bank_bei apb_handshake
+
+fault_numbers_bank_rmw      := 1 2 3 4 5
+fault_numbers_bank_bei      := 1 2 3 4
+fault_numbers_apb_handshake := 1 2 3 4 5
+
+FAULTS  := $(foreach m,$(MODELS),$(foreach n,$(fault_numbers_$(m)),$(m)_fault$(n)))
 
 .PHONY: all faults cases install clean check-tool $(MODELS) $(FAULTS)
 .SECONDARY:
@@ -56,6 +61,10 @@ expect_bank_rmw_fault2      := lane lost too many cycles in one sweep
 expect_bank_rmw_fault3      := lane waits for an event that started after the level began
 expect_bank_rmw_fault4      := write-back buffer overflow
 expect_bank_rmw_fault5      := at most one read-modify-write in flight per word
+expect_bank_bei_fault1      := settled word holds every count not returned
+expect_bank_bei_fault2      := settled word holds every count not returned
+expect_bank_bei_fault3      := settled word holds the last update of the other field
+expect_bank_bei_fault4      := settled word holds every count not returned
 expect_apb_handshake_fault1 := busy core has not applied its access yet
 expect_apb_handshake_fault2 := deadlock
 expect_apb_handshake_fault3 := request raised while the core is busy
@@ -78,6 +87,11 @@ $(BUILD)/bank_rmw_fault%.m: bank_rmw.m Makefile
 	sed -E -e 's/^( +FAULT +: )0;/\1$*;/' $(call limits,bank_rmw_fault$*) $< > $@
 	@grep -q "FAULT *: $*;" $@
 
+$(BUILD)/bank_bei_fault%.m: bank_bei.m Makefile
+	@mkdir -p $(BUILD)
+	sed -E -e 's/^( +FAULT +: )0;/\1$*;/' $< > $@
+	@grep -q "FAULT *: $*;" $@
+
 $(BUILD)/apb_handshake_fault%.m: apb_handshake.m Makefile
 	@mkdir -p $(BUILD)
 	sed -E -e 's/^( +FAULT +: )0;/\1$*;/' $(call limits,apb_handshake_fault$*) $< > $@
@@ -89,6 +103,7 @@ $(BUILD)/%.c: $(BUILD)/%.m | check-tool
 
 # input value that means no request, for the trace filter
 none_bank_rmw := $(shell sed -n 's/^ *WORDS *: *\([0-9]*\);.*/\1/p' bank_rmw.m)
+none_bank_bei := $(shell sed -n 's/^ *WORDS *: *\([0-9]*\);.*/\1/p' bank_bei.m)
 
 $(FAULTS): %: $(BUILD)/%
 	@$(RUN) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1; status=$$?; \
