@@ -17,6 +17,9 @@ module backward_port
   input  logic [19:0]                        port_field [6],
   input  logic [5:0]                         port_uncorrectable,
   input  logic [HO_COUNT*HO_STATE_WIDTH-1:0] ho_state,
+  output logic                               ho_consume,
+  output logic [3:0]                         ho_consume_index,
+  output logic                               conflict,
 
   output logic                               response_valid,
   output logic [11:0]                        response_odu,
@@ -102,6 +105,77 @@ module backward_port
     stage_source[2] <= stage_source[1];
     stage_odu[1]    <= stage_odu[0];
     stage_odu[2]    <= stage_odu[1];
+  end
+
+  // -------------------------------------------------------------------------
+  // HO consume
+  // -------------------------------------------------------------------------
+
+  // The HO flops give up the counts they return at the edge that loads the
+  // response. Clearing counts that are zero changes nothing, so every HO
+  // response without an error consumes.
+  assign ho_consume       = stage_valid[2] && stage_source[2][6] && !stage_err[2];
+  assign ho_consume_index = stage_odu[2][3:0];
+
+  // -------------------------------------------------------------------------
+  // Request rules
+  // -------------------------------------------------------------------------
+
+  // A request breaks a rule when the ODU was requested in the 7 cycles
+  // before, or when it and the request of the cycle before are MO or LO ODUs
+  // of one SRAM. The delay line and the response register hold the requests
+  // of 1 to 4 cycles before, and three more registers the rest.
+  logic [2:0]  history_valid;
+  logic [11:0] history_odu [3];
+  logic [6:0]  earlier_valid;
+  logic [11:0] earlier_odu [7];
+  logic        repeated;
+  logic        same_sram;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      history_valid <= '0;
+    end else begin
+      history_valid <= {history_valid[1:0], response_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_odu[0] <= response_odu;
+    history_odu[1] <= history_odu[0];
+    history_odu[2] <= history_odu[1];
+  end
+
+  assign earlier_valid = {history_valid, response_valid, stage_valid};
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      earlier_odu[i]     = stage_odu[i];
+      earlier_odu[i + 4] = history_odu[i];
+    end
+    earlier_odu[3] = response_odu;
+  end
+
+  always_comb begin
+    repeated = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      if (earlier_valid[i] && earlier_odu[i] == edge_odu) begin
+        repeated = 1'b1;
+      end
+    end
+  end
+
+  assign same_sram = stage_valid[0] && reference_valid(stage_odu[0])
+                  && edge_odu[11:10] == stage_odu[0][11:10]
+                  && ((edge_odu[11:10] == 2'(LEVEL_LO) && edge_odu[1:0] == stage_odu[0][1:0])
+                   || (edge_odu[11:10] == 2'(LEVEL_MO) && edge_odu[0] == stage_odu[0][0]));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      conflict <= 1'b0;
+    end else begin
+      conflict <= edge_valid && reference_valid(edge_odu) && (repeated || same_sram);
+    end
   end
 
   // -------------------------------------------------------------------------

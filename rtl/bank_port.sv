@@ -2,12 +2,15 @@
 // bank_port.sv : SRAM arbitration, write-back buffer and read pipeline
 // ---------------------------------------------------------------------------
 
-module bank_port #(
+module bank_port
+  import odu_cae_pkg::*;
+#(
   parameter int                    CODE_WIDTH     = 64,
   parameter int                    DATA_WIDTH     = 57,
   parameter int                    ADDRESS_WIDTH  = 8,
   parameter int                    WINDOW_SIZE    = 4,
   parameter logic                  WORD_REPAIR    = 1'b0,
+  parameter logic                  CONSUME        = 1'b0,
   parameter logic [CODE_WIDTH-1:0] INIT_CODE_EVEN = '0,
   parameter logic [CODE_WIDTH-1:0] INIT_CODE_ODD  = '0
 ) (
@@ -53,6 +56,7 @@ module bank_port #(
   output logic                     read_corrected,
   output logic                     read_uncorrectable,
   output logic [1:0]               read_slot,
+  output logic                     read_consumed,
 
   output logic                     ecc_corrected,
   output logic                     ecc_uncorrectable,
@@ -75,6 +79,7 @@ module bank_port #(
   // the write-back leaves the slot or the reader releases it.
   logic [SLOTS-1:0]         slot_held;
   logic [SLOTS-1:0]         slot_ready;
+  logic [SLOTS-1:0]         slot_frozen;
   logic [ADDRESS_WIDTH-1:0] slot_address [SLOTS];
   logic [CODE_WIDTH-1:0]    slot_code    [SLOTS];
 
@@ -82,6 +87,7 @@ module bank_port #(
   logic             free_one;
   logic             free_two;
   logic [1:0]       free_index;
+  logic [SLOTS-1:0] drainable;
   logic [1:0]       ready_index;
   logic             ready_any;
 
@@ -90,7 +96,8 @@ module bank_port #(
   assign free_two  = (free[0] & (free[1] | free[2] | free[3]))
                    | (free[1] & (free[2] | free[3]))
                    | (free[2] & free[3]);
-  assign ready_any = |slot_ready;
+  assign drainable = slot_ready & ~slot_frozen;
+  assign ready_any = |drainable;
 
   // Lowest free and lowest ready slot
   always_comb begin
@@ -105,7 +112,7 @@ module bank_port #(
   always_comb begin
     ready_index = 2'd0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (slot_ready[i]) begin
+      if (drainable[i]) begin
         ready_index = 2'(i);
       end
     end
@@ -134,15 +141,34 @@ module bank_port #(
     in_window = active && !distance[ADDRESS_WIDTH] && distance < (ADDRESS_WIDTH+1)'(WINDOW_SIZE);
   endfunction
 
-  logic sweep_held;
-  logic event_blocked;
-  logic indirect_blocked;
+  // An indirect access is never granted with a backward read, so the
+  // backward read borrows its comparators to find the slot of its word.
+  logic                     sweep_held;
+  logic                     event_blocked;
+  logic                     indirect_blocked;
+  logic                     consume_busy;
+  logic [ADDRESS_WIDTH-1:0] compare_address;
+  logic [SLOTS-1:0]         compare_match;
+  logic [1:0]               match_index;
+
+  assign compare_address = backward_read ? backward_address : indirect_address;
+
+  always_comb begin
+    match_index = 2'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      compare_match[i] = slot_held[i] && slot_address[i] == compare_address;
+      if (compare_match[i]) begin
+        match_index = 2'(i);
+      end
+    end
+  end
 
   assign sweep_held       = held(sweep_address, slot_held, slot_address);
   assign event_blocked    = held(event_address, slot_held, slot_address)
                           | in_window(event_address, window_active, window_start);
-  assign indirect_blocked = held(indirect_address, slot_held, slot_address)
-                          | in_window(indirect_address, window_active, window_start);
+  assign indirect_blocked = (|compare_match)
+                          | in_window(indirect_address, window_active, window_start)
+                          | consume_busy;
 
   // -------------------------------------------------------------------------
   // Results
@@ -171,6 +197,10 @@ module bank_port #(
                         : fix_result_code;
   assign result_pending = result_valid && result_write;
 
+  logic result_drainable;
+
+  assign result_drainable = result_pending && !slot_frozen[result_slot];
+
   // A slot released in this cycle counts as free for an event, so that events
   // find the free half of a bank while the lane walks it without changes.
   logic event_room;
@@ -183,7 +213,12 @@ module bank_port #(
 
   // The lower requesters (write-back, event, indirect) are ranked among
   // themselves first, so that the late sweep grant only picks between the
-  // upper and the lower winner.
+  // upper and the lower winner. The cycle after a backward read's data is
+  // decoded is kept for its consume, or the next one when another backward
+  // read takes it.
+  logic                     consume_due;
+  logic                     deferred_pending;
+  logic                     reserve;
   logic                     upper_busy;
   logic                     drain_waiting;
   logic                     event_ok;
@@ -196,9 +231,10 @@ module bank_port #(
   logic                     slot_read;
   logic [1:0]               drain_slot;
 
-  assign sweep_allowed  = !init_active && !backward_read && free_one && !sweep_held;
-  assign upper_busy     = init_active || backward_read || sweep_read;
-  assign drain_waiting  = ready_any || result_pending;
+  assign reserve        = consume_due || deferred_pending;
+  assign sweep_allowed  = !init_active && !backward_read && !reserve && free_one && !sweep_held;
+  assign upper_busy     = init_active || backward_read || reserve || sweep_read;
+  assign drain_waiting  = ready_any || result_drainable;
   assign event_ok       = event_request && !drain_waiting && event_room && !event_blocked;
   assign indirect_ok    = indirect_request && !drain_waiting && !event_ok && !indirect_blocked;
   assign drain          = !upper_busy && drain_waiting;
@@ -233,38 +269,60 @@ module bank_port #(
   logic                     next_write;
   logic [ADDRESS_WIDTH-1:0] next_address;
   logic [CODE_WIDTH-1:0]    next_data;
+  logic                     consume_write;
+  logic [ADDRESS_WIDTH-1:0] consume_address;
 
-  assign next_enable = upper_busy || lower_enable;
-  assign next_write  = init_active || (!upper_busy && lower_write);
+  assign next_enable = init_active || backward_read || sweep_read || consume_write
+                    || (!upper_busy && lower_enable);
+  assign next_write  = init_active || consume_write || (!upper_busy && lower_write);
+
+  // The late sweep grant picks last, between the lane's address and that of
+  // every other access, which a sweep read never meets.
+  logic [ADDRESS_WIDTH-1:0] other_address;
 
   always_comb begin
     if (init_active) begin
-      next_address = init_address[ADDRESS_WIDTH-1:0];
+      other_address = init_address[ADDRESS_WIDTH-1:0];
     end else if (backward_read) begin
-      next_address = backward_address;
-    end else if (sweep_read) begin
-      next_address = sweep_address;
+      other_address = backward_address;
+    end else if (reserve) begin
+      other_address = consume_address;
     end else begin
-      next_address = lower_address;
+      other_address = lower_address;
     end
   end
 
+  assign next_address = sweep_read ? sweep_address : other_address;
+
   // The write data follows the waiting writes, not the grants, so that the
   // late sweep grant does not reach the 64 data registers. The macro ignores
-  // the data of a read.
-  logic data_load;
+  // the data of a read. A consume loads its data in the cycle of its decode
+  // and keeps it through a cycle that a backward read takes.
+  logic                  data_load;
+  logic                  consume_live;
+  logic                  consume_raw;
+  logic                  consume_merge;
+  logic [CODE_WIDTH-1:0] consume_change;
+  logic [1:0]            slot_select;
+  logic [CODE_WIDTH-1:0] slot_word;
+  logic [CODE_WIDTH-1:0] data_source;
 
-  assign data_load = init_active || ready_any || result_pending || indirect_request;
+  assign data_load = init_active || consume_live
+                  || (!deferred_pending && (ready_any || result_pending || indirect_request));
+  assign slot_word = slot_code[slot_select];
+  assign next_data = data_source ^ consume_change;
 
   always_comb begin
     if (init_active) begin
-      next_data = init_address[0] ? INIT_CODE_ODD : INIT_CODE_EVEN;
-    end else if (ready_any) begin
-      next_data = slot_code[ready_index];
+      data_source = init_address[0] ? INIT_CODE_ODD : INIT_CODE_EVEN;
+    end else if (consume_raw) begin
+      data_source = read_code;
+    end else if (ready_any || consume_merge) begin
+      data_source = slot_word;
     end else if (result_pending) begin
-      next_data = result_code;
+      data_source = result_code;
     end else begin
-      next_data = indirect_code;
+      data_source = indirect_code;
     end
   end
 
@@ -346,6 +404,182 @@ module bank_port #(
   endgenerate
 
   assign read_slot = tag_slot[2];
+
+  // -------------------------------------------------------------------------
+  // Consume
+  // -------------------------------------------------------------------------
+
+  // A backward read's consume is decided when its data is decoded. It writes
+  // the word as read with the returned counts removed or, when the slot that
+  // the read found already holds a result, that result with them removed,
+  // which then replaces the slot's write-back. A result still to come belongs
+  // to an owner that took the counts out itself.
+  logic [SLOTS-1:0] consume_release;
+
+  generate
+    if (CONSUME) begin : g_consume
+      logic [2:0]               tag_backward;
+      logic [2:0]               tag_owner;
+      logic [2:0]               tag_link;
+      logic [2:1]               tag_consumed;
+      logic [1:0]               tag_link_slot [3];
+      logic [SLOTS-1:0]         frozen;
+      logic [SLOTS-1:0]         thaw;
+      logic [SLOTS-1:0]         released;
+      logic                     same_01;
+      logic                     same_02;
+      logic                     owner_after_1;
+      logic                     owner_after_2;
+      logic                     owner_before_1;
+      logic                     owner_before_2;
+      logic [15:0]              returned;
+      logic [15:0]              source_counts;
+      logic [15:0]              change;
+      logic [STATE_WIDTH-1:0]   change_data;
+      logic [CODE_WIDTH-1:0]    change_code;
+      logic                     needed;
+      logic                     late;
+      logic                     live_done;
+      logic                     deferred_done;
+      logic                     deferred_needed;
+      logic                     deferred_late;
+      logic                     deferred_link;
+      logic [1:0]               deferred_link_slot;
+      logic [ADDRESS_WIDTH-1:0] deferred_address;
+
+      // Tags of backward reads, of reads that took a slot (owners), of the
+      // slot that a backward read found and of owners whose copy a backward
+      // read consumed. Stage 0 of the consumed tag is always clear.
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          tag_backward <= '0;
+          tag_owner    <= '0;
+          tag_link     <= '0;
+          tag_consumed <= '0;
+        end else begin
+          tag_backward    <= {tag_backward[1:0], backward_read && !init_active};
+          tag_owner       <= {tag_owner[1:0], slot_read};
+          tag_link        <= {tag_link[1:0], backward_read && (|compare_match)};
+          tag_consumed[1] <= owner_after_1 || owner_after_2;
+          tag_consumed[2] <= tag_consumed[1] || owner_before_1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        tag_link_slot[0] <= match_index;
+        tag_link_slot[1] <= tag_link_slot[0];
+        tag_link_slot[2] <= tag_link_slot[1];
+      end
+
+      // An owner that read its word within two cycles of a backward read, on
+      // either side, holds the counts that the backward read returns, so its
+      // result takes them out.
+      assign same_01        = tag_valid[0] && tag_valid[1] && tag_address[0] == tag_address[1];
+      assign same_02        = tag_valid[0] && tag_valid[2] && tag_address[0] == tag_address[2];
+      assign owner_after_1  = tag_owner[0] && tag_backward[1] && same_01;
+      assign owner_after_2  = tag_owner[0] && tag_backward[2] && same_02;
+      assign owner_before_1 = tag_owner[1] && tag_backward[0] && same_01;
+      assign owner_before_2 = tag_owner[2] && tag_backward[0] && same_02;
+      assign read_consumed  = tag_consumed[2] || owner_before_2;
+
+      assign consume_due   = tag_backward[2];
+      assign consume_live  = consume_due && !deferred_pending;
+      assign consume_busy  = (|tag_backward) || deferred_pending;
+      assign slot_select   = consume_due ? tag_link_slot[2] : ready_index;
+      assign consume_raw   = consume_live && !late;
+      assign consume_merge = consume_live && late;
+
+      // The code is linear, so the 16 BEI bits change by XOR with the
+      // encoding of the change alone, which leaves a single error in place.
+      assign returned      = read_data[BEI_LSB +: 16];
+      assign needed        = returned != '0 && !read_uncorrectable;
+      assign late          = tag_link[2] && slot_ready[tag_link_slot[2]];
+      assign source_counts = late ? code_counts(slot_word) : returned;
+      assign change        = source_counts ^ remove_counts(source_counts, returned);
+      assign change_data   = STATE_WIDTH'(change) << BEI_LSB;
+
+      secded_64_57_encode u_change (
+        .data (change_data),
+        .code (change_code)
+      );
+
+      assign consume_change = consume_live ? change_code : '0;
+
+      // A consume whose cycle a backward read takes is written in the next
+      // one, which the request rules keep free of backward reads.
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          deferred_pending <= 1'b0;
+        end else begin
+          deferred_pending <= consume_live && backward_read;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        deferred_needed    <= needed;
+        deferred_late      <= late;
+        deferred_link      <= tag_link[2];
+        deferred_link_slot <= tag_link_slot[2];
+        deferred_address   <= tag_address[2];
+      end
+
+      assign live_done       = consume_live && !backward_read;
+      assign deferred_done   = deferred_pending && !backward_read;
+      assign consume_address = deferred_pending ? deferred_address : tag_address[2];
+      assign consume_write   = (live_done && needed) || (deferred_done && deferred_needed);
+
+      // A slot that a backward read found is frozen until that read's consume
+      // is written or dropped: it neither drains nor passes its result
+      // straight on. A freeze outlasts a thaw in the same cycle, and a
+      // release ends both. A consume that a broken request rule drops only
+      // thaws its slot.
+      always_comb begin
+        for (int i = 0; i < SLOTS; i++) begin
+          consume_release[i] = (live_done && needed && late && tag_link_slot[2] == 2'(i))
+                            || (deferred_done && deferred_needed && deferred_late
+                                && deferred_link_slot == 2'(i));
+          thaw[i]            = (consume_due && !(consume_live && backward_read)
+                                && tag_link[2] && tag_link_slot[2] == 2'(i))
+                            || (deferred_pending && deferred_link && deferred_link_slot == 2'(i));
+          released[i]        = consume_release[i]
+                            || (result_valid && result_slot == 2'(i) && (!result_write || drain_bypass))
+                            || (drain && ready_any && ready_index == 2'(i));
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          frozen <= '0;
+        end else begin
+          for (int i = 0; i < SLOTS; i++) begin
+            if (released[i]) begin
+              frozen[i] <= 1'b0;
+            end else if (backward_read && compare_match[i]) begin
+              frozen[i] <= 1'b1;
+            end else if (thaw[i]) begin
+              frozen[i] <= 1'b0;
+            end
+          end
+        end
+      end
+
+      assign slot_frozen = frozen;
+    end else begin : g_no_consume
+      assign read_consumed    = 1'b0;
+      assign consume_due      = 1'b0;
+      assign consume_live     = 1'b0;
+      assign consume_busy     = 1'b0;
+      assign consume_raw      = 1'b0;
+      assign consume_merge    = 1'b0;
+      assign consume_change   = '0;
+      assign deferred_pending = 1'b0;
+      assign consume_write    = 1'b0;
+      assign consume_address  = '0;
+      assign slot_select      = ready_index;
+      assign consume_release  = '0;
+      assign slot_frozen      = '0;
+    end
+  endgenerate
 
   // -------------------------------------------------------------------------
   // Provisioning and map words
@@ -432,7 +666,7 @@ module bank_port #(
             slot_ready[i] <= 1'b1;
           end
         end
-        if (drain && ready_any && ready_index == 2'(i)) begin
+        if ((drain && ready_any && ready_index == 2'(i)) || consume_release[i]) begin
           slot_held[i]  <= 1'b0;
           slot_ready[i] <= 1'b0;
         end

@@ -20,12 +20,15 @@ module bank_scheduler
   input  logic [STATE_WIDTH-1:0]       port_data [6],
   input  logic [5:0]                   port_uncorrectable,
   input  logic [1:0]                   port_slot [6],
+  input  logic [5:0]                   port_consumed,
 
   output logic [5:0]                   result_valid,
   output logic                         result_write,
   output logic [1:0]                   result_slot,
   output logic [63:0]                  result_code,
 
+  input  logic                         ho_consume,
+  input  logic [3:0]                   ho_consume_index,
   output logic                         ho_write,
   output logic [3:0]                   ho_index,
   output logic                         ho_bip,
@@ -89,10 +92,16 @@ module bank_scheduler
   logic       head_leave;
   logic       accept;
 
+  // An HO event waits for a cycle in which no backward read consumes the
+  // flops of another HO ODU, because the flops take one write a cycle.
+  logic       ho_ready;
+
   assign head         = entry[pointer];
   assign head_valid   = entry_valid[pointer];
   assign head_ho      = head.ok && head.port == '0;
-  assign head_leave   = head_valid && !init_active && (!head.ok || head_ho || (port_grant & head.port) != '0);
+  assign ho_ready     = !ho_consume || ho_consume_index == head.index;
+  assign head_leave   = head_valid && !init_active
+                     && (!head.ok || (head_ho && ho_ready) || (port_grant & head.port) != '0);
   assign event_ready  = entry_valid != 2'b11;
   assign accept       = event_valid && event_ready;
   assign fill         = head_valid ? !pointer : pointer;
@@ -138,7 +147,7 @@ module bank_scheduler
   // HO events and drops
   // -------------------------------------------------------------------------
 
-  assign ho_write = head_valid && !init_active && head_ho;
+  assign ho_write = head_valid && !init_active && head_ho && ho_ready;
   assign ho_index = head.index;
   assign ho_bip   = head.bip;
   assign ho_field = head.field;
@@ -193,20 +202,24 @@ module bank_scheduler
   logic [STATE_WIDTH-1:0]       fetch_word;
   logic                         fetch_uncorrectable;
   logic [1:0]                   fetch_slot;
+  logic                         fetch_consumed;
   logic [STATE_WIDTH-1:0]       select_word;
   logic                         select_uncorrectable;
   logic [1:0]                   select_slot;
+  logic                         select_consumed;
 
   // Word of the port that was read
   always_comb begin
     select_word          = '0;
     select_uncorrectable = 1'b0;
     select_slot          = '0;
+    select_consumed      = 1'b0;
     for (int p = 0; p < 6; p++) begin
       if (stage_port[2][p]) begin
         select_word          = select_word | port_data[p];
         select_uncorrectable = select_uncorrectable | port_uncorrectable[p];
         select_slot          = select_slot | port_slot[p];
+        select_consumed      = select_consumed | port_consumed[p];
       end
     end
   end
@@ -226,6 +239,7 @@ module bank_scheduler
     fetch_word          <= select_word;
     fetch_uncorrectable <= select_uncorrectable;
     fetch_slot          <= select_slot;
+    fetch_consumed      <= select_consumed;
   end
 
   // -------------------------------------------------------------------------
@@ -237,7 +251,7 @@ module bank_scheduler
   logic [STATE_WIDTH-1:0] update_word;
   logic [63:0]            update_code;
 
-  assign update_word = apply_event(fetch_word, fetch_bip, fetch_field);
+  assign update_word = apply_event(fetch_word, fetch_bip, fetch_field, fetch_consumed);
 
   secded_64_57_encode u_encode (
     .data (update_word),

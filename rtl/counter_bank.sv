@@ -17,6 +17,7 @@ module counter_bank
   input  logic [PORT_COUNT-1:0] ecc_uncorrectable,
   input  logic [7:0]            ecc_address [PORT_COUNT],
   input  logic                  backward_error,
+  input  logic                  backward_conflict,
 
   input  logic                  clear,
   input  logic [3:0]            clear_index,
@@ -87,12 +88,13 @@ module counter_bank
       cleared[i]   = clear && clear_index == 4'(i);
       increment[i] = '0;
     end
-    increment[COUNTER_SWEEP_OVERRUNS]    = 4'(overrun);
-    increment[COUNTER_EVENTS_INVALID]    = 4'(events_invalid);
-    increment[COUNTER_EVENTS_APPLIED]    = 4'(events_applied[0]) + 4'(events_applied[1]);
-    increment[COUNTER_ECC_CORRECTED]     = report_corrected;
-    increment[COUNTER_ECC_UNCORRECTABLE] = report_uncorrectable;
-    increment[COUNTER_BACKWARD_ERRORS]   = 4'(backward_error);
+    increment[COUNTER_SWEEP_OVERRUNS]     = 4'(overrun);
+    increment[COUNTER_EVENTS_INVALID]     = 4'(events_invalid);
+    increment[COUNTER_EVENTS_APPLIED]     = 4'(events_applied[0]) + 4'(events_applied[1]);
+    increment[COUNTER_ECC_CORRECTED]      = report_corrected;
+    increment[COUNTER_ECC_UNCORRECTABLE]  = report_uncorrectable;
+    increment[COUNTER_BACKWARD_ERRORS]    = 4'(backward_error);
+    increment[COUNTER_BACKWARD_CONFLICTS] = 4'(backward_conflict);
 
     for (int i = 0; i < COUNTER_COUNT; i++) begin
       next[i] = cleared[i] ? 32'(increment[i]) : saturate(counter[i], increment[i]);

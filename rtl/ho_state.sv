@@ -14,6 +14,9 @@ module ho_state
   input  logic                               event_bip,
   input  logic [EVENT_FIELD_WIDTH-1:0]       event_field,
 
+  input  logic                               consume,
+  input  logic [3:0]                         consume_index,
+
   input  logic [1:0]                         lane_write,
   input  logic [3:0]                         lane_index [2],
   input  logic [SWEEP_FIELD_WIDTH-1:0]       lane_field [2],
@@ -29,10 +32,37 @@ module ho_state
 
   localparam logic [HO_STATE_WIDTH-1:0] STATE_INIT = HO_STATE_WIDTH'({ACTION_UNKNOWN, 41'd0});
 
+  // -------------------------------------------------------------------------
+  // BEI counts
+  // -------------------------------------------------------------------------
+
+  // The counts are added once for the event's ODU and written to whichever
+  // ODU is hit. A backward read removes every count of the ODU whose flops it
+  // samples, at the edge that ends the sample. An event on that ODU in the
+  // same cycle is not in the response and adds to what is left. An event on
+  // another ODU waits for the next cycle.
+  logic [3:0]  count_index;
+  logic        count_write;
+  logic [15:0] event_counts;
+  logic [15:0] count_value;
+
+  assign count_index  = consume ? consume_index : event_index;
+  assign count_write  = consume || (event_write && event_bip);
+  assign event_counts = state[32'(event_index)*HO_STATE_WIDTH+BEI_LSB +: 16];
+  assign count_value  = add_counts(event_counts,
+                                   (event_write && event_bip) ? event_field[EVENT_LEVEL_LSB +: 4] : 4'h0,
+                                   event_field[EVENT_COUNT_LSB +: 16],
+                                   consume);
+
+  // -------------------------------------------------------------------------
+  // Flops of each ODU
+  // -------------------------------------------------------------------------
+
   // Each ODU's words sit behind clock gates, because they load only on
   // events, sweep changes and indirect writes.
   for (genvar k = 0; k < HO_COUNT; k++) begin : g_odu
     logic                      event_hit;
+    logic                      count_hit;
     logic [1:0]                lane_hit;
     logic                      indirect_state_hit;
     logic                      indirect_prov_hit;
@@ -46,11 +76,12 @@ module ho_state
 
     // Writers of this ODU
     assign event_hit          = event_write && event_index == 4'(k);
+    assign count_hit          = count_write && count_index == 4'(k);
     assign lane_hit[0]        = lane_write[0] && lane_index[0] == 4'(k);
     assign lane_hit[1]        = lane_write[1] && lane_index[1] == 4'(k);
     assign indirect_state_hit = indirect_write && !indirect_prov && indirect_index == 4'(k);
     assign indirect_prov_hit  = indirect_write && indirect_prov && indirect_index == 4'(k);
-    assign state_enable       = reset || event_hit || lane_hit != 2'b00 || indirect_state_hit;
+    assign state_enable       = reset || event_hit || count_hit || lane_hit != 2'b00 || indirect_state_hit;
     assign prov_enable        = reset || indirect_prov_hit;
 
     clock_gate u_state_gate (
@@ -67,12 +98,16 @@ module ho_state
       .gated_clk   (prov_clock)
     );
 
-    // Events write bits 36:0 and the lanes bits 45:37, so both may land in
-    // one cycle. Indirect writes wait for a cycle with neither.
+    // Events and consumes write bits 36:0 and the lanes bits 45:37, so all
+    // may land in one cycle. Indirect writes wait for a cycle with none of
+    // the first two.
     always_comb begin
       state_next = state_word;
-      if (event_hit) begin
-        state_next = HO_STATE_WIDTH'(apply_event(STATE_WIDTH'(state_word), event_bip, event_field));
+      if (event_hit && !event_bip) begin
+        state_next[DEFECT_WIDTH-1:0] = apply_defects(state_word[DEFECT_WIDTH-1:0], event_field);
+      end
+      if (count_hit) begin
+        state_next[BEI_LSB +: 16] = count_value;
       end
       for (int lane = 0; lane < 2; lane++) begin
         if (lane_hit[lane]) begin

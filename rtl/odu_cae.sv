@@ -173,6 +173,7 @@ module odu_cae
   logic [PORT_COUNT-1:0]  port_corrected;
   logic [PORT_COUNT-1:0]  port_uncorrectable;
   logic [1:0]             port_slot          [PORT_COUNT];
+  logic [PORT_COUNT-1:0]  port_consumed;
   logic [PORT_COUNT-1:0]  ecc_corrected;
   logic [PORT_COUNT-1:0]  ecc_uncorrectable;
   logic [7:0]             ecc_address        [PORT_COUNT];
@@ -189,6 +190,7 @@ module odu_cae
   logic [STATE_WIDTH-1:0] event_port_data    [6];
   logic [5:0]             event_port_uncorrectable;
   logic [1:0]             event_port_slot    [6];
+  logic [5:0]             event_port_consumed;
   logic [5:0]             event_result_valid;
   logic                   event_result_write;
   logic [1:0]             event_result_slot;
@@ -287,10 +289,12 @@ module odu_cae
       .state_a_corrected     (port_corrected[2*lane]),
       .state_a_uncorrectable (port_uncorrectable[2*lane]),
       .state_a_slot          (port_slot[2*lane]),
+      .state_a_consumed      (port_consumed[2*lane]),
       .state_b_data          (port_read_data[2*lane+1]),
       .state_b_corrected     (port_corrected[2*lane+1]),
       .state_b_uncorrectable (port_uncorrectable[2*lane+1]),
       .state_b_slot          (port_slot[2*lane+1]),
+      .state_b_consumed      (port_consumed[2*lane+1]),
       .prov_a_data           (port_read_data[4+2*lane][PROV_WIDTH-1:0]),
       .prov_a_uncorrectable  (port_uncorrectable[4+2*lane]),
       .prov_b_data           (port_read_data[4+2*lane+1][PROV_WIDTH-1:0]),
@@ -299,6 +303,7 @@ module odu_cae
       .mid_corrected         (port_corrected[8+lane]),
       .mid_uncorrectable     (port_uncorrectable[8+lane]),
       .mid_slot              (port_slot[8+lane]),
+      .mid_consumed          (port_consumed[8+lane]),
       .writeback_a           (tile_writeback[2*lane]),
       .writeback_b           (tile_writeback[2*lane+1]),
       .writeback_mid         (mid_writeback[lane]),
@@ -339,6 +344,8 @@ module odu_cae
   logic [3:0]                   ho_event_index;
   logic                         ho_event_bip;
   logic [EVENT_FIELD_WIDTH-1:0] ho_event_field;
+  logic                         ho_consume;
+  logic [3:0]                   ho_consume_index;
   logic                         ho_indirect_write;
   logic                         ho_indirect_prov;
   logic [3:0]                   ho_indirect_index;
@@ -371,6 +378,8 @@ module odu_cae
     .event_index    (ho_event_index),
     .event_bip      (ho_event_bip),
     .event_field    (ho_event_field),
+    .consume        (ho_consume),
+    .consume_index  (ho_consume_index),
     .lane_write     (lane_ho_write),
     .lane_index     (lane_ho_index),
     .lane_field     (lane_ho_field),
@@ -403,10 +412,13 @@ module odu_cae
     .port_data          (event_port_data),
     .port_uncorrectable (event_port_uncorrectable),
     .port_slot          (event_port_slot),
+    .port_consumed      (event_port_consumed),
     .result_valid       (event_result_valid),
     .result_write       (event_result_write),
     .result_slot        (event_result_slot),
     .result_code        (event_result_code),
+    .ho_consume         (ho_consume),
+    .ho_consume_index   (ho_consume_index),
     .ho_write           (ho_event_write),
     .ho_index           (ho_event_index),
     .ho_bip             (ho_event_bip),
@@ -420,6 +432,7 @@ module odu_cae
   // =========================================================================
 
   logic backward_valid;
+  logic backward_conflict;
 
   backward_port u_backward_port (
     .clk                (clk),
@@ -432,6 +445,9 @@ module odu_cae
     .port_field         (backward_field),
     .port_uncorrectable (backward_uncorrectable),
     .ho_state           (ho_state_words),
+    .ho_consume         (ho_consume),
+    .ho_consume_index   (ho_consume_index),
+    .conflict           (backward_conflict),
     .response_valid     (backward_valid),
     .response_odu       (bwd_rsp_odu),
     .response_bdi       (bwd_rsp_bdi),
@@ -467,6 +483,7 @@ module odu_cae
       .ADDRESS_WIDTH  (8),
       .WINDOW_SIZE    (4),
       .WORD_REPAIR    (1'b0),
+      .CONSUME        (1'b1),
       .INIT_CODE_EVEN (STATE_INIT_CODE),
       .INIT_CODE_ODD  (STATE_INIT_CODE)
     ) u_state_port (
@@ -505,6 +522,7 @@ module odu_cae
       .read_corrected        (port_corrected[b]),
       .read_uncorrectable    (port_uncorrectable[b]),
       .read_slot             (port_slot[b]),
+      .read_consumed         (port_consumed[b]),
       .ecc_corrected         (ecc_corrected[b]),
       .ecc_uncorrectable     (ecc_uncorrectable[b]),
       .ecc_address           (ecc_address[b]),
@@ -568,6 +586,7 @@ module odu_cae
       .read_corrected        (port_corrected[4+b]),
       .read_uncorrectable    (port_uncorrectable[4+b]),
       .read_slot             (port_slot[4+b]),
+      .read_consumed         (port_consumed[4+b]),
       .ecc_corrected         (ecc_corrected[4+b]),
       .ecc_uncorrectable     (ecc_uncorrectable[4+b]),
       .ecc_address           (ecc_address[4+b]),
@@ -608,6 +627,7 @@ module odu_cae
       .ADDRESS_WIDTH  (7),
       .WINDOW_SIZE    (8),
       .WORD_REPAIR    (1'b1),
+      .CONSUME        (1'b1),
       .INIT_CODE_EVEN (MAP_INIT_CODE),
       .INIT_CODE_ODD  (STATE_INIT_CODE)
     ) u_mid_port (
@@ -646,6 +666,7 @@ module odu_cae
       .read_corrected        (port_corrected[8+m]),
       .read_uncorrectable    (port_uncorrectable[8+m]),
       .read_slot             (port_slot[8+m]),
+      .read_consumed         (port_consumed[8+m]),
       .ecc_corrected         (ecc_corrected[8+m]),
       .ecc_uncorrectable     (ecc_uncorrectable[8+m]),
       .ecc_address           (ecc_address[8+m]),
@@ -676,6 +697,7 @@ module odu_cae
     assign event_port_data[p]          = port_read_data[PORT];
     assign event_port_uncorrectable[p] = port_uncorrectable[PORT];
     assign event_port_slot[p]          = port_slot[PORT];
+    assign event_port_consumed[p]      = port_consumed[PORT];
     assign backward_field[p]           = port_read_data[PORT][BDI_LSB+3:BEI_LSB];
     assign backward_uncorrectable[p]   = port_uncorrectable[PORT];
   end
@@ -726,7 +748,7 @@ module odu_cae
     .ho_prov            (ho_prov),
     .ho_state           (ho_state_words),
     .ho_busy            (ho_busy),
-    .ho_event_write     (ho_event_write),
+    .ho_event_write     (ho_event_write || ho_consume),
     .ho_write           (ho_indirect_write),
     .ho_write_prov      (ho_indirect_prov),
     .ho_write_index     (ho_indirect_index),
@@ -748,6 +770,7 @@ module odu_cae
     .ecc_uncorrectable (ecc_uncorrectable),
     .ecc_address       (ecc_address),
     .backward_error    (backward_valid && bwd_rsp_err),
+    .backward_conflict (backward_conflict),
     .clear             (counter_clear),
     .clear_index       (counter_index),
     .read_index        (counter_index),

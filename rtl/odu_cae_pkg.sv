@@ -91,16 +91,17 @@ package odu_cae_pkg;
   // Counters
   // -------------------------------------------------------------------------
 
-  localparam int COUNTER_COUNT             = 9;
-  localparam int COUNTER_SWEEP_LAST        = 0;
-  localparam int COUNTER_SWEEP_MAX         = 1;
-  localparam int COUNTER_SWEEP_OVERRUNS    = 2;
-  localparam int COUNTER_EVENTS_INVALID    = 3;
-  localparam int COUNTER_EVENTS_APPLIED    = 4;
-  localparam int COUNTER_ECC_CORRECTED     = 5;
-  localparam int COUNTER_ECC_UNCORRECTABLE = 6;
-  localparam int COUNTER_ECC_FIRST         = 7;
-  localparam int COUNTER_BACKWARD_ERRORS   = 8;
+  localparam int COUNTER_COUNT              = 10;
+  localparam int COUNTER_SWEEP_LAST         = 0;
+  localparam int COUNTER_SWEEP_MAX          = 1;
+  localparam int COUNTER_SWEEP_OVERRUNS     = 2;
+  localparam int COUNTER_EVENTS_INVALID     = 3;
+  localparam int COUNTER_EVENTS_APPLIED     = 4;
+  localparam int COUNTER_ECC_CORRECTED      = 5;
+  localparam int COUNTER_ECC_UNCORRECTABLE  = 6;
+  localparam int COUNTER_ECC_FIRST          = 7;
+  localparam int COUNTER_BACKWARD_ERRORS    = 8;
+  localparam int COUNTER_BACKWARD_CONFLICTS = 9;
 
   // Banks as numbered in ECC_FIRST: state 0-3, provisioning 4-7, mid 8-9
   localparam int PORT_COUNT = 10;
@@ -113,23 +114,65 @@ package odu_cae_pkg;
   // counts and level mask of a BIP-8 count
   localparam int EVENT_FIELD_WIDTH = 42;
 
-  function automatic logic [STATE_WIDTH-1:0] apply_event(input logic [STATE_WIDTH-1:0]       state,
-                                                         input logic                           bip,
-                                                         input logic [EVENT_FIELD_WIDTH-1:0] field);
-    apply_event = state;
-    if (bip) begin
-      for (int l = 0; l < 4; l++) begin
-        if (field[EVENT_LEVEL_LSB+l]) begin
-          apply_event[BEI_LSB+4*l +: 4] = field[EVENT_COUNT_LSB+4*l +: 4];
-        end
-      end
-    end else begin
-      for (int k = 0; k < DEFECT_WIDTH; k++) begin
-        if (field[EVENT_MASK_LSB+k]) begin
-          apply_event[k] = field[EVENT_VALUE_LSB+k];
-        end
+  function automatic logic [DEFECT_WIDTH-1:0] apply_defects(input logic [DEFECT_WIDTH-1:0]      defects,
+                                                            input logic [EVENT_FIELD_WIDTH-1:0] field);
+    apply_defects = defects;
+    for (int k = 0; k < DEFECT_WIDTH; k++) begin
+      if (field[EVENT_MASK_LSB+k]) begin
+        apply_defects[k] = field[EVENT_VALUE_LSB+k];
       end
     end
+  endfunction
+
+  // BEI counts of the levels in the mask after an add that saturates at 15.
+  // A consumed copy was returned by a backward read after it was read here,
+  // so it keeps only what this add stored beyond the returned counts.
+  function automatic logic [15:0] add_counts(input logic [15:0] counts,
+                                             input logic [3:0]  levels,
+                                             input logic [15:0] added,
+                                             input logic        consumed);
+    logic [4:0] sum;
+    for (int l = 0; l < 4; l++) begin
+      sum = {1'b0, counts[4*l +: 4]} + {1'b0, added[4*l +: 4]};
+      if (levels[l] && consumed) begin
+        add_counts[4*l +: 4] = sum[4] ? ~counts[4*l +: 4] : added[4*l +: 4];
+      end else if (levels[l]) begin
+        add_counts[4*l +: 4] = sum[4] ? 4'hf : sum[3:0];
+      end else if (consumed) begin
+        add_counts[4*l +: 4] = 4'h0;
+      end else begin
+        add_counts[4*l +: 4] = counts[4*l +: 4];
+      end
+    end
+  endfunction
+
+  // Counts left after a consume of `returned`, never below zero
+  function automatic logic [15:0] remove_counts(input logic [15:0] counts, input logic [15:0] returned);
+    logic [4:0] difference;
+    for (int l = 0; l < 4; l++) begin
+      difference              = {1'b0, counts[4*l +: 4]} - {1'b0, returned[4*l +: 4]};
+      remove_counts[4*l +: 4] = difference[4] ? 4'h0 : difference[3:0];
+    end
+  endfunction
+
+  // BEI counts read straight from a (64,57) code word with no error. Data
+  // bits 36:26 sit at code positions 43:33 and bits 25:21 at 31:27.
+  function automatic logic [15:0] code_counts(input logic [63:0] code);
+    code_counts = {code[43:33], code[31:27]};
+  endfunction
+
+  function automatic logic [STATE_WIDTH-1:0] apply_event(input logic [STATE_WIDTH-1:0]       state,
+                                                         input logic                           bip,
+                                                         input logic [EVENT_FIELD_WIDTH-1:0] field,
+                                                         input logic                           consumed);
+    apply_event = state;
+    if (!bip) begin
+      apply_event[DEFECT_WIDTH-1:0] = apply_defects(state[DEFECT_WIDTH-1:0], field);
+    end
+    apply_event[BEI_LSB +: 16] = add_counts(state[BEI_LSB +: 16],
+                                            bip ? field[EVENT_LEVEL_LSB +: 4] : 4'h0,
+                                            field[EVENT_COUNT_LSB +: 16],
+                                            consumed);
   endfunction
 
   // -------------------------------------------------------------------------

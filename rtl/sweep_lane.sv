@@ -50,10 +50,12 @@ module sweep_lane
   input  logic                                 state_a_corrected,
   input  logic                                 state_a_uncorrectable,
   input  logic [1:0]                           state_a_slot,
+  input  logic                                 state_a_consumed,
   input  logic [STATE_WIDTH-1:0]               state_b_data,
   input  logic                                 state_b_corrected,
   input  logic                                 state_b_uncorrectable,
   input  logic [1:0]                           state_b_slot,
+  input  logic                                 state_b_consumed,
   input  logic [PROV_WIDTH-1:0]                prov_a_data,
   input  logic                                 prov_a_uncorrectable,
   input  logic [PROV_WIDTH-1:0]                prov_b_data,
@@ -62,6 +64,7 @@ module sweep_lane
   input  logic                                 mid_corrected,
   input  logic                                 mid_uncorrectable,
   input  logic [1:0]                           mid_slot,
+  input  logic                                 mid_consumed,
 
   output logic                                 writeback_a,
   output logic                                 writeback_b,
@@ -203,6 +206,7 @@ module sweep_lane
   logic [STATE_WIDTH-1:0] fetch_state;
   logic                   fetch_state_corrected;
   logic                   fetch_state_uncorrectable;
+  logic                   fetch_state_consumed;
   logic [1:0]             fetch_slot;
   logic [PROV_WIDTH-1:0]  fetch_prov;
   logic                   fetch_prov_uncorrectable;
@@ -230,22 +234,26 @@ module sweep_lane
       fetch_state               <= STATE_WIDTH'(ho_state[{ho_select, LANE}*HO_STATE_WIDTH +: HO_STATE_WIDTH]);
       fetch_state_corrected     <= 1'b0;
       fetch_state_uncorrectable <= 1'b0;
+      fetch_state_consumed      <= 1'b0;
     end else if (fetch_state_word) begin
       fetch_reference <= tag_reference[2];
       if (level_mo) begin
         fetch_state               <= mid_data;
         fetch_state_corrected     <= mid_corrected;
         fetch_state_uncorrectable <= mid_uncorrectable;
+        fetch_state_consumed      <= mid_consumed;
         fetch_slot                <= mid_slot;
       end else if (tag_reference[2][0]) begin
         fetch_state               <= state_b_data;
         fetch_state_corrected     <= state_b_corrected;
         fetch_state_uncorrectable <= state_b_uncorrectable;
+        fetch_state_consumed      <= state_b_consumed;
         fetch_slot                <= state_b_slot;
       end else begin
         fetch_state               <= state_a_data;
         fetch_state_corrected     <= state_a_corrected;
         fetch_state_uncorrectable <= state_a_uncorrectable;
+        fetch_state_consumed      <= state_a_consumed;
         fetch_slot                <= state_a_slot;
       end
     end
@@ -359,13 +367,19 @@ module sweep_lane
   // Write-back
   // -------------------------------------------------------------------------
 
+  // A copy that a backward read consumed after the lane read it writes its
+  // counts back as zero, so that the write-back does not return them. The
+  // bank port writes the consume itself when the lane writes nothing.
   logic [STATE_WIDTH-1:0] new_state;
+  logic [15:0]            new_counts;
   logic [63:0]            new_code;
   logic                   evaluate;
   logic                   fetch_mo;
   logic                   fetch_lo;
 
-  assign new_state = {fetch_state[STATE_WIDTH-1:TSF_BIT+1], sweep_field, fetch_state[SWEEP_FIELD_LSB-1:0]};
+  assign new_counts = fetch_state_consumed ? 16'd0 : fetch_state[BEI_LSB +: 16];
+  assign new_state  = {fetch_state[STATE_WIDTH-1:TSF_BIT+1], sweep_field, new_counts,
+                       fetch_state[BEI_LSB-1:0]};
   assign evaluate  = fetch_valid && in_service && good;
   assign fetch_mo  = fetch_reference[11:10] == 2'(LEVEL_MO);
   assign fetch_lo  = fetch_reference[11:10] == 2'(LEVEL_LO);
