@@ -117,10 +117,13 @@ A BIP-8 event adds its counts to the stored BEI counts, saturating at 15,
 and each response without an error removes the counts that it returned
 (section 5.4 of the specification). Seen from the pins, for each ODU and
 level, the counts returned so far plus the stored count equal the counts of
-the events applied so far, less what saturation dropped. A response returns
-every count of an event applied before the edge at which the SRAM captured
-the read's address (for an HO ODU, before the flops were sampled), and no
-count of an event applied after it. The count of an event whose
+the events applied so far, less what saturation dropped. An event adds to
+the count that its read-modify-write read, and saturates against it even
+when a response returns and removes that count while the event is in
+flight. No count is dropped while each such sum stays below 16. A response
+returns every count of an event applied before the edge at which the SRAM
+captured the read's address (for an HO ODU, before the flops were sampled),
+and no count of an event applied after it. The count of an event whose
 read-modify-write was in flight at that edge is returned by a later
 response. When no event is in flight, a response therefore returns exactly
 the counts applied since the previous response for the ODU.

@@ -367,16 +367,23 @@ then removes exactly the returned counts from the stored ones, never going
 below zero. This consume is a read-modify-write of the state word (for an
 HO ODU, of its flops) that is ordered with every event on the word, so each
 count that an event adds is returned by exactly one response. A count that
-saturation dropped is never returned. A response whose counts are all zero,
-or that carries ``bwd_rsp_err``, makes no consume. A core reset discards the
-consumes in flight, and init then clears every count.
+saturation dropped is never returned. An event saturates against the count
+that its own read found, so an event whose read-modify-write is in flight
+when a response returns and removes that count can drop part of its count.
+A response whose counts are all zero, or that carries ``bwd_rsp_err``, makes
+no consume. A core reset discards the consumes in flight, and init then
+clears every count.
 
 The consume holds for any request pattern inside two rules. Requests for
 one ODU are at least 8 cycles apart, and requests for two MO or LO ODUs of
 one SRAM (LO indices equal modulo 4, or MO indices equal modulo 2) are not
 made in consecutive cycles. A request that breaks a rule is still answered
 in 5 cycles with the ODU's BDI, but a count may then be returned twice or
-not at all, and the request is counted (``BACKWARD_CONFLICTS``).
+not at all, and the request is counted (``BACKWARD_CONFLICTS``). A request
+with a valid reference is counted once when a request of the 7 cycles
+before it had the same reference, or when it and the request of the cycle
+before are MO or LO ODUs of one SRAM. Requests sampled in init are counted
+too, and requests sampled in reset are not.
 
 5.5 Bank ports and ordering
 ---------------------------
