@@ -389,7 +389,6 @@ package odu_cae_model_pkg;
   typedef struct {
     longint sampled;
     int     id;
-    bit     normal;
   } backward_request_t;
 
   typedef struct {
@@ -1280,15 +1279,13 @@ package odu_cae_model_pkg;
       bei_next.push_back(entry);
     endfunction
 
-    // Request sampled outside reset. A request breaks a rule when the same
-    // ODU was requested in the last 7 cycles, or an MO or LO ODU of the same
-    // SRAM in the cycle before. It is counted for certain only when the
-    // requests involved were all sampled outside init.
-    function void backward_request(longint now, bit [11:0] odu, bit normal);
+    // Request sampled outside reset, in init too. A request breaks a rule
+    // when the same ODU was requested in the last 7 cycles, or an MO or LO
+    // ODU of the same SRAM in the cycle before, and it is counted once.
+    function void backward_request(longint now, bit [11:0] odu);
       backward_request_t entry;
       int id = reference_id(odu);
-      bit breaks  = 1'b0;
-      bit certain = 1'b0;
+      bit breaks = 1'b0;
 
       while (recent_requests.size() > 0 && recent_requests[0].sampled <= now - REQUEST_SPACING)
         void'(recent_requests.pop_front());
@@ -1298,20 +1295,18 @@ package odu_cae_model_pkg;
         backward_request_t earlier = recent_requests[position];
         if (earlier.id == id || (earlier.sampled == now - 1 && same_sram(earlier.id, id))) begin
           breaks = 1'b1;
-          if (normal && earlier.normal) certain = 1'b1;
           if (earlier.id != id) bei_dirty(earlier.id, earlier.sampled, now + REQUEST_SPACING);
         end
       end
 
       if (breaks) begin
-        contribute(COUNTER_BACKWARD_CONFLICTS, 1, certain, now, now + REQUEST_SPACING);
+        contribute(COUNTER_BACKWARD_CONFLICTS, 1, 1'b1, now, now + REQUEST_SPACING);
         bei_dirty(id, now, now + REQUEST_SPACING);
         conflicts_seen++;
       end
 
       entry.sampled = now;
       entry.id      = id;
-      entry.normal  = normal;
       recent_requests.push_back(entry);
       bei_last_request[id] = now;
       bei_known_at_request[id] = event_known[id];
@@ -1389,16 +1384,15 @@ package odu_cae_model_pkg;
              !(bei_dirty_until[id] > started - CONSUME_LATE);
     endfunction
 
-    // A consume writes its word back with a fresh code. Whether its own read
-    // counts a single error again is not stated, so that count is possible
-    // only, and it is the one correction shared with later writers.
-    function void state_consumer(int id, longint early, longint late);
+    // Whether the write of a consume corrects a single error, and whether it
+    // counts it again, is not stated, so both are taken as possible only, and
+    // the count is the one correction shared with later writers.
+    function void state_consumer(int id, longint early);
       if (state_fix[id] < 0) begin
-        contribute(COUNTER_ECC_CORRECTED, 1, 1'b0, early, late);
+        contribute(COUNTER_ECC_CORRECTED, 1, 1'b0, early, TIME_NEVER - 1);
         state_fix[id] = contributions[COUNTER_ECC_CORRECTED].size() - 1;
       end
       if (early < state_clear_early[id]) state_clear_early[id] = early;
-      if (late < state_clear_late[id]) state_clear_late[id] = late;
       reshape(state_fix[id], state_clear_early[id], state_clear_late[id], 1'b0);
     endfunction
 
@@ -1456,7 +1450,7 @@ package odu_cae_model_pkg;
 
       if (kind != ECC_CLEAN) begin
         contribute(COUNTER_ECC_CORRECTED, 1, kind == ECC_SINGLE, read_early, read_late);
-        if (bei != 0) state_consumer(id, read_early, request + CONSUME_LATE);
+        if (bei != 0) state_consumer(id, read_early);
       end
 
       backward_bei(request, id, bei);
@@ -1533,6 +1527,7 @@ package odu_cae_model_pkg;
       event_known[id] = 0;
       bei_reset(id, value[36:21]);
       bei_dirty(id, dirty_from, finished + 2);
+      if (bei_last_request[id] >= dirty_from) bei_unknown[id] = 1'b1;
       foreach (open_sweeps[position]) begin
         sweep_record record = open_sweeps[position];
         record.event_known[id] = 0;

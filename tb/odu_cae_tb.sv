@@ -568,7 +568,7 @@ module odu_cae_tb;
       if (request.kind != REQUEST_ABSENT) begin
         bwd_outstanding_edge.push_back(cycle);
         bwd_outstanding_odu.push_back(bwd_req_odu);
-        model.backward_request(cycle, bwd_req_odu, request.kind == REQUEST_NORMAL);
+        model.backward_request(cycle, bwd_req_odu);
       end
     end
     while (bwd_window.size() > 0 && bwd_window[0] <= cycle - FRAME_CYCLES) void'(bwd_window.pop_front());
@@ -629,6 +629,7 @@ module odu_cae_tb;
   // Counts of a response without an error, for the directed checks
   function automatic void bei_observed(bit [11:0] odu, bit [15:0] bei);
     int id = reference_id(odu);
+    if (verbose) $display("cycle %0d: backward response %03h BEI %04h", cycle, odu, bei);
     if (id < 0) return;
     if (burst_counting) begin
       burst_responses++;
