@@ -2060,6 +2060,42 @@ module odu_cae_tb;
     drain_intake();
     read_sweep_counters();
 
+    // Reads at the lane's word, of words that hold counts, so that each
+    // consume meets the lane's read-modify-write of a word it writes back
+    begin
+      int readers[$];
+      backward_on = 1'b0;
+      for (int round = 0; round < 4; round++) begin
+        int     targets[$];
+        longint moments[$];
+        frame = frame_now() + 2;
+        for (int rank = 3 * round; rank < LANE_LENGTH; rank += 12) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            int     id = lane_id(lane, rank);
+            longint moment = visit_time(id, frame);
+            int     position = 0;
+            if (moment < 0) continue;
+            schedule(cycle, small_bip(id, 7));
+            moment += random.below(32) - 24;
+            while (position < moments.size() && moments[position] <= moment) position++;
+            moments.insert(position, moment);
+            targets.insert(position, id);
+            readers.push_back(id);
+          end
+        end
+        foreach (targets[index]) begin
+          wait_until(moments[index]);
+          if (!request_breaks_rule(targets[index]) && backward_room() > 0)
+            bwd_queue.push_back(id_reference(targets[index]));
+        end
+        wait_frames(1);
+      end
+      drain_intake();
+      wait_cycles(EVENT_BOUND + 16);
+      read_all(readers);
+      backward_on = 1'b1;
+    end
+
     // Writes at the lane's word
     for (int round = 0; round < 8; round++) begin
       int id = LO_BASE + 64 * round + random.below(64);
