@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk : scan shift, four-state, unit bench and layout checks
+# checks.mk : scan shift, four-state, bench and layout checks
 # ---------------------------------------------------------------------------
 
 CHECKS_DIR     ?= build/checks
@@ -14,7 +14,7 @@ SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
-        cmd-port-bench cmd-port-bench-fails check-eco check-eco-fails
+        cmd-port-bench cmd-port-bench-fails bench-bei-fails check-eco check-eco-fails
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -80,6 +80,39 @@ four-state-fails:
 	grep -q '^four_state: FAIL lost_reset reset_core: .* first: .*cmd[01]_valid is unknown' \
 	    $(CHECKS_DIR)/four_state/lost_reset.log && \
 	echo "four_state failed on an unknown command valid, as expected"
+
+# ===========================================================================
+# BEI checks of the top-level bench
+# ===========================================================================
+
+BEI_FAULT_DIR := $(CHECKS_DIR)/bei_faults
+
+# bei_fault FAULT, RUN, FIRST FAILURE: the run on a copy of the RTL with
+# the fault, which must fail, first on a line that matches FIRST FAILURE
+define bei_fault
+python3 tests/cases/bei_faults.py $(1) rtl $(BEI_FAULT_DIR)/$(1)/rtl > /dev/null || exit 1; \
+python3 scripts/four_state.py --design design.json --runs $(2) --timeout $(CHECK_TIMEOUT) \
+    --label $(1) --out $(BEI_FAULT_DIR)/$(1) --rtl-dir $(BEI_FAULT_DIR)/$(1)/rtl \
+    -- $(CHECK_PIN) $(call SIM_RUN,$(BEI_FAULT_DIR)/$(1)/files.f,odu_cae_tb,$(THREADS)) \
+    > $(BEI_FAULT_DIR)/$(1).log; status=$$?; \
+head -n 1 $(BEI_FAULT_DIR)/$(1).log; \
+if [ $$status -eq 1 ] && grep -q '^four_state: FAIL $(1) $(2): .* first: [^:]*: $(3)' $(BEI_FAULT_DIR)/$(1).log; then \
+    echo "bei_fault: $(1) failed the $(2) run as expected"; \
+else \
+    echo "bei_fault: FAIL $(1) did not fail the $(2) run as expected"; exit 1; \
+fi
+endef
+
+# Each copy holds one fault of bei_faults.py. The target passes only if
+# each fails its run on the expected check: a count returned again by the
+# model's check, a count that wrapped by the exact counts of the saturation
+# phase, and two uncounted conflicts by the read of BACKWARD_CONFLICTS.
+bench-bei-fails:
+	@mkdir -p $(BEI_FAULT_DIR)
+	@$(call bei_fault,consume,bei,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected 0000)
+	@$(call bei_fault,lane,races,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected 0000)
+	@$(call bei_fault,saturation,bei,backward: ref [0-9a-f]* returns BEI [0-9a-f]*$(comma) expected exactly 5fff)
+	@$(call bei_fault,conflicts,bei,BACKWARD_CONFLICTS reads 4 after 8 requests)
 
 # ===========================================================================
 # Command FIFO unit bench
