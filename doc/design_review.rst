@@ -149,16 +149,13 @@ R4     After a core reset, an ODU put in service  high     Recovery follows the 
        before its failed parent does the same,
        because a parent out of service passes no
        fail.
-R5     No rule said when a BEI count is consumed. medium   The case is still open. The specification  hierarchy (replace
-       An event delayed in the queue past the              now states that a BIP-8 event replaces the rule only)
-       read of its frame loses its count, and              stored count of each masked level, but a
-       with monitors that report only errored              count is still lost or repeated when
-       frames a count stays stored and is sent in          queueing delay moves its event across the
-       every later frame.                                  read. The planned fix adds counts with
-                                                           saturation until read, and a backward read
-                                                           removes what it returned by an ordered
-                                                           read-modify-write whose writes are added
-                                                           to the sweep budget.
+R5     No rule said when a BEI count is consumed. medium   A BIP-8 count adds to the stored count,    BEI count model;
+       An event delayed in the queue past the              saturating at 15, and each response        hierarchy
+       read of its frame loses its count, and              without an error removes what it returned
+       with monitors that report only errored              by a consume that is ordered with every
+       frames a count stays stored and is sent in          event on the word. Requests that break the
+       every later frame.                                  spacing rules are counted (sections 3.2,
+                                                           5.4 and 5.5).
 R6     An APB reset released just before a write  medium   ``apb_pready`` is held low while the APB   reset_apb
        starts lets the write complete at the               domain is in reset, so an early transfer
        second edge while the registers still see           waits and then completes normally
@@ -166,15 +163,3 @@ R6     An APB reset released just before a write  medium   ``apb_pready`` is hel
        master sees ``apb_pready`` high and no
        error.
 ====== ========================================== ======== ========================================== ====================
-
-3. Open case
-============
-
-R5 is not closed. Under the replace rule a BEI count can still be lost, or
-returned by more than one read, when the queueing delay of its event moves
-it across the read of the transmit overhead processor. The planned rule adds
-each count to the stored count, saturating at 15, until a backward read
-returns it, and the read then subtracts what it returned by a
-read-modify-write ordered like an event. Those writes enter the sweep budget
-of section 5.6. Until the rule is in the specification, the reference model
-and the RTL, the hierarchy run checks the replace rule only.

@@ -130,8 +130,11 @@ Receive monitors             At most W / 8 + 16 events in any W cycles over ``in
 Transmit overhead processor  At most 128 backward requests in any 1,024     Responses keep their 5 cycles, but a
                              cycles, in any burst.                          sweep may overrun (counted in
                                                                             ``SWEEP_OVERRUNS``).
+Transmit overhead processor  Requests for one ODU at least 8 cycles apart,  A count may be returned twice or not
+                             and no requests for two MO or LO ODUs of one   at all (counted in
+                             SRAM in consecutive cycles.                    ``BACKWARD_CONFLICTS``).
 ODU multiplexers             Each command port holds ``cmdN_ready`` low for A sweep may overrun.
-                             at most 64 cycles in any 1,024 cycles.
+                             at most 8 cycles in any 1,024 cycles.
 ============================ ============================================== ====================================
 
 The frames of the engine are counted by its own timer and cannot be seen at
@@ -145,6 +148,11 @@ A request in cycle c is answered in cycle c + 5 at any load, and neither
 side has a ready. The port takes a request in every cycle, so the transmit
 overhead processor must accept a response in every cycle and can plan its
 frame timing on the fixed 5 cycles.
+
+Each response without an error removes the BEI counts that it returns, so
+the processor must send every count that it receives, because no later
+response returns it again. LO ODU i is held in SRAM i mod 4 and MO ODU j in
+mid SRAM j mod 2, which the rule on consecutive requests follows.
 
 4.3 Pins and budgets
 --------------------

@@ -373,11 +373,11 @@ Case Requests                     Outcome                                       
                                   running sweep ends.
 23   A backward read and a BIP-8  The response holds the counts of the event only if 5.4, 5.5
      event on one MO or LO word   the event's write-back reached the SRAM before the
-                                  read. An event whose read-modify-write is in flight
-                                  then ends with its count stored, the returned
-                                  counts removed, and the count returned by a later
-                                  read. Two accesses never meet in one cycle of a
-                                  bank, so the same cycle adds no case.
+                                  read. An event whose read-modify-write is in
+                                  flight then ends with its count stored, the
+                                  returned counts removed, and the count returned by
+                                  a later read. Two accesses never meet in one cycle
+                                  of a bank, so the same cycle adds no case.
 24   A backward read and a BIP-8  An event that writes the flops in the cycle in     5.2, 5.4
      event on one HO ODU in the   which the read samples them is not in the
      same cycle                   response. The flops end with the event's count

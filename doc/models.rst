@@ -10,26 +10,33 @@ odu_cae Protocol Models
 1. Design
 =========
 
-Two Murphi models check the ordering protocols of odu_cae before their RTL
-is relied on. The first is the read-modify-write pipeline of a bank port
+Three Murphi models check the ordering protocols of odu_cae before their
+RTL is relied on. The first is the read-modify-write pipeline of a bank port
 (sections 5.2 and 5.5 of the specification), stepped cycle by cycle. The
-second is the four-phase handshake of the indirect access (sections 4.2 and
-5.7), at message level. Both follow the specification, not the RTL. Rumur
-2025.02.02 generates each checker, which is compiled with ``cc -O2 -mcx16``.
+second follows the BEI counts through the same pipeline, with the consumes
+of backward reads (section 5.4), at the cycle timing of the RTL. The third
+is the four-phase handshake of the indirect access (sections 4.2 and 5.7),
+at message level. The first and the third follow the specification, the
+second the pipeline of the bank port as designed. Rumur 2025.02.02
+generates each checker, which is compiled with ``cc -O2 -mcx16``.
 
 The models and their runs are listed in the following table. The runs used
-four pinned threads on a machine busy with other builds, and the bank
-model has taken between 37 s and 44 s.
+four pinned threads on a machine busy with other builds. The first bank
+model has taken between 37 s and 56 s, and the BEI model between 90 s and
+117 s.
 
-============= ====================== ============= ========= =========== ======
-Model         File                   Kind          States    Rules fired Time
-============= ====================== ============= ========= =========== ======
-bank_rmw      formal/bank_rmw.m      cycle level   1,280,060 5,920,256   44 s
-apb_handshake formal/apb_handshake.m message level 15,391    48,265      < 1 s
-============= ====================== ============= ========= =========== ======
+============= ====================== ============= ========= ========== ======
+Model         File                   Kind          States    Rules      Time
+                                                             fired
+============= ====================== ============= ========= ========== ======
+bank_rmw      formal/bank_rmw.m      cycle level   1,280,060 5,920,256  56 s
+bank_bei      formal/bank_bei.m      cycle level   4,244,733 16,150,853 117 s
+apb_handshake formal/apb_handshake.m message level 15,391    48,265     < 1 s
+============= ====================== ============= ========= ========== ======
 
-Each model has five fault versions, each of which removes one fix and must
-fail. Section 5 lists them with their counterexamples.
+Each model has fault versions, five for the first and the third and four
+for the BEI model, each of which removes one rule and must fail. Section 6
+lists them with their counterexamples.
 
 2. Bank read-modify-write model
 ===============================
@@ -128,10 +135,107 @@ a write-back and is not modelled. The window covers the whole level of five
 words, so the model does not show that 8 words are enough at full size.
 Backward traffic is one request a frame, below a burst of 128.
 
-3. Handshake model
+3. BEI count model
 ==================
 
 3.1 Contents
+------------
+
+The model is one bank port of the state words with one lane, one event
+source, one backward reader and one indirect writer, as the first model,
+but with the read pipeline of the RTL. A read granted in cycle g has its
+data decoded in cycle g + 3, its owner computes in g + 4 and its result
+reaches the port in g + 5. Each word carries one BEI count and one other
+field, which defect updates and lane changes toggle. A BIP-8 event adds 1
+or 2 to the count. An indirect write stores a count of 1 and clears the
+other field.
+
+The port grants one access a cycle in the order of section 5.5 of the
+specification: backward read, consume write, sweep read, write-back, event
+read, indirect write. The rules of the consume that the model carries are
+those of the RTL:
+
+* The consume takes the cycle g + 3, or g + 4 when a backward read takes
+  g + 3, and writes the word as read with the returned count removed.
+* A lane or event read granted within two cycles before or after the
+  backward read of its word is marked consumed, and its result takes the
+  returned count out.
+* A slot that holds the word when the backward read is granted is frozen.
+  If its result waits in the slot at g + 3, the consume removes the count
+  from that result and writes it in place of the slot's write-back.
+* Indirect writes wait while a consume of the port is pending.
+
+The sizes of the model are listed in the following table.
+
+================================ ============================ ==================
+Item                             Model                        Specification
+================================ ============================ ==================
+Bank words, all in one level     2                            256
+Write-back slots                 2                            4
+Free slots for an event read     2                            2
+BEI count                        one level, saturating at 2   four levels, at 15
+Event queue                      1 entry                      64 entries
+Requests for one word            4 cycles apart or more       8 cycles
+Requests of one SRAM             not in consecutive cycles    the same
+Gap after a sweep                2 cycles                     32 cycles or more
+Traffic in one frame             1 event, 2 backward reads,   section 5.6
+                                 1 indirect write
+================================ ============================ ==================
+
+Data are modelled, at one count and one bit. A ghost per word holds the
+counts added, less those that saturation dropped, less those returned. A
+second ghost holds the last value that an update gave the other field.
+
+3.2 Checks
+----------
+
+The properties are listed in the following table. A word is settled when no
+slot holds it, no owner read of it is in the pipeline and no consume of it
+is pending.
+
+=================================================== ==========================
+Property                                            Checked
+=================================================== ==========================
+No count returned twice                             the ghost count never
+                                                    goes below zero, at each
+                                                    backward read
+No count lost                                       a settled word holds
+                                                    exactly the ghost count
+Other fields kept                                   a settled word holds the
+                                                    last update of the field
+At most one read-modify-write in flight per word    invariant over the slots
+A slot is frozen only while its consume is pending  invariant over the slots
+Merged result holds at least the returned count     at each merge
+Lane stalls only for backward reads, consumes and   at each lane stall
+held words
+Consume cycles never meet inside the request rules  at each consume
+No hang                                             deadlock detection
+=================================================== ==========================
+
+Eleven cover statements show that each rule decides a case. The four links
+between an owner read and a backward read (one or two cycles before or
+after) each mark an owner. The lane waits on a frozen slot and for a consume
+cycle, a result waits in a frozen slot, an indirect write waits for a
+consume, a consume is written one cycle late, a consume is merged into a
+waiting result, and a backward read finds its word in a slot.
+
+3.3 Omissions
+-------------
+
+The model leaves out the second lane, the other banks, the HO flops and
+their consume, ECC, the four levels and the counts up to 15, the map words
+of a mid SRAM, the level barrier and a core reset after the first init.
+Requests that break the rules of section 5.4 are not made, so their outcome
+is not checked. The order of events of one word is the first model's
+check. The waits of events and indirect writes are not bounded here. With
+a gap of 2 cycles, backward reads and their consumes can keep the lowest
+requesters waiting from frame to frame, which the idle time of a real frame
+excludes, and the first model bounds those waits.
+
+4. Handshake model
+==================
+
+4.1 Contents
 ------------
 
 The model holds the APB side (idle, waiting for the acknowledge, released),
@@ -172,7 +276,7 @@ request and the APB side has seen               three APB cycles of
 ``core_ready`` low                              synchronizer delay
 =============================================== ==============================
 
-3.2 Checks
+4.2 Checks
 ----------
 
 The properties are listed in the following table.
@@ -200,7 +304,7 @@ before an APB reset, an access completed after its request was withdrawn,
 NOT_READY for an access the core had applied, a request raised in reset or
 init, and an acknowledged access.
 
-3.3 Omissions
+4.3 Omissions
 -------------
 
 The model leaves out data, operations, spaces and results other than OK and
@@ -209,12 +313,12 @@ at once with NOT_READY changes no state and is not modelled, nor is a write
 of ``IND_CMD`` while busy. The APB transfer, ``apb_pready`` and scan mode
 are outside the model.
 
-4. Decisions
+5. Decisions
 ============
 
 The rules that the specification left open, and the choices the models
-made, are listed in the following table. The rules marked "state" should be
-added to the specification.
+made, are listed in the following table. The rules marked "state" are
+stated in the specification.
 
 ==== ====================== ============================================ =======
 ID   Rule                   Choice                                       Action
@@ -255,9 +359,33 @@ D11  NOT_READY              An access started in the first APB cycles    state
                             after an APB reset ends with NOT_READY
                             until core-busy has been sampled. Section
                             5.7 names only core reset and init.
+D12  Consume cycle          The cycle that decodes the backward read's   state
+                            data, or the next one when a backward read
+                            takes it. A consume needs no buffer entry,
+                            so a backward read never waits for one
+                            (fault 4 drops the consume of the later
+                            cycle).
+D13  Owner reads near a     A lane or event read of the word within two  state
+     backward read          cycles before or after the backward read
+                            takes the returned count out of its own
+                            result (fault 2).
+D14  Result already waiting The consume removes the count from it and    state
+                            writes it in place of the slot's write-back.
+                            The slot is frozen from the backward read
+                            until then (faults 1 and 3).
+D15  Request spacing        Requests for one word 4 cycles apart pass,
+                            and 3 cycles apart fail, because the second
+                            read takes the cycle of the first one's
+                            consume and returns the count again. The
+                            specified 8 cycles leave room.
+D16  Saturation             An event saturates against the count that it state
+                            read, also when a consume removes that count
+                            before the event's write-back.
+D17  Indirect writes        Wait while any consume of the port is
+                            pending, not only one of their own word.
 ==== ====================== ============================================ =======
 
-5. Fault versions
+6. Fault versions
 =================
 
 Each fault version is its model with ``FAULT`` set, and ``make -C formal
@@ -274,6 +402,10 @@ bank_rmw_fault2      sweep reads outrank write-backs               lane loss wit
 bank_rmw_fault3      lookahead window                              lane waits for a new event    7     2,099
 bank_rmw_fault4      reads in flight counted as used entries       buffer overflow               12    463,128
 bank_rmw_fault5      lane waits on any held word                   one read-modify-write a word  17    407
+bank_bei_fault1      merge into a result waiting in the slot       settled count                 15    260,014
+bank_bei_fault2      owner reads near a backward read absorb it    settled count                 13    95,140
+bank_bei_fault3      slot frozen until its consume                 settled other field           14    185,405
+bank_bei_fault4      consume pushed on by a backward read          settled count                 13    118,888
 apb_handshake_fault1 core ignores the request after its reset      busy core not yet applied     6     177
 apb_handshake_fault2 NOT_READY when ``core_ready`` falls           deadlock                      7     83
 apb_handshake_fault3 synchronized core-busy resets to 1            request raised at busy core   8     405
@@ -320,6 +452,36 @@ while its write-back of word 3 from the first sweep still waits. Sweeps are
 a frame apart, so no testbench run reaches this. The bank port asserts that
 no lane read is granted for a held word.
 
+**bank_bei_fault1.** An indirect write stores a count of 1 in word 0. A
+defect update reads the word, and a backward read of the word follows three
+cycles later. When its consume comes, the update's result waits in its
+slot. The consume writes the word as read with the count removed, and the
+slot then drains the update's result, which still holds the count, so the
+count is returned again by the next read. In the testbench, backward requests for an
+ODU follow its events by three to ten cycles, on the MO level where
+write-backs wait longest, and the counts returned over the run equal the
+counts added.
+
+**bank_bei_fault2.** An event reads word 0, which holds a count of 1, and a
+backward read of the word follows one cycle later. The consume writes the
+word with no count, and the event's write-back then restores the count that
+the read returned. The testbench run makes backward requests for ODUs whose
+events or lane visits fall within a few cycles of them, with the same
+check of returned against added counts.
+
+**bank_bei_fault3.** The backward read finds the word held by a defect
+update whose result has not yet come. Without the freeze the result drains
+as soon as it comes, and the consume, which then finds no waiting result,
+writes the word as read over the update. The testbench run of fault 1
+covers it, and every defect update must be seen in the commands of the
+next sweep.
+
+**bank_bei_fault4.** Backward reads of words 1 and 0 are granted three
+cycles apart, which the request rules allow. The second read takes the
+cycle of the first one's consume, and without the push to the next cycle
+the consume is lost and its count returned twice. The testbench run makes
+backward requests on one SRAM three cycles apart, inside the rules.
+
 **apb_handshake_fault1.** The core applies access 1 and raises the
 acknowledge, and a core reset falls before the APB side samples it. The
 core leaves reset armed, sees the request still high during init and
@@ -355,7 +517,7 @@ and ignores it. At the specified clocks this is excluded by timing, so no
 testbench run reaches it. The timing requirement of D6 goes into the
 specification and the constraints of the request crossing.
 
-6. Running
+7. Running
 ==========
 
 The targets of ``formal/Makefile`` are listed in the following table.
@@ -363,8 +525,8 @@ The targets of ``formal/Makefile`` are listed in the following table.
 ================================ ==============================================
 Command                          Action
 ================================ ==============================================
-``make -C formal``               checks both models, which must pass
-``make -C formal faults``        checks the ten fault versions, which must fail
+``make -C formal``               checks the three models, which must pass
+``make -C formal faults``        checks the 14 fault versions, which must fail
 ``make -C formal cases``         rewrites the traces in ``tests/cases``
 ``make -C formal install``       installs Rumur from the Debian archive
 ================================ ==============================================
@@ -373,5 +535,5 @@ Command                          Action
 ``THREADS`` - 1). Fault versions run on one thread, so that the search is
 breadth first and each trace is the shortest. A run longer than ``LIMIT``
 (300 s) fails. Generated C, checkers, logs and traces go to
-``build/formal``. The models and their fault versions together took 4 min
-31 s.
+``build/formal``. The models and their fault versions together took 7 min
+56 s.

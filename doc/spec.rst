@@ -291,8 +291,9 @@ updated and written back with a fresh code. A word with an uncorrectable
 error is never written back. The event is then dropped and counted as an
 uncorrectable error (section 5.8).
 
-Every accepted event is applied within 2,048 cycles at the rates of
-section 5.6. Events of one ODU are applied in arrival order, because they
+An HO event waits one cycle when a backward read consumes the flops of
+another HO ODU in that cycle (section 5.5). Every accepted event is applied
+within 2,048 cycles at the rates of section 5.6. Events of one ODU are applied in arrival order, because they
 share one port and the scheduler is in order.
 
 5.3 Sweep
@@ -389,10 +390,11 @@ too, and requests sampled in reset are not.
 ---------------------------
 
 Each state bank, provisioning bank and mid SRAM has a bank port. It grants
-one access a cycle, in this order: init, backward read, sweep read,
-write-back, event read, indirect access. Write-backs from the lane and
-from event read-modify-writes wait in a 4-entry buffer per bank port and
-drain into free cycles. The lane stalls only when that buffer has no
+one access a cycle, in this order: init, backward read, consume write,
+sweep read, write-back, event read, indirect access. Write-backs from the
+lane and from event read-modify-writes wait in a 4-entry buffer per bank
+port and drain into free cycles. Apart from the cycles that backward reads
+and their consumes take, the lane stalls only when that buffer has no
 entry left for its reads in flight. An event read is issued only when the
 buffer has two free entries, counting every read in flight whose
 write-back will need one.
@@ -416,8 +418,25 @@ A backward read is never blocked. It returns the word as stored when it
 wins the SRAM. An indirect read is treated like an event read. An
 indirect write goes to the SRAM at the lowest priority once its word is
 neither held nor in the window. An HO indirect write waits while the
-sweep is in the HO level and in any cycle in which an event writes the HO
-flops.
+sweep is in the HO level and in any cycle in which an event or a consume
+writes the HO flops.
+
+The consume of a backward read of a state word (section 5.4) takes the
+cycle in which the read's data is decoded, the one that ends at edge n + 4.
+The port keeps that cycle for it whether or not a count was returned. When
+another backward read takes the cycle, the consume is written in the next
+one, which the request rules keep free of backward reads. The write is the
+word as read with the returned counts removed. A consume takes no buffer
+entry and holds no word. Instead, a lane or event read of the word in the
+two cycles before or after the backward read takes the returned counts out
+of its own result. When the backward read finds its word held by a
+read-modify-write whose result already waits in the buffer, the consume
+removes the counts from that result and writes it in place of its
+write-back. That entry is frozen from the backward read until the consume,
+so that it neither drains nor passes a result straight to the SRAM. Indirect
+accesses of a port wait while a consume of that port is pending. The HO
+flops give up the counts that a response samples at the edge that ends the
+sample, together with any event on that ODU in the same cycle.
 
 5.6 Sweep time
 --------------
