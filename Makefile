@@ -12,6 +12,8 @@ SDC_HELPER   := /opt/signoff/sdc.tcl
 
 SYNTH_DIR    := build/synth
 FLOW_DIR     := build/flow
+KIT_DIR      := build/kit
+ECO_DIR      := build/eco
 RTL_LIST     := $(SYNTH_DIR)/files.f
 RTL_SOURCE   ?= $(firstword $(wildcard rtl/files.f design.json))
 
@@ -37,8 +39,9 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture \
-        check-floorplan check-floorplan-fails equivalence rtl-list clean
+.PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
+        check-floorplan check-floorplan-fails equivalence rtl-list clean views views-frozen views-eco view-level views-fails \
+        kit eco-before eco eco-gds
 
 all: place
 
@@ -61,11 +64,11 @@ synth: rtl-list
 # Layout
 # ===========================================================================
 
-# run_stage NAME, SCRIPT, INPUT DATABASE, OUTPUT DATABASE, MORE INPUTS
+# run_stage NAME, SCRIPT, INPUT DATABASE, OUTPUT DATABASE, MORE INPUTS, MORE OUTPUTS
 define run_stage
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@$(STAGE) $(1) -s $(FLOW_DIR)/$(4).sha -l $(FLOW_DIR)/logs/$(4).log \
-	    -o $(FLOW_DIR)/$(4).odb $(FLOW_DIR)/$(4).def \
+	    -o $(FLOW_DIR)/$(4).odb $(FLOW_DIR)/$(4).def $(6) \
 	    -i $(FLOW_COMMON) flow/$(2).tcl $(if $(3),$(FLOW_DIR)/$(3).odb) $(5) \
 	    -c '$(if $(3),FLOW_DB_IN=$(FLOW_DIR)/$(3).odb) $(PNR_CMD) flow/$(2).tcl'
 endef
@@ -83,14 +86,14 @@ global-place: scan-swap
 	$(call run_stage,global-place,global_place,3_scan_swap,4_global_place)
 
 scan-stitch: global-place
-	$(call run_stage,scan-stitch,scan_stitch,4_global_place,5_scan_stitch)
+	$(call run_stage,scan-stitch,scan_stitch,4_global_place,5_scan_stitch,,$(FLOW_DIR)/scan_chains_stitch.txt)
 
 place: scan-stitch
 	$(call run_stage,place,place,5_scan_stitch,6_place,flow/report.tcl)
 	@cat $(FLOW_DIR)/reports/place_summary.rpt
 
 cts: place
-	$(call run_stage,cts,cts,6_place,7_cts,flow/report.tcl)
+	$(call run_stage,cts,cts,6_place,7_cts,flow/report.tcl flow/scan_reorder.tcl,$(FLOW_DIR)/scan_chains.txt)
 	@cat $(FLOW_DIR)/reports/cts_summary.rpt
 
 global-route: cts
@@ -117,6 +120,157 @@ gds: route
 	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
 	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
 	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+# Level frozen takes the routed database on the installed kit, level eco
+# the ECO database on the updated kit in build/kit.
+VIEW_LEVEL         ?= frozen
+VIEW_CORNERS       := ss tt ff
+VIEW_MODES         := func shift
+VIEW_DIR           := build/views/$(VIEW_LEVEL)
+VIEW_KIT_DIR       ?= build/kit
+VIEW_TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_MACRO_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VIEW_MODEL_SDC     := $(VIEW_DIR)/work/$(TOP)_model.sdc
+
+ifeq ($(VIEW_LEVEL),eco)
+VIEW_DB      := build/eco/10_eco.odb
+VIEW_GDS     := build/eco/$(TOP)_eco.gds
+VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib
+VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
+else ifeq ($(VIEW_LEVEL),frozen)
+VIEW_DB      := $(FLOW_DIR)/9_route.odb
+VIEW_GDS     := $(FLOW_DIR)/$(TOP).gds
+VIEW_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+VIEW_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
+endif
+
+# view_libs CORNER: the kit's cell Liberty of one corner
+view_libs = $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*VT_$(subst s,S,$(subst t,T,$(subst f,F,$(1))))_nldm_*.lib*)
+
+VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) VIEW_LIB_DIR=$(VIEW_LIB_DIR) \
+           VIEW_MACRO_LIB_DIR=$(VIEW_MACRO_LIB_DIR) VIEW_RULES=$(VIEW_RULES) \
+           VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_MODEL_SDC=$(VIEW_MODEL_SDC)
+
+# view_stage NAME, OUTPUTS, INPUTS, COMMAND
+define view_stage
+	@$(STAGE) views-$(VIEW_LEVEL)-$(1) -s $(VIEW_DIR)/work/$(1).sha -l $(VIEW_DIR)/logs/$(1).log \
+	    -o $(2) -i $(3) -c '$(4)'
+
+endef
+
+# check_views FOLDER: read back every view in FOLDER
+define check_views
+$(VIEW_ENV) python3 scripts/check_views.py --dir $(1) --top $(TOP) \
+    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --router '$(PNR_CMD)' \
+    --timer '$(VIEW_TIMER_CMD)' --layout '$(VIEW_LAYOUT_CMD)' --harmless $(VIEW_HARMLESS)
+endef
+
+views: views-frozen views-eco
+
+# The views are written from the database and GDS that the build left and
+# remake neither, so a missing input stops the level. The ECO database
+# and the updated kit come from their own steps.
+views-frozen:
+	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=frozen
+
+views-eco:
+	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=eco
+
+view-level:
+	@test "$(VIEW_LEVEL)" = frozen -o "$(VIEW_LEVEL)" = eco || { echo "views: VIEW_LEVEL is frozen or eco"; exit 1; }
+	@missing="$(strip $(foreach file,$(VIEW_DB) $(VIEW_GDS) $(VIEW_RULES) $(VIEW_LIB_DIR),$(if $(wildcard $(file)),,$(file))))"; \
+	    test -z "$$missing" || { echo "views $(VIEW_LEVEL): missing $$missing"; exit 1; }
+	@mkdir -p $(VIEW_DIR)/work $(VIEW_DIR)/logs
+	$(call view_stage,gds,$(VIEW_DIR)/$(TOP).gds,$(VIEW_GDS),cp $(VIEW_GDS) $(VIEW_DIR)/$(TOP).gds)
+	$(call view_stage,model_sdc,$(VIEW_MODEL_SDC),$(SDC),test $$(grep -c "^set_driving_cell" $(SDC)) -gt 0 && \
+	    grep -v "^set_driving_cell" $(SDC) > $(VIEW_MODEL_SDC))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,timing_$(corner),\
+	    $(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef,\
+	    flow/views_timing.tcl $(VIEW_DB) $(VIEW_MODEL_SDC) $(SDC_HELPER) $(VIEW_RULES) $(call view_libs,$(corner)),\
+	    VIEW_CORNER=$(corner) $(VIEW_ENV) $(PNR_CMD) flow/views_timing.tcl))
+	$(call view_stage,layout,$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v $(VIEW_DIR)/pins.rpt,\
+	    flow/views_layout.tcl $(VIEW_DB),$(VIEW_ENV) $(PNR_CMD) flow/views_layout.tcl)
+	$(foreach mode,$(VIEW_MODES),$(call view_stage,sdc_$(mode),$(VIEW_DIR)/$(TOP)_$(mode).sdc,\
+	    flow/views_sdc.tcl $(VIEW_DB) $(VIEW_DIR)/$(TOP)_ss.spef $(SDC) $(SDC_HELPER) $(call view_libs,ss),\
+	    VIEW_MODE=$(mode) $(VIEW_ENV) $(PNR_CMD) flow/views_sdc.tcl))
+	@$(call check_views,$(VIEW_DIR))
+	@python3 scripts/port_timing.py --dir $(VIEW_DIR) --top $(TOP) --corners $(VIEW_CORNERS) \
+	    --out $(VIEW_DIR)/port_timing.rpt
+
+# The copy of the frozen views loses a pin of the LEF, half the FF model,
+# a supply connection of the netlist, a net of the TT SPEF, a port of the
+# shift SDC and the name of the GDS top cell. The target passes only if the
+# read-back fails on exactly those six views.
+VIEW_FAULTS := lef liberty_ff netlist_pg spef_tt sdc_shift gds
+
+views-fails:
+	@python3 tests/cases/view_faults.py build/views/frozen build/views/faults
+	@( $(call check_views,build/views/faults) ) > build/views/faults/check.log; status=$$?; \
+	    cat build/views/faults/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^check_views: 6 passed, 6 failed' build/views/faults/check.log && \
+	$(foreach check,$(VIEW_FAULTS),grep -q '^check_views: FAIL $(check): ' build/views/faults/check.log &&) \
+	echo "check_views failed on the six planted faults, as expected"
+
+# ===========================================================================
+# Kit update and ECO
+# ===========================================================================
+
+export KIT_DIR
+
+KIT_SOURCES := $(foreach corner,SS TT FF,$(foreach vt,L R SL,$(foreach lib,AO_$(vt)VT_$(corner)_nldm_211120.lib.gz \
+                   INVBUF_$(vt)VT_$(corner)_nldm_220122.lib.gz OA_$(vt)VT_$(corner)_nldm_211120.lib.gz \
+                   SEQ_$(vt)VT_$(corner)_nldm_220123.lib SIMPLE_$(vt)VT_$(corner)_nldm_211120.lib.gz,\
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))))
+KIT_FILES   := $(KIT_DIR)/kit_update.txt $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/setRC.tcl \
+               $(KIT_DIR)/rcx_patterns.rules $(addprefix $(KIT_DIR)/lib/,$(notdir $(KIT_SOURCES)))
+ECO_COMMON  := flow/eco_setup.tcl flow/settings.tcl flow/report.tcl $(SDC) $(SDC_HELPER) $(KIT_FILES)
+
+kit:
+	@mkdir -p $(KIT_DIR)
+	@$(STAGE) kit -s $(KIT_DIR)/kit.sha -l $(KIT_DIR)/kit.log -o $(KIT_FILES) \
+	    -i scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(KIT_SOURCES) \
+	    -c 'python3 scripts/kit_update.py --out $(KIT_DIR) --layer-rc $(PLATFORM_DIR)/setRC.tcl \
+	        --rules $(PLATFORM_DIR)/rcx_patterns.rules $(KIT_SOURCES)'
+	@cat $(KIT_DIR)/kit_update.txt
+
+# The ECO starts from the frozen routed database as it stands. The flow
+# runs only where that database is missing.
+$(FLOW_DIR)/9_route.odb:
+	$(MAKE) --no-print-directory route
+
+eco-before: kit $(FLOW_DIR)/9_route.odb
+	@mkdir -p $(ECO_DIR)/before
+	@$(STAGE) eco-before -s $(ECO_DIR)/before/before.sha -l $(ECO_DIR)/before/before.log \
+	    -o $(ECO_DIR)/before/reports/before_modes.rpt $(ECO_DIR)/before/reports/before_banned.rpt \
+	    -i $(ECO_COMMON) flow/eco_before.tcl $(FLOW_DIR)/9_route.odb \
+	    -c 'ECO_DIR=$(ECO_DIR)/before FLOW_DB_IN=$(FLOW_DIR)/9_route.odb $(PNR_CMD) flow/eco_before.tcl'
+	@cat $(ECO_DIR)/before/reports/before_modes.rpt $(ECO_DIR)/before/reports/before_banned.rpt
+
+eco: kit $(FLOW_DIR)/9_route.odb
+	@mkdir -p $(ECO_DIR)
+	@$(STAGE) eco -s $(ECO_DIR)/10_eco.sha -l $(ECO_DIR)/logs/10_eco.log \
+	    -o $(ECO_DIR)/10_eco.odb $(ECO_DIR)/10_eco.def $(ECO_DIR)/10_eco.v $(ECO_DIR)/change_list.txt \
+	    -i $(ECO_COMMON) flow/eco.tcl scripts/change_list.py $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/9_route.def \
+	    -c 'ECO_DIR=$(ECO_DIR) FLOW_DB_IN=$(FLOW_DIR)/9_route.odb $(PNR_CMD) flow/eco.tcl && \
+	        python3 scripts/change_list.py --start $(FLOW_DIR)/9_route.def --final $(ECO_DIR)/10_eco.def \
+	            --out $(ECO_DIR)/change_list.txt'
+	@cat $(ECO_DIR)/reports/eco_modes.rpt
+	@sed -n '/^Totals/,/^$$/p' $(ECO_DIR)/change_list.txt
+
+eco-gds: eco
+	@$(STAGE) eco-gds -s $(ECO_DIR)/gds.sha -l $(ECO_DIR)/logs/gds.log -o $(ECO_DIR)/$(TOP)_eco.gds \
+	    -i flow/gds.py $(ECO_DIR)/10_eco.def \
+	    -c '$(GDS_CMD) -rd def_file=$(ECO_DIR)/10_eco.def -rd gds_file=$(ECO_DIR)/$(TOP)_eco.gds \
+	        -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        -rd lef_files=$(subst $(space),$(comma),$(strip $(GDS_LEFS))) \
+	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
+	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
+	@tail -1 $(ECO_DIR)/logs/gds.log
 
 # ===========================================================================
 # Checks
@@ -147,7 +301,7 @@ check-floorplan-fails: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,p
 	grep -q '^FAIL chain' $(FLOW_DIR)/logs/check_fails.log && \
 	echo "check_floorplan failed on the faulty case, as expected"
 
-# Protocol models and their fault versions, outside CI
+# Protocol models, the credit proof and their fault versions, outside CI
 model:
 	$(MAKE) -C formal all faults
 
@@ -184,12 +338,25 @@ signoff: gds
 # Picture and equivalence
 # ===========================================================================
 
-PICTURE_STAGE ?= 6_place
+PICTURE_STAGE ?= 9_route
+PYTHON_EXE    ?= python3
 
+# The picture shows the cells as a density and leaves the routing out.
 picture: $(if $(filter 9_route,$(PICTURE_STAGE)),route,place)
-	@PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png \
-	    $(PICTURE_CMD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
-	@echo "picture in $(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png"
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(PYTHON_EXE) scripts/picture.py $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --macro ,$(MACROS)) \
+	    $(FLOW_DIR)/$(PICTURE_STAGE).def $(FLOW_DIR)/$(TOP)_$(PICTURE_STAGE).png > $(FLOW_DIR)/logs/picture.log 2>&1; \
+	    status=$$?; tail -1 $(FLOW_DIR)/logs/picture.log; exit $$status
+
+# Hold buffers by class, and the hold loss at the SRAM inputs from the
+# placement estimate to the extracted parasitics, on the routed design
+hold-report: route
+	@FLOW_DB_IN=$(FLOW_DIR)/9_route.odb HOLD_REPORT=$(FLOW_DIR)/reports/hold_classes.rpt \
+	    $(PNR_CMD) -log $(FLOW_DIR)/logs/hold_classes.log scripts/hold_classes.tcl > /dev/null 2>&1
+	@FLOW_DB_IN=$(FLOW_DIR)/9_route.odb HOLD_SPEF=$(FLOW_DIR)/9_route.spef \
+	    HOLD_REPORT=$(FLOW_DIR)/reports/sram_hold_margin.rpt \
+	    $(PNR_CMD) -log $(FLOW_DIR)/logs/sram_hold_margin.log scripts/sram_hold_margin.tcl > /dev/null 2>&1
+	@cat $(FLOW_DIR)/reports/hold_classes.rpt $(FLOW_DIR)/reports/sram_hold_margin.rpt
 
 equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)
@@ -201,4 +368,4 @@ equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.sha \
-	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports build/equivalence
+	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports build/equivalence $(KIT_DIR) $(ECO_DIR)

@@ -27,34 +27,34 @@ depend on SRAM timing.
 2. Die Size
 ===========
 
-The die is sized for 53% utilization at the start of placement. The count
-takes every flop as its SDFH or SDFL scan twin, since the swap follows the
-floorplan, and adds the tap and endcap cells and the macros. The core then
-has the area of that sum over 0.53. The die is exactly twice as tall as
-wide, on whole rows (0.27 um) and sites (0.054 um), with a 1.08 um margin
-from core to die on every side.
-
-Tap cells are placed with a tap distance of 25 um, and each row piece has
-an endcap at both ends. Each macro splits the rows that it spans, except
-that one macro of each tile stands flush with the core edge. The floorplan
-script estimates the tap and endcap count from the rows and the macros
-before it sizes the die, and the estimate came within 0.5% of the count
-that the tap step placed.
-
-The sizing of the current RTL is given in the following table.
+The outline was frozen with the RTL, and the floorplan takes it as given
+figures. It was sized once, from the freeze netlist, for 53% utilization at
+the start of placement. That count takes every flop as its SDFH or SDFL scan
+twin, since the swap follows the floorplan, and adds the tap and endcap
+cells and the macros. The die is exactly twice as tall as wide, on whole
+rows (0.27 um) and sites (0.054 um), with a 1.08 um margin from core to die
+on every side. The sizing is given in the following table.
 
 ================================= ============
 Quantity                          Value
 ================================= ============
-Synthesized cells                 36,872
-Registers                         11,139
-Scan-mapped cell area             6,730.7 um2
+Synthesized cells                 39,378
+Scan-mapped cell area             7,414.2 um2
 Macro area                        5,169.8 um2
-Tap and endcap cells              4,368
-Core area                         22,747.9 um2
-Die                               108.27 x 216.54 um
-Utilization at the start          52.87%
+Tap and endcap cells              4,516
+Core area                         24,032.5 um2
+Die                               111.24 x 222.48 um
+Utilization at the start          52.91%
 ================================= ============
+
+Tap cells are placed with a tap distance of 25 um, and each row piece has
+an endcap at both ends. Each macro splits the rows that it spans, except
+that one macro of each tile stands flush with the core edge.
+
+The floorplan report gives the starting utilization of the current netlist
+in this outline, and the floorplan check holds it to 53% within half a
+point. An RTL change after the freeze that moves it further needs a new
+outline, which the specification's limits would have to follow.
 
 3. Bands
 ========
@@ -66,19 +66,18 @@ leaves. The bands of the current die are listed in the following table.
 ============ =========== =================== ===================================================
 Band         Height (um) y range (um)        Content
 ============ =========== =================== ===================================================
-North edge   12          204.54 to 216.54    backward port pins and registers
-Mid row 0    28          176.54 to 204.54    ``u_mid_sram[0]``, lane 0 pipeline
-Tile row 0   50          126.54 to 176.54    tiles 0 and 1
-Middle       36.5        90.00 to 126.54     intake FIFOs and event queue (west), scheduler and
+North edge   12          210.48 to 222.48    backward port pins and registers
+Mid row 0    28          182.48 to 210.48    ``u_mid_sram[0]``, lane 0 pipeline
+Tile row 0   50          132.48 to 182.48    tiles 0 and 1
+Middle       42.5        90.00 to 132.48     intake FIFOs and event queue (west), scheduler and
                                              sequencer (centre), command FIFOs (east)
 Tile row 1   50          40.00 to 90.00      tiles 2 and 3
 Mid row 1    28          12.00 to 40.00      ``u_mid_sram[1]``, lane 1 pipeline
 South edge   12          0 to 12.00          APB, crossings and scan ports
 ============ =========== =================== ===================================================
 
-The middle band comes out 3.5 um under the 40 um that the plan allows for
-it, because synthesis gave 36,872 cells where the plan assumed 48,000. The floorplan script warns when the band leaves the range of 40 to
-50 um.
+The middle band comes out at 42.5 um, inside the 40 to 50 um that the plan
+allows for it. The floorplan script warns when the band leaves that range.
 
 4. Macros
 =========
@@ -172,19 +171,27 @@ module in the RTL, elaborated with its hierarchy kept, and the first stage
 is the flop whose data input comes from outside its synchronizer. The
 current RTL keeps 8 plain flops and swaps 11,131.
 
-After the first global placement the scan flops are stitched by location.
-Those on ``clk`` are cut into 8 strips by x, and those on ``apb_pclk`` form
-one strip. A chain climbs the west half of its strip and comes down the
-east half, so that both of its ends lie near the south edge. SDFHx1 has
-only QN, so the shifted bit inverts at each stage. The chains are listed in
-``build/flow/scan_chains.txt``, each flop with the polarity of the bit that
-it holds against ``scan_in``. The chains of the current RTL are given in
-the following table.
+After the first global placement the scan flops are stitched by location,
+so that the layout has its chains before the clock tree. Those on ``clk``
+are cut into 8 strips by x, and those on ``apb_pclk`` form one strip. A
+chain climbs the west half of its strip and comes down the east half, so
+that both of its ends lie near the south edge.
+
+Once the clock trees stand, the chains are cut again from whole leaf
+groups, the flops that hang on one leaf buffer. The groups of a clock are
+sorted by the x of their mean place and cut into strips of about equal
+flop count, and each chain climbs and comes down its strip as before, a
+group at a time. A link between two flops of one leaf sees almost no skew
+and needs no hold buffer, so only the links between groups still do.
+SDFHx1 has only QN, so the shifted bit inverts at each stage. The final
+chains are listed in ``build/flow/scan_chains.txt``, each flop with the
+polarity of the bit that it holds against ``scan_in``. The chains of the
+current RTL are given in the following table.
 
 ========= ========== =============== ================== ===================
 Chain     Clock      Flops           Scan input         Scan output
 ========= ========== =============== ================== ===================
-0 to 7    clk        1,357 or 1,358  ``scan_in[0..7]``  ``scan_out[0..7]``
+0 to 7    clk        1,544 to 1,567  ``scan_in[0..7]``  ``scan_out[0..7]``
 8         apb_pclk   271             ``scan_in[8]``     ``scan_out[8]``
 ========= ========== =============== ================== ===================
 
@@ -196,32 +203,28 @@ at the root and BUFx4 to BUFx12 below it, with up to 24 registers in a
 cluster of at most 40 um. Clock wires are estimated on M5. The SRAM clock
 pins are taken off ``clk`` before the tree is built, since the tree builder
 would give them a macro tree of their own that clocks them well ahead of
-the registers. Each SRAM then gets a buffer of the same size as the leaf
-buffer nearest its clock pin, driven from the net above that leaf, so that
-it is clocked like the registers beside it.
+the registers. Each SRAM then hangs on the net above the leaf buffer
+nearest its clock pin, so that it is clocked one buffer ahead of the
+registers beside it. Its inputs ask 50 ps of hold, and its read data gains
+the same time towards the read data registers.
 
 With the trees built the constraints are read again, so that the clocks
 are propagated and the port delays count from the register nearest the
 mean arrival. They are read once more whenever the wires are estimated or
 extracted anew. Setup is then repaired at SS, and hold at SS and FF with a
-margin of 10 ps. The SRAM inputs ask 50 ps of hold, and routing took up to
-47 ps of what the estimates left at them at FF, so during hold repair their
-clock pins carry a hold uncertainty of 58 ps in place of 8 ps. The trees
-of the RTL with 16-entry intake FIFOs are given in the following table, as
-estimated at SS after placement.
+margin of 10 ps. During hold repair the SRAM inputs carry a hold
+uncertainty of 26 ps in place of 8 ps. The extra 18 ps is the largest
+loss of hold slack from the placement estimate to the extracted parasitics
+over the 688 SRAM inputs of the routed design before this change (mean
+2.5 ps, 99th percentile 13.8 ps), measured by ``scripts/sram_hold_margin.tcl``.
+After the change the same script reads a worst loss of 37.5 ps at one
+input (99th percentile 13.2 ps), and the worst SRAM input still ends with
+16 ps of extracted hold slack at FF.
 
-========== ======== ============ ============== ========== =============
-Clock      Sinks    Buffers      Latency (ps)   Skew (ps)  Slew (ps)
-========== ======== ============ ============== ========== =============
-clk        12,467   1,096        245 to 273     28         45
-apb_pclk   276      14           98             1          25
-========== ======== ============ ============== ========== =============
-
-Hold repair added 9,854 buffers after the tree and 1,263 on the global
-routes. In an earlier build of the same RTL, 6,637 of 11,100 such buffers
-led to a scan input, 198 straight to an SRAM pin and the rest to gates and
-data pins. ``scan_en`` has a buffer
-tree from the placement repair.
+Hold buffers are counted by where they start and end by
+``scripts/hold_classes.tcl``, whose report lies in
+``build/flow/reports/hold_classes.rpt``. The record of the hold work in
+``runs/`` gives the classes before and after these changes.
 
 9. Routing
 ==========
@@ -291,10 +294,17 @@ Target                          Action
 ``make ci-flow``                through scan stitching, then the CI checks of section 12
 ``make check-floorplan``        the floorplan and scan check on the start and placed databases
 ``make check-floorplan-fails``  the same check on a damaged database, which must fail
-``make picture``                ``build/flow/odu_cae_6_place.png`` of the placed layout, 900
-                                pixels tall; ``PICTURE_STAGE=9_route`` draws the routed one
+``make picture``                ``build/flow/odu_cae_9_route.png`` of the routed layout, cells as
+                                a density and macros and port groups named, drawn by
+                                ``scripts/picture.py`` in KLayout; ``PICTURE_STAGE`` picks the stage
 ``make equivalence``            the placed netlist against the RTL; ``EQ_STAGE=5_scan_stitch``
                                 takes the netlist of the CI flow
+``make kit``                    the updated kit of section 14 in ``build/kit/``
+``make eco-before``             the frozen layout timed on the updated kit
+``make eco``                    the ECO of section 15 and its change list
+``make eco-gds``                ``build/eco/odu_cae_eco.gds`` of the ECO layout
+``make check-eco``              the ECO targets on ``build/eco/10_eco.def``
+``make check-eco-fails``        the same check on a damaged copy, which must fail
 =============================== ==============================================================
 
 12. Checks
@@ -360,3 +370,165 @@ cells without fillers and taps at 59.2% utilization, with 513 mm of
 signal wire. The flow's drop estimate at SS, with the timer's default
 activity, reads 3.2% on VDD and 3.0% on VSS, where sign-off reads 1.8% and
 1.7% at TT with the workload.
+
+14. Kit Update
+==============
+
+After the first sign-off the kit is updated, and the frozen layout is
+taken onto the new kit by ECO. The update bans every SLVT sequential cell
+and the smallest drive of every XOR, XNOR and majority gate at all three
+thresholds, and it raises the capacitance per unit length of M2 to M7 by
+10%. ``scripts/kit_update.py`` derives the updated kit from the installed
+one into ``build/kit/`` when ``make kit`` finds that the script or a kit
+file it reads has changed. Nothing of the updated kit is committed.
+
+The cells are found in the Liberty of SS, TT and FF rather than by a list
+of names. A cell is SLVT sequential if it stands in the SLVT sequential
+library, or in another SLVT library with a flop, latch, state table or
+clock gate group. A gate is an XOR, XNOR or majority gate if its one output
+is the parity of all its inputs, or the majority of three inputs, or the
+complement of either. The banned cells are listed in the following table.
+
+=================== ================================================= =======
+Group               Cells, at L, R and SL where not stated            Count
+=================== ================================================= =======
+SLVT sequential     DFF, SDFH, SDFL, DHL, DLL and ICG cells at SL      33
+XOR2, XNOR2         XOR2xp5, XNOR2xp5                                  6
+MAJ, MAJI           MAJx2, MAJIxp5                                     6
+=================== ================================================= =======
+
+FAx1 and HAxp5 have a majority or parity output beside a second output.
+They are adders, not gates of the families that the update names, so they
+stay allowed, and the 602 FAx1 of the frozen layout stay as they are.
+
+The banned cells stay in the Liberty and carry ``dont_use : true``. They
+are not removed, because the frozen layout holds 157 of them and must
+still be read and timed on the updated kit before the ECO. Synthesis,
+sizing and repair leave a dont_use cell out just as they would a removed
+one.
+
+The estimates of the flow take a copy of the platform's ``setRC.tcl`` in
+which the ``set_layer_rc`` capacitance of M2 to M7 is 1.1 times the
+original. The averaged ``set_wire_rc`` values for signal and clock nets
+are raised by the same factor, since they are means over the routing
+layers and M1 carries no capacitance in the file. The extraction takes a
+copy of ``rcx_patterns.rules``. Each row of its tables gives spacing,
+coupling capacitance, fringe capacitance and resistance, and in every
+OVER, UNDER, OVER-UNDER and DIAGUNDER table of a wire on M2 to M7 the two
+capacitance columns are scaled, 1,845 rows in 191 tables. The RESOVER
+tables, which hold resistance alone, the tables of wires on M1 and from M8 up,
+the via resistances, the LEF, the GDS and the SRAM views are unchanged.
+The coupling of an M1 wire to M2 above it belongs to the M1 tables and is
+unchanged too. The script writes what it banned and scaled to
+``build/kit/kit_update.txt`` and the banned masters to
+``build/kit/banned_cells.txt``.
+
+15. ECO
+=======
+
+``flow/eco.tcl`` reads the frozen routed database ``build/flow/9_route.odb``
+with the updated Liberty at SS, TT and FF, the SRAM views of the platform
+and the scaled layer RC, and writes ``build/eco/10_eco.odb``, its DEF and
+its netlist. ``make eco`` runs it through ``scripts/stage.tcl`` like the
+other stages, and builds the frozen database only if it is missing. The
+RTL, the constraints and the scripts of the frozen flow are unchanged, and
+the stage proceeds as follows.
+
+1. The frozen layout is extracted with the updated rules and timed in mode
+   flow.
+2. Each banned cell becomes the same cell at LVT where that is allowed,
+   which takes every SLVT flop and clock gate, and else the next larger
+   drive of its family at its own threshold (MAJx2 to MAJx3). A banned
+   cell without a larger drive, such as MAJIxp5, stops the stage, because
+   it needs a remap by hand.
+3. Design rules are repaired, then setup without pin swaps, so that logic
+   differs only in sizes and buffers. Hold is repaired only if an end at
+   SS, TT or FF falls under 5 ps, since the repair would also pad every
+   end that meets hold narrowly. The frozen layout read 7.5 ps at FF in
+   the flow against 5.5 ps at sign-off.
+4. Every cell that kept its place and width is locked during legalization,
+   so only new and wider cells move.
+5. The nets whose pins changed, or whose cells moved or took other pin
+   shapes, lose their wires. The global routes are updated incrementally,
+   and the detailed router rewires those nets and any neighbours it must.
+6. The rows are filled again, and the layout is extracted, timed in modes
+   func and shift at SS, TT and FF, and written.
+
+``scripts/change_list.py`` then compares ``10_eco.def`` with
+``9_route.def`` and writes ``build/eco/change_list.txt``. It lists every
+cell swapped to another threshold, resized, remapped, added, removed or
+moved, and every net rerouted, added or removed, with totals. ``make
+eco-before`` times the frozen layout on the updated kit in the same way
+and reports the banned instances by master, and ``make eco-gds`` streams
+``10_eco.def`` as in section 10.
+
+``scripts/check_eco.py`` holds the ECO layout to the targets of the update.
+No banned cell may remain, the macros, ports and outline must equal those
+of ``9_route.def``, and SLVT must stay at or under 28% of the cells.
+``tests/cases/eco_faults.py`` puts one scan flop back to SLVT and moves an
+SRAM and a port, and the check must fail on all three.
+
+The ECO of the routed database of the third sign-off run was made by
+``make kit eco-before eco eco-gds`` with 4 threads. Its results are given
+in the following table, with the flow's extracted timing in mode func and
+the cell counts of ``scripts/check_eco.py``.
+
+=============================== ================ ================
+Figure                          Before the ECO   After the ECO
+=============================== ================ ================
+Setup WNS at SS                 +38.6 ps         +27.1 ps
+Setup WNS at TT, FF             +142.2, +198.4   +144.1, +199.3
+Hold WNS at SS, TT, FF          +19.5, +15.0,    +21.1, +15.2,
+                                +7.4 ps          +7.1 ps
+TNS, setup and hold             0                0
+Banned instances                157              0
+Cells swapped, SLVT to LVT                       145
+Cells resized, MAJx2 to MAJx3                    12
+Cells added, removed                             0, 0
+Cells moved                                      4
+Nets rerouted                                    96
+Cells, no fill or taps          55,760           55,760
+SLVT share of cells             2.7%             2.4%
+=============================== ================ ================
+
+After the ECO the worst setup path at SS ends at the enable of the clock
+gate ``u_indirect_access.u_result_gate``, which asks 86 ps of setup time
+now that it is LVT. Before it, the worst path at SS was the backward port
+output ``bwd_rsp_bei[14]``. The total extracted capacitance of the frozen
+layout rose by 10.0% on the updated rules, from 93.16 pF to 102.47 pF, and
+its resistance did not change. The stage times are given in the following
+table.
+
+============== ============================ ============================ ==========
+Stage          Script                       Result                       Time (s)
+============== ============================ ============================ ==========
+kit            ``scripts/kit_update.py``    ``build/kit/``               25
+eco-before     ``flow/eco_before.tcl``      ``build/eco/before/``        53
+eco            ``flow/eco.tcl``             ``build/eco/10_eco``         133
+eco-gds        ``flow/gds.py``              ``odu_cae_eco.gds``          124
+============== ============================ ============================ ==========
+
+The timing and logic groups of sign-off were run on the ECO layout with
+``signoff/odu_cae_eco.toml`` and 4 jobs, and every check that they hold
+passed: slack, clocks, electrical, parasitics, corners, constraints and
+exceptions in 1,788 s, and size, structure, equivalence with the
+synthesized netlist, the RTL, crossings and the frozen check in 1,012 s.
+The frozen check found the logic, pins, pin order and outline of
+``9_route.def`` kept, with 157 cells resized, 4 moved, none added or
+removed, and 95 nets rerouted, one fewer than the change list counts from
+the DEF's wiring text. The sign-off figures of the ECO layout on the
+updated kit are compared with those of the third sign-off run of the
+frozen layout on the installed kit in the following table.
+
+=============================== ========================= =========================
+Figure                          Frozen, installed kit     ECO, updated kit
+=============================== ========================= =========================
+Setup slack at SS, TT, FF       +78.0, +178.0, +225.6 ps  +39.0, +171.4, +219.3 ps
+Hold slack at SS, TT, FF        +20.2, +13.5, +5.5 ps     +19.3, +12.8, +5.1 ps
+Clock skew, clock slew          35.9 ps, 30.2 ps          44.6 ps, 32.3 ps
+Port skew                       12.8 ps                   16.4 ps
+=============================== ========================= =========================
+
+The clock gates, now LVT, add latency to the gated branches of the tree,
+which raises the skew. The layout, deck, function and project groups of
+sign-off have not been run on the ECO layout.
