@@ -23,10 +23,11 @@ module odu_cae_tb;
   localparam bit [31:0] ID_VALUE           = 32'h0CAE_0100;
 
   localparam int BACKWARD_RATE    = 128;
-  localparam int HOLD_PER_FRAME   = 64;
+  localparam int HOLD_ALLOWANCE   = 8;
   localparam int INTAKE_BURST     = 4;
   localparam int INTAKE_SPACING   = 8;
   localparam int QUEUE_DEPTH      = 64;
+  localparam int INTAKE_DEPTH     = 16;
   localparam int INIT_CYCLES      = 256;
   localparam int INIT_SURE        = 250;
   localparam int INIT_DONE        = 270;
@@ -222,6 +223,9 @@ module odu_cae_tb;
 
   // Backward port
   bit [11:0]       bwd_queue [$];
+  bit [11:0]       bwd_issued_odu [$];
+  longint          bwd_issued_edge [$];
+  bit              backward_rules_kept;
   request_record_t request_ring [8];
   longint          bwd_window [$];
   longint          bwd_outstanding_edge [$];
@@ -238,14 +242,31 @@ module odu_cae_tb;
   int           backward_denominator;
   bit           backward_valid_only;
   bit           backpressure_on;
-  int           hold_used [2];
-  int           hold_until [2];
+  int           hold_left [2];
+  longint       hold_window [2][$];
   bit           toggle_on;
   bit           toggle_value;
   bit           apb_background_on;
   bit           apb_background_busy;
   bit           apb_background_writes;
   int           lo_provisioned;
+
+  // Bursts of the worst run
+  int           burst_list [8][$];
+  bit           burst_taken [ODU_COUNT];
+  longint       burst_responses;
+  longint       burst_consumes;
+  bit           burst_counting;
+
+  // BEI tally of the directed runs
+  bit           tally_on [ODU_COUNT];
+  int           tally_applied [ODU_COUNT][4];
+  int           tally_returned [ODU_COUNT][4];
+  int           bei_expected [ODU_COUNT];
+  bit           first_read_due [ODU_COUNT];
+  bit [15:0]    bei_seen [ODU_COUNT];
+  bit           bei_used [ODU_COUNT];
+  int           delayed_reads;
 
   // Figures
   longint       sweep_max_seen;
@@ -382,12 +403,36 @@ module odu_cae_tb;
     return BACKWARD_RATE - bwd_window.size() - bwd_queue.size();
   endfunction
 
-  function automatic bit [11:0] random_backward_odu();
+  // The request that would go out just before a new one, and whether a new
+  // request for ODU id would break a spacing rule against the queue or the
+  // requests of the last 8 cycles
+  function automatic bit request_breaks_rule(int id);
+    bit [11:0] neighbour;
+    bit        has_neighbour = 1'b0;
+    foreach (bwd_queue[index]) if (reference_id(bwd_queue[index]) == id) return 1'b1;
+    foreach (bwd_issued_odu[index]) if (reference_id(bwd_issued_odu[index]) == id) return 1'b1;
+    if (bwd_queue.size() > 0) begin
+      neighbour = bwd_queue[bwd_queue.size() - 1];
+      has_neighbour = 1'b1;
+    end else if (bwd_issued_odu.size() > 0 && bwd_issued_edge[bwd_issued_edge.size() - 1] >= cycle) begin
+      neighbour = bwd_issued_odu[bwd_issued_odu.size() - 1];
+      has_neighbour = 1'b1;
+    end
+    return has_neighbour && reference_id(neighbour) >= 0 && same_sram(reference_id(neighbour), id);
+  endfunction
+
+  function automatic bit [11:0] random_backward_odu(output bit found);
+    found = 1'b1;
     if (!backward_valid_only && cycle_random.chance(1, 32)) begin
       bit [11:0] odu = 12'(cycle_random.next());
       return odu;
     end
-    return id_reference(random_id(cycle_random));
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      int id = random_id(cycle_random);
+      if (!backward_rules_kept || !request_breaks_rule(id)) return id_reference(id);
+    end
+    found = 1'b0;
+    return 12'h0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -445,7 +490,10 @@ module odu_cae_tb;
   function automatic void monitor_intake();
     for (int port = 0; port < 4; port++) begin
       if (intake_valid[port] && intake_ready[port] === 1'b1) begin
-        void'(model.event_accepted(intake_data[port], cycle));
+        int id = reference_id(intake_data[port][59:48]);
+        if (model.event_accepted(intake_data[port], cycle) && tally_on[id] && intake_data[port][63:60] == 4'd1)
+          for (int level = 0; level < 4; level++)
+            if (intake_data[port][16 + level]) tally_applied[id][level] += int'(intake_data[port][4 * level +: 4]);
         void'(intake_queue[port].pop_front());
         events_offered++;
       end
@@ -520,6 +568,7 @@ module odu_cae_tb;
       if (request.kind != REQUEST_ABSENT) begin
         bwd_outstanding_edge.push_back(cycle);
         bwd_outstanding_odu.push_back(bwd_req_odu);
+        model.backward_request(cycle, bwd_req_odu);
       end
     end
     while (bwd_window.size() > 0 && bwd_window[0] <= cycle - FRAME_CYCLES) void'(bwd_window.pop_front());
@@ -567,6 +616,7 @@ module odu_cae_tb;
           model.contribute(COUNTER_BACKWARD_ERRORS, 1, 1'b1, cycle - 1, cycle + 1);
         end else begin
           model.backward_response(owed.sampled, bwd_rsp_odu, bwd_rsp_err, bwd_rsp_bdi, bwd_rsp_bei);
+          if (!bwd_rsp_err) bei_observed(bwd_rsp_odu, bwd_rsp_bei);
         end
       end else if (bwd_rsp_valid !== 1'b1 && expected) begin
         fail($sformatf("no backward response five cycles after the request for %03h", owed.odu));
@@ -576,10 +626,40 @@ module odu_cae_tb;
     request_ring[cycle % 8] = request;
   endfunction
 
+  // Counts of a response without an error, for the directed checks
+  function automatic void bei_observed(bit [11:0] odu, bit [15:0] bei);
+    int id = reference_id(odu);
+    if (verbose) $display("cycle %0d: backward response %03h BEI %04h", cycle, odu, bei);
+    if (id < 0) return;
+    if (burst_counting) begin
+      burst_responses++;
+      if (bei != 0) burst_consumes++;
+    end
+    bei_seen[id] = bei;
+    if (tally_on[id])
+      for (int level = 0; level < 4; level++) tally_returned[id][level] += int'(bei[4 * level +: 4]);
+    if (first_read_due[id]) begin
+      if (bei == 0) delayed_reads++;
+      first_read_due[id] = 1'b0;
+    end
+    if (bei_expected[id] >= 0) begin
+      if (bei != 16'(bei_expected[id]))
+        fail($sformatf("backward: ref %03h returns BEI %04h, expected exactly %04h", odu, bei, 16'(bei_expected[id])));
+      bei_expected[id] = -1;
+    end
+  endfunction
+
   function automatic void drive_backward();
+    while (bwd_issued_edge.size() > 0 && bwd_issued_edge[0] <= cycle + 1 - REQUEST_SPACING) begin
+      void'(bwd_issued_edge.pop_front());
+      void'(bwd_issued_odu.pop_front());
+    end
     if (bwd_queue.size() > 0) begin
+      bit [11:0] odu = bwd_queue.pop_front();
       bwd_req_valid <= 1'b1;
-      bwd_req_odu   <= bwd_queue.pop_front();
+      bwd_req_odu   <= odu;
+      bwd_issued_odu.push_back(odu);
+      bwd_issued_edge.push_back(cycle + 1);
     end else begin
       bwd_req_valid <= 1'b0;
       bwd_req_odu   <= 12'(cycle_random.next());
@@ -601,26 +681,37 @@ module odu_cae_tb;
   endfunction
 
   function automatic void backward_cycle();
+    bit        found;
+    bit [11:0] odu;
     if (!backward_on) return;
-    if (backward_room() > 0 && cycle_random.chance(backward_numerator, backward_denominator))
-      bwd_queue.push_back(random_backward_odu());
+    if (backward_room() > 0 && cycle_random.chance(backward_numerator, backward_denominator)) begin
+      odu = random_backward_odu(found);
+      if (found) bwd_queue.push_back(odu);
+    end
   endfunction
 
-  // Ready is held low at most 64 cycles a frame and never near a frame mark,
-  // so every sweep's commands leave before the next sweep starts.
+  // Ready is held low at most 8 cycles in any 1,024, counted whether or not
+  // a command waits, and random holds start only away from a frame mark, so
+  // every sweep's commands leave before the next sweep starts.
+  function automatic int hold_room(int port);
+    while (hold_window[port].size() > 0 && hold_window[port][0] <= cycle - FRAME_CYCLES)
+      void'(hold_window[port].pop_front());
+    return HOLD_ALLOWANCE - hold_window[port].size();
+  endfunction
+
   function automatic void backpressure_cycle();
-    int offset;
-    if (!backpressure_on || !model.phase_known) return;
-    offset = frame_offset();
     for (int port = 0; port < 2; port++) begin
-      if (offset == 0) hold_used[port] = 0;
+      int room = hold_room(port);
+      if (hold_left[port] == 0 && backpressure_on && model.phase_known && room > 0) begin
+        int offset = frame_offset();
+        if (offset > 60 && offset < 880 && cycle_random.chance(1, 128))
+          hold_left[port] = 1 + cycle_random.below(room);
+      end
+      cmd_hold[port] = hold_left[port] > 0;
       if (cmd_hold[port]) begin
-        hold_used[port]++;
-        if (hold_used[port] >= HOLD_PER_FRAME || offset >= hold_until[port] || offset > 900)
-          cmd_hold[port] = 1'b0;
-      end else if (offset > 60 && offset < 880 && hold_used[port] < HOLD_PER_FRAME - 8 && cycle_random.chance(1, 64)) begin
-        cmd_hold[port]  = 1'b1;
-        hold_until[port] = offset + 4 + cycle_random.below(28);
+        hold_left[port]--;
+        hold_window[port].push_back(cycle);
+        if (room <= 0) fail($sformatf("bench: cmd%0d_ready held low more than %0d cycles in 1,024", port, HOLD_ALLOWANCE));
       end
     end
   endfunction
@@ -885,6 +976,7 @@ module odu_cae_tb;
     int     id;
     int     expected;
     bit     prov_write;
+    bit     state_write;
     int     snapshot_events;
     int     snapshot_prov;
     bit     not_ready_sure;
@@ -896,6 +988,8 @@ module odu_cae_tb;
     expected = model.indirect_expected(operation, space, target, data);
     prov_write = operation == OP_WRITE && space <= SPACE_HO_STATE && model.space_is_prov(space) &&
                  expected == RESULT_OK && id >= 0;
+    state_write = (operation == OP_WRITE || operation == OP_RAW_WRITE) && space <= SPACE_HO_STATE &&
+                  !model.space_is_prov(space) && expected == RESULT_OK && id >= 0;
     snapshot_events = (id >= 0) ? model.event_known[id] : 0;
     snapshot_prov   = (id >= 0) ? model.prov_known[id] : 0;
     fall_previous = reset_fall_edge;
@@ -911,7 +1005,9 @@ module odu_cae_tb;
     not_ready_sure = core_not_ready_sure();
     not_ready_possible = !rst_n || reset_high < INIT_DONE + 20;
     if (prov_write) model.prov_write_started(id, data[25:0], cycle);
+    if (state_write) model.state_write_started(id, cycle);
     bus_issue(operation, space, target, access);
+    if (state_write) model.state_write_finished(id, access.finished);
     reset_during = reset_fall_edge != fall_previous || !rst_n;
 
     if (idle_needed && !model.quiet(cycle) && access.result == RESULT_OK)
@@ -946,7 +1042,7 @@ module odu_cae_tb;
           fail($sformatf("indirect write space %0d target %03h gave result %0d", space, target, access.result));
         if (space == SPACE_COUNTERS) model.counter_cleared(int'(target), access.started, access.finished);
         else if (prov_write) model.prov_write_finished(id, access.finished, access.result == RESULT_OK);
-        else model.state_written(id, data[56:0]);
+        else model.state_written(id, data[56:0], access.finished);
       end
       OP_RAW_WRITE: begin
         if (access.result != RESULT_OK)
@@ -1102,8 +1198,8 @@ module odu_cae_tb;
     toggle_on         = 1'b0;
     apb_background_on = 1'b0;
     intake_ready_checked = 1'b0;
-    cmd_hold[0] = 1'b0;
-    cmd_hold[1] = 1'b0;
+    hold_left[0] = 0;
+    hold_left[1] = 0;
     while (apb_background_busy) @(posedge clk);
     drain_intake();
     while (bwd_queue.size() > 0) @(posedge clk);
@@ -1126,6 +1222,8 @@ module odu_cae_tb;
     $display("run %s: checked %0d responses (%0d with bwd_rsp_err), %0d sweep-field reads, %0d indirect reads, %0d counter reads",
              test_name, model.responses_checked, backward_errors_seen, model.fields_checked, model.reads_checked,
              model.counters_checked);
+    $display("run %s: %0d BEI responses checked, %0d left unchecked around %0d spacing conflicts or writes",
+             test_name, model.bei_checked, model.bei_skipped, model.conflicts_seen);
     $display("FIGURE cycles %0d", cycle);
     if (test_name == "workload") begin
       $display("FIGURE workload_start_ns %0d", workload_start_ns);
@@ -1212,7 +1310,7 @@ module odu_cae_tb;
   endtask
 
   task automatic run_reset_core();
-    bit [36:0] remembered [ODU_COUNT];
+    bit [20:0] remembered [ODU_COUNT];
     bit [25:0] served     [ODU_COUNT];
     bit [31:0] value;
     longint    release_edge;
@@ -1244,7 +1342,7 @@ module odu_cae_tb;
     end
     toggle_on = 1'b0;
     for (int id = 0; id < ODU_COUNT; id++) begin
-      remembered[id] = model.event_latest(id);
+      remembered[id] = model.event_latest(id)[20:0];
       served[id]     = model.prov_latest(id);
     end
     #0.3 rst_n = 1'b0;
@@ -1294,15 +1392,15 @@ module odu_cae_tb;
     if (access.result != RESULT_OK) fail($sformatf("first indirect access after init gave result %0d", access.result));
     wait_cycles(400);
 
-    // Resend, then reprovision
+    // Resend, then reprovision. BIP-8 counts are per frame and are not
+    // resent.
     clear_counters();
     resent = 0;
     intake_limited = 1'b1;
     for (int id = 0; id < ODU_COUNT; id++) begin
       if (remembered[id] != 0) begin
-        schedule(cycle, defect_event(id, 21'h1fffff, remembered[id][20:0]));
-        schedule(cycle, bip_event(id, 4'hf, remembered[id][36:21]));
-        resent += 2;
+        schedule(cycle, defect_event(id, 21'h1fffff, remembered[id]));
+        resent++;
       end
     end
     drain_intake();
@@ -1360,7 +1458,8 @@ module odu_cae_tb;
   endtask
 
   // Backward burst on the state bank of one word, which holds an indirect
-  // access to that bank off for about 128 cycles
+  // access to that bank off for about 128 cycles. Consecutive requests to
+  // one SRAM break a spacing rule, and each is counted as a conflict.
   task automatic hold_bank(int id);
     backward_on = 1'b0;
     wait_cycles(2);
@@ -1386,7 +1485,7 @@ module odu_cae_tb;
       int        id     = LO_BASE + 600 + trial;
       int        other  = LO_BASE + random.below(96);
       bit [56:0] previous = model.state_word(id);
-      bit [56:0] value  = {11'b0, 9'h0, 16'(random.next() | 1), 21'(random.next())};
+      bit [56:0] value  = {11'b0, 9'h0, 16'h0, 21'(random.next() | 1)};
       bit        write  = trial % 2 == 0;
       bit        held   = trial % 4 == 3;
       bit [56:0] seen;
@@ -1632,7 +1731,7 @@ module odu_cae_tb;
         '{OP_WRITE,     SPACE_LO_STATE, 12'hc00, 26'h0},
         '{OP_WRITE,     7,              12'h800, 26'h0},
         '{OP_READ,      7,              12'h800, 26'h0},
-        '{OP_READ,      SPACE_COUNTERS, 12'd9,   26'h0},
+        '{OP_READ,      SPACE_COUNTERS, 12'd10,  26'h0},
         '{OP_READ,      SPACE_COUNTERS, 12'hfff, 26'h0},
         '{OP_RAW_READ,  SPACE_HO_STATE, 12'h001, 26'h0},
         '{OP_RAW_WRITE, SPACE_HO_PROV,  12'h001, 26'h1},
@@ -1819,49 +1918,83 @@ module odu_cae_tb;
     wait_frames(3);
   endtask
 
-  // Backward burst on one lane
-  task automatic backward_burst(int lane, bit mid, int offset);
-    backward_on = 1'b0;
-    wait_cycles(2);
-    while (bwd_window.size() > 0) @(posedge clk);
-    wait_offset(offset);
+  // Words of one lane for a burst of 128 requests inside the spacing rules.
+  // An LO burst alternates the lane's two state banks every cycle. A mid
+  // burst reads each of the lane's 64 MO words every other cycle, with an LO
+  // word of the lane in between.
+  function automatic void burst_words(int burst, int lane, bit mid);
     for (int count = 0; count < BACKWARD_RATE; count++) begin
-      int id = mid ? MO_BASE + 2 * random.below(64) + lane
-                   : LO_BASE + 4 * random.below(256) + 2 * lane + random.below(2);
-      bwd_queue.push_back(id_reference(id));
+      int id;
+      if (mid && count % 2 == 0) begin
+        id = MO_BASE + count + lane;
+      end else begin
+        int bank = 2 * lane + (mid ? (count / 2) % 2 : count % 2);
+        do id = LO_BASE + 4 * random.below(LO_COUNT / 4) + bank; while (burst_taken[id]);
+      end
+      burst_taken[id] = 1'b1;
+      burst_list[burst].push_back(id);
+    end
+  endfunction
+
+  task automatic backward_burst(int offset, int words[$]);
+    wait_offset(offset);
+    foreach (words[index]) begin
+      bwd_queue.push_back(id_reference(words[index]));
+      @(posedge clk);
     end
     wait_frames(1);
   endtask
 
+  // Every burst word holds counts before its burst, so that every read makes
+  // a consume.
   task automatic run_worst();
+    int lanes [5]   = '{0, 0, 1, 1, 0};
+    bit mids [5]    = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    int offsets [5] = '{260, 30, 500, 60, 700};
+
     full_tree_toggling();
+    backward_on = 1'b0;
     intake_ready_checked = 1'b1;
-    backward_burst(0, 1'b0, 260);
-    backward_burst(0, 1'b1, 30);
-    backward_burst(1, 1'b0, 500);
-    backward_burst(1, 1'b1, 60);
-    backward_burst(0, 1'b0, 700);
+    for (int burst = 0; burst < 5; burst++) burst_words(burst, lanes[burst], mids[burst]);
+    for (int burst = 0; burst < 5; burst++)
+      foreach (burst_list[burst][index])
+        schedule(cycle, bip_event(burst_list[burst][index], 4'(random.next()) | 4'b0001,
+                                  16'(random.next()) | 16'h1111));
+    while (scheduled.size() > 0) @(posedge clk);
+    wait_cycles(EVENT_BOUND);
+    while (bwd_window.size() > 0) @(posedge clk);
+
+    burst_counting = 1'b1;
+    for (int burst = 0; burst < 5; burst++) backward_burst(offsets[burst], burst_list[burst]);
+    burst_counting = 1'b0;
+    $display("run worst: %0d of %0d burst responses returned counts", burst_consumes, burst_responses);
+    if (burst_responses != 5 * BACKWARD_RATE || burst_consumes != burst_responses)
+      fail($sformatf("%0d of %0d burst responses returned counts, expected all %0d", burst_consumes,
+                     burst_responses, 5 * BACKWARD_RATE));
     read_sweep_counters();
   endtask
 
   task automatic hold_ready(int port, int offset);
     wait_offset(offset);
-    cmd_hold[port] = 1'b1;
-    wait_cycles(HOLD_PER_FRAME);
-    cmd_hold[port] = 1'b0;
+    if (hold_room(port) < HOLD_ALLOWANCE)
+      fail($sformatf("bench: cmd%0d has no room for a hold of %0d cycles at offset %0d", port, HOLD_ALLOWANCE, offset));
+    hold_left[port] = HOLD_ALLOWANCE;
+    while (hold_left[port] > 0) @(posedge clk);
   endtask
 
+  // A port may hold back its lane for 8 cycles in any 1,024, so a port that
+  // moves from the LO level to the MO level skips a frame.
   task automatic run_backpressure();
     full_tree_toggling();
     backward_on = 1'b1;
     backward_numerator = 1;
     backward_denominator = 9;
     intake_ready_checked = 1'b1;
-    for (int frame = 0; frame < 6; frame++) begin
-      int mid_port = frame % 2;
+    for (int frame = 0; frame < 8; frame++) begin
+      int mid_port = (frame < 4) ? 0 : 1;
       fork
-        hold_ready(mid_port, 40 + 16 * frame);
-        hold_ready(1 - mid_port, 300 + 60 * frame);
+        if (frame != 4) hold_ready(mid_port, 40 + 16 * (frame % 4));
+        hold_ready(1 - mid_port, 300 + 60 * (frame % 4));
       join
       wait_offset(1000);
     end
@@ -1927,6 +2060,42 @@ module odu_cae_tb;
     drain_intake();
     read_sweep_counters();
 
+    // Reads at the lane's word, of words that hold counts, so that each
+    // consume meets the lane's read-modify-write of a word it writes back
+    begin
+      int readers[$];
+      backward_on = 1'b0;
+      for (int round = 0; round < 4; round++) begin
+        int     targets[$];
+        longint moments[$];
+        frame = frame_now() + 2;
+        for (int rank = 3 * round; rank < LANE_LENGTH; rank += 12) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            int     id = lane_id(lane, rank);
+            longint moment = visit_time(id, frame);
+            int     position = 0;
+            if (moment < 0) continue;
+            schedule(cycle, small_bip(id, 7));
+            moment += random.below(32) - 24;
+            while (position < moments.size() && moments[position] <= moment) position++;
+            moments.insert(position, moment);
+            targets.insert(position, id);
+            readers.push_back(id);
+          end
+        end
+        foreach (targets[index]) begin
+          wait_until(moments[index]);
+          if (!request_breaks_rule(targets[index]) && backward_room() > 0)
+            bwd_queue.push_back(id_reference(targets[index]));
+        end
+        wait_frames(1);
+      end
+      drain_intake();
+      wait_cycles(EVENT_BOUND + 16);
+      read_all(readers);
+      backward_on = 1'b1;
+    end
+
     // Writes at the lane's word
     for (int round = 0; round < 8; round++) begin
       int id = LO_BASE + 64 * round + random.below(64);
@@ -1949,6 +2118,7 @@ module odu_cae_tb;
     backward_numerator = 1;
     backward_denominator = 32;
     backward_valid_only = 1'b0;
+    backward_rules_kept = 1'b0;
     provision_tree(HO_COUNT, 64, 256);
     lo_provisioned = 256;
     seed_defects(20, 0, LO_BASE + 256);
@@ -1970,6 +2140,422 @@ module odu_cae_tb;
       wait_frames(1);
     end
     toggle_on = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: bei
+  // ---------------------------------------------------------------------------
+
+  // Unused ODU of a level on an intake port (-1 any) and in a bank (-1 any).
+  // HO 0 keeps the frame phase and is left out.
+  function automatic int fresh_id(int level, int port = -1, int bank = -1);
+    int count = (level == LEVEL_HO) ? HO_COUNT : (level == LEVEL_MO) ? MO_COUNT : LO_COUNT;
+    int base  = (level == LEVEL_HO) ? 0 : (level == LEVEL_MO) ? MO_BASE : LO_BASE;
+    int start = random.below(count);
+    for (int step = 0; step < count; step++) begin
+      int id    = base + (start + step) % count;
+      int index = id_index(id);
+      if (id == 0 || bei_used[id]) continue;
+      if (port >= 0 && port_of(id) != port) continue;
+      if (bank >= 0 && level == LEVEL_LO && index % 4 != bank) continue;
+      if (bank >= 0 && level == LEVEL_MO && index % 2 != bank) continue;
+      bei_used[id] = 1'b1;
+      return id;
+    end
+    fail($sformatf("bench: no unused ODU of level %0d on port %0d in bank %0d", level, port, bank));
+    return 0;
+  endfunction
+
+  // A phase starts from ODUs whose counts the last phase read out
+  function automatic void bei_phase_begin();
+    for (int id = 0; id < ODU_COUNT; id++) bei_used[id] = 1'b0;
+  endfunction
+
+  // Two LO, one MO and one HO on each of the four ports
+  function automatic void mixed_ids(ref int ids[$], input int lo_per_port = 2);
+    for (int port = 0; port < 4; port++) begin
+      for (int count = 0; count < lo_per_port; count++) ids.push_back(fresh_id(LEVEL_LO, port, (port + count) % 4));
+      ids.push_back(fresh_id(LEVEL_MO, port, port % 2));
+      ids.push_back(fresh_id(LEVEL_HO));
+    end
+  endfunction
+
+  // Nonzero counts of 1 to limit on a random set of levels
+  function automatic bit [63:0] small_bip(int id, int limit);
+    bit [3:0]  levels = 4'(random.next()) | 4'(1 << random.below(4));
+    bit [15:0] counts = '0;
+    for (int level = 0; level < 4; level++) counts[4 * level +: 4] = 4'(1 + random.below(limit));
+    return bip_event(id, levels, counts);
+  endfunction
+
+  function automatic bit [15:0] bip_counts(bit [63:0] word);
+    bit [15:0] counts = '0;
+    for (int level = 0; level < 4; level++) if (word[16 + level]) counts[4 * level +: 4] = word[4 * level +: 4];
+    return counts;
+  endfunction
+
+  // One request every spacing cycles, which keeps both spacing rules for
+  // distinct ODUs when spacing is 2 or more, and waits for room in the
+  // backward rate
+  task automatic read_all(int ids[$], int spacing = 2);
+    foreach (ids[index]) begin
+      while (backward_room() <= 0) @(posedge clk);
+      bwd_queue.push_back(id_reference(ids[index]));
+      wait_cycles(spacing);
+    end
+  endtask
+
+  task automatic settle();
+    drain_intake();
+    wait_cycles(EVENT_BOUND + 16);
+  endtask
+
+  task automatic tally_start(int ids[$]);
+    foreach (ids[index]) begin
+      tally_on[ids[index]] = 1'b1;
+      for (int level = 0; level < 4; level++) begin
+        tally_applied[ids[index]][level]  = 0;
+        tally_returned[ids[index]][level] = 0;
+      end
+    end
+  endtask
+
+  // Every count applied since the start must have come out exactly once
+  // when a read after the last event has returned the rest.
+  task automatic tally_close(string phase, int ids[$]);
+    int total = 0;
+    settle();
+    read_all(ids);
+    wait_cycles(16);
+    foreach (ids[index]) begin
+      int id = ids[index];
+      for (int level = 0; level < 4; level++) begin
+        total += tally_applied[id][level];
+        if (tally_applied[id][level] != tally_returned[id][level])
+          fail($sformatf("bei %s: ref %03h level %0d: %0d counts applied, %0d returned", phase, id_reference(id),
+                         level, tally_applied[id][level], tally_returned[id][level]));
+      end
+      tally_on[id] = 1'b0;
+    end
+    $display("run bei: %s: %0d counts on %0d ODUs, each returned once", phase, total, ids.size());
+  endtask
+
+  // Fillers ahead of the event in its port's FIFO and on one state bank
+  // hold it in the queue, so that the reads right after it come first. The
+  // 16 events of a port stay inside the intake rate of section 5.1 because
+  // the next target on that port comes 4 targets later.
+  task automatic bei_delayed();
+    int targets[$];
+    int delayed_before = delayed_reads;
+    bei_phase_begin();
+    for (int port = 0; port < 4; port++) targets.push_back(fresh_id(LEVEL_LO, port, port));
+    for (int port = 0; port < 4; port++) targets.push_back(fresh_id(port < 2 ? LEVEL_MO : LEVEL_HO, port, port % 2));
+    tally_start(targets);
+    foreach (targets[index]) begin
+      int     id    = targets[index];
+      int     port  = port_of(id);
+      int     bank  = (id_level(id) == LEVEL_LO) ? id_index(id) % 4 : index % 4;
+      longint start = cycle;
+      for (int count = 0; count < INTAKE_DEPTH - 1; count++) begin
+        int filler;
+        do filler = LO_BASE + 4 * random.below(LO_COUNT / 4) + bank; while (port_of(filler) != port || bei_used[filler]);
+        send_now(defect_event(filler, 21'h0, 21'h0), port);
+      end
+      send_now(small_bip(id, 15), port);
+      while (intake_queue[port].size() > 0) @(posedge clk);
+      first_read_due[id] = 1'b1;
+      for (int count = 0; count < 6; count++) begin
+        bwd_queue.push_back(id_reference(id));
+        wait_cycles(REQUEST_SPACING);
+      end
+      wait_until(start + 160);
+    end
+    $display("run bei: delayed events: %0d of %0d first reads came before the event", delayed_reads - delayed_before,
+             targets.size());
+    if (delayed_reads == delayed_before) fail("bench: no event was delayed across a read");
+    tally_close("delayed events", targets);
+  endtask
+
+  // Monitors that report only errored frames, and one read per ODU a frame
+  task automatic bei_errored_frames();
+    int targets[$];
+    bei_phase_begin();
+    mixed_ids(targets);
+    tally_start(targets);
+    intake_limited = 1'b1;
+    for (int frame = 0; frame < 6; frame++) begin
+      wait_offset(0);
+      foreach (targets[index])
+        if (random.chance(1, 2)) schedule(frame_mark(frame_now()) + 20 + random.below(980), small_bip(targets[index], 5));
+      wait_offset(500);
+      read_all(targets, 4);
+    end
+    tally_close("errored frames", targets);
+  endtask
+
+  // Counts that pass 15 between reads
+  task automatic bei_saturation();
+    int targets[$];
+    bei_phase_begin();
+    for (int bank = 0; bank < 4; bank++) targets.push_back(fresh_id(LEVEL_LO, -1, bank));
+    for (int bank = 0; bank < 2; bank++) targets.push_back(fresh_id(LEVEL_MO, -1, bank));
+    for (int count = 0; count < 2; count++) targets.push_back(fresh_id(LEVEL_HO));
+    intake_limited = 1'b1;
+
+    // 9 + 9, 15 + 15, 8 + 7 and 5 alone, then 3 and 1 after the read
+    foreach (targets[index]) begin
+      schedule(cycle, bip_event(targets[index], 4'b1111, 16'h58f9));
+      schedule(cycle, bip_event(targets[index], 4'b0111, 16'h07f9));
+    end
+    settle();
+    foreach (targets[index]) bei_expected[targets[index]] = 16'h5fff;
+    read_all(targets);
+    foreach (targets[index]) schedule(cycle, bip_event(targets[index], 4'b1001, 16'h1003));
+    settle();
+    foreach (targets[index]) bei_expected[targets[index]] = 16'h1003;
+    read_all(targets);
+
+    // A read in between takes the first 9 out
+    for (int round = 0; round < 2; round++) begin
+      foreach (targets[index]) schedule(cycle, bip_event(targets[index], 4'b0010, 16'h0090));
+      settle();
+      foreach (targets[index]) bei_expected[targets[index]] = 16'h0090;
+      read_all(targets);
+    end
+
+    // 10 stored and 8 more sent at the read
+    foreach (targets[index]) schedule(cycle, bip_event(targets[index], 4'b0100, 16'h0a00));
+    settle();
+    intake_limited = 1'b0;
+    foreach (targets[index]) begin
+      send_now(bip_event(targets[index], 4'b0100, 16'h0800));
+      bwd_queue.push_back(id_reference(targets[index]));
+      wait_cycles(40);
+    end
+    settle();
+    read_all(targets);
+    wait_cycles(16);
+    $display("run bei: saturation: 15 returned for 18 to 30 applied on %0d ODUs", targets.size());
+  endtask
+
+  // A read in each cycle around an event on the same word, from 2 cycles
+  // before the event to 21 after it on the banks and 12 after it on the
+  // HO flops. Each word holds counts already, so the read makes a consume.
+  task automatic bei_same_cycle();
+    int        targets[$];
+    int        offsets[$];
+    bit [63:0] preload[$];
+    bit [63:0] timed[$];
+    int        earlier [2];
+    int        later [2];
+    bei_phase_begin();
+    for (int count = 0; count < 24; count++) begin
+      targets.push_back(fresh_id(LEVEL_LO, -1, count % 4));
+      offsets.push_back(count - 2);
+    end
+    for (int count = 0; count < 8; count++) begin
+      targets.push_back(fresh_id(LEVEL_MO, -1, count % 2));
+      offsets.push_back(3 * count);
+    end
+    for (int count = 0; count < HO_COUNT - 1; count++) begin
+      targets.push_back(fresh_id(LEVEL_HO));
+      offsets.push_back(count - 2);
+    end
+    tally_start(targets);
+    intake_limited = 1'b1;
+    foreach (targets[index]) begin
+      preload.push_back(small_bip(targets[index], 7));
+      timed.push_back(small_bip(targets[index], 7));
+      schedule(cycle, preload[index]);
+    end
+    settle();
+
+    intake_limited = 1'b0;
+    begin
+      longint start = cycle + 16;
+      foreach (targets[index]) begin
+        longint event_at = start + 40 * index;
+        longint read_at  = event_at + offsets[index];
+        wait_until(read_at < event_at ? read_at : event_at);
+        if (read_at < event_at) bwd_queue.push_back(id_reference(targets[index]));
+        else send_now(timed[index]);
+        wait_until(read_at < event_at ? event_at : read_at);
+        if (read_at < event_at) send_now(timed[index]);
+        else bwd_queue.push_back(id_reference(targets[index]));
+      end
+    end
+    wait_cycles(16);
+
+    earlier = '{0, 0};
+    later   = '{0, 0};
+    foreach (targets[index]) begin
+      int        id   = targets[index];
+      int        kind = id_level(id) == LEVEL_HO ? 1 : 0;
+      bit [15:0] first = bip_counts(preload[index]);
+      bit [15:0] both  = first + bip_counts(timed[index]);
+      if (bei_seen[id] == first) earlier[kind]++;
+      else if (bei_seen[id] == both) later[kind]++;
+    end
+    $display("run bei: same cycle: banks %0d reads before and %0d after the event, HO %0d before and %0d after",
+             earlier[0], later[0], earlier[1], later[1]);
+    tally_close("read at an event", targets);
+  endtask
+
+  // Reads and events while the APB side is reset, and a read of an HO ODU
+  // in the first cycle after the APB reset ends
+  task automatic bei_apb_reset();
+    int targets[$];
+    int readers[$];
+    int first;
+    bei_phase_begin();
+    mixed_ids(readers, 1);
+    first = fresh_id(LEVEL_HO);
+    targets = readers;
+    targets.push_back(first);
+    tally_start(targets);
+    intake_limited = 1'b1;
+    fork
+      begin
+        wait_cycles(200);
+        apb_reset_pulse(6);
+        bwd_queue.push_back(id_reference(first));
+      end
+      for (int round = 0; round < 6; round++) begin
+        foreach (targets[index]) if (random.chance(1, 2)) schedule(cycle, small_bip(targets[index], 3));
+        read_all(readers, 3);
+        wait_cycles(80);
+      end
+    join
+    tally_close("APB reset", targets);
+  endtask
+
+  // Requests that break the spacing rules, each counted once in
+  // BACKWARD_CONFLICTS, and exact counts again after a clean read
+  task automatic bei_conflicts();
+    int        targets[$];
+    int        sequence_ids[$];
+    int        sequence_at[$];
+    bit [63:0] refill[$];
+    bit [31:0] value;
+    access_t   access;
+    int        expected;
+    bei_phase_begin();
+
+    // Offsets of one pattern, its ODUs and the conflicts it must count
+    begin
+      int mo_a   = fresh_id(LEVEL_MO, -1, 0);
+      int mo_b   = fresh_id(LEVEL_MO, -1, 1);
+      int mo_b2  = fresh_id(LEVEL_MO, -1, 1);
+      int lo_x   = fresh_id(LEVEL_LO, -1, 0);
+      int lo_x2  = fresh_id(LEVEL_LO, -1, 0);
+      int lo_y   = fresh_id(LEVEL_LO, -1, 1);
+      int lo_z   = fresh_id(LEVEL_LO, -1, 2);
+      int ho_h   = fresh_id(LEVEL_HO);
+      int ho_g   = fresh_id(LEVEL_HO);
+      int mo_e   = fresh_id(LEVEL_MO, -1, 0);
+      int mo_o   = fresh_id(LEVEL_MO, -1, 1);
+      int lo_u   = fresh_id(LEVEL_LO, -1, 0);
+      int lo_v   = fresh_id(LEVEL_LO, -1, 1);
+      int lo_w   = fresh_id(LEVEL_LO, -1, 2);
+      int mo_w   = fresh_id(LEVEL_MO, -1, 0);
+      int lo_t1  = fresh_id(LEVEL_LO, -1, 3);
+      int lo_t2  = fresh_id(LEVEL_LO, -1, 3);
+      int lo_t3  = fresh_id(LEVEL_LO, -1, 3);
+      int ids[$]     = '{mo_a, mo_a,  mo_b, mo_b2,  lo_x, lo_x2,  lo_y, lo_y,  lo_z, lo_z,  ho_h, ho_h, ho_h,
+                         ho_g, ho_g,  mo_e, mo_o,  lo_u, lo_v,  lo_w, mo_w,  lo_t1, lo_t2, lo_t3};
+      int offsets[$] = '{0, 1,        0, 1,         0, 1,         0, 5,        0, 8,        0, 1, 7,
+                         0, 8,        0, 1,         0, 1,         0, 1,        0, 1, 2};
+      int starts[$]  = '{0, 0,        1, 1,         2, 2,         3, 3,        4, 4,        5, 5, 5,
+                         6, 6,        7, 7,         8, 8,         9, 9,        10, 10, 10};
+      expected = 8;
+      targets = '{mo_a, mo_b, mo_b2, lo_x, lo_x2, lo_y, lo_z, ho_h, ho_g, mo_e, mo_o, lo_u, lo_v, lo_w, mo_w,
+                  lo_t1, lo_t2, lo_t3};
+      foreach (ids[index]) begin
+        sequence_ids.push_back(ids[index]);
+        sequence_at.push_back(32 * starts[index] + offsets[index]);
+      end
+    end
+
+    intake_limited = 1'b1;
+    foreach (targets[index]) schedule(cycle, small_bip(targets[index], 15));
+    settle();
+    indirect(OP_WRITE, SPACE_COUNTERS, 12'(COUNTER_BACKWARD_CONFLICTS), 64'h0, access);
+
+    begin
+      longint start = cycle + 8;
+      foreach (sequence_ids[index]) begin
+        wait_until(start + sequence_at[index]);
+        bwd_queue.push_back(id_reference(sequence_ids[index]));
+      end
+    end
+    wait_cycles(32);
+    read_counter(COUNTER_BACKWARD_CONFLICTS, value);
+    if (value != expected)
+      fail($sformatf("BACKWARD_CONFLICTS reads %0d after %0d requests that broke a spacing rule", value, expected));
+    $display("run bei: conflicts: BACKWARD_CONFLICTS reads %0d, %0d expected", value, expected);
+
+    // A clean read takes the counts as found, and counts are exact again
+    read_all(targets);
+    foreach (targets[index]) begin
+      refill.push_back(small_bip(targets[index], 15));
+      schedule(cycle, refill[index]);
+    end
+    settle();
+    foreach (targets[index]) bei_expected[targets[index]] = bip_counts(refill[index]);
+    read_all(targets);
+    wait_cycles(16);
+  endtask
+
+  // Reads before, during and after a core reset. Counts stored before it
+  // are cleared by init, and the counts of events taken during init come
+  // out after it.
+  task automatic bei_core_reset();
+    int     targets[$];
+    longint release_edge;
+    bei_phase_begin();
+    mixed_ids(targets, 1);
+    intake_limited = 1'b1;
+    foreach (targets[index]) schedule(cycle, small_bip(targets[index], 15));
+    settle();
+
+    // Reads running into the reset, the last ones sampled in it
+    fork
+      read_all(targets, 2);
+    join_none
+    wait_cycles(9);
+    #0.3 rst_n = 1'b0;
+    wait_cycles(4);
+    tally_start(targets);
+    wait_cycles(20);
+    #0.3 rst_n = 1'b1;
+    release_edge = cycle + 1;
+
+    // Init: errors, and events that wait in the queue
+    for (int round = 0; round < 4; round++) begin
+      wait_until(release_edge + 20 + 60 * round);
+      read_all(targets, 2);
+    end
+    foreach (targets[index]) send_now(small_bip(targets[index], 15));
+
+    // First requests after init
+    wait_until(release_edge + INIT_CYCLES + 1);
+    read_all(targets, 2);
+    wait_core_ready();
+    establish_phase(26'h0000_2001);
+    tally_close("core reset", targets);
+  endtask
+
+  task automatic run_bei();
+    establish_phase(26'h0000_2001);
+    backward_on = 1'b0;
+    wait_frames(1);
+    bei_delayed();
+    bei_errored_frames();
+    bei_saturation();
+    bei_same_cycle();
+    bei_apb_reset();
+    bei_conflicts();
+    bei_core_reset();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2080,6 +2666,11 @@ module odu_cae_tb;
     apb_background_busy = 1'b0;
     apb_background_writes = 1'b0;
     lo_provisioned = 1;
+    backward_rules_kept = 1'b1;
+    burst_responses = 0;
+    burst_consumes = 0;
+    burst_counting = 1'b0;
+    delayed_reads = 0;
     sweep_max_seen = 0;
     in_rate = 1'b1;
     not_ready_tolerated = 1'b0;
@@ -2090,8 +2681,7 @@ module odu_cae_tb;
       cmd_waiting[port] = 1'b0;
       cmd_held[port] = 32'h0;
       cmd_count[port] = 0;
-      hold_used[port] = 0;
-      hold_until[port] = 0;
+      hold_left[port] = 0;
       wdata_shadow[port] = 32'h0;
     end
     for (int slot = 0; slot < 8; slot++) begin
@@ -2099,6 +2689,11 @@ module odu_cae_tb;
     end
     for (int id = 0; id < ODU_COUNT; id++) begin
       arrival_offset[id] = -1;
+      burst_taken[id] = 1'b0;
+      tally_on[id] = 1'b0;
+      bei_expected[id] = -1;
+      first_read_due[id] = 1'b0;
+      bei_seen[id] = '0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2129,6 +2724,7 @@ module odu_cae_tb;
       "hierarchy":    run_hierarchy();
       "overrun":      run_overrun();
       "random":       run_random();
+      "bei":          run_bei();
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
       end
