@@ -306,6 +306,7 @@ module bank_port
   logic [1:0]            slot_select;
   logic [CODE_WIDTH-1:0] slot_word;
   logic [CODE_WIDTH-1:0] data_source;
+  logic [CODE_WIDTH-1:0] read_repaired;
 
   assign data_load = init_active || consume_live
                   || (!deferred_pending && (ready_any || result_pending || indirect_request));
@@ -316,7 +317,7 @@ module bank_port
     if (init_active) begin
       data_source = init_address[0] ? INIT_CODE_ODD : INIT_CODE_EVEN;
     end else if (consume_raw) begin
-      data_source = read_code;
+      data_source = read_repaired;
     end else if (ready_any || consume_merge) begin
       data_source = slot_word;
     end else if (result_pending) begin
@@ -390,6 +391,7 @@ module bank_port
       secded_64_57_decode u_decode (
         .code          (read_code),
         .data          (read_data),
+        .repaired      (read_repaired),
         .corrected     (read_corrected),
         .uncorrectable (read_uncorrectable)
       );
@@ -397,6 +399,7 @@ module bank_port
       secded_32_26_decode u_decode (
         .code          (read_code),
         .data          (read_data),
+        .repaired      (read_repaired),
         .corrected     (read_corrected),
         .uncorrectable (read_uncorrectable)
       );
@@ -410,7 +413,7 @@ module bank_port
   // -------------------------------------------------------------------------
 
   // A backward read's consume is decided when its data is decoded. It writes
-  // the word as read with the returned counts removed or, when the slot that
+  // the corrected word with the returned counts removed or, when the slot that
   // the read found already holds a result, that result with them removed,
   // which then replaces the slot's write-back. A result still to come belongs
   // to an owner that took the counts out itself.
@@ -489,8 +492,8 @@ module bank_port
       assign consume_raw   = consume_live && !late;
       assign consume_merge = consume_live && late;
 
-      // The code is linear, so the 16 BEI bits change by XOR with the
-      // encoding of the change alone, which leaves a single error in place.
+      // The code is linear, so the 16 BEI bits of a clean code word change
+      // by XOR with the encoding of the change alone.
       assign returned      = read_data[BEI_LSB +: 16];
       assign needed        = returned != '0 && !read_uncorrectable;
       assign late          = tag_link[2] && slot_ready[tag_link_slot[2]];

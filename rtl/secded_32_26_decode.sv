@@ -5,6 +5,7 @@
 module secded_32_26_decode (
   input  logic [31:0] code,
   output logic [25:0] data,
+  output logic [31:0] repaired,
   output logic        corrected,
   output logic        uncorrectable
 );
@@ -20,7 +21,6 @@ module secded_32_26_decode (
 
   logic [4:0]  syndrome;
   logic        parity;
-  logic [31:0] repaired;
 
   // Syndrome and overall parity
   always_comb begin

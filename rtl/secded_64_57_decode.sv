@@ -5,6 +5,7 @@
 module secded_64_57_decode (
   input  logic [63:0] code,
   output logic [56:0] data,
+  output logic [63:0] repaired,
   output logic        corrected,
   output logic        uncorrectable
 );
@@ -21,7 +22,6 @@ module secded_64_57_decode (
 
   logic [5:0]  syndrome;
   logic        parity;
-  logic [63:0] repaired;
 
   // Syndrome and overall parity
   always_comb begin
