@@ -110,8 +110,9 @@ the flops through a delay line of the same length.
 SRAM is read), for an uncorrectable word and during init. Every such
 response is counted in ``BACKWARD_ERRORS``. An uncorrectable word is also
 counted in ``ECC_UNCORRECTABLE`` and recorded in ``ECC_FIRST``. A corrected
-single error is counted in ``ECC_CORRECTED``, and the stored word is left as
-it is.
+single error is counted in ``ECC_CORRECTED``. The stored word keeps the
+error unless the response returns counts, whose consume writes the
+corrected word with a fresh code.
 
 A BIP-8 event adds its counts to the stored BEI counts, saturating at 15,
 and each response without an error removes the counts that it returned

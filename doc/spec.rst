@@ -363,7 +363,9 @@ n + 4  decode, select and carry north into the response register
 HO requests read the HO flops through a delay line of the same length.
 ``bwd_rsp_err`` is set, with zero BDI and BEI, when the reference is
 invalid (no SRAM is read), when the word is uncorrectable (counted), or
-when init was running in the cycle in which the request was sampled. A single error is corrected for the response.
+when init was running in the cycle in which the request was sampled. A
+single error is corrected for the response, and in the stored word when the
+response makes a consume.
 
 A response without an error returns the stored BEI counts, and the engine
 then removes exactly the returned counts from the stored ones, never going
@@ -428,10 +430,10 @@ cycle in which the read's data is decoded, the one that ends at edge n + 4.
 The port keeps that cycle for it whether or not a count was returned. When
 another backward read takes the cycle, the consume is written in the next
 one, which the request rules keep free of backward reads. The write is the
-word as read with the returned counts removed. A consume takes no buffer
-entry and holds no word. Instead, a lane or event read of the word in the
-two cycles before or after the backward read takes the returned counts out
-of its own result. When the backward read finds its word held by a
+corrected word with the returned counts removed, under a fresh code. A
+consume takes no buffer entry and holds no word. Instead, a lane or event
+read of the word in the two cycles before or after the backward read takes
+the returned counts out of its own result. When the backward read finds its word held by a
 read-modify-write whose result already waits in the buffer, the consume
 removes the counts from that result and writes it in place of its
 write-back. That entry is frozen from the backward read until the consume,
