@@ -149,8 +149,8 @@ R4     After a core reset, an ODU put in service  high     Recovery follows the 
        before its failed parent does the same,
        because a parent out of service passes no
        fail.
-R5     No rule said when a BEI count is consumed. medium   A BIP-8 count adds to the stored count,    BEI count model;
-       An event delayed in the queue past the              saturating at 15, and each response        hierarchy
+R5     No rule said when a BEI count is consumed. medium   A BIP-8 count adds to the stored count,    bei; BEI count model
+       An event delayed in the queue past the              saturating at 15, and each response
        read of its frame loses its count, and              without an error removes what it returned
        with monitors that report only errored              by a consume that is ordered with every
        frames a count stays stored and is sent in          event on the word. Requests that break the
