@@ -283,10 +283,10 @@ ci-flow: scan-stitch
 check-floorplan: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,place)
 	@FLOW_DB_IN=$(FLOW_DIR)/3_scan_swap.odb CHECK_PHASE=start \
 	    $(PNR_CMD) -log $(FLOW_DIR)/logs/check_start.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
-	    start=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_start.log; \
+	    start=$$?; grep -E '^(PASS|FAIL|OPEN|check_floorplan)' $(FLOW_DIR)/logs/check_start.log; \
 	FLOW_DB_IN=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_PHASE=placed \
 	    $(PNR_CMD) -log $(FLOW_DIR)/logs/check_placed.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
-	    placed=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_placed.log; \
+	    placed=$$?; grep -E '^(PASS|FAIL|OPEN|check_floorplan)' $(FLOW_DIR)/logs/check_placed.log; \
 	test $$start -eq 0 -a $$placed -eq 0
 
 # The case moves a macro and a port and breaks a chain. The target passes
@@ -294,7 +294,7 @@ check-floorplan: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,place)
 check-floorplan-fails: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,place)
 	@FLOW_DB_IN=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_PHASE=placed CHECK_CASE=tests/cases/floorplan_faults.tcl \
 	    $(PNR_CMD) -log $(FLOW_DIR)/logs/check_fails.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
-	    status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_fails.log; \
+	    status=$$?; grep -E '^(FAIL|OPEN|check_floorplan)' $(FLOW_DIR)/logs/check_fails.log; \
 	test $$status -eq 1 && \
 	grep -q '^FAIL orientation' $(FLOW_DIR)/logs/check_fails.log && \
 	grep -q '^FAIL pin side' $(FLOW_DIR)/logs/check_fails.log && \

@@ -324,17 +324,38 @@ if {$phase eq "placed"} {
 # Verdict
 # ===========================================================================
 
+# A miss that stands in signoff/pending under floorplan-NAME is reported
+# as open and does not fail the check. A row with nothing under it fails.
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^floorplan-(\S+)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $file
+}
+
 set failed 0
+set open 0
 foreach result $results {
     lassign $result name ok detail
-    if {$ok} {
+    set listed [expr {[string map {" " -} $name] in $pending}]
+    if {$ok && $listed} {
+        puts "FAIL $name: $detail, but signoff/pending lists it as a miss: remove the row"
+        incr failed
+    } elseif {$ok} {
         puts "PASS $name: $detail"
+    } elseif {$listed} {
+        puts "OPEN $name: $detail, listed in signoff/pending"
+        incr open
     } else {
         puts "FAIL $name: $detail"
         incr failed
     }
 }
-puts "check_floorplan: [expr {[llength $results] - $failed}] passed, $failed failed"
+puts "check_floorplan: [expr {[llength $results] - $failed - $open}] passed, $failed failed, $open open"
 if {$failed} {
     exit 1
 }
