@@ -1384,10 +1384,19 @@ package odu_cae_model_pkg;
              !(bei_dirty_until[id] > started - CONSUME_LATE);
     endfunction
 
-    // Whether the write of a consume corrects a single error, and whether it
-    // counts it again, is not stated, so both are taken as possible only, and
-    // the count is the one correction shared with later writers.
-    function void state_consumer(int id, longint early);
+    // A consume writes the corrected word under a fresh code, so the error
+    // is gone once it lands. The backward read has counted it already, and a
+    // later writer that was to count it may now find the word clean.
+    function void state_consumed(int id, longint early, longint late);
+      if (early < state_clear_early[id]) state_clear_early[id] = early;
+      if (late < state_clear_late[id]) state_clear_late[id] = late;
+      if (state_fix[id] >= 0) reshape(state_fix[id], state_clear_early[id], state_clear_late[id], 1'b0);
+    endfunction
+
+    // A backward read made during a raw write of its word may have found the
+    // new single error, counted it and repaired it by its consume.
+    function void state_consumer_possible(int id, longint early, longint read_late);
+      contribute(COUNTER_ECC_CORRECTED, 1, 1'b0, early, read_late);
       if (state_fix[id] < 0) begin
         contribute(COUNTER_ECC_CORRECTED, 1, 1'b0, early, TIME_NEVER - 1);
         state_fix[id] = contributions[COUNTER_ECC_CORRECTED].size() - 1;
@@ -1450,7 +1459,7 @@ package odu_cae_model_pkg;
 
       if (kind != ECC_CLEAN) begin
         contribute(COUNTER_ECC_CORRECTED, 1, kind == ECC_SINGLE, read_early, read_late);
-        if (bei != 0) state_consumer(id, read_early);
+        if (bei != 0) state_consumed(id, read_early, request + CONSUME_LATE);
       end
 
       backward_bei(request, id, bei);
@@ -1568,6 +1577,7 @@ package odu_cae_model_pkg;
       end else begin
         if (kind != ECC_DOUBLE) state_written(id, data, finished);
         state_ecc_reset(id, kind, code);
+        if (kind == ECC_SINGLE && bei_last_request[id] + READ_LATE >= started) state_consumer_possible(id, started, bei_last_request[id] + READ_LATE);
       end
     endfunction
 
