@@ -1919,18 +1919,14 @@ module odu_cae_tb;
   endtask
 
   // Words of one lane for a burst of 128 requests inside the spacing rules.
-  // An LO burst alternates the lane's two state banks every cycle. A mid
-  // burst reads each of the lane's 64 MO words every other cycle, with an LO
-  // word of the lane in between.
-  function automatic void burst_words(int burst, int lane, bit mid);
+  // A burst alternates the lane's two state banks every cycle and takes
+  // each word once, so no SRAM is read in two consecutive cycles and no ODU
+  // twice within 8 cycles.
+  function automatic void burst_words(int burst, int lane);
     for (int count = 0; count < BACKWARD_RATE; count++) begin
+      int bank = 2 * lane + count % 2;
       int id;
-      if (mid && count % 2 == 0) begin
-        id = MO_BASE + count + lane;
-      end else begin
-        int bank = 2 * lane + (mid ? (count / 2) % 2 : count % 2);
-        do id = LO_BASE + 4 * random.below(LO_COUNT / 4) + bank; while (burst_taken[id]);
-      end
+      do id = LO_BASE + 4 * random.below(LO_COUNT / 4) + bank; while (burst_taken[id]);
       burst_taken[id] = 1'b1;
       burst_list[burst].push_back(id);
     end
@@ -1946,16 +1942,17 @@ module odu_cae_tb;
   endtask
 
   // Every burst word holds counts before its burst, so that every read makes
-  // a consume.
+  // a consume. Each burst falls in the LO level of its lane, whose command
+  // port holds ready low for 8 cycles during the burst while the other port
+  // holds it for 8 cycles in the MO level of the same sweep.
   task automatic run_worst();
-    int lanes [5]   = '{0, 0, 1, 1, 0};
-    bit mids [5]    = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
-    int offsets [5] = '{260, 30, 500, 60, 700};
+    int lanes [5]   = '{0, 1, 0, 1, 0};
+    int offsets [5] = '{220, 300, 400, 250, 480};
 
     full_tree_toggling();
     backward_on = 1'b0;
     intake_ready_checked = 1'b1;
-    for (int burst = 0; burst < 5; burst++) burst_words(burst, lanes[burst], mids[burst]);
+    for (int burst = 0; burst < 5; burst++) burst_words(burst, lanes[burst]);
     for (int burst = 0; burst < 5; burst++)
       foreach (burst_list[burst][index])
         schedule(cycle, bip_event(burst_list[burst][index], 4'(random.next()) | 4'b0001,
@@ -1965,12 +1962,21 @@ module odu_cae_tb;
     while (bwd_window.size() > 0) @(posedge clk);
 
     burst_counting = 1'b1;
-    for (int burst = 0; burst < 5; burst++) backward_burst(offsets[burst], burst_list[burst]);
+    for (int burst = 0; burst < 5; burst++) begin
+      wait_offset(0);
+      fork
+        hold_ready(1 - lanes[burst], 60);
+        hold_ready(lanes[burst], offsets[burst] + 40);
+        backward_burst(offsets[burst], burst_list[burst]);
+      join
+    end
     burst_counting = 1'b0;
     $display("run worst: %0d of %0d burst responses returned counts", burst_consumes, burst_responses);
     if (burst_responses != 5 * BACKWARD_RATE || burst_consumes != burst_responses)
       fail($sformatf("%0d of %0d burst responses returned counts, expected all %0d", burst_consumes,
                      burst_responses, 5 * BACKWARD_RATE));
+    if (model.conflicts_seen != 0)
+      fail($sformatf("%0d burst requests broke a spacing rule", model.conflicts_seen));
     read_sweep_counters();
   endtask
 
