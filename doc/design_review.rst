@@ -209,3 +209,48 @@ F7     The router's timing models leave the 5%    medium   The integration notes
        earliest output comes out late and hides
        hold at the chip.
 ====== ========================================== ======== ========================================== ======================
+
+4. Review of the BEI Consume
+============================
+
+The consume of BEI counts by backward reads changed the bank ports'
+arbitration, so it was reviewed in the same way, apart from its design,
+with the requirements, the plan and the specification as the only input.
+The findings are listed in the following table.
+
+====== ========================================== ======== ========================================== ======================
+ID     Failing case                               Severity Fix or reason for none                     Covered by
+====== ========================================== ======== ========================================== ======================
+B6     With 128 backward requests on one state    high     At most 64 of the 128 requests in any      review arithmetic;
+       bank, their consumes, every word written            1,024 cycles go to one SRAM (sections 5.4  worst (64 a bank);
+       back and events at W/8 to the same bank,            and 5.6), which leaves a bank 928 accesses events at W/8 on one
+       the bank needs about 1,056 accesses in              and the free cycles that the events need.  bank over several
+       1,024 cycles. Events then fall behind by                                                       frames not run
+       about 32 a frame, and intakeN_ready falls
+       within the rates of section 5.1.
+B7     The worst run never loaded the binding     medium   With the rule of B6 the binding case is 64 worst
+       case of the sweep budget: its bursts put            reads and consumes on each of a lane's two
+       64 reads on each bank.                              banks, which the worst run's rule-abiding
+                                                           bursts load (855 cycles).
+R7     Section 5.5 named only reads within two    medium   Every entry that holds the word when the   BEI count model; races
+       cycles of a backward read and entries               backward read is granted is frozen until
+       whose result already waits, so an event             the consume, as the RTL and the model
+       read 3 to 5 cycles before it, built as              already do; the 5-cycle read-to-result
+       written, loses the event or returns a               latency is stated (section 5.5).
+       count twice.
+R8     A request that breaks the SRAM spacing     medium   Section 5.4 and the interface document     bei (conflicts phase;
+       rule can drop the consume of the ODU of             name that ODU as the one at risk. The      the case itself not
+       that SRAM requested 3 cycles before, whose          bench's allowance after a conflict is not  reached)
+       own request broke no rule.                          widened.
+R9     The interface document bounded saturation  low      The bound is restated per ODU and level as bei (saturation phase)
+       by a sum that has no meaning at the pins.           the counts accepted and not returned plus
+                                                           those of the last response.
+R10    Two requests for one HO ODU within 8       low      The ordering table now says that they are  bei
+       cycles are counted in BACKWARD_CONFLICTS,           counted and that no count is returned
+       while the ordering table described them as          twice.
+       a normal case.
+R11    A late event and a missed read can push a  low      None in the design. The interface document none
+       level past 15 at legal rates, and a                 says that a response returns 0 to 15 and
+       response can return 9 to 15, which one              that the transmit overhead processor
+       G.709 BEI field does not carry.                     spreads a value above 8 over later frames.
+====== ========================================== ======== ========================================== ======================

@@ -121,7 +121,11 @@ level, the counts returned so far plus the stored count equal the counts of
 the events applied so far, less what saturation dropped. An event adds to
 the count that its read-modify-write read, and saturates against it even
 when a response returns and removes that count while the event is in
-flight. No count is dropped while each such sum stays below 16. A response
+flight. Seen from the pins, no count is dropped while, for each ODU and
+level, the counts accepted and not yet returned plus those of the ODU's
+last response stay below 16, since at most one response can meet an event
+in flight. A response can return any value from 0 to 15, and the transmit
+overhead processor spreads a value above 8 over later frames. A response
 returns every count of an event applied before the edge at which the SRAM
 captured the read's address (for an HO ODU, before the flops were sampled),
 and no count of an event applied after it. The count of an event whose
@@ -131,10 +135,15 @@ the counts applied since the previous response for the ODU.
 
 The rules on the request pattern in section 5.4 of the specification keep
 each count to one response. Requests for one ODU are at least 8 cycles
-apart, and requests for two MO or LO ODUs of one SRAM are not made in
-consecutive cycles. A request that breaks a rule is answered in 5 cycles
-with the ODU's BDI, may return a count twice or not at all, and is counted
-in ``BACKWARD_CONFLICTS``.
+apart, requests for two MO or LO ODUs of one SRAM are not made in
+consecutive cycles, and at most 64 requests in any 1,024 cycles go to one
+SRAM. A request that breaks one of the first two rules is answered in 5
+cycles with the ODU's BDI, may return a count twice or not at all, and is
+counted in ``BACKWARD_CONFLICTS``. It can also make the next response of the
+ODU of the same SRAM requested 3 cycles before it return that ODU's counts
+again. Repeated requests for one HO ODU within 8 cycles are counted as well,
+although the flops give up their counts at each sample and no count is
+returned twice.
 
 Above 128 requests in any 1,024 cycles the responses keep their 5 cycles
 and a sweep may overrun (section 5.6 of the specification).
@@ -363,7 +372,9 @@ Case Requests                     Outcome                                       
                                   counted in ``BACKWARD_CONFLICTS``.
 19   Two backward requests for    Answered in consecutive cycles. An HO event        5.4
      one HO ODU in consecutive    applied between the two samples of the flops can
-     cycles                       make the responses differ.
+     cycles                       make the responses differ. The second request is
+                                  counted in ``BACKWARD_CONFLICTS``, and no count is
+                                  returned twice.
 20   A counter read and its       The read returns the value before or after the     5.8
      increment in the same cycle  increment, and the order is free. The increment is
                                   not lost.

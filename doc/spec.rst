@@ -384,7 +384,15 @@ one ODU are at least 8 cycles apart, and requests for two MO or LO ODUs of
 one SRAM (LO indices equal modulo 4, or MO indices equal modulo 2) are not
 made in consecutive cycles. A request that breaks a rule is still answered
 in 5 cycles with the ODU's BDI, but a count may then be returned twice or
-not at all, and the request is counted (``BACKWARD_CONFLICTS``). A request
+not at all, and the request is counted (``BACKWARD_CONFLICTS``). The count
+at risk can also be that of the ODU of the same SRAM requested 3 cycles
+before the breaking request, whose consume the break can drop, so that its
+counts are returned again by its next response.
+
+At most 64 of the 128 requests in any 1,024 cycles go to MO or LO ODUs of
+one SRAM. Each such request takes two cycles of its SRAM, and with every
+word written back a state bank then still has the free cycles that the
+events of section 5.1 need. A request
 with a valid reference is counted once when a request of the 7 cycles
 before it had the same reference, or when it and the request of the cycle
 before are MO or LO ODUs of one SRAM. Requests sampled in init are counted
@@ -436,8 +444,12 @@ read of the word in the two cycles before or after the backward read takes
 the returned counts out of its own result. When the backward read finds its word held by a
 read-modify-write whose result already waits in the buffer, the consume
 removes the counts from that result and writes it in place of its
-write-back. That entry is frozen from the backward read until the consume,
-so that it neither drains nor passes a result straight to the SRAM. Indirect
+write-back. Every entry that holds the word when the backward read is
+granted is frozen from then until the consume, so that it neither drains
+nor passes a result straight to the SRAM. A result reaches the port 5
+cycles after its read, so an entry whose result has not arrived by the
+consume cycle was read within the two cycles before the backward read and
+removes the counts itself. Indirect
 accesses of a port wait while a consume of that port is pending. The HO
 flops give up the counts that a response samples at the edge that ends the
 sample, together with any event on that ODU in the same cycle.
@@ -448,7 +460,8 @@ sample, together with any event on that ODU in the same cycle.
 A full sweep of all 1,168 ODUs completes within 1,024 cycles. The bound is
 derived for one lane in the worst case inside the stated rates: every word
 written back, 128 backward requests in any 1,024 cycles in any burst, and
-a consume write for each of them, and each command port holding ``ready``
+at most 64 of them on one SRAM, a consume write for each of them, and each
+command port holding ``ready``
 low while ``valid`` is high for at most 8 cycles in any 1,024 consecutive
 cycles. The budget is listed in the following table.
 
