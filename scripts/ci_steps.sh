@@ -46,6 +46,12 @@ step equivalence make equivalence EQ_STAGE=5_scan_stitch
 step early     signoff_step build/ci/early.log signoff/odu_cae.toml \
     --early build/flow/5_scan_stitch.def --out build/ci/early
 
+# The ECO level starts from the frozen layout, so its early run judges the
+# same placed DEF against the updated kit.
+step kit       make kit
+step early-eco signoff_step build/ci/early_eco.log signoff/odu_cae_eco.toml \
+    --early build/flow/5_scan_stitch.def --out build/ci/early_eco
+
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
