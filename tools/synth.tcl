@@ -106,11 +106,20 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_rtl -top $top {*}$overrides {*}$blackboxes {*}$files
 link_design $top
 
-# The RTL's own clock gates stay, including any that are always enabled.
+# The RTL's own clock gates stay, including any that are always enabled,
+# and so do the cells of the reset synchronizers' scan bypass, which
+# synthesis would otherwise merge into gates that case analysis cannot
+# close.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
+set bypass [concat [get_cells -hierarchical -filter "ref_name =~ AO22x1*"] \
+                   [get_cells -hierarchical -filter "ref_name =~ INVx1*"]]
+if {[llength $bypass] != 6} {
+    error "expected the 6 cells of the two reset synchronizer bypasses, found [llength $bypass]"
+}
+set_dont_touch $bypass
 
 set ::SIGNOFF_MODE flow
 read_sdc -read_dir /opt/signoff $sdc
