@@ -59,6 +59,8 @@
     "top": "odu_cae_tb",
     "files": [
       "sim/cells/ICGx1_ASAP7_75t_R.sv",
+      "sim/cells/INVx1_ASAP7_75t_R.sv",
+      "sim/cells/AO22x1_ASAP7_75t_R.sv",
       "sim/macros/fakeram_256x64.sv",
       "sim/macros/fakeram7_256x32.sv",
       "sim/macros/fakeram7_128x64.sv",

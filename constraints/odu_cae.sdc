@@ -188,16 +188,6 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # rst_n has no clock, so its hold check is meaningless.
 set_false_path -hold -from [get_ports rst_n]
 
-# The reset gating of these outputs takes the core reset synchronizer's
-# output, which is its second stage while scan_mode is 0, so rst_n reaches
-# them only through the scan bypass. Synthesis merges the bypass into the
-# gating gates, where the timer cannot see it closed, so the paths are cut
-# here in the modes that hold scan_mode at 0. The equivalence of the
-# netlist with the RTL carries the RTL's gating over to the netlist.
-if {$mode in {func flow}} {
-    set_false_path -from [get_ports rst_n] -to [get_ports {bwd_rsp_valid intake*_ready cmd*_valid}]
-}
-
 # apb_presetn is asynchronous to apb_pclk in the same way as rst_n to clk.
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_presetn]
 # apb_presetn has no clock, so its hold check is meaningless.

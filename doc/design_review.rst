@@ -208,6 +208,13 @@ F7     The router's timing models leave the 5%    medium   The integration notes
        derate off clock-to-output arcs, so an              derate the model's output arcs by 5%.      Integration Notes
        earliest output comes out late and hides
        hold at the chip.
+F8     Synthesis built the scan bypass of a reset high     The bypass is built from kit cells (two    crossings; slack
+       synchronizer as an OA222 with a consensus           inverters and an AO22) in the synchronizer
+       term on the reset pin. No case analysis on          wrapper and kept through synthesis, so
+       scan_mode closes that term, so in func              case analysis closes the reset pin in func
+       mode sign-off timed rst_n to bwd_rsp_valid          mode.
+       (-18 ps) and found rst_n reaching 2,102
+       core registers as unlisted crossings.
 ====== ========================================== ======== ========================================== ======================
 
 4. Review of the BEI Consume

@@ -18,7 +18,29 @@ module reset_sync (
     stage_second <= stage_first;
   end
 
-  // Scan bypass
-  assign reset_out = scan_mode ? !reset_n_in : stage_second;
+  // Scan bypass, built from cells. A mux left to synthesis came out as an
+  // OA222 with a consensus term on the reset pin, which no case analysis on
+  // scan_mode can close, so the timer and the crossing check then saw the
+  // reset pin reach the whole domain in func mode.
+  logic reset_pin;
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_reset_invert (
+    .A (reset_n_in),
+    .Y (reset_pin)
+  );
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_pin),
+    .B1 (scan_mode_n),
+    .B2 (stage_second),
+    .Y  (reset_out)
+  );
 
 endmodule
