@@ -10,17 +10,18 @@ from pathlib import Path
 
 import klayout.db as db
 
-# Layer numbers of the kit's layer map, and rule M4.S.2 of its manual
+# Layer numbers of the kit's layer map, and rules M4.S.2 and M4.W.5 of its manual
 M4_DRAWN  = (40, 0)
 M4_PIN    = (40, 251)
 M4_LABEL  = (40, 2)
 SPACE_UM  = 0.040
+WIDTH_UM  = 0.044
 NAME_PROP = 1
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--design", required=True)
-parser.add_argument("--gaps", action="store_true", help="list the gaps inside the abstracts")
+parser.add_argument("--gaps", action="store_true", help="list the gaps inside the abstracts and the bare pins")
 args = parser.parse_args()
 
 
@@ -51,6 +52,7 @@ if top is None:
     stop(f"{args.gds} has no cell {top_name}")
 dbu = layout.dbu
 space = round(SPACE_UM / dbu)
+width = round(WIDTH_UM / dbu)
 metal = [index for index in (layout.find_layer(*M4_DRAWN), layout.find_layer(*M4_PIN)) if index is not None]
 labels = layout.find_layer(*M4_LABEL)
 if not metal:
@@ -136,8 +138,11 @@ routed.merge()
 # shapes that it touches is held to the other shapes of the abstract, so
 # that gaps inside the abstract itself are not judged.
 violations = []
+narrow = []
 own_gaps = 0
+bare_pins = 0
 touching = 0
+seen = set()
 for name, master, shapes, names in srams:
     abstract = db.Region()
     for shape in shapes:
@@ -163,17 +168,44 @@ for name, master, shapes, names in srams:
             violations.append(f"{name} {' '.join(pins) or 'no pin'}: routed M4 {round(pair.distance() * dbu * 1000)} nm "
                               f"from {name_at(shapes, names, pair.second)} at {where(pair.bbox())}")
 
+    # Width
+    # The routed M4 near the abstract is merged with the abstract shapes
+    # that it touches, as the deck merges them, and held to the horizontal
+    # width between facing vertical edges. A pin that no route touches stays
+    # a 24 nm square of the abstract, so it is counted and not judged.
+    nearby = routed.interacting(zone)
+    landed = (nearby + abstract.interacting(nearby)).merged()
+    for pair in landed.width_check(width, False, db.Metrics.Projection).with_angle_both(90, False).each():
+        key = str(pair)
+        if key in seen:
+            continue
+        seen.add(key)
+        piece = landed.interacting(db.Region(pair.bbox().enlarged(1, 1)))
+        pins = [names[number] for number, shape in enumerate(shapes)
+                if shape.bbox().touches(piece.bbox()) and piece.interacting(db.Region(shape)).count()]
+        narrow.append(f"{name} {' '.join(pins) or 'no pin'}: routed M4 {round(pair.distance() * dbu * 1000)} nm wide "
+                      f"at {where(pair.bbox())}")
+    bare = [number for number, shape in enumerate(shapes) if shape.bbox().width() < width]
+    bare = [number for number in bare if not nearby.interacting(db.Region(shapes[number])).count()]
+    bare_pins += len(bare)
+    for number in bare if args.gaps else ():
+        print(f"check_sram_spacing: bare pin {name} {names[number]}: "
+              f"{round(shapes[number].bbox().width() * dbu * 1000)} nm wide at {where(shapes[number].bbox())}")
+
 # ===========================================================================
 # Result
 # ===========================================================================
 
-for line in violations:
+for line in violations + narrow:
     print(f"check_sram_spacing: FAIL {line}")
 masters = Counter(master for _, master, _, _ in srams)
 print(f"check_sram_spacing: {len(srams)} SRAMs ({', '.join(f'{count} {master}' for master, count in sorted(masters.items()))}), "
       f"{sum(len(shapes) for _, _, shapes, _ in srams):,} abstract M4 shapes, {touching:,} routed M4 shapes touch them")
 print(f"check_sram_spacing: {own_gaps} gaps under {SPACE_UM * 1000:.0f} nm lie inside the abstracts and are not judged")
-if violations:
-    print(f"check_sram_spacing: {len(violations)} violation{'s' * (len(violations) > 1)} of {SPACE_UM * 1000:.0f} nm, FAIL")
+print(f"check_sram_spacing: {bare_pins} abstract pins under {WIDTH_UM * 1000:.0f} nm wide carry no route and are not judged")
+if violations or narrow:
+    print(f"check_sram_spacing: {len(violations)} violation{'s' * (len(violations) != 1)} of {SPACE_UM * 1000:.0f} nm spacing, "
+          f"{len(narrow)} violation{'s' * (len(narrow) != 1)} of {WIDTH_UM * 1000:.0f} nm width, FAIL")
     sys.exit(1)
-print(f"check_sram_spacing: no routed M4 within {SPACE_UM * 1000:.0f} nm of an SRAM abstract, PASS")
+print(f"check_sram_spacing: no routed M4 within {SPACE_UM * 1000:.0f} nm of an SRAM abstract "
+      f"or under {WIDTH_UM * 1000:.0f} nm wide at one, PASS")

@@ -235,17 +235,18 @@ check-sram-spacing: $(FINAL_GDS)
 check-sram-spacing-eco: $(ECO_DIR)/$(TOP)_eco.gds
 	@$(call sram_spacing,$(ECO_DIR)/$(TOP)_eco.gds)
 
-# The copy moves the wire on one SRAM pin 12 nm into the gap beside it.
-# The target passes only if the check fails on that wire alone, at the
-# place that the fault script gives.
+# The copy moves the wire on one SRAM pin 12 nm into the gap beside it,
+# and cuts the wire on another pin to leave a 24 nm island. The target
+# passes only if the check fails on those two faults alone, at the places
+# that the fault script gives.
 check-sram-spacing-fails: $(FINAL_GDS)
 	@mkdir -p $(SPACING_FAULT)
 	@python3 tests/cases/sram_gap_fault.py $(FINAL_GDS) $(SPACING_FAULT)/$(TOP).gds $(SPACING_FAULT)/place.txt
 	@$(call sram_spacing,$(SPACING_FAULT)/$(TOP).gds) > $(SPACING_FAULT)/check.log; status=$$?; \
 	    cat $(SPACING_FAULT)/check.log; \
 	test $$status -eq 1 && \
-	grep -q '^check_sram_spacing: 1 violation of 40 nm, FAIL' $(SPACING_FAULT)/check.log && \
-	test $$(grep -c '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log) -eq 1 && \
-	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -qF "$$(sed -n 1p $(SPACING_FAULT)/place.txt)" && \
-	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -qF "at $$(sed -n 2p $(SPACING_FAULT)/place.txt)" && \
-	echo "check_sram_spacing failed on the moved wire alone, as expected"
+	grep -q '^check_sram_spacing: 1 violation of 40 nm spacing, 1 violation of 44 nm width, FAIL' $(SPACING_FAULT)/check.log && \
+	test $$(grep -c '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log) -eq 2 && \
+	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -F "$$(sed -n 1p $(SPACING_FAULT)/place.txt)" | grep -qF "at $$(sed -n 2p $(SPACING_FAULT)/place.txt)" && \
+	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -F "$$(sed -n 3p $(SPACING_FAULT)/place.txt)" | grep -qF "at $$(sed -n 4p $(SPACING_FAULT)/place.txt)" && \
+	echo "check_sram_spacing failed on the moved wire and the narrowed wire alone, as expected"

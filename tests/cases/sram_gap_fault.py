@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# sram_gap_fault.py : GDS copy with one SRAM pin wire moved into a gap
+# sram_gap_fault.py : GDS copy with SRAM pin wires faulted
 # ---------------------------------------------------------------------------
 import sys
 
@@ -15,6 +15,16 @@ SHIFT_UM = 0.012
 M4_DRAWN = (40, 0)
 M4_PIN   = (40, 251)
 M4_LABEL = (40, 2)
+
+# The wire on wdata_in[1] of the event queue runs 127 nm west of the pin
+# before its first via. Its upper half is cut twice for 40 nm, 20 nm out
+# from the pin, so that pin and wire stay 44 nm wide there. The full-height
+# stretch between the cuts is 24 nm wide and stays joined to the pin.
+NARROW_INSTANCE = "u_event_queue.u_sram.u_macro"
+NARROW_PIN      = "wdata_in[1]"
+KEEP_UM         = 0.020
+CUT_UM          = 0.040
+ISLAND_UM       = 0.024
 
 if len(sys.argv) != 4:
     sys.exit("usage: sram_gap_fault.py GDS OUTPUT PLACE_FILE")
@@ -57,10 +67,60 @@ moved = wire.bbox()
 end = moved.right if inwards > 0 else moved.left
 edge = neighbour.left if inwards > 0 else neighbour.right
 
-layout.write(output)
 place = f"{INSTANCE} {PIN}: routed M4 {round(abs(edge - end) * dbu * 1000)} nm"
 centre = f"({(end + edge) / 2 * dbu:.3f}, {moved.center().y * dbu:.3f})"
-with open(place_file, "w") as handle:
-    handle.write(f"{place}\n{centre}\n")
-print(f"sram_gap_fault: {output} has the wire on {PIN} of {INSTANCE} moved {SHIFT_UM * 1000:.0f} nm inwards, "
+print(f"sram_gap_fault: the wire on {PIN} of {INSTANCE} moved {SHIFT_UM * 1000:.0f} nm inwards, "
       f"its end {abs(edge - end) * dbu * 1000:.0f} nm from the next M4 shape at {centre}")
+
+# Second fault, on another pin
+found = [instance for instance in top.each_inst() if instance.property(1) == NARROW_INSTANCE]
+if len(found) != 1:
+    sys.exit(f"sram_gap_fault: no instance {NARROW_INSTANCE}")
+instance = found[0]
+labels = [text for text in instance.cell.shapes(layout.layer(*M4_LABEL)).each()
+          if text.is_text() and text.text_string == NARROW_PIN]
+pins = [shape.bbox().transformed(instance.cplx_trans) for shape in instance.cell.shapes(layout.layer(*M4_PIN)).each()
+        for label in labels if shape.polygon.transformed(instance.cplx_trans).inside(instance.cplx_trans * db.Point(label.text.x, label.text.y))]
+if len(pins) != 1:
+    sys.exit(f"sram_gap_fault: {NARROW_INSTANCE} has no single M4 shape for {NARROW_PIN}")
+pin = pins[0]
+outwards = -1 if instance.bbox().center().x > pin.center().x else 1
+outer = pin.left if outwards < 0 else pin.right
+
+# The cuts must stay clear of vias, whose M4 lies in cells of their own
+wires = [shape for shape in metal.each_overlapping(pin)]
+if not wires:
+    sys.exit(f"sram_gap_fault: no routed M4 on {NARROW_PIN} of {NARROW_INSTANCE}")
+wire = max(wires, key=lambda shape: shape.bbox().width())
+far = wire.bbox().left if outwards < 0 else wire.bbox().right
+found = top.begin_shapes_rec_touching(layout.layer(*M4_DRAWN), wire.bbox())
+while not found.at_end():
+    if found.cell_index() != top.cell_index():
+        via = found.shape().bbox().transformed(found.trans())
+        reach = via.right if outwards < 0 else via.left
+        if (reach - far) * outwards < 0 and (reach - outer) * outwards > 0:
+            far = reach
+    found.next()
+keep, cut, island = (round(value / dbu) for value in (KEEP_UM, CUT_UM, ISLAND_UM))
+start = outer + outwards * keep
+stop = outer + outwards * (keep + cut + island)
+if abs(far - outer) < keep + 2 * cut + island:
+    sys.exit(f"sram_gap_fault: the wire on {NARROW_PIN} has {abs(far - outer) * dbu * 1000:.0f} nm free of vias")
+middle = pin.center().y
+cuts = db.Region(db.Box(min(start, start + outwards * cut), middle, max(start, start + outwards * cut), pin.top))
+cuts.insert(db.Box(min(stop, stop + outwards * cut), middle, max(stop, stop + outwards * cut), pin.top))
+pieces = db.Region(wire.polygon) - cuts
+properties = wire.prop_id
+wire.delete()
+for piece in pieces.each():
+    metal.insert(piece, properties)
+left = min(start + outwards * cut, stop)
+narrow = f"{NARROW_INSTANCE} {NARROW_PIN}: routed M4 {ISLAND_UM * 1000:.0f} nm wide"
+spot = f"({(left + island / 2) * dbu:.3f}, {(middle + pin.top) / 2 * dbu:.3f})"
+print(f"sram_gap_fault: the wire on {NARROW_PIN} of {NARROW_INSTANCE} narrowed to {ISLAND_UM * 1000:.0f} nm "
+      f"{(keep + cut) * dbu * 1000:.0f} nm outside the pin at {spot}")
+
+layout.write(output)
+with open(place_file, "w") as handle:
+    handle.write(f"{place}\n{centre}\n{narrow}\n{spot}\n")
+print(f"sram_gap_fault: wrote {output}")
