@@ -15,7 +15,7 @@ placement. Four checks hold the built design to what the sign-off does
 not measure: the chains of the routed netlist by a shift simulation, the
 control outputs in four states after reset, the threshold mix of the
 routed layout with the figures that the testbench prints, and the spacing
-of the routed M4 to the SRAM abstracts over the whole die. Each reads the
+and width of the routed M4 at the SRAM abstracts over the whole die. Each reads the
 netlists and layout that the build left and remakes none of them. A fifth
 check runs the unit testbench of the command FIFO on its RTL, because no
 input of the top reaches a full FIFO. Each fails when an input is
@@ -163,8 +163,8 @@ A proof by induction shows that this mutant cannot be seen at the ports
 of odu_cae, because the lane never offers a push while all 8 entries are
 in use (odu_cae Protocol Models, section 6).
 =======
-6. SRAM Spacing
-===============
+6. SRAM Spacing and Width
+=========================
 
 The SRAMs are the kit's fakeram macros, which have no layout. The GDS
 holds each as a cell with the M4 shapes of its LEF pins. In the
@@ -182,8 +182,17 @@ routed shape is therefore judged only outside the abstract shapes that it
 touches, against those that it does not touch. Spacing is measured as the
 rule measures it, between facing vertical edges whose projections
 overlap. Gaps between two shapes of one abstract are counted and not
-judged, and ``--gaps`` lists them. The check fails on any violation, on a
-GDS that cannot be read, and when no SRAM or no M4 shape is found.
+judged, and ``--gaps`` lists them.
+
+Rule M4.W.5 asks 44 nm of M4 between facing vertical edges, and every
+signal pin of the four abstracts is a 24 nm square. The routed M4 near
+each SRAM is merged with the abstract shapes that it touches, as the deck
+merges them, and every part of the result must be at least 44 nm wide in
+that direction. A pin that no route touches stays a bare 24 nm square of
+the abstract, which the sign-off DRC reports under M4.W.5. Such pins are
+counted and not judged, and ``--gaps`` lists them too. The check fails on
+any violation of either rule, on a GDS that cannot be read, and when no
+SRAM or no M4 shape is found.
 
 The results on the GDS of the third whole sign-off run are given in the
 following table.
@@ -195,12 +204,17 @@ SRAMs                                    11
 Abstract M4 shapes                       2,369
 Routed M4 shapes touching an abstract    6,077
 Gaps under 40 nm inside the abstracts    284, each 24 nm
-Violations                               0
+Bare pins under 44 nm                    6, each 24 nm
+Violations of 40 nm spacing              0
+Violations of 44 nm width                0
 ======================================== ======================
 
 The 284 gaps lie in the ten fakeram macros and are the places of the
 sign-off's M4.S.2 markers. The ``fakeregfile_64x64`` abstract leaves
-72 nm and has none.
+72 nm and has none. The 6 bare pins are ``rdata_out[42]`` to
+``rdata_out[47]`` of ``u_event_queue.u_sram``, read data outputs whose
+nets have no load. Every other pin of the 11 SRAMs is fully covered by a
+route.
 
 7. Faulty Inputs
 ================
@@ -220,10 +234,13 @@ Target                       Fault                                    Failure
                              removed in a copy of the RTL             the first ``cmd0_valid`` at cycle 33
 ``check-targets-fails``      14,806 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
                              copy of ``9_route.def``                  figures pass
-``check-sram-spacing-fails`` wire on ``rd_out[4]`` of                 one violation, 12 nm at
-                             ``g_tile[3].u_state_bank`` moved 12 nm   (93.462, 44.412) um, and no other
-                             into the macro in a copy of
-                             ``odu_cae.gds``
+``check-sram-spacing-fails`` wire on ``rd_out[4]`` of                 one spacing violation, 12 nm at
+                             ``g_tile[3].u_state_bank`` moved 12 nm   (93.462, 44.412) um, one width
+                             into the macro, and the wire on          violation, 24 nm at (22.986,
+                             ``wdata_in[1]`` of                       104.706) um, and no other
+                             ``u_event_queue.u_sram`` narrowed to
+                             24 nm over a stretch 60 nm west of the
+                             pin, in a copy of ``odu_cae.gds``
 ``cmd-port-bench-fails``     ``push_ready`` tied high in a copy of    all three seeds fail, each first on
                              ``cmd_port.sv``                          ``push_ready`` high with 8 of 8
                                                                       entries in use, at cycle 13
@@ -244,8 +261,8 @@ Target                       Time (s)
 ``four-state-fails``         1
 ``check-targets``            11
 ``check-targets-fails``      15
-``check-sram-spacing``       23
-``check-sram-spacing-fails`` 32
+``check-sram-spacing``       25
+``check-sram-spacing-fails`` 40
 ``cmd-port-bench``           1
 ``cmd-port-bench-fails``     1
 ============================ ==========

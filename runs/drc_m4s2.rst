@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. drc_m4s2.rst : rule M4.S.2 markers at the SRAM pins
+.. drc_m4s2.rst : rules M4.S.2 and M4.W.5 at the SRAM pins
 .. ---------------------------------------------------------------------------
 
-=======================================
-odu_cae M4.S.2 Markers at the SRAM Pins
-=======================================
+==================================================
+odu_cae M4.S.2 and M4.W.5 Markers at the SRAM Pins
+==================================================
 
 1. Cause
 ========
@@ -159,3 +159,61 @@ Routed M4 near an SRAM, 40 nm    unchecked               0 violations
 The check covers M4.S.2 at the SRAMs only. The other rules stay with the
 sign-off deck in the windows that it draws, and 119 windows of the die
 were not checked by any run of this record.
+
+6. Rule M4.W.5
+==============
+
+A later whole sign-off run failed the drc check on rule M4.W.5, which
+asks 44 nm of M4 between facing vertical edges. Its 12 marker edges lay
+at x 23.058 and 23.082 um, from y 101.33 to 101.83 um, on the west edge
+of ``u_event_queue.u_sram``. Every signal pin of the four abstracts is an
+M4 square of 24 nm. A pin that a route covers merges with the wire, and
+the result is as wide as the wire. A pin that no route covers stays a
+bare 24 nm square, and the deck reports its two vertical edges.
+
+The ``odu_cae.gds`` of that run was examined with KLayout. Of the 1,340
+abstract pins under 44 nm, 1,334 are fully covered by a routed M4 shape
+of the top cell. The 6 bare pins are ``rdata_out[42]`` to
+``rdata_out[47]`` of the ``fakeregfile_64x64``, at x 23.058 to 23.082 um
+and y 101.328 to 101.832 um, whose nets have no load. They give exactly
+the 12 marker edges. In the fakeram macros every pin is covered. No
+routed M4 shape near an SRAM, merged with the pins that it touches, is
+under 44 nm wide, and the narrowest wire landing on a pin spans 84 nm.
+The markers are therefore a fault of the check at the kit's black box,
+like those of M4.S.2.
+
+``check-sram-spacing`` now also holds the routed M4 at each SRAM to the
+44 nm width and lists the bare pins with ``--gaps``. On the same GDS it
+passed in 25 s.
+
+::
+
+    check_sram_spacing: 284 gaps under 40 nm lie inside the abstracts and are not judged
+    check_sram_spacing: 6 abstract pins under 44 nm wide carry no route and are not judged
+    check_sram_spacing: no routed M4 within 40 nm of an SRAM abstract or under 44 nm wide at one, PASS
+
+The faulty copy of ``check-sram-spacing-fails`` also cuts the upper half
+of the wire on ``wdata_in[1]`` of the event queue twice for 40 nm,
+leaving a full-height stretch of 24 nm joined to the pin, 60 nm west of
+it. The check failed on the two planted faults alone, and the target
+passed in 40 s.
+
+::
+
+    check_sram_spacing: FAIL g_tile[3].u_state_bank.u_macro rd_out[4]: routed M4 12 nm from M4 shape (93.468, 44.352; 110.092, 44.448) at (93.462, 44.412)
+    check_sram_spacing: FAIL u_event_queue.u_sram.u_macro wdata_in[1]: routed M4 24 nm wide at (22.986, 104.706)
+    check_sram_spacing: 1 violation of 40 nm spacing, 1 violation of 44 nm width, FAIL
+
+The row ``odu_cae*:drc:rule/M4.W.5`` of ``signoff/pending`` is given a
+reason that begins with ``tool:``. The sign-off's drc check was not run
+again for this record, so the reading of the row by a run is unchecked.
+The state before and after is given in the following table.
+
+================================ ======================= =======================
+Item                             Before                  After
+================================ ======================= =======================
+Sign-off drc, M4.W.5             open, 12 edges          open, as a fault of
+                                                         the check
+Bare pins over the whole die     unknown                 6, in one SRAM
+Routed M4 at an SRAM, 44 nm      unchecked               0 violations
+================================ ======================= =======================
