@@ -335,7 +335,8 @@ cuts a chain, and the check must fail on all three.
 The placed design is timed at SS with ideal clocks, 5% derates on cells
 and nets, 10% on the SRAMs, the clock uncertainty, the scan flops and the
 RTL's clock gates. Shift paths are timed too, at the functional clocks. The
-results of the current RTL are given in the following table.
+results of the RTL of the third whole sign-off (commit ``2aad8af``) are
+given in the following table; those of the release are in ``runs/``.
 
 ================================ ==================
 Figure                           Value
@@ -468,28 +469,9 @@ of ``9_route.def``, and SLVT must stay at or under 28% of the cells.
 ``tests/cases/eco_faults.py`` puts one scan flop back to SLVT and moves an
 SRAM and a port, and the check must fail on all three.
 
-The ECO of the routed database of the third sign-off run was made by
-``make kit eco-before eco eco-gds`` with 4 threads. Its results are given
-in the following table, with the flow's extracted timing in mode func and
-the cell counts of ``scripts/check_eco.py``.
-
-=============================== ================ ================
-Figure                          Before the ECO   After the ECO
-=============================== ================ ================
-Setup WNS at SS                 +38.6 ps         +27.1 ps
-Setup WNS at TT, FF             +142.2, +198.4   +144.1, +199.3
-Hold WNS at SS, TT, FF          +19.5, +15.0,    +21.1, +15.2,
-                                +7.4 ps          +7.1 ps
-TNS, setup and hold             0                0
-Banned instances                157              0
-Cells swapped, SLVT to LVT                       145
-Cells resized, MAJx2 to MAJx3                    12
-Cells added, removed                             0, 0
-Cells moved                                      4
-Nets rerouted                                    96
-Cells, no fill or taps          55,760           55,760
-SLVT share of cells             2.7%             2.4%
-=============================== ================ ================
+The figures of the ECO of the release build, before and after, with the
+worst paths and the cause of each change, are recorded in
+``runs/eco.rst``, and its change list in ``runs/eco_change_list.txt``.
 
 After the ECO the worst setup path at SS ends at the enable of the clock
 gate ``u_indirect_access.u_result_gate``, which asks 86 ps of setup time
