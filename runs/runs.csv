@@ -5,3 +5,6 @@ second-signoff,5ac386d,gds,0.0499,0,0.0068,0,32,8907.9,59.13,16-entry intake FIF
 third-signoff,2aad8af,gds,0.0780,0,0.0055,0,22,8926.7,59.20,M8 and M9 straps 2 um every 10.08 um; IR 1.81% VDD and 1.70% VSS; only M4.S.2 at SRAM pins left open
 hold-scan-reorder,898289c,gds,0.0498,0,0.0070,0,,8309.1,56.63,scan chains ordered by clock leaf after the tree and SRAMs clocked a buffer ahead; hold buffers 11117 to 3613; sign-off slack and power only (runs/hold_buffers.rst)
 hold-sram-two-levels,trial,9_route,0.0507,0,0.0090,0,,8468.3,56.75,trial: SRAMs two levels above their leaf; flow figures; hold buffers 3890; not kept
+signoff-510c95c,510c95c,gds,0.0413,0,0.0074,0,30,8695.3,,make signoff frozen level: FAIL on crossings (rst_n through a consensus term of the reset bypass) clocks (port skew 94 ps on the bwd_rsp_valid register) and drc (M4.S.2 and M4.W.5 at SRAM abstracts); led to e8a2502
+release-frozen,a2e47af,gds,0.0373,0,0.0093,0,18,8710.7,58.31,release 1.0 frozen level on the installed kit: only drc M4.S.2 at SRAM abstracts open (tool row); hold buffers 2809; IR 1.84%; power 52.39 mW (runs/release_signoff.rst)
+release-eco,a2e47af,eco,0.0125,0,0.0091,0,18,8711.4,58.31,release 1.0 ECO on the updated kit: 234 swapped 45 resized 361 nets rerouted; no banned cell; SIGNOFF OPEN on drc M4.S.2 alone; IR 1.84%; power 52.41 mW (runs/eco.rst)
