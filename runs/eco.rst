@@ -46,7 +46,7 @@ Cells added, removed                                                         0, 
 Cells moved                                                                  29
 Nets rerouted                                                                361
 Placed cells                   51,896                 51,896                 51,896
-Power at TT, workload          {F_POWER}                                     52.41 mW
+Power at TT, workload          52.39 mW                                      52.41 mW
 Static IR drop, worse rail     1.84%                                         1.84%
 ============================== ====================== ====================== ======================
 
