@@ -113,22 +113,21 @@ The routed DEF is counted by master name. Standard cells of all three
 thresholds are counted, and FILLER, FILLERxp5, TAPCELL and DECAP cells
 and the SRAMs are left out. A master that is neither an ASAP7 standard
 cell nor a listed SRAM stops the check. The figures are read from the
-``FIGURE`` lines of all eleven testbench runs on the RTL, which run in
+``FIGURE`` lines of all twelve testbench runs on the RTL, which run in
 four states and must each pass. The overrun run prints no sweep figure.
-The targets and the results on the current layout are given in the
-following table.
+The targets and the results on the layout of the release run (commit
+``a2e47af``) are given in the following table.
 
 ================================ ============= ===================== ==========
 Target                           Limit         Result                Verdict
 ================================ ============= ===================== ==========
-SLVT share of counted cells      28%           2.4% (1,342/55,680)   pass
+SLVT share of counted cells      28%           6.4% (3,326/51,896)   pass
 Backward response, largest       5 cycles      5 cycles, every run   pass
-Sweep, largest                   1,024 cycles  856 cycles (worst,    pass
-                                               backpressure)
+Sweep, largest                   1,024 cycles  855 cycles (worst)    pass
 ================================ ============= ===================== ==========
 
-Of the 55,680 counted cells 15,386 are LVT and 38,952 RVT. The count
-left out 273,902 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
+Of the 51,896 counted cells 17,904 are LVT and 30,666 RVT. The count
+left out 280,821 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
 
 5. Command FIFO
 ===============
