@@ -105,6 +105,12 @@ The clock skew figure now includes the SRAM clock pins, which are clocked
 one buffer earlier on purpose. The worst hold path at FF is the intake
 port into its pin register (+7.0 ps).
 
+The release run (commit ``a2e47af``, with the BEI consume in the RTL)
+ends with 2,809 hold buffers: 864 to flop data, 1,399 to SRAM inputs and
+528 to scan inputs. Its SRAM inputs read a largest loss of 22.3 ps from
+estimate to extraction (99th percentile 15.9 ps) and a worst extracted
+hold slack of +17.7 ps at FF, so the 26 ps uncertainty still holds.
+
 4. Tried and Not Kept
 =====================
 
