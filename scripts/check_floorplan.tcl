@@ -31,9 +31,9 @@ set core  [$block getCoreArea]
 # ===========================================================================
 
 # The start of placement must sit within 0.5 points of 53%: rounding the die
-# to whole rows and sites moves it by 0.15 points and the tap estimate by
-# less. Placement adds buffers and larger cells, about a point, so the
-# placed design may read up to 2.5 points above.
+# to whole rows and sites moves it by 0.15 points. Placement adds buffers
+# and larger cells, about a point, so the placed design may read up to 2.5
+# points above the start that the floorplan report gives.
 set target_utilization 53.0
 set start_tolerance    0.5
 set placed_growth      2.5
@@ -59,12 +59,21 @@ set utilization [expr {100 * $area / ([$core dx] * double([$core dy]))}]
 if {$phase eq "start"} {
     set low  [expr {$target_utilization - $start_tolerance}]
     set high [expr {$target_utilization + $start_tolerance}]
+    verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "%.2f%% against %.1f to %.1f" $utilization $low $high]
 } else {
-    set low  [expr {$target_utilization - $start_tolerance}]
-    set high [expr {$target_utilization + $placed_growth}]
+    set report [open $::env(FLOW_DIR)/reports/floorplan.rpt]
+    set start ""
+    regexp -line {^utilization_pct\s+([0-9.]+)} [read $report] -> start
+    close $report
+    if {$start eq ""} {
+        error "no utilization_pct in the floorplan report"
+    }
+    set low  [expr {$start - $start_tolerance}]
+    set high [expr {$start + $placed_growth}]
+    verdict "placement growth" [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "%.2f%% against %.2f to %.2f, from a start of %.2f%%" $utilization $low $high $start]
 }
-verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.2f%% against %.1f to %.1f" $utilization $low $high]
 
 set die_dx [expr {double([$die dx]) / $dbu}]
 set die_dy [expr {double([$die dy]) / $dbu}]
