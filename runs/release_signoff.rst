@@ -36,7 +36,7 @@ Run                                     Verdict
 odu_cae, ``make signoff`` (rerun)       SIGNOFF OPEN: 27 passed, drc open
 odu_cae, ``--release``                  SIGNOFF FAIL: 27 passed, drc and record fail
 odu_cae_eco, ``make signoff``           SIGNOFF OPEN: 28 passed, drc open
-odu_cae_eco, ``--release``              not ended at this commit
+odu_cae_eco, ``--release``              SIGNOFF FAIL: 29 passed, drc fails
 ======================================= =====================================
 
 The project's own checks in the run all passed, as listed in the
