@@ -166,9 +166,9 @@ Neighbour                    Rule                                           Beyo
 Receive monitors             Events of one ODU on one intake port only,     The order across ports is free, so a
                              which holds because each port serves three     defect can end in the wrong state.
                              fixed OTU4 lines.
-Receive monitors             At most W / 8 + 16 events in any W cycles over ``intakeN_ready`` falls, and the
-                             the four ports, and W / 32 + 16 on one port,   monitors hold their events until it
-                             for no backpressure (16 is the intake FIFO     rises.
+Receive monitors             At most W / 8 + 12 events in any W cycles over ``intakeN_ready`` falls, and the
+                             the four ports, and W / 32 + 12 on one port,   monitors hold their events until it
+                             for no backpressure (12 is the intake FIFO     rises.
                              depth).
 Transmit overhead processor  At most 128 backward requests in any 1,024     Responses keep their 5 cycles, but a
                              cycles, in any burst.                          sweep may overrun (counted in

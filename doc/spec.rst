@@ -25,8 +25,8 @@ ODU's backward defect indication (BDI) and backward error indication (BEI)
 on the backward port, and software provisions the engine over APB.
 
 The block is flat, in ASAP7, with 11 SRAM macros and about 40,000
-synthesized cells. The first estimate of 48,000 cells was corrected to the
-synthesized count at the largest accepted intake FIFO depth after sizing.
+synthesized cells. The first estimate of 48,000 cells was corrected after
+sizing (section 5.1).
 The core clock ``clk`` runs at 876.9 MHz (1.140 ns), so one OTU4 frame
 lasts 1,024 core cycles.
 
@@ -266,10 +266,11 @@ then reports its first action only from a state that holds its defects.
 --------------------------
 
 Each intake port has a pin register and a skid FIFO of
-``INTAKE_FIFO_DEPTH`` entries (16, allowed 4 to 16) with a registered
-``ready``. The depth comes nearest the planned size inside its range and
-holds the events that queue up while every bank is busy (the sizing run
-record gives the figures). The balance of buffer depth against burst
+``INTAKE_FIFO_DEPTH`` entries (12, allowed 4 to 16) with a registered
+``ready``. The depth was lowered from 16 to 12, one step of the sizing
+run record, so that the starting utilization stays at 53% in the outline
+frozen with the RTL once the BEI consume of section 5.5 had added its
+logic (the record gives the figures). The balance of buffer depth against burst
 size follows Network Interface to Synchronize Multiple Packets on
 NoC-based Systems-on-Chip, section V. A round-robin merge moves at
 most one event a cycle from the four FIFO heads into a 64-entry event

@@ -37,3 +37,7 @@ or a failing test, and the commit that makes it names that reason. The
 outline stays as above, and the die area is the bound for a goal on
 ``die_area_um2`` in the specification's limits. The BEI consumption rule
 of design review R5 is such a change in waiting.
+
+The consume added logic that raised the starting utilization to 54.85%
+in this outline, so ``INTAKE_FIFO_DEPTH`` was then lowered from 16 to 12
+(the sizing run record, section 4). The outline did not change.

@@ -45,3 +45,36 @@ by adding function, since every cell must serve the function of the
 specification. The deeper FIFOs also hold the events that queue up while
 every bank is busy in the worst case of the specification's sweep bound.
 The outline is sized from this netlist at 53% starting utilization.
+
+4. Depth After the BEI Consume
+==============================
+
+The BEI consume of design review R5 added 3,425 synthesized cells after
+the RTL freeze, and the floorplan target script then read a starting
+utilization of 54.85% in the frozen outline, against 53% (release run of
+commit ``a2e47af``). The outline is fixed by the specification's limits,
+so the logic must fit it. The depth is the parameter that moves size
+most, and the table of section 2 gives about 430 um2 of synthesized area
+for each step of four entries. One step, from 16 to 12, was taken.
+
+The RTL of commit ``525ce75`` was synthesized and laid out with
+``INTAKE_FIFO_DEPTH=12`` given to synthesis, which is the RTL of the
+change itself. The figures of the two runs are compared in the following
+table.
+
+============================== ============ ============
+Figure                         Depth 16     Depth 12
+============================== ============ ============
+Synthesized cells              42,803       41,265
+Registers                      13,025       11,997
+Synthesized area (um2)         11,977.1     11,615.7
+Starting utilization           54.85%       53.04%
+Utilization after placement    56.36%       54.46%
+Setup WNS at SS, flow, routed  26.0 ps      44.9 ps
+Hold WNS at FF, flow, routed   9.4 ps       8.6 ps
+============================== ============ ============
+
+The placement growth of 1.42 points stays inside the allowance of 2.5
+points, and setup gains because the middle band holds fewer flops. The
+rate rule of the specification's section 5.1 follows the depth, so the
+monitors may now send bursts 4 events shorter without backpressure.
