@@ -115,8 +115,10 @@ B3     The grid had straps on M5, M6, M8 and M9   medium   M7 straps join M6 to 
 B5     Counting 53% on the first netlist, before  medium   53% is counted on the scan-mapped cells,   floorplan target
        the scan flop swap and the taps, started            the taps and the macros. The FIFO depth is script
        placement near 56% (near 59.5% at a FIFO            set at the first synthesis and the middle
-       depth of 16), and the middle band was               band sized for it, and both are frozen
-       about 61% full before the clock tree and            with the outline (section 7.1).
+       depth of 16), and the middle band was               band sized for it, and the outline is
+       about 61% full before the clock tree and            frozen with the RTL. The depth may step
+                                                           down inside 4 to 16 at the fixed outline
+                                                           when the floorplan target needs it (D4).
        repair.
 R1     Monitors resending defects keep events     high     An event or indirect write waits while its races
        just ahead of a lane, so the lane finds             word is one of the next 8 words that the
@@ -189,8 +191,8 @@ F2     The drc check reports rule M4.S.2 at       low      Every marker lies bet
                                                            holds the routed M4 against every
                                                            abstract's M4 at 40 nm over the die.
 F3     The locked limits planned 96,000 cells,    low      The limits now plan 40,000 cells, the      size check
-       twice the first estimate of 48,000, which           synthesized count at the largest accepted
-       sizing then put at about 39,400.                    FIFO depth.
+       twice the first estimate of 48,000, which           synthesized count of that time at the
+       sizing then put at about 39,400.                    largest accepted FIFO depth.
 F4     A mutant of the command FIFO (push ready   low      None needed in the design. A proof by      make -C formal
        stuck high) survives, because no port can           induction shows that the lane's 8 credits  credits; cmd_port unit
        show it.                                            never let it push into a full FIFO, and a  bench
@@ -261,3 +263,55 @@ R11    A late event and a missed read can push a  low      None in the design. T
        response can return 9 to 15, which one              that the transmit overhead processor
        G.709 BEI field does not carry.                     spreads a value above 8 over later frames.
 ====== ========================================== ======== ========================================== ======================
+
+5. Review of the Intake FIFO Depth
+==================================
+
+The intake FIFO depth was lowered from 16 to 12 after the RTL freeze, to
+hold the starting utilization at 53% in the frozen outline. The change was
+reviewed in the same way, with the requirements, the plan, the
+specification and the sizing record as the only input. The findings are
+listed in the following table.
+
+====== ========================================== ======== ========================================== ======================
+ID     Failing case                               Severity Fix or reason for none                     Covered by
+====== ========================================== ======== ========================================== ======================
+D1     With every word written back, state bank   high     Open at any depth, not caused by the       none; worst case not
+       0 is held for about 640 cycles by the               change. The specification now states the  simulated
+       sweep, 64 backward reads and their                  condition of the rate rule (no wait over
+       consumes. Ports 1 to 3 fill the 69 places           about 540 cycles) and the worst case
+       behind the FIFOs by cycle 464, and port 0           (section 5.1). The fix, issuing events in
+       then lowers ``intake0_ready`` near cycle            order per SRAM, is not built.
+       554, inside the rule of section 5.1. An MO
+       event at the head when the MO level starts
+       and LO events behind it give the same with
+       no backward reads (about 720 cycles).
+D2     The waits of D1 repeated every frame (MO   high     Open, as D1. Section 5.2 and the           none
+       level, then LO level, with the backward             interface document now bound the time to
+       rate on those SRAMs) leave the scheduler            apply an event only outside this repeated
+       about 30 events a frame, so an accepted             case.
+       event waits about 4,000 cycles against
+       the 2,048 of section 5.2.
+D3     The testbench kept a depth of 16, and its  low      The bench takes the depth of 12, and the   bei; bench runs
+       delayed-event phase sent 16 events back to          burst allowance of the rule is loaded in
+       back on one port, outside the rule at               a run.
+       depth 12. No run used the + depth part of
+       the rule.
+D4     The records still gave the depth-16        medium   The whole sign-off of both levels is run   whole sign-off
+       figures, and no bench, sign-off or ECO run          again on the new RTL and recorded in
+       at depth 12 existed.                                runs/, with a new ECO change list.
+D5     The design review still said that the      low      B5 and F3 are restated.                    none needed
+       depth is frozen with the outline, and F3
+       gave a reason that no longer holds.
+D6     The documents did not say from when the    low      Section 5.1 now counts the windows from    none needed
+       rate rule's windows count, nor when the             the last core reset and restores the
+       guarantee holds again after a burst                 guarantee once the events accepted until
+       outside the rule.                                   then are applied.
+====== ========================================== ======== ========================================== ======================
+
+Cases worked that passed: a wait of the LO level alone (about 517 cycles)
+at the full rate, the scheduler's rate over a frame, the single-frame
+bound to apply an event, the sweep time of section 5.6 (no term depends on
+the depth), init with events queued, bursts of 16 events at depth 12 on a
+draining engine, the middle band (42.5 um) and the starting utilization
+(53.04%), and the FIFO's pointers and ready limit at depth 12.

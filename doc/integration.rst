@@ -138,7 +138,8 @@ restored in the following order (section 4.2 of the specification).
    released.
 3. Software waits until the resent events are applied, which takes at most
    2,048 cycles after the last of them is accepted (section 5.2 of the
-   specification).
+   specification). Every ODU is out of service then, so the sweep writes
+   nothing back and holds no SRAM for long.
 4. Software rewrites the provisioning of every ODU, first all HO ODUs, then
    MO, then LO, so that no ODU is put in service before its parent.
 5. The first sweep after an ODU is put in service pushes a command for it,
@@ -183,6 +184,12 @@ ODU multiplexers             Each command port holds ``cmdN_ready`` low for A sw
 The frames of the engine are counted by its own timer and cannot be seen at
 the pins, so the limit on ``cmdN_ready`` is kept over any 1,024 consecutive
 cycles.
+
+The intake rule holds only while no event waits long for its SRAM. When
+the sweep writes back nearly every word, an event at the head of the
+in-order queue can wait for most of a level, and ``intakeN_ready`` can then
+fall inside the rule (section 5.1 of the specification). The monitors must
+hold their events while it is low, as on any valid and ready port.
 
 4.2 Backward port
 -----------------

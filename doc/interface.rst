@@ -64,7 +64,8 @@ A command is pushed when the action chosen in a visit differs from the last
 action stored for the ODU. Its BDI, SSF and TSF fields are the values
 computed in the same visit. When an event changes the action of an ODU in
 service, the command enters its command FIFO within 4,096 cycles of the
-acceptance of the event, at the rates of section 5.6 of the specification.
+acceptance of the event, at the rates of section 5.6 of the specification
+and outside the repeated worst case that its section 5.2 describes.
 The bound is 2,048 cycles to apply the event, up to 1,024 cycles to the next
 frame tick and 1,024 cycles for that sweep. The command then reaches the
 pins behind the commands ahead of it, as ``cmdN_ready`` allows.

@@ -278,10 +278,29 @@ queue in the 64x64 register file. The merge does not order events across
 ports, and events of one port leave the queue in arrival order.
 
 Each port may present an event every cycle and is held back by
-``intakeN_ready``. The engine keeps ``intakeN_ready`` high, in the worst
-case of section 5.6, while the four ports together carry at most W / 8 +
-``INTAKE_FIFO_DEPTH`` events in any W consecutive cycles, and no port
-carries more than W / 32 + ``INTAKE_FIFO_DEPTH``.
+``intakeN_ready``. The engine keeps ``intakeN_ready`` high while the four
+ports together carry at most W / 8 + ``INTAKE_FIFO_DEPTH`` events in any W
+consecutive cycles, no port carries more than W / 32 +
+``INTAKE_FIFO_DEPTH``, and no event waits at the head of the queue for its
+SRAM for more than about 540 cycles. In that time the events of the rule
+fill the 69 places behind the FIFOs (the scheduler's two entries, the
+queue with its read stage and output register, and the merge register) and
+one FIFO up to its ready limit of ``INTAKE_FIFO_DEPTH`` - 1 entries. The
+windows count from the end of the last core reset, and after a burst
+outside the rule the guarantee holds again once the events accepted until
+then are applied.
+
+The scheduler applies events in order (section 5.2), so the event at the
+head waits while the sweep holds its SRAM, and the events behind it wait
+too. A sweep that writes back every word holds each state bank for the
+whole LO level (512 cycles) and each MO SRAM for the MO level (192 cycles),
+and backward reads with their consumes lengthen the hold. In the worst case
+of section 5.6 an event can therefore wait about 720 cycles (an MO event at
+the head when the MO level starts, then an LO event through the LO level),
+or about 970 cycles with the backward rate aimed at those SRAMs, and
+``intakeN_ready`` can fall inside the rate rule. The fault is open (design
+review D1). Issuing events in order per SRAM rather than across the queue
+would bound the wait by one level, and is not built.
 
 5.2 Event application
 ---------------------
@@ -296,7 +315,11 @@ uncorrectable error (section 5.8).
 
 An HO event waits one cycle when a backward read consumes the flops of
 another HO ODU in that cycle (section 5.5). Every accepted event is applied
-within 2,048 cycles at the rates of section 5.6. Events of one ODU are applied in arrival order, because they
+within 2,048 cycles at the rates of section 5.6, unless waits of the kind
+that section 5.1 describes come back in consecutive frames. When the worst
+case of section 5.6 repeats every frame, the scheduler applies only about
+30 events a frame and an event can wait about 4,000 cycles (design review
+D2, open). Events of one ODU are applied in arrival order, because they
 share one port and the scheduler is in order.
 
 5.3 Sweep
