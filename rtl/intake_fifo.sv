@@ -105,6 +105,15 @@ module intake_fifo #(
     assign entry[index] = word;
   end
 
-  assign out_data = entry[read_pointer];
+  // Read mux over the existing entries only. A depth that is not a power of
+  // two leaves pointer codes with no entry, which read as zero, so that
+  // simulation and the netlist agree there.
+  always_comb begin
+    out_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_pointer == POINTER_WIDTH'(index))
+        out_data = entry[index];
+    end
+  end
 
 endmodule
