@@ -195,6 +195,8 @@ module odu_cae_tb;
   bit           alive;
   bit           reset_acted;
   longint       reset_fall_edge;
+  int           commands_held_at_reset;
+  int           responses_at_reset;
 
   // APB domain
   int           apb_low;
@@ -202,6 +204,7 @@ module odu_cae_tb;
   int           apb_last_low;
   bit           apb_gated;
   bit           apb_alive;
+  bit           apb_alive_before;
   bit [31:0]    wdata_shadow [2];
   bit           wdata_known;
 
@@ -230,6 +233,8 @@ module odu_cae_tb;
   longint          bwd_window [$];
   longint          bwd_outstanding_edge [$];
   bit [11:0]       bwd_outstanding_odu [$];
+  bit              backward_hold_on;
+  bit [11:0]       backward_hold_odu;
   int              backward_latency_max;
   longint          backward_responses;
   longint          backward_errors_seen;
@@ -522,7 +527,8 @@ module odu_cae_tb;
 
   function automatic void monitor_commands();
     for (int port = 0; port < 2; port++) begin
-      if (cmd_waiting[port] && !gated && rst_n) begin
+      if (cmd_waiting[port] && !gated) begin
+        if (!rst_n) commands_held_at_reset++;
         if (cmd_valid[port] !== 1'b1)
           fail($sformatf("cmd%0d_valid fell before the command was taken", port));
         else if (cmd_data[port] !== cmd_held[port])
@@ -579,12 +585,14 @@ module odu_cae_tb;
       void'(bwd_outstanding_odu.pop_front());
     end
 
-    // Response owed now
+    // Response owed now. Requests sampled at edges a - 3 to a - 1 of a core
+    // reset are answered in gated cycles, so they get none.
     begin
       request_record_t owed = request_ring[(cycle + 3) % 8];
-      optional = owed.sampled != cycle - 5 || reset_fall_edge > owed.sampled;
-      expected = owed.sampled == cycle - 5 && owed.valid && owed.kind != REQUEST_ABSENT &&
-                 reset_fall_edge <= owed.sampled;
+      bit cut = owed.sampled < reset_fall_edge && owed.sampled + 3 >= reset_fall_edge;
+      optional = owed.sampled != cycle - 5 || cut;
+      expected = owed.sampled == cycle - 5 && owed.valid && owed.kind != REQUEST_ABSENT && !cut;
+      if (expected && !rst_n) responses_at_reset++;
 
       if (bwd_rsp_valid === 1'b1 && !gated) begin
         for (int position = 0; position < bwd_outstanding_edge.size(); position++) begin
@@ -661,8 +669,9 @@ module odu_cae_tb;
       bwd_issued_odu.push_back(odu);
       bwd_issued_edge.push_back(cycle + 1);
     end else begin
+      bit [11:0] idle_odu = 12'(cycle_random.next());
       bwd_req_valid <= 1'b0;
-      bwd_req_odu   <= 12'(cycle_random.next());
+      bwd_req_odu   <= backward_hold_on ? backward_hold_odu : idle_odu;
     end
   endfunction
 
@@ -762,6 +771,7 @@ module odu_cae_tb;
     if (!apb_presetn) begin
       apb_low++;
       apb_high = 0;
+      if (apb_low == 1) apb_alive_before = apb_alive;
     end else begin
       if (apb_high == 0) apb_last_low = apb_low;
       apb_high++;
@@ -771,6 +781,9 @@ module odu_cae_tb;
     apb_alive = apb_presetn && apb_high >= 3 && apb_last_low >= 3;
 
     if (apb_gated && apb_pready !== 1'b0) fail("apb_pready is high while the APB domain is in reset");
+    if (!apb_presetn && apb_low <= 2 && apb_alive_before && apb_pready !== 1'b1)
+      fail($sformatf("apb_pready is %b at edge p + %0d of an APB reset, before the reset reaches the domain",
+                     apb_pready, apb_low - 1));
     if (apb_alive && apb_pready !== 1'b1) fail($sformatf("apb_pready is %b outside the APB reset", apb_pready));
     if (apb_alive && $isunknown(apb_pslverr)) fail("apb_pslverr is unknown");
   end
@@ -1327,13 +1340,13 @@ module odu_cae_tb;
     wait_frames(3);
     read_sweep_counters();
 
-    // All ports busy
-    wait_offset(330);
+    // All ports busy, with the reset in the LO commands of the sweep
+    wait_offset(290);
     backward_on = 1'b0;
     fork
       indirect_during_reset(40, 3);
     join_none
-    wait_offset(380);
+    wait_offset(320);
     for (int port = 0; port < 4; port++)
       for (int count = 0; count < 12; count++) send_now(random_event(random_id_on_port(port)), port);
     repeat (40) begin
@@ -1345,6 +1358,13 @@ module odu_cae_tb;
       remembered[id] = model.event_latest(id)[20:0];
       served[id]     = model.prov_latest(id);
     end
+
+    // cmdN_ready low in cycles a - 1 to a + 1, so that commands wait across
+    // the two edges at which rst_n is low and the core is not yet in reset
+    #0.3;
+    hold_left[0] = 3;
+    hold_left[1] = 3;
+    wait_cycles(2);
     #0.3 rst_n = 1'b0;
 
     // Requests through init
@@ -1383,6 +1403,11 @@ module odu_cae_tb;
       if (during_init.result != RESULT_NOT_READY)
         fail($sformatf("indirect access during init gave result %0d", during_init.result));
     end
+
+    $display("run reset_core: %0d commands waited and %0d backward responses came due at edges a and a + 1",
+             commands_held_at_reset, responses_at_reset);
+    if (commands_held_at_reset == 0 || responses_at_reset == 0)
+      fail("bench: no command waited or no backward response came due at edges a and a + 1 of the core reset");
 
     // Init end
     wait_until(release_edge + INIT_CYCLES + 2);
@@ -1537,6 +1562,30 @@ module odu_cae_tb;
         wait_frames(1);
         indirect(OP_READ, SPACE_LO_STATE, id_reference(id), 64'h0, access);
       end
+    end
+
+    // Reads that complete at edge p and at edge p + 1 of an APB reset, with
+    // apb_presetn falling in the access cycle or in the setup cycle. Each
+    // returns the register as it stood, and the reset clears it afterwards.
+    for (int late = 0; late < 2; late++) begin
+      bit [31:0] pattern = random.next() | 32'h1;
+      apb_write(ADDRESS_IND_WDATA0, pattern, error);
+      fork
+        apb_read(ADDRESS_IND_WDATA0, data, error);
+        begin
+          @(posedge apb_psel);
+          if (late == 0) @(posedge apb_pclk);
+          #0.4 apb_presetn = 1'b0;
+          repeat (4) @(posedge apb_pclk);
+          #0.4 apb_presetn = 1'b1;
+          wdata_known = 1'b0;
+        end
+      join
+      if (error || data != pattern)
+        fail($sformatf("IND_WDATA0 read completing at edge p + %0d of an APB reset returns %08h (pslverr %b), expected %08h",
+                       late, data, error, pattern));
+      apb_read(ADDRESS_IND_WDATA0, data, error);
+      if (data != 0) fail($sformatf("IND_WDATA0 reads %08h after the APB reset, expected zero", data));
     end
     wait_frames(1);
   endtask
@@ -2551,6 +2600,60 @@ module odu_cae_tb;
     tally_close("core reset", targets);
   endtask
 
+  // bwd_req_odu holds one reference through a core reset, and that
+  // reference is requested once, at edge r + offset. No request before it
+  // was sampled outside reset, so BACKWARD_CONFLICTS, which the reset
+  // cleared, must read zero. Requests at edges r and r + 1 are sampled in
+  // reset and get no response, later ones get bwd_rsp_err from init.
+  task automatic bei_reset_history();
+    for (int offset = 0; offset < 5; offset++) begin
+      int        id    = fresh_id(offset % 2 ? LEVEL_MO : LEVEL_LO);
+      int        other = fresh_id(LEVEL_LO);
+      bit [11:0] odu   = id_reference(id);
+      longint    errors_before;
+      bit [31:0] value;
+
+      // A conflict for the reset to clear
+      bwd_queue.push_back(id_reference(other));
+      bwd_queue.push_back(id_reference(other));
+      wait_cycles(12);
+      read_counter(COUNTER_BACKWARD_CONFLICTS, value);
+      if (value == 0) fail($sformatf("BACKWARD_CONFLICTS reads 0 after two requests for %03h one cycle apart",
+                                     id_reference(other)));
+
+      backward_hold_odu = odu;
+      backward_hold_on  = 1'b1;
+      wait_cycles(4);
+      #0.3 rst_n = 1'b0;
+      wait_cycles(8);
+      #0.3;
+      errors_before = backward_errors_seen;
+      fork
+        begin
+          @(posedge clk);
+          #0.3 rst_n = 1'b1;
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          #0.1 bwd_queue.push_back(odu);
+        end
+      join
+      wait_cycles(12);
+      backward_hold_on = 1'b0;
+      if (backward_errors_seen - errors_before != ((offset >= 2) ? 1 : 0))
+        fail($sformatf("request for %03h at edge r + %0d of a core reset got %0d error responses, expected %0d", odu,
+                       offset, backward_errors_seen - errors_before, (offset >= 2) ? 1 : 0));
+
+      wait_core_ready();
+      read_counter(COUNTER_BACKWARD_CONFLICTS, value);
+      if (value != 0)
+        fail($sformatf("BACKWARD_CONFLICTS reads %0d after a core reset and one request for %03h at edge r + %0d", value,
+                       odu, offset));
+    end
+    $display("run bei: reset history: no conflict counted for a request at edges r to r + 4");
+    establish_phase(26'h0000_2001);
+  endtask
+
   task automatic run_bei();
     establish_phase(26'h0000_2001);
     backward_on = 1'b0;
@@ -2562,6 +2665,7 @@ module odu_cae_tb;
     bei_apb_reset();
     bei_conflicts();
     bei_core_reset();
+    bei_reset_history();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2642,11 +2746,14 @@ module odu_cae_tb;
     alive = 1'b0;
     reset_acted = 1'b0;
     reset_fall_edge = 0;
+    commands_held_at_reset = 0;
+    responses_at_reset = 0;
     apb_low = 0;
     apb_high = 0;
     apb_last_low = 0;
     apb_gated = 1'b0;
     apb_alive = 1'b0;
+    apb_alive_before = 1'b0;
     job_locked = 1'b0;
     job_pending = 1'b0;
     job_done = 1'b0;
@@ -2656,6 +2763,8 @@ module odu_cae_tb;
     intake_ready_checked = 1'b0;
     intake_ready_drops = 0;
     events_offered = 0;
+    backward_hold_on = 1'b0;
+    backward_hold_odu = 12'h0;
     backward_latency_max = 0;
     backward_responses = 0;
     backward_errors_seen = 0;
