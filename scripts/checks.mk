@@ -15,7 +15,7 @@ SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
-        cmd-port-bench cmd-port-bench-fails bench-bei-fails check-eco check-eco-fails scan-shift-eco
+        cmd-port-bench cmd-port-bench-fails bench-bei-fails bench-reset-fails check-eco check-eco-fails scan-shift-eco
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -87,24 +87,26 @@ four-state-fails:
 	echo "four_state failed on an unknown command valid, as expected"
 
 # ===========================================================================
-# BEI checks of the top-level bench
+# Faults for the top-level bench
 # ===========================================================================
 
-BEI_FAULT_DIR := $(CHECKS_DIR)/bei_faults
+BEI_FAULT_DIR   := $(CHECKS_DIR)/bei_faults
+RESET_FAULT_DIR := $(CHECKS_DIR)/reset_faults
 
-# bei_fault FAULT, RUN, FIRST FAILURE: the run on a copy of the RTL with
-# the fault, which must fail, first on a line that matches FIRST FAILURE
-define bei_fault
-python3 tests/cases/bei_faults.py $(1) rtl $(BEI_FAULT_DIR)/$(1)/rtl > /dev/null || exit 1; \
-python3 scripts/four_state.py --design design.json --runs $(2) --timeout $(CHECK_TIMEOUT) \
-    --label $(1) --out $(BEI_FAULT_DIR)/$(1) --rtl-dir $(BEI_FAULT_DIR)/$(1)/rtl \
-    -- $(CHECK_PIN) $(call SIM_RUN,$(BEI_FAULT_DIR)/$(1)/files.f,odu_cae_tb,$(THREADS)) \
-    > $(BEI_FAULT_DIR)/$(1).log; status=$$?; \
-head -n 1 $(BEI_FAULT_DIR)/$(1).log; \
-if [ $$status -eq 1 ] && grep -q '^four_state: FAIL $(1) $(2): .* first: [^:]*: $(3)' $(BEI_FAULT_DIR)/$(1).log; then \
-    echo "bei_fault: $(1) failed the $(2) run as expected"; \
+# bench_fault SCRIPT, FOLDER, FAULT, RUN, FIRST FAILURE: the run on a copy
+# of the RTL with one fault of tests/cases/SCRIPT.py, which must fail, first
+# on a line that matches FIRST FAILURE
+define bench_fault
+python3 tests/cases/$(1).py $(3) rtl $(2)/$(3)/rtl > /dev/null || exit 1; \
+python3 scripts/four_state.py --design design.json --runs $(4) --timeout $(CHECK_TIMEOUT) \
+    --label $(3) --out $(2)/$(3) --rtl-dir $(2)/$(3)/rtl \
+    -- $(CHECK_PIN) $(call SIM_RUN,$(2)/$(3)/files.f,odu_cae_tb,$(THREADS)) \
+    > $(2)/$(3).log; status=$$?; \
+head -n 1 $(2)/$(3).log; \
+if [ $$status -eq 1 ] && grep -q '^four_state: FAIL $(3) $(4): .* first: [^:]*: $(5)' $(2)/$(3).log; then \
+    echo "bench_fault: $(3) failed the $(4) run as expected"; \
 else \
-    echo "bei_fault: FAIL $(1) did not fail the $(2) run as expected"; exit 1; \
+    echo "bench_fault: FAIL $(3) did not fail the $(4) run as expected"; exit 1; \
 fi
 endef
 
@@ -114,10 +116,27 @@ endef
 # phase, and two uncounted conflicts by the read of BACKWARD_CONFLICTS.
 bench-bei-fails:
 	@mkdir -p $(BEI_FAULT_DIR)
-	@$(call bei_fault,consume,bei,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected 0000)
-	@$(call bei_fault,lane,races,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected 0000)
-	@$(call bei_fault,saturation,bei,backward: ref [0-9a-f]* returns BEI [0-9a-f]*$(comma) expected exactly 5fff)
-	@$(call bei_fault,conflicts,bei,BACKWARD_CONFLICTS reads 4 after 8 requests)
+	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),consume,bei,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected 0000)
+	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),lane,races,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected 0000)
+	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),saturation,bei,backward: ref [0-9a-f]* returns BEI [0-9a-f]*$(comma) expected exactly 5fff)
+	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),conflicts,bei,BACKWARD_CONFLICTS reads 4 after 8 requests)
+
+# Each copy holds one fault of reset_faults.py. The target passes only if
+# each fails its run first on the check aimed at it: a conflict counted
+# for the phantom history entry by the reset history phase, apb_pready low
+# at edge p by the APB monitor, and a command dropped at edge a by the
+# command monitor. The APB fault must also fail both reads that complete
+# at edges p and p + 1, which return the register only after the reset.
+bench-reset-fails:
+	@mkdir -p $(RESET_FAULT_DIR)
+	@$(call bench_fault,reset_faults,$(RESET_FAULT_DIR),history,bei,BACKWARD_CONFLICTS reads 1 after a core reset and one request for [0-9a-f]* at edge r + 2$$)
+	@$(call bench_fault,reset_faults,$(RESET_FAULT_DIR),apb_bypass,reset_apb,apb_pready is 0 at edge p + 0 of an APB reset)
+	@for late in 0 1; do \
+	    grep -q "^BENCH FAIL .*: IND_WDATA0 read completing at edge p + $$late of an APB reset returns 00000000" \
+	        $(RESET_FAULT_DIR)/apb_bypass/reset_apb.log || \
+	    { echo "bench_fault: FAIL apb_bypass did not fail the read at edge p + $$late"; exit 1; }; \
+	done; echo "bench_fault: apb_bypass failed both reads at edges p and p + 1 as expected"
+	@$(call bench_fault,reset_faults,$(RESET_FAULT_DIR),core_bypass,reset_core,cmd[01]_valid fell before the command was taken)
 
 # ===========================================================================
 # Command FIFO unit bench
