@@ -256,7 +256,7 @@ proc clock_of {iterm} {
 }
 
 # The scan inputs and scan outputs that a net reaches, through buffers and
-# inverters.
+# inverters. Repair also buffers with the clock inverters (CKINVDC).
 proc scan_sinks {net} {
     set sinks {}
     set pending [list $net]
@@ -273,7 +273,7 @@ proc scan_sinks {net} {
             set cell [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend sinks [list flop $inst]
-            } elseif {[regexp {^(BUF|INV)x} $cell]} {
+            } elseif {[regexp {^(BUF|INV|CKINVDC)x} $cell]} {
                 set output [$inst findITerm Y]
                 if {[$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]

@@ -28,9 +28,17 @@ odb::dbBox_create $bpin $layer [expr {[$die xMax] - 100}] 1000 [$die xMax] 1048
 $bpin setPlacementStatus PLACED
 
 # Chain 3 cut at its first flop.
-set net [[$block findBTerm {scan_in[3]}] getNet]
-foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
+# Placement puts a buffer behind each input port, so the chain's first
+# scan input is found through buffers.
+set pending [list [[$block findBTerm {scan_in[3]}] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            $iterm disconnect
+        } elseif {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+            lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        }
     }
 }
