@@ -27,7 +27,7 @@ module odu_cae_tb;
   localparam int INTAKE_BURST     = 4;
   localparam int INTAKE_SPACING   = 8;
   localparam int QUEUE_DEPTH      = 64;
-  localparam int INTAKE_DEPTH     = 16;
+  localparam int INTAKE_DEPTH     = 12;
   localparam int INIT_CYCLES      = 256;
   localparam int INIT_SURE        = 250;
   localparam int INIT_DONE        = 270;
@@ -2248,12 +2248,14 @@ module odu_cae_tb;
 
   // Fillers ahead of the event in its port's FIFO and on one state bank
   // hold it in the queue, so that the reads right after it come first. The
-  // 16 events of a port stay inside the intake rate of section 5.1 because
-  // the next target on that port comes 4 targets later.
+  // fillers and the event are 12 events back to back on one port, the most
+  // that one port may carry in 12 cycles, and the next burst on that port
+  // comes 640 cycles later, so ready must stay high.
   task automatic bei_delayed();
     int targets[$];
     int delayed_before = delayed_reads;
     bei_phase_begin();
+    intake_ready_checked = 1'b1;
     for (int port = 0; port < 4; port++) targets.push_back(fresh_id(LEVEL_LO, port, port));
     for (int port = 0; port < 4; port++) targets.push_back(fresh_id(port < 2 ? LEVEL_MO : LEVEL_HO, port, port % 2));
     tally_start(targets);
@@ -2276,6 +2278,7 @@ module odu_cae_tb;
       end
       wait_until(start + 160);
     end
+    intake_ready_checked = 1'b0;
     $display("run bei: delayed events: %0d of %0d first reads came before the event", delayed_reads - delayed_before,
              targets.size());
     if (delayed_reads == delayed_before) fail("bench: no event was delayed across a read");
