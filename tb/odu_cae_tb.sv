@@ -28,6 +28,8 @@ module odu_cae_tb;
   localparam int INTAKE_SPACING   = 8;
   localparam int QUEUE_DEPTH      = 64;
   localparam int INTAKE_DEPTH     = 12;
+  localparam int INTAKE_PORT_RATE = 32;
+  localparam int INTAKE_ALL_RATE  = 8;
   localparam int INIT_CYCLES      = 256;
   localparam int INIT_SURE        = 250;
   localparam int INIT_DONE        = 270;
@@ -213,6 +215,12 @@ module odu_cae_tb;
   bit           intake_ready_checked;
   int           intake_ready_drops;
   longint       events_offered;
+  int           intake_load [4];
+  int           intake_load_all;
+  int           intake_load_peak [4];
+  int           intake_load_peak_all;
+  bit           intake_overloaded;
+  int           intake_overloads;
 
   // Commands
   bit           cmd_hold [2];
@@ -352,9 +360,13 @@ module odu_cae_tb;
     return id;
   endfunction
 
-  function automatic void send_now(bit [63:0] word, int port = -1);
+  function automatic int event_port(bit [63:0] word);
     int id = reference_id(word[59:48]);
-    if (port < 0) port = (id >= 0) ? port_of(id) : int'(word[49:48]);
+    return (id >= 0) ? port_of(id) : int'(word[49:48]);
+  endfunction
+
+  function automatic void send_now(bit [63:0] word, int port = -1);
+    if (port < 0) port = event_port(word);
     intake_queue[port].push_back(word);
   endfunction
 
@@ -487,9 +499,43 @@ module odu_cae_tb;
       fail("backward response data is unknown");
   endfunction
 
-  function automatic void monitor_intake();
+  // Load of the intake rate, in units of 1 / rate events: the most that any
+  // window ending now carried beyond one event every rate cycles. A window
+  // of W cycles with N events keeps the rate N <= W / rate + INTAKE_DEPTH
+  // exactly when this stays at or below rate * INTAKE_DEPTH.
+  function automatic int load_after(int load, int events, int rate);
+    return (load > 0 ? load : 0) + rate * events - 1;
+  endfunction
+
+  function automatic void track_intake_load(bit taken [4]);
+    int count = 0;
+    bit over  = 1'b0;
     for (int port = 0; port < 4; port++) begin
-      if (intake_valid[port] && intake_ready[port] === 1'b1) begin
+      count += taken[port];
+      intake_load[port] = load_after(intake_load[port], taken[port], INTAKE_PORT_RATE);
+      if (intake_load[port] > intake_load_peak[port]) intake_load_peak[port] = intake_load[port];
+      over |= intake_load[port] > INTAKE_PORT_RATE * INTAKE_DEPTH;
+    end
+    intake_load_all = load_after(intake_load_all, count, INTAKE_ALL_RATE);
+    if (intake_load_all > intake_load_peak_all) intake_load_peak_all = intake_load_all;
+    over |= intake_load_all > INTAKE_ALL_RATE * INTAKE_DEPTH;
+
+    // The ready check holds only inside the rate
+    if (over && intake_ready_checked && !intake_overloaded) begin
+      intake_overloads++;
+      if (intake_overloads <= 4)
+        fail($sformatf("bench: intake load above the stated rate, %0d of %0d over the ports, %0d %0d %0d %0d of %0d a port",
+                       intake_load_all, INTAKE_ALL_RATE * INTAKE_DEPTH, intake_load[0], intake_load[1],
+                       intake_load[2], intake_load[3], INTAKE_PORT_RATE * INTAKE_DEPTH));
+    end
+    intake_overloaded = over;
+  endfunction
+
+  function automatic void monitor_intake();
+    bit taken [4];
+    for (int port = 0; port < 4; port++) begin
+      taken[port] = intake_valid[port] && intake_ready[port] === 1'b1;
+      if (taken[port]) begin
         int id = reference_id(intake_data[port][59:48]);
         if (model.event_accepted(intake_data[port], cycle) && tally_on[id] && intake_data[port][63:60] == 4'd1)
           for (int level = 0; level < 4; level++)
@@ -503,14 +549,24 @@ module odu_cae_tb;
           fail($sformatf("intake%0d_ready low at a load inside the stated intake rate", port));
       end
     end
+    track_intake_load(taken);
   endfunction
 
+  // Room on a port for one more event behind those it still holds, as if
+  // they all went back to back
+  function automatic bit port_has_room(int port);
+    int load = load_after(intake_load[port], intake_queue[port].size() + 1, INTAKE_PORT_RATE);
+    return load <= INTAKE_PORT_RATE * INTAKE_DEPTH;
+  endfunction
+
+  // The limiter keeps one event every 8 cycles in bursts of 4 over the
+  // ports and holds back an event whose port has used its own allowance.
   function automatic void drive_intake();
     if (intake_limited) begin
       if (intake_credit < INTAKE_SPACING * INTAKE_BURST) intake_credit++;
     end
     while (scheduled.size() > 0 && scheduled[0].due <= cycle &&
-           (!intake_limited || intake_credit >= INTAKE_SPACING)) begin
+           (!intake_limited || (intake_credit >= INTAKE_SPACING && port_has_room(event_port(scheduled[0].word))))) begin
       send_now(scheduled.pop_front().word);
       if (intake_limited) intake_credit -= INTAKE_SPACING;
     end
@@ -2659,6 +2715,14 @@ module odu_cae_tb;
     intake_ready_checked = 1'b0;
     intake_ready_drops = 0;
     events_offered = 0;
+    intake_load_all = 0;
+    intake_load_peak_all = 0;
+    intake_overloaded = 1'b0;
+    intake_overloads = 0;
+    for (int port = 0; port < 4; port++) begin
+      intake_load[port] = 0;
+      intake_load_peak[port] = 0;
+    end
     backward_latency_max = 0;
     backward_responses = 0;
     backward_errors_seen = 0;
