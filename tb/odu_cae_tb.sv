@@ -209,6 +209,11 @@ module odu_cae_tb;
 
   // Intake
   bit [63:0]    intake_queue [4][$];
+  bit [63:0]    intake_pending [4][$];
+  int           intake_favoured;
+  int           intake_turn;
+  int           intake_streak [4];
+  int           intake_streak_peak [4];
   timed_event_t scheduled [$];
   int           intake_credit;
   bit           intake_limited;
@@ -512,6 +517,8 @@ module odu_cae_tb;
     bit over  = 1'b0;
     for (int port = 0; port < 4; port++) begin
       count += taken[port];
+      intake_streak[port] = taken[port] ? intake_streak[port] + 1 : 0;
+      if (intake_streak[port] > intake_streak_peak[port]) intake_streak_peak[port] = intake_streak[port];
       intake_load[port] = load_after(intake_load[port], taken[port], INTAKE_PORT_RATE);
       if (intake_load[port] > intake_load_peak[port]) intake_load_peak[port] = intake_load[port];
       over |= intake_load[port] > INTAKE_PORT_RATE * INTAKE_DEPTH;
@@ -559,6 +566,25 @@ module odu_cae_tb;
     return load <= INTAKE_PORT_RATE * INTAKE_DEPTH;
   endfunction
 
+  // Pending events go to the pins as soon as the allowances of their port
+  // and of all four ports take them, the favoured port first
+  function automatic void shape_intake();
+    int order[$];
+    int presented = 0;
+    for (int port = 0; port < 4; port++) presented += intake_queue[port].size() > 0;
+    if (intake_favoured >= 0) order.push_back(intake_favoured);
+    for (int step = 0; step < 4; step++)
+      if ((intake_turn + step) % 4 != intake_favoured) order.push_back((intake_turn + step) % 4);
+    intake_turn = (intake_turn + 1) % 4;
+    foreach (order[index]) begin
+      int port = order[index];
+      if (intake_pending[port].size() == 0 || intake_queue[port].size() > 0 || !port_has_room(port)) continue;
+      if (load_after(intake_load_all, presented + 1, INTAKE_ALL_RATE) > INTAKE_ALL_RATE * INTAKE_DEPTH) continue;
+      intake_queue[port].push_back(intake_pending[port].pop_front());
+      presented++;
+    end
+  endfunction
+
   // The limiter keeps one event every 8 cycles in bursts of 4 over the
   // ports and holds back an event whose port has used its own allowance.
   function automatic void drive_intake();
@@ -570,6 +596,7 @@ module odu_cae_tb;
       send_now(scheduled.pop_front().word);
       if (intake_limited) intake_credit -= INTAKE_SPACING;
     end
+    shape_intake();
     for (int port = 0; port < 4; port++) begin
       intake_valid[port] <= intake_queue[port].size() > 0;
       intake_data[port]  <= (intake_queue[port].size() > 0) ? intake_queue[port][0] : 64'h0;
@@ -2341,6 +2368,110 @@ module odu_cae_tb;
     tally_close("delayed events", targets);
   endtask
 
+  // ODUs of a burst, 15 a port
+  function automatic void allowance_ids(ref int port_ids [4][$], ref int targets[$]);
+    for (int port = 0; port < 4; port++) begin
+      port_ids[port].delete();
+      for (int count = 0; count < 12; count++) port_ids[port].push_back(fresh_id(LEVEL_LO, port, count % 4));
+      for (int bank = 0; bank < 2; bank++) port_ids[port].push_back(fresh_id(LEVEL_MO, port, bank));
+      port_ids[port].push_back(fresh_id(LEVEL_HO, port));
+      foreach (port_ids[port][index]) targets.push_back(port_ids[port][index]);
+    end
+  endfunction
+
+  // Each ODU gets at most 3 events of 1 to 3 counts a level, so no count
+  // saturates between reads
+  function automatic void allowance_events(int port, int count, int port_ids [4][$]);
+    for (int index = 0; index < count; index++)
+      intake_pending[port].push_back(small_bip(port_ids[port][index % port_ids[port].size()], 3));
+  endfunction
+
+  // Reads of the burst's ODUs while the pending events go out
+  task automatic allowance_drain(int ids[$]);
+    fork
+      begin
+        wait_cycles(300);
+        read_all(ids, 4);
+      end
+      while (intake_pending[0].size() + intake_pending[1].size() + intake_pending[2].size() +
+             intake_pending[3].size() > 0) @(posedge clk);
+    join
+  endtask
+
+  function automatic void allowance_restart();
+    intake_load_peak_all = 0;
+    for (int port = 0; port < 4; port++) begin
+      intake_load_peak[port] = 0;
+      intake_streak_peak[port] = 0;
+    end
+  endfunction
+
+  // Bursts that take the whole intake allowance, from one port and then
+  // from all four. Only HO 0 is in service, so the sweep writes back
+  // little and holds no bank for long.
+  task automatic bei_full_allowance();
+    int        targets[$];
+    int        port_ids [4][$];
+    int        ids[$];
+    int        favoured = random.below(4);
+    int        events = 0;
+    bit [31:0] applied_before;
+    bit [31:0] applied_after;
+    bei_phase_begin();
+    read_counter(COUNTER_EVENTS_APPLIED, applied_before);
+    intake_ready_checked = 1'b1;
+
+    // One port: 12 events back to back and then one every 32 cycles, while
+    // the other three take what is left of the allowance of all four
+    allowance_ids(port_ids, ids);
+    tally_start(ids);
+    wait_offset(16);
+    allowance_restart();
+    intake_favoured = favoured;
+    allowance_events(favoured, INTAKE_DEPTH + 32, port_ids);
+    while (intake_pending[favoured].size() > 32) @(posedge clk);
+    for (int port = 0; port < 4; port++) if (port != favoured) allowance_events(port, 32, port_ids);
+    events += INTAKE_DEPTH + 4 * 32;
+    allowance_drain(ids);
+    wait_cycles(4);
+    $display("run bei: full allowance: port %0d carried %0d events back to back, load peaks %0d of %0d on the port and %0d of %0d over the ports",
+             favoured, intake_streak_peak[favoured], intake_load_peak[favoured], INTAKE_PORT_RATE * INTAKE_DEPTH,
+             intake_load_peak_all, INTAKE_ALL_RATE * INTAKE_DEPTH);
+    if (intake_streak_peak[favoured] != INTAKE_DEPTH || intake_load_peak[favoured] != INTAKE_PORT_RATE * INTAKE_DEPTH ||
+        intake_load_peak_all != INTAKE_ALL_RATE * INTAKE_DEPTH)
+      fail("bench: the burst of one port did not take the whole intake allowance");
+    targets = ids;
+
+    // Four ports from an empty allowance: 12 events in 3 cycles, then one
+    // every 8 cycles, in the LO level of the sweep
+    ids.delete();
+    allowance_ids(port_ids, ids);
+    tally_start(ids);
+    intake_favoured = -1;
+    while (intake_load_all > 0 || intake_load[0] > 0 || intake_load[1] > 0 || intake_load[2] > 0 ||
+           intake_load[3] > 0) @(posedge clk);
+    wait_offset(400);
+    allowance_restart();
+    for (int port = 0; port < 4; port++) allowance_events(port, 3 + 32, port_ids);
+    events += 4 * (3 + 32);
+    allowance_drain(ids);
+    wait_cycles(4);
+    $display("run bei: full allowance: four ports, load peaks %0d %0d %0d %0d of %0d a port and %0d of %0d over the ports",
+             intake_load_peak[0], intake_load_peak[1], intake_load_peak[2], intake_load_peak[3],
+             INTAKE_PORT_RATE * INTAKE_DEPTH, intake_load_peak_all, INTAKE_ALL_RATE * INTAKE_DEPTH);
+    if (intake_load_peak_all != INTAKE_ALL_RATE * INTAKE_DEPTH)
+      fail("bench: the burst of four ports did not take the whole intake allowance");
+    targets = {targets, ids};
+
+    intake_ready_checked = 1'b0;
+    settle();
+    read_counter(COUNTER_EVENTS_APPLIED, applied_after);
+    if (applied_after - applied_before != events)
+      fail($sformatf("EVENTS_APPLIED rose by %0d for %0d events at the full intake allowance",
+                     applied_after - applied_before, events));
+    tally_close("full allowance", targets);
+  endtask
+
   // Monitors that report only errored frames, and one read per ODU a frame
   task automatic bei_errored_frames();
     int targets[$];
@@ -2615,6 +2746,7 @@ module odu_cae_tb;
     backward_on = 1'b0;
     wait_frames(1);
     bei_delayed();
+    bei_full_allowance();
     bei_errored_frames();
     bei_saturation();
     bei_same_cycle();
@@ -2719,9 +2851,13 @@ module odu_cae_tb;
     intake_load_peak_all = 0;
     intake_overloaded = 1'b0;
     intake_overloads = 0;
+    intake_favoured = -1;
+    intake_turn = 0;
     for (int port = 0; port < 4; port++) begin
       intake_load[port] = 0;
       intake_load_peak[port] = 0;
+      intake_streak[port] = 0;
+      intake_streak_peak[port] = 0;
     end
     backward_latency_max = 0;
     backward_responses = 0;
