@@ -2375,7 +2375,7 @@ module odu_cae_tb;
       for (int count = 0; count < 12; count++) port_ids[port].push_back(fresh_id(LEVEL_LO, port, count % 4));
       for (int bank = 0; bank < 2; bank++) port_ids[port].push_back(fresh_id(LEVEL_MO, port, bank));
       port_ids[port].push_back(fresh_id(LEVEL_HO, port));
-      foreach (port_ids[port][index]) targets.push_back(port_ids[port][index]);
+      targets = {targets, port_ids[port]};
     end
   endfunction
 
