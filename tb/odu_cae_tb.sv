@@ -27,7 +27,9 @@ module odu_cae_tb;
   localparam int INTAKE_BURST     = 4;
   localparam int INTAKE_SPACING   = 8;
   localparam int QUEUE_DEPTH      = 64;
-  localparam int INTAKE_DEPTH     = 16;
+  localparam int INTAKE_DEPTH     = 12;
+  localparam int INTAKE_PORT_RATE = 32;
+  localparam int INTAKE_ALL_RATE  = 8;
   localparam int INIT_CYCLES      = 256;
   localparam int INIT_SURE        = 250;
   localparam int INIT_DONE        = 270;
@@ -210,12 +212,23 @@ module odu_cae_tb;
 
   // Intake
   bit [63:0]    intake_queue [4][$];
+  bit [63:0]    intake_pending [4][$];
+  int           intake_favoured;
+  int           intake_turn;
+  int           intake_streak [4];
+  int           intake_streak_peak [4];
   timed_event_t scheduled [$];
   int           intake_credit;
   bit           intake_limited;
   bit           intake_ready_checked;
   int           intake_ready_drops;
   longint       events_offered;
+  int           intake_load [4];
+  int           intake_load_all;
+  int           intake_load_peak [4];
+  int           intake_load_peak_all;
+  bit           intake_overloaded;
+  int           intake_overloads;
 
   // Commands
   bit           cmd_hold [2];
@@ -357,9 +370,13 @@ module odu_cae_tb;
     return id;
   endfunction
 
-  function automatic void send_now(bit [63:0] word, int port = -1);
+  function automatic int event_port(bit [63:0] word);
     int id = reference_id(word[59:48]);
-    if (port < 0) port = (id >= 0) ? port_of(id) : int'(word[49:48]);
+    return (id >= 0) ? port_of(id) : int'(word[49:48]);
+  endfunction
+
+  function automatic void send_now(bit [63:0] word, int port = -1);
+    if (port < 0) port = event_port(word);
     intake_queue[port].push_back(word);
   endfunction
 
@@ -492,9 +509,45 @@ module odu_cae_tb;
       fail("backward response data is unknown");
   endfunction
 
-  function automatic void monitor_intake();
+  // Load of the intake rate, in units of 1 / rate events: the most that any
+  // window ending now carried beyond one event every rate cycles. A window
+  // of W cycles with N events keeps the rate N <= W / rate + INTAKE_DEPTH
+  // exactly when this stays at or below rate * INTAKE_DEPTH.
+  function automatic int load_after(int load, int events, int rate);
+    return (load > 0 ? load : 0) + rate * events - 1;
+  endfunction
+
+  function automatic void track_intake_load(bit taken [4]);
+    int count = 0;
+    bit over  = 1'b0;
     for (int port = 0; port < 4; port++) begin
-      if (intake_valid[port] && intake_ready[port] === 1'b1) begin
+      count += taken[port];
+      intake_streak[port] = taken[port] ? intake_streak[port] + 1 : 0;
+      if (intake_streak[port] > intake_streak_peak[port]) intake_streak_peak[port] = intake_streak[port];
+      intake_load[port] = load_after(intake_load[port], taken[port], INTAKE_PORT_RATE);
+      if (intake_load[port] > intake_load_peak[port]) intake_load_peak[port] = intake_load[port];
+      over |= intake_load[port] > INTAKE_PORT_RATE * INTAKE_DEPTH;
+    end
+    intake_load_all = load_after(intake_load_all, count, INTAKE_ALL_RATE);
+    if (intake_load_all > intake_load_peak_all) intake_load_peak_all = intake_load_all;
+    over |= intake_load_all > INTAKE_ALL_RATE * INTAKE_DEPTH;
+
+    // The ready check holds only inside the rate
+    if (over && intake_ready_checked && !intake_overloaded) begin
+      intake_overloads++;
+      if (intake_overloads <= 4)
+        fail($sformatf("bench: intake load above the stated rate, %0d of %0d over the ports, %0d %0d %0d %0d of %0d a port",
+                       intake_load_all, INTAKE_ALL_RATE * INTAKE_DEPTH, intake_load[0], intake_load[1],
+                       intake_load[2], intake_load[3], INTAKE_PORT_RATE * INTAKE_DEPTH));
+    end
+    intake_overloaded = over;
+  endfunction
+
+  function automatic void monitor_intake();
+    bit taken [4];
+    for (int port = 0; port < 4; port++) begin
+      taken[port] = intake_valid[port] && intake_ready[port] === 1'b1;
+      if (taken[port]) begin
         int id = reference_id(intake_data[port][59:48]);
         if (model.event_accepted(intake_data[port], cycle) && tally_on[id] && intake_data[port][63:60] == 4'd1)
           for (int level = 0; level < 4; level++)
@@ -508,17 +561,47 @@ module odu_cae_tb;
           fail($sformatf("intake%0d_ready low at a load inside the stated intake rate", port));
       end
     end
+    track_intake_load(taken);
   endfunction
 
+  // Room on a port for one more event behind those it still holds, as if
+  // they all went back to back
+  function automatic bit port_has_room(int port);
+    int load = load_after(intake_load[port], intake_queue[port].size() + 1, INTAKE_PORT_RATE);
+    return load <= INTAKE_PORT_RATE * INTAKE_DEPTH;
+  endfunction
+
+  // Pending events go to the pins as soon as the allowances of their port
+  // and of all four ports take them, the favoured port first
+  function automatic void shape_intake();
+    int order[$];
+    int presented = 0;
+    for (int port = 0; port < 4; port++) presented += intake_queue[port].size() > 0;
+    if (intake_favoured >= 0) order.push_back(intake_favoured);
+    for (int step = 0; step < 4; step++)
+      if ((intake_turn + step) % 4 != intake_favoured) order.push_back((intake_turn + step) % 4);
+    intake_turn = (intake_turn + 1) % 4;
+    foreach (order[index]) begin
+      int port = order[index];
+      if (intake_pending[port].size() == 0 || intake_queue[port].size() > 0 || !port_has_room(port)) continue;
+      if (load_after(intake_load_all, presented + 1, INTAKE_ALL_RATE) > INTAKE_ALL_RATE * INTAKE_DEPTH) continue;
+      intake_queue[port].push_back(intake_pending[port].pop_front());
+      presented++;
+    end
+  endfunction
+
+  // The limiter keeps one event every 8 cycles in bursts of 4 over the
+  // ports and holds back an event whose port has used its own allowance.
   function automatic void drive_intake();
     if (intake_limited) begin
       if (intake_credit < INTAKE_SPACING * INTAKE_BURST) intake_credit++;
     end
     while (scheduled.size() > 0 && scheduled[0].due <= cycle &&
-           (!intake_limited || intake_credit >= INTAKE_SPACING)) begin
+           (!intake_limited || (intake_credit >= INTAKE_SPACING && port_has_room(event_port(scheduled[0].word))))) begin
       send_now(scheduled.pop_front().word);
       if (intake_limited) intake_credit -= INTAKE_SPACING;
     end
+    shape_intake();
     for (int port = 0; port < 4; port++) begin
       intake_valid[port] <= intake_queue[port].size() > 0;
       intake_data[port]  <= (intake_queue[port].size() > 0) ? intake_queue[port][0] : 64'h0;
@@ -2297,12 +2380,14 @@ module odu_cae_tb;
 
   // Fillers ahead of the event in its port's FIFO and on one state bank
   // hold it in the queue, so that the reads right after it come first. The
-  // 16 events of a port stay inside the intake rate of section 5.1 because
-  // the next target on that port comes 4 targets later.
+  // fillers and the event are 12 events back to back on one port, the most
+  // that one port may carry in 12 cycles, and the next burst on that port
+  // comes 640 cycles later, so ready must stay high.
   task automatic bei_delayed();
     int targets[$];
     int delayed_before = delayed_reads;
     bei_phase_begin();
+    intake_ready_checked = 1'b1;
     for (int port = 0; port < 4; port++) targets.push_back(fresh_id(LEVEL_LO, port, port));
     for (int port = 0; port < 4; port++) targets.push_back(fresh_id(port < 2 ? LEVEL_MO : LEVEL_HO, port, port % 2));
     tally_start(targets);
@@ -2325,10 +2410,115 @@ module odu_cae_tb;
       end
       wait_until(start + 160);
     end
+    intake_ready_checked = 1'b0;
     $display("run bei: delayed events: %0d of %0d first reads came before the event", delayed_reads - delayed_before,
              targets.size());
     if (delayed_reads == delayed_before) fail("bench: no event was delayed across a read");
     tally_close("delayed events", targets);
+  endtask
+
+  // ODUs of a burst, 15 a port
+  function automatic void allowance_ids(ref int port_ids [4][$], ref int targets[$]);
+    for (int port = 0; port < 4; port++) begin
+      port_ids[port].delete();
+      for (int count = 0; count < 12; count++) port_ids[port].push_back(fresh_id(LEVEL_LO, port, count % 4));
+      for (int bank = 0; bank < 2; bank++) port_ids[port].push_back(fresh_id(LEVEL_MO, port, bank));
+      port_ids[port].push_back(fresh_id(LEVEL_HO, port));
+      targets = {targets, port_ids[port]};
+    end
+  endfunction
+
+  // Each ODU gets at most 3 events of 1 to 3 counts a level, so no count
+  // saturates between reads
+  function automatic void allowance_events(int port, int count, int port_ids [4][$]);
+    for (int index = 0; index < count; index++)
+      intake_pending[port].push_back(small_bip(port_ids[port][index % port_ids[port].size()], 3));
+  endfunction
+
+  // Reads of the burst's ODUs while the pending events go out
+  task automatic allowance_drain(int ids[$]);
+    fork
+      begin
+        wait_cycles(300);
+        read_all(ids, 4);
+      end
+      while (intake_pending[0].size() + intake_pending[1].size() + intake_pending[2].size() +
+             intake_pending[3].size() > 0) @(posedge clk);
+    join
+  endtask
+
+  function automatic void allowance_restart();
+    intake_load_peak_all = 0;
+    for (int port = 0; port < 4; port++) begin
+      intake_load_peak[port] = 0;
+      intake_streak_peak[port] = 0;
+    end
+  endfunction
+
+  // Bursts that take the whole intake allowance, from one port and then
+  // from all four. Only HO 0 is in service, so the sweep writes back
+  // little and holds no bank for long.
+  task automatic bei_full_allowance();
+    int        targets[$];
+    int        port_ids [4][$];
+    int        ids[$];
+    int        favoured = random.below(4);
+    int        events = 0;
+    bit [31:0] applied_before;
+    bit [31:0] applied_after;
+    bei_phase_begin();
+    read_counter(COUNTER_EVENTS_APPLIED, applied_before);
+    intake_ready_checked = 1'b1;
+
+    // One port: 12 events back to back and then one every 32 cycles, while
+    // the other three take what is left of the allowance of all four
+    allowance_ids(port_ids, ids);
+    tally_start(ids);
+    wait_offset(16);
+    allowance_restart();
+    intake_favoured = favoured;
+    allowance_events(favoured, INTAKE_DEPTH + 32, port_ids);
+    while (intake_pending[favoured].size() > 32) @(posedge clk);
+    for (int port = 0; port < 4; port++) if (port != favoured) allowance_events(port, 32, port_ids);
+    events += INTAKE_DEPTH + 4 * 32;
+    allowance_drain(ids);
+    wait_cycles(4);
+    $display("run bei: full allowance: port %0d carried %0d events back to back, load peaks %0d of %0d on the port and %0d of %0d over the ports",
+             favoured, intake_streak_peak[favoured], intake_load_peak[favoured], INTAKE_PORT_RATE * INTAKE_DEPTH,
+             intake_load_peak_all, INTAKE_ALL_RATE * INTAKE_DEPTH);
+    if (intake_streak_peak[favoured] != INTAKE_DEPTH || intake_load_peak[favoured] != INTAKE_PORT_RATE * INTAKE_DEPTH ||
+        intake_load_peak_all != INTAKE_ALL_RATE * INTAKE_DEPTH)
+      fail("bench: the burst of one port did not take the whole intake allowance");
+    targets = ids;
+
+    // Four ports from an empty allowance: 12 events in 3 cycles, then one
+    // every 8 cycles, in the LO level of the sweep
+    ids.delete();
+    allowance_ids(port_ids, ids);
+    tally_start(ids);
+    intake_favoured = -1;
+    while (intake_load_all > 0 || intake_load[0] > 0 || intake_load[1] > 0 || intake_load[2] > 0 ||
+           intake_load[3] > 0) @(posedge clk);
+    wait_offset(400);
+    allowance_restart();
+    for (int port = 0; port < 4; port++) allowance_events(port, 3 + 32, port_ids);
+    events += 4 * (3 + 32);
+    allowance_drain(ids);
+    wait_cycles(4);
+    $display("run bei: full allowance: four ports, load peaks %0d %0d %0d %0d of %0d a port and %0d of %0d over the ports",
+             intake_load_peak[0], intake_load_peak[1], intake_load_peak[2], intake_load_peak[3],
+             INTAKE_PORT_RATE * INTAKE_DEPTH, intake_load_peak_all, INTAKE_ALL_RATE * INTAKE_DEPTH);
+    if (intake_load_peak_all != INTAKE_ALL_RATE * INTAKE_DEPTH)
+      fail("bench: the burst of four ports did not take the whole intake allowance");
+    targets = {targets, ids};
+
+    intake_ready_checked = 1'b0;
+    settle();
+    read_counter(COUNTER_EVENTS_APPLIED, applied_after);
+    if (applied_after - applied_before != events)
+      fail($sformatf("EVENTS_APPLIED rose by %0d for %0d events at the full intake allowance",
+                     applied_after - applied_before, events));
+    tally_close("full allowance", targets);
   endtask
 
   // Monitors that report only errored frames, and one read per ODU a frame
@@ -2659,6 +2849,7 @@ module odu_cae_tb;
     backward_on = 1'b0;
     wait_frames(1);
     bei_delayed();
+    bei_full_allowance();
     bei_errored_frames();
     bei_saturation();
     bei_same_cycle();
@@ -2765,6 +2956,18 @@ module odu_cae_tb;
     events_offered = 0;
     backward_hold_on = 1'b0;
     backward_hold_odu = 12'h0;
+    intake_load_all = 0;
+    intake_load_peak_all = 0;
+    intake_overloaded = 1'b0;
+    intake_overloads = 0;
+    intake_favoured = -1;
+    intake_turn = 0;
+    for (int port = 0; port < 4; port++) begin
+      intake_load[port] = 0;
+      intake_load_peak[port] = 0;
+      intake_streak[port] = 0;
+      intake_streak_peak[port] = 0;
+    end
     backward_latency_max = 0;
     backward_responses = 0;
     backward_errors_seen = 0;
