@@ -15,7 +15,7 @@ SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
-        cmd-port-bench cmd-port-bench-fails bench-bei-fails bench-reset-fails check-eco check-eco-fails scan-shift-eco
+        cmd-port-bench cmd-port-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails check-eco check-eco-fails scan-shift-eco
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -137,6 +137,32 @@ bench-reset-fails:
 	    { echo "bench_fault: FAIL apb_bypass did not fail the read at edge p + $$late"; exit 1; }; \
 	done; echo "bench_fault: apb_bypass failed both reads at edges p and p + 1 as expected"
 	@$(call bench_fault,reset_faults,$(RESET_FAULT_DIR),core_bypass,reset_core,cmd[01]_valid fell before the command was taken)
+
+# Each copy holds one fault of intake_faults.py, in the RTL (FIFOs of 4
+# entries) or in the bench's own load control (shaper and limiter). The
+# target passes only if each fails its run first on the check aimed at it.
+INTAKE_FAULT_DIR := $(CHECKS_DIR)/intake_faults
+
+# intake_fault FAULT, FOLDER, RUN, FIRST FAILURE
+define intake_fault
+python3 tests/cases/intake_faults.py $(1) $(INTAKE_FAULT_DIR)/$(1) > /dev/null || exit 1; \
+python3 scripts/four_state.py --design design.json --runs $(3) --timeout $(CHECK_TIMEOUT) \
+    --label $(1) --out $(INTAKE_FAULT_DIR)/$(1) --$(2)-dir $(INTAKE_FAULT_DIR)/$(1)/$(2) \
+    -- $(CHECK_PIN) $(call SIM_RUN,$(INTAKE_FAULT_DIR)/$(1)/files.f,odu_cae_tb,$(THREADS)) \
+    > $(INTAKE_FAULT_DIR)/$(1).log; status=$$?; \
+head -n 1 $(INTAKE_FAULT_DIR)/$(1).log; \
+if [ $$status -eq 1 ] && grep -q '^four_state: FAIL $(1) $(3): .* first: [^:]*: $(4)' $(INTAKE_FAULT_DIR)/$(1).log; then \
+    echo "intake_fault: $(1) failed the $(3) run as expected"; \
+else \
+    echo "intake_fault: FAIL $(1) did not fail the $(3) run as expected"; exit 1; \
+fi
+endef
+
+bench-intake-fails:
+	@mkdir -p $(INTAKE_FAULT_DIR)
+	@$(call intake_fault,depth,rtl,bei,intake[0-3]_ready low at a load inside the stated intake rate)
+	@$(call intake_fault,shaper,tb,bei,bench: intake load above the stated rate)
+	@$(call intake_fault,limiter,tb,workload,bench: intake load above the stated rate)
 
 # ===========================================================================
 # Command FIFO unit bench

@@ -17,6 +17,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--label", default="rtl")
 parser.add_argument("--runs", nargs="+")
 parser.add_argument("--rtl-dir")
+parser.add_argument("--tb-dir")
 parser.add_argument("--netlist", nargs="+")
 parser.add_argument("--jobs", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=1800)
@@ -35,6 +36,8 @@ try:
     sources = args.netlist or design["files"]
     if args.rtl_dir:
         sources = [str(Path(args.rtl_dir) / Path(name).relative_to("rtl")) for name in sources]
+    if args.tb_dir:
+        bench["files"] = [str(Path(args.tb_dir) / Path(name).relative_to("tb")) for name in bench["files"]]
     # A run is named by its test and its other plusargs (random_seed2)
     plusargs = {}
     for entry in bench["plusargs"]:
