@@ -37,7 +37,8 @@ try:
     if args.rtl_dir:
         sources = [str(Path(args.rtl_dir) / Path(name).relative_to("rtl")) for name in sources]
     if args.tb_dir:
-        bench["files"] = [str(Path(args.tb_dir) / Path(name).relative_to("tb")) for name in bench["files"]]
+        bench["files"] = [str(Path(args.tb_dir) / Path(name).relative_to("tb")) if Path(name).parts[0] == "tb" else name
+                          for name in bench["files"]]
     # A run is named by its test and its other plusargs (random_seed2)
     plusargs = {}
     for entry in bench["plusargs"]:
