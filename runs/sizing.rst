@@ -57,24 +57,31 @@ so the logic must fit it. The depth is the parameter that moves size
 most, and the table of section 2 gives about 430 um2 of synthesized area
 for each step of four entries. One step, from 16 to 12, was taken.
 
-The RTL of commit ``525ce75`` was synthesized and laid out with
-``INTAKE_FIFO_DEPTH=12`` given to synthesis, which is the RTL of the
-change itself. The figures of the two runs are compared in the following
-table.
+The change was first laid out on the RTL of commit ``525ce75`` with
+``INTAKE_FIFO_DEPTH=12`` given to synthesis. Synthesis then warned that
+the 4-bit read pointer has codes with no entry, and the equivalence check
+of the placed netlist ended with no proof. The FIFO's read mux was
+rewritten over the existing entries only (commit ``5ccd645``), and the
+check then proved the placed netlist equal to the RTL. The figures of the
+release and of both runs are compared in the following table. The flow
+figures are the flow's own, after detailed routing and extraction.
 
-============================== ============ ============
-Figure                         Depth 16     Depth 12
-============================== ============ ============
-Synthesized cells              42,803       41,265
-Registers                      13,025       11,997
-Synthesized area (um2)         11,977.1     11,615.7
-Starting utilization           54.85%       53.04%
-Utilization after placement    56.36%       54.46%
-Setup WNS at SS, flow, routed  26.0 ps      44.9 ps
-Hold WNS at FF, flow, routed   9.4 ps       8.6 ps
-============================== ============ ============
+============================== ============ ============ ============
+Figure                         Depth 16     Depth 12     Depth 12,
+                                                         read mux
+============================== ============ ============ ============
+Synthesized cells              42,803       41,265       41,119
+Registers                      13,025       11,997       11,997
+Synthesized area (um2)         11,977.1     11,615.7     11,600.6
+Starting utilization           54.85%       53.04%       52.98%
+Utilization after placement    56.36%       54.46%       54.55%
+Setup WNS at SS, flow, routed  26.0 ps      44.9 ps      29.3 ps
+Hold WNS at FF, flow, routed   9.4 ps       8.6 ps       1.5 ps
+============================== ============ ============ ============
 
-The placement growth of 1.42 points stays inside the allowance of 2.5
-points, and setup gains because the middle band holds fewer flops. The
-rate rule of the specification's section 5.1 follows the depth, so the
+The placement growth of about 1.5 points stays inside the allowance of
+2.5 points. The two depth-12 layouts differ in setup and hold as placement
+moves, and the worst FF hold of the second is the scan input of the APB
+chain, which routing brought from +10.1 ps at global route to +1.5 ps.
+The rate rule of the specification's section 5.1 follows the depth, so the
 monitors may now send bursts 4 events shorter without backpressure.
