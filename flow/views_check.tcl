@@ -179,8 +179,9 @@ switch -glob -- $check {
                 continue
             }
             incr unannotated
+            # A pin without a net can come back as the NULL object
             set net [get_nets -quiet -of_objects [get_pins -quiet $line]]
-            if {$net eq ""} {
+            if {$net eq "" || $net eq "NULL"} {
                 if {[get_pins -quiet $line] eq ""} {
                     lappend failures "unparsed line '$line'"
                 }
