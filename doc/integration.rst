@@ -415,11 +415,11 @@ Liberty        timer, each corner linked under that top        284 setup, 283 ho
                                                                output timing groups on ``clk``
                                                                and 49, 48 and 70 on
                                                                ``apb_pclk``, at each corner
-Netlist        router, linked with the kit's and SRAMs'        48,202 instances, 49,706 nets
+Netlist        router, linked with the kit's and SRAMs'        49,952 instances, 51,426 nets
                Liberty and LEF
-Netlist (pg)   same                                            48,202 instances, each on VDD and
+Netlist (pg)   same                                            49,952 instances, each on VDD and
                                                                VSS
-SPEF           router, each corner on the netlist              545 drivers without parasitics,
+SPEF           router, each corner on the netlist              432 drivers without parasitics,
                                                                none of them with a load
 SDC            router, each mode on the netlist                clocks of 1,140 and 5,000 ps
                                                                (func), 10,000 ps (shift)
@@ -445,9 +445,9 @@ following table.
 ====== =========================== ===========================
 Corner ``clk`` early, late (ps)    ``apb_pclk`` early, late (ps)
 ====== =========================== ===========================
-SS     221.9, 256.5                72.3, 84.9
-TT     166.2, 190.1                55.1, 64.4
-FF     132.8, 154.2                45.1, 52.5
+SS     215.0, 251.6                72.5, 85.5
+TT     161.7, 186.7                55.3, 64.8
+FF     130.2, 151.0                45.4, 52.9
 ====== =========================== ===========================
 
 The time that an interface uses inside the block is then the model's input
@@ -463,32 +463,32 @@ Interface Corner Setup   Hold    Output    Used in  Used out Inside  Hold    Hol
                  (ps)    (ps)    late,                       budget  margin  margin
                                  early                               in      out
 ========= ====== ======= ======= ========= ======== ======== ======= ======= =======
-Intake    SS     -26.9   172.4   732, 349  229.6    510.1    591     41.5    84.2
-Commands  SS     63.2    148.7   668, 322  319.7    445.8    536     65.2    57.2
-Backward  SS     -31.7   144.6   550, 359  224.8    327.6    365     69.4    94.0
-APB       SS     535.6   25.1    380, 201  620.6    308.0    2,850   39.2    108.2
-Intake    TT     -30.4   136.3   521, 251  159.8    355.0    591     21.8    53.2
-Commands  TT     29.4    113.0   474, 233  219.6    308.2    536     45.1    34.8
-Backward  TT     -45.0   119.7   395, 259  145.2    229.3    365     38.4    61.1
-APB       TT     346.0   27.0    263, 143  410.5    208.1    2,850   20.0    70.5
-Intake    FF     -28.3   114.6   400, 194  126.0    267.1    591     10.2    31.6
-Commands  FF     15.3    92.2    366, 181  169.6    233.4    536     32.6    19.0
-Backward  FF     -48.0   102.7   307, 202  106.2    174.3    365     22.1    39.7
-APB       FF     249.6   26.7    196, 109  302.1    150.7    2,850   10.4    48.8
+Intake    SS     16.3    157.3   694, 410  267.9    478.6    591.0   49.7    150.0
+Commands  SS     76.0    140.5   570, 325  327.5    355.4    536.0   66.5    65.6
+Backward  SS     -19.7   139.7   558, 346  231.9    343.2    365.0   67.3    86.5
+APB       SS     588.7   29.2    340, 196  674.1    267.3    2,850   35.3    102.3
+Intake    TT     -13.3   128.5   497, 293  173.4    335.2    591.0   25.2    98.4
+Commands  TT     40.8    110.5   401, 235  227.5    239.7    536.0   43.3    40.3
+Backward  TT     -31.9   115.4   396, 251  154.8    234.7    365.0   38.4    56.1
+APB       TT     378.6   29.4    233, 140  443.4    178.1    2,850   18.0    66.7
+Intake    FF     -28.3   111.7   386, 227  122.7    255.3    591.0   10.5    67.7
+Commands  FF     23.5    94.0    306, 182  174.5    176.3    536.0   28.3    23.3
+Backward  FF     -40.2   101.2   304, 195  110.8    174.3    365.0   21.0    36.1
+APB       FF     263.5   29.4    173, 107  316.4    127.2    2,850   8.1     45.9
 ========= ====== ======= ======= ========= ======== ======== ======= ======= =======
 
 Setup and hold are the worst over the interface's inputs, and the output
 times the latest and earliest over its outputs. Every interface stays
 within its budget at every corner. The tightest are the backward outputs at
-SS (327.6 of 365 ps), the intake input hold at FF (10.2 ps) and the
-command output hold at FF (19.0 ps). The latest APB output of the models
-is 560.5 ps at SS against 380.3 ps in the block. It is the arc of
-``apb_prdata[4]`` alone, which the model gives 240 ps more than the block's
-own path, so the model is pessimistic there, well inside the APB budget.
+SS (343.2 of 365 ps), the APB input hold at FF (8.1 ps), the intake input
+hold at FF (10.5 ps) and the command output hold at FF (23.3 ps). The
+models' own output delays, without the chip's derate, lie up to 37.5 ps
+below the block's derated arrivals (intake outputs at SS).
 
 The figures come from ``make views-frozen`` with the view scripts of commit
-``6ca4d1c``, on the routed database and GDS built from commit ``da9427a``,
-and stand in ``build/views/frozen/port_timing.rpt``. The ECO level has not
-been built, because its database and kit do not exist yet. The models
+``f5e5cd7``, on the routed database and GDS that a clean checkout of
+commit ``ecbb4d6`` builds, and stand in
+``build/views/frozen/port_timing.rpt``. ``make views-eco`` writes and reads
+back the same views of the ECO database on the updated kit. The models
 have been read under a one-block top only, and neither the ``_pg``
 netlist nor the GDS has been through a chip LVS.
