@@ -16,12 +16,13 @@ M4_DRAWN = (40, 0)
 M4_PIN   = (40, 251)
 M4_LABEL = (40, 2)
 
-# The wire on wdata_in[1] of the event queue runs 127 nm west of the pin
-# before its first via. Its upper half is cut twice for 40 nm, 20 nm out
-# from the pin, so that pin and wire stay 44 nm wide there. The full-height
-# stretch between the cuts is 24 nm wide and stays joined to the pin.
+# The first write data pin of the event queue whose wire runs at least
+# 124 nm west of the pin before its first via is taken. The upper half of
+# that wire is cut twice for 40 nm, 20 nm out from the pin, so that pin and
+# wire stay 44 nm wide there. The full-height stretch between the cuts is
+# 24 nm wide and stays joined to the pin.
 NARROW_INSTANCE = "u_event_queue.u_sram.u_macro"
-NARROW_PIN      = "wdata_in[1]"
+NARROW_PINS     = [f"wdata_in[{bit}]" for bit in range(64)]
 KEEP_UM         = 0.020
 CUT_UM          = 0.040
 ISLAND_UM       = 0.024
@@ -77,35 +78,47 @@ found = [instance for instance in top.each_inst() if instance.property(1) == NAR
 if len(found) != 1:
     sys.exit(f"sram_gap_fault: no instance {NARROW_INSTANCE}")
 instance = found[0]
-labels = [text for text in instance.cell.shapes(layout.layer(*M4_LABEL)).each()
-          if text.is_text() and text.text_string == NARROW_PIN]
-pins = [shape.bbox().transformed(instance.cplx_trans) for shape in instance.cell.shapes(layout.layer(*M4_PIN)).each()
-        for label in labels if shape.polygon.transformed(instance.cplx_trans).inside(instance.cplx_trans * db.Point(label.text.x, label.text.y))]
-if len(pins) != 1:
-    sys.exit(f"sram_gap_fault: {NARROW_INSTANCE} has no single M4 shape for {NARROW_PIN}")
-pin = pins[0]
-outwards = -1 if instance.bbox().center().x > pin.center().x else 1
-outer = pin.left if outwards < 0 else pin.right
-
-# The cuts must stay clear of vias, whose M4 lies in cells of their own
-wires = [shape for shape in metal.each_overlapping(pin)]
-if not wires:
-    sys.exit(f"sram_gap_fault: no routed M4 on {NARROW_PIN} of {NARROW_INSTANCE}")
-wire = max(wires, key=lambda shape: shape.bbox().width())
-far = wire.bbox().left if outwards < 0 else wire.bbox().right
-found = top.begin_shapes_rec_touching(layout.layer(*M4_DRAWN), wire.bbox())
-while not found.at_end():
-    if found.cell_index() != top.cell_index():
-        via = found.shape().bbox().transformed(found.trans())
-        reach = via.right if outwards < 0 else via.left
-        if (reach - far) * outwards < 0 and (reach - outer) * outwards > 0:
-            far = reach
-    found.next()
 keep, cut, island = (round(value / dbu) for value in (KEEP_UM, CUT_UM, ISLAND_UM))
+
+
+def free_wire(name):
+    labels = [text for text in instance.cell.shapes(layout.layer(*M4_LABEL)).each()
+              if text.is_text() and text.text_string == name]
+    pins = [shape.bbox().transformed(instance.cplx_trans) for shape in instance.cell.shapes(layout.layer(*M4_PIN)).each()
+            for label in labels if shape.polygon.transformed(instance.cplx_trans).inside(instance.cplx_trans * db.Point(label.text.x, label.text.y))]
+    if len(pins) != 1:
+        sys.exit(f"sram_gap_fault: {NARROW_INSTANCE} has no single M4 shape for {name}")
+    pin = pins[0]
+    outwards = -1 if instance.bbox().center().x > pin.center().x else 1
+    outer = pin.left if outwards < 0 else pin.right
+
+    # The cuts must stay clear of vias, whose M4 lies in cells of their own
+    wires = [shape for shape in metal.each_overlapping(pin)]
+    if not wires:
+        return None
+    wire = max(wires, key=lambda shape: shape.bbox().width())
+    far = wire.bbox().left if outwards < 0 else wire.bbox().right
+    found = top.begin_shapes_rec_touching(layout.layer(*M4_DRAWN), wire.bbox())
+    while not found.at_end():
+        if found.cell_index() != top.cell_index():
+            via = found.shape().bbox().transformed(found.trans())
+            reach = via.right if outwards < 0 else via.left
+            if (reach - far) * outwards < 0 and (reach - outer) * outwards > 0:
+                far = reach
+        found.next()
+    if abs(far - outer) < keep + 2 * cut + island:
+        return None
+    return pin, outwards, outer, wire
+
+
+chosen = [(name, free_wire(name)) for name in NARROW_PINS]
+chosen = [(name, found) for name, found in chosen if found]
+if not chosen:
+    sys.exit(f"sram_gap_fault: no write data pin of {NARROW_INSTANCE} has a wire free of vias for "
+             f"{(keep + 2 * cut + island) * dbu * 1000:.0f} nm")
+NARROW_PIN, (pin, outwards, outer, wire) = chosen[0]
 start = outer + outwards * keep
 stop = outer + outwards * (keep + cut + island)
-if abs(far - outer) < keep + 2 * cut + island:
-    sys.exit(f"sram_gap_fault: the wire on {NARROW_PIN} has {abs(far - outer) * dbu * 1000:.0f} nm free of vias")
 middle = pin.center().y
 cuts = db.Region(db.Box(min(start, start + outwards * cut), middle, max(start, start + outwards * cut), pin.top))
 cuts.insert(db.Box(min(stop, stop + outwards * cut), middle, max(stop, stop + outwards * cut), pin.top))
