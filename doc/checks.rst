@@ -56,8 +56,9 @@ changed. The SRAMs and ``ICGx1`` use the project's models. Repair
 resized the clock gates of the routed netlist to ``ICGx2`` up to
 ``ICGx8DC``, and these come from the kit.
 
-The results in this document come from one build, whose synthesized
-netlist holds 39,389 cells and whose routed layout holds 55,680 cells
+The results in this document come from the build of the closure run
+(``runs/closure_signoff.rst``, commit ``ecbb4d6``), whose synthesized
+netlist holds 41,108 cells and whose routed layout holds 49,941 cells
 without fill and taps.
 
 2. Scan Shift
@@ -72,7 +73,7 @@ edge it samples ``scan_out`` and sets the next bit of every ``scan_in``.
 The bits form alternating ones and zeros, inverted from bit 32 over a
 window of 4 bits plus the chain number, which gives each chain a
 different marker. The run lasts twice the longest chain plus 256 cycles,
-3,372 cycles on the current netlist. A chain passes when every sample
+3,214 cycles on the current netlist. A chain passes when every sample
 from its length on equals the bit sent that many cycles earlier, inverted
 where the last flop of the chain holds the inverted bit. A chain that
 fails is matched against every scan input, delay and polarity, and the
@@ -83,8 +84,14 @@ The results on the routed netlist are given in the following table.
 ========= ========== ======== ========== ========
 Chain     Clock      Flops    Polarity   Result
 ========= ========== ======== ========== ========
-0         clk        1,557    inverted   pass
-1 to 7    clk        1,558    true       pass
+0         clk        1,470    true       pass
+1         clk        1,469    inverted   pass
+2         clk        1,455    inverted   pass
+3         clk        1,479    inverted   pass
+4         clk        1,459    inverted   pass
+5         clk        1,467    inverted   pass
+6         clk        1,465    inverted   pass
+7         clk        1,454    true       pass
 8         apb_pclk   271      inverted   pass
 ========= ========== ======== ========== ========
 
@@ -102,8 +109,8 @@ given in the following table.
 ================ ========= ======== ============
 Design           Cycles    Result   Time (s)
 ================ ========= ======== ============
-RTL              84,737    pass     2
-Netlist          84,737    pass     20
+RTL              83,759    pass     2
+Netlist          83,759    pass     13
 ================ ========= ======== ============
 
 4. Layout Targets
@@ -115,19 +122,19 @@ and the SRAMs are left out. A master that is neither an ASAP7 standard
 cell nor a listed SRAM stops the check. The figures are read from the
 ``FIGURE`` lines of all twelve testbench runs on the RTL, which run in
 four states and must each pass. The overrun run prints no sweep figure.
-The targets and the results on the layout of the release run (commit
-``a2e47af``) are given in the following table.
+The targets and the results on the layout of the closure run are given in
+the following table.
 
 ================================ ============= ===================== ==========
 Target                           Limit         Result                Verdict
 ================================ ============= ===================== ==========
-SLVT share of counted cells      28%           6.4% (3,326/51,896)   pass
+SLVT share of counted cells      28%           5.2% (2,589/49,941)   pass
 Backward response, largest       5 cycles      5 cycles, every run   pass
 Sweep, largest                   1,024 cycles  855 cycles (worst)    pass
 ================================ ============= ===================== ==========
 
-Of the 51,896 counted cells 17,904 are LVT and 30,666 RVT. The count
-left out 280,821 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
+Of the 49,941 counted cells 16,859 are LVT and 30,493 RVT. The count
+left out 295,239 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
 
 5. Command FIFO
 ===============
@@ -156,12 +163,12 @@ The sign-off configuration also lists the bench as an extra bench of its
 mutant check, which builds and runs it on the RTL. The check draws its
 mutants in the flattened top only, so the bench catches none of them, and
 the mutant of ``cmd_port`` that ties ``push_ready`` high stays a survivor
-(29 of 30 caught over all modules and 20 of 20 in control logic, in a
-run of the bench and mutant checks alone on the current RTL).
+(29 of 30 caught over all modules and 20 of 20 in control logic, in the
+closure run).
 A proof by induction shows that this mutant cannot be seen at the ports
 of odu_cae, because the lane never offers a push while all 8 entries are
 in use (odu_cae Protocol Models, section 6).
-=======
+
 6. SRAM Spacing and Width
 =========================
 
@@ -193,8 +200,8 @@ counted and not judged, and ``--gaps`` lists them too. The check fails on
 any violation of either rule, on a GDS that cannot be read, and when no
 SRAM or no M4 shape is found.
 
-The results on the GDS of the third whole sign-off run are given in the
-following table.
+The results on the GDS of the closure run are given in the following
+table.
 
 ======================================== ======================
 Figure                                   Result
@@ -219,27 +226,28 @@ route.
 ================
 
 Each faulty input is written under ``CHECKS_DIR`` by a script that is
-kept in ``tests/cases``. The cases and the failures that they gave are
-listed in the following table.
+kept in ``tests/cases``. The cases and the failures that they gave on the
+build of the closure run are listed in the following table.
 
 ============================ ======================================== ==========================================
 Target                       Fault                                    Failure
 ============================ ======================================== ==========================================
 ``scan-shift-fails``         scan inputs of flop 500 of chain 0 and   chains 0 and 1 fail, and 2 to 8 pass.
                              flop 900 of chain 1 swapped in a copy    ``scan_out[1]`` shows ``scan_in[0]``
-                             of ``9_route.v``                         after 1,158 cycles and ``scan_out[0]``
-                                                                      shows ``scan_in[1]`` after 1,957
+                             of ``9_route.v``                         after 1,069 cycles and ``scan_out[0]``
+                                                                      shows ``scan_in[1]`` after 1,870
 ``four-state-fails``         reset of the FIFO count of ``cmd_port``  40 failure lines, all unknown values,
                              removed in a copy of the RTL             the first ``cmd0_valid`` at cycle 33
-``check-targets-fails``      14,806 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
+``check-targets-fails``      11,894 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
                              copy of ``9_route.def``                  figures pass
 ``check-sram-spacing-fails`` wire on ``rd_out[4]`` of                 one spacing violation, 12 nm at
                              ``g_tile[3].u_state_bank`` moved 12 nm   (93.462, 44.412) um, one width
-                             into the macro, and the wire on          violation, 24 nm at (22.986,
-                             ``wdata_in[1]`` of                       104.706) um, and no other
-                             ``u_event_queue.u_sram`` narrowed to
-                             24 nm over a stretch 60 nm west of the
-                             pin, in a copy of ``odu_cae.gds``
+                             into the macro, and the wire on the      violation, 24 nm at (22.986,
+                             first write data pin of                  104.802) um on ``wdata_in[2]``, and
+                             ``u_event_queue.u_sram`` with 124 nm     no other
+                             free of vias narrowed to 24 nm over a
+                             stretch 60 nm west of the pin, in a
+                             copy of ``odu_cae.gds``
 ``cmd-port-bench-fails``     ``push_ready`` tied high in a copy of    all three seeds fail, each first on
                              ``cmd_port.sv``                          ``push_ready`` high with 8 of 8
                                                                       entries in use, at cycle 13

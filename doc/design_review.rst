@@ -292,14 +292,14 @@ D2     The waits of D1 repeated every frame (MO   high     Open, as D1. Section 
        about 30 events a frame, so an accepted             case.
        event waits about 4,000 cycles against
        the 2,048 of section 5.2.
-D3     The testbench kept a depth of 16, and its  low      The bench takes the depth of 12, and the   bei; bench runs
-       delayed-event phase sent 16 events back to          burst allowance of the rule is loaded in
+D3     The testbench kept a depth of 16, and its  low      The bench takes the depth of 12, and the   bei (full allowance);
+       delayed-event phase sent 16 events back to          burst allowance of the rule is loaded in   bench-intake-fails
        back on one port, outside the rule at               a run.
        depth 12. No run used the + depth part of
        the rule.
-D4     The records still gave the depth-16        medium   The whole sign-off of both levels is run   whole sign-off
-       figures, and no bench, sign-off or ECO run          again on the new RTL and recorded in
-       at depth 12 existed.                                runs/, with a new ECO change list.
+D4     The records still gave the depth-16        medium   The whole sign-off of both levels was run  closure sign-off
+       figures, and no bench, sign-off or ECO run          again on the new RTL and recorded in       (runs/closure_signoff
+       at depth 12 existed.                                runs/, with a new ECO change list.         .rst)
 D5     The design review still said that the      low      B5 and F3 are restated.                    none needed
        depth is frozen with the outline, and F3
        gave a reason that no longer holds.

@@ -335,23 +335,29 @@ cuts a chain, and the check must fail on all three.
 The placed design is timed at SS with ideal clocks, 5% derates on cells
 and nets, 10% on the SRAMs, the clock uncertainty, the scan flops and the
 RTL's clock gates. Shift paths are timed too, at the functional clocks. The
-results of the RTL of the third whole sign-off (commit ``2aad8af``) are
-given in the following table; those of the release are in ``runs/``.
+results of the RTL with 12-entry intake FIFOs (commit ``ecbb4d6``) are
+given in the following table; the sign-off figures are in ``runs/``.
 
 ================================ ==================
 Figure                           Value
 ================================ ==================
-Setup WNS at SS                  +41.5 ps
-Setup TNS at SS                  0 ps
-Cells after placement            40,802
-Utilization after placement      54.12%
-SLVT share of cells              6.7%
+Setup WNS at SS                  -88.6 ps
+Setup TNS at SS                  -2,139 ps
+Cells after placement            46,010
+Utilization after placement      54.55%
+SLVT share of cells              5.1%
 Equivalence with the RTL         proved on ``5_scan_stitch`` and ``6_place``
 ================================ ==================
 
-The equivalence check of either netlist took about two minutes with 8
-threads. Hold is not yet repaired at this stage, and the clock tree is not
-built, so these figures hold with ideal clocks only.
+The placement stage repairs slew and capacitance only, and the worst
+paths are the consume writes of the state banks (decode, subtraction of
+the returned counts and encode in one cycle), which miss by up to 88.6 ps
+with ideal clocks. The release RTL, with 16-entry FIFOs, placed at
++4.7 ps with the same logic, so the miss is the mapping of this netlist,
+and the timing repair after the clock tree closes it. The equivalence
+check of either netlist took under a minute with 4 or 8 threads. Hold is
+not yet repaired at this stage, and the clock tree is not built, so these
+figures hold with ideal clocks only.
 
 After the tree, routing and fill, the flow times the design with its own
 estimates and, after routing, with its own extraction. The results of the
@@ -361,16 +367,18 @@ parasitics afresh, and its figures are recorded in ``runs/``.
 =============================== =========== =========== =========== ===========
 Stage                           Setup SS    Setup FF    Hold SS     Hold FF
 =============================== =========== =========== =========== ===========
-Clock trees, placement wires    +39.4 ps    +201.7 ps   +15.1 ps    +7.8 ps
-Global routes                   +24.8 ps    +215.4 ps   +24.2 ps    +10.0 ps
-Detailed routes, extracted      +52.3 ps    +206.1 ps   +20.1 ps    +7.5 ps
+Clock trees, placement wires    +20.6 ps    +192.8 ps   +21.1 ps    +10.1 ps
+Global routes                   +19.0 ps    +202.9 ps   +30.2 ps    +10.1 ps
+Detailed routes, extracted      +29.3 ps    +195.2 ps   +14.4 ps    +1.5 ps
 =============================== =========== =========== =========== ===========
 
-The routed design of the RTL with 16-entry intake FIFOs holds 55,689
-cells without fillers and taps at 59.2% utilization, with 513 mm of
+The worst hold at FF after routing is the scan input of the first flop of
+the APB chain, fed from ``scan_in[8]`` through its port buffer, which
+routing took from +10.1 ps to +1.5 ps. The routed design holds 49,870
+cells without fillers and taps at 56.5% utilization, with 516 mm of
 signal wire. The flow's drop estimate at SS, with the timer's default
-activity, reads 3.2% on VDD and 3.0% on VSS, where sign-off reads 1.8% and
-1.7% at TT with the workload.
+activity, reads 8.2% on VDD and 7.8% on VSS, where sign-off reads
+1.84% at TT with the workload and the specification's macro powers.
 
 14. Kit Update
 ==============

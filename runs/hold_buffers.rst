@@ -111,6 +111,17 @@ ends with 2,809 hold buffers: 864 to flop data, 1,399 to SRAM inputs and
 estimate to extraction (99th percentile 15.9 ps) and a worst extracted
 hold slack of +17.7 ps at FF, so the 26 ps uncertainty still holds.
 
+The RTL with 12-entry intake FIFOs (commit ``ecbb4d6``) ends with 3,347
+hold buffers: 1,029 to flop data, 1,820 to SRAM inputs, 462 to scan
+inputs, 21 to scan enables and 15 in other classes. The SRAM class is 421 larger than in the
+release although the SRAMs' logic did not change, so it moves with the
+placement of the bank ports. Its SRAM inputs read a loss of 19.2 ps at the
+99th percentile and 43.9 ps at worst, above the 26 ps uncertainty at a few
+pins, whose repaired slack covered it: the worst extracted hold slack at
+an SRAM input is +19.2 ps at FF. The worst hold path at FF of this layout
+is the scan input of the first flop of the APB chain (+1.6 ps at
+sign-off), which routing took from +10.1 ps at global route.
+
 4. Tried and Not Kept
 =====================
 

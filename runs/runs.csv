@@ -8,3 +8,6 @@ hold-sram-two-levels,trial,9_route,0.0507,0,0.0090,0,,8468.3,56.75,trial: SRAMs 
 signoff-510c95c,510c95c,gds,0.0413,0,0.0074,0,30,8695.3,,make signoff frozen level: FAIL on crossings (rst_n through a consensus term of the reset bypass) clocks (port skew 94 ps on the bwd_rsp_valid register) and drc (M4.S.2 and M4.W.5 at SRAM abstracts); led to e8a2502
 release-frozen,a2e47af,gds,0.0373,0,0.0093,0,18,8710.7,58.31,release 1.0 frozen level on the installed kit: only drc M4.S.2 at SRAM abstracts open (tool row); hold buffers 2809; IR 1.84%; power 52.39 mW (runs/release_signoff.rst)
 release-eco,a2e47af,eco,0.0125,0,0.0091,0,18,8711.4,58.31,release 1.0 ECO on the updated kit: 234 swapped 45 resized 361 nets rerouted; no banned cell; SIGNOFF OPEN on drc M4.S.2 alone; IR 1.84%; power 52.41 mW (runs/eco.rst)
+depth12-trial,0bc8e17,9_route,0.0449,0,0.0086,0,28,8401.7,56.47,trial: RTL of 525ce75 with INTAKE_FIFO_DEPTH=12 given to synthesis; flow figures; start 53.04% against 54.85%; a sign-off run without mutants and coverage stopped after 20 passed checks and drc open on M4.S.2 (28 markers); equivalence of 6_place ended with no proof on the FIFO read past its 12 entries (SV-276); led to 5ccd645
+closure-frozen,ecbb4d6,gds,0.0441,0,0.0016,0,26,8277.6,56.50,closure frozen level on the installed kit: SIGNOFF OPEN on drc M4.S.2 alone (tool row); start 52.97%; hold buffers 3347; mutants 29 of 30; IR 1.84%; power 52.49 mW; SPEF view read-back failed on its own script and passed after f5e5cd7 (runs/closure_signoff.rst)
+closure-eco,ecbb4d6,eco,0.0172,0,0.0102,0,26,8288.7,56.55,closure ECO on the updated kit: 195 swapped 78 resized 131 added 501 nets rerouted; no banned cell; SIGNOFF OPEN on drc M4.S.2 alone; IR 1.84%; power 52.52 mW (runs/eco.rst)
