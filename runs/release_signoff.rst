@@ -118,7 +118,7 @@ abstracts. The frozen level's earlier run of commit ``510c95c`` also
 reported rule M4.W.5 at the bare 24 nm pins of the event queue's
 abstract, which the windows drawn at both levels in this run did not reach, so sign-off notes that nothing fails under that row. The fault is not mended, so the row stands,
 with the own check for both rules. The starting utilization of 54.85% in
-the frozen outline is the project's own miss (section 1 of the README).
+the frozen outline was the project's own miss, mended later by the intake FIFO depth (runs/sizing.rst, section 4).
 
 The mutant check catches 27 of 30 and passes its bar. Its three
 survivors are the command FIFO's push ready tied high, which the credit
