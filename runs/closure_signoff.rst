@@ -128,3 +128,15 @@ The mutant check catches 29 of 30. The survivor is the command FIFO's
 ``push_ready`` tied high, which no port of the top can show, as the
 credit proof shows. The two survivors of the release are caught by the
 checks at the first edges of each reset.
+
+5. Repeat at the Landed Commit
+==============================
+
+``make signoff`` without ``--record`` then ran from a clean checkout of
+commit ``3da3e76``, which holds the mended view read-back, the mended
+SRAM spacing fault case and these records. It ended with exit status 0:
+every own check passed, twelve views were read back at each level, and
+both sign-offs ended SIGNOFF OPEN with only DRC rule M4.S.2 open on its
+'tool:' row (odu_cae 28 passed, odu_cae_eco 29 passed). Their record checks
+passed, because all 21 recorded figures of each level equal those of
+``runs/signoff.csv``, so the build and the figures above repeat exactly.

@@ -11,3 +11,4 @@ release-eco,a2e47af,eco,0.0125,0,0.0091,0,18,8711.4,58.31,release 1.0 ECO on the
 depth12-trial,0bc8e17,9_route,0.0449,0,0.0086,0,28,8401.7,56.47,trial: RTL of 525ce75 with INTAKE_FIFO_DEPTH=12 given to synthesis; flow figures; start 53.04% against 54.85%; a sign-off run without mutants and coverage stopped after 20 passed checks and drc open on M4.S.2 (28 markers); equivalence of 6_place ended with no proof on the FIFO read past its 12 entries (SV-276); led to 5ccd645
 closure-frozen,ecbb4d6,gds,0.0441,0,0.0016,0,26,8277.6,56.50,closure frozen level on the installed kit: SIGNOFF OPEN on drc M4.S.2 alone (tool row); start 52.97%; hold buffers 3347; mutants 29 of 30; IR 1.84%; power 52.49 mW; SPEF view read-back failed on its own script and passed after f5e5cd7 (runs/closure_signoff.rst)
 closure-eco,ecbb4d6,eco,0.0172,0,0.0102,0,26,8288.7,56.55,closure ECO on the updated kit: 195 swapped 78 resized 131 added 501 nets rerouted; no banned cell; SIGNOFF OPEN on drc M4.S.2 alone; IR 1.84%; power 52.52 mW (runs/eco.rst)
+closure-repeat,3da3e76,gds,0.0441,0,0.0016,0,26,8277.6,56.50,make signoff without --record from a clean checkout: exit 0; both levels SIGNOFF OPEN on drc M4.S.2 alone; record checks passed with all 21 figures of each level equal to runs/signoff.csv (runs/closure_signoff.rst)
