@@ -277,9 +277,9 @@ listed in the following table.
 ID     Failing case                               Severity Fix or reason for none                     Covered by
 ====== ========================================== ======== ========================================== ======================
 D1     With every word written back, state bank   high     Open at any depth, not caused by the       none; worst case not
-       0 is held for about 640 cycles by the               change. The specification now states the  simulated
-       sweep, 64 backward reads and their                  condition of the rate rule (no wait over
-       consumes. Ports 1 to 3 fill the 69 places           about 540 cycles) and the worst case
+       0 is held for about 640 cycles by the               change. The specification now states       simulated
+       sweep, 64 backward reads and their                  the condition of the rate rule (no wait
+       consumes. Ports 1 to 3 fill the 69 places           over about 540 cycles) and the worst case
        behind the FIFOs by cycle 464, and port 0           (section 5.1). The fix, issuing events in
        then lowers ``intake0_ready`` near cycle            order per SRAM, is not built.
        554, inside the rule of section 5.1. An MO
