@@ -109,8 +109,9 @@ others    all     ignored
 
 A defect update sets each masked state bit to its new value and leaves the
 others alone. A BIP-8 count adds the given count (0 to 15) to the stored
-BEI count of each masked level, and the sum saturates at 15. The backward
-read that returns a count removes it again (section 5.4). An event of an
+BEI count of each masked level, and the sum saturates at 15. A backward
+response returns at most 8 of a level's count and removes what it returned
+(section 5.4). An event of an
 invalid kind or with an invalid reference is dropped and counted
 (``EVENTS_INVALID``). Events apply to an ODU whether it is in service or
 not.
@@ -266,61 +267,113 @@ then reports its first action only from a state that holds its defects.
 --------------------------
 
 Each intake port has a pin register and a skid FIFO of
-``INTAKE_FIFO_DEPTH`` entries (12, allowed 4 to 16) with a registered
-``ready``. The depth was lowered from 16 to 12, one step of the sizing
-run record, so that the starting utilization stays at 53% in the outline
-frozen with the RTL once the BEI consume of section 5.5 had added its
-logic (the record gives the figures). The balance of buffer depth against burst
-size follows Network Interface to Synchronize Multiple Packets on
-NoC-based Systems-on-Chip, section V. A round-robin merge moves at
-most one event a cycle from the four FIFO heads into a 64-entry event
-queue in the 64x64 register file. The merge does not order events across
-ports, and events of one port leave the queue in arrival order.
+``INTAKE_FIFO_DEPTH`` entries (D, 8, allowed 4 to 16) with a registered
+``ready``. A round-robin merge moves at most one event a cycle from the four
+FIFO heads into the merge register, and from there into the event queue.
+The merge does not order events across ports, and events of one port keep
+their order. The depth sets the burst that each port absorbs, and it was
+chosen so that the starting utilization stays at 53% in the outline frozen
+with the RTL (the sizing run record gives the figures).
+
+The event queue keeps one list for each place that an event can go to:
+each state bank (lists 0 to 3), each mid SRAM (lists 4 and 5) and the HO
+flops (list 6). The 64 words of the register file are shared by the seven
+lists. A table of 64 links in flops names the next word of each word's list,
+and a mask of 64 bits marks the free words. An event with an invalid kind
+or reference is dropped and counted as it leaves the merge register, and
+joins no list. Any other event takes the lowest free word and is appended
+to the list of its destination. Each list has a head register. In every
+cycle the queue reads the first word of one list whose head register is
+empty, the lists taking turns, and in the next cycle the event moves into
+that head register and its word becomes free. A list therefore passes at
+most one event every three cycles, and the queue one event a cycle. The
+queue takes an event from the merge register whenever a word is free.
+
+The bank scheduler takes events only from the head registers (section
+5.2), so an event that waits for a held SRAM holds back only the events
+behind it in its own list. The places of one list are the 64 words, its
+head register and the merge register, 66 in all.
 
 Each port may present an event every cycle and is held back by
-``intakeN_ready``. The engine keeps ``intakeN_ready`` high while the four
-ports together carry at most W / 8 + ``INTAKE_FIFO_DEPTH`` events in any W
-consecutive cycles, no port carries more than W / 32 +
-``INTAKE_FIFO_DEPTH``, and no event waits at the head of the queue for its
-SRAM for more than about 540 cycles. In that time the events of the rule
-fill the 69 places behind the FIFOs (the scheduler's two entries, the
-queue with its read stage and output register, and the merge register) and
-one FIFO up to its ready limit of ``INTAKE_FIFO_DEPTH`` - 1 entries. The
-windows count from the end of the last core reset, and after a burst
-outside the rule the guarantee holds again once the events accepted until
-then are applied.
+``intakeN_ready``. The engine keeps ``intakeN_ready`` high on every port
+while the four ports together carry at most W / 12 + D events in any W
+consecutive cycles, in every frame and under every load that sections 5.4
+to 5.6 allow. The windows count from the end of the last core reset, and
+events are accepted during init. After a burst outside the rule, the
+guarantee holds again once the events accepted until then are applied.
 
-The scheduler applies events in order (section 5.2), so the event at the
-head waits while the sweep holds its SRAM, and the events behind it wait
-too. A sweep that writes back every word holds each state bank for the
-whole LO level (512 cycles) and each MO SRAM for the MO level (192 cycles),
-and backward reads with their consumes lengthen the hold. In the worst case
-of section 5.6 an event can therefore wait about 720 cycles (an MO event at
-the head when the MO level starts, then an LO event through the LO level),
-or about 970 cycles with the backward rate aimed at those SRAMs, and
-``intakeN_ready`` can fall inside the rate rule. The fault is open (design
-review D1). Issuing events in order per SRAM rather than across the queue
-would bound the wait by one level, and is not built.
+The rule follows from the longest hold of one SRAM, the time in which it
+grants no event read. The holds are listed in the following table, at the
+rates of sections 5.4 and 5.6 with every word written back.
+
+======================== ==================================================== ======
+SRAM                     Hold                                                 Cycles
+======================== ==================================================== ======
+State bank, LO level     256 lane reads, 256 write-backs, 64 backward reads
+                         and their 64 consumes                                640
+Mid SRAM, MO level       64 ODUs at 3 accesses, 64 backward reads and their
+                         64 consumes                                          320
+Every SRAM, init         one write a cycle                                    256
+HO flops                 a consume of another HO ODU                          1
+======================== ==================================================== ======
+
+A lane that waits for its command port leaves its banks free once its
+write-backs have drained, so command holds do not lengthen a hold. In the
+worst case every event of a 640-cycle hold goes to the held bank, and
+640 / 12 + D = 53.3 + D events arrive. The 66 places of the list take the
+rate term and up to 12 events of the burst term, and the FIFOs the rest. A
+FIFO lowers ``ready`` only when it holds D - 1 entries, so the rule holds
+for any hold up to 12 x 64 = 768 cycles, 128 more than the longest. A list
+whose SRAM is free passes an event every three cycles, four times the rate
+of the rule, so a list that a hold has filled is empty again before the
+next hold.
+
+While no event can be applied, as in init, the queue holds 64 events, one
+in each head register whose list has events and one in the merge register,
+and each port holds D more, D - 1 in its FIFO and one in its pin register.
+``intakeN_ready`` then stays low until the port's FIFO has a free entry.
 
 5.2 Event application
 ---------------------
 
-The bank scheduler takes events from the queue in order. An event with an
-invalid kind or reference is dropped and counted. An HO event is applied to
-the HO state flops field by field. An MO or LO event is applied by a
-read-modify-write of the ODU's state word: the word is read, corrected,
+The bank scheduler takes the event of each head register in turn. An event
+with an invalid kind or reference never reaches it (section 5.1). An HO
+event is applied to the HO state flops field by field in the cycle in which
+its head register holds it, unless a backward read consumes the flops of
+another HO ODU in that cycle (section 5.5). An MO or LO event is applied by
+a read-modify-write of the ODU's state word: the word is read, corrected,
 updated and written back with a fresh code. A word with an uncorrectable
 error is never written back. The event is then dropped and counted as an
-uncorrectable error (section 5.8).
+uncorrectable error (section 5.8). No event is applied during init.
 
-An HO event waits one cycle when a backward read consumes the flops of
-another HO ODU in that cycle (section 5.5). Every accepted event is applied
-within 2,048 cycles at the rates of section 5.6, unless waits of the kind
-that section 5.1 describes come back in consecutive frames. When the worst
-case of section 5.6 repeats every frame, the scheduler applies only about
-30 events a frame and an event can wait about 4,000 cycles (design review
-D2, open). Events of one ODU are applied in arrival order, because they
-share one port and the scheduler is in order.
+The scheduler asks one bank port a cycle for an event read, from a
+register. It chooses among the head registers of lists 0 to 5 that will
+hold an event in that cycle and whose port, in the cycle before, had no
+write-back waiting and two free buffer entries, and it takes them in turn
+whether or not the last request was granted. The port grants the read
+unless the word is held or in the lane's window (section 5.5) or a
+higher-ranked access takes the SRAM in that cycle. The scheduler thus
+starts at most one read-modify-write a cycle, and the HO flops take their
+events beside it.
+
+Events of one ODU are applied in arrival order, because they share one
+port and one list. Events of different lists are applied in any order, so
+an event can be applied before an older event for another SRAM.
+
+Every accepted event is applied within 1,536 cycles at the rates of
+section 5.1 and sections 5.4 to 5.6, in every frame. At most 65 events wait
+ahead of it in its list. Its SRAM is held for at most 640 cycles at a
+time, and the next hold of that SRAM starts at least 384 cycles after one
+ends. Outside the LO level only the mid SRAMs can be held, so the list of
+a state bank is asked for at least once every three cycles, and passes an
+event every three cycles less the two cycles that each backward read of
+the bank takes with its consume. Sixty-six events then need at most
+640 + 3 x 66 + 128 + 8 = 974 cycles, with 8 for the registers of the queue
+and the scheduler. The list drains at least one event every four cycles
+against the arrivals of the rule, so a full list is empty within 264 of
+the 384 free cycles. The list of a mid SRAM is asked for at least once
+every six cycles in the LO level, and its at most 27 + D events drain long
+before its next hold.
 
 5.3 Sweep
 ---------
@@ -391,9 +444,11 @@ when init was running in the cycle in which the request was sampled. A
 single error is corrected for the response, and in the stored word when the
 response makes a consume.
 
-A response without an error returns the stored BEI counts, and the engine
-then removes exactly the returned counts from the stored ones, never going
-below zero. This consume is a read-modify-write of the state word (for an
+A response without an error returns each level's stored BEI count up to
+8, the most that one BEI field of ITU-T G.709 carries, so a stored count
+of 9 to 15 returns 8. The engine then removes exactly the returned counts
+from the stored ones, and the rest stays stored for the responses of later
+frames. This consume is a read-modify-write of the state word (for an
 HO ODU, of its flops) that is ordered with every event on the word, so each
 count that an event adds is returned by exactly one response. A count that
 saturation dropped is never returned. An event saturates against the count
@@ -406,21 +461,19 @@ clears every count.
 The consume holds for any request pattern inside two rules. Requests for
 one ODU are at least 8 cycles apart, and requests for two MO or LO ODUs of
 one SRAM (LO indices equal modulo 4, or MO indices equal modulo 2) are not
-made in consecutive cycles. A request that breaks a rule is still answered
-in 5 cycles with the ODU's BDI, but a count may then be returned twice or
-not at all, and the request is counted (``BACKWARD_CONFLICTS``). The count
-at risk can also be that of the ODU of the same SRAM requested 3 cycles
-before the breaking request, whose consume the break can drop, so that its
-counts are returned again by its next response.
+made in consecutive cycles. A request with a valid reference breaks a rule
+when a request of the 7 cycles before it had the same reference, or when it
+and the request of the cycle before are MO or LO ODUs of one SRAM. Requests
+that broke a rule themselves count as earlier requests. A request that
+breaks a rule reads no SRAM and no flops and makes no consume. It is
+answered in 5 cycles with ``bwd_rsp_err`` and zero BDI and BEI, and counted
+(``BACKWARD_CONFLICTS``). It changes no other request's response or
+consume.
 
 At most 64 of the 128 requests in any 1,024 cycles go to MO or LO ODUs of
-one SRAM. Each such request takes two cycles of its SRAM, and with every
-word written back a state bank then still has the free cycles that the
-events of section 5.1 need. A request
-with a valid reference is counted once when a request of the 7 cycles
-before it had the same reference, or when it and the request of the cycle
-before are MO or LO ODUs of one SRAM. Requests sampled in init are counted
-too, and requests sampled in reset are not.
+one SRAM. Each such request takes two cycles of its SRAM, and section 5.1
+counts them in the longest hold. A request sampled in init that breaks a
+rule is counted too, and requests sampled in reset are not.
 
 5.5 Bank ports and ordering
 ---------------------------
