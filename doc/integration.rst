@@ -167,16 +167,15 @@ Neighbour                    Rule                                           Beyo
 Receive monitors             Events of one ODU on one intake port only,     The order across ports is free, so a
                              which holds because each port serves three     defect can end in the wrong state.
                              fixed OTU4 lines.
-Receive monitors             At most W / 8 + 12 events in any W cycles over ``intakeN_ready`` falls, and the
-                             the four ports, and W / 32 + 12 on one port,   monitors hold their events until it
-                             for no backpressure (12 is the intake FIFO     rises.
-                             depth).
+Receive monitors             At most W / 12 + 8 events in any W cycles over ``intakeN_ready`` falls, and the
+                             the four ports, for no backpressure (8 is the  monitors hold their events until it
+                             intake FIFO depth).                            rises.
 Transmit overhead processor  At most 128 backward requests in any 1,024     Responses keep their 5 cycles, but a
                              cycles, in any burst.                          sweep may overrun (counted in
                                                                             ``SWEEP_OVERRUNS``).
-Transmit overhead processor  Requests for one ODU at least 8 cycles apart,  A count may be returned twice or not
-                             and no requests for two MO or LO ODUs of one   at all (counted in
-                             SRAM in consecutive cycles.                    ``BACKWARD_CONFLICTS``).
+Transmit overhead processor  Requests for one ODU at least 8 cycles apart,  The breaking request gets
+                             and no requests for two MO or LO ODUs of one   ``bwd_rsp_err`` and no counts, and is
+                             SRAM in consecutive cycles.                    counted in ``BACKWARD_CONFLICTS``.
 ODU multiplexers             Each command port holds ``cmdN_ready`` low for A sweep may overrun.
                              at most 8 cycles in any 1,024 cycles.
 ============================ ============================================== ====================================
@@ -185,11 +184,11 @@ The frames of the engine are counted by its own timer and cannot be seen at
 the pins, so the limit on ``cmdN_ready`` is kept over any 1,024 consecutive
 cycles.
 
-The intake rule holds only while no event waits long for its SRAM. When
-the sweep writes back nearly every word, an event at the head of the
-in-order queue can wait for most of a level, and ``intakeN_ready`` can then
-fall inside the rule (section 5.1 of the specification). The monitors must
-hold their events while it is low, as on any valid and ready port.
+The intake rule holds under every load of the backward and command ports
+inside their rules, with every word written back, because the engine
+issues the events of each SRAM in order and those of other SRAMs
+independently (sections 5.1 and 5.2 of the specification). Every accepted
+event is then applied within 1,536 cycles.
 
 4.2 Backward port
 -----------------
@@ -201,7 +200,11 @@ frame timing on the fixed 5 cycles.
 
 Each response without an error removes the BEI counts that it returns, so
 the processor must send every count that it receives, because no later
-response returns it again. LO ODU i is held in SRAM i mod 4 and MO ODU j in
+response returns it again. A response returns at most 8 per level, which
+one G.709 BEI field carries as it is, and a larger stored count is returned
+over the following frames. A response with ``bwd_rsp_err`` carries no BDI
+and no counts, and the processor sends the ODU's previous BDI and a BEI of
+zero for that frame. LO ODU i is held in SRAM i mod 4 and MO ODU j in
 mid SRAM j mod 2, which the rule on consecutive requests follows.
 
 4.3 Pins and budgets

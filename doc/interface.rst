@@ -35,14 +35,18 @@ on how the source changes ``intakeN_valid`` or ``intakeN_data`` between
 transfers.
 
 ``intakeN_ready`` falls when the skid FIFO of the port fills, and in reset
-(section 6.1). At the rates of section 5.1 of the specification it stays
-high outside reset. An event with an invalid kind or reference is accepted
+(section 6.1). While the four ports together carry at most W / 12 + D
+events in any W consecutive cycles (D is the FIFO depth, 8), it stays high
+outside reset, at every load of the backward and command ports that the
+specification allows (section 5.1 of the specification). An event with an invalid kind or reference is accepted
 like any other, then dropped and counted in ``EVENTS_INVALID``.
 
-Events of one port are applied in the order of their transfers. Events of
-different ports are applied in no fixed order. An accepted event is applied
-within the bound of section 5.2 of the specification, and from then on it is
-seen by the backward port and by the next visit of the sweep.
+Events of one ODU are applied in the order of their transfers. Events of
+different ODUs are applied in no fixed order, even on one port, because the
+engine issues the events of each SRAM in order and those of different SRAMs
+independently. An accepted event is applied within 1,536 cycles (section
+5.2 of the specification), and from then on it is seen by the backward port
+and by the next visit of the sweep.
 
 3. Command ports
 ================
@@ -125,26 +129,30 @@ when a response returns and removes that count while the event is in
 flight. Seen from the pins, no count is dropped while, for each ODU and
 level, the counts accepted and not yet returned plus those of the ODU's
 last response stay below 16, since at most one response can meet an event
-in flight. A response can return any value from 0 to 15, and the transmit
-overhead processor spreads a value above 8 over later frames. A response
-returns every count of an event applied before the edge at which the SRAM
+in flight. A response returns each level's stored count up to 8, the
+largest value that one BEI field of ITU-T G.709 carries, and removes
+exactly what it returned. A stored count of 9 to 15 therefore returns 8,
+and the rest stays stored for the responses of later frames. A response
+takes its counts from the events applied before the edge at which the SRAM
 captured the read's address (for an HO ODU, before the flops were sampled),
-and no count of an event applied after it. The count of an event whose
+and from no event applied after it. The count of an event whose
 read-modify-write was in flight at that edge is returned by a later
-response. When no event is in flight, a response therefore returns exactly
-the counts applied since the previous response for the ODU.
+response. When no event is in flight and the stored count is 8 or less, a
+response therefore returns exactly the counts applied since the previous
+response for the ODU.
 
 The rules on the request pattern in section 5.4 of the specification keep
 each count to one response. Requests for one ODU are at least 8 cycles
 apart, requests for two MO or LO ODUs of one SRAM are not made in
 consecutive cycles, and at most 64 requests in any 1,024 cycles go to one
-SRAM. A request that breaks one of the first two rules is answered in 5
-cycles with the ODU's BDI, may return a count twice or not at all, and is
-counted in ``BACKWARD_CONFLICTS``. It can also make the next response of the
-ODU of the same SRAM requested 3 cycles before it return that ODU's counts
-again. Repeated requests for one HO ODU within 8 cycles are counted as well,
-although the flops give up their counts at each sample and no count is
-returned twice.
+SRAM. A request breaks one of the first two rules when a request of the 7
+cycles before it had the same reference, or when it and the request of the
+cycle before are MO or LO ODUs of one SRAM, counting earlier requests that
+broke a rule too. Such a request is answered in 5 cycles with
+``bwd_rsp_err`` and zero BDI and BEI, reads nothing, makes no consume and is
+counted in ``BACKWARD_CONFLICTS``. It changes no other request's response
+or consume. The same holds for HO ODUs, whose requests follow the first
+rule.
 
 Above 128 requests in any 1,024 cycles the responses keep their 5 cycles
 and a sweep may overrun (section 5.6 of the specification).
@@ -366,16 +374,14 @@ Case Requests                     Outcome                                       
      busy                         running access goes on.
 17   An APB transfer during an    ``apb_pready`` stays low until the reset is        4.2
      APB reset                    released, then the transfer completes normally.
-18   Two backward requests for    Breaks a rule of section 5.4 of the specification. 5.4
-     one MO or LO ODU in          Both are answered in consecutive cycles with the
-     consecutive cycles           same BDI and error. The BEI of the second may
-                                  repeat counts of the first, and the request is
-                                  counted in ``BACKWARD_CONFLICTS``.
-19   Two backward requests for    Answered in consecutive cycles. An HO event        5.4
-     one HO ODU in consecutive    applied between the two samples of the flops can
-     cycles                       make the responses differ. The second request is
-                                  counted in ``BACKWARD_CONFLICTS``, and no count is
-                                  returned twice.
+18   Two backward requests for    The second breaks a rule of section 5.4 of the     5.4
+     one MO or LO SRAM in         specification. The first is answered as usual and
+     consecutive cycles           makes its consume. The second is answered with
+                                  ``bwd_rsp_err`` and zero BDI and BEI, reads
+                                  nothing and is counted in ``BACKWARD_CONFLICTS``.
+19   Two backward requests for    The second breaks a rule, and is answered and      5.4
+     one ODU, HO included, within counted as in case 18. The first response and its
+     8 cycles                     consume are as they would be without the second.
 20   A counter read and its       The read returns the value before or after the     5.8
      increment in the same cycle  increment, and the order is free. The increment is
                                   not lost.
@@ -409,6 +415,9 @@ Case Requests                     Outcome                                       
                                   in flight at the reset is dropped, and init clears
                                   every count. The first read after init returns
                                   the counts applied since.
+28   Two events of different ODUs Applied in either order, on one port or two. An    5.1, 5.2
+                                  event for a free SRAM does not wait for an older
+                                  event whose SRAM is held.
 ==== ============================ ================================================== ========
 
 8. Test ports
