@@ -137,7 +137,7 @@ restored in the following order (section 4.2 of the specification).
    queued and kept, so the resend can start as soon as ``rst_n`` is
    released.
 3. Software waits until the resent events are applied, which takes at most
-   2,048 cycles after the last of them is accepted (section 5.2 of the
+   1,536 cycles after the last of them is accepted (section 5.2 of the
    specification). Every ODU is out of service then, so the sweep writes
    nothing back and holds no SRAM for long.
 4. Software rewrites the provisioning of every ODU, first all HO ODUs, then

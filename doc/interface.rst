@@ -68,10 +68,10 @@ A command is pushed when the action chosen in a visit differs from the last
 action stored for the ODU. Its BDI, SSF and TSF fields are the values
 computed in the same visit. When an event changes the action of an ODU in
 service, the command enters its command FIFO within 4,096 cycles of the
-acceptance of the event, at the rates of section 5.6 of the specification
-and outside the repeated worst case that its section 5.2 describes.
-The bound is 2,048 cycles to apply the event, up to 1,024 cycles to the next
-frame tick and 1,024 cycles for that sweep. The command then reaches the
+acceptance of the event, at the rates of sections 5.1 and 5.6 of the
+specification. The bound is 1,536 cycles to apply the event, up to 1,024
+cycles to the next frame tick and 1,024 cycles for that sweep, 3,584 in
+all, which is rounded up to 4,096. The command then reaches the
 pins behind the commands ahead of it, as ``cmdN_ready`` allows.
 
 4. Backward port
@@ -112,7 +112,8 @@ waiting in its buffer at that edge is not seen. HO ODUs are answered from
 the flops through a delay line of the same length.
 
 ``bwd_rsp_err`` is set, with BDI and BEI zero, for an invalid reference (no
-SRAM is read), for an uncorrectable word and during init. Every such
+SRAM is read), for an uncorrectable word, during init, and for a request
+that breaks a spacing rule (no SRAM is read). Every such
 response is counted in ``BACKWARD_ERRORS``. An uncorrectable word is also
 counted in ``ECC_UNCORRECTABLE`` and recorded in ``ECC_FIRST``. A corrected
 single error is counted in ``ECC_CORRECTED``. The stored word keeps the

@@ -291,8 +291,12 @@ queue takes an event from the merge register whenever a word is free.
 
 The bank scheduler takes events only from the head registers (section
 5.2), so an event that waits for a held SRAM holds back only the events
-behind it in its own list. The places of one list are the 64 words, its
-head register and the merge register, 66 in all.
+behind it in its own list, as long as a word is free. The places of one
+list are the 64 words, its head register and the merge register, 66 in
+all. Inside the rule below, a list holds at most 53.3 + D events, so with
+D = 8 no list fills the register file and an event for a free SRAM never
+waits in the merge register behind one for a held SRAM. A depth above 12
+would give up that property.
 
 Each port may present an event every cycle and is held back by
 ``intakeN_ready``. The engine keeps ``intakeN_ready`` high on every port
@@ -318,19 +322,25 @@ HO flops                 a consume of another HO ODU                          1
 ======================== ==================================================== ======
 
 A lane that waits for its command port leaves its banks free once its
-write-backs have drained, so command holds do not lengthen a hold. In the
+write-backs have drained, so command holds do not lengthen a hold. With
+backward reads on both state banks of a lane the LO level lasts up to 768
+cycles, but each bank then has a free cycle for each backward read and
+consume of the other, and its events use them. In the
 worst case every event of a 640-cycle hold goes to the held bank, and
 640 / 12 + D = 53.3 + D events arrive. The 66 places of the list take the
-rate term and up to 12 events of the burst term, and the FIFOs the rest. A
-FIFO lowers ``ready`` only when it holds D - 1 entries, so the rule holds
-for any hold up to 12 x 64 = 768 cycles, 128 more than the longest. A list
+rate term and 12 events of the burst term, and the FIFOs the rest. A FIFO
+lowers ``ready`` only when it holds D - 1 entries, so the rule holds for
+any hold up to 12 x 64 = 768 cycles, 128 more than the longest, provided
+that the list is empty when the hold starts. Section 5.2 shows that it is,
+and bounds what is left when two long holds come close together. A list
 whose SRAM is free passes an event every three cycles, four times the rate
 of the rule, so a list that a hold has filled is empty again before the
 next hold.
 
-While no event can be applied, as in init, the queue holds 64 events, one
-in each head register whose list has events and one in the merge register,
-and each port holds D more, D - 1 in its FIFO and one in its pin register.
+While no event can be applied, as in init, the queue holds 64 events in
+its words, one in each head register whose list has events (up to 7) and
+one in the merge register, 72 at most, and each port holds D more, D - 1
+in its FIFO and one in its pin register.
 ``intakeN_ready`` then stays low until the port's FIFO has a free entry.
 
 5.2 Event application
@@ -349,8 +359,12 @@ uncorrectable error (section 5.8). No event is applied during init.
 The scheduler asks one bank port a cycle for an event read, from a
 register. It chooses among the head registers of lists 0 to 5 that will
 hold an event in that cycle and whose port, in the cycle before, had no
-write-back waiting and two free buffer entries, and it takes them in turn
-whether or not the last request was granted. The port grants the read
+write-back waiting and two free buffer entries. Lists with 16 or more
+words in the register file are chosen first, in turn, and the others in
+turn when none of those can be chosen. The turn moves on whether or not
+the last request was granted, so a list whose port refuses it does not
+stop the others, and a list that a hold has filled is asked whenever its
+head can take an event. The port grants the read
 unless the word is held or in the lane's window (section 5.5) or a
 higher-ranked access takes the SRAM in that cycle. The scheduler thus
 starts at most one read-modify-write a cycle, and the HO flops take their
@@ -361,19 +375,35 @@ port and one list. Events of different lists are applied in any order, so
 an event can be applied before an older event for another SRAM.
 
 Every accepted event is applied within 1,536 cycles at the rates of
-section 5.1 and sections 5.4 to 5.6, in every frame. At most 65 events wait
-ahead of it in its list. Its SRAM is held for at most 640 cycles at a
-time, and the next hold of that SRAM starts at least 384 cycles after one
-ends. Outside the LO level only the mid SRAMs can be held, so the list of
-a state bank is asked for at least once every three cycles, and passes an
-event every three cycles less the two cycles that each backward read of
-the bank takes with its consume. Sixty-six events then need at most
-640 + 3 x 66 + 128 + 8 = 974 cycles, with 8 for the registers of the queue
-and the scheduler. The list drains at least one event every four cycles
-against the arrivals of the rule, so a full list is empty within 264 of
-the 384 free cycles. The list of a mid SRAM is asked for at least once
-every six cycles in the LO level, and its at most 27 + D events drain long
-before its next hold.
+section 5.1 and sections 5.4 to 5.6, in every frame. The bound is derived
+for a state bank, whose holds are the longest, as follows.
+
+* A list whose SRAM is free passes an event every three cycles, the time
+  that its head register takes to refill. The write-back of each event
+  drains in a free cycle between two reads.
+* The SRAM is held for at most 640 cycles at a time (section 5.1). Two
+  holds of 640 cycles can be as close as 256 cycles, when the first
+  follows an MO level that backward reads stretched to 320 cycles and the
+  second has its 64 backward reads after the 1,024-cycle window of the
+  first has passed. In any 1,536 cycles the SRAM is then free for at least
+  256 cycles.
+* From an empty list, the events of any window of W cycles that holds
+  holds of H cycles in all leave at most W / 12 + D - (W - H) / 3 in the
+  list. The largest is 53.3 + D at the end of one hold, and
+  1,536 / 12 + D - 256 / 3 = 42.7 + D at the end of two holds 256 cycles
+  apart. The list drains one event every four cycles net of the rule's
+  arrivals, so it empties before the next hold begins.
+* Once in its list, an event has at most 65 events ahead of it, which take
+  at most 640 + 3 x 66 + 128 + 8 = 974 cycles, counting a hold, the
+  backward reads and consumes of the bank (conservatively, since the
+  640 already holds 64 of them) and 8 cycles for the registers of the queue
+  and the scheduler. An event that still waits in a FIFO or the merge
+  register enters its list within the same time, because the register file
+  is never full inside the rule.
+
+A mid SRAM is held for at most 584 cycles (init, the HO level and an MO
+level of 320 cycles in a row), so its list holds at most 48.7 + D events,
+which drain in the LO level.
 
 5.3 Sweep
 ---------
@@ -467,8 +497,10 @@ and the request of the cycle before are MO or LO ODUs of one SRAM. Requests
 that broke a rule themselves count as earlier requests. A request that
 breaks a rule reads no SRAM and no flops and makes no consume. It is
 answered in 5 cycles with ``bwd_rsp_err`` and zero BDI and BEI, and counted
-(``BACKWARD_CONFLICTS``). It changes no other request's response or
-consume.
+in ``BACKWARD_CONFLICTS`` and ``BACKWARD_ERRORS``. It changes no other
+request's read, response or consume, but it counts as an earlier request
+for the rules of the requests after it. A core reset clears the history
+of requests, and requests sampled in reset are not in it.
 
 At most 64 of the 128 requests in any 1,024 cycles go to MO or LO ODUs of
 one SRAM. Each such request takes two cycles of its SRAM, and section 5.1
@@ -523,10 +555,13 @@ read-modify-write whose result already waits in the buffer, the consume
 removes the counts from that result and writes it in place of its
 write-back. Every entry that holds the word when the backward read is
 granted is frozen from then until the consume, so that it neither drains
-nor passes a result straight to the SRAM. A result reaches the port 5
-cycles after its read, so an entry whose result has not arrived by the
-consume cycle was read within the two cycles before the backward read and
-removes the counts itself. Indirect
+nor passes a result straight to the SRAM. Whether the consume changes the
+entry's result is decided by the age of the entry's read. An entry read 3
+or more cycles before the backward read has its result in the buffer by
+the backward read's decode cycle, and the consume removes the counts from
+it. An entry read in the two cycles before the backward read removes the
+counts itself, even when another backward read pushes the consume to a
+later cycle in which the entry's result has arrived. Indirect
 accesses of a port wait while a consume of that port is pending. The HO
 flops give up the counts that a response samples at the edge that ends the
 sample, together with any event on that ODU in the same cycle.
