@@ -315,3 +315,61 @@ bound to apply an event, the sweep time of section 5.6 (no term depends on
 the depth), init with events queued, bursts of 16 events at depth 12 on a
 draining engine, the middle band (42.5 um) and the starting utilization
 (53.04%), and the FIFO's pointers and ready limit at depth 12.
+
+6. Review of Per-SRAM Event Issue
+=================================
+
+Design review D1 and D2 were fixed by issuing events in order per SRAM,
+from seven lists in the event queue's register file. The change was
+reviewed before its RTL in the same way as the plan, with the
+requirements, the plan, the specification and the records as the only
+input, and with the D1 and D2 cases first. The findings are listed in the
+following table.
+
+====== ========================================== ======== ========================================== ======================
+ID     Failing case                               Severity Fix or reason for none                     Covered by
+====== ========================================== ======== ========================================== ======================
+N1     Round robin over the lists gave a list     medium   Lists with 16 or more words are asked      hold; bank issue
+       that a hold had filled only every other             first (section 5.2), so a filled list is   model
+       request when a bank-1 event sat refused             asked whenever its head can take an event.
+       through a backward burst. Two holds 256             The bound of section 5.2 is derived again
+       cycles apart (an MO level stretched by              over a window with two holds 256 cycles
+       backward reads, then a LO level with its            apart, and the false claims of 384 free
+       reads after the first window) then left             cycles and one ask in three are removed.
+       12 events in the list at the next hold.
+N2     The specification gave a depth of 8 while  medium   The depth is stated once, with the         runs/sizing.rst
+       the records and the sign-off ran at 12,             synthesis and utilization figures of the
+       and section 5.1 still spoke of 12 events            revision in the sizing record, and the
+       of the burst term.                                  burst term restated.
+N3     At a depth of 16 a held list can reach     low      Section 5.1 states that a list holds at    hold (queue_free_min)
+       all 64 words inside the rule, and an event          most 53.3 + D events inside the rule, so
+       for a free SRAM then waits in the merge             at the depth of 8 no list fills the
+       register behind it.                                 register file, and that a depth above 12
+                                                           gives this up.
+N4     Section 5.5 decided a consume's merge by   medium   Section 5.5 decides by the age of the      BEI count model; bei
+       whether the entry's result had arrived,             entry's read, as the bank port and the
+       so a consume pushed by a second backward            BEI count model already do. The text was
+       read would remove an event's counts twice.          wrong, not the design.
+N5     A rule-breaking request was said to change low      It changes no other request's read,        bei
+       no other response, but it counts as an              response or consume, and counts as an
+       earlier request for the rules.                      earlier request (section 5.4).
+N6     The counters of a rule-breaking response   low      Both BACKWARD_CONFLICTS and                bei
+       and the request history across a reset              BACKWARD_ERRORS count it, and a core reset
+       were not stated.                                    clears the history (section 5.4).
+N7     Wording: the hold table summed accesses    low      Section 5.1 explains the 768-cycle level,  none needed
+       while a hold is defined by grants, init             the mid list bound counts init (48.7 + D),
+       was left out of the mid list bound, the             the capacity in init is 72 places, and
+       capacity in init was ambiguous, and the             the 2,048-cycle figures of the interface
+       interface document and integration notes            document and integration notes became
+       still gave 2,048 cycles.                            1,536.
+====== ========================================== ======== ========================================== ======================
+
+Cases worked that passed: ``intakeN_ready`` in the D1 case with the
+allowance aimed at one bank, at banks 0 and 2 together, and at a mid SRAM
+and then a bank; command holds (about 8 cycles) and the drain at the end
+of a level (about 6); init with events queued (mid list at most
+48.7 + D); a core reset alone and the first sweep after init; the wait
+bound at one ask in six; the order of one ODU's events under O1 and R1;
+rule-breaking requests 3 cycles after a rule-abiding one, in chains, in
+init and on HO ODUs; a count of 13 returning 8 with a racing event; and
+deadlock and starvation of the lists.
