@@ -285,8 +285,10 @@ joins no list. Any other event takes the lowest free word and is appended
 to the list of its destination. Each list has a head register. In every
 cycle the queue reads the first word of one list whose head register is
 empty, the lists taking turns, and in the next cycle the event moves into
-that head register and its word becomes free. A list therefore passes at
-most one event every three cycles, and the queue one event a cycle. The
+that head register and its word becomes free. An arrival in that cycle may
+take the freed word. A head register counts as taken from the read of its
+list's word until its event is granted, so a list passes at most one event
+every three cycles, and the queue one event a cycle. The
 queue takes an event from the merge register whenever a word is free.
 
 The bank scheduler takes events only from the head registers (section
@@ -364,8 +366,12 @@ words in the register file are chosen first, in turn, and the others in
 turn when none of those can be chosen. The turn moves on whether or not
 the last request was granted, so a list whose port refuses it does not
 stop the others, and a list that a hold has filled is asked whenever its
-head can take an event. The port grants the read
-unless the word is held or in the lane's window (section 5.5) or a
+head can take an event. The choice uses each port's status at the start of
+the cycle and the head registers as they will be in the requested cycle, so
+a head that is filled in this cycle counts and one that is granted in this
+cycle does not. The port grants the read under the rules of section 5.5 in
+the requested cycle itself (no write-back waiting, two free buffer
+entries, a word neither held nor in the lane's window) unless a
 higher-ranked access takes the SRAM in that cycle. The scheduler thus
 starts at most one read-modify-write a cycle, and the HO flops take their
 events beside it.
@@ -556,12 +562,18 @@ removes the counts from that result and writes it in place of its
 write-back. Every entry that holds the word when the backward read is
 granted is frozen from then until the consume, so that it neither drains
 nor passes a result straight to the SRAM. Whether the consume changes the
-entry's result is decided by the age of the entry's read. An entry read 3
-or more cycles before the backward read has its result in the buffer by
-the backward read's decode cycle, and the consume removes the counts from
-it. An entry read in the two cycles before the backward read removes the
+entry's result is decided by the age of the entry's read. Every read is
+counted from the cycle in which the port grants it (the cycle that ends at
+edge n + 1 for a backward read). A result reaches the port 5 cycles after
+its read and the consume takes the cycle 3 after the backward read, so an
+entry read 3 or more cycles before the backward read has its result in the
+buffer before the consume cycle, and the consume removes the counts from
+it. No result reaches the port in the consume cycle itself from such an
+entry. An entry read in the two cycles before the backward read removes the
 counts itself, even when another backward read pushes the consume to a
-later cycle in which the entry's result has arrived. Indirect
+later cycle in which the entry's result has arrived. A lane result that
+holds no change frees its entry even while the entry is frozen, and the
+consume then writes the word. Indirect
 accesses of a port wait while a consume of that port is pending. The HO
 flops give up the counts that a response samples at the edge that ends the
 sample, together with any event on that ODU in the same cycle.
