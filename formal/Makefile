@@ -12,10 +12,11 @@ CC      := cc
 CFLAGS  := -O2 -mcx16
 RUN     := timeout $(LIMIT) taskset -c $(CPUS)
 
-MODELS  := bank_rmw bank_bei apb_handshake
+MODELS  := bank_rmw bank_bei bank_issue apb_handshake
 
 fault_numbers_bank_rmw      := 1 2 3 4 5
 fault_numbers_bank_bei      := 1 2 3 4
+fault_numbers_bank_issue    := 1 2 3
 fault_numbers_apb_handshake := 1 2 3 4 5
 
 FAULTS  := $(foreach m,$(MODELS),$(foreach n,$(fault_numbers_$(m)),$(m)_fault$(n)))
@@ -65,6 +66,9 @@ expect_bank_bei_fault1      := settled word holds every count not returned
 expect_bank_bei_fault2      := settled word holds every count not returned
 expect_bank_bei_fault3      := settled word holds the last update of the other field
 expect_bank_bei_fault4      := settled word holds every count not returned
+expect_bank_issue_fault1    := event for a free SRAM held back
+expect_bank_issue_fault2    := no event lost or applied twice
+expect_bank_issue_fault3    := settled word holds every count not returned
 expect_apb_handshake_fault1 := busy core has not applied its access yet
 expect_apb_handshake_fault2 := deadlock
 expect_apb_handshake_fault3 := request raised while the core is busy
@@ -92,6 +96,11 @@ $(BUILD)/bank_bei_fault%.m: bank_bei.m Makefile
 	sed -E -e 's/^( +FAULT +: )0;/\1$*;/' $< > $@
 	@grep -q "FAULT *: $*;" $@
 
+$(BUILD)/bank_issue_fault%.m: bank_issue.m Makefile
+	@mkdir -p $(BUILD)
+	sed -E -e 's/^( +FAULT +: )0;/\1$*;/' $< > $@
+	@grep -q "FAULT *: $*;" $@
+
 $(BUILD)/apb_handshake_fault%.m: apb_handshake.m Makefile
 	@mkdir -p $(BUILD)
 	sed -E -e 's/^( +FAULT +: )0;/\1$*;/' $(call limits,apb_handshake_fault$*) $< > $@
@@ -101,9 +110,11 @@ $(BUILD)/apb_handshake_fault%.m: apb_handshake.m Makefile
 $(BUILD)/%.c: $(BUILD)/%.m | check-tool
 	$(RUMUR) --quiet --threads 1 --pack-state off --output $@ $<
 
-# input value that means no request, for the trace filter
-none_bank_rmw := $(shell sed -n 's/^ *WORDS *: *\([0-9]*\);.*/\1/p' bank_rmw.m)
-none_bank_bei := $(shell sed -n 's/^ *WORDS *: *\([0-9]*\);.*/\1/p' bank_bei.m)
+# input values that mean no request, for the trace filter
+model_const    = $(shell sed -n 's/^ *$(1) *: *\([0-9]*\);.*/\1/p' $(2))
+none_bank_rmw   := $(call model_const,WORDS,bank_rmw.m)
+none_bank_bei   := $(call model_const,WORDS,bank_bei.m)
+none_bank_issue := ($(shell expr $(call model_const,SRAMS,bank_issue.m) \* $(call model_const,WORDS,bank_issue.m))|KIND_NONE)
 
 $(FAULTS): %: $(BUILD)/%
 	@$(RUN) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1; status=$$?; \

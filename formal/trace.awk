@@ -2,7 +2,8 @@
 # trace.awk : one line per step from a Murphi counterexample
 # ---------------------------------------------------------------------------
 
-# Set none to the input value that means no request (WORDS in bank_rmw.m).
+# Set none to the input value, or a pattern of the values, that means no
+# request (WORDS in bank_rmw.m).
 
 /^The following is the error trace/ { inside = 1; want_error = 1; next }
 /liveness property .* violated/     { inside = 1; print "error: " $0; next }
