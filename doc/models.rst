@@ -10,35 +10,40 @@ odu_cae Protocol Models
 1. Design
 =========
 
-Three Murphi models check the ordering protocols of odu_cae before their
+Four Murphi models check the ordering protocols of odu_cae before their
 RTL is relied on. The first is the read-modify-write pipeline of a bank port
 (sections 5.2 and 5.5 of the specification), stepped cycle by cycle. The
 second follows the BEI counts through the same pipeline, with the consumes
 of backward reads (section 5.4), at the cycle timing of the RTL. The third
-is the four-phase handshake of the indirect access (sections 4.2 and 5.7),
-at message level. The first and the third follow the specification, the
-second the pipeline of the bank port as designed. Rumur 2025.02.02
-generates each checker, which is compiled with ``cc -O2 -mcx16``.
+feeds two bank ports from the per-SRAM event lists of sections 5.1 and
+5.2, with the held words, the window and the consume of section 5.5, at
+the cycle timing of the specification. The fourth is the four-phase
+handshake of the indirect access (sections 4.2 and 5.7), at message level.
+The second follows the pipeline of the bank port as designed, and the
+others follow the specification. Rumur 2025.02.02 generates each checker,
+which is compiled with ``cc -O2 -mcx16``.
 
-The models and their runs are listed in the following table. The runs used
-four pinned threads on a machine busy with other builds. The first bank
-model has taken between 37 s and 56 s, and the BEI model between 90 s and
-117 s.
+The models and their runs are listed in the following table, from the run
+of ``make -C formal`` in which the issue model was added. The runs used
+four pinned threads on a machine busy with other builds. Over the runs so
+far the first bank model has taken between 37 s and 56 s, the BEI model
+between 84 s and 117 s and the issue model between 59 s and 65 s.
 
 ============= ====================== ============= ========= ========== ======
 Model         File                   Kind          States    Rules      Time
                                                              fired
 ============= ====================== ============= ========= ========== ======
-bank_rmw      formal/bank_rmw.m      cycle level   1,280,060 5,920,256  56 s
-bank_bei      formal/bank_bei.m      cycle level   4,244,733 16,150,853 117 s
+bank_rmw      formal/bank_rmw.m      cycle level   1,280,060 5,920,256  40 s
+bank_bei      formal/bank_bei.m      cycle level   4,244,733 16,150,853 91 s
+bank_issue    formal/bank_issue.m    cycle level   3,783,521 8,309,689  59 s
 apb_handshake formal/apb_handshake.m message level 15,391    48,265     < 1 s
 ============= ====================== ============= ========= ========== ======
 
-Each model has fault versions, five for the first and the third and four
-for the BEI model, each of which removes one rule and must fail. Section 6
-lists them with their counterexamples.
+Each model has fault versions, five for the first and the fourth, four
+for the BEI model and three for the issue model, each of which removes one
+rule and must fail. Section 7 lists them with their counterexamples.
 
-A property proof on the RTL (section 7) shows that a lane never offers a
+A property proof on the RTL (section 8) shows that a lane never offers a
 command to its command FIFO while the FIFO's 8 entries are full, so that
 ``push_ready`` has no effect in the engine.
 
@@ -236,10 +241,187 @@ a gap of 2 cycles, backward reads and their consumes can keep the lowest
 requesters waiting from frame to frame, which the idle time of a real frame
 excludes, and the first model bounds those waits.
 
-4. Handshake model
-==================
+4. Per-SRAM issue model
+=======================
 
 4.1 Contents
+------------
+
+The model holds two SRAMs of one word each, with their bank ports, one
+lane, the event queue and scheduler of sections 5.1 and 5.2, one event
+source and one backward reader. One rule is one clock cycle. After init
+the lane reads SRAM 0 in the first level and SRAM 1 in the second, so that
+each SRAM is held while the other is free, as a mid SRAM is in the MO
+level and a state bank in the LO level. A level ends when the result of
+its last read has reached the port, and the next sweep starts two cycles
+after the second level ends. In each cycle the checker chooses an event
+arrival with its SRAM and kind, a backward read and its SRAM, and, when a
+lane result reaches the port, whether the lane found a change.
+
+The event queue keeps one list per SRAM in a store of two words, with a
+link for each word, a first and a last pointer for each list and a head
+register for each list. An arrival takes the lowest free word and is
+appended to its list. In each cycle the queue reads the first word of one
+list whose head register was empty at the start of the cycle, the lists
+taking turns. In the next cycle the event moves into the head register and
+its word becomes free, and an arrival of that cycle may take it. The
+scheduler loads its request register with one list whose head register
+will hold an event in the next cycle and whose port is open in this one,
+in turn, whether or not the last request was granted. A port is open when
+no write-back waits and both of its buffer entries are free.
+
+Each port grants one access a cycle, in the order init, backward read,
+consume write, sweep read, write-back, event read. A read that starts a
+read-modify-write takes a buffer entry, which holds its word. Its result
+reaches the port five cycles after the read, waits in the entry and drains
+in a later free cycle, and a lane result without a change frees the entry
+at once. An event read waits while its word is held, or is in the lane's
+window, which covers the word of an SRAM from the start of its level until
+the lane reads it.
+
+A backward read returns the stored count up to 2 and freezes the entry
+that holds its word. Its consume takes the port two cycles later, the
+cycle that ends at edge n + 4 of section 5.4. A lane or event read of the
+word in the two cycles before the backward read, or in the cycle after it,
+takes the returned count out of its own result. A result that waits in the
+frozen entry, or that reaches the port in the consume cycle, loses the
+count and is written by the consume in place of its write-back. Otherwise
+the consume writes the word as read, less the count, when the count was
+not zero.
+
+The sizes of the model are listed in the following table, against those of
+the specification.
+
+================================ ============================ ==================
+Item                             Model                        Specification
+================================ ============================ ==================
+SRAMs with an event list         2                            6
+Words of each SRAM               1                            256 or 128
+Queue words shared by the lists  2                            64
+Head registers                   one a list                   one a list
+Write-back buffer                2 entries                    4 entries
+Free entries for an event read   2                            2
+Lookahead window                 the SRAM's one word          8 words
+Read to result at the port       5 cycles                     5 cycles
+Backward read to consume         2 cycles                     2 cycles
+Reads that absorb a consume      2 cycles either side         2 cycles either
+                                                              side
+BEI count                        one level, 0 to 3            four levels, 0 to
+                                                              15
+Count returned by one response   at most 2                    at most 8
+Count added by a BIP-8 event     2                            0 to 15
+Init                             one cycle                    256 cycles
+Gap after a sweep                2 cycles                     32 cycles or more
+Traffic                          3 events and 1 backward      sections 5.1 and
+                                 read in the whole run        5.6
+================================ ============================ ==================
+
+A read two cycles after a backward read is not possible, because the
+consume takes that cycle. A cap of 2 on counts up to 3 keeps the case in
+which a response leaves part of a count stored, as a cap of 8 on counts up
+to 15 does at full size. The events may come at any cycle, and the
+backward read at any cycle after init.
+
+Each word carries one defect bit, one BEI count and one bit of the lane's
+action. A defect update sets or clears the bit, a BIP-8 event adds 2 to
+the count and saturates at 3, and a lane change sets the action bit. Ghosts
+hold for each word the events outstanding, the counts added less those
+returned, and the values that the last defect update to arrive and the
+last lane change gave. Each event carries the number of older events of
+its word still outstanding, which is fixed by the other state and adds no
+states.
+
+The model is new rather than an extension of the first two. Those hold one
+port of five and two words with 1.3 and 4.2 million states, and a second
+port with its lists would multiply them past the limit of five minutes.
+With one word an SRAM, every collision that the issue rules decide still
+occurs (an event on the lane's word, in its window, behind an event of its
+own word and beside a backward read), and the consume keeps the timing of
+the specification.
+
+4.2 Checks
+----------
+
+The properties are listed in the following table. A word is settled when
+no event of it is outstanding, no entry holds it and no consume of it is
+pending.
+
+=================================================== ==========================
+Property                                            Checked
+=================================================== ==========================
+At most one read-modify-write in flight per word    invariant over the entries
+                                                    of both ports
+No event lost or applied twice                      invariant: the events of
+                                                    each word in the lists,
+                                                    the read stage, the head
+                                                    registers and the entries
+                                                    equal those outstanding
+Events of one word applied in arrival order         at each write of an
+                                                    event's result
+Final value of the in-order application             a settled word holds the
+                                                    defect of its last event
+                                                    and the last lane action
+Each count returned by exactly one response         the ghost count never
+                                                    goes below zero, and a
+                                                    settled word holds it
+A head register holds an event of its own list      invariant
+An entry is frozen only while the consume of its    invariant
+word is pending
+Lane waits only for events that held the word when  at each lane stall
+its level began
+An event for a free SRAM is not held back by the    each cycle
+other SRAM's events: at most 2 consecutive cycles
+in which its port is open and idle and its word
+neither held nor in the window
+Oldest event of an SRAM issues before the third     at each sweep start
+sweep start after it became the oldest
+No hang                                             deadlock detection
+=================================================== ==========================
+
+Each bound was tightened until the model failed one below it. Two idle
+cycles follow when a port opens, because the scheduler sees the open port
+one cycle later, and may then give its turn to the other list, whose
+request the port refuses for a held word. The in-order queue of release
+1.0 leaves the port idle for the whole hold of the other SRAM (fault 1).
+An event behind another of its word can see two sweep starts before it
+issues, because the read-modify-write of the first event and the next hold
+of their SRAM fill a frame of the model, which is about 14 cycles.
+
+Twenty-one cover statements show that each rule decides a case. Event
+requests are refused for a held word, in the window and for a higher
+access, events wait while their port is not open, both lists ask in one
+cycle, and an event issues while an event of the other SRAM waits. Both
+queue words are taken, an arrival takes the word freed in its cycle, and
+an event arrives behind another of its word. The lane waits on a word held
+by an event and for a consume. Lane and event reads absorb a consume from
+before and after the backward read. The consume merges into a waiting
+result, into a result that reaches the port in its cycle and into an
+event's result. A backward read finds its word in an entry, a response
+leaves part of the count stored, and an event's count saturates.
+
+4.3 Omissions
+-------------
+
+The model leaves out the other lane, the other four SRAMs, the HO flops
+and their events, the merge register, the intake FIFOs, invalid events,
+indirect accesses, ECC, the four levels of counts, backward requests in
+init and a core reset after the first init. With one word an SRAM the
+window never covers more than the lane's next word, the lane does not
+alternate between two banks as in the LO level, and no backward read can
+take the cycle of another's consume (the BEI model covers that case). The
+write-back buffer cannot overflow here, which the first model checks. A
+full queue holds back arrivals, so the rate rule of section 5.1 and the
+bound of 1,536 cycles of section 5.2 are not checked, and the stall bound
+holds at the model's two lists only.
+
+The traffic is limited over the whole run rather than per frame. With one
+event and one backward read a frame, the model passed 20 million states in
+five minutes without finishing.
+
+5. Handshake model
+==================
+
+5.1 Contents
 ------------
 
 The model holds the APB side (idle, waiting for the acknowledge, released),
@@ -280,7 +462,7 @@ request and the APB side has seen               three APB cycles of
 ``core_ready`` low                              synchronizer delay
 =============================================== ==============================
 
-4.2 Checks
+5.2 Checks
 ----------
 
 The properties are listed in the following table.
@@ -308,7 +490,7 @@ before an APB reset, an access completed after its request was withdrawn,
 NOT_READY for an access the core had applied, a request raised in reset or
 init, and an acknowledged access.
 
-4.3 Omissions
+5.3 Omissions
 -------------
 
 The model leaves out data, operations, spaces and results other than OK and
@@ -317,7 +499,7 @@ at once with NOT_READY changes no state and is not modelled, nor is a write
 of ``IND_CMD`` while busy. The APB transfer, ``apb_pready`` and scan mode
 are outside the model.
 
-5. Decisions
+6. Decisions
 ============
 
 The rules that the specification left open, and the choices the models
@@ -387,9 +569,31 @@ D16  Saturation             An event saturates against the count that it state
                             before the event's write-back.
 D17  Indirect writes        Wait while any consume of the port is
                             pending, not only one of their own word.
+D18  Scheduler inputs       The choice for the next cycle takes each
+                            port's status at the start of the cycle and
+                            the head registers as they will be, so a
+                            head register filled in the cycle counts
+                            and one granted in it does not.
+D19  Queue word reuse       A head register is taken from the read of
+                            its list's first word until its event is
+                            granted, so a list passes one event every
+                            three cycles. The word is freed in the cycle
+                            in which its event moves into the head
+                            register, and an arrival of that cycle may
+                            take it (fault 2 frees it in the read cycle
+                            and loses the event).
+D20  Result in the consume  A result that reaches the port in the
+     cycle                  consume cycle, from a read three cycles
+                            before the backward read, is merged as one
+                            that waits. Merging only results that waited
+                            stores the count again (fault 3).
+D21  Frozen lane result     A lane result without a change frees its
+                            entry while the entry is frozen, and the
+                            consume then writes the word as read, less
+                            the count.
 ==== ====================== ============================================ =======
 
-6. Fault versions
+7. Fault versions
 =================
 
 Each fault version is its model with ``FAULT`` set, and ``make -C formal
@@ -410,6 +614,9 @@ bank_bei_fault1      merge into a result waiting in the slot       settled count
 bank_bei_fault2      owner reads near a backward read absorb it    settled count                 13    95,140
 bank_bei_fault3      slot frozen until its consume                 settled other field           14    185,405
 bank_bei_fault4      consume pushed on by a backward read          settled count                 13    118,888
+bank_issue_fault1    per-SRAM event lists                          free SRAM's event held back   6     14,045
+bank_issue_fault2    queue word kept until the head register loads event lost or applied twice   2     11
+bank_issue_fault3    merge into a result reaching the port         settled count                 17    897,111
 apb_handshake_fault1 core ignores the request after its reset      busy core not yet applied     6     177
 apb_handshake_fault2 NOT_READY when ``core_ready`` falls           deadlock                      7     83
 apb_handshake_fault3 synchronized core-busy resets to 1            request raised at busy core   8     405
@@ -486,6 +693,34 @@ cycle of the first one's consume, and without the push to the next cycle
 the consume is lost and its count returned twice. The testbench run makes
 backward requests on one SRAM three cycles apart, inside the rules.
 
+**bank_issue_fault1.** An event for SRAM 0 arrives during init, and an
+event for SRAM 1 arrives behind it in the first cycle of the sweep. With
+one list for both SRAMs the first event waits while the lane holds the
+word of SRAM 0, and the second waits behind it while the port of SRAM 1
+stays open and idle for three cycles. This is the wait of findings D1 and D2 of the design
+review, at the scale of the model. The testbench run aims events at a mid
+SRAM just as the MO level starts and follows them with LO events, which
+must be applied while the MO level still holds the mid SRAM.
+
+**bank_issue_fault2.** An event for SRAM 0 arrives during init and takes
+queue word 0. In the next cycle its list reads the word and frees it, and
+an event for SRAM 1 that arrives in the same cycle takes word 0, so that
+the head register of list 0 would load the event for SRAM 1 and the first
+event is lost. The invariant fails in that cycle. In the testbench, events
+for two SRAMs arrive back to back while one queue word is free, and every
+event is applied once to its own ODU.
+
+**bank_issue_fault3.** A BIP-8 event stores a count of 2 in SRAM 1 before
+its level. The lane reads the word in the second level, and a backward
+read follows three cycles later and returns the count. The lane's result
+reaches the port in the consume cycle, so it neither absorbed the count
+nor waited in its entry. The consume writes the word without the count,
+and the result, which still holds it, drains next and stores it again for
+the next response to return. Section 5.5 of the specification does not
+say which rule covers this result (decision D20). The testbench run makes
+backward requests three cycles after the lane's or an event's read of the
+same ODU, and the counts returned over the run equal the counts added.
+
 **apb_handshake_fault1.** The core applies access 1 and raises the
 acknowledge, and a core reset falls before the APB side samples it. The
 core leaves reset armed, sees the request still high during init and
@@ -521,10 +756,10 @@ and ignores it. At the specified clocks this is excluded by timing, so no
 testbench run reaches it. The timing requirement of D6 goes into the
 specification and the constraints of the request crossing.
 
-7. Command credit proof
+8. Command credit proof
 =======================
 
-7.1 Property
+8.1 Property
 ------------
 
 A lane holds 8 command credits, one for each entry of its command FIFO
@@ -537,7 +772,7 @@ unconnected, it changes nothing at the ports of odu_cae. The mutant check
 draws its mutants in its own flattened top, so it still lists this mutant
 as a survivor.
 
-7.2 Level
+8.2 Level
 ---------
 
 The wrapper ``formal/credit_check.sv`` holds ``sweep_sequencer``,
@@ -566,7 +801,7 @@ position, where an ODU reads its state word without taking a credit. That
 run is not kept as a target. The sequencer changes the level only while
 the lane is done, which is the least context that holds.
 
-7.3 Proof
+8.3 Proof
 ---------
 
 The property is proved by k-induction at a depth of 4 with SymbiYosys 0.68,
@@ -610,7 +845,7 @@ reach, ``last_entry_pushed``  push into the eighth entry     23
 reach, ``entries_full``       all 8 entries in use           24
 ============================= ============================== ========= ======
 
-7.4 Omissions
+8.4 Omissions
 -------------
 
 The proof covers one lane and its FIFO. The other lane, the bank ports,
@@ -621,7 +856,7 @@ testbench of the command FIFO. The proof is on the RTL, and the netlists
 are left to the equivalence check. Cycles before the first reset are not
 covered.
 
-7.5 Fault version
+8.5 Fault version
 -----------------
 
 ``tests/cases/credit_fault.py`` writes a copy of ``sweep_lane.sv`` whose
@@ -636,7 +871,7 @@ in ``tests/cases/credits_fault.trace``, one line per cycle with the inputs
 and registers that changed. No testbench run of the top can reach this
 with the design as it is.
 
-8. Running
+9. Running
 ==========
 
 The targets of ``formal/Makefile`` are listed in the following table.
@@ -644,9 +879,9 @@ The targets of ``formal/Makefile`` are listed in the following table.
 ================================ ==============================================
 Command                          Action
 ================================ ==============================================
-``make -C formal``               checks the three models and the credit
+``make -C formal``               checks the four models and the credit
                                  proof, which must pass
-``make -C formal faults``        checks the 15 fault versions, which must
+``make -C formal faults``        checks the 18 fault versions, which must
                                  fail
 ``make -C formal credits``       proves the credit property for both lanes
 ``make -C formal credits-fault`` checks the credit fault version
@@ -658,7 +893,8 @@ Command                          Action
 ``THREADS`` - 1). Fault versions run on one thread, so that the search is
 breadth first and each trace is the shortest. A run longer than ``LIMIT``
 (300 s) fails. Generated C, checkers, logs and traces go to
-``build/formal``. The models and their fault versions together took 7 min
-56 s. The credit proof runs its tasks as up to ``THREADS`` solver
+``build/formal``. ``make model`` at the top, which runs ``make -C formal``
+and the fault versions, took 7 min 46 s in the run that added the issue
+model. The credit proof runs its tasks as up to ``THREADS`` solver
 processes, and ``credits`` and ``credits-fault`` together took 65 s on 2
 threads.
