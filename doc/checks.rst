@@ -167,7 +167,7 @@ the mutant of ``cmd_port`` that ties ``push_ready`` high stays a survivor
 closure run).
 A proof by induction shows that this mutant cannot be seen at the ports
 of odu_cae, because the lane never offers a push while all 8 entries are
-in use (odu_cae Protocol Models, section 6).
+in use (odu_cae Protocol Models, section 8).
 
 6. SRAM Spacing and Width
 =========================
