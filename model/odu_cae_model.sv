@@ -69,7 +69,7 @@ package odu_cae_model_pkg;
   localparam int COUNTER_COUNT             = 10;
 
   // Checker timing, in core cycles
-  localparam int  EVENT_BOUND     = 2048;
+  localparam int  EVENT_BOUND     = 1536;
   localparam int  FRAME_CYCLES    = 1024;
   localparam int  SWEEP_LEAD      = 24;
   localparam int  SWEEP_CLASSIFY  = 8;
@@ -86,6 +86,7 @@ package odu_cae_model_pkg;
   localparam int  CONSUME_LATE    = 10;
   localparam int  REQUEST_SPACING = 8;
   localparam int  BEI_CANDIDATES  = 64;
+  localparam int  BEI_RETURN_MAX  = 8;
 
   // Sweep fields: state bits 45:37 in 8:0, result passed on in 9
   localparam bit [9:0] FIELDS_AFTER_INIT = {1'b0, 1'b0, 1'b0, ACTION_UNKNOWN, 4'b0000};
@@ -275,6 +276,13 @@ package odu_cae_model_pkg;
     return stored;
   endfunction
 
+  // Counts that a response returns, at most 8 a level
+  function automatic bit [15:0] bei_returned(bit [15:0] stored);
+    for (int level = 0; level < 4; level++)
+      if (stored[4 * level +: 4] > BEI_RETURN_MAX) stored[4 * level +: 4] = 4'(BEI_RETURN_MAX);
+    return stored;
+  endfunction
+
   // Counts left after a consume of the returned counts
   function automatic bit [15:0] bei_consume(bit [15:0] stored, bit [15:0] returned);
     for (int level = 0; level < 4; level++) begin
@@ -389,6 +397,7 @@ package odu_cae_model_pkg;
   typedef struct {
     longint sampled;
     int     id;
+    bit     breaks;
   } backward_request_t;
 
   typedef struct {
@@ -1282,34 +1291,42 @@ package odu_cae_model_pkg;
     // Request sampled outside reset, in init too. A request breaks a rule
     // when the same ODU was requested in the last 7 cycles, or an MO or LO
     // ODU of the same SRAM in the cycle before, and it is counted once.
-    function void backward_request(longint now, bit [11:0] odu);
+    // Requests that broke a rule stay in the history, and they read and
+    // consume nothing, so they leave every count as it was.
+    function bit backward_request(longint now, bit [11:0] odu);
       backward_request_t entry;
       int id = reference_id(odu);
       bit breaks = 1'b0;
 
-      while (recent_requests.size() > 0 && recent_requests[0].sampled <= now - REQUEST_SPACING)
+      while (recent_requests.size() > 0 && recent_requests[0].sampled <= now - 2 * REQUEST_SPACING)
         void'(recent_requests.pop_front());
-      if (id < 0) return;
+      if (id < 0) return 1'b0;
 
       foreach (recent_requests[position]) begin
         backward_request_t earlier = recent_requests[position];
-        if (earlier.id == id || (earlier.sampled == now - 1 && same_sram(earlier.id, id))) begin
-          breaks = 1'b1;
-          if (earlier.id != id) bei_dirty(earlier.id, earlier.sampled, now + REQUEST_SPACING);
-        end
+        if (earlier.sampled <= now - REQUEST_SPACING) continue;
+        if (earlier.id == id || (earlier.sampled == now - 1 && same_sram(earlier.id, id))) breaks = 1'b1;
       end
 
       if (breaks) begin
         contribute(COUNTER_BACKWARD_CONFLICTS, 1, 1'b1, now, now + REQUEST_SPACING);
-        bei_dirty(id, now, now + REQUEST_SPACING);
         conflicts_seen++;
+      end else begin
+        bei_last_request[id] = now;
+        bei_known_at_request[id] = event_known[id];
       end
 
       entry.sampled = now;
       entry.id      = id;
+      entry.breaks  = breaks;
       recent_requests.push_back(entry);
-      bei_last_request[id] = now;
-      bei_known_at_request[id] = event_known[id];
+      return breaks;
+    endfunction
+
+    function bit request_broke(longint sampled);
+      foreach (recent_requests[position])
+        if (recent_requests[position].sampled == sampled) return recent_requests[position].breaks;
+      return 1'b0;
     endfunction
 
     // Counts of a response without an error, with the consume that follows
@@ -1334,7 +1351,7 @@ package odu_cae_model_pkg;
           int first = max_int(candidate.applied, low);
           for (int seen = first; seen <= max_int(first, high); seen++) begin
             bit [15:0] stored = bei_after(id, candidate.stored, candidate.applied, seen);
-            if (stored != bei) continue;
+            if (bei_returned(stored) != bei) continue;
             if (seen_least < 0 || seen < seen_least) seen_least = seen;
             for (int consumed = seen; consumed <= max_int(seen, consume_high); consumed++)
               bei_push(consumed, bei_consume(bei_after(id, stored, seen, consumed), bei));
@@ -1345,14 +1362,21 @@ package odu_cae_model_pkg;
           bei_candidate_t first = bei_candidates[id][0];
           fail($sformatf("backward: ref %03h BEI %04h, expected %04h (%0d events possibly in flight)",
                          id_reference(id), bei,
-                         bei_after(id, first.stored, first.applied, max_int(first.applied, low)),
+                         bei_returned(bei_after(id, first.stored, first.applied, max_int(first.applied, low))),
                          high - low));
         end
       end
 
-      // Counts as found, after a dirty span or a mismatch
+      // Counts as found, after a dirty span or a mismatch. A level that
+      // returned 8 may have kept up to 7, so such a response leaves the
+      // counts unknown until the next one.
       resync = bei_next.size() == 0;
       if (resync) begin
+        for (int level = 0; level < 4; level++)
+          if (bei[4 * level +: 4] >= 4'(BEI_RETURN_MAX)) begin
+            bei_unknown[id] = 1'b1;
+            return;
+          end
         for (int seen = low; seen <= high; seen++)
           for (int consumed = seen; consumed <= consume_high; consumed++)
             bei_push(consumed, bei_consume(bei_after(id, bei, seen, consumed), bei));
@@ -1428,6 +1452,13 @@ package odu_cae_model_pkg;
       longint read_late  = request + READ_LATE;
 
       responses_checked++;
+      if (id >= 0 && request_broke(request)) begin
+        if (!error || bdi != 0 || bei != 0)
+          fail($sformatf("backward: ref %03h broke a spacing rule but was answered without bwd_rsp_err and zero data (bdi %b bei %04h)",
+                         odu, bdi, bei));
+        contribute(COUNTER_BACKWARD_ERRORS, 1, 1'b1, request + 4, request + 6);
+        return;
+      end
       if (id < 0) begin
         if (!error || bdi != 0 || bei != 0)
           fail($sformatf("backward: invalid ref %03h answered without bwd_rsp_err and zero data", odu));
