@@ -80,7 +80,7 @@
       "+test=invalid",
       "+test=races",
       "+test=worst",
-      "+test=backpressure",
+      "+test=hold",
       "+test=hierarchy",
       "+test=overrun",
       "+test=random +seed=2",

@@ -23,13 +23,14 @@ module odu_cae_tb;
   localparam bit [31:0] ID_VALUE           = 32'h0CAE_0100;
 
   localparam int BACKWARD_RATE    = 128;
+  localparam int SRAM_RATE        = 64;
+  localparam int SRAM_COUNT       = 6;
   localparam int HOLD_ALLOWANCE   = 8;
   localparam int INTAKE_BURST     = 4;
-  localparam int INTAKE_SPACING   = 8;
+  localparam int INTAKE_SPACING   = 12;
   localparam int QUEUE_DEPTH      = 64;
-  localparam int INTAKE_DEPTH     = 12;
-  localparam int INTAKE_PORT_RATE = 32;
-  localparam int INTAKE_ALL_RATE  = 8;
+  localparam int INTAKE_DEPTH     = 8;
+  localparam int INTAKE_RATE      = 12;
   localparam int INIT_CYCLES      = 256;
   localparam int INIT_SURE        = 250;
   localparam int INIT_DONE        = 270;
@@ -223,10 +224,9 @@ module odu_cae_tb;
   bit           intake_ready_checked;
   int           intake_ready_drops;
   longint       events_offered;
-  int           intake_load [4];
-  int           intake_load_all;
-  int           intake_load_peak [4];
-  int           intake_load_peak_all;
+  int           intake_load;
+  int           intake_load_peak;
+  bit           intake_load_checked;
   bit           intake_overloaded;
   int           intake_overloads;
 
@@ -239,6 +239,8 @@ module odu_cae_tb;
 
   // Backward port
   bit [11:0]       bwd_queue [$];
+  longint          bwd_timed_at [$];
+  bit [11:0]       bwd_timed_odu [$];
   bit [11:0]       bwd_issued_odu [$];
   longint          bwd_issued_edge [$];
   bit              backward_rules_kept;
@@ -251,7 +253,13 @@ module odu_cae_tb;
   int              backward_latency_max;
   longint          backward_responses;
   longint          backward_errors_seen;
-  bit              backward_rate_checked;
+  bit              backward_load_checked;
+  int              backward_overloads;
+  longint          sram_window [8][$];
+  request_record_t own_requests [$];
+  int              expected_ids [$];
+  int              expected_bei [$];
+  int              expected_at [longint];
 
   // Background stimulus
   bit           workload_on;
@@ -285,6 +293,35 @@ module odu_cae_tb;
   bit [15:0]    bei_seen [ODU_COUNT];
   bit           bei_used [ODU_COUNT];
   int           delayed_reads;
+
+  // Hold run
+  bit           hold_feed_on;
+  bit           hold_reads_on;
+  bit           hold_lo_reads_on;
+  int           hold_port;
+  int           hold_first_frame;
+  int           hold_lo_start;
+  int           hold_mo_pool [$];
+  int           hold_lo_pool [$];
+  int           hold_mo_turn;
+  int           hold_mo_share;
+  int           hold_lo_turn;
+  int           hold_mo_read_turn;
+  int           hold_lo_read_turn;
+  bit           hold_tracking;
+  bit           hold_watching;
+  bit           hold_watch_busy;
+  longint       hold_accepted [$];
+  longint       hold_base;
+  int           hold_reads;
+  longint       event_wait_max;
+  int           queue_free_min;
+  bit           capacity_counting;
+  int           capacity_accepted [4];
+  longint       capacity_fell [4];
+  longint       capacity_rose [4];
+  int           capacity_early [4];
+  longint       capacity_init_end;
 
   // Figures
   longint       sweep_max_seen;
@@ -421,8 +458,34 @@ module odu_cae_tb;
     wait_cycles(count * FRAME_CYCLES);
   endtask
 
+  // Requests queued or on the pins and not yet sampled
+  function automatic int requests_ahead(int sram = -2);
+    int ahead = 0;
+    foreach (bwd_queue[index]) if (sram == -2 || sram_of(reference_id(bwd_queue[index])) == sram) ahead++;
+    foreach (bwd_issued_edge[index])
+      if (bwd_issued_edge[index] > cycle && (sram == -2 || sram_of(reference_id(bwd_issued_odu[index])) == sram))
+        ahead++;
+    return ahead;
+  endfunction
+
   function automatic int backward_room();
-    return BACKWARD_RATE - bwd_window.size() - bwd_queue.size();
+    while (bwd_window.size() > 0 && bwd_window[0] <= cycle - FRAME_CYCLES) void'(bwd_window.pop_front());
+    return BACKWARD_RATE - bwd_window.size() - requests_ahead();
+  endfunction
+
+  // State word SRAM of an MO or LO ODU, -1 for HO ODUs and invalid ones
+  function automatic int sram_of(int id);
+    if (id < 0 || id_level(id) == LEVEL_HO) return -1;
+    if (id_level(id) == LEVEL_LO) return id_index(id) % 4;
+    return 4 + id_index(id) % 2;
+  endfunction
+
+  function automatic int sram_room(int id);
+    int sram = sram_of(id);
+    if (sram < 0) return SRAM_RATE;
+    while (sram_window[sram].size() > 0 && sram_window[sram][0] <= cycle - FRAME_CYCLES)
+      void'(sram_window[sram].pop_front());
+    return SRAM_RATE - sram_window[sram].size() - requests_ahead(sram);
   endfunction
 
   // The request that would go out just before a new one, and whether a new
@@ -443,15 +506,24 @@ module odu_cae_tb;
     return has_neighbour && reference_id(neighbour) >= 0 && same_sram(reference_id(neighbour), id);
   endfunction
 
+  // A request as soon as the rate, the share of its SRAM and both spacing
+  // rules leave room for it
+  task automatic request_backward(bit [11:0] odu);
+    int id = reference_id(odu);
+    while (backward_room() <= 0 || (id >= 0 && (sram_room(id) <= 0 || request_breaks_rule(id)))) @(posedge clk);
+    bwd_queue.push_back(odu);
+  endtask
+
   function automatic bit [11:0] random_backward_odu(output bit found);
     found = 1'b1;
     if (!backward_valid_only && cycle_random.chance(1, 32)) begin
       bit [11:0] odu = 12'(cycle_random.next());
-      return odu;
+      int        id  = reference_id(odu);
+      if (id < 0 || !backward_rules_kept || (!request_breaks_rule(id) && sram_room(id) > 0)) return odu;
     end
     for (int attempt = 0; attempt < 16; attempt++) begin
       int id = random_id(cycle_random);
-      if (!backward_rules_kept || !request_breaks_rule(id)) return id_reference(id);
+      if (!backward_rules_kept || (!request_breaks_rule(id) && sram_room(id) > 0)) return id_reference(id);
     end
     found = 1'b0;
     return 12'h0;
@@ -509,36 +581,34 @@ module odu_cae_tb;
       fail("backward response data is unknown");
   endfunction
 
-  // Load of the intake rate, in units of 1 / rate events: the most that any
-  // window ending now carried beyond one event every rate cycles. A window
-  // of W cycles with N events keeps the rate N <= W / rate + INTAKE_DEPTH
-  // exactly when this stays at or below rate * INTAKE_DEPTH.
-  function automatic int load_after(int load, int events, int rate);
-    return (load > 0 ? load : 0) + rate * events - 1;
+  // Load of the intake rule, in twelfths of an event: the most that any
+  // window ending now carried beyond one event every 12 cycles over the
+  // four ports. A window of W cycles with N events keeps the rule
+  // N <= W / 12 + INTAKE_DEPTH exactly when this stays at or below
+  // 12 * INTAKE_DEPTH. The windows count from the end of the last core reset.
+  localparam int INTAKE_ALLOWANCE = INTAKE_RATE * INTAKE_DEPTH;
+
+  function automatic int load_after(int load, int events);
+    return (load > 0 ? load : 0) + INTAKE_RATE * events - 1;
   endfunction
 
   function automatic void track_intake_load(bit taken [4]);
     int count = 0;
-    bit over  = 1'b0;
+    bit over;
     for (int port = 0; port < 4; port++) begin
       count += taken[port];
       intake_streak[port] = taken[port] ? intake_streak[port] + 1 : 0;
       if (intake_streak[port] > intake_streak_peak[port]) intake_streak_peak[port] = intake_streak[port];
-      intake_load[port] = load_after(intake_load[port], taken[port], INTAKE_PORT_RATE);
-      if (intake_load[port] > intake_load_peak[port]) intake_load_peak[port] = intake_load[port];
-      over |= intake_load[port] > INTAKE_PORT_RATE * INTAKE_DEPTH;
     end
-    intake_load_all = load_after(intake_load_all, count, INTAKE_ALL_RATE);
-    if (intake_load_all > intake_load_peak_all) intake_load_peak_all = intake_load_all;
-    over |= intake_load_all > INTAKE_ALL_RATE * INTAKE_DEPTH;
+    intake_load = gated ? 0 : load_after(intake_load, count);
+    if (intake_load > intake_load_peak) intake_load_peak = intake_load;
+    over = intake_load > INTAKE_ALLOWANCE;
 
-    // The ready check holds only inside the rate
-    if (over && intake_ready_checked && !intake_overloaded) begin
+    if (over && (intake_ready_checked || intake_load_checked) && !intake_overloaded) begin
       intake_overloads++;
       if (intake_overloads <= 4)
-        fail($sformatf("bench: intake load above the stated rate, %0d of %0d over the ports, %0d %0d %0d %0d of %0d a port",
-                       intake_load_all, INTAKE_ALL_RATE * INTAKE_DEPTH, intake_load[0], intake_load[1],
-                       intake_load[2], intake_load[3], INTAKE_PORT_RATE * INTAKE_DEPTH));
+        fail($sformatf("bench: intake load above the stated rate, %0d of %0d twelfths over the four ports",
+                       intake_load, INTAKE_ALLOWANCE));
     end
     intake_overloaded = over;
   endfunction
@@ -549,11 +619,23 @@ module odu_cae_tb;
       taken[port] = intake_valid[port] && intake_ready[port] === 1'b1;
       if (taken[port]) begin
         int id = reference_id(intake_data[port][59:48]);
-        if (model.event_accepted(intake_data[port], cycle) && tally_on[id] && intake_data[port][63:60] == 4'd1)
+        bit valid = model.event_accepted(intake_data[port], cycle);
+        if (valid && tally_on[id] && intake_data[port][63:60] == 4'd1)
           for (int level = 0; level < 4; level++)
             if (intake_data[port][16 + level]) tally_applied[id][level] += int'(intake_data[port][4 * level +: 4]);
+        if (valid && hold_tracking) hold_accepted.push_back(cycle);
         void'(intake_queue[port].pop_front());
         events_offered++;
+      end
+      if (capacity_counting) begin
+        if (capacity_fell[port] < 0) begin
+          if (taken[port]) capacity_accepted[port]++;
+          else if (intake_valid[port] && intake_ready[port] !== 1'b1 && capacity_accepted[port] > 0)
+            capacity_fell[port] = cycle;
+        end else if (capacity_rose[port] < 0 && intake_ready[port] === 1'b1) begin
+          capacity_rose[port] = cycle;
+          if (cycle <= capacity_init_end) capacity_early[port]++;
+        end
       end
       if (intake_ready_checked && alive && reset_high > INIT_DONE && intake_ready[port] !== 1'b1) begin
         intake_ready_drops++;
@@ -564,43 +646,36 @@ module odu_cae_tb;
     track_intake_load(taken);
   endfunction
 
-  // Room on a port for one more event behind those it still holds, as if
-  // they all went back to back
-  function automatic bit port_has_room(int port);
-    int load = load_after(intake_load[port], intake_queue[port].size() + 1, INTAKE_PORT_RATE);
-    return load <= INTAKE_PORT_RATE * INTAKE_DEPTH;
+  // Room for one more event behind all those on the pins, as if they went
+  // back to back. Sending any of them later only lowers the load.
+  function automatic bit intake_has_room();
+    int waiting = 0;
+    for (int port = 0; port < 4; port++) waiting += intake_queue[port].size();
+    return load_after(intake_load, waiting + 1) <= INTAKE_ALLOWANCE;
   endfunction
 
-  // Pending events go to the pins as soon as the allowances of their port
-  // and of all four ports take them, the favoured port first
+  // Pending events go to the pins as soon as the allowance of the four
+  // ports takes them, the favoured port first
   function automatic void shape_intake();
     int order[$];
-    int presented = 0;
-    for (int port = 0; port < 4; port++) presented += intake_queue[port].size() > 0;
     if (intake_favoured >= 0) order.push_back(intake_favoured);
     for (int step = 0; step < 4; step++)
       if ((intake_turn + step) % 4 != intake_favoured) order.push_back((intake_turn + step) % 4);
     intake_turn = (intake_turn + 1) % 4;
     foreach (order[index]) begin
       int port = order[index];
-      if (intake_pending[port].size() == 0 || intake_queue[port].size() > 0 || !port_has_room(port)) continue;
-      if (load_after(intake_load_all, presented + 1, INTAKE_ALL_RATE) > INTAKE_ALL_RATE * INTAKE_DEPTH) continue;
+      if (intake_pending[port].size() == 0 || intake_queue[port].size() > 0) continue;
+      if (!intake_has_room()) continue;
       intake_queue[port].push_back(intake_pending[port].pop_front());
-      presented++;
     end
   endfunction
 
-  // The limiter keeps one event every 8 cycles in bursts of 4 over the
-  // ports and holds back an event whose port has used its own allowance.
+  // The limiter sends each event once it is due and the allowance has room
+  // for it.
   function automatic void drive_intake();
-    if (intake_limited) begin
-      if (intake_credit < INTAKE_SPACING * INTAKE_BURST) intake_credit++;
-    end
-    while (scheduled.size() > 0 && scheduled[0].due <= cycle &&
-           (!intake_limited || (intake_credit >= INTAKE_SPACING && port_has_room(event_port(scheduled[0].word))))) begin
+    while (scheduled.size() > 0 && scheduled[0].due <= cycle && (!intake_limited || intake_has_room()))
       send_now(scheduled.pop_front().word);
-      if (intake_limited) intake_credit -= INTAKE_SPACING;
-    end
+    hold_feed();
     shape_intake();
     for (int port = 0; port < 4; port++) begin
       intake_valid[port] <= intake_queue[port].size() > 0;
@@ -652,17 +727,16 @@ module odu_cae_tb;
     request.kind  = request_kind();
     request.sampled  = cycle;
 
+    while (bwd_window.size() > 0 && bwd_window[0] <= cycle - FRAME_CYCLES) void'(bwd_window.pop_front());
     if (bwd_req_valid) begin
       bwd_window.push_back(cycle);
       if (request.kind != REQUEST_ABSENT) begin
         bwd_outstanding_edge.push_back(cycle);
         bwd_outstanding_odu.push_back(bwd_req_odu);
-        model.backward_request(cycle, bwd_req_odu);
+        void'(model.backward_request(cycle, bwd_req_odu));
+        check_own_request(request);
       end
     end
-    while (bwd_window.size() > 0 && bwd_window[0] <= cycle - FRAME_CYCLES) void'(bwd_window.pop_front());
-    if (backward_rate_checked && bwd_window.size() > BACKWARD_RATE)
-      fail($sformatf("bench issued %0d backward requests in 1,024 cycles", bwd_window.size()));
     while (bwd_outstanding_edge.size() > 0 && bwd_outstanding_edge[0] < cycle - 16) begin
       void'(bwd_outstanding_edge.pop_front());
       void'(bwd_outstanding_odu.pop_front());
@@ -708,6 +782,12 @@ module odu_cae_tb;
         end else begin
           model.backward_response(owed.sampled, bwd_rsp_odu, bwd_rsp_err, bwd_rsp_bdi, bwd_rsp_bei);
           if (!bwd_rsp_err) bei_observed(bwd_rsp_odu, bwd_rsp_bei);
+          if (expected_at.exists(owed.sampled)) begin
+            if (bwd_rsp_err || bwd_rsp_bei != 16'(expected_at[owed.sampled]))
+              fail($sformatf("backward: ref %03h returns BEI %04h (error %b), expected exactly %04h", bwd_rsp_odu,
+                             bwd_rsp_bei, bwd_rsp_err, 16'(expected_at[owed.sampled])));
+            expected_at.delete(owed.sampled);
+          end
         end
       end else if (bwd_rsp_valid !== 1'b1 && expected) begin
         fail($sformatf("no backward response five cycles after the request for %03h", owed.odu));
@@ -715,6 +795,50 @@ module odu_cae_tb;
     end
 
     request_ring[cycle % 8] = request;
+  endfunction
+
+  // The bench's own backward load: 128 requests in any 1,024 cycles, 64 of
+  // them on one SRAM, and both spacing rules
+  function automatic void check_own_request(request_record_t request);
+    int    id    = reference_id(request.odu);
+    int    sram  = sram_of(id);
+    bit    breaks = 1'b0;
+    string text  = "";
+
+    while (own_requests.size() > 0 && own_requests[0].sampled <= cycle - REQUEST_SPACING)
+      void'(own_requests.pop_front());
+    foreach (own_requests[index]) begin
+      int earlier = reference_id(own_requests[index].odu);
+      if (earlier == id || (own_requests[index].sampled == cycle - 1 && sram >= 0 && sram_of(earlier) == sram))
+        breaks = 1'b1;
+    end
+    if (id >= 0) own_requests.push_back(request);
+    if (sram >= 0) begin
+      while (sram_window[sram].size() > 0 && sram_window[sram][0] <= cycle - FRAME_CYCLES)
+        void'(sram_window[sram].pop_front());
+      sram_window[sram].push_back(cycle);
+    end
+
+    // Expected response of the first directed request that breaks no rule
+    foreach (expected_ids[index])
+      if (expected_ids[index] == id && id >= 0 && !breaks) begin
+        expected_at[cycle] = expected_bei[index];
+        expected_ids.delete(index);
+        expected_bei.delete(index);
+        break;
+      end
+
+    if (!backward_load_checked) return;
+    if (bwd_window.size() > BACKWARD_RATE)
+      text = $sformatf("%0d backward requests in 1,024 cycles", bwd_window.size());
+    else if (sram >= 0 && sram_window[sram].size() > SRAM_RATE)
+      text = $sformatf("%0d backward requests to SRAM %0d in 1,024 cycles", sram_window[sram].size(), sram);
+    else if (breaks)
+      text = $sformatf("backward request for %03h breaks a spacing rule", request.odu);
+    if (text != "") begin
+      backward_overloads++;
+      if (backward_overloads <= 4) fail({"bench: backward load above the stated rules, ", text});
+    end
   endfunction
 
   // Counts of a response without an error, for the directed checks
@@ -745,6 +869,10 @@ module odu_cae_tb;
       void'(bwd_issued_edge.pop_front());
       void'(bwd_issued_odu.pop_front());
     end
+    while (bwd_timed_at.size() > 0 && bwd_timed_at[0] <= cycle) begin
+      void'(bwd_timed_at.pop_front());
+      bwd_queue.push_back(bwd_timed_odu.pop_front());
+    end
     if (bwd_queue.size() > 0) begin
       bit [11:0] odu = bwd_queue.pop_front();
       bwd_req_valid <= 1'b1;
@@ -758,17 +886,21 @@ module odu_cae_tb;
     end
   endfunction
 
-  // Workload intake
+  // Workload intake, one event every 12 cycles in bursts of up to 4
   function automatic void workload_cycle();
     if (!workload_on) return;
+    if (intake_credit < INTAKE_SPACING * INTAKE_BURST) intake_credit++;
     if (intake_credit >= INTAKE_SPACING * INTAKE_BURST && scheduled.size() == 0) begin
       int port  = cycle_random.below(4);
       int burst = 1 + cycle_random.below(INTAKE_BURST);
-      if (intake_queue[port].size() == 0)
+      if (intake_queue[port].size() == 0) begin
         for (int count = 0; count < burst; count++)
           schedule(cycle, random_event(random_id_on_port(port, cycle_random), cycle_random));
+        intake_credit -= INTAKE_SPACING * burst;
+      end
     end else if (intake_credit >= INTAKE_SPACING && scheduled.size() == 0 && cycle_random.chance(1, 4)) begin
       schedule(cycle, random_event(random_id(cycle_random), cycle_random));
+      intake_credit -= INTAKE_SPACING;
     end
   endfunction
 
@@ -831,6 +963,7 @@ module odu_cae_tb;
     workload_cycle();
     toggle_cycle();
     backward_cycle();
+    hold_read_cycle();
     backpressure_cycle();
 
     drive_intake();
@@ -1298,7 +1431,7 @@ module odu_cae_tb;
     hold_left[1] = 0;
     while (apb_background_busy) @(posedge clk);
     drain_intake();
-    while (bwd_queue.size() > 0) @(posedge clk);
+    while (bwd_queue.size() > 0 || bwd_timed_at.size() > 0) @(posedge clk);
   endtask
 
   task automatic finish_run();
@@ -1318,7 +1451,7 @@ module odu_cae_tb;
     $display("run %s: checked %0d responses (%0d with bwd_rsp_err), %0d sweep-field reads, %0d indirect reads, %0d counter reads",
              test_name, model.responses_checked, backward_errors_seen, model.fields_checked, model.reads_checked,
              model.counters_checked);
-    $display("run %s: %0d BEI responses checked, %0d left unchecked around %0d spacing conflicts or writes",
+    $display("run %s: %0d BEI responses checked, %0d left unchecked around indirect writes, %0d spacing conflicts",
              test_name, model.bei_checked, model.bei_skipped, model.conflicts_seen);
     $display("FIGURE cycles %0d", cycle);
     if (test_name == "workload") begin
@@ -1326,6 +1459,10 @@ module odu_cae_tb;
       $display("FIGURE workload_end_ns %0d", workload_end_ns);
     end
     if (in_rate) $display("FIGURE sweep_cycles %0d", sweep_max_seen);
+    if (test_name == "hold") begin
+      $display("FIGURE event_wait_cycles %0d", event_wait_max);
+      $display("FIGURE queue_free_min %0d", queue_free_min);
+    end
     $display("FIGURE backward_latency_cycles %0d", backward_latency_max);
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -1566,14 +1703,22 @@ module odu_cae_tb;
   endtask
 
   // Backward burst on the state bank of one word, which holds an indirect
-  // access to that bank off for about 128 cycles. Consecutive requests to
-  // one SRAM break a spacing rule, and each is counted as a conflict.
+  // access to that bank off for about 128 cycles. A request every other
+  // cycle to 64 words of the bank keeps the spacing rules, and the reads
+  // and their consumes take every cycle of the bank.
   task automatic hold_bank(int id);
+    int words[$];
     backward_on = 1'b0;
     wait_cycles(2);
-    while (bwd_window.size() > 0) @(posedge clk);
-    for (int count = 0; count < BACKWARD_RATE; count++)
-      bwd_queue.push_back(id_reference(LO_BASE + 4 * random.below(LO_COUNT / 4) + (id - LO_BASE) % 4));
+    while (backward_room() < BACKWARD_RATE) @(posedge clk);
+    while (words.size() < SRAM_RATE) begin
+      int word = LO_BASE + 4 * random.below(LO_COUNT / 4) + (id - LO_BASE) % 4;
+      if (!(word inside {words})) words.push_back(word);
+    end
+    foreach (words[index]) begin
+      bwd_timed_at.push_back(cycle + 4 + 2 * index);
+      bwd_timed_odu.push_back(id_reference(words[index]));
+    end
   endtask
 
   task automatic run_reset_apb();
@@ -1586,6 +1731,7 @@ module odu_cae_tb;
     backward_numerator = 1;
     backward_denominator = 16;
     provision_tree(HO_COUNT, 16, 96);
+    intake_limited = 1'b1;
     toggle_on = 1'b1;
     wait_frames(2);
 
@@ -1701,7 +1847,7 @@ module odu_cae_tb;
   endtask
 
   task automatic backward_once(int id);
-    bwd_queue.push_back(id_reference(id));
+    request_backward(id_reference(id));
     wait_cycles(8);
   endtask
 
@@ -1750,7 +1896,7 @@ module odu_cae_tb;
         code = ecc_encode(data, bits);
         for (int position = 0; position < bits; position++) begin
           indirect(OP_RAW_WRITE, space, id_reference(id), code ^ (64'b1 << position), access);
-          if (!provisioning) bwd_queue.push_back(id_reference(id));
+          if (!provisioning) request_backward(id_reference(id));
           indirect(OP_READ, space, id_reference(id), 64'h0, access);
         end
         indirect(OP_RAW_WRITE, space, id_reference(id), code, access);
@@ -1835,7 +1981,8 @@ module odu_cae_tb;
     wait_frames(1);
     clear_counters();
 
-    // Invalid events
+    // Invalid events, a burst outside the intake rule
+    intake_load_checked = 1'b0;
     foreach (bad_odus[index])
       for (int port = 0; port < 4; port++) begin
         send_now({4'd0, bad_odus[index], 48'h0000_0020_0001}, port);
@@ -1844,13 +1991,15 @@ module odu_cae_tb;
     for (int kind = 2; kind < 16; kind++)
       send_now({4'(kind), id_reference(LO_BASE + kind), 48'h0000_0020_0001}, kind % 4);
     drain_intake();
+    while (intake_load > 0) @(posedge clk);
+    intake_load_checked = 1'b1;
 
     // MO 72 fails
     schedule(cycle, defect_event(MO_BASE + 72, 21'h100000, 21'h100000));
 
     // Invalid backward requests
     foreach (bad_odus[index]) begin
-      bwd_queue.push_back(bad_odus[index]);
+      request_backward(bad_odus[index]);
       @(posedge clk);
     end
 
@@ -1973,6 +2122,7 @@ module odu_cae_tb;
     backward_numerator = 1;
     backward_denominator = 12;
     backward_valid_only = 1'b1;
+    intake_limited = 1'b1;
 
     // Partial tree
     provision(1, prov_field(12'h0, 4'b1111, 4'b0000, 1'b0, 1'b0));
@@ -2110,6 +2260,8 @@ module odu_cae_tb;
     if (model.conflicts_seen != 0)
       fail($sformatf("%0d burst requests broke a spacing rule", model.conflicts_seen));
     read_sweep_counters();
+    wait_frames(1);
+    backpressure_frames();
   endtask
 
   task automatic hold_ready(int port, int offset);
@@ -2122,8 +2274,7 @@ module odu_cae_tb;
 
   // A port may hold back its lane for 8 cycles in any 1,024, so a port that
   // moves from the LO level to the MO level skips a frame.
-  task automatic run_backpressure();
-    full_tree_toggling();
+  task automatic backpressure_frames();
     backward_on = 1'b1;
     backward_numerator = 1;
     backward_denominator = 9;
@@ -2155,10 +2306,11 @@ module odu_cae_tb;
     full_tree_toggling();
     calibrate_offsets();
 
-    // Events at the lane's word
+    // Events at the lane's word, two every 24 ranks, which the LO level
+    // passes at the rate of the intake rule
     for (int round = 0; round < 4; round++) begin
       frame = frame_now() + 1;
-      for (int rank = round; rank < LANE_LENGTH; rank += 16) begin
+      for (int rank = round; rank < LANE_LENGTH; rank += 24) begin
         for (int lane = 0; lane < 2; lane++) begin
           int position = (rank + 8 * lane < LANE_LENGTH) ? rank + 8 * lane : rank;
           int id = lane_id(lane, position);
@@ -2175,18 +2327,19 @@ module odu_cae_tb;
       int id = LO_BASE + random.below(LO_COUNT);
       bit [20:0] mask = 21'(1 << (5 * random.below(4)));
       int other = (port_of(id) + 1) % 4;
-      send_now(defect_event(id, mask, mask));
-      send_now(defect_event(id, mask, 21'h0));
-      send_now(random_event(random_id_on_port(other)), other);
+      intake_pending[port_of(id)].push_back(defect_event(id, mask, mask));
+      intake_pending[port_of(id)].push_back(defect_event(id, mask, 21'h0));
+      intake_pending[other].push_back(random_event(random_id_on_port(other)));
       wait_cycles(40);
     end
     wait_frames(2);
 
-    // Resend ahead of the lane
+    // Resend ahead of the lane. References 26 apart alternate between the
+    // lanes, so a round comes one event every 13 cycles in the LO level.
     intake_ready_checked = 1'b1;
-    for (int round = 0; round < 10; round++) begin
+    for (int round = 0; round < 26; round++) begin
       frame = frame_now() + 1;
-      for (int id = round; id < ODU_COUNT; id += 10) begin
+      for (int id = round; id < ODU_COUNT; id += 26) begin
         longint moment = visit_time(id, frame);
         bit [36:0] current = model.event_latest(id);
         if (moment < 0) moment = frame_mark(frame) + 500;
@@ -2223,7 +2376,7 @@ module odu_cae_tb;
         end
         foreach (targets[index]) begin
           wait_until(moments[index]);
-          if (!request_breaks_rule(targets[index]) && backward_room() > 0)
+          if (!request_breaks_rule(targets[index]) && backward_room() > 0 && sram_room(targets[index]) > 0)
             bwd_queue.push_back(id_reference(targets[index]));
         end
         wait_frames(1);
@@ -2243,6 +2396,275 @@ module odu_cae_tb;
       provision(id, prov);
     end
     wait_frames(2);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: hold
+  // ---------------------------------------------------------------------------
+
+  localparam int HOLD_FRAMES    = 6;
+  localparam int HOLD_PAUSE     = 110;
+  localparam int HOLD_FEED_START = 16;
+  localparam int HOLD_FEED_END  = 940;
+  localparam int HOLD_MO_READS  = 16;
+  localparam int HOLD_LISTS     = 3;
+  localparam int HOLD_CAPACITY  = QUEUE_DEPTH + HOLD_LISTS + 1 + 4 * INTAKE_DEPTH;
+
+  // BIP-8 counts of 1 or 2 on some levels, so that no read returns more
+  // than 8 of a level
+  function automatic bit [63:0] hold_event(int id);
+    bit [3:0]  levels = 4'(cycle_random.next()) | 4'(1 << cycle_random.below(4));
+    bit [15:0] counts = '0;
+    for (int level = 0; level < 4; level++) counts[4 * level +: 4] = 4'(1 + cycle_random.below(2));
+    return bip_event(id, levels, counts, cycle_random);
+  endfunction
+
+  // Events at the full allowance of the intake rule on one port, one at a
+  // time waiting for the shaper. In the MO level every fourth goes to mid
+  // SRAM 0, starting with the first, and the others to state bank 0, which
+  // an in-order queue holds behind the MO event. From the LO level of lane
+  // 0 on, all go to state bank 0. Even frames start with the burst term at
+  // the MO level, odd frames pause before the LO level so that the burst
+  // term lands on bank 0 as its hold starts. Every frame pauses from
+  // offset 940 so that the next one starts with the whole burst term.
+  function automatic void hold_feed();
+    int offset;
+    int frame;
+    if (!hold_feed_on || !model.phase_known) return;
+    offset = frame_offset();
+    frame  = frame_now() - hold_first_frame;
+
+    if (offset == TOGGLE_OFFSET) begin
+      toggle_value = !toggle_value;
+      intake_pending[port_of(0)].push_back(defect_event(0, 21'h100000, {toggle_value, 20'b0}, cycle_random));
+    end
+
+    if (frame < 0 || frame >= HOLD_FRAMES || intake_pending[hold_port].size() > 0) return;
+    if (offset >= HOLD_FEED_START && offset < hold_lo_start - (frame % 2 ? HOLD_PAUSE : 0)) begin
+      if (hold_mo_share % 4 == 0) begin
+        intake_pending[hold_port].push_back(hold_event(hold_mo_pool[hold_mo_turn % hold_mo_pool.size()]));
+        hold_mo_turn++;
+      end else begin
+        intake_pending[hold_port].push_back(hold_event(hold_lo_pool[hold_lo_turn % hold_lo_pool.size()]));
+        hold_lo_turn++;
+      end
+      hold_mo_share++;
+    end else if (offset >= hold_lo_start && offset < HOLD_FEED_END) begin
+      hold_mo_share = 0;
+      intake_pending[hold_port].push_back(hold_event(hold_lo_pool[hold_lo_turn % hold_lo_pool.size()]));
+      hold_lo_turn++;
+    end
+  endfunction
+
+  // 64 requests to mid SRAM 0 in the MO level and 64 to state bank 0 in the
+  // LO level, one every other cycle, at the same offsets in every frame
+  function automatic void hold_read_cycle();
+    int offset;
+    int lo_reads;
+    if (!hold_reads_on || !model.phase_known) return;
+    offset   = frame_offset();
+    lo_reads = hold_lo_start + 32;
+    if (offset >= HOLD_MO_READS && offset < HOLD_MO_READS + 2 * SRAM_RATE && (offset - HOLD_MO_READS) % 2 == 0) begin
+      bwd_queue.push_back(id_reference(hold_mo_pool[hold_mo_read_turn % hold_mo_pool.size()]));
+      hold_mo_read_turn++;
+    end
+    if (hold_lo_reads_on && offset >= lo_reads && offset < lo_reads + 2 * SRAM_RATE && (offset - lo_reads) % 2 == 0) begin
+      bwd_queue.push_back(id_reference(hold_lo_pool[hold_lo_read_turn % hold_lo_pool.size()]));
+      hold_lo_read_turn++;
+    end
+  endfunction
+
+  // EVENTS_APPLIED read over and over. Events accepted up to the start of a
+  // read and not counted by it were still waiting, so the oldest of the
+  // most recent of them gives a wait that some event at least reached,
+  // whatever the order of the lists.
+  task automatic hold_watch();
+    access_t access;
+    hold_watch_busy = 1'b1;
+    while (hold_watching) begin
+      int     applied;
+      int     accepted_by_start  = 0;
+      int     accepted_by_finish = 0;
+      indirect(OP_READ, SPACE_COUNTERS, 12'(COUNTER_EVENTS_APPLIED), 64'h0, access);
+      if (access.result != RESULT_OK) continue;
+      hold_reads++;
+      applied = int'(longint'(access.data[31:0]) - hold_base);
+      foreach (hold_accepted[index]) begin
+        if (hold_accepted[index] <= access.started) accepted_by_start++;
+        if (hold_accepted[index] <= access.finished) accepted_by_finish++;
+      end
+      if (applied >= 0 && applied < accepted_by_start) begin
+        longint waited = access.started - hold_accepted[applied];
+        if (waited > event_wait_max) event_wait_max = waited;
+        if (waited > EVENT_BOUND)
+          fail($sformatf("an accepted event waits more than 1,536 cycles: EVENTS_APPLIED counts %0d of the %0d events accepted by cycle %0d, the first of them at cycle %0d",
+                         applied, accepted_by_start, access.started, hold_accepted[applied]));
+      end
+      if (HOLD_CAPACITY - (accepted_by_finish - applied) < queue_free_min)
+        queue_free_min = HOLD_CAPACITY - (accepted_by_finish - applied);
+    end
+    hold_watch_busy = 1'b0;
+  endtask
+
+  // Pools on the port that carries the load: MO ODUs of mid SRAM 0 and LO
+  // ODUs of state bank 0
+  function automatic void hold_pools();
+    int best = 0;
+    int count [4] = '{0, 0, 0, 0};
+    for (int index = 0; index < MO_COUNT; index += 2) count[port_of(MO_BASE + index)]++;
+    for (int port = 1; port < 4; port++) if (count[port] > count[best]) best = port;
+    hold_port = best;
+    for (int index = 0; index < MO_COUNT; index += 2)
+      if (port_of(MO_BASE + index) == best) hold_mo_pool.push_back(MO_BASE + index);
+    for (int index = 0; index < LO_COUNT; index += 4)
+      if (port_of(LO_BASE + index) == best) hold_lo_pool.push_back(LO_BASE + index);
+  endfunction
+
+  // While init runs no event can be applied. Port 0 fills the queue, the
+  // head register of the list of state bank 1 and the merge register, and
+  // then its own pin register and FIFO. Each other port then fills its own.
+  task automatic hold_capacity();
+    int        expected [4];
+    int        total = 0;
+    longint    release_edge;
+    bit [31:0] value;
+
+    intake_ready_checked  = 1'b0;
+    intake_load_checked   = 1'b0;
+    wait_cycles(64);
+    #0.3 rst_n = 1'b0;
+    wait_cycles(8);
+    #0.3 rst_n = 1'b1;
+    release_edge = cycle + 1;
+    capacity_init_end = release_edge + 1 + INIT_CYCLES;
+    for (int port = 0; port < 4; port++) begin
+      expected[port] = (port == 0) ? QUEUE_DEPTH + 2 + INTAKE_DEPTH : INTAKE_DEPTH;
+      capacity_accepted[port] = 0;
+      capacity_fell[port] = -1;
+      capacity_rose[port] = -1;
+      capacity_early[port] = 0;
+    end
+    wait_until(release_edge + 8);
+    capacity_counting = 1'b1;
+
+    for (int port = 0; port < 4; port++) begin
+      for (int count = 0; count < expected[port] + 2; count++) begin
+        int id;
+        do id = LO_BASE + 4 * random.below(LO_COUNT / 4) + 1; while (port_of(id) != port);
+        send_now(defect_event(id, 21'(random.next()), 21'(random.next())), port);
+        total++;
+      end
+      while (capacity_fell[port] < 0 && cycle < release_edge + INIT_CYCLES) @(posedge clk);
+    end
+    wait_until(capacity_init_end + 1);
+
+    for (int port = 0; port < 4; port++) begin
+      if (capacity_fell[port] < 0)
+        fail($sformatf("capacity: intake%0d_ready never fell during init after %0d events, the stated capacity is %0d",
+                       port, capacity_accepted[port], expected[port]));
+      else if (capacity_accepted[port] != expected[port])
+        fail($sformatf("capacity: intake%0d accepted %0d events during init before ready fell, the stated capacity is %0d",
+                       port, capacity_accepted[port], expected[port]));
+      if (capacity_early[port] != 0)
+        fail($sformatf("capacity: intake%0d_ready rose at cycle %0d during init, with no event applied", port,
+                       capacity_rose[port]));
+    end
+    $display("run hold: capacity: ports accepted %0d %0d %0d %0d events during init, %0d %0d %0d %0d stated",
+             capacity_accepted[0], capacity_accepted[1], capacity_accepted[2], capacity_accepted[3],
+             expected[0], expected[1], expected[2], expected[3]);
+
+    drain_intake();
+    for (int port = 0; port < 4; port++)
+      if (capacity_rose[port] < 0) fail($sformatf("capacity: intake%0d_ready never rose after init", port));
+    $display("run hold: capacity: ready rose %0d %0d %0d %0d cycles after init", capacity_rose[0] - capacity_init_end,
+             capacity_rose[1] - capacity_init_end, capacity_rose[2] - capacity_init_end,
+             capacity_rose[3] - capacity_init_end);
+    capacity_counting = 1'b0;
+    settle();
+    wait_core_ready();
+    read_counter(COUNTER_EVENTS_APPLIED, value);
+    if (value != total) fail($sformatf("capacity: EVENTS_APPLIED reads %0d after %0d events taken in init", value, total));
+    establish_phase(prov_field(12'h0, 4'b0001, 4'b0000, 1'b0, 1'b0));
+  endtask
+
+  // Every MO and LO ODU under HO 0, whose server fail toggles once a frame,
+  // so every word of the tree is written back in every sweep
+  task automatic run_hold();
+    int        targets[$];
+    bit [31:0] value;
+    access_t   access;
+
+    establish_phase(prov_field(12'h0, 4'b0001, 4'b0000, 1'b0, 1'b0));
+    for (int index = 0; index < MO_COUNT; index++)
+      provision(MO_BASE + index, prov_field(12'h000, 4'(random.next()) | 4'b0001, 4'(random.next()), 1'b0, 1'b0));
+    for (int index = 0; index < LO_COUNT; index++)
+      provision(LO_BASE + index, prov_field({2'd1, 10'(index % MO_COUNT)}, 4'(random.next()) | 4'b0001,
+                                            4'(random.next()), 1'b0, 1'b0));
+    hold_pools();
+    targets = {hold_mo_pool, hold_lo_pool};
+
+    // LO level start of lane 0 with the MO reads in place
+    intake_limited = 1'b1;
+    toggle_on = 1'b1;
+    hold_reads_on = 1'b1;
+    wait_frames(1);
+    arrival_offset[LO_BASE] = -1;
+    wait_frames(2);
+    if (arrival_offset[LO_BASE] < 0) fail("bench: the first LO ODU of lane 0 got no command");
+    else hold_lo_start = int'(arrival_offset[LO_BASE] % FRAME_CYCLES);
+    hold_lo_reads_on = 1'b1;
+
+    // Base of EVENTS_APPLIED, with nothing in flight
+    wait_offset(TOGGLE_OFFSET + 16);
+    toggle_on = 1'b0;
+    drain_intake();
+    wait_cycles(32);
+    read_counter(COUNTER_EVENTS_APPLIED, value);
+    hold_base = value;
+    hold_accepted.delete();
+    hold_tracking = 1'b1;
+    tally_start(targets);
+    intake_ready_checked = 1'b1;
+    hold_first_frame = frame_now() + 1;
+    hold_feed_on = 1'b1;
+    hold_watching = 1'b1;
+    fork
+      hold_watch();
+    join_none
+
+    // Frames at the full load, with command holds in the MO and LO levels
+    wait_offset(0);
+    burst_counting = 1'b1;
+    for (int frame = 0; frame < HOLD_FRAMES; frame++) begin
+      fork
+        hold_ready(1, 40 + 8 * frame);
+        hold_ready(0, hold_lo_start + 60 + 8 * frame);
+      join
+      wait_offset(0);
+    end
+    hold_feed_on = 1'b0;
+    hold_reads_on = 1'b0;
+    burst_counting = 1'b0;
+    intake_ready_checked = 1'b0;
+    settle();
+    hold_watching = 1'b0;
+    while (hold_watch_busy) @(posedge clk);
+
+    read_counter(COUNTER_EVENTS_APPLIED, value);
+    if (value != hold_base + hold_accepted.size())
+      fail($sformatf("EVENTS_APPLIED rose by %0d for %0d events accepted in the held frames", value - hold_base,
+                     hold_accepted.size()));
+    $display("run hold: %0d events in %0d frames on port %0d, %0d EVENTS_APPLIED reads, LO level of lane 0 from offset %0d",
+             hold_accepted.size(), HOLD_FRAMES, hold_port, hold_reads, hold_lo_start);
+    $display("run hold: %0d of %0d backward responses in the held frames returned counts", burst_consumes,
+             burst_responses);
+    if (event_wait_max < 320) fail($sformatf("bench: no event was seen waiting for a held SRAM (%0d cycles at most)",
+                                             event_wait_max));
+    hold_tracking = 1'b0;
+    read_sweep_counters();
+    tally_close("held banks", targets);
+
+    hold_capacity();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2337,8 +2759,7 @@ module odu_cae_tb;
   // backward rate
   task automatic read_all(int ids[$], int spacing = 2);
     foreach (ids[index]) begin
-      while (backward_room() <= 0) @(posedge clk);
-      bwd_queue.push_back(id_reference(ids[index]));
+      request_backward(id_reference(ids[index]));
       wait_cycles(spacing);
     end
   endtask
@@ -2359,10 +2780,14 @@ module odu_cae_tb;
   endtask
 
   // Every count applied since the start must have come out exactly once
-  // when a read after the last event has returned the rest.
+  // when reads after the last event have returned the rest. A response
+  // returns at most 8 of a level, so a second read takes what the first
+  // left.
   task automatic tally_close(string phase, int ids[$]);
     int total = 0;
     settle();
+    read_all(ids);
+    wait_cycles(REQUEST_SPACING);
     read_all(ids);
     wait_cycles(16);
     foreach (ids[index]) begin
@@ -2375,14 +2800,14 @@ module odu_cae_tb;
       end
       tally_on[id] = 1'b0;
     end
-    $display("run bei: %s: %0d counts on %0d ODUs, each returned once", phase, total, ids.size());
+    $display("run %s: %s: %0d counts on %0d ODUs, each returned once", test_name, phase, total, ids.size());
   endtask
 
-  // Fillers ahead of the event in its port's FIFO and on one state bank
-  // hold it in the queue, so that the reads right after it come first. The
-  // fillers and the event are 12 events back to back on one port, the most
-  // that one port may carry in 12 cycles, and the next burst on that port
-  // comes 640 cycles later, so ready must stay high.
+  // Fillers ahead of the event in its port's FIFO and, for an LO event, in
+  // the list of its state bank hold it back, so that the reads right after
+  // it come first. The fillers and the event are 8 events back to back on
+  // one port, the whole burst term of the intake rule, and the next burst
+  // comes 160 cycles later, so ready must stay high.
   task automatic bei_delayed();
     int targets[$];
     int delayed_before = delayed_reads;
@@ -2417,110 +2842,6 @@ module odu_cae_tb;
     tally_close("delayed events", targets);
   endtask
 
-  // ODUs of a burst, 15 a port
-  function automatic void allowance_ids(ref int port_ids [4][$], ref int targets[$]);
-    for (int port = 0; port < 4; port++) begin
-      port_ids[port].delete();
-      for (int count = 0; count < 12; count++) port_ids[port].push_back(fresh_id(LEVEL_LO, port, count % 4));
-      for (int bank = 0; bank < 2; bank++) port_ids[port].push_back(fresh_id(LEVEL_MO, port, bank));
-      port_ids[port].push_back(fresh_id(LEVEL_HO, port));
-      targets = {targets, port_ids[port]};
-    end
-  endfunction
-
-  // Each ODU gets at most 3 events of 1 to 3 counts a level, so no count
-  // saturates between reads
-  function automatic void allowance_events(int port, int count, int port_ids [4][$]);
-    for (int index = 0; index < count; index++)
-      intake_pending[port].push_back(small_bip(port_ids[port][index % port_ids[port].size()], 3));
-  endfunction
-
-  // Reads of the burst's ODUs while the pending events go out
-  task automatic allowance_drain(int ids[$]);
-    fork
-      begin
-        wait_cycles(300);
-        read_all(ids, 4);
-      end
-      while (intake_pending[0].size() + intake_pending[1].size() + intake_pending[2].size() +
-             intake_pending[3].size() > 0) @(posedge clk);
-    join
-  endtask
-
-  function automatic void allowance_restart();
-    intake_load_peak_all = 0;
-    for (int port = 0; port < 4; port++) begin
-      intake_load_peak[port] = 0;
-      intake_streak_peak[port] = 0;
-    end
-  endfunction
-
-  // Bursts that take the whole intake allowance, from one port and then
-  // from all four. Only HO 0 is in service, so the sweep writes back
-  // little and holds no bank for long.
-  task automatic bei_full_allowance();
-    int        targets[$];
-    int        port_ids [4][$];
-    int        ids[$];
-    int        favoured = random.below(4);
-    int        events = 0;
-    bit [31:0] applied_before;
-    bit [31:0] applied_after;
-    bei_phase_begin();
-    read_counter(COUNTER_EVENTS_APPLIED, applied_before);
-    intake_ready_checked = 1'b1;
-
-    // One port: 12 events back to back and then one every 32 cycles, while
-    // the other three take what is left of the allowance of all four
-    allowance_ids(port_ids, ids);
-    tally_start(ids);
-    wait_offset(16);
-    allowance_restart();
-    intake_favoured = favoured;
-    allowance_events(favoured, INTAKE_DEPTH + 32, port_ids);
-    while (intake_pending[favoured].size() > 32) @(posedge clk);
-    for (int port = 0; port < 4; port++) if (port != favoured) allowance_events(port, 32, port_ids);
-    events += INTAKE_DEPTH + 4 * 32;
-    allowance_drain(ids);
-    wait_cycles(4);
-    $display("run bei: full allowance: port %0d carried %0d events back to back, load peaks %0d of %0d on the port and %0d of %0d over the ports",
-             favoured, intake_streak_peak[favoured], intake_load_peak[favoured], INTAKE_PORT_RATE * INTAKE_DEPTH,
-             intake_load_peak_all, INTAKE_ALL_RATE * INTAKE_DEPTH);
-    if (intake_streak_peak[favoured] != INTAKE_DEPTH || intake_load_peak[favoured] != INTAKE_PORT_RATE * INTAKE_DEPTH ||
-        intake_load_peak_all != INTAKE_ALL_RATE * INTAKE_DEPTH)
-      fail("bench: the burst of one port did not take the whole intake allowance");
-    targets = ids;
-
-    // Four ports from an empty allowance: 12 events in 3 cycles, then one
-    // every 8 cycles, in the LO level of the sweep
-    ids.delete();
-    allowance_ids(port_ids, ids);
-    tally_start(ids);
-    intake_favoured = -1;
-    while (intake_load_all > 0 || intake_load[0] > 0 || intake_load[1] > 0 || intake_load[2] > 0 ||
-           intake_load[3] > 0) @(posedge clk);
-    wait_offset(400);
-    allowance_restart();
-    for (int port = 0; port < 4; port++) allowance_events(port, 3 + 32, port_ids);
-    events += 4 * (3 + 32);
-    allowance_drain(ids);
-    wait_cycles(4);
-    $display("run bei: full allowance: four ports, load peaks %0d %0d %0d %0d of %0d a port and %0d of %0d over the ports",
-             intake_load_peak[0], intake_load_peak[1], intake_load_peak[2], intake_load_peak[3],
-             INTAKE_PORT_RATE * INTAKE_DEPTH, intake_load_peak_all, INTAKE_ALL_RATE * INTAKE_DEPTH);
-    if (intake_load_peak_all != INTAKE_ALL_RATE * INTAKE_DEPTH)
-      fail("bench: the burst of four ports did not take the whole intake allowance");
-    targets = {targets, ids};
-
-    intake_ready_checked = 1'b0;
-    settle();
-    read_counter(COUNTER_EVENTS_APPLIED, applied_after);
-    if (applied_after - applied_before != events)
-      fail($sformatf("EVENTS_APPLIED rose by %0d for %0d events at the full intake allowance",
-                     applied_after - applied_before, events));
-    tally_close("full allowance", targets);
-  endtask
-
   // Monitors that report only errored frames, and one read per ODU a frame
   task automatic bei_errored_frames();
     int targets[$];
@@ -2538,37 +2859,36 @@ module odu_cae_tb;
     tally_close("errored frames", targets);
   endtask
 
-  // Counts that pass 15 between reads
+  // Counts that pass 8 and 15 between reads. A response returns at most 8 a
+  // level and the rest is carried to the reads of later frames, while
+  // events keep adding.
   task automatic bei_saturation();
-    int targets[$];
+    int        targets[$];
+    bit [19:0] steps [2]    = '{{4'b1110, 16'h3190}, {4'b1100, 16'haf00}};
+    bit [15:0] returns [5]  = '{16'h5888, 16'h3887, 16'h8870, 16'h2700, 16'h0000};
     bei_phase_begin();
     for (int bank = 0; bank < 4; bank++) targets.push_back(fresh_id(LEVEL_LO, -1, bank));
     for (int bank = 0; bank < 2; bank++) targets.push_back(fresh_id(LEVEL_MO, -1, bank));
     for (int count = 0; count < 2; count++) targets.push_back(fresh_id(LEVEL_HO));
     intake_limited = 1'b1;
 
-    // 9 + 9, 15 + 15, 8 + 7 and 5 alone, then 3 and 1 after the read
+    // 9 + 9, 15 + 15, 8 + 7 and 5 on the four levels, then reads more than
+    // a frame apart, with 9, 1 and 3 added after the first and 15 and 10
+    // after the second
     foreach (targets[index]) begin
       schedule(cycle, bip_event(targets[index], 4'b1111, 16'h58f9));
       schedule(cycle, bip_event(targets[index], 4'b0111, 16'h07f9));
     end
-    settle();
-    foreach (targets[index]) bei_expected[targets[index]] = 16'h5fff;
-    read_all(targets);
-    foreach (targets[index]) schedule(cycle, bip_event(targets[index], 4'b1001, 16'h1003));
-    settle();
-    foreach (targets[index]) bei_expected[targets[index]] = 16'h1003;
-    read_all(targets);
-
-    // A read in between takes the first 9 out
-    for (int round = 0; round < 2; round++) begin
-      foreach (targets[index]) schedule(cycle, bip_event(targets[index], 4'b0010, 16'h0090));
+    for (int read = 0; read < 5; read++) begin
       settle();
-      foreach (targets[index]) bei_expected[targets[index]] = 16'h0090;
+      foreach (targets[index]) bei_expected[targets[index]] = returns[read];
       read_all(targets);
+      if (read < 2)
+        foreach (targets[index]) schedule(cycle, bip_event(targets[index], steps[read][19:16], steps[read][15:0]));
     end
 
-    // 10 stored and 8 more sent at the read
+    // 10 stored and 8 more sent at the read, which returns 8 and leaves 7
+    // or 10
     foreach (targets[index]) schedule(cycle, bip_event(targets[index], 4'b0100, 16'h0a00));
     settle();
     intake_limited = 1'b0;
@@ -2579,8 +2899,10 @@ module odu_cae_tb;
     end
     settle();
     read_all(targets);
+    wait_cycles(REQUEST_SPACING);
+    read_all(targets);
     wait_cycles(16);
-    $display("run bei: saturation: 15 returned for 18 to 30 applied on %0d ODUs", targets.size());
+    $display("run bei: saturation: 15 carried as 8, 7 and 0 over frames on %0d ODUs", targets.size());
   endtask
 
   // A read in each cycle around an event on the same word, from 2 cycles
@@ -2675,11 +2997,14 @@ module odu_cae_tb;
   endtask
 
   // Requests that break the spacing rules, each counted once in
-  // BACKWARD_CONFLICTS, and exact counts again after a clean read
+  // BACKWARD_CONFLICTS and answered with bwd_rsp_err, and the responses of
+  // every other request exact, also those of the same SRAM a few cycles
+  // before a break
   task automatic bei_conflicts();
     int        targets[$];
     int        sequence_ids[$];
     int        sequence_at[$];
+    bit [63:0] preload[$];
     bit [63:0] refill[$];
     bit [31:0] value;
     access_t   access;
@@ -2706,26 +3031,54 @@ module odu_cae_tb;
       int lo_t1  = fresh_id(LEVEL_LO, -1, 3);
       int lo_t2  = fresh_id(LEVEL_LO, -1, 3);
       int lo_t3  = fresh_id(LEVEL_LO, -1, 3);
+      int lo_a   = fresh_id(LEVEL_LO, -1, 0);
+      int lo_c   = fresh_id(LEVEL_LO, -1, 0);
+      int lo_b   = fresh_id(LEVEL_LO, -1, 0);
+      int mo_y   = fresh_id(LEVEL_MO, -1, 1);
+      int mo_c   = fresh_id(LEVEL_MO, -1, 1);
+      int lo_k1  = fresh_id(LEVEL_LO, -1, 2);
+      int lo_k2  = fresh_id(LEVEL_LO, -1, 2);
+      int lo_k3  = fresh_id(LEVEL_LO, -1, 2);
+      int lo_k4  = fresh_id(LEVEL_LO, -1, 2);
+      int lo_r   = fresh_id(LEVEL_LO, -1, 1);
+      int ho_p   = fresh_id(LEVEL_HO);
       int ids[$]     = '{mo_a, mo_a,  mo_b, mo_b2,  lo_x, lo_x2,  lo_y, lo_y,  lo_z, lo_z,  ho_h, ho_h, ho_h,
-                         ho_g, ho_g,  mo_e, mo_o,  lo_u, lo_v,  lo_w, mo_w,  lo_t1, lo_t2, lo_t3};
+                         ho_g, ho_g,  mo_e, mo_o,  lo_u, lo_v,  lo_w, mo_w,  lo_t1, lo_t2, lo_t3,
+                         lo_a, lo_c, lo_b,  mo_y, mo_c, mo_y,  lo_k1, lo_k2, lo_k3, lo_k4, lo_k2,
+                         lo_r, lo_r, lo_r, lo_r,  ho_p, ho_p, ho_p, ho_p};
       int offsets[$] = '{0, 1,        0, 1,         0, 1,         0, 5,        0, 8,        0, 1, 7,
-                         0, 8,        0, 1,         0, 1,         0, 1,        0, 1, 2};
+                         0, 8,        0, 1,         0, 1,         0, 1,        0, 1, 2,
+                         0, 2, 3,            0, 4, 7,             0, 1, 2, 3, 9,
+                         0, 7, 8, 16,             0, 1, 7, 15};
       int starts[$]  = '{0, 0,        1, 1,         2, 2,         3, 3,        4, 4,        5, 5, 5,
-                         6, 6,        7, 7,         8, 8,         9, 9,        10, 10, 10};
-      expected = 8;
+                         6, 6,        7, 7,         8, 8,         9, 9,        10, 10, 10,
+                         11, 11, 11,         12, 12, 12,          13, 13, 13, 13, 13,
+                         14, 14, 14, 14,          15, 15, 15, 15};
+      expected = 17;
       targets = '{mo_a, mo_b, mo_b2, lo_x, lo_x2, lo_y, lo_z, ho_h, ho_g, mo_e, mo_o, lo_u, lo_v, lo_w, mo_w,
-                  lo_t1, lo_t2, lo_t3};
+                  lo_t1, lo_t2, lo_t3, lo_a, lo_c, lo_b, mo_y, mo_c, lo_k1, lo_k2, lo_k3, lo_k4, lo_r, ho_p};
       foreach (ids[index]) begin
         sequence_ids.push_back(ids[index]);
         sequence_at.push_back(32 * starts[index] + offsets[index]);
       end
     end
 
+    // Counts of at most 8 a level, so the first response that reads a word
+    // returns them all and every later one nothing
+    tally_start(targets);
     intake_limited = 1'b1;
-    foreach (targets[index]) schedule(cycle, small_bip(targets[index], 15));
+    foreach (targets[index]) begin
+      preload.push_back(small_bip(targets[index], 8));
+      schedule(cycle, preload[index]);
+    end
     settle();
     indirect(OP_WRITE, SPACE_COUNTERS, 12'(COUNTER_BACKWARD_CONFLICTS), 64'h0, access);
+    foreach (targets[index]) begin
+      expected_ids.push_back(targets[index]);
+      expected_bei.push_back(int'(bip_counts(preload[index])));
+    end
 
+    backward_load_checked = 1'b0;
     begin
       longint start = cycle + 8;
       foreach (sequence_ids[index]) begin
@@ -2734,21 +3087,31 @@ module odu_cae_tb;
       end
     end
     wait_cycles(32);
+    backward_load_checked = 1'b1;
     read_counter(COUNTER_BACKWARD_CONFLICTS, value);
     if (value != expected)
       fail($sformatf("BACKWARD_CONFLICTS reads %0d after %0d requests that broke a spacing rule", value, expected));
     $display("run bei: conflicts: BACKWARD_CONFLICTS reads %0d, %0d expected", value, expected);
 
-    // A clean read takes the counts as found, and counts are exact again
+    // Only ODUs whose every request broke a rule still hold their counts,
+    // and the counts of the next events are exact
+    foreach (targets[index]) bei_expected[targets[index]] = 0;
+    foreach (expected_ids[index]) bei_expected[expected_ids[index]] = expected_bei[index];
+    $display("run bei: conflicts: %0d of %0d ODUs kept their counts through requests that broke a rule",
+             expected_ids.size(), targets.size());
+    if (expected_ids.size() != 7) fail($sformatf("bench: %0d ODUs were requested only in breaks, expected 7", expected_ids.size()));
+    expected_ids.delete();
+    expected_bei.delete();
     read_all(targets);
     foreach (targets[index]) begin
-      refill.push_back(small_bip(targets[index], 15));
+      refill.push_back(small_bip(targets[index], 8));
       schedule(cycle, refill[index]);
     end
     settle();
     foreach (targets[index]) bei_expected[targets[index]] = bip_counts(refill[index]);
     read_all(targets);
     wait_cycles(16);
+    tally_close("conflicts", targets);
   endtask
 
   // Reads before, during and after a core reset. Counts stored before it
@@ -2758,6 +3121,7 @@ module odu_cae_tb;
     int     targets[$];
     longint release_edge;
     bei_phase_begin();
+    intake_load_checked = 1'b0;
     mixed_ids(targets, 1);
     intake_limited = 1'b1;
     foreach (targets[index]) schedule(cycle, small_bip(targets[index], 15));
@@ -2788,6 +3152,8 @@ module odu_cae_tb;
     wait_core_ready();
     establish_phase(26'h0000_2001);
     tally_close("core reset", targets);
+    while (intake_load > 0) @(posedge clk);
+    intake_load_checked = 1'b1;
   endtask
 
   // bwd_req_odu holds one reference through a core reset, and that
@@ -2796,6 +3162,7 @@ module odu_cae_tb;
   // cleared, must read zero. Requests at edges r and r + 1 are sampled in
   // reset and get no response, later ones get bwd_rsp_err from init.
   task automatic bei_reset_history();
+    backward_load_checked = 1'b0;
     for (int offset = 0; offset < 5; offset++) begin
       int        id    = fresh_id(offset % 2 ? LEVEL_MO : LEVEL_LO);
       int        other = fresh_id(LEVEL_LO);
@@ -2849,7 +3216,6 @@ module odu_cae_tb;
     backward_on = 1'b0;
     wait_frames(1);
     bei_delayed();
-    bei_full_allowance();
     bei_errored_frames();
     bei_saturation();
     bei_same_cycle();
@@ -2956,22 +3322,36 @@ module odu_cae_tb;
     events_offered = 0;
     backward_hold_on = 1'b0;
     backward_hold_odu = 12'h0;
-    intake_load_all = 0;
-    intake_load_peak_all = 0;
+    intake_load = 0;
+    intake_load_peak = 0;
     intake_overloaded = 1'b0;
     intake_overloads = 0;
+    backward_overloads = 0;
+    hold_feed_on = 1'b0;
+    hold_reads_on = 1'b0;
+    hold_lo_reads_on = 1'b0;
+    hold_lo_start = 400;
+    hold_tracking = 1'b0;
+    hold_watching = 1'b0;
+    hold_watch_busy = 1'b0;
+    hold_mo_turn = 0;
+    hold_mo_share = 0;
+    hold_lo_turn = 0;
+    hold_mo_read_turn = 0;
+    hold_lo_read_turn = 0;
+    hold_reads = 0;
+    event_wait_max = 0;
+    queue_free_min = HOLD_CAPACITY;
+    capacity_counting = 1'b0;
     intake_favoured = -1;
     intake_turn = 0;
     for (int port = 0; port < 4; port++) begin
-      intake_load[port] = 0;
-      intake_load_peak[port] = 0;
       intake_streak[port] = 0;
       intake_streak_peak[port] = 0;
     end
     backward_latency_max = 0;
     backward_responses = 0;
     backward_errors_seen = 0;
-    backward_rate_checked = 1'b0;
     workload_on = 1'b0;
     backward_on = 1'b0;
     backward_numerator = 1;
@@ -3022,7 +3402,8 @@ module odu_cae_tb;
     cycle_random = new(seed + 1000);
     apb_random = new(seed + 2000);
     model.verbose = verbose;
-    backward_rate_checked = test_name != "overrun" && test_name != "reset_core";
+    backward_load_checked = !(test_name inside {"overrun", "reset_core", "random"});
+    intake_load_checked   = backward_load_checked;
 
     fork
       apb_server();
@@ -3038,7 +3419,7 @@ module odu_cae_tb;
       "invalid":      run_invalid();
       "races":        run_races();
       "worst":        run_worst();
-      "backpressure": run_backpressure();
+      "hold":         run_hold();
       "hierarchy":    run_hierarchy();
       "overrun":      run_overrun();
       "random":       run_random();
