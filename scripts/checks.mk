@@ -15,7 +15,8 @@ SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
-        cmd-port-bench cmd-port-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails check-eco check-eco-fails scan-shift-eco
+        cmd-port-bench cmd-port-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
+        check-eco check-eco-fails scan-shift-eco
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -138,9 +139,10 @@ bench-reset-fails:
 	done; echo "bench_fault: apb_bypass failed both reads at edges p and p + 1 as expected"
 	@$(call bench_fault,reset_faults,$(RESET_FAULT_DIR),core_bypass,reset_core,cmd[01]_valid fell before the command was taken)
 
-# Each copy holds one fault of intake_faults.py, in the RTL (FIFOs of 4
-# entries) or in the bench's own load control (shaper and limiter). The
-# target passes only if each fails its run first on the check aimed at it.
+# Each copy holds one fault of intake_faults.py, in the RTL (FIFOs one
+# entry deeper or shallower) or in the bench's own load control (shaper
+# and limiter). The target passes only if each fails its run first on the
+# check aimed at it.
 INTAKE_FAULT_DIR := $(CHECKS_DIR)/intake_faults
 
 # intake_fault FAULT, FOLDER, RUN, FIRST FAILURE
@@ -160,9 +162,32 @@ endef
 
 bench-intake-fails:
 	@mkdir -p $(INTAKE_FAULT_DIR)
-	@$(call intake_fault,depth,rtl,bei,intake[0-3]_ready low at a load inside the stated intake rate)
-	@$(call intake_fault,shaper,tb,bei,bench: intake load above the stated rate)
+	@$(call intake_fault,depth_more,rtl,hold,capacity: intake0 accepted 75 events during init before ready fell$(comma) the stated capacity is 74)
+	@$(call intake_fault,depth_less,rtl,hold,capacity: intake0 accepted 73 events during init before ready fell$(comma) the stated capacity is 74)
+	@$(call intake_fault,shaper,tb,hold,bench: intake load above the stated rate)
 	@$(call intake_fault,limiter,tb,workload,bench: intake load above the stated rate)
+
+# The hold run on the whole RTL of release 1.0, whose event queue issues in
+# arrival order across all SRAMs. The target passes only if the run fails
+# first on ready or on the wait of an accepted event.
+OLD_SCHEDULER_DIR    := $(CHECKS_DIR)/old_scheduler
+OLD_SCHEDULER_COMMIT := f083130
+
+bench-old-scheduler-fails:
+	@rm -rf $(OLD_SCHEDULER_DIR)
+	@python3 tests/cases/old_scheduler.py $(OLD_SCHEDULER_COMMIT) $(OLD_SCHEDULER_DIR) > /dev/null || exit 1; \
+	python3 scripts/four_state.py --design $(OLD_SCHEDULER_DIR)/design.json --runs hold --timeout $(CHECK_TIMEOUT) \
+	    --label old_scheduler --out $(OLD_SCHEDULER_DIR) --rtl-dir $(OLD_SCHEDULER_DIR)/rtl \
+	    -- $(CHECK_PIN) $(call SIM_RUN,$(OLD_SCHEDULER_DIR)/files.f,odu_cae_tb,$(THREADS)) \
+	    > $(OLD_SCHEDULER_DIR).log; status=$$?; \
+	head -n 1 $(OLD_SCHEDULER_DIR).log; \
+	grep -m 3 '^BENCH FAIL' $(OLD_SCHEDULER_DIR)/hold.log; \
+	if [ $$status -eq 1 ] && grep -Eq '^four_state: FAIL old_scheduler hold: .* first: [^:]*: (intake[0-3]_ready low at a load inside the stated intake rate|an accepted event waits more than 1,536 cycles)' \
+	        $(OLD_SCHEDULER_DIR).log; then \
+	    echo "old_scheduler: the hold run failed on the release 1.0 scheduler as expected"; \
+	else \
+	    echo "old_scheduler: FAIL the hold run did not fail on ready or on an event's wait"; exit 1; \
+	fi
 
 # ===========================================================================
 # Command FIFO unit bench

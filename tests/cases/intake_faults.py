@@ -7,24 +7,29 @@ import shutil
 import sys
 from pathlib import Path
 
-# depth    the intake FIFOs have 4 entries, the least the plan accepted,
-#          so ready falls when four ports burst at the allowance of 12
-# shaper   the bench's shaper ignores the allowance of a port, so its
-#          load leaves the rate in the full-allowance phase of the bei run
-# limiter  the bench's limiter ignores the allowance of a port, so the
-#          workload run loads one port beyond W / 32 + 12 again
+# depth_more  the intake FIFOs have one entry more than the RTL gives them
+# depth_less  the intake FIFOs have one entry less
+# shaper      the bench's shaper ignores the allowance of the intake rule,
+#             so its load leaves the rule at the full allowance of the
+#             hold run
+# limiter     the bench's limiter ignores the allowance, so the workload
+#             run sends its initial defects all at once
+def depth_by(step):
+    return lambda match: f"{match.group(1)}{int(match.group(2)) + step}"
+
+
 FAULTS = {
-    "depth": [
-        ("rtl/odu_cae.sv", r"parameter\s+int\s+INTAKE_FIFO_DEPTH\s*=\s*12",
-         "parameter int INTAKE_FIFO_DEPTH = 4"),
+    "depth_more": [
+        ("rtl/odu_cae.sv", r"(parameter\s+int\s+INTAKE_FIFO_DEPTH\s*=\s*)(\d+)", depth_by(1)),
+    ],
+    "depth_less": [
+        ("rtl/odu_cae.sv", r"(parameter\s+int\s+INTAKE_FIFO_DEPTH\s*=\s*)(\d+)", depth_by(-1)),
     ],
     "shaper": [
-        ("tb/odu_cae_tb.sv", r"intake_queue\[port\]\.size\(\)\s*>\s*0\s*\|\|\s*!port_has_room\(port\)\)",
-         "intake_queue[port].size() > 0)"),
+        ("tb/odu_cae_tb.sv", r"if \(!intake_has_room\(\)\) continue;", ""),
     ],
     "limiter": [
-        ("tb/odu_cae_tb.sv", r"\(intake_credit\s*>=\s*INTAKE_SPACING\s*&&\s*port_has_room\([^;]*\)\)\)\)\s*begin",
-         "intake_credit >= INTAKE_SPACING)) begin"),
+        ("tb/odu_cae_tb.sv", r"\(!intake_limited \|\| intake_has_room\(\)\)\)", "1'b1)"),
     ],
 }
 
