@@ -36,6 +36,7 @@ module bank_port
   input  logic                     window_active,
   input  logic [ADDRESS_WIDTH-1:0] window_start,
 
+  output logic                     event_open,
   input  logic                     event_request,
   input  logic [ADDRESS_WIDTH-1:0] event_address,
   output logic                     event_grant,
@@ -243,6 +244,16 @@ module bank_port
   assign event_grant    = !upper_busy && event_ok;
   assign indirect_grant = !upper_busy && indirect_ok;
   assign slot_read      = sweep_read || event_grant;
+
+  // The scheduler sees the room of the cycle before, from a register, and
+  // asks for a read only where the port had no write-back waiting.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_open <= 1'b0;
+    end else begin
+      event_open <= !drain_waiting && event_room;
+    end
+  end
 
   // Lower winner
   always_comb begin

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// bank_scheduler.sv : in-order event decode and read-modify-write
+// bank_scheduler.sv : per-SRAM event issue and read-modify-write
 // ---------------------------------------------------------------------------
 
 module bank_scheduler
@@ -7,15 +7,17 @@ module bank_scheduler
 (
   input  logic                         clk,
   input  logic                         reset,
-  input  logic                         scan_en,
   input  logic                         init_active,
 
-  input  logic                         event_valid,
-  output logic                         event_ready,
-  input  logic [63:0]                  event_data,
+  input  logic [EVENT_LISTS-1:0]       head_valid,
+  input  logic [EVENT_LISTS-1:0]       head_loading,
+  output logic [EVENT_LISTS-1:0]       head_take,
+  input  logic [EVENT_LISTS-1:0]       head_bip,
+  input  logic [EVENT_FIELD_WIDTH-1:0] head_field [EVENT_LISTS],
+  input  logic [3:0]                   head_index,
 
+  input  logic [5:0]                   port_open,
   output logic [5:0]                   port_request,
-  output logic [7:0]                   port_address,
   input  logic [5:0]                   port_grant,
   input  logic [STATE_WIDTH-1:0]       port_data [6],
   input  logic [5:0]                   port_uncorrectable,
@@ -34,130 +36,89 @@ module bank_scheduler
   output logic                         ho_bip,
   output logic [EVENT_FIELD_WIDTH-1:0] ho_field,
 
-  output logic                         events_invalid,
   output logic [1:0]                   events_applied
 );
 
-  // Ports 0 to 3 are the state banks and ports 4 and 5 the mid SRAMs.
+  // Ports and lists 0 to 3 are the state banks and 4 and 5 the mid SRAMs.
 
   // -------------------------------------------------------------------------
-  // Decode
+  // Requests
   // -------------------------------------------------------------------------
 
-  typedef struct packed {
-    logic                         ok;
-    logic                         bip;
-    logic [EVENT_FIELD_WIDTH-1:0] field;
-    logic [5:0]                   port;
-    logic [7:0]                   address;
-    logic [3:0]                   index;
-  } decoded_t;
+  // The request is a register and the bank port reads its address from the
+  // head register, so the port decides its grant from registers alone. The
+  // choice looks one cycle ahead, at the heads that will hold an event and
+  // at the ports that had room in the cycle before.
+  function automatic logic [5:0] next_turn(input logic [5:0] eligible, input logic [5:0] after);
+    logic [5:0] upper;
+    upper     = eligible & after;
+    next_turn = '0;
+    for (int p = 5; p >= 0; p--) begin
+      if (upper != '0 ? upper[p] : eligible[p]) begin
+        next_turn = 6'(1) << p;
+      end
+    end
+  endfunction
 
-  logic [11:0] reference;
-  logic [3:0]  kind;
-  decoded_t    decoded;
+  // Ports above the one asked
+  function automatic logic [5:0] above(input logic [5:0] turn);
+    above = '0;
+    for (int p = 1; p < 6; p++) begin
+      above[p] = above[p-1] | turn[p-1];
+    end
+  endfunction
 
-  assign kind      = event_data[EVENT_KIND_LSB +: 4];
-  assign reference = event_data[EVENT_REFERENCE_LSB +: REFERENCE_WIDTH];
+  // A grant can only be for the port asked in this cycle, and it comes late
+  // from the bank port. Both choices are therefore made from registers, and
+  // the grant picks one. The turn follows the request register, granted or
+  // not.
+  logic [5:0] open;
+  logic [5:0] kept;
+  logic [5:0] left;
+  logic [5:0] turn_kept;
+  logic [5:0] turn_left;
+  logic [5:0] after;
+  logic [5:0] after_last;
+  logic       granted;
 
-  always_comb begin
-    decoded.ok      = kind[3:1] == 3'd0 && reference_valid(reference);
-    decoded.bip     = kind[0];
-    decoded.field   = event_data[EVENT_FIELD_WIDTH-1:0];
-    decoded.port    = '0;
-    decoded.address = reference[9:2];
-    decoded.index   = reference[3:0];
-    if (reference[11:10] == 2'(LEVEL_LO)) begin
-      decoded.port[{1'b0, reference[1:0]}] = 1'b1;
-    end else if (reference[11:10] == 2'(LEVEL_MO)) begin
-      decoded.port[{2'b10, reference[0]}] = 1'b1;
-      decoded.address                     = {1'b0, reference[6:1], 1'b1};
+  assign after     = (port_request != '0) ? above(port_request) : after_last;
+  assign open      = init_active ? '0 : port_open;
+  assign kept      = (head_valid[5:0] | head_loading[5:0]) & open;
+  assign left      = ((head_valid[5:0] & ~port_request) | head_loading[5:0]) & open;
+  assign turn_kept = next_turn(kept, after);
+  assign turn_left = next_turn(left, after);
+  assign granted   = port_grant != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_request <= '0;
+      after_last   <= '1;
+    end else begin
+      port_request <= granted ? turn_left : turn_kept;
+      after_last   <= after;
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Head event and the one behind it
-  // -------------------------------------------------------------------------
+  assign head_take = {ho_write, port_grant};
 
-  // Two entries hold the head and the event behind it, and a pointer names
-  // the head. A grant then moves only the pointer and the valid bits, and
-  // the queue sees ready from registers, so one event a cycle can flow.
-  decoded_t   entry [2];
-  logic [1:0] entry_valid;
-  logic       pointer;
-  logic       fill;
-  decoded_t   head;
-  logic       head_valid;
-  logic       head_ho;
-  logic       head_leave;
-  logic       accept;
+  // -------------------------------------------------------------------------
+  // HO events
+  // -------------------------------------------------------------------------
 
   // An HO event waits for a cycle in which no backward read consumes the
   // flops of another HO ODU, because the flops take one write a cycle.
-  logic       ho_ready;
+  logic ho_ready;
 
-  assign head         = entry[pointer];
-  assign head_valid   = entry_valid[pointer];
-  assign head_ho      = head.ok && head.port == '0;
-  assign ho_ready     = !ho_consume || ho_consume_index == head.index;
-  assign head_leave   = head_valid && !init_active
-                     && (!head.ok || (head_ho && ho_ready) || (port_grant & head.port) != '0);
-  assign event_ready  = entry_valid != 2'b11;
-  assign accept       = event_valid && event_ready;
-  assign fill         = head_valid ? !pointer : pointer;
-  assign port_request = (head_valid && head.ok && !init_active) ? head.port : '0;
-  assign port_address = head.address;
+  assign ho_ready = !ho_consume || ho_consume_index == head_index;
+  assign ho_write = head_valid[HO_LIST] && !init_active && ho_ready;
+  assign ho_index = head_index;
+  assign ho_bip   = head_bip[HO_LIST];
+  assign ho_field = head_field[HO_LIST];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= '0;
-      pointer     <= 1'b0;
-    end else begin
-      if (accept) begin
-        entry_valid[fill] <= 1'b1;
-      end
-      if (head_leave) begin
-        entry_valid[pointer] <= 1'b0;
-        pointer              <= !pointer;
-      end
-    end
-  end
-
-  // The entries load once per event, so each sits behind a clock gate
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic entry_clock;
-
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (accept && fill == 1'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock)
-    );
-
-    decoded_t word;
-
-    always_ff @(posedge entry_clock) begin
-      word <= decoded;
-    end
-
-    assign entry[i] = word;
-  end
-
-  // -------------------------------------------------------------------------
-  // HO events and drops
-  // -------------------------------------------------------------------------
-
-  assign ho_write = head_valid && !init_active && head_ho && ho_ready;
-  assign ho_index = head.index;
-  assign ho_bip   = head.bip;
-  assign ho_field = head.field;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      events_invalid    <= 1'b0;
       events_applied[0] <= 1'b0;
     end else begin
-      events_invalid    <= head_leave && !head.ok;
       events_applied[0] <= ho_write;
     end
   end
@@ -168,26 +129,38 @@ module bank_scheduler
 
   // Stages 0 to 2 follow the bank port's read, the fetch register takes the
   // corrected word, and the result returns five cycles after the read.
+  // The event of the requested head is selected by the request register,
+  // ahead of the grant.
   logic [2:0]                   stage_valid;
   logic [2:0]                   stage_bip;
   logic [EVENT_FIELD_WIDTH-1:0] stage_field [3];
   logic [5:0]                   stage_port  [3];
-  logic                         issue;
+  logic                         request_bip;
+  logic [EVENT_FIELD_WIDTH-1:0] request_field;
 
-  assign issue = (port_grant & head.port) != '0 && head_valid && head.ok;
+  always_comb begin
+    request_bip   = 1'b0;
+    request_field = '0;
+    for (int p = 0; p < 6; p++) begin
+      if (port_request[p]) begin
+        request_bip   = request_bip | head_bip[p];
+        request_field = request_field | head_field[p];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], issue};
+      stage_valid <= {stage_valid[1:0], port_grant != '0};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_bip[0]   <= head.bip;
-    stage_field[0] <= head.field;
-    stage_port[0]  <= head.port;
+    stage_bip[0]   <= request_bip;
+    stage_field[0] <= request_field;
+    stage_port[0]  <= port_request;
     stage_bip[2:1] <= stage_bip[1:0];
     stage_field[1] <= stage_field[0];
     stage_field[2] <= stage_field[1];

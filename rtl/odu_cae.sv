@@ -83,18 +83,23 @@ module odu_cae
   // Intake and event queue
   // =========================================================================
 
-  logic [3:0]  intake_valid;
-  logic [3:0]  intake_ready;
-  logic [63:0] intake_data [4];
-  logic [3:0]  head_valid;
-  logic [3:0]  head_ready;
-  logic [63:0] head_data [4];
-  logic        merge_valid;
-  logic        merge_ready;
-  logic [63:0] merge_data;
-  logic        queue_valid;
-  logic        queue_ready;
-  logic [63:0] queue_data;
+  logic [3:0]                   intake_valid;
+  logic [3:0]                   intake_ready;
+  logic [63:0]                  intake_data   [4];
+  logic [3:0]                   head_valid;
+  logic [3:0]                   head_ready;
+  logic [63:0]                  head_data     [4];
+  logic                         merge_valid;
+  logic                         merge_ready;
+  logic [63:0]                  merge_data;
+  logic                         events_invalid;
+  logic [EVENT_LISTS-1:0]       queue_valid;
+  logic [EVENT_LISTS-1:0]       queue_loading;
+  logic [EVENT_LISTS-1:0]       queue_take;
+  logic [EVENT_LISTS-1:0]       queue_bip;
+  logic [EVENT_FIELD_WIDTH-1:0] queue_field   [EVENT_LISTS];
+  logic [7:0]                   queue_address [HO_LIST];
+  logic [3:0]                   queue_index;
 
   assign intake_valid   = {intake3_valid, intake2_valid, intake1_valid, intake0_valid};
   assign intake_data[0] = intake0_data;
@@ -136,14 +141,20 @@ module odu_cae
   );
 
   event_queue u_event_queue (
-    .clk       (clk),
-    .reset     (core_reset),
-    .in_valid  (merge_valid),
-    .in_ready  (merge_ready),
-    .in_data   (merge_data),
-    .out_valid (queue_valid),
-    .out_ready (queue_ready),
-    .out_data  (queue_data)
+    .clk            (clk),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .in_valid       (merge_valid),
+    .in_ready       (merge_ready),
+    .in_data        (merge_data),
+    .events_invalid (events_invalid),
+    .head_valid     (queue_valid),
+    .head_loading   (queue_loading),
+    .head_take      (queue_take),
+    .head_bip       (queue_bip),
+    .head_field     (queue_field),
+    .head_address   (queue_address),
+    .head_index     (queue_index)
   );
 
   // =========================================================================
@@ -184,8 +195,8 @@ module odu_cae
   logic [7:0]             indirect_address;
   logic [63:0]            indirect_code;
 
+  logic [5:0]             event_open;
   logic [5:0]             event_request;
-  logic [7:0]             event_address;
   logic [5:0]             event_grant;
   logic [STATE_WIDTH-1:0] event_port_data    [6];
   logic [5:0]             event_port_uncorrectable;
@@ -395,19 +406,20 @@ module odu_cae
   // Event scheduler
   // =========================================================================
 
-  logic       events_invalid;
   logic [1:0] events_applied;
 
   bank_scheduler u_bank_scheduler (
     .clk                (clk),
     .reset              (core_reset),
-    .scan_en            (scan_en),
     .init_active        (init_active),
-    .event_valid        (queue_valid),
-    .event_ready        (queue_ready),
-    .event_data         (queue_data),
+    .head_valid         (queue_valid),
+    .head_loading       (queue_loading),
+    .head_take          (queue_take),
+    .head_bip           (queue_bip),
+    .head_field         (queue_field),
+    .head_index         (queue_index),
+    .port_open          (event_open),
     .port_request       (event_request),
-    .port_address       (event_address),
     .port_grant         (event_grant),
     .port_data          (event_port_data),
     .port_uncorrectable (event_port_uncorrectable),
@@ -423,7 +435,6 @@ module odu_cae
     .ho_index           (ho_event_index),
     .ho_bip             (ho_event_bip),
     .ho_field           (ho_event_field),
-    .events_invalid     (events_invalid),
     .events_applied     (events_applied)
   );
 
@@ -504,8 +515,9 @@ module odu_cae
       .sweep_result_code     (lane_writeback_code[LANE]),
       .window_active         (tile_window_active[b]),
       .window_start          (tile_window_start[b]),
+      .event_open            (event_open[b]),
       .event_request         (event_request[b]),
-      .event_address         (event_address),
+      .event_address         (queue_address[b]),
       .event_grant           (event_grant[b]),
       .event_result_valid    (event_result_valid[b]),
       .event_result_write    (event_result_write),
@@ -568,6 +580,7 @@ module odu_cae
       .sweep_result_code     (32'd0),
       .window_active         (tile_window_active[b]),
       .window_start          (tile_window_start[b]),
+      .event_open            (),
       .event_request         (1'b0),
       .event_address         (8'd0),
       .event_grant           (),
@@ -648,8 +661,9 @@ module odu_cae
       .sweep_result_code     (lane_writeback_code[m]),
       .window_active         (mid_window_active[m]),
       .window_start          (mid_window_start[m]),
+      .event_open            (event_open[4+m]),
       .event_request         (event_request[4+m]),
-      .event_address         (event_address[6:0]),
+      .event_address         (queue_address[4+m][6:0]),
       .event_grant           (event_grant[4+m]),
       .event_result_valid    (event_result_valid[4+m]),
       .event_result_write    (event_result_write),

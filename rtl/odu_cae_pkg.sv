@@ -26,6 +26,10 @@ package odu_cae_pkg;
   localparam int EVENT_COUNT_LSB     = 0;
   localparam int EVENT_LEVEL_LSB     = 16;
 
+  // Event lists: state banks 0 to 3, mid SRAMs 4 and 5, HO flops 6
+  localparam int EVENT_LISTS = 7;
+  localparam int HO_LIST     = 6;
+
   // -------------------------------------------------------------------------
   // State word
   // -------------------------------------------------------------------------
