@@ -39,6 +39,8 @@ module backward_port
   logic        edge_valid;
   logic        edge_init;
   logic [11:0] edge_odu;
+  logic        edge_ok;
+  logic [6:0]  edge_source;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -54,36 +56,13 @@ module backward_port
   end
 
   // -------------------------------------------------------------------------
-  // Route to the bank port
-  // -------------------------------------------------------------------------
-
-  logic       edge_ok;
-  logic [6:0] edge_source;
-
-  assign edge_ok = reference_valid(edge_odu) && !edge_init;
-
-  always_comb begin
-    edge_source  = '0;
-    port_address = edge_odu[9:2];
-    if (edge_odu[11:10] == 2'(LEVEL_LO)) begin
-      edge_source[{1'b0, edge_odu[1:0]}] = 1'b1;
-    end else if (edge_odu[11:10] == 2'(LEVEL_MO)) begin
-      edge_source[{2'b10, edge_odu[0]}] = 1'b1;
-      port_address                      = {1'b0, edge_odu[6:1], 1'b1};
-    end else begin
-      edge_source[6] = 1'b1;
-    end
-  end
-
-  assign port_read = (edge_valid && edge_ok) ? edge_source[5:0] : '0;
-
-  // -------------------------------------------------------------------------
   // Delay line
   // -------------------------------------------------------------------------
 
   // The stages stand for the bank port's input register, the macro's capture
   // and the read data register, so HO requests keep the same timing.
   logic [2:0]  stage_valid;
+  logic        stage_known;
   logic [2:0]  stage_err;
   logic [6:0]  stage_source [3];
   logic [11:0] stage_odu    [3];
@@ -97,6 +76,7 @@ module backward_port
   end
 
   always_ff @(posedge clk) begin
+    stage_known     <= reference_valid(edge_odu);
     stage_err[0]    <= !edge_ok;
     stage_source[0] <= edge_source;
     stage_odu[0]    <= edge_odu;
@@ -106,16 +86,6 @@ module backward_port
     stage_odu[1]    <= stage_odu[0];
     stage_odu[2]    <= stage_odu[1];
   end
-
-  // -------------------------------------------------------------------------
-  // HO consume
-  // -------------------------------------------------------------------------
-
-  // The HO flops give up the counts they return at the edge that loads the
-  // response. Clearing counts that are zero changes nothing, so every HO
-  // response without an error consumes.
-  assign ho_consume       = stage_valid[2] && stage_source[2][6] && !stage_err[2];
-  assign ho_consume_index = stage_odu[2][3:0];
 
   // -------------------------------------------------------------------------
   // Request rules
@@ -131,6 +101,7 @@ module backward_port
   logic [11:0] earlier_odu [7];
   logic        repeated;
   logic        same_sram;
+  logic        breaking;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -165,18 +136,52 @@ module backward_port
     end
   end
 
-  assign same_sram = stage_valid[0] && reference_valid(stage_odu[0])
-                  && edge_odu[11:10] == stage_odu[0][11:10]
-                  && ((edge_odu[11:10] == 2'(LEVEL_LO) && edge_odu[1:0] == stage_odu[0][1:0])
-                   || (edge_odu[11:10] == 2'(LEVEL_MO) && edge_odu[0] == stage_odu[0][0]));
+  // The rules gate the read on its way to the bank port, so the SRAM of
+  // the request before comes from its one-hot route, ready at the edge.
+  assign same_sram = stage_valid[0] && stage_known && (edge_source[5:0] & stage_source[0][5:0]) != '0;
+
+  assign breaking = reference_valid(edge_odu) && (repeated || same_sram);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       conflict <= 1'b0;
     end else begin
-      conflict <= edge_valid && reference_valid(edge_odu) && (repeated || same_sram);
+      conflict <= edge_valid && breaking;
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Route to the bank port
+  // -------------------------------------------------------------------------
+
+  // A request that breaks a rule is answered with an error and reaches no
+  // bank port and no HO flops.
+  assign edge_ok = reference_valid(edge_odu) && !edge_init && !breaking;
+
+  always_comb begin
+    edge_source  = '0;
+    port_address = edge_odu[9:2];
+    if (edge_odu[11:10] == 2'(LEVEL_LO)) begin
+      edge_source[{1'b0, edge_odu[1:0]}] = 1'b1;
+    end else if (edge_odu[11:10] == 2'(LEVEL_MO)) begin
+      edge_source[{2'b10, edge_odu[0]}] = 1'b1;
+      port_address                      = {1'b0, edge_odu[6:1], 1'b1};
+    end else begin
+      edge_source[6] = 1'b1;
+    end
+  end
+
+  assign port_read = (edge_valid && edge_ok) ? edge_source[5:0] : '0;
+
+  // -------------------------------------------------------------------------
+  // HO consume
+  // -------------------------------------------------------------------------
+
+  // The HO flops give up the counts they return at the edge that loads the
+  // response. Clearing counts that are zero changes nothing, so every HO
+  // response without an error consumes.
+  assign ho_consume       = stage_valid[2] && stage_source[2][6] && !stage_err[2];
+  assign ho_consume_index = stage_odu[2][3:0];
 
   // -------------------------------------------------------------------------
   // Select and response register

@@ -310,7 +310,6 @@ module bank_port
   // the data of a read. A consume loads its data in the cycle of its decode
   // and keeps it through a cycle that a backward read takes.
   logic                  data_load;
-  logic                  consume_live;
   logic                  consume_raw;
   logic                  consume_merge;
   logic [CODE_WIDTH-1:0] consume_change;
@@ -319,7 +318,7 @@ module bank_port
   logic [CODE_WIDTH-1:0] data_source;
   logic [CODE_WIDTH-1:0] read_repaired;
 
-  assign data_load = init_active || consume_live
+  assign data_load = init_active || consume_due
                   || (!deferred_pending && (ready_any || result_pending || indirect_request));
   assign slot_word = slot_code[slot_select];
   assign next_data = data_source ^ consume_change;
@@ -454,7 +453,6 @@ module bank_port
       logic                     needed;
       logic                     late;
       logic                     live_done;
-      logic                     deferred_done;
       logic                     deferred_needed;
       logic                     deferred_late;
       logic                     deferred_link;
@@ -497,11 +495,10 @@ module bank_port
       assign read_consumed  = tag_consumed[2] || owner_before_2;
 
       assign consume_due   = tag_backward[2];
-      assign consume_live  = consume_due && !deferred_pending;
       assign consume_busy  = (|tag_backward) || deferred_pending;
       assign slot_select   = consume_due ? tag_link_slot[2] : ready_index;
-      assign consume_raw   = consume_live && !late;
-      assign consume_merge = consume_live && late;
+      assign consume_raw   = consume_due && !late;
+      assign consume_merge = consume_due && late;
 
       // The code is linear, so the 16 BEI bits of a clean code word change
       // by XOR with the encoding of the change alone.
@@ -517,15 +514,17 @@ module bank_port
         .code (change_code)
       );
 
-      assign consume_change = consume_live ? change_code : '0;
+      assign consume_change = consume_due ? change_code : '0;
 
       // A consume whose cycle a backward read takes is written in the next
-      // one, which the request rules keep free of backward reads.
+      // one. A backward read or a second consume in that cycle would need
+      // backward reads of one SRAM in consecutive cycles, which the backward
+      // port refuses.
       always_ff @(posedge clk) begin
         if (reset) begin
           deferred_pending <= 1'b0;
         end else begin
-          deferred_pending <= consume_live && backward_read;
+          deferred_pending <= consume_due && backward_read;
         end
       end
 
@@ -537,23 +536,20 @@ module bank_port
         deferred_address   <= tag_address[2];
       end
 
-      assign live_done       = consume_live && !backward_read;
-      assign deferred_done   = deferred_pending && !backward_read;
+      assign live_done       = consume_due && !backward_read;
       assign consume_address = deferred_pending ? deferred_address : tag_address[2];
-      assign consume_write   = (live_done && needed) || (deferred_done && deferred_needed);
+      assign consume_write   = (live_done && needed) || (deferred_pending && deferred_needed);
 
       // A slot that a backward read found is frozen until that read's consume
       // is written or dropped: it neither drains nor passes its result
       // straight on. A freeze outlasts a thaw in the same cycle, and a
-      // release ends both. A consume that a broken request rule drops only
-      // thaws its slot.
+      // release ends both.
       always_comb begin
         for (int i = 0; i < SLOTS; i++) begin
           consume_release[i] = (live_done && needed && late && tag_link_slot[2] == 2'(i))
-                            || (deferred_done && deferred_needed && deferred_late
+                            || (deferred_pending && deferred_needed && deferred_late
                                 && deferred_link_slot == 2'(i));
-          thaw[i]            = (consume_due && !(consume_live && backward_read)
-                                && tag_link[2] && tag_link_slot[2] == 2'(i))
+          thaw[i]            = (live_done && tag_link[2] && tag_link_slot[2] == 2'(i))
                             || (deferred_pending && deferred_link && deferred_link_slot == 2'(i));
           released[i]        = consume_release[i]
                             || (result_valid && result_slot == 2'(i) && (!result_write || drain_bypass))
@@ -581,7 +577,6 @@ module bank_port
     end else begin : g_no_consume
       assign read_consumed    = 1'b0;
       assign consume_due      = 1'b0;
-      assign consume_live     = 1'b0;
       assign consume_busy     = 1'b0;
       assign consume_raw      = 1'b0;
       assign consume_merge    = 1'b0;
