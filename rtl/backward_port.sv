@@ -178,8 +178,8 @@ module backward_port
   // -------------------------------------------------------------------------
 
   // The HO flops give up the counts they return at the edge that loads the
-  // response. Clearing counts that are zero changes nothing, so every HO
-  // response without an error consumes.
+  // response. Removing counts of zero changes nothing, so every HO response
+  // without an error consumes.
   assign ho_consume       = stage_valid[2] && stage_source[2][6] && !stage_err[2];
   assign ho_consume_index = stage_odu[2][3:0];
 
@@ -216,7 +216,7 @@ module backward_port
     response_odu <= stage_odu[2];
     response_err <= select_err;
     response_bdi <= select_err ? 4'd0 : select_field[19:16];
-    response_bei <= select_err ? 16'd0 : select_field[15:0];
+    response_bei <= select_err ? 16'd0 : returned_counts(select_field[15:0]);
   end
 
 endmodule

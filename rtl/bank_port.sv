@@ -446,7 +446,7 @@ module bank_port
       logic                     owner_before_1;
       logic                     owner_before_2;
       logic [15:0]              returned;
-      logic [15:0]              source_counts;
+      logic [15:0]              slot_counts;
       logic [15:0]              change;
       logic [STATE_WIDTH-1:0]   change_data;
       logic [CODE_WIDTH-1:0]    change_code;
@@ -501,13 +501,15 @@ module bank_port
       assign consume_merge = consume_due && late;
 
       // The code is linear, so the 16 BEI bits of a clean code word change
-      // by XOR with the encoding of the change alone.
-      assign returned      = read_data[BEI_LSB +: 16];
-      assign needed        = returned != '0 && !read_uncorrectable;
-      assign late          = tag_link[2] && slot_ready[tag_link_slot[2]];
-      assign source_counts = late ? code_counts(slot_word) : returned;
-      assign change        = source_counts ^ remove_counts(source_counts, returned);
-      assign change_data   = STATE_WIDTH'(change) << BEI_LSB;
+      // by XOR with the encoding of the change alone. Taking the returned
+      // counts from the read word itself clears exactly their bits, so that
+      // change is the returned counts.
+      assign returned    = returned_counts(read_data[BEI_LSB +: 16]);
+      assign needed      = returned != '0 && !read_uncorrectable;
+      assign late        = tag_link[2] && slot_ready[tag_link_slot[2]];
+      assign slot_counts = code_counts(slot_word);
+      assign change      = late ? slot_counts ^ remove_counts(slot_counts, returned) : returned;
+      assign change_data = STATE_WIDTH'(change) << BEI_LSB;
 
       secded_64_57_encode u_change (
         .data (change_data),

@@ -37,22 +37,24 @@ module ho_state
   // -------------------------------------------------------------------------
 
   // The counts are added once for the event's ODU and written to whichever
-  // ODU is hit. A backward read removes every count of the ODU whose flops it
-  // samples, at the edge that ends the sample. An event on that ODU in the
-  // same cycle is not in the response and adds to what is left. An event on
-  // another ODU waits for the next cycle.
+  // ODU is hit. A backward read removes the counts it returns, at most 8 a
+  // level, from the ODU whose flops it samples, at the edge that ends the
+  // sample. An event on that ODU in the same cycle is not in the response,
+  // saturates against the counts before the consume and keeps what it
+  // stored beyond the returned counts. An event on another ODU waits for
+  // the next cycle.
   logic [3:0]  count_index;
   logic        count_write;
-  logic [15:0] event_counts;
+  logic [15:0] stored_counts;
   logic [15:0] count_value;
 
-  assign count_index  = consume ? consume_index : event_index;
-  assign count_write  = consume || (event_write && event_bip);
-  assign event_counts = state[32'(event_index)*HO_STATE_WIDTH+BEI_LSB +: 16];
-  assign count_value  = add_counts(event_counts,
-                                   (event_write && event_bip) ? event_field[EVENT_LEVEL_LSB +: 4] : 4'h0,
-                                   event_field[EVENT_COUNT_LSB +: 16],
-                                   consume);
+  assign count_index   = consume ? consume_index : event_index;
+  assign count_write   = consume || (event_write && event_bip);
+  assign stored_counts = state[32'(count_index)*HO_STATE_WIDTH+BEI_LSB +: 16];
+  assign count_value   = add_counts(stored_counts,
+                                    (event_write && event_bip) ? event_field[EVENT_LEVEL_LSB +: 4] : 4'h0,
+                                    event_field[EVENT_COUNT_LSB +: 16],
+                                    consume);
 
   // -------------------------------------------------------------------------
   // Flops of each ODU

@@ -128,25 +128,29 @@ package odu_cae_pkg;
     end
   endfunction
 
+  // Counts that a backward response returns, at most 8 a level as one BEI
+  // field carries. Bits 2:0 of a count of 8 or more clear, one gate a bit.
+  function automatic logic [15:0] returned_counts(input logic [15:0] counts);
+    for (int l = 0; l < 4; l++) begin
+      returned_counts[4*l +: 4] = counts[4*l+3] ? 4'h8 : counts[4*l +: 4];
+    end
+  endfunction
+
   // BEI counts of the levels in the mask after an add that saturates at 15.
   // A consumed copy was returned by a backward read after it was read here,
-  // so it keeps only what this add stored beyond the returned counts.
+  // so it keeps what this add stored beyond the counts that read returned.
   function automatic logic [15:0] add_counts(input logic [15:0] counts,
                                              input logic [3:0]  levels,
                                              input logic [15:0] added,
                                              input logic        consumed);
-    logic [4:0] sum;
+    logic [15:0] returned;
+    logic [4:0]  sum;
+    logic [3:0]  total;
+    returned = returned_counts(counts);
     for (int l = 0; l < 4; l++) begin
-      sum = {1'b0, counts[4*l +: 4]} + {1'b0, added[4*l +: 4]};
-      if (levels[l] && consumed) begin
-        add_counts[4*l +: 4] = sum[4] ? ~counts[4*l +: 4] : added[4*l +: 4];
-      end else if (levels[l]) begin
-        add_counts[4*l +: 4] = sum[4] ? 4'hf : sum[3:0];
-      end else if (consumed) begin
-        add_counts[4*l +: 4] = 4'h0;
-      end else begin
-        add_counts[4*l +: 4] = counts[4*l +: 4];
-      end
+      sum   = {1'b0, counts[4*l +: 4]} + (levels[l] ? {1'b0, added[4*l +: 4]} : 5'd0);
+      total = sum[4] ? 4'hf : sum[3:0];
+      add_counts[4*l +: 4] = consumed ? total - returned[4*l +: 4] : total;
     end
   endfunction
 

@@ -367,22 +367,26 @@ module sweep_lane
   // Write-back
   // -------------------------------------------------------------------------
 
-  // A copy that a backward read consumed after the lane read it writes its
-  // counts back as zero, so that the write-back does not return them. The
-  // bank port writes the consume itself when the lane writes nothing.
+  // A copy that a backward read consumed after the lane read it writes back
+  // its counts less those the read returned, so that they are not returned
+  // again. The bank port writes the consume itself when the lane writes
+  // nothing.
   logic [STATE_WIDTH-1:0] new_state;
+  logic [15:0]            stored_counts;
   logic [15:0]            new_counts;
   logic [63:0]            new_code;
   logic                   evaluate;
   logic                   fetch_mo;
   logic                   fetch_lo;
 
-  assign new_counts = fetch_state_consumed ? 16'd0 : fetch_state[BEI_LSB +: 16];
-  assign new_state  = {fetch_state[STATE_WIDTH-1:TSF_BIT+1], sweep_field, new_counts,
-                       fetch_state[BEI_LSB-1:0]};
-  assign evaluate  = fetch_valid && in_service && good;
-  assign fetch_mo  = fetch_reference[11:10] == 2'(LEVEL_MO);
-  assign fetch_lo  = fetch_reference[11:10] == 2'(LEVEL_LO);
+  assign stored_counts = fetch_state[BEI_LSB +: 16];
+  assign new_counts    = fetch_state_consumed ? remove_counts(stored_counts, returned_counts(stored_counts))
+                                              : stored_counts;
+  assign new_state     = {fetch_state[STATE_WIDTH-1:TSF_BIT+1], sweep_field, new_counts,
+                          fetch_state[BEI_LSB-1:0]};
+  assign evaluate      = fetch_valid && in_service && good;
+  assign fetch_mo      = fetch_reference[11:10] == 2'(LEVEL_MO);
+  assign fetch_lo      = fetch_reference[11:10] == 2'(LEVEL_LO);
 
   secded_64_57_encode u_encode (
     .data (new_state),
