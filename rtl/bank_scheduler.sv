@@ -11,6 +11,7 @@ module bank_scheduler
 
   input  logic [EVENT_LISTS-1:0]       head_valid,
   input  logic [EVENT_LISTS-1:0]       head_loading,
+  input  logic [5:0]                   list_long,
   output logic [EVENT_LISTS-1:0]       head_take,
   input  logic [EVENT_LISTS-1:0]       head_bip,
   input  logic [EVENT_FIELD_WIDTH-1:0] head_field [EVENT_LISTS],
@@ -68,6 +69,12 @@ module bank_scheduler
     end
   endfunction
 
+  // Long lists first, so that a list that a hold has filled is asked
+  // whenever its head can take an event.
+  function automatic logic [5:0] first_class(input logic [5:0] eligible, input logic [5:0] long);
+    first_class = ((eligible & long) != '0) ? (eligible & long) : eligible;
+  endfunction
+
   // A grant can only be for the port asked in this cycle, and it comes late
   // from the bank port. Both choices are therefore made from registers, and
   // the grant picks one. The turn follows the request register, granted or
@@ -85,8 +92,8 @@ module bank_scheduler
   assign open      = init_active ? '0 : port_open;
   assign kept      = (head_valid[5:0] | head_loading[5:0]) & open;
   assign left      = ((head_valid[5:0] & ~port_request) | head_loading[5:0]) & open;
-  assign turn_kept = next_turn(kept, after);
-  assign turn_left = next_turn(left, after);
+  assign turn_kept = next_turn(first_class(kept, list_long), after);
+  assign turn_left = next_turn(first_class(left, list_long), after);
   assign granted   = port_grant != '0;
 
   always_ff @(posedge clk) begin

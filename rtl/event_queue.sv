@@ -16,6 +16,7 @@ module event_queue
 
   output logic [EVENT_LISTS-1:0]       head_valid,
   output logic [EVENT_LISTS-1:0]       head_loading,
+  output logic [HO_LIST-1:0]           list_long,
   input  logic [EVENT_LISTS-1:0]       head_take,
   output logic [EVENT_LISTS-1:0]       head_bip,
   output logic [EVENT_FIELD_WIDTH-1:0] head_field   [EVENT_LISTS],
@@ -158,6 +159,29 @@ module event_queue
         first[l] <= write_word;
       end else if (head_loading[l]) begin
         first[l] <= link[loaded_word];
+      end
+    end
+  end
+
+  // Words of each bank list in the register file. A list of 16 or more is
+  // long, and the scheduler asks long lists first.
+  logic [6:0] words [HO_LIST];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int l = 0; l < HO_LIST; l++) begin
+        words[l] <= '0;
+      end
+      list_long <= '0;
+    end else begin
+      for (int l = 0; l < HO_LIST; l++) begin
+        if (append[l] && !pick[l]) begin
+          words[l]     <= words[l] + 7'd1;
+          list_long[l] <= words[l] >= 7'd15;
+        end else if (pick[l] && !append[l]) begin
+          words[l]     <= words[l] - 7'd1;
+          list_long[l] <= words[l] >= 7'd17;
+        end
       end
     end
   end

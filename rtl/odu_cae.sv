@@ -95,6 +95,7 @@ module odu_cae
   logic                         events_invalid;
   logic [EVENT_LISTS-1:0]       queue_valid;
   logic [EVENT_LISTS-1:0]       queue_loading;
+  logic [HO_LIST-1:0]           queue_long;
   logic [EVENT_LISTS-1:0]       queue_take;
   logic [EVENT_LISTS-1:0]       queue_bip;
   logic [EVENT_FIELD_WIDTH-1:0] queue_field   [EVENT_LISTS];
@@ -150,6 +151,7 @@ module odu_cae
     .events_invalid (events_invalid),
     .head_valid     (queue_valid),
     .head_loading   (queue_loading),
+    .list_long      (queue_long),
     .head_take      (queue_take),
     .head_bip       (queue_bip),
     .head_field     (queue_field),
@@ -414,6 +416,7 @@ module odu_cae
     .init_active        (init_active),
     .head_valid         (queue_valid),
     .head_loading       (queue_loading),
+    .list_long          (queue_long),
     .head_take          (queue_take),
     .head_bip           (queue_bip),
     .head_field         (queue_field),
