@@ -5,7 +5,7 @@
 module odu_cae
   import odu_cae_pkg::*;
 #(
-  parameter int INTAKE_FIFO_DEPTH = 12
+  parameter int INTAKE_FIFO_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
