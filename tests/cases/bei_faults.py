@@ -17,7 +17,7 @@ from pathlib import Path
 # conflicts   two requests of one SRAM in consecutive cycles are not counted
 FAULTS = {
     "consume": [
-        ("bank_port.sv", r"assign\s+consume_change\s*=\s*consume_live[^;]*;", "assign consume_change = '0;"),
+        ("bank_port.sv", r"assign\s+consume_change\s*=\s*consume_due[^;]*;", "assign consume_change = '0;"),
         ("bank_port.sv", r"assign\s+read_consumed\s*=\s*tag_consumed[^;]*;", "assign read_consumed  = 1'b0;"),
         ("backward_port.sv", r"assign\s+ho_consume\s*=[^;]*;", "assign ho_consume       = 1'b0;"),
     ],
