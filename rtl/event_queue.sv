@@ -88,21 +88,28 @@ module event_queue
   endfunction
 
   // The next word to write is kept in a register, so that the register
-  // file's write address comes straight from a flop.
+  // file's write address comes straight from a flop. The next free mask and
+  // word are found both with and without this cycle's write, from registers,
+  // and the late decode of the merge register's event only picks one.
   logic [63:0] free;
+  logic [63:0] free_kept;
+  logic [63:0] free_written;
   logic [63:0] free_next;
   logic [5:0]  write_word;
   logic [5:0]  loaded_word;
+  logic        written;
 
   always_comb begin
-    free_next = free;
-    if (append != '0) begin
-      free_next[write_word] = 1'b0;
-    end
+    free_kept = free;
     if (head_loading != '0) begin
-      free_next[loaded_word] = 1'b1;
+      free_kept[loaded_word] = 1'b1;
     end
+    free_written             = free_kept;
+    free_written[write_word] = 1'b0;
   end
+
+  assign written   = append != '0;
+  assign free_next = written ? free_written : free_kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -111,8 +118,8 @@ module event_queue
       in_ready   <= 1'b1;
     end else begin
       free       <= free_next;
-      write_word <= lowest_of_64(free_next);
-      in_ready   <= free_next != '0;
+      write_word <= written ? lowest_of_64(free_written) : lowest_of_64(free_kept);
+      in_ready   <= written ? free_written != '0 : free_kept != '0;
     end
   end
 
@@ -252,7 +259,7 @@ module event_queue
 
   sram_64x64_1r1w u_sram (
     .clk           (clk),
-    .write_enable  (append != '0),
+    .write_enable  (written),
     .write_address (write_word),
     .write_data    (in_data),
     .read_enable   (pick != '0),
