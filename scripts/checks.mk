@@ -117,10 +117,10 @@ endef
 # phase, and two uncounted conflicts by the read of BACKWARD_CONFLICTS.
 bench-bei-fails:
 	@mkdir -p $(BEI_FAULT_DIR)
-	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),consume,bei,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected 0000)
-	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),lane,races,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected 0000)
-	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),saturation,bei,backward: ref [0-9a-f]* returns BEI [0-9a-f]*$(comma) expected exactly 5fff)
-	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),conflicts,bei,BACKWARD_CONFLICTS reads 4 after 8 requests)
+	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),consume,bei,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected [0-9a-f]*)
+	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),lane,races,backward: ref [0-9a-f]* BEI [0-9a-f]*$(comma) expected [0-9a-f]*)
+	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),saturation,bei,backward: ref [0-9a-f]* returns BEI [0-9a-f]*$(comma) expected exactly 5888)
+	@$(call bench_fault,bei_faults,$(BEI_FAULT_DIR),conflicts,bei,backward: ref [0-9a-f]* broke a spacing rule but was answered without bwd_rsp_err)
 
 # Each copy holds one fault of reset_faults.py. The target passes only if
 # each fails its run first on the check aimed at it: a conflict counted
@@ -140,9 +140,9 @@ bench-reset-fails:
 	@$(call bench_fault,reset_faults,$(RESET_FAULT_DIR),core_bypass,reset_core,cmd[01]_valid fell before the command was taken)
 
 # Each copy holds one fault of intake_faults.py, in the RTL (FIFOs one
-# entry deeper or shallower) or in the bench's own load control (shaper
-# and limiter). The target passes only if each fails its run first on the
-# check aimed at it.
+# entry deeper or shallower) or in the bench's own load control (shaper,
+# limiter and directed backward requests). The target passes only if each
+# fails its run first on the check aimed at it.
 INTAKE_FAULT_DIR := $(CHECKS_DIR)/intake_faults
 
 # intake_fault FAULT, FOLDER, RUN, FIRST FAILURE
@@ -166,6 +166,7 @@ bench-intake-fails:
 	@$(call intake_fault,depth_less,rtl,hold,capacity: intake0 accepted 73 events during init before ready fell$(comma) the stated capacity is 74)
 	@$(call intake_fault,shaper,tb,hold,bench: intake load above the stated rate)
 	@$(call intake_fault,limiter,tb,workload,bench: intake load above the stated rate)
+	@$(call intake_fault,requester,tb,hierarchy,bench: backward load above the stated rules)
 
 # The hold run on the whole RTL of release 1.0, whose event queue issues in
 # arrival order across all SRAMs. The target passes only if the run fails

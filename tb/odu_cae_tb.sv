@@ -2634,6 +2634,7 @@ module odu_cae_tb;
 
     // Frames at the full load, with command holds in the MO and LO levels
     wait_offset(0);
+    $display("run hold: held frames from cycle %0d", cycle);
     burst_counting = 1'b1;
     for (int frame = 0; frame < HOLD_FRAMES; frame++) begin
       fork
@@ -2968,6 +2969,71 @@ module odu_cae_tb;
     tally_close("read at an event", targets);
   endtask
 
+  // Reads of one SRAM every other cycle, so that each read takes the cycle
+  // of the consume before it and that consume is written in the next one.
+  // Counts of up to 15 leave a rest that only a correct consume keeps.
+  task automatic bei_deferred_consumes();
+    int        targets[$];
+    bit [63:0] loads[$];
+    bei_phase_begin();
+    for (int sram = 0; sram < SRAM_COUNT; sram++)
+      for (int count = 0; count < 8; count++)
+        targets.push_back(sram < 4 ? fresh_id(LEVEL_LO, -1, sram) : fresh_id(LEVEL_MO, -1, sram - 4));
+    tally_start(targets);
+    intake_limited = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      loads.delete();
+      foreach (targets[index]) begin
+        loads.push_back(small_bip(targets[index], 15));
+        schedule(cycle, loads[index]);
+      end
+      settle();
+      foreach (targets[index]) bei_expected[targets[index]] = bei_returned(bip_counts(loads[index]));
+      read_all(targets, 2);
+      wait_cycles(16);
+      foreach (targets[index])
+        bei_expected[targets[index]] = bip_counts(loads[index]) - bei_returned(bip_counts(loads[index]));
+      read_all(targets, 2);
+      wait_cycles(16);
+    end
+    tally_close("deferred consumes", targets);
+  endtask
+
+  // Events on one HO ODU around the consume of another, 8 indices apart,
+  // from 4 cycles before the read to 16 after it. An HO event waits while
+  // another HO ODU gives up its counts.
+  task automatic bei_ho_neighbours();
+    int targets[$];
+    bei_phase_begin();
+    for (int index = 1; index < 8; index++) begin
+      targets.push_back(index);
+      targets.push_back(index + 8);
+    end
+    tally_start(targets);
+    intake_limited = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      foreach (targets[index]) schedule(cycle, small_bip(targets[index], 4));
+      settle();
+      intake_limited = 1'b0;
+      for (int pair = 0; pair < 7; pair++) begin
+        int     offset   = 7 * round + pair - 4;
+        longint event_at = cycle + 8;
+        longint read_at  = event_at + offset;
+        wait_until(read_at < event_at ? read_at : event_at);
+        if (read_at < event_at) bwd_queue.push_back(id_reference(pair + 9));
+        else send_now(small_bip(pair + 1, 4));
+        wait_until(read_at < event_at ? event_at : read_at);
+        if (read_at < event_at) send_now(small_bip(pair + 1, 4));
+        else bwd_queue.push_back(id_reference(pair + 9));
+        wait_cycles(40);
+      end
+      intake_limited = 1'b1;
+      settle();
+      read_all(targets, 2);
+    end
+    tally_close("HO neighbours", targets);
+  endtask
+
   // Reads and events while the APB side is reset, and a read of an HO ODU
   // in the first cycle after the APB reset ends
   task automatic bei_apb_reset();
@@ -3219,6 +3285,8 @@ module odu_cae_tb;
     bei_errored_frames();
     bei_saturation();
     bei_same_cycle();
+    bei_deferred_consumes();
+    bei_ho_neighbours();
     bei_apb_reset();
     bei_conflicts();
     bei_core_reset();

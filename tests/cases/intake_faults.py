@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# intake_faults.py : RTL and bench copies with one intake fault
+# intake_faults.py : RTL and bench copies with one intake or load fault
 # ---------------------------------------------------------------------------
 import re
 import shutil
@@ -14,6 +14,8 @@ from pathlib import Path
 #             hold run
 # limiter     the bench's limiter ignores the allowance, so the workload
 #             run sends its initial defects all at once
+# requester   the bench's directed backward requests wait only for the
+#             rate, so the hierarchy run breaks a spacing rule
 def depth_by(step):
     return lambda match: f"{match.group(1)}{int(match.group(2)) + step}"
 
@@ -27,6 +29,10 @@ FAULTS = {
     ],
     "shaper": [
         ("tb/odu_cae_tb.sv", r"if \(!intake_has_room\(\)\) continue;", ""),
+    ],
+    "requester": [
+        ("tb/odu_cae_tb.sv", r"while \(backward_room\(\) <= 0 \|\| \(id >= 0 && \(sram_room\(id\) <= 0 \|\| request_breaks_rule\(id\)\)\)\)",
+         "while (backward_room() <= 0)"),
     ],
     "limiter": [
         ("tb/odu_cae_tb.sv", r"\(!intake_limited \|\| intake_has_room\(\)\)\)", "1'b1)"),
