@@ -232,10 +232,10 @@ ID     Failing case                               Severity Fix or reason for non
 ====== ========================================== ======== ========================================== ======================
 B6     With 128 backward requests on one state    high     At most 64 of the 128 requests in any      review arithmetic;
        bank, their consumes, every word written            1,024 cycles go to one SRAM (sections 5.4  worst (64 a bank);
-       back and events at W/8 to the same bank,            and 5.6), which leaves a bank 928 accesses events at W/8 on one
-       the bank needs about 1,056 accesses in              and the free cycles that the events need.  bank over several
-       1,024 cycles. Events then fall behind by                                                       frames not run
-       about 32 a frame, and intakeN_ready falls
+       back and events at W/8 to the same bank,            and 5.6), which leaves a bank 928 accesses hold (the intake rule
+       the bank needs about 1,056 accesses in              and the free cycles that the events need.  aimed at one bank for
+       1,024 cycles. Events then fall behind by            Section 5.1 now derives the intake rule    six frames)
+       about 32 a frame, and intakeN_ready falls           from the longest hold (section 6).
        within the rates of section 5.1.
 B7     The worst run never loaded the binding     medium   With the rule of B6 the binding case is 64 worst
        case of the sweep budget: its bursts put            reads and consumes on each of a lane's two
@@ -247,10 +247,12 @@ R7     Section 5.5 named only reads within two    medium   Every entry that hold
        read 3 to 5 cycles before it, built as              already do; the 5-cycle read-to-result
        written, loses the event or returns a               latency is stated (section 5.5).
        count twice.
-R8     A request that breaks the SRAM spacing     medium   Section 5.4 and the interface document     bei (conflicts phase;
-       rule can drop the consume of the ODU of             name that ODU as the one at risk. The      the case itself not
-       that SRAM requested 3 cycles before, whose          bench's allowance after a conflict is not  reached)
-       own request broke no rule.                          widened.
+R8     A request that breaks the SRAM spacing     medium   Fixed in release 1.1. A request that       bei (a breaking
+       rule can drop the consume of the ODU of             breaks a rule reads nothing, makes no      request 3 cycles
+       that SRAM requested 3 cycles before, whose          consume and is answered with bwd_rsp_err,  after a rule-abiding
+       own request broke no rule.                          so it changes no other response or         one, chains, repeats,
+                                                           consume (section 5.4). The bench's         HO), with every
+                                                           allowance after a conflict is removed.     response checked
 R9     The interface document bounded saturation  low      The bound is restated per ODU and level as bei (saturation phase)
        by a sum that has no meaning at the pins.           the counts accepted and not returned plus
                                                            those of the last response.
@@ -258,10 +260,10 @@ R10    Two requests for one HO ODU within 8       low      The ordering table no
        cycles are counted in BACKWARD_CONFLICTS,           counted and that no count is returned
        while the ordering table described them as          twice.
        a normal case.
-R11    A late event and a missed read can push a  low      None in the design. The interface document none
-       level past 15 at legal rates, and a                 says that a response returns 0 to 15 and
-       response can return 9 to 15, which one              that the transmit overhead processor
-       G.709 BEI field does not carry.                     spreads a value above 8 over later frames.
+R11    A late event and a missed read can push a  low      Fixed in release 1.1. A response returns   bei (counts above 8
+       level past 15 at legal rates, and a                 at most 8 a level and removes exactly      carried over frames
+       response can return 9 to 15, which one              that, and the rest stays stored for later  on HO, MO and LO
+       G.709 BEI field does not carry.                     frames (sections 3.2 and 5.4).             ODUs)
 ====== ========================================== ======== ========================================== ======================
 
 5. Review of the Intake FIFO Depth
@@ -276,20 +278,20 @@ listed in the following table.
 ====== ========================================== ======== ========================================== ======================
 ID     Failing case                               Severity Fix or reason for none                     Covered by
 ====== ========================================== ======== ========================================== ======================
-D1     With every word written back, state bank   high     Open at any depth, not caused by the       none; worst case not
-       0 is held for about 640 cycles by the               change. The specification now states       simulated
-       sweep, 64 backward reads and their                  the condition of the rate rule (no wait
-       consumes. Ports 1 to 3 fill the 69 places           over about 540 cycles) and the worst case
-       behind the FIFOs by cycle 464, and port 0           (section 5.1). The fix, issuing events in
-       then lowers ``intake0_ready`` near cycle            order per SRAM, is not built.
-       554, inside the rule of section 5.1. An MO
+D1     With every word written back, state bank   high     Fixed in release 1.1. Events issue in      hold (six frames, no
+       0 is held for about 640 cycles by the               order per SRAM from seven lists, and the   ready low, largest
+       sweep, 64 backward reads and their                  intake rule is derived from the longest    wait 623 cycles);
+       consumes. Ports 1 to 3 fill the 69 places           hold with no condition on the engine's     bench-old-scheduler
+       behind the FIFOs by cycle 464, and port 0           own waits (sections 5.1 and 5.2, and       -fails (ready low on
+       then lowers ``intake0_ready`` near cycle            section 6 below).                          release 1.0); bank
+       554, inside the rule of section 5.1. An MO                                                     issue model
        event at the head when the MO level starts
        and LO events behind it give the same with
        no backward reads (about 720 cycles).
-D2     The waits of D1 repeated every frame (MO   high     Open, as D1. Section 5.2 and the           none
-       level, then LO level, with the backward             interface document now bound the time to
-       rate on those SRAMs) leave the scheduler            apply an event only outside this repeated
-       about 30 events a frame, so an accepted             case.
+D2     The waits of D1 repeated every frame (MO   high     Fixed in release 1.1 with D1. Every        hold (the worst case
+       level, then LO level, with the backward             accepted event is applied within 1,536     repeated for six
+       rate on those SRAMs) leave the scheduler            cycles in every frame (section 5.2).       frames)
+       about 30 events a frame, so an accepted
        event waits about 4,000 cycles against
        the 2,048 of section 5.2.
 D3     The testbench kept a depth of 16, and its  low      The bench takes the depth of 12, and the   bei (full allowance);

@@ -85,3 +85,33 @@ moves, and the worst FF hold of the second is the scan input of the APB
 chain, which routing brought from +10.1 ps at global route to +1.5 ps.
 The rate rule of the specification's section 5.1 follows the depth, so the
 monitors may now send bursts 4 events shorter without backpressure.
+
+5. Depth After Per-SRAM Event Issue
+===================================
+
+Release 1.1 issues events in order per SRAM from seven lists in the event
+queue's register file (specification, section 5.1). The link table, the
+free mask, the seven head registers and the list pointers added about
+1,000 registers and 1,300 synthesized cells, and the first floorplan of the
+lists read a starting utilization of 55.09% in the frozen outline. One more
+step of four entries, from 12 to 8, brought it back into the band. The
+figures are listed in the following table. The first two columns are
+sizing runs (``make floorplan`` with ``SYNTH_PARAMETERS``, 4 threads) on the
+lists alone, and the last is the flow of the release candidate's RTL,
+which adds the error response of rule-breaking backward requests and the
+return of at most 8 counts, at 8 threads.
+
+============================== ============ ============ ============ ============
+Figure                         Release 1.0, Lists,       Lists,       Release 1.1
+                               depth 12     depth 12     depth 8      RTL, depth 8
+============================== ============ ============ ============ ============
+Synthesized cells              41,119       44,307       42,389       43,071
+Registers                      11,997       12,780       11,748       11,749
+Synthesized area (um2)         11,600.6     12,050.6     11,663.9     11,710.1
+Starting utilization           52.98%       55.09%       53.16%       53.36%
+============================== ============ ============ ============ ============
+
+At a depth of 8 the intake rule of section 5.1 allows W / 12 + 8 events in
+any W cycles. The rule no longer depends on the FIFOs to ride out a long
+hold, since the lists take the rate term, so the shallower FIFOs only
+shorten the burst that the monitors may send without backpressure.
