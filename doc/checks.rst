@@ -56,10 +56,10 @@ changed. The SRAMs and ``ICGx1`` use the project's models. Repair
 resized the clock gates of the routed netlist to ``ICGx2`` up to
 ``ICGx8DC``, and these come from the kit.
 
-The results in this document come from the build of the closure run
-(``runs/closure_signoff.rst``, commit ``ecbb4d6``), whose synthesized
-netlist holds 41,108 cells and whose routed layout holds 49,941 cells
-without fill and taps.
+The results in this document come from the build of the release 1.1 run
+(``runs/release_1_1.rst``, commit ``4eb987d``), whose synthesized netlist
+holds 43,060 cells and whose routed layout holds 51,412 cells without fill
+and taps.
 
 2. Scan Shift
 =============
@@ -73,7 +73,7 @@ edge it samples ``scan_out`` and sets the next bit of every ``scan_in``.
 The bits form alternating ones and zeros, inverted from bit 32 over a
 window of 4 bits plus the chain number, which gives each chain a
 different marker. The run lasts twice the longest chain plus 256 cycles,
-3,214 cycles on the current netlist. A chain passes when every sample
+3,140 cycles on the current netlist. A chain passes when every sample
 from its length on equals the bit sent that many cycles earlier, inverted
 where the last flop of the chain holds the inverted bit. A chain that
 fails is matched against every scan input, delay and polarity, and the
@@ -122,19 +122,19 @@ and the SRAMs are left out. A master that is neither an ASAP7 standard
 cell nor a listed SRAM stops the check. The figures are read from the
 ``FIGURE`` lines of all twelve testbench runs on the RTL, which run in
 four states and must each pass. The overrun run prints no sweep figure.
-The targets and the results on the layout of the closure run are given in
+The targets and the results on the layout of the release 1.1 run are given in
 the following table.
 
 ================================ ============= ===================== ==========
 Target                           Limit         Result                Verdict
 ================================ ============= ===================== ==========
-SLVT share of counted cells      28%           5.2% (2,589/49,941)   pass
+SLVT share of counted cells      28%           2.6% (1,332/51,412)   pass
 Backward response, largest       5 cycles      5 cycles, every run   pass
-Sweep, largest                   1,024 cycles  855 cycles (worst)    pass
+Sweep, largest                   1,024 cycles  983 cycles (hold)     pass
 ================================ ============= ===================== ==========
 
-Of the 49,941 counted cells 16,859 are LVT and 30,493 RVT. The count
-left out 295,239 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
+Of the 51,412 counted cells 16,785 are LVT and 33,295 RVT. The count
+left out 295,181 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
 
 5. Command FIFO
 ===============
@@ -164,7 +164,7 @@ mutant check, which builds and runs it on the RTL. The check draws its
 mutants in the flattened top only, so the bench catches none of them, and
 the mutant of ``cmd_port`` that ties ``push_ready`` high stays a survivor
 (29 of 30 caught over all modules and 20 of 20 in control logic, in the
-closure run).
+release 1.1 run).
 A proof by induction shows that this mutant cannot be seen at the ports
 of odu_cae, because the lane never offers a push while all 8 entries are
 in use (odu_cae Protocol Models, section 8).
@@ -200,7 +200,7 @@ counted and not judged, and ``--gaps`` lists them too. The check fails on
 any violation of either rule, on a GDS that cannot be read, and when no
 SRAM or no M4 shape is found.
 
-The results on the GDS of the closure run are given in the following
+The results on the GDS of the release 1.1 run are given in the following
 table.
 
 ======================================== ======================
@@ -208,18 +208,21 @@ Figure                                   Result
 ======================================== ======================
 SRAMs                                    11
 Abstract M4 shapes                       2,369
-Routed M4 shapes touching an abstract    6,077
+Routed M4 shapes touching an abstract    6,072
 Gaps under 40 nm inside the abstracts    284, each 24 nm
-Bare pins under 44 nm                    6, each 24 nm
+Bare pins under 44 nm                    11, each 24 nm
 Violations of 40 nm spacing              0
 Violations of 44 nm width                0
 ======================================== ======================
 
 The 284 gaps lie in the ten fakeram macros and are the places of the
 sign-off's M4.S.2 markers. The ``fakeregfile_64x64`` abstract leaves
-72 nm and has none. The 6 bare pins are ``rdata_out[42]`` to
-``rdata_out[47]`` of ``u_event_queue.u_sram``, read data outputs whose
-nets have no load. Every other pin of the 11 SRAMs is fully covered by a
+72 nm and has none. The 11 bare pins are ``rdata_out[42]`` to
+``rdata_out[47]``, ``rdata_out[58]``, ``rdata_out[59]`` and
+``rdata_out[61]`` to ``rdata_out[63]`` of ``u_event_queue.u_sram``, read
+data outputs whose nets have no load, because the head registers keep
+neither the unused bits nor the kind and level that the queue decoded as
+each event entered. Every other pin of the 11 SRAMs is fully covered by a
 route.
 
 7. Faulty Inputs
@@ -227,23 +230,23 @@ route.
 
 Each faulty input is written under ``CHECKS_DIR`` by a script that is
 kept in ``tests/cases``. The cases and the failures that they gave on the
-build of the closure run are listed in the following table.
+build of the release 1.1 run are listed in the following table.
 
 ============================ ======================================== ==========================================
 Target                       Fault                                    Failure
 ============================ ======================================== ==========================================
 ``scan-shift-fails``         scan inputs of flop 500 of chain 0 and   chains 0 and 1 fail, and 2 to 8 pass.
                              flop 900 of chain 1 swapped in a copy    ``scan_out[1]`` shows ``scan_in[0]``
-                             of ``9_route.v``                         after 1,069 cycles and ``scan_out[0]``
-                                                                      shows ``scan_in[1]`` after 1,870
+                             of ``9_route.v``                         after 1,025 cycles and ``scan_out[0]``
+                                                                      shows ``scan_in[1]`` after 1,842
 ``four-state-fails``         reset of the FIFO count of ``cmd_port``  40 failure lines, all unknown values,
                              removed in a copy of the RTL             the first ``cmd0_valid`` at cycle 33
-``check-targets-fails``      11,894 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
+``check-targets-fails``      13,578 RVT cells renamed to SLVT in a    SLVT share 29.0% fails, and both
                              copy of ``9_route.def``                  figures pass
 ``check-sram-spacing-fails`` wire on ``rd_out[4]`` of                 one spacing violation, 12 nm at
                              ``g_tile[3].u_state_bank`` moved 12 nm   (93.462, 44.412) um, one width
                              into the macro, and the wire on the      violation, 24 nm at (22.986,
-                             first write data pin of                  104.802) um on ``wdata_in[2]``, and
+                             first write data pin of                  104.706) um on ``wdata_in[1]``, and
                              ``u_event_queue.u_sram`` with 124 nm     no other
                              free of vias narrowed to 24 nm over a
                              stretch 60 nm west of the pin, in a

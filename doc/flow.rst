@@ -56,7 +56,9 @@ in this outline, and the floorplan check holds it to 53% within half a
 point. The specification's limits fix the outline, so an RTL change after
 the freeze that moves it further must be balanced inside the RTL. The BEI
 consume took it to 54.85%, and the intake FIFO depth, lowered from 16 to
-12, brought it to 52.97% (``runs/sizing.rst``, section 4).
+12, brought it to 52.97% (``runs/sizing.rst``, section 4). The event lists
+of release 1.1 took it to 55.09%, and a depth of 8 brought it to 53.35%
+(section 5 of the same record).
 
 3. Bands
 ========
@@ -337,29 +339,28 @@ cuts a chain, and the check must fail on all three.
 The placed design is timed at SS with ideal clocks, 5% derates on cells
 and nets, 10% on the SRAMs, the clock uncertainty, the scan flops and the
 RTL's clock gates. Shift paths are timed too, at the functional clocks. The
-results of the RTL with 12-entry intake FIFOs (commit ``ecbb4d6``) are
-given in the following table; the sign-off figures are in ``runs/``.
+results of the release 1.1 RTL, with per-SRAM event lists and 8-entry
+intake FIFOs (commit ``4eb987d``), are given in the following table; the
+sign-off figures are in ``runs/``.
 
 ================================ ==================
 Figure                           Value
 ================================ ==================
-Setup WNS at SS                  -88.6 ps
-Setup TNS at SS                  -2,139 ps
-Cells after placement            46,010
-Utilization after placement      54.55%
-SLVT share of cells              5.1%
-Equivalence with the RTL         proved on ``5_scan_stitch`` and ``6_place``
+Setup WNS at SS                  -42.4 ps
+Setup TNS at SS                  -200 ps
+Cells after placement            47,567
+Utilization after placement      54.78%
+SLVT share of cells              5.8%
+Equivalence with the RTL         proved on ``5_scan_stitch``
 ================================ ==================
 
 The placement stage repairs slew and capacitance only, and the worst
-paths are the consume writes of the state banks (decode, subtraction of
-the returned counts and encode in one cycle), which miss by up to 88.6 ps
-with ideal clocks. The release RTL, with 16-entry FIFOs, placed at
-+4.7 ps with the same logic, so the miss is the mapping of this netlist,
-and the timing repair after the clock tree closes it. The equivalence
-check of either netlist took under a minute with 4 or 8 threads. Hold is
-not yet repaired at this stage, and the clock tree is not built, so these
-figures hold with ideal clocks only.
+paths are the consume writes of the mid SRAMs (decode, subtraction of the
+returned counts and encode in one cycle), which miss by up to 42.4 ps with
+ideal clocks, inside the 57 ps that the plan allows. The timing repair
+after the clock tree closes them. Hold is not yet repaired at this stage,
+and the clock tree is not built, so these figures hold with ideal clocks
+only.
 
 After the tree, routing and fill, the flow times the design with its own
 estimates and, after routing, with its own extraction. The results of the
@@ -369,18 +370,18 @@ parasitics afresh, and its figures are recorded in ``runs/``.
 =============================== =========== =========== =========== ===========
 Stage                           Setup SS    Setup FF    Hold SS     Hold FF
 =============================== =========== =========== =========== ===========
-Clock trees, placement wires    +20.6 ps    +192.8 ps   +21.1 ps    +10.1 ps
-Global routes                   +19.0 ps    +202.9 ps   +30.2 ps    +10.1 ps
-Detailed routes, extracted      +29.3 ps    +195.2 ps   +14.4 ps    +1.5 ps
+Clock trees, placement wires    +32.6 ps    +216.6 ps   +20.4 ps    +10.1 ps
+Global routes                   +17.4 ps    +213.3 ps   +27.0 ps    +10.2 ps
+Detailed routes, extracted      +25.2 ps    +220.4 ps   +20.5 ps    +9.4 ps
 =============================== =========== =========== =========== ===========
 
-The worst hold at FF after routing is the scan input of the first flop of
-the APB chain, fed from ``scan_in[8]`` through its port buffer, which
-routing took from +10.1 ps to +1.5 ps. The routed design holds 49,870
-cells without fillers and taps at 56.5% utilization, with 516 mm of
-signal wire. The flow's drop estimate at SS, with the timer's default
-activity, reads 8.2% on VDD and 7.8% on VSS, where sign-off reads
-1.84% at TT with the workload and the specification's macro powers.
+The worst setup path after routing is the consume write of state bank 0
+(+25.2 ps), and the worst hold at FF an APB write data input (+9.4 ps).
+The routed design holds 51,339 cells without fillers and taps at 56.5%
+utilization, with 488 mm of signal wire. The flow's drop estimate at SS,
+with the timer's default activity, reads 6.45% on VDD and 6.27% on VSS,
+where sign-off reads the drop at TT with the workload and the
+specification's macro powers (``runs/release_1_1.rst``).
 
 14. Kit Update
 ==============

@@ -466,31 +466,31 @@ Interface Corner Setup   Hold    Output    Used in  Used out Inside  Hold    Hol
                  (ps)    (ps)    late,                       budget  margin  margin
                                  early                               in      out
 ========= ====== ======= ======= ========= ======== ======== ======= ======= =======
-Intake    SS     16.3    157.3   694, 410  267.9    478.6    591.0   49.7    150.0
-Commands  SS     76.0    140.5   570, 325  327.5    355.4    536.0   66.5    65.6
-Backward  SS     -19.7   139.7   558, 346  231.9    343.2    365.0   67.3    86.5
-APB       SS     588.7   29.2    340, 196  674.1    267.3    2,850   35.3    102.3
-Intake    TT     -13.3   128.5   497, 293  173.4    335.2    591.0   25.2    98.4
-Commands  TT     40.8    110.5   401, 235  227.5    239.7    536.0   43.3    40.3
-Backward  TT     -31.9   115.4   396, 251  154.8    234.7    365.0   38.4    56.1
-APB       TT     378.6   29.4    233, 140  443.4    178.1    2,850   18.0    66.7
-Intake    FF     -28.3   111.7   386, 227  122.7    255.3    591.0   10.5    67.7
-Commands  FF     23.5    94.0    306, 182  174.5    176.3    536.0   28.3    23.3
-Backward  FF     -40.2   101.2   304, 195  110.8    174.3    365.0   21.0    36.1
-APB       FF     263.5   29.4    173, 107  316.4    127.2    2,850   8.1     45.9
+Intake    SS     0.9     154.7   707, 406  249.5    531.4    591.0   48.7    134.0
+Commands  SS     71.3    158.3   562, 341  319.9    378.5    536.0   45.1    67.3
+Backward  SS     -65.8   153.2   493, 347  182.8    307.0    365.0   50.2    75.0
+APB       SS     620.0   26.0    348, 197  704.1    294.4    2,850   37.9    95.8
+Intake    TT     -10.2   124.4   492, 290  173.3    358.8    591.0   25.1    87.0
+Commands  TT     44.6    121.8   394, 244  228.1    256.1    536.0   27.8    40.0
+Backward  TT     -61.5   123.2   347, 250  122.0    208.1    365.0   26.4    47.1
+APB       TT     406.7   28.0    240, 140  470.0    197.5    2,850   18.3    62.2
+Intake    FF     -13.7   108.3   370, 222  133.5    262.2    591.0   10.4    58.9
+Commands  FF     32.4    100.4   300, 188  179.6    188.8    536.0   18.3    23.8
+Backward  FF     -55.6   103.5   265, 194  91.5     151.9    365.0   15.2    30.0
+APB       FF     291.1   27.4    178, 107  342.4    142.5    2,850   8.9     42.2
 ========= ====== ======= ======= ========= ======== ======== ======= ======= =======
 
 Setup and hold are the worst over the interface's inputs, and the output
 times the latest and earliest over its outputs. Every interface stays
 within its budget at every corner. The tightest are the backward outputs at
-SS (343.2 of 365 ps), the APB input hold at FF (8.1 ps), the intake input
-hold at FF (10.5 ps) and the command output hold at FF (23.3 ps). The
-models' own output delays, without the chip's derate, lie up to 37.5 ps
+SS (307.0 of 365 ps), the APB input hold at FF (8.9 ps), the intake input
+hold at FF (10.4 ps) and the command output hold at FF (23.8 ps). The
+models' own output delays, without the chip's derate, lie up to 35.4 ps
 below the block's derated arrivals (intake outputs at SS).
 
-The figures come from ``make views-frozen`` with the view scripts of commit
-``f5e5cd7``, on the routed database and GDS that a clean checkout of
-commit ``ecbb4d6`` builds, and stand in
+The figures come from ``make views-frozen`` in the ``make signoff`` run of
+release 1.1, on the routed database and GDS that a clean checkout of
+commit ``4eb987d`` builds, and stand in
 ``build/views/frozen/port_timing.rpt``. ``make views-eco`` writes and reads
 back the same views of the ECO database on the updated kit. The models
 have been read under a one-block top only, and neither the ``_pg``
