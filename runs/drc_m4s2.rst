@@ -217,3 +217,22 @@ Sign-off drc, M4.W.5             open, 12 edges          open, as a fault of
 Bare pins over the whole die     unknown                 6, in one SRAM
 Routed M4 at an SRAM, 44 nm      unchecked               0 violations
 ================================ ======================= =======================
+
+7. Release 1.1
+==============
+
+The event queue of release 1.1 keeps only the decoded fields of an event
+in its head registers, so five more read data pins of the
+``fakeregfile_64x64`` have no load: ``rdata_out[58]``, ``rdata_out[59]``
+and ``rdata_out[61]`` to ``rdata_out[63]``, besides ``rdata_out[42]`` to
+``rdata_out[47]``. On the GDS of the release 1.1 run ``check-sram-spacing``
+found 11 bare pins and passed. The sign-off's drc check of that run drew
+56 of the die's 276 windows at each level, with 20 M4.S.2 markers in the
+fakeram gaps and nothing under the M4.W.5 row, which stands for the bare
+pins as before.
+
+::
+
+    check_sram_spacing: 284 gaps under 40 nm lie inside the abstracts and are not judged
+    check_sram_spacing: 11 abstract pins under 44 nm wide carry no route and are not judged
+    check_sram_spacing: no routed M4 within 40 nm of an SRAM abstract or under 44 nm wide at one, PASS
