@@ -12,3 +12,8 @@ depth12-trial,0bc8e17,9_route,0.0449,0,0.0086,0,28,8401.7,56.47,trial: RTL of 52
 closure-frozen,ecbb4d6,gds,0.0441,0,0.0016,0,26,8277.6,56.50,closure frozen level on the installed kit: SIGNOFF OPEN on drc M4.S.2 alone (tool row); start 52.97%; hold buffers 3347; mutants 29 of 30; IR 1.84%; power 52.49 mW; SPEF view read-back failed on its own script and passed after f5e5cd7 (runs/closure_signoff.rst)
 closure-eco,ecbb4d6,eco,0.0172,0,0.0102,0,26,8288.7,56.55,closure ECO on the updated kit: 195 swapped 78 resized 131 added 501 nets rerouted; no banned cell; SIGNOFF OPEN on drc M4.S.2 alone; IR 1.84%; power 52.52 mW (runs/eco.rst)
 closure-repeat,3da3e76,gds,0.0441,0,0.0016,0,26,8277.6,56.50,make signoff without --record from a clean checkout: exit 0; both levels SIGNOFF OPEN on drc M4.S.2 alone; record checks passed with all 21 figures of each level equal to runs/signoff.csv (runs/closure_signoff.rst)
+lists-first-flow,f0f510b,gds,0.0364,0,0.0093,0,,8380.5,56.38,per-SRAM event lists with 8-entry FIFOs; flow setup 20.2 ps at SS on the merge register to the write word register; sign-off timing alone (--only timing) +36.4 ps SS on a state bank consume write and +9.3 ps hold FF; led to bbdbcb4
+lists-write-word,bbdbcb4,gds,0.0252,0,0.0094,0,,,56.4,flow figures after the write word fix: worst path back on the consume write (25.2 ps); start 53.36%
+lists-eco-trial,bbdbcb4,eco,0.0116,0,0.0084,0,,8418.1,56.54,ECO on the database above: 99 swapped 28 resized 160 nets rerouted; sign-off timing alone +11.6 ps SS on a mid SRAM consume write and +8.4 ps hold FF
+release-1.1-frozen,4eb987d,gds,0.0394,0,0.0093,0,20,8286.4,56.54,release 1.1 frozen level from a clean checkout (make signoff --record exit 0): SIGNOFF OPEN on drc M4.S.2 alone (tool row); --release FAIL on drc alone; start 53.35%; hold buffers 3059; mutants 29 of 30; rtl check proves all registers; IR 1.81%; power 53.04 mW (runs/release_1_1.rst)
+release-1.1-eco,4eb987d,eco,0.0116,0,0.0084,0,20,8286.4,56.54,release 1.1 ECO on the updated kit: 98 swapped to LVT 1 to SLVT 28 resized 0 added 160 nets rerouted; no banned cell; SIGNOFF OPEN on drc M4.S.2 alone; --release FAIL on drc alone; IR 1.81%; power 53.09 mW (runs/eco.rst)
