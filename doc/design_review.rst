@@ -375,3 +375,81 @@ bound at one ask in six; the order of one ODU's events under O1 and R1;
 rule-breaking requests 3 cycles after a rule-abiding one, in chains, in
 init and on HO ODUs; a count of 13 returning 8 with a racing event; and
 deadlock and starvation of the lists.
+
+7. Review of the Spare Cells and LIST_PEAK
+==========================================
+
+The spare-cell reserve of release 1.2 and the metal ECO that adds
+``LIST_PEAK`` and the new ID in metal revision 1 were reviewed before the
+patch and the spare script, in the same way as the plan, with the
+requirements, the plan, the specification, the interface document, the
+layout flow and the run records as the only input. The findings are listed
+in the following table.
+
+====== ========================================== ======== ========================================== ======================
+ID     Failing case                               Severity Fix or reason for none                     Covered by
+====== ========================================== ======== ========================================== ======================
+S1     The reserve was not sized per site. Read   high     The event queue's site alone holds every   metal (first run
+       as twice the mix over three sites, the              kind of the synthesized patch twice over   -1,388 ps, then the
+       event queue's site was short of gates,              (section 16 of the layout flow). Spares    release run);
+       and mapping by kind could take a cell at            are chosen by the wire length of their     runs/release_1_2.rst
+       the APB site, 100 um away, on a 15 to 20            nets, and far patch loads move behind a
+       level path, about -170 ps at SS.                    spare buffer beside their driver. The
+                                                           first trial mapping by nearest spare
+                                                           missed by 1,388 ps, as predicted.
+S2     Each base register that the patch reads    medium   A base net whose patch loads lie over      metal; sign-off of
+       gains a branch of 20 to 40 um, about 28             30 um from its driver reads them through   odu_cae_metal (setup
+       ps on an SDFHx1 output, against +11.6 ps            a spare buffer where one stands within     at SS)
+       of setup at SS on the kit-update ECO.               20 um, and the metal level is signed off
+                                                           on all paths, not only the patch's.
+S3     Spare flops have no reset pin, and the     high     The patch may read an instance's output    metal; equiv and rtl
+       synchronized reset after the scan bypass            pin, and reads the reset at the output of  of odu_cae_metal;
+       is a combinational net that the plan did            the bypass cell, or at the nearest buffer  crossings
+       not allow as an input. The APB read data            of its tree. The APB read data registers
+       bit 0 was said to need the APB reset.               have no reset (section 5.7), so bit 0
+                                                           needs none.
+S4     Placed utilization was feared over the     high     The floorplan check allows 2.5 points      check-floorplan
+       placed check's limit with 1,260 spare               over the start, 55.85%. The reserve holds
+       gates.                                              986 cells, and the placed design reads
+                                                           55.20% (section 16 of the layout flow).
+S5     Clusters at the flop centroids of the      medium   No change before a measurement. The        signoff of odu_cae,
+       bank and mid ports could cost the worst             release build is checked against design    setup at SS
+       consume-write paths the 25 ps of design             review B2 at sign-off.
+       review B2.
+S6     The edge at which a word count falls was   medium   Section 5.8 gives the edge of the read,    bench (metal
+       open, so two appends back to back gave              one edge before the head register loads,   revision)
+       LIST_PEAK 1 or 2.                                   with this case as its example.
+S7     A clear meeting an append was ambiguous    medium   Section 5.8 states one rule: a clear       bench (metal
+       (raising the list's count, or raising it            gives 0, or the count of an append in its  revision); interface
+       above LIST_PEAK), and the interface                 cycle that raises its list's count. The    document, case 29
+       document named neither LIST_PEAK nor the            interface document gives the pin view and
+       IDs.                                                both IDs.
+S8     LIST_PEAK bounds one list, while section   medium   Section 5.8 states that LIST_PEAK checks   none needed
+       5.1's free-word property rests on all               the bound per list of section 5.1, and
+       seven lists, and "at most LIST_PEAK + 2             gives the + 2 rule only from a reset or a
+       events" failed after a clear with a full            clear with the lists empty.
+       list.
+S9     The HO list was left out because its       low      The reason now given is that it holds      none needed
+       longest hold is one cycle, but it is held           fewer events than a bank list inside the
+       through init.                                       rule, at most 256 / 12 + D.
+S10    The spares are not in the RTL, so the      medium   The CI equivalence of the stitched         CI equivalence;
+       equivalence checks might fail on them, and          netlist passed with the spares. The metal  signoff of all three
+       the metal level had no configuration.               level has its own configuration with a     levels
+                                                           [frozen] table on the kit-update ECO's
+                                                           layout.
+S11    Drive x1 does not exist for buffers and    low      The spare masters are listed by name in    metal-patch
+       some other kinds, so the trial count                the flow settings, and the patch is
+       rested on an undefined cell list.                   synthesized with only those allowed.
+====== ========================================== ======== ========================================== ======================
+
+Cases worked that passed: a used spare flop keeps its chain link, so the
+chain order and the scan shift check stay as they are, and its new loads
+only add hold margin on the link. Spare flops settle at the first edge with
+D tied low, so the four-state run sees no unknown from them. No spare kind
+is banned by the kit update, and the kit-update ECO leaves FIRM and
+dont_touch cells alone. The metal ECO needs no new cell, no moved fill, no
+removed tie cell, no clock edit and no antenna diode. The ID change is bit
+0 of the APB read data register alone. A core reset in mid-traffic empties
+the lists and gives ``LIST_PEAK`` 0, and an indirect access in the first
+cycle after the reset ends with NOT_READY during init. The starting
+utilization is counted before the spares and stays at 53.35%.

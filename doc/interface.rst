@@ -217,7 +217,10 @@ Step  Transfer               Content
 Data bit k of a word is bit k of ``IND_WDATA0`` or ``IND_RDATA0`` for k
 below 32, and bit k - 32 of ``IND_WDATA1`` or ``IND_RDATA1`` from 32 up. A
 raw access moves the whole code word. A counter is read in ``IND_RDATA0``
-and cleared by any write.
+and cleared by any write. Counter 10, ``LIST_PEAK``, exists in metal
+revision 1 alone, and the base revision refuses index 10. Software tells
+the revisions apart by ID, which reads 0x0CAE0100 in the base revision and
+0x0CAE0101 in metal revision 1 (section 9 of the specification).
 
 The write of ``IND_CMD`` either starts the access or ends it at once with
 NOT_READY, and ``IND_STATUS`` shows which from the edge that completes the
@@ -419,6 +422,12 @@ Case Requests                     Outcome                                       
 28   Two events of different ODUs Applied in either order, on one port or two. An    5.1, 5.2
                                   event for a free SRAM does not wait for an older
                                   event whose SRAM is held.
+29   A clear of ``LIST_PEAK`` and Metal revision 1. The core cycle of the clear is   5.8
+     an append to a bank list in  not seen at the pins, so the counter holds zero or
+     the same cycle               the count that the append gave its list, and a
+                                  read returns the value before or after the
+                                  append. Once appends stop, every read returns the
+                                  same value.
 ==== ============================ ================================================== ========
 
 8. Test ports

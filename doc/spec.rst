@@ -280,8 +280,8 @@ each state bank (lists 0 to 3), each mid SRAM (lists 4 and 5) and the HO
 flops (list 6). The 64 words of the register file are shared by the seven
 lists. A table of 64 links in flops names the next word of each word's list,
 and a mask of 64 bits marks the free words. An event with an invalid kind
-or reference is dropped and counted as it leaves the merge register, and
-joins no list. Any other event takes the lowest free word and is appended
+or reference is dropped as it leaves the merge register, counted in
+``EVENTS_INVALID`` one edge later, and joins no list. Any other event takes the lowest free word and is appended
 to the list of its destination. Each list has a head register. In every
 cycle the queue reads the first word of one list whose head register is
 empty, the lists taking turns, and in the next cycle the event moves into
@@ -628,7 +628,7 @@ table. Addresses are byte offsets.
 ======= =============== ==== ============================================
 Offset  Name            Type Content
 ======= =============== ==== ============================================
-0x000   ID              RO   0x0CAE0100
+0x000   ID              RO   0x0CAE0100, or 0x0CAE0101 in metal revision 1
 0x004   STATUS          RO   bit 0 core_ready, bit 1 indirect busy
 0x010   IND_CMD         RW   bits 1:0 operation, 6:4 space, 27:16 target
 0x014   IND_WDATA0      RW   write data bits 31:0
@@ -728,11 +728,43 @@ Index  Name                    Counts
 7      ECC_FIRST               sticky: bit 31 valid, 19:16 bank, 7:0 word
 8      BACKWARD_ERRORS         responses with ``bwd_rsp_err``
 9      BACKWARD_CONFLICTS      requests that broke a rule of section 5.4
+10     LIST_PEAK               largest word count of a bank list since
+                               cleared, metal revision 1 only
 ====== ======================= ===============================================
 
 Banks in ``ECC_FIRST`` are numbered 0 to 3 for the state banks, 4 to 7
 for the provisioning banks and 8 and 9 for the mid SRAMs. It holds the
 first uncorrectable word found since it was cleared.
+
+Metal revision 1 adds counter 10, ``LIST_PEAK`` (section 9). It holds, in
+bits 6:0, the largest word count that an append has given one of the bank
+lists 0 to 5 since the counter was last cleared. A list's word count is the
+number of its events in the register file (section 5.1). It rises by one at
+the edge that ends the cycle of an append to the list, and falls by one at
+the edge that ends the cycle in which the queue reads the list's first word,
+one edge before that event reaches the head register. An append and a read
+of the same list in one cycle leave the count as it was. For example, two
+events for one idle bank list appended in consecutive cycles give a count
+of 1 and then 1 again, because the list's first word is read in the cycle
+of the second append, and ``LIST_PEAK`` reads 1.
+
+At every append that raises its list's word count above ``LIST_PEAK``, the
+counter takes the new count one edge after the count rises. A clear acts
+one edge later in the same way. A core reset gives 0. A clear gives 0,
+except that a clear in the cycle of an append that raises its list's word
+count gives that count, whatever the value of ``LIST_PEAK`` before. A read
+returns the value before the edge, as for the other counters, so a read in
+the cycle after an append may still return the count before it. A list that holds events when the counter is cleared is counted
+again at its next append. From a core reset, or from a clear while every
+bank list is empty, a bank list has held at most ``LIST_PEAK`` + 2 events,
+its words, its head register and the merge register.
+
+``LIST_PEAK`` measures the bound per list of section 5.1 (53.3 + D events
+inside the rule) and not the words of the seven lists together. The HO
+list is not counted. The queue keeps no word count for it, and inside the
+rule it holds fewer events than a bank list, at most 256 / 12 + D in init,
+when no event is applied. In the base revision, index 10 is refused like
+any index above it.
 
 5.9 Command FIFO
 ----------------
@@ -872,3 +904,23 @@ chain crosses a clock. The RTL ties
 ``scan_out`` low and the chains are inserted after placement. The reset
 synchronizers and the first stage of every ``sync_2ff`` stay out of the
 chains. Clock gates are ICG cells with their test enable on ``scan_en``.
+
+9. Revisions
+============
+
+The base layers of release 1.2 carry a reserve of spare cells, and a
+metal-only ECO on them gives metal revision 1. Both revisions run the same
+sweep, intake, backward and APB functions and meet the same targets. They
+differ in the items listed in the following table.
+
+==================== ================================ ================================
+Item                 Base revision                    Metal revision 1
+==================== ================================ ================================
+ID                   0x0CAE0100                       0x0CAE0101
+Counter index 10     refused, like 11 to 4,095        ``LIST_PEAK`` (section 5.8)
+Layout               release 1.2 base layers          same base layers, new metal
+==================== ================================ ================================
+
+Bits 31:16 of ID hold the block code 0x0CAE, bits 15:8 the base layers
+revision and bits 7:0 the metal revision.
+
