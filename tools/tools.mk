@@ -38,6 +38,9 @@ SYNTH_CMD   = $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 
 # ===========================================================================
 
 PNR_CMD     = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# The metal patch alone, onto the spare kinds
+SPARE_SYNTH_CMD = $(SYNTH) tools/spare_synth.tcl
 GDS_CMD     = $(KLAYOUT) -zz -r flow/gds.py
 
 # ===========================================================================
