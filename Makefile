@@ -39,9 +39,9 @@ export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 STAGE       := tclsh scripts/stage.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
 
-.PHONY: ci model all synth floorplan pdn scan-swap global-place scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
-        check-floorplan check-floorplan-fails equivalence rtl-list clean views views-frozen views-eco view-level views-fails \
-        kit eco-before eco eco-gds
+.PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
+        check-floorplan check-floorplan-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
+        kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds
 
 all: place
 
@@ -85,8 +85,12 @@ scan-swap: pdn
 global-place: scan-swap
 	$(call run_stage,global-place,global_place,3_scan_swap,4_global_place)
 
-scan-stitch: global-place
-	$(call run_stage,scan-stitch,scan_stitch,4_global_place,5_scan_stitch,,$(FLOW_DIR)/scan_chains_stitch.txt)
+spares: global-place
+	$(call run_stage,spares,spares,4_global_place,4_1_spares,,$(FLOW_DIR)/reports/spares.rpt)
+	@tail -1 $(FLOW_DIR)/reports/spares.rpt
+
+scan-stitch: spares
+	$(call run_stage,scan-stitch,scan_stitch,4_1_spares,5_scan_stitch,,$(FLOW_DIR)/scan_chains_stitch.txt)
 
 place: scan-stitch
 	$(call run_stage,place,place,5_scan_stitch,6_place,flow/report.tcl)
@@ -103,7 +107,6 @@ global-route: cts
 route: global-route
 	$(call run_stage,route,route,8_global_route,9_route,flow/report.tcl)
 	@cat $(FLOW_DIR)/reports/route_summary.rpt
-	@grep -E '^(Net|Percentage drop) ' $(FLOW_DIR)/logs/9_route.log
 
 # The SRAMs have no GDS and keep their LEF abstracts.
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -125,8 +128,8 @@ gds: route
 # Hand-off views
 # ===========================================================================
 
-# Level frozen takes the routed database on the installed kit, level eco
-# the ECO database on the updated kit in build/kit.
+# Level frozen takes the routed database on the installed kit, levels eco
+# and metal their ECO databases on the updated kit in build/kit.
 VIEW_LEVEL         ?= frozen
 VIEW_CORNERS       := ss tt ff
 VIEW_MODES         := func shift
@@ -139,6 +142,11 @@ VIEW_MODEL_SDC     := $(VIEW_DIR)/work/$(TOP)_model.sdc
 ifeq ($(VIEW_LEVEL),eco)
 VIEW_DB      := build/eco/10_eco.odb
 VIEW_GDS     := build/eco/$(TOP)_eco.gds
+VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib
+VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
+else ifeq ($(VIEW_LEVEL),metal)
+VIEW_DB      := build/metal/11_metal.odb
+VIEW_GDS     := build/metal/$(TOP)_metal.gds
 VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib
 VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
 else ifeq ($(VIEW_LEVEL),frozen)
@@ -169,7 +177,7 @@ $(VIEW_ENV) python3 scripts/check_views.py --dir $(1) --top $(TOP) \
     --timer '$(VIEW_TIMER_CMD)' --layout '$(VIEW_LAYOUT_CMD)' --harmless $(VIEW_HARMLESS)
 endef
 
-views: views-frozen views-eco
+views: views-frozen views-eco views-metal
 
 # The views are written from the database and GDS that the build left and
 # remake neither, so a missing input stops the level. The ECO database
@@ -180,8 +188,12 @@ views-frozen:
 views-eco:
 	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=eco
 
+views-metal:
+	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=metal
+
 view-level:
-	@test "$(VIEW_LEVEL)" = frozen -o "$(VIEW_LEVEL)" = eco || { echo "views: VIEW_LEVEL is frozen or eco"; exit 1; }
+	@test "$(VIEW_LEVEL)" = frozen -o "$(VIEW_LEVEL)" = eco -o "$(VIEW_LEVEL)" = metal || \
+	    { echo "views: VIEW_LEVEL is frozen, eco or metal"; exit 1; }
 	@missing="$(strip $(foreach file,$(VIEW_DB) $(VIEW_GDS) $(VIEW_RULES) $(VIEW_LIB_DIR),$(if $(wildcard $(file)),,$(file))))"; \
 	    test -z "$$missing" || { echo "views $(VIEW_LEVEL): missing $$missing"; exit 1; }
 	@mkdir -p $(VIEW_DIR)/work $(VIEW_DIR)/logs
@@ -273,6 +285,80 @@ eco-gds: eco
 	@tail -1 $(ECO_DIR)/logs/gds.log
 
 # ===========================================================================
+# Metal revision 1
+# ===========================================================================
+
+METAL_DIR    := build/metal
+METAL_DESIGN := $(METAL_DIR)/design.json
+PATCH_DIR    := $(METAL_DIR)/patch
+METAL_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
+
+export METAL_DIR PATCH_DIR
+
+# The patched copies of the RTL, bench and model, and their design
+# description. The base files stay as they are.
+metal-rtl:
+	@rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/tb $(METAL_DIR)/model
+	@mkdir -p $(METAL_DIR)
+	@cp -r rtl tb model $(METAL_DIR)/
+	@$(foreach patch,$(METAL_PATCHES),patch -s -p1 -d $(METAL_DIR) < $(patch) &&) true
+	@python3 scripts/metal_design.py design.json $(METAL_DIR) > $(METAL_DESIGN)
+
+# The patched RTL in full, as the reference of the metal level
+metal-synth: metal-rtl
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth RTL_SOURCE=$(METAL_DESIGN)
+
+# The difference, wrapped with a port for each base object and synthesized
+# onto the spare kinds
+PATCH_PERIOD_PS := 1140
+PATCH_EDGE_PS   := 250
+
+metal-patch: metal-rtl synth
+	@mkdir -p $(PATCH_DIR)
+	@$(STAGE) metal-patch -s $(PATCH_DIR)/patch.sha -l $(PATCH_DIR)/patch.log \
+	    -o $(PATCH_DIR)/metal_patch.v $(PATCH_DIR)/patch.tcl \
+	    -i eco/metal_patch.sv eco/metal_patch.tsv $(SYNTH_DIR)/registers.tsv \
+	       $(METAL_DIR)/rtl/odu_cae_pkg.sv $(METAL_DIR)/rtl/list_peak.sv \
+	       tools/spare_synth.tcl flow/settings.tcl scripts/metal_wrap.py scripts/metal_map.py \
+	    -c 'python3 scripts/metal_wrap.py --patch eco/metal_patch.sv --bindings eco/metal_patch.tsv \
+	            --registers $(SYNTH_DIR)/registers.tsv --wrapper $(PATCH_DIR)/metal_patch_top.sv \
+	            --out $(PATCH_DIR)/bindings.tsv && \
+	        METAL_RTL_DIR=$(METAL_DIR)/rtl PATCH_PERIOD_PS=$(PATCH_PERIOD_PS) PATCH_EDGE_PS=$(PATCH_EDGE_PS) \
+	            $(SPARE_SYNTH_CMD) && \
+	        python3 scripts/metal_map.py --netlist $(PATCH_DIR)/metal_patch.v \
+	            --bindings $(PATCH_DIR)/bindings.tsv --out $(PATCH_DIR)/patch.tcl'
+	@grep -E '^ +[0-9]+ +[0-9.]+ +cells' $(PATCH_DIR)/cells.rpt
+
+# The ECO starts from the kit-update ECO's routed database as it stands,
+# and builds it only where it is missing.
+$(ECO_DIR)/10_eco.odb:
+	$(MAKE) --no-print-directory eco
+
+metal: kit metal-patch $(ECO_DIR)/10_eco.odb
+	@mkdir -p $(METAL_DIR)/logs
+	@$(STAGE) metal -s $(METAL_DIR)/11_metal.sha -l $(METAL_DIR)/logs/11_metal.log \
+	    -o $(METAL_DIR)/11_metal.odb $(METAL_DIR)/11_metal.def $(METAL_DIR)/11_metal.v $(METAL_DIR)/change_list.txt \
+	    -i $(ECO_COMMON) flow/metal_eco.tcl $(PATCH_DIR)/patch.tcl scripts/metal_change_list.py \
+	       $(ECO_DIR)/10_eco.odb $(ECO_DIR)/10_eco.def \
+	    -c 'ECO_DIR=$(METAL_DIR) FLOW_DB_IN=$(ECO_DIR)/10_eco.odb PATCH_TCL=$(PATCH_DIR)/patch.tcl \
+	            $(PNR_CMD) flow/metal_eco.tcl && \
+	        python3 scripts/metal_change_list.py --start $(ECO_DIR)/10_eco.def --final $(METAL_DIR)/11_metal.def \
+	            --spares $(METAL_DIR)/spares_used.tsv --ties $(METAL_DIR)/tie_offs_removed.tsv \
+	            --touched $(METAL_DIR)/nets_touched.txt --out $(METAL_DIR)/change_list.txt'
+	@cat $(METAL_DIR)/reports/metal_modes.rpt
+	@sed -n '/^Totals/,/^$$/p' $(METAL_DIR)/change_list.txt
+
+metal-gds: metal
+	@$(STAGE) metal-gds -s $(METAL_DIR)/gds.sha -l $(METAL_DIR)/logs/gds.log -o $(METAL_DIR)/$(TOP)_metal.gds \
+	    -i flow/gds.py $(METAL_DIR)/11_metal.def \
+	    -c '$(GDS_CMD) -rd def_file=$(METAL_DIR)/11_metal.def -rd gds_file=$(METAL_DIR)/$(TOP)_metal.gds \
+	        -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        -rd lef_files=$(subst $(space),$(comma),$(strip $(GDS_LEFS))) \
+	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
+	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
+	@tail -1 $(METAL_DIR)/logs/gds.log
+
+# ===========================================================================
 # Checks
 # ===========================================================================
 
@@ -320,16 +406,17 @@ ci-layout:
 # Sign-off
 # ===========================================================================
 
-SIGNOFF_OUT     ?= build/signoff/full
-SIGNOFF_ECO_OUT ?= build/signoff/eco
-SIGNOFF_ARGS    ?=
+SIGNOFF_OUT       ?= build/signoff/full
+SIGNOFF_ECO_OUT   ?= build/signoff/eco
+SIGNOFF_METAL_OUT ?= build/signoff/metal
+SIGNOFF_ARGS      ?=
 
-# Both levels, each with its own checks and then the whole sign-off in
-# every mode and corner: the frozen design on the installed kit, then the
-# ECO on the updated kit. The checks remake nothing, so that an RTL edited
+# The three levels, each with its own checks and then the whole sign-off
+# in every mode and corner: the frozen design on the installed kit, then
+# the kit-update ECO and metal revision 1 on the updated kit. The checks remake nothing, so that an RTL edited
 # after the build does not rebuild the layout under the sign-off. Each
 # sign-off takes 30 to 40 minutes and up to 20 GB, so they run one after
-# the other. SIGNOFF_ARGS=--record renews runs/signoff.csv for both.
+# the other. SIGNOFF_ARGS=--record renews runs/signoff.csv for each.
 signoff: gds
 	@status=0; \
 	    $(MAKE) --no-print-directory check-floorplan -o place -o scan-stitch || status=1; \
@@ -339,6 +426,10 @@ signoff: gds
 	    $(MAKE) --no-print-directory eco-before eco-gds || status=1; \
 	    $(MAKE) --no-print-directory -k check-eco scan-shift-eco check-sram-spacing-eco views-eco || status=1; \
 	    signoff run signoff/$(TOP)_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory metal-synth metal-gds || status=1; \
+	    $(MAKE) --no-print-directory -k check-eco-metal scan-shift-metal four-state-metal \
+	        check-sram-spacing-metal views-metal || status=1; \
+	    signoff run signoff/$(TOP)_metal.toml --out $(SIGNOFF_METAL_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
 # ===========================================================================

@@ -161,9 +161,25 @@ of the workload, and with 1.6 um straps every 20.16 um the drop from the
 bumps to them was 3.0%, against 1.8% with the present mesh. The vias from
 M6 to M7 have a cut pitch of 0.078 um and those from M8 to M9 of 0.114 um,
 since the default arrays break the cut spacing there. The platform gives
-M8 and M9 no resistance, so every stage sets it (8.4 and 8.9 mohm per
-square), and the routed stage estimates the drop at SS from bumps like
-those of sign-off, 16 um pads 40 um apart across and 25 um along.
+M8 and M9 no resistance, so every stage sets it (8.4 and 8.9 ohm per um,
+0.34 and 0.36 ohm per square at the minimum width).
+
+The supply drop is left to sign-off, which reads it at TT and 0.7 V with
+the workload's activity, the specification's macro powers and its own feed
+points on M9. Up to release 1.1 the routed stage also estimated it, at SS
+and 0.63 V with the timer's default activity. The estimate read 3.17% on
+VDD in the third whole sign-off run and 6.45% in the release 1.1 run, while
+sign-off read 1.81% both times. The default activity puts the worst drop
+in the logic between the SRAMs, and the logic of release 1.1 draws 81.4 mW
+under it against 51.9 mW before. With the logic's power taken out, the two
+layouts read 1.52% and 1.53%. Under the workload the logic draws about
+11 mW, and sign-off finds its worst drop at the event queue SRAM. The bump
+settings of the estimate had no effect, because the solver feeds the net
+over all of its M9 pins. Given sign-off's powers, feed points and supply,
+the router's solver still reads 1.88% on VDD and 2.27% on VSS against
+1.81% and 1.69%, and the VSS difference lies at the event queue SRAM
+alone. The routed stage does not know the workload's activity either, so
+the estimate was removed (Supply Drop Estimate record, section 2).
 
 7. Scan
 =======
@@ -378,10 +394,8 @@ Detailed routes, extracted      +25.2 ps    +220.4 ps   +20.5 ps    +9.4 ps
 The worst setup path after routing is the consume write of state bank 0
 (+25.2 ps), and the worst hold at FF an APB write data input (+9.4 ps).
 The routed design holds 51,339 cells without fillers and taps at 56.5%
-utilization, with 488 mm of signal wire. The flow's drop estimate at SS,
-with the timer's default activity, reads 6.45% on VDD and 6.27% on VSS,
-where sign-off reads the drop at TT with the workload and the
-specification's macro powers (``runs/release_1_1.rst``).
+utilization, with 488 mm of signal wire. The supply drop is read by
+sign-off alone (section 6).
 
 14. Kit Update
 ==============
@@ -525,3 +539,131 @@ Port skew                       12.8 ps                   16.4 ps
 The clock gates, now LVT, add latency to the gated branches of the tree,
 which raises the skew. The layout, deck, function and project groups of
 sign-off have not been run on the ECO layout.
+
+16. Spare Cells
+===============
+
+The base layers carry a reserve of spare cells, so that a small logic
+change can be made in metal alone. The reserve is sized from the first
+change that it must serve, counter 10 ``LIST_PEAK`` of metal revision 1
+(section 9 of the specification), and placed from the data flow.
+
+The change, synthesized on its own onto the spare kinds, takes 259 gates
+and 16 flops. Most of it, 215 gates and the flops, is the peak register,
+its two-stage update and the appends and head reads that it builds again
+from the event queue's registers. It reads the six word counts, the merge
+register and the head registers of the event queue. The decode of counter
+index 10 at the indirect access result takes 34 gates, and the ID at the
+APB read data 10. The cluster at each of these three units holds its part
+twice over, rounded up, and every other main unit has a small cluster for
+later changes. The mixes are given in the following table.
+
+=================== ================================================================ ======
+Cluster             Cells                                                            Count
+=================== ================================================================ ======
+Event queue         100 INVx1, 60 NAND2x1, 80 NOR2x1, 24 NAND3x1, 16 NOR3x1,           532
+                    88 AOI21x1, 40 OAI21x1, 36 AOI22x1, 30 OAI22x1, 6 XOR2x1,
+                    10 XNOR2x1, 10 BUFx4f, 32 SDFHx1
+Indirect access     24 INVx1, 12 NAND2x1, 16 NOR2x1, 8 NAND3x1, 4 NOR3x1, 4 AOI21x1,    99
+                    16 OAI21x1, 4 AOI22x1, 4 OAI22x1, 4 BUFx4f, 3 SDFHx1
+APB slave           4 INVx1, 4 NAND2x1, 8 NOR2x1, 4 NAND3x1, 8 NOR3x1, 2 AOI21x1,       36
+                    2 OAI21x1, 1 BUFx4f, 3 SDFHx1 on ``apb_pclk``
+Each of 25 others   2 INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, BUFx4f, 3 SDFHx1        10
+Tie cells           TIELOx1, one for every eight spares of a cluster                   135
+=================== ================================================================ ======
+
+All spares are LVT, and none is of a kind that the kit update bans (XOR2x1
+and XNOR2x1 stand above the banned xp5 drives). With the tie cells the
+reserve holds 1,052 cells, 2.0% of the routed cells. The starting
+utilization is counted before the spares, as the specification defines it,
+and stays at 53.35%. Placed, the design reads 55.20% against 54.78% for
+release 1.1, inside the 2.5 points that the floorplan check allows.
+
+``flow/spares.tcl`` runs after the first global placement and before scan
+stitching. It finds each unit's flops by instance name and takes their
+centroid as the cluster's place. Each spare goes to the free site nearest
+that place, in every other row and two sites clear of its neighbours, so
+that a cluster leaves room for the logic around it. Taps, macros with
+their halos and placement blockages are kept clear. Every spare is FIRM,
+and every gate, tie cell and tie net is dont_touch, so that detailed
+placement, resizing, buffering and hold repair leave them alone. The spare
+flops stay free for the clock tree builder, which stops on a dont_touch
+sink, and are held from the clock tree stage on. Each tie cell drives the
+inputs of at most eight spares, and every spare output is left unloaded.
+``build/flow/reports/spares.rpt`` gives each cluster's place and counts.
+
+Spare flops are SDFHx1. They are on the clock tree and in the scan chains
+from the start, with D tied low. A flop that the ECO uses then needs only
+its D and its output rewired in metal, and the tree's balance, the hold
+repair of its chain and the chain order stay as they were signed off. A
+flop added in metal would need a clock wire from a tree leaf and a new
+chain link, both of which change timing that the base layers fixed. The
+cost is 113 more clock sinks and scan flops in the base design.
+
+17. Metal ECO
+=============
+
+Metal revision 1 is made on the routed database of the kit-update ECO, on
+the updated kit. The RTL change is ``eco/rtl.patch``, which ``make
+metal-rtl`` applies to a copy of the RTL in ``build/metal/rtl`` together
+with the bench and model patches, and the base RTL stays as it is. The
+stages proceed as follows.
+
+1. ``make metal-synth`` synthesizes the patched RTL in full. That netlist
+   is the reference of the metal level's equivalence check.
+2. The difference is written in ``eco/metal_patch.sv`` as one module over
+   the base layout's registers, ports, cell outputs and register D pins.
+   It instantiates the patched RTL's own ``list_peak`` unit and builds the
+   appends, head reads and decodes again from base registers. Its outputs
+   drive the D pins of the registers whose next state changes, the
+   indirect access read data bits 6:0 and result, and the APB read data
+   bit 0. ``eco/metal_patch.tsv`` names the base object behind each port.
+   No tool computes this difference, and the sign-off's equivalence checks
+   prove the result against the patched RTL.
+3. ``make metal-patch`` wraps the module with one port for each base
+   object, inverting the registers that synthesis built with an inverted
+   output, and synthesizes it with only the spare kinds allowed.
+4. ``flow/metal_eco.tcl`` places each patch cell at a site, the median
+   of the base objects in its fan-in, so that a cone of logic stays beside
+   the registers that it reads. The fan-in stops at the patch flops unless
+   it finds nothing before them, and the reset, which every unit reads,
+   pulls no site. Each cell then takes, among the free spares of its kind
+   within 15 um of its site (further only where none is left), the one at
+   which its wires are shortest, found by query. The cells nearest the base
+   objects go first, and three more rounds let each cell give its spare
+   back and take a better one. The wires to a D pin that the patch takes
+   over weigh four times, so that the splice stands beside the pin. A base
+   input may be read from any net of its buffer tree, and each reader
+   takes the nearest.
+5. The spares' inputs leave their tie nets and join the patch nets. A D pin
+   that the patch drives leaves its old net, which becomes an input of the
+   patch. A patch load more than 30 um from its driver moves behind a free
+   spare buffer within 20 um of that driver, so that a base net sees one
+   buffer input in place of a long branch.
+6. Only the nets whose pins changed lose their wires. The global routes are
+   updated incrementally and the detailed router rewires those nets and any
+   neighbours that it must. Antennas would be mended with metal bridges
+   alone. The layout is then extracted, and a patch endpoint with less than
+   10 ps of hold at any corner takes the free spare buffer nearest its D
+   pin, after which the changed nets are routed again. No cell is added,
+   moved or resized, fill included.
+7. The layout is extracted with the updated rules, timed in modes func and
+   shift at SS, TT and FF, and written as ``build/metal/11_metal``.
+   ``scripts/metal_change_list.py`` writes ``build/metal/change_list.txt``:
+   the spares used with their places, the tie-offs removed, the nets
+   rerouted with the layers of their changed wiring, and the count of
+   cells added, removed, moved or resized.
+
+The first trial mappings showed where the time goes. Mapped to the spare
+nearest the mean of its links, the patch drifted to clusters between the
+event queue and the indirect access and missed setup at SS by 1,388 ps.
+Taken from the head registers' D pins, the head reads added 400 ps of the
+base's own logic to a 25-level path. Built again from the registers and
+placed by fan-in sites, the update still took 25 levels of x1 gates, so the
+patched RTL updates ``LIST_PEAK`` in two stages (section 5.8 of the
+specification), which no pin can tell apart. The splice into the indirect
+read data, an inverter and an OAI21 beside each D pin, takes about 35 ps of
+a path that the base had closed with 30 to 40 ps to spare. The frozen flow
+and the kit-update ECO therefore repair the indirect read data registers
+with a setup uncertainty of 124 ps in place of 34, a reserve that any later
+change to the indirect read data can use.

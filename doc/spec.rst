@@ -754,7 +754,7 @@ one edge later in the same way. A core reset gives 0. A clear gives 0,
 except that a clear in the cycle of an append that raises its list's word
 count gives that count, whatever the value of ``LIST_PEAK`` before. A read
 returns the value before the edge, as for the other counters, so a read in
-the cycle after an append may still return the count before it. A list that holds events when the counter is cleared is counted
+the cycle after an append returns the count before it. A list that holds events when the counter is cleared is counted
 again at its next append. From a core reset, or from a clear while every
 bank list is empty, a bank list has held at most ``LIST_PEAK`` + 2 events,
 its words, its head register and the merge register.

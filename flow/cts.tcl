@@ -118,6 +118,21 @@ dict for {macro pins} $macro_clocks {
 
 source flow/scan_reorder.tcl
 
+# ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+
+# The spare flops stood free for the tree builder and the chain order, and
+# are held from here on like the other spares.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "spare flops held: $spare_flops"
+
 # ===========================================================================
 # Repair behind the tree
 # ===========================================================================
@@ -128,7 +143,13 @@ set ::clock_tree_built 1
 read_constraints_again {estimate_parasitics -placement}
 
 repair_design
+# The indirect read data registers keep a setup reserve for a metal
+# change that splices into their D pins, by a wider uncertainty for the
+# repair alone.
+set splice_pins [lmap cell [get_cells $splice_registers] {get_pins [get_full_name $cell]/CLK}]
+set_clock_uncertainty -setup $splice_uncertainty $splice_pins
 repair_timing -setup -setup_margin $setup_margin
+unset_clock_uncertainty -setup $splice_pins
 
 # The SRAM inputs ask 50 ps of hold, and routing takes a good part of what
 # the estimates leave there, so their clock pins get a wider hold

@@ -97,7 +97,12 @@ foreach inst [banned_instances] {
 # Pins are not swapped, so that logic stays as frozen but for sizes and
 # buffers.
 repair_design
+# The indirect read data registers keep their setup reserve for a metal
+# change that splices into their D pins, as in the frozen flow.
+set splice_pins [lmap cell [get_cells $splice_registers] {get_pins [get_full_name $cell]/CLK}]
+set_clock_uncertainty -setup $splice_uncertainty $splice_pins
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_clock_uncertainty -setup $splice_pins
 
 # The repair times extracted wires, where the frozen layout read 7.5 ps of
 # hold at FF against 5.5 ps at sign-off, so 5 ps in hand keeps sign-off

@@ -51,15 +51,3 @@ read_constraints_again [list read_routed_parasitics $flow_dir/9_route.spef]
 
 set report_stage route
 source flow/report.tcl
-
-# ===========================================================================
-# Supply drop
-# ===========================================================================
-
-# The bumps follow the feed points of sign-off, each rail on every second
-# one, and the power comes from the timer's default activity at SS.
-set_pdnsim_source_settings -bump_dx $bump_pitch_x -bump_dy $bump_pitch_y -bump_size $bump_size \
-    -bump_interval 2
-foreach net {VDD VSS} {
-    analyze_power_grid -net $net -corner ss
-}

@@ -16,7 +16,8 @@ CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
         cmd-port-bench cmd-port-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
-        check-eco check-eco-fails scan-shift-eco
+        check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
+        check-sram-spacing-metal
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -44,6 +45,10 @@ scan-shift: $(FINAL_NETLIST) $(CHAIN_LIST) $(CELL_MODELS)
 # The ECO keeps the chains, so its netlist shifts through the same list.
 scan-shift-eco: $(ECO_DIR)/10_eco.v $(CHAIN_LIST) $(CELL_MODELS)
 	@$(call scan_shift,$(ECO_DIR)/10_eco.v,$(CHECKS_DIR)/scan_shift_eco)
+
+# Metal revision 1 keeps the chains too, its used spare flops included.
+scan-shift-metal: $(METAL_DIR)/11_metal.v $(CHAIN_LIST) $(CELL_MODELS)
+	@$(call scan_shift,$(METAL_DIR)/11_metal.v,$(CHECKS_DIR)/scan_shift_metal)
 
 # The copy swaps the scan inputs of a flop of chain 0 and one of chain 1.
 # The target passes only if the shift fails on exactly those two chains.
@@ -73,6 +78,18 @@ endef
 four-state: $(SYNTH_NETLIST) $(CELL_MODELS)
 	@$(call four_state,rtl,SIM_RUN); rtl=$$?; \
 	$(call four_state,netlist,SIM_GATE_RUN,--netlist $(SYNTH_NETLIST) $(CELL_MODELS)); netlist=$$?; \
+	test $$rtl -eq 0 -a $$netlist -eq 0
+
+# Metal revision 1: the patched RTL and the metal netlist with the patched
+# bench
+four-state-metal: $(METAL_DIR)/11_metal.v $(CELL_MODELS)
+	@python3 scripts/four_state.py --design $(METAL_DESIGN) --runs reset_core --timeout $(CHECK_TIMEOUT) \
+	    --label metal_rtl --out $(CHECKS_DIR)/four_state/metal_rtl \
+	    -- $(CHECK_PIN) $(call SIM_RUN,$(CHECKS_DIR)/four_state/metal_rtl/files.f,odu_cae_tb,$(THREADS)); rtl=$$?; \
+	python3 scripts/four_state.py --design $(METAL_DESIGN) --runs reset_core --timeout $(CHECK_TIMEOUT) \
+	    --label metal_netlist --out $(CHECKS_DIR)/four_state/metal_netlist \
+	    --netlist $(METAL_DIR)/11_metal.v $(CELL_MODELS) \
+	    -- $(CHECK_PIN) $(call SIM_GATE_RUN,$(CHECKS_DIR)/four_state/metal_netlist/files.f,odu_cae_tb,$(THREADS)); netlist=$$?; \
 	test $$rtl -eq 0 -a $$netlist -eq 0
 
 # The copy of the RTL leaves the FIFO count of cmd_port without a reset.
@@ -275,6 +292,9 @@ endef
 check-eco: $(ECO_DEF)
 	@$(call check_eco,$(ECO_DEF))
 
+check-eco-metal: $(METAL_DIR)/11_metal.def
+	@$(call check_eco,$(METAL_DIR)/11_metal.def)
+
 # The copy puts a scan flop back to SLVT and moves an SRAM and a port. The
 # target passes only if the check fails on exactly those three.
 check-eco-fails: $(ECO_DEF)
@@ -305,6 +325,9 @@ check-sram-spacing: $(FINAL_GDS)
 
 check-sram-spacing-eco: $(ECO_DIR)/$(TOP)_eco.gds
 	@$(call sram_spacing,$(ECO_DIR)/$(TOP)_eco.gds)
+
+check-sram-spacing-metal: $(METAL_DIR)/$(TOP)_metal.gds
+	@$(call sram_spacing,$(METAL_DIR)/$(TOP)_metal.gds)
 
 # The copy moves the wire on one SRAM pin 12 nm into the gap beside it,
 # and cuts the wire on another pin to leave a 24 nm island. The target

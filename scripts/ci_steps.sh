@@ -52,6 +52,12 @@ step kit       make kit
 step early-eco signoff_step build/ci/early_eco.log signoff/odu_cae_eco.toml \
     --early build/flow/5_scan_stitch.def --out build/ci/early_eco
 
+# Metal revision 1 changes metal alone, so its early run judges the same
+# placed DEF, with the patched RTL as its design.
+step metal-rtl make metal-rtl
+step early-metal signoff_step build/ci/early_metal.log signoff/odu_cae_metal.toml \
+    --early build/flow/5_scan_stitch.def --out build/ci/early_metal
+
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
