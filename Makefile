@@ -14,6 +14,9 @@ SYNTH_DIR    := build/synth
 FLOW_DIR     := build/flow
 KIT_DIR      := build/kit
 ECO_DIR      := build/eco
+METAL_DIR    := build/metal
+METAL_DESIGN := $(METAL_DIR)/design.json
+PATCH_DIR    := $(METAL_DIR)/patch
 RTL_LIST     := $(SYNTH_DIR)/files.f
 RTL_SOURCE   ?= $(firstword $(wildcard rtl/files.f design.json))
 
@@ -288,9 +291,6 @@ eco-gds: eco
 # Metal revision 1
 # ===========================================================================
 
-METAL_DIR    := build/metal
-METAL_DESIGN := $(METAL_DIR)/design.json
-PATCH_DIR    := $(METAL_DIR)/patch
 METAL_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
 
 export METAL_DIR PATCH_DIR
