@@ -56,10 +56,10 @@ changed. The SRAMs and ``ICGx1`` use the project's models. Repair
 resized the clock gates of the routed netlist to ``ICGx2`` up to
 ``ICGx8DC``, and these come from the kit.
 
-The results in this document come from the build of the release 1.1 run
-(``runs/release_1_1.rst``, commit ``4eb987d``), whose synthesized netlist
-holds 43,060 cells and whose routed layout holds 51,412 cells without fill
-and taps.
+The results in this document come from the build of the release 1.2 run
+(``runs/release_1_2.rst``, commit ``a3351e0``), whose synthesized netlist
+holds 43,060 cells and whose routed layout holds 51,836 cells without fill
+and taps, 1,052 of them spares.
 
 2. Scan Shift
 =============
@@ -73,26 +73,27 @@ edge it samples ``scan_out`` and sets the next bit of every ``scan_in``.
 The bits form alternating ones and zeros, inverted from bit 32 over a
 window of 4 bits plus the chain number, which gives each chain a
 different marker. The run lasts twice the longest chain plus 256 cycles,
-3,140 cycles on the current netlist. A chain passes when every sample
+3,188 cycles on the current netlist. A chain passes when every sample
 from its length on equals the bit sent that many cycles earlier, inverted
 where the last flop of the chain holds the inverted bit. A chain that
 fails is matched against every scan input, delay and polarity, and the
 report names the input and delay that its output shows.
 
-The results on the routed netlist are given in the following table.
+The results on the routed netlist, with its 113 spare flops in the chains,
+are given in the following table.
 
 ========= ========== ======== ========== ========
 Chain     Clock      Flops    Polarity   Result
 ========= ========== ======== ========== ========
-0         clk        1,470    true       pass
-1         clk        1,469    inverted   pass
-2         clk        1,455    inverted   pass
-3         clk        1,479    inverted   pass
-4         clk        1,459    inverted   pass
-5         clk        1,467    inverted   pass
-6         clk        1,465    inverted   pass
-7         clk        1,454    true       pass
-8         apb_pclk   271      inverted   pass
+0         clk        1,452    true       pass
+1         clk        1,443    inverted   pass
+2         clk        1,466    true       pass
+3         clk        1,443    inverted   pass
+4         clk        1,434    true       pass
+5         clk        1,449    inverted   pass
+6         clk        1,448    true       pass
+7         clk        1,445    inverted   pass
+8         apb_pclk   274      true       pass
 ========= ========== ======== ========== ========
 
 3. Four States
@@ -122,19 +123,20 @@ and the SRAMs are left out. A master that is neither an ASAP7 standard
 cell nor a listed SRAM stops the check. The figures are read from the
 ``FIGURE`` lines of all twelve testbench runs on the RTL, which run in
 four states and must each pass. The overrun run prints no sweep figure.
-The targets and the results on the layout of the release 1.1 run are given in
+The targets and the results on the layout of the release 1.2 run are given in
 the following table.
 
 ================================ ============= ===================== ==========
 Target                           Limit         Result                Verdict
 ================================ ============= ===================== ==========
-SLVT share of counted cells      28%           2.6% (1,332/51,412)   pass
+SLVT share of counted cells      28%           2.8% (1,437/51,836)   pass
 Backward response, largest       5 cycles      5 cycles, every run   pass
 Sweep, largest                   1,024 cycles  983 cycles (hold)     pass
 ================================ ============= ===================== ==========
 
-Of the 51,412 counted cells 16,785 are LVT and 33,295 RVT. The count
-left out 295,181 fill cells, 4,516 taps, no decap cells and 11 SRAMs.
+Of the 51,836 counted cells, the 1,052 spare cells among them, 17,949 are
+LVT and 32,450 RVT. The count left out 291,691 fill cells, 4,516 taps, no
+decap cells and 11 SRAMs.
 
 5. Command FIFO
 ===============
@@ -256,7 +258,41 @@ Target                       Fault                                    Failure
                                                                       entries in use, at cycle 13
 ============================ ======================================== ==========================================
 
-8. Run Times
+8. Metal Revision 1
+===================
+
+Metal revision 1 is checked with the same scripts on its own build. Its
+netlist, ``build/metal/11_metal.v``, shifts through the chain list of the
+frozen layout, since the used spare flops keep their chain links. The
+four-state runs use the patched RTL, bench and model in ``build/metal``
+and the metal netlist. The ECO check compares ``11_metal.def`` with the
+frozen layout, and the SRAM spacing check reads ``odu_cae_metal.gds``. The
+targets are ``scan-shift-metal``, ``four-state-metal``, ``check-eco-metal``
+and ``check-sram-spacing-metal``, and their faulty inputs are those of the
+base targets, since the scripts are the same.
+
+The metal revision of the testbench checks ``LIST_PEAK`` and the new ID
+from the pins. ``make bench-list-peak-fails`` runs its hold run on four
+copies of the patched RTL, each with one fault of
+``tests/cases/list_peak_fault.py``, and passes only if each fails first on
+the check aimed at it. The faults and first failures are given in the
+following table.
+
+============== ============================================ ==========================================
+Fault          Change in the copy                           First failure of the hold run
+============== ============================================ ==========================================
+no_clear       a clear of ``LIST_PEAK`` does nothing        reads 56 after 24 events to list 1 in a
+                                                            hold of its bank, expected 23
+lost_append    a clear in the cycle of a raising append     reads 0 after a clear in the cycle of
+               gives 0                                      event 8 with events 0 to 8 to list 3,
+                                                            expected 8
+one_stage      the count and the clear act at the edge at   reads 7 at the phase at which
+               which the count rises                        ``EVENTS_INVALID`` reads 7, expected 6
+old_id         ID reads 0x0CAE0100                          APB read of address 0 gives 0cae0100,
+                                                            expected 0cae0101
+============== ============================================ ==========================================
+
+9. Run Times
 ============
 
 The run times of the targets, with the machine shared with other jobs,

@@ -413,9 +413,9 @@ S4     Placed utilization was feared over the     high     The floorplan check a
        gates.                                              986 cells, and the placed design reads
                                                            55.20% (section 16 of the layout flow).
 S5     Clusters at the flop centroids of the      medium   No change before a measurement. The        signoff of odu_cae,
-       bank and mid ports could cost the worst             release build is checked against design    setup at SS
-       consume-write paths the 25 ps of design             review B2 at sign-off.
-       review B2.
+       bank and mid ports could cost the worst             release build keeps +32.7 ps of setup at   setup at SS
+       consume-write paths the 25 ps of design             SS on the frozen design, above the 25 ps
+       review B2.                                          of design review B2.
 S6     The edge at which a word count falls was   medium   Section 5.8 gives the edge of the read,    bench (metal
        open, so two appends back to back gave              one edge before the head register loads,   revision)
        LIST_PEAK 1 or 2.                                   with this case as its example.

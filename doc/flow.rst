@@ -289,6 +289,7 @@ floorplan      ``flow/floorplan.tcl``       ``1_floorplan``              4
 pdn            ``flow/pdn.tcl``             ``2_pdn``                    2
 scan-swap      ``flow/scan_swap.tcl``       ``3_scan_swap``              2
 global-place   ``flow/global_place.tcl``    ``4_global_place``           5
+spares         ``flow/spares.tcl``          ``4_1_spares``               6
 scan-stitch    ``flow/scan_stitch.tcl``     ``5_scan_stitch``            3
 place          ``flow/place.tcl``           ``6_place``                  21
 cts            ``flow/cts.tcl``             ``7_cts``                    66
@@ -468,7 +469,9 @@ the stage proceeds as follows.
    cell without a larger drive, such as MAJIxp5, stops the stage, because
    it needs a remap by hand.
 3. Design rules are repaired, then setup without pin swaps, so that logic
-   differs only in sizes and buffers. Hold is repaired only if an end at
+   differs only in sizes and buffers. The indirect read data registers
+   keep their splice reserve during this repair (section 17), and the
+   spare cells, FIRM and dont_touch, are left as they are. Hold is repaired only if an end at
    SS, TT or FF falls under 5 ps, since the repair would also pad every
    end that meets hold narrowly. The frozen layout read 7.5 ps at FF in
    the flow against 5.5 ps at sign-off.

@@ -339,13 +339,17 @@ its own feed points.
 ---------
 
 ``make views`` builds the views of the frozen design in
-``build/views/frozen`` and those of the ECO database in
-``build/views/eco``, and ``make views-frozen`` or ``make views-eco``
-builds one level. The frozen level is taken from the routed database and
-its GDS with the installed kit. The ECO level is taken from the ECO
-database and its GDS with the updated kit (Liberty and extraction rules)
-in ``build/kit``, and stops with a list of the missing inputs while any of
-them is missing. Neither level rebuilds the layout. The views of a level
+``build/views/frozen``, those of the ECO database in ``build/views/eco``
+and those of metal revision 1 in ``build/views/metal``, and ``make
+views-frozen``, ``make views-eco`` or ``make views-metal`` builds one
+level. The frozen level is taken from the routed database and its GDS
+with the installed kit. The ECO level and metal revision 1 are taken from
+their databases and GDS with the updated kit (Liberty and extraction
+rules) in ``build/kit``, and stop with a list of the missing inputs while
+any of them is missing. No level rebuilds the layout. The chip takes the
+views of metal revision 1, whose pins, outline and timing arcs are those
+of the ECO level, with ID 0x0CAE0101 and counter 10 ``LIST_PEAK`` added
+(specification, section 9). The views of a level
 are listed in the following table.
 
 ======================== ===========================================================

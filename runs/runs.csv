@@ -17,3 +17,9 @@ lists-write-word,bbdbcb4,gds,0.0252,0,0.0094,0,,,56.4,flow figures after the wri
 lists-eco-trial,bbdbcb4,eco,0.0116,0,0.0084,0,,8418.1,56.54,ECO on the database above: 99 swapped 28 resized 160 nets rerouted; sign-off timing alone +11.6 ps SS on a mid SRAM consume write and +8.4 ps hold FF
 release-1.1-frozen,4eb987d,gds,0.0394,0,0.0093,0,20,8286.4,56.54,release 1.1 frozen level from a clean checkout (make signoff --record exit 0): SIGNOFF OPEN on drc M4.S.2 alone (tool row); --release FAIL on drc alone; start 53.35%; hold buffers 3059; mutants 29 of 30; rtl check proves all registers; IR 1.81%; power 53.04 mW (runs/release_1_1.rst)
 release-1.1-eco,4eb987d,eco,0.0116,0,0.0084,0,20,8286.4,56.54,release 1.1 ECO on the updated kit: 98 swapped to LVT 1 to SLVT 28 resized 0 added 160 nets rerouted; no banned cell; SIGNOFF OPEN on drc M4.S.2 alone; --release FAIL on drc alone; IR 1.81%; power 53.09 mW (runs/eco.rst)
+metal-trial-nearest,b6c4583+,metal,-1.3882,-8.1054,0.0296,0,,,,first metal ECO trial on a build with spares: each patch cell on the spare nearest the mean of its links; the patch drifted to clusters between the event queue and the indirect access
+metal-trial-sites,b6c4583+,metal,-0.1616,-1.0185,0.0252,0,,,,head reads rebuilt from registers and cells placed by fan-in sites; the one-stage LIST_PEAK update still took 25 levels of x1 gates
+metal-trial-two-stage,b6c4583+,metal,-0.0060,-0.0080,0.0021,0,,,,two-stage LIST_PEAK update; splice beside the indirect read data D pins short by 6 ps with a 60 ps reserve; hold at patch flops +2.1 ps; led to the 90 ps reserve and spare hold buffers
+release-1.2-frozen,a3351e0,gds,0.0327,0,0.0082,0,18,8379.2,56.93,release 1.2 frozen level with 1052 spare cells from a clean checkout (make signoff --record exit 0 in 118 min): SIGNOFF OPEN on drc M4.S.2 alone (tool row); --release FAIL on drc alone; start 53.36%; placed 55.25%; IR 1.81%; power 53.18 mW (runs/release_1_2.rst)
+release-1.2-eco,a3351e0,eco,0.0207,0,0.0081,0,18,8379.5,56.93,release 1.2 kit-update ECO: 129 swapped 31 resized 12 moved 0 added 370 nets in the change list; no spare touched; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+release-1.2-metal,a3351e0,metal,0.0209,0,0.0081,0,18,8379.5,56.93,metal revision 1 on spares: 291 spares used 643 tie-offs removed 514 nets rerouted; base layers unchanged; patch paths +46.5 ps setup SS; SIGNOFF OPEN on drc alone (runs/metal_change_list.txt)

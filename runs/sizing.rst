@@ -115,3 +115,29 @@ At a depth of 8 the intake rule of section 5.1 allows W / 12 + 8 events in
 any W cycles. The rule no longer depends on the FIFOs to ride out a long
 hold, since the lists take the rate term, so the shallower FIFOs only
 shorten the burst that the monitors may send without backpressure.
+
+6. Spare-Cell Reserve of Release 1.2
+====================================
+
+Release 1.2 adds a reserve of spare cells after the first global placement
+(flow document, section 16). The RTL and the outline are those of release
+1.1, so the starting utilization, which the specification counts on the
+scan-mapped netlist, taps and macros before placement, is unchanged. The
+reserve is counted in the placed and routed utilization. The figures of the
+trial build of commit ``4961ae6`` (8 threads) are compared with release 1.1
+in the following table.
+
+============================== ============ ============
+Figure                         Release 1.1  Release 1.2
+============================== ============ ============
+Spare cells                    none         1,052
+Spare flops                    none         113
+Tie cells of the spares        none         135
+Spare cell area (um2)          none         127.1
+Starting utilization           53.36%       53.36%
+Placed utilization             54.78%       55.25%
+Routed utilization             56.54%       56.93%
+============================== ============ ============
+
+The reserve takes 0.53 points of the core. The placed design stays inside
+the 2.5 points above the start that the floorplan check allows.

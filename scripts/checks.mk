@@ -16,6 +16,7 @@ CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
         cmd-port-bench cmd-port-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
+        bench-list-peak-fails \
         check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
         check-sram-spacing-metal
 
@@ -155,6 +156,36 @@ bench-reset-fails:
 	    { echo "bench_fault: FAIL apb_bypass did not fail the read at edge p + $$late"; exit 1; }; \
 	done; echo "bench_fault: apb_bypass failed both reads at edges p and p + 1 as expected"
 	@$(call bench_fault,reset_faults,$(RESET_FAULT_DIR),core_bypass,reset_core,cmd[01]_valid fell before the command was taken)
+
+# Each copy of the metal revision holds one fault of list_peak_fault.py:
+# a clear that does nothing, a clear that loses the append of its cycle, the
+# one-stage update, and the base revision's ID. The target passes only if
+# each fails its run first on the check aimed at it.
+LIST_PEAK_FAULT_DIR := $(CHECKS_DIR)/list_peak_faults
+
+# list_peak_fault FAULT, RUN, FIRST FAILURE
+define list_peak_fault
+rm -rf $(LIST_PEAK_FAULT_DIR)/$(1) && mkdir -p $(LIST_PEAK_FAULT_DIR)/$(1) && \
+python3 tests/cases/list_peak_fault.py $(1) $(METAL_DIR)/rtl $(LIST_PEAK_FAULT_DIR)/$(1)/rtl > /dev/null && \
+cp -r $(METAL_DIR)/tb $(METAL_DIR)/model $(LIST_PEAK_FAULT_DIR)/$(1)/ && \
+python3 scripts/metal_design.py design.json $(LIST_PEAK_FAULT_DIR)/$(1) > $(LIST_PEAK_FAULT_DIR)/$(1)/design.json || exit 1; \
+python3 scripts/four_state.py --design $(LIST_PEAK_FAULT_DIR)/$(1)/design.json --runs $(2) --timeout $(CHECK_TIMEOUT) \
+    --label $(1) --out $(LIST_PEAK_FAULT_DIR)/$(1)/run \
+    -- $(CHECK_PIN) $(call SIM_RUN,$(LIST_PEAK_FAULT_DIR)/$(1)/run/files.f,odu_cae_tb,$(THREADS)) \
+    > $(LIST_PEAK_FAULT_DIR)/$(1).log; status=$$?; \
+head -n 1 $(LIST_PEAK_FAULT_DIR)/$(1).log; \
+if [ $$status -eq 1 ] && grep -q '^four_state: FAIL $(1) $(2): .* first: [^:]*: $(3)' $(LIST_PEAK_FAULT_DIR)/$(1).log; then \
+    echo "bench_fault: $(1) failed the $(2) run as expected"; \
+else \
+    echo "bench_fault: FAIL $(1) did not fail the $(2) run as expected"; exit 1; \
+fi
+endef
+
+bench-list-peak-fails: $(METAL_DESIGN)
+	@$(call list_peak_fault,no_clear,hold,LIST_PEAK reads [0-9]* after 24 events to list 1 in a hold of its bank$(comma) expected 23)
+	@$(call list_peak_fault,lost_append,hold,LIST_PEAK reads 0 after a clear in the cycle of event)
+	@$(call list_peak_fault,one_stage,hold,LIST_PEAK reads [0-9]* at the phase at which EVENTS_INVALID reads)
+	@$(call list_peak_fault,old_id,hold,APB read of 000: 0cae0100$(comma) expected 0cae0101)
 
 # Each copy holds one fault of intake_faults.py, in the RTL (FIFOs one
 # entry deeper or shallower) or in the bench's own load control (shaper,

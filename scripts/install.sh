@@ -5,7 +5,7 @@
 set -euo pipefail
 
 # Debian packages
-packages="make tcl python3"
+packages="make tcl python3 patch"
 missing=""
 for package in $packages; do
     dpkg -s "$package" >/dev/null 2>&1 || missing="$missing $package"
