@@ -8,6 +8,15 @@ set out_dir   $::env(SYNTH_OUT_DIR)
 set sdc       $::env(SYNTH_SDC)
 set platform  $::env(PLATFORM_DIR)
 set libs_dir  $platform/lib/NLDM
+set cell_dir  $libs_dir
+set layer_rc  $platform/setRC.tcl
+
+# A block on the updated kit takes its cell Liberty, layer RC and banned
+# cells from the kit folder.
+if {[info exists ::env(SYNTH_KIT_DIR)]} {
+    set cell_dir $::env(SYNTH_KIT_DIR)/lib
+    set layer_rc $::env(SYNTH_KIT_DIR)/setRC.tcl
+}
 
 set_thread_count $::env(THREADS)
 
@@ -19,7 +28,7 @@ set_thread_count $::env(THREADS)
 set cell_libs {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach vt {L R SL} {
     foreach {kind date} $cell_libs {
-        read_liberty [glob $libs_dir/asap7sc7p5t_${kind}_${vt}VT_SS_nldm_${date}.lib*]
+        read_liberty [glob $cell_dir/asap7sc7p5t_${kind}_${vt}VT_SS_nldm_${date}.lib*]
     }
 }
 set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64}
@@ -34,7 +43,7 @@ foreach vt {L R SL} {
 foreach macro $macros {
     read_lef $platform/lef/$macro.lef
 }
-flow_source $platform/setRC.tcl
+flow_source $layer_rc
 
 # ---------------------------------------------------------------------------
 # Barred cells
@@ -44,13 +53,19 @@ flow_source $platform/setRC.tcl
 # Q-output, set-reset and latch cells are barred. Scan flops come only from
 # the swap, and flops are LVT. Fractional drives are barred as the platform
 # does, because their pins crowd the router.
-set_dont_use {
+set barred {
     *DFFHQx4_ASAP7_75t_* *DFFLQx4_ASAP7_75t_* *DFFASRHQNx1_ASAP7_75t_*
     *DHLx*_ASAP7_75t_* *DLLx*_ASAP7_75t_*
     *SDFH*_ASAP7_75t_* *SDFL*_ASAP7_75t_*
     *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+if {[info exists ::env(SYNTH_KIT_DIR)]} {
+    set channel [open $::env(SYNTH_KIT_DIR)/banned_cells.txt]
+    lappend barred {*}[read $channel]
+    close $channel
+}
+set_dont_use $barred
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 

@@ -16,9 +16,10 @@ STA      := sta
 
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+CELL_LIBS  := $(if $(SYNTH_KIT),$(SYNTH_KIT)/lib,$(LIB_DIR))
 SS_LIBS    := $(foreach vt,L R SL,$(foreach lib,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
                   OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,\
-                  $(LIB_DIR)/asap7sc7p5t_$(lib)))
+                  $(CELL_LIBS)/asap7sc7p5t_$(lib)))
 
 # ===========================================================================
 # Synthesis
