@@ -27,10 +27,16 @@ EQ_BUDGET_S  ?= 1800
 
 CHECK_STAGE  ?= 6_place
 
+# Block of the layout flow, and the kit folder where a block is built on
+# the updated kit from synthesis on
+BLOCK        ?= odu_cae
+SYNTH_KIT    ?=
+
 include tools/tools.mk
 include scripts/checks.mk
 
 export TOP THREADS PLATFORM_DIR FLOW_DIR
+export FLOW_BLOCK      := $(BLOCK)
 export DESIGN_TOP      := $(TOP)
 export SYNTH_FILE_LIST := $(RTL_LIST)
 export SYNTH_OUT_DIR   := $(SYNTH_DIR)
@@ -40,11 +46,13 @@ export FLOW_NETLIST    := $(SYNTH_DIR)/$(TOP).v
 export FLOW_HIERARCHY  := $(SYNTH_DIR)/$(TOP)_hier.v
 
 STAGE       := tclsh scripts/stage.tcl
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC) $(SDC_HELPER)
+FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC) $(SDC_HELPER) \
+              $(if $(SYNTH_KIT),$(KIT_FILES))
 
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
-        kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds
+        kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
+        wide-synth wide-place wide wide-gds
 
 all: place
 
@@ -60,8 +68,8 @@ synth: rtl-list
 	@mkdir -p $(SYNTH_DIR)
 	@$(STAGE) synth -s $(SYNTH_DIR)/synth.sha -l $(SYNTH_DIR)/synth.log \
 	    -o $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP)_hier.v \
-	    -i tools/synth.tcl tools/tools.mk $(SDC) $(SDC_HELPER) @$(RTL_LIST) \
-	    -c '$(SYNTH_CMD)'
+	    -i tools/synth.tcl tools/tools.mk $(SDC) $(SDC_HELPER) @$(RTL_LIST) $(if $(SYNTH_KIT),$(KIT_FILES)) \
+	    -c '$(if $(SYNTH_KIT),SYNTH_KIT_DIR=$(SYNTH_KIT) )$(SYNTH_CMD)'
 
 # ===========================================================================
 # Layout
@@ -77,7 +85,7 @@ define run_stage
 endef
 
 floorplan: synth
-	$(call run_stage,floorplan,floorplan,,1_floorplan,$(FLOW_NETLIST))
+	$(call run_stage,floorplan,$(BLOCK)/floorplan,,1_floorplan,$(FLOW_NETLIST))
 
 pdn: floorplan
 	$(call run_stage,pdn,pdn,1_floorplan,2_pdn)
@@ -357,6 +365,29 @@ metal-gds: metal
 	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
 	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
 	@tail -1 $(METAL_DIR)/logs/gds.log
+
+# ===========================================================================
+# Wide derivative
+# ===========================================================================
+
+# odu_cae_wide is metal revision 1's RTL laid out anew in a wide outline,
+# on the updated kit from synthesis on. It runs the same stages as the
+# tall block in its own folder, with its own floorplan and settings.
+WIDE_DIR  := build/wide
+WIDE_VARS := BLOCK=odu_cae_wide FLOW_DIR=$(WIDE_DIR) SYNTH_DIR=$(WIDE_DIR)/synth \
+             RTL_SOURCE=$(METAL_DESIGN) SYNTH_KIT=$(KIT_DIR)
+
+wide-synth: kit metal-rtl
+	@$(MAKE) --no-print-directory synth $(WIDE_VARS)
+
+wide-place: kit metal-rtl
+	@$(MAKE) --no-print-directory place $(WIDE_VARS)
+
+wide: kit metal-rtl
+	@$(MAKE) --no-print-directory route $(WIDE_VARS)
+
+wide-gds: kit metal-rtl
+	@$(MAKE) --no-print-directory gds $(WIDE_VARS)
 
 # ===========================================================================
 # Checks

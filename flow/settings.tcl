@@ -1,28 +1,12 @@
 # ---------------------------------------------------------------------------
-# settings.tcl : settings of the layout flow, stage by stage
+# settings.tcl : settings of the layout flow shared by the blocks
 # ---------------------------------------------------------------------------
 
 # ===========================================================================
 # Floorplan
 # ===========================================================================
 
-# The outline of the RTL freeze: 53% at the start of placement with the
-# freeze netlist (flow document, section 2).
-set die_width        111.24
-set die_height       222.48
-set core_space       1.08
 set site_name        asap7sc7p5t
-
-# Band heights in um, from the north edge down. The middle band takes what
-# the die leaves after the others.
-set edge_band        12.0
-set mid_band         28.0
-set tile_band        50.0
-set middle_band_min  40.0
-set middle_band_max  50.0
-
-set tile_channel     12.0
-set event_queue_gap  22.0
 set macro_halo       2.0
 
 set tap_cell         TAPCELL_ASAP7_75t_L
@@ -114,3 +98,11 @@ set spare_buffer       BUFx4f
 set spare_far_load     30
 set spare_buffer_reach 20
 set spare_hold_margin  10
+
+# ===========================================================================
+# Block
+# ===========================================================================
+
+# Floorplan, kit and spare reserve of the block that the flow builds
+set flow_block [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "odu_cae"}]
+source flow/$flow_block/settings.tcl

@@ -2,8 +2,11 @@
 # setup.tcl : libraries, design, constraints and parasitics of a stage
 # ---------------------------------------------------------------------------
 
+source flow/settings.tcl
+
 set platform  $::env(PLATFORM_DIR)
 set libs_dir  $platform/lib/NLDM
+set cell_dir  [expr {$cell_kit eq "" ? $libs_dir : "$cell_kit/lib"}]
 set flow_dir  $::env(FLOW_DIR)
 set top       $::env(DESIGN_TOP)
 set macros    {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64}
@@ -14,13 +17,15 @@ set_thread_count $::env(THREADS)
 # Libraries
 # ===========================================================================
 
-# The SRAM views are typical only and serve both corners.
+# The SRAM views are typical only and serve both corners. A block on the
+# updated kit takes the cell Liberty from the kit folder, where the banned
+# cells carry dont_use.
 set cell_libs {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 define_corners ss ff
 foreach {corner tag} {ss SS ff FF} {
     foreach vt {L R SL} {
         foreach {kind date} $cell_libs {
-            read_liberty -corner $corner [glob $libs_dir/asap7sc7p5t_${kind}_${vt}VT_${tag}_nldm_${date}.lib*]
+            read_liberty -corner $corner [glob $cell_dir/asap7sc7p5t_${kind}_${vt}VT_${tag}_nldm_${date}.lib*]
         }
     }
     foreach macro $macros {
@@ -45,6 +50,11 @@ set_dont_use {
     *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_R
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+if {$cell_kit ne ""} {
+    set channel [open $cell_kit/banned_cells.txt]
+    set_dont_use [read $channel]
+    close $channel
+}
 
 # ===========================================================================
 # Design and constraints
@@ -64,7 +74,7 @@ read_sdc $::env(FLOW_SDC)
 # Parasitics
 # ===========================================================================
 
-source $platform/setRC.tcl
+source [expr {$cell_kit eq "" ? "$platform/setRC.tcl" : "$cell_kit/setRC.tcl"}]
 
 # The platform gives M8 and M9 no resistance, which stops grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
