@@ -895,6 +895,116 @@ Commands           1,140 ps  570 ps         536 ps
 APB                5,000 ps  2,000 ps       2,850 ps
 ================== ========= ============== ===========
 
+7.3 Floorplan of the wide derivative
+------------------------------------
+
+The wide derivative (section 10) keeps every port on the side that section
+7.1 gives it, in a die twice as wide as it is tall. Intake then enters on a
+short edge and the commands leave on the other, so the data flows from west
+to east: intake FIFOs, merge and event queue, then the bank scheduler, the
+tiles, the lanes and their mid SRAMs, and the command FIFOs. The backward
+port and APB face each other across the long edges.
+
+The outline follows from the first synthesis on the updated kit at 53% at
+the start of placement, counted as in section 7.1 without the spares. The
+core is 405 rows of 0.27 um (109.35 um) by 4,090 sites of 0.054 um
+(220.86 um) inside a 1.08 um margin, so the die is 223.02 um by 111.51 um
+(height over width 0.500). The sizing run record gives the cell areas
+behind it, and the outline stays fixed from then on. The spare reserve,
+about 2% of the routed cells placed after the first global placement,
+adds about 0.7 points to the placed utilization.
+
+The macro places are listed in the following table, from the core's
+south-west corner. A tile keeps the form of section 7.1, a provisioning bank
+and a state bank with a 12 um channel between their pin edges, and the
+four tiles stand as a block of two columns and two rows at the middle of
+the die.
+
+=================== ========== =============== =========== ===============================
+Macro               Place      Orientation     Pins face   Reason
+=================== ========== =============== =========== ===============================
+Tiles 0 and 2       west col.  provisioning MY east        their tile channel
+                               state R0        west
+Tiles 1 and 3       east col.  state MY        east        their tile channel
+                               provisioning R0 west
+Mid SRAM 0          north-east R0              west        lane 0 and mid port 0
+Mid SRAM 1          south-east R0              west        lane 1 and mid port 1
+Event queue         west       R0              west        merge and intake FIFOs
+=================== ========== =============== =========== ===============================
+
+The positions are derived as follows.
+
+* Scheduler. The bank scheduler, the sweep sequencer and the HO flops take
+  a 24 um channel between the two tile columns, so that every state bank
+  lies one column away. The two state banks of each row face outwards into
+  their tile channels, so a request from the middle of the channel runs
+  at most 45 um across and 46 um along the block (about 91 um) to the
+  farthest bank port. Tiles 0 and 1 (lane 0) form the north row and tiles 2
+  and 3 (lane 1) the south row, as in the tall die.
+
+* Backward port. Its pins sit on the north edge over the scheduler
+  channel, and its request and response registers below them. The request
+  register at the bank port (section 5.4, edge n + 1) is a whole cycle from
+  the request register at the pins, and the response carries north in the
+  cycle that ends at edge n + 4. The farthest bank port, in a south tile
+  channel, lies about 30 um across and 100 um up from the pins, which is
+  within one cycle of transport after the decode. The 365 ps inside the
+  block (section 7.2) is spent only between the pins and their registers.
+
+* Intake. The four intake buses enter along the whole west edge, port 0 in
+  the north and port 3 in the south, and converge on the merge register
+  beside the event queue. The queue stands 45 um from the west edge at
+  mid-height, with its pins to the west, so each bus runs at most 55 um to
+  the merge and the queue's reads reach the scheduler channel over the
+  west tile column, about 60 um away.
+
+* Lanes and commands. Each lane sits between its tile row and its mid SRAM
+  in the east part of the die, and its command FIFO at the east edge, so
+  that a command moves one way from the lane to the pins. The mid SRAMs
+  stand 20 um from the east edge, one in each half, with their pins to the
+  west.
+
+* SRAM hold. Every SRAM's pins face cells within the same column of rows:
+  the 12 um tile channels, the queue's 45 um strip and the mid SRAMs'
+  lanes. Each input there has room for the five hold buffers at the fast
+  corner that the tall die needed.
+
+* Channels and halos. Every macro keeps a 2 um halo. Between the tile rows
+  a gap of at least 7 um runs from the west region to the east region, and
+  the scheduler channel runs north to south, so no signal needs to cross a
+  macro below M5. The north and south bands above and below the tile block
+  are 9 um deep.
+
+The pins are placed as listed in the following table. Horizontal layers
+serve the short edges and vertical layers the long ones.
+
+============ ========= ========== ========== ===================================
+Pins         Edge      Layer      Pitch      Span
+============ ========= ========== ========== ===================================
+intake*      west      M4         0.384 um   264 pins over 101.4 um, the whole
+                                             edge less the corners
+cmd*         east      M4         0.384 um   cmd0 in the north half, cmd1 in
+                                             the south half
+bwd_*        north     M5         0.384 um   47 pins over the scheduler
+                                             channel
+apb_*        south     M5         0.384 um   west half, beside the APB slave
+scan_*       south     M5         0.384 um   spread over the edge
+clk, rst_n   south     M5                    middle of the edge, under the
+                                             scheduler channel
+============ ========= ========== ========== ===================================
+
+At 0.384 um the intake pins take one M4 track in eight, which leaves seven
+free for the wires that fan the buses out to their FIFOs. The clock enters
+under the middle of the die, where the tree's first buffers are nearest
+to every tile.
+
+The power grid keeps the tall die's rails and lower straps. The M8 and M9
+straps keep their width and pitch, 2.0 um every 10.08 um, since their share
+of each layer was set by the SRAMs' current, which does not change, and
+the wide die's 111.51 um height halves the longest run along M9. The
+supply points stand under eight bumps a rail on a 50 um pitch, in two rows
+of four, and the drop is judged with the macro powers of the specification.
+
 8. Test
 =======
 
@@ -924,3 +1034,31 @@ Layout               release 1.2 base layers          same base layers, new meta
 Bits 31:16 of ID hold the block code 0x0CAE, bits 15:8 the base layers
 revision and bits 7:0 the metal revision.
 
+10. Wide derivative
+===================
+
+``odu_cae_wide`` is a derivative of the block for a slot twice as wide as it
+is tall. It has the function of metal revision 1 (section 9), the same
+ports on the same sides (section 7.1), the same clocks, modes and port
+budgets, and the same targets. Its layout is made from synthesis on, on
+the updated kit, and the items in which it differs are listed in the
+following table.
+
+================ =============================== ===============================
+Item             Tall block                      Wide derivative
+================ =============================== ===============================
+Outline          111.24 x 222.48 um              223.02 x 111.51 um
+Height / width   2.0                             0.5
+Floorplan        section 7.1                     section 7.3
+Kit              installed kit, then the update  updated kit from synthesis on
+                 by ECO
+Spare reserve    by the LIST_PEAK change         about 2% of the cells, by each
+                                                 unit's logic
+ID               0x0CAE0101                      0x0CAE0101
+================ =============================== ===============================
+
+The derivative keeps the ID of metal revision 1. The ID tells software
+which register map and functions it serves (section 5.7), and these are
+exactly those of metal revision 1. The slot that holds the block, not the
+block itself, tells the two layouts apart, so a new ID would only ask for
+an RTL change that no report calls for.
