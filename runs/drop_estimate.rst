@@ -98,10 +98,12 @@ Sign-off ir check, VDD and VSS      1.81%, 1.69%     1.81%, 1.69%
 4. Not Checked
 ==============
 
-The make rule of the routed stage still greps the route log for the drop
-lines, and that grep now finds none and fails. The route script was run
-alone with 4 threads on the global-route database of the release 1.1 run,
-not through ``make route``. It ended without error, and its route summary
-equals that of the release 1.1 run. The cause of the solvers' difference
-at the event queue SRAM was not found, and no layout other than release
-1.1 was compared under sign-off's conditions. Sign-off was not run again.
+The make rule of the routed stage lost its grep for the drop lines in the
+same change that removed the estimate, so neither the Makefile nor the
+flow looks for them. The route script was first run alone with 4 threads
+on the global-route database of the release 1.1 run, not through ``make
+route``, and its route summary equalled that of the release 1.1 run. The
+whole ``make signoff`` of release 1.2 (commit ``a3351e0``) then ran the
+routed stage through make at 8 threads and ended without error. The cause
+of the solvers' difference at the event queue SRAM was not found, and no
+layout other than release 1.1 was compared under sign-off's conditions.
