@@ -898,27 +898,29 @@ APB                5,000 ps  2,000 ps       2,850 ps
 7.3 Floorplan of the wide derivative
 ------------------------------------
 
-The wide derivative (section 10) keeps every port on the side that section
-7.1 gives it, in a die twice as wide as it is tall. Intake then enters on a
-short edge and the commands leave on the other, so the data flows from west
-to east: intake FIFOs, merge and event queue, then the bank scheduler, the
-tiles, the lanes and their mid SRAMs, and the command FIFOs. The backward
-port and APB face each other across the long edges.
+The wide derivative (section 10) keeps the intake, command, backward and
+APB ports on the sides that section 7.1 gives them, in a die twice as wide
+as it is tall. Intake then enters on a short edge and the commands leave
+on the other, so the data flows from west to east: intake FIFOs, merge and
+event queue, then the bank scheduler, the tiles, the lanes and their mid
+SRAMs, and the command FIFOs. The backward port and APB face each other
+across the long edges.
 
 The outline follows from the first synthesis on the updated kit at 53% at
 the start of placement, counted as in section 7.1 without the spares. The
-core is 405 rows of 0.27 um (109.35 um) by 4,090 sites of 0.054 um
-(220.86 um) inside a 1.08 um margin, so the die is 223.02 um by 111.51 um
+core is 406 rows of 0.27 um (109.62 um) by 4,100 sites of 0.054 um
+(221.40 um) inside a 1.08 um margin, so the die is 223.56 um by 111.78 um
 (height over width 0.500). The sizing run record gives the cell areas
 behind it, and the outline stays fixed from then on. The spare reserve,
 about 2% of the routed cells placed after the first global placement,
-adds about 0.7 points to the placed utilization.
+adds about 0.7 points, and repair is expected to bring the placed design to
+55.1% to 55.4%.
 
 The macro places are listed in the following table, from the core's
 south-west corner. A tile keeps the form of section 7.1, a provisioning bank
-and a state bank with a 12 um channel between their pin edges, and the
-four tiles stand as a block of two columns and two rows at the middle of
-the die.
+and a state bank with a channel between their pin edges, and the four
+tiles stand as a block of two columns and two rows at the middle of the
+die.
 
 =================== ========== =============== =========== ===============================
 Macro               Place      Orientation     Pins face   Reason
@@ -932,48 +934,67 @@ Mid SRAM 1          south-east R0              west        lane 1 and mid port 1
 Event queue         west       R0              west        merge and intake FIFOs
 =================== ========== =============== =========== ===============================
 
+The sizes of the block are listed in the following table.
+
+=========================== ========== ==========================================
+Item                        Size (um)  Reason
+=========================== ========== ==========================================
+Tile channel                19.98      a state port and a provisioning port with
+                                       their hold buffers, about 500 um2
+Scheduler channel           23.976     scheduler, sequencer and HO flops
+Tile                        45.06      8.36 + 19.98 + 16.72
+Tile block width            114.10     two tiles and the scheduler channel
+Gap between the tile rows   9.84       row pitch 51.84 um, on the 2.16 um grid
+                                       that puts the SRAM pins on M4 tracks
+Tile block height           93.84      two rows of 42 um and the gap
+Event queue from west edge  40         intake FIFOs and merge west of its pins
+Mid SRAMs from east edge    14         command FIFOs east of them
+=========================== ========== ==========================================
+
 The positions are derived as follows.
 
 * Scheduler. The bank scheduler, the sweep sequencer and the HO flops take
-  a 24 um channel between the two tile columns, so that every state bank
-  lies one column away. The two state banks of each row face outwards into
+  the channel between the two tile columns, so that every state bank lies
+  one column away. The two state banks of each row face outwards into
   their tile channels, so a request from the middle of the channel runs
-  at most 45 um across and 46 um along the block (about 91 um) to the
+  about 29 um across and at most 47 um along the block (74 to 86 um) to the
   farthest bank port. Tiles 0 and 1 (lane 0) form the north row and tiles 2
-  and 3 (lane 1) the south row, as in the tall die.
+  and 3 (lane 1) the south row, as in the tall die. The HO flops may spill
+  into the bands above and below the channel.
 
 * Backward port. Its pins sit on the north edge over the scheduler
   channel, and its request and response registers below them. The request
   register at the bank port (section 5.4, edge n + 1) is a whole cycle from
   the request register at the pins, and the response carries north in the
-  cycle that ends at edge n + 4. The farthest bank port, in a south tile
-  channel, lies about 30 um across and 100 um up from the pins, which is
-  within one cycle of transport after the decode. The 365 ps inside the
-  block (section 7.2) is spent only between the pins and their registers.
+  cycle that ends at edge n + 4. The farthest source is mid SRAM 1, about
+  160 um from the response register, and that cycle (read data register,
+  decode, select and wire) takes about 740 ps of 1,140 ps at SS. The 365 ps
+  inside the block (section 7.2) is spent only between the pins and their
+  registers.
 
 * Intake. The four intake buses enter along the whole west edge, port 0 in
   the north and port 3 in the south, and converge on the merge register
-  beside the event queue. The queue stands 45 um from the west edge at
-  mid-height, with its pins to the west, so each bus runs at most 55 um to
-  the merge and the queue's reads reach the scheduler channel over the
-  west tile column, about 60 um away.
+  beside the event queue. The queue stands 40 um from the west edge at
+  mid-height, with its pins to the west, so the farthest bus runs about
+  92 um to the merge, and the queue's reads reach the scheduler channel
+  over the west tile column, about 70 um away.
 
 * Lanes and commands. Each lane sits between its tile row and its mid SRAM
   in the east part of the die, and its command FIFO at the east edge, so
-  that a command moves one way from the lane to the pins. The mid SRAMs
-  stand 20 um from the east edge, one in each half, with their pins to the
-  west.
+  that a command moves one way from the lane to the pins. The lane's
+  farthest bank port, in the west column, is about 110 um away, against
+  81 um in the tall die. The mid SRAMs stand 14 um from the east edge, each
+  centred in its half of the die, with their pins to the west.
 
-* SRAM hold. Every SRAM's pins face cells within the same column of rows:
-  the 12 um tile channels, the queue's 45 um strip and the mid SRAMs'
-  lanes. Each input there has room for the five hold buffers at the fast
-  corner that the tall die needed.
+* SRAM hold. Every SRAM's pins face cells in open rows: the tile channels,
+  the queue's strip and the mid SRAMs' lanes. Each input needs about two
+  hold buffers at the fast corner, and there is room for five.
 
-* Channels and halos. Every macro keeps a 2 um halo. Between the tile rows
-  a gap of at least 7 um runs from the west region to the east region, and
-  the scheduler channel runs north to south, so no signal needs to cross a
-  macro below M5. The north and south bands above and below the tile block
-  are 9 um deep.
+* Channels and halos. Every macro keeps a 2 um halo. The gap between the
+  tile rows runs from the west region to the east region, and the
+  scheduler channel runs north to south, so no signal needs to cross a
+  macro below M5. The bands above and below the tile block take what the
+  die leaves, about 7.9 um each.
 
 The pins are placed as listed in the following table. Horizontal layers
 serve the short edges and vertical layers the long ones.
@@ -994,16 +1015,19 @@ clk, rst_n   south     M5                    middle of the edge, under the
 ============ ========= ========== ========== ===================================
 
 At 0.384 um the intake pins take one M4 track in eight, which leaves seven
-free for the wires that fan the buses out to their FIFOs. The clock enters
-under the middle of the die, where the tree's first buffers are nearest
-to every tile.
+free for the wires that fan the buses out to their FIFOs. The clock and
+the core reset enter under the middle of the die, 56 um from the centre of
+the tiles, where the east edge of section 7.1 would put them 112 um away.
 
-The power grid keeps the tall die's rails and lower straps. The M8 and M9
-straps keep their width and pitch, 2.0 um every 10.08 um, since their share
-of each layer was set by the SRAMs' current, which does not change, and
-the wide die's 111.51 um height halves the longest run along M9. The
-supply points stand under eight bumps a rail on a 50 um pitch, in two rows
-of four, and the drop is judged with the macro powers of the specification.
+The power grid keeps the tall die's rails and straps, with M8 and M9 at
+2.0 um every 10.08 um. The supply points stand under two rows of bumps at a
+quarter and three quarters of the die height. Each row holds eight bumps
+on a 25 um pitch, centred on the die, with the rails alternating and their
+order swapped between the rows, so each rail has eight bumps and one
+within about 25 um of each short edge. The drop is judged with the macro
+powers of the specification. A grid model put the worst rail at 1.6% with
+the bumps so placed, and at 2.0% to 2.4% with both rails' bumps left 36 to
+61 um short of the short edges, where the current runs along M8.
 
 8. Test
 =======
@@ -1039,22 +1063,26 @@ revision and bits 7:0 the metal revision.
 
 ``odu_cae_wide`` is a derivative of the block for a slot twice as wide as it
 is tall. It has the function of metal revision 1 (section 9), the same
-ports on the same sides (section 7.1), the same clocks, modes and port
-budgets, and the same targets. Its layout is made from synthesis on, on
+ports, with intake, commands, backward port and APB on the sides of
+section 7.1, the same clocks, modes and port budgets, and the same
+targets. The clock, the core reset and scan enter where the data flow puts
+them (section 7.3). Its layout is made from synthesis on, on
 the updated kit, and the items in which it differs are listed in the
 following table.
 
 ================ =============================== ===============================
 Item             Tall block                      Wide derivative
 ================ =============================== ===============================
-Outline          111.24 x 222.48 um              223.02 x 111.51 um
+Outline          111.24 x 222.48 um              223.56 x 111.78 um
 Height / width   2.0                             0.5
 Floorplan        section 7.1                     section 7.3
+Clock and reset  east edge, mid-height           south edge, middle
 Kit              installed kit, then the update  updated kit from synthesis on
                  by ECO
 Spare reserve    by the LIST_PEAK change         about 2% of the cells, by each
                                                  unit's logic
-ID               0x0CAE0101                      0x0CAE0101
+ID               0x0CAE0100, metal revision 1    0x0CAE0101
+                 0x0CAE0101
 ================ =============================== ===============================
 
 The derivative keeps the ID of metal revision 1. The ID tells software
