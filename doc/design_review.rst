@@ -453,3 +453,70 @@ removed tie cell, no clock edit and no antenna diode. The ID change is bit
 the lists and gives ``LIST_PEAK`` 0, and an indirect access in the first
 cycle after the reset ends with NOT_READY during init. The starting
 utilization is counted before the spares and stays at 53.35%.
+
+8. Review of the Wide Derivative's Floorplan
+============================================
+
+The floorplan plan of ``odu_cae_wide`` (specification, sections 7.3 and 10)
+was reviewed before any layout of the derivative, with the requirements,
+the specification and the layout flow as the only input, and the kit's own
+data for the process figures. The review worked the intake pins on the
+short edge, wire length and delay at SS on the updated kit's capacitance,
+the drop per rail under the specification's macro powers, and the
+utilization with the spare reserve. Its figures are hand and grid-model
+estimates, not tool runs. The findings are listed in the following table.
+
+====== ========================================== ======== ========================================== ======================
+ID     Failing case                               Severity Fix or reason for none                     Covered by
+====== ========================================== ======== ========================================== ======================
+W1     Section 10 promised every port on the      high     Section 10 now keeps intake, commands,     check-floorplan-wide
+       sides of section 7.1, which puts ``clk``            backward port and APB on those sides and   (pin sides)
+       and ``rst_n`` on the east edge, while the           lets clock, reset and scan enter where
+       plan's pin table put them on the south              the data flow puts them. They stay at the
+       edge, so the documents disagreed on a               middle of the south edge, 56 um from the
+       port side.                                          tiles' centre against 112 um from the east.
+W2     Bumps in two rows of four for each rail,   high     Each row holds eight bumps on a 25 um      ir of odu_cae_wide
+       both rails on one 50 um pitch, leave one            pitch with the rails' order swapped
+       rail 36 to 61 um short of a short edge,             between the rows, so each rail has a bump
+       where current runs 223 um along M8: 2.0%            within 25 um of each short edge (model
+       to 2.4% by a grid model, against 2%.                1.6%). Halving the M8 and M9 pitch to
+       The straps' rationale also rested on the            5.04 um stands ready if the sign-off
+       SRAMs' share of the power, which the                reads over 1.9%.
+       specification's macro powers do not give.
+W3     A 12 um tile channel holds 8 x 42 = 336    high     Tile channels of 19.98 um (672 um2), with  slack of odu_cae_wide;
+       um2 of rows, against about 390 to 500 um2           the queue 40 um from the west edge and     check-floorplan-wide
+       for a state and a provisioning port with            the mid SRAMs 14 um from the east edge to
+       their hold buffers. The tall die's                  make the room.
+       channels held 40% of their ports, the
+       rest lying in the wide bands at their
+       ends, which the wide die does not have.
+W4     A lane's farther bank port, in the west    low      No change before a measurement: about      slack of odu_cae_wide
+       column, lies about 110 um away (81 um in            +14 ps of wire against 25 to 39 ps of
+       the tall die), and the lane's nets over             margin. The first placement's paths and
+       the east column take about 95% of M6.               congestion map are read for it.
+W5     The backward port's farthest source is     low      Section 7.3 names mid SRAM 1 as the bound  slack of odu_cae_wide
+       mid SRAM 1, about 158 um from the                   and gives the mid SRAMs' places.
+       response register, not a south tile.
+       That cycle takes about 740 ps of 1,140.
+W6     The farthest intake bus runs about 92 um   low      Section 7.3 gives 92 um, about 60 ps.      slack of odu_cae_wide
+       to the merge, not 55 um.
+W7     Macro places must lie on a 2.16 um grid    low      Gap of 9.84 um (row pitch 51.84 um),       check-floorplan-wide
+       to put the SRAM pins on M4 tracks, so a             channels of whole sites.
+       7 um gap between tile rows is not
+       legal, and 12 um is not a whole number
+       of sites.
+W8     The scheduler channel would be about 67%   low      The HO flops may spill into the bands      slack and congestion
+       full against a 53% mean.                            above and below the channel.               of the first placement
+W9     The placed design may read 55.1% to        low      The expected figure is in section 7.3,     check-floorplan-wide
+       55.4%, close to the floorplan check's               and the outline of 406 rows by 4,100
+       limit of 2.5 points over the start.                 sites starts nearer 52.9%.
+====== ========================================== ======== ========================================== ======================
+
+Cases worked that passed: the 264 intake pins at 0.384 um on M4 span
+about 101 um of the west edge, leave seven tracks in eight free and keep
+the 591 ps inside budget. The command, APB, scan and backward pins fit
+their edges, with pin to register about 90 ps and register to pin about
+120 ps against 365 ps. The scheduler reaches the farthest state bank over
+74 to 86 um of wire, about 470 ps of 1,140 ps. The tile block, queue and
+mid SRAMs clear each other's halos, every SRAM's pins face open rows, and
+about two hold buffers an SRAM input are needed at the fast corner.
