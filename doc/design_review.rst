@@ -474,7 +474,8 @@ W1     Section 10 promised every port on the      high     Section 10 now keeps 
        and ``rst_n`` on the east edge, while the           lets clock, reset and scan enter where
        plan's pin table put them on the south              the data flow puts them. They stay at the
        edge, so the documents disagreed on a               middle of the south edge, 56 um from the
-       port side.                                          tiles' centre against 112 um from the east.
+       port side.                                          tiles' centre, against 112 um from the
+                                                           east edge.
 W2     Bumps in two rows of four for each rail,   high     Each row holds eight bumps on a 25 um      ir of odu_cae_wide
        both rails on one 50 um pitch, leave one            pitch with the rails' order swapped
        rail 36 to 61 um short of a short edge,             between the rows, so each rail has a bump
