@@ -50,7 +50,7 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
               $(if $(SYNTH_KIT),$(KIT_FILES))
 
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
-        check-floorplan check-floorplan-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
+        check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
         wide-synth wide-place wide wide-gds
 
@@ -417,6 +417,26 @@ check-floorplan-fails: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,p
 	grep -q '^FAIL pin side' $(FLOW_DIR)/logs/check_fails.log && \
 	grep -q '^FAIL chain' $(FLOW_DIR)/logs/check_fails.log && \
 	echo "check_floorplan failed on the faulty case, as expected"
+
+# The generic reserve of the wide derivative, computed on the tall block's
+# first global placement, once with a banned kind in its mix and once with
+# the reset synchronizers taken as units. The target passes only if the
+# reserve is refused on exactly those two grounds.
+SPARE_FAILS := build/spares_fails
+
+spares-fails: kit global-place
+	@mkdir -p $(SPARE_FAILS)/reports
+	@status=0; \
+	for case in banned no_flop; do \
+	    FLOW_BLOCK=odu_cae_wide SPARE_CASE=tests/cases/spares_$$case.tcl FLOW_DIR=$(SPARE_FAILS) \
+	        FLOW_DB_IN=$(FLOW_DIR)/4_global_place.odb $(PNR_CMD) flow/spares.tcl > $(SPARE_FAILS)/$$case.log 2>&1 \
+	        && status=1; \
+	    grep -h '^Error' $(SPARE_FAILS)/$$case.log; \
+	done; \
+	test $$status -eq 0 && \
+	grep -q 'XOR2xp5_ASAP7_75t_L is banned' $(SPARE_FAILS)/banned.log && \
+	grep -q 'unit u_[a-z]*_reset_sync has no scan flop' $(SPARE_FAILS)/no_flop.log && \
+	echo "spares.tcl refused both faulty cases, as expected"
 
 # Protocol models, the credit proof and their fault versions, outside CI
 model:

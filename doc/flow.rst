@@ -603,6 +603,147 @@ flop added in metal would need a clock wire from a tree leaf and a new
 chain link, both of which change timing that the base layers fixed. The
 cost is 113 more clock sinks and scan flops in the base design.
 
+16.1 Generic reserve of the wide derivative
+-------------------------------------------
+
+The wide derivative ``odu_cae_wide`` has no first change to size its
+reserve from, so ``flow/spares.tcl`` computes the reserve from the design
+itself, with the share, floor and mix set in the spare cells section of
+``flow/odu_cae_wide/settings.tcl``. The tall block keeps the clusters of
+release 1.2, listed in ``flow/odu_cae/settings.tcl``, and its
+``4_1_spares`` and ``6_place`` databases are those of release 1.2 byte for
+byte.
+
+The reserve holds 2% of the routed cells, tie cells included. The routed
+cells are not known when the spares are placed, so they are estimated from
+the synthesized cells, which the script counts in its database (every cell
+but the macros and taps), by the growth of the tall block at release 1.2:
+43,060 synthesized cells became 51,836 routed cells without fill, taps
+and macros, a ratio of 1.2038. The estimate is given in the following table.
+
+============================ =================== ===================
+Quantity                     Tall block (trial)  Wide derivative
+============================ =================== ===================
+Synthesized cells            43,060              43,079
+Routed cells, estimated      51,836              51,859
+Reserve, 2%                  1,037               1,037
+============================ =================== ===================
+
+A unit is the instance path down to the first ``u_`` component with cells
+below it (``u_event_queue``, ``g_tile[2].u_state_port``), found from the
+names of the cells. The reset synchronizers are skipped, since each holds
+two plain flops and a bypass gate and no logic that a metal change would
+take. Combinational cells have flat names, so a unit's logic is measured
+from its scan flops: the flops and the cells in the fan-in cones of their
+D pins, back to flops, macros and ports, each cell counted once for the
+unit. A change to a unit alters the next state of its registers, and the
+metal ECO places its cells in the fan-in of those registers (section 17),
+so the cones are where its spares are drawn. The cones overlap: of the
+30,551 cells in some cone, 5,981 lie in more than one, and such a cell
+counts for each unit that it feeds.
+
+Every unit gets at least 20 spares, the smallest part of metal revision 1
+(the 10 gates of the ID at the APB read data) held twice over as at
+release 1.2. A unit whose share by logic falls under the floor gets the
+floor, and the rest is shared again among the others. The script lowers
+the spare count until the spares and their tie cells fit the reserve.
+
+Every cluster is built from one mix. It takes one cell of each gate kind
+first and shares the rest by weight, and its flops by weight, with at
+least two flops on each clock that the unit's flops use. The clock of a
+flop is found by tracing its clock pin back through the clock gates and
+buffers to ``clk`` or ``apb_pclk``, and further flops follow the unit's
+own flops on each clock. The weights follow the 291 spares used by metal
+revision 1, with XOR2 and XNOR2 raised because counters, compares and
+parity need them and that change took few. The mix is given in the
+following table.
+
+========= ====== ============ ===========================================
+Kind      Weight Used, rev 1  Purpose
+========= ====== ============ ===========================================
+INVx1     18     59           polarity, and the splice at a D pin
+NAND2x1   12     31           two-input terms
+NOR2x1    12     41           two-input terms
+NAND3x1   6      15           decodes
+NOR3x1    4      9            decodes
+AOI21x1   12     44           enables and select terms
+OAI21x1   8      24           enables, and the splice at a D pin
+AOI22x1   6      15           two-way selects
+OAI22x1   6      15           two-way selects
+XOR2x1    3      2            counters, compares and parity
+XNOR2x1   3      4            counters, compares and parity
+BUFx4f    5      16           long patch nets and hold
+SDFHx1    5      16           registers, on the clock tree and in the
+                              scan chains
+========= ====== ============ ===========================================
+
+XOR2 and XNOR2 are taken at x1, since the kit update bans their xp5
+drives. All kinds are LVT, and the script stops on any kind that the flow
+has made dont_use (a banned cell, a fractional drive or an SLVT flop), and
+on a unit with no scan flop. ``make spares-fails`` runs it on a mix with
+XOR2xp5 and with the reset synchronizers taken as units, and passes only
+if both are refused. Placement, the tie cells (one TIELOx1 to every eight
+spares), FIRM status and dont_touch are those of the tall block. The
+clusters are named after their units (``spare_state_port2_nand2x1_0``,
+tie ``spare_state_port2_tie_0`` on net ``spare_state_port2_low_0``), so
+the clock tree stage and the metal ECO find them as before.
+
+The generic reserve was computed and placed on the tall block's first
+global placement, with the updated kit, and the following table gives the
+report. Logic is in cells and share is the unit's part of all units'
+logic, and a row that stands for an array of instances gives the figures
+of each. No unit of the tall block has flops on both clocks.
+
+============================ ======= ====== ====== ======== ========= ====
+Unit                         Logic   Share  Spares Flops,   Flops,    Ties
+                                                   clk      apb_pclk
+============================ ======= ====== ====== ======== ========= ====
+u_indirect_access            7,977   11.7%  94     5        0         12
+u_event_queue                5,103   7.5%   60     3        0         8
+u_bank_scheduler             5,015   7.4%   59     3        0         8
+u_ho_state                   4,035   5.9%   48     2        0         6
+g_lane[0,1].u_sweep_lane     3,348,  4.9%,  40     2        0         5
+                             3,427   5.0%
+g_mid[0,1].u_mid_port        3,397,  5.0%   40     2        0         5
+                             3,409
+g_tile[0..3].u_state_port    3,160   4.6%   37 or  2        0         5
+                             to      to     38
+                             3,223   4.7%
+u_backward_port              2,272   3.3%   27     2        0         4
+g_tile[0..3].u_prov_port     2,009   2.9%   24     2        0         3
+                             to      to
+                             2,053   3.0%
+u_counter_bank               1,479   2.2%   20     2        0         3
+u_sweep_sequencer            1,395   2.0%   20     2        0         3
+u_event_merge                1,178   1.7%   20     2        0         3
+u_apb_slave                  957     1.4%   20     0        2         3
+g_intake[0..3].u_intake_fifo 729     1.1%   20     2        0         3
+                             to 733
+g_lane[0,1].u_cmd_port       646,    0.9%   20     2        0         3
+                             647
+u_init_engine                51      0.1%   20     2        0         3
+Total                        68,171  100%   914    59       2         123
+============================ ======= ====== ====== ======== ========= ====
+
+The reserve holds 1,037 cells, 2.00% of the estimate: 125 INVx1, 95
+NAND2x1, 95 NOR2x1, 73 NAND3x1, 45 NOR3x1, 94 AOI21x1, 77 OAI21x1, 58
+AOI22x1, 58 OAI22x1, 41 XOR2x1, 41 XNOR2x1, 51 BUFx4f, 61 SDFHx1 and 123
+TIELOx1. In the 11 clusters at the floor the first cell of each kind
+outweighs the weights, so XOR2 and XNOR2 make up 4.5% of the spares each
+in place of 3%. With a scratch database in which a third of the counter
+bank's flops were moved to ``apb_pclk``, that cluster took two flops on
+each clock.
+
+The trial database was carried on with the tall block's settings through
+scan stitching, placement, the clock trees and routing. The 61 spare flops
+joined the chains of their clocks and were held after the tree, and the
+flow's setup estimate at SS after the tree was +28.5 ps. The kit-update ECO and metal revision 1
+then ran on it: the patch took 307 spares in 19 clusters, 58 of them at
+the event queue, and missed setup at SS by 1,018.5 ps, since the generic
+reserve holds a ninth of the 532 cells that release 1.2 placed at the
+event queue for this change. The wide derivative itself has not yet been
+laid out with its reserve.
+
 17. Metal ECO
 =============
 

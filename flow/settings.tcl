@@ -77,7 +77,9 @@ set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Kinds of the reserve, LVT at drive x1 but the buffer, none of them banned
 # by the kit update. A patch flop is synthesized as DFFHQNx1 and takes a
-# spare SDFHx1. Each tie cell holds the inputs of eight spares low.
+# spare SDFHx1. Each tie cell holds the inputs of eight spares low. The
+# block's settings give the clusters, or the share and mix from which
+# the reserve is computed.
 set spare_suffix       _ASAP7_75t_L
 set spare_gates        {INVx1 NAND2x1 NOR2x1 NAND3x1 NOR3x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 XNOR2x1 BUFx4f}
 set spare_flop         SDFHx1
