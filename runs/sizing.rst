@@ -141,3 +141,45 @@ Routed utilization             56.54%       56.93%
 
 The reserve takes 0.53 points of the core. The placed design stays inside
 the 2.5 points above the start that the floorplan check allows.
+
+7. Outline of the Wide Derivative
+=================================
+
+The wide derivative is sized from its first synthesis on the updated kit,
+metal revision 1's RTL with the banned cells dont_use (``make
+wide-synth``), at the specification's 53% at the start of placement. The
+start is counted as for the tall block, on the scan-mapped cells, the taps
+and the macros, without the spares. The width is twice the height, and the
+core sits inside a 1.08 um margin on whole rows of 0.27 um and whole sites
+of 0.054 um. The synthesis figures are compared with the tall block's in
+the following table.
+
+================================ ============== ==============
+Figure                           Tall, 1.2      Wide
+================================ ============== ==============
+RTL                              base           metal revision 1
+Kit                              installed      updated
+Synthesized cells                43,071         43,079
+Synthesized area, macros in      11,710.1 um2   11,721.9 um2
+Scan-mapped cells and taps       7,653.1 um2    7,676.9 um2
+Macros (LEF outlines)            5,169.8 um2    5,169.8 um2
+================================ ============== ==============
+
+For a start of 53% the core needs (7,676.9 + 5,169.8) / 0.53 = 24,239 um2,
+and with a width of twice the height, (2h + 2.16) h = 24,239 gives a core
+height h of 109.5 um, about 405.5 rows. The two row counts on either side
+are compared in the following table. The tap count follows the rows, so
+each line is the floorplan report of its own outline, except the cell area
+of 405 rows, which takes the taps of 406.
+
+====== ========= ================= ================= ========== ======
+Rows   Sites     Core (um)         Die (um)          Core area  Start
+====== ========= ================= ================= ========== ======
+405    4,090     220.86 x 109.35   223.02 x 111.51   24,151.0   53.2%
+406    4,100     221.40 x 109.62   223.56 x 111.78   24,269.9   52.93%
+====== ========= ================= ================= ========== ======
+
+406 rows by 4,100 sites lie nearer 53% and leave the more room for the
+spare reserve and repair, so the die is 223.56 um by 111.78 um (height over
+width 0.500), with 4,888 taps. This outline is fixed from here on, in
+``flow/odu_cae_wide/settings.tcl`` and in section 7.3 of the specification.
