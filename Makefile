@@ -52,7 +52,7 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
-        wide-synth wide-place wide wide-gds
+        wide-synth wide-place wide wide-gds wide-picture
 
 all: place
 
@@ -85,7 +85,7 @@ define run_stage
 endef
 
 floorplan: synth
-	$(call run_stage,floorplan,$(BLOCK)/floorplan,,1_floorplan,$(FLOW_NETLIST))
+	$(call run_stage,floorplan,$(BLOCK)/floorplan,,1_floorplan,$(FLOW_NETLIST) flow/floorplan_lib.tcl)
 
 pdn: floorplan
 	$(call run_stage,pdn,pdn,1_floorplan,2_pdn)
@@ -388,6 +388,11 @@ wide: kit metal-rtl
 
 wide-gds: kit metal-rtl
 	@$(MAKE) --no-print-directory gds $(WIDE_VARS)
+
+# The picture with the wide block's own folders, so that make finds its
+# stages current and rebuilds none from the tall netlist
+wide-picture: kit metal-rtl
+	@$(MAKE) --no-print-directory picture $(WIDE_VARS)
 
 # ===========================================================================
 # Checks

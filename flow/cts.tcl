@@ -145,11 +145,16 @@ read_constraints_again {estimate_parasitics -placement}
 repair_design
 # The indirect read data registers keep a setup reserve for a metal
 # change that splices into their D pins, by a wider uncertainty for the
-# repair alone.
-set splice_pins [lmap cell [get_cells $splice_registers] {get_pins [get_full_name $cell]/CLK}]
-set_clock_uncertainty -setup $splice_uncertainty $splice_pins
+# repair alone. A block without the reserve lists no registers.
+set splice_pins {}
+if {[llength $splice_registers]} {
+    set splice_pins [lmap cell [get_cells $splice_registers] {get_pins [get_full_name $cell]/CLK}]
+    set_clock_uncertainty -setup $splice_uncertainty $splice_pins
+}
 repair_timing -setup -setup_margin $setup_margin
-unset_clock_uncertainty -setup $splice_pins
+if {[llength $splice_pins]} {
+    unset_clock_uncertainty -setup $splice_pins
+}
 
 # The SRAM inputs ask 50 ps of hold, and routing takes a good part of what
 # the estimates leave there, so their clock pins get a wider hold

@@ -29,11 +29,16 @@ global_route -start_incremental
 repair_design
 # The indirect read data registers keep a setup reserve for a metal
 # change that splices into their D pins, by a wider uncertainty for the
-# repair alone.
-set splice_pins [lmap cell [get_cells $splice_registers] {get_pins [get_full_name $cell]/CLK}]
-set_clock_uncertainty -setup $splice_uncertainty $splice_pins
+# repair alone. A block without the reserve lists no registers.
+set splice_pins {}
+if {[llength $splice_registers]} {
+    set splice_pins [lmap cell [get_cells $splice_registers] {get_pins [get_full_name $cell]/CLK}]
+    set_clock_uncertainty -setup $splice_uncertainty $splice_pins
+}
 repair_timing -setup -setup_margin $setup_margin
-unset_clock_uncertainty -setup $splice_pins
+if {[llength $splice_pins]} {
+    unset_clock_uncertainty -setup $splice_pins
+}
 set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold [sram_clock_pins]

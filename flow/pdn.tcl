@@ -63,8 +63,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macro pick them up and join the core grid's M6 straps above. The grid's
 # halo is half that of the rows, so that the core straps still reach the
 # first rail beside the macro.
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} {
+            lappend macro_masters [$master getName]
+        }
+    }
+}
+
 set grid_halo [expr {$macro_halo / 2}]
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64} {
+foreach macro $macro_masters {
     define_pdn_grid -name $macro -voltage_domains CORE -macro -cells $macro \
         -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
     add_pdn_stripe  -grid $macro -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.75

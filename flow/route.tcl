@@ -39,8 +39,9 @@ write_verilog -remove_cells [concat $tap_cell $filler_cells] $flow_dir/9_route.v
 # ===========================================================================
 
 # The timer sees the extraction only through a SPEF file, read for each
-# corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# corner. A block on the updated kit takes the kit's scaled rules.
+set rcx_rules [expr {$cell_kit eq "" ? "$platform/rcx_patterns.rules" : "$cell_kit/rcx_patterns.rules"}]
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/9_route.spef
 proc read_routed_parasitics {spef} {
     foreach corner {ss ff} {

@@ -4,14 +4,12 @@
 
 source flow/setup.tcl
 source flow/settings.tcl
+source flow/floorplan_lib.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-foreach lib [$db getLibs] {
-    set site [$lib findSite $site_name]
-    if {$site ne "NULL"} break
-}
+set site  [find_site $db $site_name]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
@@ -51,61 +49,6 @@ if {$middle_height < $middle_band_min || $middle_height > $middle_band_max} {
 # ===========================================================================
 # Macros
 # ===========================================================================
-
-# Instances of one master, keyed by the bank index in their names. A lone
-# instance without an index is index 0.
-proc macros_of {block master_name} {
-    set found {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} continue
-        if {![regexp {(\d+)} [$inst getName] -> index]} {
-            set index 0
-        }
-        if {[dict exists $found $index]} {
-            error "two $master_name instances with index $index"
-        }
-        dict set found $index $inst
-    }
-    return $found
-}
-
-# The router reaches a macro pin only along a track of the pin's layer, so
-# a macro goes to the nearest row that puts its pins on those tracks. The
-# pins of every SRAM here share one offset to the track pitch, and R0 and
-# MY keep it.
-proc track_row {inst y} {
-    global block row_height dbu
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getSigType] in {SIGNAL CLOCK}} break
-    }
-    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    set tracks [[$block findTrackGrid [$box getTechLayer]] getGridY]
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
-        set candidate [expr {$y + $step * $row_height}]
-        if {[lsearch -exact -integer $tracks [expr {round($candidate * $dbu) + $centre}]] >= 0} {
-            return $candidate
-        }
-    }
-    error "no row near $y um puts the pins of [$inst getName] on tracks"
-}
-
-proc place_on_grid {inst x y orientation} {
-    global core_x0 core_y0 site_width row_height macro_halo dbu
-    set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
-    set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
-    set y [track_row $inst $y]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-    set halo [expr {round($macro_halo * $dbu)}]
-    odb::dbBox_create $inst $halo $halo $halo $halo
-}
-
-proc size_of {inst} {
-    global dbu
-    set master [$inst getMaster]
-    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
-}
 
 set state_banks [macros_of $block fakeram_256x64]
 set prov_banks  [macros_of $block fakeram7_256x32]
@@ -156,19 +99,6 @@ place_on_grid $queue [expr {$core_x0 + $event_queue_gap}] \
 # Pins
 # ===========================================================================
 
-proc ports_matching {block patterns} {
-    set names {}
-    foreach bterm [$block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
-
 set middle_span "[expr {$middle_bottom + $macro_halo}]-[expr {$middle_top - $macro_halo}]"
 set_io_pin_constraint -region left:$middle_span  -pin_names [ports_matching $block {intake*}]
 set_io_pin_constraint -region right:$middle_span -pin_names [ports_matching $block {cmd*}]
@@ -193,37 +123,18 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Results
 # ===========================================================================
 
-# Each flop counts as its SDFH or SDFL twin, since the swap comes later.
-set cell_area  0.0
-set macro_area 0.0
-set tap_count  0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
-        set master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-    if {[$master getName] eq $tap_cell} {
-        incr tap_count
-    }
-}
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-set start_utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set areas [start_areas $db $block $core_area $tap_cell]
 
 file mkdir $flow_dir/reports
 set report [open $flow_dir/reports/floorplan.rpt w]
 puts $report [format "die_width_um        %.3f" $width]
 puts $report [format "die_height_um       %.3f" $height]
 puts $report [format "core_area_um2       %.1f" $core_area]
-puts $report [format "cell_area_um2       %.1f" $cell_area]
-puts $report [format "macro_area_um2      %.1f" $macro_area]
-puts $report [format "taps                %d" $tap_count]
-puts $report [format "utilization_pct     %.2f" $start_utilization]
+puts $report [format "cell_area_um2       %.1f" [dict get $areas cell_area]]
+puts $report [format "macro_area_um2      %.1f" [dict get $areas macro_area]]
+puts $report [format "taps                %d" [dict get $areas taps]]
+puts $report [format "utilization_pct     %.2f" [dict get $areas utilization]]
 puts $report [format "middle_band_um      %.1f" $middle_height]
 close $report
 

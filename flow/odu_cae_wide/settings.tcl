@@ -32,3 +32,37 @@ set spare_mix {
 # The reset synchronizers hold two plain flops and a bypass gate, and no
 # logic that a metal change would take.
 set spare_skip_units   {*_reset_sync}
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+# 53% at the start of placement with the first synthesis on the updated
+# kit, spares left out: a core of 406 rows by 4,100 sites inside the
+# margin (flow document, section 18).
+set die_width         223.56
+set die_height        111.78
+set core_space        1.08
+set macro_halo        2.0
+
+# Tile block in um. The channels are whole sites, and the gap keeps the
+# row pitch at 51.84 um, a multiple of the 2.16 um on which the SRAM pins
+# meet the M4 tracks.
+set tile_channel      19.98
+set scheduler_channel 23.976
+set tile_row_gap      9.84
+
+# Event queue from the west core edge, mid SRAMs from the east core edge
+set event_queue_gap   40.0
+set mid_sram_gap      14.0
+
+# Pins of one edge stand at least one M4 or M5 track in eight apart.
+set pin_pitch         0.384
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+
+# The splice reserve served the metal change of the tall block, whose
+# LIST_PEAK logic this netlist already holds.
+set splice_registers  {}
