@@ -10,3 +10,33 @@ patience = 3
 synth = "build/synth/odu_cae.v"
 def   = "build/flow/9_route.def"
 gds   = "build/flow/odu_cae.gds"
+
+# ===========================================================================
+# Power
+# ===========================================================================
+
+# The block is fed from a bump array with each rail's bumps 50 um apart in
+# a column, in two columns 40.32 um apart, on 16 um pads. Each pad lies
+# over a VSS and VDD strap pair of M9, and its rail is fed at three points
+# along its strap under the pad.
+[power]
+sources.VDD = [
+    ["M9",  30.24,   24.0], ["M9",  30.24,   30.0], ["M9",  30.24,   36.0],
+    ["M9",  30.24,   74.0], ["M9",  30.24,   80.0], ["M9",  30.24,   86.0],
+    ["M9",  30.24,  124.0], ["M9",  30.24,  130.0], ["M9",  30.24,  136.0],
+    ["M9",  30.24,  174.0], ["M9",  30.24,  180.0], ["M9",  30.24,  186.0],
+    ["M9",  70.56,   49.0], ["M9",  70.56,   55.0], ["M9",  70.56,   61.0],
+    ["M9",  70.56,   99.0], ["M9",  70.56,  105.0], ["M9",  70.56,  111.0],
+    ["M9",  70.56,  149.0], ["M9",  70.56,  155.0], ["M9",  70.56,  161.0],
+    ["M9",  70.56,  199.0], ["M9",  70.56,  205.0], ["M9",  70.56,  211.0],
+]
+sources.VSS = [
+    ["M9",  27.24,   49.0], ["M9",  27.24,   55.0], ["M9",  27.24,   61.0],
+    ["M9",  27.24,   99.0], ["M9",  27.24,  105.0], ["M9",  27.24,  111.0],
+    ["M9",  27.24,  149.0], ["M9",  27.24,  155.0], ["M9",  27.24,  161.0],
+    ["M9",  27.24,  199.0], ["M9",  27.24,  205.0], ["M9",  27.24,  211.0],
+    ["M9",  67.56,   24.0], ["M9",  67.56,   30.0], ["M9",  67.56,   36.0],
+    ["M9",  67.56,   74.0], ["M9",  67.56,   80.0], ["M9",  67.56,   86.0],
+    ["M9",  67.56,  124.0], ["M9",  67.56,  130.0], ["M9",  67.56,  136.0],
+    ["M9",  67.56,  174.0], ["M9",  67.56,  180.0], ["M9",  67.56,  186.0],
+]

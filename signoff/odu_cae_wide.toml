@@ -1,0 +1,82 @@
+# ---------------------------------------------------------------------------
+# odu_cae_wide.toml : sign-off configuration of the wide derivative
+# ---------------------------------------------------------------------------
+
+include = ["signoff/odu_cae_wide.limits.toml", "signoff/odu_cae_common.toml"]
+design  = "$metal/design.json"
+patience = 3
+
+# The folder of metal revision 1, whose patched RTL the derivative lays out
+[vars]
+metal = "build/metal"
+
+[files]
+synth = "build/wide/synth/odu_cae.v"
+def   = "build/wide/9_route.def"
+gds   = "build/wide/odu_cae.gds"
+
+# ===========================================================================
+# Updated kit
+# ===========================================================================
+
+# Each corner times the cells on the updated kit's Liberty, where the
+# banned cells carry dont_use, and the SRAMs on their typical views. The
+# extraction rules have the capacitance of M2 to M7 raised by 10%.
+[[corner]]
+name = "SS"
+lib  = ["build/kit/lib/asap7sc7p5t_*_SS_nldm_*.lib*",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"]
+rcx  = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib  = ["build/kit/lib/asap7sc7p5t_*_TT_nldm_*.lib*",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"]
+rcx  = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib  = ["build/kit/lib/asap7sc7p5t_*_FF_nldm_*.lib*",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib",
+        "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"]
+rcx  = "build/kit/rcx_patterns.rules"
+
+# ===========================================================================
+# Power
+# ===========================================================================
+
+# The block is fed from a bump array in two rows, at a quarter and three
+# quarters of the die height, on 16 um pads. Each row holds eight bumps on
+# a 25 um pitch centred on the die, with the rails alternating and their
+# order swapped between the rows, so that each rail has eight bumps and one
+# near each short edge. Each pad feeds its rail at three points 6 um apart
+# along the rail's M9 strap nearest the pad centre.
+[power]
+sources.VDD = [
+    ["M9",   20.16,  21.945], ["M9",   20.16,  27.945], ["M9",   20.16,  33.945],
+    ["M9",   70.56,  21.945], ["M9",   70.56,  27.945], ["M9",   70.56,  33.945],
+    ["M9",  120.96,  21.945], ["M9",  120.96,  27.945], ["M9",  120.96,  33.945],
+    ["M9",  171.36,  21.945], ["M9",  171.36,  27.945], ["M9",  171.36,  33.945],
+    ["M9",   50.40,  77.835], ["M9",   50.40,  83.835], ["M9",   50.40,  89.835],
+    ["M9",  100.80,  77.835], ["M9",  100.80,  83.835], ["M9",  100.80,  89.835],
+    ["M9",  151.20,  77.835], ["M9",  151.20,  83.835], ["M9",  151.20,  89.835],
+    ["M9",  201.60,  77.835], ["M9",  201.60,  83.835], ["M9",  201.60,  89.835],
+]
+sources.VSS = [
+    ["M9",   47.40,  21.945], ["M9",   47.40,  27.945], ["M9",   47.40,  33.945],
+    ["M9",   97.80,  21.945], ["M9",   97.80,  27.945], ["M9",   97.80,  33.945],
+    ["M9",  148.20,  21.945], ["M9",  148.20,  27.945], ["M9",  148.20,  33.945],
+    ["M9",  198.60,  21.945], ["M9",  198.60,  27.945], ["M9",  198.60,  33.945],
+    ["M9",   27.24,  77.835], ["M9",   27.24,  83.835], ["M9",   27.24,  89.835],
+    ["M9",   77.64,  77.835], ["M9",   77.64,  83.835], ["M9",   77.64,  89.835],
+    ["M9",  128.04,  77.835], ["M9",  128.04,  83.835], ["M9",  128.04,  89.835],
+    ["M9",  178.44,  77.835], ["M9",  178.44,  83.835], ["M9",  178.44,  89.835],
+]
