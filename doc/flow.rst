@@ -811,3 +811,174 @@ a path that the base had closed with 30 to 40 ps to spare. The frozen flow
 and the kit-update ECO therefore repair the indirect read data registers
 with a setup uncertainty of 124 ps in place of 34, a reserve that any later
 change to the indirect read data can use.
+
+18. Wide Derivative
+===================
+
+``odu_cae_wide`` is the RTL of metal revision 1 laid out anew in a die
+twice as wide as it is tall, on the updated kit of section 14 from
+synthesis on. ``make wide-synth``, ``make wide-place``, ``make wide`` and
+``make wide-gds`` run the stages of section 11 into ``build/wide``. The
+block's settings are in ``flow/odu_cae_wide/settings.tcl`` and its
+floorplan in ``flow/odu_cae_wide/floorplan.tcl``. Both floorplans take
+their common procedures from ``flow/floorplan_lib.tcl``: macros by master
+and bank index, macros on the row and track grid, ports by pattern and the
+starting utilization. The netlist already holds the ``LIST_PEAK`` logic, so
+the splice reserve of section 17 is left out, and the routed stage
+extracts with the updated kit's rules.
+
+18.1 Die Size
+-------------
+
+The outline was sized from the first synthesis on the updated kit for 53%
+at the start of placement, counted as in section 2. The spare cells are
+left out of that count, since they are placed after the first global
+placement. The core is 406 rows by 4,100 sites inside the 1.08 um margin,
+so the die is 223.56 um by 111.78 um. The sizing is given in the following
+table.
+
+================================= ============
+Quantity                          Value
+================================= ============
+Synthesized cells                 43,079
+Scan-mapped cell area             7,676.9 um2
+Macro area                        5,169.8 um2
+Tap and endcap cells              4,888
+Core area                         24,269.9 um2
+Die                               223.56 x 111.78 um
+Utilization at the start          52.93%
+================================= ============
+
+A core of 405 rows by 4,090 sites (223.02 by 111.51 um) reads 53.19% with
+4,882 taps, so the larger outline lies closer to 53% and leaves more room
+for the placed design, which the floorplan check allows up to 2.5 points
+above the start.
+
+18.2 Bands and Columns
+----------------------
+
+The four tiles stand as a block of two columns and two rows, centred in
+the core around the scheduler channel, and the other units follow the data
+from west to east. An SRAM's pins reach the M4 tracks only when the macro
+stands a multiple of 2.16 um (eight rows) above the core edge. The gap
+between the tile rows is 9.84 um, so the row pitch of 51.84 um keeps the
+north row on that grid once the south row is placed, and the floorplan
+stops if the gap comes out otherwise. The bands above and below the tile
+block take what the die leaves. They are listed in the following table,
+from north to south.
+
+============ =================== ===================================================
+Band         y range (um)        Content
+============ =================== ===================================================
+North edge   102.48 to 111.78    backward port pins and registers
+Tile row 0   60.48 to 102.48     tiles 0 and 1, lane 0 and ``u_mid_sram[0]`` to the east
+Gap          50.64 to 60.48      wires and cells between west and east
+Tile row 1   8.64 to 50.64       tiles 2 and 3, lane 1 and ``u_mid_sram[1]`` to the east
+South edge   0 to 8.64           APB slave, crossings, clock and scan ports
+============ =================== ===================================================
+
+The channels are whole sites, 19.98 um in a tile (370 sites) and 23.976 um
+between the tile columns (444 sites). A macro's edge is not on the site
+grid, so each channel comes out within 0.05 um of its size. The columns
+are listed in the following table, from west to east.
+
+================= =================== ===================================================
+Column            x range (um)        Content
+================= =================== ===================================================
+West              0 to 54.76          intake FIFOs, merge and event queue
+West tiles        54.76 to 99.77      tiles 0 and 2, tile channel 63.12 to 83.05
+Scheduler         99.77 to 123.77     bank scheduler, sweep sequencer, HO flops
+East tiles        123.77 to 168.85    tiles 1 and 3, tile channel 140.49 to 160.49
+Lanes             168.85 to 191.75    sweep lanes
+Mid SRAMs         191.75 to 208.47    ``u_mid_sram[0]`` and ``u_mid_sram[1]``
+East              208.47 to 223.56    command FIFOs
+================= =================== ===================================================
+
+18.3 Macros
+-----------
+
+The macros are found and placed on the grid as in section 4, with the same
+2 um halo. Each tile keeps its channel between the pin edges of its two
+banks, and the east column is the mirror of the west one, so that both
+state banks of a row border the scheduler channel and face out into their
+tile channels. The event queue stands 40 um from the west core edge, and
+the mid SRAMs 14 um from the east core edge, each centred in its half of
+the core. The placements are listed in the following table, with the lower
+left corner of each macro.
+
+===================== =================== =========== ========== ====================
+Instances             Master              Orientation Pins face  Place (um)
+===================== =================== =========== ========== ====================
+Provisioning bank 0   fakeram7_256x32     MY          east       54.76, 60.48
+State bank 0          fakeram_256x64      R0          west       83.05, 60.48
+State bank 1          fakeram_256x64      MY          east       123.77, 60.48
+Provisioning bank 1   fakeram7_256x32     R0          west       160.49, 60.48
+Provisioning bank 2   fakeram7_256x32     MY          east       54.76, 8.64
+State bank 2          fakeram_256x64      R0          west       83.05, 8.64
+State bank 3          fakeram_256x64      MY          east       123.77, 8.64
+Provisioning bank 3   fakeram7_256x32     R0          west       160.49, 8.64
+Mid SRAM 0            fakeram7_128x64     R0          west       191.75, 73.44
+Mid SRAM 1            fakeram7_128x64     R0          west       191.75, 17.28
+Event queue           fakeregfile_64x64   R0          west       41.09, 41.04
+===================== =================== =========== ========== ====================
+
+18.4 Pins
+---------
+
+Pins are placed on M4 on the west and east edges and on M5 on the north and
+south edges, each on a track and at least 0.384 um (eight tracks) from the
+next pin of its edge. That leaves seven free tracks in eight for the wires
+that fan the intake buses out. Each group is a run centred on its place,
+and the scan ports are spread evenly along the south edge in the order of
+their chains. The scan ports that fall in or beside the APB run move to its
+ends. The clock and the core reset enter on the south edge under the
+scheduler channel. The groups are listed in the following table.
+
+============== ======== ====== ====== =================================================
+Ports          Edge     Layer  Pins   Span (um)
+============== ======== ====== ====== =================================================
+``intake*``    west     M4     264    5.39 to 106.38, port 0 at the north end
+``cmd0*``      east     M4     34     77.48 to 90.16, north half
+``cmd1*``      east     M4     34     21.61 to 34.28, south half
+``bwd_*``      north    M5     47     102.97 to 120.64, over the scheduler channel
+``apb_*``      south    M5     83     40.14 to 71.63, west half
+``scan_*``     south    M5     20     6.64 to 216.92
+``clk``        south    M5     1      111.80
+``rst_n``      south    M5     1      112.76
+============== ======== ====== ====== =================================================
+
+18.5 Power Grid
+---------------
+
+The grid is that of section 6, with the same layers, widths, pitches and
+offsets, and ``flow/pdn.tcl`` finds the SRAM masters by query for their
+macro grids. The M8 and M9 straps keep 2.0 um every 10.08 um. Their M9
+straps run 109.6 um across the core in place of 220 um, and the M8 straps
+221 um in place of 109 um. The M9 straps of the wide die were read from
+``2_pdn.def``. VSS has 22 straps at x = 7.08 + 10.08 k um (7.08 to
+218.76 um) and VDD 22 straps 3 um east of them, at x = 10.08 + 10.08 k um
+(10.08 to 221.76 um), all from y = 1.071 to 110.709 um.
+
+The feed points of sign-off stand under two rows of bumps, at a quarter and
+three quarters of the die height. Each row holds eight bumps on 16 um pads
+at a 25 um pitch, centred on the die (x = 24.28 + 25 k um). The rails
+alternate along a row and their order is swapped between the rows, so that
+each rail has eight bumps and one near each short edge, and a VDD bump of
+one row faces a VSS bump of the other. Each pad feeds its rail at three
+points 6 um apart along the rail's M9 strap nearest the pad centre, which
+lies at most 4.16 um away and so always under the pad. The bumps and their
+straps are listed in the following table.
+
+====== ========= ======================================= =======================================
+Net    Row y     Bump centres, x (um)                    Feed strap, x (um)
+====== ========= ======================================= =======================================
+VDD    27.945    24.28, 74.28, 124.28, 174.28            20.16, 70.56, 120.96, 171.36
+VSS    27.945    49.28, 99.28, 149.28, 199.28            47.40, 97.80, 148.20, 198.60
+VDD    83.835    49.28, 99.28, 149.28, 199.28            50.40, 100.80, 151.20, 201.60
+VSS    83.835    24.28, 74.28, 124.28, 174.28            27.24, 77.64, 128.04, 178.44
+====== ========= ======================================= =======================================
+
+The feed points stand at y = 21.945, 27.945 and 33.945 um on the south
+row and 77.835, 83.835 and 89.835 um on the north row, in
+``signoff/odu_cae_wide.toml``. The straps were to be halved in pitch to
+5.04 um if sign-off read more than 1.9% on a rail.
