@@ -15,6 +15,7 @@ FLOW_DIR     := build/flow
 KIT_DIR      := build/kit
 ECO_DIR      := build/eco
 METAL_DIR    := build/metal
+WIDE_DIR     := build/wide
 METAL_DESIGN := $(METAL_DIR)/design.json
 PATCH_DIR    := $(METAL_DIR)/patch
 RTL_LIST     := $(SYNTH_DIR)/files.f
@@ -52,7 +53,8 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
-        wide-synth wide-place wide wide-gds wide-picture
+        wide-synth wide-place wide wide-gds wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
+        signoff-tall signoff-wide
 
 all: place
 
@@ -140,7 +142,8 @@ gds: route
 # ===========================================================================
 
 # Level frozen takes the routed database on the installed kit, levels eco
-# and metal their ECO databases on the updated kit in build/kit.
+# and metal their ECO databases on the updated kit in build/kit, and level
+# wide the wide block's routed database on the same kit.
 VIEW_LEVEL         ?= frozen
 VIEW_CORNERS       := ss tt ff
 VIEW_MODES         := func shift
@@ -158,6 +161,11 @@ VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
 else ifeq ($(VIEW_LEVEL),metal)
 VIEW_DB      := build/metal/11_metal.odb
 VIEW_GDS     := build/metal/$(TOP)_metal.gds
+VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib
+VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
+else ifeq ($(VIEW_LEVEL),wide)
+VIEW_DB      := $(WIDE_DIR)/9_route.odb
+VIEW_GDS     := $(WIDE_DIR)/$(TOP).gds
 VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib
 VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
 else ifeq ($(VIEW_LEVEL),frozen)
@@ -188,7 +196,7 @@ $(VIEW_ENV) python3 scripts/check_views.py --dir $(1) --top $(TOP) \
     --timer '$(VIEW_TIMER_CMD)' --layout '$(VIEW_LAYOUT_CMD)' --harmless $(VIEW_HARMLESS)
 endef
 
-views: views-frozen views-eco views-metal
+views: views-frozen views-eco views-metal views-wide
 
 # The views are written from the database and GDS that the build left and
 # remake neither, so a missing input stops the level. The ECO database
@@ -202,9 +210,12 @@ views-eco:
 views-metal:
 	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=metal
 
+views-wide:
+	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=wide
+
 view-level:
-	@test "$(VIEW_LEVEL)" = frozen -o "$(VIEW_LEVEL)" = eco -o "$(VIEW_LEVEL)" = metal || \
-	    { echo "views: VIEW_LEVEL is frozen, eco or metal"; exit 1; }
+	@test "$(VIEW_LEVEL)" = frozen -o "$(VIEW_LEVEL)" = eco -o "$(VIEW_LEVEL)" = metal -o "$(VIEW_LEVEL)" = wide || \
+	    { echo "views: VIEW_LEVEL is frozen, eco, metal or wide"; exit 1; }
 	@missing="$(strip $(foreach file,$(VIEW_DB) $(VIEW_GDS) $(VIEW_RULES) $(VIEW_LIB_DIR),$(if $(wildcard $(file)),,$(file))))"; \
 	    test -z "$$missing" || { echo "views $(VIEW_LEVEL): missing $$missing"; exit 1; }
 	@mkdir -p $(VIEW_DIR)/work $(VIEW_DIR)/logs
@@ -305,12 +316,22 @@ export METAL_DIR PATCH_DIR
 
 # The patched copies of the RTL, bench and model, and their design
 # description. The base files stay as they are.
+# The copies are patched in a staging folder and replace a folder of
+# METAL_DIR only where they differ from it, because the wide level's flow,
+# checks and sign-off read these folders while the tall chain of make
+# signoff runs this target again.
 metal-rtl:
-	@rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/tb $(METAL_DIR)/model
 	@mkdir -p $(METAL_DIR)
-	@cp -r rtl tb model $(METAL_DIR)/
-	@$(foreach patch,$(METAL_PATCHES),patch -s -p1 -d $(METAL_DIR) < $(patch) &&) true
-	@python3 scripts/metal_design.py design.json $(METAL_DIR) > $(METAL_DESIGN)
+	@staging=$$(mktemp -d $(METAL_DIR)/staging.XXXXXX) || exit 1; \
+	( cp -r rtl tb model $$staging/ && \
+	  $(foreach patch,$(METAL_PATCHES),patch -s -p1 -d $$staging < $(patch) &&) \
+	  for folder in rtl tb model; do \
+	      diff -rq $$staging/$$folder $(METAL_DIR)/$$folder > /dev/null 2>&1 || \
+	      { rm -rf $(METAL_DIR)/$$folder && mv -T $$staging/$$folder $(METAL_DIR)/$$folder; } || exit 1; \
+	  done && \
+	  python3 scripts/metal_design.py design.json $(METAL_DIR) > $$staging/design.json && \
+	  { cmp -s $$staging/design.json $(METAL_DESIGN) || mv $$staging/design.json $(METAL_DESIGN); } ); \
+	status=$$?; rm -rf $$staging; exit $$status
 
 # The patched RTL in full, as the reference of the metal level
 metal-synth: metal-rtl
@@ -373,9 +394,9 @@ metal-gds: metal
 # odu_cae_wide is metal revision 1's RTL laid out anew in a wide outline,
 # on the updated kit from synthesis on. It runs the same stages as the
 # tall block in its own folder, with its own floorplan and settings.
-WIDE_DIR  := build/wide
-WIDE_VARS := BLOCK=odu_cae_wide FLOW_DIR=$(WIDE_DIR) SYNTH_DIR=$(WIDE_DIR)/synth \
-             RTL_SOURCE=$(METAL_DESIGN) SYNTH_KIT=$(KIT_DIR)
+WIDE_BLOCK := odu_cae_wide
+WIDE_VARS  := BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_DIR) SYNTH_DIR=$(WIDE_DIR)/synth \
+              RTL_SOURCE=$(METAL_DESIGN) SYNTH_KIT=$(KIT_DIR)
 
 wide-synth: kit metal-rtl
 	@$(MAKE) --no-print-directory synth $(WIDE_VARS)
@@ -388,6 +409,9 @@ wide: kit metal-rtl
 
 wide-gds: kit metal-rtl
 	@$(MAKE) --no-print-directory gds $(WIDE_VARS)
+
+ci-flow-wide: kit metal-rtl
+	@$(MAKE) --no-print-directory ci-flow $(WIDE_VARS)
 
 # The picture with the wide block's own folders, so that make finds its
 # stages current and rebuilds none from the tall netlist
@@ -402,26 +426,49 @@ ci-flow: scan-stitch
 	@FLOW_DB_IN=$(FLOW_DIR)/5_scan_stitch.odb $(PNR_CMD) -log $(FLOW_DIR)/logs/ci_checks.log flow/ci_checks.tcl > /dev/null 2>&1; \
 	    status=$$?; grep -E '^(FAIL|ci_checks)' $(FLOW_DIR)/logs/ci_checks.log; exit $$status
 
-check-floorplan: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,place)
-	@FLOW_DB_IN=$(FLOW_DIR)/3_scan_swap.odb CHECK_PHASE=start \
-	    $(PNR_CMD) -log $(FLOW_DIR)/logs/check_start.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
-	    start=$$?; grep -E '^(PASS|FAIL|OPEN|check_floorplan)' $(FLOW_DIR)/logs/check_start.log; \
-	FLOW_DB_IN=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_PHASE=placed \
-	    $(PNR_CMD) -log $(FLOW_DIR)/logs/check_placed.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
-	    placed=$$?; grep -E '^(PASS|FAIL|OPEN|check_floorplan)' $(FLOW_DIR)/logs/check_placed.log; \
-	test $$start -eq 0 -a $$placed -eq 0
+# check_floorplan FOLDER, BLOCK, STAGE: the start and placed databases
+define check_floorplan
+FLOW_BLOCK=$(2) FLOW_DIR=$(1) FLOW_DB_IN=$(1)/3_scan_swap.odb CHECK_PHASE=start \
+    $(PNR_CMD) -log $(1)/logs/check_start.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+    start=$$?; grep -E '^(PASS|FAIL|OPEN|Error|check_floorplan)' $(1)/logs/check_start.log; \
+FLOW_BLOCK=$(2) FLOW_DIR=$(1) FLOW_DB_IN=$(1)/$(3).odb CHECK_PHASE=placed \
+    $(PNR_CMD) -log $(1)/logs/check_placed.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+    placed=$$?; grep -E '^(PASS|FAIL|OPEN|Error|check_floorplan)' $(1)/logs/check_placed.log; \
+test $$start -eq 0 -a $$placed -eq 0
+endef
 
-# The case moves a macro and a port and breaks a chain. The target passes
-# only if the check fails on exactly those three.
+# check_floorplan_fails FOLDER, BLOCK, STAGE: the check on a database that
+# the case damages first. The case moves a macro and a port and breaks a
+# chain, and the target passes only if the check fails on exactly those
+# three: the state bank turned off its keep-out, intake0_valid on the east
+# edge, and chain 3 with the flops that it loses.
+define check_floorplan_fails
+FLOW_BLOCK=$(2) FLOW_DIR=$(1) FLOW_DB_IN=$(1)/$(3).odb CHECK_PHASE=placed CHECK_CASE=tests/cases/floorplan_faults.tcl \
+    $(PNR_CMD) -log $(1)/logs/check_fails.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+    status=$$?; grep -E '^(FAIL|OPEN|Error|check_floorplan)' $(1)/logs/check_fails.log; \
+test $$status -eq 1 && \
+test "$$(grep '^FAIL' $(1)/logs/check_fails.log | cut -d: -f1 | tr '\n' ,)" = \
+    "FAIL orientation,FAIL keep-out,FAIL pin side,FAIL chain,FAIL chain cover," && \
+grep -qxF 'FAIL orientation: g_tile\[0\].u_state_bank.u_macro is MY, not R0' $(1)/logs/check_fails.log && \
+grep -qxF 'FAIL pin side: intake0_valid on east' $(1)/logs/check_fails.log && \
+grep -q '^FAIL chain: 3 on clk: 0 flops' $(1)/logs/check_fails.log && \
+echo "check_floorplan failed on the faulty case, as expected"
+endef
+
+check-floorplan: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,place)
+	@$(call check_floorplan,$(FLOW_DIR),$(BLOCK),$(CHECK_STAGE))
+
 check-floorplan-fails: $(if $(filter 5_scan_stitch,$(CHECK_STAGE)),scan-stitch,place)
-	@FLOW_DB_IN=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_PHASE=placed CHECK_CASE=tests/cases/floorplan_faults.tcl \
-	    $(PNR_CMD) -log $(FLOW_DIR)/logs/check_fails.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
-	    status=$$?; grep -E '^(FAIL|OPEN|check_floorplan)' $(FLOW_DIR)/logs/check_fails.log; \
-	test $$status -eq 1 && \
-	grep -q '^FAIL orientation' $(FLOW_DIR)/logs/check_fails.log && \
-	grep -q '^FAIL pin side' $(FLOW_DIR)/logs/check_fails.log && \
-	grep -q '^FAIL chain' $(FLOW_DIR)/logs/check_fails.log && \
-	echo "check_floorplan failed on the faulty case, as expected"
+	@$(call check_floorplan_fails,$(FLOW_DIR),$(BLOCK),$(CHECK_STAGE))
+
+# The wide block's databases are read as its flow left them.
+check-floorplan-wide: $(WIDE_DIR)/3_scan_swap.odb $(WIDE_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(WIDE_DIR)/logs
+	@$(call check_floorplan,$(WIDE_DIR),$(WIDE_BLOCK),$(CHECK_STAGE))
+
+check-floorplan-fails-wide: $(WIDE_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(WIDE_DIR)/logs
+	@$(call check_floorplan_fails,$(WIDE_DIR),$(WIDE_BLOCK),$(CHECK_STAGE))
 
 # The generic reserve of the wide derivative, computed on the tall block's
 # first global placement, once with a banned kind in its mix and once with
@@ -465,15 +512,22 @@ ci-layout:
 SIGNOFF_OUT       ?= build/signoff/full
 SIGNOFF_ECO_OUT   ?= build/signoff/eco
 SIGNOFF_METAL_OUT ?= build/signoff/metal
+SIGNOFF_WIDE_OUT  ?= build/signoff/wide
 SIGNOFF_ARGS      ?=
 
-# The three levels, each with its own checks and then the whole sign-off
-# in every mode and corner: the frozen design on the installed kit, then
-# the kit-update ECO and metal revision 1 on the updated kit. The checks remake nothing, so that an RTL edited
-# after the build does not rebuild the layout under the sign-off. Each
-# sign-off takes 30 to 40 minutes and up to 20 GB, so they run one after
-# the other. SIGNOFF_ARGS=--record renews runs/signoff.csv for each.
-signoff: gds
+# Every level with its own checks and then the whole sign-off in every mode
+# and corner. The tall chain takes the frozen design on the installed kit,
+# then the kit-update ECO and metal revision 1 on the updated kit, one
+# after the other. The wide block depends on none of them, so make -j2
+# signoff runs its chain beside the tall one. Each sign-off takes 30 to 40
+# minutes and up to 20 GB, and two fit in the machine's 47 GB. The kit, the
+# patched RTL and the cell models are made here once, ahead of both chains.
+# The checks remake nothing, so that an RTL edited after the build does
+# not rebuild the layout under the sign-off. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv for each level.
+signoff: signoff-tall signoff-wide
+
+signoff-tall: gds kit metal-rtl $(CELL_MODELS)
 	@status=0; \
 	    $(MAKE) --no-print-directory check-floorplan -o place -o scan-stitch || status=1; \
 	    $(MAKE) --no-print-directory -k scan-shift four-state check-targets check-sram-spacing \
@@ -486,6 +540,15 @@ signoff: gds
 	    $(MAKE) --no-print-directory -k check-eco-metal scan-shift-metal four-state-metal \
 	        check-sram-spacing-metal views-metal || status=1; \
 	    signoff run signoff/$(TOP)_metal.toml --out $(SIGNOFF_METAL_OUT) $(SIGNOFF_ARGS) || status=1; \
+	    exit $$status
+
+signoff-wide: kit metal-rtl $(CELL_MODELS)
+	@status=0; \
+	    $(MAKE) --no-print-directory wide-gds || status=1; \
+	    $(MAKE) --no-print-directory check-floorplan-wide || status=1; \
+	    $(MAKE) --no-print-directory -k scan-shift-wide four-state-wide check-targets-wide \
+	        check-sram-spacing-wide check-banned-wide hold-report-wide views-wide || status=1; \
+	    signoff run signoff/$(WIDE_BLOCK).toml --out $(SIGNOFF_WIDE_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
 # ===========================================================================
@@ -511,6 +574,10 @@ hold-report: route
 	    HOLD_REPORT=$(FLOW_DIR)/reports/sram_hold_margin.rpt \
 	    $(PNR_CMD) -log $(FLOW_DIR)/logs/sram_hold_margin.log scripts/sram_hold_margin.tcl > /dev/null 2>&1
 	@cat $(FLOW_DIR)/reports/hold_classes.rpt $(FLOW_DIR)/reports/sram_hold_margin.rpt
+
+# The wide block's routed database as its flow left it
+hold-report-wide: $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.spef
+	@$(MAKE) --no-print-directory hold-report BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_DIR) -o route
 
 equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)

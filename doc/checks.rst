@@ -292,8 +292,87 @@ old_id         ID reads 0x0CAE0100                          APB read of address 
                                                             expected 0cae0101
 ============== ============================================ ==========================================
 
-9. Run Times
-============
+9. Wide Derivative
+==================
+
+``odu_cae_wide`` is metal revision 1's RTL laid out in a die twice as wide
+as it is tall (specification, section 10), on the updated kit from
+synthesis on. Its build stands in ``build/wide`` and is checked by the
+same scripts as the tall block, with the patched bench and design
+description of ``build/metal``. The targets are listed in the following
+table.
+
+================================ ================================ ==========================================
+Target                           Reads                            Script
+================================ ================================ ==========================================
+``check-floorplan-wide``         ``3_scan_swap.odb``,             ``scripts/check_floorplan.tcl``
+                                 ``6_place.odb``
+``scan-shift-wide``              ``9_route.v``,                   ``scripts/scan_shift.py``
+                                 ``scan_chains.txt``
+``four-state-wide``              ``9_route.v``, patched bench     ``scripts/four_state.py``
+``check-targets-wide``           ``9_route.def``, patched RTL     ``scripts/four_state.py``,
+                                 and bench                        ``scripts/check_targets.py``
+``check-sram-spacing-wide``      ``odu_cae.gds``                  ``scripts/check_sram_spacing.py``
+``check-banned-wide``            ``9_route.def``, banned cells    ``scripts/check_eco.py``
+``hold-report-wide``             ``9_route.odb``,                 ``scripts/hold_classes.tcl``,
+                                 ``9_route.spef``                 ``scripts/sram_hold_margin.tcl``
+``views-wide``                   ``9_route.odb``, ``odu_cae.gds`` ``flow/views_*.tcl``,
+                                                                  ``scripts/check_views.py``
+``check-floorplan-fails-wide``   as ``check-floorplan-wide``      ``tests/cases/floorplan_faults.tcl``
+``check-banned-wide-fails``      as ``check-banned-wide``         ``tests/cases/banned_cell_fault.py``
+================================ ================================ ==========================================
+
+The chains are shifted through the wide block's own chain list, which its
+clock tree stage ordered. ``four-state-wide`` runs ``reset_core`` on the
+routed netlist alone, because the patched RTL is that of metal revision 1
+and ``four-state-metal`` runs it. The block has no earlier layout to be
+compared with, so ``check-banned-wide`` runs ``scripts/check_eco.py``
+without ``--start``, which then judges only the banned cells of the kit
+update and the SLVT share. The hold report and the views are taken with
+the updated kit's Liberty and extraction rules.
+
+The floorplan check holds both blocks to the same start utilization (53%
+within 0.5 points), placed growth (2.5 points), 2 um keep-outs, nine
+chains and the layers of the block's limits file. The targets in which
+the blocks differ are listed in the following table. A macro's column is
+taken from its centre against the middle of the die.
+
+======================== ============================== ==============================
+Target                   odu_cae                        odu_cae_wide
+======================== ============================== ==============================
+Outline                  111.24 x 222.48 um             223.56 x 111.78 um
+Height over width        1.96 to 2.04                   0.49 to 0.51
+``clk`` and ``rst_n``    east edge, ``clk`` within 2%   south edge, ``clk`` within 2%
+                         of the middle of the height    of the middle of the width
+State banks              R0                             R0 west, MY east
+Provisioning banks       MY                             MY west, R0 east
+Mid SRAMs, event queue   R0                             R0
+======================== ============================== ==============================
+
+These targets stand in one table at the head of
+``scripts/check_floorplan.tcl``, with a row for each block, which the check
+selects by ``FLOW_BLOCK``. The outline is read from the block's settings,
+which the floorplan builds from. A further block needs a row of its own in
+that table.
+
+``check-floorplan-fails-wide`` applies ``tests/cases/floorplan_faults.tcl``
+to the wide database. The case turns state bank 0, which stands in the
+west column and must be R0, moves ``intake0_valid`` to the east edge and
+cuts chain 3. This target and ``check-floorplan-fails`` pass only if the
+check fails on exactly orientation, keep-out, pin side, chain 3 and chain
+cover. ``check-banned-wide-fails`` sets one LVT scan flop of a copy of
+``9_route.def`` to SLVT and passes only if the banned cells alone fail.
+
+``make signoff`` builds the wide level in ``signoff-wide``, which runs
+beside the tall chain under ``make -j2``: ``wide-gds``, the floorplan
+check, the other targets above, and the sign-off of
+``signoff/odu_cae_wide.toml`` into ``build/signoff/wide``. CI runs the wide
+flow through scan stitching on 4 threads, both floorplan targets on
+``5_scan_stitch`` and the early sign-off of the wide configuration, beside
+the steps of the tall levels.
+
+10. Run Times
+=============
 
 The run times of the targets, with the machine shared with other jobs,
 are given in the following table.

@@ -14,7 +14,7 @@ from change_list import FILL, read_def
 SLVT_LIMIT = 0.28
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--start", required=True)
+parser.add_argument("--start", help="layout before the ECO; without it only the cells are judged")
 parser.add_argument("--final", required=True)
 parser.add_argument("--banned", required=True)
 parser.add_argument("--design", required=True)
@@ -29,7 +29,8 @@ def verdict(passed, message):
 
 
 try:
-    start, final = read_def(args.start), read_def(args.final)
+    start = read_def(args.start) if args.start else None
+    final = read_def(args.final)
     banned = set(Path(args.banned).read_text().split())
     macros = set(json.loads(Path(args.design).read_text())["macros"])
 except (OSError, KeyError, ValueError) as error:
@@ -55,18 +56,19 @@ def placed_macros(design):
     return {name: cell for name, cell in design["cells"].items() if cell[0] in macros}
 
 
-start_macros, final_macros = placed_macros(start), placed_macros(final)
-moved = sorted(name for name in start_macros.keys() | final_macros.keys()
-               if start_macros.get(name) != final_macros.get(name))
-verdict(start_macros and not moved, f"macros: {len(start_macros)} in the start, "
-        f"{len(moved)} moved, turned or missing" + (f" ({', '.join(moved[:5])})" if moved else ""))
+if start:
+    start_macros, final_macros = placed_macros(start), placed_macros(final)
+    moved = sorted(name for name in start_macros.keys() | final_macros.keys()
+                   if start_macros.get(name) != final_macros.get(name))
+    verdict(start_macros and not moved, f"macros: {len(start_macros)} in the start, "
+            f"{len(moved)} moved, turned or missing" + (f" ({', '.join(moved[:5])})" if moved else ""))
 
-changed = sorted(name for name in start["pins"].keys() | final["pins"].keys()
-                 if start["pins"].get(name) != final["pins"].get(name))
-verdict(not changed, f"ports: {len(start['pins'])} in the start, {len(changed)} changed"
-        + (f" ({', '.join(changed[:5])})" if changed else ""))
+    changed = sorted(name for name in start["pins"].keys() | final["pins"].keys()
+                     if start["pins"].get(name) != final["pins"].get(name))
+    verdict(not changed, f"ports: {len(start['pins'])} in the start, {len(changed)} changed"
+            + (f" ({', '.join(changed[:5])})" if changed else ""))
 
-verdict(start["die"] == final["die"], f"outline: {final['die']}")
+    verdict(start["die"] == final["die"], f"outline: {final['die']}")
 
 # ===========================================================================
 # Thresholds

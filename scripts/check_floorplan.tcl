@@ -37,10 +37,33 @@ set core  [$block getCoreArea]
 set target_utilization 53.0
 set start_tolerance    0.5
 set placed_growth      2.5
-set aspect_range       {1.96 2.04}
 set chain_count        9
 
-set limits [open signoff/odu_cae.limits.toml]
+# Aspect as height over width, the edge of each port pattern, and each
+# macro master's orientation in the west and the east half of the die. In
+# the tall block the provisioning banks face east and every other macro
+# west, so both pin edges of a tile face its channel. In the wide block the
+# two tile columns mirror each other about the scheduler channel.
+set block_targets {
+    odu_cae {
+        aspect       {1.96 2.04}
+        pin_sides    {intake* west cmd* east clk east rst_n east bwd_* north apb_* south scan_* south}
+        orientations {fakeram_256x64 {R0 R0} fakeram7_256x32 {MY MY} fakeram7_128x64 {R0 R0} fakeregfile_64x64 {R0 R0}}
+    }
+    odu_cae_wide {
+        aspect       {0.49 0.51}
+        pin_sides    {intake* west cmd* east clk south rst_n south bwd_* north apb_* south scan_* south}
+        orientations {fakeram_256x64 {R0 MY} fakeram7_256x32 {MY R0} fakeram7_128x64 {R0 R0} fakeregfile_64x64 {R0 R0}}
+    }
+}
+if {![dict exists $block_targets $flow_block]} {
+    error "no floorplan targets for block $flow_block"
+}
+set aspect_range [dict get $block_targets $flow_block aspect]
+set pin_sides    [dict get $block_targets $flow_block pin_sides]
+set orientations [dict get $block_targets $flow_block orientations]
+
+set limits [open signoff/$flow_block.limits.toml]
 set limits_text [read $limits]
 close $limits
 regexp {top_layer\s*=\s*"(\w+)"} $limits_text -> top_layer
@@ -81,16 +104,17 @@ verdict "frozen outline" [expr {abs($die_dx - $die_width) < 0.001 && abs($die_dy
     [format "%.3f x %.3f um against %.2f x %.2f" $die_dx $die_dy $die_width $die_height]
 
 set aspect [expr {double([$die dy]) / [$die dx]}]
-verdict "die aspect" [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
-    [format "%.3f" $aspect]
+lassign $aspect_range aspect_low aspect_high
+verdict "die aspect" [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+    [format "%.3f against %.2f to %.2f" $aspect $aspect_low $aspect_high]
 
 # ===========================================================================
 # Macros
 # ===========================================================================
 
-# Provisioning banks face east (MY) and every other macro west (R0), so
-# both pin edges of a tile face its channel.
-set orientations {fakeram7_256x32 MY fakeram_256x64 R0 fakeram7_128x64 R0 fakeregfile_64x64 R0}
+# Each master's orientation in the west and in the east half of the die,
+# judged at the macro's centre
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set halo [expr {round($macro_halo * $dbu)}]
 set macro_count 0
 set wrong_orientation {}
@@ -100,12 +124,13 @@ foreach inst [$block getInsts] {
     if {![$master isBlock]} continue
     incr macro_count
     set name [$inst getName]
-    set expected [dict get $orientations [$master getName]]
+    set box [$inst getBBox]
+    set half [expr {([$box xMin] + [$box xMax]) / 2.0 < $die_middle ? 0 : 1}]
+    set expected [lindex [dict get $orientations [$master getName]] $half]
     if {[$inst getOrient] ne $expected} {
         lappend wrong_orientation "$name is [$inst getOrient], not $expected"
     }
 
-    set box [$inst getBBox]
     set inst_halo [$inst getHalo]
     set halo_ok [expr {$inst_halo ne "NULL"}]
     if {$halo_ok} {
@@ -127,8 +152,13 @@ foreach inst [$block getInsts] {
     }
 }
 verdict macros [expr {$macro_count == 11}] "$macro_count of 11"
+set orientation_text {}
+dict for {master pair} $orientations {
+    lassign $pair west east
+    lappend orientation_text [expr {$west eq $east ? "$master $west" : "$master $west west and $east east"}]
+}
 verdict orientation [expr {![llength $wrong_orientation]}] \
-    [expr {[llength $wrong_orientation] ? [join $wrong_orientation ", "] : "provisioning banks MY, other macros R0"}]
+    [expr {[llength $wrong_orientation] ? [join $wrong_orientation ", "] : [join $orientation_text ", "]}]
 verdict keep-out [expr {![llength $no_keep_out]}] \
     "halo of $macro_halo um and no row inside it[expr {[llength $no_keep_out] ? ", not at [join $no_keep_out {, }]" : ""}]"
 
@@ -136,7 +166,6 @@ verdict keep-out [expr {![llength $no_keep_out]}] \
 # Pins
 # ===========================================================================
 
-set sides {intake* west cmd* east clk east rst_n east bwd_* north apb_* south scan_* south}
 set layer_top [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set wrong_side {}
 set wrong_layer {}
@@ -144,7 +173,7 @@ foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set expected ""
-    foreach {pattern side} $sides {
+    foreach {pattern side} $pin_sides {
         if {[string match $pattern $name]} {
             set expected $side
             break
@@ -166,12 +195,22 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$name eq "clk"} {
-        set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]
-        verdict "clock pin" [expr {abs($middle - 0.5) < 0.02}] [format "clk at %.3f of the height" $middle]
+        if {$expected in {east west}} {
+            set middle [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]) / [$die dy]}]
+            set along height
+        } else {
+            set middle [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / [$die dx]}]
+            set along width
+        }
+        verdict "clock pin" [expr {abs($middle - 0.5) < 0.02}] [format "clk at %.3f of the $along" $middle]
     }
 }
+set side_text {}
+foreach {pattern side} $pin_sides {
+    lappend side_text "$pattern $side"
+}
 verdict "pin side" [expr {![llength $wrong_side]}] \
-    [expr {[llength $wrong_side] ? [join [lrange $wrong_side 0 4] ", "] : "intake west, commands and clk east, backward north, APB and scan south"}]
+    [expr {[llength $wrong_side] ? [join [lrange $wrong_side 0 4] ", "] : [join $side_text ", "]}]
 verdict "pin layer" [expr {![llength $wrong_layer]}] "signal pins at or below $top_layer"
 
 # ===========================================================================

@@ -12,13 +12,18 @@ FINAL_DEF      := $(FLOW_DIR)/9_route.def
 FINAL_GDS      := $(FLOW_DIR)/$(TOP).gds
 CHAIN_LIST     := $(FLOW_DIR)/scan_chains.txt
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
+WIDE_NETLIST   := $(WIDE_DIR)/9_route.v
+WIDE_DEF       := $(WIDE_DIR)/9_route.def
+WIDE_GDS       := $(WIDE_DIR)/$(TOP).gds
+WIDE_CHAINS    := $(WIDE_DIR)/scan_chains.txt
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
         cmd-port-bench cmd-port-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
         bench-list-peak-fails \
         check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
-        check-sram-spacing-metal
+        check-sram-spacing-metal \
+        scan-shift-wide four-state-wide check-targets-wide check-sram-spacing-wide check-banned-wide check-banned-wide-fails
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -34,9 +39,10 @@ $(CELL_MODELS): scripts/cell_models.py $(wildcard sim/cells/*.sv)
 
 SHIFT_FILES := $(CELL_MODELS) $(wildcard sim/cells/*.sv sim/macros/*.sv) scripts/scan_shift_tb.sv
 
-# scan_shift NETLIST, FOLDER
+# scan_shift NETLIST, FOLDER, CHAIN LIST: the chain list of the tall block
+# unless a third is given
 define scan_shift
-python3 scripts/scan_shift.py --chains $(CHAIN_LIST) --out $(2) --timeout $(CHECK_TIMEOUT) \
+python3 scripts/scan_shift.py --chains $(or $(3),$(CHAIN_LIST)) --out $(2) --timeout $(CHECK_TIMEOUT) \
     --files $(1) $(SHIFT_FILES) -- $(CHECK_PIN) $(call SIM_GATE_RUN,$(2)/files.f,scan_shift_tb,$(THREADS))
 endef
 
@@ -50,6 +56,10 @@ scan-shift-eco: $(ECO_DIR)/10_eco.v $(CHAIN_LIST) $(CELL_MODELS)
 # Metal revision 1 keeps the chains too, its used spare flops included.
 scan-shift-metal: $(METAL_DIR)/11_metal.v $(CHAIN_LIST) $(CELL_MODELS)
 	@$(call scan_shift,$(METAL_DIR)/11_metal.v,$(CHECKS_DIR)/scan_shift_metal)
+
+# The wide block has chains of its own, ordered by its own clock tree.
+scan-shift-wide: $(WIDE_NETLIST) $(WIDE_CHAINS) $(CELL_MODELS)
+	@$(call scan_shift,$(WIDE_NETLIST),$(CHECKS_DIR)/scan_shift_wide,$(WIDE_CHAINS))
 
 # The copy swaps the scan inputs of a flop of chain 0 and one of chain 1.
 # The target passes only if the shift fails on exactly those two chains.
@@ -92,6 +102,14 @@ four-state-metal: $(METAL_DIR)/11_metal.v $(CELL_MODELS)
 	    --netlist $(METAL_DIR)/11_metal.v $(CELL_MODELS) \
 	    -- $(CHECK_PIN) $(call SIM_GATE_RUN,$(CHECKS_DIR)/four_state/metal_netlist/files.f,odu_cae_tb,$(THREADS)); netlist=$$?; \
 	test $$rtl -eq 0 -a $$netlist -eq 0
+
+# The wide block's routed netlist with the patched bench. The patched RTL
+# is the same as metal revision 1's, which four-state-metal runs.
+four-state-wide: $(WIDE_NETLIST) $(METAL_DESIGN) $(CELL_MODELS)
+	@python3 scripts/four_state.py --design $(METAL_DESIGN) --runs reset_core --timeout $(CHECK_TIMEOUT) \
+	    --label wide_netlist --out $(CHECKS_DIR)/four_state/wide_netlist \
+	    --netlist $(WIDE_NETLIST) $(CELL_MODELS) \
+	    -- $(CHECK_PIN) $(call SIM_GATE_RUN,$(CHECKS_DIR)/four_state/wide_netlist/files.f,odu_cae_tb,$(THREADS))
 
 # The copy of the RTL leaves the FIFO count of cmd_port without a reset.
 # The target passes only if the run fails on an unknown command valid.
@@ -286,22 +304,28 @@ cmd-port-bench-fails:
 # Layout targets
 # ===========================================================================
 
-# check_targets DEF: every testbench run, then the targets on DEF
+# check_targets DEF, DESIGN, FOLDER: every testbench run of DESIGN into
+# FOLDER, then the targets on DEF
 define check_targets
-python3 scripts/four_state.py --design design.json --jobs $(THREADS) --timeout $(CHECK_TIMEOUT) \
-    --label bench --out $(CHECKS_DIR)/bench -- $(CHECK_PIN) $(call SIM_RUN,$(CHECKS_DIR)/bench/files.f,odu_cae_tb,1); \
-python3 scripts/check_targets.py --def $(1) --design design.json --runs $(CHECKS_DIR)/bench/runs.txt
+python3 scripts/four_state.py --design $(2) --jobs $(THREADS) --timeout $(CHECK_TIMEOUT) \
+    --label bench --out $(3) -- $(CHECK_PIN) $(call SIM_RUN,$(3)/files.f,odu_cae_tb,1); \
+python3 scripts/check_targets.py --def $(1) --design $(2) --runs $(3)/runs.txt
 endef
 
 check-targets: $(FINAL_DEF)
-	@$(call check_targets,$(FINAL_DEF))
+	@$(call check_targets,$(FINAL_DEF),design.json,$(CHECKS_DIR)/bench)
+
+# The wide block's layout, with the figures of the patched bench
+check-targets-wide: $(WIDE_DEF) $(METAL_DESIGN)
+	@$(call check_targets,$(WIDE_DEF),$(METAL_DESIGN),$(CHECKS_DIR)/bench_wide)
 
 # The copy renames RVT cells to SLVT until they make up 29% of the cells.
 # The target passes only if the SLVT share alone fails.
 check-targets-fails: $(FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)/targets_fault
 	@python3 tests/cases/slvt_fault.py $(FINAL_DEF) $(CHECKS_DIR)/targets_fault/9_route.def
-	@( $(call check_targets,$(CHECKS_DIR)/targets_fault/9_route.def) ) > $(CHECKS_DIR)/targets_fault/check.log; \
+	@( $(call check_targets,$(CHECKS_DIR)/targets_fault/9_route.def,design.json,$(CHECKS_DIR)/bench) ) \
+	    > $(CHECKS_DIR)/targets_fault/check.log; \
 	    status=$$?; cat $(CHECKS_DIR)/targets_fault/check.log; \
 	test $$status -eq 1 && \
 	grep -q '^check_targets: 2 passed, 1 failed' $(CHECKS_DIR)/targets_fault/check.log && \
@@ -326,6 +350,11 @@ check-eco: $(ECO_DEF)
 check-eco-metal: $(METAL_DIR)/11_metal.def
 	@$(call check_eco,$(METAL_DIR)/11_metal.def)
 
+# The wide block was built on the updated kit from synthesis on and has no
+# earlier layout to compare with, so only its cells are judged.
+check-banned-wide: $(WIDE_DEF)
+	@python3 scripts/check_eco.py --final $(WIDE_DEF) --banned $(KIT_DIR)/banned_cells.txt --design $(METAL_DESIGN)
+
 # The copy puts a scan flop back to SLVT and moves an SRAM and a port. The
 # target passes only if the check fails on exactly those three.
 check-eco-fails: $(ECO_DEF)
@@ -339,6 +368,21 @@ check-eco-fails: $(ECO_DEF)
 	grep -q '^check_eco: FAIL macros' $(CHECKS_DIR)/eco_fault/check.log && \
 	grep -q '^check_eco: FAIL ports' $(CHECKS_DIR)/eco_fault/check.log && \
 	echo "check_eco failed on the banned cell, the SRAM and the port, as expected"
+
+# The copy of the wide DEF puts one scan flop at SLVT. The target passes
+# only if the banned cell alone fails.
+BANNED_FAULT := $(CHECKS_DIR)/banned_fault_wide
+
+check-banned-wide-fails: $(WIDE_DEF)
+	@mkdir -p $(BANNED_FAULT)
+	@python3 tests/cases/banned_cell_fault.py $(WIDE_DEF) $(BANNED_FAULT)/9_route.def
+	@python3 scripts/check_eco.py --final $(BANNED_FAULT)/9_route.def --banned $(KIT_DIR)/banned_cells.txt \
+	    --design $(METAL_DESIGN) > $(BANNED_FAULT)/check.log; \
+	    status=$$?; cat $(BANNED_FAULT)/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^check_eco: 1 passed, 1 failed' $(BANNED_FAULT)/check.log && \
+	grep -q '^check_eco: FAIL banned cells: 1 left (SDFHx1_ASAP7_75t_SL 1)' $(BANNED_FAULT)/check.log && \
+	echo "check_eco failed on the banned cell alone, as expected"
 
 # ===========================================================================
 # SRAM spacing
@@ -359,6 +403,9 @@ check-sram-spacing-eco: $(ECO_DIR)/$(TOP)_eco.gds
 
 check-sram-spacing-metal: $(METAL_DIR)/$(TOP)_metal.gds
 	@$(call sram_spacing,$(METAL_DIR)/$(TOP)_metal.gds)
+
+check-sram-spacing-wide: $(WIDE_GDS)
+	@$(call sram_spacing,$(WIDE_GDS))
 
 # The copy moves the wire on one SRAM pin 12 nm into the gap beside it,
 # and cuts the wire on another pin to leave a 24 nm island. The target

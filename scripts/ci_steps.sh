@@ -7,6 +7,7 @@ set -uo pipefail
 passed=0
 failed=0
 failures=""
+groups=""
 
 step() {
     local name=$1
@@ -33,7 +34,77 @@ signoff_step() {
     tail -n 1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-mkdir -p build/ci
+# ===========================================================================
+# Groups in the background
+# ===========================================================================
+
+# A group runs its steps in the background. Its lines wait in a log of
+# build/ci/groups and its counts in a file there until collect prints and
+# adds them, so that the lines of side-by-side steps do not mix.
+start_group() {
+    local group=$1
+    shift
+    rm -f "build/ci/groups/$group.count"
+    (
+        passed=0
+        failed=0
+        failures=""
+        "$@"
+        echo "$passed $failed$failures" > "build/ci/groups/$group.count"
+    ) > "build/ci/groups/$group.log" 2>&1 &
+    groups="$groups $group:$!"
+}
+
+# A group that ends without its counts counts as one failed step.
+collect() {
+    local entry group group_passed group_failed group_failures
+    for entry in $groups; do
+        group=${entry%%:*}
+        wait "${entry#*:}"
+        cat "build/ci/groups/$group.log"
+        if [ -f "build/ci/groups/$group.count" ] &&
+           read -r group_passed group_failed group_failures < "build/ci/groups/$group.count"; then
+            passed=$((passed + group_passed))
+            failed=$((failed + group_failed))
+            failures="$failures${group_failures:+ $group_failures}"
+        else
+            echo "=== $group FAILED: the group left no counts"
+            failed=$((failed + 1))
+            failures="$failures $group"
+        fi
+    done
+    groups=""
+}
+
+mkdir -p build/ci/groups
+
+# ===========================================================================
+# Kit and patched RTL
+# ===========================================================================
+
+# The ECO, metal and wide levels read both, so they are made first.
+step kit       make kit
+step metal-rtl make metal-rtl
+
+# ===========================================================================
+# Wide level
+# ===========================================================================
+
+# The wide block is laid out from synthesis on, independently of the tall
+# levels, so its flow through scan stitching, its floorplan checks and its
+# early run go on beside them on 4 threads.
+wide_steps() {
+    step flow-wide      make ci-flow-wide THREADS=4
+    step targets-wide   make check-floorplan-wide CHECK_STAGE=5_scan_stitch THREADS=4
+    step bad-input-wide make check-floorplan-fails-wide CHECK_STAGE=5_scan_stitch THREADS=4
+    step early-wide     signoff_step build/ci/early_wide.log signoff/odu_cae_wide.toml \
+        --early build/wide/5_scan_stitch.def --out build/ci/early_wide -j 4
+}
+start_group wide wide_steps
+
+# ===========================================================================
+# Tall levels
+# ===========================================================================
 
 step function  signoff_step build/ci/function.log signoff/odu_cae.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -43,20 +114,18 @@ step flow      make ci-flow
 step targets   make check-floorplan CHECK_STAGE=5_scan_stitch
 step bad-input make check-floorplan-fails CHECK_STAGE=5_scan_stitch
 step equivalence make equivalence EQ_STAGE=5_scan_stitch
-step early     signoff_step build/ci/early.log signoff/odu_cae.toml \
-    --early build/flow/5_scan_stitch.def --out build/ci/early
 
-# The ECO level starts from the frozen layout, so its early run judges the
-# same placed DEF against the updated kit.
-step kit       make kit
-step early-eco signoff_step build/ci/early_eco.log signoff/odu_cae_eco.toml \
-    --early build/flow/5_scan_stitch.def --out build/ci/early_eco
+# The three early runs judge the same placed DEF and go side by side. The
+# ECO level judges it against the updated kit, and metal revision 1, which
+# changes metal alone, with the patched RTL as its design.
+start_group early step early signoff_step build/ci/early.log signoff/odu_cae.toml \
+    --early build/flow/5_scan_stitch.def --out build/ci/early -j 4
+start_group early-eco step early-eco signoff_step build/ci/early_eco.log signoff/odu_cae_eco.toml \
+    --early build/flow/5_scan_stitch.def --out build/ci/early_eco -j 4
+start_group early-metal step early-metal signoff_step build/ci/early_metal.log signoff/odu_cae_metal.toml \
+    --early build/flow/5_scan_stitch.def --out build/ci/early_metal -j 4
 
-# Metal revision 1 changes metal alone, so its early run judges the same
-# placed DEF, with the patched RTL as its design.
-step metal-rtl make metal-rtl
-step early-metal signoff_step build/ci/early_metal.log signoff/odu_cae_metal.toml \
-    --early build/flow/5_scan_stitch.def --out build/ci/early_metal
+collect
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
