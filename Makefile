@@ -513,15 +513,18 @@ SIGNOFF_OUT       ?= build/signoff/full
 SIGNOFF_ECO_OUT   ?= build/signoff/eco
 SIGNOFF_METAL_OUT ?= build/signoff/metal
 SIGNOFF_WIDE_OUT  ?= build/signoff/wide
+SIGNOFF_LOCK      := build/signoff/run.lock
 SIGNOFF_ARGS      ?=
 
 # Every level with its own checks and then the whole sign-off in every mode
 # and corner. The tall chain takes the frozen design on the installed kit,
 # then the kit-update ECO and metal revision 1 on the updated kit, one
 # after the other. The wide block depends on none of them, so make -j2
-# signoff runs its chain beside the tall one. Each sign-off takes 30 to 40
-# minutes and up to 20 GB, and two fit in the machine's 47 GB. The kit, the
-# patched RTL and the cell models are made here once, ahead of both chains.
+# signoff runs its chain beside the tall one. A sign-off run can take more
+# than 20 GB, and two side by side ran out of the machine's 47 GB, so each
+# run waits for SIGNOFF_LOCK and they go one at a time while the flows of
+# both chains go on. The kit, the patched RTL and the cell models are made
+# here once, ahead of both chains.
 # The checks remake nothing, so that an RTL edited after the build does
 # not rebuild the layout under the sign-off. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv for each level.
@@ -532,14 +535,14 @@ signoff-tall: gds kit metal-rtl $(CELL_MODELS)
 	    $(MAKE) --no-print-directory check-floorplan -o place -o scan-stitch || status=1; \
 	    $(MAKE) --no-print-directory -k scan-shift four-state check-targets check-sram-spacing \
 	        hold-report views-frozen -o route -o gds || status=1; \
-	    signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory eco-before eco-gds || status=1; \
 	    $(MAKE) --no-print-directory -k check-eco scan-shift-eco check-sram-spacing-eco views-eco || status=1; \
-	    signoff run signoff/$(TOP)_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
+	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory metal-synth metal-gds || status=1; \
 	    $(MAKE) --no-print-directory -k check-eco-metal scan-shift-metal four-state-metal \
 	        check-sram-spacing-metal views-metal || status=1; \
-	    signoff run signoff/$(TOP)_metal.toml --out $(SIGNOFF_METAL_OUT) $(SIGNOFF_ARGS) || status=1; \
+	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_metal.toml --out $(SIGNOFF_METAL_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
 signoff-wide: kit metal-rtl $(CELL_MODELS)
@@ -548,7 +551,7 @@ signoff-wide: kit metal-rtl $(CELL_MODELS)
 	    $(MAKE) --no-print-directory check-floorplan-wide || status=1; \
 	    $(MAKE) --no-print-directory -k scan-shift-wide four-state-wide check-targets-wide \
 	        check-sram-spacing-wide check-banned-wide hold-report-wide views-wide || status=1; \
-	    signoff run signoff/$(WIDE_BLOCK).toml --out $(SIGNOFF_WIDE_OUT) $(SIGNOFF_ARGS) || status=1; \
+	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(WIDE_BLOCK).toml --out $(SIGNOFF_WIDE_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
 # ===========================================================================
