@@ -363,6 +363,31 @@ check fails on exactly orientation, keep-out, pin side, chain 3 and chain
 cover. ``check-banned-wide-fails`` sets one LVT scan flop of a copy of
 ``9_route.def`` to SLVT and passes only if the banned cells alone fail.
 
+The results on the routed layout of the release run of commit
+``cbca37f`` (``runs/release_1_3.rst``) are given in the following table.
+
+================================ ================================================
+Target                           Result
+================================ ================================================
+``check-floorplan-wide``         start 52.93%, placed 55.02%, 13 and 23 passed
+``check-floorplan-fails-wide``   the 5 planted failures, 18 passed
+``scan-shift-wide``              9 chains of 273 to 1,452 flops, 3,160 shift
+                                 cycles, 61 spare flops in the chains
+``four-state-wide``              ``reset_core`` passes on the routed netlist,
+                                 84,864 cycles
+``check-targets-wide``           SLVT 6.9% (3,707 of 53,494), backward response
+                                 5 cycles, sweep 983 cycles, 12 of 12 bench runs
+``check-sram-spacing-wide``      no violation; 284 gaps inside the abstracts and
+                                 11 bare pins, as in the tall block
+``check-banned-wide``            no banned cell, SLVT 6.9%
+``check-banned-wide-fails``      the banned cell fails alone
+``hold-report-wide``             3,107 hold buffers; at the 688 SRAM inputs
+                                 extraction gains 5.5 ps on average and loses
+                                 19.0 ps at most, worst hold +19.6 ps
+``views-wide``                   12 views read back, no interface beyond its
+                                 budget
+================================ ================================================
+
 ``make signoff`` builds the wide level in ``signoff-wide``, which runs
 beside the tall chain under ``make -j2``: ``wide-gds``, the floorplan
 check, the other targets above, and the sign-off of

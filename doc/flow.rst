@@ -741,8 +741,14 @@ flow's setup estimate at SS after the tree was +28.5 ps. The kit-update ECO and 
 then ran on it: the patch took 307 spares in 19 clusters, 58 of them at
 the event queue, and missed setup at SS by 1,018.5 ps, since the generic
 reserve holds a ninth of the 532 cells that release 1.2 placed at the
-event queue for this change. The wide derivative itself has not yet been
-laid out with its reserve.
+event queue for this change.
+
+The wide derivative (section 18) takes the reserve on its own placement:
+1,037 cells in 28 clusters, 913 spares and 124 tie cells, with 59 spare
+flops on ``clk`` and 2 on ``apb_pclk``. They are 1.95% of its 53,294
+routed cells, against the 2.00% of the estimate from its synthesized
+cells. Every cluster stayed FIRM and dont_touch through routing, and the
+spare flops stand in the chains that ``make scan-shift-wide`` shifts.
 
 17. Metal ECO
 =============
