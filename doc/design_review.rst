@@ -521,3 +521,30 @@ their edges, with pin to register about 90 ps and register to pin about
 74 to 86 um of wire, about 470 ps of 1,140 ps. The tile block, queue and
 mid SRAMs clear each other's halos, every SRAM's pins face open rows, and
 about two hold buffers an SRAM input are needed at the fast corner.
+
+The findings were closed by the runs of the derivative's layout
+(``runs/wide_derivative.rst``), as given in the following table. The
+figures are those of the release run of commit ``cbca37f``.
+
+====== ====================== ==============================================
+ID     Covering run           Result
+====== ====================== ==============================================
+W1     check-floorplan-wide   pin sides pass, with ``clk`` at 0.50 of the
+                              width on the south edge
+W2     ir of odu_cae_wide     1.81% on VDD and 1.89% on VSS, under the 1.9%
+                              that calls for the halved pitch
+W3     slack of odu_cae_wide; setup +42.2 ps at SS, placed utilization
+       check-floorplan-wide   55.02%, every global route edge over its
+                              adjusted capacity with tracks free, no
+                              violation after detailed routing
+W4     slack of odu_cae_wide  sweep lane endpoints +105.1 ps at SS; the
+                              worst path is the consume write of state
+                              bank 0 (+42.2 ps)
+W5     slack of odu_cae_wide  backward port output setup +93.9 ps at SS,
+                              response 5 cycles in every bench run
+W6     slack of odu_cae_wide  event merge endpoints +174.2 ps at SS
+W7     check-floorplan-wide   tile rows 9.84 um apart, every SRAM pin on an
+                              M4 track (routing 0 violations)
+W8     slack of odu_cae_wide  bank scheduler endpoints +146.3 ps at SS
+W9     check-floorplan-wide   start 52.93%, placed 55.02%, inside 2.5 points
+====== ====================== ==============================================
