@@ -236,3 +236,31 @@ pins as before.
     check_sram_spacing: 284 gaps under 40 nm lie inside the abstracts and are not judged
     check_sram_spacing: 11 abstract pins under 44 nm wide carry no route and are not judged
     check_sram_spacing: no routed M4 within 40 nm of an SRAM abstract or under 44 nm wide at one, PASS
+
+8. Wide Derivative
+==================
+
+``odu_cae_wide`` places the same 11 macros in a wide die (section 18 of
+the layout flow document), so the same abstracts give the same gaps. On
+the GDS of its trial 2 (``runs/wide_derivative.rst``) ``make
+check-sram-spacing-wide`` found the same 284 gaps in 10 of the 11 SRAMs
+and the same 11 bare pins of the event queue, and passed.
+
+::
+
+    check_sram_spacing: 284 gaps under 40 nm lie inside the abstracts and are not judged
+    check_sram_spacing: 11 abstract pins under 44 nm wide carry no route and are not judged
+    check_sram_spacing: no routed M4 within 40 nm of an SRAM abstract or under 44 nm wide at one, PASS
+
+The sign-off's drc check of that run drew 56 of the die's 276 windows and
+142 M4.S.2 marker edges. Each edge was compared with the ``--gaps`` list
+of the same GDS, and all 142 lie on 71 of the 284 gaps, at the pin or the
+bar. No M4.W.5 marker was drawn, and the check noted that nothing failed
+under that row.
+
+Both rows of ``signoff/pending`` match ``odu_cae*`` and so the wide level
+too. Their text was rewritten in release 1.3 to state what holds at all
+four levels, and no longer quotes the tall layout alone. The M4.W.5 row
+stays although the default windows miss the bare pins at every level,
+because the pins are not mended and another draw of windows can reach
+them.
