@@ -35,11 +35,14 @@ Target                       Reads                     Script
                                                        ``scripts/check_targets.py``
 ``check-sram-spacing``       ``odu_cae.gds``           ``scripts/check_sram_spacing.py``
 ``cmd-port-bench``           ``rtl/cmd_port.sv``       ``tb/cmd_port_tb.sv``
+``handshake-bench``          ``apb_bridge.sv``,        ``tb/handshake_tb.sv``
+                             ``indirect_access.sv``
 ``scan-shift-fails``         as ``scan-shift``         ``tests/cases/scan_swap_fault.py``
 ``four-state-fails``         RTL                       ``tests/cases/lost_reset_fault.py``
 ``check-targets-fails``      as ``check-targets``      ``tests/cases/slvt_fault.py``
 ``check-sram-spacing-fails`` as ``check-sram-spacing`` ``tests/cases/sram_gap_fault.py``
 ``cmd-port-bench-fails``     as ``cmd-port-bench``     ``tests/cases/push_ready_fault.py``
+``handshake-bench-fails``    as ``handshake-bench``    ``tests/cases/mutant_faults.py``
 ============================ ========================= ==========================================
 
 The targets are defined in ``scripts/checks.mk`` and take the simulator
@@ -171,6 +174,19 @@ A proof by induction shows that this mutant cannot be seen at the ports
 of odu_cae, because the lane never offers a push while all 8 entries are
 in use (odu_cae Protocol Models, section 8).
 
+Two mutants of the seeded draws of the mutant check lie in the indirect
+access handshake and cannot be seen at the ports either. The APB side
+loads the core's result at the acknowledge, and the core holds that
+result until it takes a new request, so a result loaded in every cycle
+gives the same answer. The core ignores a request that was high through
+its reset until it sees the request low, and at the specified clocks the
+APB side drops such a request during the 256 cycles of init. The
+testbench ``tb/handshake_tb.sv`` drives ``apb_bridge`` and
+``indirect_access`` alone and plays the other side of each, changing the
+core's answer after the acknowledge and holding a request high through
+the core's reset and init (odu_cae Top-Level Testbench, section 8).
+``make handshake-bench`` runs it once in four states.
+
 6. SRAM Spacing and Width
 =========================
 
@@ -256,6 +272,10 @@ Target                       Fault                                    Failure
 ``cmd-port-bench-fails``     ``push_ready`` tied high in a copy of    all three seeds fail, each first on
                              ``cmd_port.sv``                          ``push_ready`` high with 8 of 8
                                                                       entries in use, at cycle 13
+``handshake-bench-fails``    ``answer`` of ``apb_bridge`` stuck at 1, the first fails on the result of its
+                             and the hold of ``armed`` in ``IDLE`` of first access (5 for 2), the second on
+                             ``indirect_access`` stuck at 1, each in  the request held through reset and
+                             a copy of the RTL                        init, 17.7 ns into the run
 ============================ ======================================== ==========================================
 
 8. Metal Revision 1
@@ -390,4 +410,6 @@ Target                       Time (s)
 ``check-sram-spacing-fails`` 40
 ``cmd-port-bench``           1
 ``cmd-port-bench-fails``     1
+``handshake-bench``          1
+``handshake-bench-fails``    1
 ============================ ==========

@@ -24,7 +24,7 @@
    // ---------------------------------------------------------------------------
    // Clocks, resets and ports
    // ---------------------------------------------------------------------------
-@@ -323,6 +331,17 @@
+@@ -324,6 +332,17 @@
    int           capacity_early [4];
    longint       capacity_init_end;
  
@@ -42,7 +42,7 @@
    // Figures
    longint       sweep_max_seen;
    bit           in_rate;
-@@ -401,6 +420,12 @@
+@@ -402,6 +421,12 @@
      return LO_BASE + draw.below(LO_COUNT);
    endfunction
  
@@ -55,7 +55,7 @@
    function automatic int random_id_on_port(int port, random_source source = null);
      int id;
      do id = random_id(source); while (port_of(id) != port);
-@@ -624,6 +649,7 @@
+@@ -625,6 +650,7 @@
            for (int level = 0; level < 4; level++)
              if (intake_data[port][16 + level]) tally_applied[id][level] += int'(intake_data[port][4 * level +: 4]);
          if (valid && hold_tracking) hold_accepted.push_back(cycle);
@@ -63,7 +63,7 @@
          void'(intake_queue[port].pop_front());
          events_offered++;
        end
-@@ -949,6 +975,7 @@
+@@ -950,6 +976,7 @@
    endfunction
  
    always @(posedge clk) begin : core_cycle
@@ -71,7 +71,7 @@
      track_core_reset();
  
      // Outputs are judged only once the reset has acted
-@@ -1166,6 +1193,7 @@
+@@ -1172,6 +1199,7 @@
      bit        error;
      int        polls = 0;
  
@@ -79,7 +79,7 @@
      access.started = cycle;
      bus_transfer(1'b1, ADDRESS_IND_CMD, indirect_command(operation, space, target), word, error);
      if (error) fail($sformatf("IND_CMD write refused with pslverr while no access was busy"));
-@@ -1462,6 +1490,7 @@
+@@ -1471,6 +1499,7 @@
      if (test_name == "hold") begin
        $display("FIGURE event_wait_cycles %0d", event_wait_max);
        $display("FIGURE queue_free_min %0d", queue_free_min);
@@ -87,7 +87,7 @@
      end
      $display("FIGURE backward_latency_cycles %0d", backward_latency_max);
      if (failures == 0) begin
-@@ -1559,6 +1588,8 @@
+@@ -1570,6 +1599,8 @@
      toggle_on = 1'b1;
      wait_frames(3);
      read_sweep_counters();
@@ -96,7 +96,7 @@
  
      // All ports busy, with the reset in the LO commands of the sweep
      wait_offset(290);
-@@ -1612,7 +1643,7 @@
+@@ -1623,7 +1654,7 @@
      @(posedge clk);
      #0.3 rst_n = 1'b1;
      release_edge = cycle + 1;
@@ -105,7 +105,7 @@
      fork
        apb_expect(1'b0, ADDRESS_ID, 32'h0, 1'b0, ID_VALUE);
      join_none
-@@ -1631,10 +1662,14 @@
+@@ -1642,10 +1673,14 @@
  
      // Init end
      wait_until(release_edge + INIT_CYCLES + 2);
@@ -122,7 +122,7 @@
      wait_cycles(400);
  
      // Resend, then reprovision. BIP-8 counts are per frame and are not
-@@ -2013,6 +2048,10 @@
+@@ -2126,6 +2161,10 @@
          '{OP_WRITE,     7,              12'h800, 26'h0},
          '{OP_READ,      7,              12'h800, 26'h0},
          '{OP_READ,      SPACE_COUNTERS, 12'd10,  26'h0},
@@ -133,7 +133,7 @@
          '{OP_READ,      SPACE_COUNTERS, 12'hfff, 26'h0},
          '{OP_RAW_READ,  SPACE_HO_STATE, 12'h001, 26'h0},
          '{OP_RAW_WRITE, SPACE_HO_PROV,  12'h001, 26'h1},
-@@ -2582,11 +2621,207 @@
+@@ -2719,11 +2758,207 @@
      capacity_counting = 1'b0;
      settle();
      wait_core_ready();
@@ -341,7 +341,7 @@
    // Every MO and LO ODU under HO 0, whose server fail toggles once a frame,
    // so every word of the tree is written back in every sweep
    task automatic run_hold();
-@@ -2621,6 +2856,7 @@
+@@ -2758,6 +2993,7 @@
      wait_cycles(32);
      read_counter(COUNTER_EVENTS_APPLIED, value);
      hold_base = value;
@@ -349,7 +349,7 @@
      hold_accepted.delete();
      hold_tracking = 1'b1;
      tally_start(targets);
-@@ -2665,6 +2901,16 @@
+@@ -2802,6 +3038,16 @@
      read_sweep_counters();
      tally_close("held banks", targets);
  
@@ -366,7 +366,7 @@
      hold_capacity();
    endtask
  
-@@ -3409,6 +3655,12 @@
+@@ -3546,6 +3792,12 @@
      hold_lo_read_turn = 0;
      hold_reads = 0;
      event_wait_max = 0;
@@ -381,7 +381,7 @@
      intake_favoured = -1;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -246,7 +246,7 @@
+@@ -273,7 +273,7 @@
  128 and above and level 3, and events of kinds 2 to 15, are sent on every
  intake port. Invalid references go to the backward port, among them 0x4C8
  while MO 72 fails, so that a wrapped lookup would show. Indirect accesses
@@ -390,12 +390,12 @@
  words and counters, and provisioning writes whose parent is invalid or not
  of a lower level, in service (refused) and out of service (stored). A raw
  write stores an in-service LO with an invalid parent, which must pass no
-@@ -745,3 +745,146 @@
- bench catches it (``make cmd-port-bench-fails``), and a proof by induction
- shows that it cannot be seen at the ports of the top (odu_cae Protocol
- Models, section 6).
+@@ -821,3 +821,146 @@
+ the hold of ``armed`` in       the request held through reset and init is
+ ``IDLE`` stuck at 1            taken
+ ============================== =============================================
 +
-+8. Metal Revision 1
++9. Metal Revision 1
 +===================
 +
 +The bench targets metal revision 1 of the specification (section 9). It
@@ -423,7 +423,7 @@
 +one certainly has, and at most 64 or the events of one bank list that may
 +have been in the register file after the clear began, whichever is less.
 +
-+8.1 Exact values
++9.1 Exact values
 +----------------
 +
 +A list's word count is exact from the pins only where its head register
@@ -498,7 +498,7 @@
 +in the cycle in which a valid event in the same place of a stream would
 +be appended.
 +
-+8.2 Bounds
++9.2 Bounds
 +----------
 +
 +The held frames give no exact count, since the bank holds of the
@@ -509,9 +509,9 @@
 +gives 56. ``queue_free_min`` keeps its meaning and value (43), because it
 +counts events in the FIFOs and the scheduler as well. The read before the
 +core reset of the reset_core run need only be nonzero, and every other
-+read outside the table of section 8.1 is held to the model's bounds alone.
++read outside the table of section 9.1 is held to the model's bounds alone.
 +
-+8.3 Faults
++9.3 Faults
 +----------
 +
 +``tests/cases/list_peak_fault.py`` writes a copy of the metal revision RTL

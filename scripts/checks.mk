@@ -19,7 +19,7 @@ WIDE_CHAINS    := $(WIDE_DIR)/scan_chains.txt
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
-        cmd-port-bench cmd-port-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
+        cmd-port-bench cmd-port-bench-fails handshake-bench handshake-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
         bench-list-peak-fails \
         check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
         check-sram-spacing-metal \
@@ -299,6 +299,53 @@ cmd-port-bench-fails:
 	test $$(grep -c '^cmd_port_bench: FAIL seed [0-9]*, exit 1: BENCH FAIL .*: push_ready is 1 with 8 of 8 entries in use' \
 	    $(CMD_PORT_DIR)_fault/check.log) -eq $(words $(CMD_PORT_SEEDS)) && \
 	echo "cmd_port_bench failed on push_ready with the entries full, as expected"
+
+# ===========================================================================
+# Indirect handshake unit bench
+# ===========================================================================
+
+HANDSHAKE_DIR   := $(CHECKS_DIR)/handshake
+HANDSHAKE_FILES := odu_cae_pkg.sv sync_2ff.sv clock_gate.sv secded_64_57_encode.sv secded_32_26_encode.sv \
+                   apb_bridge.sv indirect_access.sv
+
+# handshake_bench RTL FOLDER, FOLDER: one four-state run, which passes only
+# on exit status 0, a BENCH PASS line and no failure line
+define handshake_bench
+mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(HANDSHAKE_FILES)) sim/cells/ICGx1_ASAP7_75t_R.sv \
+    tb/handshake_tb.sv > $(2)/files.f || exit 1; \
+timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call SIM_RUN,$(2)/files.f,handshake_tb,1) > $(2)/run.log 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/run.log && ! grep -q '^BENCH FAIL' $(2)/run.log; then \
+    echo "handshake_bench: PASS"; \
+else \
+    echo "handshake_bench: FAIL exit $$status: $$(grep -m1 '^BENCH FAIL' $(2)/run.log || tail -n 1 $(2)/run.log)"; \
+    exit 1; \
+fi
+endef
+
+handshake-bench:
+	@$(call handshake_bench,rtl,$(HANDSHAKE_DIR))
+
+# handshake_fault FAULT, FIRST FAILURE
+define handshake_fault
+python3 tests/cases/mutant_faults.py $(1) rtl $(HANDSHAKE_DIR)_fault/$(1)/rtl > /dev/null || exit 1; \
+( $(call handshake_bench,$(HANDSHAKE_DIR)_fault/$(1)/rtl,$(HANDSHAKE_DIR)_fault/$(1)) ) \
+    > $(HANDSHAKE_DIR)_fault/$(1).log; status=$$?; \
+cat $(HANDSHAKE_DIR)_fault/$(1).log; \
+if [ $$status -eq 1 ] && grep -q '^handshake_bench: FAIL exit 1: BENCH FAIL [0-9.]* ns: $(2)' $(HANDSHAKE_DIR)_fault/$(1).log; then \
+    echo "handshake_bench: $(1) failed as expected"; \
+else \
+    echo "handshake_bench: FAIL $(1) did not fail as expected"; exit 1; \
+fi
+endef
+
+# Each copy holds one fault of mutant_faults.py, a mutant of a seeded draw
+# that no port of the top can show. The target passes only if each fails
+# first on the check aimed at it: the result held at the acknowledge, and
+# a request that was high through the core's reset and init.
+handshake-bench-fails:
+	@$(call handshake_fault,answer_always,result [0-7]$(comma) expected [0-7] as held at the acknowledge)
+	@$(call handshake_fault,armed_always,access captured from a request that was high through reset and init)
 
 # ===========================================================================
 # Layout targets

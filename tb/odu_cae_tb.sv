@@ -208,6 +208,7 @@ module odu_cae_tb;
   bit           apb_gated;
   bit           apb_alive;
   bit           apb_alive_before;
+  bit           apb_scan_reset;
   bit [31:0]    wdata_shadow [2];
   bit           wdata_known;
 
@@ -996,11 +997,16 @@ module odu_cae_tb;
     apb_gated = (!apb_presetn && apb_low >= 3) || (apb_presetn && apb_high <= 2 && apb_last_low >= 3);
     apb_alive = apb_presetn && apb_high >= 3 && apb_last_low >= 3;
 
-    if (apb_gated && apb_pready !== 1'b0) fail("apb_pready is high while the APB domain is in reset");
-    if (!apb_presetn && apb_low <= 2 && apb_alive_before && apb_pready !== 1'b1)
-      fail($sformatf("apb_pready is %b at edge p + %0d of an APB reset, before the reset reaches the domain",
-                     apb_pready, apb_low - 1));
-    if (apb_alive && apb_pready !== 1'b1) fail($sformatf("apb_pready is %b outside the APB reset", apb_pready));
+    if (apb_scan_reset) begin
+      if (apb_pready !== apb_presetn)
+        fail($sformatf("apb_pready is %b with apb_presetn %b in scan mode", apb_pready, apb_presetn));
+    end else begin
+      if (apb_gated && apb_pready !== 1'b0) fail("apb_pready is high while the APB domain is in reset");
+      if (!apb_presetn && apb_low <= 2 && apb_alive_before && apb_pready !== 1'b1)
+        fail($sformatf("apb_pready is %b at edge p + %0d of an APB reset, before the reset reaches the domain",
+                       apb_pready, apb_low - 1));
+      if (apb_alive && apb_pready !== 1'b1) fail($sformatf("apb_pready is %b outside the APB reset", apb_pready));
+    end
     if (apb_alive && $isunknown(apb_pslverr)) fail("apb_pslverr is unknown");
   end
 
@@ -1173,6 +1179,8 @@ module odu_cae_tb;
     do begin
       bus_transfer(1'b0, ADDRESS_IND_STATUS, 32'h0, status, error);
       polls++;
+      if (error) fail("IND_STATUS read gave pslverr");
+      if (status[0] && status[1]) fail($sformatf("IND_STATUS reads done while busy (status %08h)", status));
     end while (status[0] && polls < 4000);
     access.finished = cycle;
     if (status[0]) fail($sformatf("indirect access op %0d space %0d target %03h never finishes", operation, space, target));
@@ -1183,6 +1191,7 @@ module odu_cae_tb;
     if (operation == OP_READ || operation == OP_RAW_READ) begin
       for (int half = 0; half < 2; half++) begin
         bus_transfer(1'b0, half ? ADDRESS_IND_RDATA1 : ADDRESS_IND_RDATA0, 32'h0, word, error);
+        if (error) fail($sformatf("IND_RDATA%0d read gave pslverr", half));
         access.data[32 * half +: 32] = word;
       end
     end
@@ -1542,6 +1551,8 @@ module odu_cae_tb;
     indirect(OP_READ, SPACE_LO_STATE, id_reference(LO_BASE + target_index), 64'h0, access);
   endtask
 
+  localparam int LANE_RESET_OFFSET = 175;
+
   task automatic run_reset_core();
     bit [20:0] remembered [ODU_COUNT];
     bit [25:0] served     [ODU_COUNT];
@@ -1675,6 +1686,17 @@ module odu_cae_tb;
         fail($sformatf("ref %03h: first command after the reset is action %0d, settled action %0d",
                        id_reference(id), model.first_action[id], model.fields[id][0][6:4]));
     end
+
+    // A second reset as the lanes read the second LO word of each bank,
+    // which leaves that word's address in a free slot of the provisioning
+    // bank. The walk after init must still pass that word.
+    backward_on = 1'b0;
+    wait_offset(LANE_RESET_OFFSET);
+    #0.3 rst_n = 1'b0;
+    wait_cycles(8);
+    #0.3 rst_n = 1'b1;
+    wait_core_ready();
+    establish_phase(served[0]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1816,6 +1838,20 @@ module odu_cae_tb;
       apb_read(ADDRESS_IND_WDATA0, data, error);
       if (data != 0) fail($sformatf("IND_WDATA0 reads %08h after the APB reset, expected zero", data));
     end
+
+    // In scan mode the reset pin takes and leaves the APB domain at once,
+    // so apb_pready follows apb_presetn at every edge.
+    apb_write(ADDRESS_IND_WDATA0, 32'h0000_5ca9, error);
+    @(posedge apb_pclk);
+    #0.4 scan_mode = 1'b1;
+    apb_scan_reset = 1'b1;
+    @(posedge apb_pclk);
+    apb_reset_pulse(3);
+    apb_read(ADDRESS_IND_WDATA0, data, error);
+    if (data != 0) fail($sformatf("IND_WDATA0 reads %08h after an APB reset in scan mode, expected zero", data));
+    repeat (4) @(posedge apb_pclk);
+    #0.4 scan_mode = 1'b0;
+    apb_scan_reset = 1'b0;
     wait_frames(1);
   endtask
 
@@ -1856,6 +1892,12 @@ module odu_cae_tb;
     bit [31:0] value;
     int        space = space_of(id, provisioning);
     int        parent = parent_id(id, model.prov_latest(id));
+
+    // BEI counts in the word, so that a backward read of it has counts to return
+    if (!provisioning) begin
+      schedule(cycle, bip_event(id, 4'b0010, 16'h0050));
+      wait_frames(2);
+    end
 
     clear_counters();
     ecc_inject(id, provisioning, flips);
@@ -1899,6 +1941,13 @@ module odu_cae_tb;
           if (!provisioning) request_backward(id_reference(id));
           indirect(OP_READ, space, id_reference(id), 64'h0, access);
         end
+
+        // Double error, read with no backward read in flight
+        backward_on = 1'b0;
+        wait_cycles(16);
+        indirect(OP_RAW_WRITE, space, id_reference(id), code ^ (64'b11 << random.below(bits - 1)), access);
+        indirect(OP_READ, space, id_reference(id), 64'h0, access);
+        backward_on = 1'b1;
         indirect(OP_RAW_WRITE, space, id_reference(id), code, access);
       end
     end
@@ -1927,6 +1976,68 @@ module odu_cae_tb;
     wait_frames(1);
   endtask
 
+  // A state word whose stored TSF bit alone disagrees with its defects must
+  // be written back by the next sweep. Raw writes make such words on both
+  // lanes, once with the ODU's own defect failing and once with its parent.
+  localparam int STATE_TSF_BIT = 45;
+
+  task automatic ecc_tsf_rewrites();
+    access_t   access;
+    bit [56:0] data;
+
+    for (int cause = 0; cause < 2; cause++) begin
+      for (int tile = 0; tile < 4; tile++) begin
+        int id = LO_BASE + 12 + tile;
+        if (cause == 0) schedule(cycle, defect_event(id, 21'h00001, 21'h00001));
+        else schedule(cycle, defect_event(parent_id(id, model.prov_latest(id)), 21'h100000, 21'h100000));
+      end
+      wait_frames(3);
+      for (int tile = 0; tile < 4; tile++) begin
+        int id = LO_BASE + 12 + tile;
+        indirect(OP_READ, SPACE_LO_STATE, id_reference(id), 64'h0, access);
+        data = access.data[56:0];
+        if (!data[STATE_TSF_BIT]) fail($sformatf("ref %03h: TSF clear with %s failing", id_reference(id),
+                                           cause == 0 ? "its defect" : "its parent"));
+        data[STATE_TSF_BIT] = 1'b0;
+        indirect(OP_RAW_WRITE, SPACE_LO_STATE, id_reference(id), ecc_encode(data, 64), access, 1'b1);
+      end
+      wait_frames(1);
+      for (int tile = 0; tile < 4; tile++) begin
+        int id = LO_BASE + 12 + tile;
+        indirect(OP_READ, SPACE_LO_STATE, id_reference(id), 64'h0, access);
+        if (!access.data[STATE_TSF_BIT]) fail($sformatf("ref %03h: TSF still clear a sweep after its raw write",
+                                                  id_reference(id)));
+        if (cause == 0) schedule(cycle, defect_event(id, 21'h00001, 21'h00000));
+        else schedule(cycle, defect_event(parent_id(id, model.prov_latest(id)), 21'h100000, 21'h000000));
+      end
+      wait_frames(3);
+    end
+  endtask
+
+  // A repair that reaches its slot in the cycle of a lane read of its bank
+  // must wait there for a free cycle. The lane reads a bank every other
+  // cycle, so a backward read on the state bank of the same tile is sent
+  // to stall it for one cycle, on each cycle from before to after its read
+  // of the repaired word.
+  localparam int COLLISION_OFFSET = 175;
+  localparam int COLLISION_SHIFTS = 6;
+
+  task automatic ecc_repair_collisions();
+    access_t access;
+
+    backward_on = 1'b0;
+    for (int shift = 0; shift < COLLISION_SHIFTS; shift++)
+      for (int tile = 0; tile < 4; tile++) begin
+        int id = LO_BASE + 16 + tile;
+        indirect(OP_RAW_WRITE, SPACE_LO_PROV, id_reference(id),
+                 ecc_encode({31'b0, model.prov_latest(id)}, 32) ^ (64'b1 << random.below(32)), access, 1'b1);
+        wait_offset(COLLISION_OFFSET + tile % 2 + shift);
+        bwd_queue.push_back(id_reference(LO_BASE + 24 + tile));
+        indirect(OP_RAW_READ, SPACE_LO_PROV, id_reference(id), 64'h0, access, 1'b1);
+      end
+    backward_on = 1'b1;
+  endtask
+
   task automatic run_ecc();
     bit [31:0] maximum;
     establish_phase(26'h0000_2001);
@@ -1952,6 +2063,8 @@ module odu_cae_tb;
         ecc_case(kind < 2 ? LO_BASE + 4 + 5 * kind : MO_BASE + kind, kind % 2 == 1, flips);
     ecc_positions();
     ecc_repairs();
+    ecc_repair_collisions();
+    ecc_tsf_rewrites();
 
     read_counter(COUNTER_SWEEP_MAX, maximum);
     if (maximum + 32 > model.sweep_bound)
@@ -2058,6 +2171,30 @@ module odu_cae_tb;
         apb_expect(rules[index].write, rules[index].address, rules[index].value, rules[index].error,
                    rules[index].expected);
     end
+
+    // Address decode
+    begin
+      bit [11:0] registers [8] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_IND_CMD, ADDRESS_IND_WDATA0,
+                                   ADDRESS_IND_WDATA1, ADDRESS_IND_RDATA0, ADDRESS_IND_RDATA1,
+                                   ADDRESS_IND_STATUS};
+      bit        error;
+
+      apb_expect(1'b1, ADDRESS_IND_WDATA0, 32'h3c5a_a5c3, 1'b0, 32'h0);
+      apb_expect(1'b1, ADDRESS_IND_WDATA1, 32'hc3a5_5a3c, 1'b0, 32'h0);
+      apb_expect(1'b0, ADDRESS_IND_WDATA1, 32'h0, 1'b0, 32'hc3a5_5a3c);
+      apb_expect(1'b0, ADDRESS_IND_WDATA0, 32'h0, 1'b0, 32'h3c5a_a5c3);
+      foreach (registers[index]) begin
+        apb_read(registers[index], data, error);
+        if (error) fail($sformatf("APB read of register %03h gave pslverr", registers[index]));
+      end
+
+      // Each address one bit away from a register, where unmapped
+      foreach (registers[index])
+        for (int bit_index = 0; bit_index < 12; bit_index++) begin
+          bit [11:0] address = registers[index] ^ (12'd1 << bit_index);
+          if (!(address inside {registers})) apb_expect(1'b0, address, 32'h0, 1'b1, 32'h0);
+        end
+    end
     wdata_known = 1'b0;
 
     // IND_CMD while busy
@@ -2142,11 +2279,11 @@ module odu_cae_tb;
     wait_frames(3);
     if (cmd_count[0] + cmd_count[1] == previous) fail("HO 0 failure gave no commands");
 
-    // Per-level rules
-    for (int round = 0; round < 6; round++) begin
+    // Per-level rules, each kind of round twice
+    for (int round = 0; round < 12; round++) begin
       for (int index = 0; index < 64; index++) begin
         int id = LO_BASE + index;
-        case (round)
+        case (round % 6)
           0: schedule(cycle, defect_event(id, 21'h0f_ffff, 21'(random.next()) & 21'h0_8421));
           1: schedule(cycle, defect_event(id, 21'h0f_ffff, 21'(random.next()) & 21'h0_8c63));
           2: schedule(cycle, defect_event(id, 21'h0f_ffff, 21'(1 << random.below(20))));

@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# mutant_faults.py : RTL copies with one handshake survivor of a mutant draw
+# ---------------------------------------------------------------------------
+import re
+import shutil
+import sys
+from pathlib import Path
+
+# answer_always  the APB side loads the core's result in every cycle, not
+#                only at the acknowledge (apb_bridge.sv, answer stuck at 1)
+# armed_always   the core arms itself while a request that was high through
+#                its reset and init is still high (indirect_access.sv, the
+#                hold of armed in IDLE stuck at 1)
+FAULTS = {
+    "answer_always": [
+        ("apb_bridge.sv", r"if \(answer\)(\s*answer_result <= ind_result;)", r"if (1'b1)\g<1>"),
+    ],
+    "armed_always": [
+        ("indirect_access.sv",
+         r"(end else if \(!core_ready\) begin\s*armed <= 1'b0;\s*end)",
+         r"\g<1> else begin\n            armed <= 1'b1;\n          end"),
+    ],
+}
+
+if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
+    sys.exit(f"usage: mutant_faults.py {'|'.join(FAULTS)} RTL_DIR OUTPUT_DIR")
+fault, source, output = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+
+shutil.rmtree(output, ignore_errors=True)
+shutil.copytree(source, output)
+for name, pattern, replacement in FAULTS[fault]:
+    path = output / name
+    text, count = re.subn(pattern, replacement, path.read_text(), flags=re.DOTALL)
+    if count != 1:
+        sys.exit(f"mutant_faults: expected one match of '{pattern}' in {source / name}, found {count}")
+    path.write_text(text)
+print(f"mutant_faults: {output} holds the RTL with the {fault} fault")
