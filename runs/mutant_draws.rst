@@ -12,8 +12,8 @@ odu_cae Mutant Check on Seeded Draws
 The mutant check of the sign-off command draws 30 mutants over all
 modules and 20 more in control logic. Every figure before this record came
 from its default draw, against whose survivors the testbench was improved,
-and which it catches 29 of 30 and 20 of 20 at every level (release 1.2,
-``runs/release_1_2.rst``). To measure the testbench on draws it was never
+and which it catches 29 of 30 and 20 of 20 at every level (odu_cae
+Sign-off of Three Levels, 1.2). To measure the testbench on draws it was never
 improved against, the check ran with the seeds 11 and 23 on the base RTL
 (``signoff/odu_cae.toml``) and on the patched RTL of metal revision 1
 (``signoff/odu_cae_metal.toml``, after ``make metal-rtl`` and ``make
@@ -22,8 +22,8 @@ kit``).
 The four first runs used the testbench as committed at commit
 ``9979af2``, in a clean checkout of it, before any change to the bench.
 Each ran as ``signoff run CONFIG --only mutants -j 2 --seed N --out
-FOLDER``, two at a time beside layout runs of 16 threads, and took 570 to
-660 s. The scores are given in the following table, beside the default
+FOLDER``, two at a time beside layout runs of 16 threads, and took 566 to
+658 s. The scores are given in the following table, beside the default
 draw of release 1.2.
 
 =============== ================= ================= ==================
@@ -98,8 +98,160 @@ P  23   ``bank_port.sv:508``    ``!read_uncorrectable`` stuck at 1 in      metal
                                 ``needed``, state port of tile 0
 == ==== ======================= ========================================== =====================
 
-Survivor P was drawn by both configurations of seed 23. The base run's
-ecc run caught it (control 106), and the metal revision of the same run
-did not, so the metal bench's longer sequence of the same run left it
-unseen. The default draw's survivor, the command FIFO's ``push_ready``
+Survivor P was drawn by both configurations of seed 23. The ecc run of
+the base bench caught it (control 106), and the ecc run of the metal
+revision of the bench did not. The default draw's survivor, the command FIFO's ``push_ready``
 tied high, was drawn by neither seed.
+
+3. Tests Added
+==============
+
+Each survivor was first run against the changed bench on the mutated RTL
+of its own draw, built from the ``mutated.v`` of the first runs with the
+changed bench and run with the draw's own plusargs and mutant number, and
+each change was kept only where it catches its survivor. A change to the
+repair phase of the ecc run that raw-wrote 16 provisioning words in place
+of 4 was tried and dropped, because each word is raw-written in an idle
+window and repaired alone, so it caught nothing that the kept changes did
+not. The kept changes are listed in the following table with the first
+failure that each gave in those runs.
+
+==== ============================================ =========================================
+ID   Test                                         First failure on the mutant
+==== ============================================ =========================================
+A    ecc: LO 12 to 15 fail by their own defect    TSF still clear a sweep after the raw
+     and then by their parent, and their state    write, ref 80e
+     words are raw-written with TSF alone
+     cleared. The next sweep must set it again.
+B    ecc: at each code position a double error    indirect read of ref 842 returns OK,
+     is also raw-written and read with no         expected UNCORRECTABLE
+     backward read in flight
+D    every indirect read: ``IND_RDATA0`` and      ``IND_RDATA1`` read gave pslverr
+     ``IND_RDATA1`` must not set pslverr          (workload run)
+E    hierarchy: each kind of per-level round      BEI of ref b4b returned where none was
+     twice                                        due
+F    ecc: the repair phase of N, which catches    a command of ref 80d in sweep 20 that
+     it alone. With every change in, the run      the model does not expect
+     fails earlier, on LO 13 of the same bank,
+     which was not traced to one change
+G    reset_core: a second core reset at frame     HO 0 put in service, but no command
+     offset 175, as the lanes read the second LO  followed
+     word of each bank
+H    every indirect access: ``IND_STATUS`` must   ``IND_STATUS`` reads done while busy
+     never read done with busy                    (workload run)
+I    reset_apb: an APB reset in scan mode, in     ``apb_pready`` 0 with ``apb_presetn``
+     which ``apb_pready`` follows the pin         1 in scan mode
+J    invalid: ``IND_WDATA0`` and ``IND_WDATA1``   APB read of 0x018 returns 0, expected
+     written apart and read back, then each       c3a55a3c
+     address one bit off a register
+M    ecc: the double-error reads above            indirect access to ref 843 never
+                                                  finishes
+N    ecc: a single error in LO 16 to 19, one on   raw read of ref 812 is not a clean
+     each provisioning bank, repaired while a     code word
+     backward read on the state bank of its
+     tile stalls the lane, at six offsets
+P    ecc: BEI counts in each state word two       indirect read of ref 804 returns
+     frames before its error                      0000000000000048, expected the stored
+                                                  code word
+==== ============================================ =========================================
+
+Survivors C and K lie in the indirect access handshake, and no port of
+the top can show them. The APB side loads the core's result at the
+acknowledge, and the core holds that result until it takes a new request,
+so a result loaded in every cycle (C) answers the same. The core ignores a
+request that was high through its reset until the request falls (K), and
+at the clocks of the specification the APB side drops such a request
+while init still runs, 256 core cycles against a few APB cycles. Both
+are checked by a unit testbench of the two sides, ``tb/handshake_tb.sv``
+(odu_cae Top-Level Testbench, section 8). ``make handshake-bench`` passes
+on the RTL, and ``make handshake-bench-fails`` shows it failing on each
+mutant, made in a copy of the RTL by ``tests/cases/mutant_faults.py``::
+
+    handshake_bench: FAIL exit 1: BENCH FAIL 107.900 ns: result 5, expected 2 as held at the acknowledge
+    handshake_bench: answer_always failed as expected
+    handshake_bench: FAIL exit 1: BENCH FAIL 17.670 ns: access captured from a request that was high through reset and init
+    handshake_bench: armed_always failed as expected
+
+The sign-off draws its mutants in the flattened top alone, so this bench,
+like the command FIFO bench, catches neither in the mutant check.
+
+Every run of the changed bench passed on the base RTL and on the patched
+RTL in the sign-off's bench check (``--only bench``) and in the four-state
+simulator. The 12 runs took 9.9 s together in Verilator. The ecc run grew
+from 169,873 to 227,890 cycles, the hierarchy run from 57,241 to 74,649
+and the other changed runs by under 2,000 cycles. The bench's other fault
+targets (``bench-bei-fails``, ``bench-reset-fails``,
+``bench-intake-fails``, ``bench-list-peak-fails`` and
+``bench-old-scheduler-fails``) still fail as aimed. The five changed runs
+(reset_core, reset_apb, ecc, invalid and hierarchy) also passed in four
+states on the synthesized netlist of the same RTL. The sign-off's gatesim
+check, which runs every run on the synthesized and final netlists from
+random starts, was not run on the changed bench.
+
+4. Runs After the Change
+========================
+
+The same four seeded runs and the default draw of both configurations
+then ran on the bench of commit ``846fb7c``, two at a time at ``-j 2``,
+in 414 to 529 s each. They ran on an earlier form of that commit, before
+two rebases onto main and a rewording of the testbench README, none of
+which changed a file that the mutant check reads. The scores before and after the change are compared
+in the following table.
+
+=============== ================= ================== ==================
+Draw            Configuration     First runs         After the change
+                                  (all, control)     (all, control)
+=============== ================= ================== ==================
+default         base              29 of 30, 20 of 20 29 of 30, 20 of 20
+default         metal             29 of 30, 20 of 20 29 of 30, 20 of 20
+seed 11         base              24 of 30, 19 of 20 29 of 30, 20 of 20
+seed 11         metal             25 of 30, 19 of 20 29 of 30, 20 of 20
+seed 23         base              25 of 30, 17 of 20 28 of 30, 19 of 20
+seed 23         metal             25 of 30, 16 of 20 28 of 30, 19 of 20
+=============== ================= ================== ==================
+
+The default figures are those of release 1.2 in the first column and of
+this run in the second, so the default draw did not drop. Every seeded
+run now passes both bars. The survivors after the change are listed in
+the following table.
+
+=============== ================= =============================================
+Draw            Configuration     Survivors
+=============== ================= =============================================
+default         base and metal    ``cmd_port.sv:37``, ``push_ready`` stuck at 1
+                                  in ``g_lane[1].u_cmd_port``
+seed 11         base and metal    C
+seed 23         base and metal    K, L and O
+=============== ================= =============================================
+
+The default draw's survivor is the one of every earlier release. No port
+can show it, as the credit proof shows, and the command FIFO unit bench
+catches it.
+
+5. Open Items
+=============
+
+C and K stay survivors of the sign-off, which draws its mutants in the
+flattened top alone. No port of the top can show either at the specified
+clocks, and the handshake unit bench catches both. The argument that no
+port can show them rests on the reading of the RTL in section 3 and has
+no formal proof, unlike the credit proof of the command FIFO.
+
+L and O have no test. L keeps an event out of the state bank of tile 1
+while slot 0 and only one other write-back slot are free. By a reading of
+the RTL this delays events and loses none, so it shows only in timing,
+which the specification bounds at 1,536 cycles for an event to apply and
+which the bench does not measure this closely. O releases every
+write-back slot of the provisioning bank of tile 1 when a waiting repair
+drains. By a reading of the RTL it shows at the ports only when three
+repairs on one bank meet a lane stall, so that a later lane read takes a
+slot whose repair is still in flight. A trial that raw-wrote four
+neighbouring words before the stall found that only two raw writes fit in
+the idle part of a frame, so the lane repaired the others a sweep early,
+and the trial was dropped. A unit bench of ``bank_port`` would reach both.
+
+The offsets of the collision phase and of the second core reset are fixed
+frame offsets, taken from the lane's walk in the ecc and reset_core runs
+of this RTL (word 0 of tile 0 read at offset 173). A change to the sweep's
+HO or MO levels moves them, and the two checks then pass without
+reaching their case.
