@@ -2035,6 +2035,26 @@ module odu_cae_tb;
         bwd_queue.push_back(id_reference(LO_BASE + 24 + tile));
         indirect(OP_RAW_READ, SPACE_LO_PROV, id_reference(id), 64'h0, access, 1'b1);
       end
+
+    // Three backward reads two cycles apart and their consumes stall the
+    // lane for three cycles after its read of a repaired word. That repair
+    // then waits in its slot while the repair of the next word is still in
+    // flight in another, which a drain must leave held.
+    for (int shift = 0; shift < COLLISION_SHIFTS; shift++)
+      for (int tile = 0; tile < 4; tile++) begin
+        int id = LO_BASE + 16 + tile;
+        wait_offset(0);
+        for (int word = 0; word < 2; word++)
+          indirect(OP_RAW_WRITE, SPACE_LO_PROV, id_reference(id + 4 * word),
+                   ecc_encode({31'b0, model.prov_latest(id + 4 * word)}, 32) ^ (64'b1 << random.below(32)), access, 1'b1);
+        wait_offset(COLLISION_OFFSET - 6 + tile % 2 + shift);
+        for (int index = 0; index < 3; index++) begin
+          bwd_timed_at.push_back(cycle + 7 + 2 * index);
+          bwd_timed_odu.push_back(id_reference(LO_BASE + 128 + tile + 4 * index));
+        end
+        for (int word = 0; word < 2; word++)
+          indirect(OP_RAW_READ, SPACE_LO_PROV, id_reference(id + 4 * word), 64'h0, access, 1'b1);
+      end
     backward_on = 1'b1;
   endtask
 
