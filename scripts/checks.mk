@@ -20,7 +20,7 @@ CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
         cmd-port-bench cmd-port-bench-fails handshake-bench handshake-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
-        bench-list-peak-fails \
+        bench-list-peak-fails bench-mutant-fails \
         check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
         check-sram-spacing-metal \
         scan-shift-wide four-state-wide check-targets-wide check-sram-spacing-wide check-banned-wide check-banned-wide-fails
@@ -174,6 +174,15 @@ bench-reset-fails:
 	    { echo "bench_fault: FAIL apb_bypass did not fail the read at edge p + $$late"; exit 1; }; \
 	done; echo "bench_fault: apb_bypass failed both reads at edges p and p + 1 as expected"
 	@$(call bench_fault,reset_faults,$(RESET_FAULT_DIR),core_bypass,reset_core,cmd[01]_valid fell before the command was taken)
+
+# The copy frees slot 1 of the provisioning port of tile 1 at every drain,
+# survivor O of the seed 23 draw. The target passes only if the ecc run
+# fails first on a raw read of a word whose repair was lost.
+MUTANT_FAULT_DIR := $(CHECKS_DIR)/mutant_faults
+
+bench-mutant-fails:
+	@mkdir -p $(MUTANT_FAULT_DIR)
+	@$(call bench_fault,mutant_faults,$(MUTANT_FAULT_DIR),release_one,ecc,indirect raw read of ref [0-9a-f]* space 0: [0-9a-f]* is not a clean code word)
 
 # Each copy of the metal revision holds one fault of list_peak_fault.py:
 # a clear that does nothing, a clear that loses the append of its cycle, the

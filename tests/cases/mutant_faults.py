@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# mutant_faults.py : RTL copies with one handshake survivor of a mutant draw
+# mutant_faults.py : RTL copies with one survivor of a mutant draw
 # ---------------------------------------------------------------------------
 import re
 import shutil
@@ -12,6 +12,12 @@ from pathlib import Path
 # armed_always   the core arms itself while a request that was high through
 #                its reset and init is still high (indirect_access.sv, the
 #                hold of armed in IDLE stuck at 1)
+# release_one    a drain of the provisioning port of tile 1 also frees
+#                slot 1 (bank_port.sv, ready_index == 2'(i) stuck at 1
+#                for slot_held[1])
+#
+# The bank_port fault takes a parameter of the copy, so that only the one
+# instance of the draw carries it.
 FAULTS = {
     "answer_always": [
         ("apb_bridge.sv", r"if \(answer\)(\s*answer_result <= ind_result;)", r"if (1'b1)\g<1>"),
@@ -20,6 +26,16 @@ FAULTS = {
         ("indirect_access.sv",
          r"(end else if \(!core_ready\) begin\s*armed <= 1'b0;\s*end)",
          r"\g<1> else begin\n            armed <= 1'b1;\n          end"),
+    ],
+    "release_one": [
+        ("bank_port.sv", r"(parameter logic \[CODE_WIDTH-1:0\] INIT_CODE_ODD  = '0)",
+         r"\g<1>,\n  parameter logic                  FAULT          = 1'b0"),
+        ("bank_port.sv",
+         r"(if \(\(drain && ready_any && ready_index == 2'\(i\)\) \|\| consume_release\[i\]\) begin\s*"
+         r"slot_held\[i\]  <= 1'b0;\s*slot_ready\[i\] <= 1'b0;\s*end)",
+         r"\g<1>\n        if (FAULT && drain && ready_any && i == 1) begin\n          slot_held[i] <= 1'b0;\n        end"),
+        ("odu_cae.sv", r"(\.INIT_CODE_ODD  \(PROV_INIT_CODE\)\n    \) u_prov_port)",
+         r".FAULT          (b == 1),\n      \g<1>"),
     ],
 }
 
