@@ -228,7 +228,91 @@ The default draw's survivor is the one of every earlier release. No port
 can show it, as the credit proof shows, and the command FIFO unit bench
 catches it.
 
-5. Open Items
+5. Survivors L and O
+====================
+
+Survivor O frees write-back slot 1 of the provisioning port of tile 1 at
+every drain of a waiting repair, not only the slot that drains. The draw
+mutates the comparator of slot 1 alone, as the mutated netlist of the
+draw shows. The port shows it only when slot 1 holds a repair still in
+flight at such a drain and a lane read then takes slot 1, which it does
+only while slot 0 is held. The repair in flight is then written to the
+word of that later read. A drain of a waiting repair needs a repair that
+reaches its slot in a cycle of a lane read, so the lane must fall out of
+its rhythm of one read every other cycle. A small model of the slots, not
+committed, tried every pattern of lane reads and errors near a stall. It
+found that a stall of one cycle, as in the first collision phase, needs
+repairs of three words, and a stall of three cycles needs two, in the
+word read before the stall and the one read after it. Only two raw writes fit in the idle part of a frame, so the
+bench takes the second way. The ecc run gained a second collision phase,
+in which LO 16 to 23 carry single errors in pairs and three backward reads
+two cycles apart, with their consumes, stall the lane for three cycles
+(test Q in the following table).
+
+==== ============================================ =========================================
+ID   Test                                         First failure on the mutant
+==== ============================================ =========================================
+Q    ecc: single errors in LO 16 + t and 20 + t,  raw read of ref 815 is not a clean code
+     repaired while three backward reads of the   word
+     state bank of tile t stall the lane for
+     three cycles, at six offsets
+==== ============================================ =========================================
+
+Test Q was first run on the mutated netlist of the draw with mutant 105
+selected, where the ecc run failed on that line, and passed with no mutant
+selected. ``make bench-mutant-fails`` makes the same fault in a copy of the
+RTL, by ``tests/cases/mutant_faults.py`` (fault ``release_one``), and
+runs the ecc run on it in the four-state simulator. The target passes,
+and the run's first failure reads::
+
+    four_state: FAIL release_one ecc: 2 failures shown, 0 of them unknown values, first: 259438.350 ns cycle 227578: indirect raw read of ref 815 space 0: 00000000011b00be is not a clean code word
+    bench_fault: release_one failed the ecc run as expected
+
+Survivor L keeps an event out of the state bank of tile 1 while slot 0
+and only one other write-back slot are free. It has no test. The slot
+pattern arises in every walk of the lane without changes, in which the
+lane reads the bank every other cycle and event reads take the cycles
+between. The fault refuses one of every three such cycles, and a list
+passes at most one event every three cycles, so each event is delayed by
+a cycle or two. A probe of the unmutated RTL, which was not committed,
+counted the grants that the fault would refuse on the bench of commit
+``846fb7c``: 2 to 8 in the workload, races, random, hierarchy and bei
+runs, and none in the others. All 12 runs of that bench were also traced
+at the ports on the mutated netlist of the draw,
+with and without mutant 29 selected (commands with their cycles,
+``intakeN_ready`` in every cycle, backward responses and APB read data),
+and the traces are identical. A port would show the fault only where the
+delay brings an event into the lane's window of 8 words, so that the lane
+reads the word before the event is applied and its command comes a frame
+later. A check of that needs the grant cycle of each event, which the
+bench does not model, and was not written.
+
+Every run of the bench passed on the base RTL and on the patched RTL in
+the sign-off's bench check (``--only bench -j 2``, 16 of 16 items each),
+and the ecc run passed in the four-state simulator on both. The ecc run
+grew from 227,890 to 277,044 cycles (280,197 on the patched RTL), and its
+largest ``SWEEP_MAX`` from 721 to 725 cycles. The mutant check of seed 23
+then ran on both configurations, side by side at ``-j 2`` each, in 413 s
+(base) and 424 s (metal). These runs and the bench checks used the bench
+before a rewording of the new phase's comment, which changes no code. The
+scores are compared in the following table.
+
+=============== ================= ================== ==================
+Draw            Configuration     Bench of 846fb7c   With test Q
+                                  (all, control)     (all, control)
+=============== ================= ================== ==================
+seed 23         base              28 of 30, 19 of 20 28 of 30, 20 of 20
+seed 23         metal             28 of 30, 19 of 20 28 of 30, 20 of 20
+=============== ================= ================== ==================
+
+O is caught by the ecc run in both (base control 105, metal control 106),
+and K and L remain the survivors of seed 23. The draws of seed 11 and the
+default draw were not run again, because the change adds a phase to the
+ecc run alone and removes no check. The sign-off's gatesim check, the
+four-state runs on the netlists and the bench's other fault targets were
+not run on the changed bench.
+
+6. Open Items
 =============
 
 C and K stay survivors of the sign-off, which draws its mutants in the
@@ -237,21 +321,13 @@ clocks, and the handshake unit bench catches both. The argument that no
 port can show them rests on the reading of the RTL in section 3 and has
 no formal proof, unlike the credit proof of the command FIFO.
 
-L and O have no test. L keeps an event out of the state bank of tile 1
-while slot 0 and only one other write-back slot are free. By a reading of
-the RTL this delays events and loses none, so it shows only in timing,
-which the specification bounds at 1,536 cycles for an event to apply and
-which the bench does not measure this closely. O releases every
-write-back slot of the provisioning bank of tile 1 when a waiting repair
-drains. By a reading of the RTL it shows at the ports only when three
-repairs on one bank meet a lane stall, so that a later lane read takes a
-slot whose repair is still in flight. A trial that raw-wrote four
-neighbouring words before the stall found that only two raw writes fit in
-the idle part of a frame, so the lane repaired the others a sweep early,
-and the trial was dropped. A unit bench of ``bank_port`` would reach both.
+L has no test (section 5). By the reading there it delays events by a
+cycle or two in a walk without changes, far inside the bound of 1,536
+cycles, and the traces of the 12 runs show no difference at any port. A unit bench of ``bank_port`` could check the grant with two
+free entries directly, but the sign-off would not count it.
 
-The offsets of the collision phase and of the second core reset are fixed
-frame offsets, taken from the lane's walk in the ecc and reset_core runs
-of this RTL (word 0 of tile 0 read at offset 173). A change to the sweep's
-HO or MO levels moves them, and the two checks then pass without
-reaching their case.
+The offsets of both collision phases and of the second core reset are
+fixed frame offsets, taken from the lane's walk in the ecc and reset_core
+runs of this RTL (word 0 of tile 0 read at offset 173). A change to the
+sweep's HO or MO levels moves them, and the three checks then pass
+without reaching their case.
