@@ -122,7 +122,7 @@
      wait_cycles(400);
  
      // Resend, then reprovision. BIP-8 counts are per frame and are not
-@@ -2126,6 +2161,10 @@
+@@ -2146,6 +2181,10 @@
          '{OP_WRITE,     7,              12'h800, 26'h0},
          '{OP_READ,      7,              12'h800, 26'h0},
          '{OP_READ,      SPACE_COUNTERS, 12'd10,  26'h0},
@@ -133,7 +133,7 @@
          '{OP_READ,      SPACE_COUNTERS, 12'hfff, 26'h0},
          '{OP_RAW_READ,  SPACE_HO_STATE, 12'h001, 26'h0},
          '{OP_RAW_WRITE, SPACE_HO_PROV,  12'h001, 26'h1},
-@@ -2719,11 +2758,207 @@
+@@ -2739,11 +2778,207 @@
      capacity_counting = 1'b0;
      settle();
      wait_core_ready();
@@ -341,7 +341,7 @@
    // Every MO and LO ODU under HO 0, whose server fail toggles once a frame,
    // so every word of the tree is written back in every sweep
    task automatic run_hold();
-@@ -2758,6 +2993,7 @@
+@@ -2778,6 +3013,7 @@
      wait_cycles(32);
      read_counter(COUNTER_EVENTS_APPLIED, value);
      hold_base = value;
@@ -349,7 +349,7 @@
      hold_accepted.delete();
      hold_tracking = 1'b1;
      tally_start(targets);
-@@ -2802,6 +3038,16 @@
+@@ -2822,6 +3058,16 @@
      read_sweep_counters();
      tally_close("held banks", targets);
  
@@ -366,7 +366,7 @@
      hold_capacity();
    endtask
  
-@@ -3546,6 +3792,12 @@
+@@ -3566,6 +3812,12 @@
      hold_lo_read_turn = 0;
      hold_reads = 0;
      event_wait_max = 0;
@@ -381,7 +381,7 @@
      intake_favoured = -1;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -273,7 +273,7 @@
+@@ -288,7 +288,7 @@
  128 and above and level 3, and events of kinds 2 to 15, are sent on every
  intake port. Invalid references go to the backward port, among them 0x4C8
  while MO 72 fails, so that a wrapped lookup would show. Indirect accesses
@@ -390,7 +390,7 @@
  words and counters, and provisioning writes whose parent is invalid or not
  of a lower level, in service (refused) and out of service (stored). A raw
  write stores an in-service LO with an invalid parent, which must pass no
-@@ -821,3 +821,146 @@
+@@ -848,3 +848,146 @@
  the hold of ``armed`` in       the request held through reset and init is
  ``IDLE`` stuck at 1            taken
  ============================== =============================================
