@@ -19,7 +19,8 @@ WIDE_CHAINS    := $(WIDE_DIR)/scan_chains.txt
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
-        cmd-port-bench cmd-port-bench-fails handshake-bench handshake-bench-fails bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
+        cmd-port-bench cmd-port-bench-fails handshake-bench handshake-bench-fails bank-port-bench \
+        bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
         bench-list-peak-fails bench-mutant-fails \
         check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
         check-sram-spacing-metal \
@@ -355,6 +356,39 @@ endef
 handshake-bench-fails:
 	@$(call handshake_fault,answer_always,result [0-7]$(comma) expected [0-7] as held at the acknowledge)
 	@$(call handshake_fault,armed_always,access captured from a request that was high through reset and init)
+
+# ===========================================================================
+# Bank port unit bench
+# ===========================================================================
+
+BANK_PORT_DIR   := $(CHECKS_DIR)/bank_port
+BANK_PORT_SEEDS ?= 1 2 3
+BANK_PORT_FILES := odu_cae_pkg.sv clock_gate.sv secded_64_57_encode.sv secded_64_57_decode.sv bank_port.sv
+
+# bank_port_bench RTL FOLDER, FOLDER: one four-state run a seed, which
+# passes only on exit status 0, a BENCH PASS line and no failure line
+define bank_port_bench
+mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(BANK_PORT_FILES)) sim/cells/ICGx1_ASAP7_75t_R.sv \
+    tb/bank_port_tb.sv > $(2)/files.f || exit 1; \
+passed=0; failed=0; \
+for seed in $(BANK_PORT_SEEDS); do \
+    log=$(2)/seed$$seed.log; \
+    timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call SIM_RUN,$(2)/files.f,bank_port_tb,1) +seed=$$seed > $$log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+        passed=$$((passed + 1)); \
+        echo "bank_port_bench: PASS seed $$seed, $$(grep -m1 '^bank_port_tb: seed' $$log | sed 's/^bank_port_tb: seed [0-9]*, //')"; \
+    else \
+        failed=$$((failed + 1)); \
+        echo "bank_port_bench: FAIL seed $$seed, exit $$status: $$(grep -m1 '^BENCH FAIL' $$log || tail -n 1 $$log)"; \
+    fi; \
+done; \
+echo "bank_port_bench: $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+bank-port-bench:
+	@$(call bank_port_bench,rtl,$(BANK_PORT_DIR))
 
 # ===========================================================================
 # Layout targets
