@@ -19,7 +19,7 @@ WIDE_CHAINS    := $(WIDE_DIR)/scan_chains.txt
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
-        cmd-port-bench cmd-port-bench-fails handshake-bench handshake-bench-fails bank-port-bench \
+        cmd-port-bench cmd-port-bench-fails handshake-bench handshake-bench-fails bank-port-bench bank-port-bench-fails \
         bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
         bench-list-peak-fails bench-mutant-fails \
         check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
@@ -389,6 +389,20 @@ endef
 
 bank-port-bench:
 	@$(call bank_port_bench,rtl,$(BANK_PORT_DIR))
+
+# The copy holds survivor L of the seed 23 draw, which keeps an event out
+# while entry 0 and one other entry are free. The target passes only if
+# every seed fails, each first on such an event refused.
+bank-port-bench-fails:
+	@python3 tests/cases/mutant_faults.py pair_needs_one rtl $(BANK_PORT_DIR)_fault/rtl > /dev/null
+	@( $(call bank_port_bench,$(BANK_PORT_DIR)_fault/rtl,$(BANK_PORT_DIR)_fault) ) \
+	    > $(BANK_PORT_DIR)_fault/check.log; status=$$?; \
+	    cat $(BANK_PORT_DIR)_fault/check.log; \
+	test $$status -eq 1 && \
+	grep -q '^bank_port_bench: 0 passed, $(words $(BANK_PORT_SEEDS)) failed' $(BANK_PORT_DIR)_fault/check.log && \
+	test $$(grep -c '^bank_port_bench: FAIL seed [0-9]*, exit 1: BENCH FAIL .*: event read of word [0-9a-f]* refused with 2 of 4 entries free and no write-back waiting' \
+	    $(BANK_PORT_DIR)_fault/check.log) -eq $(words $(BANK_PORT_SEEDS)) && \
+	echo "bank_port_bench failed on an event refused with two entries free, as expected"
 
 # ===========================================================================
 # Layout targets

@@ -12,12 +12,16 @@ from pathlib import Path
 # armed_always   the core arms itself while a request that was high through
 #                its reset and init is still high (indirect_access.sv, the
 #                hold of armed in IDLE stuck at 1)
+# pair_needs_one event room with entry 0 free counts only when two of
+#                entries 1 to 3 are free as well (bank_port.sv,
+#                free[1] | free[2] | free[3] stuck at 0 in free_two)
 # release_one    a drain of the provisioning port of tile 1 also frees
 #                slot 1 (bank_port.sv, ready_index == 2'(i) stuck at 1
 #                for slot_held[1])
 #
-# The bank_port fault takes a parameter of the copy, so that only the one
-# instance of the draw carries it.
+# The release_one fault takes a parameter of the copy, so that only the one
+# instance of the draw carries it. The pair_needs_one copy is run by the
+# unit bench of one port alone, so it changes the module itself.
 FAULTS = {
     "answer_always": [
         ("apb_bridge.sv", r"if \(answer\)(\s*answer_result <= ind_result;)", r"if (1'b1)\g<1>"),
@@ -26,6 +30,9 @@ FAULTS = {
         ("indirect_access.sv",
          r"(end else if \(!core_ready\) begin\s*armed <= 1'b0;\s*end)",
          r"\g<1> else begin\n            armed <= 1'b1;\n          end"),
+    ],
+    "pair_needs_one": [
+        ("bank_port.sv", r"free\[0\] & \(free\[1\] \| free\[2\] \| free\[3\]\)", r"free[0] & 1'b0"),
     ],
     "release_one": [
         ("bank_port.sv", r"(parameter logic \[CODE_WIDTH-1:0\] INIT_CODE_ODD  = '0)",
