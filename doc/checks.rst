@@ -16,9 +16,10 @@ not measure: the chains of the routed netlist by a shift simulation, the
 control outputs in four states after reset, the threshold mix of the
 routed layout with the figures that the testbench prints, and the spacing
 and width of the routed M4 at the SRAM abstracts over the whole die. Each reads the
-netlists and layout that the build left and remakes none of them. A fifth
-check runs the unit testbench of the command FIFO on its RTL, because no
-input of the top reaches a full FIFO. Each fails when an input is
+netlists and layout that the build left and remakes none of them. Unit
+testbenches of the command FIFO, the indirect handshake and the state
+bank port run on their RTL, because no input of the top reaches or shows
+the cases that they check. Each fails when an input is
 missing, a line cannot be parsed, the simulator stops without a verdict or
 a run passes its time limit.
 
@@ -37,12 +38,14 @@ Target                       Reads                     Script
 ``cmd-port-bench``           ``rtl/cmd_port.sv``       ``tb/cmd_port_tb.sv``
 ``handshake-bench``          ``apb_bridge.sv``,        ``tb/handshake_tb.sv``
                              ``indirect_access.sv``
+``bank-port-bench``          ``bank_port.sv``          ``tb/bank_port_tb.sv``
 ``scan-shift-fails``         as ``scan-shift``         ``tests/cases/scan_swap_fault.py``
 ``four-state-fails``         RTL                       ``tests/cases/lost_reset_fault.py``
 ``check-targets-fails``      as ``check-targets``      ``tests/cases/slvt_fault.py``
 ``check-sram-spacing-fails`` as ``check-sram-spacing`` ``tests/cases/sram_gap_fault.py``
 ``cmd-port-bench-fails``     as ``cmd-port-bench``     ``tests/cases/push_ready_fault.py``
 ``handshake-bench-fails``    as ``handshake-bench``    ``tests/cases/mutant_faults.py``
+``bank-port-bench-fails``    as ``bank-port-bench``    ``tests/cases/mutant_faults.py``
 ============================ ========================= ==========================================
 
 The targets are defined in ``scripts/checks.mk`` and take the simulator
@@ -187,6 +190,19 @@ core's answer after the acknowledge and holding a request high through
 the core's reset and init (odu_cae Top-Level Testbench, section 8).
 ``make handshake-bench`` runs it once in four states.
 
+Survivor L of the seed 23 draw lies in the write-back buffer of the state
+port of tile 1. It counts two free entries only when two of entries 1 to
+3 are free, so an event is refused while entry 0 and exactly one other
+entry are free. Such an event waits a cycle or two, far inside the bound
+of section 5.2 of the specification, and the 12 runs of the top-level
+bench trace the same at every port with and without it. The testbench
+``tb/bank_port_tb.sv`` drives one ``bank_port`` with the state bank
+parameters, plays the lane and the scheduler, and checks the event grant,
+``event_open``, ``sweep_allowed``, the entry of each read and the access
+at the SRAM pins in every cycle against a count of the entries in use
+(odu_cae Top-Level Testbench, section 9). ``make bank-port-bench`` runs
+seeds 1 to 3 (``BANK_PORT_SEEDS``) in four states, and every seed passes.
+
 6. SRAM Spacing and Width
 =========================
 
@@ -276,6 +292,9 @@ Target                       Fault                                    Failure
                              and the hold of ``armed`` in ``IDLE`` of first access (5 for 2), the second on
                              ``indirect_access`` stuck at 1, each in  the request held through reset and
                              a copy of the RTL                        init, 17.7 ns into the run
+``bank-port-bench-fails``    ``free[1] | free[2] | free[3]`` stuck at all three seeds fail, each first on an
+                             0 in ``free_two`` of ``bank_port``, in a event refused with 2 of 4 entries free
+                             copy of the RTL                          and no write-back waiting, at cycle 11
 ============================ ======================================== ==========================================
 
 8. Metal Revision 1
@@ -437,4 +456,6 @@ Target                       Time (s)
 ``cmd-port-bench-fails``     1
 ``handshake-bench``          1
 ``handshake-bench-fails``    1
+``bank-port-bench``          1
+``bank-port-bench-fails``    1
 ============================ ==========
