@@ -269,8 +269,9 @@ and the run's first failure reads::
     bench_fault: release_one failed the ecc run as expected
 
 Survivor L keeps an event out of the state bank of tile 1 while slot 0
-and only one other write-back slot are free. It has no test. The slot
-pattern arises in every walk of the lane without changes, in which the
+and only one other write-back slot are free. The top-level bench has no
+test of it. The slot pattern arises in every walk of the lane without
+changes, in which the
 lane reads the bank every other cycle and event reads take the cycles
 between. The fault refuses one of every three such cycles, and a list
 passes at most one event every three cycles, so each event is delayed by
@@ -286,6 +287,32 @@ delay brings an event into the lane's window of 8 words, so that the lane
 reads the word before the event is applied and its command comes a frame
 later. A check of that needs the grant cycle of each event, which the
 bench does not model, and was not written.
+
+L is instead checked by a unit testbench of ``bank_port``,
+``tb/bank_port_tb.sv`` (odu_cae Top-Level Testbench, section 9). It
+counts the entries in use from the grants, results and write-backs, and
+checks the event grant in every cycle against the rule of section 5.5 of
+the specification: no write-back waiting and two free entries. Its first
+directed case reads three words so that entries 0 and 3 are free and
+entries 1 and 2 still wait for results, and then requests an event. The
+mutant differs from the RTL only while entry 0 and exactly one other
+entry are free. ``make bank-port-bench`` passes on seeds 1 to 3, with 137
+to 224 events granted in that pattern each. ``make bank-port-bench-fails``
+runs the bench on a copy of the RTL with ``free[1] | free[2] | free[3]``
+stuck at 0 in ``free_two`` (fault ``pair_needs_one`` of
+``tests/cases/mutant_faults.py``). Every seed fails, first on that
+case::
+
+    bank_port_bench: FAIL seed 1, exit 1: BENCH FAIL 13.966 ns cycle 11: event read of word 40 refused with 2 of 4 entries free and no write-back waiting
+    bank_port_bench: 0 passed, 3 failed
+    bank_port_bench failed on an event refused with two entries free, as expected
+
+The copy mutates every bank port, not only the state port of tile 1, which
+the unit bench of one port cannot tell apart. The bench was not run on the
+mutated netlist of the draw, and like the command FIFO and handshake
+benches it is not an extra bench of the sign-off, whose mutant check
+draws in the flattened top alone. L therefore stays a survivor of the
+seed 23 draw there.
 
 Every run of the bench passed on the base RTL and on the patched RTL in
 the sign-off's bench check (``--only bench -j 2``, 16 of 16 items each),
@@ -321,10 +348,12 @@ clocks, and the handshake unit bench catches both. The argument that no
 port can show them rests on the reading of the RTL in section 3 and has
 no formal proof, unlike the credit proof of the command FIFO.
 
-L has no test (section 5). By the reading there it delays events by a
-cycle or two in a walk without changes, far inside the bound of 1,536
-cycles, and the traces of the 12 runs show no difference at any port. A unit bench of ``bank_port`` could check the grant with two
-free entries directly, but the sign-off would not count it.
+L stays a survivor of the sign-off too (section 5). By the reading there
+it delays events by a cycle or two in a walk without changes, far inside
+the bound of 1,536 cycles, and the traces of the 12 runs show no
+difference at any port. The unit bench of ``bank_port`` catches it, and
+the sign-off does not count that bench, as with C, K and the command
+FIFO's ``push_ready``.
 
 The offsets of both collision phases and of the second core reset are
 fixed frame offsets, taken from the lane's walk in the ecc and reset_core
