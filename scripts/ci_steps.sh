@@ -110,6 +110,10 @@ step function  signoff_step build/ci/function.log signoff/odu_cae.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/function
 step unit      make cmd-port-bench
 step unit-bad-input make cmd-port-bench-fails
+step handshake make handshake-bench
+step handshake-bad-input make handshake-bench-fails
+step bank-port make bank-port-bench
+step bank-port-bad-input make bank-port-bench-fails
 step flow      make ci-flow
 step targets   make check-floorplan CHECK_STAGE=5_scan_stitch
 step bad-input make check-floorplan-fails CHECK_STAGE=5_scan_stitch
