@@ -390,13 +390,13 @@
  words and counters, and provisioning writes whose parent is invalid or not
  of a lower level, in service (refused) and out of service (stored). A raw
  write stores an in-service LO with an invalid parent, which must pass no
-@@ -848,3 +848,146 @@
- the hold of ``armed`` in       the request held through reset and init is
- ``IDLE`` stuck at 1            taken
- ============================== =============================================
+@@ -931,3 +931,146 @@
+    bank_port_bench: FAIL seed 1, exit 1: BENCH FAIL 13.966 ns cycle 11: event read of word 40 refused with 2 of 4 entries free and no write-back waiting
+    bank_port_bench: 0 passed, 3 failed
+    bank_port_bench failed on an event refused with two entries free, as expected
 +
-+9. Metal Revision 1
-+===================
++10. Metal Revision 1
++====================
 +
 +The bench targets metal revision 1 of the specification (section 9). It
 +expects ``ID`` to read 0x0CAE0101 at power-on, after the core reset of
@@ -423,8 +423,8 @@
 +one certainly has, and at most 64 or the events of one bank list that may
 +have been in the register file after the clear began, whichever is less.
 +
-+9.1 Exact values
-+----------------
++10.1 Exact values
++-----------------
 +
 +A list's word count is exact from the pins only where its head register
 +is known to be taken and no read of its words can occur, so that every
@@ -498,8 +498,8 @@
 +in the cycle in which a valid event in the same place of a stream would
 +be appended.
 +
-+9.2 Bounds
-+----------
++10.2 Bounds
++-----------
 +
 +The held frames give no exact count, since the bank holds of the
 +specification's hold table start and end at cycles that the pins do not
@@ -509,10 +509,10 @@
 +gives 56. ``queue_free_min`` keeps its meaning and value (43), because it
 +counts events in the FIFOs and the scheduler as well. The read before the
 +core reset of the reset_core run need only be nonzero, and every other
-+read outside the table of section 9.1 is held to the model's bounds alone.
++read outside the table of section 10.1 is held to the model's bounds alone.
 +
-+9.3 Faults
-+----------
++10.3 Faults
++-----------
 +
 +``tests/cases/list_peak_fault.py`` writes a copy of the metal revision RTL
 +with one fault. Each copy was run with all 12 runs in Verilator, and the
