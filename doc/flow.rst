@@ -987,4 +987,6 @@ VSS    83.835    24.28, 74.28, 124.28, 174.28            27.24, 77.64, 128.04, 1
 The feed points stand at y = 21.945, 27.945 and 33.945 um on the south
 row and 77.835, 83.835 and 89.835 um on the north row, in
 ``signoff/odu_cae_wide.toml``. The straps were to be halved in pitch to
-5.04 um if sign-off read more than 1.9% on a rail.
+5.04 um if sign-off read more than 1.9% on a rail. The sign-off of the
+release layout read 1.81% on VDD and 1.89% on VSS, both at the event
+queue, so the pitch stayed at 10.08 um.

@@ -153,8 +153,12 @@ worst. The worst extracted hold at an SRAM input is +19.6 ps, at
 ==============
 
 ``make -j2 signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of
-commit ``cbca37f`` with 8 threads a level, the wide chain beside the tall
-one (``runs/release_1_3.rst``). The figures of the derivative are compared
+commit ``cbca37f`` with 8 threads a chain, the wide chain beside the tall
+one. The wide sign-off was killed for memory while the ECO level's ran
+beside it, and ``make signoff-wide SIGNOFF_ARGS=--record`` then ran it
+alone on the same checkout and build (``runs/release_1_3.rst``). Its
+figures equal those of trial 2 in every item but the simulator's run
+time, and the routed DEF is the same file. The figures of the derivative are compared
 with the frozen tall design of release 1.2 in the following table.
 
 ================================ ==================== ====================
