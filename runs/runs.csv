@@ -23,3 +23,9 @@ metal-trial-two-stage,b6c4583+,metal,-0.0060,-0.0080,0.0021,0,,,,two-stage LIST_
 release-1.2-frozen,a3351e0,gds,0.0327,0,0.0082,0,18,8379.2,56.93,release 1.2 frozen level with 1052 spare cells from a clean checkout (make signoff --record exit 0 in 118 min): SIGNOFF OPEN on drc M4.S.2 alone (tool row); --release FAIL on drc alone; start 53.36%; placed 55.25%; IR 1.81%; power 53.18 mW (runs/release_1_2.rst)
 release-1.2-eco,a3351e0,eco,0.0207,0,0.0081,0,18,8379.5,56.93,release 1.2 kit-update ECO: 129 swapped 31 resized 12 moved 0 added 370 nets in the change list; no spare touched; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
 release-1.2-metal,a3351e0,metal,0.0209,0,0.0081,0,18,8379.5,56.93,metal revision 1 on spares: 291 spares used 643 tie-offs removed 514 nets rerouted; base layers unchanged; patch paths +46.5 ps setup SS; SIGNOFF OPEN on drc alone (runs/metal_change_list.txt)
+wide-trial-1,2128007+,route,0.0549,0,0.0097,,,,57.47,odu_cae_wide floorplan trial with the tall block's spare clusters (1052) before the generic reserve; flow setup SS -122.9 ps at placement +40.5 after CTS +27.6 at global route +42.1 routed; 54151 cells; SLVT 4.5%; placed 55.04%; sign-off slack and electrical only (setup SS +54.9 ps; hold SS +29.8 FF +9.7 ps)
+wide-trial-2,fa2c8a2,gds,0.0422,0,0.0098,0,142,8527.3,57.02,odu_cae_wide with the generic reserve of 1037 cells in 28 clusters; flow setup SS -132.7 ps at placement +45.2 after CTS +16.6 at global route +28.9 routed; whole sign-off OPEN on drc M4.S.2 (tool row) and record (no --record rows yet); IR 1.89% VSS; power 53.62 mW; SLVT 6.9% (runs/wide_derivative.rst)
+release-1.3-frozen,cbca37f,gds,0.0327,0,0.0082,0,18,8379.2,56.93,release 1.3 frozen level from a clean checkout (make -j2 signoff --record): same placed DEF and recorded figures as release 1.2; SIGNOFF OPEN on drc alone; --release FAIL on drc alone (runs/release_1_3.rst)
+release-1.3-eco,cbca37f,eco,0.0207,0,0.0081,0,18,8379.5,56.93,release 1.3 kit-update ECO: recorded figures as release 1.2; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+release-1.3-metal,cbca37f,metal,0.0209,0,0.0081,0,18,8379.5,56.93,release 1.3 metal revision 1: recorded figures as release 1.2; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+release-1.3-wide,cbca37f,gds,0.0422,0,0.0098,0,142,8527.3,57.02,release 1.3 odu_cae_wide: sign-off killed for memory beside the ECO level's inside make -j2 signoff and rerun alone by make signoff-wide --record (exit 0 in 17 min); same DEF and figures as wide-trial-2; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
