@@ -29,7 +29,15 @@ SIGNOFF_ARGS=--record`` then ran alone on the same checkout and build,
 remade nothing, and ended with exit status 0 in 17 minutes. The Makefile
 of the later commit ``55d2e92`` makes each sign-off run wait for a lock,
 so that the chains' flows still go side by side but no two sign-offs do.
-No whole ``make signoff`` run has used that lock yet.
+
+A second ``make -j2 signoff``, without ``--record``, then ran from a clean
+checkout of commit ``fca9634``, which holds that Makefile and the bench of
+section 6. It built all four levels and signed each off one at a time,
+and ended with exit status 0 in 62 minutes. Its placed and routed DEFs of
+the frozen design, the ECO, metal revision 1 and the wide derivative are
+byte for byte those of the first run, every level ended SIGNOFF OPEN on
+DRC alone, and each record check passed on the rows of
+``runs/signoff.csv``.
 
 Each level's ``signoff run ... --release`` then ran on the same checkout
 and build, one at a time, in 14 to 26 minutes each. CI (``.ci/run`` with
@@ -64,6 +72,14 @@ runs read::
     SIGNOFF FAIL odu_cae_metal (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF OPEN odu_cae_wide (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL odu_cae_wide (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The second run's verdicts each passed one more check than the first's,
+the record check, which a ``--record`` run does not judge::
+
+    SIGNOFF OPEN odu_cae (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN odu_cae_wide (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN odu_cae_eco (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN odu_cae_metal (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, levels, faults
 
 2. Three Levels of Release 1.2
 ==============================

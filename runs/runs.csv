@@ -29,3 +29,4 @@ release-1.3-frozen,cbca37f,gds,0.0327,0,0.0082,0,18,8379.2,56.93,release 1.3 fro
 release-1.3-eco,cbca37f,eco,0.0207,0,0.0081,0,18,8379.5,56.93,release 1.3 kit-update ECO: recorded figures as release 1.2; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
 release-1.3-metal,cbca37f,metal,0.0209,0,0.0081,0,18,8379.5,56.93,release 1.3 metal revision 1: recorded figures as release 1.2; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
 release-1.3-wide,cbca37f,gds,0.0422,0,0.0098,0,142,8527.3,57.02,release 1.3 odu_cae_wide: sign-off killed for memory beside the ECO level's inside make -j2 signoff and rerun alone by make signoff-wide --record (exit 0 in 17 min); same DEF and figures as wide-trial-2; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+release-1.3-confirm,fca9634,all,0.0327,0,0.0082,0,18,8379.2,56.93,second clean-checkout make -j2 signoff (no --record) with sign-offs under the lock and the final bench: exit 0 in 62 min; frozen eco metal and wide DEFs byte for byte those of cbca37f; all four SIGNOFF OPEN on drc alone with the record check passing; wide setup SS +42.2 ps hold FF +9.8 ps
