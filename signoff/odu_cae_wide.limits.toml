@@ -89,6 +89,16 @@ max = 1024
 figure = "bench_max_backward_latency_cycles"
 max = 5
 
+# Power budget at TT on the testbench's workload, in all and outside the SRAM macros
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 9.0
+
 [[goal]]
 figure = "die_aspect"
 value = "die_height_um / die_width_um"
