@@ -108,7 +108,16 @@ close $channel
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -needed_arms
-set_clock_gating -off
+
+# Register clock gates on shared enables, where a block asks for them with
+# the smallest set. Their test enable is tied low here and joined to
+# scan_en by the layout's scan step.
+set gate_min_bits [expr {[info exists ::env(SYNTH_GATE_MIN_BITS)] ? $::env(SYNTH_GATE_MIN_BITS) : 0}]
+if {$gate_min_bits > 0} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_min_bits
+} else {
+    set_clock_gating -off
+}
 
 # Parameter overrides, for sizing runs only
 set overrides {}
@@ -145,6 +154,10 @@ read_sdc -read_dir /opt/signoff $sdc
 
 file mkdir $out_dir/stages
 synthesize -stages $out_dir/stages
+if {$gate_min_bits > 0} {
+    file delete -force $out_dir/hints
+    write_hints $out_dir/hints
+}
 
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
