@@ -548,3 +548,68 @@ W7     check-floorplan-wide   tile rows 9.84 um apart, every SRAM pin on an
 W8     slack of odu_cae_wide  bank scheduler endpoints +146.3 ps at SS
 W9     check-floorplan-wide   start 52.93%, placed 55.02%, inside 2.5 points
 ====== ====================== ==============================================
+
+9. Review of the Wide Derivative's Power Recovery
+=================================================
+
+The plan of the power recovery (specification, section 11) was reviewed
+before the RTL changed, with the requirements, the specification and the
+layout flow as the only input. The review worked a late gate enable at SS
+on a state bank's consume write and on the backward port's read, read
+data used while a macro's clock is stopped, an APB indirect access meeting
+an event read-modify-write on one bank, scan shift and capture through
+gated macros and registers, a core reset in mid-traffic with gates closed,
+hold at FF on the gated branches, and the power saved against the budget.
+Its figures are hand estimates from the documents, not tool runs. The
+findings are listed in the following table.
+
+====== ========================================== ======== ========================================== ======================
+ID     Failing case                               Severity Fix or reason for none                     Covered by
+====== ========================================== ======== ========================================== ======================
+P1     The plan said both that the tree builder   high     Section 11.4 now takes the SRAM gates off  slack and clocks of
+       takes every gate as a sink and that each            the clock before the tree, as the SRAM     odu_cae_wide; clock
+       SRAM gate hangs where the SRAM hung at              pins were, and hangs each one buffer above arrival by class in
+       1.3, which no longer exists in a new                the net that feeds the nearest leaf. It    the power record
+       tree. Registers behind a gate balanced              states that register gates are balanced
+       as a flop would clock a gate delay late,            by their delay and subtree's, and the
+       about -5 ps of hold at FF, and lose                 record gives clock arrival at SS and FF
+       40 ps of setup at SS.                               for ungated and gated registers and SRAM
+                                                           pins.
+P2     The logic estimate of 8.8 mW omitted the   high     Section 11.7 gives the corrected figure    power of odu_cae_wide;
+       new gates' clock pins (0.23 mW), the                and names the routed sign-off power,       power breakdown
+       lanes' enable duty of about 0.6 and the             broken down by class, unit and gate, as
+       APB clock, and comes to about 9.2 mW                the measure, with gates chosen by the
+       against 9.0.                                        workload's activity as the next measure.
+                                                           The spare flops stay on the tree for a
+                                                           metal change (section 11.6).
+P3     An inferred gate whose test enable the     high     A structural check of the routed netlist:  check-gates-wide and
+       scan step fails to join to ``scan_en``              every gate's test enable on ``scan_en``,   its faulty inputs
+       drops shift edges where its enable is               every SRAM clock pin behind its gate, and
+       low. Equivalence runs with ``scan_en``              the bank gates enabled from registers,
+       at 0, and a flush pattern can pass.                 with a faulty copy for each.
+P4     The plan took the gate's setup at SS as    medium   Section 11.2 now counts 86 ps of setup     slack of odu_cae_wide
+       under 40 ps. The LVT gate asks 86 ps, and           and the gate's earlier clock: the event
+       the gate's clock leads the macro's, so              queue's read enable keeps about 266 ps.
+       the claimed 370 ps is about 266 ps at the           Synthesis leaves an enable that is late
+       event queue's read gate. Inferred gates             against the gate's setup on its
+       on late enables are the real risk.                  multiplexer.
+P5     The plan did not show that a consume's     medium   Section 11.2 now states it: the chip       check-gates-wide
+       chip enable is registered. Qualified by             enable is set from a register in every     (bank gates from
+       the decode of the read word, it would               kept consume cycle, and only the write     registers); slack of
+       reach the gate about 125 ps late at SS.             data and flag carry the decode.            odu_cae_wide
+====== ========================================== ======== ========================================== ======================
+
+Cases worked that passed: the backward read's chip enable, loaded in the
+grant cycle, reaches its gate about 560 ps early at SS, and the event
+queue's gates keep about 266 ps and 460 ps. A read whose data is used
+later is not disturbed, because a gate removes only edges in which the
+macro already held its output. An indirect access and an event
+read-modify-write on one bank meet ahead of the chip enable register,
+which the gate follows. In shift ``scan_en`` opens every gate, and in
+capture the gates follow their functional enables. The total of 28 to
+29 mW keeps about 9 mW of margin against 38 mW.
+
+The review's working of a core reset in mid-traffic with gates closed
+was cut short before it reached a finding, so that case was not worked
+to the end. The four-state runs of the RTL and routed netlist through a
+core reset (``four-state-wide``) are the runs that bear on it.

@@ -1081,6 +1081,8 @@ Kit              installed kit, then the update  updated kit from synthesis on
                  by ECO
 Spare reserve    by the LIST_PEAK change         about 2% of the cells, by each
                                                  unit's logic
+Clock gating     gates of the RTL                also each SRAM and register
+                                                 enable (section 11)
 ID               0x0CAE0100, metal revision 1    0x0CAE0101
                  0x0CAE0101
 ================ =============================== ===============================
@@ -1090,3 +1092,237 @@ which register map and functions it serves (section 5.7), and these are
 exactly those of metal revision 1. The slot that holds the block, not the
 block itself, tells the two layouts apart, so a new ID would only ask for
 an RTL change that no report calls for.
+
+11. Power of the wide derivative
+================================
+
+11.1 Budget
+-----------
+
+The slot of the wide derivative allows 38 mW at TT on the testbench's
+workload, of which at most 9 mW may lie outside the SRAM macros. The
+power is counted as the sign-off counts it: the cells' and macros'
+Liberty power on the routed netlist with extracted parasitics, at the
+workload's activity, plus the specification's macro power of section 11.7
+for each macro. The logic power is the total less both macro parts.
+
+Release 1.3 drew 53.62 mW, of which 11.44 mW was logic. Its sign-off
+power by class is listed in the following table.
+
+====================================== ========= ==================================
+Part                                   mW        Note
+====================================== ========= ==================================
+SRAM macros, specification's power     12.40     fixed for each instance
+SRAM macros, kit's Liberty             29.78     2.36 mW of clock in each single-port
+                                                 macro, 4.72 mW in the event queue
+Flops                                  6.68      about 5,800 flops clocked every
+                                                 cycle draw 1.1 uW each
+Clock-tree buffers                     3.31      most of it charges the pins and
+                                                 wires of the ungated leaves
+Other cells                            1.39      logic, hold and repair buffers
+Clock gates                            0.07      117 gates
+Total                                  53.62
+====================================== ========= ==================================
+
+Leakage is 1.52 mW, and the macros hold 1.42 mW of it, so a change of
+threshold voltage has nothing to recover. The power is recovered by
+clocking the macros and registers only in cycles in which they are used.
+The function, ports, clocks and every other target of section 10 stay
+as they are.
+
+11.2 SRAM clock gates
+---------------------
+
+The kit's Liberty of each macro charges the same energy on every clock
+edge, whatever the chip enable is (1.345 pJ for fakeram_256x64). In the
+workload the chip enable is high in 25 to 26% of cycles at the tile SRAMs,
+in 13% at the mid SRAMs, and in 0.8% at each port of the event queue.
+
+Each SRAM wrapper therefore passes the macro's clock through a clock gate
+(``clock_gate``, an ICG cell) whose enable is the macro's own access
+enable and whose test enable is ``scan_en``. The macro still receives its
+enable pins unchanged. The event queue's register file has one gate on
+its read clock and one on its write clock, each opened by that port's
+enable. The sources of the enables are listed in the following table.
+
+=============== ================ ================================ ============ ============
+SRAM            Gate enable      Source                           Known        Slack at the
+                                                                               macro pin, SS
+=============== ================ ================================ ============ ============
+State bank 0-3  chip enable      register ``sram_chip_enable`` of at the clock 714.9 ps
+                                 the bank port                    edge         (worst)
+Provisioning    chip enable      register ``sram_chip_enable`` of at the clock 728.3 ps
+bank 0-3                         the bank port                    edge
+Mid SRAM 0-1    chip enable      register ``sram_chip_enable`` of at the clock 709.6 ps
+                                 the mid bank port                edge
+Event queue     read enable      ``pick`` of the list arbiter,    after the    417.2 ps
+read                             from the head and list state     arbiter
+                                 registers
+Event queue     write enable     ``append`` of the merge, from    after the    611.6 ps
+write                            the merge's valid registers      merge
+=============== ================ ================================ ============ ============
+
+Every bank enable leaves a register of the bank port, which is loaded
+in the cycle before the access, so a bank read or write is decided one
+cycle ahead. This holds for the consume write of the state bank and for
+the backward port's read, which the bank port issues like every other
+access (section 5.5). In a consume the chip enable is set in every cycle
+that the bank port keeps, and only the write data and write flag carry
+the decode's result, so the late part of the consume never reaches a
+gate.
+
+The slacks in the table are those of release 1.3's routed layout at SS
+with 5% OCV. The gate times its enable at its own clock pin, which the
+tree reaches ahead of the macro's by the gate's delay and the lift of
+section 11.4 (about 40 ps and 25 ps at SS), and the LVT gate asks up to
+86 ps of setup at SS. The event queue's read enable, the latest, then
+keeps about 266 ps, and every bank enable more than 560 ps. The read
+paths out of the macros keep their clock arrival within a few ps of
+release 1.3, against a worst slack of 697.8 ps there. The backward port keeps its response
+of 5 cycles and its 400 ps inside the block, and the bank read path
+gains no stage.
+
+The macros' read data hold from one read to the next, so a read whose
+data is used in a later cycle is not disturbed by a stopped clock. In
+shift, ``scan_en`` opens every gate. In capture, ``scan_en`` is low and a
+gate passes the clock only in cycles with an access, as in function.
+
+The estimate of the saving rests on the kit's abstract SRAM model, which
+charges clock energy alone. The macros' Liberty part falls to about
+7.0 mW (duty times 2.36 mW, plus 0.13 mW of leakage in each macro). This
+is an estimate of the model, not of a memory.
+
+11.3 Register clock gates
+-------------------------
+
+At release 1.3 the intake FIFOs, the high-order state, the bank code
+registers, the event heads and the indirect access registers sat behind
+117 gates of the RTL, and 6,002 of the 11,765 registers were gated.
+
+Synthesis turns the remaining enables of registers into clock gates
+(ICG cells), a gate for each set of registers that share an enable. It
+leaves alone a register without an enable, an enable on a timing
+exception, an enable that is late against the gate's setup, and the
+gates of the RTL. The synthesis writes hints for the equivalence check,
+which treats each inferred gate as the enable it replaced. The inferred
+gates leave synthesis with their test enable tied low, and the layout's
+scan step joins it to ``scan_en``. A structural check of the routed
+netlist finds every gate's test enable on ``scan_en``, every SRAM clock
+pin behind its gate, and each bank SRAM's gate enabled from a register,
+because a gate left out of the join would only corrupt shift, which the
+equivalence check (with ``scan_en`` low) does not see.
+
+A gate must save more than it costs. It draws about 0.5 uW and adds a
+clock pin of a flop's size to the tree, about 0.6 uW together. Each flop
+behind it saves about 1.1 uW of its own and 0.5 uW of its clock pin and
+leaf wire, in the share of cycles in which the gate is closed. A set of
+n flops with an enable duty d pays if n x 1.6 x (1 - d) > 0.6. The
+smallest set is 4 flops, which pays for any duty up to 0.9 and leaves a
+margin for the duties, which synthesis does not know.
+
+In a first synthesis of the patched RTL with that smallest set, 439
+gates were inferred for 2,315 registers, and 8,317 of the 11,765
+registers (71%) are gated. Their units are listed in the following table. The enable duty of
+each gate in the workload is reported for each routed layout by the
+power breakdown of the flow document, and the record of the recovery
+gives them.
+
+================== ========= ================ ================
+Unit               Registers Gated at 1.3     Gated
+================== ========= ================ ================
+Tiles              3,484     1,536            2,332
+Intake FIFOs       2,356     2,304            2,304
+Mid                1,272     512              762
+High-order state   1,152     1,152            1,152
+Event queue        989       351              819
+Sweep lanes        988       0                612
+Bank scheduler     348       0                0
+Counters           321       0                12
+APB                274       0                81
+Sweep sequencer    192       0                32
+Indirect access    157       147              147
+Backward port      152       0                0
+Event merge        67        0                64
+Others             13        0                0
+================== ========= ================ ================
+
+The bank scheduler, the backward port and most of the tile and mid
+registers load in every cycle and keep their clocks. A smallest set of 8
+gated 7,779 registers, so the sets of 4 to 7 bits add 538.
+
+11.4 Clock tree
+---------------
+
+The tree builder takes each register gate as a sink of the tree and
+builds a subtree behind it, so that the buffers behind a gate switch
+only in cycles in which it is open. It balances the registers behind a
+gate against the ungated ones by the gate's delay and the subtree's, so
+that a path between a gated and an ungated register sees the skew of
+two leaves. The tree of release 1.3 held 819 buffers and drew 3.31 mW,
+of which 2.32 mW charged the nets and 0.99 mW was the buffers' own. The
+flow keeps the cluster sizes of release 1.3, and the record gives the
+tree's power, its buffer count and the clock arrival at SS and FF of
+ungated registers, gated registers and SRAM clock pins.
+
+The SRAM gates are taken off the clock before the tree is built, as the
+SRAM clock pins were at release 1.3, so that the tree builder does not
+balance them like registers. Once the tree stands, each SRAM's gate is
+hung on the net one buffer above the net that feeds the leaf buffer
+nearest the SRAM. The gate's delay then takes the place of that buffer's,
+and the macro's clock arrives about as early as at release 1.3
+(section 11.5).
+
+11.5 Hold at the SRAM inputs
+----------------------------
+
+Release 1.3 had 3,107 hold buffers, of which 1,485 were at the SRAM
+inputs. The SRAM inputs ask 50 ps of hold, and each SRAM was clocked one
+buffer ahead of its leaf registers to give part of it back (flow
+document). A gate in front of the macro delays its clock by the gate's
+delay, about 15 ps at FF, which would cost hold at every input. Hanging
+the gate one buffer higher gives that delay back, so the arrival stays
+within a few ps of release 1.3. The count and power of the hold buffers before and after are in the
+record of the recovery, and hold at FF must stay at least 0 ps.
+
+11.6 Spare flops
+----------------
+
+The spare reserve keeps its 59 flops on ``clk`` and 2 on ``apb_pclk`` on
+the tree, free of any gate, so that a metal change can use them. They
+draw about 1.6 uW each with their clock pins, about 0.1 mW together.
+
+11.7 Estimate against the budget
+--------------------------------
+
+The estimate after the recovery is listed in the following table. The
+specification's macro power is 1.5 mW for fakeram_256x64, 1.0 mW for
+fakeram7_256x32 and 0.8 mW each for fakeram7_128x64 and
+fakeregfile_64x64. The register and tree figures take an enable duty of
+0.25 for the new gates.
+
+====================================== ========= ========= ======================
+Part                                   1.3 (mW)  Estimate  Basis
+====================================== ========= ========= ======================
+SRAM macros, specification's power     12.40     12.40     fixed
+SRAM macros, kit's Liberty             29.78     7.0       section 11.2
+Flops                                  6.68      4.8       2,315 more flops gated
+Clock-tree buffers                     3.31      2.3       their pins and leaves
+                                                           behind gates, SRAM
+                                                           clock pins behind gates
+Clock gates                            0.07      0.3       451 more gates
+Other cells                            1.39      1.4       hold buffers as at 1.3
+Total                                  53.62     28.2      budget 38.0
+Logic                                  11.44     8.8       budget 9.0
+====================================== ========= ========= ======================
+
+The total keeps 9.8 mW of margin. The logic estimate is not reliable to
+0.2 mW. Each new gate's clock pin charges about 0.5 uW with its wire,
+0.23 mW in all, the 612 lane registers load in about 60% of cycles, and
+the 81 APB registers run on the slower ``apb_pclk``. With these the
+logic comes to about 9.2 mW, while the event queue's and merge's gates,
+open in about 1% of cycles, give back 0.2 mW. The duty of the new gates
+and the tree's power therefore decide the logic budget, and the routed
+layout's sign-off power, broken down by class, unit and gate, is the
+measure. Where the logic misses its budget, the next measures are gates
+chosen by the workload's activity, which leave sets of high duty on the
+clock, and fewer, larger clock buffers behind the gates.
