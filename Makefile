@@ -16,6 +16,8 @@ KIT_DIR      := build/kit
 ECO_DIR      := build/eco
 METAL_DIR    := build/metal
 WIDE_DIR     := build/wide
+WIDE_SOURCE  := $(WIDE_DIR)/source
+WIDE_DESIGN  := $(WIDE_SOURCE)/design.json
 METAL_DESIGN := $(METAL_DIR)/design.json
 PATCH_DIR    := $(METAL_DIR)/patch
 RTL_LIST     := $(SYNTH_DIR)/files.f
@@ -53,8 +55,8 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
-        wide-synth wide-place wide wide-gds wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
-        signoff-tall signoff-wide
+        wide-rtl wide-synth wide-place wide wide-gds wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
+        signoff-tall signoff-wide power-breakdown
 
 all: place
 
@@ -71,7 +73,7 @@ synth: rtl-list
 	@$(STAGE) synth -s $(SYNTH_DIR)/synth.sha -l $(SYNTH_DIR)/synth.log \
 	    -o $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP)_hier.v \
 	    -i tools/synth.tcl tools/tools.mk $(SDC) $(SDC_HELPER) @$(RTL_LIST) $(if $(SYNTH_KIT),$(KIT_FILES)) \
-	    -c '$(if $(SYNTH_KIT),SYNTH_KIT_DIR=$(SYNTH_KIT) )$(SYNTH_CMD)'
+	    -c '$(if $(SYNTH_KIT),SYNTH_KIT_DIR=$(SYNTH_KIT) )$(if $(SYNTH_GATE_MIN_BITS),SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) )$(SYNTH_CMD)'
 
 # ===========================================================================
 # Layout
@@ -395,27 +397,48 @@ metal-gds: metal
 # on the updated kit from synthesis on. It runs the same stages as the
 # tall block in its own folder, with its own floorplan and settings.
 WIDE_BLOCK := odu_cae_wide
-WIDE_VARS  := BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_DIR) SYNTH_DIR=$(WIDE_DIR)/synth \
-              RTL_SOURCE=$(METAL_DESIGN) SYNTH_KIT=$(KIT_DIR)
 
-wide-synth: kit metal-rtl
+# The derivative's own RTL is metal revision 1's with the power patch, which
+# gates the SRAM clocks. Synthesis gates register sets of 4 bits and more
+# that share an enable (specification, section 11.3). The bench and model
+# are metal revision 1's.
+WIDE_PATCH         := wide/rtl.patch
+WIDE_GATE_MIN_BITS := 4
+
+WIDE_VARS  := BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_DIR) SYNTH_DIR=$(WIDE_DIR)/synth \
+              RTL_SOURCE=$(WIDE_DESIGN) SYNTH_KIT=$(KIT_DIR) SYNTH_GATE_MIN_BITS=$(WIDE_GATE_MIN_BITS)
+
+wide-rtl: metal-rtl
+	@mkdir -p $(WIDE_SOURCE)
+	@staging=$$(mktemp -d $(WIDE_SOURCE)/staging.XXXXXX) || exit 1; \
+	( cp -r $(METAL_DIR)/rtl $(METAL_DIR)/tb $(METAL_DIR)/model $$staging/ && \
+	  patch -s -p1 -d $$staging < $(WIDE_PATCH) && \
+	  for folder in rtl tb model; do \
+	      diff -rq $$staging/$$folder $(WIDE_SOURCE)/$$folder > /dev/null 2>&1 || \
+	      { rm -rf $(WIDE_SOURCE)/$$folder && mv -T $$staging/$$folder $(WIDE_SOURCE)/$$folder; } || exit 1; \
+	  done && \
+	  python3 scripts/metal_design.py design.json $(WIDE_SOURCE) > $$staging/design.json && \
+	  { cmp -s $$staging/design.json $(WIDE_DESIGN) || mv $$staging/design.json $(WIDE_DESIGN); } ); \
+	status=$$?; rm -rf $$staging; exit $$status
+
+wide-synth: kit wide-rtl
 	@$(MAKE) --no-print-directory synth $(WIDE_VARS)
 
-wide-place: kit metal-rtl
+wide-place: kit wide-rtl
 	@$(MAKE) --no-print-directory place $(WIDE_VARS)
 
-wide: kit metal-rtl
+wide: kit wide-rtl
 	@$(MAKE) --no-print-directory route $(WIDE_VARS)
 
-wide-gds: kit metal-rtl
+wide-gds: kit wide-rtl
 	@$(MAKE) --no-print-directory gds $(WIDE_VARS)
 
-ci-flow-wide: kit metal-rtl
+ci-flow-wide: kit wide-rtl
 	@$(MAKE) --no-print-directory ci-flow $(WIDE_VARS)
 
 # The picture with the wide block's own folders, so that make finds its
 # stages current and rebuilds none from the tall netlist
-wide-picture: kit metal-rtl
+wide-picture: kit wide-rtl
 	@$(MAKE) --no-print-directory picture $(WIDE_VARS)
 
 # ===========================================================================
@@ -545,7 +568,7 @@ signoff-tall: gds kit metal-rtl $(CELL_MODELS)
 	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_metal.toml --out $(SIGNOFF_METAL_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
-signoff-wide: kit metal-rtl $(CELL_MODELS)
+signoff-wide: kit wide-rtl $(CELL_MODELS)
 	@status=0; \
 	    $(MAKE) --no-print-directory wide-gds || status=1; \
 	    $(MAKE) --no-print-directory check-floorplan-wide || status=1; \
@@ -578,6 +601,13 @@ hold-report: route
 	    $(PNR_CMD) -log $(FLOW_DIR)/logs/sram_hold_margin.log scripts/sram_hold_margin.tcl > /dev/null 2>&1
 	@cat $(FLOW_DIR)/reports/hold_classes.rpt $(FLOW_DIR)/reports/sram_hold_margin.rpt
 
+# Power of a sign-off run by class, unit and clock gate, with each gate's
+# enable duty in the workload. It is analysis, not a check.
+POWER_RUN ?= $(SIGNOFF_WIDE_OUT)
+
+power-breakdown:
+	@python3 scripts/power_breakdown.py $(POWER_RUN) --rst $(if $(DETAIL),--detail)
+
 # The wide block's routed database as its flow left it
 hold-report-wide: $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.spef
 	@$(MAKE) --no-print-directory hold-report BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_DIR) -o route
@@ -586,7 +616,7 @@ equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)
 	@$(EQ_REF_CMD) > $(EQ_DIR)/ref.log 2>&1
 	@tclsh scripts/drop_port.tcl scan_out $(FLOW_DIR)/$(EQ_STAGE).v $(EQ_INPUTS)/net.v
-	@cp -r $(SYNTH_DIR)/stages $(EQ_INPUTS)/stages
+	@cp -r $(SYNTH_DIR)/$(if $(SYNTH_GATE_MIN_BITS),hints,stages) $(EQ_INPUTS)/stages
 	@echo "$$EQ_JOB" > $(EQ_DIR)/job.yaml
 	@( $(EQ_CMD) ) > $(EQ_DIR)/run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; exit $$status
 

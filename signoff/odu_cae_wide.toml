@@ -3,12 +3,12 @@
 # ---------------------------------------------------------------------------
 
 include = ["signoff/odu_cae_wide.limits.toml", "signoff/odu_cae_common.toml"]
-design  = "$metal/design.json"
+design  = "$source/design.json"
 patience = 3
 
-# The folder of metal revision 1, whose patched RTL the derivative lays out
+# The derivative's own RTL: metal revision 1's with the power patch
 [vars]
-metal = "build/metal"
+source = "build/wide/source"
 
 [files]
 synth = "build/wide/synth/odu_cae.v"
