@@ -16,12 +16,48 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # The tree builder would put the SRAMs on a macro tree of their own, which
 # clocks them well ahead of the registers. Their clock pins are taken off
 # the clock nets here and hung on the register tree once it stands.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 set macro_clocks {}
 foreach pin [sram_clock_pins] {
     set inst [$block findInst [get_full_name [$pin instance]]]
     set iterm [$inst findITerm [get_name $pin]]
-    dict lappend macro_clocks [$inst getName] [list $iterm [[$iterm getNet] getName]]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} continue
+    dict lappend macro_clocks [$inst getName] [list $iterm [[$iterm getNet] getName] ""]
     $iterm disconnect
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock gates
+# ---------------------------------------------------------------------------
+
+# Where a gate drives an SRAM's clock pin, the gate's own clock pin is
+# taken off instead, for a write clock as well, which has no clock-to-output
+# arc. The gate takes a cell strong enough for the macro's clock pin, since
+# the RTL's weakest gate would add about 200 ps at SS.
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set macro ""
+    foreach iterm [$gated getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro [$iterm getInst]
+        }
+    }
+    if {$macro eq ""} continue
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    set clock_pin [$gate findITerm CLK]
+    dict lappend macro_clocks [$macro getName] [list $clock_pin [[$clock_pin getNet] getName] $gate]
+    $clock_pin disconnect
 }
 
 # ===========================================================================
@@ -106,6 +142,16 @@ dict for {macro pins} $macro_clocks {
         }
     }
     set parent [input_net $nearest]
+
+    # A gated SRAM hangs its gate higher by the gate's delay, so that the
+    # macro's clock arrives about as early as an ungated SRAM's would.
+    if {[lindex $pins 0 2] ne ""} {
+        for {set level 0} {$level < $sram_gate_lift} {incr level} {
+            set driver [net_driver $parent]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set parent [input_net $driver]
+        }
+    }
     foreach entry $pins {
         [lindex $entry 0] connect $parent
     }

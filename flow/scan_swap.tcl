@@ -134,6 +134,49 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# ---------------------------------------------------------------------------
+# Test enables of inferred clock gates
+# ---------------------------------------------------------------------------
+
+# Synthesis ties the test enable of each clock gate that it infers low.
+# Each is joined to scan_en, so that shift clocks every register behind it.
+proc tie_low_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set joined_gates 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL" && [$net getName] eq [$scan_en_net getName]} continue
+    set tie [expr {$net eq "NULL" ? "" : [tie_low_driver $net]}]
+    if {$tie eq ""} {
+        error "clock gate [plain_name $inst]: test enable neither on scan_en nor tied low"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_en_net
+    dict set ties [$tie getName] $tie
+    incr joined_gates
+}
+
+# Tie cells left without a load go
+set removed_ties 0
+dict for {name tie} $ties {
+    set net [[$tie findITerm L] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed_ties
+    }
+}
+
 global_connect
 
 # ===========================================================================
@@ -143,6 +186,8 @@ global_connect
 set report [open $flow_dir/reports/scan_swap.rpt w]
 puts $report "swapped_flops  $swapped"
 puts $report "kept_flops     [llength $kept]"
+puts $report "joined_gates   $joined_gates"
+puts $report "removed_ties   $removed_ties"
 foreach entry $kept {
     puts $report "kept           [lindex $entry 0] ([lindex $entry 1])"
 }

@@ -29,9 +29,10 @@ set spare_mix {
     XNOR2x1  3  BUFx4f   5  SDFHx1   5
 }
 
-# The reset synchronizers hold two plain flops and a bypass gate, and no
-# logic that a metal change would take.
-set spare_skip_units   {*_reset_sync}
+# The reset synchronizers hold two plain flops and a bypass gate, and the
+# SRAM wrappers their clock gates alone, so neither holds logic that a
+# metal change would take.
+set spare_skip_units   {*_reset_sync *.u_state_bank *.u_prov_bank *.u_mid_sram}
 
 # ===========================================================================
 # Floorplan
@@ -66,3 +67,15 @@ set pin_pitch         0.384
 # The splice reserve served the metal change of the tall block, whose
 # LIST_PEAK logic this netlist already holds.
 set splice_registers  {}
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# Each SRAM's clock gate hangs this many buffers above the net that would
+# feed an ungated SRAM, which gives back the gate's delay (specification,
+# section 11.5).
+set sram_gate_lift    1
+
+# The SRAM gates drive a macro clock pin of 25 fF each.
+set sram_gate_cell    ICGx4_ASAP7_75t_L
