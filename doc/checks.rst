@@ -435,7 +435,66 @@ flow through scan stitching on 4 threads, both floorplan targets on
 ``5_scan_stitch`` and the early sign-off of the wide configuration, beside
 the steps of the tall levels.
 
-10. Run Times
+10. SRAM Clock Gates of the Wide Derivative
+===========================================
+
+The wide derivative's RTL gates the clock of every SRAM macro inside its
+wrapper (specification, section 11.2). The gate enable is the macro's own
+access enable and the test enable is ``scan_en``, and the register file of
+the event queue has one gate on each port. A gate that stays open costs
+power and changes no port of the top, because the macro still acts on its
+own enable pins, so no bench that drives only the ports of the top can
+see it. The testbench ``tb/sram_gate_tb.sv`` drives the four
+wrappers of ``build/wide/source/rtl`` with the ``ICGx1`` model and the
+plain-write macro models, and reads the macro clock and enable pins by
+hierarchical reference (odu_cae Top-Level Testbench, section 10). In every
+cycle it checks one rising edge at each macro clock pin in a cycle with an
+access on that port or with ``scan_en`` high and none otherwise, enable
+pins equal to the wrapper's inputs, and read data against its own memory,
+which holds the data of the last read. Accesses are random on every port,
+with stretches of ``scan_en`` high.
+
+The targets are listed in the following table. Both read the wrappers that
+``make wide-rtl`` writes and remake nothing, and write their results to
+``CHECKS_DIR``.
+
+=========================== ================================= ==========================================
+Target                      Reads                             Script
+=========================== ================================= ==========================================
+``sram-gate-bench``         ``clock_gate.sv`` and the four    ``tb/sram_gate_tb.sv``
+                            SRAM wrappers of the wide RTL
+``sram-gate-bench-fails``   as ``sram-gate-bench``            ``tests/cases/sram_gate_faults.py``
+=========================== ================================= ==========================================
+
+``make sram-gate-bench`` runs seed ``SRAM_GATE_SEED`` (1) once in four
+states, and the run passes only on exit status 0 with a ``BENCH PASS``
+line and no failure line. Seed 1 passes in 5,508 cycles, 313 of them
+with ``scan_en`` high, and seeds 2 and 3 pass as well.
+``make sram-gate-bench-fails`` runs it on copies of the wide RTL. The
+unchanged copy must pass, and each faulty copy must fail first on the
+check aimed at it. The faults and their first failures with seed 1 are
+listed in the following table.
+
+====================================== ==================================================
+Fault                                  First failure
+====================================== ==================================================
+gate enable of ``sram_256x64`` stuck   its clock pin rises in an idle cycle with
+at 1                                   ``scan_en`` low, cycle 1
+test enable of ``sram_128x64`` stuck   its clock pin rises in an idle cycle with
+at 1                                   ``scan_en`` low, cycle 1
+read gate of ``sram_64x64_1r1w``       its read clock pin rises in an idle cycle with
+opened by ``write_enable``             ``scan_en`` low, cycle 2
+gate enable of ``sram_256x32`` stuck   its clock pin rises in an idle cycle with
+at 1                                   ``scan_en`` low, cycle 1
+write gate enable of                   its write clock pin rises in an idle cycle with
+``sram_64x64_1r1w`` stuck at 1         ``scan_en`` low, cycle 1
+macro chip enable of ``sram_128x64``   its macro enable pin is 1 where the bench drives
+stuck at 1                             0, cycle 1
+macro write enable of ``sram_256x32``  its read data differ from the reference at the
+stuck at 0                             first read after the fill, cycle 514
+====================================== ==================================================
+
+11. Run Times
 =============
 
 The run times of the targets, with the machine shared with other jobs,
@@ -458,4 +517,6 @@ Target                       Time (s)
 ``handshake-bench-fails``    1
 ``bank-port-bench``          1
 ``bank-port-bench-fails``    1
+``sram-gate-bench``          1
+``sram-gate-bench-fails``    2
 ============================ ==========

@@ -20,6 +20,7 @@ CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
         cmd-port-bench cmd-port-bench-fails handshake-bench handshake-bench-fails bank-port-bench bank-port-bench-fails \
+        sram-gate-bench sram-gate-bench-fails \
         bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
         bench-list-peak-fails bench-mutant-fails \
         check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
@@ -104,13 +105,17 @@ four-state-metal: $(METAL_DIR)/11_metal.v $(CELL_MODELS)
 	    -- $(CHECK_PIN) $(call SIM_GATE_RUN,$(CHECKS_DIR)/four_state/metal_netlist/files.f,odu_cae_tb,$(THREADS)); netlist=$$?; \
 	test $$rtl -eq 0 -a $$netlist -eq 0
 
-# The wide block's routed netlist with the patched bench. The patched RTL
-# is the same as metal revision 1's, which four-state-metal runs.
-four-state-wide: $(WIDE_NETLIST) $(METAL_DESIGN) $(CELL_MODELS)
-	@python3 scripts/four_state.py --design $(METAL_DESIGN) --runs reset_core --timeout $(CHECK_TIMEOUT) \
+# The wide block's own RTL, with its SRAM clock gates, and its routed
+# netlist with the patched bench
+four-state-wide: $(WIDE_NETLIST) $(WIDE_DESIGN) $(CELL_MODELS)
+	@python3 scripts/four_state.py --design $(WIDE_DESIGN) --runs reset_core --timeout $(CHECK_TIMEOUT) \
+	    --label wide_rtl --out $(CHECKS_DIR)/four_state/wide_rtl \
+	    -- $(CHECK_PIN) $(call SIM_RUN,$(CHECKS_DIR)/four_state/wide_rtl/files.f,odu_cae_tb,$(THREADS)); rtl=$$?; \
+	python3 scripts/four_state.py --design $(WIDE_DESIGN) --runs reset_core --timeout $(CHECK_TIMEOUT) \
 	    --label wide_netlist --out $(CHECKS_DIR)/four_state/wide_netlist \
 	    --netlist $(WIDE_NETLIST) $(CELL_MODELS) \
-	    -- $(CHECK_PIN) $(call SIM_GATE_RUN,$(CHECKS_DIR)/four_state/wide_netlist/files.f,odu_cae_tb,$(THREADS))
+	    -- $(CHECK_PIN) $(call SIM_GATE_RUN,$(CHECKS_DIR)/four_state/wide_netlist/files.f,odu_cae_tb,$(THREADS)); netlist=$$?; \
+	test $$rtl -eq 0 -a $$netlist -eq 0
 
 # The copy of the RTL leaves the FIFO count of cmd_port without a reset.
 # The target passes only if the run fails on an unknown command valid.
@@ -405,6 +410,67 @@ bank-port-bench-fails:
 	echo "bank_port_bench failed on an event refused with two entries free, as expected"
 
 # ===========================================================================
+# SRAM clock gate unit bench
+# ===========================================================================
+
+# The wrappers come from the wide block's own RTL, which make wide-rtl writes.
+SRAM_GATE_DIR    := $(CHECKS_DIR)/sram_gate
+SRAM_GATE_SEED   ?= 1
+SRAM_GATE_FILES  := clock_gate.sv sram_256x64.sv sram_256x32.sv sram_128x64.sv sram_64x64_1r1w.sv
+SRAM_GATE_MODELS := sim/cells/ICGx1_ASAP7_75t_R.sv sim/macros/fakeram_256x64.sv sim/macros/fakeram7_256x32.sv \
+                    sim/macros/fakeram7_128x64.sv sim/macros/fakeregfile_64x64.sv
+
+# sram_gate_bench RTL FOLDER, FOLDER: one four-state run, which passes only
+# on exit status 0, a BENCH PASS line and no failure line
+define sram_gate_bench
+mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(SRAM_GATE_FILES)) $(SRAM_GATE_MODELS) \
+    tb/sram_gate_tb.sv > $(2)/files.f || exit 1; \
+timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call SIM_RUN,$(2)/files.f,sram_gate_tb,1) +seed=$(SRAM_GATE_SEED) \
+    > $(2)/run.log 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/run.log && ! grep -q '^BENCH FAIL' $(2)/run.log; then \
+    echo "sram_gate_bench: PASS seed $(SRAM_GATE_SEED), $$(grep -m1 '^sram_gate_tb: seed' $(2)/run.log | sed 's/^sram_gate_tb: seed [0-9]*, //')"; \
+else \
+    echo "sram_gate_bench: FAIL exit $$status: $$(grep -m1 '^BENCH FAIL' $(2)/run.log || tail -n 1 $(2)/run.log)"; \
+    exit 1; \
+fi
+endef
+
+SRAM_GATE_SOURCES := $(addprefix $(WIDE_SOURCE)/rtl/,$(SRAM_GATE_FILES))
+
+sram-gate-bench: $(SRAM_GATE_SOURCES)
+	@$(call sram_gate_bench,$(WIDE_SOURCE)/rtl,$(SRAM_GATE_DIR))
+
+# sram_gate_fault FAULT, FIRST FAILURE
+define sram_gate_fault
+python3 tests/cases/sram_gate_faults.py $(1) $(WIDE_SOURCE)/rtl $(SRAM_GATE_DIR)_fault/$(1)/rtl > /dev/null || exit 1; \
+( $(call sram_gate_bench,$(SRAM_GATE_DIR)_fault/$(1)/rtl,$(SRAM_GATE_DIR)_fault/$(1)) ) \
+    > $(SRAM_GATE_DIR)_fault/$(1).log; status=$$?; \
+cat $(SRAM_GATE_DIR)_fault/$(1).log; \
+if [ $$status -eq 1 ] && grep -q '^sram_gate_bench: FAIL exit 1: BENCH FAIL [0-9.]* ns cycle [0-9]*: $(2)' $(SRAM_GATE_DIR)_fault/$(1).log; then \
+    echo "sram_gate_bench: $(1) failed as expected"; \
+else \
+    echo "sram_gate_bench: FAIL $(1) did not fail as expected"; exit 1; \
+fi
+endef
+
+# The unchanged copy must pass first, so that a failure of a faulty copy
+# comes from its fault. Each other copy holds one fault of
+# sram_gate_faults.py, and the target passes only if each fails first on
+# the check aimed at it: the clock pin of the gate that it changes in an
+# idle cycle with scan_en low, the macro's enable pins, and the read data.
+sram-gate-bench-fails: $(SRAM_GATE_SOURCES)
+	@python3 tests/cases/sram_gate_faults.py unchanged $(WIDE_SOURCE)/rtl $(SRAM_GATE_DIR)_fault/unchanged/rtl > /dev/null
+	@$(call sram_gate_bench,$(SRAM_GATE_DIR)_fault/unchanged/rtl,$(SRAM_GATE_DIR)_fault/unchanged)
+	@$(call sram_gate_fault,state_gate_open,sram_256x64 clock pin rose in an idle cycle with scan_en low)
+	@$(call sram_gate_fault,mid_test_open,sram_128x64 clock pin rose in an idle cycle with scan_en low)
+	@$(call sram_gate_fault,read_gate_on_write,sram_64x64_1r1w read clock pin rose in an idle cycle with scan_en low)
+	@$(call sram_gate_fault,prov_gate_open,sram_256x32 clock pin rose in an idle cycle with scan_en low)
+	@$(call sram_gate_fault,write_gate_open,sram_64x64_1r1w write clock pin rose in an idle cycle with scan_en low)
+	@$(call sram_gate_fault,macro_enable_high,sram_128x64 macro enable pin 1$(comma) expected 0 as driven)
+	@$(call sram_gate_fault,macro_write_low,sram_256x32 read data [0-9a-fx]*$(comma) expected [0-9a-f]* held from the read of word)
+
+# ===========================================================================
 # Layout targets
 # ===========================================================================
 
@@ -420,8 +486,8 @@ check-targets: $(FINAL_DEF)
 	@$(call check_targets,$(FINAL_DEF),design.json,$(CHECKS_DIR)/bench)
 
 # The wide block's layout, with the figures of the patched bench
-check-targets-wide: $(WIDE_DEF) $(METAL_DESIGN)
-	@$(call check_targets,$(WIDE_DEF),$(METAL_DESIGN),$(CHECKS_DIR)/bench_wide)
+check-targets-wide: $(WIDE_DEF) $(WIDE_DESIGN)
+	@$(call check_targets,$(WIDE_DEF),$(WIDE_DESIGN),$(CHECKS_DIR)/bench_wide)
 
 # The copy renames RVT cells to SLVT until they make up 29% of the cells.
 # The target passes only if the SLVT share alone fails.
@@ -457,7 +523,7 @@ check-eco-metal: $(METAL_DIR)/11_metal.def
 # The wide block was built on the updated kit from synthesis on and has no
 # earlier layout to compare with, so only its cells are judged.
 check-banned-wide: $(WIDE_DEF)
-	@python3 scripts/check_eco.py --final $(WIDE_DEF) --banned $(KIT_DIR)/banned_cells.txt --design $(METAL_DESIGN)
+	@python3 scripts/check_eco.py --final $(WIDE_DEF) --banned $(KIT_DIR)/banned_cells.txt --design $(WIDE_DESIGN)
 
 # The copy puts a scan flop back to SLVT and moves an SRAM and a port. The
 # target passes only if the check fails on exactly those three.
@@ -481,12 +547,50 @@ check-banned-wide-fails: $(WIDE_DEF)
 	@mkdir -p $(BANNED_FAULT)
 	@python3 tests/cases/banned_cell_fault.py $(WIDE_DEF) $(BANNED_FAULT)/9_route.def
 	@python3 scripts/check_eco.py --final $(BANNED_FAULT)/9_route.def --banned $(KIT_DIR)/banned_cells.txt \
-	    --design $(METAL_DESIGN) > $(BANNED_FAULT)/check.log; \
+	    --design $(WIDE_DESIGN) > $(BANNED_FAULT)/check.log; \
 	    status=$$?; cat $(BANNED_FAULT)/check.log; \
 	test $$status -eq 1 && \
 	grep -q '^check_eco: 1 passed, 1 failed' $(BANNED_FAULT)/check.log && \
 	grep -q '^check_eco: FAIL banned cells: 1 left (SDFHx1_ASAP7_75t_SL 1)' $(BANNED_FAULT)/check.log && \
 	echo "check_eco failed on the banned cell alone, as expected"
+
+# Every clock gate of the wide block must take its test enable from
+# scan_en, and every SRAM clock pin must hang on a gate of its own.
+.PHONY: check-gates-wide check-gates-wide-fails
+
+check-gates-wide: $(WIDE_NETLIST)
+	@python3 scripts/check_gates.py $(WIDE_NETLIST)
+
+# Each copy holds one fault of gate_faults.py: the test enable of a gate of
+# synthesis tied to a constant net or to a tie cell, an SRAM clock pin on
+# the ungated clock, and an SRAM gate enabled from the D side of its
+# register. The target passes only if the netlist itself passes and each
+# copy fails on its own fault alone.
+GATE_FAULT := $(CHECKS_DIR)/gate_faults_wide
+
+# gate_fault FAULT, ITEMS, FAILURE, OTHER FAILURE
+define gate_fault
+python3 tests/cases/gate_faults.py $(1) $(WIDE_NETLIST) $(GATE_FAULT)/$(1).v || exit 1; \
+python3 scripts/check_gates.py $(GATE_FAULT)/$(1).v > $(GATE_FAULT)/$(1).log; status=$$?; \
+grep '^check_gates: FAIL' $(GATE_FAULT)/$(1).log; \
+if [ $$status -eq 1 ] && grep -q '^check_gates: FAIL $(2) items$$' $(GATE_FAULT)/$(1).log && \
+    grep -q '^check_gates: FAIL $(3)' $(GATE_FAULT)/$(1).log && \
+    grep -q '^check_gates: FAIL $(or $(4),$(3))' $(GATE_FAULT)/$(1).log; then \
+    echo "check_gates: $(1) failed as expected"; \
+else \
+    echo "check_gates: FAIL $(1) did not fail as expected"; exit 1; \
+fi
+endef
+
+check-gates-wide-fails: $(WIDE_NETLIST)
+	@mkdir -p $(GATE_FAULT)
+	@python3 scripts/check_gates.py $(WIDE_NETLIST) > $(GATE_FAULT)/netlist.log || \
+	    { cat $(GATE_FAULT)/netlist.log; echo "check_gates: FAIL $(WIDE_NETLIST) itself fails"; exit 1; }
+	@tail -n 1 $(GATE_FAULT)/netlist.log
+	@$(call gate_fault,se_constant,1,SE of .* comes from constant 1.b0$(comma) not from scan_en)
+	@$(call gate_fault,se_tie,1,SE of .* comes from TIELOx1_ASAP7_75t_R gate_fault_tie pin L$(comma) not from scan_en)
+	@$(call gate_fault,sram_clock,2,clk of fakeram.* port clk$(comma) not directly by a clock gate,11 SRAM clock gates found$(comma) 12 expected)
+	@$(call gate_fault,sram_enable,1,ENA of .*\.u_macro_gate\.u_icg comes from .*$(comma) not from a flop)
 
 # ===========================================================================
 # SRAM spacing
