@@ -73,7 +73,9 @@ SIM_GATE_RUN = $(SIM) sim --threads $(3) -nospecify -f $(1) --top $(2)
 # ===========================================================================
 
 # The reference loses the scan outputs, which the RTL ties low and the
-# chains drive. The checker refuses inputs in its own folder and paths
+# chains drive. Where synthesis inferred clock gates, its hints ask the
+# checker to take each gate as the enable that it replaced. The checker
+# runs in its own folder, so the Liberty paths are absolute. The checker refuses inputs in its own folder and paths
 # through a link, so it runs in the real folder with its inputs one below.
 EQ_REF_CMD = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) $(SYNTH_BOXES) --remove-port scan_out \
                  --findings $(EQ_INPUTS)/ref.found -o $(EQ_INPUTS)/ref.v -f $(RTL_LIST)
@@ -85,7 +87,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
-liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(SS_LIBS) $(MACRO_LIBS)))']
+liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(abspath $(SS_LIBS) $(MACRO_LIBS))))']
 mode: replace
 golden_x: free
 coarse_cells: true
@@ -94,6 +96,7 @@ constants: {scan_en: 0}
 control_rule: off
 ignored_cells: ['TAPCELL*']
 hints: ['in/stages']
+$(if $(SYNTH_GATE_MIN_BITS),clock_gates: as_enables)
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $(THREADS)
