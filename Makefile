@@ -55,7 +55,7 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
-        wide-rtl wide-synth wide-place wide wide-gds wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
+        wide-rtl wide-synth wide-place wide wide-gds equivalence-wide wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
         signoff-tall signoff-wide power-breakdown
 
 all: place
@@ -435,6 +435,10 @@ wide-gds: kit wide-rtl
 
 ci-flow-wide: kit wide-rtl
 	@$(MAKE) --no-print-directory ci-flow $(WIDE_VARS)
+
+# The derivative's netlist against its own RTL, in a folder of its own
+equivalence-wide: kit wide-rtl
+	@$(MAKE) --no-print-directory equivalence $(WIDE_VARS) EQ_DIR=build/equivalence/wide_$(EQ_STAGE)
 
 # The picture with the wide block's own folders, so that make finds its
 # stages current and rebuilds none from the tall netlist

@@ -85,6 +85,7 @@ mkdir -p build/ci/groups
 # The ECO, metal and wide levels read both, so they are made first.
 step kit       make kit
 step metal-rtl make metal-rtl
+step wide-rtl  make wide-rtl
 
 # ===========================================================================
 # Wide level
@@ -94,9 +95,16 @@ step metal-rtl make metal-rtl
 # levels, so its flow through scan stitching, its floorplan checks and its
 # early run go on beside them on 4 threads.
 wide_steps() {
+    step function-wide  signoff_step build/ci/function_wide.log signoff/odu_cae_wide.toml \
+        --only design,bench,coverage,mutants --out build/ci/function_wide -j 4
+    step sram-gates     make sram-gate-bench
+    step sram-gates-bad-input make sram-gate-bench-fails
     step flow-wide      make ci-flow-wide THREADS=4
     step targets-wide   make check-floorplan-wide CHECK_STAGE=5_scan_stitch THREADS=4
     step bad-input-wide make check-floorplan-fails-wide CHECK_STAGE=5_scan_stitch THREADS=4
+    step gates-wide     make check-gates-wide WIDE_NETLIST=build/wide/5_scan_stitch.v
+    step gates-bad-input-wide make check-gates-wide-fails WIDE_NETLIST=build/wide/5_scan_stitch.v
+    step equivalence-wide make equivalence-wide EQ_STAGE=5_scan_stitch THREADS=4
     step early-wide     signoff_step build/ci/early_wide.log signoff/odu_cae_wide.toml \
         --early build/wide/5_scan_stitch.def --out build/ci/early_wide -j 4
 }
