@@ -1221,8 +1221,9 @@ smallest set is 4 flops, which pays for any duty up to 0.9 and leaves a
 margin for the duties, which synthesis does not know.
 
 In a first synthesis of the patched RTL with that smallest set, 439
-gates were inferred for 2,315 registers, and 8,317 of the 11,765
-registers (71%) are gated. Their units are listed in the following table. The enable duty of
+gates were inferred for 2,315 registers. With the counters' gates below,
+8,605 of the 11,765 registers (73%) are gated. Their units are listed in
+the following table. The enable duty of
 each gate in the workload is reported for each routed layout by the
 power breakdown of the flow document, and the record of the recovery
 gives them.
@@ -1237,7 +1238,7 @@ High-order state   1,152     1,152            1,152
 Event queue        989       351              819
 Sweep lanes        988       0                612
 Bank scheduler     348       0                0
-Counters           321       0                12
+Counters           321       0                300
 APB                274       0                81
 Sweep sequencer    192       0                32
 Indirect access    157       147              147
@@ -1249,6 +1250,15 @@ Others             13        0                0
 The bank scheduler, the backward port and most of the tile and mid
 registers load in every cycle and keep their clocks. A smallest set of 8
 gated 7,779 registers, so the sets of 4 to 7 bits add 538.
+
+The counters of section 5.8 load their next value in every cycle, and
+that value equals the count except in a reset, a clear, an increment or,
+for the sweep lengths, the end of a sweep. Each of the nine adding and
+sweep counters therefore has a clock gate of the RTL that opens on
+exactly these conditions, so that its 32 registers are clocked only when
+they can change. The gated register holds the same value as the ungated
+one in every cycle, so the equivalence check proves the gated RTL equal
+to metal revision 1's with each gate taken as an enable.
 
 11.4 Clock tree
 ---------------
