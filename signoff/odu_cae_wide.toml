@@ -61,22 +61,22 @@ rcx  = "build/kit/rcx_patterns.rules"
 # along the rail's M9 strap nearest the pad centre.
 [power]
 sources.VDD = [
-    ["M9",   20.16,  21.945], ["M9",   20.16,  27.945], ["M9",   20.16,  33.945],
-    ["M9",   70.56,  21.945], ["M9",   70.56,  27.945], ["M9",   70.56,  33.945],
-    ["M9",  120.96,  21.945], ["M9",  120.96,  27.945], ["M9",  120.96,  33.945],
-    ["M9",  171.36,  21.945], ["M9",  171.36,  27.945], ["M9",  171.36,  33.945],
-    ["M9",   50.40,  77.835], ["M9",   50.40,  83.835], ["M9",   50.40,  89.835],
-    ["M9",  100.80,  77.835], ["M9",  100.80,  83.835], ["M9",  100.80,  89.835],
-    ["M9",  151.20,  77.835], ["M9",  151.20,  83.835], ["M9",  151.20,  89.835],
-    ["M9",  201.60,  77.835], ["M9",  201.60,  83.835], ["M9",  201.60,  89.835],
+    ["M9",   20.16,  21.608], ["M9",   20.16,  27.608], ["M9",   20.16,  33.608],
+    ["M9",   70.56,  21.608], ["M9",   70.56,  27.608], ["M9",   70.56,  33.608],
+    ["M9",  120.96,  21.608], ["M9",  120.96,  27.608], ["M9",  120.96,  33.608],
+    ["M9",  171.36,  21.608], ["M9",  171.36,  27.608], ["M9",  171.36,  33.608],
+    ["M9",   50.40,  76.823], ["M9",   50.40,  82.823], ["M9",   50.40,  88.823],
+    ["M9",  100.80,  76.823], ["M9",  100.80,  82.823], ["M9",  100.80,  88.823],
+    ["M9",  151.20,  76.823], ["M9",  151.20,  82.823], ["M9",  151.20,  88.823],
+    ["M9",  201.60,  76.823], ["M9",  201.60,  82.823], ["M9",  201.60,  88.823],
 ]
 sources.VSS = [
-    ["M9",   47.40,  21.945], ["M9",   47.40,  27.945], ["M9",   47.40,  33.945],
-    ["M9",   97.80,  21.945], ["M9",   97.80,  27.945], ["M9",   97.80,  33.945],
-    ["M9",  148.20,  21.945], ["M9",  148.20,  27.945], ["M9",  148.20,  33.945],
-    ["M9",  198.60,  21.945], ["M9",  198.60,  27.945], ["M9",  198.60,  33.945],
-    ["M9",   27.24,  77.835], ["M9",   27.24,  83.835], ["M9",   27.24,  89.835],
-    ["M9",   77.64,  77.835], ["M9",   77.64,  83.835], ["M9",   77.64,  89.835],
-    ["M9",  128.04,  77.835], ["M9",  128.04,  83.835], ["M9",  128.04,  89.835],
-    ["M9",  178.44,  77.835], ["M9",  178.44,  83.835], ["M9",  178.44,  89.835],
+    ["M9",   47.40,  21.608], ["M9",   47.40,  27.608], ["M9",   47.40,  33.608],
+    ["M9",   97.80,  21.608], ["M9",   97.80,  27.608], ["M9",   97.80,  33.608],
+    ["M9",  148.20,  21.608], ["M9",  148.20,  27.608], ["M9",  148.20,  33.608],
+    ["M9",  198.60,  21.608], ["M9",  198.60,  27.608], ["M9",  198.60,  33.608],
+    ["M9",   27.24,  76.823], ["M9",   27.24,  82.823], ["M9",   27.24,  88.823],
+    ["M9",   77.64,  76.823], ["M9",   77.64,  82.823], ["M9",   77.64,  88.823],
+    ["M9",  117.96,  76.823], ["M9",  117.96,  82.823], ["M9",  117.96,  88.823],
+    ["M9",  168.36,  76.823], ["M9",  168.36,  82.823], ["M9",  168.36,  88.823],
 ]

@@ -38,11 +38,11 @@ set spare_skip_units   {*_reset_sync *.u_state_bank *.u_prov_bank *.u_mid_sram}
 # Floorplan
 # ===========================================================================
 
-# 53% at the start of placement with the first synthesis on the updated
-# kit, spares left out: a core of 406 rows by 4,100 sites inside the
-# margin (flow document, section 18).
-set die_width         223.56
-set die_height        111.78
+# 53% at the start of placement with the gated synthesis of the power
+# patch, spares left out: a core of 401 rows by 4,050 sites inside the
+# margin, at the aspect of release 1.3 (flow document, section 18).
+set die_width         220.86
+set die_height        110.43
 set core_space        1.08
 set macro_halo        2.0
 
