@@ -55,7 +55,7 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
-        wide-rtl wide-synth wide-place wide wide-gds equivalence-wide wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
+        wide-rtl wide-synth wide-place wide wide-gds equivalence-wide equivalence-wide-metal equivalence-against-metal wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
         signoff-tall signoff-wide power-breakdown
 
 all: place
@@ -439,6 +439,23 @@ ci-flow-wide: kit wide-rtl
 # The derivative's netlist against its own RTL, in a folder of its own
 equivalence-wide: kit wide-rtl
 	@$(MAKE) --no-print-directory equivalence $(WIDE_VARS) EQ_DIR=build/equivalence/wide_$(EQ_STAGE)
+
+# The derivative's synthesized netlist against metal revision 1's RTL,
+# with each SRAM clock pin put back on its gate's clock input: every other
+# point, the counters' and inferred gates taken as enables, must be equal.
+equivalence-wide-metal: kit wide-rtl
+	@$(MAKE) --no-print-directory wide-synth
+	@$(MAKE) --no-print-directory equivalence-against-metal $(WIDE_VARS) EQ_DIR=build/equivalence/wide_metal
+
+equivalence-against-metal:
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)
+	@tclsh scripts/rtl_files.tcl $(METAL_DESIGN) $(EQ_DIR)/metal_files.f
+	@$(subst -f $(RTL_LIST),-f $(EQ_DIR)/metal_files.f,$(EQ_REF_CMD)) > $(EQ_DIR)/ref.log 2>&1
+	@tclsh scripts/drop_port.tcl scan_out $(SYNTH_DIR)/$(TOP).v $(EQ_DIR)/gated.v
+	@python3 scripts/ungate_macros.py $(EQ_DIR)/gated.v $(EQ_INPUTS)/net.v
+	@cp -r $(SYNTH_DIR)/hints $(EQ_INPUTS)/stages
+	@echo "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+	@( $(EQ_CMD) ) > $(EQ_DIR)/run.log 2>&1; status=$$?; tail -2 $(EQ_DIR)/run.log; exit $$status
 
 # The picture with the wide block's own folders, so that make finds its
 # stages current and rebuilds none from the tall netlist
