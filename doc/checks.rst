@@ -379,7 +379,7 @@ taken from its centre against the middle of the die.
 ======================== ============================== ==============================
 Target                   odu_cae                        odu_cae_wide
 ======================== ============================== ==============================
-Outline                  111.24 x 222.48 um             223.56 x 111.78 um
+Outline                  111.24 x 222.48 um             220.86 x 110.43 um
 Height over width        1.96 to 2.04                   0.49 to 0.51
 ``clk`` and ``rst_n``    east edge, ``clk`` within 2%   south edge, ``clk`` within 2%
                          of the middle of the height    of the middle of the width

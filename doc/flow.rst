@@ -836,29 +836,40 @@ extracts with the updated kit's rules.
 18.1 Die Size
 -------------
 
-The outline was sized from the first synthesis on the updated kit for 53%
-at the start of placement, counted as in section 2. The spare cells are
-left out of that count, since they are placed after the first global
-placement. The core is 406 rows by 4,100 sites inside the 1.08 um margin,
-so the die is 223.56 um by 111.78 um. The sizing is given in the following
-table.
+The outline was re-sized from the gated synthesis of the power patch
+(specification, section 11) for 53% at the start of placement, counted as
+in section 2. The spare cells are left out of that count, since they are
+placed after the first global placement. At a height over width of 0.5,
+the core is 401 rows by 4,050 sites inside the 1.08 um margin, so the die
+is 220.86 um by 110.43 um. The sizing is given in the following table.
 
-================================= ============
+================================= ==================
 Quantity                          Value
-================================= ============
-Synthesized cells                 43,079
-Scan-mapped cell area             7,676.9 um2
+================================= ==================
+Synthesized cells                 39,836
+Scan-mapped cell area             7,408.3 um2
 Macro area                        5,169.8 um2
-Tap and endcap cells              4,888
-Core area                         24,269.9 um2
-Die                               223.56 x 111.78 um
-Utilization at the start          52.93%
-================================= ============
+Tap and endcap cells              4,660
+Core area                         23,678.6 um2
+Die                               220.86 x 110.43 um
+Utilization at the start          53.12%
+================================= ==================
 
-A core of 405 rows by 4,090 sites (223.02 by 111.51 um) reads 53.19% with
-4,882 taps, so the larger outline lies closer to 53% and leaves more room
-for the placed design, which the floorplan check allows up to 2.5 points
-above the start.
+The scan-mapped cell area includes the tap and endcap cells, as at
+release 1.3. This outline replaces that of release 1.3, a core of 406 rows
+by 4,100 sites and a die of 223.56 um by 111.78 um, sized from the first
+synthesis on the updated kit (43,079 cells, start 52.93%). The first
+gated netlist, before the counters' gates, started at 51.75% there in a
+trial layout, and the final one would start at about 51.85% (counted with
+that outline's 4,888 taps), both further from 53% than the half point that
+the floorplan check allows.
+
+At the same aspect, each row added to the core adds ten sites. Counted
+with the cells, macros and taps of the table, a core of 402 rows by 4,060
+sites (221.40 by 110.70 um) would read 52.86% and one of 400 rows by 4,040
+sites (220.32 by 110.16 um) 53.38%, so the chosen outline lies closest to
+53%. A neighbouring outline differs by a few dozen taps of 0.029 um2 each,
+which moves these figures by less than 0.01 points.
 
 18.2 Bands and Columns
 ----------------------
@@ -876,7 +887,7 @@ from north to south.
 ============ =================== ===================================================
 Band         y range (um)        Content
 ============ =================== ===================================================
-North edge   102.48 to 111.78    backward port pins and registers
+North edge   102.48 to 110.43    backward port pins and registers
 Tile row 0   60.48 to 102.48     tiles 0 and 1, lane 0 and ``u_mid_sram[0]`` to the east
 Gap          50.64 to 60.48      wires and cells between west and east
 Tile row 1   8.64 to 50.64       tiles 2 and 3, lane 1 and ``u_mid_sram[1]`` to the east
@@ -891,13 +902,13 @@ are listed in the following table, from west to east.
 ================= =================== ===================================================
 Column            x range (um)        Content
 ================= =================== ===================================================
-West              0 to 54.76          intake FIFOs, merge and event queue
-West tiles        54.76 to 99.77      tiles 0 and 2, tile channel 63.12 to 83.05
-Scheduler         99.77 to 123.77     bank scheduler, sweep sequencer, HO flops
-East tiles        123.77 to 168.85    tiles 1 and 3, tile channel 140.49 to 160.49
-Lanes             168.85 to 191.75    sweep lanes
-Mid SRAMs         191.75 to 208.47    ``u_mid_sram[0]`` and ``u_mid_sram[1]``
-East              208.47 to 223.56    command FIFOs
+West              0 to 53.41          intake FIFOs, merge and event queue
+West tiles        53.41 to 98.42      tiles 0 and 2, tile channel 61.77 to 81.70
+Scheduler         98.42 to 122.42     bank scheduler, sweep sequencer, HO flops
+East tiles        122.42 to 167.50    tiles 1 and 3, tile channel 139.14 to 159.14
+Lanes             167.50 to 189.05    sweep lanes
+Mid SRAMs         189.05 to 205.77    ``u_mid_sram[0]`` and ``u_mid_sram[1]``
+East              205.77 to 220.86    command FIFOs
 ================= =================== ===================================================
 
 18.3 Macros
@@ -915,16 +926,16 @@ left corner of each macro.
 ===================== =================== =========== ========== ====================
 Instances             Master              Orientation Pins face  Place (um)
 ===================== =================== =========== ========== ====================
-Provisioning bank 0   fakeram7_256x32     MY          east       54.76, 60.48
-State bank 0          fakeram_256x64      R0          west       83.05, 60.48
-State bank 1          fakeram_256x64      MY          east       123.77, 60.48
-Provisioning bank 1   fakeram7_256x32     R0          west       160.49, 60.48
-Provisioning bank 2   fakeram7_256x32     MY          east       54.76, 8.64
-State bank 2          fakeram_256x64      R0          west       83.05, 8.64
-State bank 3          fakeram_256x64      MY          east       123.77, 8.64
-Provisioning bank 3   fakeram7_256x32     R0          west       160.49, 8.64
-Mid SRAM 0            fakeram7_128x64     R0          west       191.75, 73.44
-Mid SRAM 1            fakeram7_128x64     R0          west       191.75, 17.28
+Provisioning bank 0   fakeram7_256x32     MY          east       53.41, 60.48
+State bank 0          fakeram_256x64      R0          west       81.70, 60.48
+State bank 1          fakeram_256x64      MY          east       122.42, 60.48
+Provisioning bank 1   fakeram7_256x32     R0          west       159.14, 60.48
+Provisioning bank 2   fakeram7_256x32     MY          east       53.41, 8.64
+State bank 2          fakeram_256x64      R0          west       81.70, 8.64
+State bank 3          fakeram_256x64      MY          east       122.42, 8.64
+Provisioning bank 3   fakeram7_256x32     R0          west       159.14, 8.64
+Mid SRAM 0            fakeram7_128x64     R0          west       189.05, 71.28
+Mid SRAM 1            fakeram7_128x64     R0          west       189.05, 17.28
 Event queue           fakeregfile_64x64   R0          west       41.09, 41.04
 ===================== =================== =========== ========== ====================
 
@@ -943,14 +954,14 @@ scheduler channel. The groups are listed in the following table.
 ============== ======== ====== ====== =================================================
 Ports          Edge     Layer  Pins   Span (um)
 ============== ======== ====== ====== =================================================
-``intake*``    west     M4     264    5.39 to 106.38, port 0 at the north end
-``cmd0*``      east     M4     34     77.48 to 90.16, north half
-``cmd1*``      east     M4     34     21.61 to 34.28, south half
-``bwd_*``      north    M5     47     102.97 to 120.64, over the scheduler channel
-``apb_*``      south    M5     83     40.14 to 71.63, west half
-``scan_*``     south    M5     20     6.64 to 216.92
-``clk``        south    M5     1      111.80
-``rst_n``      south    M5     1      112.76
+``intake*``    west     M4     264    4.72 to 105.71, port 0 at the north end
+``cmd0*``      east     M4     34     76.48 to 89.15, north half
+``cmd1*``      east     M4     34     21.28 to 33.95, south half
+``bwd_*``      north    M5     47     101.58 to 119.24, over the scheduler channel
+``apb_*``      south    M5     83     39.47 to 70.96, west half
+``scan_*``     south    M5     20     6.54 to 214.33
+``clk``        south    M5     1      110.41
+``rst_n``      south    M5     1      111.42
 ============== ======== ====== ====== =================================================
 
 18.5 Power Grid
@@ -959,33 +970,36 @@ Ports          Edge     Layer  Pins   Span (um)
 The grid is that of section 6, with the same layers, widths, pitches and
 offsets, and ``flow/pdn.tcl`` finds the SRAM masters by query for their
 macro grids. The M8 and M9 straps keep 2.0 um every 10.08 um. Their M9
-straps run 109.6 um across the core in place of 220 um, and the M8 straps
-221 um in place of 109 um. The M9 straps of the wide die were read from
-``2_pdn.def``. VSS has 22 straps at x = 7.08 + 10.08 k um (7.08 to
-218.76 um) and VDD 22 straps 3 um east of them, at x = 10.08 + 10.08 k um
-(10.08 to 221.76 um), all from y = 1.071 to 110.709 um.
+straps run 108.3 um across the core in place of 220 um, and the M8 straps
+209 um (VDD) and 217 um (VSS) in place of 109 um. The straps of the wide
+die were read from ``2_pdn.def``. VSS has 22 M9 straps at
+x = 7.08 + 10.08 k um (7.08 to 218.76 um) and VDD 21 straps 3 um east of
+the first 21, at x = 10.08 + 10.08 k um (10.08 to 211.68 um), all from
+y = 1.071 to 109.359 um. The next VDD strap would stand at 221.76 um,
+beyond the east core edge at 219.78 um, so the last VSS strap has no VDD
+partner.
 
 The feed points of sign-off stand under two rows of bumps, at a quarter and
 three quarters of the die height. Each row holds eight bumps on 16 um pads
-at a 25 um pitch, centred on the die (x = 24.28 + 25 k um). The rails
+at a 25 um pitch, centred on the die (x = 22.93 + 25 k um). The rails
 alternate along a row and their order is swapped between the rows, so that
 each rail has eight bumps and one near each short edge, and a VDD bump of
 one row faces a VSS bump of the other. Each pad feeds its rail at three
 points 6 um apart along the rail's M9 strap nearest the pad centre, which
-lies at most 4.16 um away and so always under the pad. The bumps and their
+lies at most 4.97 um away and so always under the pad. The bumps and their
 straps are listed in the following table.
 
 ====== ========= ======================================= =======================================
 Net    Row y     Bump centres, x (um)                    Feed strap, x (um)
 ====== ========= ======================================= =======================================
-VDD    27.945    24.28, 74.28, 124.28, 174.28            20.16, 70.56, 120.96, 171.36
-VSS    27.945    49.28, 99.28, 149.28, 199.28            47.40, 97.80, 148.20, 198.60
-VDD    83.835    49.28, 99.28, 149.28, 199.28            50.40, 100.80, 151.20, 201.60
-VSS    83.835    24.28, 74.28, 124.28, 174.28            27.24, 77.64, 128.04, 178.44
+VDD    27.608    22.93, 72.93, 122.93, 172.93            20.16, 70.56, 120.96, 171.36
+VSS    27.608    47.93, 97.93, 147.93, 197.93            47.40, 97.80, 148.20, 198.60
+VDD    82.823    47.93, 97.93, 147.93, 197.93            50.40, 100.80, 151.20, 201.60
+VSS    82.823    22.93, 72.93, 122.93, 172.93            27.24, 77.64, 117.96, 168.36
 ====== ========= ======================================= =======================================
 
-The feed points stand at y = 21.945, 27.945 and 33.945 um on the south
-row and 77.835, 83.835 and 89.835 um on the north row, in
+The feed points stand at y = 21.608, 27.608 and 33.608 um on the south
+row and 76.823, 82.823 and 88.823 um on the north row, in
 ``signoff/odu_cae_wide.toml``. The straps were to be halved in pitch to
 5.04 um if sign-off read more than 1.9% on a rail. The sign-off of the
 release layout read 1.81% on VDD and 1.89% on VSS, both at the event

@@ -906,11 +906,13 @@ event queue, then the bank scheduler, the tiles, the lanes and their mid
 SRAMs, and the command FIFOs. The backward port and APB face each other
 across the long edges.
 
-The outline follows from the first synthesis on the updated kit at 53% at
-the start of placement, counted as in section 7.1 without the spares. The
-core is 406 rows of 0.27 um (109.62 um) by 4,100 sites of 0.054 um
-(221.40 um) inside a 1.08 um margin, so the die is 223.56 um by 111.78 um
-(height over width 0.500). The sizing run record gives the cell areas
+The outline is sized for 53% at the start of placement, counted as in
+section 7.1 without the spares, from the synthesis with the clock gating
+of section 11. The core is 401 rows of 0.27 um (108.27 um) by 4,050 sites
+of 0.054 um (218.70 um) inside a 1.08 um margin, so the die is 220.86 um
+by 110.43 um (height over width 0.500). It replaces the outline of
+release 1.3 (223.56 um by 111.78 um), which the gating left about a point
+short of 53%. The flow document (section 18.1) gives the cell areas
 behind it, and the outline stays fixed from then on. The spare reserve,
 about 2% of the routed cells placed after the first global placement,
 adds about 0.7 points, and repair is expected to bring the placed design to
@@ -994,7 +996,7 @@ The positions are derived as follows.
   tile rows runs from the west region to the east region, and the
   scheduler channel runs north to south, so no signal needs to cross a
   macro below M5. The bands above and below the tile block take what the
-  die leaves, about 7.9 um each.
+  die leaves, 7.95 um in the north and 8.64 um in the south.
 
 The pins are placed as listed in the following table. Horizontal layers
 serve the short edges and vertical layers the long ones.
@@ -1073,7 +1075,7 @@ following table.
 ================ =============================== ===============================
 Item             Tall block                      Wide derivative
 ================ =============================== ===============================
-Outline          111.24 x 222.48 um              223.56 x 111.78 um
+Outline          111.24 x 222.48 um              220.86 x 110.43 um
 Height / width   2.0                             0.5
 Floorplan        section 7.1                     section 7.3
 Clock and reset  east edge, mid-height           south edge, middle
