@@ -56,7 +56,7 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
         check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
         wide-rtl wide-synth wide-place wide wide-gds equivalence-wide equivalence-wide-metal equivalence-against-metal wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
-        signoff-tall signoff-wide power-breakdown
+        signoff-tall signoff-wide power-breakdown gate-report gate-report-wide
 
 all: place
 
@@ -594,7 +594,7 @@ signoff-wide: kit wide-rtl $(CELL_MODELS)
 	    $(MAKE) --no-print-directory wide-gds || status=1; \
 	    $(MAKE) --no-print-directory check-floorplan-wide || status=1; \
 	    $(MAKE) --no-print-directory -k scan-shift-wide four-state-wide check-targets-wide \
-	        check-sram-spacing-wide check-banned-wide check-gates-wide sram-gate-bench hold-report-wide \
+	        check-sram-spacing-wide check-banned-wide check-gates-wide sram-gate-bench hold-report-wide gate-report-wide \
 	        views-wide || status=1; \
 	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(WIDE_BLOCK).toml --out $(SIGNOFF_WIDE_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
@@ -622,6 +622,17 @@ hold-report: route
 	    HOLD_REPORT=$(FLOW_DIR)/reports/sram_hold_margin.rpt \
 	    $(PNR_CMD) -log $(FLOW_DIR)/logs/sram_hold_margin.log scripts/sram_hold_margin.tcl > /dev/null 2>&1
 	@cat $(FLOW_DIR)/reports/hold_classes.rpt $(FLOW_DIR)/reports/sram_hold_margin.rpt
+
+# Clock arrival at SS and FF by class of sink, and the enable slack of the
+# clock gates at SS, on the wide block's routed database
+gate-report-wide: $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.spef
+	@$(MAKE) --no-print-directory gate-report BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_DIR)
+
+gate-report:
+	@FLOW_DB_IN=$(FLOW_DIR)/9_route.odb GATE_SPEF=$(FLOW_DIR)/9_route.spef \
+	    GATE_REPORT=$(FLOW_DIR)/reports/gate_timing.rpt \
+	    $(PNR_CMD) -log $(FLOW_DIR)/logs/gate_timing.log scripts/gate_timing.tcl > /dev/null 2>&1
+	@cat $(FLOW_DIR)/reports/gate_timing.rpt
 
 # Power of a sign-off run by class, unit and clock gate, with each gate's
 # enable duty in the workload. It is analysis, not a check.
