@@ -231,10 +231,20 @@ show(f"Power of {name} by unit, Liberty only",
      ["unit", "flops", "gated", "flop mW", "macro mW", "other mW", "total mW"], rows)
 
 behind = defaultdict(lambda: [0, 0])
+behind_units = defaultdict(lambda: defaultdict(int))
 for instance, pin in sinks:
     gate = gate_of[pins[instance][pin]]
     if gate and not GATE.match(cells[instance]):
         behind[gate][bool(MACRO.match(cells[instance]))] += 1
+        behind_units[gate][unit(instance)] += 1
+
+
+# Gates of synthesis have flat names, so they take the unit of most of
+# their registers.
+def gate_unit(gate):
+    if "." in gate or not behind_units[gate]:
+        return unit(gate)
+    return max(behind_units[gate].items(), key=lambda item: (item[1], item[0]))[0]
 
 groups = defaultdict(list)
 for gate in sorted(instance for instance, cell in cells.items() if GATE.match(cell)):
@@ -244,7 +254,12 @@ for gate in sorted(instance for instance, cell in cells.items() if GATE.match(ce
         scan_duty = "tied" if TIE.match(cells.get(driver.get(scan), "")) else activity[f"{gate}.SE"]
     except KeyError as error:
         stop(f"no connection or activity for the pin {error} of {gate}")
-    key = gate if args.detail else re.sub(r"\[\d+\]", "[*]", gate)
+    if args.detail:
+        key = gate
+    elif "." in gate:
+        key = re.sub(r"\[\d+\]", "[*]", gate)
+    else:
+        key = f"{gate_unit(gate)}, gates of synthesis"
     groups[key].append((gate, enable, enable_duty, scan_duty))
 
 
@@ -258,12 +273,32 @@ def span(values):
 rows = []
 for key, members in groups.items():
     names = [member[0] for member in members]
-    rows.append([key, unit(names[0]), len(members), sum(behind[gate][0] for gate in names),
+    rows.append([key, gate_unit(names[0]), len(members), sum(behind[gate][0] for gate in names),
                  sum(behind[gate][1] for gate in names), members[0][1] if len(members) == 1 else "",
                  span([member[2] for member in members]), span([member[3] for member in members]),
                  f"{sum(power[gate][1] for gate in names):.4f}"])
 show(f"Clock gates of {name}",
      ["gate", "unit", "gates", "flops", "macro pins", "enable net", "enable duty", "scan duty", "mW"], rows)
+
+# Gated registers by unit, with their gates' enable duty weighted by the
+# registers behind each gate
+duty = defaultdict(lambda: [0, 0, 0.0])
+for members in groups.values():
+    for gate, _, enable_duty, _ in members:
+        flops = behind[gate][0]
+        if flops and not isinstance(enable_duty, str):
+            sums = duty[gate_unit(gate)]
+            sums[0] += 1
+            sums[1] += flops
+            sums[2] += flops * enable_duty
+rows = []
+for label in [label for label in order if label in duty]:
+    gates, flops, weighted = duty[label]
+    count = int(units[label]["count"])
+    rows.append([label, gates, flops, count, f"{100 * flops / count:.0f}" if count else "-",
+                 f"{weighted / flops:.4f}"])
+show(f"Gated registers of {name} by unit",
+     ["unit", "gates", "gated flops", "flops", "gated %", "mean enable duty"], rows)
 
 # Totals against the report
 if abs(total_mw - report_mw["power_mw"]) > TOLERANCE_MW:
