@@ -21,11 +21,12 @@ fault_numbers_apb_handshake := 1 2 3 4 5
 
 FAULTS  := $(foreach m,$(MODELS),$(foreach n,$(fault_numbers_$(m)),$(m)_fault$(n)))
 
-.PHONY: all faults cases install clean check-tool check-sby credits credits-fault $(MODELS) $(FAULTS)
+.PHONY: all faults cases install clean check-tool check-sby credits credits-fault \
+        handshake-miter handshake-miter-fault handshake-miter-free $(MODELS) $(FAULTS)
 .SECONDARY:
 
-all: $(MODELS) credits
-faults: $(FAULTS) credits-fault
+all: $(MODELS) credits handshake-miter
+faults: $(FAULTS) credits-fault handshake-miter-fault
 
 install:
 	apt-get install -y rumur
@@ -179,12 +180,85 @@ credits-fault: $(CREDITS_SRC) $(FAULT_LANE) | check-sby
 	fi
 
 # ---------------------------------------------------------------------------
+# Handshake pair against its mutated copies, by k-induction
+# ---------------------------------------------------------------------------
+
+HANDSHAKE_LIMIT ?= 1800
+HANDSHAKE_RUN   := timeout $(HANDSHAKE_LIMIT) taskset -c $(CPUS) $(SBY) -f -j $(THREADS)
+HANDSHAKE_RTL   := $(addprefix ../rtl/,odu_cae_pkg.sv sync_2ff.sv clock_gate.sv secded_64_57_encode.sv \
+                     secded_32_26_encode.sv init_engine.sv apb_bridge.sv apb_slave.sv indirect_access.sv)
+HANDSHAKE_SRC   := handshake.sby handshake_miter.sv handshake_pair.sv clock_ratio.v $(HANDSHAKE_RTL) \
+                   ../sim/cells/ICGx1_ASAP7_75t_R.sv
+RENAME_MUTANT   := sed -E 's/\b(apb_bridge|apb_slave|indirect_access|handshake_pair)\b/\1_mutant/g'
+
+# The mutated copy of the pair, from the RTL copy of mutant_faults.py with
+# its modules renamed, so that both copies can be read into one design.
+$(BUILD)/handshake_%/handshake_pair_mutant.sv: $(HANDSHAKE_RTL) handshake_pair.sv ../tests/cases/mutant_faults.py
+	@mkdir -p $(@D)
+	python3 ../tests/cases/mutant_faults.py $* ../rtl $(@D)/rtl > /dev/null
+	for name in apb_bridge apb_slave indirect_access; do \
+	  $(RENAME_MUTANT) $(@D)/rtl/$$name.sv > $(@D)/$${name}_mutant.sv; \
+	done
+	$(RENAME_MUTANT) handshake_pair.sv > $@
+
+# handshake_sby TASK, MUTANT: one task of handshake.sby into its own folder
+handshake_sby = HANDSHAKE_MUTANT=$(abspath $(BUILD)/handshake_$(2)) $(HANDSHAKE_RUN) \
+                -d $(BUILD)/handshake_$(1) handshake.sby $(1) > $(BUILD)/handshake_$(1).log 2>&1
+
+# Both survivors by induction. Each task must end in PASS, so an undecided
+# induction fails.
+handshake-miter: $(HANDSHAKE_SRC) $(BUILD)/handshake_answer_always/handshake_pair_mutant.sv \
+                 $(BUILD)/handshake_armed_always/handshake_pair_mutant.sv | check-sby
+	@( $(call handshake_sby,answer,answer_always) ) & ( $(call handshake_sby,armed,armed_always) ); wait; \
+	failed=0; \
+	for task in answer armed; do \
+	  grep -h "successful proof\|DONE\|Elapsed clock" $(BUILD)/handshake_$$task.log | sed 's/^SBY [0-9:]* /  /'; \
+	  if ! grep -q "DONE (PASS, rc=0)" $(BUILD)/handshake_$$task.log || \
+	     ! grep -q "successful proof by k-induction" $(BUILD)/handshake_$$task.log; then \
+	    echo "handshake-miter: $$task FAIL (log $(BUILD)/handshake_$$task.log)"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1; \
+	echo "handshake-miter: PASS"
+
+# Signals of a counterexample, inputs first
+HANDSHAKE_TRACE := apb_pclk core_reset apb_reset apb_psel apb_penable apb_pwrite apb_paddr port_grant \
+                   u_original.u_apb_slave.start u_original.u_apb_slave.u_bridge.ind_request \
+                   u_original.u_apb_slave.u_bridge.busy u_original.u_apb_slave.u_bridge.u_core_sync.stage_second \
+                   u_original.u_indirect_access.u_request_sync.stage_second u_original.u_indirect_access.state \
+                   u_original.u_indirect_access.armed u_mutant.u_indirect_access.state u_mutant.u_indirect_access.armed \
+                   u_original.apb_prdata u_mutant.apb_prdata u_original.port_request u_mutant.port_request \
+                   u_original.port_decoded u_mutant.port_decoded
+
+# handshake_fails TASK, MUTANT, OUTPUTS: passes only if the task finds a
+# counterexample in which one of OUTPUTS differs, and keeps its trace
+define handshake_fails
+$(call handshake_sby,$(1),$(2)); status=$$?; \
+set -- $$(awk '/counterexample trace:/ { trace = $$NF } \
+  /failed assertion handshake_miter.same_($(3)) / { print trace, $$(NF-4), $$NF; exit }' $(BUILD)/handshake_$(1).log); \
+if [ $$status -eq 2 ] && [ $$# -eq 3 ] && grep -q "DONE (FAIL, rc=2)" $(BUILD)/handshake_$(1).log && \
+   python3 vcd_trace.py --last $$3 $$1 $(HANDSHAKE_TRACE) > $(BUILD)/handshake_$(1).trace; then \
+  echo "handshake $(1): fails as expected ($${2#handshake_miter.} at step $$3), trace in $(BUILD)/handshake_$(1).trace"; \
+else \
+  echo "handshake $(1): did not fail on an output (status $$status, log $(BUILD)/handshake_$(1).log)"; exit 1; \
+fi
+endef
+
+# The copy that loads the read data in every cycle differs at apb_prdata.
+handshake-miter-fault: $(HANDSHAKE_SRC) $(BUILD)/handshake_read_data_always/handshake_pair_mutant.sv | check-sby
+	@$(call handshake_fails,fault,read_data_always,prdata)
+
+# Survivor K shows at the core's outputs once the APB pins break APB3
+handshake-miter-free: $(HANDSHAKE_SRC) $(BUILD)/handshake_armed_always/handshake_pair_mutant.sv | check-sby
+	@$(call handshake_fails,armed_free,armed_always,port_[a-z]*|ho_write[a-z_]*|counter_[a-z]*)
+
+# ---------------------------------------------------------------------------
 # Counterexamples kept as testbench cases
 # ---------------------------------------------------------------------------
 
 CASES := ../tests/cases
 
-cases: $(FAULTS) credits-fault
+cases: $(FAULTS) credits-fault handshake-miter-fault handshake-miter-free
 	@for f in $(FAULTS); do \
 	  model=$${f%_fault*}; n=$${f##*_fault}; \
 	  { echo "# make -C formal $$f"; \
@@ -197,6 +271,16 @@ cases: $(FAULTS) credits-fault
 	  echo "error: assertion push_taken failed, a push offered while all 8 entries are in use"; \
 	  cat $(BUILD)/credits_fault.trace; } > $(CASES)/credits_fault.trace
 	@echo "$(CASES)/credits_fault.trace"
+	@{ echo "# make -C formal handshake-miter-fault"; \
+	  echo "# changed: the APB side loads the core's read data in every cycle"; \
+	  echo "error: assertion same_prdata failed, apb_prdata of the two copies differs"; \
+	  cat $(BUILD)/handshake_fault.trace; } > $(CASES)/handshake_fault.trace
+	@echo "$(CASES)/handshake_fault.trace"
+	@{ echo "# make -C formal handshake-miter-free"; \
+	  echo "# changed: survivor K, the core arms in IDLE while core_ready is high"; \
+	  echo "error: an output of the core side differs between the two copies, APB pins free"; \
+	  cat $(BUILD)/handshake_armed_free.trace; } > $(CASES)/handshake_free.trace
+	@echo "$(CASES)/handshake_free.trace"
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# mutant_faults.py : RTL copies with one survivor of a mutant draw
+# mutant_faults.py : RTL copies with one mutant each
 # ---------------------------------------------------------------------------
 import re
 import shutil
@@ -18,6 +18,11 @@ from pathlib import Path
 # release_one    a drain of the provisioning port of tile 1 also frees
 #                slot 1 (bank_port.sv, ready_index == 2'(i) stuck at 1
 #                for slot_held[1])
+# read_data_always
+#                the APB side loads the core's read data in every cycle
+#                (apb_bridge.sv, answer stuck at 1 for read_data). A read
+#                of IND_RDATA0 shows it, so it is the fault version of the
+#                handshake miter and no survivor.
 #
 # The release_one fault takes a parameter of the copy, so that only the one
 # instance of the draw carries it. The pair_needs_one copy is run by the
@@ -30,6 +35,9 @@ FAULTS = {
         ("indirect_access.sv",
          r"(end else if \(!core_ready\) begin\s*armed <= 1'b0;\s*end)",
          r"\g<1> else begin\n            armed <= 1'b1;\n          end"),
+    ],
+    "read_data_always": [
+        ("apb_bridge.sv", r"else if \(answer\)(\s*read_data <= ind_rdata;)", r"else if (1'b1)\g<1>"),
     ],
     "pair_needs_one": [
         ("bank_port.sv", r"free\[0\] & \(free\[1\] \| free\[2\] \| free\[3\]\)", r"free[0] & 1'b0"),
