@@ -1,6 +1,6 @@
 ..
    --------------------------------------------------------------------------
-   models.rst : protocol models and the command credit proof
+   models.rst : protocol models, credit proof and handshake proof
    --------------------------------------------------------------------------
 
 ==============================================
@@ -45,7 +45,10 @@ rule and must fail. Section 7 lists them with their counterexamples.
 
 A property proof on the RTL (section 8) shows that a lane never offers a
 command to its command FIFO while the FIFO's 8 entries are full, so that
-``push_ready`` has no effect in the engine.
+``push_ready`` has no effect in the engine. A second proof (section 9)
+shows that two survivors of the mutant check in the indirect access
+handshake change no output of its two sides, one of them only while the
+APB master keeps to APB3.
 
 2. Bank read-modify-write model
 ===============================
@@ -871,23 +874,273 @@ in ``tests/cases/credits_fault.trace``, one line per cycle with the inputs
 and registers that changed. No testbench run of the top can reach this
 with the design as it is.
 
-9. Running
-==========
+9. Handshake mutant proof
+=========================
+
+9.1 Property
+------------
+
+Survivors C and K of the mutant check (odu_cae Mutant Check on Seeded
+Draws, section 3) lie in the indirect access handshake. Survivor C loads
+``answer_result`` of ``apb_bridge`` in every cycle instead of at the
+acknowledge. Survivor K sets ``armed`` of ``indirect_access`` in IDLE
+whenever ``core_ready`` is high, so that the core would take a request
+that stayed high through its reset and init. Only the unit testbench of
+the two sides catches them (odu_cae Top-Level Testbench, section 8).
+
+For each survivor, a miter holds the two sides of the handshake and a copy
+with the survivor in it. The proof shows that both give the same value on
+every output at every solver step, from power-up on. Survivor C holds with
+the APB pins free. Survivor K holds while the APB master keeps to APB3 as
+section 5.1 of the interface document gives it, and with the pins free it
+shows at the outputs of the core side (section 9.5).
+
+9.2 Level
+---------
+
+The wrapper ``formal/handshake_pair.sv`` holds ``apb_slave``, which
+contains ``apb_bridge`` and its synchronizer of the core's status,
+``init_engine`` and ``indirect_access`` with its request synchronizer. All
+are read unchanged from ``rtl/`` and connected as in ``odu_cae``. The miter
+``formal/handshake_miter.sv`` holds the wrapper twice. The second copy is
+made by ``make`` from the RTL copy that ``tests/cases/mutant_faults.py``
+writes for the survivor, the same copy that the unit testbench fails on,
+with its modules renamed so that both copies can be read into one design.
+
+In ``odu_cae`` the signals of the handshake (the request and its held
+words, the acknowledge, core-busy, ``core_ready``, ``ind_rdata`` and
+``ind_result``) run only between ``apb_slave`` and ``indirect_access``.
+``apb_prdata`` and ``apb_pslverr`` drive ports directly, and ``apb_pready``
+is the inverted APB reset. The outputs of the core side go to the bank
+ports, the HO state and the counter bank, and ``init_active`` comes from
+``init_engine``, which sees only the core reset. The wrapper's outputs are
+therefore every path by which a change in the two sides can reach a port.
+Because every other input is free, equal outputs of the two copies give
+equal ports for any behaviour of the rest of ``odu_cae``.
+
+The wrapper holds ``apb_slave`` because ``apb_bridge`` alone, with its
+``start`` free, shows survivor K. A free ``start`` may raise a new request
+in the APB cycle after a one-cycle APB reset, while the core still works on
+the request that the reset dropped. ``apb_slave`` refuses that write of
+``IND_CMD`` with ``apb_pslverr``, since in its setup cycle the access was
+still busy. A bounded run of the bridge-level miter found the difference
+at step 25, and that run is not kept as a target.
+
+The inputs of the wrapper are listed in the following table.
+
+======================================= ======================================
+Input                                   In the proof
+======================================= ======================================
+``clk``                                 turns at every solver step
+``apb_pclk``                            rises after 4 or 5 rises of ``clk``,
+                                        which covers 1.140 ns against 5.0 ns
+                                        at any phase; the first period may be
+                                        shorter
+Core reset, after its synchronizer      high until the second rise of
+                                        ``apb_pclk``, free after it
+APB reset, after its synchronizer       high until the third rise of
+                                        ``apb_pclk``, free after it
+APB pins                                free for C; for K an access cycle
+                                        with the same address, direction and
+                                        data follows each setup cycle and is
+                                        held while ``apb_pready`` is low
+``scan_en``                             low, as in function mode
+Bank grants, read words and ECC flags   free in every step
+HO words, ``ho_busy``, HO event writes  free in every step
+Counter value                           free in every step
+======================================= ======================================
+
+Both copies power up in the same state, which is otherwise free. Each step
+of the solver is half a period of ``clk``. ``formal/clock_ratio.v``, in
+plain Verilog because only the Yosys reader gives a global clock, counts
+the rises of ``clk`` in each period of ``apb_pclk``. The resets are the
+outputs of the synchronizers, free in every cycle after the first, which
+covers ``scan_mode`` passing the reset pins directly.
+
+9.3 Proof
+---------
+
+Both survivors are proved by k-induction at a depth of 24 steps, 12 cycles
+of ``clk``, with SymbiYosys 0.68, Yosys 0.69 with its slang front end in
+multiclock mode, and Yices 2.7.0. With the register match alone, induction
+fails at that depth for both survivors, on states that reset never
+reaches. The proof therefore asserts the lemmas listed in the following
+table, which are proved together with the property. They are stated for
+the original copy and hold for the mutated copy through the register
+match. The lemmas of the handshake and of init hold from the third rise of
+``apb_pclk`` on, and the reset lemmas before it.
+
+========================== ===================================================
+Lemma                      Statement
+========================== ===================================================
+``registers_match``        every register of the two copies is equal, but
+                           ``answer_result`` under survivor C
+``answer_match`` (K)       ``answer_result`` is equal as well
+``reset_apb_side``,        while the first resets are held, the APB side is
+``reset_core_side``,       idle, the core is in IDLE within 12 cycles of init,
+``reset_core_sync``,       and from the second rise of ``apb_pclk`` both
+``reset_apb_sync``         synchronizers hold the reset values
+``acknowledge_in_respond`` the acknowledge is high exactly in RESPOND
+``busy_outside_idle``      core-busy is high exactly outside IDLE
+``capture_unseen``         a busy core that the APB side has not yet sampled
+                           as busy took its request 3 or more rises of
+                           ``clk`` after the last rise of ``apb_pclk``
+``ready_no_pulse``         the APB side never samples ``core_ready`` low once
+                           between two highs
+``ready_while_busy``       a busy core is ready, and both stages on the APB
+                           side have seen it ready
+``request_while_busy``     the request is high only while the APB side is busy
+``request_fresh``,         the request synchronizer lags the request only
+``request_moving``         until the first rise of ``clk`` after a rise of
+                           ``apb_pclk``, and its two stages differ only until
+                           the second
+``capture_due``            an armed and ready core in IDLE sees the request
+                           high only 2 rises of ``clk`` after it rose, and
+                           takes it at the next rise
+``waiting_falls``,         while the APB side waits for the acknowledge to
+``waiting_unarmed``        fall, the request synchronizer only falls, and an
+                           armed core in IDLE sees it low in both stages
+``idle_in_init``,          during init the core is in IDLE and not ready, and
+``address_rests``          ``init_address`` is 0 outside init
+``ready_low_first`` to     during init the APB side sees ``core_ready`` low,
+``armed_in_init``          drops the request, and the core sees it low and
+                           arms, each within a number of rises of ``clk``
+                           set by 5 rises for each period of ``apb_pclk``
+``armed_after_init``       in the cycle after init both sides are idle, both
+                           synchronizers are low and the core is armed
+``unarmed_idle`` (K)       a ready core in IDLE that is not armed sees the
+                           request low in both stages
+``answer_loaded`` (C)      while the APB side waits, the copies'
+                           ``answer_result`` differs only while the
+                           acknowledge is still seen
+``answer_held`` (C)        while the acknowledge is still seen, the core is
+                           not executing and both copies' ``answer_result``
+                           equal ``ind_result``
+========================== ===================================================
+
+The lemma ``unarmed_idle`` is the reason survivor K changes nothing: the
+mutated line differs from the original only in that state. Survivor C
+changes ``answer_result`` in most cycles, but the APB side reads it only
+after the acknowledge has fallen, and by then the copies agree.
+
+The results are given in the following table, from ``make -C formal
+handshake-miter``, ``handshake-miter-free`` and ``handshake-miter-fault``,
+each on 4 pinned threads and run at the same time.
+
+=================== ============= ========================== ======== ========
+Task                APB pins      Result                     Depth or Time
+                                                             step
+=================== ============= ========================== ======== ========
+answer (C)          free          proved by k-induction      24       197 s
+armed (K)           APB3          proved by k-induction      24       157 s
+armed_free (K)      free          ``port_decoded`` differs   25       431 s
+fault               APB3          ``apb_prdata`` differs     9        57 s
+=================== ============= ========================== ======== ========
+
+The base case takes almost all of each proof's time, and the induction step
+took 9 s for C and 13 s for K.
+
+9.4 Omissions
+-------------
+
+The proof covers the two sides of the handshake, and the bank ports, the HO
+state and the counter bank are replaced by free inputs. Only the ratio of
+4 to 5 rises of ``clk`` in a period of ``apb_pclk`` is checked. The two
+copies start in the same state, so power-up states that differ between the
+copies are not covered. The proof is on the RTL, and the netlists are left
+to the equivalence check. No cover statement is reached from reset, since
+every access waits for 256 cycles of init. The fault version and the run
+with free APB pins show instead that the same miter, clocks and
+assumptions let an observable mutant fail.
+
+``scan_en`` is held low. In shift mode it holds the result gate of
+``indirect_access`` open, so ``ind_result`` changes while the APB side
+waits for the acknowledge to fall, and survivor C then loads another
+result. This is a reading of the RTL that was not run. Function mode holds
+``scan_en`` low (section 4.1 of the specification), and the scan chains
+exist only in the netlist.
+
+9.5 Survivor K with free APB pins
+---------------------------------
+
+``make -C formal handshake-miter-free`` runs the miter of survivor K from a
+state that reset reaches, with init done and both sides idle, and with the
+APB pins free. It passes only if the outputs of the two copies differ, and
+they do at step 25. The trace is kept in
+``tests/cases/handshake_free.trace``, one line per step with the inputs and
+registers that changed. Its events are listed in the following table.
+
+==== ========================================================================
+Step Event
+==== ========================================================================
+2    a write of ``IND_CMD`` is taken at a rise of ``apb_pclk``, and the
+     request rises
+7    the core takes the request, a bank read, and goes to EXECUTE
+9    the next rise of ``apb_pclk`` takes a one-cycle APB reset, which drops
+     the request and busy. The pins show an access cycle that reads
+     ``IND_CMD``, so ``apb_pslverr`` stays low
+15   the bank grants the read, and the core waits for the data
+17   the next rise takes a write of ``IND_CMD`` with no setup cycle of its
+     own. The second stage of the APB side's synchronizer still holds
+     core-busy as sampled at step 2, before the core took the request, so
+     the request rises again while the core is busy
+21   the core ends the read while it still sees the low of the request
+     between steps 9 and 17, and goes to IDLE unarmed with the new request
+     on its way
+23   the original waits for a low of the request, and the mutated copy arms
+25   the mutated copy loads the held words of the request, and
+     ``port_decoded`` differs. The solver also put a core reset in this
+     cycle, which the held words do not take
+==== ========================================================================
+
+An APB master that keeps to APB3 cannot make this write. Its setup cycle
+would end at step 9, where busy is still high before the reset, so
+``apb_pslverr`` is set and the write is refused. Survivor K can therefore
+show at the ports of ``odu_cae`` only to a master that breaks APB3.
+
+9.6 Fault version
+-----------------
+
+``tests/cases/mutant_faults.py`` writes, as ``read_data_always``, a copy
+of the RTL whose APB side loads ``read_data`` from the core in every cycle,
+the same change as survivor C on the read data. ``make -C formal
+handshake-miter-fault`` runs its miter from the idle state with the APB
+master of survivor K and passes only if ``apb_prdata`` differs. It does at
+step 9. The APB side has loaded the core's read data left from power-up,
+and ``apb_prdata``, which follows the address in every cycle, shows it
+while the pins address ``IND_RDATA1``. The trace is kept in
+``tests/cases/handshake_fault.trace``. A run of the unit testbench on the
+same copy, through the fault macro of ``scripts/checks.mk``, failed with
+``read data fedcba9876543210, expected 0123456789abcdef as held at the
+acknowledge``.
+
+10. Running
+===========
 
 The targets of ``formal/Makefile`` are listed in the following table.
 
-================================ ==============================================
-Command                          Action
-================================ ==============================================
-``make -C formal``               checks the four models and the credit
-                                 proof, which must pass
-``make -C formal faults``        checks the 18 fault versions, which must
-                                 fail
-``make -C formal credits``       proves the credit property for both lanes
-``make -C formal credits-fault`` checks the credit fault version
-``make -C formal cases``         rewrites the traces in ``tests/cases``
-``make -C formal install``       installs Rumur from the Debian archive
-================================ ==============================================
+======================================== =====================================
+Command                                  Action
+======================================== =====================================
+``make -C formal``                       checks the four models, the credit
+                                         proof and the handshake proof, which
+                                         must pass
+``make -C formal faults``                checks the 18 fault versions and the
+                                         fault versions of both proofs, which
+                                         must fail
+``make -C formal credits``               proves the credit property for both
+                                         lanes
+``make -C formal credits-fault``         checks the credit fault version
+``make -C formal handshake-miter``       proves that survivors C and K change
+                                         no output of the handshake
+``make -C formal handshake-miter-fault`` checks the handshake fault version
+``make -C formal handshake-miter-free``  shows survivor K with free APB pins,
+                                         which must differ
+``make -C formal cases``                 rewrites the traces in
+                                         ``tests/cases``
+``make -C formal install``               installs Rumur from the Debian
+                                         archive
+======================================== =====================================
 
 ``THREADS`` (4) sets the threads of the models, pinned to ``CPUS`` (0 to
 ``THREADS`` - 1). Fault versions run on one thread, so that the search is
@@ -897,4 +1150,7 @@ breadth first and each trace is the shortest. A run longer than ``LIMIT``
 and the fault versions, took 7 min 46 s in the run that added the issue
 model. The credit proof runs its tasks as up to ``THREADS`` solver
 processes, and ``credits`` and ``credits-fault`` together took 65 s on 2
+threads. The handshake targets run their tasks as one solver process each
+(two for a proof), stop after ``HANDSHAKE_LIMIT`` (1,800 s), and write to
+``handshake_*`` in the build folder. ``handshake-miter`` took 3 min 17 s on 4
 threads.
