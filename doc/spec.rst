@@ -1223,8 +1223,9 @@ smallest set is 4 flops, which pays for any duty up to 0.9 and leaves a
 margin for the duties, which synthesis does not know.
 
 In a first synthesis of the patched RTL with that smallest set, 439
-gates were inferred for 2,315 registers. With the counters' gates below,
-8,605 of the 11,765 registers (73%) are gated. Their units are listed in
+gates were inferred for 2,315 registers. With the counters' and write
+data gates below, synthesis infers 413 gates for 2,171 registers, and
+8,973 of the 11,765 registers (76%) are gated. Their units are listed in
 the following table. The enable duty of
 each gate in the workload is reported for each routed layout by the
 power breakdown of the flow document, and the record of the recovery
@@ -1233,9 +1234,9 @@ gives them.
 ================== ========= ================ ================
 Unit               Registers Gated at 1.3     Gated
 ================== ========= ================ ================
-Tiles              3,484     1,536            2,332
+Tiles              3,484     1,536            2,624
 Intake FIFOs       2,356     2,304            2,304
-Mid                1,272     512              762
+Mid                1,272     512              838
 High-order state   1,152     1,152            1,152
 Event queue        989       351              819
 Sweep lanes        988       0                612
@@ -1261,6 +1262,14 @@ exactly these conditions, so that its 32 registers are clocked only when
 they can change. The gated register holds the same value as the ungated
 one in every cycle, so the equivalence check proves the gated RTL equal
 to metal revision 1's with each gate taken as an enable.
+
+The write data register of each bank port (64 registers in a tile's
+state port and in a mid port, 32 in a provisioning port) loads only in
+initialization, in a consume and when a write waits (a ready slot, a
+result or an indirect request), the port's ``data_load``. It has a clock
+gate of the RTL opened by ``data_load``, so its registers are clocked
+only in those cycles. In the
+workload the gate is open in 0.6 to 1.5% of cycles.
 
 11.4 Clock tree
 ---------------
