@@ -30,3 +30,8 @@ release-1.3-eco,cbca37f,eco,0.0207,0,0.0081,0,18,8379.5,56.93,release 1.3 kit-up
 release-1.3-metal,cbca37f,metal,0.0209,0,0.0081,0,18,8379.5,56.93,release 1.3 metal revision 1: recorded figures as release 1.2; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
 release-1.3-wide,cbca37f,gds,0.0422,0,0.0098,0,142,8527.3,57.02,release 1.3 odu_cae_wide: sign-off killed for memory beside the ECO level's inside make -j2 signoff and rerun alone by make signoff-wide --record (exit 0 in 17 min); same DEF and figures as wide-trial-2; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
 release-1.3-confirm,fca9634,all,0.0327,0,0.0082,0,18,8379.2,56.93,second clean-checkout make -j2 signoff (no --record) with sign-offs under the lock and the final bench: exit 0 in 62 min; frozen eco metal and wide DEFs byte for byte those of cbca37f; all four SIGNOFF OPEN on drc alone with the record check passing; wide setup SS +42.2 ps hold FF +9.8 ps
+wide-power-trial-1,f2f740b+,gds,0.0676,0,0.0098,,,,,odu_cae_wide power patch trial 1: SRAM clock gates (ICGx1 at the leaf; event queue write clock missed) and inferred register gates of 4 bits and more in the old outline; sign-off power 28.76 mW logic 9.34 mW (runs/power_recovery.rst)
+wide-power-trial-2,1699273+,gds,0.0608,0,0.0098,,,,,odu_cae_wide power trial 2: SRAM gates ICGx4 hung one buffer above the leaf and write clock gated; 28.68 mW logic 9.26 mW; 48853 cells
+wide-power-trial-3,ad1b766+,gds,0.0390,0,0.0091,,,,,odu_cae_wide power trial 3: RTL gates on the nine adding and sweep counters and outline re-sized to 220.86 x 110.43 um (start 53.12%); 28.15 mW logic 8.73 mW; IR 0.89%
+wide-power-trial-4,016a7d4,gds,0.044,0,0.009,,126,,57.27,odu_cae_wide power trial 4: counters in registers of their own; whole sign-off FAIL on goals logic_power_mw 9.108 against 9.0 with drc M4.S.2 open (tool row); 28.53 mW; IR 0.75%; tree 3.15 mW against 2.88 in trial 3
+wide-power-trial-5,2d82bfc,gds,0.0554,0,0.0090,,,8175.9,54.87,odu_cae_wide power trial 5: write data gates of the bank ports; 27.70 mW logic 8.28 mW; make signoff-wide (no --record) FAIL on record alone (no logic_power_mw row yet) with drc M4.S.2 open (tool row); goals pass; IR 0.91%; start 52.83%; hold buffers 3334 (runs/power_recovery.rst)
