@@ -613,3 +613,18 @@ The review's working of a core reset in mid-traffic with gates closed
 was cut short before it reached a finding, so that case was not worked
 to the end. The four-state runs of the RTL and routed netlist through a
 core reset (``four-state-wide``) are the runs that bear on it.
+
+The runs that bear on the findings are those of trial 5 of the wide
+derivative (record of the power recovery, sections 2 to 7). P1: the tree
+stage takes the SRAM gates off the clock and hangs them above the leaf;
+the SRAM pins arrive at 250.8 ps at SS and 125.1 ps at FF on average
+against 252.4 and 129.6 ps at release 1.3, registers behind gates within
+10 ps of the ungated ones, and hold at FF is +9.0 ps. P2: the sign-off
+power is 27.70 mW, 8.28 mW of it logic, against 38.0 and 9.0. P3:
+``check-gates-wide`` passed on the routed netlist with 136 RTL, 12 SRAM
+and 413 inferred gates, and fails on its four faulty netlists. P4: the
+event queue's read gate keeps 381.1 ps of enable slack at SS and every
+inferred gate at least 100.1 ps. P5: ``check-gates-wide`` found every bank
+gate enabled from a register, and setup at SS is +55.4 ps. The runs are
+trial runs of commit ``2d82bfc``, not the release's clean-checkout run,
+which has not been made.

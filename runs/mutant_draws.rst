@@ -360,3 +360,43 @@ fixed frame offsets, taken from the lane's walk in the ecc and reset_core
 runs of this RTL (word 0 of tile 0 read at offset 173). A change to the
 sweep's HO or MO levels moves them, and the three checks then pass
 without reaching their case.
+
+7. Draws of the Wide Derivative's Power Patch
+=============================================
+
+The power patch of release 1.4 changes the wide derivative's RTL, so the
+default draw and the draws of seeds 11 and 23 were run on it with the
+locked bench and no test added. Each figure below is the first draw of
+its seed on the final patch of trial 5 (commit ``2d82bfc``), from ``signoff
+run signoff/odu_cae_wide.toml --only mutants`` with ``--seed`` and from the
+mutant check of ``make signoff-wide``.
+
+=============== ========== ========== ==================================================
+Draw            All        Control    Survivors
+=============== ========== ========== ==================================================
+default         28 of 30   20 of 20   ``counter_bank`` ``counter_load[8]`` stuck at 1;
+                                      command FIFO ``push_ready`` stuck at 1
+seed 11         29 of 30   20 of 20   ``apb_bridge`` ``answer`` stuck at 1 (C)
+seed 23         28 of 30   20 of 20   ``indirect_access`` ``armed`` stuck at 1 (K);
+                                      ``bank_port`` ``free_two`` stuck at 0 (L); one
+                                      mutant set aside by rule and redrawn
+=============== ========== ========== ==================================================
+
+Earlier versions of the patch were drawn too. With the counters' gates
+written as one array, seed 11 caught 29 of 30 and seed 23 28 of 30 (K and
+an address bit, where the mutant prover failed on the array); with the
+counters in registers of their own and before the write data gates,
+seed 11 caught 29 of 30 (C) and seed 23 28 of 30 (K and L).
+
+The new survivor of the default draw holds counter 8's clock gate open.
+The counter then loads its own value in every cycle in which the gate
+would have been closed, so every value at every port is unchanged and
+only power differs. No test aimed at it has been written: a unit bench
+of ``counter_bank`` that counts the cycles in which each gate is open
+against those in which its counter can change would catch it.
+
+Since section 6 was written, the handshake miter of the protocol models
+document (section 9) proved survivor C unobservable with the APB pins
+free and survivor K unobservable under an APB3 master. With the APB pins
+free K reaches the core's outputs, so the reading of section 3, that no
+port can show K, holds only for a master that keeps the APB3 protocol.
