@@ -277,6 +277,7 @@ the gate's open cycles against the counter's changes would catch it.
 
 Not run with this RTL: a clean-checkout ``make signoff`` of the four
 levels with ``--record``, the ``--release`` runs, the byte-for-byte
-rebuild of the three tall levels, the CI on a clean checkout, and the
-renewed layout picture's commit from a release build (the picture in this
-folder is drawn from trial 5).
+rebuild of the three tall levels, and the renewed layout picture from a
+release build (the picture in this folder is drawn from trial 5). CI
+(``.ci/run``, empty home) passed 27 of 27 steps in about 620 s on a clean
+clone of commit ``65d244a``.
