@@ -594,8 +594,8 @@ signoff-wide: kit wide-rtl $(CELL_MODELS)
 	    $(MAKE) --no-print-directory wide-gds || status=1; \
 	    $(MAKE) --no-print-directory check-floorplan-wide || status=1; \
 	    $(MAKE) --no-print-directory -k scan-shift-wide four-state-wide check-targets-wide \
-	        check-sram-spacing-wide check-banned-wide check-gates-wide sram-gate-bench hold-report-wide gate-report-wide \
-	        views-wide || status=1; \
+	        check-sram-spacing-wide check-banned-wide check-gates-wide sram-gate-bench counter-gate-bench \
+	        hold-report-wide gate-report-wide views-wide || status=1; \
 	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(WIDE_BLOCK).toml --out $(SIGNOFF_WIDE_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 

@@ -494,7 +494,68 @@ macro write enable of ``sram_256x32``  its read data differ from the reference a
 stuck at 0                             first read after the fill, cycle 514
 ====================================== ==================================================
 
-11. Run Times
+11. Counter Clock Gates of the Wide Derivative
+==============================================
+
+The wide derivative clocks each adding counter and each sweep-length
+counter of ``counter_bank`` through a gate of its own, opened only in a
+cycle that can change the counter: a reset, a clear of that counter, a
+non-zero increment, or the end of a sweep for the two sweep lengths
+(specification, section 11.3). A gate that stays open reloads the counter
+with its own value, so that only power differs and no port of the top
+shows it. The sign-off's default mutant draw holds such a survivor, the
+enable of counter 8 (backward errors) stuck at 1.
+
+The testbench ``tb/counter_gate_tb.sv`` drives ``counter_bank`` of
+``build/wide/source/rtl`` alone, with the ``ICGx1`` model, from random
+segments of events, ECC reports, clears, sweep ends, resets in traffic and
+stretches of ``scan_en`` high. It keeps its own model of every counter and
+of the first uncorrectable word, and after each edge it checks the gated
+clock of each counter and reads back all 16 indices. A clock edge in a
+cycle that cannot change the counter, with ``scan_en`` low, fails, and so
+does a missing edge with ``scan_en`` high. A gate that fails to open shows
+as a wrong read value. Because 32-bit counters cannot saturate in a short
+run, a segment may force a count to just below the limit by hierarchical
+reference and release it before the next edge. The run fails at its end if
+a listed case was never reached, such as a clear in the cycle of an
+increment, saturation, or a reset in traffic.
+
+The targets are listed in the following table. Both read the counter bank
+that ``make wide-rtl`` writes and remake nothing.
+
+============================== ================================= ==========================================
+Target                         Reads                             Script
+============================== ================================= ==========================================
+``counter-gate-bench``         ``odu_cae_pkg.sv``,               ``tb/counter_gate_tb.sv``
+                               ``clock_gate.sv`` and
+                               ``counter_bank.sv`` of the wide
+                               RTL
+``counter-gate-bench-fails``   as ``counter-gate-bench``         ``tests/cases/counter_gate_faults.py``
+============================== ================================= ==========================================
+
+``make counter-gate-bench`` runs seed ``COUNTER_GATE_SEED`` (1) once in
+four states and passes only on exit status 0 with a ``BENCH PASS`` line
+and no failure line. Seed 1 passes in 6,440 cycles, 388 of them with
+``scan_en`` high and 41 in reset, and seeds 2 to 30 pass as well.
+``make counter-gate-bench-fails`` runs the unchanged copy, which must
+pass, and four faulty copies, each of which must fail first on the check
+aimed at it. Their first failures with seed 1 are listed in the following
+table.
+
+====================================== ==================================================
+Fault                                  First failure
+====================================== ==================================================
+enable of counter 8 (backward          its clock rises in a cycle that cannot change it,
+errors) stuck at 1, the mutant         cycle 3
+``sweep_end`` left out of the enable   counter 0 reads 0 where the model holds 1,000,
+of ``SWEEP_LAST``                      cycle 177
+test enable of the counter gates       counter 0's clock stops with ``scan_en`` high,
+tied to 0                              cycle 34
+clear left out of the adding           counter 2 reads 12 where the model holds 0,
+counters' enables                      cycle 132
+====================================== ==================================================
+
+12. Run Times
 =============
 
 The run times of the targets, with the machine shared with other jobs,
@@ -519,4 +580,6 @@ Target                       Time (s)
 ``bank-port-bench-fails``    1
 ``sram-gate-bench``          1
 ``sram-gate-bench-fails``    2
+``counter-gate-bench``       1
+``counter-gate-bench-fails`` 1
 ============================ ==========

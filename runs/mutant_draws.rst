@@ -391,9 +391,13 @@ seed 11 caught 29 of 30 (C) and seed 23 28 of 30 (K and L).
 The new survivor of the default draw holds counter 8's clock gate open.
 The counter then loads its own value in every cycle in which the gate
 would have been closed, so every value at every port is unchanged and
-only power differs. No test aimed at it has been written: a unit bench
-of ``counter_bank`` that counts the cycles in which each gate is open
-against those in which its counter can change would catch it.
+only power differs. The unit testbench of the counter gates
+(``tb/counter_gate_tb.sv``, ``make counter-gate-bench``), written after
+the draws, checks each counter's gated clock against the cycles that can
+change the counter, and fails on this mutant in cycle 3 (``make
+counter-gate-bench-fails``, fault ``backward_errors_open``). It is a
+bench of ``counter_bank`` and not of the top, so the sign-off's draw still
+counts the mutant as a survivor, at 28 of 30 against release 1.3's 29.
 
 Since section 6 was written, the handshake miter of the protocol models
 document (section 9) proved survivor C unobservable with the APB pins

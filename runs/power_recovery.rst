@@ -272,8 +272,12 @@ The default draw catches 28 of 30 against release 1.3's 29 of 30: its new
 survivor is a mutant of the power patch itself. A counter gate held open
 clocks the counter in every cycle, and the counter then holds the same
 value, so no port and no check of the bench can see it; only power
-differs. No test aimed at it has been written; a unit bench that counts
-the gate's open cycles against the counter's changes would catch it.
+differs. The unit testbench of the counter gates (``make
+counter-gate-bench``, project checks section 11), written after the
+draw, catches it: with the enable held at 1 it fails in cycle 3 on
+counter 8's clock rising in a cycle that cannot change it. The sign-off's
+draw still counts the mutant as a survivor, since only benches of the top
+count there and none of them can see it.
 
 Not run with this RTL: a clean-checkout ``make signoff`` of the four
 levels with ``--record``, the ``--release`` runs, the byte-for-byte

@@ -20,7 +20,7 @@ CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
         cmd-port-bench cmd-port-bench-fails handshake-bench handshake-bench-fails bank-port-bench bank-port-bench-fails \
-        sram-gate-bench sram-gate-bench-fails \
+        sram-gate-bench sram-gate-bench-fails counter-gate-bench counter-gate-bench-fails \
         bench-bei-fails bench-reset-fails bench-intake-fails bench-old-scheduler-fails \
         bench-list-peak-fails bench-mutant-fails \
         check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
@@ -469,6 +469,65 @@ sram-gate-bench-fails: $(SRAM_GATE_SOURCES)
 	@$(call sram_gate_fault,write_gate_open,sram_64x64_1r1w write clock pin rose in an idle cycle with scan_en low)
 	@$(call sram_gate_fault,macro_enable_high,sram_128x64 macro enable pin 1$(comma) expected 0 as driven)
 	@$(call sram_gate_fault,macro_write_low,sram_256x32 read data [0-9a-fx]*$(comma) expected [0-9a-f]* held from the read of word)
+
+# ===========================================================================
+# Counter clock gate unit bench
+# ===========================================================================
+
+# The counter bank comes from the wide block's own RTL, which make wide-rtl
+# writes.
+COUNTER_GATE_DIR    := $(CHECKS_DIR)/counter_gate
+COUNTER_GATE_SEED   ?= 1
+COUNTER_GATE_FILES  := odu_cae_pkg.sv clock_gate.sv counter_bank.sv
+COUNTER_GATE_MODELS := sim/cells/ICGx1_ASAP7_75t_R.sv
+
+# counter_gate_bench RTL FOLDER, FOLDER: one four-state run, which passes
+# only on exit status 0, a BENCH PASS line and no failure line
+define counter_gate_bench
+mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(COUNTER_GATE_FILES)) $(COUNTER_GATE_MODELS) \
+    tb/counter_gate_tb.sv > $(2)/files.f || exit 1; \
+timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call SIM_RUN,$(2)/files.f,counter_gate_tb,1) +seed=$(COUNTER_GATE_SEED) \
+    > $(2)/run.log 2>&1; \
+status=$$?; \
+if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/run.log && ! grep -q '^BENCH FAIL' $(2)/run.log; then \
+    echo "counter_gate_bench: PASS seed $(COUNTER_GATE_SEED), $$(grep -m1 '^counter_gate_tb: seed' $(2)/run.log | sed 's/^counter_gate_tb: seed [0-9]*, //')"; \
+else \
+    echo "counter_gate_bench: FAIL exit $$status: $$(grep -m1 '^BENCH FAIL' $(2)/run.log || tail -n 1 $(2)/run.log)"; \
+    exit 1; \
+fi
+endef
+
+COUNTER_GATE_SOURCES := $(addprefix $(WIDE_SOURCE)/rtl/,$(COUNTER_GATE_FILES))
+
+counter-gate-bench: $(COUNTER_GATE_SOURCES)
+	@$(call counter_gate_bench,$(WIDE_SOURCE)/rtl,$(COUNTER_GATE_DIR))
+
+# counter_gate_fault FAULT, FIRST FAILURE
+define counter_gate_fault
+python3 tests/cases/counter_gate_faults.py $(1) $(WIDE_SOURCE)/rtl $(COUNTER_GATE_DIR)_fault/$(1)/rtl > /dev/null || exit 1; \
+( $(call counter_gate_bench,$(COUNTER_GATE_DIR)_fault/$(1)/rtl,$(COUNTER_GATE_DIR)_fault/$(1)) ) \
+    > $(COUNTER_GATE_DIR)_fault/$(1).log; status=$$?; \
+cat $(COUNTER_GATE_DIR)_fault/$(1).log; \
+if [ $$status -eq 1 ] && grep -q '^counter_gate_bench: FAIL exit 1: BENCH FAIL [0-9.]* ns cycle [0-9]*: $(2)' $(COUNTER_GATE_DIR)_fault/$(1).log; then \
+    echo "counter_gate_bench: $(1) failed as expected"; \
+else \
+    echo "counter_gate_bench: FAIL $(1) did not fail as expected"; exit 1; \
+fi
+endef
+
+# The unchanged copy must pass first, so that a failure of a faulty copy
+# comes from its fault. Each other copy holds one fault of
+# counter_gate_faults.py, and the target passes only if each fails first
+# on the check aimed at it: the gate's clock in a cycle that cannot change
+# the counter, the clock with scan_en high, and the read value of a
+# counter whose gate stayed shut.
+counter-gate-bench-fails: $(COUNTER_GATE_SOURCES)
+	@python3 tests/cases/counter_gate_faults.py unchanged $(WIDE_SOURCE)/rtl $(COUNTER_GATE_DIR)_fault/unchanged/rtl > /dev/null
+	@$(call counter_gate_bench,$(COUNTER_GATE_DIR)_fault/unchanged/rtl,$(COUNTER_GATE_DIR)_fault/unchanged)
+	@$(call counter_gate_fault,backward_errors_open,counter 8 clock rose in a cycle that cannot change it)
+	@$(call counter_gate_fault,sweep_last_no_end,counter 0 (SWEEP_LAST) read [0-9a-fx]*$(comma) expected [0-9a-f]*)
+	@$(call counter_gate_fault,test_enable_dropped,counter [0-9]* clock stopped with scan_en high)
+	@$(call counter_gate_fault,clear_closed,counter [0-9]* ([A-Z_]*) read [0-9a-fx]*$(comma) expected 00000000)
 
 # ===========================================================================
 # Layout targets

@@ -99,6 +99,8 @@ wide_steps() {
         --only design,bench,coverage,mutants --out build/ci/function_wide -j 4
     step sram-gates     make sram-gate-bench
     step sram-gates-bad-input make sram-gate-bench-fails
+    step counter-gates  make counter-gate-bench
+    step counter-gates-bad-input make counter-gate-bench-fails
     step flow-wide      make ci-flow-wide THREADS=4
     step targets-wide   make check-floorplan-wide CHECK_STAGE=5_scan_stitch THREADS=4
     step bad-input-wide make check-floorplan-fails-wide CHECK_STAGE=5_scan_stitch THREADS=4
