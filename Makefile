@@ -441,8 +441,9 @@ equivalence-wide: kit wide-rtl
 	@$(MAKE) --no-print-directory equivalence $(WIDE_VARS) EQ_DIR=build/equivalence/wide_$(EQ_STAGE)
 
 # The derivative's synthesized netlist against metal revision 1's RTL,
-# with each SRAM clock pin put back on its gate's clock input: every other
-# point, the counters' and inferred gates taken as enables, must be equal.
+# with each SRAM clock pin put back on its gate's clock input and the gated
+# counters under the array's names: every other point, the counters' and
+# inferred gates taken as enables, must be equal.
 equivalence-wide-metal: kit wide-rtl
 	@$(MAKE) --no-print-directory wide-synth
 	@$(MAKE) --no-print-directory equivalence-against-metal $(WIDE_VARS) EQ_DIR=build/equivalence/wide_metal
@@ -452,7 +453,8 @@ equivalence-against-metal:
 	@tclsh scripts/rtl_files.tcl $(METAL_DESIGN) $(EQ_DIR)/metal_files.f
 	@$(subst -f $(RTL_LIST),-f $(EQ_DIR)/metal_files.f,$(EQ_REF_CMD)) > $(EQ_DIR)/ref.log 2>&1
 	@tclsh scripts/drop_port.tcl scan_out $(SYNTH_DIR)/$(TOP).v $(EQ_DIR)/gated.v
-	@python3 scripts/ungate_macros.py $(EQ_DIR)/gated.v $(EQ_INPUTS)/net.v
+	@python3 scripts/ungate_macros.py $(EQ_DIR)/gated.v $(EQ_DIR)/ungated.v
+	@python3 scripts/metal_names.py $(EQ_DIR)/ungated.v $(EQ_INPUTS)/net.v
 	@cp -r $(SYNTH_DIR)/hints $(EQ_INPUTS)/stages
 	@echo "$$EQ_JOB" > $(EQ_DIR)/job.yaml
 	@( $(EQ_CMD) ) > $(EQ_DIR)/run.log 2>&1; status=$$?; tail -2 $(EQ_DIR)/run.log; exit $$status

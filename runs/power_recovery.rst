@@ -252,8 +252,14 @@ the SRAM spacing check (pass), the banned-cell check (none left), and the
 sign-off command's equivalence, gate simulation, coverage (99.8% of lines,
 99.6% of branches) and mutants. The equivalence of the synthesized netlist
 with metal revision 1's RTL, with the SRAM clock pins put back on their
-gates' inputs (``make equivalence-wide-metal``), was proved on trial 4's
-RTL and was not run again on the write data gates.
+gates' inputs (``make equivalence-wide-metal``), had been proved while
+the counters were one array. Once each gated counter became a register of
+its own, the check ended INCONCLUSIVE, with no partner for the 288
+counter bits, whose names no longer matched. The target now gives them
+the array's names in its copy of the netlist (``scripts/metal_names.py``),
+and on trial 5's RTL it proved the two equal in 66 s with 8 threads, with
+``scan_en`` held at 0 and the counters' and inferred gates taken as
+enables. The log lines are in ``tools/README.rst``, section 4.
 
 Mutants on trial 5's RTL, each the first draw of its seed:
 
