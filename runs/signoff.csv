@@ -71,17 +71,18 @@ odu_cae_wide,bench_queue_free_min,43
 odu_cae_wide,bench_sweep_cycles,756
 odu_cae_wide,bench_workload_end_ns,108043
 odu_cae_wide,bench_workload_start_ns,98704
-odu_cae_wide,cell_area_um2,8527.33
-odu_cae_wide,core_area_um2,24269.9
-odu_cae_wide,die_area_um2,24989.5
+odu_cae_wide,cell_area_um2,8175.92
+odu_cae_wide,core_area_um2,23678.6
+odu_cae_wide,die_area_um2,24389.6
 odu_cae_wide,die_aspect,0.5
-odu_cae_wide,excepted_endpoints,5574
+odu_cae_wide,excepted_endpoints,5592
 odu_cae_wide,exceptions,12
-odu_cae_wide,hold_slack_ns,0.00984
+odu_cae_wide,hold_slack_ns,0.009033
+odu_cae_wide,logic_power_mw,8.28347
 odu_cae_wide,max_delays_ns,16.14
 odu_cae_wide,period_ns,1.14
-odu_cae_wide,power_mw,53.6189
-odu_cae_wide,setup_slack_ns,0.042223
-odu_cae_wide,synth_cells,43068
-odu_cae_wide,timed_endpoints,49012
-odu_cae_wide,wire_length_um,549048
+odu_cae_wide,power_mw,27.7034
+odu_cae_wide,setup_slack_ns,0.05537
+odu_cae_wide,synth_cells,39197
+odu_cae_wide,timed_endpoints,49896
+odu_cae_wide,wire_length_um,543150
