@@ -285,9 +285,9 @@ counter 8's clock rising in a cycle that cannot change it. The sign-off's
 draw still counts the mutant as a survivor, since only benches of the top
 count there and none of them can see it.
 
-Not run with this RTL: a clean-checkout ``make signoff`` of the four
-levels with ``--record``, the ``--release`` runs, the byte-for-byte
-rebuild of the three tall levels, and the renewed layout picture from a
-release build (the picture in this folder is drawn from trial 5). CI
-(``.ci/run``, empty home) passed 27 of 27 steps in about 620 s on a clean
-clone of commit ``65d244a``.
+The release run of commit ``4379458`` (``runs/release_1_4.rst``) built
+the wide derivative to the same figures as trial 5, and the layout
+picture that it draws is byte for byte the one in this folder. Its
+sign-off with ``--record`` ended OPEN on DRC alone, and its ``--release``
+run failed on DRC alone, with the record check passing against the new
+rows.

@@ -35,3 +35,7 @@ wide-power-trial-2,1699273+,gds,0.0608,0,0.0098,,,,,odu_cae_wide power trial 2: 
 wide-power-trial-3,ad1b766+,gds,0.0390,0,0.0091,,,,,odu_cae_wide power trial 3: RTL gates on the nine adding and sweep counters and outline re-sized to 220.86 x 110.43 um (start 53.12%); 28.15 mW logic 8.73 mW; IR 0.89%
 wide-power-trial-4,016a7d4,gds,0.044,0,0.009,,126,,57.27,odu_cae_wide power trial 4: counters in registers of their own; whole sign-off FAIL on goals logic_power_mw 9.108 against 9.0 with drc M4.S.2 open (tool row); 28.53 mW; IR 0.75%; tree 3.15 mW against 2.88 in trial 3
 wide-power-trial-5,2d82bfc,gds,0.0554,0,0.0090,,,8175.9,54.87,odu_cae_wide power trial 5: write data gates of the bank ports; 27.70 mW logic 8.28 mW; make signoff-wide (no --record) FAIL on record alone (no logic_power_mw row yet) with drc M4.S.2 open (tool row); goals pass; IR 0.91%; start 52.83%; hold buffers 3334 (runs/power_recovery.rst)
+release-1.4-frozen,4379458,gds,0.0327,0,0.0082,0,18,8379.2,56.93,release 1.4 frozen level from a clean checkout (make -j2 signoff --record; exit 0 in 55 min): DEFs byte for byte those of a rebuild of cbca37f and recorded rows unchanged; 53.18 mW; SIGNOFF OPEN on drc alone; --release FAIL on drc alone (runs/release_1_4.rst)
+release-1.4-eco,4379458,eco,0.0207,0,0.0081,0,18,8379.5,56.93,release 1.4 kit-update ECO: DEF byte for byte as release 1.3; recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+release-1.4-metal,4379458,metal,0.0209,0,0.0081,0,18,8379.5,56.93,release 1.4 metal revision 1: DEF byte for byte as release 1.3; recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+release-1.4-wide,4379458,gds,0.0554,0,0.0090,0,128,8175.9,56.94,release 1.4 odu_cae_wide with the power patch: 27.70 mW logic 8.28 mW (goals 38.0 and 9.0 pass); same figures and picture as wide-power-trial-5; IR 0.91%; mutants 28 of 30 (counter 8 gate survivor caught by counter-gate-bench); SIGNOFF OPEN on drc alone; --release FAIL on drc alone
