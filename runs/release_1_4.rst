@@ -179,9 +179,12 @@ part of each layout stage's digest, so ``check-floorplan-fails`` redid the
 tall block's stages up to placement in the release build with 4 threads
 before it was stopped. The placed DEF came out byte for byte as before,
 and no later stage was redone, so the routed databases and GDS that the
-``--release`` runs read are those of the ``make signoff`` run.
-``check-floorplan-fails`` and ``spares-fails`` were not run again to the
-end in this build.
+``--release`` runs read are those of the ``make signoff`` run. After the
+``--release`` runs, ``check-floorplan-fails`` and ``spares-fails`` ran to
+the end with 8 threads on the same build, and both ended with exit status
+0: the five planted floorplan faults failed, and the spare stage refused
+a banned kind and a reserve without flops. The placed DEF was again
+``a0ab4860d525...``.
 
 6. Open Items
 =============
