@@ -625,6 +625,9 @@ power is 27.70 mW, 8.28 mW of it logic, against 38.0 and 9.0. P3:
 and 413 inferred gates, and fails on its four faulty netlists. P4: the
 event queue's read gate keeps 381.1 ps of enable slack at SS and every
 inferred gate at least 100.1 ps. P5: ``check-gates-wide`` found every bank
-gate enabled from a register, and setup at SS is +55.4 ps. The runs are
-trial runs of commit ``2d82bfc``, not the release's clean-checkout run,
-which has not been made.
+gate enabled from a register, and setup at SS is +55.4 ps. The release's
+clean-checkout run of commit ``4379458`` rebuilt the same layout, with
+the same sign-off figures, the same gate counts from ``check-gates-wide``
+and 3,334 hold buffers, and ended OPEN on DRC alone (Sign-off of Four
+Levels, 1.4, sections 3 and 4). The counter gates' power-only fault of
+the default mutant draw is caught by ``make counter-gate-bench``.

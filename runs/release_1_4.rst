@@ -56,6 +56,22 @@ The last lines of the runs read::
     SIGNOFF OPEN odu_cae_wide (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL odu_cae_wide (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Some of the check groups of the wide derivative's ``--release`` run,
+from its log::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 138 s
+    PASS  coverage     3 of 3 items passed, 155 s
+    PASS  slack        36 of 36 items passed, 189 s
+    PASS  power        4 of 4 items passed, 528 s
+    FAIL  drc          3 of 4 items passed, 608 s
+            fail rule/M4.S.2: 128 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+            note: nothing fails under the pending row odu_cae*:drc:rule/M4.W.5 ...
+    PASS  ir           2 of 2 items passed, 642 s
+    PASS  mutants      2 of 2 items passed, 723 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+
 2. Three Tall Levels
 ====================
 
