@@ -39,8 +39,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -off
 
-read_rtl -top metal_patch_top $rtl_dir/odu_cae_pkg.sv $rtl_dir/list_peak.sv \
-    eco/metal_patch.sv $out_dir/metal_patch_top.sv
+# Metal revision 1's sources unless the revision names its own
+set patch_sources [list $rtl_dir/odu_cae_pkg.sv $rtl_dir/list_peak.sv eco/metal_patch.sv]
+if {[info exists ::env(PATCH_SOURCES)]} {
+    set patch_sources $::env(PATCH_SOURCES)
+}
+read_rtl -top metal_patch_top {*}$patch_sources $out_dir/metal_patch_top.sv
 link_design metal_patch_top
 
 # The patch's own paths get the core period less a share for the wires to
