@@ -55,7 +55,7 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
-        wide-rtl wide-synth wide-place wide wide-gds equivalence-wide equivalence-wide-metal equivalence-against-metal wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
+        wide-rtl wide-synth wide-place wide wide-gds wide-metal-rtl wide-metal-synth wide-metal-patch wide-metal wide-metal-gds equivalence-wide equivalence-wide-metal equivalence-against-metal wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
         signoff-tall signoff-wide power-breakdown gate-report gate-report-wide
 
 all: place
@@ -463,6 +463,88 @@ equivalence-against-metal:
 # stages current and rebuilds none from the tall netlist
 wide-picture: kit wide-rtl
 	@$(MAKE) --no-print-directory picture $(WIDE_VARS)
+
+# ===========================================================================
+# Metal revision 2 of the wide derivative
+# ===========================================================================
+
+# odu_cae_wide_metal adds force AIS to the wide derivative by a metal-only
+# ECO on its generic spare reserve. Its RTL, bench and model are the wide
+# derivative's with the patches of wide_metal/, applied to copies.
+WIDE_METAL_DIR     := build/wide_metal
+WIDE_METAL_SOURCE  := $(WIDE_METAL_DIR)/source
+WIDE_METAL_DESIGN  := $(WIDE_METAL_SOURCE)/design.json
+WIDE_METAL_PATCHES := $(wildcard wide_metal/rtl.patch wide_metal/tb.patch wide_metal/model.patch)
+WIDE_METAL_RUNS    := $(if $(wildcard wide_metal/tb.patch),+test=force_ais)
+
+wide-metal-rtl: wide-rtl
+	@mkdir -p $(WIDE_METAL_SOURCE)
+	@staging=$$(mktemp -d $(WIDE_METAL_SOURCE)/staging.XXXXXX) || exit 1; \
+	( cp -r $(WIDE_SOURCE)/rtl $(WIDE_SOURCE)/tb $(WIDE_SOURCE)/model $$staging/ && \
+	  $(foreach patch,$(WIDE_METAL_PATCHES),patch -s -p1 -d $$staging < $(patch) &&) \
+	  for folder in rtl tb model; do \
+	      diff -rq $$staging/$$folder $(WIDE_METAL_SOURCE)/$$folder > /dev/null 2>&1 || \
+	      { rm -rf $(WIDE_METAL_SOURCE)/$$folder && mv -T $$staging/$$folder $(WIDE_METAL_SOURCE)/$$folder; } || exit 1; \
+	  done && \
+	  python3 scripts/metal_design.py design.json $(WIDE_METAL_SOURCE) $(WIDE_METAL_RUNS) > $$staging/design.json && \
+	  { cmp -s $$staging/design.json $(WIDE_METAL_DESIGN) || mv $$staging/design.json $(WIDE_METAL_DESIGN); } ); \
+	status=$$?; rm -rf $$staging; exit $$status
+
+WIDE_METAL_VARS := BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_METAL_DIR) SYNTH_DIR=$(WIDE_METAL_DIR)/synth \
+                   RTL_SOURCE=$(WIDE_METAL_DESIGN) SYNTH_KIT=$(KIT_DIR) SYNTH_GATE_MIN_BITS=$(WIDE_GATE_MIN_BITS)
+WIDE_PATCH_DIR  := $(WIDE_METAL_DIR)/patch
+
+# The patched RTL in full, as the reference of the level
+wide-metal-synth: kit wide-metal-rtl
+	@$(MAKE) --no-print-directory synth $(WIDE_METAL_VARS)
+
+# The ECO starts from the wide derivative's routed database as it stands,
+# and builds it only where it is missing.
+$(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def $(WIDE_DIR)/synth/registers.tsv:
+	$(MAKE) --no-print-directory wide
+
+wide-metal-patch: kit wide-metal-rtl $(WIDE_DIR)/synth/registers.tsv
+	@mkdir -p $(WIDE_PATCH_DIR)
+	@$(STAGE) wide-metal-patch -s $(WIDE_PATCH_DIR)/patch.sha -l $(WIDE_PATCH_DIR)/patch.log \
+	    -o $(WIDE_PATCH_DIR)/metal_patch.v $(WIDE_PATCH_DIR)/patch.tcl \
+	    -i wide_metal/metal_patch.sv wide_metal/metal_patch.tsv $(WIDE_DIR)/synth/registers.tsv \
+	       $(WIDE_METAL_SOURCE)/rtl/odu_cae_pkg.sv \
+	       tools/spare_synth.tcl flow/settings.tcl scripts/metal_wrap.py scripts/metal_map.py \
+	    -c 'python3 scripts/metal_wrap.py --patch wide_metal/metal_patch.sv --bindings wide_metal/metal_patch.tsv \
+	            --registers $(WIDE_DIR)/synth/registers.tsv --wrapper $(WIDE_PATCH_DIR)/metal_patch_top.sv \
+	            --out $(WIDE_PATCH_DIR)/bindings.tsv && \
+	        PATCH_DIR=$(WIDE_PATCH_DIR) METAL_RTL_DIR=$(WIDE_METAL_SOURCE)/rtl \
+	            PATCH_SOURCES="$(WIDE_METAL_SOURCE)/rtl/odu_cae_pkg.sv wide_metal/metal_patch.sv" \
+	            PATCH_PERIOD_PS=$(PATCH_PERIOD_PS) PATCH_EDGE_PS=$(PATCH_EDGE_PS) $(SPARE_SYNTH_CMD) && \
+	        python3 scripts/metal_map.py --netlist $(WIDE_PATCH_DIR)/metal_patch.v \
+	            --bindings $(WIDE_PATCH_DIR)/bindings.tsv --out $(WIDE_PATCH_DIR)/patch.tcl'
+	@grep -E '^ +[0-9]+ +[0-9.]+ +cells' $(WIDE_PATCH_DIR)/cells.rpt
+
+wide-metal: kit wide-metal-patch $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def
+	@mkdir -p $(WIDE_METAL_DIR)/logs
+	@$(STAGE) wide-metal -s $(WIDE_METAL_DIR)/10_metal.sha -l $(WIDE_METAL_DIR)/logs/10_metal.log \
+	    -o $(WIDE_METAL_DIR)/10_metal.odb $(WIDE_METAL_DIR)/10_metal.def $(WIDE_METAL_DIR)/10_metal.v \
+	       $(WIDE_METAL_DIR)/change_list.txt \
+	    -i $(ECO_COMMON) flow/metal_eco.tcl flow/$(WIDE_BLOCK)/settings.tcl $(WIDE_PATCH_DIR)/patch.tcl \
+	       scripts/metal_change_list.py $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def \
+	    -c 'FLOW_BLOCK=$(WIDE_BLOCK) ECO_DIR=$(WIDE_METAL_DIR) METAL_STAGE=10_metal FLOW_DB_IN=$(WIDE_DIR)/9_route.odb \
+	            PATCH_TCL=$(WIDE_PATCH_DIR)/patch.tcl $(PNR_CMD) flow/metal_eco.tcl && \
+	        python3 scripts/metal_change_list.py --start $(WIDE_DIR)/9_route.def --final $(WIDE_METAL_DIR)/10_metal.def \
+	            --spares $(WIDE_METAL_DIR)/spares_used.tsv --ties $(WIDE_METAL_DIR)/tie_offs_removed.tsv \
+	            --touched $(WIDE_METAL_DIR)/nets_touched.txt --out $(WIDE_METAL_DIR)/change_list.txt'
+	@cat $(WIDE_METAL_DIR)/reports/metal_modes.rpt
+	@sed -n '/^Totals/,/^$$/p' $(WIDE_METAL_DIR)/change_list.txt
+
+wide-metal-gds: wide-metal
+	@$(STAGE) wide-metal-gds -s $(WIDE_METAL_DIR)/gds.sha -l $(WIDE_METAL_DIR)/logs/gds.log \
+	    -o $(WIDE_METAL_DIR)/$(TOP)_wide_metal.gds \
+	    -i flow/gds.py $(WIDE_METAL_DIR)/10_metal.def \
+	    -c '$(GDS_CMD) -rd def_file=$(WIDE_METAL_DIR)/10_metal.def -rd gds_file=$(WIDE_METAL_DIR)/$(TOP)_wide_metal.gds \
+	        -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        -rd lef_files=$(subst $(space),$(comma),$(strip $(GDS_LEFS))) \
+	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
+	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
+	@tail -1 $(WIDE_METAL_DIR)/logs/gds.log
 
 # ===========================================================================
 # Checks

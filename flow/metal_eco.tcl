@@ -6,6 +6,12 @@ source flow/eco_setup.tcl
 source flow/settings.tcl
 source $::env(PATCH_TCL)
 
+# Metal revision 1 is stage 11 of the tall block, after the kit-update ECO
+set stage 11_metal
+if {[info exists ::env(METAL_STAGE)]} {
+    set stage $::env(METAL_STAGE)
+}
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -323,8 +329,33 @@ proc fan_in_points {cell through_flops} {
     return $points
 }
 
+# The cells that read and drive a base pin other than a D pin, which the
+# patch takes over, stand beside that pin, so that its old net makes no
+# detour.
+set pin_sites {}
+foreach output $patch_ports {
+    lassign $output port direction kind instance pin
+    if {$direction ne "output" || $kind ne "pin"} continue
+    set site [dict get $anchor $port]
+    if {[dict exists $driver_of $port]} {
+        dict set pin_sites [dict get $driver_of $port] $site
+    }
+    foreach input $patch_ports {
+        lassign $input twin twin_direction twin_kind twin_instance twin_pin
+        if {$twin_direction eq "input" && $twin_kind eq "pin" && $twin_instance eq $instance && $twin_pin eq $pin} {
+            foreach member [dict get $net_pins $twin] {
+                dict set pin_sites [lindex $member 0] $site
+            }
+        }
+    }
+}
+
 set site_of {}
 foreach cell [dict keys $cell_master] {
+    if {[dict exists $pin_sites $cell]} {
+        dict set site_of $cell [dict get $pin_sites $cell]
+        continue
+    }
     set points [fan_in_points $cell 0]
     if {![llength $points]} {
         set points [fan_in_points $cell 1]
@@ -634,9 +665,9 @@ global_connect
 # takes the free spare buffer nearest its D pin in front of that pin, and
 # the changed nets are routed again.
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $flow_dir/11_metal_hold.spef
+write_spef $flow_dir/${stage}_hold.spef
 set ::SIGNOFF_MODE func
-read_constraints_again [list read_extracted_parasitics $flow_dir/11_metal_hold.spef]
+read_constraints_again [list read_extracted_parasitics $flow_dir/${stage}_hold.spef]
 
 set endpoints {}
 dict for {name inst} $assignment {
@@ -712,7 +743,7 @@ if {[llength $slow]} {
     detailed_route -output_drc [file normalize $flow_dir/reports/route_drc_hold.rpt] -verbose 1
     global_connect
 }
-file delete $flow_dir/11_metal_hold.spef
+file delete $flow_dir/${stage}_hold.spef
 
 # ---------------------------------------------------------------------------
 # Records of the change list
@@ -738,25 +769,25 @@ set channel [open $flow_dir/nets_touched.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
 
-write_db      $flow_dir/11_metal.odb
-write_def     $flow_dir/11_metal.def
-write_verilog -remove_cells [concat $tap_cell $filler_cells] $flow_dir/11_metal.v
+write_db      $flow_dir/$stage.odb
+write_def     $flow_dir/$stage.def
+write_verilog -remove_cells [concat $tap_cell $filler_cells] $flow_dir/$stage.v
 
 # ===========================================================================
 # Reports
 # ===========================================================================
 
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $flow_dir/11_metal.spef
-read_constraints_again [list read_extracted_parasitics $flow_dir/11_metal.spef]
+write_spef $flow_dir/$stage.spef
+read_constraints_again [list read_extracted_parasitics $flow_dir/$stage.spef]
 
 set report_stage metal
 source flow/report.tcl
-report_modes $flow_dir/11_metal.spef $flow_dir/reports/metal_modes.rpt
+report_modes $flow_dir/$stage.spef $flow_dir/reports/metal_modes.rpt
 
 # Paths through the patch at SS
 set ::SIGNOFF_MODE func
-read_constraints_again [list read_extracted_parasitics $flow_dir/11_metal.spef]
+read_constraints_again [list read_extracted_parasitics $flow_dir/$stage.spef]
 set patch_outputs {}
 dict for {name inst} $assignment {
     foreach iterm [$inst getITerms] {
