@@ -141,7 +141,9 @@ restored in the following order (section 4.2 of the specification).
    specification). Every ODU is out of service then, so the sweep writes
    nothing back and holds no SRAM for long.
 4. Software rewrites the provisioning of every ODU, first all HO ODUs, then
-   MO, then LO, so that no ODU is put in service before its parent.
+   MO, then LO, so that no ODU is put in service before its parent. Init
+   has cleared every forced action, so software writes again each force
+   that it means to keep.
 5. The first sweep after an ODU is put in service pushes a command for it,
    because its last action is unknown. The multiplexer then holds an action
    derived from the current defects.
@@ -339,18 +341,26 @@ its own feed points.
 ---------
 
 ``make views`` builds the views of the frozen design in
-``build/views/frozen``, those of the ECO database in ``build/views/eco``
-and those of metal revision 1 in ``build/views/metal``, and ``make
-views-frozen``, ``make views-eco`` or ``make views-metal`` builds one
-level. The frozen level is taken from the routed database and its GDS
-with the installed kit. The ECO level and metal revision 1 are taken from
-their databases and GDS with the updated kit (Liberty and extraction
-rules) in ``build/kit``, and stop with a list of the missing inputs while
-any of them is missing. No level rebuilds the layout. The chip takes the
-views of metal revision 1, whose pins, outline and timing arcs are those
-of the ECO level, with ID 0x0CAE0101 and counter 10 ``LIST_PEAK`` added
-(specification, section 9). The views of a level
-are listed in the following table.
+``build/views/frozen``, those of the ECO database in ``build/views/eco``,
+those of metal revision 1 in ``build/views/metal`` and those of the wide
+derivative in ``build/views/wide``. ``make views-frozen``, ``make
+views-eco``, ``make views-metal`` or ``make views-wide`` builds one level,
+and ``make views-wide-metal`` builds those of metal revision 2 of the
+wide derivative in ``build/views/wide_metal``. The frozen level is taken
+from the routed database and its GDS with the installed kit. The other
+levels are taken from their databases and GDS with the updated kit
+(Liberty and extraction rules) in ``build/kit``, and metal revision 2
+takes those of its metal change in ``build/wide_metal``. A level stops
+with a list of the missing inputs while any of them is missing, and no
+level rebuilds the layout.
+
+A chip with the tall slot takes the views of metal revision 1, whose
+pins, outline and timing arcs are those of the ECO level, with ID
+0x0CAE0101 and counter 10 ``LIST_PEAK`` added (specification, section 9).
+A chip with the wide slot takes those of metal revision 2, whose pins and
+outline are those of the wide derivative, with force AIS added and ID
+0x0CAE0102 (section 8). The views of a level are listed in the following
+table.
 
 ======================== ===========================================================
 File                     Content
@@ -358,9 +368,10 @@ File                     Content
 ``odu_cae.gds``          copy of the streamed GDS, with the kit's cells merged. The
                          SRAMs stay abstracts (pins and blockages), since the kit has
                          no layout of them.
-``odu_cae.lef``          abstract of class BLOCK, 111.24 x 222.48 um, with the 484
-                         signal pins, the VDD and VSS pins on M9, and every layer
-                         that the block uses blocked over the whole outline
+``odu_cae.lef``          abstract of class BLOCK, 111.24 x 222.48 um (220.86 x
+                         110.43 um at the wide levels), with the 484 signal pins,
+                         the VDD and VSS pins on M9, and every layer that the
+                         block uses blocked over the whole outline
 ``odu_cae_ss.lib``,      timing model of the functional mode at SS, TT and FF, each
 ``odu_cae_tt.lib``,      written in a session with only that corner's Liberty and
 ``odu_cae_ff.lib``       the routed parasitics
@@ -499,3 +510,46 @@ commit ``4eb987d`` builds, and stand in
 back the same views of the ECO database on the updated kit. The models
 have been read under a one-block top only, and neither the ``_pg``
 netlist nor the GDS has been through a chip LVS.
+
+8. Revisions
+============
+
+8.1 Levels
+----------
+
+The block has five levels, listed in the following table with the ID
+that software reads at offset 0x000 (specification, section 9).
+``odu_cae_wide_metal`` differs from ``odu_cae_wide`` in its metal alone,
+so it fits the same slot with the same pins and outline.
+
+====================== ================ ============ ===================== =====
+Level                  Function         ID           Provisioning bit 23   Slot
+====================== ================ ============ ===================== =====
+``odu_cae``            base revision    0x0CAE0100   reserved              tall
+``odu_cae_eco``        base revision    0x0CAE0100   reserved              tall
+``odu_cae_metal``      metal revision 1 0x0CAE0101   reserved              tall
+``odu_cae_wide``       metal revision 1 0x0CAE0101   reserved              wide
+``odu_cae_wide_metal`` metal revision 2 0x0CAE0102   force AIS             wide
+====================== ================ ============ ===================== =====
+
+8.2 Force AIS
+-------------
+
+In metal revision 2, bit 23 of the provisioning word forces AIS on the
+ODU at every level (specification, sections 3.4 and 5.3). At the other
+levels the bit is reserved and stored as written, so software written for
+them may have stored ones there, and on ``odu_cae_wide_metal`` each such
+word forces AIS on its ODU. Software must write bit 23 as 0 in every HO
+provisioning word, MO map word and LO provisioning word unless it means
+to force AIS, and must clear it in any word that it reads back and writes
+again. Software that serves several levels reads ID before it writes any
+provisioning and sets bit 23 only when ID reads 0x0CAE0102. Bits 25:24
+stay reserved at every level.
+
+A forced AIS changes the action of the command alone. BDI, SSF and TSF
+keep the values that the defects give, so a command can carry AIS with
+TSF zero, and the multiplexers must take the replacement signal from the
+action field. The children of a forced ODU are not forced. A change of
+force AIS takes effect in the first sweep visit of the ODU that reads its
+word after the indirect write has reached it, and the interface document
+(sections 3 and 5.3) bounds the time to its command.

@@ -16,7 +16,9 @@ ports, the ODU multiplexers take commands from the two command ports, the
 transmit overhead processor reads BDI and BEI on the backward port, and
 software provisions the engine through the APB slave. The pins are listed in
 section 2 of the specification, the formats in section 3 and the register
-map in section 5.7.
+map in section 5.7. The revisions are those of section 9 of the
+specification. The wide derivative ``odu_cae_wide`` behaves as metal
+revision 1, and ``odu_cae_wide_metal`` is metal revision 2.
 
 Every port is sampled and driven on the rising edge of its clock. Cycles are
 numbered so that edge k ends cycle k. A value driven in cycle k is sampled at
@@ -73,6 +75,12 @@ specification. The bound is 1,536 cycles to apply the event, up to 1,024
 cycles to the next frame tick and 1,024 cycles for that sweep, 3,584 in
 all, which is rounded up to 4,096. The command then reaches the
 pins behind the commands ahead of it, as ``cmdN_ready`` allows.
+
+When an indirect write of a provisioning or map word changes the action
+of an ODU in service, the command enters its command FIFO at most 2,048
+cycles after the first read of ``IND_STATUS`` that shows the write done,
+at the same rates. The write has reached the word by then, the next frame
+tick comes within 1,024 cycles, and that sweep ends within 1,024 more.
 
 4. Backward port
 ================
@@ -217,10 +225,19 @@ Step  Transfer               Content
 Data bit k of a word is bit k of ``IND_WDATA0`` or ``IND_RDATA0`` for k
 below 32, and bit k - 32 of ``IND_WDATA1`` or ``IND_RDATA1`` from 32 up. A
 raw access moves the whole code word. A counter is read in ``IND_RDATA0``
-and cleared by any write. Counter 10, ``LIST_PEAK``, exists in metal
-revision 1 alone, and the base revision refuses index 10. Software tells
-the revisions apart by ID, which reads 0x0CAE0100 in the base revision and
-0x0CAE0101 in metal revision 1 (section 9 of the specification).
+and cleared by any write. Counter 10, ``LIST_PEAK``, exists in every
+revision but the base revision, which refuses index 10. Software tells
+the revisions apart by ID, as listed in the following table (section 9
+of the specification).
+
+=========================================== ============ ==================
+Revision                                    ID           Bit 23 (section
+                                                         5.3)
+=========================================== ============ ==================
+Base revision                               0x0CAE0100   reserved
+Metal revision 1, and ``odu_cae_wide``      0x0CAE0101   reserved
+Metal revision 2, ``odu_cae_wide_metal``    0x0CAE0102   force AIS
+=========================================== ============ ==================
 
 The write of ``IND_CMD`` either starts the access or ends it at once with
 NOT_READY, and ``IND_STATUS`` shows which from the edge that completes the
@@ -246,6 +263,39 @@ does not make them.
 An indirect access waits for free cycles of its bank port and for held
 words as an event does (section 5.5 of the specification), so software
 polls for its end.
+
+5.3 Forced actions
+------------------
+
+Software forces the action of an ODU through bits 21 to 23 of its
+provisioning word (section 3.4 of the specification), which it writes in
+space 0, 2 or 4. The bits are listed in the following table.
+
+===== ========== ============================ ===================================
+Bit   Name       Action                       Revisions
+===== ========== ============================ ===================================
+21    force LCK  LCK                          every revision
+22    force OCI  OCI, unless LCK is forced    every revision
+23    force AIS  AIS, unless LCK or OCI is    metal revision 2, at every level
+                 forced                       (reserved and stored as written in
+                                              the others)
+25:24 reserved   none, stored as written      every revision
+===== ========== ============================ ===================================
+
+Without a force the action is AIS while TSF is set and none otherwise. A
+force changes the action field of the command alone. BDI, SSF and TSF are
+those that the defects give, so a command of metal revision 2 can carry
+AIS with TSF zero, and force AIS puts none of the ODU's children in AIS.
+An ODU out of service, or one whose provisioning or map word is
+uncorrectable, pushes no command whatever its forces. A change of a force
+pushes a command only when it changes the action.
+
+A change of a force takes effect in the first visit of the ODU that reads
+the word after the write has reached it (case 7 of section 7). That visit
+belongs to the running sweep or to the next one, and its command enters
+the FIFO within the bound of section 3. A core reset clears every force
+with the rest of the provisioning (section 6.1), and an APB reset leaves
+them as they are.
 
 6. Reset and init
 =================
@@ -422,12 +472,12 @@ Case Requests                     Outcome                                       
 28   Two events of different ODUs Applied in either order, on one port or two. An    5.1, 5.2
                                   event for a free SRAM does not wait for an older
                                   event whose SRAM is held.
-29   A clear of ``LIST_PEAK`` and Metal revision 1. The core cycle of the clear is   5.8
-     an append to a bank list in  not seen at the pins, so the counter holds zero or
-     the same cycle               the count that the append gave its list, and a
-                                  read returns the value before or after the
-                                  append. Once appends stop, every read returns the
-                                  same value.
+29   A clear of ``LIST_PEAK`` and Every revision but the base revision. The core     5.8
+     an append to a bank list in  cycle of the clear is not seen at the pins, so the
+     the same cycle               counter holds zero or the count that the append
+                                  gave its list, and a read returns the value before
+                                  or after the append. Once appends stop, every read
+                                  returns the same value.
 ==== ============================ ================================================== ========
 
 8. Test ports

@@ -150,8 +150,15 @@ Bits      Content
 20:17     TIM consequent action enabled per level
 21        force LCK
 22        force OCI
-25:23     reserved, stored as written
+23        force AIS in metal revision 2, otherwise reserved
+          and stored as written
+25:24     reserved, stored as written
 ========= =================================================
+
+Force AIS exists in metal revision 2 of the wide derivative (section 10.1)
+alone, at every level (HO, MO and LO). In the base revision, in metal
+revision 1 and in the wide derivative ``odu_cae_wide``, bit 23 stays
+reserved like bits 25:24.
 
 3.5 State word
 --------------
@@ -433,8 +440,8 @@ children. Otherwise the lane computes, for each level L:
 * SSF = server fail, or (for MO and LO) the TSF result of its parent
 * TSF = SSF, or fail(L) of any level L that is terminated
 * BDI(L) = terminate(L) and (SSF or fail(L))
-* action = LCK if forced LCK, else OCI if forced OCI, else AIS if TSF,
-  else none
+* action = LCK if forced LCK, else OCI if forced OCI, else AIS if forced
+  AIS or TSF, else none
 
 The result passed to the children is TSF. A parent reference that is
 invalid, or not of a lower level, passes no fail (only a raw write can
@@ -452,6 +459,39 @@ counted but not written back.
 
 Because the last action after init is unknown, the first sweep after an
 ODU is put in service pushes a command for it.
+
+In the revisions without force AIS (section 3.4) bit 23 never forces,
+and only TSF gives AIS. Force AIS changes the action alone, as force LCK
+and force OCI do. SSF, TSF, BDI, the result passed to the children and
+the other fields of the command keep the values that the defects give,
+so force AIS passes no fail to the children, and a command can carry AIS
+with TSF zero. The lane reads bit 23 in the same cycle and from the same
+word as bits 21 and 22. That word is the HO provisioning flops
+as the lane fetches an HO ODU, the corrected map word of an MO ODU and the
+corrected provisioning word of an LO ODU. A corrected word is used as
+corrected, bit 23 included. An uncorrectable word and an ODU out of
+service push no command whatever bit 23 holds, as above. A command is
+pushed only when the action differs from the last action, so setting
+force AIS pushes nothing on an ODU that TSF already puts in AIS or that is
+forced to LCK or OCI, and clearing it pushes nothing while TSF holds.
+
+An indirect write of a provisioning or map word, or of the HO
+provisioning flops, is ordered against the sweep as section 5.5 gives, so
+a visit reads either the whole word before the write or the whole word
+after it. A change of bit 23 takes effect in the first visit of the ODU
+whose read of the word comes after the write has reached it, which is the
+visit in which a change of force LCK or force OCI made by the same write
+takes effect. That is the visit of the running sweep when the write
+reaches the word before the owning lane reads it, and otherwise the visit
+of the next sweep. Every sweep that starts after the write has reached
+the word uses the new value.
+
+A core reset clears force AIS at every level with the rest of the
+provisioning. The HO provisioning flops take zero at reset, and init
+writes every provisioning and map word zero (section 4.2), so every ODU
+leaves init out of service and not forced until software writes its
+provisioning again. An APB reset leaves the provisioning as it is, force
+AIS included.
 
 5.4 Backward port
 -----------------
@@ -628,7 +668,8 @@ table. Addresses are byte offsets.
 ======= =============== ==== ============================================
 Offset  Name            Type Content
 ======= =============== ==== ============================================
-0x000   ID              RO   0x0CAE0100, or 0x0CAE0101 in metal revision 1
+0x000   ID              RO   0x0CAE0100, 0x0CAE0101 in metal revision 1,
+                             0x0CAE0102 in metal revision 2 (section 9)
 0x004   STATUS          RO   bit 0 core_ready, bit 1 indirect busy
 0x010   IND_CMD         RW   bits 1:0 operation, 6:4 space, 27:16 target
 0x014   IND_WDATA0      RW   write data bits 31:0
@@ -729,7 +770,7 @@ Index  Name                    Counts
 8      BACKWARD_ERRORS         responses with ``bwd_rsp_err``
 9      BACKWARD_CONFLICTS      requests that broke a rule of section 5.4
 10     LIST_PEAK               largest word count of a bank list since
-                               cleared, metal revision 1 only
+                               cleared, not in the base revision
 ====== ======================= ===============================================
 
 Banks in ``ECC_FIRST`` are numbered 0 to 3 for the state banks, 4 to 7
@@ -1045,20 +1086,29 @@ chains. Clock gates are ICG cells with their test enable on ``scan_en``.
 ============
 
 The base layers of release 1.2 carry a reserve of spare cells, and a
-metal-only ECO on them gives metal revision 1. Both revisions run the same
-sweep, intake, backward and APB functions and meet the same targets. They
-differ in the items listed in the following table.
+metal-only ECO on them gives metal revision 1. The wide derivative
+``odu_cae_wide`` (section 10) has the function of metal revision 1 on base
+layers of its own from release 1.4, and a metal-only ECO on its spare
+reserve gives metal revision 2 (``odu_cae_wide_metal``, section
+10.1). The revisions run the same sweep, intake, backward and APB
+functions and meet the same targets, apart from the items listed in the
+following table.
 
-==================== ================================ ================================
-Item                 Base revision                    Metal revision 1
-==================== ================================ ================================
-ID                   0x0CAE0100                       0x0CAE0101
-Counter index 10     refused, like 11 to 4,095        ``LIST_PEAK`` (section 5.8)
-Layout               release 1.2 base layers          same base layers, new metal
-==================== ================================ ================================
+==================== ========================== ========================== ==========================
+Item                 Base revision              Metal revision 1           Metal revision 2
+==================== ========================== ========================== ==========================
+ID                   0x0CAE0100                 0x0CAE0101                 0x0CAE0102
+Counter index 10     refused, like 11 to 4,095  ``LIST_PEAK`` (section     ``LIST_PEAK``
+                                                5.8)
+Provisioning bit 23  reserved                   reserved                   force AIS (sections 3.4
+                                                                           and 5.3)
+Layout               release 1.2 base layers    same base layers, new      base layers of the wide
+                                                metal                      derivative, new metal
+==================== ========================== ========================== ==========================
 
 Bits 31:16 of ID hold the block code 0x0CAE, bits 15:8 the base layers
-revision and bits 7:0 the metal revision.
+revision and bits 7:0 the metal revision. The wide derivative and its
+metal revision 2 keep base layers revision 1 in ID (section 10).
 
 10. Wide derivative
 ===================
@@ -1093,7 +1143,34 @@ The derivative keeps the ID of metal revision 1. The ID tells software
 which register map and functions it serves (section 5.7), and these are
 exactly those of metal revision 1. The slot that holds the block, not the
 block itself, tells the two layouts apart, so a new ID would only ask for
-an RTL change that no report calls for.
+an RTL change that no report calls for. This holds for ``odu_cae_wide``.
+Its metal revision 2 changes the function, and with it the ID (section
+10.1).
+
+10.1 Metal revision 2
+---------------------
+
+``odu_cae_wide_metal`` is metal revision 2 of the wide derivative. It
+keeps the base layers of ``odu_cae_wide`` from release 1.4 and changes
+the metal alone, on spare cells of the derivative's reserve. Its function
+is that of metal revision 1 with force AIS added (sections 3.4 and 5.3).
+Its ports, outline, floorplan, clocks, modes, port budgets and targets are
+those of ``odu_cae_wide``. The items in which the two differ are listed in
+the following table.
+
+=================== =============================== ===============================
+Item                ``odu_cae_wide``                ``odu_cae_wide_metal``
+=================== =============================== ===============================
+Layout              release 1.4 base layers         same base layers, new metal
+Provisioning bit 23 reserved, stored as written     force AIS at every level
+AIS action          on TSF                          on force AIS or TSF, unless LCK
+                                                    or OCI is forced
+ID                  0x0CAE0101                      0x0CAE0102
+=================== =============================== ===============================
+
+A word that software wrote for metal revision 1 may hold a one in bit 23,
+which this revision takes as a forced AIS. The new ID lets software tell
+the two revisions apart before it writes any provisioning.
 
 11. Power of the wide derivative
 ================================
@@ -1108,35 +1185,43 @@ Liberty power on the routed netlist with extracted parasitics, at the
 workload's activity, plus the specification's macro power of section 11.7
 for each macro. The logic power is the total less both macro parts.
 
-Release 1.3 drew 53.62 mW, of which 11.44 mW was logic. Its sign-off
-power by class is listed in the following table.
+Both macro parts are estimates, and so is every figure that includes
+them. The Liberty part rests on the typical Liberty of the kit's SRAM
+abstracts, which charges a fixed energy on every clock edge. The
+specification's macro power is a fixed figure for each macro
+(section 11.7), which the IR drop analysis uses too. Neither is measured
+on a memory. The figures of this section that rest on them are marked as
+estimates, and the logic power leaves both out.
 
-====================================== ========= ==================================
-Part                                   mW        Note
-====================================== ========= ==================================
-SRAM macros, specification's power     12.40     fixed for each instance
-SRAM macros, kit's Liberty             29.78     2.36 mW of clock in each single-port
-                                                 macro, 4.72 mW in the event queue
-Flops                                  6.68      about 5,800 flops clocked every
-                                                 cycle draw 1.1 uW each
-Clock-tree buffers                     3.31      most of it charges the pins and
-                                                 wires of the ungated leaves
-Other cells                            1.39      logic, hold and repair buffers
-Clock gates                            0.07      117 gates
-Total                                  53.62
-====================================== ========= ==================================
+Release 1.3 drew an estimated 53.62 mW, of which 11.44 mW was logic. Its
+sign-off power by class is listed in the following table.
 
-Leakage is 1.52 mW, and the macros hold 1.42 mW of it, so a change of
-threshold voltage has nothing to recover. The power is recovered by
-clocking the macros and registers only in cycles in which they are used.
-The function, ports, clocks and every other target of section 10 stay
-as they are.
+============================================= ========= ==================================
+Part                                          mW        Note
+============================================= ========= ==================================
+SRAM macros, specification's power (estimate) 12.40     fixed for each instance
+SRAM macros, kit's Liberty (estimate)         29.78     2.36 mW of clock in each single-port
+                                                        macro, 4.72 mW in the event queue
+Flops                                         6.68      about 5,800 flops clocked every
+                                                        cycle draw 1.1 uW each
+Clock-tree buffers                            3.31      most of it charges the pins and
+                                                        wires of the ungated leaves
+Other cells                                   1.39      logic, hold and repair buffers
+Clock gates                                   0.07      117 gates
+Total (estimate)                              53.62
+============================================= ========= ==================================
+
+Of an estimated 1.52 mW of leakage the macros hold an estimated 1.42 mW,
+so a change of threshold voltage has nothing to recover. The power is
+recovered by clocking the macros and registers only in cycles in which
+they are used. The function, ports, clocks and every other target of
+section 10 stay as they are.
 
 11.2 SRAM clock gates
 ---------------------
 
-The kit's Liberty of each macro charges the same energy on every clock
-edge, whatever the chip enable is (1.345 pJ for fakeram_256x64). In the
+The abstracts' Liberty charges its fixed energy on every clock edge,
+whatever the chip enable is (1.345 pJ for fakeram_256x64). In the
 workload the chip enable is high in 25 to 26% of cycles at the tile SRAMs,
 in 13% at the mid SRAMs, and in 0.8% at each port of the event queue.
 
@@ -1189,10 +1274,9 @@ data is used in a later cycle is not disturbed by a stopped clock. In
 shift, ``scan_en`` opens every gate. In capture, ``scan_en`` is low and a
 gate passes the clock only in cycles with an access, as in function.
 
-The estimate of the saving rests on the kit's abstract SRAM model, which
-charges clock energy alone. The macros' Liberty part falls to about
-7.0 mW (duty times 2.36 mW, plus 0.13 mW of leakage in each macro). This
-is an estimate of the model, not of a memory.
+Because the abstracts' Liberty charges clock energy alone, the saving is
+an estimate too. The macros' Liberty part falls to an estimated 7.0 mW (duty times
+2.36 mW, plus an estimated 0.13 mW of leakage in each macro).
 
 11.3 Register clock gates
 -------------------------
@@ -1316,28 +1400,29 @@ draw about 1.6 uW each with their clock pins, about 0.1 mW together.
 --------------------------------
 
 The estimate after the recovery is listed in the following table. The
-specification's macro power is 1.5 mW for fakeram_256x64, 1.0 mW for
-fakeram7_256x32 and 0.8 mW each for fakeram7_128x64 and
-fakeregfile_64x64. The register and tree figures take an enable duty of
-0.25 for the new gates.
+specification's macro power, an estimate for each macro, is 1.5 mW for
+fakeram_256x64, 1.0 mW for fakeram7_256x32 and 0.8 mW each for
+fakeram7_128x64 and fakeregfile_64x64. The register and tree figures take
+an enable duty of 0.25 for the new gates. The rows marked as estimates
+rest on the SRAM models of section 11.1 in both columns.
 
-====================================== ========= ========= ======================
-Part                                   1.3 (mW)  Estimate  Basis
-====================================== ========= ========= ======================
-SRAM macros, specification's power     12.40     12.40     fixed
-SRAM macros, kit's Liberty             29.78     7.0       section 11.2
-Flops                                  6.68      4.8       2,315 more flops gated
-Clock-tree buffers                     3.31      2.3       their pins and leaves
-                                                           behind gates, SRAM
-                                                           clock pins behind gates
-Clock gates                            0.07      0.3       451 more gates
-Other cells                            1.39      1.4       hold buffers as at 1.3
-Total                                  53.62     28.2      budget 38.0
-Logic                                  11.44     8.8       budget 9.0
-====================================== ========= ========= ======================
+============================================= ========= ========= ======================
+Part                                          1.3 (mW)  Estimate  Basis
+============================================= ========= ========= ======================
+SRAM macros, specification's power (estimate) 12.40     12.40     fixed
+SRAM macros, kit's Liberty (estimate)         29.78     7.0       section 11.2
+Flops                                         6.68      4.8       2,315 more flops gated
+Clock-tree buffers                            3.31      2.3       their pins and leaves
+                                                                  behind gates, SRAM
+                                                                  clock pins behind gates
+Clock gates                                   0.07      0.3       451 more gates
+Other cells                                   1.39      1.4       hold buffers as at 1.3
+Total (estimate)                              53.62     28.2      budget 38.0
+Logic                                         11.44     8.8       budget 9.0
+============================================= ========= ========= ======================
 
-The total keeps 9.8 mW of margin. The logic estimate is not reliable to
-0.2 mW. Each new gate's clock pin charges about 0.5 uW with its wire,
+The estimated total keeps 9.8 mW of margin. The logic estimate is not
+reliable to 0.2 mW. Each new gate's clock pin charges about 0.5 uW with its wire,
 0.23 mW in all, the 612 lane registers load in about 60% of cycles, and
 the 81 APB registers run on the slower ``apb_pclk``. With these the
 logic comes to about 9.2 mW, while the event queue's and merge's gates,

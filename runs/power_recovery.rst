@@ -25,10 +25,19 @@ sign-off runs on it: ``signoff run signoff/odu_cae_wide.toml --only
 power,ir,slack`` and the whole ``make signoff-wide`` without ``--record``.
 The figures of release 1.3 ("before") come from the layout of commit
 ``e4b4d6b`` built again by ``make wide-gds`` in a clean checkout, whose
-sign-off power run gave the release's 53.62 mW again. The power tables are
-the output of ``scripts/power_breakdown.py`` (``make power-breakdown``) on
-each run's folder. No clean-checkout ``make signoff`` of the four levels
-and no ``--release`` run has been made with this RTL (section 9).
+sign-off power run gave the release's estimated 53.62 mW again. The power
+tables are the output of ``scripts/power_breakdown.py`` (``make
+power-breakdown``) on each run's folder. No clean-checkout ``make
+signoff`` of the four levels and no ``--release`` run has been made with
+this RTL (section 9).
+
+The macro part of the power rests on two models, so it is an estimate,
+and so is every figure below that includes it. The SRAM abstracts' typical
+Liberty charges a fixed energy on every clock edge, and the
+specification's macro power is a fixed figure for each macro
+(specification, section 11.7), which the IR drop run also uses. Neither
+is measured on a memory. Those figures are marked as estimates. The logic
+power is the total less the macro part and leaves both models out.
 
 2. Verdict of the Trial's Sign-off
 ==================================
@@ -47,13 +56,13 @@ of the level, and it has no row of the new ``logic_power_mw``. A
 ==================================== ============ ============ ==========
 Figure                               Release 1.3  Trial 5      Limit
 ==================================== ============ ============ ==========
-Power at TT, mW                      53.62        27.70        38.0
+Power at TT, mW (estimate)           53.62        27.70        38.0
 Logic power (power less macro), mW   11.44        8.28         9.0
-Macro power (report), mW             42.18        19.42
+Macro power (report), mW (estimate)  42.18        19.42
 Setup slack, func SS, ps             +42.2        +55.4        0
 Hold slack, func FF, ps              +9.8         +9.0         0
 Hold slack, func SS, ps                           +26.4        0
-IR drop, % of VDD                    1.89         0.91         2
+IR drop, % of VDD (estimate)         1.89         0.91         2
 SLVT share, %                        6.9          5.8          28
 Start utilization, %                 -            52.83        52.5-53.5
 Placed utilization, %                57.02        54.87
@@ -70,37 +79,37 @@ starts at 53% (specification, section 7.3).
 3. Power by Class
 =================
 
-==================================== ============ ============
-Part (mW)                            Release 1.3  Trial 5
-==================================== ============ ============
-SRAM macros, specification's power   12.40        12.40
-SRAM macros, kit's Liberty           29.78        7.02
-Flops                                6.68         3.90
-Clock-tree buffers                   3.31         2.80
-Clock gates                          0.07         0.51
-Other cells                          1.39         1.07
-Total                                53.62        27.70
-==================================== ============ ============
+============================================= ============ ============
+Part (mW)                                     Release 1.3  Trial 5
+============================================= ============ ============
+SRAM macros, specification's power (estimate) 12.40        12.40
+SRAM macros, kit's Liberty (estimate)         29.78        7.02
+Flops                                         6.68         3.90
+Clock-tree buffers                            3.31         2.80
+Clock gates                                   0.07         0.51
+Other cells                                   1.39         1.07
+Total (estimate)                              53.62        27.70
+============================================= ============ ============
 
-Leakage is 1.51 mW of the trial's total. The macros' Liberty part fell by
-the duty of their clocks, as section 11.2 of the specification estimated
-(7.0 mW). The clock gates' 0.51 mW is that of 561 gates with their clock
-pins.
+Leakage is an estimated 1.51 mW of the trial's total. The macros'
+Liberty part fell by the duty of their clocks, as section 11.2 of the
+specification estimated (7.0 mW). The clock gates' 0.51 mW is that of
+561 gates with their clock pins.
 
 4. Power by Unit
 ================
 
 Liberty power only; the specification's macro power is not split by unit.
 
-================= ======= ======= ========= ========= ========= =========
+================= ======= ======= ========= ========= ========= ===============
 Unit              Flops   Gated   Gated     Flop mW   Flop mW   Total mW
                           at 1.3  trial 5   at 1.3    trial 5   trial 5
-================= ======= ======= ========= ========= ========= =========
-Tiles             3,484   1,536   2,624     2.40      1.40      7.43
-Mid               1,272   512     838       0.88      0.54      1.43
+================= ======= ======= ========= ========= ========= ===============
+Tiles             3,484   1,536   2,624     2.40      1.40      7.43 (estimate)
+Mid               1,272   512     838       0.88      0.54      1.43 (estimate)
 Sweep lanes       988     0       612       1.13      0.65      0.65
 Intake FIFOs      2,356   2,304   2,304     0.07      0.07      0.09
-Event queue       989     351     819       0.71      0.19      0.36
+Event queue       989     351     819       0.71      0.19      0.36 (estimate)
 Bank scheduler    348     0       0         0.39      0.39      0.39
 Counters          321     0       300       0.35      0.02      0.03
 Backward port     152     0       0         0.29      0.28      0.28
@@ -111,10 +120,11 @@ Event merge       67      0       64        0.07      0.00      0.00
 Spares            59      0       0         0.07      0.06      0.06
 Top level                                                       1.47
 Clock tree                                                      2.80
-================= ======= ======= ========= ========= ========= =========
+================= ======= ======= ========= ========= ========= ===============
 
-The clock tree drew 3.31 mW at release 1.3. The tiles' total holds 5.97 mW of macro Liberty power (19.95 mW at 1.3),
-the mid units' 0.88 mW (4.98 mW) and the event queue's 0.17 mW (4.85 mW).
+The clock tree drew 3.31 mW at release 1.3. The tiles' total holds
+5.97 mW of macro Liberty power (19.95 mW at 1.3), the mid units' 0.88 mW
+(4.98 mW) and the event queue's 0.17 mW (4.85 mW), all of them estimates.
 The breakdown finds 59 spare flops in trial 5 against 61 at release 1.3;
 the cause was not looked into. The top level's 1.47 mW (1.38 mW at
 1.3) is that of the hold and repair buffers and logic outside the units.
@@ -211,7 +221,8 @@ the placement estimate, 9.6 ps at the 99th percentile and 26.8 ps at
 worst; the worst extracted hold there is +16.6 ps, at the event queue's
 ``wdata_in[16]``.
 
-The sign-off IR drop is 0.91% (6.35 mV), against 1.89% at release 1.3.
+The sign-off IR drop, an estimate, is 0.91% (6.35 mV), against 1.89% at
+release 1.3.
 
 8. Trials
 =========
@@ -220,20 +231,21 @@ Each trial is a whole layout and a sign-off power run; the rows are in
 ``runs/runs.csv``. Logic power is the power less the report's macro
 power.
 
-======= ================================================ ======== ======== ========= =========
-Trial   Change                                           Power    Logic    Setup SS  Hold
-                                                         mW       mW       ps        ps
-======= ================================================ ======== ======== ========= =========
-1.3     release 1.3                                      53.62    11.44    +42.2     +9.8
-1       SRAM gates (ICGx1, at the leaf) and inferred     28.76    9.34     +67.6     +9.8
+======= ================================================ ========== ======== ========= =========
+Trial   Change                                           Power      Logic    Setup SS  Hold
+                                                         mW         mW       ps        ps
+                                                         (estimate)
+======= ================================================ ========== ======== ========= =========
+1.3     release 1.3                                      53.62      11.44    +42.2     +9.8
+1       SRAM gates (ICGx1, at the leaf) and inferred     28.76      9.34     +67.6     +9.8
         gates; event queue write clock missed
-2       SRAM gates ICGx4 hung one buffer above the       28.68    9.26     +60.8     +9.8
+2       SRAM gates ICGx4 hung one buffer above the       28.68      9.26     +60.8     +9.8
         leaf; write clock gated
-3       counter gates of the RTL, outline re-sized       28.15    8.73     +39.0     +9.1
-4       counters in registers of their own (whole        28.53    9.11     +44       +9
+3       counter gates of the RTL, outline re-sized       28.15      8.73     +39.0     +9.1
+4       counters in registers of their own (whole        28.53      9.11     +44       +9
         sign-off: goals failed on logic power)
-5       write data gates of the bank ports               27.70    8.28     +55.4     +9.0
-======= ================================================ ======== ======== ========= =========
+5       write data gates of the bank ports               27.70      8.28     +55.4     +9.0
+======= ================================================ ========== ======== ========= =========
 
 Trials 3 and 4 differ in how the counters are written, not in what is
 gated; their clock-tree power differed by 0.27 mW (2.88 and 3.15 mW). The
