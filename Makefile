@@ -53,10 +53,10 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
               $(if $(SYNTH_KIT),$(KIT_FILES))
 
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
-        check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal view-level views-fails \
+        check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal views-wide-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
-        wide-rtl wide-synth wide-place wide wide-gds wide-metal-rtl wide-metal-synth wide-metal-patch wide-metal wide-metal-gds equivalence-wide equivalence-wide-metal equivalence-against-metal wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
-        signoff-tall signoff-wide power-breakdown gate-report gate-report-wide
+        wide-rtl wide-synth wide-place wide wide-gds wide-metal-rtl wide-metal-synth wide-metal-patch wide-metal wide-metal-gds equivalence-wide equivalence-wide-metal equivalence-against-metal equivalence-wide-metal-eco equivalence-of wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
+        signoff-tall signoff-wide signoff-wide-levels signoff-wide-metal power-breakdown gate-report gate-report-wide
 
 all: place
 
@@ -144,8 +144,9 @@ gds: route
 # ===========================================================================
 
 # Level frozen takes the routed database on the installed kit, levels eco
-# and metal their ECO databases on the updated kit in build/kit, and level
-# wide the wide block's routed database on the same kit.
+# and metal their ECO databases on the updated kit in build/kit, level
+# wide the wide block's routed database on the same kit, and level
+# wide_metal the wide block's metal ECO database.
 VIEW_LEVEL         ?= frozen
 VIEW_CORNERS       := ss tt ff
 VIEW_MODES         := func shift
@@ -168,6 +169,11 @@ VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
 else ifeq ($(VIEW_LEVEL),wide)
 VIEW_DB      := $(WIDE_DIR)/9_route.odb
 VIEW_GDS     := $(WIDE_DIR)/$(TOP).gds
+VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib
+VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
+else ifeq ($(VIEW_LEVEL),wide_metal)
+VIEW_DB      := build/wide_metal/10_metal.odb
+VIEW_GDS     := build/wide_metal/$(TOP)_wide_metal.gds
 VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib
 VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
 else ifeq ($(VIEW_LEVEL),frozen)
@@ -198,7 +204,7 @@ $(VIEW_ENV) python3 scripts/check_views.py --dir $(1) --top $(TOP) \
     --timer '$(VIEW_TIMER_CMD)' --layout '$(VIEW_LAYOUT_CMD)' --harmless $(VIEW_HARMLESS)
 endef
 
-views: views-frozen views-eco views-metal views-wide
+views: views-frozen views-eco views-metal views-wide views-wide-metal
 
 # The views are written from the database and GDS that the build left and
 # remake neither, so a missing input stops the level. The ECO database
@@ -215,9 +221,13 @@ views-metal:
 views-wide:
 	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=wide
 
+views-wide-metal:
+	@$(MAKE) --no-print-directory view-level VIEW_LEVEL=wide_metal
+
 view-level:
-	@test "$(VIEW_LEVEL)" = frozen -o "$(VIEW_LEVEL)" = eco -o "$(VIEW_LEVEL)" = metal -o "$(VIEW_LEVEL)" = wide || \
-	    { echo "views: VIEW_LEVEL is frozen, eco, metal or wide"; exit 1; }
+	@test "$(VIEW_LEVEL)" = frozen -o "$(VIEW_LEVEL)" = eco -o "$(VIEW_LEVEL)" = metal -o "$(VIEW_LEVEL)" = wide \
+	    -o "$(VIEW_LEVEL)" = wide_metal || \
+	    { echo "views: VIEW_LEVEL is frozen, eco, metal, wide or wide_metal"; exit 1; }
 	@missing="$(strip $(foreach file,$(VIEW_DB) $(VIEW_GDS) $(VIEW_RULES) $(VIEW_LIB_DIR),$(if $(wildcard $(file)),,$(file))))"; \
 	    test -z "$$missing" || { echo "views $(VIEW_LEVEL): missing $$missing"; exit 1; }
 	@mkdir -p $(VIEW_DIR)/work $(VIEW_DIR)/logs
@@ -459,6 +469,24 @@ equivalence-against-metal:
 	@echo "$$EQ_JOB" > $(EQ_DIR)/job.yaml
 	@( $(EQ_CMD) ) > $(EQ_DIR)/run.log 2>&1; status=$$?; tail -2 $(EQ_DIR)/run.log; exit $$status
 
+# Metal revision 2's ECO netlist against its patched RTL, with the hints
+# of the patched RTL's synthesis and the used spare flops under the names
+# that synthesis gives their registers
+equivalence-wide-metal-eco: kit wide-metal-rtl
+	@$(MAKE) --no-print-directory wide-metal-synth
+	@$(MAKE) --no-print-directory equivalence-of $(WIDE_METAL_VARS) EQ_DIR=build/equivalence/wide_metal_eco \
+	    EQ_NETLIST=$(WIDE_METAL_DIR)/10_metal.v EQ_SPARES=$(WIDE_METAL_DIR)/spares_used.tsv \
+	    EQ_REGISTERS=wide_metal/registers.tsv
+
+equivalence-of:
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)
+	@$(EQ_REF_CMD) > $(EQ_DIR)/ref.log 2>&1
+	@tclsh scripts/drop_port.tcl scan_out $(EQ_NETLIST) $(EQ_DIR)/dropped.v
+	@python3 scripts/spare_names.py $(EQ_DIR)/dropped.v $(EQ_SPARES) $(EQ_REGISTERS) $(EQ_INPUTS)/net.v
+	@cp -r $(SYNTH_DIR)/hints $(EQ_INPUTS)/stages
+	@echo "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+	@( $(EQ_CMD) ) > $(EQ_DIR)/run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; exit $$status
+
 # The picture with the wide block's own folders, so that make finds its
 # stages current and rebuilds none from the tall netlist
 wide-picture: kit wide-rtl
@@ -525,9 +553,11 @@ wide-metal: kit wide-metal-patch $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def
 	@$(STAGE) wide-metal -s $(WIDE_METAL_DIR)/10_metal.sha -l $(WIDE_METAL_DIR)/logs/10_metal.log \
 	    -o $(WIDE_METAL_DIR)/10_metal.odb $(WIDE_METAL_DIR)/10_metal.def $(WIDE_METAL_DIR)/10_metal.v \
 	       $(WIDE_METAL_DIR)/change_list.txt \
-	    -i $(ECO_COMMON) flow/metal_eco.tcl flow/$(WIDE_BLOCK)/settings.tcl $(WIDE_PATCH_DIR)/patch.tcl \
+	    -i $(ECO_COMMON) flow/metal_eco.tcl flow/$(WIDE_BLOCK)/settings.tcl flow/$(WIDE_BLOCK)/metal_settings.tcl \
+	       $(WIDE_PATCH_DIR)/patch.tcl \
 	       scripts/metal_change_list.py $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def \
-	    -c 'FLOW_BLOCK=$(WIDE_BLOCK) ECO_DIR=$(WIDE_METAL_DIR) METAL_STAGE=10_metal FLOW_DB_IN=$(WIDE_DIR)/9_route.odb \
+	    -c 'FLOW_BLOCK=$(WIDE_BLOCK) METAL_SETTINGS=flow/$(WIDE_BLOCK)/metal_settings.tcl ECO_DIR=$(WIDE_METAL_DIR) \
+	            METAL_STAGE=10_metal FLOW_DB_IN=$(WIDE_DIR)/9_route.odb \
 	            PATCH_TCL=$(WIDE_PATCH_DIR)/patch.tcl $(PNR_CMD) flow/metal_eco.tcl && \
 	        python3 scripts/metal_change_list.py --start $(WIDE_DIR)/9_route.def --final $(WIDE_METAL_DIR)/10_metal.def \
 	            --spares $(WIDE_METAL_DIR)/spares_used.tsv --ties $(WIDE_METAL_DIR)/tie_offs_removed.tsv \
@@ -641,6 +671,7 @@ SIGNOFF_OUT       ?= build/signoff/full
 SIGNOFF_ECO_OUT   ?= build/signoff/eco
 SIGNOFF_METAL_OUT ?= build/signoff/metal
 SIGNOFF_WIDE_OUT  ?= build/signoff/wide
+SIGNOFF_WIDE_METAL_OUT ?= build/signoff/wide_metal
 SIGNOFF_LOCK      := build/signoff/run.lock
 SIGNOFF_ARGS      ?=
 
@@ -648,7 +679,8 @@ SIGNOFF_ARGS      ?=
 # and corner. The tall chain takes the frozen design on the installed kit,
 # then the kit-update ECO and metal revision 1 on the updated kit, one
 # after the other. The wide block depends on none of them, so make -j2
-# signoff runs its chain beside the tall one. A sign-off run can take more
+# signoff runs its chain, the wide derivative and then its metal revision
+# 2, beside the tall one. A sign-off run can take more
 # than 20 GB, and two side by side ran out of the machine's 47 GB, so each
 # run waits for SIGNOFF_LOCK and they go one at a time while the flows of
 # both chains go on. The kit, the patched RTL and the cell models are made
@@ -656,7 +688,7 @@ SIGNOFF_ARGS      ?=
 # The checks remake nothing, so that an RTL edited after the build does
 # not rebuild the layout under the sign-off. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv for each level.
-signoff: signoff-tall signoff-wide
+signoff: signoff-tall signoff-wide-levels
 
 signoff-tall: gds kit metal-rtl $(CELL_MODELS)
 	@status=0; \
@@ -681,6 +713,22 @@ signoff-wide: kit wide-rtl $(CELL_MODELS)
 	        check-sram-spacing-wide check-banned-wide check-gates-wide sram-gate-bench counter-gate-bench \
 	        hold-report-wide gate-report-wide views-wide || status=1; \
 	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(WIDE_BLOCK).toml --out $(SIGNOFF_WIDE_OUT) $(SIGNOFF_ARGS) || status=1; \
+	    exit $$status
+
+# The wide block's two levels one after the other, since metal revision 2
+# starts from the wide block's routed layout
+signoff-wide-levels:
+	@status=0; \
+	    $(MAKE) --no-print-directory signoff-wide || status=1; \
+	    $(MAKE) --no-print-directory signoff-wide-metal || status=1; \
+	    exit $$status
+
+signoff-wide-metal: kit wide-metal-rtl $(CELL_MODELS)
+	@status=0; \
+	    $(MAKE) --no-print-directory wide-metal-synth wide-metal-gds || status=1; \
+	    $(MAKE) --no-print-directory -k checks-wide-metal equivalence-wide-metal-eco views-wide-metal || status=1; \
+	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(WIDE_BLOCK)_metal.toml \
+	        --out $(SIGNOFF_WIDE_METAL_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
 
 # ===========================================================================

@@ -4,6 +4,9 @@
 
 source flow/eco_setup.tcl
 source flow/settings.tcl
+if {[info exists ::env(METAL_SETTINGS)]} {
+    source $::env(METAL_SETTINGS)
+}
 source $::env(PATCH_TCL)
 
 # Metal revision 1 is stage 11 of the tall block, after the kit-update ECO
@@ -572,12 +575,29 @@ dict for {port net} $input_net {
 }
 set buffer_master $spare_buffer$spare_suffix
 set buffered {}
-set reach [expr {round($spare_buffer_reach * $dbu)}]
 set far   [expr {round($spare_far_load * $dbu)}]
+
+# A patch flop's output settles early in the cycle, so a block may let its
+# buffer stand further off.
+if {![info exists spare_flop_buffer_reach]} {
+    set spare_flop_buffer_reach $spare_buffer_reach
+}
+set flop_outputs {}
+dict for {name inst} $assignment {
+    if {[string match $spare_flop* [[$inst getMaster] getName]]} {
+        dict set flop_outputs [[[$inst findITerm QN] getNet] getName] 1
+    }
+}
+
 dict for {net_name loads} $patch_loads {
     set net [$block findNet $net_name]
     if {[string match spare_*_low_* $net_name] || [$net getSigType] ne "SIGNAL"} continue
     if {[dict exists $d_pin_nets $net_name]} continue
+    set reach_um $spare_buffer_reach
+    if {[dict exists $flop_outputs $net_name]} {
+        set reach_um $spare_flop_buffer_reach
+    }
+    set reach [expr {round($reach_um * $dbu)}]
     set source [driver_xy $net]
     set moved {}
     foreach iterm $loads {
@@ -598,7 +618,7 @@ dict for {net_name loads} $patch_loads {
         incr index
     }
     if {$best_index < 0} {
-        puts "metal: no spare buffer within $spare_buffer_reach um of the driver of $net_name"
+        puts "metal: no spare buffer within $reach_um um of the driver of $net_name"
         continue
     }
     set buffer [lindex [dict get $free $buffer_master] $best_index]

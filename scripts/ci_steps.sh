@@ -86,6 +86,7 @@ mkdir -p build/ci/groups
 step kit       make kit
 step metal-rtl make metal-rtl
 step wide-rtl  make wide-rtl
+step wide-metal-rtl make wide-metal-rtl
 
 # ===========================================================================
 # Wide level
@@ -109,8 +110,16 @@ wide_steps() {
     step equivalence-wide make equivalence-wide EQ_STAGE=5_scan_stitch THREADS=4
     step early-wide     signoff_step build/ci/early_wide.log signoff/odu_cae_wide.toml \
         --early build/wide/5_scan_stitch.def --out build/ci/early_wide -j 4
+    step early-wide-metal signoff_step build/ci/early_wide_metal.log signoff/odu_cae_wide_metal.toml \
+        --early build/wide/5_scan_stitch.def --out build/ci/early_wide_metal -j 4
 }
 start_group wide wide_steps
+
+# Metal revision 2 of the wide block changes metal alone, so its early run
+# above judges the wide block's placed DEF with the patched RTL as its
+# design. Its function checks go beside the other groups.
+start_group function-wide-metal step function-wide-metal signoff_step build/ci/function_wide_metal.log \
+    signoff/odu_cae_wide_metal.toml --only design,bench,coverage,mutants --out build/ci/function_wide_metal -j 4
 
 # ===========================================================================
 # Tall levels
