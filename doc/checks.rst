@@ -555,7 +555,120 @@ clear left out of the adding           counter 2 reads 12 where the model holds 
 counters' enables                      cycle 132
 ====================================== ==================================================
 
-12. Run Times
+12. Metal Revision 2 of the Wide Derivative
+===========================================
+
+``odu_cae_wide_metal`` adds force AIS to the wide derivative by a
+metal-only ECO on the spare cells of its generic reserve (specification,
+section 10.1). The ECO starts from the wide block's routed layout and writes
+``build/wide_metal/10_metal.def`` and ``10_metal.v``. The level's RTL,
+bench and model are the wide derivative's with the patches of
+``wide_metal/``, which ``make wide-metal-rtl`` writes to
+``build/wide_metal/source`` with their design description. The level is
+checked by the scripts of the wide derivative, each with the faulty input
+of its tall counterpart. The used spare flops keep their chain links, so
+the netlist shifts through the wide block's chain list
+(``build/wide/scan_chains.txt``). The four-state runs and the bench runs
+of the layout targets take the level's design description. The ECO check
+compares ``10_metal.def`` with ``build/wide/9_route.def``, so that the
+macros, ports and outline are judged as well as the banned cells and the
+SLVT share. The gate check holds the netlist to the wide block's clock
+gates: every gate must take its test enable from ``scan_en``, and every
+SRAM clock pin must hang on a gate of its own.
+
+The targets and the faults of their faulty inputs are listed in the
+following table. The faulty input of each target is made by adding
+``-fails`` to its name, and its script is kept in ``tests/cases``.
+``make checks-wide-metal`` runs the six checks and
+``make checks-wide-metal-fails`` the six faulty inputs.
+
+================================= ============================ ==========================================
+Target                            Reads                        Fault
+================================= ============================ ==========================================
+``scan-shift-wide-metal``         ``10_metal.v``, wide chain   ``scan_swap_fault.py``: scan inputs of
+                                  list                         flop 500 of chain 0 and flop 900 of
+                                                               chain 1 swapped
+``four-state-wide-metal``         patched RTL,                 ``lost_reset_fault.py``: reset of the
+                                  ``10_metal.v``               FIFO count of ``cmd_port`` removed from
+                                                               the patched RTL
+``check-targets-wide-metal``      ``10_metal.def``, patched    ``slvt_fault.py``: RVT cells renamed to
+                                  RTL and bench                SLVT until SLVT makes up 29%
+``check-sram-spacing-wide-metal`` ``odu_cae_wide_metal.gds``   ``sram_gap_fault.py``: wire on
+                                                               ``rd_out[4]`` moved 12 nm into the gap
+                                                               and a write data wire narrowed to 24 nm
+``check-eco-wide-metal``          ``10_metal.def``,            ``eco_faults.py``: a scan flop at SLVT,
+                                  ``build/wide/9_route.def``   an SRAM moved 1.08 um and a signal port
+                                                               0.54 um
+``check-gates-wide-metal``        ``10_metal.v``               ``gate_faults.py``: four copies, a test
+                                                               enable on a constant and on a tie cell,
+                                                               an SRAM clock pin on the ungated clock,
+                                                               and an SRAM gate enabled from the D side
+                                                               of its register
+================================= ============================ ==========================================
+
+The wide block fixes all its ports, so ``check-eco-wide-metal-fails``
+gives ``eco_faults.py`` the status ``FIXED``, and the script moves the
+first fixed signal port. Without the argument it moves the first placed
+port, as for the tall ECO. The level's design description names its RTL
+by path, so the copy of ``four-state-wide-metal-fails`` holds the
+patched RTL, bench and model with a description of its own, made by
+``scripts/metal_design.py``.
+
+The results come from the build of release 1.4 (``runs/release_1_4.rst``)
+with the level's patched sources, layout and GDS added, made from the
+working tree at commit ``623582a``. The targets ran on 3 CPUs
+(``CHECK_CPUS=12-14``, ``THREADS=3``). ``make checks-wide-metal`` passed
+in 61 s and ``make checks-wide-metal-fails`` in 55 s. The results of the
+checks are given in the following table.
+
+================================= ================================================
+Target                            Result
+================================= ================================================
+``scan-shift-wide-metal``         9 chains of 273 to 1,453 flops pass in 3,162
+                                  shift cycles, with the 2 spare flops that the
+                                  ECO uses
+``four-state-wide-metal``         ``reset_core`` passes on the patched RTL and on
+                                  ``10_metal.v``, 86,561 cycles each
+``check-targets-wide-metal``      SLVT 5.8% (2,863 of 49,476), backward response
+                                  5 cycles, sweep 983 cycles (hold), 13 of 13
+                                  bench runs with ``force_ais``
+``check-sram-spacing-wide-metal`` no violation, with 284 gaps inside the
+                                  abstracts and 11 bare pins
+``check-eco-wide-metal``          5 of 5 pass: no banned cell, the 11 SRAMs, 486
+                                  ports and outline unchanged, SLVT 5.8%
+``check-gates-wide-metal``        136 RTL, 12 SRAM and 413 inferred clock gates
+                                  pass, as in the wide block's ``9_route.v``
+================================= ================================================
+
+The failures of the faulty inputs are given in the following table. Each
+failed as aimed.
+
+======================================= ==========================================
+Target                                  Failure
+======================================= ==========================================
+``scan-shift-wide-metal-fails``         chains 0 and 1 fail, and 2 to 8 pass.
+                                        ``scan_out[0]`` shows ``scan_in[1]`` after
+                                        1,850 cycles and ``scan_out[1]`` shows
+                                        ``scan_in[0]`` after 1,037
+``four-state-wide-metal-fails``         40 failure lines, all unknown values, the
+                                        first ``cmd0_valid`` at cycle 33
+``check-targets-wide-metal-fails``      11,486 RVT cells renamed, SLVT share 29.0%
+                                        fails, and both figures pass
+``check-sram-spacing-wide-metal-fails`` one spacing violation, 12 nm at (139.096,
+                                        9.852) um on ``rd_out[4]`` of
+                                        ``g_tile[3].u_state_bank``, one width
+                                        violation, 24 nm at (41.022, 48.546) um on
+                                        ``wdata_in[1]`` of ``u_event_queue.u_sram``,
+                                        and no other
+``check-eco-wide-metal-fails``          banned cells (one ``SDFHx1_ASAP7_75t_SL``),
+                                        macros (``g_mid[0].u_mid_sram``) and ports
+                                        (``apb_paddr[0]``) fail, outline and SLVT
+                                        share pass
+``check-gates-wide-metal-fails``        the netlist passes, and each of the four
+                                        copies fails on its own fault alone
+======================================= ==========================================
+
+13. Run Times
 =============
 
 The run times of the targets, with the machine shared with other jobs,

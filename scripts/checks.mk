@@ -18,6 +18,15 @@ WIDE_GDS       := $(WIDE_DIR)/$(TOP).gds
 WIDE_CHAINS    := $(WIDE_DIR)/scan_chains.txt
 CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 
+# Metal revision 2 of the wide derivative. The Makefile sets its folders
+# after it includes this file, so these names expand late and the
+# prerequisites that use them are written with $$ and expanded a second time.
+WIDE_METAL_NETLIST = $(WIDE_METAL_DIR)/10_metal.v
+WIDE_METAL_DEF     = $(WIDE_METAL_DIR)/10_metal.def
+WIDE_METAL_GDS     = $(WIDE_METAL_DIR)/$(TOP)_wide_metal.gds
+
+.SECONDEXPANSION:
+
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails check-targets check-targets-fails \
         cmd-port-bench cmd-port-bench-fails handshake-bench handshake-bench-fails bank-port-bench bank-port-bench-fails \
         sram-gate-bench sram-gate-bench-fails counter-gate-bench counter-gate-bench-fails \
@@ -25,7 +34,11 @@ CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
         bench-list-peak-fails bench-mutant-fails \
         check-eco check-eco-fails scan-shift-eco scan-shift-metal four-state-metal check-eco-metal \
         check-sram-spacing-metal \
-        scan-shift-wide four-state-wide check-targets-wide check-sram-spacing-wide check-banned-wide check-banned-wide-fails
+        scan-shift-wide four-state-wide check-targets-wide check-sram-spacing-wide check-banned-wide check-banned-wide-fails \
+        scan-shift-wide-metal four-state-wide-metal check-targets-wide-metal check-sram-spacing-wide-metal \
+        check-eco-wide-metal check-gates-wide-metal scan-shift-wide-metal-fails four-state-wide-metal-fails \
+        check-targets-wide-metal-fails check-sram-spacing-wide-metal-fails check-eco-wide-metal-fails \
+        check-gates-wide-metal-fails checks-wide-metal checks-wide-metal-fails
 
 # The checks read the netlists and layout that the build left and remake
 # none of them, so a missing input stops the target.
@@ -63,27 +76,41 @@ scan-shift-metal: $(METAL_DIR)/11_metal.v $(CHAIN_LIST) $(CELL_MODELS)
 scan-shift-wide: $(WIDE_NETLIST) $(WIDE_CHAINS) $(CELL_MODELS)
 	@$(call scan_shift,$(WIDE_NETLIST),$(CHECKS_DIR)/scan_shift_wide,$(WIDE_CHAINS))
 
-# The copy swaps the scan inputs of a flop of chain 0 and one of chain 1.
-# The target passes only if the shift fails on exactly those two chains.
+# Metal revision 2 keeps the wide block's chains, its used spare flops
+# included.
+scan-shift-wide-metal: $$(WIDE_METAL_NETLIST) $(WIDE_CHAINS) $(CELL_MODELS)
+	@$(call scan_shift,$(WIDE_METAL_NETLIST),$(CHECKS_DIR)/scan_shift_wide_metal,$(WIDE_CHAINS))
+
+# scan_shift_fails NETLIST, CHAIN LIST, FOLDER: the shift of a copy of
+# NETLIST that swaps the scan inputs of a flop of chain 0 and one of
+# chain 1. It passes only if the shift fails on exactly those two chains.
+define scan_shift_fails
+mkdir -p $(3)
+python3 tests/cases/scan_swap_fault.py $(1) $(2) $(3)/$(notdir $(1))
+$(call scan_shift,$(3)/$(notdir $(1)),$(3),$(2)) \
+    > $(3)/check.log; status=$$?; \
+    cat $(3)/check.log; \
+test $$status -eq 1 && \
+grep -q '^scan_shift: 7 chains passed, 2 failed' $(3)/check.log && \
+grep -q '^scan_shift: FAIL chain 0 ' $(3)/check.log && \
+grep -q '^scan_shift: FAIL chain 1 ' $(3)/check.log && \
+echo "scan_shift failed on chains 0 and 1, as expected"
+endef
+
 scan-shift-fails: $(FINAL_NETLIST) $(CHAIN_LIST) $(CELL_MODELS)
-	@mkdir -p $(CHECKS_DIR)/scan_shift_fault
-	@python3 tests/cases/scan_swap_fault.py $(FINAL_NETLIST) $(CHAIN_LIST) $(CHECKS_DIR)/scan_shift_fault/9_route.v
-	@$(call scan_shift,$(CHECKS_DIR)/scan_shift_fault/9_route.v,$(CHECKS_DIR)/scan_shift_fault) \
-	    > $(CHECKS_DIR)/scan_shift_fault/check.log; status=$$?; \
-	    cat $(CHECKS_DIR)/scan_shift_fault/check.log; \
-	test $$status -eq 1 && \
-	grep -q '^scan_shift: 7 chains passed, 2 failed' $(CHECKS_DIR)/scan_shift_fault/check.log && \
-	grep -q '^scan_shift: FAIL chain 0 ' $(CHECKS_DIR)/scan_shift_fault/check.log && \
-	grep -q '^scan_shift: FAIL chain 1 ' $(CHECKS_DIR)/scan_shift_fault/check.log && \
-	echo "scan_shift failed on chains 0 and 1, as expected"
+	@$(call scan_shift_fails,$(FINAL_NETLIST),$(CHAIN_LIST),$(CHECKS_DIR)/scan_shift_fault)
+
+scan-shift-wide-metal-fails: $$(WIDE_METAL_NETLIST) $(WIDE_CHAINS) $(CELL_MODELS)
+	@$(call scan_shift_fails,$(WIDE_METAL_NETLIST),$(WIDE_CHAINS),$(CHECKS_DIR)/scan_shift_fault_wide_metal)
 
 # ===========================================================================
 # Four states
 # ===========================================================================
 
-# four_state LABEL, SIMULATION COMMAND, MORE OPTIONS
+# four_state LABEL, SIMULATION COMMAND, MORE OPTIONS, DESIGN: design.json
+# unless a fourth is given
 define four_state
-python3 scripts/four_state.py --design design.json --runs reset_core --timeout $(CHECK_TIMEOUT) \
+python3 scripts/four_state.py --design $(or $(4),design.json) --runs reset_core --timeout $(CHECK_TIMEOUT) \
     --label $(1) --out $(CHECKS_DIR)/four_state/$(1) $(3) \
     -- $(CHECK_PIN) $(call $(2),$(CHECKS_DIR)/four_state/$(1)/files.f,odu_cae_tb,$(THREADS))
 endef
@@ -117,17 +144,43 @@ four-state-wide: $(WIDE_NETLIST) $(WIDE_DESIGN) $(CELL_MODELS)
 	    -- $(CHECK_PIN) $(call SIM_GATE_RUN,$(CHECKS_DIR)/four_state/wide_netlist/files.f,odu_cae_tb,$(THREADS)); netlist=$$?; \
 	test $$rtl -eq 0 -a $$netlist -eq 0
 
-# The copy of the RTL leaves the FIFO count of cmd_port without a reset.
-# The target passes only if the run fails on an unknown command valid.
+# Metal revision 2: the level's patched RTL, and its netlist with the
+# level's bench
+four-state-wide-metal: $$(WIDE_METAL_NETLIST) $$(WIDE_METAL_DESIGN) $(CELL_MODELS)
+	@$(call four_state,wide_metal_rtl,SIM_RUN,,$(WIDE_METAL_DESIGN)); rtl=$$?; \
+	$(call four_state,wide_metal_netlist,SIM_GATE_RUN,--netlist $(WIDE_METAL_NETLIST) $(CELL_MODELS),$(WIDE_METAL_DESIGN)); \
+	    netlist=$$?; \
+	test $$rtl -eq 0 -a $$netlist -eq 0
+
+# four_state_fails LABEL, MORE OPTIONS, DESIGN: the run on a copy of the
+# RTL that leaves the FIFO count of cmd_port without a reset. It passes only
+# if the run fails on an unknown command valid.
+define four_state_fails
+$(call four_state,$(1),SIM_RUN,$(2),$(3)) \
+    > $(CHECKS_DIR)/four_state/$(1).log; status=$$?; \
+    cat $(CHECKS_DIR)/four_state/$(1).log; \
+test $$status -eq 1 && \
+grep -q '^four_state: FAIL $(1) reset_core: .* first: .*cmd[01]_valid is unknown' \
+    $(CHECKS_DIR)/four_state/$(1).log && \
+echo "four_state failed on an unknown command valid, as expected"
+endef
+
 four-state-fails:
 	@python3 tests/cases/lost_reset_fault.py rtl $(CHECKS_DIR)/four_state/lost_reset_rtl
-	@$(call four_state,lost_reset,SIM_RUN,--rtl-dir $(CHECKS_DIR)/four_state/lost_reset_rtl) \
-	    > $(CHECKS_DIR)/four_state/lost_reset.log; status=$$?; \
-	    cat $(CHECKS_DIR)/four_state/lost_reset.log; \
-	test $$status -eq 1 && \
-	grep -q '^four_state: FAIL lost_reset reset_core: .* first: .*cmd[01]_valid is unknown' \
-	    $(CHECKS_DIR)/four_state/lost_reset.log && \
-	echo "four_state failed on an unknown command valid, as expected"
+	@$(call four_state_fails,lost_reset,--rtl-dir $(CHECKS_DIR)/four_state/lost_reset_rtl)
+
+# The design description of metal revision 2 names its RTL by path, so the
+# copy holds the level's bench and model too and a description of its own,
+# made as make wide-metal-rtl makes the level's.
+LOST_RESET_WIDE_METAL := $(CHECKS_DIR)/four_state/lost_reset_wide_metal_source
+
+four-state-wide-metal-fails: $$(WIDE_METAL_DESIGN)
+	@rm -rf $(LOST_RESET_WIDE_METAL) && mkdir -p $(LOST_RESET_WIDE_METAL)
+	@python3 tests/cases/lost_reset_fault.py $(WIDE_METAL_SOURCE)/rtl $(LOST_RESET_WIDE_METAL)/rtl
+	@cp -r $(WIDE_METAL_SOURCE)/tb $(WIDE_METAL_SOURCE)/model $(LOST_RESET_WIDE_METAL)/
+	@python3 scripts/metal_design.py design.json $(LOST_RESET_WIDE_METAL) $(WIDE_METAL_RUNS) \
+	    > $(LOST_RESET_WIDE_METAL)/design.json
+	@$(call four_state_fails,lost_reset_wide_metal,,$(LOST_RESET_WIDE_METAL)/design.json)
 
 # ===========================================================================
 # Faults for the top-level bench
@@ -548,18 +601,30 @@ check-targets: $(FINAL_DEF)
 check-targets-wide: $(WIDE_DEF) $(WIDE_DESIGN)
 	@$(call check_targets,$(WIDE_DEF),$(WIDE_DESIGN),$(CHECKS_DIR)/bench_wide)
 
-# The copy renames RVT cells to SLVT until they make up 29% of the cells.
-# The target passes only if the SLVT share alone fails.
+# Metal revision 2's layout, with the figures of the level's bench
+check-targets-wide-metal: $$(WIDE_METAL_DEF) $$(WIDE_METAL_DESIGN)
+	@$(call check_targets,$(WIDE_METAL_DEF),$(WIDE_METAL_DESIGN),$(CHECKS_DIR)/bench_wide_metal)
+
+# check_targets_fails DEF, DESIGN, BENCH FOLDER, FOLDER: the targets on a
+# copy of DEF that renames RVT cells to SLVT until they make up 29% of the
+# cells. It passes only if the SLVT share alone fails.
+define check_targets_fails
+mkdir -p $(4)
+python3 tests/cases/slvt_fault.py $(1) $(4)/$(notdir $(1))
+( $(call check_targets,$(4)/$(notdir $(1)),$(2),$(3)) ) \
+    > $(4)/check.log; \
+    status=$$?; cat $(4)/check.log; \
+test $$status -eq 1 && \
+grep -q '^check_targets: 2 passed, 1 failed' $(4)/check.log && \
+grep -q '^check_targets: FAIL SLVT share' $(4)/check.log && \
+echo "check_targets failed on the SLVT share alone, as expected"
+endef
+
 check-targets-fails: $(FINAL_DEF)
-	@mkdir -p $(CHECKS_DIR)/targets_fault
-	@python3 tests/cases/slvt_fault.py $(FINAL_DEF) $(CHECKS_DIR)/targets_fault/9_route.def
-	@( $(call check_targets,$(CHECKS_DIR)/targets_fault/9_route.def,design.json,$(CHECKS_DIR)/bench) ) \
-	    > $(CHECKS_DIR)/targets_fault/check.log; \
-	    status=$$?; cat $(CHECKS_DIR)/targets_fault/check.log; \
-	test $$status -eq 1 && \
-	grep -q '^check_targets: 2 passed, 1 failed' $(CHECKS_DIR)/targets_fault/check.log && \
-	grep -q '^check_targets: FAIL SLVT share' $(CHECKS_DIR)/targets_fault/check.log && \
-	echo "check_targets failed on the SLVT share alone, as expected"
+	@$(call check_targets_fails,$(FINAL_DEF),design.json,$(CHECKS_DIR)/bench,$(CHECKS_DIR)/targets_fault)
+
+check-targets-wide-metal-fails: $$(WIDE_METAL_DEF) $$(WIDE_METAL_DESIGN)
+	@$(call check_targets_fails,$(WIDE_METAL_DEF),$(WIDE_METAL_DESIGN),$(CHECKS_DIR)/bench_wide_metal,$(CHECKS_DIR)/targets_fault_wide_metal)
 
 # ===========================================================================
 # ECO targets
@@ -567,10 +632,12 @@ check-targets-fails: $(FINAL_DEF)
 
 ECO_DEF := $(ECO_DIR)/10_eco.def
 
-# check_eco DEF: banned cells, macros, ports, outline and SLVT share of DEF
+# check_eco DEF, START, DESIGN: banned cells, macros, ports, outline and
+# SLVT share of DEF, against the frozen layout and with design.json unless
+# a START and a DESIGN are given
 define check_eco
-python3 scripts/check_eco.py --start $(FINAL_DEF) --final $(1) --banned $(KIT_DIR)/banned_cells.txt \
-    --design design.json
+python3 scripts/check_eco.py --start $(or $(2),$(FINAL_DEF)) --final $(1) --banned $(KIT_DIR)/banned_cells.txt \
+    --design $(or $(3),design.json)
 endef
 
 check-eco: $(ECO_DEF)
@@ -584,19 +651,34 @@ check-eco-metal: $(METAL_DIR)/11_metal.def
 check-banned-wide: $(WIDE_DEF)
 	@python3 scripts/check_eco.py --final $(WIDE_DEF) --banned $(KIT_DIR)/banned_cells.txt --design $(WIDE_DESIGN)
 
-# The copy puts a scan flop back to SLVT and moves an SRAM and a port. The
-# target passes only if the check fails on exactly those three.
+# Metal revision 2 against the wide block's routed layout, from which its
+# ECO started. The wide block fixes all its ports, so the faulty copy moves
+# a FIXED one.
+check-eco-wide-metal: $$(WIDE_METAL_DEF) $(WIDE_DEF) $$(WIDE_METAL_DESIGN)
+	@$(call check_eco,$(WIDE_METAL_DEF),$(WIDE_DEF),$(WIDE_METAL_DESIGN))
+
+# check_eco_fails DEF, FOLDER, START, DESIGN, PORT STATUS: the check on a
+# copy of DEF that puts a scan flop back to SLVT and moves an SRAM and the
+# first port of the status (PLACED unless given). It passes only if the
+# check fails on exactly those three.
+define check_eco_fails
+mkdir -p $(2)
+python3 tests/cases/eco_faults.py $(1) $(2)/$(notdir $(1))$(if $(5), $(5))
+$(call check_eco,$(2)/$(notdir $(1)),$(3),$(4)) > $(2)/check.log; \
+    status=$$?; cat $(2)/check.log; \
+test $$status -eq 1 && \
+grep -q '^check_eco: 2 passed, 3 failed' $(2)/check.log && \
+grep -q '^check_eco: FAIL banned cells' $(2)/check.log && \
+grep -q '^check_eco: FAIL macros' $(2)/check.log && \
+grep -q '^check_eco: FAIL ports' $(2)/check.log && \
+echo "check_eco failed on the banned cell, the SRAM and the port, as expected"
+endef
+
 check-eco-fails: $(ECO_DEF)
-	@mkdir -p $(CHECKS_DIR)/eco_fault
-	@python3 tests/cases/eco_faults.py $(ECO_DEF) $(CHECKS_DIR)/eco_fault/10_eco.def
-	@$(call check_eco,$(CHECKS_DIR)/eco_fault/10_eco.def) > $(CHECKS_DIR)/eco_fault/check.log; \
-	    status=$$?; cat $(CHECKS_DIR)/eco_fault/check.log; \
-	test $$status -eq 1 && \
-	grep -q '^check_eco: 2 passed, 3 failed' $(CHECKS_DIR)/eco_fault/check.log && \
-	grep -q '^check_eco: FAIL banned cells' $(CHECKS_DIR)/eco_fault/check.log && \
-	grep -q '^check_eco: FAIL macros' $(CHECKS_DIR)/eco_fault/check.log && \
-	grep -q '^check_eco: FAIL ports' $(CHECKS_DIR)/eco_fault/check.log && \
-	echo "check_eco failed on the banned cell, the SRAM and the port, as expected"
+	@$(call check_eco_fails,$(ECO_DEF),$(CHECKS_DIR)/eco_fault)
+
+check-eco-wide-metal-fails: $$(WIDE_METAL_DEF) $(WIDE_DEF) $$(WIDE_METAL_DESIGN)
+	@$(call check_eco_fails,$(WIDE_METAL_DEF),$(CHECKS_DIR)/eco_fault_wide_metal,$(WIDE_DEF),$(WIDE_METAL_DESIGN),FIXED)
 
 # The copy of the wide DEF puts one scan flop at SLVT. The target passes
 # only if the banned cell alone fails.
@@ -613,12 +695,16 @@ check-banned-wide-fails: $(WIDE_DEF)
 	grep -q '^check_eco: FAIL banned cells: 1 left (SDFHx1_ASAP7_75t_SL 1)' $(BANNED_FAULT)/check.log && \
 	echo "check_eco failed on the banned cell alone, as expected"
 
-# Every clock gate of the wide block must take its test enable from
-# scan_en, and every SRAM clock pin must hang on a gate of its own.
+# Every clock gate of the wide block and of its metal revision 2 must take
+# its test enable from scan_en, and every SRAM clock pin must hang on a gate
+# of its own.
 .PHONY: check-gates-wide check-gates-wide-fails
 
 check-gates-wide: $(WIDE_NETLIST)
 	@python3 scripts/check_gates.py $(WIDE_NETLIST)
+
+check-gates-wide-metal: $$(WIDE_METAL_NETLIST)
+	@python3 scripts/check_gates.py $(WIDE_METAL_NETLIST)
 
 # Each copy holds one fault of gate_faults.py: the test enable of a gate of
 # synthesis tied to a constant net or to a tie cell, an SRAM clock pin on
@@ -627,29 +713,37 @@ check-gates-wide: $(WIDE_NETLIST)
 # copy fails on its own fault alone.
 GATE_FAULT := $(CHECKS_DIR)/gate_faults_wide
 
-# gate_fault FAULT, ITEMS, FAILURE, OTHER FAILURE
+# gate_fault NETLIST, FOLDER, FAULT, ITEMS, FAILURE, OTHER FAILURE
 define gate_fault
-python3 tests/cases/gate_faults.py $(1) $(WIDE_NETLIST) $(GATE_FAULT)/$(1).v || exit 1; \
-python3 scripts/check_gates.py $(GATE_FAULT)/$(1).v > $(GATE_FAULT)/$(1).log; status=$$?; \
-grep '^check_gates: FAIL' $(GATE_FAULT)/$(1).log; \
-if [ $$status -eq 1 ] && grep -q '^check_gates: FAIL $(2) items$$' $(GATE_FAULT)/$(1).log && \
-    grep -q '^check_gates: FAIL $(3)' $(GATE_FAULT)/$(1).log && \
-    grep -q '^check_gates: FAIL $(or $(4),$(3))' $(GATE_FAULT)/$(1).log; then \
-    echo "check_gates: $(1) failed as expected"; \
+python3 tests/cases/gate_faults.py $(3) $(1) $(2)/$(3).v || exit 1; \
+python3 scripts/check_gates.py $(2)/$(3).v > $(2)/$(3).log; status=$$?; \
+grep '^check_gates: FAIL' $(2)/$(3).log; \
+if [ $$status -eq 1 ] && grep -q '^check_gates: FAIL $(4) items$$' $(2)/$(3).log && \
+    grep -q '^check_gates: FAIL $(5)' $(2)/$(3).log && \
+    grep -q '^check_gates: FAIL $(or $(6),$(5))' $(2)/$(3).log; then \
+    echo "check_gates: $(3) failed as expected"; \
 else \
-    echo "check_gates: FAIL $(1) did not fail as expected"; exit 1; \
+    echo "check_gates: FAIL $(3) did not fail as expected"; exit 1; \
 fi
 endef
 
+# gate_faults NETLIST, FOLDER: NETLIST itself, then each faulty copy
+define gate_faults
+mkdir -p $(2)
+python3 scripts/check_gates.py $(1) > $(2)/netlist.log || \
+    { cat $(2)/netlist.log; echo "check_gates: FAIL $(1) itself fails"; exit 1; }
+tail -n 1 $(2)/netlist.log
+$(call gate_fault,$(1),$(2),se_constant,1,SE of .* comes from constant 1.b0$(comma) not from scan_en)
+$(call gate_fault,$(1),$(2),se_tie,1,SE of .* comes from TIELOx1_ASAP7_75t_R gate_fault_tie pin L$(comma) not from scan_en)
+$(call gate_fault,$(1),$(2),sram_clock,2,clk of fakeram.* port clk$(comma) not directly by a clock gate,11 SRAM clock gates found$(comma) 12 expected)
+$(call gate_fault,$(1),$(2),sram_enable,1,ENA of .*\.u_macro_gate\.u_icg comes from .*$(comma) not from a flop)
+endef
+
 check-gates-wide-fails: $(WIDE_NETLIST)
-	@mkdir -p $(GATE_FAULT)
-	@python3 scripts/check_gates.py $(WIDE_NETLIST) > $(GATE_FAULT)/netlist.log || \
-	    { cat $(GATE_FAULT)/netlist.log; echo "check_gates: FAIL $(WIDE_NETLIST) itself fails"; exit 1; }
-	@tail -n 1 $(GATE_FAULT)/netlist.log
-	@$(call gate_fault,se_constant,1,SE of .* comes from constant 1.b0$(comma) not from scan_en)
-	@$(call gate_fault,se_tie,1,SE of .* comes from TIELOx1_ASAP7_75t_R gate_fault_tie pin L$(comma) not from scan_en)
-	@$(call gate_fault,sram_clock,2,clk of fakeram.* port clk$(comma) not directly by a clock gate,11 SRAM clock gates found$(comma) 12 expected)
-	@$(call gate_fault,sram_enable,1,ENA of .*\.u_macro_gate\.u_icg comes from .*$(comma) not from a flop)
+	@$(call gate_faults,$(WIDE_NETLIST),$(GATE_FAULT))
+
+check-gates-wide-metal-fails: $$(WIDE_METAL_NETLIST)
+	@$(call gate_faults,$(WIDE_METAL_NETLIST),$(CHECKS_DIR)/gate_faults_wide_metal)
 
 # ===========================================================================
 # SRAM spacing
@@ -674,18 +768,41 @@ check-sram-spacing-metal: $(METAL_DIR)/$(TOP)_metal.gds
 check-sram-spacing-wide: $(WIDE_GDS)
 	@$(call sram_spacing,$(WIDE_GDS))
 
-# The copy moves the wire on one SRAM pin 12 nm into the gap beside it,
-# and cuts the wire on another pin to leave a 24 nm island. The target
-# passes only if the check fails on those two faults alone, at the places
-# that the fault script gives.
+check-sram-spacing-wide-metal: $$(WIDE_METAL_GDS)
+	@$(call sram_spacing,$(WIDE_METAL_GDS))
+
+# sram_spacing_fails GDS, FOLDER: the check on a copy of GDS that moves the
+# wire on one SRAM pin 12 nm into the gap beside it, and cuts the wire on
+# another pin to leave a 24 nm island. It passes only if the check fails
+# on those two faults alone, at the places that the fault script gives.
+define sram_spacing_fails
+mkdir -p $(2)
+python3 tests/cases/sram_gap_fault.py $(1) $(2)/$(notdir $(1)) $(2)/place.txt
+$(call sram_spacing,$(2)/$(notdir $(1))) > $(2)/check.log; status=$$?; \
+    cat $(2)/check.log; \
+test $$status -eq 1 && \
+grep -q '^check_sram_spacing: 1 violation of 40 nm spacing, 1 violation of 44 nm width, FAIL' $(2)/check.log && \
+test $$(grep -c '^check_sram_spacing: FAIL ' $(2)/check.log) -eq 2 && \
+grep '^check_sram_spacing: FAIL ' $(2)/check.log | grep -F "$$(sed -n 1p $(2)/place.txt)" | grep -qF "at $$(sed -n 2p $(2)/place.txt)" && \
+grep '^check_sram_spacing: FAIL ' $(2)/check.log | grep -F "$$(sed -n 3p $(2)/place.txt)" | grep -qF "at $$(sed -n 4p $(2)/place.txt)" && \
+echo "check_sram_spacing failed on the moved wire and the narrowed wire alone, as expected"
+endef
+
 check-sram-spacing-fails: $(FINAL_GDS)
-	@mkdir -p $(SPACING_FAULT)
-	@python3 tests/cases/sram_gap_fault.py $(FINAL_GDS) $(SPACING_FAULT)/$(TOP).gds $(SPACING_FAULT)/place.txt
-	@$(call sram_spacing,$(SPACING_FAULT)/$(TOP).gds) > $(SPACING_FAULT)/check.log; status=$$?; \
-	    cat $(SPACING_FAULT)/check.log; \
-	test $$status -eq 1 && \
-	grep -q '^check_sram_spacing: 1 violation of 40 nm spacing, 1 violation of 44 nm width, FAIL' $(SPACING_FAULT)/check.log && \
-	test $$(grep -c '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log) -eq 2 && \
-	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -F "$$(sed -n 1p $(SPACING_FAULT)/place.txt)" | grep -qF "at $$(sed -n 2p $(SPACING_FAULT)/place.txt)" && \
-	grep '^check_sram_spacing: FAIL ' $(SPACING_FAULT)/check.log | grep -F "$$(sed -n 3p $(SPACING_FAULT)/place.txt)" | grep -qF "at $$(sed -n 4p $(SPACING_FAULT)/place.txt)" && \
-	echo "check_sram_spacing failed on the moved wire and the narrowed wire alone, as expected"
+	@$(call sram_spacing_fails,$(FINAL_GDS),$(SPACING_FAULT))
+
+check-sram-spacing-wide-metal-fails: $$(WIDE_METAL_GDS)
+	@$(call sram_spacing_fails,$(WIDE_METAL_GDS),$(CHECKS_DIR)/sram_spacing_fault_wide_metal)
+
+# ===========================================================================
+# Metal revision 2 of the wide derivative
+# ===========================================================================
+
+# The checks of the level and their faulty inputs, as the wide block runs
+# them. The level keeps the wide block's chains and is compared with its
+# routed layout.
+checks-wide-metal: scan-shift-wide-metal four-state-wide-metal check-targets-wide-metal \
+                   check-sram-spacing-wide-metal check-eco-wide-metal check-gates-wide-metal
+
+checks-wide-metal-fails: scan-shift-wide-metal-fails four-state-wide-metal-fails check-targets-wide-metal-fails \
+                         check-sram-spacing-wide-metal-fails check-eco-wide-metal-fails check-gates-wide-metal-fails
