@@ -55,7 +55,7 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal views-wide-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
-        wide-rtl wide-synth wide-place wide wide-gds wide-metal-rtl wide-metal-synth wide-metal-patch wide-metal wide-metal-gds equivalence-wide equivalence-wide-metal equivalence-against-metal equivalence-wide-metal-eco equivalence-of wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
+        wide-rtl wide-synth wide-place wide wide-gds wide-metal-rtl wide-metal-synth wide-metal-patch net-functions-fails wide-metal wide-metal-gds equivalence-wide equivalence-wide-metal equivalence-against-metal equivalence-wide-metal-eco equivalence-of wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
         signoff-tall signoff-wide signoff-wide-levels signoff-wide-metal power-breakdown gate-report gate-report-wide
 
 all: place
@@ -528,17 +528,28 @@ wide-metal-synth: kit wide-metal-rtl
 
 # The ECO starts from the wide derivative's routed database as it stands,
 # and builds it only where it is missing.
-$(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def $(WIDE_DIR)/synth/registers.tsv:
+$(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def $(WIDE_DIR)/9_route.v $(WIDE_DIR)/synth/registers.tsv:
 	$(MAKE) --no-print-directory wide
 
-wide-metal-patch: kit wide-metal-rtl $(WIDE_DIR)/synth/registers.tsv
+# net_functions BINDINGS: every pin row of BINDINGS against the function of
+# its port on the wide block's routed netlist
+define net_functions
+python3 scripts/net_functions.py --netlist $(WIDE_DIR)/9_route.v --def $(WIDE_DIR)/9_route.def \
+    --registers $(WIDE_DIR)/synth/registers.tsv --lib-dir $(KIT_DIR)/lib --bindings $(1)
+endef
+
+# The patch reads base nets that the routed netlist names by number, so the
+# stage first finds that each bound net carries its port's function.
+wide-metal-patch: kit wide-metal-rtl $(WIDE_DIR)/synth/registers.tsv $(WIDE_DIR)/9_route.v
 	@mkdir -p $(WIDE_PATCH_DIR)
 	@$(STAGE) wide-metal-patch -s $(WIDE_PATCH_DIR)/patch.sha -l $(WIDE_PATCH_DIR)/patch.log \
-	    -o $(WIDE_PATCH_DIR)/metal_patch.v $(WIDE_PATCH_DIR)/patch.tcl \
+	    -o $(WIDE_PATCH_DIR)/metal_patch.v $(WIDE_PATCH_DIR)/patch.tcl $(WIDE_PATCH_DIR)/net_functions.txt \
 	    -i wide_metal/metal_patch.sv wide_metal/metal_patch.tsv $(WIDE_DIR)/synth/registers.tsv \
+	       $(WIDE_DIR)/9_route.v $(WIDE_DIR)/9_route.def scripts/net_functions.py \
 	       $(WIDE_METAL_SOURCE)/rtl/odu_cae_pkg.sv \
 	       tools/spare_synth.tcl flow/settings.tcl scripts/metal_wrap.py scripts/metal_map.py \
-	    -c 'python3 scripts/metal_wrap.py --patch wide_metal/metal_patch.sv --bindings wide_metal/metal_patch.tsv \
+	    -c '$(call net_functions,wide_metal/metal_patch.tsv) > $(WIDE_PATCH_DIR)/net_functions.txt && \
+	        python3 scripts/metal_wrap.py --patch wide_metal/metal_patch.sv --bindings wide_metal/metal_patch.tsv \
 	            --registers $(WIDE_DIR)/synth/registers.tsv --wrapper $(WIDE_PATCH_DIR)/metal_patch_top.sv \
 	            --out $(WIDE_PATCH_DIR)/bindings.tsv && \
 	        PATCH_DIR=$(WIDE_PATCH_DIR) METAL_RTL_DIR=$(WIDE_METAL_SOURCE)/rtl \
@@ -564,6 +575,22 @@ wide-metal: kit wide-metal-patch $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def
 	            --touched $(WIDE_METAL_DIR)/nets_touched.txt --out $(WIDE_METAL_DIR)/change_list.txt'
 	@cat $(WIDE_METAL_DIR)/reports/metal_modes.rpt
 	@sed -n '/^Totals/,/^$$/p' $(WIDE_METAL_DIR)/change_list.txt
+
+# The copy of the bindings swaps lane 0's two provisioning ports and gives
+# lane 0 the fetch_ho net of lane 1. The target passes only if the net
+# check fails on exactly those three rows.
+BINDINGS_FAULT := build/wide_metal/bindings_fault
+
+net-functions-fails: kit $(WIDE_DIR)/synth/registers.tsv $(WIDE_DIR)/9_route.v
+	@mkdir -p $(BINDINGS_FAULT)
+	@python3 tests/cases/bindings_fault.py wide_metal/metal_patch.tsv $(BINDINGS_FAULT)/metal_patch.tsv
+	@$(call net_functions,$(BINDINGS_FAULT)/metal_patch.tsv) > $(BINDINGS_FAULT)/check.log; status=$$?; \
+	    grep '^net_functions: FAIL\|bound pins' $(BINDINGS_FAULT)/check.log; \
+	test $$status -eq 1 && \
+	test "$$(grep '^net_functions: FAIL' $(BINDINGS_FAULT)/check.log | cut -d' ' -f3 | sort | tr '\n' ,)" = \
+	    "fetch_ho[0],prov_a_force[0],prov_b_force[0]," && \
+	grep -q '^net_functions: 33 of 36 bound pins carry their functions' $(BINDINGS_FAULT)/check.log && \
+	echo "net_functions failed on the three wrong bindings alone, as expected"
 
 wide-metal-gds: wide-metal
 	@$(STAGE) wide-metal-gds -s $(WIDE_METAL_DIR)/gds.sha -l $(WIDE_METAL_DIR)/logs/gds.log \

@@ -592,7 +592,9 @@ and every gate, tie cell and tie net is dont_touch, so that detailed
 placement, resizing, buffering and hold repair leave them alone. The spare
 flops stay free for the clock tree builder, which stops on a dont_touch
 sink, and are held from the clock tree stage on. Each tie cell drives the
-inputs of at most eight spares, and every spare output is left unloaded.
+inputs of at most eight spares. Every spare gate's output is left
+unloaded, and every spare flop's output drives the next link of its
+chain.
 ``build/flow/reports/spares.rpt`` gives each cluster's place and counts.
 
 Spare flops are SDFHx1. They are on the clock tree and in the scan chains
@@ -621,13 +623,13 @@ but the macros and taps), by the growth of the tall block at release 1.2:
 43,060 synthesized cells became 51,836 routed cells without fill, taps
 and macros, a ratio of 1.2038. The estimate is given in the following table.
 
-============================ =================== ===================
-Quantity                     Tall block (trial)  Wide derivative
-============================ =================== ===================
-Synthesized cells            43,060              43,079
-Routed cells, estimated      51,836              51,859
-Reserve, 2%                  1,037               1,037
-============================ =================== ===================
+============================ =================== =================== ===================
+Quantity                     Tall block (trial)  Wide, release 1.3   Wide, release 1.4
+============================ =================== =================== ===================
+Synthesized cells            43,060              43,079              39,197
+Routed cells, estimated      51,836              51,859              47,186
+Reserve, 2%                  1,037               1,037               944
+============================ =================== =================== ===================
 
 A unit is the instance path down to the first ``u_`` component with cells
 below it (``u_event_queue``, ``g_tile[2].u_state_port``), found from the
@@ -743,12 +745,20 @@ the event queue, and missed setup at SS by 1,018.5 ps, since the generic
 reserve holds a ninth of the 532 cells that release 1.2 placed at the
 event queue for this change.
 
-The wide derivative (section 18) takes the reserve on its own placement:
-1,037 cells in 28 clusters, 913 spares and 124 tie cells, with 59 spare
-flops on ``clk`` and 2 on ``apb_pclk``. They are 1.95% of its 53,294
-routed cells, against the 2.00% of the estimate from its synthesized
-cells. Every cluster stayed FIRM and dont_touch through routing, and the
-spare flops stand in the chains that ``make scan-shift-wide`` shifts.
+The wide derivative (section 18) takes the reserve on its own placement.
+At release 1.3 that was 1,037 cells in 28 clusters, 913 spares and 124
+tie cells, with 59 spare flops on ``clk`` and 2 on ``apb_pclk``, 1.95% of
+its 53,294 routed cells. The power patch of release 1.4 cut the
+synthesized cells to 39,197, and the reserve was computed again from
+them: 944 cells in 28 clusters, 828 spares and 116 tie cells, with 57
+spare flops on ``clk`` and 2 on ``apb_pclk``. They are 1.92% of its
+49,283 routed cells, against the 2.00% of the estimate. The table of
+units above is the trial's. The wide derivative's own, 38 spares at each
+lane and 75 at the indirect access, is ``build/wide/reports/spares.rpt``,
+and the metal revision 2 record gives what each cluster held and holds
+after that change. Every cluster stayed FIRM and dont_touch through
+routing, and the spare flops stand in the chains that ``make
+scan-shift-wide`` shifts.
 
 17. Metal ECO
 =============

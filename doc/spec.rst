@@ -1392,7 +1392,7 @@ record of the recovery, and hold at FF must stay at least 0 ps.
 11.6 Spare flops
 ----------------
 
-The spare reserve keeps its 59 flops on ``clk`` and 2 on ``apb_pclk`` on
+The spare reserve keeps its 57 flops on ``clk`` and 2 on ``apb_pclk`` on
 the tree, free of any gate, so that a metal change can use them. They
 draw about 1.6 uW each with their clock pins, about 0.1 mW together.
 
