@@ -805,4 +805,5 @@ checks-wide-metal: scan-shift-wide-metal four-state-wide-metal check-targets-wid
                    check-sram-spacing-wide-metal check-eco-wide-metal check-gates-wide-metal
 
 checks-wide-metal-fails: scan-shift-wide-metal-fails four-state-wide-metal-fails check-targets-wide-metal-fails \
-                         check-sram-spacing-wide-metal-fails check-eco-wide-metal-fails check-gates-wide-metal-fails
+                         check-sram-spacing-wide-metal-fails check-eco-wide-metal-fails check-gates-wide-metal-fails \
+                         net-functions-fails
