@@ -631,3 +631,77 @@ the same sign-off figures, the same gate counts from ``check-gates-wide``
 and 3,334 hold buffers, and ended OPEN on DRC alone (Sign-off of Four
 Levels, 1.4, sections 3 and 4). The counter gates' power-only fault of
 the default mutant draw is caught by ``make counter-gate-bench``.
+
+10. Review of Metal Revision 2
+==============================
+
+The plan of metal revision 2 (specification, sections 3.4, 5.3 and 10.1)
+was reviewed before the ECO that the build runs, with the requirements,
+the specification with the change, the layout flow document and its
+section on the spare reserve as the only input, and the wide block's
+routed database of release 1.4 as the base to work the cases on. The
+review worked force AIS on an HO ODU, with force LCK and force OCI, with
+TSF already set and cleared under TSF, a corrected and an uncorrectable
+word holding bit 23, an APB write in the cycle of the lane's read, a core
+reset in mid-sweep, scan through a used spare flop, setup at SS and hold
+at FF with the spares where they stand, and the reserve's kinds and counts
+near each lane. Its timing figures come from its own trials on a scratch
+copy of the routed database. The findings are listed in the following
+table.
+
+====== ========================================== ======== ========================================== ======================
+ID     Failing case                               Severity Fix or reason for none                     Covered by
+====== ========================================== ======== ========================================== ======================
+A1     No path leads from bit 23 to a lane.       serious  The patch builds bit 23 of the fetched     equivalence of the ECO
+       Synthesis removed each lane's fetched               word again in each lane: a spare flop      netlist; the bench's
+       bit 23 as unused, and kept the 16 HO                loaded under the enable of the lane's      force AIS sequence
+       flops of bit 23 and the corrected bit               fetch clock gates, fed from the lane's     (hierarchy run) at
+       of each port only for indirect reads.               HO fetch selects and the ports' corrected  HO, MO and LO in both
+       The flow document had no section for                bits. The base nets are found by function  lanes; the net check
+       the change.                                         and checked by the patch stage (flow       of the patch stage
+                                                           document, section 17.1).
+A2     Every splice after the lane's late SSF     serious  Force AIS enters on the force LCK inputs   slack of
+       choice costs 54 to 97 ps against 78 to              of the three cells that form action bit 0  odu_cae_wide_metal
+       91 ps of slack at the lanes' credits,               (Y = A1 & A2 | B), which settle early, and
+       code and push endpoints. An XOR at a                on no TSF net or code D pin. An OR on the
+       code D pin fails by about 18 ps.                    TSF nets lost 126 ps in trial 1.
+A3     The reserve near the lanes and the HO      serious  The change takes the form without XOR      spare table of the
+       flops holds fewer gates of the needed               (67 cells), and draws on the clusters of   metal revision 2
+       kinds than a splice at every endpoint               the HO state, counter bank, mid port 1     record
+       would take. Lane 0's action cells have              and others. The spare table gives each
+       no lane 0 spare within 15 um.                       spare's cluster and distance. A lane
+                                                           cluster's 38 spares are fewer than a lane
+                                                           change can take, which is a finding about
+                                                           the reserve, recorded with the figures.
+A4     With force AIS on and a stored AIS, a      minor    None needed. The patch changes action bit  equivalence of the ECO
+       patch on base nets would write the word             0 inside the base's action cells, ahead    netlist against the
+       back on every visit.                                of its field compare, so the compare sees  patched RTL
+                                                           the forced action and the write-back rule
+                                                           of section 5.3 holds exactly.
+A5     The flow document and the specification   minor    Both now give the reserve of release 1.4:  spares report of the
+       gave the reserve of release 1.3 (1,037              944 cells, 828 spares, 116 tie cells, 57   wide block
+       cells, 59 + 2 flops).                               spare flops on ``clk`` and 2 on
+                                                           ``apb_pclk``.
+A6     The flow document said every spare         minor    Section 16 now says that a spare flop      scan-shift-wide-metal;
+       output is unloaded, but every spare flop            drives its chain link. The ECO joins the   hold of
+       drives its chain link, two of them                  patch loads to the flop's output net,      odu_cae_wide_metal
+       through hold buffers.                               ahead of the hold buffer that lane 1's
+                                                           flop drives on its link.
+A7     The corrected bit 23 of mid port 0 has     minor    The patch reads it at its driver, and the  slack of
+       no spare buffer within 20 um, and an                routed result is timed with the rest.      odu_cae_wide_metal
+       unbuffered branch costs about 19 ps on
+       ``tag_valid[0]``.
+====== ========================================== ======== ========================================== ======================
+
+Cases worked that passed: force LCK and force OCI take precedence over
+force AIS in sections 3.4, 5.3 and 10.1 alike. With TSF already giving
+AIS, setting or clearing force AIS changes no action and pushes nothing.
+Data bit 23 lies at code position 29 in both codes, and the base still
+computes its corrected value at all six ports. An uncorrectable word
+holds the lane's evaluate low, which stops the push, the write-back and
+the command. An APB write meets the lane's read on the same terms as bits
+21 and 22, since the new flop loads on the same edge and enable. A core
+reset clears the HO flops and init clears every word, and the unreset
+spare flop is read only behind evaluate. Scan shift through the used
+spare flops is that of the base chains, and capture through the load
+multiplexer gives what the gated base flops give.

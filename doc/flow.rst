@@ -828,6 +828,58 @@ and the kit-update ECO therefore repair the indirect read data registers
 with a setup uncertainty of 124 ps in place of 34, a reserve that any later
 change to the indirect read data can use.
 
+17.1 Metal revision 2 of the wide derivative
+--------------------------------------------
+
+Metal revision 2 adds force AIS (specification, section 10.1) to
+``odu_cae_wide`` on its generic reserve. It is made on the wide block's
+routed database ``build/wide/9_route`` as stage ``10_metal`` in
+``build/wide_metal``, with the same script, and the RTL change is
+``wide_metal/rtl.patch``. The patch module and its bindings are
+``wide_metal/metal_patch.sv`` and ``wide_metal/metal_patch.tsv``.
+
+Synthesis of the wide block removed bit 23 of each lane's fetched
+provisioning word as unused. It kept the 16 HO flops of bit 23 and the
+corrected bit 23 of the four provisioning ports and two mid ports, since
+indirect reads return them, but no path from any of them reaches a lane.
+The patch therefore builds bit 23 of the fetched word again in each lane:
+a spare flop loaded under the enable of the lane's fetch clock gates, fed
+from the lane's HO fetch selects and the corrected bits of its ports. The
+routed netlist names these nets by number, so ``scripts/net_functions.py``
+finds each of them by its function. It evaluates the netlist from its
+Liberty functions under 4,096 random register states and compares every
+net with the RTL function. The patch stage runs it again and stops if a
+bound net does not carry its port's function.
+
+The base forms bit 0 of each lane's action in cells that no other field
+reads, with the form Y = A1 & A2 | B. Force AIS enters on their force
+LCK inputs, which settle early, and not on the TSF inputs, which the lane
+decides late in the cycle. A cell that reads or drives such a pin stands
+beside it. A patch flop stands by the HO flops that it reads, far from its
+lane, and its output may take a spare buffer up to 40 um off
+(``flow/odu_cae_wide/metal_settings.tcl``). The trials are listed in the
+following table, with the flow's own timing after the stage.
+
+===== ============================================ ============ ========
+Trial Change                                       Setup SS, ps Spares
+===== ============================================ ============ ========
+1     force AIS ORed into the TSF inputs, lane     -126.0       89
+      position registers as HO selects
+2     the force LCK inputs instead                 -36.8        91
+3     the base's own HO fetch selects in place of  +32.3        91
+      the lane position registers
+4     every long net may take a buffer up to       -33.8        97
+      40 um off
+5     only a patch flop's output may               +28.9        92
+===== ============================================ ============ ========
+
+Trial 1 put an OR on the late TSF net and lost 126 ps on the lane's
+credits. Trial 2 loaded lane 1's position register, which already drives
+nine loads at 274 ps of slew, and lost 37 ps on the indirect access's
+result gate. Trial 3 closed timing but left three pins on a lane flop's
+output at 0.32 ns of slew at SS. In trial 4 the late HO selects took
+buffers 40 um off their way. Trial 5 is the one in the build.
+
 18. Wide Derivative
 ===================
 
