@@ -503,7 +503,6 @@ WIDE_METAL_DIR     := build/wide_metal
 WIDE_METAL_SOURCE  := $(WIDE_METAL_DIR)/source
 WIDE_METAL_DESIGN  := $(WIDE_METAL_SOURCE)/design.json
 WIDE_METAL_PATCHES := $(wildcard wide_metal/rtl.patch wide_metal/tb.patch wide_metal/model.patch)
-WIDE_METAL_RUNS    := $(if $(wildcard wide_metal/tb.patch),+test=force_ais)
 
 wide-metal-rtl: wide-rtl
 	@mkdir -p $(WIDE_METAL_SOURCE)
@@ -514,7 +513,7 @@ wide-metal-rtl: wide-rtl
 	      diff -rq $$staging/$$folder $(WIDE_METAL_SOURCE)/$$folder > /dev/null 2>&1 || \
 	      { rm -rf $(WIDE_METAL_SOURCE)/$$folder && mv -T $$staging/$$folder $(WIDE_METAL_SOURCE)/$$folder; } || exit 1; \
 	  done && \
-	  python3 scripts/metal_design.py design.json $(WIDE_METAL_SOURCE) $(WIDE_METAL_RUNS) > $$staging/design.json && \
+	  python3 scripts/metal_design.py design.json $(WIDE_METAL_SOURCE) > $$staging/design.json && \
 	  { cmp -s $$staging/design.json $(WIDE_METAL_DESIGN) || mv $$staging/design.json $(WIDE_METAL_DESIGN); } ); \
 	status=$$?; rm -rf $$staging; exit $$status
 

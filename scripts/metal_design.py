@@ -9,8 +9,8 @@ from pathlib import Path
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: metal_design.py DESIGN.json COPY_DIR [RUN ...]")
+    if len(sys.argv) != 3:
+        sys.exit("usage: metal_design.py DESIGN.json COPY_DIR")
     design = json.load(open(sys.argv[1]))
     copy = Path(sys.argv[2])
 
@@ -34,12 +34,6 @@ def main():
 
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-
-    # Runs that the copy's bench adds
-    for run in sys.argv[3:]:
-        if run in design["bench"]["plusargs"]:
-            sys.exit(f"metal_design: run {run} is already in the bench")
-        design["bench"]["plusargs"].append(run)
     json.dump(design, sys.stdout, indent=1)
     sys.stdout.write("\n")
 
