@@ -210,3 +210,10 @@ Target                          Failure
 
 ``bench-bei-fails`` and ``bench-reset-fails`` were run on the same RTL and
 bench before the run, not on this checkout.
+
+7. Notes Moved from the README
+==============================
+
+Release 1.1 is commit ``8f0d4d2``. Its figures come from the run of
+commit ``4eb987d`` (section 1), whose kit-update ECO is recorded in
+``runs/eco.rst``.

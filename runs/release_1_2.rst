@@ -244,3 +244,37 @@ Target                          Failure
                                 aimed at them (run with the checks file of
                                 the release commit, which adds the target)
 =============================== ==============================================
+
+8. Notes Moved from the README
+==============================
+
+The figures of the three tall levels have stayed those of this release
+through releases 1.3 and 1.4, and so have the following weaknesses.
+
+The timing margins are thin. Hold at FF is +8.2 ps at the frozen design
+and +8.1 ps after the ECO, on a scan link between the intake FIFOs, and
+setup at SS after the ECO is +20.7 ps (+20.9 ps in metal revision 1) on
+a consume write of mid SRAM 0 (section 4). The hold run's sweep of 983
+cycles is 41 cycles inside the 1,024 of a frame.
+
+In metal revision 1 the hold run takes its list figure from
+``LIST_PEAK`` read at the pins (56 words) in place of the estimate of
+free places, but checks it against the bound of section 5.1 only, since
+a bank hold's start and end are not seen at the pins. The exact clear
+trials rest on the three assumptions that the metal revision's testbench
+README lists. The base bench still estimates free places. At both
+revisions the event wait of the hold run is still a lower bound from
+``EVENTS_APPLIED``, with about 100 cycles of resolution, and half of its
+backward reads return counts. The release 1.0 scheduler fails the hold
+run on ``intakeN_ready`` by about 4 events (``runs/release_1_1.rst``,
+section 5).
+
+The spare reserve is shaped for one change. It holds 532 cells at the
+event queue, 99 at the indirect access and 36 at the APB slave, but only
+10 at each of the 25 other units (three flops, six gates and a buffer).
+A fix in a sweep lane, the bank scheduler or a state port would have
+little to draw on near its logic, and would take spares from distant
+clusters at a cost in wire and timing. The tall levels are not rebuilt
+for it. The wide derivative takes a generic reserve instead, shared out
+by each unit's logic with a floor of 20 cells at every unit
+(``doc/flow.rst``, section 16.1).

@@ -216,3 +216,39 @@ the row stays.
 
 The wide derivative's default mutant draw is one below release 1.3's, for
 the reason of section 3. The other open items are listed in the README.
+
+7. Notes Moved from the README
+==============================
+
+The wide derivative's routed layout is shown below with the routing left
+out, as ``make wide-picture`` draws it from the build of this run
+(section 3).
+
+.. image:: odu_cae_wide_layout.png
+
+The synthesized cells of metal revision 1 are those of the patched RTL,
+the reference of its equivalence check, and its layout is the ECO's base
+layout with 291 spares put to use. The wide derivative synthesizes metal
+revision 1's RTL with the power patch on the updated kit, whose banned
+cells are dont_use, so its count differs. Its setup margin is compared
+with the frozen design's in ``runs/wide_derivative.rst``, section 4.
+
+The release aimed at mutant figures at or above release 1.3's. The wide
+derivative misses that aim by one mutant, counter 8's clock gate held
+open (section 3), which only the counter gate unit bench can see. The
+first draws of seeds 11 and 23 on this RTL catch 29 and 28 of 30, and 20
+of 20, with survivors C, K and L of ``runs/mutant_draws.rst``, section 7.
+
+The wide derivative's hold at FF is +9.0 ps, thin as in the tall levels.
+Its power feed points assume two rows of eight 16 um bumps, which the
+chip's bump plan must confirm (``runs/wide_derivative.rst``, section 6).
+
+CI (``.ci/run`` with an empty home) passed 29 of 29 steps in 465 s on a
+clean clone of commit ``bf8361d``. Its steps are the function checks, the
+three unit benches with their faulty inputs, the flow through scan
+stitching with its checks, the equivalence of that netlist with the RTL
+and the early sign-off of the three tall levels. Beside them run the wide
+derivative's function checks, its SRAM and counter gate unit benches with
+their faulty inputs, its flow through scan stitching, its floorplan and
+gate checks, the equivalence of its netlist with its own RTL and its
+early sign-off.
