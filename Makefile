@@ -562,16 +562,19 @@ wide-metal: kit wide-metal-patch $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def
 	@mkdir -p $(WIDE_METAL_DIR)/logs
 	@$(STAGE) wide-metal -s $(WIDE_METAL_DIR)/10_metal.sha -l $(WIDE_METAL_DIR)/logs/10_metal.log \
 	    -o $(WIDE_METAL_DIR)/10_metal.odb $(WIDE_METAL_DIR)/10_metal.def $(WIDE_METAL_DIR)/10_metal.v \
-	       $(WIDE_METAL_DIR)/change_list.txt \
+	       $(WIDE_METAL_DIR)/change_list.txt $(WIDE_METAL_DIR)/spare_table.txt \
 	    -i $(ECO_COMMON) flow/metal_eco.tcl flow/$(WIDE_BLOCK)/settings.tcl flow/$(WIDE_BLOCK)/metal_settings.tcl \
 	       $(WIDE_PATCH_DIR)/patch.tcl \
-	       scripts/metal_change_list.py $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def \
+	       scripts/metal_change_list.py scripts/spare_table.py $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def \
+	       $(WIDE_DIR)/reports/spares.rpt \
 	    -c 'FLOW_BLOCK=$(WIDE_BLOCK) METAL_SETTINGS=flow/$(WIDE_BLOCK)/metal_settings.tcl ECO_DIR=$(WIDE_METAL_DIR) \
 	            METAL_STAGE=10_metal FLOW_DB_IN=$(WIDE_DIR)/9_route.odb \
 	            PATCH_TCL=$(WIDE_PATCH_DIR)/patch.tcl $(PNR_CMD) flow/metal_eco.tcl && \
 	        python3 scripts/metal_change_list.py --start $(WIDE_DIR)/9_route.def --final $(WIDE_METAL_DIR)/10_metal.def \
 	            --spares $(WIDE_METAL_DIR)/spares_used.tsv --ties $(WIDE_METAL_DIR)/tie_offs_removed.tsv \
-	            --touched $(WIDE_METAL_DIR)/nets_touched.txt --out $(WIDE_METAL_DIR)/change_list.txt'
+	            --touched $(WIDE_METAL_DIR)/nets_touched.txt --out $(WIDE_METAL_DIR)/change_list.txt && \
+	        python3 scripts/spare_table.py --def $(WIDE_METAL_DIR)/10_metal.def --spares $(WIDE_METAL_DIR)/spares_used.tsv \
+	            --clusters $(WIDE_DIR)/reports/spares.rpt > $(WIDE_METAL_DIR)/spare_table.txt'
 	@cat $(WIDE_METAL_DIR)/reports/metal_modes.rpt
 	@sed -n '/^Totals/,/^$$/p' $(WIDE_METAL_DIR)/change_list.txt
 
