@@ -39,3 +39,8 @@ release-1.4-frozen,4379458,gds,0.0327,0,0.0082,0,18,8379.2,56.93,release 1.4 fro
 release-1.4-eco,4379458,eco,0.0207,0,0.0081,0,18,8379.5,56.93,release 1.4 kit-update ECO: DEF byte for byte as release 1.3; recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
 release-1.4-metal,4379458,metal,0.0209,0,0.0081,0,18,8379.5,56.93,release 1.4 metal revision 1: DEF byte for byte as release 1.3; recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
 release-1.4-wide,4379458,gds,0.0554,0,0.0090,0,128,8175.9,56.94,release 1.4 odu_cae_wide with the power patch: 27.70 mW logic 8.28 mW (goals 38.0 and 9.0 pass); same figures and picture as wide-power-trial-5; IR 0.91%; mutants 28 of 30 (counter 8 gate survivor caught by counter-gate-bench); SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+wide-metal-trial-1,9dfc9ef,metal,-0.1260,-0.4698,0.0091,,,,,odu_cae_wide_metal ECO trial 1 (working tree on 9dfc9ef): force AIS ORed into the lanes' TSF inputs of the action cells and lane position registers as HO selects; 89 spares; flow timing after the stage; lane 0 credits path through the TSF splice -126 ps at SS
+wide-metal-trial-2,9dfc9ef,metal,-0.0368,-0.0576,0.0091,,,,,odu_cae_wide_metal ECO trial 2 (working tree on 9dfc9ef): force AIS on the action cells' early force LCK inputs; 91 spares; the added load on lane 1's position[0] register (9 loads; 274 ps slew) cost 37 ps at the indirect access result gate
+wide-metal-trial-3,623582a,metal,0.0323,0,0.0091,,,,,odu_cae_wide_metal ECO trial 3: the base's own HO fetch selects in place of the position registers; 91 spares; sign-off FAIL on electrical (3 pins at 0.3235 ns against 0.32 on lane 0's flop output: no spare buffer within 20 um) and design (13 bench runs) and record; equiv; frozen; slack; lvs pass; mutants 27 of 30 on the interim bench
+wide-metal-trial-4,623582a,metal,-0.0338,-0.0338,0.0091,,,,,odu_cae_wide_metal ECO trial 4 (working tree on 623582a): every long patch net may take a spare buffer up to 40 um off; the late HO selects took buffers off their way and the lane 0 flop's D path lost 66 ps
+wide-metal-trial-5,c115638,metal,0.0289,0,0.0091,,,,,odu_cae_wide_metal ECO trial 5 (the build's): only a patch flop's output may take a buffer up to 40 um off; 92 spares (25 buffers on long nets); sign-off --only electrical,slack,frozen PASS with setup +49.2 ps SS and hold +9.0 ps
