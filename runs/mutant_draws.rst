@@ -404,3 +404,40 @@ document (section 9) proved survivor C unobservable with the APB pins
 free and survivor K unobservable under an APB3 master. With the APB pins
 free K reaches the core's outputs, so the reading of section 3, that no
 port can show K, holds only for a master that keeps the APB3 protocol.
+
+8. Draws of Metal Revision 2
+============================
+
+Metal revision 2 changes the wide derivative's RTL in three lines, so the
+default draw and the draws of seeds 11 and 23 were run on its patched RTL
+with its bench patch (commit ``7fbf633``) before any test was changed for
+them, from ``signoff run signoff/odu_cae_wide_metal.toml --only mutants``
+with ``-j 4`` and ``--seed``. The first draws are listed in the following
+table.
+
+=============== ========== ========== ==================================================
+Draw            All        Control    Survivors
+=============== ========== ========== ==================================================
+default         27 of 30   20 of 20   ``counter_bank`` ``counter_load[8]`` stuck at 1;
+                                      command FIFO ``push_ready`` stuck at 1; mid port
+                                      1's ``consume_release`` with its slot compare
+                                      stuck at 1
+seed 11         29 of 30   20 of 20   ``apb_bridge`` ``answer`` stuck at 1 (C)
+seed 23         28 of 30   20 of 20   ``indirect_access`` ``armed`` stuck at 1 (K);
+                                      ``bank_port`` ``free_two`` stuck at 0 (L); one
+                                      mutant set aside by rule and redrawn
+=============== ========== ========== ==================================================
+
+Seeds 11 and 23 drew the same survivors as on the wide derivative. The
+default draw, which the patched RTL's text changes, drew one new
+survivor: a late consume of mid port 1 (a backward read that finds its
+ODU's result already waiting in a write-back slot) releases every slot in
+place of its own. The old bench made only two late consumes on that port,
+both while the other slots still waited for their reads. A phase added to
+the races run (commit ``4d35a0f``) times backward reads with consume of
+lane 1's MO words against the lane's write-back visit, round by round,
+and makes 12. In 3 of them another slot's result arrives in the consume
+cycle, and the mutant drops it, which the next sweep shows. The default
+draw then caught 28 of 30 and 20 of 20, equal to the wide derivative's,
+with the two survivors of section 7. Coverage stayed at 99.8% of lines
+and 99.6% of branches.

@@ -133,3 +133,33 @@ register, runs through the lane's credit and fetch logic to its HO fetch
 select at 922 ps, and then through five x1 spares with about 10 fF each
 to the lane's flop. The lanes' own endpoints keep more than 320 ps, since
 the flop's output settles early.
+
+6. Verification
+===============
+
+The model patch (``wide_metal/model.patch``) gives the new action rule.
+The bench patch (``wide_metal/tb.patch``) expects ID 0x0CAE0102 and ends
+the hierarchy run with a sequence that checks force AIS exactly at the
+pins, since the bench may hold twelve runs. It forces AIS at HO, MO and
+LO in both lanes, every combination with force LCK and force OCI on one
+ODU of each level, with TSF clear and set, sets and clears it in
+mid-traffic with exactly one command at the next change of action, and
+checks the out-of-service case, an ODU whose TSF already gives AIS,
+children unaffected, a corrected word (the single error on bit 23
+itself) and an uncorrectable one, an APB reset, and a core reset with the
+first cycle after it. On a copy of the RTL without the new condition, and
+on one in which force AIS also sets TSF, the run fails in its first forced
+sweep. The workload, reset_apb, races, worst, overrun and random runs
+write random values into bit 23, which the model follows: in the workload
+about half the ODUs are then forced, and the run sends 1,421 commands in
+place of the wide derivative's 1,675 over the same stimulus and with the
+same FIGURE lines. reset_core, hierarchy and hold clear the bit that they
+had set, since their own checks count commands of a tree in which no ODU
+is forced.
+
+``make equivalence-wide-metal-eco`` proves the ECO's routed netlist,
+scan outputs dropped, equal to the patched RTL with the hints of its
+synthesis and the inferred clock gates taken as enables (EQUIVALENT).
+The sign-off's equivalence and RTL checks compare its own netlists. The
+mutant draws are recorded in ``runs/mutant_draws.rst``, section 8, and the
+project's checks of the level in ``doc/checks.rst``, section 12.
