@@ -526,9 +526,12 @@ wide-metal-synth: kit wide-metal-rtl
 	@$(MAKE) --no-print-directory synth $(WIDE_METAL_VARS)
 
 # The ECO starts from the wide derivative's routed database as it stands,
-# and builds it only where it is missing.
+# and builds it only where it is missing. Inside the wide block's own make
+# the frozen flow's rule serves.
+ifneq ($(FLOW_DIR),$(WIDE_DIR))
 $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def $(WIDE_DIR)/9_route.v $(WIDE_DIR)/synth/registers.tsv:
 	$(MAKE) --no-print-directory wide
+endif
 
 # net_functions BINDINGS: every pin row of BINDINGS against the function of
 # its port on the wide block's routed netlist
