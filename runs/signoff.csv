@@ -86,3 +86,26 @@ odu_cae_wide,setup_slack_ns,0.05537
 odu_cae_wide,synth_cells,39197
 odu_cae_wide,timed_endpoints,49896
 odu_cae_wide,wire_length_um,543150
+odu_cae_wide_metal,bench_backward_latency_cycles,5
+odu_cae_wide_metal,bench_cycles,101009
+odu_cae_wide_metal,bench_event_wait_cycles,613
+odu_cae_wide_metal,bench_list_peak_words,56
+odu_cae_wide_metal,bench_queue_free_min,43
+odu_cae_wide_metal,bench_sweep_cycles,756
+odu_cae_wide_metal,bench_workload_end_ns,108043
+odu_cae_wide_metal,bench_workload_start_ns,98704
+odu_cae_wide_metal,cell_area_um2,8175.92
+odu_cae_wide_metal,core_area_um2,23678.6
+odu_cae_wide_metal,die_area_um2,24389.6
+odu_cae_wide_metal,die_aspect,0.5
+odu_cae_wide_metal,excepted_endpoints,5592
+odu_cae_wide_metal,exceptions,12
+odu_cae_wide_metal,hold_slack_ns,0.009033
+odu_cae_wide_metal,logic_power_mw,8.33025
+odu_cae_wide_metal,max_delays_ns,16.14
+odu_cae_wide_metal,period_ns,1.14
+odu_cae_wide_metal,power_mw,27.7501
+odu_cae_wide_metal,setup_slack_ns,0.049228
+odu_cae_wide_metal,synth_cells,39435
+odu_cae_wide_metal,timed_endpoints,49900
+odu_cae_wide_metal,wire_length_um,546928
