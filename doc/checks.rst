@@ -580,7 +580,10 @@ The targets and the faults of their faulty inputs are listed in the
 following table. The faulty input of each target is made by adding
 ``-fails`` to its name, and its script is kept in ``tests/cases``.
 ``make checks-wide-metal`` runs the six checks and
-``make checks-wide-metal-fails`` the six faulty inputs.
+``make checks-wide-metal-fails`` the six faulty inputs together with
+``net-functions-fails``, the faulty bindings of the patch stage's net
+check (layout flow document, section 17.1), which must fail on exactly
+its three wrong rows.
 
 ================================= ============================ ==========================================
 Target                            Reads                        Fault
@@ -614,12 +617,10 @@ by path, so the copy of ``four-state-wide-metal-fails`` holds the
 patched RTL, bench and model with a description of its own, made by
 ``scripts/metal_design.py``.
 
-The results come from the build of release 1.4 (``runs/release_1_4.rst``)
-with the level's patched sources, layout and GDS added, made from the
-working tree at commit ``623582a``. The targets ran on 3 CPUs
-(``CHECK_CPUS=12-14``, ``THREADS=3``). ``make checks-wide-metal`` passed
-in 61 s and ``make checks-wide-metal-fails`` in 55 s. The results of the
-checks are given in the following table.
+The results come from the release build of commit ``4d35a0f``
+(``runs/release_1_5.rst``), where ``make signoff`` ran the six checks with
+8 threads and the faulty inputs ran on the same build after it. The
+results of the checks are given in the following table.
 
 ================================= ================================================
 Target                            Result
@@ -630,8 +631,8 @@ Target                            Result
 ``four-state-wide-metal``         ``reset_core`` passes on the patched RTL and on
                                   ``10_metal.v``, 86,561 cycles each
 ``check-targets-wide-metal``      SLVT 5.8% (2,863 of 49,476), backward response
-                                  5 cycles, sweep 983 cycles (hold), 13 of 13
-                                  bench runs with ``force_ais``
+                                  5 cycles, sweep 983 cycles (hold), 12 of 12
+                                  bench runs
 ``check-sram-spacing-wide-metal`` no violation, with 284 gaps inside the
                                   abstracts and 11 bare pins
 ``check-eco-wide-metal``          5 of 5 pass: no banned cell, the 11 SRAMs, 486
@@ -666,6 +667,9 @@ Target                                  Failure
                                         share pass
 ``check-gates-wide-metal-fails``        the netlist passes, and each of the four
                                         copies fails on its own fault alone
+``net-functions-fails``                 33 of 36 bound pins carry their functions,
+                                        and ``fetch_ho[0]``, ``prov_a_force[0]``
+                                        and ``prov_b_force[0]`` fail
 ======================================= ==========================================
 
 13. Run Times

@@ -705,3 +705,15 @@ reset clears the HO flops and init clears every word, and the unreset
 spare flop is read only behind evaluate. Scan shift through the used
 spare flops is that of the base chains, and capture through the load
 multiplexer gives what the gated base flops give.
+
+The runs that bear on the findings are those of the release build of
+commit ``4d35a0f`` (Sign-off of Five Levels, 1.5, and the record of metal
+revision 2). A1: the ECO netlist is EQUIVALENT to the patched RTL, the
+patch stage's net check finds 36 of 36 bound nets carrying their
+functions, and the hierarchy run's force AIS sequence passes at every
+level in both lanes and fails on the two wrong designs. A2: setup at SS is
++49.2 ps and the lanes' own endpoints keep more than 320 ps in the flow's
+timing. A3: the spare table gives 92 spares from 15 clusters, 7 of them
+the lanes'. A4: covered by the equivalence. A6: the scan shift of the
+level passes its 9 chains, and hold is +9.0 ps at FF. A7: slack and
+electrical checks pass.

@@ -44,3 +44,8 @@ wide-metal-trial-2,9dfc9ef,metal,-0.0368,-0.0576,0.0091,,,,,odu_cae_wide_metal E
 wide-metal-trial-3,623582a,metal,0.0323,0,0.0091,,,,,odu_cae_wide_metal ECO trial 3: the base's own HO fetch selects in place of the position registers; 91 spares; sign-off FAIL on electrical (3 pins at 0.3235 ns against 0.32 on lane 0's flop output: no spare buffer within 20 um) and design (13 bench runs) and record; equiv; frozen; slack; lvs pass; mutants 27 of 30 on the interim bench
 wide-metal-trial-4,623582a,metal,-0.0338,-0.0338,0.0091,,,,,odu_cae_wide_metal ECO trial 4 (working tree on 623582a): every long patch net may take a spare buffer up to 40 um off; the late HO selects took buffers off their way and the lane 0 flop's D path lost 66 ps
 wide-metal-trial-5,c115638,metal,0.0289,0,0.0091,,,,,odu_cae_wide_metal ECO trial 5 (the build's): only a patch flop's output may take a buffer up to 40 um off; 92 spares (25 buffers on long nets); sign-off --only electrical,slack,frozen PASS with setup +49.2 ps SS and hold +9.0 ps
+release-1.5-frozen,4d35a0f,gds,0.0327,0,0.0082,0,18,8379.2,56.93,release 1.5 frozen level from a clean checkout (make -j2 signoff --record; exit 0 in 76 min): DEFs byte for byte those of release 1.4 and recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone (runs/release_1_5.rst)
+release-1.5-eco,4d35a0f,eco,0.0207,0,0.0081,0,18,8379.5,56.93,release 1.5 kit-update ECO: DEF byte for byte as release 1.4; recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+release-1.5-metal,4d35a0f,metal,0.0209,0,0.0081,0,18,8379.5,56.93,release 1.5 metal revision 1: stage rerun with the shared scripts; patch netlist and DEF byte for byte as release 1.4; recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+release-1.5-wide,4d35a0f,gds,0.0554,0,0.0090,0,128,8175.9,56.94,release 1.5 odu_cae_wide: DEFs byte for byte as release 1.4; recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
+release-1.5-wide-metal,4d35a0f,metal,0.0492,0,0.0090,0,128,8175.9,56.94,release 1.5 odu_cae_wide_metal (metal revision 2; force AIS): 92 spares; frozen base layers pass; ECO netlist EQUIVALENT to the patched RTL; 27.75 mW logic 8.33 mW (estimates; goals pass); IR 0.91%; mutants 28 of 30; coverage 99.8/99.6; SIGNOFF OPEN on drc alone; --release FAIL on drc alone (runs/wide_metal_eco.rst)

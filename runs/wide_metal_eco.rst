@@ -163,3 +163,43 @@ synthesis and the inferred clock gates taken as enables (EQUIVALENT).
 The sign-off's equivalence and RTL checks compare its own netlists. The
 mutant draws are recorded in ``runs/mutant_draws.rst``, section 8, and the
 project's checks of the level in ``doc/checks.rst``, section 12.
+
+7. Sign-off
+===========
+
+In the release build (``runs/release_1_5.rst``) the level ended SIGNOFF
+OPEN on DRC alone, and its ``--release`` run failed on DRC alone with its
+record and goals passing. The report lines that bear on the change
+read::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+    OPEN  drc          3 of 4 items passed
+            fail rule/M4.S.2: 128 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+    PASS  goals        6 of 6 items passed
+    SIGNOFF OPEN odu_cae_wide_metal (not signed off): 28 passed; open: drc; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +49.2 ps, from lane 1's position register through its HO
+fetch select to its force AIS flop, against +55.4 ps for the wide
+derivative, and hold is +26.4 ps at SS and +9.0 ps at FF, as there. The
+sign-off's timing of the patch's worst path is 20 ps better than the
+flow's (section 5).
+
+8. Failed or Unchecked
+======================
+
+DRC rule M4.S.2 stays open on its 'tool:' row, as at every level, so the
+level is not signed off. The reserve served the change, but the lanes'
+own clusters gave only 7 of the 92 spares, and the HO state's and
+counter bank's clusters gave 29, which leaves the counter bank with 10
+spares and no INVx1, AOI22x1, OAI22x1 or BUFx4f. The bindings hold for
+this routed database alone: any rebuild of the wide derivative's layout
+names its nets anew, and the patch stage's net check then stops. The
+bench reads bit 23 only at the pins, so that it is read in the same cycle
+as bits 21 and 22 shows only where a write lands between two such reads,
+which the mid-traffic phase provokes but does not force. The equivalence
+of the ECO netlist with the patched RTL covers that case.
