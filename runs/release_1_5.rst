@@ -109,11 +109,12 @@ the same checksums after these targets as before them.
 5. CI
 =====
 
-CI (``.ci/run`` with an empty home) passed 32 of 32 steps in 729 s on a
-clean clone of commit ``f3631c1``, with the new level's function checks
-and its early run on the wide derivative's placed DEF. The bench patch
-of commit ``4d35a0f`` changed after that run, and CI was run again on the
-final commit (section 6).
+CI (``.ci/run`` with an empty home) passed 32 of 32 steps in 613 s on a
+clean clone of commit ``21ebbb6``, which holds the release's code and
+records, with the new level's function checks (design, bench, coverage
+and mutants) and its early run on the wide derivative's placed DEF. An
+earlier CI run on commit ``f3631c1``, before the bench's last change,
+passed 32 of 32 in 729 s.
 
 6. Failed or Unchecked
 ======================
