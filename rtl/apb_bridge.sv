@@ -42,10 +42,16 @@ module apb_bridge (
   // Core status synchronizers
   // -------------------------------------------------------------------------
 
+  // The copies of the acknowledge and core-busy reset to one, so that the
+  // first access after an APB reset waits until the core is seen idle. The
+  // copy of core-ready has no reset.
   sync_2ff #(
-    .WIDTH (3)
+    .WIDTH       (3),
+    .RESET_MASK  (3'b110),
+    .RESET_VALUE (3'b110)
   ) u_core_sync (
     .clk      (apb_pclk),
+    .reset    (apb_reset),
     .data_in  ({ind_acknowledge, ind_busy, core_ready}),
     .data_out ({acknowledge_sync, core_busy_sync, core_ready_sync})
   );

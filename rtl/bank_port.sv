@@ -37,6 +37,7 @@ module bank_port
   input  logic [ADDRESS_WIDTH-1:0] window_start,
 
   output logic                     event_open,
+  output logic                     event_waiting,
   input  logic                     event_request,
   input  logic [ADDRESS_WIDTH-1:0] event_address,
   output logic                     event_grant,
@@ -246,12 +247,16 @@ module bank_port
   assign slot_read      = sweep_read || event_grant;
 
   // The scheduler sees the room of the cycle before, from a register, and
-  // asks for a read only where the port had no write-back waiting.
+  // asks for a read only where the port had no write-back waiting. It sees
+  // in the same way whether the head's word was held or in the lane's
+  // window, so that a head the port would refuse is not asked.
   always_ff @(posedge clk) begin
     if (reset) begin
-      event_open <= 1'b0;
+      event_open    <= 1'b0;
+      event_waiting <= 1'b0;
     end else begin
-      event_open <= !drain_waiting && event_room;
+      event_open    <= !drain_waiting && event_room;
+      event_waiting <= event_blocked;
     end
   end
 

@@ -18,6 +18,7 @@ module bank_scheduler
   input  logic [3:0]                   head_index,
 
   input  logic [5:0]                   port_open,
+  input  logic [5:0]                   port_waiting,
   output logic [5:0]                   port_request,
   input  logic [5:0]                   port_grant,
   input  logic [STATE_WIDTH-1:0]       port_data [6],
@@ -70,7 +71,8 @@ module bank_scheduler
   endfunction
 
   // Long lists first, so that a list that a hold has filled is asked
-  // whenever its head can take an event.
+  // whenever its head can take an event. A head that its port would refuse
+  // is not eligible, so it keeps no precedence over the other lists.
   function automatic logic [5:0] first_class(input logic [5:0] eligible, input logic [5:0] long);
     first_class = ((eligible & long) != '0) ? (eligible & long) : eligible;
   endfunction
@@ -80,6 +82,8 @@ module bank_scheduler
   // the grant picks one. The turn follows the request register, granted or
   // not.
   logic [5:0] open;
+  logic [5:0] loaded_last;
+  logic [5:0] waiting;
   logic [5:0] kept;
   logic [5:0] left;
   logic [5:0] turn_kept;
@@ -89,7 +93,12 @@ module bank_scheduler
   logic       granted;
 
   assign after     = (port_request != '0) ? above(port_request) : after_last;
-  assign open      = init_active ? '0 : port_open;
+  // The port reports from a register whether the head's word was held or
+  // in the lane's window in the cycle before. For a head loaded in the
+  // cycle before, that report is of the event before it, so it counts as
+  // free.
+  assign waiting   = head_valid[5:0] & ~loaded_last & port_waiting;
+  assign open      = init_active ? '0 : port_open & ~waiting;
   assign kept      = (head_valid[5:0] | head_loading[5:0]) & open;
   assign left      = ((head_valid[5:0] & ~port_request) | head_loading[5:0]) & open;
   assign turn_kept = next_turn(first_class(kept, list_long), after);
@@ -100,9 +109,11 @@ module bank_scheduler
     if (reset) begin
       port_request <= '0;
       after_last   <= '1;
+      loaded_last  <= '0;
     end else begin
       port_request <= granted ? turn_left : turn_kept;
       after_last   <= after;
+      loaded_last  <= head_loading[5:0];
     end
   end
 

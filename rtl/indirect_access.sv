@@ -66,10 +66,13 @@ module indirect_access
   logic          complete;
   access_state_t state;
 
+  // The copy of the request has no reset: after its own reset the core
+  // ignores the request until it has seen it low.
   sync_2ff #(
     .WIDTH (1)
   ) u_request_sync (
     .clk      (clk),
+    .reset    (1'b0),
     .data_in  (ind_request),
     .data_out (request_sync)
   );
