@@ -169,9 +169,9 @@ Neighbour                    Rule                                           Beyo
 Receive monitors             Events of one ODU on one intake port only,     The order across ports is free, so a
                              which holds because each port serves three     defect can end in the wrong state.
                              fixed OTU4 lines.
-Receive monitors             At most W / 12 + 8 events in any W cycles over ``intakeN_ready`` falls, and the
-                             the four ports, for no backpressure (8 is the  monitors hold their events until it
-                             intake FIFO depth).                            rises.
+Receive monitors             At most W / 12 + D events in any W cycles over ``intakeN_ready`` falls, and the
+                             the four ports, for no backpressure (D is      monitors hold their events until it
+                             ``INTAKE_FIFO_DEPTH``, 8 by default).          rises.
 Transmit overhead processor  At most 128 backward requests in any 1,024     Responses keep their 5 cycles, but a
                              cycles, in any burst.                          sweep may overrun (counted in
                                                                             ``SWEEP_OVERRUNS``).

@@ -38,9 +38,9 @@ transfers.
 
 ``intakeN_ready`` falls when the skid FIFO of the port fills, and in reset
 (section 6.1). While the four ports together carry at most W / 12 + D
-events in any W consecutive cycles (D is the FIFO depth, 8), it stays high
-outside reset, at every load of the backward and command ports that the
-specification allows (section 5.1 of the specification). An event with an invalid kind or reference is accepted
+events in any W consecutive cycles (D is ``INTAKE_FIFO_DEPTH``, 8 by
+default), it stays high outside reset, at every load of the backward and
+command ports that the specification allows (section 5.1 of the specification). An event with an invalid kind or reference is accepted
 like any other, then dropped and counted in ``EVENTS_INVALID``.
 
 Events of one ODU are applied in the order of their transfers. Events of
@@ -181,9 +181,9 @@ with the register as it stood at the start of that cycle. Transfers may
 follow each other with no idle cycle.
 
 ``apb_pslverr`` is driven in the access cycle. It is set for an unmapped
-address, for a write to a read-only register and for a write of ``IND_CMD``
-while an indirect access is busy. Such a transfer changes nothing, and an
-unmapped read returns zero.
+address, for a write to a read-only register and for a write of ``IND_CMD``,
+``IND_WDATA0`` or ``IND_WDATA1`` while an indirect access is busy. Such a
+transfer changes nothing, and an unmapped read returns zero.
 
 The following table shows a write of ``IND_CMD`` followed at once by a read
 of ``IND_STATUS``.
@@ -246,8 +246,10 @@ the write shows busy or the NOT_READY result, never the result of an earlier
 access. When the access ends, busy falls, done is set and the result field
 holds one of the codes of section 5.7 of the specification. After a read
 that ends with OK, CORRECTED or UNCORRECTABLE, ``IND_RDATA0`` and
-``IND_RDATA1`` hold the data. After any other result their content is not
-defined.
+``IND_RDATA1`` hold the data. After a write that ends with OK and after any
+access that ends with REFUSED they read zero. After NOT_READY they keep
+their content, except in the case of a core reset given in section 5.7 of
+the specification.
 
 An access that ends with REFUSED changes nothing. An access that ends with
 NOT_READY changes nothing, unless a core reset cancelled it after the core
@@ -256,9 +258,9 @@ NOT_READY followed by a read of 1 in ``STATUS.core_ready`` means a core
 reset that has since ended, or a core side that had not yet returned to idle
 from an earlier access. A repeat then succeeds.
 
-A write of ``IND_CMD`` while busy is refused with ``apb_pslverr``. Writes of
-``IND_WDATA0`` and ``IND_WDATA1`` while busy are not defined, and software
-does not make them.
+A write of ``IND_CMD`` while busy is refused with ``apb_pslverr``. A write
+of ``IND_WDATA0`` or ``IND_WDATA1`` while busy sets ``apb_pslverr`` and
+leaves the register as it was.
 
 An indirect access waits for free cycles of its bank port and for held
 words as an event does (section 5.5 of the specification), so software
@@ -469,9 +471,10 @@ Case Requests                     Outcome                                       
                                   in flight at the reset is dropped, and init clears
                                   every count. The first read after init returns
                                   the counts applied since.
-28   Two events of different ODUs Applied in either order, on one port or two. An    5.1, 5.2
-                                  event for a free SRAM does not wait for an older
-                                  event whose SRAM is held.
+28   Two events of different ODUs Applied in either order, on one port or two. With  5.1, 5.2
+                                  ``INTAKE_FIFO_DEPTH`` of 12 or less, an event for
+                                  a free SRAM does not wait for an older event
+                                  whose SRAM is held.
 29   A clear of ``LIST_PEAK`` and Every revision but the base revision. The core     5.8
      an append to a bank list in  cycle of the clear is not seen at the pins, so the
      the same cycle               counter holds zero or the count that the append

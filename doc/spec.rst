@@ -348,9 +348,9 @@ next hold.
 
 While no event can be applied, as in init, the queue holds 64 events in
 its words, one in each head register whose list has events (up to 7) and
-one in the merge register, 72 at most, and each port holds D more, D - 1
-in its FIFO and one in its pin register.
-``intakeN_ready`` then stays low until the port's FIFO has a free entry.
+one in the merge register, 72 at most, and each port holds D - 1 or D more
+in its FIFO. ``intakeN_ready`` then stays low while the port's FIFO holds
+D - 1 or more entries.
 
 5.2 Event application
 ---------------------
@@ -411,8 +411,15 @@ for a state bank, whose holds are the longest, as follows.
   backward reads and consumes of the bank (conservatively, since the
   640 already holds 64 of them) and 8 cycles for the registers of the queue
   and the scheduler. An event that still waits in a FIFO or the merge
-  register enters its list within the same time, because the register file
-  is never full inside the rule.
+  register enters its list within the same time, because at a depth of 12
+  or less the register file is never full inside the rule. At a depth of
+  13 to 16 it fills with 64 events in its words, one in a head register
+  and one more waiting, but the rule allows those 66 events no earlier
+  than 12 x (66 - D) cycles into a 640-cycle hold. The held list frees
+  words for the D - 11.7 events above 65, at one every four cycles net of
+  arrivals, within 4 x (D - 11.7) cycles after the hold ends, so an event
+  waits at most 16 x D - 198.7 cycles more (57.3 at D = 16), and the bound
+  of 1,536 cycles holds at every depth.
 
 A mid SRAM is held for at most 584 cycles (init, the HO level and an MO
 level of 320 cycles in a row), so its list holds at most 48.7 + D events,
@@ -671,7 +678,8 @@ Offset  Name            Type Content
 0x000   ID              RO   0x0CAE0100, 0x0CAE0101 in metal revision 1,
                              0x0CAE0102 in metal revision 2 (section 9)
 0x004   STATUS          RO   bit 0 core_ready, bit 1 indirect busy
-0x010   IND_CMD         RW   bits 1:0 operation, 6:4 space, 27:16 target
+0x010   IND_CMD         RW   bits 1:0 operation, 6:4 space, 27:16 target,
+                             other bits read as zero
 0x014   IND_WDATA0      RW   write data bits 31:0
 0x018   IND_WDATA1      RW   write data bits 63:32
 0x01C   IND_RDATA0      RO   read data bits 31:0
@@ -715,12 +723,18 @@ Result Name             Meaning
 ====== ================ ===================================================
 
 A read returns the corrected data bits in ``IND_RDATA`` and writes
-nothing back. A write of a provisioning or map word whose in-service bit
-is set and whose parent is invalid, or not of a lower level, is refused.
-A write of a map word stores zero in bits 56:26. A target whose level does not match the
+nothing back. A write of an LO provisioning word or an MO map word whose
+in-service bit is set and whose parent is invalid, or not of a lower
+level, is refused. A write of a map word stores zero in bits 56:26, and a
+write of an MO or LO state word stores bits 56:46 as given. A target whose level does not match the
 space is refused. Raw operations on the HO spaces and the counters are
 refused. A raw read returns result OK and is not counted as an error.
-``IND_RDATA`` reads zero after an access that is not a read. A write of
+``IND_RDATA`` reads zero after a write that ends with OK and after any
+access that ends with REFUSED. An access that ends with NOT_READY, at once
+or after the request was raised, leaves it as it was. In silicon a core
+reset can let the APB side see the acknowledge and the fall of core-ready
+in one cycle, and ``IND_RDATA`` then takes the core's answer although the
+access ends with NOT_READY. A write of
 a counter clears it, whatever the data. HO state words hold bits 45:0,
 and bits 56:46 read as zero.
 
@@ -796,7 +810,7 @@ except that a clear in the cycle of an append that raises its list's word
 count gives that count, whatever the value of ``LIST_PEAK`` before. A read
 returns the value before the edge, as for the other counters, so a read in
 the cycle after an append returns the count before it. A list that holds events when the counter is cleared is counted
-again at its next append. From a core reset, or from a clear while every
+again at its next append that raises its word count. From a core reset, or from a clear while every
 bank list is empty, a bank list has held at most ``LIST_PEAK`` + 2 events,
 its words, its head register and the merge register.
 
