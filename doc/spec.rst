@@ -368,13 +368,17 @@ uncorrectable error (section 5.8). No event is applied during init.
 The scheduler asks one bank port a cycle for an event read, from a
 register. It chooses among the head registers of lists 0 to 5 that will
 hold an event in that cycle and whose port, in the cycle before, had no
-write-back waiting and two free buffer entries. Lists with 16 or more
-words in the register file are chosen first, in turn, and the others in
-turn when none of those can be chosen. The turn moves on whether or not
-the last request was granted, so a list whose port refuses it does not
-stop the others, and a list that a hold has filled is asked whenever its
-head can take an event. The choice uses each port's status at the start of
-the cycle and the head registers as they will be in the requested cycle, so
+write-back waiting, two free buffer entries and a head word neither held
+nor in the lane's window. A head loaded in the cycle before counts as
+free of the last condition, because its port's status was of the event
+before it. Lists with 16 or more words in the register file are chosen
+first, in turn, and the others in turn when none of those can be chosen.
+The turn moves on whether or not the last request was granted. A head
+that its port refuses for a held word or the window is left out from the
+next cycle until its word is free, so it does not stop the other lists,
+long or not, and a list that a hold has filled is asked whenever its head
+can take an event. The choice uses each port's status at the start of the
+cycle and the head registers as they will be in the requested cycle, so
 a head that is filled in this cycle counts and one that is granted in this
 cycle does not. The port grants the read under the rules of section 5.5 in
 the requested cycle itself (no write-back waiting, two free buffer
