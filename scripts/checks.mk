@@ -409,11 +409,31 @@ endef
 
 # Each copy holds one fault of mutant_faults.py, a mutant of a seeded draw
 # that no port of the top can show. The target passes only if each fails
-# first on the check aimed at it: the result held at the acknowledge, and
-# a request that was high through the core's reset and init.
+# first on the check aimed at it: the result held at the acknowledge,
+# a request that was high through the core's reset and init, and the
+# status and request after an APB reset.
 handshake-bench-fails:
 	@$(call handshake_fault,answer_always,result [0-7]$(comma) expected [0-7] as held at the acknowledge)
 	@$(call handshake_fault,armed_always,access captured from a request that was high through reset and init)
+	@$(call handshake_fault,bridge_reset_never,IND_STATUS busy$(comma) done and result must read zero and the request must be low after an APB reset)
+
+HANDSHAKE_RESET_DIR    := $(CHECKS_DIR)/handshake_reset_fault
+HANDSHAKE_RESET_COMMIT := 4c5f500
+
+.PHONY: handshake-bench-reset-fails
+
+# Handshake files of release 1.5, whose status copies keep their values through an APB reset
+handshake-bench-reset-fails:
+	@python3 tests/cases/handshake_reset_fault.py $(HANDSHAKE_RESET_COMMIT) $(HANDSHAKE_RESET_DIR)/rtl > /dev/null || exit 1; \
+	( $(call handshake_bench,$(HANDSHAKE_RESET_DIR)/rtl,$(HANDSHAKE_RESET_DIR)) ) > $(HANDSHAKE_RESET_DIR)/check.log; \
+	status=$$?; \
+	cat $(HANDSHAKE_RESET_DIR)/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^handshake_bench: FAIL exit 1: BENCH FAIL [0-9.]* ns: an access started in the first APB cycle after an APB reset must end NOT_READY' \
+	       $(HANDSHAKE_RESET_DIR)/check.log; then \
+	    echo "handshake_bench: the release 1.5 handshake failed on the access after the APB reset as expected"; \
+	else \
+	    echo "handshake_bench: FAIL the release 1.5 handshake did not fail on the access after the APB reset"; exit 1; \
+	fi
 
 # ===========================================================================
 # Bank port unit bench
@@ -807,3 +827,53 @@ checks-wide-metal: scan-shift-wide-metal four-state-wide-metal check-targets-wid
 checks-wide-metal-fails: scan-shift-wide-metal-fails four-state-wide-metal-fails check-targets-wide-metal-fails \
                          check-sram-spacing-wide-metal-fails check-eco-wide-metal-fails check-gates-wide-metal-fails \
                          net-functions-fails
+
+# ===========================================================================
+# Stalled list run
+# ===========================================================================
+
+# stalled-list-bench runs the stalled_list run of tb/stalled_list.patch on
+# rtl/. With cmd0_ready held low in lane 0's LO level, a list of 17 events
+# whose head lies in the lane's window must not hold back an MO event or an
+# event of a bank of lane 1, and every event must be applied once ready
+# rises. stalled-list-bench-fails runs it on the whole RTL of 4c5f500, whose
+# scheduler asks such a list in every cycle, and passes only if the run
+# fails first on the MO event.
+.PHONY: stalled-list-bench stalled-list-bench-fails
+
+STALLED_LIST_DIR    := $(CHECKS_DIR)/stalled_list
+STALLED_LIST_COMMIT := 4c5f500
+
+# stalled_list_run FOLDER, LABEL, COMMIT: the patched bench and model in
+# FOLDER and one four-state run, on rtl/ unless a COMMIT is given. The run's
+# exit status is left in status.
+define stalled_list_run
+rm -rf $(1) && mkdir -p $(1) && cp -r tb model $(1)/ && patch -s -p1 -d $(1) < tb/stalled_list.patch && \
+python3 tests/cases/stalled_list_fault.py $(1) $(3) > /dev/null || exit 1; \
+python3 scripts/four_state.py --design $(1)/design.json --runs stalled_list --timeout $(CHECK_TIMEOUT) \
+    --label $(2) --out $(1)/run \
+    -- $(CHECK_PIN) $(call SIM_RUN,$(1)/run/files.f,odu_cae_tb,$(THREADS)) \
+    > $(1).log; status=$$?
+endef
+
+stalled-list-bench:
+	@$(call stalled_list_run,$(STALLED_LIST_DIR),stalled_list); \
+	log=$(STALLED_LIST_DIR)/run/stalled_list.log; \
+	head -n 1 $(STALLED_LIST_DIR).log; \
+	grep '^run stalled_list: ' $$log; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "stalled_list: PASS"; \
+	else \
+	    grep -m 3 '^BENCH FAIL' $$log; echo "stalled_list: FAIL exit $$status"; exit 1; \
+	fi
+
+stalled-list-bench-fails:
+	@$(call stalled_list_run,$(STALLED_LIST_DIR)_fault,stalled_list_fault,$(STALLED_LIST_COMMIT)); \
+	head -n 1 $(STALLED_LIST_DIR)_fault.log; \
+	grep -m 3 '^BENCH FAIL' $(STALLED_LIST_DIR)_fault/run/stalled_list.log; \
+	if [ $$status -eq 1 ] && grep -q '^four_state: FAIL stalled_list_fault stalled_list: .* first: [^:]*: stalled_list: MO event not applied while cmd0_ready is low' \
+	        $(STALLED_LIST_DIR)_fault.log; then \
+	    echo "stalled_list: the run failed on the scheduler of $(STALLED_LIST_COMMIT) as expected"; \
+	else \
+	    echo "stalled_list: FAIL the run did not fail first on the MO event"; exit 1; \
+	fi

@@ -131,6 +131,9 @@ step unit      make cmd-port-bench
 step unit-bad-input make cmd-port-bench-fails
 step handshake make handshake-bench
 step handshake-bad-input make handshake-bench-fails
+step handshake-reset-bad-input make handshake-bench-reset-fails
+step stalled-list make stalled-list-bench
+step stalled-list-bad-input make stalled-list-bench-fails
 step bank-port make bank-port-bench
 step bank-port-bad-input make bank-port-bench-fails
 step flow      make ci-flow

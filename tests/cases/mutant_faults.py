@@ -12,6 +12,10 @@ from pathlib import Path
 # armed_always   the core arms itself while a request that was high through
 #                its reset and init is still high (indirect_access.sv, the
 #                hold of armed in IDLE stuck at 1)
+# bridge_reset_never
+#                the APB side's request, busy, done and result never take
+#                the APB reset (apb_bridge.sv, apb_reset stuck at 0 in the
+#                handshake block)
 # pair_needs_one event room with entry 0 free counts only when two of
 #                entries 1 to 3 are free as well (bank_port.sv,
 #                free[1] | free[2] | free[3] stuck at 0 in free_two)
@@ -35,6 +39,9 @@ FAULTS = {
         ("indirect_access.sv",
          r"(end else if \(!core_ready\) begin\s*armed <= 1'b0;\s*end)",
          r"\g<1> else begin\n            armed <= 1'b1;\n          end"),
+    ],
+    "bridge_reset_never": [
+        ("apb_bridge.sv", r"if \(apb_reset\) begin(\s*ind_request <= 1'b0;)", r"if (1'b0) begin\g<1>"),
     ],
     "read_data_always": [
         ("apb_bridge.sv", r"else if \(answer\)(\s*read_data <= ind_rdata;)", r"else if (1'b1)\g<1>"),
