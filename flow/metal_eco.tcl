@@ -123,7 +123,9 @@ foreach inst [$block getInsts] {
 }
 
 # A base input may be read from any net of its buffer tree, where the net
-# nearest to the reading spare is taken.
+# nearest to the reading spare is taken. The timing repair builds such
+# trees of inverters as well as buffers, so the tree runs through both and
+# holds the nets of the input's own polarity.
 proc driver_xy {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -139,18 +141,31 @@ proc driver_xy {net} {
 
 proc buffer_tree {net} {
     set tree [list $net]
-    set pending [list $net]
+    set seen [dict create [$net getName] 1]
+    set pending [list [list $net 0]]
     while {[llength $pending]} {
-        set pending [lassign $pending current]
+        set pending [lassign $pending entry]
+        lassign $entry current inverted
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set polarity $inverted
+            } elseif {[string match INV* $master]} {
+                set polarity [expr {!$inverted}]
+            } else {
+                continue
+            }
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend tree [$output getNet]
-                    lappend pending [$output getNet]
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set next [$output getNet]
+                if {[dict exists $seen [$next getName]]} continue
+                dict set seen [$next getName] 1
+                if {!$polarity} {
+                    lappend tree $next
                 }
+                lappend pending [list $next $polarity]
             }
         }
     }
