@@ -55,7 +55,8 @@ FLOW_COMMON  = flow/setup.tcl flow/settings.tcl flow/$(BLOCK)/settings.tcl $(SDC
 .PHONY: ci model all synth floorplan pdn scan-swap global-place spares scan-stitch place cts global-route route gds signoff ci-flow ci-layout picture hold-report \
         check-floorplan check-floorplan-fails spares-fails equivalence rtl-list clean views views-frozen views-eco views-metal views-wide-metal view-level views-fails \
         kit eco-before eco eco-gds metal-rtl metal-synth metal-patch metal metal-gds \
-        wide-rtl wide-synth wide-place wide wide-gds wide-metal-rtl wide-metal-synth wide-metal-patch net-functions-fails wide-metal wide-metal-gds equivalence-wide equivalence-wide-metal equivalence-against-metal equivalence-wide-metal-eco equivalence-of wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
+        wide-rtl wide-synth wide-place wide wide-gds wide-metal-rtl wide-metal-synth wide-metal-place wide-metal wide-metal-gds ci-flow-wide-metal equivalence-wide equivalence-wide-metal equivalence-against-metal equivalence-revision-2 wide-picture ci-flow-wide check-floorplan-wide check-floorplan-fails-wide hold-report-wide views-wide \
+        check-floorplan-wide-metal check-floorplan-fails-wide-metal hold-report-wide-metal gate-report-wide-metal \
         signoff-tall signoff-wide signoff-wide-levels signoff-wide-metal power-breakdown gate-report gate-report-wide
 
 all: place
@@ -144,9 +145,8 @@ gds: route
 # ===========================================================================
 
 # Level frozen takes the routed database on the installed kit, levels eco
-# and metal their ECO databases on the updated kit in build/kit, level
-# wide the wide block's routed database on the same kit, and level
-# wide_metal the wide block's metal ECO database.
+# and metal their ECO databases on the updated kit in build/kit, and levels
+# wide and wide_metal their own routed databases on the same kit.
 VIEW_LEVEL         ?= frozen
 VIEW_CORNERS       := ss tt ff
 VIEW_MODES         := func shift
@@ -172,8 +172,8 @@ VIEW_GDS     := $(WIDE_DIR)/$(TOP).gds
 VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib
 VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
 else ifeq ($(VIEW_LEVEL),wide_metal)
-VIEW_DB      := build/wide_metal/10_metal.odb
-VIEW_GDS     := build/wide_metal/$(TOP)_wide_metal.gds
+VIEW_DB      := build/wide_metal/9_route.odb
+VIEW_GDS     := build/wide_metal/$(TOP).gds
 VIEW_LIB_DIR ?= $(VIEW_KIT_DIR)/lib
 VIEW_RULES   ?= $(VIEW_KIT_DIR)/rcx_patterns.rules
 else ifeq ($(VIEW_LEVEL),frozen)
@@ -469,23 +469,10 @@ equivalence-against-metal:
 	@echo "$$EQ_JOB" > $(EQ_DIR)/job.yaml
 	@( $(EQ_CMD) ) > $(EQ_DIR)/run.log 2>&1; status=$$?; tail -2 $(EQ_DIR)/run.log; exit $$status
 
-# Metal revision 2's ECO netlist against its patched RTL, with the hints
-# of the patched RTL's synthesis and the used spare flops under the names
-# that synthesis gives their registers
-equivalence-wide-metal-eco: kit wide-metal-rtl
-	@$(MAKE) --no-print-directory wide-metal-synth
-	@$(MAKE) --no-print-directory equivalence-of $(WIDE_METAL_VARS) EQ_DIR=build/equivalence/wide_metal_eco \
-	    EQ_NETLIST=$(WIDE_METAL_DIR)/10_metal.v EQ_SPARES=$(WIDE_METAL_DIR)/spares_used.tsv \
-	    EQ_REGISTERS=wide_metal/registers.tsv
-
-equivalence-of:
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)
-	@$(EQ_REF_CMD) > $(EQ_DIR)/ref.log 2>&1
-	@tclsh scripts/drop_port.tcl scan_out $(EQ_NETLIST) $(EQ_DIR)/dropped.v
-	@python3 scripts/spare_names.py $(EQ_DIR)/dropped.v $(EQ_SPARES) $(EQ_REGISTERS) $(EQ_INPUTS)/net.v
-	@cp -r $(SYNTH_DIR)/hints $(EQ_INPUTS)/stages
-	@echo "$$EQ_JOB" > $(EQ_DIR)/job.yaml
-	@( $(EQ_CMD) ) > $(EQ_DIR)/run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; exit $$status
+# Metal revision 2's netlist of EQ_STAGE against its own RTL, in a folder
+# of its own
+equivalence-revision-2: kit wide-metal-rtl
+	@$(MAKE) --no-print-directory equivalence $(WIDE_METAL_VARS) EQ_DIR=build/equivalence/wide_metal_$(EQ_STAGE)
 
 # The picture with the wide block's own folders, so that make finds its
 # stages current and rebuilds none from the tall netlist
@@ -496,9 +483,13 @@ wide-picture: kit wide-rtl
 # Metal revision 2 of the wide derivative
 # ===========================================================================
 
-# odu_cae_wide_metal adds force AIS to the wide derivative by a metal-only
-# ECO on its generic spare reserve. Its RTL, bench and model are the wide
-# derivative's with the patches of wide_metal/, applied to copies.
+# odu_cae_wide_metal, metal revision 2 of the wide derivative, is laid out
+# anew from its own RTL in the wide block's outline, floorplan and
+# settings. Its RTL, bench and model are the wide derivative's with the
+# patches of wide_metal/, applied to copies. The metal-only ECO that made
+# it on the wide block's earlier routed database (wide_metal/metal_patch.sv
+# and metal_patch.tsv, flow/odu_cae_wide/metal_settings.tcl and
+# scripts/net_functions.py) is not part of this build.
 WIDE_METAL_DIR     := build/wide_metal
 WIDE_METAL_SOURCE  := $(WIDE_METAL_DIR)/source
 WIDE_METAL_DESIGN  := $(WIDE_METAL_SOURCE)/design.json
@@ -519,94 +510,30 @@ wide-metal-rtl: wide-rtl
 
 WIDE_METAL_VARS := BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_METAL_DIR) SYNTH_DIR=$(WIDE_METAL_DIR)/synth \
                    RTL_SOURCE=$(WIDE_METAL_DESIGN) SYNTH_KIT=$(KIT_DIR) SYNTH_GATE_MIN_BITS=$(WIDE_GATE_MIN_BITS)
-WIDE_PATCH_DIR  := $(WIDE_METAL_DIR)/patch
 
 # The patched RTL in full, as the reference of the level
 wide-metal-synth: kit wide-metal-rtl
 	@$(MAKE) --no-print-directory synth $(WIDE_METAL_VARS)
 
-# The ECO starts from the wide derivative's routed database as it stands,
-# and builds it only where it is missing. Inside the wide block's own make
-# the frozen flow's rule serves.
+wide-metal-place: kit wide-metal-rtl
+	@$(MAKE) --no-print-directory place $(WIDE_METAL_VARS)
+
+wide-metal: kit wide-metal-rtl
+	@$(MAKE) --no-print-directory route $(WIDE_METAL_VARS)
+
+wide-metal-gds: kit wide-metal-rtl
+	@$(MAKE) --no-print-directory gds $(WIDE_METAL_VARS)
+
+ci-flow-wide-metal: kit wide-metal-rtl
+	@$(MAKE) --no-print-directory ci-flow $(WIDE_METAL_VARS)
+
+# Its checks compare its pins, macros and outline with the wide block's
+# routed layout, which is built here where it is missing. Inside the wide
+# block's own make the frozen flow's rule serves.
 ifneq ($(FLOW_DIR),$(WIDE_DIR))
-$(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def $(WIDE_DIR)/9_route.v $(WIDE_DIR)/synth/registers.tsv:
+$(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def $(WIDE_DIR)/9_route.v:
 	$(MAKE) --no-print-directory wide
 endif
-
-# net_functions BINDINGS: every pin row of BINDINGS against the function of
-# its port on the wide block's routed netlist
-define net_functions
-python3 scripts/net_functions.py --netlist $(WIDE_DIR)/9_route.v --def $(WIDE_DIR)/9_route.def \
-    --registers $(WIDE_DIR)/synth/registers.tsv --lib-dir $(KIT_DIR)/lib --bindings $(1)
-endef
-
-# The patch reads base nets that the routed netlist names by number, so the
-# stage first finds that each bound net carries its port's function.
-wide-metal-patch: kit wide-metal-rtl $(WIDE_DIR)/synth/registers.tsv $(WIDE_DIR)/9_route.v
-	@mkdir -p $(WIDE_PATCH_DIR)
-	@$(STAGE) wide-metal-patch -s $(WIDE_PATCH_DIR)/patch.sha -l $(WIDE_PATCH_DIR)/patch.log \
-	    -o $(WIDE_PATCH_DIR)/metal_patch.v $(WIDE_PATCH_DIR)/patch.tcl $(WIDE_PATCH_DIR)/net_functions.txt \
-	    -i wide_metal/metal_patch.sv wide_metal/metal_patch.tsv $(WIDE_DIR)/synth/registers.tsv \
-	       $(WIDE_DIR)/9_route.v $(WIDE_DIR)/9_route.def scripts/net_functions.py \
-	       $(WIDE_METAL_SOURCE)/rtl/odu_cae_pkg.sv \
-	       tools/spare_synth.tcl flow/settings.tcl scripts/metal_wrap.py scripts/metal_map.py \
-	    -c '$(call net_functions,wide_metal/metal_patch.tsv) > $(WIDE_PATCH_DIR)/net_functions.txt && \
-	        python3 scripts/metal_wrap.py --patch wide_metal/metal_patch.sv --bindings wide_metal/metal_patch.tsv \
-	            --registers $(WIDE_DIR)/synth/registers.tsv --wrapper $(WIDE_PATCH_DIR)/metal_patch_top.sv \
-	            --out $(WIDE_PATCH_DIR)/bindings.tsv && \
-	        PATCH_DIR=$(WIDE_PATCH_DIR) METAL_RTL_DIR=$(WIDE_METAL_SOURCE)/rtl \
-	            PATCH_SOURCES="$(WIDE_METAL_SOURCE)/rtl/odu_cae_pkg.sv wide_metal/metal_patch.sv" \
-	            PATCH_PERIOD_PS=$(PATCH_PERIOD_PS) PATCH_EDGE_PS=$(PATCH_EDGE_PS) $(SPARE_SYNTH_CMD) && \
-	        python3 scripts/metal_map.py --netlist $(WIDE_PATCH_DIR)/metal_patch.v \
-	            --bindings $(WIDE_PATCH_DIR)/bindings.tsv --out $(WIDE_PATCH_DIR)/patch.tcl'
-	@grep -E '^ +[0-9]+ +[0-9.]+ +cells' $(WIDE_PATCH_DIR)/cells.rpt
-
-wide-metal: kit wide-metal-patch $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def
-	@mkdir -p $(WIDE_METAL_DIR)/logs
-	@$(STAGE) wide-metal -s $(WIDE_METAL_DIR)/10_metal.sha -l $(WIDE_METAL_DIR)/logs/10_metal.log \
-	    -o $(WIDE_METAL_DIR)/10_metal.odb $(WIDE_METAL_DIR)/10_metal.def $(WIDE_METAL_DIR)/10_metal.v \
-	       $(WIDE_METAL_DIR)/change_list.txt $(WIDE_METAL_DIR)/spare_table.txt \
-	    -i $(ECO_COMMON) flow/metal_eco.tcl flow/$(WIDE_BLOCK)/settings.tcl flow/$(WIDE_BLOCK)/metal_settings.tcl \
-	       $(WIDE_PATCH_DIR)/patch.tcl \
-	       scripts/metal_change_list.py scripts/spare_table.py $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.def \
-	       $(WIDE_DIR)/reports/spares.rpt \
-	    -c 'FLOW_BLOCK=$(WIDE_BLOCK) METAL_SETTINGS=flow/$(WIDE_BLOCK)/metal_settings.tcl ECO_DIR=$(WIDE_METAL_DIR) \
-	            METAL_STAGE=10_metal FLOW_DB_IN=$(WIDE_DIR)/9_route.odb \
-	            PATCH_TCL=$(WIDE_PATCH_DIR)/patch.tcl $(PNR_CMD) flow/metal_eco.tcl && \
-	        python3 scripts/metal_change_list.py --start $(WIDE_DIR)/9_route.def --final $(WIDE_METAL_DIR)/10_metal.def \
-	            --spares $(WIDE_METAL_DIR)/spares_used.tsv --ties $(WIDE_METAL_DIR)/tie_offs_removed.tsv \
-	            --touched $(WIDE_METAL_DIR)/nets_touched.txt --out $(WIDE_METAL_DIR)/change_list.txt && \
-	        python3 scripts/spare_table.py --def $(WIDE_METAL_DIR)/10_metal.def --spares $(WIDE_METAL_DIR)/spares_used.tsv \
-	            --clusters $(WIDE_DIR)/reports/spares.rpt > $(WIDE_METAL_DIR)/spare_table.txt'
-	@cat $(WIDE_METAL_DIR)/reports/metal_modes.rpt
-	@sed -n '/^Totals/,/^$$/p' $(WIDE_METAL_DIR)/change_list.txt
-
-# The copy of the bindings swaps lane 0's two provisioning ports and gives
-# lane 0 the fetch_ho net of lane 1. The target passes only if the net
-# check fails on exactly those three rows.
-BINDINGS_FAULT := build/wide_metal/bindings_fault
-
-net-functions-fails: kit $(WIDE_DIR)/synth/registers.tsv $(WIDE_DIR)/9_route.v
-	@mkdir -p $(BINDINGS_FAULT)
-	@python3 tests/cases/bindings_fault.py wide_metal/metal_patch.tsv $(BINDINGS_FAULT)/metal_patch.tsv
-	@$(call net_functions,$(BINDINGS_FAULT)/metal_patch.tsv) > $(BINDINGS_FAULT)/check.log; status=$$?; \
-	    grep '^net_functions: FAIL\|bound pins' $(BINDINGS_FAULT)/check.log; \
-	test $$status -eq 1 && \
-	test "$$(grep '^net_functions: FAIL' $(BINDINGS_FAULT)/check.log | cut -d' ' -f3 | sort | tr '\n' ,)" = \
-	    "fetch_ho[0],prov_a_force[0],prov_b_force[0]," && \
-	grep -q '^net_functions: 33 of 36 bound pins carry their functions' $(BINDINGS_FAULT)/check.log && \
-	echo "net_functions failed on the three wrong bindings alone, as expected"
-
-wide-metal-gds: wide-metal
-	@$(STAGE) wide-metal-gds -s $(WIDE_METAL_DIR)/gds.sha -l $(WIDE_METAL_DIR)/logs/gds.log \
-	    -o $(WIDE_METAL_DIR)/$(TOP)_wide_metal.gds \
-	    -i flow/gds.py $(WIDE_METAL_DIR)/10_metal.def \
-	    -c '$(GDS_CMD) -rd def_file=$(WIDE_METAL_DIR)/10_metal.def -rd gds_file=$(WIDE_METAL_DIR)/$(TOP)_wide_metal.gds \
-	        -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	        -rd lef_files=$(subst $(space),$(comma),$(strip $(GDS_LEFS))) \
-	        -rd cell_gds=$(subst $(space),$(comma),$(strip $(GDS_CELLS))) \
-	        -rd abstract_cells=$(subst $(space),$(comma),$(MACROS))'
-	@tail -1 $(WIDE_METAL_DIR)/logs/gds.log
 
 # ===========================================================================
 # Checks
@@ -659,6 +586,14 @@ check-floorplan-wide: $(WIDE_DIR)/3_scan_swap.odb $(WIDE_DIR)/$(CHECK_STAGE).odb
 check-floorplan-fails-wide: $(WIDE_DIR)/$(CHECK_STAGE).odb
 	@mkdir -p $(WIDE_DIR)/logs
 	@$(call check_floorplan_fails,$(WIDE_DIR),$(WIDE_BLOCK),$(CHECK_STAGE))
+
+check-floorplan-wide-metal: $(WIDE_METAL_DIR)/3_scan_swap.odb $(WIDE_METAL_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(WIDE_METAL_DIR)/logs
+	@$(call check_floorplan,$(WIDE_METAL_DIR),$(WIDE_BLOCK),$(CHECK_STAGE))
+
+check-floorplan-fails-wide-metal: $(WIDE_METAL_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(WIDE_METAL_DIR)/logs
+	@$(call check_floorplan_fails,$(WIDE_METAL_DIR),$(WIDE_BLOCK),$(CHECK_STAGE))
 
 # The generic reserve of the wide derivative, computed on the tall block's
 # first global placement, once with a banned kind in its mix and once with
@@ -748,7 +683,7 @@ signoff-wide: kit wide-rtl $(CELL_MODELS)
 	    exit $$status
 
 # The wide block's two levels one after the other, since metal revision 2
-# starts from the wide block's routed layout
+# is compared with the wide block's routed layout
 signoff-wide-levels:
 	@status=0; \
 	    $(MAKE) --no-print-directory signoff-wide || status=1; \
@@ -757,8 +692,10 @@ signoff-wide-levels:
 
 signoff-wide-metal: kit wide-metal-rtl $(CELL_MODELS)
 	@status=0; \
-	    $(MAKE) --no-print-directory wide-metal-synth wide-metal-gds || status=1; \
-	    $(MAKE) --no-print-directory -k checks-wide-metal equivalence-wide-metal-eco views-wide-metal || status=1; \
+	    $(MAKE) --no-print-directory wide-metal-gds || status=1; \
+	    $(MAKE) --no-print-directory check-floorplan-wide-metal || status=1; \
+	    $(MAKE) --no-print-directory -k checks-wide-metal hold-report-wide-metal gate-report-wide-metal \
+	        views-wide-metal || status=1; \
 	    mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run signoff/$(WIDE_BLOCK)_metal.toml \
 	        --out $(SIGNOFF_WIDE_METAL_OUT) $(SIGNOFF_ARGS) || status=1; \
 	    exit $$status
@@ -792,6 +729,9 @@ hold-report: route
 gate-report-wide: $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.spef
 	@$(MAKE) --no-print-directory gate-report BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_DIR)
 
+gate-report-wide-metal: $(WIDE_METAL_DIR)/9_route.odb $(WIDE_METAL_DIR)/9_route.spef
+	@$(MAKE) --no-print-directory gate-report BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_METAL_DIR)
+
 gate-report:
 	@FLOW_DB_IN=$(FLOW_DIR)/9_route.odb GATE_SPEF=$(FLOW_DIR)/9_route.spef \
 	    GATE_REPORT=$(FLOW_DIR)/reports/gate_timing.rpt \
@@ -808,6 +748,9 @@ power-breakdown:
 # The wide block's routed database as its flow left it
 hold-report-wide: $(WIDE_DIR)/9_route.odb $(WIDE_DIR)/9_route.spef
 	@$(MAKE) --no-print-directory hold-report BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_DIR) -o route
+
+hold-report-wide-metal: $(WIDE_METAL_DIR)/9_route.odb $(WIDE_METAL_DIR)/9_route.spef
+	@$(MAKE) --no-print-directory hold-report BLOCK=$(WIDE_BLOCK) FLOW_DIR=$(WIDE_METAL_DIR) -o route
 
 equivalence: $(if $(filter 5_scan_stitch,$(EQ_STAGE)),scan-stitch,place)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUTS)

@@ -21,9 +21,10 @@ CELL_MODELS    := $(CHECKS_DIR)/cells/asap7_cells.v
 # Metal revision 2 of the wide derivative. The Makefile sets its folders
 # after it includes this file, so these names expand late and the
 # prerequisites that use them are written with $$ and expanded a second time.
-WIDE_METAL_NETLIST = $(WIDE_METAL_DIR)/10_metal.v
-WIDE_METAL_DEF     = $(WIDE_METAL_DIR)/10_metal.def
-WIDE_METAL_GDS     = $(WIDE_METAL_DIR)/$(TOP)_wide_metal.gds
+WIDE_METAL_NETLIST = $(WIDE_METAL_DIR)/9_route.v
+WIDE_METAL_DEF     = $(WIDE_METAL_DIR)/9_route.def
+WIDE_METAL_GDS     = $(WIDE_METAL_DIR)/$(TOP).gds
+WIDE_METAL_CHAINS  = $(WIDE_METAL_DIR)/scan_chains.txt
 
 .SECONDEXPANSION:
 
@@ -78,8 +79,8 @@ scan-shift-wide: $(WIDE_NETLIST) $(WIDE_CHAINS) $(CELL_MODELS)
 
 # Metal revision 2 keeps the wide block's chains, its used spare flops
 # included.
-scan-shift-wide-metal: $$(WIDE_METAL_NETLIST) $(WIDE_CHAINS) $(CELL_MODELS)
-	@$(call scan_shift,$(WIDE_METAL_NETLIST),$(CHECKS_DIR)/scan_shift_wide_metal,$(WIDE_CHAINS))
+scan-shift-wide-metal: $$(WIDE_METAL_NETLIST) $$(WIDE_METAL_CHAINS) $(CELL_MODELS)
+	@$(call scan_shift,$(WIDE_METAL_NETLIST),$(CHECKS_DIR)/scan_shift_wide_metal,$(WIDE_METAL_CHAINS))
 
 # scan_shift_fails NETLIST, CHAIN LIST, FOLDER: the shift of a copy of
 # NETLIST that swaps the scan inputs of a flop of chain 0 and one of
@@ -100,8 +101,8 @@ endef
 scan-shift-fails: $(FINAL_NETLIST) $(CHAIN_LIST) $(CELL_MODELS)
 	@$(call scan_shift_fails,$(FINAL_NETLIST),$(CHAIN_LIST),$(CHECKS_DIR)/scan_shift_fault)
 
-scan-shift-wide-metal-fails: $$(WIDE_METAL_NETLIST) $(WIDE_CHAINS) $(CELL_MODELS)
-	@$(call scan_shift_fails,$(WIDE_METAL_NETLIST),$(WIDE_CHAINS),$(CHECKS_DIR)/scan_shift_fault_wide_metal)
+scan-shift-wide-metal-fails: $$(WIDE_METAL_NETLIST) $$(WIDE_METAL_CHAINS) $(CELL_MODELS)
+	@$(call scan_shift_fails,$(WIDE_METAL_NETLIST),$(WIDE_METAL_CHAINS),$(CHECKS_DIR)/scan_shift_fault_wide_metal)
 
 # ===========================================================================
 # Four states
@@ -671,9 +672,9 @@ check-eco-metal: $(METAL_DIR)/11_metal.def
 check-banned-wide: $(WIDE_DEF)
 	@python3 scripts/check_eco.py --final $(WIDE_DEF) --banned $(KIT_DIR)/banned_cells.txt --design $(WIDE_DESIGN)
 
-# Metal revision 2 against the wide block's routed layout, from which its
-# ECO started. The wide block fixes all its ports, so the faulty copy moves
-# a FIXED one.
+# Metal revision 2 against the wide block's routed layout, whose outline,
+# macros and ports it keeps. The wide block fixes all its ports, so the
+# faulty copy moves a FIXED one.
 check-eco-wide-metal: $$(WIDE_METAL_DEF) $(WIDE_DEF) $$(WIDE_METAL_DESIGN)
 	@$(call check_eco,$(WIDE_METAL_DEF),$(WIDE_DEF),$(WIDE_METAL_DESIGN))
 
@@ -819,14 +820,13 @@ check-sram-spacing-wide-metal-fails: $$(WIDE_METAL_GDS)
 # ===========================================================================
 
 # The checks of the level and their faulty inputs, as the wide block runs
-# them. The level keeps the wide block's chains and is compared with its
-# routed layout.
+# them on its own layout, which is also compared with the wide block's.
 checks-wide-metal: scan-shift-wide-metal four-state-wide-metal check-targets-wide-metal \
                    check-sram-spacing-wide-metal check-eco-wide-metal check-gates-wide-metal
 
 checks-wide-metal-fails: scan-shift-wide-metal-fails four-state-wide-metal-fails check-targets-wide-metal-fails \
                          check-sram-spacing-wide-metal-fails check-eco-wide-metal-fails check-gates-wide-metal-fails \
-                         net-functions-fails
+                         check-floorplan-fails-wide-metal
 
 # ===========================================================================
 # Stalled list run

@@ -110,16 +110,23 @@ wide_steps() {
     step equivalence-wide make equivalence-wide EQ_STAGE=5_scan_stitch THREADS=4
     step early-wide     signoff_step build/ci/early_wide.log signoff/odu_cae_wide.toml \
         --early build/wide/5_scan_stitch.def --out build/ci/early_wide -j 4
-    step early-wide-metal signoff_step build/ci/early_wide_metal.log signoff/odu_cae_wide_metal.toml \
-        --early build/wide/5_scan_stitch.def --out build/ci/early_wide_metal -j 4
 }
 start_group wide wide_steps
 
-# Metal revision 2 of the wide block changes metal alone, so its early run
-# above judges the wide block's placed DEF with the patched RTL as its
-# design. Its function checks go beside the other groups.
-start_group function-wide-metal step function-wide-metal signoff_step build/ci/function_wide_metal.log \
-    signoff/odu_cae_wide_metal.toml --only design,bench,coverage,mutants --out build/ci/function_wide_metal -j 4
+# Metal revision 2 of the wide block is laid out from its own RTL in the
+# same outline, so its function checks and then its flow, floorplan checks
+# and early run go beside the other groups on 4 threads.
+wide_metal_steps() {
+    step function-wide-metal signoff_step build/ci/function_wide_metal.log signoff/odu_cae_wide_metal.toml \
+        --only design,bench,coverage,mutants --out build/ci/function_wide_metal -j 4
+    step flow-wide-metal make ci-flow-wide-metal THREADS=4
+    step targets-wide-metal make check-floorplan-wide-metal CHECK_STAGE=5_scan_stitch THREADS=4
+    step bad-input-wide-metal make check-floorplan-fails-wide-metal CHECK_STAGE=5_scan_stitch THREADS=4
+    step equivalence-wide-metal make equivalence-revision-2 EQ_STAGE=5_scan_stitch THREADS=4
+    step early-wide-metal signoff_step build/ci/early_wide_metal.log signoff/odu_cae_wide_metal.toml \
+        --early build/wide_metal/5_scan_stitch.def --out build/ci/early_wide_metal -j 4
+}
+start_group wide-metal wide_metal_steps
 
 # ===========================================================================
 # Tall levels

@@ -12,18 +12,18 @@ source = "build/wide_metal/source"
 
 [files]
 synth = "build/wide_metal/synth/odu_cae.v"
-def   = "build/wide_metal/10_metal.def"
-gds   = "build/wide_metal/odu_cae_wide_metal.gds"
+def   = "build/wide_metal/9_route.def"
+gds   = "build/wide_metal/odu_cae.gds"
 
 # ===========================================================================
-# Base layers
+# Footprint
 # ===========================================================================
 
-# The change is made on spare cells of the wide derivative's routed layout,
-# in metal alone: the same cells stand in the same places, fill included.
+# The revision is laid out anew in the wide derivative's outline and keeps
+# its pins, so that it drops into the same place of the chip.
 [frozen]
 start = "build/wide/9_route.def"
-keep  = ["base_layers", "pins", "pin_order", "outline"]
+keep  = ["pins", "pin_order", "outline"]
 
 # ===========================================================================
 # Updated kit
