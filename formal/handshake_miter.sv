@@ -381,7 +381,7 @@ module handshake_miter
                                            init_address <= 8'd12));
       reset_core_sync: assert (settled || apb_rises == 2'd1 || (!request_first && !request_seen));
       reset_apb_sync:  assert (settled || apb_rises == 2'd1 ||
-                               (!acknowledge_first && !busy_first && !ready_first));
+                               (acknowledge_first && busy_first && !ready_first));
     end
   end
 
