@@ -377,11 +377,18 @@ HANDSHAKE_DIR   := $(CHECKS_DIR)/handshake
 HANDSHAKE_FILES := odu_cae_pkg.sv sync_2ff.sv clock_gate.sv secded_64_57_encode.sv secded_32_26_encode.sv \
                    apb_bridge.sv indirect_access.sv
 
-# handshake_bench RTL FOLDER, FOLDER: one four-state run, which passes only
-# on exit status 0, a BENCH PASS line and no failure line
+# tb/handshake_tb.sv is locked, so the checks of the APB reset are a patch
+# of their own, applied to a copy in every run.
+HANDSHAKE_TB := $(HANDSHAKE_DIR)_bench/handshake_tb.sv
+
+# handshake_bench RTL FOLDER, FOLDER: one four-state run of the patched
+# bench, which passes only on exit status 0, a BENCH PASS line and no
+# failure line
 define handshake_bench
-mkdir -p $(2) && printf '%s\n' $(addprefix $(1)/,$(HANDSHAKE_FILES)) sim/cells/ICGx1_ASAP7_75t_R.sv \
-    tb/handshake_tb.sv > $(2)/files.f || exit 1; \
+mkdir -p $(2) $(dir $(HANDSHAKE_TB)) && cp tb/handshake_tb.sv $(HANDSHAKE_TB) && \
+    patch -s $(HANDSHAKE_TB) < tb/handshake_reset.patch || exit 1; \
+printf '%s\n' $(addprefix $(1)/,$(HANDSHAKE_FILES)) sim/cells/ICGx1_ASAP7_75t_R.sv \
+    $(HANDSHAKE_TB) > $(2)/files.f || exit 1; \
 timeout $(CHECK_TIMEOUT) $(CHECK_PIN) $(call SIM_RUN,$(2)/files.f,handshake_tb,1) > $(2)/run.log 2>&1; \
 status=$$?; \
 if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/run.log && ! grep -q '^BENCH FAIL' $(2)/run.log; then \
