@@ -558,51 +558,55 @@ counters' enables                      cycle 132
 12. Metal Revision 2 of the Wide Derivative
 ===========================================
 
-``odu_cae_wide_metal`` adds force AIS to the wide derivative by a
-metal-only ECO on the spare cells of its generic reserve (specification,
-section 10.1). The ECO starts from the wide block's routed layout and writes
-``build/wide_metal/10_metal.def`` and ``10_metal.v``. The level's RTL,
-bench and model are the wide derivative's with the patches of
-``wide_metal/``, which ``make wide-metal-rtl`` writes to
-``build/wide_metal/source`` with their design description. The level is
-checked by the scripts of the wide derivative, each with the faulty input
-of its tall counterpart. The used spare flops keep their chain links, so
-the netlist shifts through the wide block's chain list
-(``build/wide/scan_chains.txt``). The four-state runs and the bench runs
-of the layout targets take the level's design description. The ECO check
-compares ``10_metal.def`` with ``build/wide/9_route.def``, so that the
-macros, ports and outline are judged as well as the banned cells and the
-SLVT share. The gate check holds the netlist to the wide block's clock
-gates: every gate must take its test enable from ``scan_en``, and every
-SRAM clock pin must hang on a gate of its own.
+``odu_cae_wide_metal`` adds force AIS to the wide derivative
+(specification, section 10.1). It is laid out anew from its own RTL by the
+wide block's stages in ``build/wide_metal``, with the wide block's
+outline, floorplan and settings, and its routed layout is
+``build/wide_metal/9_route.def`` and ``9_route.v``. The level's RTL, bench
+and model are the wide derivative's with the patches of ``wide_metal/``,
+which ``make wide-metal-rtl`` writes to ``build/wide_metal/source`` with
+their design description. The level is checked by the scripts of the wide
+derivative, each with the faulty input of its tall counterpart. The
+floorplan check holds it to the wide block's row of targets, and the
+netlist shifts through the level's own chain list
+(``build/wide_metal/scan_chains.txt``). The four-state runs and the bench
+runs of the layout targets take the level's design description. The ECO
+check compares ``9_route.def`` with the wide block's
+``build/wide/9_route.def``, so that the outline, the 11 macros and the
+ports are judged as well as the banned cells and the SLVT share. The gate
+check holds the netlist to the wide block's clock gates: every gate must
+take its test enable from ``scan_en``, and every SRAM clock pin must hang
+on a gate of its own.
 
 The targets and the faults of their faulty inputs are listed in the
 following table. The faulty input of each target is made by adding
-``-fails`` to its name, and its script is kept in ``tests/cases``.
-``make checks-wide-metal`` runs the six checks and
-``make checks-wide-metal-fails`` the six faulty inputs together with
-``net-functions-fails``, the faulty bindings of the patch stage's net
-check (layout flow document, section 17.1), which must fail on exactly
-its three wrong rows.
+``-fails`` to its name (``check-floorplan-fails-wide-metal`` for the
+floorplan check), and its script is kept in ``tests/cases``. ``make
+check-floorplan-wide-metal`` runs on its own, as for the wide block.
+``make checks-wide-metal`` runs the other six checks and ``make
+checks-wide-metal-fails`` all seven faulty inputs.
 
 ================================= ============================ ==========================================
 Target                            Reads                        Fault
 ================================= ============================ ==========================================
-``scan-shift-wide-metal``         ``10_metal.v``, wide chain   ``scan_swap_fault.py``: scan inputs of
-                                  list                         flop 500 of chain 0 and flop 900 of
+``check-floorplan-wide-metal``    ``3_scan_swap.odb``,         ``floorplan_faults.tcl``: state bank 0
+                                  ``6_place.odb``              turned, ``intake0_valid`` moved to the
+                                                               east edge and chain 3 cut
+``scan-shift-wide-metal``         ``9_route.v``,               ``scan_swap_fault.py``: scan inputs of
+                                  ``scan_chains.txt``          flop 500 of chain 0 and flop 900 of
                                                                chain 1 swapped
 ``four-state-wide-metal``         patched RTL,                 ``lost_reset_fault.py``: reset of the
-                                  ``10_metal.v``               FIFO count of ``cmd_port`` removed from
+                                  ``9_route.v``                FIFO count of ``cmd_port`` removed from
                                                                the patched RTL
-``check-targets-wide-metal``      ``10_metal.def``, patched    ``slvt_fault.py``: RVT cells renamed to
+``check-targets-wide-metal``      ``9_route.def``, patched     ``slvt_fault.py``: RVT cells renamed to
                                   RTL and bench                SLVT until SLVT makes up 29%
-``check-sram-spacing-wide-metal`` ``odu_cae_wide_metal.gds``   ``sram_gap_fault.py``: wire on
+``check-sram-spacing-wide-metal`` ``odu_cae.gds``              ``sram_gap_fault.py``: wire on
                                                                ``rd_out[4]`` moved 12 nm into the gap
                                                                and a write data wire narrowed to 24 nm
-``check-eco-wide-metal``          ``10_metal.def``,            ``eco_faults.py``: a scan flop at SLVT,
+``check-eco-wide-metal``          ``9_route.def``,             ``eco_faults.py``: a scan flop at SLVT,
                                   ``build/wide/9_route.def``   an SRAM moved 1.08 um and a signal port
                                                                0.54 um
-``check-gates-wide-metal``        ``10_metal.v``               ``gate_faults.py``: four copies, a test
+``check-gates-wide-metal``        ``9_route.v``                ``gate_faults.py``: four copies, a test
                                                                enable on a constant and on a tie cell,
                                                                an SRAM clock pin on the ungated clock,
                                                                and an SRAM gate enabled from the D side

@@ -636,7 +636,9 @@ the default mutant draw is caught by ``make counter-gate-bench``.
 ==============================
 
 The plan of metal revision 2 (specification, sections 3.4, 5.3 and 10.1)
-was reviewed before the ECO that the build runs, with the requirements,
+was reviewed before its metal-only ECO, which ran until commit
+``4c5f500`` and has since been replaced by a layout of the revision from
+its own RTL (layout flow document, section 17.1), with the requirements,
 the specification with the change, the layout flow document and its
 section on the spare reserve as the only input, and the wide block's
 routed database of release 1.4 as the base to work the cases on. The

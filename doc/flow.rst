@@ -612,9 +612,8 @@ The wide derivative ``odu_cae_wide`` has no first change to size its
 reserve from, so ``flow/spares.tcl`` computes the reserve from the design
 itself, with the share, floor and mix set in the spare cells section of
 ``flow/odu_cae_wide/settings.tcl``. The tall block keeps the clusters of
-release 1.2, listed in ``flow/odu_cae/settings.tcl``, and its
-``4_1_spares`` and ``6_place`` databases are those of release 1.2 byte for
-byte.
+release 1.2, listed in ``flow/odu_cae/settings.tcl``, placed again on
+each layout of the frozen design.
 
 The reserve holds 2% of the routed cells, tie cells included. The routed
 cells are not known when the spares are placed, so they are estimated from
@@ -751,14 +750,15 @@ tie cells, with 59 spare flops on ``clk`` and 2 on ``apb_pclk``, 1.95% of
 its 53,294 routed cells. The power patch of release 1.4 cut the
 synthesized cells to 39,197, and the reserve was computed again from
 them: 944 cells in 28 clusters, 828 spares and 116 tie cells, with 57
-spare flops on ``clk`` and 2 on ``apb_pclk``. They are 1.92% of its
-49,283 routed cells, against the 2.00% of the estimate. The table of
-units above is the trial's. The wide derivative's own, 38 spares at each
-lane and 75 at the indirect access, is ``build/wide/reports/spares.rpt``,
-and the metal revision 2 record gives what each cluster held and holds
-after that change. Every cluster stayed FIRM and dont_touch through
-routing, and the spare flops stand in the chains that ``make
-scan-shift-wide`` shifts.
+spare flops on ``clk`` and 2 on ``apb_pclk``. On the layout of release
+1.6, from 40,076 synthesized cells, it is 964 cells in 28 clusters, 845
+spares and 119 tie cells, with 57 spare flops on ``clk`` and 2 on
+``apb_pclk``, 1.96% of its 49,178 routed cells against the 2.00% of the
+estimate. The table of units above is the trial's. The wide derivative's
+own, 37 and 38 spares at the lanes and 80 at the indirect access, is
+``build/wide/reports/spares.rpt``.
+Every cluster stayed FIRM and dont_touch through routing, and the spare
+flops stand in the chains that ``make scan-shift-wide`` shifts.
 
 17. Metal ECO
 =============
@@ -794,7 +794,9 @@ stages proceed as follows.
    back and take a better one. The wires to a D pin that the patch takes
    over weigh four times, so that the splice stands beside the pin. A base
    input may be read from any net of its buffer tree, and each reader
-   takes the nearest.
+   takes the nearest. The timing repair builds such trees of inverters as
+   well as buffers, so the tree runs through both and holds only the nets
+   of the input's own polarity.
 5. The spares' inputs leave their tie nets and join the patch nets. A D pin
    that the patch drives leaves its old net, which becomes an input of the
    patch. A patch load more than 30 um from its driver moves behind a free
@@ -832,53 +834,26 @@ change to the indirect read data can use.
 --------------------------------------------
 
 Metal revision 2 adds force AIS (specification, section 10.1) to
-``odu_cae_wide`` on its generic reserve. It is made on the wide block's
-routed database ``build/wide/9_route`` as stage ``10_metal`` in
-``build/wide_metal``, with the same script, and the RTL change is
-``wide_metal/rtl.patch``. The patch module and its bindings are
-``wide_metal/metal_patch.sv`` and ``wide_metal/metal_patch.tsv``.
+``odu_cae_wide`` and is laid out anew from its own RTL, the wide
+derivative's RTL with the patches of ``wide_metal/``, which ``make
+wide-metal-rtl`` writes to ``build/wide_metal/source``. The wide block's
+stages of section 11 run from synthesis on into ``build/wide_metal``
+(``1_floorplan`` to ``9_route``), with the outline, floorplan and
+settings of ``flow/odu_cae_wide/``, so the level keeps the wide block's
+outline, pins, pin order and macros. ``make wide-metal-synth``, ``make
+wide-metal-place``, ``make wide-metal`` and ``make wide-metal-gds`` run
+the stages through synthesis, placement, routing and the GDS merge
+(``build/wide_metal/odu_cae.gds``), and ``make ci-flow-wide-metal`` runs
+the CI flow of section 12. ``make equivalence-revision-2`` checks the
+netlist of ``EQ_STAGE`` against the level's own RTL.
 
-Synthesis of the wide block removed bit 23 of each lane's fetched
-provisioning word as unused. It kept the 16 HO flops of bit 23 and the
-corrected bit 23 of the four provisioning ports and two mid ports, since
-indirect reads return them, but no path from any of them reaches a lane.
-The patch therefore builds bit 23 of the fetched word again in each lane:
-a spare flop loaded under the enable of the lane's fetch clock gates, fed
-from the lane's HO fetch selects and the corrected bits of its ports. The
-routed netlist names these nets by number, so ``scripts/net_functions.py``
-finds each of them by its function. It evaluates the netlist from its
-Liberty functions under 4,096 random register states and compares every
-net with the RTL function. The patch stage runs it again and stops if a
-bound net does not carry its port's function.
-
-The base forms bit 0 of each lane's action in cells that no other field
-reads, with the form Y = A1 & A2 | B. Force AIS enters on their force
-LCK inputs, which settle early, and not on the TSF inputs, which the lane
-decides late in the cycle. A cell that reads or drives such a pin stands
-beside it. A patch flop stands by the HO flops that it reads, far from its
-lane, and its output may take a spare buffer up to 40 um off
-(``flow/odu_cae_wide/metal_settings.tcl``). The trials are listed in the
-following table, with the flow's own timing after the stage.
-
-===== ============================================ ============ ========
-Trial Change                                       Setup SS, ps Spares
-===== ============================================ ============ ========
-1     force AIS ORed into the TSF inputs, lane     -126.0       89
-      position registers as HO selects
-2     the force LCK inputs instead                 -36.8        91
-3     the base's own HO fetch selects in place of  +32.3        91
-      the lane position registers
-4     every long net may take a buffer up to       -33.8        97
-      40 um off
-5     only a patch flop's output may               +28.9        92
-===== ============================================ ============ ========
-
-Trial 1 put an OR on the late TSF net and lost 126 ps on the lane's
-credits. Trial 2 loaded lane 1's position register, which already drives
-nine loads at 274 ps of slew, and lost 37 ps on the indirect access's
-result gate. Trial 3 closed timing but left three pins on a lane flop's
-output at 0.32 ns of slew at SS. In trial 4 the late HO selects took
-buffers 40 um off their way. Trial 5 is the one in the build.
+The metal-only ECO of this revision (``wide_metal/metal_patch.sv`` and
+``metal_patch.tsv``, ``flow/odu_cae_wide/metal_settings.tcl`` and
+``scripts/net_functions.py``) is kept outside the build and CI and runs
+at commit ``4c5f500`` alone, on the wide derivative's layout of that
+commit, because the present routed netlist forms the force LCK terms of
+the action from inverted flop outputs in other cells and holds none of
+the nets that the patch is bound to.
 
 18. Wide Derivative
 ===================

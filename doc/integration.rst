@@ -342,15 +342,15 @@ its own feed points.
 
 ``make views`` builds the views of the frozen design in
 ``build/views/frozen``, those of the ECO database in ``build/views/eco``,
-those of metal revision 1 in ``build/views/metal`` and those of the wide
-derivative in ``build/views/wide``. ``make views-frozen``, ``make
-views-eco``, ``make views-metal`` or ``make views-wide`` builds one level,
-and ``make views-wide-metal`` builds those of metal revision 2 of the
-wide derivative in ``build/views/wide_metal``. The frozen level is taken
-from the routed database and its GDS with the installed kit. The other
-levels are taken from their databases and GDS with the updated kit
-(Liberty and extraction rules) in ``build/kit``, and metal revision 2
-takes those of its metal change in ``build/wide_metal``. A level stops
+those of metal revision 1 in ``build/views/metal``, those of the wide
+derivative in ``build/views/wide`` and those of its metal revision 2 in
+``build/views/wide_metal``. ``make views-frozen``, ``make views-eco``,
+``make views-metal``, ``make views-wide`` or ``make views-wide-metal``
+builds one level. The frozen level is taken from the routed database and
+its GDS with the installed kit. The other levels are taken from their
+databases and GDS with the updated kit (Liberty and extraction rules) in
+``build/kit``, and metal revision 2 from its own routed database
+``9_route.odb`` and ``odu_cae.gds`` in ``build/wide_metal``. A level stops
 with a list of the missing inputs while any of them is missing, and no
 level rebuilds the layout.
 
@@ -519,8 +519,9 @@ netlist nor the GDS has been through a chip LVS.
 
 The block has five levels, listed in the following table with the ID
 that software reads at offset 0x000 (specification, section 9).
-``odu_cae_wide_metal`` differs from ``odu_cae_wide`` in its metal alone,
-so it fits the same slot with the same pins and outline.
+``odu_cae_wide_metal`` is laid out anew in every layer, but keeps the
+outline, pins and macros of ``odu_cae_wide``, so a chip with the wide slot
+takes either level, each with its own views (section 7.1).
 
 ====================== ================ ============ ===================== =====
 Level                  Function         ID           Provisioning bit 23   Slot

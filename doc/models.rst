@@ -892,8 +892,8 @@ For each survivor, a miter holds the two sides of the handshake and a copy
 with the survivor in it. The proof shows that both give the same value on
 every output at every solver step, from power-up on. Survivor C holds with
 the APB pins free. Survivor K holds while the APB master keeps to APB3 as
-section 5.1 of the interface document gives it, and with the pins free it
-shows at the outputs of the core side (section 9.5).
+section 5.1 of the interface document gives it. Whether it can show with
+the pins free is undecided (section 9.5).
 
 9.2 Level
 ---------
@@ -918,13 +918,18 @@ therefore every path by which a change in the two sides can reach a port.
 Because every other input is free, equal outputs of the two copies give
 equal ports for any behaviour of the rest of ``odu_cae``.
 
-The wrapper holds ``apb_slave`` because ``apb_bridge`` alone, with its
-``start`` free, shows survivor K. A free ``start`` may raise a new request
-in the APB cycle after a one-cycle APB reset, while the core still works on
-the request that the reset dropped. ``apb_slave`` refuses that write of
-``IND_CMD`` with ``apb_pslverr``, since in its setup cycle the access was
-still busy. A bounded run of the bridge-level miter found the difference
-at step 25, and that run is not kept as a target.
+The wrapper holds ``apb_slave`` and not ``apb_bridge`` alone, so that the
+slave's refusal of a write of ``IND_CMD`` while busy is part of the proof.
+On the RTL of commit ``4c5f500``, ``apb_bridge`` alone with its ``start``
+free showed survivor K. A free ``start`` raised a new request in the APB
+cycle after a one-cycle APB reset, while the core still worked on the
+request that the reset dropped, and a bounded run of the bridge-level
+miter found the difference at step 25. ``apb_slave`` refuses that write
+with ``apb_pslverr``, since in its setup cycle the access was still busy.
+In the present RTL the APB side's copies of the acknowledge and core-busy
+reset to one (specification, section 5.7), so a ``start`` after an APB
+reset raises no request until the core is seen idle. The bridge-level run
+is not kept as a target and has not been run on the present RTL.
 
 The inputs of the wrapper are listed in the following table.
 
@@ -978,8 +983,11 @@ Lemma                      Statement
 ``answer_match`` (K)       ``answer_result`` is equal as well
 ``reset_apb_side``,        while the first resets are held, the APB side is
 ``reset_core_side``,       idle, the core is in IDLE within 12 cycles of init,
-``reset_core_sync``,       and from the second rise of ``apb_pclk`` both
-``reset_apb_sync``         synchronizers hold the reset values
+``reset_core_sync``,       and from the second rise of ``apb_pclk`` the
+``reset_apb_sync``         request synchronizer holds zero and the first
+                           stage of the APB side's copies holds one
+                           (acknowledge and core-busy) and zero
+                           (``core_ready``)
 ``acknowledge_in_respond`` the acknowledge is high exactly in RESPOND
 ``busy_outside_idle``      core-busy is high exactly outside IDLE
 ``capture_unseen``         a busy core that the APB side has not yet sampled
@@ -1024,8 +1032,12 @@ changes ``answer_result`` in most cycles, but the APB side reads it only
 after the acknowledge has fallen, and by then the copies agree.
 
 The results are given in the following table, from ``make -C formal
-handshake-miter``, ``handshake-miter-free`` and ``handshake-miter-fault``,
-each on 4 pinned threads and run at the same time.
+handshake-miter``, ``handshake-miter-free`` and ``handshake-miter-fault``.
+The rows of the two proofs and the fault version come from runs on 4
+pinned threads at the same time, on the RTL before the APB side's status
+copies took their reset. ``handshake-miter`` proved both survivors again
+on the present RTL (commit ``9fd0e40``), the armed task in 4 min 33 s on
+2 threads.
 
 =================== ============= ========================== ======== ========
 Task                APB pins      Result                     Depth or Time
@@ -1033,12 +1045,15 @@ Task                APB pins      Result                     Depth or Time
 =================== ============= ========================== ======== ========
 answer (C)          free          proved by k-induction      24       197 s
 armed (K)           APB3          proved by k-induction      24       157 s
-armed_free (K)      free          ``port_decoded`` differs   25       431 s
+armed_free (K)      free          no difference found        34       1,800 s
 fault               APB3          ``apb_prdata`` differs     9        57 s
 =================== ============= ========================== ======== ========
 
 The base case takes almost all of each proof's time, and the induction step
-took 9 s for C and 13 s for K.
+took 9 s for C and 13 s for K. The row of ``armed_free`` comes from a run
+of its own on the RTL of commit ``c7f35ab`` (section 9.5), whose search
+reached step 34 without a difference before the limit of 1,800 s stopped
+it.
 
 9.4 Omissions
 -------------
@@ -1049,9 +1064,9 @@ state and the counter bank are replaced by free inputs. Only the ratio of
 copies start in the same state, so power-up states that differ between the
 copies are not covered. The proof is on the RTL, and the netlists are left
 to the equivalence check. No cover statement is reached from reset, since
-every access waits for 256 cycles of init. The fault version and the run
-with free APB pins show instead that the same miter, clocks and
-assumptions let an observable mutant fail.
+every access waits for 256 cycles of init. The fault version shows
+instead that the same miter, clocks and assumptions let an observable
+mutant fail.
 
 ``scan_en`` is held low. In shift mode it holds the result gate of
 ``indirect_access`` open, so ``ind_result`` changes while the APB side
@@ -1065,9 +1080,14 @@ exist only in the netlist.
 
 ``make -C formal handshake-miter-free`` runs the miter of survivor K from a
 state that reset reaches, with init done and both sides idle, and with the
-APB pins free. It passes only if the outputs of the two copies differ, and
-they do at step 25. The trace is kept in
-``tests/cases/handshake_free.trace``, one line per step with the inputs and
+APB pins free. It passes only if the outputs of the two copies differ. A
+run on the RTL of commit ``c7f35ab``, on 4 threads, found no difference up
+to step 34 within the limit of 1,800 s, so the target fails, and whether
+survivor K can show with free APB pins is undecided.
+
+The trace kept in ``tests/cases/handshake_free.trace`` is the
+counterexample found on the RTL of commit ``4c5f500``, where the outputs
+differed at step 25. It gives one line per step with the inputs and
 registers that changed. Its events are listed in the following table.
 
 ==== ========================================================================
@@ -1095,8 +1115,12 @@ Step Event
 
 An APB master that keeps to APB3 cannot make this write. Its setup cycle
 would end at step 9, where busy is still high before the reset, so
-``apb_pslverr`` is set and the write is refused. Survivor K can therefore
-show at the ports of ``odu_cae`` only to a master that breaks APB3.
+``apb_pslverr`` is set and the write is refused. Step 17 needs the second
+stage of the APB side's synchronizer to hold core-busy as sampled before
+the one-cycle APB reset. The copies of the acknowledge and core-busy
+reset to one in both stages (specification, section 5.7), so the present
+RTL cannot take that step. Survivor K can show at the ports of
+``odu_cae`` only to a master that breaks APB3.
 
 9.6 Fault version
 -----------------
@@ -1134,10 +1158,14 @@ Command                                  Action
 ``make -C formal handshake-miter``       proves that survivors C and K change
                                          no output of the handshake
 ``make -C formal handshake-miter-fault`` checks the handshake fault version
-``make -C formal handshake-miter-free``  shows survivor K with free APB pins,
-                                         which must differ
+``make -C formal handshake-miter-free``  searches for survivor K with free
+                                         APB pins and passes only if the
+                                         outputs differ (it fails on the
+                                         present RTL, section 9.5)
 ``make -C formal cases``                 rewrites the traces in
-                                         ``tests/cases``
+                                         ``tests/cases``, and stops at
+                                         ``handshake-miter-free`` on the
+                                         present RTL
 ``make -C formal install``               installs Rumur from the Debian
                                          archive
 ======================================== =====================================

@@ -1103,14 +1103,14 @@ chains. Clock gates are ICG cells with their test enable on ``scan_en``.
 9. Revisions
 ============
 
-The base layers of release 1.2 carry a reserve of spare cells, and a
-metal-only ECO on them gives metal revision 1. The wide derivative
-``odu_cae_wide`` (section 10) has the function of metal revision 1 on base
-layers of its own from release 1.4, and a metal-only ECO on its spare
-reserve gives metal revision 2 (``odu_cae_wide_metal``, section
-10.1). The revisions run the same sweep, intake, backward and APB
-functions and meet the same targets, apart from the items listed in the
-following table.
+The base layers carry a reserve of spare cells, and a metal-only ECO on
+them gives metal revision 1. The wide derivative ``odu_cae_wide``
+(section 10) has the function of metal revision 1 on base layers of its
+own. Metal revision 2 (``odu_cae_wide_metal``, section 10.1) adds force
+AIS to the wide derivative and is laid out anew in every layer, in the
+derivative's outline and with its pins and macros. The revisions run the
+same sweep, intake, backward and APB functions and meet the same targets,
+apart from the items listed in the following table.
 
 ==================== ========================== ========================== ==========================
 Item                 Base revision              Metal revision 1           Metal revision 2
@@ -1120,13 +1120,16 @@ Counter index 10     refused, like 11 to 4,095  ``LIST_PEAK`` (section     ``LIS
                                                 5.8)
 Provisioning bit 23  reserved                   reserved                   force AIS (sections 3.4
                                                                            and 5.3)
-Layout               release 1.2 base layers    same base layers, new      base layers of the wide
-                                                metal                      derivative, new metal
+Layout               release 1.6 base layers    same base layers, new      every layer new, in the
+                                                metal                      wide derivative's outline,
+                                                                           pins and macros
 ==================== ========================== ========================== ==========================
 
 Bits 31:16 of ID hold the block code 0x0CAE, bits 15:8 the base layers
-revision and bits 7:0 the metal revision. The wide derivative and its
-metal revision 2 keep base layers revision 1 in ID (section 10).
+revision and bits 7:0 the metal revision. The wide derivative and metal
+revision 2 keep base layers revision 1 in ID (section 10). ID tells
+software the function, not the layout, so metal revision 2 keeps its name
+and ID although none of its layers is that of the wide derivative.
 
 10. Wide derivative
 ===================
@@ -1168,18 +1171,20 @@ Its metal revision 2 changes the function, and with it the ID (section
 10.1 Metal revision 2
 ---------------------
 
-``odu_cae_wide_metal`` is metal revision 2 of the wide derivative. It
-keeps the base layers of ``odu_cae_wide`` from release 1.4 and changes
-the metal alone, on spare cells of the derivative's reserve. Its function
-is that of metal revision 1 with force AIS added (sections 3.4 and 5.3).
-Its ports, outline, floorplan, clocks, modes, port budgets and targets are
-those of ``odu_cae_wide``. The items in which the two differ are listed in
-the following table.
+``odu_cae_wide_metal`` is metal revision 2 of the wide derivative. Its
+function is that of metal revision 1 with force AIS added (sections 3.4
+and 5.3). It is laid out anew from its own RTL, from synthesis on, in
+the outline and floorplan of ``odu_cae_wide`` and with its settings, and
+keeps its pins, pin order and macros. Its ports, clocks, modes, port
+budgets and targets are those of ``odu_cae_wide``. The items in which
+the two differ are listed in the following table.
 
 =================== =============================== ===============================
 Item                ``odu_cae_wide``                ``odu_cae_wide_metal``
 =================== =============================== ===============================
-Layout              release 1.4 base layers         same base layers, new metal
+Layout              laid out from its RTL           laid out anew from its own RTL,
+                                                    same outline, floorplan, pins
+                                                    and macros
 Provisioning bit 23 reserved, stored as written     force AIS at every level
 AIS action          on TSF                          on force AIS or TSF, unless LCK
                                                     or OCI is forced
