@@ -621,60 +621,62 @@ by path, so the copy of ``four-state-wide-metal-fails`` holds the
 patched RTL, bench and model with a description of its own, made by
 ``scripts/metal_design.py``.
 
-The results come from the release build of commit ``4d35a0f``
-(``runs/release_1_5.rst``), where ``make signoff`` ran the six checks with
-8 threads and the faulty inputs ran on the same build after it. The
+The results come from the release build of commit ``9fd0e40``
+(``runs/release_1_6.rst``), where ``make signoff`` ran the checks with 8
+threads and the faulty inputs ran on the same build after it. The
 results of the checks are given in the following table.
 
 ================================= ================================================
 Target                            Result
 ================================= ================================================
-``scan-shift-wide-metal``         9 chains of 273 to 1,453 flops pass in 3,162
-                                  shift cycles, with the 2 spare flops that the
-                                  ECO uses
+``check-floorplan-wide-metal``    13 checks of the start and 23 of the placed
+                                  database pass, utilization 53.09%
+``scan-shift-wide-metal``         9 chains of 271 to 1,450 flops pass in 3,156
+                                  shift cycles
 ``four-state-wide-metal``         ``reset_core`` passes on the patched RTL and on
-                                  ``10_metal.v``, 86,561 cycles each
-``check-targets-wide-metal``      SLVT 5.8% (2,863 of 49,476), backward response
+                                  ``9_route.v``, 86,561 cycles each
+``check-targets-wide-metal``      SLVT 5.3% (2,677 of 50,175), backward response
                                   5 cycles, sweep 983 cycles (hold), 12 of 12
                                   bench runs
 ``check-sram-spacing-wide-metal`` no violation, with 284 gaps inside the
                                   abstracts and 11 bare pins
 ``check-eco-wide-metal``          5 of 5 pass: no banned cell, the 11 SRAMs, 486
-                                  ports and outline unchanged, SLVT 5.8%
-``check-gates-wide-metal``        136 RTL, 12 SRAM and 413 inferred clock gates
-                                  pass, as in the wide block's ``9_route.v``
+                                  ports and outline as in the wide block's
+                                  layout, SLVT 5.3%
+``check-gates-wide-metal``        136 RTL, 12 SRAM and 415 inferred clock gates
+                                  pass
 ================================= ================================================
 
 The failures of the faulty inputs are given in the following table. Each
 failed as aimed.
 
-======================================= ==========================================
-Target                                  Failure
-======================================= ==========================================
-``scan-shift-wide-metal-fails``         chains 0 and 1 fail, and 2 to 8 pass.
-                                        ``scan_out[0]`` shows ``scan_in[1]`` after
-                                        1,850 cycles and ``scan_out[1]`` shows
-                                        ``scan_in[0]`` after 1,037
-``four-state-wide-metal-fails``         40 failure lines, all unknown values, the
-                                        first ``cmd0_valid`` at cycle 33
-``check-targets-wide-metal-fails``      11,486 RVT cells renamed, SLVT share 29.0%
-                                        fails, and both figures pass
-``check-sram-spacing-wide-metal-fails`` one spacing violation, 12 nm at (139.096,
-                                        9.852) um on ``rd_out[4]`` of
-                                        ``g_tile[3].u_state_bank``, one width
-                                        violation, 24 nm at (41.022, 48.546) um on
-                                        ``wdata_in[1]`` of ``u_event_queue.u_sram``,
-                                        and no other
-``check-eco-wide-metal-fails``          banned cells (one ``SDFHx1_ASAP7_75t_SL``),
-                                        macros (``g_mid[0].u_mid_sram``) and ports
-                                        (``apb_paddr[0]``) fail, outline and SLVT
-                                        share pass
-``check-gates-wide-metal-fails``        the netlist passes, and each of the four
-                                        copies fails on its own fault alone
-``net-functions-fails``                 33 of 36 bound pins carry their functions,
-                                        and ``fetch_ho[0]``, ``prov_a_force[0]``
-                                        and ``prov_b_force[0]`` fail
-======================================= ==========================================
+========================================= ==========================================
+Target                                    Failure
+========================================= ==========================================
+``check-floorplan-fails-wide-metal``      18 checks pass and 5 fail: orientation,
+                                          keep-out, pin side, chain 3 and chain
+                                          cover (10,383 of 11,828 scan flops)
+``scan-shift-wide-metal-fails``           chains 0 and 1 fail, and 2 to 8 pass.
+                                          ``scan_out[0]`` shows ``scan_in[1]`` after
+                                          1,848 cycles and ``scan_out[1]`` shows
+                                          ``scan_in[0]`` after 1,043
+``four-state-wide-metal-fails``           40 failure lines, all unknown values, the
+                                          first ``cmd0_valid`` at cycle 33
+``check-targets-wide-metal-fails``        11,874 RVT cells renamed, SLVT share 29.0%
+                                          fails, and both figures pass
+``check-sram-spacing-wide-metal-fails``   one spacing violation, 12 nm at (139.096,
+                                          9.852) um on ``rd_out[4]`` of
+                                          ``g_tile[3].u_state_bank``, one width
+                                          violation, 24 nm at (41.022, 48.450) um on
+                                          ``wdata_in[0]`` of ``u_event_queue.u_sram``,
+                                          and no other
+``check-eco-wide-metal-fails``            banned cells (one ``SDFHx1_ASAP7_75t_SL``),
+                                          macros (``g_mid[0].u_mid_sram``) and ports
+                                          (``apb_paddr[0]``) fail, outline and SLVT
+                                          share pass
+``check-gates-wide-metal-fails``          the netlist passes, and each of the four
+                                          copies fails on its own fault alone
+========================================= ==========================================
 
 13. Run Times
 =============

@@ -49,3 +49,11 @@ release-1.5-eco,4d35a0f,eco,0.0207,0,0.0081,0,18,8379.5,56.93,release 1.5 kit-up
 release-1.5-metal,4d35a0f,metal,0.0209,0,0.0081,0,18,8379.5,56.93,release 1.5 metal revision 1: stage rerun with the shared scripts; patch netlist and DEF byte for byte as release 1.4; recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
 release-1.5-wide,4d35a0f,gds,0.0554,0,0.0090,0,128,8175.9,56.94,release 1.5 odu_cae_wide: DEFs byte for byte as release 1.4; recorded rows unchanged; SIGNOFF OPEN on drc alone; --release FAIL on drc alone
 release-1.5-wide-metal,4d35a0f,metal,0.0492,0,0.0090,0,128,8175.9,56.94,release 1.5 odu_cae_wide_metal (metal revision 2; force AIS): 92 spares; frozen base layers pass; ECO netlist EQUIVALENT to the patched RTL; 27.75 mW logic 8.33 mW (estimates; goals pass); IR 0.91%; mutants 28 of 30; coverage 99.8/99.6; SIGNOFF OPEN on drc alone; --release FAIL on drc alone (runs/wide_metal_eco.rst)
+metal-rebuild-trial-1,c7f35ab,metal,-0.0735,,0.0095,,,,,metal revision 1 on the new ECO database with the tree search through buffers alone: four reset loads on the AO22x1 bypass gate at 0.44 ns slew; sign-off FAIL on slack (6 endpoints and bwd_rsp_valid) and electrical; flow timing -95.9 ps at SS
+metal-rebuild-trial-2,1204fcc,metal,0.0018,0,0.0101,,,,,metal revision 1 with the tree through inverters as well (flow timing at SS on a path of the base); 288 spares; no slew over the limit
+wide-metal-layout-1,c8d234b,9_route,0.0310,0,0.0101,,,8392.3,57.28,odu_cae_wide_metal laid out anew from its RTL in the wide outline (flow timing); its metal ECO stopped on the first of 36 bindings missing from the new wide netlist
+release-1.6-frozen,9fd0e40,gds,0.0319,0,0.0089,,,8335.0,,release 1.6 frozen level laid out anew with the mended RTL; SIGNOFF OPEN on drc alone (runs/release_1_6.rst)
+release-1.6-eco,9fd0e40,eco,0.0189,0,0.0095,,,8335.8,,release 1.6 kit-update ECO on the new frozen database; SIGNOFF OPEN on drc alone
+release-1.6-metal,9fd0e40,metal,0.0188,0,0.0095,,,8335.8,,release 1.6 metal revision 1 on the new ECO database; 288 spares; frozen base layers pass; SIGNOFF OPEN on drc alone
+release-1.6-wide,9fd0e40,gds,0.0437,0,0.0087,,,8178.1,,release 1.6 odu_cae_wide laid out anew; 27.79 mW logic 8.37 mW (estimates); SIGNOFF OPEN on drc alone
+release-1.6-wide-metal,9fd0e40,gds,0.0441,0,0.0096,,,8256.4,,release 1.6 odu_cae_wide_metal laid out anew from its RTL; frozen pins and outline pass; 27.86 mW logic 8.43 mW (estimates); SIGNOFF OPEN on drc alone
