@@ -147,11 +147,28 @@ checks of every level ran in the same build and passed: floorplan, scan
 shift, four-state runs, targets, SRAM spacing, the ECO and gate checks,
 and the views, each read back with no port budget exceeded.
 
-5. Failed or Unchecked
+5. Release Runs and Faulty Inputs
+=================================
+
+Each level's ``signoff run ... --release`` then ran on the same build and
+ended SIGNOFF FAIL on DRC alone, with record and goals passing::
+
+    SIGNOFF FAIL odu_cae (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL odu_cae_eco (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL odu_cae_metal (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL odu_cae_wide (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL odu_cae_wide_metal (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
+
+Every faulty-input target then ran on the build with the default 8
+threads and failed as aimed, ``checks-wide-metal-fails`` with
+``check-floorplan-fails-wide-metal`` among them (checks document, section
+12). The routed DEFs of the five levels kept their checksums.
+
+6. Failed or Unchecked
 ======================
 
 No level is signed off, since DRC M4.S.2 stays open on its 'tool:' row.
-The ``--release`` runs and the faulty-input targets other than those of
-section 2 were not run on this build. ``make -C formal cases`` stops at
-``handshake-miter-free``. The bound of the specification, section 5.2,
-at intake depths of 13 to 16 is derived and was not simulated.
+``make -C formal cases`` stops at ``handshake-miter-free``. The bound of
+the specification, section 5.2, at intake depths of 13 to 16 is derived
+and was not simulated. The GDS files were not compared with release 1.5's,
+since every layout is new.
