@@ -162,7 +162,9 @@ ended SIGNOFF FAIL on DRC alone, with record and goals passing::
 Every faulty-input target then ran on the build with the default 8
 threads and failed as aimed, ``checks-wide-metal-fails`` with
 ``check-floorplan-fails-wide-metal`` among them (checks document, section
-12). The routed DEFs of the five levels kept their checksums.
+12). No target rewrote a routed DEF of the five levels: their file times
+stayed those of the layout runs, and their checksums, taken after the
+targets, were the same after the --release runs.
 
 6. Failed or Unchecked
 ======================
