@@ -166,6 +166,13 @@ threads and failed as aimed, ``checks-wide-metal-fails`` with
 stayed those of the layout runs, and their checksums, taken after the
 targets, were the same after the --release runs.
 
+The landing checks (``.ci/run``, with an empty ``HOME``) passed 39 of 39
+steps in 621 s on a clean clone of commit ``96de9af``. On ``make gds`` of
+the same commit, ``signoff run signoff/odu_cae.toml --only drc`` (signoff
+1.6d) was run again for the 'tool:' rows: M4.S.2 still fails, with 28
+markers in the 56 windows that it drew, and nothing failed under M4.W.5,
+whose pins are not mended, so both rows stand.
+
 6. Failed or Unchecked
 ======================
 
