@@ -372,20 +372,29 @@ write-back waiting, two free buffer entries and a head word neither held
 nor in the lane's window. A head loaded in the cycle before counts as
 free of the last condition, because its port's status was of the event
 before it. Lists with 16 or more words in the register file are chosen
-first, in turn, and the others in turn when none of those can be chosen.
-The turn moves on whether or not the last request was granted. A head
-that its port refuses for a held word or the window is left out from the
-next cycle until its word is free, so it does not stop the other lists,
-long or not, and a list that a hold has filled is asked whenever its head
-can take an event. The choice uses each port's status at the start of the
+first, in turn, unless a higher-ranked access (init, a backward read, a
+consume or a sweep read) took their SRAM in the cycle before. The other
+lists, and a long list whose SRAM was taken, are chosen in turn when none
+of those can be chosen. The turn moves on whether or not the last request
+was granted. The choice uses each port's status at the start of the
 cycle and the head registers as they will be in the requested cycle, so
 a head that is filled in this cycle counts and one that is granted in this
-cycle does not. The port grants the read under the rules of section 5.5 in
-the requested cycle itself (no write-back waiting, two free buffer
+cycle does not. The port grants the read under the rules of section 5.5
+in the requested cycle itself (no write-back waiting, two free buffer
 entries, a word neither held nor in the lane's window) unless a
-higher-ranked access takes the SRAM in that cycle. The scheduler thus
-starts at most one read-modify-write a cycle, and the HO flops take their
+higher-ranked access takes the SRAM in that cycle. The scheduler starts
+at most one read-modify-write a cycle, and the HO flops take their
 events beside it.
+
+Every cause for which a port refuses a request reaches the scheduler's
+choice one cycle later. A head whose port has a write-back waiting, too
+few free entries, or its word held or in the window is left out until
+that ends, and a long list whose SRAM higher-ranked accesses take loses
+its precedence while they last. A refused list therefore never stops the
+other lists. A list that a hold has filled is asked in every cycle in
+which its head can take an event, except a cycle that comes two cycles
+after one in which a higher-ranked access took its SRAM. In such a cycle
+another list that can be chosen goes first.
 
 Events of one ODU are applied in arrival order, because they share one
 port and one list. Events of different lists are applied in any order, so
@@ -410,12 +419,16 @@ for a state bank, whose holds are the longest, as follows.
   1,536 / 12 + D - 256 / 3 = 42.7 + D at the end of two holds 256 cycles
   apart. The list drains one event every four cycles net of the rule's
   arrivals, so it empties before the next hold begins.
+* A long list loses a cycle to another list only two cycles after a cycle
+  in which a higher-ranked access took its SRAM, so each backward read and
+  consume costs it at most one cycle more, and the end of a hold two.
 * Once in its list, an event has at most 65 events ahead of it, which take
-  at most 640 + 3 x 66 + 128 + 8 = 974 cycles, counting a hold, the
+  at most 640 + 3 x 66 + 128 + 130 + 8 = 1,104 cycles, counting a hold, the
   backward reads and consumes of the bank (conservatively, since the
-  640 already holds 64 of them) and 8 cycles for the registers of the queue
-  and the scheduler. An event that still waits in a FIFO or the merge
-  register enters its list within the same time, because at a depth of 12
+  640 already holds 64 of them), the cycles lost after them and after the
+  hold, and 8 cycles for the registers of the queue and the scheduler. An
+  event that still waits in a FIFO or the merge register enters its list
+  within the same time, because at a depth of 12
   or less the register file is never full inside the rule. At a depth of
   13 to 16 it fills with 64 events in its words, one in a head register
   and one more waiting, but the rule allows those 66 events no earlier

@@ -38,6 +38,7 @@ module bank_port
 
   output logic                     event_open,
   output logic                     event_waiting,
+  output logic                     event_busy,
   input  logic                     event_request,
   input  logic [ADDRESS_WIDTH-1:0] event_address,
   output logic                     event_grant,
@@ -249,14 +250,18 @@ module bank_port
   // The scheduler sees the room of the cycle before, from a register, and
   // asks for a read only where the port had no write-back waiting. It sees
   // in the same way whether the head's word was held or in the lane's
-  // window, so that a head the port would refuse is not asked.
+  // window, so that a head the port would refuse is not asked, and whether
+  // a higher-ranked access took the SRAM, so that a long list behind a
+  // burst of such accesses does not keep the other lists waiting.
   always_ff @(posedge clk) begin
     if (reset) begin
       event_open    <= 1'b0;
       event_waiting <= 1'b0;
+      event_busy    <= 1'b0;
     end else begin
       event_open    <= !drain_waiting && event_room;
       event_waiting <= event_blocked;
+      event_busy    <= upper_busy;
     end
   end
 

@@ -19,6 +19,7 @@ module bank_scheduler
 
   input  logic [5:0]                   port_open,
   input  logic [5:0]                   port_waiting,
+  input  logic [5:0]                   port_busy,
   output logic [5:0]                   port_request,
   input  logic [5:0]                   port_grant,
   input  logic [STATE_WIDTH-1:0]       port_data [6],
@@ -72,7 +73,9 @@ module bank_scheduler
 
   // Long lists first, so that a list that a hold has filled is asked
   // whenever its head can take an event. A head that its port would refuse
-  // is not eligible, so it keeps no precedence over the other lists.
+  // is not eligible, and a long list whose SRAM a higher-ranked access took
+  // in the cycle before waits for its turn with the others, so neither
+  // keeps precedence over the other lists.
   function automatic logic [5:0] first_class(input logic [5:0] eligible, input logic [5:0] long);
     first_class = ((eligible & long) != '0) ? (eligible & long) : eligible;
   endfunction
@@ -90,6 +93,7 @@ module bank_scheduler
   logic [5:0] turn_left;
   logic [5:0] after;
   logic [5:0] after_last;
+  logic [5:0] first;
   logic       granted;
 
   assign after     = (port_request != '0) ? above(port_request) : after_last;
@@ -101,8 +105,9 @@ module bank_scheduler
   assign open      = init_active ? '0 : port_open & ~waiting;
   assign kept      = (head_valid[5:0] | head_loading[5:0]) & open;
   assign left      = ((head_valid[5:0] & ~port_request) | head_loading[5:0]) & open;
-  assign turn_kept = next_turn(first_class(kept, list_long), after);
-  assign turn_left = next_turn(first_class(left, list_long), after);
+  assign first     = list_long & ~port_busy;
+  assign turn_kept = next_turn(first_class(kept, first), after);
+  assign turn_left = next_turn(first_class(left, first), after);
   assign granted   = port_grant != '0;
 
   always_ff @(posedge clk) begin

@@ -199,6 +199,7 @@ module odu_cae
 
   logic [5:0]             event_open;
   logic [5:0]             event_waiting;
+  logic [5:0]             event_busy;
   logic [5:0]             event_request;
   logic [5:0]             event_grant;
   logic [STATE_WIDTH-1:0] event_port_data    [6];
@@ -424,6 +425,7 @@ module odu_cae
     .head_index         (queue_index),
     .port_open          (event_open),
     .port_waiting       (event_waiting),
+    .port_busy          (event_busy),
     .port_request       (event_request),
     .port_grant         (event_grant),
     .port_data          (event_port_data),
@@ -522,6 +524,7 @@ module odu_cae
       .window_start          (tile_window_start[b]),
       .event_open            (event_open[b]),
       .event_waiting         (event_waiting[b]),
+      .event_busy            (event_busy[b]),
       .event_request         (event_request[b]),
       .event_address         (queue_address[b]),
       .event_grant           (event_grant[b]),
@@ -588,6 +591,7 @@ module odu_cae
       .window_start          (tile_window_start[b]),
       .event_open            (),
       .event_waiting         (),
+      .event_busy            (),
       .event_request         (1'b0),
       .event_address         (8'd0),
       .event_grant           (),
@@ -670,6 +674,7 @@ module odu_cae
       .window_start          (mid_window_start[m]),
       .event_open            (event_open[4+m]),
       .event_waiting         (event_waiting[4+m]),
+      .event_busy            (event_busy[4+m]),
       .event_request         (event_request[4+m]),
       .event_address         (queue_address[4+m][6:0]),
       .event_grant           (event_grant[4+m]),
