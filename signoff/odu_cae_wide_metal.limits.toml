@@ -1,4 +1,4 @@
-# ODU consequential-action engine, wide derivative after its metal-only ECO to metal revision 2, sign-off limits of the specification
+# ODU consequential-action engine, metal revision 2 of the wide derivative, sign-off limits of the specification
 kind = "block"
 kit = "asap7"
 cells = 40000
