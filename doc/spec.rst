@@ -372,8 +372,9 @@ write-back waiting, two free buffer entries and a head word neither held
 nor in the lane's window. A head loaded in the cycle before counts as
 free of the last condition, because its port's status was of the event
 before it. Lists with 16 or more words in the register file are chosen
-first, in turn, unless a higher-ranked access (init, a backward read, a
-consume or a sweep read) took their SRAM in the cycle before. The other
+first, in turn, unless a higher-ranked access (init, a backward read, the
+cycle kept for its consume, or a sweep read) took their SRAM in the cycle
+before. The other
 lists, and a long list whose SRAM was taken, are chosen in turn when none
 of those can be chosen. The turn moves on whether or not the last request
 was granted. The choice uses each port's status at the start of the
