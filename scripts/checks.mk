@@ -884,3 +884,54 @@ stalled-list-bench-fails:
 	else \
 	    echo "stalled_list: FAIL the run did not fail first on the MO event"; exit 1; \
 	fi
+
+# ===========================================================================
+# Busy list run
+# ===========================================================================
+
+# busy-list-bench runs the busy_list run of tb/busy_list.patch on rtl/. After
+# each of four core resets, a list of 24 events waits for its SRAM, which 64
+# backward reads and their consumes take in nearly every cycle, and a BIP-8
+# count for a free SRAM must come back from the second request after its
+# acceptance, in the MO round once the MO level has ended.
+# busy-list-bench-fails runs it on the whole RTL of 48f0ed3, whose scheduler
+# asks a long list first while higher-ranked accesses take its SRAM, and
+# passes only if the run fails first on the count.
+.PHONY: busy-list-bench busy-list-bench-fails
+
+BUSY_LIST_DIR    := $(CHECKS_DIR)/busy_list
+BUSY_LIST_COMMIT := 48f0ed3
+
+# busy_list_run FOLDER, LABEL, COMMIT: the patched bench and model in FOLDER
+# and one four-state run, on rtl/ unless a COMMIT is given. The run's exit
+# status is left in status.
+define busy_list_run
+rm -rf $(1) && mkdir -p $(1) && cp -r tb model $(1)/ && patch -s -p1 -d $(1) < tb/busy_list.patch && \
+python3 tests/cases/busy_list_fault.py $(1) $(3) > /dev/null || exit 1; \
+python3 scripts/four_state.py --design $(1)/design.json --runs busy_list --timeout $(CHECK_TIMEOUT) \
+    --label $(2) --out $(1)/run \
+    -- $(CHECK_PIN) $(call SIM_RUN,$(1)/run/files.f,odu_cae_tb,$(THREADS)) \
+    > $(1).log; status=$$?
+endef
+
+busy-list-bench:
+	@$(call busy_list_run,$(BUSY_LIST_DIR),busy_list); \
+	log=$(BUSY_LIST_DIR)/run/busy_list.log; \
+	head -n 1 $(BUSY_LIST_DIR).log; \
+	grep '^run busy_list: ' $$log; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "busy_list: PASS"; \
+	else \
+	    grep -m 3 '^BENCH FAIL' $$log; echo "busy_list: FAIL exit $$status"; exit 1; \
+	fi
+
+busy-list-bench-fails:
+	@$(call busy_list_run,$(BUSY_LIST_DIR)_fault,busy_list_fault,$(BUSY_LIST_COMMIT)); \
+	head -n 1 $(BUSY_LIST_DIR)_fault.log; \
+	grep -m 3 '^BENCH FAIL' $(BUSY_LIST_DIR)_fault/run/busy_list.log; \
+	if [ $$status -eq 1 ] && grep -q '^four_state: FAIL busy_list_fault busy_list: .* first: [^:]*: busy_list: count not returned in time' \
+	        $(BUSY_LIST_DIR)_fault.log; then \
+	    echo "busy_list: the run failed on the scheduler of $(BUSY_LIST_COMMIT) as expected"; \
+	else \
+	    echo "busy_list: FAIL the run did not fail first on the count"; exit 1; \
+	fi

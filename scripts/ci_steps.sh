@@ -141,6 +141,8 @@ step handshake-bad-input make handshake-bench-fails
 step handshake-reset-bad-input make handshake-bench-reset-fails
 step stalled-list make stalled-list-bench
 step stalled-list-bad-input make stalled-list-bench-fails
+step busy-list make busy-list-bench
+step busy-list-bad-input make busy-list-bench-fails
 step bank-port make bank-port-bench
 step bank-port-bad-input make bank-port-bench-fails
 step flow      make ci-flow
