@@ -57,3 +57,8 @@ release-1.6-eco,9fd0e40,eco,0.0189,0,0.0095,,,8335.8,,release 1.6 kit-update ECO
 release-1.6-metal,9fd0e40,metal,0.0188,0,0.0095,,,8335.8,,release 1.6 metal revision 1 on the new ECO database; 288 spares; frozen base layers pass; SIGNOFF OPEN on drc alone
 release-1.6-wide,9fd0e40,gds,0.0437,0,0.0087,,,8178.1,,release 1.6 odu_cae_wide laid out anew; 27.79 mW logic 8.37 mW (estimates); SIGNOFF OPEN on drc alone
 release-1.6-wide-metal,9fd0e40,gds,0.0441,0,0.0096,,,8256.4,,release 1.6 odu_cae_wide_metal laid out anew from its RTL; frozen pins and outline pass; 27.86 mW logic 8.43 mW (estimates); SIGNOFF OPEN on drc alone
+release-1.7-frozen,66b2380,gds,0.0442,0,0.0086,,,8317.4,,release 1.7 frozen level laid out anew with the long-list precedence mend; SIGNOFF OPEN on drc alone (runs/release_1_7.rst)
+release-1.7-eco,66b2380,eco,0.0301,0,0.0091,,,8318.3,,release 1.7 kit-update ECO on the new frozen database; 247 swapped 50 resized 18 moved; SIGNOFF OPEN on drc alone
+release-1.7-metal,66b2380,metal,0.0302,0,0.0091,,,8318.3,,release 1.7 metal revision 1 on the new ECO database; 285 spares; frozen base layers pass; SIGNOFF OPEN on drc alone
+release-1.7-wide,66b2380,gds,0.0316,0,0.0095,,,8254.5,,release 1.7 odu_cae_wide laid out anew; 27.92 mW logic 8.50 mW (estimates); SIGNOFF OPEN on drc alone
+release-1.7-wide-metal,66b2380,gds,0.0566,0,0.0099,,,8365.3,,release 1.7 odu_cae_wide_metal laid out anew from its RTL; 27.93 mW logic 8.51 mW (estimates); SIGNOFF OPEN on drc alone
