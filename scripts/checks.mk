@@ -893,7 +893,9 @@ stalled-list-bench-fails:
 # each of four core resets, a list of 24 events waits for its SRAM, which 64
 # backward reads and their consumes take in nearly every cycle, and a BIP-8
 # count for a free SRAM must come back from the second request after its
-# acceptance, in the MO round once the MO level has ended.
+# acceptance, in the MO round once the MO level has ended. After a fifth,
+# the lists of both mid SRAMs wait at once behind such requests, and a count
+# for a state bank must come back from the first request after it falls due.
 # busy-list-bench-fails runs it on the whole RTL of 48f0ed3, whose scheduler
 # asks a long list first while higher-ranked accesses take its SRAM, and
 # passes only if the run fails first on the count.
