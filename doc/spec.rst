@@ -371,31 +371,37 @@ hold an event in that cycle and whose port, in the cycle before, had no
 write-back waiting, two free buffer entries and a head word neither held
 nor in the lane's window. A head loaded in the cycle before counts as
 free of the last condition, because its port's status was of the event
-before it. Lists with 16 or more words in the register file are chosen
-first, in turn, unless a higher-ranked access (init, a backward read, the
-cycle kept for its consume, or a sweep read) took their SRAM in the cycle
-before. The other
-lists, and a long list whose SRAM was taken, are chosen in turn when none
-of those can be chosen. The turn moves on whether or not the last request
-was granted. The choice uses each port's status at the start of the
-cycle and the head registers as they will be in the requested cycle, so
-a head that is filled in this cycle counts and one that is granted in this
-cycle does not. The port grants the read under the rules of section 5.5
+before it. The choice has two turns. The first takes the lists with 16
+or more words in the register file, unless a higher-ranked access (init,
+a backward read, the cycle kept for its consume, or a sweep read) took
+their SRAM in the cycle before. The second takes every list that can be
+chosen, long or not. A request comes from the first turn when it has a
+list, and from the second when the first has none and in the cycle after
+a refused request of the first turn. Each turn asks its lists in order
+and moves past the list that it asked, whether or not the request was
+granted, and a request of the other turn leaves it where it is. The
+choice uses each port's status at the start of the cycle and the head
+registers as they will be in the requested cycle, so a head that is
+filled in this cycle counts and one that is granted in this cycle does
+not. The port grants the read under the rules of section 5.5
 in the requested cycle itself (no write-back waiting, two free buffer
 entries, a word neither held nor in the lane's window) unless a
 higher-ranked access takes the SRAM in that cycle. The scheduler starts
 at most one read-modify-write a cycle, and the HO flops take their
 events beside it.
 
-Every cause for which a port refuses a request reaches the scheduler's
-choice one cycle later. A head whose port has a write-back waiting, too
-few free entries, or its word held or in the window is left out until
-that ends, and a long list whose SRAM higher-ranked accesses take loses
-its precedence while they last. A refused list therefore never stops the
-other lists. A list that a hold has filled is asked in every cycle in
-which its head can take an event, except a cycle that comes two cycles
-after one in which a higher-ranked access took its SRAM. In such a cycle
-another list that can be chosen goes first.
+The status that the choice uses is two cycles old in the requested
+cycle, so a port can refuse a request for a cause that the choice could
+not see: a higher-ranked access, a write-back or a held word that came
+later. Whatever the cause, a refused request of the first turn is
+followed by a request of the second, which asks every list that can be
+chosen in order. Refused requests of the first turn therefore take at
+most every other cycle, and a list that can be chosen is asked within six
+requests of the second turn. A refused list never stops the other lists.
+A list that a hold has filled is asked whenever its head can take an
+event and the first turn comes to it, except two cycles after a cycle in
+which a higher-ranked access took its SRAM, and in the cycle after a
+refused request of the first turn.
 
 Events of one ODU are applied in arrival order, because they share one
 port and one list. Events of different lists are applied in any order, so
@@ -420,14 +426,23 @@ for a state bank, whose holds are the longest, as follows.
   1,536 / 12 + D - 256 / 3 = 42.7 + D at the end of two holds 256 cycles
   apart. The list drains one event every four cycles net of the rule's
   arrivals, so it empties before the next hold begins.
-* A long list loses a cycle to another list only two cycles after a cycle
-  in which a higher-ranked access took its SRAM, so each backward read and
-  consume costs it at most one cycle more, and the end of a hold two.
+* A long list that its port refuses is asked again two cycles later at
+  the earliest, after a request of the second turn, and two cycles after
+  a cycle in which a higher-ranked access took its SRAM it waits for the
+  second turn. Each backward read and consume of its bank therefore costs
+  it at most two cycles beyond its own, and the end of a hold two.
+* While the list holds more than 48 words no other list is long. With 33
+  to 48 words one other list can be, and its request, with a request of
+  the second turn after it when it is refused, fits in the two cycles in
+  which the head refills. With 17 to 32 words two other lists can be long,
+  which costs at most two cycles an event, and with 16 words three, which
+  costs four.
 * Once in its list, an event has at most 65 events ahead of it, which take
-  at most 640 + 3 x 66 + 128 + 130 + 8 = 1,104 cycles, counting a hold, the
-  backward reads and consumes of the bank (conservatively, since the
-  640 already holds 64 of them), the cycles lost after them and after the
-  hold, and 8 cycles for the registers of the queue and the scheduler. An
+  at most 640 + 3 x 66 + 128 + 256 + 2 + 36 + 8 = 1,268 cycles, counting a
+  hold, the backward reads and consumes of the bank (conservatively, since
+  the 640 already holds 64 of them), the cycles lost after them and after
+  the hold, the requests of other long lists, and 8 cycles for the
+  registers of the queue and the scheduler. An
   event that still waits in a FIFO or the merge register enters its list
   within the same time, because at a depth of 12
   or less the register file is never full inside the rule. At a depth of

@@ -251,8 +251,8 @@ module bank_port
   // asks for a read only where the port had no write-back waiting. It sees
   // in the same way whether the head's word was held or in the lane's
   // window, so that a head the port would refuse is not asked, and whether
-  // a higher-ranked access took the SRAM, so that a long list behind a
-  // burst of such accesses does not keep the other lists waiting.
+  // a higher-ranked access took the SRAM, so that a long list behind such
+  // accesses waits for the second turn of the choice.
   always_ff @(posedge clk) begin
     if (reset) begin
       event_open    <= 1'b0;

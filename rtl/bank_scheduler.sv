@@ -71,54 +71,76 @@ module bank_scheduler
     end
   endfunction
 
-  // Long lists first, so that a list that a hold has filled is asked
-  // whenever its head can take an event. A head that its port would refuse
-  // is not eligible, and a long list whose SRAM a higher-ranked access took
-  // in the cycle before waits for its turn with the others, so neither
-  // keeps precedence over the other lists.
-  function automatic logic [5:0] first_class(input logic [5:0] eligible, input logic [5:0] long);
-    first_class = ((eligible & long) != '0) ? (eligible & long) : eligible;
-  endfunction
+  // Two turns. Long lists come first, in the first turn, so that a list
+  // that a hold has filled is asked whenever its head can take an event. A
+  // head that its port would refuse is not eligible, and a long list whose
+  // SRAM a higher-ranked access took in the cycle before is left to the
+  // second turn. The second turn takes every eligible list, long or not,
+  // when the first turn has none, and in the cycle after a refused request
+  // of the first turn, whatever the cause of the refusal. Refused requests
+  // of the first turn therefore take at most every other cycle, and the
+  // second turn reaches each eligible list in order.
 
   // A grant can only be for the port asked in this cycle, and it comes late
   // from the bank port. Both choices are therefore made from registers, and
-  // the grant picks one. The turn follows the request register, granted or
-  // not.
+  // the grant picks one. Each turn moves on when it asks a list, granted or
+  // not, and keeps its place otherwise.
   logic [5:0] open;
   logic [5:0] loaded_last;
   logic [5:0] waiting;
   logic [5:0] kept;
   logic [5:0] left;
+  logic [5:0] first;
+  logic [5:0] first_kept;
+  logic [5:0] first_left;
   logic [5:0] turn_kept;
   logic [5:0] turn_left;
-  logic [5:0] after;
-  logic [5:0] after_last;
-  logic [5:0] first;
+  logic [5:0] first_after;
+  logic [5:0] first_after_last;
+  logic [5:0] second_after;
+  logic [5:0] second_after_last;
+  logic       requested;
+  logic       asked_first;
+  logic       refused_first;
+  logic       kept_in_first;
+  logic       left_in_first;
   logic       granted;
 
-  assign after     = (port_request != '0) ? above(port_request) : after_last;
+  assign requested    = port_request != '0;
+  assign first_after  = (requested && asked_first) ? above(port_request) : first_after_last;
+  assign second_after = (requested && !asked_first) ? above(port_request) : second_after_last;
   // The port reports from a register whether the head's word was held or
   // in the lane's window in the cycle before. For a head loaded in the
   // cycle before, that report is of the event before it, so it counts as
   // free.
-  assign waiting   = head_valid[5:0] & ~loaded_last & port_waiting;
-  assign open      = init_active ? '0 : port_open & ~waiting;
-  assign kept      = (head_valid[5:0] | head_loading[5:0]) & open;
-  assign left      = ((head_valid[5:0] & ~port_request) | head_loading[5:0]) & open;
-  assign first     = list_long & ~port_busy;
-  assign turn_kept = next_turn(first_class(kept, first), after);
-  assign turn_left = next_turn(first_class(left, first), after);
-  assign granted   = port_grant != '0;
+  assign waiting       = head_valid[5:0] & ~loaded_last & port_waiting;
+  assign open          = init_active ? '0 : port_open & ~waiting;
+  assign kept          = (head_valid[5:0] | head_loading[5:0]) & open;
+  assign left          = ((head_valid[5:0] & ~port_request) | head_loading[5:0]) & open;
+  assign first         = list_long & ~port_busy;
+  assign first_kept    = kept & first;
+  assign first_left    = left & first;
+  // Without a grant, a request of the first turn was refused.
+  assign refused_first = requested && asked_first;
+  assign kept_in_first = !refused_first && first_kept != '0;
+  assign left_in_first = first_left != '0;
+  assign turn_kept     = kept_in_first ? next_turn(first_kept, first_after) : next_turn(kept, second_after);
+  assign turn_left     = left_in_first ? next_turn(first_left, first_after) : next_turn(left, second_after);
+  assign granted       = port_grant != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_request <= '0;
-      after_last   <= '1;
-      loaded_last  <= '0;
+      port_request      <= '0;
+      asked_first       <= 1'b0;
+      first_after_last  <= '1;
+      second_after_last <= '1;
+      loaded_last       <= '0;
     end else begin
-      port_request <= granted ? turn_left : turn_kept;
-      after_last   <= after;
-      loaded_last  <= head_loading[5:0];
+      port_request      <= granted ? turn_left : turn_kept;
+      asked_first       <= granted ? left_in_first : kept_in_first;
+      first_after_last  <= first_after;
+      second_after_last <= second_after;
+      loaded_last       <= head_loading[5:0];
     end
   end
 
