@@ -585,7 +585,11 @@ release 1.1, inside the 2.5 points that the floorplan check allows.
 
 ``flow/spares.tcl`` runs after the first global placement and before scan
 stitching. It finds each unit's flops by instance name and takes their
-centroid as the cluster's place. Each spare goes to the free site nearest
+centroid as the cluster's place. The event queue's cluster takes the
+centroid of the list word counters instead, which stand with the other
+registers that the change reads, because the queue's head fields stand by
+the scheduler and the centroid of all its flops falls between the two,
+far from both. Each spare goes to the free site nearest
 that place, in every other row and two sites clear of its neighbours, so
 that a cluster leaves room for the logic around it. Taps, macros with
 their halos and placement blockages are kept clear. Every spare is FIRM,

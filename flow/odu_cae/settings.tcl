@@ -40,7 +40,10 @@ set event_queue_gap  22.0
 # gates and the flops at the event queue, 34 gates at the indirect access
 # result and 10 at the APB read data. The clusters at those three units
 # hold their part twice over, rounded up, and every other main unit gets
-# three flops, six gates and a buffer for later changes.
+# three flops, six gates and a buffer for later changes. The event queue's
+# cluster stands at the list word counters, beside the other list
+# registers that the change reads, and not at the centroid of the whole
+# unit, whose head fields stand by the scheduler, far from the rest.
 set list_peak_mix {
     INVx1 100 NAND2x1 60 NOR2x1 80 NAND3x1 24 NOR3x1 16 AOI21x1 88 OAI21x1 40
     AOI22x1 36 OAI22x1 30 XOR2x1 6 XNOR2x1 10 BUFx4f 10 SDFHx1 32
@@ -57,7 +60,7 @@ set unit_mix {
 }
 
 set spare_clusters [list \
-    eq    u_event_queue.        clk      $list_peak_mix \
+    eq    u_event_queue.words   clk      $list_peak_mix \
     ind   u_indirect_access.    clk      $decode_mix \
     apb   u_apb_slave.          apb_pclk $id_mix \
     cnt   u_counter_bank.       clk      $unit_mix \
