@@ -896,13 +896,21 @@ stalled-list-bench-fails:
 # acceptance, in the MO round once the MO level has ended. After a fifth,
 # the lists of both mid SRAMs wait at once behind such requests, and a count
 # for a state bank must come back from the first request after it falls due.
+# After a sixth, with the whole tree in service, the lists of state banks 0
+# and 1 are long as lane 0 ends its LO level, backward reads take the two
+# banks by turns, two cycles of every four each, and three counts for MO
+# ODUs must each come back from a request 30 cycles after acceptance.
 # busy-list-bench-fails runs it on the whole RTL of 48f0ed3, whose scheduler
 # asks a long list first while higher-ranked accesses take its SRAM, and
-# passes only if the run fails first on the count.
-.PHONY: busy-list-bench busy-list-bench-fails
+# passes only if the run fails first on the count. busy-list-bench-turns-fails
+# runs it on the whole RTL of 5c8eeb5, whose scheduler drops a long list's
+# precedence only two cycles after a higher-ranked access took its SRAM,
+# and passes only if the run fails first on the count of round 5.
+.PHONY: busy-list-bench busy-list-bench-fails busy-list-bench-turns-fails
 
-BUSY_LIST_DIR    := $(CHECKS_DIR)/busy_list
-BUSY_LIST_COMMIT := 48f0ed3
+BUSY_LIST_DIR          := $(CHECKS_DIR)/busy_list
+BUSY_LIST_COMMIT       := 48f0ed3
+BUSY_LIST_TURNS_COMMIT := 5c8eeb5
 
 # busy_list_run FOLDER, LABEL, COMMIT: the patched bench and model in FOLDER
 # and one four-state run, on rtl/ unless a COMMIT is given. The run's exit
@@ -936,4 +944,15 @@ busy-list-bench-fails:
 	    echo "busy_list: the run failed on the scheduler of $(BUSY_LIST_COMMIT) as expected"; \
 	else \
 	    echo "busy_list: FAIL the run did not fail first on the count"; exit 1; \
+	fi
+
+busy-list-bench-turns-fails:
+	@$(call busy_list_run,$(BUSY_LIST_DIR)_turns_fault,busy_list_turns_fault,$(BUSY_LIST_TURNS_COMMIT)); \
+	head -n 1 $(BUSY_LIST_DIR)_turns_fault.log; \
+	grep -m 3 '^BENCH FAIL' $(BUSY_LIST_DIR)_turns_fault/run/busy_list.log; \
+	if [ $$status -eq 1 ] && grep -q '^four_state: FAIL busy_list_turns_fault busy_list: .* first: [^:]*: busy_list: count not returned in time: .* while lists 0 and 1 wait$$' \
+	        $(BUSY_LIST_DIR)_turns_fault.log; then \
+	    echo "busy_list: the run failed on the scheduler of $(BUSY_LIST_TURNS_COMMIT) as expected"; \
+	else \
+	    echo "busy_list: FAIL the run did not fail first on the count of round 5"; exit 1; \
 	fi

@@ -143,6 +143,7 @@ step stalled-list make stalled-list-bench
 step stalled-list-bad-input make stalled-list-bench-fails
 step busy-list make busy-list-bench
 step busy-list-bad-input make busy-list-bench-fails
+step busy-list-turns-bad-input make busy-list-bench-turns-fails
 step bank-port make bank-port-bench
 step bank-port-bad-input make bank-port-bench-fails
 step flow      make ci-flow
