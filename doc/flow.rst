@@ -499,8 +499,8 @@ SRAM and a port, and the check must fail on all three.
 
 The figures of the ECO of the release build, before and after, with the
 worst paths and the cause of each change, are recorded in
-``runs/eco.rst``, and its change list on the layout of release 1.7 in
-``runs/release_1_7_eco_change_list.txt``.
+``runs/eco.rst``, and its change list on the layout of release 1.8 in
+``runs/release_1_8_eco_change_list.txt``.
 
 After the ECO the worst setup path at SS ends at the enable of the clock
 gate ``u_indirect_access.u_result_gate``, which asks 86 ps of setup time

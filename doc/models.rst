@@ -1036,8 +1036,8 @@ handshake-miter``, ``handshake-miter-free`` and ``handshake-miter-fault``.
 The rows of the two proofs and the fault version come from runs on 4
 pinned threads at the same time, on the RTL before the APB side's status
 copies took their reset. ``handshake-miter`` proved both survivors again
-on the present RTL (commit ``66b2380``), the armed task in 5 min 29 s on
-2 threads, beside the sign-off runs of the release.
+on the present RTL (commit ``151105a``), the armed task in 4 min 20 s on
+2 threads, beside the layout runs of the release.
 
 =================== ============= ========================== ======== ========
 Task                APB pins      Result                     Depth or Time

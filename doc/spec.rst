@@ -1149,7 +1149,7 @@ Counter index 10     refused, like 11 to 4,095  ``LIST_PEAK`` (section     ``LIS
                                                 5.8)
 Provisioning bit 23  reserved                   reserved                   force AIS (sections 3.4
                                                                            and 5.3)
-Layout               release 1.7 base layers    same base layers, new      every layer new, in the
+Layout               release 1.8 base layers    same base layers, new      every layer new, in the
                                                 metal                      wide derivative's outline,
                                                                            pins and macros
 ==================== ========================== ========================== ==========================

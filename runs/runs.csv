@@ -62,3 +62,9 @@ release-1.7-eco,66b2380,eco,0.0301,0,0.0091,,,8318.3,,release 1.7 kit-update ECO
 release-1.7-metal,66b2380,metal,0.0302,0,0.0091,,,8318.3,,release 1.7 metal revision 1 on the new ECO database; 285 spares; frozen base layers pass; SIGNOFF OPEN on drc alone
 release-1.7-wide,66b2380,gds,0.0316,0,0.0095,,,8254.5,,release 1.7 odu_cae_wide laid out anew; 27.92 mW logic 8.50 mW (estimates); SIGNOFF OPEN on drc alone
 release-1.7-wide-metal,66b2380,gds,0.0566,0,0.0099,,,8365.3,,release 1.7 odu_cae_wide_metal laid out anew from its RTL; 27.93 mW logic 8.51 mW (estimates); SIGNOFF OPEN on drc alone
+release-1.8-metal-centroid,151105a,metal,-0.1474,-0.376,0.0073,,0,,,release 1.8 first metal revision 1 on the new ECO database with the event queue's spare cluster at the centroid of all its flops (22.0 147.2 um); flow timing; patch path through 17 spares of four clusters; spare nets up to 288 ps over the slew limit; decided the cluster's anchor at the list word counters (runs/release_1_8.rst)
+release-1.8-frozen,c554718,gds,0.0430,0,0.0088,,,8427.4,,release 1.8 frozen level laid out anew with the two-turn event choice; SIGNOFF OPEN on drc alone (runs/release_1_8.rst)
+release-1.8-eco,c554718,eco,0.0187,0,0.0089,,,8428.3,,release 1.8 kit-update ECO on the new frozen database; 385 swapped 43 resized 18 moved; SIGNOFF OPEN on drc alone
+release-1.8-metal,c554718,metal,0.0183,0,0.0089,,,8428.3,,release 1.8 metal revision 1 on the new ECO database; 288 spares; patch paths +45.7 ps in the flow; frozen base layers pass; SIGNOFF OPEN on drc alone
+release-1.8-wide,c554718,gds,0.0304,0,0.0083,,,8280.5,,release 1.8 odu_cae_wide laid out anew; 27.86 mW logic 8.44 mW (estimates); SIGNOFF OPEN on drc alone
+release-1.8-wide-metal,c554718,gds,0.0474,0,0.0094,,,8233.2,,release 1.8 odu_cae_wide_metal laid out anew from its RTL; 27.89 mW logic 8.47 mW (estimates); SIGNOFF OPEN on drc alone
